@@ -88,9 +88,11 @@ package trkfit_pkg;
   // Track record
   //   w0: [35:34] REC_TRACK [33:28] flags [27:24] hits used
   //       [23:12] candidate number {link, index} [11:0] event number, low bits
-  //   w1: [35:18] a   [17:0] b
-  //   w2: [35:18] c   [17:0] y0
-  //   w3: [35:18] ty  [17:8] q/p, zero in the shipping image  [7:0] chi2, LSB 1/2, saturating
+  //   w1: [35:16] a, LSB 1/256 mm     [15:0] y0, LSB 1/16 mm
+  //   w2: [35:16] b, LSB 1/256 mm     [15:0] ty, LSB 1/16 mm
+  //   w3: [35:18] c, LSB 1/64 mm      [17:8] q/p, zero in the shipping image
+  //       [7:0] chi2, LSB 1/2, saturating
+  //   Parameters are signed and saturate; LSBs are of displacement at dz = 1024 mm.
   // Flagged record
   //   w0: as the track record, kind REC_FLAGGED, hits = hit count received
   //   w1: [35:24] layers kept  [23:12] layers dropped  [11:0] chi2, LSB 1/2, saturating
