@@ -46,3 +46,6 @@ murphi-variants:
 	  grep -q "$$expect" $$out.out || { echo "variant $$model $$const failed without '$$expect'"; exit 1; }; \
 	  echo "variant $$model $$const caught"; \
 	done
+
+.PHONY: model
+model: murphi

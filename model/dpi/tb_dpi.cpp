@@ -1,0 +1,288 @@
+// DPI-C functions of the model for the testbenches
+#include "tb_dpi.h"
+
+#include <algorithm>
+#include <array>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <memory>
+#include <vector>
+
+#include "frames.hpp"
+#include "gen.hpp"
+#include "merger.hpp"
+
+using namespace trkfit;
+
+namespace {
+
+constexpr uint64_t kEoeTag = uint64_t(1) << 63;
+const word_t kFlagMask = field(kFlagAlone | kFlagLate, 33, 28);
+
+struct EventState {
+  unsigned number = 0;
+  std::vector<Candidate> candidates;
+  std::vector<Result> results;
+  unsigned announced = 0;
+  std::map<unsigned, size_t> by_candidate;  // {link, index} to position
+  std::map<unsigned, long long> sent_ns;
+  std::vector<unsigned> lost;
+  std::vector<std::vector<word_t>> received;
+  bool trailer_seen = false;
+  std::array<word_t, 2> trailer{};
+};
+
+struct Bench {
+  FitSettings settings;
+  uint64_t pace = 0;
+  std::vector<EventState> events;
+  std::array<LinkSource, kLinks> sources{LinkSource(0), LinkSource(1), LinkSource(2), LinkSource(3)};
+  std::array<LaneEncoder, kLinks> encoders;
+  std::vector<word_t> partial;
+  size_t cursor = 0;  // event of the newest trailer
+  int garbage = 0;
+  long long latency_max = 0;
+};
+
+std::unique_ptr<Bench> bench;
+
+Bench& state() {
+  if (!bench) {
+    std::fprintf(stderr, "tb_dpi: tb_gen_start must be called first\n");
+    std::abort();
+  }
+  return *bench;
+}
+
+FitSettings pending_settings;
+uint64_t pending_pace = 0;
+
+// Events with these low event bits, nearest to the newest trailer
+EventState* event_for_low(Bench& b, unsigned low) {
+  EventState* best = nullptr;
+  size_t best_distance = ~size_t(0);
+  for (size_t i = low; i < b.events.size(); i += 4096) {
+    if ((b.events[i].number & 0xFFF) != low) continue;
+    size_t d = i > b.cursor ? i - b.cursor : b.cursor - i;
+    if (d < best_distance) {
+      best = &b.events[i];
+      best_distance = d;
+    }
+  }
+  return best;
+}
+
+void take_record(Bench& b, const std::vector<word_t>& rec, long long now) {
+  unsigned kind = unsigned(bits(rec[0], 35, 34));
+  if (kind == kRecTrailer) {
+    unsigned number = unsigned(bits(rec[0], 15, 0));
+    for (size_t i = number; i < b.events.size(); i += 65536) {
+      if (b.events[i].trailer_seen) continue;
+      b.events[i].trailer_seen = true;
+      b.events[i].trailer = {rec[0], rec[1]};
+      b.cursor = i;
+      return;
+    }
+    ++b.garbage;
+    return;
+  }
+
+  EventState* e = event_for_low(b, unsigned(bits(rec[0], 11, 0)));
+  if (!e) {
+    ++b.garbage;
+    return;
+  }
+  e->received.push_back(rec);
+  auto sent = e->sent_ns.find(unsigned(bits(rec[0], 23, 12)));
+  if (sent != e->sent_ns.end()) b.latency_max = std::max(b.latency_max, now - sent->second);
+}
+
+struct Comparison {
+  int matched = 0, missing = 0, unexpected = 0, alone = 0, timeouts = 0;
+  int status = 0;
+};
+
+bool same_masked(const std::vector<word_t>& a, const std::vector<word_t>& b) {
+  if (a.size() != b.size()) return false;
+  for (size_t i = 0; i < a.size(); ++i) {
+    word_t mask = i == 0 ? ~kFlagMask : ~word_t(0);
+    if ((a[i] & mask) != (b[i] & mask)) return false;
+  }
+  return true;
+}
+
+Comparison compare(const Bench& b, const EventState& e) {
+  Comparison c;
+
+  // Candidates lost in a bad frame or timed out leave the expected set
+  std::vector<bool> present(e.results.size(), true);
+  for (unsigned n : e.lost) present[e.by_candidate.at(n)] = false;
+  for (const auto& rec : e.received) {
+    auto it = e.by_candidate.find(unsigned(bits(rec[0], 23, 12)));
+    if (it != e.by_candidate.end() && bits(rec[0], 35, 34) == kRecFlagged && (bits(rec[0], 33, 28) & kFlagTimeout))
+      present[it->second] = false;
+  }
+  std::vector<Result> arrived;
+  for (size_t i = 0; i < e.results.size(); ++i)
+    if (present[i]) arrived.push_back(e.results[i]);
+
+  std::vector<word_t> words = expected_event(e.number, arrived, e.announced, b.settings.share_frac);
+  std::array<word_t, 2> trailer = {words[words.size() - 2], words[words.size() - 1]};
+  words.resize(words.size() - 2);
+  std::vector<std::vector<word_t>> expected;
+  for (size_t i = 0; i < words.size();) {
+    size_t n = bits(words[i], 35, 34) == kRecTrack ? 4 : 2;
+    expected.emplace_back(words.begin() + long(i), words.begin() + long(i + n));
+    i += n;
+  }
+
+  for (const auto& rec : e.received) {
+    auto hit = std::find_if(expected.begin(), expected.end(), [&](const auto& x) { return same_masked(x, rec); });
+    if (hit != expected.end()) {
+      expected.erase(hit);
+      ++c.matched;
+      continue;
+    }
+    auto it = e.by_candidate.find(unsigned(bits(rec[0], 23, 12)));
+    bool known = it != e.by_candidate.end();
+    if (known && bits(rec[0], 35, 34) == kRecFlagged && (bits(rec[0], 33, 28) & kFlagTimeout)) {
+      ++c.timeouts;
+    } else if (known && (bits(rec[0], 33, 28) & kFlagAlone) &&
+               same_masked(e.results[it->second].record_words(), rec)) {
+      ++c.alone;
+    } else {
+      ++c.unexpected;
+    }
+  }
+
+  // A record that went alone is not also missing from the group
+  for (const auto& rec : e.received) {
+    if (!(bits(rec[0], 33, 28) & kFlagAlone)) continue;
+    auto hit = std::find_if(expected.begin(), expected.end(),
+                            [&](const auto& x) { return bits(x[0], 23, 12) == bits(rec[0], 23, 12); });
+    if (hit != expected.end()) expected.erase(hit);
+  }
+  c.missing = int(expected.size());
+  c.status = !e.trailer_seen ? 0 : (e.trailer == trailer ? 1 : 2);
+  return c;
+}
+
+}  // namespace
+
+extern "C" {
+
+void tb_set_cuts(int chi2_cut, int pivot_floor, int share_frac) {
+  pending_settings.chi2_cut = unsigned(chi2_cut);
+  pending_settings.pivot_floor = unsigned(pivot_floor);
+  pending_settings.share_frac = unsigned(share_frac);
+}
+
+void tb_gen_pace(int symbols) { pending_pace = uint64_t(std::max(0, symbols)); }
+
+int tb_gen_start(int seed, int mode, int events) {
+  if (mode < 0 || mode > 3 || events < 0) {
+    std::fprintf(stderr, "tb_dpi: bad mode %d or event count %d\n", mode, events);
+    std::abort();
+  }
+  bench = std::make_unique<Bench>();
+  Bench& b = *bench;
+  b.settings = pending_settings;
+  b.pace = pending_pace;
+  Mode m = Mode(mode);
+  unsigned max_words = m == Mode::kShortFrames ? 32 : kFrameMaxWords;
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) b.sources[l] = LinkSource(l, max_words);
+
+  Generator gen(uint64_t(unsigned(seed)), m);
+  int total = 0;
+  for (int i = 0; i < events; ++i) {
+    Event ev = gen.next();
+    EventState s;
+    s.number = ev.number;
+    uint64_t release = uint64_t(i) * b.pace;
+    for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+      for (const Candidate& c : ev.candidates[l]) {
+        unsigned number = l << 10 | c.index;
+        s.by_candidate[number] = s.candidates.size();
+        s.candidates.push_back(c);
+        s.results.push_back(fit_result(c, b.settings));
+        b.sources[l].push_group(c.words(), release, uint64_t(i) << 12 | number);
+      }
+      s.announced += unsigned(ev.candidates[l].size());
+      b.sources[l].push_group({eoe_word(ev.number, unsigned(ev.candidates[l].size()))}, release,
+                              kEoeTag | uint64_t(i) << 12 | l);
+    }
+    total += int(s.candidates.size());
+    b.events.push_back(std::move(s));
+  }
+  return total;
+}
+
+unsigned long long tb_link_next(int link, int throttle, long long now_ns) {
+  Bench& b = state();
+  LinkSource& src = b.sources.at(size_t(link));
+  SymbolTime s = src.next(throttle != 0);
+  for (uint64_t tag : src.completed)
+    if (!(tag & kEoeTag)) b.events[tag >> 12].sent_ns[unsigned(tag & 0xFFF)] = now_ns;
+  for (uint64_t tag : src.lost)
+    if (!(tag & kEoeTag)) b.events[tag >> 12].lost.push_back(unsigned(tag & 0xFFF));
+  src.lost.clear();
+  return b.encoders[size_t(link)].encode(s);
+}
+
+void tb_link_corrupt(int link) { state().sources.at(size_t(link)).corrupt_next = true; }
+
+void tb_out_word(unsigned long long word, long long now_ns) {
+  Bench& b = state();
+  b.partial.push_back(word & 0xFFFFFFFFFull);
+  unsigned kind = unsigned(bits(b.partial[0], 35, 34));
+  if (kind == 0) {
+    ++b.garbage;
+    b.partial.clear();
+    return;
+  }
+  size_t need = kind == kRecTrack ? 4 : 2;
+  if (b.partial.size() < need) return;
+  take_record(b, b.partial, now_ns);
+  b.partial.clear();
+}
+
+int tb_event_result(int number, int* matched, int* missing, int* unexpected) {
+  Bench& b = state();
+  for (EventState& e : b.events) {
+    if (e.number != unsigned(number)) continue;
+    Comparison c = compare(b, e);
+    *matched = c.matched;
+    *missing = c.missing;
+    *unexpected = c.unexpected;
+    return c.status;
+  }
+  return -1;
+}
+
+int tb_totals(int* matched, int* missing, int* unexpected, int* lost, int* alone) {
+  Bench& b = state();
+  int m = 0, mi = 0, u = b.garbage, lo = 0, al = 0, bad_trailers = 0;
+  for (const EventState& e : b.events) {
+    lo += int(e.lost.size());
+    Comparison c = compare(b, e);
+    if (c.status == 0) continue;
+    m += c.matched;
+    mi += c.missing;
+    u += c.unexpected;
+    al += c.alone;
+    bad_trailers += c.status == 2;
+  }
+  *matched = m;
+  *missing = mi;
+  *unexpected = u;
+  *lost = lo;
+  *alone = al;
+  return mi + u + bad_trailers;
+}
+
+long long tb_latency_max_ns(void) { return state().latency_max; }
+
+unsigned long long tb_table_entry(int region) { return field_entry(unsigned(region) & 0x7FF); }
+
+}  // extern "C"

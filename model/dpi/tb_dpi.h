@@ -1,0 +1,40 @@
+// DPI-C functions of the model for the testbenches
+#pragma once
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+// Register values the expected records are computed with; call before tb_gen_start (defaults are the reset values)
+void tb_set_cuts(int chi2_cut, int pivot_floor, int share_frac);
+
+// Generate events (mode 0 clean, 1 mixed, 2 short frames, 3 large) and queue them on the four links; returns the candidate count
+int tb_gen_start(int seed, int mode, int events);
+
+// Release one event every `symbols` symbol times on every link, 0 for as fast as the links allow; call before tb_gen_start
+void tb_gen_pace(int symbols);
+
+// Next symbol time of a link as its source sends it: lane n's 10-bit code (bit a first) at bits 10n+9..10n
+unsigned long long tb_link_next(int link, int throttle, long long now_ns);
+
+// Flip one payload bit of the link's next frame that carries data; that frame's candidates are then expected lost
+void tb_link_corrupt(int link);
+
+// One 36-bit word decoded from the output link, in arrival order
+void tb_out_word(unsigned long long word, long long now_ns);
+
+// Records of one event against a normal close: 0 trailer not seen yet, 1 trailer as expected, 2 trailer differs, -1 no such event
+int tb_event_result(int number, int* matched, int* missing, int* unexpected);
+
+// Totals over every event so far; returns missing + unexpected + differing trailers
+int tb_totals(int* matched, int* missing, int* unexpected, int* lost, int* alone);
+
+// Largest time from a candidate's last word at the input pins to its record at the output
+long long tb_latency_max_ns(void);
+
+// Field-table entry of a region, as the flash holds it
+unsigned long long tb_table_entry(int region);
+
+#ifdef __cplusplus
+}
+#endif

@@ -1,0 +1,214 @@
+// Event merger: open events, closing rules, trailers and lone records
+#include "merger.hpp"
+
+#include <algorithm>
+#include <limits>
+
+namespace trkfit {
+
+std::array<word_t, 2> trailer(unsigned event, unsigned links_missing, unsigned records, unsigned announced,
+                              unsigned ghosts, unsigned event_flags) {
+  return {field(kRecTrailer, 35, 34) | field(links_missing, 33, 30) | field(records, 27, 16) | field(event, 15, 0),
+          field(announced, 35, 24) | field(ghosts, 23, 12) | field(event_flags, 11, 0)};
+}
+
+std::vector<word_t> expected_event(unsigned event, const std::vector<Result>& results, unsigned announced,
+                                   unsigned share_frac, unsigned links_missing, unsigned event_flags) {
+  GhostOutcome g = resolve_ghosts(results, share_frac);
+  std::vector<word_t> words;
+  for (const Result& r : g.kept)
+    for (word_t w : r.record_words()) words.push_back(w);
+  for (const Result& r : g.passed)
+    for (word_t w : r.record_words()) words.push_back(w);
+  unsigned records = unsigned(g.kept.size() + g.passed.size());
+  for (word_t w : trailer(event, links_missing, records, announced, unsigned(g.removed.size()), event_flags))
+    words.push_back(w);
+  return words;
+}
+
+Merger::Event* Merger::find(unsigned number) {
+  for (Event& e : open_)
+    if (e.number == number) return &e;
+  return nullptr;
+}
+
+bool Merger::is_new(unsigned number) const {
+  if (!any_opened_) return true;
+  unsigned d = (number - newest_) & 0xFFFF;
+  return d != 0 && d < 0x8000;
+}
+
+Merger::Event* Merger::open(unsigned number, uint64_t now) {
+  if (open_.size() >= settings_.window) {
+    open_.front().flags |= kEvEvicted;
+    ++evicted;
+    close(open_.begin(), now);
+  }
+  Event e;
+  e.number = number;
+  e.excluded = ~locked_ & ((1u << kLinks) - 1);
+  if (e.excluded) e.flags |= kEvUnlocked;
+  open_.push_back(e);
+  any_opened_ = true;
+  newest_ = number;
+  return &open_.back();
+}
+
+// An excluded link is waited for neither to announce nor to return its candidates
+bool Merger::complete(const Event& e) const {
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    unsigned bit = 1u << l;
+    if (e.excluded & bit) continue;
+    if (!(e.announced_mask & bit) && !(e.missing & bit)) return false;
+    if ((e.announced_mask & bit) && e.returned[l] < e.announced[l]) return false;
+  }
+  return true;
+}
+
+uint64_t Merger::deadline(const Event& e) const {
+  uint64_t start = std::numeric_limits<uint64_t>::max();
+  if (e.has_eoe) start = std::min(start, e.first_eoe);
+  if (e.has_oldest) start = std::min(start, e.oldest);
+  return start == std::numeric_limits<uint64_t>::max() ? start : start + settings_.event_deadline;
+}
+
+void Merger::close(std::deque<Event>::iterator it, uint64_t now) {
+  Event& e = *it;
+  unsigned announced = 0;
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    if (!(e.announced_mask >> l & 1)) continue;
+    announced += e.announced[l];
+    if (e.returned[l] < e.announced[l]) e.flags |= kEvMissing;
+  }
+  unsigned links_missing = ~e.announced_mask & ((1u << kLinks) - 1);
+
+  OutputGroup g;
+  g.event = e.number;
+  g.time = now;
+  g.words = expected_event(e.number, e.held, announced, settings_.share_frac, links_missing, e.flags);
+  ghosts += unsigned(bits(g.words[g.words.size() - 1], 23, 12));
+  out.push_back(g);
+
+  held_ -= unsigned(e.held.size());
+  open_.erase(it);
+}
+
+void Merger::send_alone(Result r, uint64_t now) {
+  r.set_flags(r.flags() | kFlagAlone);
+  OutputGroup g;
+  g.event = r.event_low();
+  g.alone = true;
+  g.time = now;
+  g.words = r.record_words();
+  out.push_back(g);
+  ++alone;
+}
+
+void Merger::check(uint64_t now) {
+  bool closed = true;
+  while (closed) {
+    closed = false;
+    for (auto it = open_.begin(); it != open_.end(); ++it) {
+      Event& e = *it;
+
+      // Skew allowance only marks the late links missing
+      if (e.has_eoe && now >= e.first_eoe + settings_.skew_allowance) {
+        unsigned late = ~e.excluded & ~e.announced_mask & ~e.missing & ((1u << kLinks) - 1);
+        if (late) {
+          e.missing |= late;
+          e.flags |= kEvSkew;
+        }
+      }
+
+      if (now >= deadline(e)) {
+        e.flags |= kEvDeadline;
+        close(it, now);
+        closed = true;
+        break;
+      }
+      if (complete(e)) {
+        close(it, now);
+        closed = true;
+        break;
+      }
+    }
+  }
+}
+
+void Merger::set_locked(unsigned link, bool locked, uint64_t now) {
+  unsigned bit = 1u << link;
+  // A relocked link rejoins at the next event that opens, never at an open one
+  if (locked) {
+    locked_ |= bit;
+  } else {
+    locked_ &= ~bit;
+    for (Event& e : open_) {
+      if (e.excluded & bit) continue;
+      e.excluded |= bit;
+      unsigned l = unsigned(__builtin_ctz(bit));
+      if (!(e.announced_mask & bit) || e.returned[l] < e.announced[l]) e.flags |= kEvUnlocked;
+    }
+  }
+  check(now);
+}
+
+void Merger::end_of_event(unsigned link, word_t word, uint64_t now) {
+  unsigned number = unsigned(bits(word, 15, 0));
+  Event* e = find(number);
+  if (!e) {
+    if (!is_new(number)) {
+      ++late_eoe;
+      return;
+    }
+    e = open(number, now);
+  }
+  if (!(e->announced_mask >> link & 1)) {
+    e->announced_mask |= 1u << link;
+    e->announced[link] = unsigned(bits(word, 27, 18));
+  }
+  if (!e->has_eoe) {
+    e->has_eoe = true;
+    e->first_eoe = now;
+  }
+  check(now);
+}
+
+void Merger::result(const Result& r, uint64_t now) {
+  // The record carries the event number's low 12 bits, and the window is far shorter than 4,096 events
+  unsigned low = r.event_low();
+  Event* e = nullptr;
+  for (Event& o : open_)
+    if ((o.number & 0xFFF) == low) e = &o;
+  if (!e) {
+    unsigned number = low;
+    if (any_opened_) {
+      unsigned d = (low - newest_) & 0xFFF;
+      if (d == 0 || d >= 0x800) {
+        send_alone(r, now);
+        return;
+      }
+      number = (newest_ + d) & 0xFFFF;
+    }
+    e = open(number, now);
+  }
+
+  e->returned[r.link()]++;
+  uint64_t age = (now - r.commit) & 0xFFFFF;
+  uint64_t commit = now >= age ? now - age : 0;
+  if (!e->has_oldest || commit < e->oldest) e->oldest = commit;
+  e->has_oldest = true;
+
+  if (held_ >= settings_.store) {
+    e->flags |= kEvStoreFull;
+    ++store_full;
+    send_alone(r, now);
+  } else {
+    e->held.push_back(r);
+    ++held_;
+  }
+  check(now);
+}
+
+void Merger::advance(uint64_t now) { check(now); }
+
+}  // namespace trkfit

@@ -1,0 +1,215 @@
+// Unit tests: event merger closing rules
+#include <algorithm>
+
+#include "check.hpp"
+#include "merger.hpp"
+#include "records.hpp"
+
+using namespace trkfit;
+using records::flagged;
+using records::kAll;
+using records::track;
+
+namespace {
+
+unsigned trailer_flags(const OutputGroup& g) { return unsigned(bits(g.words.back(), 11, 0)); }
+unsigned trailer_missing(const OutputGroup& g) { return unsigned(bits(g.words[g.words.size() - 2], 33, 30)); }
+unsigned trailer_records(const OutputGroup& g) { return unsigned(bits(g.words[g.words.size() - 2], 27, 16)); }
+
+Result at(Result r, uint32_t commit) {
+  r.commit = commit & 0xFFFFF;
+  return r;
+}
+
+void normal_close() {
+  Merger m;
+  uint64_t t = 1000;
+  m.end_of_event(0, eoe_word(7, 2), t);
+  m.end_of_event(1, eoe_word(7, 1), t + 5);
+  m.end_of_event(2, eoe_word(7, 0), t + 9);
+  m.end_of_event(3, eoe_word(7, 0), t + 12);
+  CHECK(m.out.empty() && m.open_events() == 1);
+  m.result(at(track(7, 0, 0, kAll, 10, 5), 900), t + 200);
+  m.result(at(flagged(7, 1, 0, kFlagChi2), 905), t + 210);
+  CHECK(m.out.empty());
+  m.result(at(track(7, 0, 1, 0x03F, 10, 1), 910), t + 400);  // short clone of the first
+  CHECK(m.out.size() == 1 && m.open_events() == 0 && m.store_used() == 0);
+  const OutputGroup& g = m.out[0];
+  CHECK(g.event == 7 && !g.alone && g.time == t + 400);
+  CHECK(g.words.size() == 4 + 2 + 2);
+  CHECK(trailer_flags(g) == 0 && trailer_missing(g) == 0 && trailer_records(g) == 2);
+  CHECK(bits(g.words.back(), 35, 24) == 3 && bits(g.words.back(), 23, 12) == 1);
+  CHECK(m.ghosts == 1);
+}
+
+void empty_event() {
+  Merger m;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(3, 0), 50 + l);
+  CHECK(m.out.size() == 1 && m.out[0].words.size() == 2 && m.out[0].time == 53);
+}
+
+// A link past the skew allowance is marked missing, and the event closes on the returns
+void skew_marks_missing() {
+  Merger m;
+  uint64_t t = 10000;
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(9, 1), t);
+  for (unsigned l = 0; l < 3; ++l) m.result(at(track(9, l, 0, kAll, 100 * l, 3), uint32_t(t - 50)), t + 300);
+  m.advance(t + kSkewAllowance - 1);
+  CHECK(m.out.empty());
+  m.advance(t + kSkewAllowance);
+  CHECK(m.out.size() == 1);
+  if (!m.out.empty()) {
+    CHECK(trailer_flags(m.out[0]) == kEvSkew && trailer_missing(m.out[0]) == 0x8);
+    CHECK(trailer_records(m.out[0]) == 3);
+  }
+
+  // The late link's end-of-event word is then dropped and its result goes alone
+  m.end_of_event(3, eoe_word(9, 1), t + kSkewAllowance + 10);
+  CHECK(m.late_eoe == 1 && m.open_events() == 0);
+  m.result(at(track(9, 3, 0, kAll, 900, 3), uint32_t(t)), t + kSkewAllowance + 400);
+  CHECK(m.out.size() == 2 && m.out[1].alone && (bits(m.out[1].words[0], 33, 28) & kFlagAlone));
+}
+
+// The skew allowance does not close an event whose candidates are still out
+void skew_then_returns() {
+  Merger m;
+  uint64_t t = 0;
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(1, 1), t);
+  m.result(at(track(1, 0, 0, kAll, 0, 3), 0), 100);
+  m.advance(kSkewAllowance + 10);
+  CHECK(m.out.empty());
+  m.result(at(track(1, 1, 0, kAll, 300, 3), 0), kSkewAllowance + 20);
+  CHECK(m.out.empty());
+  m.result(at(track(1, 2, 0, kAll, 600, 3), 0), kSkewAllowance + 30);
+  CHECK(m.out.size() == 1 && m.out[0].time == kSkewAllowance + 30 && trailer_flags(m.out[0]) == kEvSkew);
+}
+
+// A lost candidate: the event still closes at the deadline from its first end-of-event word
+void deadline_from_eoe() {
+  Merger m;
+  uint64_t t = 5000;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(11, l == 2 ? 1 : 0), t + l);
+  m.advance(t + kEventDeadline - 1);
+  CHECK(m.out.empty());
+  m.advance(t + kEventDeadline);
+  CHECK(m.out.size() == 1 && trailer_flags(m.out[0]) == (kEvDeadline | kEvMissing));
+  CHECK(trailer_records(m.out[0]) == 0 && bits(m.out[0].words.back(), 35, 24) == 1);
+}
+
+// The deadline also runs from the oldest candidate's commit time
+void deadline_from_commit() {
+  Merger m;
+  uint64_t t = 2000000;
+  m.result(at(track(12, 0, 0, kAll, 0, 3), uint32_t(t - 20000)), t);
+  m.end_of_event(0, eoe_word(12, 2), t + 10);
+  m.advance(t - 20000 + kEventDeadline - 1);
+  CHECK(m.out.empty());
+  m.advance(t - 20000 + kEventDeadline);
+  CHECK(m.out.size() == 1 && (trailer_flags(m.out[0]) & kEvDeadline) && (trailer_flags(m.out[0]) & kEvMissing));
+}
+
+void window_full() {
+  Merger m;
+  for (unsigned e = 0; e <= kEventWindow; ++e) m.end_of_event(0, eoe_word(e, 1), 10 + e);
+  CHECK(m.open_events() == kEventWindow && m.evicted == 1);
+  CHECK(m.out.size() == 1 && m.out[0].event == 0 && (trailer_flags(m.out[0]) & kEvEvicted));
+}
+
+void store_full() {
+  MergerSettings s;
+  s.store = 3;
+  Merger m(s);
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(20, l == 0 ? 4 : 0), 0);
+  for (unsigned i = 0; i < 4; ++i) m.result(at(track(20, 0, i, kAll, 1000 * i, 3), 0), 100 + i);
+  CHECK(m.store_full == 1 && m.alone == 1);
+  CHECK(m.out.size() == 2 && m.out[0].alone && !m.out[1].alone);
+  CHECK(trailer_flags(m.out[1]) == kEvStoreFull && trailer_records(m.out[1]) == 3);
+}
+
+// A link that is not locked is not waited for, and rejoins at the next event that opens
+void unlocked_link() {
+  Merger m;
+  m.set_locked(2, false, 0);
+  for (unsigned l : {0u, 1u, 3u}) m.end_of_event(l, eoe_word(30, 0), 10);
+  CHECK(m.out.size() == 1 && trailer_flags(m.out[0]) == kEvUnlocked && trailer_missing(m.out[0]) == 0x4);
+
+  m.end_of_event(0, eoe_word(31, 0), 20);
+  m.set_locked(2, true, 25);
+  for (unsigned l : {1u, 3u}) m.end_of_event(l, eoe_word(31, 0), 30);
+  CHECK(m.out.size() == 2 && trailer_missing(m.out[1]) == 0x4);
+
+  for (unsigned l : {0u, 1u, 3u}) m.end_of_event(l, eoe_word(32, 0), 40);
+  CHECK(m.out.size() == 2);
+  m.end_of_event(2, eoe_word(32, 0), 50);
+  CHECK(m.out.size() == 3 && trailer_flags(m.out[2]) == 0);
+
+  // Lock lost while the event is open: stop waiting at once
+  for (unsigned l : {0u, 1u, 3u}) m.end_of_event(l, eoe_word(33, 0), 60);
+  m.set_locked(2, false, 70);
+  CHECK(m.out.size() == 4 && m.out[3].time == 70 && trailer_flags(m.out[3]) == kEvUnlocked);
+
+  // A link that loses lock and relocks while an event is open stays excluded from it
+  m.set_locked(2, true, 80);
+  m.end_of_event(0, eoe_word(34, 1), 90);
+  for (unsigned l : {1u, 2u, 3u}) m.end_of_event(l, eoe_word(34, l == 2 ? 1 : 0), 90);
+  m.set_locked(2, false, 100);
+  m.set_locked(2, true, 110);
+  m.result(track(34, 0, 0, kAll, 0, 1), 120);
+  CHECK(m.out.size() == 5 && m.out[4].time == 120 && trailer_flags(m.out[4]) == (kEvUnlocked | kEvMissing));
+}
+
+// The same event's results in three orders give the same group
+void arrival_order() {
+  std::vector<Result> results = {track(40, 0, 0, kAll, 0, 9), track(40, 0, 1, 0x0FF, 0, 1),
+                                 track(40, 1, 0, kAll, 5000, 4), flagged(40, 1, 1, kFlagPivot)};
+  std::vector<word_t> reference;
+  int orders = 0;
+  bool same = true;
+  for (int rotate = 0; rotate < 3; ++rotate) {
+    Merger m;
+    for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(40, l < 2 ? 2 : 0), 0);
+    std::vector<Result> order = results;
+    std::rotate(order.begin(), order.begin() + rotate, order.end());
+    if (rotate == 2) std::reverse(order.begin(), order.end());
+    for (size_t i = 0; i < order.size(); ++i) m.result(order[i], 100 + i);
+    if (m.out.size() != 1) {
+      same = false;
+      continue;
+    }
+    if (reference.empty()) reference = m.out[0].words;
+    same &= m.out[0].words == reference;
+    ++orders;
+  }
+  CHECK(orders == 3 && same);
+  CHECK(reference == expected_event(40, results, 4));
+}
+
+// Results can open an event, and the 12-bit event field finds the right one across a wrap
+void event_number_wrap() {
+  Merger m;
+  m.end_of_event(0, eoe_word(0x0FFF, 1), 0);
+  m.result(track(0x000, 0, 0, kAll, 0, 1), 10);  // event 0x1000 opens
+  CHECK(m.open_events() == 2);
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(0x0FFF, 0), 20);
+  m.result(track(0xFFF, 0, 0, kAll, 0, 1), 30);
+  CHECK(m.out.size() == 1 && m.out[0].event == 0x0FFF);
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(0x1000, l == 0 ? 1 : 0), 40);
+  CHECK(m.out.size() == 2 && m.out[1].event == 0x1000 && trailer_records(m.out[1]) == 1);
+}
+
+}  // namespace
+
+int main() {
+  normal_close();
+  empty_event();
+  skew_marks_missing();
+  skew_then_returns();
+  deadline_from_eoe();
+  deadline_from_commit();
+  window_full();
+  store_full();
+  unlocked_link();
+  arrival_order();
+  event_number_wrap();
+  return check::summary();
+}

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Each flow check is run on a bad input and must fail with the expected message
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/flow/selftest
+mkdir -p "$out"
+iodb=/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+failures=0
+
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  if "$@" > "$out/$name.txt" 2>&1; then
+    echo "selftest $name: check passed a bad input"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$pattern" "$out/$name.txt"; then
+    echo "selftest $name: failed without '$pattern'"
+    failures=$((failures + 1))
+  else
+    echo "selftest $name: caught"
+  fi
+}
+
+lpf_case() {
+  local name=$1 pattern=$2 expression=$3
+  sed -E "$expression" constr/trkfit.lpf > "$out/$name.lpf"
+  if cmp -s constr/trkfit.lpf "$out/$name.lpf"; then
+    echo "selftest $name: edit not applied"
+    failures=$((failures + 1))
+    return
+  fi
+  expect_fail "$name" "$pattern" scripts/check_lpf.py "$out/$name.lpf" \
+    --top rtl/top/trkfit_top.sv --iodb "$iodb" --clocks flow/clocks.txt
+}
+
+# Constraints
+lpf_case link_clk_not_pclk "is not a PCLK input" 's/"link_clk\[0\]" SITE "H2"/"link_clk[0]" SITE "K3"/'
+lpf_case lvds_out_on_b "true LVDS outputs need an A/B pair" 's/"out_data\[1\]" SITE "D18"/"out_data[1]" SITE "E17"/'
+lpf_case wrong_bank "expected \[6\]" 's/"link_data\[0\]" SITE "J4"/"link_data[0]" SITE "L16"/'
+lpf_case pair_clash "already used by" 's/"link_throttle\[0\]" SITE "K4"/"link_throttle[0]" SITE "J5"/'
+lpf_case no_termination "without DIFFRESISTOR" 's/(IOBUF PORT "link_data\[5\]" IO_TYPE=LVDS) DIFFRESISTOR=100/\1/'
+lpf_case missing_port "no LOCATE" '/"eth_rx_ctl" SITE/d'
+lpf_case no_frequency "no FREQUENCY" '/FREQUENCY NET "fit_clk"/d'
+
+# Place-and-route check
+cases=tests/cases/flow
+expect_fail pnr_slow_clock "fit_clk: 85.00 MHz, target 90.00 MHz" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_slow.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
+expect_fail pnr_missing_clock "ctrl_clk: not in nextpnr's fmax table" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_no_ctrl.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
+expect_fail pnr_hold "hold: 3 violations" flow/check_pnr.py \
+  --log $cases/pnr_hold.log --report $cases/report_good.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
+expect_fail pnr_bad_crossing "NOT A SYNCHRONIZER" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_bad.json --clocks $cases/clocks.txt
+expect_fail pnr_wrong_eclk "plan says bank 6 ECLK0" flow/check_pnr.py \
+  --log $cases/pnr_wrong_eclk.log --report $cases/report_good.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
+
+# The good inputs must pass, or the cases above prove nothing
+if flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
+     --crossings $cases/crossings_good.json --clocks $cases/clocks.txt > "$out/pnr_good.txt" 2>&1; then
+  echo "selftest pnr_good: passed"
+else
+  echo "selftest pnr_good: good input failed"
+  failures=$((failures + 1))
+fi
+
+# Content stamps
+expect_fail stamp_missing_input "is missing" scripts/stamp.py "$out/stamp" -- "$out/no_such_file"
+
+echo "$failures selftest failures"
+[ "$failures" -eq 0 ]
