@@ -6,9 +6,11 @@
 
 const
   DEPTH : 4;
-  -- Variants that must fail: a committed pointer that crosses in one jump,
-  -- and a reset that is asserted asynchronously during a commit.
+  -- A committed pointer that crosses in one jump of several Gray steps.
+  -- This still passes, because each side moves one word an edge and a
+  -- mis-sampled value lasts one edge.
   JUMP_CROSSING : false;
+  -- A reset asserted asynchronously during a commit; must fail.
   ASYNC_RESET : false;
   -- Extra words the writer may think free; anything above zero must fail.
   SLACK : 0;
