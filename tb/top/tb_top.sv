@@ -1,0 +1,403 @@
+// Top-level testbench of trkfit_top against the model
+//
+// The model generates the events and frames them; each link's symbols are
+// driven bit by bit on the pins with a drifting forwarded clock, and the
+// model sees the throttle pin when it frames. The tables boot from the SPI
+// flash model. The output link is decoded bit by bit and every word goes
+// back to the model, which compares each event's records as a set.
+`timescale 1ns/1fs
+module tb_top;
+  import tb_pkg::*;
+  import trkfit_dpi_pkg::*;
+
+  // Case settings
+  string   test_case = "smoke";
+  string   fault = "";
+  int      seed = 1;
+  int      n_events = 120;
+  int      pace = 0;
+  int      gen_mode = GEN_SHORT_FRAMES;
+  realtime time_limit = 20.0e6;
+
+  // Board clocks
+  logic ref_clk = 1'b0;
+  logic eth_rxc = 1'b0;
+  always #20.0 ref_clk = ~ref_clk;
+  always #4.0  eth_rxc = ~eth_rxc;
+
+  // Input links
+  logic [3:0]  link_clk;
+  logic [15:0] link_data;
+  logic [3:0]  link_throttle;
+  logic [3:0]  hold_throttle = '0;     // the source acts as if throttled
+  bit          model_started = 0;
+  bit          head_idle [4];
+  bit          clock_stop [4] = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_src
+    tb_link_source #(.LINK(n)) source (
+      .clk_out(link_clk[n]), .data_out(link_data[4*n +: 4]), .throttle(link_throttle[n])
+    );
+
+    always @(posedge link_clk[n]) begin
+      if (model_started)
+        while (source.code_q.size() < 3)
+          source.code_q.push_back(40'(tb_link_next(n, int'(link_throttle[n] === 1'b1 || hold_throttle[n]),
+                                                   longint'($realtime))));
+      head_idle[n] = source.code_q.size() > 0 &&
+                     (source.code_q[0][9:0] == 10'b0101111100 || source.code_q[0][9:0] == 10'b1010000011);
+    end
+
+    // Link clocks drift by a few hundred ppm, each its own way
+    initial begin
+      source.ppm_offset = (n % 2 == 0 ? 1.0 : -1.0) * (80.0 + 60.0 * n);
+      source.ppm_amplitude = 100.0 + 25.0 * n;
+      source.drift_period = (150.0 + 70.0 * n) * 1.0e3;
+      source.data_phase = 0.25 * n;
+      if (n == 1) source.lane_skew = '{0.0, 0.3, 0.9, 0.6};
+      if (n == 2) source.lane_skew = '{1.7, 0.0, 0.0, 3.4};
+    end
+
+    always @(clock_stop[n]) source.clock_stopped = clock_stop[n];
+  end
+
+  // Output link
+  logic [3:0] out_data;
+  logic       out_clk;
+  logic       farm_throttle = 1'b0;
+  tb_link_sink #(.NAME("output link")) out_sink (.clk_in(out_clk), .data_in(out_data));
+
+  // Flash
+  logic flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
+  wire  flash_miso;
+  wire  flash_sck = dut.u_ctrl.u_usrmclk.mclk;
+  tb_spi_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
+
+  // Ethernet, idle
+  logic       eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n;
+  logic [3:0] eth_txd;
+  wire        eth_mdio;
+  pullup (eth_mdio);
+
+  trkfit_top dut (
+    .ref_clk       (ref_clk),
+    .link_clk      (link_clk),
+    .link_data     (link_data),
+    .link_throttle (link_throttle),
+    .out_data      (out_data),
+    .out_clk       (out_clk),
+    .farm_throttle (farm_throttle),
+    .eth_txc       (eth_txc),
+    .eth_txd       (eth_txd),
+    .eth_tx_ctl    (eth_tx_ctl),
+    .eth_rxc       (eth_rxc),
+    .eth_rxd       (4'h0),
+    .eth_rx_ctl    (1'b0),
+    .eth_mdc       (eth_mdc),
+    .eth_mdio      (eth_mdio),
+    .eth_rst_n     (eth_rst_n),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (flash_miso),
+    .flash_wp_n    (flash_wp_n),
+    .flash_hold_n  (flash_hold_n)
+  );
+
+  // Flash image: two table copies, each 2,048 five-byte entries and a CRC
+  task automatic write_table_copy(input int unsigned base, input bit corrupt);
+    logic [31:0] crc = 32'hffffffff;
+    logic [39:0] entry;
+    for (int r = 0; r < 2048; r++) begin
+      entry = {4'h0, 36'(tb_table_entry(r))};
+      for (int b = 0; b < 5; b++) begin
+        flash.mem[base + 5 * r + b] = entry[8 * (4 - b) +: 8];
+        crc = crc32_byte(crc, entry[8 * (4 - b) +: 8]);
+      end
+    end
+    crc = ~crc;
+    if (corrupt) crc ^= 32'h1;
+    for (int b = 0; b < 4; b++) flash.mem[base + 10240 + b] = crc[8 * b +: 8];
+  endtask
+
+  // Output words go to the model, trailers are timed here
+  realtime trailer_time [int];
+  logic [35:0] partial [$];
+  int words_out = 0;
+  int late_records = 0;
+  int timeout_records = 0;
+
+  always @(out_sink.frame_done) begin
+    while (out_sink.word_q.size() > 0) begin
+      logic [35:0] w = out_sink.word_q.pop_front();
+      if (fault == "scoreboard" && words_out == 41) w ^= 36'h100;
+      tb_out_word(64'(w), longint'($realtime));
+      words_out++;
+      partial.push_back(w);
+      if (partial[0][35:34] == 2'b00) begin
+        partial.delete();
+      end else if (partial.size() == (partial[0][35:34] == 2'b01 ? 4 : 2)) begin
+        if (partial[0][35:34] == 2'b11) trailer_time[int'(partial[0][15:0])] = $realtime;
+        if (partial[0][35:34] != 2'b11 && partial[0][28 + 5]) late_records++;
+        if (partial[0][35:34] == 2'b10 && partial[0][28 + 3]) timeout_records++;
+        partial.delete();
+      end
+    end
+    void'(out_sink.word_time.size());
+    out_sink.word_time.delete();
+  end
+
+  // Link watch: drops and relocks by link, with their times
+  int      drops [4] = '{0, 0, 0, 0};
+  realtime drop_time [4];
+  realtime lock_time [4];
+  logic [3:0] locked_prev = '0;
+
+  always @(posedge dut.fit_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (locked_prev[n] && !dut.link_locked[n]) begin
+        drops[n]++;
+        drop_time[n] = $realtime;
+      end
+      if (!locked_prev[n] && dut.link_locked[n]) lock_time[n] = $realtime;
+    end
+    locked_prev <= dut.link_locked;
+  end
+
+  // Disturbed windows: events whose trailer left inside one may differ
+  realtime disturb_start [$];
+  realtime disturb_end [$];
+  bit      fit_reset_done = 0;
+
+  task automatic disturbed(input realtime from, input realtime to);
+    disturb_start.push_back(from);
+    disturb_end.push_back(to + 400.0e3);
+  endtask
+
+  function automatic bit in_disturbance(input realtime t);
+    foreach (disturb_start[i]) if (t >= disturb_start[i] && t <= disturb_end[i]) return 1;
+    return 0;
+  endfunction
+
+  // Steps
+  task automatic wait_tables();
+    realtime t0 = $realtime;
+    while (dut.tables_valid !== 1'b1 && $realtime - t0 < 8.0e6) #1000;
+    check(dut.tables_valid === 1'b1, $sformatf("tables valid after boot from flash (%0.1f us, %0d bytes read)",
+                                               $realtime / 1000.0, flash.bytes_read));
+  endtask
+
+  task automatic wait_locked(input realtime limit);
+    realtime t0 = $realtime;
+    while (dut.link_locked !== 4'hf && $realtime - t0 < limit) #1000;
+    check(dut.link_locked === 4'hf, $sformatf("all four links locked (%b)", dut.link_locked));
+  endtask
+
+  // A clock stop of 2 us between frames; the link must drop within one frame
+  // period and relock by itself.
+  task automatic lock_loss(input int n);
+    realtime t0;
+    int drops_before = drops[n];
+    while (!head_idle[n]) #1;
+    t0 = $realtime;
+    clock_stop[n] = 1;
+    #2000;
+    clock_stop[n] = 0;
+    #2000;
+    check(drops[n] == drops_before + 1 && drop_time[n] - t0 <= 4000.0,
+          $sformatf("link %0d dropped within one frame period (%0d drops, %0.2f us)", n, drops[n] - drops_before,
+                    (drop_time[n] - t0) / 1000.0));
+    while (dut.link_locked[n] !== 1'b1 && $realtime - t0 < 200.0e3) #500;
+    check(dut.link_locked[n] === 1'b1, $sformatf("link %0d relocked by itself (%0.2f us after the stop)", n,
+                                                 (lock_time[n] - t0) / 1000.0));
+    disturbed(t0, $realtime);
+  endtask
+
+  // One domain's reset request alone, held for 2 us in mid-traffic
+  task automatic domain_reset(input string domain);
+    realtime t0 = $realtime;
+    case (domain)
+      "fit":  force dut.fit_rst_req = 1'b1;
+      "tx":   force dut.tx_rst_req = 1'b1;
+      "eth":  force dut.eth_rst_req = 1'b1;
+      "rx0":  force dut.rx_rst_req[0] = 1'b1;
+      "rx1":  force dut.rx_rst_req[1] = 1'b1;
+      "rx2":  force dut.rx_rst_req[2] = 1'b1;
+      "rx3":  force dut.rx_rst_req[3] = 1'b1;
+      default: fail($sformatf("unknown domain %s", domain));
+    endcase
+    #2000;
+    case (domain)
+      "fit":  release dut.fit_rst_req;
+      "tx":   release dut.tx_rst_req;
+      "eth":  release dut.eth_rst_req;
+      "rx0":  release dut.rx_rst_req[0];
+      "rx1":  release dut.rx_rst_req[1];
+      "rx2":  release dut.rx_rst_req[2];
+      "rx3":  release dut.rx_rst_req[3];
+      default: ;
+    endcase
+    if (domain == "fit") fit_reset_done = 1;
+    #20000;
+    check(out_sink.crc_errors == 0 || domain == "tx", $sformatf("output frames good after the %s reset", domain));
+    wait_locked(200.0e3);
+    disturbed(t0, $realtime);
+  endtask
+
+  // Results
+  task automatic check_events();
+    int matched, missing, unexpected, lost, alone, status;
+    int pending = 0, exact = 0, differ = 0, excused = 0;
+    realtime t;
+    for (int e = 0; e < n_events; e++) begin
+      status = tb_event_result(e, matched, missing, unexpected);
+      t = trailer_time.exists(e) ? trailer_time[e] : -1.0;
+      if (status == EVENT_NORMAL && missing == 0 && unexpected == 0) begin
+        exact++;
+      end else if (status == EVENT_PENDING && fit_reset_done) begin
+        excused++;
+      end else if (status != EVENT_PENDING && in_disturbance(t)) begin
+        excused++;
+      end else begin
+        if (status == EVENT_PENDING) pending++;
+        else differ++;
+        if (pending + differ <= 10)
+          $display("event %0d: status %0d, %0d matched, %0d missing, %0d unexpected", e, status, matched, missing,
+                   unexpected);
+      end
+    end
+    void'(tb_totals(matched, missing, unexpected, lost, alone));
+    $display("events: %0d exact, %0d differ, %0d without trailer, %0d inside a disturbance", exact, differ, pending,
+             excused);
+    $display("records: %0d matched, %0d missing, %0d unexpected, %0d candidates lost in bad frames, %0d alone",
+             matched, missing, unexpected, lost, alone);
+    check(exact > 0, "some events checked exactly");
+    check(differ == 0, $sformatf("every event outside a disturbance matches the model (%0d differ)", differ));
+    check(pending == 0, $sformatf("every event got its trailer (%0d without)", pending));
+    $display("latency: largest %0.1f us from a candidate's last word to its record", tb_latency_max_ns() / 1000.0);
+  endtask
+
+  task automatic check_output_link();
+    check(out_sink.crc_errors == 0 && out_sink.format_errors == 0 && out_sink.code_errors == 0,
+          $sformatf("output link clean: crc %0d, format %0d, code %0d", out_sink.crc_errors, out_sink.format_errors,
+                    out_sink.code_errors));
+    check(out_sink.preamble_errors == 0, $sformatf("output link preamble before every frame (%0d bad)",
+                                                   out_sink.preamble_errors));
+    check(out_sink.max_frame_gap <= 4000.0 * 1.001,
+          $sformatf("output frames start at most 4 us apart (%0.2f us)", out_sink.max_frame_gap / 1000.0));
+    check(flash.bad_commands == 0 && flash.protect_errors == 0,
+          $sformatf("flash saw no bad command (%0d) or golden write (%0d)", flash.bad_commands,
+                    flash.protect_errors));
+  endtask
+
+  // Wait until the model has sent everything and the image has drained
+  task automatic drain(input realtime quiet);
+    realtime last_change = $realtime;
+    int last_words = -1;
+    while ($realtime - last_change < quiet && $realtime < time_limit) begin
+      #5000;
+      if (words_out != last_words) begin
+        last_words = words_out;
+        last_change = $realtime;
+      end
+    end
+  endtask
+
+  // Sequence
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("case=%s", test_case));
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("events=%d", n_events));
+    if (test_case == "throttle") begin
+      gen_mode = GEN_CLEAN;
+      pace = 0;
+    end else if (test_case == "long") begin
+      gen_mode = GEN_MIXED;
+      pace = 60;
+      n_events = 2000;
+      time_limit = 60.0e6;
+    end
+    void'($value$plusargs("pace=%d", pace));
+    void'($value$plusargs("mode=%d", gen_mode));
+
+    flash.protect_end = 32'h400000;
+    write_table_copy(32'h800000, fault == "flash");
+    write_table_copy(32'h810000, 1'b0);
+
+    tb_gen_pace(pace);
+    $display("case %s: %0d candidates in %0d events, seed %0d, pace %0d", test_case,
+             tb_gen_start(seed, gen_mode, n_events), n_events, seed, pace);
+    model_started = 1;
+
+    wait_tables();
+    wait_locked(100.0e3);
+
+    case (test_case)
+      "smoke": begin
+        #20000 tb_link_corrupt(1);
+        #15000 farm_throttle = 1;
+        #15000 farm_throttle = 0;
+        #10000 tb_link_corrupt(3);
+        #30000 farm_throttle = 1;
+        #18000 farm_throttle = 0;
+        lock_loss(2);
+      end
+      "throttle": begin
+        #30000 hold_throttle = 4'b0101;
+        #60000 hold_throttle = 4'b1010;
+        #60000 hold_throttle = 4'b0000;
+        check(drops[0] + drops[1] + drops[2] + drops[3] == 0,
+              $sformatf("no link dropped under full frames and long throttles (%0d %0d %0d %0d)", drops[0],
+                        drops[1], drops[2], drops[3]));
+      end
+      "resets": begin
+        #20000 domain_reset("rx0");
+        #20000 domain_reset("rx1");
+        #20000 domain_reset("rx2");
+        #20000 domain_reset("rx3");
+        #20000 domain_reset("tx");
+        #20000 domain_reset("eth");
+        #20000 domain_reset("fit");
+      end
+      "farmhold": begin
+        #20000 farm_throttle = 1;
+        #500000 farm_throttle = 0;
+        disturbed($realtime - 500000.0, $realtime);
+      end
+      "long": begin
+        #800000 clock_stop[3] = 1;
+        #400000 clock_stop[3] = 0;
+        disturbed($realtime - 400000.0, $realtime);
+      end
+      default: fail($sformatf("unknown case %s", test_case));
+    endcase
+
+    drain(test_case == "farmhold" || test_case == "long" ? 420.0e3 : 380.0e3);
+    check($realtime < time_limit, "finished inside the time limit");
+    check_events();
+    check_output_link();
+    if (test_case == "farmhold")
+      check(late_records > 0, $sformatf("records held past the ceiling are flagged late (%0d)", late_records));
+    if (test_case == "long")
+      check(tb_latency_max_ns() <= 400000, "every record within 400 us of its candidate");
+    finish_test();
+  end
+
+  // Progress every 100 us of simulated time, with +progress
+  initial
+    if ($test$plusargs("progress"))
+      forever begin
+        #100000;
+        $display("[%t] tables %b locked %b throttles %b words out %0d frames out %0d flash bytes %0d", $realtime,
+                 dut.tables_valid, dut.link_locked, link_throttle, words_out, out_sink.frames_good, flash.bytes_read);
+      end
+
+  initial begin
+    #1000;
+    while ($realtime < time_limit + 1.0e6) #100000;
+    fail("time limit");
+    finish_test();
+  end
+
+endmodule

@@ -1,0 +1,202 @@
+// Unit testbench of fit_engine: bit-exact results against the model and the accept interval
+`timescale 1ns/1fs
+module tb_fit_engine;
+  import tb_pkg::*;
+  import trkfit_pkg::*;
+
+  import "DPI-C" function void fit_dpi_candidate(input longint unsigned words[16], input longint unsigned table_entry,
+                                                 input int unsigned chi2_cut, input int unsigned pivot_floor,
+                                                 output longint unsigned record[4], output int unsigned hit_ids[12],
+                                                 output int unsigned layers_used);
+  import "DPI-C" function longint unsigned fit_dpi_table_entry(input int unsigned region);
+
+  `include "cases.svh"
+
+  localparam int CHI2_CUT = 144;       // the register's reset value, 9.0
+  localparam int PIVOT_FLOOR = 2048;
+  localparam int INTERVAL_LIMIT = 180; // cycles between accepted candidates, worst case
+
+  string fault = "";
+
+  logic clk = 1'b0;
+  always #(1.0e3 / 90.0 / 2.0) clk = ~clk;
+  logic rst = 1'b1;
+
+  // Engine
+  logic        free, disp_first, disp_valid = 1'b0;
+  beat_t       disp_data;
+  tstamp_t     disp_tstamp;
+  logic        tbl_rd_en, tbl_rd_wait = 1'b0, tbl_rd_valid = 1'b0;
+  logic [10:0] tbl_rd_addr;
+  logic [35:0] tbl_rd_data;
+  beat_t       res_data;
+  logic        res_valid, res_last, res_ready = 1'b1;
+  logic [2:0]  contexts_busy;
+
+  fit_engine dut (
+    .clk(clk), .rst(rst),
+    .free(free), .disp_data(disp_data), .disp_tstamp(disp_tstamp), .disp_first(disp_first), .disp_valid(disp_valid),
+    .tbl_rd_en(tbl_rd_en), .tbl_rd_addr(tbl_rd_addr), .tbl_rd_wait(tbl_rd_wait), .tbl_rd_data(tbl_rd_data),
+    .tbl_rd_valid(tbl_rd_valid),
+    .chi2_cut(16'(CHI2_CUT)), .pivot_floor(16'(PIVOT_FLOOR)),
+    .res_data(res_data), .res_valid(res_valid), .res_last(res_last), .res_ready(res_ready),
+    .contexts_busy(contexts_busy)
+  );
+
+  // Table port stand-in: two cycles of latency, and a wait now and then as
+  // a write from the control block would cause
+  logic [10:0] rd_addr_pipe [2];
+  logic [1:0]  rd_pipe = '0;
+  always @(posedge clk) begin
+    tbl_rd_wait <= ($urandom_range(15) == 0);
+    rd_pipe <= {rd_pipe[0], tbl_rd_en && !tbl_rd_wait};
+    rd_addr_pipe[0] <= tbl_rd_addr;
+    rd_addr_pipe[1] <= rd_addr_pipe[0];
+    tbl_rd_valid <= rd_pipe[1];
+    tbl_rd_data <= 36'(fit_dpi_table_entry(32'(rd_addr_pipe[1])));
+  end
+
+  // Candidates from the committed cases, in dispatch order
+  logic [35:0] link_words [4][$];
+  longint unsigned cands [$][16];
+
+  task automatic load_candidates();
+    logic [35:0] mem [0:199];
+    string names [4] = '{"mixed_link0_words.hex", "mixed_link1_words.hex", "mixed_link2_words.hex",
+                         "mixed_link3_words.hex"};
+    int counts [4] = '{MIXED_LINK0_WORDS, MIXED_LINK1_WORDS, MIXED_LINK2_WORDS, MIXED_LINK3_WORDS};
+    string dir;
+    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+    for (int l = 0; l < 4; l++) begin
+      int i = 0;
+      for (int k = 0; k < 200; k++) mem[k] = 'x;
+      $readmemh({dir, "/", names[l]}, mem);
+      check(!$isunknown(mem[counts[l] - 1]), $sformatf("case file %s read", names[l]));
+      while (i < counts[l]) begin
+        logic [35:0] h = mem[i];
+        if (h[35:34] == KIND_CAND) begin
+          longint unsigned c [16];
+          int seeds = int'(h[29:28]), hits = int'(h[33:30]);
+          for (int k = 0; k < 16; k++) c[k] = 0;
+          c[0] = 64'({h[35:18], 2'(l), h[15:0]});
+          for (int s = 0; s < seeds; s++) c[1 + s] = 64'(mem[i + 1 + s]);
+          for (int k = 0; k < hits; k++) c[4 + k] = 64'(mem[i + 1 + seeds + k]);
+          cands.push_back(c);
+          i += 1 + seeds + hits;
+        end else begin
+          i++;
+        end
+      end
+    end
+  endtask
+
+  // Expected result messages, by candidate number
+  logic [72*RESULT_BEATS-1:0] expected [int];   // beat b at bits 72b+71..72b
+
+  task automatic expect_result(input longint unsigned c [16]);
+    longint unsigned rec [4];
+    int unsigned ids [12];
+    int unsigned layers;
+    logic [35:0] h = 36'(c[0]);
+    int number = int'({h[17:16], h[27:18], h[11:0]});
+    longint unsigned entry;
+    entry = fit_dpi_table_entry(32'(region_index(18'(c[1]), 18'(c[2]))));
+    fit_dpi_candidate(c, entry, CHI2_CUT, PIVOT_FLOOR, rec, ids, layers);
+    expected[number] = {{12'b0, 20'(0), 12'(layers), 14'(ids[11]), 14'(ids[10])},
+                        {2'b0, 14'(ids[9]), 14'(ids[8]), 14'(ids[7]), 14'(ids[6]), 14'(ids[5])},
+                        {2'b0, 14'(ids[4]), 14'(ids[3]), 14'(ids[2]), 14'(ids[1]), 14'(ids[0])},
+                        {36'(rec[2]), 36'(rec[3])},
+                        {36'(rec[0]), 36'(rec[1])}};
+  endtask
+
+  // Dispatch one candidate, eight beats with a header and seed 0 first
+  task automatic dispatch(input longint unsigned c [16]);
+    for (int b = 0; b < DISPATCH_BEATS; b++) begin
+      disp_data <= {36'(c[2 * b]), 36'(c[2 * b + 1])};
+      disp_first <= (b == 0);
+      disp_tstamp <= '0;
+      disp_valid <= 1'b1;
+      @(posedge clk);
+    end
+    disp_valid <= 1'b0;
+    disp_first <= 1'b0;
+  endtask
+
+  // Results
+  int n_results = 0, n_bad = 0;
+  beat_t got [$];
+  always @(posedge clk) begin
+    res_ready <= ($urandom_range(7) != 0);
+    if (res_valid && res_ready && !rst) begin
+      got.push_back(res_data);
+      if (res_last) begin
+        logic [35:0] w0;
+        int number;
+        logic [72*RESULT_BEATS-1:0] want;
+        bit ok;
+        if (fault == "scoreboard" && n_results == 2) got[0] ^= 72'h1;
+        w0 = got[0][71:36];
+        number = int'(w0[23:0]);
+        ok = expected.exists(number) && got.size() == RESULT_BEATS;
+        if (ok) begin
+          want = expected[number];
+          for (int b = 0; b < RESULT_BEATS; b++) begin
+            beat_t mask = (b == 4) ? {12'hfff, 20'h0, 40'hff_ffff_ffff} : '1;
+            if (((got[b] ^ want[72*b +: 72]) & mask) != 0) ok = 0;
+          end
+        end
+        if (!ok && n_bad < 5)
+          $display("candidate and event %06h: got %h %h, model %h", number, got[0], got[1],
+                   expected.exists(number) ? expected[number][143:0] : 144'h0);
+        if (!ok) n_bad++;
+        n_results++;
+        got.delete();
+      end
+    end
+  end
+
+  // Accept interval: every candidate sent the moment the engine is free
+  int last_accept = -1, worst_interval = 0, cycle = 0;
+  always @(posedge clk) cycle++;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("fault=%s", fault));
+    load_candidates();
+    check(cands.size() > 0, $sformatf("%0d candidates from the cases", cands.size()));
+    foreach (cands[i]) expect_result(cands[i]);
+
+    repeat (10) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+
+    // Every case candidate, back to back, then the whole set again
+    for (int pass = 0; pass < 2; pass++)
+      foreach (cands[i]) begin
+        int waited = 0;
+        while (free !== 1'b1 && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (free !== 1'b1) break;
+        if (last_accept >= 0 && cycle - last_accept > worst_interval) worst_interval = cycle - last_accept;
+        last_accept = cycle;
+        dispatch(cands[i]);
+      end
+
+    repeat (20000) @(posedge clk);
+    check(n_results == 2 * cands.size(), $sformatf("%0d results for %0d candidates", n_results, 2 * cands.size()));
+    check(n_bad == 0, $sformatf("results bit-exact against the model (%0d differ)", n_bad));
+    $display("worst interval between accepted candidates: %0d cycles", worst_interval);
+    check(worst_interval > 0 && worst_interval <= INTERVAL_LIMIT,
+          $sformatf("accept interval within %0d cycles (%0d)", INTERVAL_LIMIT, worst_interval));
+    finish_test();
+  end
+
+  initial begin
+    #2ms;
+    fail("time limit");
+    finish_test();
+  end
+
+endmodule
