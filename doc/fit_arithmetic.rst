@@ -4,7 +4,9 @@ Fit arithmetic
 The fit engine refits each candidate as a correction to its seed. It predicts
 every layer from the seed, forms the residual of each hit against that
 prediction, and solves a 5 × 5 weighted least-squares system for the five
-corrections. Because the corrections are small and the geometry is fixed,
+corrections. The worst hit by studentized residual is then dropped, or
+swapped for another hit on its layer, and the system is solved again, at
+most three times. Because the corrections are small and the geometry is fixed,
 every quantity has a known range, and the whole fit runs in integers on
 signed 18 × 18 products. This document fixes that arithmetic bit for bit. The
 bit-exact model (``fit_fixed`` in the model library) is a direct transcription
@@ -111,6 +113,10 @@ Y          forward result, as an operand      s18     2^-3 U     yes
 z          diagonal result                    s18     2^-5 U     yes
 δ          correction                         s18     2^-5 U     yes
 ρ          fit residual                       s18     2^-5 U     yes
+λ          leverage sum of a layer            u10     2^-8       no
+w          leverage weight                    u17     2^-14      yes
+t          studentized residual               s18     2^-5 U     yes
+D          deleted residual of the worst hit  s21     2^-5 U     no
 S          sum of ρ²                          u38     2^-10 U²   no
 =========  =================================  ======  =========  ==========
 
@@ -137,8 +143,8 @@ Each is rounded half up from the exact value.
 Steps
 -----
 
-The steps below run once per candidate, except the solve and the fit
-residuals, which run once per pass (at most four passes).
+The steps below run once per candidate, except the solve, the leverage sums
+and the fit residuals, which run once per pass (at most four passes).
 
 Unpack
 ~~~~~~
@@ -181,8 +187,10 @@ For every hit::
 On a layer with more than one hit, the hit with the smallest ``|r|`` is kept
 and the earlier slot wins a tie. This applies to x layers as well as stereo
 layers, because the comparison costs no product and the engine must do
-something defined with two hits on an x layer. If fewer than six layers
-have a hit, the candidate is flagged FLAG_FEW_HITS and not fitted.
+something defined with two hits on an x layer. The residual r of every hit
+word is kept, because the swap below needs those of the hits not chosen. If
+fewer than six layers have a hit, the candidate is flagged FLAG_FEW_HITS and
+not fitted.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -258,6 +266,64 @@ cubic column of a 12-hit track) has its leading one at e = 15, so
 m = 88,358, table index 44 and T[44] = 97,259. The Newton step gives
 X = 97,217, and 97,217 × 2^-32 is 1/44,179 to 0.4 of an LSB of X.
 
+Leverage table
+~~~~~~~~~~~~~~
+
+A fit residual is smaller than its hit's own error by the factor (1 − η),
+where η is the hit's leverage, ``η_l = h_lᵀ A^-1 h_l`` with the row h_l of
+the design matrix and the exact normal matrix A of the kept layers. In a
+12-layer fit η is 0.17 to 0.41 on x layers and 0.39 to 0.67 on stereo
+layers, because the six stereo hits alone carry ys and tys. A wrong stereo
+hit therefore hides behind good x hits when raw residuals are compared, and
+the fit used to drop a good x hit in its place. We compare studentized
+residuals ``ρ / sqrt(1 − η)`` instead, which have the same spread on every
+layer.
+
+The exact η needs A^-1 in every pass, which costs about 50 products and
+then five more a hit, so the engine takes η from a constant table instead.
+The table depends only on which layers are in the fit. Each station
+contributes one entry, addressed by the layer and by the station's four bits
+of the kept-layer mask M (its *pattern*)::
+
+    λ_l = LEV[l][0][M[3:0]] + LEV[l][1][M[7:4]] + LEV[l][2][M[11:8]]
+    w_l = W[min(λ_l, 248)]
+
+LEV has 576 entries of 8 bits (LSB 2^-8) at address
+``(3 l + station) × 16 + pattern``. Let η_l(M) be the exact leverage for the
+mask M, computed in double precision from the rows of the track model with
+the exact dz' and ``k = −0.28``, and let F(station, p) be the full mask with
+that station's four bits replaced by p. Then
+
+* on the layer's own station, ``LEV[l][station][p] = rnd(256 η_l(F(station, p)))``,
+  and zero when layer l is not in p;
+* on another station, ``LEV[l][station][p] = rnd(256 (η_l(F(station, p)) − η_l(full)))``,
+  which is zero for p = 15.
+
+Each value is rounded half up and limited to 0 to 255. No value before
+rounding lies within 0.003 LSB of a rounding step, so any double-precision
+computation gives the same table (unit test). The sum is exact
+when at most one station is incomplete, and it adds the stations' effects
+when two or three are. The generator is ``leverage_entry`` in the model
+library. For example, in a full fit λ is 105 on layer 0, 171 on layer 1 and
+105 on layer 5. When layer 11 is missing, station 2 has pattern 0x7, and
+layer 9 gets 201 (η = 0.79) while layer 8 gets 65 (η = 0.25). A u hit
+1.5 mm off on layer 9 then leaves a raw residual of only about 0.3 mm, and
+the raw comparison dropped layer 8 instead (unit test). Its t is about
+0.7 mm, well past the cut.
+
+The weight table W has 249 entries of 17 bits (LSB 2^-14)::
+
+    W[i] = rnd(2^14 / sqrt(1 − i / 256))        W[0] = 16,384, W[128] = 23,170, W[248] = 92,682
+
+The limit of 248 (η = 31/32) keeps w inside an 18-bit operand. Together the
+two tables hold 825 words of at most 17 bits, which fit one EBR in its
+1,024 × 18 mode, and a pass reads three LEV entries and one W entry for each
+kept layer. The table's
+k is near the centre of the field table's range. Over that range the exact
+leverage of a fit with ten or more layers moves by at most 0.012, and a
+variant of the model with the table made at k = 0 moved every acceptance
+figure by less than 0.03 %.
+
 Fit residuals and the cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -265,19 +331,56 @@ For every kept hit::
 
     ρ = sat(r − δa − rnd(DZ × δb, 17) − rnd(h2 × δc, 16)
             − s × (δys + rnd(DZ × δtys, 17)), 18)
+    t = sat(rnd(ρ × w, 14), 18)
 
-The worst hit is the one with the largest ``|ρ|``, the lowest layer winning a
-tie. Its χ² contribution is ``ρ² × 25 / 2^16`` in the cut's units (LSB 1/16),
-because σ² = 40.96 U² = 4,096/100 U². The engine squares only the worst ρ
-and compares exactly, with no rounding::
+The worst hit is the one with the largest ``|t|``, the lowest layer winning
+a tie. Its χ² contribution is ``t² × 25 / 2^16`` in the cut's units (LSB
+1/16), because σ² = 40.96 U² = 4,096/100 U². The engine squares only the
+worst t and compares exactly, with no rounding::
 
-    outlier = ρ_worst² × 25 > chi2_cut × 2^16
+    outlier = t_worst² × 25 > chi2_cut × 2^16
 
-If the worst hit is an outlier and fewer than three refits have run, its
-terms are subtracted from A and g, its layer is marked dropped, and the
-solve runs again. A drop that leaves fewer than six hits ends the fit with
+If the worst hit is an outlier and fewer than three refits have run, the
+engine first tries a swap (below). Without a swap, the hit's terms are
+subtracted from A and g, its layer is marked dropped, and the solve runs
+again. A drop that leaves fewer than six hits ends the fit with
 FLAG_FEW_HITS. An outlier after the third refit ends it with FLAG_CHI2 and
-nothing more is dropped.
+nothing more is dropped or swapped.
+
+Swap
+~~~~
+
+A layer with a second hit in its window is usually a stereo layer where the
+seed, which is known to about 0.4 mm there, picked the wrong one of two. The
+fit without the layer predicts it to about 0.12 mm, and that prediction comes
+almost for free as the *deleted residual* ``ρ / (1 − η)``. The engine tries
+a swap when the worst hit is an outlier, its layer l has not been swapped
+yet, and the candidate has another hit word on l (any slot j other than the
+one in use, with layer field l). It forms::
+
+    D   = rnd(t_worst × w_l, 14)
+    e_j = r_j − r_l + D                 for every other slot j on layer l
+
+Here r_l is the residual of the hit in use. D and e_j are 21-bit values and
+are neither rounded nor saturated further. The slot with the smallest
+``|e_j|`` is taken, the lower slot winning a tie. If ``|e_j| < |D|``, the
+hit is swapped: the terms of the old hit are subtracted from A and g, the
+terms of the new hit (with ``r = r_j``) are added, the layer is marked
+swapped, and the solve runs again. Otherwise the layer is dropped as above,
+and D goes unused.
+
+A swap counts as a refit, so a candidate still has at most three refits of
+either kind. A layer is swapped at most once, and a swapped layer can be
+dropped in a later pass. After a swap the accumulators equal those of a fit
+that had chosen the new hit from the start.
+
+For example, take a candidate whose seed x0 is 0.9 mm off, with a true u hit
+on layer 5 and a second hit 1.2 mm from it. Against the seed the second hit
+is 0.3 mm away and the true one 0.9 mm, so the second is chosen. The first
+fit gives it the largest ``|t|``, D is about 1.2 mm and e of the true hit is
+close to zero, so the engine swaps, and the refit equals the fit of the
+candidate without the second hit. This case and the lone u hit above are
+unit tests, and five of their checks fail on the raw-residual arithmetic.
 
 χ² and the record
 ~~~~~~~~~~~~~~~~~
@@ -322,8 +425,9 @@ by the outlier loop ([23:12]). Flags other than the one shown are zero, and
 a fitted track has no flag. The candidate number is ``{link, index}`` from the
 header and the event field is the header's event number [11:0]. In the
 result message, the hit identifier of each layer is that of the kept hit if
-the layer is in the layers-used mask, and zero otherwise. The mask is the
-same as layers kept.
+the layer is in the layers-used mask, and zero otherwise. On a swapped layer
+the kept hit is the one swapped in. The mask is the same as layers kept.
+Swaps are not reported in the record.
 
 Registers
 ---------
@@ -331,14 +435,18 @@ Registers
 ==============  ========  ===========  ========  ===============================
 register        width     LSB          default   meaning
 ==============  ========  ===========  ========  ===============================
-chi2_cut        u16       1/16         144       9.0, largest χ² of a kept hit
+chi2_cut        u16       1/16         144       9.0, largest studentized χ² of a kept hit
 pivot_floor     u16       2^-16        2,048     1/32, smallest pivot accepted
 ==============  ========  ===========  ========  ===============================
 
 Both defaults were fixed from the geometry before any acceptance sample was
-generated. A cut of 9 keeps a hit whose contribution is within 3 σ. On clean
-12-hit tracks it drops a good hit from 0.38 % of candidates (accuracy run
-below).
+generated, and the change to studentized residuals kept them. A cut of 9
+keeps a hit whose studentized residual is within 3 σ, whatever its layer.
+On clean 12-hit tracks it drops a good hit from 3.0 % of candidates (3,041
+in the accuracy run below), about the 12 × 0.27 % that a 3 σ cut on twelve
+residuals of unit spread gives. The raw residuals of the earlier arithmetic
+dropped one from 0.38 %, because their spread was below σ. The acceptance
+section of the event model gives the scan of chi2_cut.
 
 A pivot d_j is the information on parameter j once the earlier parameters
 are eliminated, in units of one hit. The floor of 1/32 therefore flags a fit
@@ -353,32 +461,40 @@ that passes the floor is 4.2, a quarter of the range of L (unit test).
 Multiplier slots
 ----------------
 
-All products are 18 × 18 and take one slot. The worst case is 12 hits on 12
-layers with three refits, the dropped hits being x hits, whose residual
-costs one product less.
+All products are 18 × 18 and take one slot. The model finds the worst case
+by trying every split of twelve hit words into x layers, stereo layers and
+second hits, with every order of three drops and swaps
+(``worst_case_products``). It is 12 hits on 12 layers with three refits that
+drop x hits, whose residual costs one product less. A swap costs 9 products
+against 4 for a drop, but its second hit word takes the place of a layer,
+which costs at least 20.
 
 ==================================  ======================  =========
 step                                products                worst case
 ==================================  ======================  =========
 seed y                              2                       2
 prediction                          3 a layer, +1 stereo    42
-stereo hit to x units               1 a stereo hit          6
+stereo hit to x units               1 a stereo hit word     6
 accumulation                        4 a hit                 48
 solve (factor 30, reciprocals 10,   65 a pass               260
 forward 10, diagonal 5, back 10)
 fit residuals and worst square      2 an x hit, 3 a stereo  112
                                     hit, +1 a pass
+studentized residuals               1 a kept hit a pass     42
 χ² sum                              1 a kept hit            9
 downdates                           4 a drop                12
+swaps                               9 a swap                0
 output y0 and ty                    2                       2
-total                                                       493
+total                                                       535
 ==================================  ======================  =========
 
-Eight multipliers therefore need at least 62 cycles of issue per candidate,
+Eight multipliers therefore need at least 67 cycles of issue per candidate,
 against 150 cycles in the design and 180 at most. The dependent chain is the
 tighter bound. With three-cycle products and one cycle an adder stage, one
-solve is about 170 cycles deep and a candidate with three refits about 770
-cycles, so six contexts give one candidate about every 128 cycles. These are
+solve is about 170 cycles deep, a pass of residuals 16 and a swap 10, and a
+candidate with three refits about 800 cycles, so six contexts give one
+candidate about every 133 cycles. λ and w depend only on the mask, so they
+are formed while the solve runs and add nothing to the chain. These are
 estimates from the accuracy program, not from a schedule.
 
 Field table
@@ -398,7 +514,8 @@ Accuracy
 --------
 
 The accuracy program fits clean candidates in this arithmetic and in double
-precision with the same hit choice, cut, floor and outlier loop, and checks
+precision with the same hit choice, leverage table, cut, floor and outlier
+loop, and checks
 the double fit against a plain least-squares fit on the same hits. Each
 candidate has 12 hits smeared by 0.1 mm and rounded to U, and a seed smeared
 around the truth by 0.25 mm (a), 0.25 mm (b), 0.5 mm (c), 3 mm (y0) and 3 mm
@@ -411,11 +528,11 @@ Run ``accuracy --count 100000 --seed 1``:
 =====  ========  =============  ==================  ===================
 par    σ (mm)    within 0.1 σ   Δ at 99.9 %         record within 0.1 σ
 =====  ========  =============  ==================  ===================
-a      0.0484    99.992 %       0.035 σ             99.992 %
-b      0.0543    99.992 %       0.031 σ             99.992 %
-c      0.1226    99.992 %       0.032 σ             99.992 %
-y0     0.4671    99.992 %       0.033 σ             99.989 %
-ty     0.8406    99.992 %       0.029 σ             99.992 %
+a      0.0484    99.923 %       0.039 σ             99.923 %
+b      0.0544    99.923 %       0.035 σ             99.923 %
+c      0.1226    99.923 %       0.035 σ             99.923 %
+y0     0.4671    99.923 %       0.037 σ             99.920 %
+ty     0.8406    99.923 %       0.032 σ             99.923 %
 =====  ========  =============  ==================  ===================
 
 Here Δ is the size of the difference between the fixed-point parameter
@@ -423,23 +540,29 @@ Here Δ is the size of the difference between the fixed-point parameter
 column judges the record fields as sent, with their own LSBs. The program
 exits non-zero if either column misses the bar.
 
-Every parameter meets the bar of 99.9 %. The 0.008 % that miss are 8
-candidates on which a hit's χ² sits so close to the cut that the two fits
-drop different hits. The double fit agrees with the plain fit to 3 × 10^-12 σ.
-A longer run, ``accuracy --count 1000000 --seed 2``, gives 99.991 % within
-0.1 σ for every parameter and at most 0.036 σ at the 99.9th percentile (run
-before the record LSBs were set, so it does not judge the record fields).
+Every parameter meets the bar of 99.9 %, but the margin is thin. Almost
+all of the 0.077 % that miss are the 77 candidates on which the two fits end
+differently, because the worst t sits so close to the cut that rounding
+decides which side it falls on. They count as outside the bar. The
+studentized cut drops a hit eight times as often as the raw one did, so
+about ten times as many candidates sit near it (8 with raw residuals). The
+double fit agrees with the plain fit to 3 × 10^-12 σ. A longer run,
+``accuracy --count 1000000 --seed 2``, gives 99.922 % within 0.1 σ for every
+parameter (777 candidates end differently) and at most 0.037 σ at the
+99.9th percentile, and 99.920 % for the record's y0, the lowest of the
+record fields.
 
 The check does fail when the arithmetic is wrong. With the Newton step
-removed from the reciprocal unit, the 100,000-candidate run finds 98.55 %
-within 0.1 σ for a and 99.69 % for c, and the program exits non-zero.
+removed from the reciprocal unit, a 100,000-candidate run of the raw-residual
+arithmetic found 98.55 % within 0.1 σ for a and 99.69 % for c, and the
+program exited non-zero.
 
 The record's LSBs follow from the same run. With every field at 1 U, the
 record's a and b came out within 0.1 σ on only 62 % and 70 % of candidates,
 because their errors are 3.1 U and 3.5 U and rounding alone moved them by up
 to 0.16 σ. At 1/256 mm they keep the bar, and y0 and ty, with errors of
 30 U and 54 U, lose nothing at 1/16 mm. The margin is thinnest on c and y0
-(0.087 σ and 0.089 σ at the 99.9th percentile).
+(0.091 σ and 0.093 σ at the 99.9th percentile).
 
 DPI entry
 ---------
@@ -452,6 +575,8 @@ The engine testbench calls the model through the model's DPI library::
         output longint unsigned record[4], output int unsigned hit_ids[12],
         output int unsigned layers_used);
     import "DPI-C" function longint unsigned fit_dpi_table_entry(input int unsigned region);
+    import "DPI-C" function int unsigned fit_dpi_leverage_entry(input int unsigned address);
+    import "DPI-C" function int unsigned fit_dpi_leverage_weight(input int unsigned index);
 
 ===============  =========================================================
 argument         meaning
@@ -466,5 +591,7 @@ layers_used      one bit a layer, as in beat 4 of the result message
 ===============  =========================================================
 
 ``fit_dpi_table_entry`` returns the table content above for an 11-bit
-region. The commit timestamp of the result message comes from the engine,
+region. ``fit_dpi_leverage_entry`` returns LEV at an address of 0 to 575
+(zero above), and ``fit_dpi_leverage_weight`` returns W of an index, which
+is limited to 248. The commit timestamp of the result message comes from the engine,
 not from the model.

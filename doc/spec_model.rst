@@ -341,58 +341,114 @@ requirements list stereo ambiguity apart from noise. They are printed with
 the other figures.
 
 The results below are from ``make acceptance`` with the fit's register
-defaults (chi2_cut 144, pivot_floor 2048) and share_frac 8, on 5,170 events
-with 200,068 candidates.
+defaults (chi2_cut 144, pivot_floor 2048) and share_frac 8. We tuned the
+outlier loop on seed 1 only. Seed 2 was not run until the arithmetic was
+fixed, so its column is a check on a sample that the tuning never saw
+(``build/model/acceptance --seed 2``).
 
-==============================  =========  ========  ======
-Figure                          Result     Bar       Status
-==============================  =========  ========  ======
-injected noise hits removed     90.40 %    ≥ 95 %    missed
-good hits lost                  2.64 %     ≤ 2 %     missed
-ghosts removed                  98.94 %    ≥ 90 %    met
-true tracks lost                1.76 %     ≤ 1 %     missed
-==============================  =========  ========  ======
+==============================  ==============  ==============  ========  ======
+Figure                          Seed 1          Seed 2          Bar       Status
+==============================  ==============  ==============  ========  ======
+injected noise hits removed     95.71 %         95.67 %         ≥ 95 %    met
+good hits lost                  0.84 %          0.82 %          ≤ 2 %     met
+ghosts removed                  99.79 %         99.73 %         ≥ 90 %    met
+true tracks lost                0.26 %          0.24 %          ≤ 1 %     met
+==============================  ==============  ==============  ========  ======
 
-The same run prints the figures behind the misses::
+The seed 1 run (5,170 events, 200,068 candidates) also prints::
 
-   flagged candidates: 12016 (chi2 10498, few hits 661, pivot 857)
-   extra stereo hits removed: 89.968% of 107742, with the noise hits: 90.126%
-   short clones removed: 98.404% of 14224, half-and-half removed: 100.000% of 7178, flagged by the fit: 8741
-   noise hits used by distance from the true hit: 84.5% of 2303 within 0.5 mm, 32.5% of 3143 at 0.5 to 1 mm, 5.3% of 56312 beyond
-   noise hits used beyond 1 mm on stereo layers: 2843
-   good hits lost in flagged candidates: 30955 of 51418
-   true tracks lost with the primary flagged: 3109, removed as a ghost: 0, kept: 31
+   flagged candidates: 9154 (chi2 7484, few hits 666, pivot 1004)
+   extra stereo hits removed: 93.474% of 107742, with the noise hits: 94.288%
+   noise hits used by distance from the true hit: 75.0% of 2303 within 0.5 mm, 13.9% of 3143 at 0.5 to 1 mm, 0.9% of 56312 beyond
+   noise hits used beyond 1 mm on stereo layers: 432
+   good hits lost in flagged candidates: 3922 of 16312
+   layers swapped in primaries: 5081, to the true hit: 4873
+   leverage table against exact, mean |error| on the last fit's layers: 0.0013 with 11 or 12, 0.0033 with 10, 0.0094 with fewer
+   true tracks lost with the primary flagged: 436, removed as a ghost: 0, kept: 23
 
-Three bars are missed, and the causes are in the fit's outlier loop rather
-than in the ghost stage. Noise hits within 1 mm of the true hit stay under
-the cut because the fit is pulled toward them, which accounts for about
-2,970 of the 5,927 noise hits used. Almost all of the others sit on stereo
-layers (2,843 of about 2,960 beyond 1 mm). There the y parameters absorb the wrong hit,
-the largest χ² contribution then falls on a good hit, and that hit is
-dropped instead. After three such refits the candidate is flagged and all
-its hits are lost, which gives 60 % of the good hits lost and every lost
-true track (3,109 of 3,140 have a flagged primary). The ghost stage never
-removed a true track in this run.
+The noise bar has the least margin, and most of what is left cannot be
+removed by any cut. Noise is spread evenly over ±10 mm, so 5 % of it is the
+noise within about ±0.6 mm of the true hit (the true hit's own 0.25 mm
+channel is empty). A 3 σ studentized cut catches half of the noise hits at
+about 0.4 mm from the true hit on x layers and 0.5 mm on stereo layers, and
+75 % of the noise within 0.5 mm stays in the track. Those 1,730 hits are two
+thirds of the 2,651 used. Most of the 487 used beyond 1 mm sit on stereo
+layers of fits whose pattern leaves y with little or no redundancy (one
+stereo hit in a station, or only two stations with stereo hits). Their
+leverage is high there, and the fit follows them.
 
-The only cut that moves these figures is chi2_cut. The rates above were kept
-and only chi2_cut was changed in these runs (``build/model/acceptance
---chi2-cut N``, same sample):
+Outlier loop
+~~~~~~~~~~~~
+
+The fit used to compare raw residuals, and the figures on seed 1 were
+90.40 % noise removed, 2.64 % good hits lost, 98.94 % ghosts removed and
+1.76 % true tracks lost. A raw residual shrinks with its hit's leverage, and
+stereo hits have the largest leverage, so a wrong stereo hit moved ys and
+tys toward itself and the worst residual fell on a good x hit. That hit was
+dropped, the wrong one stayed, and after three refits the candidate was
+flagged with all its hits. Flagged primaries held 30,955 of the 51,418 good
+hits lost and 3,109 of the 3,140 lost tracks, and no chi2_cut from 100 to
+576 met all four bars.
+
+We tried the changes below on seed 1, one at a time, each with chi2_cut 144.
+Only the last row is in the repository. The others came from variants of
+``fit_fixed`` that are not kept, so they cannot be run again from a
+checkout.
+
+===============================================  ======  =========  =======  =======
+outlier test                                     noise   good hits  ghosts   tracks
+===============================================  ======  =========  =======  =======
+raw residuals (before)                           90.40   2.64       98.94    1.76
+exact leverage, no swap                          95.68   1.06       99.70    0.22
+exact leverage, swap                             95.74   0.82       99.78    0.24
+one leverage a layer, no swap                    94.27   1.32       99.57    0.44
+one leverage a layer, swap                       94.38   1.13       99.66    0.48
+one leverage a layer and missing layers, swap    95.26   0.97       99.73    0.36
+station patterns, swap, choice after every fit   95.68   0.92       99.75    0.44
+station patterns, swap only to a passing hit     95.66   0.83       99.79    0.25
+station patterns, swap (this arithmetic)         95.71   0.84       99.79    0.26
+===============================================  ======  =========  =======  =======
+
+The columns are the four figures in percent (noise removed, good hits lost,
+ghosts removed, true tracks lost). "One leverage a layer" takes it from the
+12-layer fit, and "and missing layers" adds one correction term for each
+missing layer.
+
+Leverage from one constant a layer misses the noise bar, because more than
+half of the primary candidates lack a layer (the finder gives up an x layer
+for every extra stereo hit over twelve words) and leverage moves a lot with
+the pattern. One correction term a missing layer is exact for one missing
+layer only. The station-pattern table of the fit arithmetic section is exact
+when one station is incomplete, comes within 0.01 of the exact leverage on
+average elsewhere, and gives nearly the figures of the exact leverage. The
+swap takes another hit of the worst layer when it lies nearer the
+prediction without that layer. With exact leverage it cuts the good hits
+lost by about a fifth, and 96 % of its swaps go to the true hit. Choosing again on every layer after
+each fit used up refits and flagged more candidates, and allowing a swap
+only to a hit that passes the cut gained nothing, so neither was kept.
+
+The cut was scanned with the final arithmetic on seed 1
+(``build/model/acceptance --chi2-cut N``):
 
 =========  ==============  ===============  ==============  =================
 chi2_cut   noise removed   good hits lost   ghosts removed  true tracks lost
 =========  ==============  ===============  ==============  =================
-100        91.82 %         3.07 %           98.81 %         2.05 %
-144        90.40 %         2.64 %           98.94 %         1.76 %
-256        87.48 %         2.15 %           99.11 %         1.27 %
-400        84.77 %         1.82 %           99.29 %         0.92 %
-576        82.22 %         1.56 %           99.45 %         0.64 %
+81         96.68 %         2.49 %           99.73 %         0.35 %
+100        96.35 %         1.61 %           99.77 %         0.31 %
+121        96.05 %         1.11 %           99.78 %         0.28 %
+144        95.71 %         0.84 %           99.79 %         0.26 %
+169        95.34 %         0.70 %           99.82 %         0.24 %
+196        95.02 %         0.64 %           99.82 %         0.23 %
+256        94.30 %         0.60 %           99.83 %         0.21 %
 =========  ==============  ===============  ==============  =================
 
-No value meets all four bars, so we keep the fit's default of 144.
-Runs with share_frac of 4, 6, 10 and 12 changed the ghosts removed by at
-most 0.6 % and the true tracks lost by at most one track, so share_frac
-stays at 8. The half-and-half ghosts are all flagged by the fit in this
-sample, so the ghost stage's share of the ghost bar comes from the short
+Every cut from 100 to 196 meets all four bars, and 144 (a 3 σ studentized
+residual) sits in the middle of that range, so the default stays. The
+pivot floor was not changed. Runs of the raw-residual fit with share_frac
+of 4, 6, 10 and 12 changed the ghosts removed by at most 0.6 % and the true
+tracks lost by at most one track, so share_frac stays at 8. These were not
+repeated with this arithmetic. The half-and-half ghosts are all flagged by
+the fit, so the ghost stage's share of the ghost bar comes from the short
 clones alone.
 
 These figures hold for the fit model they were run with, and ``make

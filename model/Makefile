@@ -1,6 +1,8 @@
 # Bit-exact model: library, programs, unit tests and the DPI library
 
 BUILD ?= ../build/model
+# One spelling of every object path, so the dependency files always match
+override BUILD := $(abspath $(BUILD))
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 CXXFLAGS += -fPIC -MMD -MP -I.

@@ -1,4 +1,5 @@
 // Acceptance bars for noise, good hits, ghosts and true tracks on a mixed sample
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -62,6 +63,9 @@ int main(int argc, char** argv) {
   Count near_noise[3];  // used noise hits within 0.5 mm, 0.5 to 1 mm, beyond
   uint64_t far_used_stereo = 0;
   uint64_t good_lost_flagged = 0;
+  uint64_t swaps = 0, swaps_to_good = 0;
+  double leverage_error[3] = {};  // 11 or 12 layers, 10, 9 or fewer
+  uint64_t leverage_count[3] = {};
 
   while (candidates < want) {
     Event e = gen.next();
@@ -96,6 +100,29 @@ int main(int argc, char** argv) {
         }
 
         if (truth.origin == Origin::kPrimary) {
+          const word_t entry = field_entry(region_index(cand.seed.tx, cand.seed.ty));
+          const FixedFit f = fit_fixed(dispatch_words(cand), entry, settings.chi2_cut, settings.pivot_floor);
+          for (int l = 0; l < kLayers; ++l)
+            if (f.layers_swapped >> l & 1) {
+              ++swaps;
+              swaps_to_good += f.slot[l] >= 0 && truth.kinds[size_t(f.slot[l])] == HitKind::kGood;
+            }
+
+          // table leverage against the exact one on the layers of the last fit
+          if (r.is_track()) {
+            const int n = __builtin_popcount(r.layers);
+            const int bin = n >= 11 ? 0 : (n == 10 ? 1 : 2);
+            const std::array<double, kLayers> exact = leverage_exact(r.layers, entry_k(entry) / 65536.0);
+            for (int l = 0; l < kLayers; ++l) {
+              if (!(r.layers >> l & 1)) continue;
+              unsigned index = 0;
+              for (int station = 0; station < 3; ++station)
+                index += leverage_entry(l, station, r.layers >> (4 * station) & 15);
+              leverage_error[bin] += std::fabs(index / 256.0 - exact[l]);
+              leverage_count[bin]++;
+            }
+          }
+
           track_has_primary[size_t(truth.track)] = true;
           primary_state[size_t(truth.track)] = !r.is_track() ? 1 : (kept[n] ? 3 : 2);
           for (size_t h = 0; h < cand.hits.size(); ++h) {
@@ -162,6 +189,13 @@ int main(int argc, char** argv) {
   std::printf("noise hits used beyond 1 mm on stereo layers: %llu\n", (unsigned long long)far_used_stereo);
   std::printf("good hits lost in flagged candidates: %llu of %llu\n", (unsigned long long)good_lost_flagged,
               (unsigned long long)good.hit);
+  std::printf("layers swapped in primaries: %llu, to the true hit: %llu\n", (unsigned long long)swaps,
+              (unsigned long long)swaps_to_good);
+  std::printf("leverage table against exact, mean |error| on the last fit's layers: %.4f with 11 or 12, %.4f with 10, "
+              "%.4f with fewer\n",
+              leverage_error[0] / double(leverage_count[0] ? leverage_count[0] : 1),
+              leverage_error[1] / double(leverage_count[1] ? leverage_count[1] : 1),
+              leverage_error[2] / double(leverage_count[2] ? leverage_count[2] : 1));
   std::printf("true tracks lost with the primary flagged: %llu, removed as a ghost: %llu, kept: %llu\n",
               (unsigned long long)lost_by[1], (unsigned long long)lost_by[2], (unsigned long long)lost_by[3]);
 

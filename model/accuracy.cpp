@@ -81,10 +81,10 @@ unsigned chain_cycles() {
   constexpr unsigned reciprocal = 2 + 2 * (product + add);
   constexpr unsigned column = product + 2 * add + reciprocal + product + add;
   constexpr unsigned solve = kParams * column + 3 * kParams * (product + 2 * add);
-  constexpr unsigned pass = product + 2 * add + 4 * add + product + add;
-  constexpr unsigned downdate = product + add;
+  constexpr unsigned pass = product + 2 * add + product + 4 * add + product + add;
+  constexpr unsigned swap = product + 2 * add + product + 2 * add;
   constexpr unsigned front = 3 * (product + add) + 2 * (product + add) + 4 * add;
-  return front + (kMaxRefits + 1) * (solve + pass) + kMaxRefits * downdate;
+  return front + (kMaxRefits + 1) * (solve + pass) + kMaxRefits * swap;
 }
 
 }  // namespace
@@ -172,9 +172,9 @@ int main(int argc, char** argv) {
 
   const ProductBudget b = worst_case_products();
   std::printf("\nworst-case multiplier slots per candidate: %u (prediction %u, accumulate %u, solves %u, "
-              "residuals %u, chi2 %u, downdates %u, output %u); most seen here %u\n",
-              b.total, b.prediction, b.accumulate, b.solves, b.residuals, b.chi2_sum, b.downdates, b.output,
-              max_products);
+              "residuals %u, studentized %u, chi2 %u, downdates %u, swaps %u, output %u); most seen here %u\n",
+              b.total, b.prediction, b.accumulate, b.solves, b.residuals, b.student, b.chi2_sum, b.downdates, b.swaps,
+              b.output, max_products);
   const unsigned chain = chain_cycles();
   const unsigned slots_bound = (b.total + 7) / 8;
   const unsigned context_bound = (chain + 5) / 6;

@@ -37,6 +37,7 @@ struct FixedFit {
   unsigned hit_count = 0;       // from the header
   unsigned layers_kept = 0;     // layers in the last fit, or at the flag
   unsigned layers_dropped = 0;  // dropped by the outlier loop
+  unsigned layers_swapped = 0;  // another hit of the layer swapped in by the outlier loop
   int refits = 0;
   std::array<int, kLayers> slot{};  // hit slot used on each layer, -1 for none
   std::array<unsigned, kLayers> ids{};
@@ -59,6 +60,7 @@ struct DoubleFit {
   bool fitted = false;
   unsigned layers_kept = 0;
   unsigned layers_dropped = 0;
+  unsigned layers_swapped = 0;
   int refits = 0;
   std::array<int, kLayers> slot{};
   std::array<double, kParams> param{};  // LSB 1/64 mm
@@ -66,7 +68,7 @@ struct DoubleFit {
   double chi2 = 0;
 };
 
-// The engine's algorithm in double precision: same hit choice, cut, floor and outlier loop
+// The engine's algorithm in double precision: same hit choice, leverage table, cut, floor and outlier loop
 DoubleFit fit_double(const CandidateWords& words, word_t table_entry, unsigned chi2_cut = kChi2CutDefault,
                      unsigned pivot_floor = kPivotFloorDefault);
 
@@ -76,7 +78,7 @@ std::array<double, kParams> fit_plain(const CandidateWords& words, word_t table_
 
 // Worst-case multiplier products of one candidate, by step
 struct ProductBudget {
-  unsigned prediction, accumulate, solves, residuals, chi2_sum, downdates, output, total;
+  unsigned prediction, accumulate, solves, residuals, student, chi2_sum, downdates, swaps, output, total;
 };
 ProductBudget worst_case_products();
 

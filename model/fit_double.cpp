@@ -67,15 +67,19 @@ DoubleFit fit_double(const CandidateWords& words, word_t table_entry, unsigned c
 
   // residuals against the seed in x units, smallest |r| kept on each layer
   std::array<double, kLayers> r{};
+  std::array<double, kMaxHits> slot_residual{};
+  std::array<int, kMaxHits> slot_layer{};
   for (unsigned i = 0; i < slots; ++i) {
     const word_t w = words[4 + i];
     const int layer = int(bits(w, 35, 32));
+    slot_layer[i] = layer;
     if (layer >= kLayers) continue;
     const Vector h = row(layer, k);
     const double m = double(sbits(w, 17, 0));
     const double mx = h[3] != 0 ? m / std::cos(kAlpha) : m;
     const double predict = x0 + tx * h[1] + c * h[2] + h[3] * kTan * (y0 + ty * h[1]);
     const double ri = mx - predict;
+    slot_residual[i] = ri;
     if (f.slot[layer] < 0 || std::fabs(ri) < std::fabs(r[layer])) {
       f.slot[layer] = int(i);
       r[layer] = ri;
@@ -113,16 +117,21 @@ DoubleFit fit_double(const CandidateWords& words, word_t table_entry, unsigned c
     delta = substitute(lower, pivots, g);
     f.refits = pass;
 
+    // studentized residuals with the engine's leverage table and weights
     int worst_layer = -1;
     double worst = -1, chi2 = 0;
+    std::array<double, kLayers> rho{}, weight{};
     for (int l = 0; l < kLayers; ++l) {
       if (!(mask >> l & 1)) continue;
       const Vector h = row(l, k);
-      double rho = r[l];
-      for (int i = 0; i < kParams; ++i) rho -= h[i] * delta[i];
-      chi2 += rho * rho / (kSigmaUnits * kSigmaUnits);
-      if (std::fabs(rho) > worst) {
-        worst = std::fabs(rho);
+      rho[l] = r[l];
+      for (int i = 0; i < kParams; ++i) rho[l] -= h[i] * delta[i];
+      chi2 += rho[l] * rho[l] / (kSigmaUnits * kSigmaUnits);
+      unsigned index = 0;
+      for (int station = 0; station < 3; ++station) index += leverage_entry(l, station, mask >> (4 * station) & 15);
+      weight[l] = leverage_weight(index) / 16384.0;
+      if (std::fabs(rho[l] * weight[l]) > worst) {
+        worst = std::fabs(rho[l] * weight[l]);
         worst_layer = l;
       }
     }
@@ -133,8 +142,31 @@ DoubleFit fit_double(const CandidateWords& words, word_t table_entry, unsigned c
       if (outlier) f.flags = kFlagChi2;
       break;
     }
-    mask &= ~(1u << worst_layer);
-    f.layers_dropped |= 1u << worst_layer;
+
+    // swap, as in the engine
+    const int l = worst_layer;
+    if (!(f.layers_swapped >> l & 1)) {
+      const double deleted = rho[l] * weight[l] * weight[l];
+      int pick = -1;
+      double nearest = std::fabs(deleted);
+      for (unsigned i = 0; i < slots; ++i) {
+        if (int(i) == f.slot[l] || slot_layer[i] != l) continue;
+        const double distance = std::fabs(slot_residual[i] - r[l] + deleted);
+        if (distance < nearest) {
+          nearest = distance;
+          pick = int(i);
+        }
+      }
+      if (pick >= 0) {
+        f.slot[l] = pick;
+        r[l] = slot_residual[pick];
+        f.layers_swapped |= 1u << l;
+        continue;
+      }
+    }
+
+    mask &= ~(1u << l);
+    f.layers_dropped |= 1u << l;
     if (unsigned(__builtin_popcount(mask)) < kFitMinHits) {
       f.flags = kFlagFewHits;
       break;

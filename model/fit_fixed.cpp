@@ -149,6 +149,13 @@ bool solve(const Accumulators& acc, int64_t pivot_floor, std::array<int32_t, kPa
   return true;
 }
 
+// Leverage sum of a kept layer from the three station patterns, limited to the weight table
+unsigned leverage_index(unsigned mask, int layer) {
+  unsigned sum = 0;
+  for (int station = 0; station < 3; ++station) sum += leverage_entry(layer, station, mask >> (4 * station) & 15);
+  return sum > kLeverageIndexMax ? kLeverageIndexMax : sum;
+}
+
 // Fit residual, LSB 2^-5 U
 int64_t fit_residual(const LayerConst& lc, const LayerState& ls, const std::array<int32_t, kParams>& delta,
                      Multiplier& mul) {
@@ -218,6 +225,7 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
 
   // residuals and hit choice, smallest |r| on each layer, earlier slot on a tie
   std::array<int64_t, kLayers> best{};
+  std::array<int32_t, kMaxHits> slot_residual{};
   for (unsigned i = 0; i < slots; ++i) {
     const word_t w = words[4 + i];
     const unsigned layer = unsigned(bits(w, 35, 32));
@@ -226,6 +234,7 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
     int64_t mx = m << 5;
     if (layers[layer].stereo != 0) mx += round_shift(mul(m, kSecMinusOne), 20);
     const int64_t r = saturate(mx - state[layer].predict, 18);
+    slot_residual[i] = int32_t(r);
     if (f.slot[layer] < 0 || magnitude(r) < best[layer]) {
       f.slot[layer] = int(i);
       best[layer] = magnitude(r);
@@ -250,18 +259,21 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
       }
       f.refits = pass;
 
+      // studentized residuals, largest |t| is the worst hit
       int worst_layer = -1;
       int64_t worst = -1;
-      std::array<int64_t, kLayers> rho{};
+      std::array<int64_t, kLayers> rho{}, student{}, weight{};
       for (int l = 0; l < kLayers; ++l) {
         if (!(mask >> l & 1)) continue;
         rho[l] = fit_residual(layers[l], state[l], f.delta, mul);
-        if (magnitude(rho[l]) > worst) {
-          worst = magnitude(rho[l]);
+        weight[l] = leverage_weight(leverage_index(mask, l));
+        student[l] = saturate(round_shift(mul(rho[l], weight[l]), 14), 18);
+        if (magnitude(student[l]) > worst) {
+          worst = magnitude(student[l]);
           worst_layer = l;
         }
       }
-      const int64_t worst_sq = mul(rho[worst_layer], rho[worst_layer]);
+      const int64_t worst_sq = mul(student[worst_layer], student[worst_layer]);
       const bool outlier = worst_sq * 25 > (int64_t(chi2_cut) << 16);
 
       if (!outlier || pass == kMaxRefits) {
@@ -274,9 +286,38 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
         break;
       }
 
-      add(acc, contribution(layers[worst_layer], state[worst_layer], mul), -1);
-      mask &= ~(1u << worst_layer);
-      f.layers_dropped |= 1u << worst_layer;
+      // swap in another hit of the worst layer if it sits nearer the prediction without this hit
+      const int l = worst_layer;
+      int pick = -1;
+      if (!(f.layers_swapped >> l & 1)) {
+        bool other = false;
+        for (unsigned i = 0; i < slots; ++i)
+          other |= int(i) != f.slot[l] && unsigned(bits(words[4 + i], 35, 32)) == unsigned(l);
+        if (other) {
+          const int64_t deleted = round_shift(mul(student[l], weight[l]), 14);
+          int64_t nearest = magnitude(deleted);
+          for (unsigned i = 0; i < slots; ++i) {
+            if (int(i) == f.slot[l] || unsigned(bits(words[4 + i], 35, 32)) != unsigned(l)) continue;
+            const int64_t distance = magnitude(checked(slot_residual[i] - state[l].residual + deleted, 21));
+            if (distance < nearest) {
+              nearest = distance;
+              pick = int(i);
+            }
+          }
+        }
+      }
+      if (pick >= 0) {
+        add(acc, contribution(layers[l], state[l], mul), -1);
+        f.slot[l] = pick;
+        state[l].residual = slot_residual[pick];
+        add(acc, contribution(layers[l], state[l], mul), 1);
+        f.layers_swapped |= 1u << l;
+        continue;
+      }
+
+      add(acc, contribution(layers[l], state[l], mul), -1);
+      mask &= ~(1u << l);
+      f.layers_dropped |= 1u << l;
       if (unsigned(__builtin_popcount(mask)) < kFitMinHits) {
         f.flags = kFlagFewHits;
         break;
@@ -315,20 +356,69 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
 
 namespace trkfit {
 
-// Twelve hits on twelve layers, three refits, dropping x hits first because stereo residuals cost more
+namespace {
+
+struct Tally {
+  unsigned residuals = 0, student = 0, downdates = 0, swaps = 0, total = 0;
+};
+
+// Most products from this pass to the last, with x and s layers kept, of which ax and as still have an
+// unswapped second hit
+Tally worst_steps(int pass, unsigned x, unsigned s, unsigned ax, unsigned as) {
+  Tally here;
+  here.residuals = 2 * x + 3 * s + 1;
+  here.student = x + s;
+  if (pass == kMaxRefits) {
+    here.total = here.residuals + here.student + x + s;
+    return here;
+  }
+  Tally best;
+  auto consider = [&](Tally next, unsigned downdates, unsigned swaps) {
+    next.residuals += here.residuals;
+    next.student += here.student;
+    next.downdates += downdates;
+    next.swaps += swaps;
+    next.total += here.residuals + here.student + downdates + swaps;
+    if (next.total > best.total) best = next;
+  };
+  const unsigned kept = x + s;
+  if (kept > kFitMinHits) {
+    if (x > ax) consider(worst_steps(pass + 1, x - 1, s, ax, as), 4, 0);
+    if (s > as) consider(worst_steps(pass + 1, x, s - 1, ax, as), 4, 0);
+    if (ax > 0) consider(worst_steps(pass + 1, x - 1, s, ax - 1, as), 4, 1);
+    if (as > 0) consider(worst_steps(pass + 1, x, s - 1, ax, as - 1), 4, 1);
+  }
+  if (ax > 0) consider(worst_steps(pass + 1, x, s, ax - 1, as), 0, 9);
+  if (as > 0) consider(worst_steps(pass + 1, x, s, ax, as - 1), 0, 9);
+  return best;
+}
+
+}  // namespace
+
+// Every split of twelve hit words into x layers, stereo layers and second hits, three refits of any kind
 ProductBudget worst_case_products() {
-  constexpr unsigned x_layers = 6, stereo_layers = 6;
   constexpr unsigned per_solve = 10 + 10 + 10 + 2 * kParams + 10 + kParams + 10;
-  ProductBudget b{};
-  b.prediction = 2 + 3 * (x_layers + stereo_layers) + stereo_layers + stereo_layers;
-  b.accumulate = 4 * (x_layers + stereo_layers);
-  b.solves = (kMaxRefits + 1) * per_solve;
-  for (int pass = 0; pass <= kMaxRefits; ++pass) b.residuals += 2 * (x_layers - pass) + 3 * stereo_layers + 1;
-  b.chi2_sum = x_layers + stereo_layers - kMaxRefits;
-  b.downdates = 4 * kMaxRefits;
-  b.output = 2;
-  b.total = b.prediction + b.accumulate + b.solves + b.residuals + b.chi2_sum + b.downdates + b.output;
-  return b;
+  ProductBudget worst{};
+  for (unsigned x = 0; x <= 6; ++x)
+    for (unsigned s = 0; s <= 6; ++s)
+      for (unsigned ax = 0; ax <= x; ++ax)
+        for (unsigned as = 0; as <= s; ++as) {
+          if (x + s < kFitMinHits || x + s + ax + as > unsigned(kMaxHits)) continue;
+          ProductBudget b{};
+          b.prediction = 2 + 3 * (x + s) + s + (s + as);
+          b.accumulate = 4 * (x + s);
+          b.solves = (kMaxRefits + 1) * per_solve;
+          const Tally t = worst_steps(0, x, s, ax, as);
+          b.residuals = t.residuals;
+          b.student = t.student;
+          b.downdates = t.downdates;
+          b.swaps = t.swaps;
+          b.chi2_sum = t.total - t.residuals - t.student - t.downdates - t.swaps;
+          b.output = 2;
+          b.total = b.prediction + b.accumulate + b.solves + t.total + b.output;
+          if (b.total > worst.total) worst = b;
+        }
+  return worst;
 }
 
 }  // namespace trkfit

@@ -37,6 +37,19 @@ constexpr int32_t kSecMinusOne = 128172;  // (1/cos 5deg - 1) * 2^25
 constexpr int32_t kTanAlpha = 91739;      // tan 5deg * 2^20
 constexpr int32_t kCotAlpha = 93635;      // 1/tan 5deg * 2^13
 
+// Leverage table of the outlier test: one u8 entry (LSB 2^-8) per layer, station and station pattern
+constexpr double kLeverageK = -0.28;           // k of the table, near the centre of the field table's range
+constexpr int kLeverageEntries = kLayers * 3 * 16;
+constexpr unsigned kLeverageIndexMax = 248;    // 31/32, keeps the weight inside 18 bits
+
+// Hat-matrix diagonal of the fit on the layers of mask, zero outside it
+std::array<double, kLayers> leverage_exact(unsigned mask, double k);
+unsigned leverage_entry(int layer, int station, unsigned pattern);
+inline unsigned leverage_address(int layer, int station, unsigned pattern) {
+  return unsigned((layer * 3 + station) * 16) + (pattern & 15);
+}
+int32_t leverage_weight(unsigned index);        // 2^14 / sqrt(1 - index/256), index 0 to 248
+
 // Field table: k as a smooth function of the region's slope bins
 double field_k(unsigned region);
 word_t field_entry(unsigned region);          // [35:18] k LSB 2^-16, [17:0] q/p coefficient, zero

@@ -19,4 +19,13 @@ void fit_dpi_candidate(const unsigned long long* words, unsigned long long table
 
 // import "DPI-C" function longint unsigned fit_dpi_table_entry(input int unsigned region);
 unsigned long long fit_dpi_table_entry(unsigned int region) { return field_entry(region & (kTableEntries - 1)); }
+
+// import "DPI-C" function int unsigned fit_dpi_leverage_entry(input int unsigned address);
+unsigned int fit_dpi_leverage_entry(unsigned int address) {
+  if (address >= unsigned(kLeverageEntries)) return 0;
+  return leverage_entry(int(address / 48), int(address / 16 % 3), address % 16);
+}
+
+// import "DPI-C" function int unsigned fit_dpi_leverage_weight(input int unsigned index);
+unsigned int fit_dpi_leverage_weight(unsigned int index) { return unsigned(leverage_weight(index)); }
 }

@@ -1,4 +1,5 @@
 // Unit tests of the fixed-point fit
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <vector>
@@ -220,6 +221,102 @@ void test_pivot() {
   CHECK(normal.fitted);
 }
 
+// Leverage table against the exact hat matrix at the table's k
+void test_leverage_table() {
+  const std::array<double, kLayers> full = leverage_exact(0xFFF, kLeverageK);
+  double sum = 0;
+  bool full_ok = true, others_zero = true;
+  for (int l = 0; l < kLayers; ++l) {
+    sum += full[l];
+    full_ok = full_ok && std::fabs(leverage_entry(l, l / 4, 15) - 256.0 * full[l]) <= 0.5;
+    for (int station = 0; station < 3; ++station)
+      if (station != l / 4) others_zero = others_zero && leverage_entry(l, station, 15) == 0;
+  }
+  CHECK(std::fabs(sum - kParams) < 1e-9);
+  CHECK(full_ok && others_zero);
+  CHECK(leverage_entry(0, 0, 15) == 105 && leverage_entry(1, 0, 15) == 171 && leverage_entry(5, 1, 15) == 105);
+  CHECK(leverage_entry(5, 0, 0) == 93 && leverage_entry(1, 0, 0xD) == 0);
+
+  // exact where one station is incomplete, close where the ten or more layers of a fit lie anywhere
+  bool one_station = true;
+  double worst10 = 0, worst11 = 0;
+  for (unsigned mask = 0; mask < (1u << kLayers); ++mask) {
+    const int n = __builtin_popcount(mask);
+    if (n < 10) continue;
+    const std::array<double, kLayers> h = leverage_exact(mask, kLeverageK);
+    int incomplete = 0;
+    for (int station = 0; station < 3; ++station) incomplete += (mask >> (4 * station) & 15) != 15;
+    for (int l = 0; l < kLayers; ++l) {
+      if (!(mask >> l & 1)) continue;
+      unsigned index = 0;
+      for (int station = 0; station < 3; ++station) index += leverage_entry(l, station, mask >> (4 * station) & 15);
+      const double error = std::fabs(index / 256.0 - h[l]);
+      if (incomplete <= 1) one_station = one_station && error <= 1.0 / 256;
+      (n == 10 ? worst10 : worst11) = std::max(n == 10 ? worst10 : worst11, error);
+    }
+  }
+  CHECK(one_station);
+
+  // no entry sits near a rounding step, so the table does not depend on how the doubles were formed
+  double nearest = 1.0;
+  for (int station = 0; station < 3; ++station)
+    for (unsigned p = 0; p < 16; ++p) {
+      const std::array<double, kLayers> h =
+          leverage_exact((0xFFFu & ~(0xFu << (4 * station))) | (p << (4 * station)), kLeverageK);
+      for (int l = 0; l < kLayers; ++l) {
+        const double v = 256.0 * (l / 4 == station ? h[l] : h[l] - full[l]);
+        nearest = std::min(nearest, std::fabs(v - std::floor(v) - 0.5));
+      }
+    }
+  CHECK(nearest > 0.003);
+  CHECK(worst11 < 0.005 && worst10 < 0.1);
+  std::printf("leverage table: worst error %.4f with 11 or 12 layers, %.4f with 10\n", worst11, worst10);
+
+  // weights
+  CHECK(leverage_weight(0) == 16384 && leverage_weight(128) == 23170 && leverage_weight(kLeverageIndexMax) == 92682);
+  CHECK(leverage_weight(255) == leverage_weight(kLeverageIndexMax));
+  bool rising = true;
+  for (unsigned i = 1; i <= kLeverageIndexMax; ++i) rising = rising && leverage_weight(i) > leverage_weight(i - 1);
+  CHECK(rising && leverage_weight(kLeverageIndexMax) < (1 << 17));
+}
+
+// Stereo outliers: the seed picks the wrong hit of two, or a lone stereo hit is off
+void test_stereo_outliers() {
+  const Track t = example_track();
+  const Seed seed = seed_near(t, 0.9, 0.0, 0.0, 0.0, 0.0);
+  const word_t entry = entry_for(seed);
+  Track tk = t;
+  tk.k = entry_k(entry) / 65536.0;
+  const unsigned eleven = 0x7FF;
+
+  // the wrong hit sits nearer the seed, is chosen, and is swapped for the true hit after the first fit
+  const CandidateWords ambiguous = make_candidate(tk, seed, eleven, {{5, 1.2, 999}});
+  const FixedFit swapped = fit_fixed(ambiguous, entry);
+  CHECK(swapped.fitted);
+  CHECK(swapped.layers_swapped == 1u << 5 && swapped.layers_dropped == 0 && swapped.refits == 1);
+  CHECK(swapped.ids[5] == 105);
+  const FixedFit clean = fit_fixed(make_candidate(tk, seed, eleven), entry);
+  CHECK(clean.fitted && clean.layers_dropped == 0 && clean.layers_swapped == 0);
+  CHECK(swapped.record[1] == clean.record[1] && swapped.record[2] == clean.record[2] &&
+        swapped.record[3] == clean.record[3]);
+  const DoubleFit twin = fit_double(ambiguous, entry);
+  CHECK(twin.fitted && twin.layers_swapped == 1u << 5 && twin.slot[5] == swapped.slot[5]);
+
+  // the other hit lies farther from the prediction without the layer's hit, so the layer is dropped
+  const CandidateWords both_bad = make_candidate(tk, seed, eleven, {{5, -2.5, 999}}, {{5, 2.0, 0}});
+  const FixedFit dropped = fit_fixed(both_bad, entry);
+  CHECK(dropped.fitted);
+  CHECK(dropped.layers_dropped == 1u << 5 && dropped.layers_swapped == 0);
+  CHECK(bits(dropped.record[0], 27, 24) == 10);
+
+  // a lone u hit 1.5 mm off beside the missing layer 11 is dropped, where the raw residual dropped layer 8
+  const FixedFit lone = fit_fixed(make_candidate(tk, seed, eleven, {}, {{9, 1.5, 0}}), entry);
+  CHECK(lone.fitted);
+  CHECK(lone.layers_dropped == 1u << 9 && lone.refits == 1);
+  std::printf("stereo outliers: swapped 0x%03x, dropped 0x%03x and 0x%03x\n", swapped.layers_swapped,
+              dropped.layers_dropped, lone.layers_dropped);
+}
+
 // Exact LDL^T over every pattern of six or more layers: L stays well inside its 18-bit range
 void test_factor_range() {
   double worst = 0;
@@ -277,6 +374,8 @@ int main() {
   test_minimum_hits();
   test_pivot();
   test_factor_range();
+  test_leverage_table();
+  test_stereo_outliers();
   test_comparison_catches_corruption();
   return check::summary();
 }
