@@ -34,6 +34,68 @@ module cand_buffer import trkfit_pkg::*; (
   // status
   output logic [9:0]  occupancy [N_LINKS],
   output logic        timeout_pulse,
-  output logic        overflow_pulse       // a word arrived with its partition full
+  output logic        overflow_pulse,      // a word arrived with its partition full
+  output logic [11:0] reset_discards       // candidates dropped by the last reset
 );
+
+  logic        head_ready   [N_LINKS];
+  logic        head_expired [N_LINKS];
+  tstamp_t     head_age     [N_LINKS];
+  tstamp_t     head_stamp   [N_LINKS];
+  logic [8:0]  head_slot    [N_LINKS];
+  logic        pop          [N_LINKS];
+  beat_t       read_data    [N_LINKS];
+  logic        receiving    [N_LINKS];
+  logic        overflow     [N_LINKS];
+  logic [11:0] read_addr;
+  logic [1:0]  in_flight;
+
+  for (genvar link = 0; link < N_LINKS; link++) begin : g_part
+    buf_partition u_part (
+      .clk, .rst, .now,
+      .link_word(link_word[link]), .link_valid(link_valid[link]), .link_ready(link_ready[link]),
+      .link_locked(link_locked[link]), .throttle_req(throttle_req[link]),
+      .eoe_word(eoe_word[link]), .eoe_time(eoe_time[link]),
+      .eoe_valid(eoe_valid[link]), .eoe_ready(eoe_ready[link]),
+      .head_ready(head_ready[link]), .head_expired(head_expired[link]),
+      .head_age(head_age[link]), .head_stamp(head_stamp[link]), .head_slot(head_slot[link]),
+      .pop(pop[link]),
+      .read_addr, .read_data(read_data[link]),
+      .occupancy(occupancy[link]), .receiving(receiving[link]), .overflow(overflow[link])
+    );
+  end
+
+  logic [N_ENGINES-1:0] dispatch_valid;
+  logic                 timeout_valid;
+
+  buf_dispatch u_dispatch (
+    .clk, .rst,
+    .head_ready, .head_expired, .head_age, .head_stamp, .head_slot, .pop,
+    .read_addr, .read_data,
+    .engine_free, .disp_data, .disp_tstamp, .disp_first, .disp_valid(dispatch_valid),
+    .tmo_data, .tmo_valid(timeout_valid), .tmo_last, .tmo_ready,
+    .timeout_pulse, .in_flight
+  );
+
+  assign disp_valid = rst ? '0 : dispatch_valid;
+  assign tmo_valid  = timeout_valid && !rst;
+
+  assign overflow_pulse = overflow[0] || overflow[1] || overflow[2] || overflow[3];
+
+  // Count what the reset throws away on its first cycle. The register
+  // itself is never reset, so the figure stays readable afterwards.
+  logic        rst_q;
+  logic [11:0] held_now;
+
+  always_comb begin
+    held_now = 12'(in_flight);
+    for (int link = 0; link < N_LINKS; link++)
+      held_now = held_now + 12'(occupancy[link]) + 12'(receiving[link]);
+  end
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst && !rst_q) reset_discards <= held_now;
+  end
+
 endmodule

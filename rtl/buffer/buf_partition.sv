@@ -1,0 +1,250 @@
+// One link's partition of the candidate buffer.
+// Candidates are written word by word into the tail slot of a 512-slot
+// circular queue and become visible, stamped with `now`, when their last
+// word is written. End-of-event words bypass the queue through a one-word
+// holding register. An expiry scanner walks the committed slots in order and
+// marks each one expired once its age reaches the dispatch deadline.
+module buf_partition import trkfit_pkg::*; (
+  input  logic        clk,
+  input  logic        rst,
+  input  tstamp_t     now,
+
+  input  word_t       link_word,
+  input  logic        link_valid,
+  output logic        link_ready,
+  input  logic        link_locked,
+  output logic        throttle_req,
+
+  output word_t       eoe_word,
+  output tstamp_t     eoe_time,
+  output logic        eoe_valid,
+  input  logic        eoe_ready,
+
+  output logic        head_ready,
+  output logic        head_expired,
+  output tstamp_t     head_age,
+  output tstamp_t     head_stamp,
+  output logic [8:0]  head_slot,
+  input  logic        pop,
+
+  input  logic [11:0] read_addr,
+  output beat_t       read_data,
+
+  output logic [9:0]  occupancy,
+  output logic        receiving,
+  output logic        overflow
+);
+
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_HEAD = 2'd1;
+  localparam logic [1:0] TAG_SCAN = 2'd2;
+
+  logic [9:0] count;
+  logic [8:0] tail;
+  logic       in_cand;
+  logic [4:0] words_left;
+  logic [4:0] position;
+  logic [1:0] seeds;
+  logic       commit_pending;
+  logic       eoe_hold;
+
+  // word decode
+  logic is_header, is_eoe, slot_free, accept;
+  logic take_header, take_body, take_eoe, last_word;
+
+  assign is_header = link_word[35:34] == KIND_CAND;
+  assign is_eoe    = link_word[35:34] == KIND_EOE;
+  assign slot_free = (count + 10'(commit_pending)) < 10'(PART_SLOTS);
+
+  always_comb begin
+    link_ready = 1'b0;
+    if (!rst) begin
+      if (in_cand)        link_ready = 1'b1;
+      else if (is_eoe)    link_ready = !eoe_hold;
+      else if (is_header) link_ready = slot_free;
+      else                link_ready = 1'b1;
+    end
+  end
+
+  assign accept      = link_valid && link_ready;
+  assign take_header = accept && !in_cand && is_header;
+  assign take_body   = accept && in_cand;
+  assign take_eoe    = accept && !in_cand && is_eoe;
+  assign last_word   = (take_header && hdr_seeds(link_word) == 2'd0 && hdr_hits(link_word) == 4'd0)
+                    || (take_body && words_left == 5'd1);
+
+  // write side
+  logic        write_enable;
+  logic [11:0] write_addr;
+  logic        write_odd;
+  word_t       write_word;
+  tstamp_t     commit_stamp;
+  logic [8:0]  commit_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail           <= '0;
+      in_cand        <= 1'b0;
+      words_left     <= '0;
+      position       <= '0;
+      seeds          <= '0;
+      write_enable   <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      write_enable   <= 1'b0;
+      commit_pending <= last_word;
+
+      if (take_header) begin
+        write_enable <= 1'b1;
+        write_addr   <= {tail, 3'd0};
+        write_odd    <= 1'b0;
+        write_word   <= link_word;
+        seeds        <= hdr_seeds(link_word);
+        words_left   <= 5'(hdr_seeds(link_word)) + 5'(hdr_hits(link_word));
+        position     <= (hdr_seeds(link_word) == 2'd0) ? 5'd4 : 5'd1;
+        in_cand      <= !last_word;
+      end
+
+      if (take_body) begin
+        // Hit words past the sixteenth slot word are dropped.
+        write_enable <= !position[4];
+        write_addr   <= {tail, position[3:1]};
+        write_odd    <= position[0];
+        write_word   <= link_word;
+        words_left   <= words_left - 5'd1;
+        if (position < 5'd4 && position[1:0] == seeds) position <= 5'd4;
+        else if (!position[4])                         position <= position + 5'd1;
+        if (last_word) in_cand <= 1'b0;
+      end
+
+      if (last_word) begin
+        commit_slot  <= tail;
+        commit_stamp <= now;
+        tail         <= tail + 9'd1;
+      end
+    end
+  end
+
+  // slot columns, even words high
+  logic [35:0] column_high, column_low;
+
+  buf_ram #(.WIDTH(36), .DEPTH(4096)) u_high (
+    .clk, .write_enable(write_enable && !write_odd), .write_addr, .write_data(write_word),
+    .read_addr, .read_data(column_high)
+  );
+  buf_ram #(.WIDTH(36), .DEPTH(4096)) u_low (
+    .clk, .write_enable(write_enable && write_odd), .write_addr, .write_data(write_word),
+    .read_addr, .read_data(column_low)
+  );
+  // Register the slot before the partition mux, so EBR clock-to-out and
+  // the mux do not share a cycle.
+  always_ff @(posedge clk) read_data <= {column_high, column_low};
+
+  // commit stamps
+  logic [1:0] stamp_tag;
+  logic [8:0] stamp_read_addr;
+  tstamp_t    stamp_data;
+  logic [9:0] expired;
+  logic       scan_ok;
+  tstamp_t    scan_stamp;
+  logic       head_ok, head_ok_q;
+  tstamp_t    head_ts;
+
+  buf_ram #(.WIDTH(TSTAMP_W), .DEPTH(PART_SLOTS)) u_stamp (
+    .clk, .write_enable(commit_pending), .write_addr(commit_slot), .write_data(commit_stamp),
+    .read_addr(stamp_read_addr), .read_data(stamp_data)
+  );
+
+  logic want_head, want_scan, advance;
+
+  assign want_head = count != 10'd0 && !head_ok && stamp_tag != TAG_HEAD;
+  assign want_scan = expired < count && !scan_ok && stamp_tag != TAG_SCAN;
+  assign stamp_read_addr = want_head ? head_slot : head_slot + expired[8:0];
+
+  // Expiry is sticky: once a slot has been seen at the deadline its age is
+  // never computed again, so a wait longer than the 2^20-cycle wrap still
+  // counts as expired.
+  assign advance = scan_ok && (now - scan_stamp) >= tstamp_t'(DISPATCH_DEADLINE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count     <= '0;
+      head_slot <= '0;
+      head_ok   <= 1'b0;
+      head_ok_q <= 1'b0;
+      expired   <= '0;
+      scan_ok   <= 1'b0;
+      stamp_tag <= TAG_NONE;
+    end else begin
+      count <= count + 10'(commit_pending) - 10'(pop);
+
+      if (pop) stamp_tag <= TAG_NONE;
+      else if (want_head) stamp_tag <= TAG_HEAD;
+      else if (want_scan) stamp_tag <= TAG_SCAN;
+      else stamp_tag <= TAG_NONE;
+
+      if (stamp_tag == TAG_HEAD) begin
+        head_ts <= stamp_data;
+        head_ok <= 1'b1;
+      end
+      if (stamp_tag == TAG_SCAN && !(pop && expired == 10'd0)) begin
+        scan_stamp <= stamp_data;
+        scan_ok    <= 1'b1;
+      end
+
+      if (pop) begin
+        head_slot <= head_slot + 9'd1;
+        head_ok   <= 1'b0;
+        if (expired != 10'd0) expired <= expired - 10'd1 + 10'(advance);
+        else                  scan_ok <= 1'b0;
+        if (advance) scan_ok <= 1'b0;
+      end else if (advance) begin
+        expired <= expired + 10'd1;
+        scan_ok <= 1'b0;
+      end
+
+      head_ok_q <= head_ok && !pop;
+    end
+  end
+
+  always_ff @(posedge clk) head_age <= now - head_ts;
+
+  assign head_stamp   = head_ts;
+  assign head_ready   = head_ok && head_ok_q && expired == 10'd0
+                     && head_age < tstamp_t'(DISPATCH_DEADLINE);
+  assign head_expired = head_ok && expired != 10'd0;
+
+  // end-of-event bypass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eoe_hold <= 1'b0;
+    end else begin
+      if (eoe_hold && eoe_ready) eoe_hold <= 1'b0;
+      if (take_eoe) begin
+        eoe_hold <= 1'b1;
+        eoe_word <= link_word;
+        eoe_time <= now;
+      end
+    end
+  end
+  assign eoe_valid = eoe_hold && !rst;
+
+  // throttle with hysteresis
+  logic throttle;
+  always_ff @(posedge clk) begin
+    if (rst) throttle <= 1'b0;
+    else if (count > 10'(THROTTLE_ON)) throttle <= 1'b1;
+    else if (count < 10'(THROTTLE_OFF)) throttle <= 1'b0;
+  end
+  assign throttle_req = throttle && link_locked;
+
+  // one overflow per word held back
+  logic held, held_q;
+  assign held = !rst && link_valid && !in_cand && is_header && !slot_free;
+  always_ff @(posedge clk) held_q <= held;
+  assign overflow = held && !held_q;
+
+  assign occupancy = count;
+  assign receiving = in_cand;
+
+endmodule

@@ -1,0 +1,26 @@
+// Dual-port RAM: port A reads or writes, port B reads
+module merge_ram #(
+  parameter int WIDTH = 18,
+  parameter int DEPTH = 1024
+) (
+  input  logic                     clk,
+  input  logic [$clog2(DEPTH)-1:0] addr_a,
+  input  logic                     write_a,
+  input  logic [WIDTH-1:0]         data_a,
+  output logic [WIDTH-1:0]         q_a,
+  input  logic [$clog2(DEPTH)-1:0] addr_b,
+  output logic [WIDTH-1:0]         q_b
+);
+
+  // Callers never read an address in the cycle it is written, so we let
+  // the tools drop the collision bypass.
+  (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (write_a) mem[addr_a] <= data_a;
+    q_a <= mem[addr_a];
+  end
+
+  always_ff @(posedge clk) q_b <= mem[addr_b];
+
+endmodule
