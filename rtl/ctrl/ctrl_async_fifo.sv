@@ -1,0 +1,114 @@
+// Gray-pointer asynchronous FIFO with a commit point on the write side.
+// Words reach the reader only after wr_commit, and a write-side reset or wr_rollback
+// drops the words written since the last commit. Pointers and memory are never cleared,
+// so committed words survive a reset of either side. The published write pointer steps
+// by one per write clock toward the commit point, so its Gray code changes one bit at a time.
+// The writer must check wr_free, because a write into a full FIFO is not blocked here.
+module ctrl_async_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst,
+  input  logic                wr_en,
+  input  logic [WIDTH-1:0]    wr_data,
+  input  logic                wr_commit,     // also covers a word written in the same cycle
+  input  logic                wr_rollback,
+  output logic [DEPTH_LOG2:0] wr_free,
+
+  input  logic                rd_clk,
+  input  logic                rd_rst,
+  input  logic                rd_ready,
+  output logic                rd_valid,
+  output logic [WIDTH-1:0]    rd_data,
+  output logic [DEPTH_LOG2:0] rd_avail
+);
+
+  localparam int P = DEPTH_LOG2 + 1;
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [P-1:0] to_gray(logic [P-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  // every bit is its own reduction, so the decode is a tree rather than a ripple
+  function automatic logic [P-1:0] from_gray(logic [P-1:0] g);
+    logic [P-1:0] b;
+    for (int i = 0; i < P; i++)
+      b[i] = ^(g >> i);
+    return b;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [P-1:0] rd_ptr = '0;
+  logic [P-1:0] rd_ptr_gray = '0;
+
+  // write side
+  logic [P-1:0] wr_ptr = '0;
+  logic [P-1:0] wr_done = '0;
+  logic [P-1:0] wr_pub = '0;
+  logic [P-1:0] wr_pub_gray = '0;
+  logic [P-1:0] rd_gray_sync;
+  logic [P-1:0] rd_seen = '0;
+  logic [P-1:0] free = '0;
+  logic [P-1:0] free_keep;
+  logic [P-1:0] free_back;
+  logic         write;
+
+  ctrl_sync #(.WIDTH(P)) u_rd_ptr_sync (.clk(wr_clk), .d(rd_ptr_gray), .q(rd_gray_sync));
+
+  // Free space is registered from the decoded read pointer of the cycle before, so it is
+  // exact for our own writes and at most two cycles pessimistic about the reader's.
+  // The write enable only borrows into the last subtraction, to keep it off long paths.
+  assign write     = wr_en && !wr_rst;
+  assign free_keep = P'(DEPTH) - (wr_ptr - rd_seen);
+  assign free_back = P'(DEPTH) - (wr_done - rd_seen);
+  assign wr_free   = free;
+
+  always_ff @(posedge wr_clk)
+    if (write)
+      mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk) begin
+    rd_seen <= from_gray(rd_gray_sync);
+    if (wr_rst || wr_rollback) begin
+      wr_ptr <= wr_done;
+      free   <= free_back;
+    end else begin
+      wr_ptr <= wr_ptr + P'(write);
+      free   <= free_keep - P'(write);
+      if (wr_commit)
+        wr_done <= wr_ptr + P'(write);
+    end
+
+    if (wr_pub != wr_done)
+      wr_pub <= wr_pub + 1'b1;
+    wr_pub_gray <= to_gray(wr_pub);
+  end
+
+  // read side
+  logic [P-1:0] wr_gray_sync;
+  logic [P-1:0] wr_seen = '0;
+  logic [P-1:0] rd_next;
+  logic [WIDTH-1:0] rd_word;
+
+  ctrl_sync #(.WIDTH(P)) u_wr_ptr_sync (.clk(rd_clk), .d(wr_pub_gray), .q(wr_gray_sync));
+
+  always_ff @(posedge rd_clk)
+    wr_seen <= from_gray(wr_gray_sync);
+
+  assign rd_avail = wr_seen - rd_ptr;
+  assign rd_valid = wr_seen != rd_ptr && !rd_rst;
+  assign rd_next  = rd_ptr + P'(rd_valid && rd_ready);
+
+  // Read at the next pointer every cycle, so rd_data always holds the word at rd_ptr.
+  // A word is in memory two write clocks before the pointer that counts it is published.
+  always_ff @(posedge rd_clk) begin
+    rd_ptr      <= rd_next;
+    rd_ptr_gray <= to_gray(rd_next);
+    rd_word     <= mem[rd_next[DEPTH_LOG2-1:0]];
+  end
+
+  assign rd_data = rd_word;
+
+endmodule

@@ -1,0 +1,111 @@
+// Event counters of the fit_clk pulse bus, read from ctrl_clk.
+// The 32-bit totals sit in a small RAM that a scanner visits one counter per cycle,
+// adding the six-bit pre-count gathered since the last visit. A ctrl_clk read asks for
+// one counter over a four-phase handshake and receives the total written on its next visit.
+module ctrl_counters (
+  input  logic        fit_clk,
+  input  logic [31:0] stat_pulse,
+  input  logic        clear_start,
+  output logic        clear_busy,
+
+  input  logic        ctrl_clk,
+  input  logic        ctrl_rst,
+  input  logic        read_start,
+  input  logic [4:0]  read_index,
+  output logic        read_ready,
+  output logic        read_done,
+  output logic [31:0] read_value
+);
+
+  // fit side scan
+  logic [31:0] totals [32];
+  logic [31:0][5:0] pre = '0;
+  logic [4:0]  scan = '0;
+  logic [4:0]  scan_index = '0;
+  logic [5:0]  pre_taken = '0;
+  logic [31:0] total_read;
+  logic [31:0] total_next;
+  logic [5:0]  clear_left = '0;
+
+  always_ff @(posedge fit_clk) begin
+    scan       <= scan + 1'b1;
+    scan_index <= scan;
+    pre_taken  <= pre[scan];
+    total_read <= totals[scan];
+    for (int i = 0; i < 32; i++)
+      pre[i] <= (5'(i) == scan) ? 6'(stat_pulse[i]) : pre[i] + 6'(stat_pulse[i]);
+  end
+
+  assign total_next = (clear_left != 0) ? '0 : total_read + 32'(pre_taken);
+
+  always_ff @(posedge fit_clk)
+    totals[scan_index] <= total_next;
+
+  always_ff @(posedge fit_clk) begin
+    if (clear_start)
+      clear_left <= 6'd32;
+    else if (clear_left != 0)
+      clear_left <= clear_left - 1'b1;
+  end
+
+  assign clear_busy = clear_left != 0;
+
+  // fit side of the read handshake
+  logic        request = 1'b0;
+  logic        request_seen;
+  logic [4:0]  hold_index;
+  logic        ack = 1'b0;
+  logic [31:0] snapshot = '0;
+
+  ctrl_sync u_request_sync (.clk(fit_clk), .d(request), .q(request_seen));
+
+  always_ff @(posedge fit_clk) begin
+    if (!request_seen) begin
+      ack <= 1'b0;
+    end else if (!ack && scan_index == hold_index) begin
+      snapshot <= total_next;
+      ack      <= 1'b1;
+    end
+  end
+
+  // ctrl side of the read handshake
+  typedef enum logic [1:0] {IDLE, ARM, WAIT_ACK, WAIT_DROP} side_t;
+
+  side_t state = IDLE;
+  logic  ack_seen;
+
+  ctrl_sync u_ack_sync (.clk(ctrl_clk), .d(ack), .q(ack_seen));
+
+  assign read_ready = state == IDLE && !ack_seen;
+
+  always_ff @(posedge ctrl_clk) begin
+    read_done <= 1'b0;
+    if (ctrl_rst) begin
+      state   <= IDLE;
+      request <= 1'b0;
+    end else begin
+      case (state)
+        IDLE:
+          if (read_start && read_ready) begin
+            hold_index <= read_index;
+            state      <= ARM;
+          end
+        ARM: begin
+          request <= 1'b1;
+          state   <= WAIT_ACK;
+        end
+        WAIT_ACK:
+          if (ack_seen) begin
+            read_value <= snapshot;
+            read_done  <= 1'b1;
+            request    <= 1'b0;
+            state      <= WAIT_DROP;
+          end
+        WAIT_DROP:
+          if (!ack_seen)
+            state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
