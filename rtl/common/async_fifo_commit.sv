@@ -1,4 +1,11 @@
 // Asynchronous FIFO with commit and rollback on both sides
+//
+// Each side keeps a working pointer and a commit pointer. Only the commit
+// pointers cross, and each crosses through a published copy that steps by
+// one word a cycle toward it, so its Gray code changes by one bit between
+// samples. Pointers hold their value through either side's reset (a reset
+// rolls the working pointer back to the commit pointer) and start from
+// their power-up value, so committed words survive a reset of either side.
 module async_fifo_commit #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9
@@ -11,6 +18,7 @@ module async_fifo_commit #(
   output logic [DEPTH_LOG2:0] wr_free,    // free words, from the read side's committed pointer
   input  logic             wr_commit,     // words written so far become visible
   input  logic             wr_rollback,   // words since the last commit are discarded
+  output logic [DEPTH_LOG2-1:0] wr_addr,  // address the next write goes to
 
   input  logic             rd_clk,
   input  logic             rd_rst,        // synchronous to rd_clk; rolls back to the read commit point
@@ -18,6 +26,92 @@ module async_fifo_commit #(
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,      // rd_data holds the next word
   input  logic             rd_commit,     // words read so far are released
-  input  logic             rd_rollback    // read pointer returns to the last read commit
+  input  logic             rd_rollback,   // read pointer returns to the last read commit
+  output logic [DEPTH_LOG2:0] rd_avail,   // committed words not yet read
+  output logic [DEPTH_LOG2-1:0] rd_base   // address of the first word after the read commit
 );
+
+  localparam int PW = DEPTH_LOG2 + 1;
+  localparam logic [PW-1:0] DEPTH = PW'(1) << DEPTH_LOG2;
+
+  logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+
+  // Published commit pointers
+  logic [PW-1:0] wr_pub = '0;
+  logic [PW-1:0] rd_pub = '0;
+
+  // Write side
+  logic [PW-1:0] wr_ptr = '0;
+  logic [PW-1:0] wr_cmt = '0;
+  logic [PW-1:0] rd_seen;
+  logic          wr_take;
+
+  assign wr_free = PW'(DEPTH - (wr_ptr - rd_seen));
+  assign wr_full = wr_rst || (wr_free == '0);
+  assign wr_take = wr_en && !wr_full;
+  assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst || wr_rollback) begin
+      wr_ptr <= wr_cmt;
+    end else begin
+      if (wr_take) wr_ptr <= wr_ptr + 1'b1;
+      if (wr_commit) wr_cmt <= wr_ptr + PW'(wr_take);
+    end
+
+    if (wr_pub != wr_cmt) wr_pub <= wr_pub + 1'b1;
+  end
+
+  sync_gray #(.WIDTH(PW)) u_rd_to_wr (
+    .src_clk(rd_clk), .src_count(rd_pub),
+    .dst_clk(wr_clk), .dst_count(rd_seen)
+  );
+
+  // Read side
+  logic [PW-1:0] rd_ptr = '0;    // next word to hand out
+  logic [PW-1:0] rd_fetch = '0;  // next word to fetch into rd_data
+  logic [PW-1:0] rd_cmt = '0;
+  logic [PW-1:0] wr_seen;
+  logic          rd_take;
+  logic          fetch;
+  logic          out_full = 1'b0;
+
+  sync_gray #(.WIDTH(PW)) u_wr_to_rd (
+    .src_clk(wr_clk), .src_count(wr_pub),
+    .dst_clk(rd_clk), .dst_count(wr_seen)
+  );
+
+  assign rd_valid = out_full && !rd_rst;
+  assign rd_take  = rd_en && rd_valid;
+  assign rd_avail = wr_seen - rd_ptr;
+  assign rd_base  = rd_cmt[DEPTH_LOG2-1:0];
+  assign fetch    = (rd_fetch != wr_seen) && (!out_full || rd_take);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch && !rd_rst && !rd_rollback) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst || rd_rollback) begin
+      rd_ptr   <= rd_cmt;
+      rd_fetch <= rd_cmt;
+      out_full <= 1'b0;
+    end else begin
+      if (rd_take) rd_ptr <= rd_ptr + 1'b1;
+      if (fetch) begin
+        rd_fetch <= rd_fetch + 1'b1;
+        out_full <= 1'b1;
+      end else if (rd_take) begin
+        out_full <= 1'b0;
+      end
+      if (rd_commit) rd_cmt <= rd_ptr + PW'(rd_take);
+    end
+
+    if (rd_pub != rd_cmt) rd_pub <= rd_pub + 1'b1;
+  end
+
 endmodule

@@ -1,0 +1,44 @@
+# Input links and output link: lint, and synthesis with place and route of one receiver alone
+
+LINKS_BUILD := build/links
+LINKS_COMMON := rtl/pkg/trkfit_pkg.sv rtl/common/async_fifo_commit.sv rtl/common/crc32_d32.sv \
+  rtl/common/enc8b10b.sv $(sort $(wildcard rtl/common/sync_*.sv))
+LINKS_RX := $(LINKS_COMMON) rtl/common/dec8b10b.sv $(sort $(wildcard rtl/link/link_*.sv))
+LINKS_TX := $(LINKS_COMMON) rtl/outlink/out_link.sv $(sort $(wildcard rtl/outlink/outlink_*.sv))
+LINKS_RX_PRIMS := $(addprefix sim/prims/,DELAYF.sv IDDRX2F.sv ECLKSYNCB.sv CLKDIVF.sv ECLKBRIDGECS.sv)
+LINKS_TX_PRIMS := $(addprefix sim/prims/,DELAYF.sv ODDRX2F.sv)
+LINKS_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
+LINKS_VERILATOR := verilator --lint-only -Wall --timing --timescale 1ns/1ps rtl/link/link_lint.vlt
+
+.PHONY: links-lint links-synth links-ooc
+
+links-lint:
+	@mkdir -p $(LINKS_BUILD)
+	$(LINKS_VERILATOR) --top-module link_rx $(LINKS_RX) $(LINKS_RX_PRIMS)
+	$(LINKS_VERILATOR) --top-module out_link $(LINKS_TX) $(LINKS_TX_PRIMS)
+	iverilog -g2012 -o $(LINKS_BUILD)/link_rx.vvp -s link_rx $(LINKS_RX) $(LINKS_RX_PRIMS)
+	iverilog -g2012 -o $(LINKS_BUILD)/out_link.vvp -s out_link $(LINKS_TX) $(LINKS_TX_PRIMS)
+
+TEST_TARGETS += links-lint
+
+# The receiver is placed without its I/O cells, which need pins, so the
+# unit run alone is link_core; the output link is synthesized only
+$(LINKS_BUILD)/link_core.json: $(LINKS_RX)
+	@mkdir -p $(LINKS_BUILD)
+	TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/link_core_yosys.log \
+	  -p "read_slang $(LINKS_RX) --top link_core; synth_ecp5 -top link_core -json $@; tee -q -o $(LINKS_BUILD)/link_core_stat.txt stat"
+
+$(LINKS_BUILD)/out_link.json: $(LINKS_TX)
+	@mkdir -p $(LINKS_BUILD)
+	TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/out_link_yosys.log \
+	  -p "read_slang $(LINKS_CELLS) $(LINKS_TX) --top out_link; synth_ecp5 -top out_link -json $@; tee -q -o $(LINKS_BUILD)/out_link_stat.txt stat"
+
+links-synth: $(LINKS_BUILD)/link_core.json $(LINKS_BUILD)/out_link.json
+
+# rx_sclk 150 MHz and fit_clk 90 MHz, each with a third of margin
+links-ooc: $(LINKS_BUILD)/link_core.json
+	printf 'ctx.addClock("rx_sclk", 200)\nctx.addClock("fit_clk", 120)\n' > $(LINKS_BUILD)/ooc_clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
+	  --json $< --pre-pack $(LINKS_BUILD)/ooc_clocks.py \
+	  --report $(LINKS_BUILD)/link_core_ooc.json --log $(LINKS_BUILD)/link_core_ooc.log > /dev/null 2>&1
+	grep -E "Total LUT4s|Total DFFs|DP16KD:|Max frequency" $(LINKS_BUILD)/link_core_ooc.log
