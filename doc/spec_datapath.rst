@@ -168,19 +168,76 @@ header.
 Event merger
 ------------
 
-A core state machine owns the event window and performs one operation at a
-time: an end-of-event word, a result message, or an event check. A scanner
-reads a copy of each event's timing fields, one event a cycle, and asks the
-core for a check when a deadline, the skew allowance or a lock loss may
-change that event. A result is compared with the stored records of its event
-two a cycle, which gives its share bits and its place in the event's rank
-list. A closed event goes to the close engine, which resolves the ghosts,
-sends the records and the trailer, and frees the track store.
+The merger is built as three engines in a row, so that the window update of
+one operation overlaps the comparison walk of the one before.
 
-Results arrive on thirteen ports (the twelve engines and the timeout path)
-as five-beat messages. A round-robin arbiter takes one whole message at a
-time, and a message closes on its fifth beat or earlier on ``res_last``.
-End-of-event words are served first, then checks, then results.
+* The core owns the event window. It applies one operation at a time in five
+  cycles (select, load, classify, apply, commit): an end-of-event word, a
+  result message, or a check that the scanner asks for. A result that joins
+  its event gets a store address and becomes a task for the walk engine, and
+  a close becomes a task too.
+* The walk engine takes one task at a time. In the cycle it takes a task it
+  writes the new record into the track store and appends it to its event's
+  arrival lanes. It then compares the record with the records of its event
+  that arrived before it, two a cycle, and its insert stage links the record
+  into the event's rank list. The next task can start walking while the
+  comparisons of the previous one are still in flight.
+* The close engine walks a closed event's rank list best first, decides the
+  ghosts, sends the records and the trailer, and frees the store.
+
+A scanner reads a copy of each event's timing fields, one event a cycle, and
+asks the core for a check when a deadline, the skew allowance or a lock loss
+may change that event. The core makes every decision from its own copy of
+the entry, so a request is only a hint.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``clk``, ``rst``, ``now``
+     - in
+     - fit_clk, its synchronous reset, the 20-bit fit_clk timestamp
+   * - ``link_locked[4]``
+     - in
+     - lock state of each receiver
+   * - ``eoe_word``, ``eoe_time``, ``eoe_valid``, ``eoe_ready`` (four each)
+     - in, out
+     - end-of-event words with their arrival time, from the buffer's holding registers
+   * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready`` (thirteen each)
+     - in, out
+     - five-beat result messages from the engines (ports 0 to 11) and the timeout path (port 12)
+   * - ``share_frac``
+     - in
+     - ghost cut, 16ths of the shorter track's hits
+   * - ``out_word``, ``out_valid``, ``out_end``, ``out_ready``
+     - out, in
+     - records and trailers to the output link, ``out_end`` on the last word of a group
+   * - ``out_tstamp``
+     - out
+     - commit timestamp of the record on ``out_word`` (a trailer carries its close time)
+   * - ``ghost_pulse``, ``alone_pulse``, ``event_pulse``, ``drop_pulse``
+     - out
+     - one cycle per track removed, lone record, trailer, and end-of-event word dropped
+   * - ``store_used``
+     - out
+     - records held for open events, 0 to 1,024
+
+A transfer happens on a cycle with valid and ready both high. A message on
+a result port closes on its fifth beat or earlier on ``res_last``, and a
+port keeps ``res_valid`` high until its message has been taken whole. A
+round-robin arbiter takes one whole message at a time. The core takes
+end-of-event words first, in rotation over the links, then checks, then
+messages.
+
+After a reset the core clears the window for 512 cycles, and no
+``eoe_ready`` or ``res_ready`` is high until that has finished. Nothing held
+in the merger survives a reset, and no trailer is sent for the events that
+were open.
 
 Event window
 ~~~~~~~~~~~~
@@ -188,7 +245,7 @@ Event window
 The window has 512 entries, and an event sits in the entry given by bits
 [8:0] of its number. A record carries only bits [11:0] of its event number,
 which is enough because the window spans far fewer than 4,096 events. Each
-entry holds the following.
+entry holds the fields below.
 
 .. list-table::
    :header-rows: 1
@@ -215,29 +272,30 @@ entry holds the following.
      - 6
      - EVF_*
    * - records, tracks held
-     - 11 + 7
+     - 11 + 9
      -
    * - lane heads, lane tails
      - 2 × 4 × 10
-     - arrival-order lists, see below
-   * - rank head
-     - 1 + 10
-     - best record
+     - arrival-order lists, see Comparison walk
 
 An event opens at its first end-of-event word, or at a result whose number is
 1 to 2,047 ahead of the newest opened event. Its excluded links are the
 links not locked at that moment, and EVF_UNLOCKED is set if there are any.
-A link that relocks therefore rejoins at the next event that opens. An
-end-of-event word whose event is not open and is not 1 to 32,767 numbers
-ahead of the newest opened event is dropped. A link's first end-of-event
-word for an event sets its announced bit and count, and later ones are
-ignored.
+A link that relocks therefore rejoins at the next event that opens. A link's
+first end-of-event word for an event sets its announced bit and count, and
+later ones are ignored.
+
+An end-of-event word whose event is not open and is not 1 to 32,767 numbers
+ahead of the newest opened event is dropped and counted on ``drop_pulse``. A
+result whose event is not open and is not 1 to 2,047 ahead goes out alone
+with FLAG_ALONE.
 
 Closing rules
 ~~~~~~~~~~~~~
 
 The skew allowance is 9,000 cycles (100 µs) and the event deadline 30,600
-cycles (340 µs).
+cycles (340 µs). Every rule is evaluated on the entry after the operation
+has been applied.
 
 .. list-table::
    :header-rows: 1
@@ -252,61 +310,74 @@ cycles (340 µs).
      - close with EVF_DEADLINE
    * - a link loses lock while the event is open
      - the link is excluded for good, and EVF_UNLOCKED is set if it had not announced or had candidates out
-   * - an event opens in an entry whose event is still open
-     - the old event closes first with EVF_EVICTED
+   * - an event opens in an entry that holds an open event
+     - the old event closes first with EVF_EVICTED, whatever the number of open events
+   * - a track arrives while 1,024 records are held, or its event already holds 256 tracks
+     - the track goes out alone with FLAG_ALONE and its event gets EVF_STOREFULL
    * - any close with an announced candidate not returned
      - EVF_MISSING
 
+For example, with events 3, 4 and 5 open, an end-of-event word for event 515
+closes event 3 with EVF_EVICTED (and EVF_MISSING if it still waited for a
+candidate) and opens 515 in entry 3. Because events arrive in order, the
+evicted event is then the oldest. An event that has been open for 340 µs
+closes at its deadline, so at 1 MHz (assumed) about 349 events are open and
+no event is evicted.
+
+A flagged record counts against the 1,024 records of the store but not
+against the 256 track positions of its event. The share bits cover 256
+positions, which holds every event of the model's mixed mode (at most 200
+true tracks and their ghosts). In larger events the tracks after the 256th
+to arrive go alone, so which tracks those are depends on arrival order.
+
 A close on an end-of-event word or a result happens in the same operation.
 Deadline, skew and lock-loss closes wait for the scanner, which visits every
-entry once in 512 cycles while the core takes its requests, so they are
-normally a few hundred cycles (a few µs) late. Ages in the window are taken modulo 2^20 like the buffer's. An
-event normally closes within 340 µs of opening, far inside the wrap, but we
-keep no sticky mark here, so an event held open for more than 11.65 ms by a
-full close queue could look young again.
+entry once in 512 cycles. A due entry that finds another request pending
+makes the scanner wait on it, so due entries are taken one per core
+operation. The check then waits for the rest of the core's current
+operation, which is five cycles unless the walk engine holds the core. A
+deadline is therefore seen at most 512 + 4 cycles after it falls due, plus
+about 6 cycles for each check ahead of it, and the close reaches the close
+engine about 10 cycles later. That is the 6 µs of the merger's line in the
+latency budget. In the measurement under Rates the trailer left at
+most 557 cycles (6.2 µs) after the model's exact deadline, with the close
+and the output of the event included.
 
-Track store
-~~~~~~~~~~~
+Ages are taken modulo 2^20 like the buffer's. The scanner keeps a sticky
+expiry mark per entry, set on its first visit at or past the deadline and
+cleared when a new event opens in the entry. The core reads the mark with
+the entry, so an event held past the 11.65 ms wrap still closes at once. If
+the core leaves a request untaken for 127 cycles (a close engine held by the
+farm throttle, for example), the scanner stops waiting on due entries and
+goes on sweeping, so every entry still gets its mark.
 
-Records of open events sit in a store of 1,024 entries, allocated from a
-free list and freed by the close engine as it reads them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memory
-     - Size
-     - EBRs
-   * - hit identifiers, layer mask, rank key and track position (two read ports)
-     - 1,024 × 211
-     - 12
-   * - record words w0 to w3
-     - 1,024 × 144
-     - 8
-   * - share bits, track position, commit timestamp
-     - 1,024 × 90
-     - 5
-   * - arrival-order pointers
-     - 1,024 × 10
-     - 1
-   * - rank pointers
-     - 1,024 × 10
-     - 1
-   * - free list
-     - 1,024 × 10
-     - 1
-   * - event window
-     - 512 × 274
-     - 8
-   * - timing copy for the scanner
-     - 512 × 71
-     - 2
+Comparison walk
+~~~~~~~~~~~~~~~
 
 The records of an event form four arrival-order lists (lanes), record *k*
 going to lane *k* mod 4. A record points to the next record of its own lane,
-four arrivals later. The core reads lanes 0 and 1 in one cycle and lanes 2
+four arrivals later. The walk reads lanes 0 and 1 in one cycle and lanes 2
 and 3 in the next, so each lane has two cycles to return its next pointer
 and the walk still visits two records a cycle.
+
+Each comparison takes five pipeline stages: address, data, compare, select
+and accumulate. The compare stage finds the layers on which both tracks used
+the same hit identifier and the share threshold. The select stage counts
+them and picks the worse of the two records that rank above the new one.
+The accumulate stage keeps the share bits and the predecessor, which is the
+worst stored record that ranks above the new one. The insert stage then
+moves the predecessor's rank pointer to the new record and points the new
+record at the old successor, or makes the new record the event's rank head
+when nothing ranks above it. A rank head per window entry is kept in its own
+table, written only by the insert stage.
+
+A task holds the walk for one cycle to store the record and for ⌈k/2⌉
+cycles to walk the *k* earlier records of its event, at least one. The next
+task starts in the following cycle. The insert stage takes two cycles, which
+always fits between two tasks, and a closing task hands its event to the
+close engine from there, so a close always follows the last record linked
+into its event. The close engine has a queue of 16 events, and the walk
+starts a closing task only while at least six places are free.
 
 The rank list runs from the best record to the worst. Fitted tracks come
 first, ordered by more hits, then lower χ² per degree of freedom, then lower
@@ -315,15 +386,10 @@ freedom are equal when χ² is reached, so we compare the χ² codes directly,
 which is the cross-multiplication's order. Flagged and timeout records
 follow, by candidate number.
 
-A result that arrives while 1,024 records are held is sent alone and its
-event gets EVF_STOREFULL. A track that would be the sixty-fifth of its event
-is treated the same way, because the share bits cover 64 track positions.
-
 Ghost stage
 ~~~~~~~~~~~
 
-When a track arrives, the core compares it with every stored record of its
-event, two a cycle. Two tracks share when
+Two tracks share when
 
 .. math::
 
@@ -331,18 +397,19 @@ event, two a cycle. Two tracks share when
 
 where ``n_common`` counts the layers that both tracks use with equal hit
 identifiers and ``h`` is the hit count in w0 [27:24]. A stored track that
-shares sets the bit of its track position in the new track's share bits.
-The same walk finds the worst stored record that ranks above the new one,
-and the new record is linked in after it. Nothing is removed on arrival.
+shares with a new track sets the bit of its track position in the new
+track's share bits. Nothing is removed on arrival.
 
 At close the close engine walks the rank list. A track is a ghost if its
 share bits meet a kept track's position, or if a kept track that arrived
 later left the track's position in its blocked mask. Otherwise it is kept,
 its position is marked kept and its share bits are added to the blocked
-mask. Ghosts are freed without output and counted in the trailer. For
-example, if A (12 hits) and its clone B share ten layers, and C and D
-(8 hits each) share six with D the better, the event sends A, D and its
-flagged records in any arrival order, and the trailer counts two ghosts.
+mask. The ghost decision is registered, and the next record is decided in
+the cycle after the update, while the record after it is being fetched.
+Ghosts are freed without output and counted in the trailer. For example, if
+A (12 hits) and its clone B share ten layers, and C and D (8 hits each)
+share six with D the better, the event sends A, D and its flagged records in
+any arrival order, and the trailer counts two ghosts.
 
 Output
 ~~~~~~
@@ -351,61 +418,173 @@ An event goes out as one group: the kept tracks best first, then the
 flagged records by candidate number, then the two-word trailer with
 ``out_end`` on its last word. The trailer's link mask is the links that had
 not announced the event, its record count covers the group without the
-trailer, and its candidate count sums the announced counts. A result whose
-event is not open goes out alone with FLAG_ALONE, and ``out_end`` on its own
-last word.
+trailer, and its candidate count sums the announced counts. A lone record
+goes out by itself, with FLAG_ALONE and ``out_end`` on its own last word.
+Lone records are sent between groups, never inside one.
 
-A record is flagged late (FLAG_LATE) when it leaves the merger 33,750 cycles
-(375 µs) or more after its commit. That leaves 20 µs for the output FIFO and
-serialisation and 5 µs for the frame and crossing ahead of the buffer inside
-the 400 µs ceiling.
+The merger never sets FLAG_LATE. ``out_tstamp`` carries each record's commit
+timestamp with its words, and the output link sets the flag where a record
+leaves the image 400 µs or more after its commit (Output link document,
+section Late records). A trailer carries the time its event closed.
+
+Track store
+~~~~~~~~~~~
+
+Records of open events sit in a store of 1,024 entries, allocated from a
+free list and freed by the close engine as it decides them. Until every
+address has been used once, addresses come from a counter. The store is
+counted as full by the records of open events, as in the model, so a result
+can wait in the core for an address that the close engine has not yet
+freed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Status output
-     - Meaning
-   * - ``ghost_pulse``
-     - one cycle per track removed
-   * - ``alone_pulse``
-     - one cycle per lone record
-   * - ``late_pulse``
-     - one cycle per record flagged late
-   * - ``event_pulse``
-     - one cycle per trailer
-   * - ``store_used``
-     - records held for open events, 0 to 1,024
+   * - Memory
+     - Size
+     - EBRs
+     - Why
+   * - hit identifiers, layer mask, rank key and track position
+     - 1,024 × 213
+     - 12
+     - two read ports for the walk, as in the plan
+   * - record words w0 to w3
+     - 1,024 × 144
+     - 8
+     - as in the plan
+   * - share bits, track position, commit timestamp
+     - 1,024 × 284
+     - 16
+     - 256 share bits per record
+   * - arrival-order pointers, rank pointers, free list
+     - 3 × 1,024 × 10
+     - 4
+     - each is read and written by a different engine, and Yosys builds the rank pointers, whose port A reads the old pointer while it writes, from two EBRs
+   * - event window
+     - 512 × 277
+     - 8
+     - the per-event state, read and written by the core
+   * - timing copy for the scanner
+     - 512 × 71
+     - 2
+     - the scanner reads one entry a cycle beside the core
+   * - rank heads, expiry marks
+     - 512 × 10, 512 × 1
+     - 2
+     - the head is written by the insert stage and a mark by the scanner
+   * - in all
+     -
+     - 52
+     - the plan counts only the first two rows (20)
 
-After a reset the core clears the window for 512 cycles and accepts nothing
-meanwhile.
+The plan's 20 EBRs cover the hit identifiers and the record words. The
+other memories hold state that the plan did not count. The share bits cost
+the most, and with 64 positions they took five EBRs, but the model's mixed
+mode makes events of up to 200 tracks, which would then lose their ghost
+check.
 
 Rates
 ~~~~~
 
-A result that finds *k* > 0 records of its event already stored costs the
-core 13 + ⌈k/2⌉ cycles, and two more when it is linked in after a stored
-record. The first result of an event costs 9 cycles. An end-of-event word
-costs 7 cycles, 8 if it opens the event. These figures are counted from the
-state sequence of the core and have not been measured in simulation. The
-comparison rate during a walk is two a cycle, 180 M/s.
+The core takes five cycles for every operation, so it applies 18 M
+operations/s. Its choice of the next operation is registered a cycle ahead,
+so a request that arrives while the core is idle waits one cycle more. The input arbiter collects one message in eight cycles at
+most (11.25 M results/s). A stored result holds the walk engine for
+1 + max(1, ⌈k/2⌉) cycles, where *k* is the number of records of its event
+already stored, and a close without a result holds it for two cycles. The
+close engine spends four cycles on a kept track (its output words), two on
+a flagged record and on a ghost, and two on a trailer.
 
-At 6 M/s a result arrives every 15 cycles. A six-track event with four
-end-of-event words takes about 8 + 3 × 7 + 9 + 5 × 14 + 9 = 117 cycles if
-one result in two is linked after a stored record, against 90 available, so
-the core keeps up with about 4.6 M results/s. Larger events cost more per
-track (about 14 + n/4 cycles), and no event size is sustained at 6 M/s. The
-cost is in the serial operation sequence, not in the comparisons.
-Overlapping the next operation's window read with the current walk and its
-write-back, and pipelining the window read-modify-write, would remove most
-of the overhead.
+At 6 M/s a result arrives every 15 cycles. An event of *n* tracks then holds
+the walk engine for about n + n(n − 1)/4 cycles against 15 *n* available,
+which gives about 55 tracks before the other costs below. The core is not the limit for events of two or
+more tracks at the assumed 1 MHz of events, because 6 results and 4
+end-of-event words take it 50 of 90 cycles.
+
+We measured the rate with a private harness that drives ``event_merger``
+through Verilator and feeds the C++ merger model with the same inputs at
+the cycle the core takes them. Its events have *n* results (about 5 %
+flagged, one track in eight a clone of another) and four end-of-event words,
+released together with the event's first result. A third of the clones are
+short, a third have all twelve hits, so that χ² decides between them, and a
+third share exactly six of twelve hits, which meets the default cut with
+equality. With the χ² order reversed, or with the share compare made
+strict, the harness reports differing events, and the mixed-mode events
+alone catch neither fault. Closed loop means that
+sixteen results are always waiting, open loop that one result is offered
+every 15 cycles (6 M/s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tracks an event
+     - Closed loop, cycles a result
+     - Open loop at 6 M/s, most results waiting
+   * - 1
+     - 27.0
+     -
+   * - 6
+     - 11.7
+     -
+   * - 20
+     - 9.8
+     -
+   * - 40
+     - 12.9
+     -
+   * - 48, 49
+     -
+     - 23
+   * - 50
+     - 15.0 (14.96)
+     - 23
+   * - 51
+     -
+     - 40
+   * - 52
+     - 15.4
+     -
+   * - 61
+     - 17.4
+     -
+
+The largest event sustained at 6 M/s is 50 tracks, where the waiting
+results stayed at 23 over 60,000 results and the closed loop needs 14.96
+cycles a result. At 51 tracks the waiting results reached 40, and at 52 the
+closed loop needs 15.4 cycles. The plan's figure of 61 tracks counts
+comparison cycles only, and the difference is the cycle that stores each
+record, the minimum of one walk cycle per record and the end-of-event words.
+One-track events take the core 27 cycles for one result and four
+end-of-event words, so they are sustained only up to 3.3 M events/s.
+Larger events slow the stage, and the buffer and the deadlines absorb the
+delay.
+
+In every run above and in 200 events of the model's mixed mode (seed 1,
+7,225 results, 467 ghosts, one result every 40 cycles) the records and
+trailers of every event were the model's, compared as sets, with no lone
+record. The deadline figure under Closing rules comes from 300 six-track
+events that each lost one candidate, one result every 60 cycles.
+
+The commands, from ``build/merger2/harness`` (the harness, its build
+script and ``measure.sh``, which runs the rate rows, are not part of the
+repository)::
+
+   ./build.sh
+   ./obj/Vevent_merger rate N 0 EVENTS 2       # closed loop
+   ./obj/Vevent_merger rate N 15 EVENTS 5      # open loop, 6 M/s
+   ./obj/Vevent_merger compare 0 40 200 1      # mixed mode against the model
+   ./obj/Vevent_merger deadline 6 60 300 4     # deadline closes
 
 Results
 -------
 
-The figures below are from ``make -f mk/datapath.mk datapath-ooc``
-(Yosys ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context`` at 120 MHz, seed 1). LUT and EBR counts of the plan are
-estimates.
+The figures below come from the rules of ``mk/datapath.mk`` (Yosys
+``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context`` at 120 MHz). The buffer row is ``make datapath-ooc`` on
+seed 1. The merger row is its route target alone on seeds 1 and 2, for
+example ``make build/merger2/s2/event_merger.route.json
+DATAPATH_BUILD=build/merger2/s2 DATAPATH_SEED=2``. The LUT and FF counts
+are Yosys's for seed 1. LUT and EBR counts of the plan are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -423,34 +602,70 @@ estimates.
      - 129.05 MHz
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 3,958 + 370
-     - 2,929
-     - 38
-     - 105.39 MHz, not met
+     - 5,262 + 372
+     - 5,411
+     - 52
+     - 116.70 MHz (seed 1), 119.15 MHz (seed 2), not met
      - 3,000 LUTs, 20 EBRs
 
-The unit checks so far were made with small self-checking testbenches that
-are not part of the repository. For the buffer they covered dispatch
-content and age order, timeouts, the throttle thresholds, overflow and the
-reset count. For the merger they covered one event with two ghosts sent in
-two arrival orders, a lone record, and closes by deadline, lock loss and
-skew. The merger has not been run against the model, and nothing here was
-run at full length.
+The merger's earlier single-operation design reached 105.39 MHz with its
+critical path through the close engine's ghost decision. Registering that
+decision moved the critical path into the core, and registering the
+operation choice, the announced-count sum and the scanner's age compares
+brought it to the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merger
+     - Before
+     - After
+   * - cycles a result, six-track events (closed loop)
+     - about 19.5, counted from the states
+     - 11.7, measured
+   * - largest event sustained at 6 M/s
+     - none
+     - 50 tracks, measured
+   * - Fmax, seed 1, out of context
+     - 105.39 MHz
+     - 116.70 MHz (119.15 MHz on seed 2)
+   * - LUT4 + CCU2C, FF, EBR
+     - 3,958 + 370, 2,929, 38
+     - 5,262 + 372, 5,411, 52
+
+The buffer was checked with small self-checking testbenches that are not
+part of the repository (dispatch content and age order, timeouts, the
+throttle thresholds, overflow and the reset count). The merger was checked
+against the model with the harness described under Rates. Neither unit was
+run at full length, and the merger's lone-record paths (closed events, a
+full store, more than 256 tracks), lock loss and eviction were checked only
+in the model's unit tests, not in the harness.
 
 Known issues
 ~~~~~~~~~~~~
 
-* The merger misses 120 MHz out of context (105.39 MHz). Its critical path
-  runs from the close engine's share bits through the ghost decision.
-* The merger does not sustain 6 M/s (see Rates).
-* The merger uses about twice the plan's EBRs. The window and its timing
-  copy (10 EBRs), the share bits (5) and the pointers and free list (3) were
-  not in the plan's 20.
-* A full window evicts the event in the new event's entry, which is the
-  oldest open event only when event numbers rise by one. A track past the
-  sixty-fourth of an event goes alone.
-* End-of-event words that are dropped as late are not counted, and words of
-  kind 10 and 11 that the buffer drops are not counted.
-* A link that loses and regains lock between two scanner visits to an event
-  (under 6 µs) is still excluded, but its EVF_UNLOCKED depends on the
-  returned count at the visit.
+* The merger misses 120 MHz out of context, with 116.70 MHz on seed 1 and
+  119.15 MHz on seed 2. The critical path of seed 1 runs through the core's
+  apply stage, from the announced and missing masks through the closing
+  rules to the registered result entry. Moving the per-link closing terms
+  into the classify stage is the next step.
+* The largest event sustained at 6 M/s is 50 tracks, against the plan's 61
+  (see Rates).
+* The merger uses 52 EBRs against the plan's 20 and about 5,300 LUT4
+  against the plan's 3,000 (see Track store). The share bits of 256 track
+  positions take 16 EBRs and most of the growth in LUTs.
+* In an event of more than 256 tracks the later tracks go alone, and which
+  ones depends on arrival order.
+* A deadline close is seen up to a scanner sweep (about 520 cycles) late, so
+  a result that arrives in that time joins the group where the model sends
+  it alone.
+* Words of kind 10 and 11 outside a candidate are dropped by the buffer
+  without a count, since the buffer has no port for one.
+* A link that loses and regains lock between two visits to an event is still
+  excluded, but its EVF_UNLOCKED depends on the returned count at the visit.
+  The lock-loss counts per link are four bits, so sixteen losses while one
+  event is open look like none.
+* The output link sets FLAG_LATE on bit 33 of the first word of every
+  record. On a trailer that bit is a link-missing bit. A trailer carries its
+  close time on ``out_tstamp``, so it is flagged only if it waits 400 µs in
+  the output FIFO.

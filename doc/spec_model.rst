@@ -206,9 +206,9 @@ word.
      - the link is excluded from every open event, which no longer waits for its end-of-event word or its candidates (EVF_UNLOCKED where that changes what the event waits for), and it stays excluded after it relocks
    * - a link is not locked at opening
      - it is not awaited (EVF_UNLOCKED)
-   * - an event opens while 512 are open
-     - the oldest open event is closed first (EVF_EVICTED, and EVF_MISSING as above)
-   * - a result arrives while 1,024 records are held
+   * - an event opens in the window entry (its number modulo 512) of an open event
+     - that event is closed first (EVF_EVICTED, and EVF_MISSING as above), however few events are open
+   * - a result arrives while 1,024 records are held, or a track arrives for an event that holds 256 tracks
      - the result is sent alone (FLAG_ALONE) and its event gets EVF_STOREFULL
    * - a result for a closed event
      - the result is sent alone (FLAG_ALONE)
@@ -216,7 +216,11 @@ word.
      - the word is dropped and counted
 
 The store counts every record held for an open event, flagged records as
-well as tracks. A record carries only the low 12 bits of its event number.
+well as tracks, and the limit of 256 tracks an event counts tracks only. It
+is the number of track positions that the merger's share bits cover, and it
+holds every event of the mixed mode. Which tracks of a larger event go alone
+depends on the order in which they arrive, so a testbench must give the
+model the merger's order for such events. A record carries only the low 12 bits of its event number.
 It joins the open event with those bits. If none is open and the number is
 1 to 2,047 ahead of the newest opened event, it opens that event, and
 otherwise the event is taken as closed. An end-of-event word is taken as
@@ -226,7 +230,9 @@ cycle go out in the order in which they opened.
 
 At close the event's records go out as one group: the kept tracks, best
 first, then the flagged records by candidate number, then the two-word
-trailer. The order inside the group is not part of the rules, and a
+trailer. The merger never sets FLAG_LATE. The output link sets it where a
+record leaves 400 µs or more after its commit, and the model does not
+predict it. The order inside the group is not part of the rules, and a
 scoreboard compares the records of an event as a set. A lone record goes out
 by itself, with ``out_end`` on its last word.
 
@@ -453,9 +459,13 @@ clones alone.
 
 These figures hold for the fit model they were run with, and ``make
 acceptance`` must be run again whenever the fit arithmetic changes. The
-merger model has been checked only against its own unit tests and the
-model-only loop of ``model/tests/test_dpi.cpp`` (links, frames, fit, merger
-and scoreboard in C++), because no merger RTL has been run against it yet.
+merger model is checked by its own unit tests and the model-only loop of
+``model/tests/test_dpi.cpp`` (links, frames, fit, merger and scoreboard in
+C++). It has also been run beside the merger RTL in a harness that is not
+part of the repository (Candidate buffer, dispatcher and event merger
+document, section Rates), where every event of the runs listed there
+matched. Deadline closes were not compared record for record, because the
+RTL sees a deadline up to a sweep of its scanner later than the model.
 The SystemVerilog package was compiled with Verilator and called from a
 small testbench. Icarus 13 rejects its import declarations because it has no
 DPI-C, so only the Verilator testbenches can use it.

@@ -38,11 +38,14 @@ bool Merger::is_new(unsigned number) const {
   return d != 0 && d < 0x8000;
 }
 
+// The window entry is the event number modulo the window, and an open event in it is closed first
 Merger::Event* Merger::open(unsigned number, uint64_t now) {
-  if (open_.size() >= settings_.window) {
-    open_.front().flags |= kEvEvicted;
+  for (auto it = open_.begin(); it != open_.end(); ++it) {
+    if (it->number % settings_.window != number % settings_.window) continue;
+    it->flags |= kEvEvicted;
     ++evicted;
-    close(open_.begin(), now);
+    close(it, now);
+    break;
   }
   Event e;
   e.number = number;
@@ -198,13 +201,14 @@ void Merger::result(const Result& r, uint64_t now) {
   if (!e->has_oldest || commit < e->oldest) e->oldest = commit;
   e->has_oldest = true;
 
-  if (held_ >= settings_.store) {
+  if (held_ >= settings_.store || (r.is_track() && e->tracks >= settings_.event_tracks)) {
     e->flags |= kEvStoreFull;
     ++store_full;
     send_alone(r, now);
   } else {
     e->held.push_back(r);
     ++held_;
+    if (r.is_track()) ++e->tracks;
   }
   check(now);
 }

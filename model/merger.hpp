@@ -11,6 +11,7 @@ namespace trkfit {
 
 constexpr unsigned kEventWindow = 512;
 constexpr unsigned kTrackStore = 1024;
+constexpr unsigned kEventTracks = 256;  // track positions that the share bits of one event cover
 
 struct MergerSettings {
   unsigned share_frac = kShareFracDefault;
@@ -18,6 +19,7 @@ struct MergerSettings {
   uint64_t skew_allowance = kSkewAllowance;
   unsigned window = kEventWindow;
   unsigned store = kTrackStore;
+  unsigned event_tracks = kEventTracks;
 };
 
 // Trailer words
@@ -72,6 +74,7 @@ class Merger {
     bool has_oldest = false;
     uint64_t oldest = 0;
     unsigned flags = 0;
+    unsigned tracks = 0;
     std::vector<Result> held;
   };
 

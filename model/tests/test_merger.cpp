@@ -115,6 +115,34 @@ void window_full() {
   CHECK(m.out.size() == 1 && m.out[0].event == 0 && (trailer_flags(m.out[0]) & kEvEvicted));
 }
 
+// The window entry is the event number modulo 512, so an event evicts the one in its own entry however few are open
+void window_entry() {
+  Merger m;
+  for (unsigned e : {3u, 4u, 5u}) m.end_of_event(0, eoe_word(e, 1), 10 + e);
+  m.end_of_event(0, eoe_word(3 + kEventWindow, 1), 100);
+  CHECK(m.evicted == 1 && m.open_events() == 3);
+  CHECK(m.out.size() == 1 && m.out[0].event == 3 && trailer_flags(m.out[0]) == (kEvEvicted | kEvMissing));
+  m.end_of_event(0, eoe_word(1000, 1), 110);
+  CHECK(m.evicted == 1 && m.open_events() == 4);
+}
+
+// A track past the last share position of its event goes alone, and flagged records still join
+void event_tracks() {
+  Merger m;
+  const unsigned n = kEventTracks;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(21, l == 0 ? n + 3 : 0), 0);
+  for (unsigned i = 0; i <= n; ++i) m.result(at(track(21, 0, i, kAll, 20 * i, 3), 0), 10 + i);
+  CHECK(m.store_full == 1 && m.alone == 1 && m.store_used() == n);
+  CHECK(m.out.size() == 1 && m.out[0].alone && bits(m.out[0].words[0], 21, 12) == n);
+  m.result(at(flagged(21, 0, n + 1, kFlagChi2), 0), 1000);
+  CHECK(m.store_full == 1 && m.store_used() == n + 1);
+  m.result(at(track(21, 0, n + 2, kAll, 9000, 3), 0), 1010);
+  CHECK(m.store_full == 2 && m.out.size() == 3);
+  if (m.out.size() == 3) {
+    CHECK(m.out[1].alone && trailer_flags(m.out[2]) == kEvStoreFull && trailer_records(m.out[2]) == n + 1);
+  }
+}
+
 void store_full() {
   MergerSettings s;
   s.store = 3;
@@ -207,6 +235,8 @@ int main() {
   deadline_from_eoe();
   deadline_from_commit();
   window_full();
+  window_entry();
+  event_tracks();
   store_full();
   unlocked_link();
   arrival_order();

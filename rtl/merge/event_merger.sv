@@ -1,11 +1,9 @@
 // Event merger and ghost stage.
-// A core state machine owns the 512-entry event window and runs one operation
-// at a time: an end-of-event word, a result message, or a check that the
-// scanner asks for when a deadline, the skew allowance or a lock loss may
-// close an event. A result is compared with the stored records of its event
-// two a cycle, giving its share bits and its place in the event's rank list,
-// and a closed event is handed to the close engine, which resolves the ghosts
-// and sends the records with their trailer.
+// The core owns the 512-entry event window and applies one operation at a time in five cycles: an
+// end-of-event word, a result message, or a check that the scanner asks for when a deadline, the skew
+// allowance or a lock loss may change an event. A stored result becomes a task for the walk engine, which
+// compares it with its event's records two a cycle while the core goes on with the next operation, and a
+// closed event follows its last task to the close engine, which resolves the ghosts and sends the records.
 module event_merger import trkfit_pkg::*; (
   input  logic        clk,               // fit_clk
   input  logic        rst,
@@ -30,20 +28,23 @@ module event_merger import trkfit_pkg::*; (
 
   // records to the output link, event by event
   output word_t       out_word,
+  output tstamp_t     out_tstamp,        // commit time of the record, trailer: its close time
   output logic        out_valid,
   output logic        out_end,           // last word of a frame-worthy group
   input  logic        out_ready,
 
   output logic        ghost_pulse,
   output logic        alone_pulse,
-  output logic        late_pulse,
+  output logic        drop_pulse,        // end-of-event word for a closed event
   output logic        event_pulse,
   output logic [10:0] store_used
 );
 
-  localparam int TRACK_POSITIONS = 64;
-  localparam int KEY_W = 31;
-  localparam int HIT_W = KEY_W + N_LAYERS + N_LAYERS * HITID_W;
+  localparam int TRACK_POSITIONS = 256;
+  localparam int POSITION_W = $clog2(TRACK_POSITIONS);
+  localparam int AUX_W = TRACK_POSITIONS + POSITION_W + TSTAMP_W;
+  localparam int RECORD_W = 25 + POSITION_W + N_LAYERS + N_LAYERS * HITID_W;
+  localparam int JOB_W = 59;
 
   typedef struct packed {
     logic             open;
@@ -60,63 +61,18 @@ module event_merger import trkfit_pkg::*; (
     tstamp_t          oldest;
     logic [5:0]       flags;
     logic [10:0]      records;
-    logic [6:0]       tracks;
+    logic [POSITION_W:0] tracks;
     logic [3:0][9:0]  lane_head;
     logic [3:0][9:0]  lane_tail;
-    logic             rank_valid;
-    logic [9:0]       rank_head;
   } event_t;
 
-  typedef struct packed {
-    logic        track;
-    logic [3:0]  hits;
-    logic [7:0]  chi2;
-    logic [11:0] candidate;
-  } key_t;
-
-  typedef logic [N_LAYERS-1:0][HITID_W-1:0] ids_t;
-
-  typedef struct packed {
-    key_t                key;
-    logic [5:0]          position;
-    logic [N_LAYERS-1:0] layers;
-    ids_t                ids;
-  } stored_t;
-
-  // Tracks first, by hits, then chi2/ndf, then candidate number. With equal
-  // hits the ndf cancel. Below five hits an unsigned ndf wraps and reverses
-  // the chi2 order, and we keep that so that the order stays bit-exact.
-  function automatic logic better(key_t a, key_t b);
-    if (a.track != b.track) return a.track;
-    if (!a.track)           return a.candidate < b.candidate;
-    if (a.hits != b.hits)   return a.hits > b.hits;
-    if (a.hits > 4'd5 && a.chi2 != b.chi2) return a.chi2 < b.chi2;
-    if (a.hits < 4'd5 && a.chi2 != b.chi2) return a.chi2 > b.chi2;
-    return a.candidate < b.candidate;
+  function automatic logic [11:0] announced_total(logic [3:0] announced, logic [3:0][9:0] count);
+    logic [3:0][9:0] kept;
+    for (int link = 0; link < N_LINKS; link++) kept[link] = announced[link] ? count[link] : 10'd0;
+    return (12'(kept[0]) + 12'(kept[1])) + (12'(kept[2]) + 12'(kept[3]));
   endfunction
 
-  // The share test is split over two walk stages: layer matches and the
-  // threshold first, then the count and the compare.
-  function automatic logic [N_LAYERS-1:0] same_layers(logic [N_LAYERS-1:0] layers_a, ids_t ids_a,
-                                                  logic [N_LAYERS-1:0] layers_b, ids_t ids_b);
-    logic [N_LAYERS-1:0] same;
-    for (int layer = 0; layer < N_LAYERS; layer++)
-      same[layer] = layers_a[layer] && layers_b[layer] && ids_a[layer] == ids_b[layer];
-    return same;
-  endfunction
 
-  function automatic logic [8:0] threshold(logic [3:0] hits_a, logic [3:0] hits_b, logic [4:0] fraction);
-    logic [3:0] shorter;
-    shorter = (hits_a < hits_b) ? hits_a : hits_b;
-    return 9'(fraction) * 9'(shorter);
-  endfunction
-
-  function automatic logic shares(logic [N_LAYERS-1:0] same, logic [8:0] limit);
-    logic [3:0] common;
-    common = '0;
-    for (int layer = 0; layer < N_LAYERS; layer++) common = common + 4'(same[layer]);
-    return {1'b0, common, 4'd0} >= limit;
-  endfunction
 
   // messages
   beat_t message [RESULT_BEATS];
@@ -128,24 +84,6 @@ module event_merger import trkfit_pkg::*; (
     .res_data, .res_valid, .res_last, .res_ready,
     .message, .message_valid, .message_taken
   );
-
-  // window memory
-  (* no_rw_check *) event_t window [EVENT_WINDOW];
-  logic [8:0] window_addr;
-  logic       window_write;
-  event_t     window_data, window_q;
-
-  always_ff @(posedge clk) begin
-    if (window_write) window[window_addr] <= window_data;
-    window_q <= window[window_addr];
-  end
-
-  // scanner
-  logic       scan_request, scan_taken;
-  logic [8:0] scan_slot;
-  logic       timing_write;
-  logic [8:0] timing_slot;
-  logic [70:0] timing_word;
 
   // Each link counts its lock losses. An event keeps the counts it saw last,
   // so a difference means the link lost lock while the event was open.
@@ -160,122 +98,119 @@ module event_merger import trkfit_pkg::*; (
         if (locked_q[link] && !link_locked[link]) unlock_count[link] <= unlock_count[link] + 4'd1;
   end
 
+  // core states
+  typedef enum logic [2:0] {INIT, SELECT, LOAD, CLASSIFY, APPLY, COMMIT} state_t;
+  typedef enum logic [1:0] {OP_CHECK, OP_EOE, OP_RESULT} op_t;
+  typedef enum logic [2:0] {P_NONE, P_DROP, P_ALONE, P_JOIN, P_OPEN, P_EVICT} path_t;
+
+  state_t state;
+  logic       selecting;
+  logic [8:0] slot, select_slot;
+
+  // scanner
+  logic        scan_request, scan_taken;
+  logic [8:0]  scan_slot;
+  logic        timing_write, timing_clear;
+  logic [70:0] timing_word;
+  logic        slot_expired;
+
+  // window memory
+  (* no_rw_check *) event_t window [EVENT_WINDOW];
+  logic   window_write;
+  event_t window_data, window_q;
+
+  always_ff @(posedge clk) begin
+    if (window_write) window[slot] <= window_data;
+    window_q <= window[select_slot];
+  end
+
   merge_scan u_scan (
     .clk, .rst, .now, .unlock_count,
-    .write(timing_write), .write_slot(timing_slot),
-    .write_data(timing_word),
+    .write(timing_write), .write_clear(timing_clear), .write_slot(slot), .write_data(timing_word),
+    .mark_read(selecting), .mark_slot(select_slot), .mark(slot_expired),
     .request(scan_request), .request_slot(scan_slot), .request_taken(scan_taken)
   );
 
-  // track store
-  logic [9:0]   hit_addr_a, hit_addr_b;
-  logic         hit_write;
-  stored_t      hit_data, hit_q_a, hit_q_b;
-  logic [9:0]   next_addr_a, next_addr_b;
-  logic         next_write;
-  logic [9:0]   next_data, next_q_a, next_q_b;
-  logic [9:0]   rank_addr;
-  logic         rank_write;
-  logic [9:0]   rank_data, rank_q, rank_q_close;
-  logic         store_write;
-  logic [9:0]   store_addr;
-  logic [143:0] record_data, record_q;
-  logic [TRACK_POSITIONS+25:0] aux_data, aux_q;
-  logic [9:0]   close_node;
-  logic [143:0] unused_record_q;
-  logic [TRACK_POSITIONS+25:0] unused_aux_q;
-  logic [9:0]   unused_free_q;
+  // walk engine and track store
+  logic        task_valid, task_ready, task_store, task_close;
+  logic [9:0]  task_tail;
+  logic [JOB_W-11:0] task_job;
+  logic        job_valid, job_space;
+  logic [JOB_W-1:0] job;
+  logic [9:0]  close_node, close_next;
+  logic [143:0] close_record;
+  logic [AUX_W-1:0] close_aux;
 
-  merge_ram #(.WIDTH(HIT_W), .DEPTH(TRACK_STORE)) u_hits (
-    .clk, .addr_a(hit_addr_a), .write_a(hit_write), .data_a(hit_data), .q_a(hit_q_a),
-    .addr_b(hit_addr_b), .q_b(hit_q_b)
-  );
-  merge_ram #(.WIDTH(10), .DEPTH(TRACK_STORE)) u_next (
-    .clk, .addr_a(next_addr_a), .write_a(next_write), .data_a(next_data), .q_a(next_q_a),
-    .addr_b(next_addr_b), .q_b(next_q_b)
-  );
-  merge_ram #(.WIDTH(10), .DEPTH(TRACK_STORE)) u_rank (
-    .clk, .addr_a(rank_addr), .write_a(rank_write), .data_a(rank_data), .q_a(rank_q),
-    .addr_b(close_node), .q_b(rank_q_close)
-  );
-  merge_ram #(.WIDTH(144), .DEPTH(TRACK_STORE)) u_records (
-    .clk, .addr_a(store_addr), .write_a(store_write), .data_a(record_data), .q_a(unused_record_q),
-    .addr_b(close_node), .q_b(record_q)
-  );
-  merge_ram #(.WIDTH(TRACK_POSITIONS + 26), .DEPTH(TRACK_STORE)) u_aux (
-    .clk, .addr_a(store_addr), .write_a(store_write), .data_a(aux_data), .q_a(unused_aux_q),
-    .addr_b(close_node), .q_b(aux_q)
-  );
-
-  // free addresses
+  // close engine
+  logic        lone_valid, lone_ready, lone_short;
+  word_t       lone_words [4];
+  tstamp_t     lone_commit;
   logic        free_valid;
-  logic [9:0]  free_addr, free_head_q;
-  logic [9:0]  free_head, free_tail;
+  logic [9:0]  free_addr;
+
+  merge_close #(.TRACK_POSITIONS(TRACK_POSITIONS), .JOB_W(JOB_W)) u_close (
+    .clk, .rst, .now,
+    .job_valid, .job, .job_space,
+    .lone_valid, .lone_words, .lone_short, .lone_commit, .lone_ready,
+    .node(close_node), .record(close_record), .aux(close_aux), .rank_next(close_next),
+    .free_valid, .free_addr,
+    .out_word, .out_tstamp, .out_valid, .out_end, .out_ready,
+    .ghost_pulse, .alone_pulse, .event_pulse
+  );
+
+  // Free addresses. Until every address has been used once they come from
+  // `fresh`. A pop reads the list head, so the next pop waits a cycle.
+  logic        spare_valid, spare_take, pop_wait, free_pop;
+  logic [9:0]  spare, free_head, free_tail, free_head_q, unused_free_q;
   logic [10:0] free_count, fresh;
-  logic        free_pop;
 
   merge_ram #(.WIDTH(10), .DEPTH(TRACK_STORE)) u_free (
     .clk, .addr_a(free_tail), .write_a(free_valid), .data_a(free_addr), .q_a(unused_free_q),
     .addr_b(free_head), .q_b(free_head_q)
   );
 
+  assign free_pop = !spare_valid && !pop_wait && fresh == 11'(TRACK_STORE) && free_count != '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_head  <= '0;
-      free_tail  <= '0;
-      free_count <= '0;
+      free_head   <= '0;
+      free_tail   <= '0;
+      free_count  <= '0;
+      fresh       <= '0;
+      spare_valid <= 1'b0;
+      pop_wait    <= 1'b0;
     end else begin
       if (free_valid) free_tail <= free_tail + 10'd1;
       if (free_pop)   free_head <= free_head + 10'd1;
       free_count <= free_count + 11'(free_valid) - 11'(free_pop);
+      pop_wait   <= free_pop;
+      if (pop_wait) begin
+        spare       <= free_head_q;
+        spare_valid <= 1'b1;
+      end else if (!spare_valid && fresh != 11'(TRACK_STORE)) begin
+        spare       <= fresh[9:0];
+        spare_valid <= 1'b1;
+        fresh       <= fresh + 11'd1;
+      end
+      if (spare_take) spare_valid <= 1'b0;
     end
   end
 
-  // close engine
-  logic        job_valid, job_ready;
-  logic [59:0] job;
-  logic        lone_valid, lone_ready, lone_short;
-  word_t       lone_words [4];
-  tstamp_t     lone_commit;
-
-  merge_close #(.TRACK_POSITIONS(TRACK_POSITIONS)) u_close (
-    .clk, .rst, .now,
-    .job_valid, .job, .job_ready,
-    .lone_valid, .lone_words, .lone_short, .lone_commit, .lone_ready,
-    .node(close_node), .record(record_q), .aux(aux_q), .rank_next(rank_q_close),
-    .free_valid, .free_addr,
-    .out_word, .out_valid, .out_end, .out_ready,
-    .ghost_pulse, .alone_pulse, .late_pulse, .event_pulse
-  );
-
-  // core
-  typedef enum logic [4:0] {
-    INIT, IDLE, READ, LOAD, DECIDE, EVICT, OPEN, APPLY, ALONE, ALLOC, ALLOC_WAIT,
-    WALK, DRAIN, INSERT, LINK_READ, LINK_WRITE, EVALUATE, CLOSE, WRITE
-  } state_t;
-  typedef enum logic [1:0] {OP_CHECK, OP_EOE, OP_RESULT} op_t;
-
-  state_t     state;
-  op_t        op;
-  logic [8:0] slot;
-  event_t     entry;
+  // operation
+  op_t         op;
+  logic [1:0]  op_link;
+  word_t       op_eoe;
+  tstamp_t     op_time;
+  word_t       op_words [4];
+  logic [RECORD_W-1:0] op_record;
+  tstamp_t     op_commit;
+  logic [15:0] op_number;
+  logic        op_track;
   logic [15:0] newest;
   logic        any_opened;
   logic [10:0] held;
   logic [1:0]  eoe_last, eoe_pick;
   logic        eoe_found;
-  logic        evicting;
-
-  // current operation
-  logic [1:0]  op_link;
-  word_t       op_eoe;
-  tstamp_t     op_time;
-  word_t       op_words [4];
-  stored_t     op_new;
-  tstamp_t     op_commit;
-  logic [15:0] op_number;
-  logic [9:0]  new_addr;
-  logic [1:0]  new_lane;
 
   always_comb begin
     eoe_found = 1'b0;
@@ -287,459 +222,360 @@ module event_merger import trkfit_pkg::*; (
       end
   end
 
-  always_comb begin
-    for (int link = 0; link < N_LINKS; link++)
-      eoe_ready[link] = !rst && state == IDLE && eoe_found && eoe_pick == 2'(link);
-  end
-
-  assign input_enable  = state != INIT;
-  assign message_taken = !rst && state == IDLE && !eoe_found && !scan_request && message_valid;
-  assign scan_taken    = !rst && state == IDLE && !eoe_found && scan_request;
-
-  // helpers on the current entry
-  logic [11:0] announced_total;
-  logic        outstanding;
-  logic [3:0]  lost_lock, excluded_now, unlocked_flag, late_links, waited;
-  logic [3:0]  excluded_seen, missing_seen;
-  logic [3:0][3:0] unlocks_seen;
-  logic        skew_due, deadline_due, complete;
-
-  logic [3:0]       announced_links;
-  logic [3:0][9:0]  counts, counts_set, lane_heads, lane_tails;
-  logic [3:0][10:0] returns, returns_next;
-
-  // The event's view after folding in lock losses and the skew allowance.
-  // Excluded links are awaited neither to announce nor to return.
-  always_comb begin
-    announced_links = entry.announced;
-    counts          = entry.count;
-    returns         = entry.returned;
-    unlocks_seen    = entry.unlocks;
-    excluded_seen   = entry.excluded;
-    missing_seen    = entry.missing;
-    announced_total = '0;
-    outstanding     = 1'b0;
-    for (int link = 0; link < N_LINKS; link++) begin
-      lost_lock[link]     = unlocks_seen[link] != unlock_count[link] && !excluded_seen[link];
-      unlocked_flag[link] = lost_lock[link]
-                         && (!announced_links[link] || returns[link] < 11'(counts[link]));
-      if (announced_links[link]) begin
-        announced_total = announced_total + 12'(counts[link]);
-        if (returns[link] < 11'(counts[link])) outstanding = 1'b1;
-      end
-    end
-    excluded_now = entry.excluded | lost_lock;
-    skew_due     = entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
-    late_links   = skew_due ? (~excluded_now & ~announced_links & ~entry.missing) : 4'd0;
-    deadline_due = (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
-                || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE));
-    complete     = 1'b1;
-    for (int link = 0; link < N_LINKS; link++) begin
-      waited[link] = !excluded_now[link];
-      if (waited[link] && !announced_links[link] && !missing_seen[link] && !late_links[link]) complete = 1'b0;
-      if (waited[link] && announced_links[link] && returns[link] < 11'(counts[link])) complete = 1'b0;
-    end
-  end
-
-  // per-link and per-lane fields with the current link or lane replaced
-  always_comb begin
-    counts_set   = entry.count;
-    returns_next = entry.returned;
-    lane_heads   = entry.lane_head;
-    lane_tails   = entry.lane_tail;
-    counts_set[op_link] = eoe_count(op_eoe);
-    if (returns_next[op_link] != '1) returns_next[op_link] = returns_next[op_link] + 11'd1;
-    lane_tails[new_lane] = new_addr;
-    if (entry.records < 11'd4) lane_heads[new_lane] = new_addr;
-  end
-
-
-  // walk
-  logic [10:0] walk_issue, walk_count;
-  logic [3:0][9:0] lane_ptr;
-  logic        stage1_valid, stage1_both, stage1_odd;
-  logic [9:0]  stage1_addr_a, stage1_addr_b;
-  logic        stage2_valid, stage2_both;
-  logic [9:0]  stage2_addr_a, stage2_addr_b;
-  stored_t     stage2_a, stage2_b;
-  logic        stage3_valid, stage3_both;
-  logic [9:0]  stage3_addr_a, stage3_addr_b;
-  key_t        stage3_key_a, stage3_key_b;
-  logic        stage3_better_a, stage3_better_b;
-  logic        stage3_track_a, stage3_track_b;
-  logic [5:0]  stage3_position_a, stage3_position_b;
-  logic [N_LAYERS-1:0] stage3_same_a, stage3_same_b;
-  logic [8:0]  stage3_limit_a, stage3_limit_b;
-  logic [TRACK_POSITIONS-1:0] share_bits;
-  logic        pred_valid;
-  logic [9:0]  pred_addr;
-  key_t        pred_key;
-  logic [9:0]  entry_tail_now;
-  logic [3:0][9:0] lane_tails_now;
-  logic        walk_issuing;
-
-  assign walk_issuing = state == WALK;
-
-  always_comb begin
-    hit_addr_a  = lane_ptr[{walk_issue[1], 1'b0}];
-    hit_addr_b  = lane_ptr[{walk_issue[1], 1'b1}];
-    hit_write   = 1'b0;
-    hit_data    = op_new;
-    next_addr_a = hit_addr_a;
-    next_addr_b = hit_addr_b;
-    next_write  = 1'b0;
-    next_data   = new_addr;
-    if (state == INSERT) begin
-      hit_addr_a  = new_addr;
-      hit_write   = 1'b1;
-      next_addr_a = entry_tail_now;
-      next_write  = entry.records >= 11'd4;
-    end
-  end
-
-  always_comb begin
-    lane_tails_now = entry.lane_tail;
-    entry_tail_now = lane_tails_now[new_lane];
-  end
-
-  // rank list and store writes
-  always_comb begin
-    rank_addr   = new_addr;
-    rank_write  = 1'b0;
-    rank_data   = entry.rank_head;
-    store_addr  = new_addr;
-    store_write = state == INSERT;
-    record_data = {op_words[0], op_words[1], op_words[2], op_words[3]};
-    aux_data    = {share_bits, op_new.position, op_commit};
-    case (state)
-      INSERT: begin
-        rank_addr  = pred_valid ? pred_addr : new_addr;
-        rank_write = !pred_valid;
-      end
-      LINK_READ: begin
-        rank_addr  = new_addr;
-        rank_write = 1'b1;
-        rank_data  = rank_q;
-      end
-      LINK_WRITE: begin
-        rank_addr  = pred_addr;
-        rank_write = 1'b1;
-        rank_data  = new_addr;
-      end
-      default: ;
-    endcase
-  end
-
-  // window and timing table ports
-  always_comb begin
-    window_addr  = slot;
-    window_write = state == WRITE || state == INIT;
-    window_data  = entry;
-    timing_write = state == WRITE || state == INIT;
-    timing_slot  = slot;
-    timing_word  = {entry.open, entry.excluded, entry.announced, entry.missing, entry.unlocks,
-                    entry.has_eoe, entry.first_eoe, entry.has_oldest, entry.oldest};
-    if (state == INIT) begin
-      window_data = '0;
-      timing_word = '0;
-    end
-  end
-
-  logic [11:0] event_distance;
-  logic        is_track_message;
-  logic        event_is_new;
-
-  assign event_distance   = op_words[0][11:0] - newest[11:0];
-  assign is_track_message = op_words[0][35:34] == REC_TRACK;
-  assign event_is_new     = !any_opened || (op_number - newest) != 16'd0 && (op_number - newest) < 16'h8000;
-
-  assign free_pop = state == ALLOC_WAIT;
+  // End-of-event words go first, then checks, then results. The choice is
+  // registered a cycle ahead, which is safe because every source holds its
+  // request until it is taken and is taken only in SELECT.
+  typedef enum logic [1:0] {C_NONE, C_EOE, C_CHECK, C_RESULT} choice_t;
+  choice_t    choice;
+  logic [1:0] choice_link;
 
   always_ff @(posedge clk) begin
+    if (rst) choice <= C_NONE;
+    else if (eoe_found) choice <= C_EOE;
+    else if (scan_request) choice <= C_CHECK;
+    else if (message_valid) choice <= C_RESULT;
+    else choice <= C_NONE;
+    choice_link <= eoe_pick;
+    select_slot <= eoe_found ? eoe_word[eoe_pick][8:0] : scan_request ? scan_slot : message[0][44:36];
+  end
+
+  assign selecting     = !rst && state == SELECT;
+  assign input_enable  = state != INIT;
+  assign scan_taken    = selecting && choice == C_CHECK;
+  assign message_taken = selecting && choice == C_RESULT;
+
+  always_comb begin
+    for (int link = 0; link < N_LINKS; link++)
+      eoe_ready[link] = selecting && choice == C_EOE && choice_link == 2'(link);
+  end
+
+  // classification of the loaded entry
+  event_t      entry;
+  logic        entry_expired;
+  path_t       path;
+  logic [3:0]  lost_lock, lost_lock_seen, unlocked_old, less_now, less_after, less_fresh;
+  logic [3:0][3:0] unlock_seen;
+  logic [3:0]  locked_seen;
+  logic        skew_due, deadline_old, commit_due, commit_older;
+  logic        store_full, event_full;
+  logic [10:0] held_after;
+  logic [11:0] entry_total;
+
+  logic [11:0] event_distance;
+  logic        is_new, is_ahead, joins;
+
+  assign event_distance = op_words[0][11:0] - newest[11:0];
+  assign is_new   = !any_opened || ((op_number - newest) != 16'd0 && (op_number - newest) < 16'h8000);
+  assign is_ahead = !any_opened || (event_distance != 12'd0 && !event_distance[11]);
+  assign joins    = entry.open && (op == OP_EOE ? entry.number == op_number
+                                                : entry.number[11:0] == op_words[0][11:0]);
+
+  // An evicted event's records leave the store before the new one is counted.
+  assign held_after = (entry.open && !joins) ? held - entry.records : held;
+
+  // Icarus indexes packed arrays by a variable only outside a struct.
+  logic [3:0]       entry_excluded, entry_announced;
+  logic [3:0][3:0]  entry_unlocks;
+  logic [3:0][9:0]  entry_count;
+  logic [3:0][10:0] entry_returned;
+
+  assign entry_excluded  = entry.excluded;
+  assign entry_announced = entry.announced;
+  assign entry_unlocks  = entry.unlocks;
+  assign entry_count    = entry.count;
+  assign entry_returned = entry.returned;
+
+  always_comb begin
+    for (int link = 0; link < N_LINKS; link++)
+      lost_lock[link] = entry_unlocks[link] != unlock_count[link] && !entry_excluded[link];
+  end
+
+  // the updated entry and what the operation does
+  event_t      base, updated;
+  logic [3:0]  less, excluded_now, late_links, announced, missing;
+  logic [3:0][9:0]  count;
+  logic [3:0][10:0] returned;
+  logic [3:0][9:0]  lane_head, lane_tail, base_tail;
+  logic        fresh_entry, complete, outstanding, deadline, store, alone, close, newly_announced;
+  logic [1:0]  lane;
+
+  always_comb begin
+    fresh_entry = path == P_OPEN || path == P_EVICT;
+
+    // lock losses folded in, or a new event
+    base = entry;
+    base.excluded = entry.excluded | lost_lock_seen;
+    base.unlocks  = unlock_seen;
+    if (unlocked_old != '0) base.flags[EVF_UNLOCKED] = 1'b1;
+    less = less_now;
+    if (fresh_entry) begin
+      base          = '0;
+      base.open     = 1'b1;
+      base.number   = op_number;
+      base.excluded = ~locked_seen;
+      base.unlocks  = unlock_seen;
+      base.flags[EVF_UNLOCKED] = locked_seen != '1;
+      less = less_fresh;
+    end else if (op == OP_EOE || op == OP_RESULT) begin
+      less = less_after;
+    end
+
+    // the operation itself
+    updated   = base;
+    announced = base.announced;
+    count     = base.count;
+    returned  = base.returned;
+    lane_head = base.lane_head;
+    lane_tail = base.lane_tail;
+    base_tail = base.lane_tail;
+    store     = 1'b0;
+    alone     = path == P_ALONE;
+    newly_announced = 1'b0;
+    lane      = base.records[1:0];
+    if (op == OP_EOE && (path == P_JOIN || fresh_entry)) begin
+      if (!announced[op_link]) begin
+        newly_announced    = 1'b1;
+        announced[op_link] = 1'b1;
+        count[op_link]     = eoe_count(op_eoe);
+      end
+      if (!base.has_eoe) begin
+        updated.has_eoe   = 1'b1;
+        updated.first_eoe = op_time;
+      end
+    end
+    if (op == OP_RESULT && (path == P_JOIN || fresh_entry)) begin
+      if (returned[op_link] != '1) returned[op_link] = returned[op_link] + 11'd1;
+      if (!base.has_oldest || commit_older) updated.oldest = op_commit;
+      updated.has_oldest = 1'b1;
+      if (store_full || (event_full && !fresh_entry)) begin
+        updated.flags[EVF_STOREFULL] = 1'b1;
+        alone = 1'b1;
+      end else begin
+        store = 1'b1;
+        updated.records = base.records + 11'd1;
+        if (op_track) updated.tracks = base.tracks + 1'b1;
+        lane_tail[lane] = spare;
+        if (base.records < 11'd4) lane_head[lane] = spare;
+      end
+    end
+    updated.announced = announced;
+    updated.count     = count;
+    updated.returned  = returned;
+    updated.lane_head = lane_head;
+    updated.lane_tail = lane_tail;
+
+    // closing rules on the updated entry
+    excluded_now = updated.excluded;
+    late_links   = (skew_due && !fresh_entry) ? (~excluded_now & ~announced & ~base.missing) : 4'd0;
+    missing      = base.missing | late_links;
+    updated.missing = missing;
+    if (late_links != '0) updated.flags[EVF_SKEW] = 1'b1;
+    outstanding = (announced & less) != '0;
+    complete = 1'b1;
+    for (int link = 0; link < N_LINKS; link++)
+      if (!excluded_now[link] && ((!announced[link] && !missing[link]) || (announced[link] && less[link])))
+        complete = 1'b0;
+    deadline = (deadline_old && !fresh_entry) || (op == OP_RESULT && commit_due);
+    if (deadline) updated.flags[EVF_DEADLINE] = 1'b1;
+    close = (path == P_JOIN || path == P_OPEN || path == P_EVICT) && (deadline || complete);
+    if (close && outstanding) updated.flags[EVF_MISSING] = 1'b1;
+  end
+
+  // state of the operation being committed
+  event_t      result;
+  logic        result_store, result_alone, result_close;
+  logic        evict_pending, task_pending, written;
+  logic [9:0]  new_addr, new_tail;
+  logic [10:0] new_count;
+  logic [3:0][9:0] new_heads;
+  logic [JOB_W-11:0] evict_job;
+  logic [11:0] result_total;
+
+  assign spare_take = !rst && state == APPLY && store && spare_valid;
+
+  // tasks to the walk engine: an evicted event's close first
+  assign task_valid = !rst && state == COMMIT && (evict_pending || task_pending);
+  assign task_store = !evict_pending && result_store;
+  assign task_close = evict_pending || result_close;
+  assign task_job   = evict_pending ? evict_job
+                    : {result.number, ~result.announced, result_total, result.flags, result.records};
+  assign task_tail  = new_tail;
+
+  merge_walk #(.TRACK_POSITIONS(TRACK_POSITIONS), .RECORD_W(RECORD_W), .JOB_W(JOB_W)) u_walk (
+    .clk, .rst, .share_frac,
+    .task_valid, .task_ready, .task_store, .task_close,
+    .task_slot(slot), .task_addr(new_addr), .task_count(new_count), .task_heads(new_heads),
+    .task_tail, .task_record(op_record),
+    .task_words({op_words[0], op_words[1], op_words[2], op_words[3]}),
+    .task_commit(op_commit), .task_job,
+    .job_valid, .job, .job_space,
+    .close_node, .close_record, .close_aux, .close_next
+  );
+
+  // window and timing table writes
+  always_comb begin
+    window_write = state == INIT || (state == COMMIT && !written
+                                     && (path == P_JOIN || path == P_OPEN || path == P_EVICT));
+    window_data  = result;
+    if (state == INIT) window_data = '0;
+    timing_write = window_write;
+    timing_clear = state == INIT || path == P_OPEN || path == P_EVICT;
+    timing_word  = {window_data.open, window_data.excluded, window_data.announced, window_data.missing,
+                    window_data.unlocks, window_data.has_eoe, window_data.first_eoe, window_data.has_oldest,
+                    window_data.oldest};
+  end
+
+  always_ff @(posedge clk) begin
+    drop_pulse <= 1'b0;
     if (rst) begin
-      state      <= INIT;
-      slot       <= '0;
-      entry      <= '0;
-      newest     <= '0;
-      any_opened <= 1'b0;
-      evicting   <= 1'b0;
-      held       <= '0;
-      fresh      <= '0;
-      eoe_last   <= '0;
-      job_valid  <= 1'b0;
-      lone_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
+      state         <= INIT;
+      slot          <= '0;
+      newest        <= '0;
+      any_opened    <= 1'b0;
+      held          <= '0;
+      eoe_last      <= '0;
+      lone_valid    <= 1'b0;
+      evict_pending <= 1'b0;
+      task_pending  <= 1'b0;
     end else begin
-      if (job_valid && job_ready)   job_valid  <= 1'b0;
       if (lone_valid && lone_ready) lone_valid <= 1'b0;
-
-      // walk pipeline
-      stage1_valid  <= walk_issuing;
-      stage1_both   <= walk_issue + 11'd1 < walk_count;
-      stage1_odd    <= walk_issue[1];
-      stage1_addr_a <= hit_addr_a;
-      stage1_addr_b <= hit_addr_b;
-      if (stage1_valid) begin
-        lane_ptr[{stage1_odd, 1'b0}] <= next_q_a;
-        lane_ptr[{stage1_odd, 1'b1}] <= next_q_b;
-      end
-      stage2_valid  <= stage1_valid;
-      stage2_both   <= stage1_both;
-      stage2_addr_a <= stage1_addr_a;
-      stage2_addr_b <= stage1_addr_b;
-      stage2_a      <= hit_q_a;
-      stage2_b      <= hit_q_b;
-      stage3_valid    <= stage2_valid;
-      stage3_both     <= stage2_both;
-      stage3_addr_a   <= stage2_addr_a;
-      stage3_addr_b   <= stage2_addr_b;
-      stage3_key_a    <= stage2_a.key;
-      stage3_key_b    <= stage2_b.key;
-      stage3_better_a <= better(stage2_a.key, op_new.key);
-      stage3_better_b <= better(stage2_b.key, op_new.key);
-      stage3_track_a    <= op_new.key.track && stage2_a.key.track;
-      stage3_track_b    <= op_new.key.track && stage2_b.key.track;
-      stage3_position_a <= stage2_a.position;
-      stage3_position_b <= stage2_b.position;
-      stage3_same_a     <= same_layers(op_new.layers, op_new.ids, stage2_a.layers, stage2_a.ids);
-      stage3_same_b     <= same_layers(op_new.layers, op_new.ids, stage2_b.layers, stage2_b.ids);
-      stage3_limit_a    <= threshold(op_new.key.hits, stage2_a.key.hits, share_frac);
-      stage3_limit_b    <= threshold(op_new.key.hits, stage2_b.key.hits, share_frac);
-      if (stage3_valid) begin
-        if (stage3_track_a && shares(stage3_same_a, stage3_limit_a))
-          share_bits[stage3_position_a] <= 1'b1;
-        if (stage3_both && stage3_track_b && shares(stage3_same_b, stage3_limit_b))
-          share_bits[stage3_position_b] <= 1'b1;
-      end
-
-      // The predecessor is the worst stored record that ranks above the new one.
-      if (stage3_valid) begin
-        if (stage3_better_a && stage3_both && stage3_better_b) begin
-          if (better(stage3_key_a, stage3_key_b)) begin
-            if (!pred_valid || better(pred_key, stage3_key_b)) begin
-              pred_valid <= 1'b1; pred_addr <= stage3_addr_b; pred_key <= stage3_key_b;
-            end
-          end else if (!pred_valid || better(pred_key, stage3_key_a)) begin
-            pred_valid <= 1'b1; pred_addr <= stage3_addr_a; pred_key <= stage3_key_a;
-          end
-        end else if (stage3_better_a) begin
-          if (!pred_valid || better(pred_key, stage3_key_a)) begin
-            pred_valid <= 1'b1; pred_addr <= stage3_addr_a; pred_key <= stage3_key_a;
-          end
-        end else if (stage3_both && stage3_better_b) begin
-          if (!pred_valid || better(pred_key, stage3_key_b)) begin
-            pred_valid <= 1'b1; pred_addr <= stage3_addr_b; pred_key <= stage3_key_b;
-          end
-        end
-      end
 
       case (state)
         INIT: begin
           slot <= slot + 9'd1;
-          if (slot == 9'(EVENT_WINDOW - 1)) state <= IDLE;
+          if (slot == 9'(EVENT_WINDOW - 1)) state <= SELECT;
         end
 
-        IDLE: begin
-          if (eoe_found) begin
+        SELECT: begin
+          slot <= select_slot;
+          if (choice == C_EOE) begin
             op        <= OP_EOE;
-            op_link   <= eoe_pick;
-            op_eoe    <= eoe_word[eoe_pick];
-            op_time   <= eoe_time[eoe_pick];
-            op_number <= hdr_event(eoe_word[eoe_pick]);
-            eoe_last  <= eoe_pick;
-            slot      <= eoe_word[eoe_pick][8:0];
-            state     <= READ;
-          end else if (scan_request) begin
+            op_link   <= choice_link;
+            op_eoe    <= eoe_word[choice_link];
+            op_time   <= eoe_time[choice_link];
+            op_number <= hdr_event(eoe_word[choice_link]);
+            eoe_last  <= choice_link;
+            state     <= LOAD;
+          end else if (choice == C_CHECK) begin
             op    <= OP_CHECK;
-            slot  <= scan_slot;
-            state <= READ;
-          end else if (message_valid) begin
-            op           <= OP_RESULT;
-            op_words[0]  <= message[0][71:36];
-            op_words[1]  <= message[0][35:0];
-            op_words[2]  <= message[1][71:36];
-            op_words[3]  <= message[1][35:0];
-            op_link      <= message[0][59:58];
-            op_commit    <= message[4][59:40];
-            op_new.key   <= {message[0][71:70] == REC_TRACK, message[0][63:60], message[1][7:0],
-                             message[0][59:48]};
-            op_new.layers <= message[4][39:28];
-            op_new.ids    <= {message[4][27:0], message[3][69:0], message[2][69:0]};
-            slot         <= message[0][44:36];
-            state        <= READ;
+            state <= LOAD;
+          end else if (choice == C_RESULT) begin
+            op          <= OP_RESULT;
+            op_words[0] <= message[0][71:36];
+            op_words[1] <= message[0][35:0];
+            op_words[2] <= message[1][71:36];
+            op_words[3] <= message[1][35:0];
+            op_link     <= message[0][59:58];
+            op_commit   <= message[4][59:40];
+            op_track    <= message[0][71:70] == REC_TRACK;
+            op_record   <= {message[0][71:70] == REC_TRACK, message[0][63:60], message[1][7:0], message[0][59:48],
+                            POSITION_W'(0), message[4][39:28], message[4][27:0], message[3][69:0], message[2][69:0]};
+            state       <= LOAD;
           end
         end
-
-        READ: state <= LOAD;
 
         // The window entry is registered before any decision on it.
         LOAD: begin
-          entry <= window_q;
-          state <= DECIDE;
+          entry         <= window_q;
+          entry_expired <= slot_expired;
+          state         <= CLASSIFY;
         end
 
-        DECIDE: begin
-          case (op)
-            OP_CHECK: if (entry.open) state <= EVALUATE; else state <= IDLE;
-            OP_EOE: begin
-              if (entry.open && entry.number == op_number) state <= APPLY;
-              else if (!event_is_new) state <= IDLE;
-              else if (entry.open) state <= EVICT;
-              else state <= OPEN;
-            end
-            default: begin
-              if (entry.open && entry.number[11:0] == op_words[0][11:0]) begin
-                state <= APPLY;
-              end else if (any_opened && (event_distance == 12'd0 || event_distance[11])) begin
-                state <= ALONE;
-              end else begin
-                op_number <= any_opened ? newest + 16'(event_distance) : {4'd0, op_words[0][11:0]};
-                if (entry.open) state <= EVICT;
-                else               state <= OPEN;
-              end
-            end
-          endcase
-        end
-
-        EVICT: begin
-          evicting <= 1'b1;
-          entry.flags[EVF_EVICTED] <= 1'b1;
-          state <= CLOSE;
-        end
-
-        OPEN: begin
-          evicting           <= 1'b0;
-          entry              <= '0;
-          entry.open         <= 1'b1;
-          entry.number       <= op_number;
-          entry.excluded     <= ~link_locked;
-          entry.unlocks      <= unlock_count;
-          entry.flags[EVF_UNLOCKED] <= link_locked != '1;
-          newest     <= op_number;
-          any_opened <= 1'b1;
-          state      <= APPLY;
-        end
-
-        APPLY: begin
+        CLASSIFY: begin
+          unlock_seen    <= unlock_count;
+          locked_seen    <= link_locked;
+          lost_lock_seen <= lost_lock;
+          if (op == OP_CHECK && !entry.open)     path <= P_NONE;
+          else if (op == OP_CHECK)               path <= P_JOIN;
+          else if (joins)                        path <= P_JOIN;
+          else if (op == OP_EOE && !is_new)      path <= P_DROP;
+          else if (op == OP_RESULT && !is_ahead) path <= P_ALONE;
+          else if (entry.open)                   path <= P_EVICT;
+          else                                   path <= P_OPEN;
+          if (op == OP_RESULT && !joins)
+            op_number <= any_opened ? newest + 16'(event_distance) : {4'd0, op_words[0][11:0]};
+          for (int link = 0; link < N_LINKS; link++) begin
+            unlocked_old[link] <= lost_lock[link]
+                               && (!entry_announced[link] || entry_returned[link] < 11'(entry_count[link]));
+            less_now[link]     <= entry_returned[link] < 11'(entry_count[link]);
+            less_after[link]   <= entry_returned[link] < 11'(entry_count[link]);
+            less_fresh[link]   <= 1'b0;
+          end
           if (op == OP_EOE) begin
-            if (!announced_links[op_link]) begin
-              entry.announced <= announced_links | (4'd1 << op_link);
-              entry.count     <= counts_set;
-            end
-            if (!entry.has_eoe) begin
-              entry.has_eoe   <= 1'b1;
-              entry.first_eoe <= op_time;
-            end
-            state <= EVALUATE;
-          end else begin
-            entry.returned <= returns_next;
-            if (!entry.has_oldest || (now - op_commit) > (now - entry.oldest)) entry.oldest <= op_commit;
-            entry.has_oldest <= 1'b1;
-            op_new.position <= entry.tracks[5:0];
-            if (held == 11'(TRACK_STORE) || (is_track_message && entry.tracks == 7'(TRACK_POSITIONS))) begin
-              entry.flags[EVF_STOREFULL] <= 1'b1;
-              state <= ALONE;
-            end else begin
-              state <= ALLOC;
-            end
+            if (!entry_announced[op_link])
+              less_after[op_link] <= entry_returned[op_link] < 11'(eoe_count(op_eoe));
+            less_fresh[op_link] <= eoe_count(op_eoe) != '0;
           end
+          if (op == OP_RESULT)
+            less_after[op_link] <= (entry_returned[op_link] == '1 ? entry_returned[op_link]
+                                                                 : entry_returned[op_link] + 11'd1)
+                                 < 11'(entry_count[op_link]);
+          skew_due     <= entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
+          deadline_old <= entry_expired
+                       || (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
+                       || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE));
+          commit_due   <= (now - op_commit) >= tstamp_t'(EVENT_DEADLINE);
+          commit_older <= (now - op_commit) > (now - entry.oldest);
+          store_full   <= held_after == 11'(TRACK_STORE);
+          entry_total  <= announced_total(entry.announced, entry_count);
+          event_full   <= op_track && entry.tracks == (POSITION_W + 1)'(TRACK_POSITIONS);
+          state        <= APPLY;
         end
 
-        ALONE: if (!lone_valid) begin
-          lone_valid     <= 1'b1;
-          lone_words[0]  <= op_words[0] | (36'd1 << (28 + FLAG_ALONE));
-          lone_words[1]  <= op_words[1];
-          lone_words[2]  <= op_words[2];
-          lone_words[3]  <= op_words[3];
-          lone_short     <= !is_track_message;
-          lone_commit    <= op_commit;
-          if (entry.open && entry.number[11:0] == op_words[0][11:0]) state <= EVALUATE;
-          else                                                       state <= IDLE;
-        end
-
-        ALLOC: begin
-          new_lane   <= entry.records[1:0];
-          walk_issue <= '0;
-          walk_count <= entry.records;
-          lane_ptr   <= entry.lane_head;
-          share_bits <= '0;
-          pred_valid <= 1'b0;
-          if (fresh != 11'(TRACK_STORE)) begin
-            new_addr <= fresh[9:0];
-            fresh    <= fresh + 11'd1;
-            if (entry.records == '0) state <= INSERT;
-            else                     state <= WALK;
-          end else if (free_count != '0) begin
-            state <= ALLOC_WAIT;
+        // A stored result waits here for a free store address.
+        APPLY: if (!store || spare_valid) begin
+          result        <= updated;
+          result.open   <= !close;
+          result_store  <= store;
+          result_alone  <= alone;
+          result_close  <= close;
+          new_addr      <= spare;
+          new_tail      <= base_tail[lane];
+          new_count     <= base.records;
+          new_heads     <= base.lane_head;
+          op_record[RECORD_W-26 -: POSITION_W] <= base.tracks[POSITION_W-1:0];
+          evict_pending <= path == P_EVICT;
+          evict_job     <= {entry.number, ~entry.announced, entry_total,
+                            entry.flags | 6'(1 << EVF_EVICTED) | ((unlocked_old != '0) ? 6'(1 << EVF_UNLOCKED) : 6'd0)
+                            | (((entry.announced & less_now) != '0) ? 6'(1 << EVF_MISSING) : 6'd0),
+                            entry.records};
+          result_total  <= (fresh_entry ? 12'd0 : entry_total)
+                         + (newly_announced ? 12'(eoe_count(op_eoe)) : 12'd0);
+          task_pending  <= store || close;
+          written       <= 1'b0;
+          if (path == P_OPEN || path == P_EVICT) begin
+            newest     <= op_number;
+            any_opened <= 1'b1;
           end
+          state <= COMMIT;
         end
 
-        ALLOC_WAIT: begin
-          new_addr <= free_head_q;
-          if (walk_count == '0) state <= INSERT;
-          else                  state <= WALK;
-        end
-
-        WALK: begin
-          walk_issue <= walk_issue + 11'd2;
-          if (walk_issue + 11'd2 >= walk_count) state <= DRAIN;
-        end
-
-        DRAIN: if (!stage1_valid && !stage2_valid && !stage3_valid && !walk_issuing) state <= INSERT;
-
-        INSERT: begin
-          held           <= held + 11'd1;
-          entry.records  <= entry.records + 11'd1;
-          if (op_new.key.track) entry.tracks <= entry.tracks + 7'd1;
-          entry.lane_tail <= lane_tails;
-          entry.lane_head <= lane_heads;
-          if (!pred_valid) begin
-            entry.rank_valid <= 1'b1;
-            entry.rank_head  <= new_addr;
-            state <= EVALUATE;
-          end else begin
-            state <= LINK_READ;
+        COMMIT: begin
+          if (!written) begin
+            written <= 1'b1;
+            held    <= held + 11'(result_store) - (path == P_EVICT ? entry.records : 11'd0)
+                            - (result_close ? result.records : 11'd0);
+            drop_pulse <= path == P_DROP;
           end
-        end
-
-        LINK_READ: state <= LINK_WRITE;
-
-        LINK_WRITE: state <= EVALUATE;
-
-        EVALUATE: begin
-          entry.excluded <= excluded_now;
-          entry.unlocks  <= unlock_count;
-          if (unlocked_flag != '0) entry.flags[EVF_UNLOCKED] <= 1'b1;
-          if (late_links != '0) begin
-            entry.missing <= entry.missing | late_links;
-            entry.flags[EVF_SKEW] <= 1'b1;
+          if (task_ready) begin
+            if (evict_pending) evict_pending <= 1'b0;
+            else               task_pending  <= 1'b0;
           end
-          if (deadline_due) begin
-            entry.flags[EVF_DEADLINE] <= 1'b1;
-            state <= CLOSE;
-          end else if (complete) begin
-            state <= CLOSE;
-          end else begin
-            state <= WRITE;
+          if (result_alone && !lone_valid) begin
+            lone_valid     <= 1'b1;
+            lone_words[0]  <= op_words[0] | (36'd1 << (28 + FLAG_ALONE));
+            lone_words[1]  <= op_words[1];
+            lone_words[2]  <= op_words[2];
+            lone_words[3]  <= op_words[3];
+            lone_short     <= !op_track;
+            lone_commit    <= op_commit;
+            result_alone   <= 1'b0;
           end
+          if (!evict_pending && (!task_pending || task_ready) && (!result_alone || !lone_valid))
+            state <= SELECT;
         end
 
-        CLOSE: if (!job_valid) begin
-          job_valid <= 1'b1;
-          job <= {entry.number, ~entry.announced, announced_total,
-                  entry.flags | (outstanding ? 6'(1 << EVF_MISSING) : 6'd0),
-                  entry.rank_valid, entry.rank_head, entry.records};
-          held <= held - entry.records;
-          entry.open <= 1'b0;
-          if (evicting) state <= OPEN;
-          else          state <= WRITE;
-        end
-
-        WRITE: state <= IDLE;
-
-        default: state <= IDLE;
+        default: state <= SELECT;
       endcase
     end
   end

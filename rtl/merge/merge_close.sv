@@ -1,20 +1,23 @@
 // Close engine: ghost resolution and output of closed events and lone records.
-// A closed event is walked along its rank list, best first. A track is kept
-// unless it shares with a track already kept, which we see from its own share
-// bits (tracks that arrived before it) and from the bits that kept tracks left
-// in `blocked` (tracks that arrived after it). Every node is freed as it is
-// read, and the event ends with its two-word trailer.
+// A closed event is walked along its rank list, best first, fetching the next record while the current one
+// is decided and sent. A track is kept unless it shares with a track already kept, which we see from its own
+// share bits (tracks that arrived before it) and from the bits that kept tracks left in `blocked` (tracks that
+// arrived after it). Every record is freed as it is decided, and the event ends with its two-word trailer.
 module merge_close import trkfit_pkg::*; #(
-  parameter int TRACK_POSITIONS = 64,
-  parameter int LATE_AGE = 375 * FIT_MHZ
+  parameter int TRACK_POSITIONS = 256,
+  parameter int POSITION_W = $clog2(TRACK_POSITIONS),
+  parameter int AUX_W = TRACK_POSITIONS + POSITION_W + TSTAMP_W,
+  parameter int JOB_W = 59,
+  parameter int QUEUE = 16,
+  parameter int IN_FLIGHT = 6
 ) (
   input  logic        clk,
   input  logic        rst,
   input  tstamp_t     now,
 
   input  logic        job_valid,
-  input  logic [59:0] job,
-  output logic        job_ready,
+  input  logic [JOB_W-1:0] job,
+  output logic        job_space,
 
   input  logic        lone_valid,
   input  word_t       lone_words [4],
@@ -24,33 +27,33 @@ module merge_close import trkfit_pkg::*; #(
 
   output logic [9:0]  node,
   input  logic [143:0] record,
-  input  logic [TRACK_POSITIONS+25:0] aux,
+  input  logic [AUX_W-1:0] aux,
   input  logic [9:0]  rank_next,
 
   output logic        free_valid,
   output logic [9:0]  free_addr,
 
   output word_t       out_word,
+  output tstamp_t     out_tstamp,
   output logic        out_valid,
   output logic        out_end,
   input  logic        out_ready,
 
   output logic        ghost_pulse,
   output logic        alone_pulse,
-  output logic        late_pulse,
   output logic        event_pulse
 );
 
-  typedef enum logic [2:0] {IDLE, FETCH, LOAD, DECIDE, EMIT, TRAILER} state_t;
-  state_t state;
-
   // close jobs
-  logic [59:0] queue [16];
-  logic [3:0]  queue_head, queue_tail;
-  logic [4:0]  queue_count;
-  logic        job_pop;
+  logic [JOB_W-1:0] queue [QUEUE];
+  logic [$clog2(QUEUE)-1:0] queue_head, queue_tail;
+  logic [$clog2(QUEUE):0]   queue_count;
+  logic             job_pop;
+  logic [JOB_W-1:0] job_q;
 
-  assign job_ready = queue_count != 5'd16 && !rst;
+  // The walk checks for room before it takes a closing task, so a job is never refused.
+  assign job_space = queue_count <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT);
+  assign job_q     = queue[queue_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,161 +61,169 @@ module merge_close import trkfit_pkg::*; #(
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      if (job_valid && job_ready) begin
+      if (job_valid) begin
         queue[queue_tail] <= job;
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
-      if (job_pop) queue_head <= queue_head + 4'd1;
-      queue_count <= queue_count + 5'(job_valid && job_ready) - 5'(job_pop);
+      if (job_pop) queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + ($clog2(QUEUE) + 1)'(job_valid) - ($clog2(QUEUE) + 1)'(job_pop);
     end
   end
 
-  // job: {number, links missing, announced, flags, rank valid, rank head, records}
+  // event in progress: {number, links missing, announced, flags, rank head, records}
+  logic        active;
   logic [15:0] number;
   logic [3:0]  links_missing;
   logic [11:0] announced;
   logic [5:0]  event_flags;
-  logic [10:0] left;
+  logic [10:0] left, undecided;
+  logic        fetching;
   logic [11:0] sent, ghosts;
   logic [TRACK_POSITIONS-1:0] kept, blocked;
 
-  word_t      words [4];
-  logic [2:0] word_count, word_index;
-  logic       lone_group;
+  // fetched record
+  logic        a_valid, a_track;
+  logic [9:0]  a_node;
+  logic [143:0] a_record;
+  logic [TRACK_POSITIONS-1:0] a_share;
+  logic [POSITION_W-1:0] a_position;
+  tstamp_t     a_commit;
 
-  logic [143:0] record_q;
-  logic [TRACK_POSITIONS+25:0] aux_q;
-  logic [9:0]   next_q;
+  // decided record
+  logic        b_valid, b_track, b_ghost;
+  logic [9:0]  b_node;
+  logic [143:0] b_record;
+  logic [TRACK_POSITIONS-1:0] b_share;
+  logic [POSITION_W-1:0] b_position;
+  tstamp_t     b_commit;
 
-  logic [TRACK_POSITIONS-1:0] share;
-  logic [5:0]  position;
-  tstamp_t     commit;
-  logic        is_track, is_ghost, is_late;
+  // words being sent
+  logic        emit_busy, emit_end;
+  word_t       words [4];
+  logic [2:0]  word_count, word_index;
+  tstamp_t     emit_tstamp;
+  logic        emit_done, emit_free;
 
-  assign {share, position, commit} = aux_q;
-  assign is_track = record_q[143:142] == REC_TRACK;
-  assign is_ghost = is_track && (((share & kept) != '0) || blocked[position]);
-  assign is_late  = (now - commit) >= tstamp_t'(LATE_AGE);
+  logic        decide, update, fetch, finish;
 
-  assign job_pop    = state == IDLE && !lone_valid && queue_count != 5'd0;
-  assign lone_ready = state == IDLE && lone_valid && !rst;
+  assign emit_done = emit_busy && out_ready && word_index + 3'd1 == word_count;
+  assign emit_free = !emit_busy || emit_done;
+
+  assign decide = a_valid && !b_valid;
+  assign update = b_valid && (b_ghost || emit_free);
+  assign fetch  = active && left != '0 && !fetching && (!a_valid || decide);
+  assign finish = active && undecided == '0 && emit_free;
+
+  assign lone_ready = !rst && !active && emit_free && lone_valid;
+  assign job_pop    = !rst && !active && !lone_valid && queue_count != '0;
 
   always_ff @(posedge clk) begin
     ghost_pulse <= 1'b0;
-    late_pulse  <= 1'b0;
     event_pulse <= 1'b0;
     alone_pulse <= 1'b0;
     free_valid  <= 1'b0;
 
     if (rst) begin
-      state <= IDLE;
+      active    <= 1'b0;
+      fetching  <= 1'b0;
+      a_valid   <= 1'b0;
+      b_valid   <= 1'b0;
+      emit_busy <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (lone_valid) begin
-            words[0]    <= lone_words[0];
-            words[1]    <= lone_words[1];
-            words[2]    <= lone_words[2];
-            words[3]    <= lone_words[3];
-            word_count  <= lone_short ? 3'd2 : 3'd4;
-            word_index  <= '0;
-            lone_group  <= 1'b1;
-            alone_pulse <= 1'b1;
-            if ((now - lone_commit) >= tstamp_t'(LATE_AGE)) begin
-              words[0][28 + FLAG_LATE] <= 1'b1;
-              late_pulse <= 1'b1;
-            end
-            state <= EMIT;
-          end else if (queue_count != 5'd0) begin
-            {number, links_missing, announced, event_flags} <= queue[queue_head][59:22];
-            node       <= queue[queue_head][20:11];
-            left       <= queue[queue_head][10:0];
-            sent       <= '0;
-            ghosts     <= '0;
-            kept       <= '0;
-            blocked    <= '0;
-            lone_group <= 1'b0;
-            if (queue[queue_head][10:0] == 11'd0) state <= TRAILER;
-            else                                  state <= FETCH;
-            word_index <= '0;
+      if (emit_busy && out_ready) word_index <= word_index + 3'd1;
+      if (emit_done) emit_busy <= 1'b0;
+
+      // start an event
+      if (job_pop) begin
+        {number, links_missing, announced, event_flags, node, left} <= job_q;
+        undecided <= job_q[10:0];
+        active    <= 1'b1;
+        sent      <= '0;
+        ghosts    <= '0;
+        kept      <= '0;
+        blocked   <= '0;
+      end
+
+      // fetch along the rank list
+      fetching <= fetch;
+      if (fetch) left <= left - 11'd1;
+      if (fetching) begin
+        a_valid    <= 1'b1;
+        a_node     <= node;
+        a_record   <= record;
+        {a_share, a_position, a_commit} <= aux;
+        a_track    <= record[143:142] == REC_TRACK;
+        node       <= rank_next;
+      end
+
+      // The ghost decision is registered, and the next one waits for its update.
+      if (decide) begin
+        b_valid    <= 1'b1;
+        b_ghost    <= a_track && (((a_share & kept) != '0) || blocked[a_position]);
+        b_track    <= a_track;
+        b_node     <= a_node;
+        b_record   <= a_record;
+        b_share    <= a_share;
+        b_position <= a_position;
+        b_commit   <= a_commit;
+        if (!fetching) a_valid <= 1'b0;
+      end
+
+      if (update) begin
+        b_valid    <= 1'b0;
+        undecided  <= undecided - 11'd1;
+        free_valid <= 1'b1;
+        free_addr  <= b_node;
+        if (b_ghost) begin
+          ghosts      <= ghosts + 12'd1;
+          ghost_pulse <= 1'b1;
+        end else begin
+          if (b_track) begin
+            kept[b_position] <= 1'b1;
+            blocked          <= blocked | b_share;
           end
+          sent        <= sent + 12'd1;
+          emit_busy   <= 1'b1;
+          emit_end    <= 1'b0;
+          word_index  <= '0;
+          word_count  <= b_track ? 3'd4 : 3'd2;
+          words[0]    <= b_record[143:108];
+          words[1]    <= b_record[107:72];
+          words[2]    <= b_record[71:36];
+          words[3]    <= b_record[35:0];
+          emit_tstamp <= b_commit;
         end
+      end
 
-        FETCH: state <= LOAD;
+      // trailer
+      if (finish) begin
+        active      <= 1'b0;
+        event_pulse <= 1'b1;
+        emit_busy   <= 1'b1;
+        emit_end    <= 1'b1;
+        word_index  <= '0;
+        word_count  <= 3'd2;
+        words[0]    <= {REC_TRAILER, links_missing, 2'b00, sent, number};
+        words[1]    <= {announced, ghosts, 6'd0, event_flags};
+        emit_tstamp <= now;
+      end
 
-        LOAD: begin
-          record_q <= record;
-          aux_q    <= aux;
-          next_q   <= rank_next;
-          state    <= DECIDE;
-        end
-
-        DECIDE: begin
-          free_valid <= 1'b1;
-          free_addr  <= node;
-          node       <= next_q;
-          left       <= left - 11'd1;
-          words[0]   <= record_q[143:108];
-          words[1]   <= record_q[107:72];
-          words[2]   <= record_q[71:36];
-          words[3]   <= record_q[35:0];
-          word_count <= is_track ? 3'd4 : 3'd2;
-          word_index <= '0;
-          if (is_ghost) begin
-            ghosts      <= ghosts + 12'd1;
-            ghost_pulse <= 1'b1;
-            if (left == 11'd1) state <= TRAILER;
-            else               state <= FETCH;
-          end else begin
-            if (is_track) begin
-              kept[position] <= 1'b1;
-              blocked        <= blocked | share;
-            end
-            if (is_late) begin
-              words[0][28 + FLAG_LATE] <= 1'b1;
-              late_pulse <= 1'b1;
-            end
-            sent  <= sent + 12'd1;
-            state <= EMIT;
-          end
-        end
-
-        EMIT: if (out_ready) begin
-          word_index <= word_index + 3'd1;
-          if (word_index + 3'd1 == word_count) begin
-            word_index <= '0;
-            if (lone_group)        state <= IDLE;
-            else if (left == '0)   state <= TRAILER;
-            else                   state <= FETCH;
-          end
-        end
-
-        TRAILER: if (out_ready) begin
-          word_index <= word_index + 3'd1;
-          if (word_index == 3'd1) begin
-            event_pulse <= 1'b1;
-            state       <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
+      // lone record
+      if (lone_ready) begin
+        alone_pulse <= 1'b1;
+        emit_busy   <= 1'b1;
+        emit_end    <= 1'b1;
+        word_index  <= '0;
+        word_count  <= lone_short ? 3'd2 : 3'd4;
+        for (int index = 0; index < 4; index++) words[index] <= lone_words[index];
+        emit_tstamp <= lone_commit;
+      end
     end
   end
 
-  // output word
-  always_comb begin
-    out_valid = !rst && (state == EMIT || state == TRAILER);
-    out_end   = 1'b0;
-    out_word  = words[word_index[1:0]];
-    if (state == EMIT)
-      out_end = lone_group && word_index + 3'd1 == word_count;
-    if (state == TRAILER) begin
-      out_end  = word_index == 3'd1;
-      out_word = (word_index == 3'd0)
-               ? {REC_TRAILER, links_missing, 2'b00, sent, number}
-               : {announced, ghosts, 6'd0, event_flags};
-    end
-  end
+  assign out_valid  = !rst && emit_busy;
+  assign out_word   = words[word_index[1:0]];
+  assign out_tstamp = emit_tstamp;
+  assign out_end    = emit_end && word_index + 3'd1 == word_count;
 
 endmodule
