@@ -205,7 +205,7 @@ Bit    Name             Set when
 31     FLAG_TIMEOUT     the dispatch deadline passed, not fitted
 32     FLAG_ALONE       the record's event had closed, or the track store was full, so
                         the record was not ghost-checked
-33     FLAG_LATE        the record left the merger 375 µs or more after its commit
+33     FLAG_LATE        the record left the output link 400 µs or more after its commit
 =====  ===============  ================================================================
 
 The Fit arithmetic document (section Result record) says which fields each
@@ -458,7 +458,7 @@ result for an event that is closing   The merger runs one operation at a time. A
                                       is part of the group, and one taken after goes out alone with FLAG_ALONE.
 end-of-event word for a closed event  Dropped. The event is not reopened.
 result while the track store is full  Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
-65th track of one event               Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
+257th track of one event              Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
 an event 512 numbers after an open    The open event is closed first with EVF_EVICTED.
 one
 two hosts sending requests            Served in arrival order. The spy stream follows the most recent host.

@@ -148,7 +148,7 @@ dispatch bus                    6 M cand/s              11.25 M cand/s          
 fit engines, design             6 M cand/s              7.2 M cand/s            12 × 90 MHz / 150 cycles
 fit engines, limit              6 M cand/s              6.0 M cand/s            12 × 90 MHz / 180 cycles
 result bus into the merger      30 M beats/s            90 M beats/s            5 beats a message, one beat a cycle
-event merger, six-track events  6 M results/s           about 4.5 M results/s   counted from its states, not measured
+event merger, six-track events  6 M results/s           7.7 M results/s         11.7 cycles a result, measured
 output link                     26 M words/s            51.3 M words/s          200 words per 234 symbol times
 ==============================  ======================  ======================  ==========================================
 
@@ -219,12 +219,11 @@ comparisons a cycle, so an event of *n* tracks needs n (n − 1) / 4 cycles
 against 15 *n* available. The stage keeps up while n − 1 ≤ 60, which makes
 61 tracks the largest event sustained at 6 M/s. Larger events slow the
 stage, and the buffer and the deadlines absorb the delay. This figure counts
-comparison cycles only. The merger as built also spends about twelve fixed
-cycles on every result, and by the count in the Candidate buffer, dispatcher
-and event merger document (section Rates) it does not sustain 6 M/s for any
-event size. That count comes from the merger's state sequence and has not
-been measured in simulation. Until the merger is changed, the 6 M/s rate of
-the requirements is not met at the merger.
+comparison cycles only. The merger as built also spends one cycle storing
+each record and at least one walk cycle on it, so the largest event it
+sustains at 6 M/s is 50 tracks, measured in a harness against the model (the
+Candidate buffer, dispatcher and event merger document, section Rates).
+Events of 51 tracks and more at 6 M/s slow the stage.
 
 Event window and skew allowance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,12 +281,12 @@ margin. Line 6 assumes one output word a cycle from the merger, which is not
 yet measured, and none of these lines holds while the merger falls behind
 its input (see Ghost stage).
 
-The merger flags a record FLAG_LATE when it leaves the merger 375 µs or more
-after its commit, which is 400 µs less lines 1 and 7. By the table above
-this happens only when the farm has held its throttle longer than assumed
-or the merger has fallen behind.
-A farm hold past 20 µs that starts after the record left the merger delays
-it without the flag. The farm can see such holds on its own throttle line.
+The output link flags a record FLAG_LATE when the record leaves the output
+link 400 µs or more after its candidate's commit time, which the merger
+passes along with the record. By the table above this happens only when the
+farm has held its throttle longer than assumed or the merger has fallen
+behind. Trailers are never flagged, because bit 33 of a trailer is a
+link-missing bit.
 
 Output link clocking
 --------------------
