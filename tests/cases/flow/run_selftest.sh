@@ -55,6 +55,9 @@ expect_fail pnr_bad_crossing "NOT A SYNCHRONIZER" flow/check_pnr.py \
 expect_fail pnr_wrong_eclk "plan says bank 6 ECLK0" flow/check_pnr.py \
   --log $cases/pnr_wrong_eclk.log --report $cases/report_good.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
 
+expect_fail pack_over_full "TRELLIS_COMB: 90000 used, the device has 83640" flow/check_pnr.py \
+  --pack-only --log $cases/pack_over_full.log --clocks $cases/clocks.txt
+
 # The good inputs must pass, or the cases above prove nothing
 if flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
      --crossings $cases/crossings_good.json --clocks $cases/clocks.txt > "$out/pnr_good.txt" 2>&1; then

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into the fault table, apply them to a copy, and check that CI catches each."""
+
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "faults.tsv"
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "before", "after", "check", "status", "note"]
+
+# Operators, fixed. Each finds candidate spots in one line and rewrites one.
+RTL_OPERATORS = {
+    "relational": (r"(?<![<>=!])(<=|>=|<|>)(?![<>=])", {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}),
+    "constant": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    "logical": (r"(&&|\|\|)", {"&&": "||", "||": "&&"}),
+    "arithmetic": (r"(?<=[\w)\]] )([+-])(?= [\w(])", {"+": "-", "-": "+"}),
+    "condition": (r"\bif \((.*)\)", None),
+}
+LPF_OPERATORS = {
+    "frequency": (r"FREQUENCY (?:PORT|NET) \"[^\"]+\" ([0-9.]+) MHz", None),
+    "io_type": (r"IO_TYPE=(LVDS|LVCMOS33|LVCMOS25)", {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}),
+    "site": (r"LOCATE COMP \"[^\"]+\" SITE \"([A-Z]+)(\d+)\"", None),
+}
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with TABLE.open() as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    return list(csv.DictReader(lines, delimiter="\t"))
+
+
+def write_table(rows):
+    header = "# Planted faults, drawn by scripts/mutate.py draw; rows are only ever added\n"
+    with TABLE.open("w", newline="") as handle:
+        handle.write(header)
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def mutations(line, operators):
+    """Every (operator, before, after, span) that applies to one line."""
+    found = []
+    code = line.split("//")[0].split("#")[0] if not line.lstrip().startswith("LOCATE") else line
+    for name, (pattern, swap) in operators.items():
+        for match in re.finditer(pattern, code):
+            before = match.group(0)
+            if name == "constant":
+                value = int(match.group(1))
+                after = str(value + 1)
+            elif name == "condition":
+                after = "if (!(" + match.group(1) + "))"
+            elif name == "frequency":
+                value = float(match.group(1))
+                after = before.replace(match.group(1), f"{value * 0.5:g}")
+            elif name == "site":
+                after = before.replace(match.group(1) + match.group(2), match.group(1) + str(int(match.group(2)) + 1))
+            else:
+                after = before.replace(match.group(1), swap[match.group(1)], 1)
+            if after != before:
+                found.append((name, before, after))
+    return found
+
+
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    next_id = max([int(row["id"][1:]) for row in rows] or [0]) + 1
+    for spec in args.draw:
+        path, count, check = spec.split(":", 2)
+        text = (ROOT / path).read_text().splitlines()
+        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        spots = []
+        for number, line in enumerate(text):
+            stripped = line.strip()
+            if not stripped or stripped.startswith(("//", "#")):
+                continue
+            for name, before, after in mutations(line, operators):
+                spots.append((number, stripped, name, before, after))
+        rng.shuffle(spots)
+        taken = 0
+        for number, stripped, name, before, after in spots:
+            if taken == int(count):
+                break
+            occurrence = sum(1 for line in text[:number] if line.strip() == stripped)
+            rows.append({"id": f"F{next_id:03d}", "file": path, "anchor": stripped, "occurrence": occurrence,
+                         "operator": name, "before": before, "after": after, "check": check,
+                         "status": "drawn", "note": ""})
+            next_id += 1
+            taken += 1
+    write_table(rows)
+
+
+def apply_fault(row, tree):
+    path = tree / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    seen = -1
+    for index, line in enumerate(lines):
+        if line.strip() == row["anchor"]:
+            seen += 1
+            if seen == int(row["occurrence"]):
+                if row["before"] not in line:
+                    raise SystemExit(f"{row['id']}: '{row['before']}' not on its line")
+                lines[index] = line.replace(row["before"], row["after"], 1)
+                path.write_text("".join(lines))
+                return
+    raise SystemExit(f"{row['id']}: anchor line not found in {row['file']}; update the row to follow the line")
+
+
+def run(args):
+    rows = [row for row in read_table() if row["status"] in ("drawn", "caught", "missed")]
+    if args.only:
+        rows = [row for row in rows if row["id"] in args.only]
+    if not rows:
+        raise SystemExit("no faults to run")
+    caught = missed = 0
+    for row in rows:
+        tree = Path(args.work) / row["id"]
+        if tree.exists():
+            shutil.rmtree(tree)
+        files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+        for name in files:
+            target = tree / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            if (ROOT / name).is_file():
+                shutil.copy2(ROOT / name, target)
+        apply_fault(row, tree)
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
+                                    timeout=args.timeout)
+            failed = result.returncode != 0
+        except subprocess.TimeoutExpired:
+            failed = True
+        if failed:
+            caught += 1
+            print(f"{row['id']} caught by '{row['check']}' ({row['operator']} in {row['file']})")
+        else:
+            missed += 1
+            print(f"{row['id']} MISSED by '{row['check']}' ({row['operator']} in {row['file']}: "
+                  f"'{row['before']}' -> '{row['after']}')")
+    print(f"{caught} passed, {missed} failed")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    p_draw = sub.add_parser("draw")
+    p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("draw", nargs="+", help="FILE:COUNT:CHECK-COMMAND")
+    p_run = sub.add_parser("run")
+    p_run.add_argument("--work", default=str(ROOT / "build" / "faults"))
+    p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("only", nargs="*")
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
