@@ -23,7 +23,7 @@ RTL_OPERATORS = {
     "condition": (r"\bif \((.*)\)", None),
 }
 LPF_OPERATORS = {
-    "frequency": (r"FREQUENCY (?:PORT|NET) \"[^\"]+\" ([0-9.]+) MHz", None),
+    "frequency": (r"FREQUENCY (?:PORT|NET) \"[^\"]+\" ([0-9.]+) MH[Zz]", None),
     "io_type": (r"IO_TYPE=(LVDS|LVCMOS33|LVCMOS25)", {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}),
     "site": (r"LOCATE COMP \"[^\"]+\" SITE \"([A-Z]+)(\d+)\"", None),
 }
@@ -50,8 +50,13 @@ def mutations(line, operators):
     """Every (operator, before, after, span) that applies to one line."""
     found = []
     code = line.split("//")[0].split("#")[0] if not line.lstrip().startswith("LOCATE") else line
+    condition = re.search(r"\bif \((.*)\)", code)
     for name, (pattern, swap) in operators.items():
-        for match in re.finditer(pattern, code):
+        # A relational fault goes into an if condition only, where <= cannot be an assignment
+        scope = condition.group(1) if name == "relational" and condition else code
+        if name == "relational" and not condition:
+            continue
+        for match in re.finditer(pattern, scope):
             before = match.group(0)
             if name == "constant":
                 value = int(match.group(1))
@@ -115,23 +120,38 @@ def apply_fault(row, tree):
     raise SystemExit(f"{row['id']}: anchor line not found in {row['file']}; update the row to follow the line")
 
 
+def copy_tree(tree):
+    if tree.exists():
+        shutil.rmtree(tree)
+    files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    for name in files:
+        target = tree / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if (ROOT / name).is_file():
+            shutil.copy2(ROOT / name, target)
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] in ("drawn", "caught", "missed")]
     if args.only:
         rows = [row for row in rows if row["id"] in args.only]
     if not rows:
         raise SystemExit("no faults to run")
+
+    # A check that fails without the fault proves nothing, so each one must pass first
+    for check in sorted({row["check"] for row in rows}):
+        tree = Path(args.work) / "baseline"
+        copy_tree(tree)
+        result = subprocess.run(check, shell=True, cwd=tree, capture_output=True, text=True, timeout=args.timeout)
+        if result.returncode != 0:
+            print(result.stdout[-2000:], result.stderr[-2000:])
+            raise SystemExit(f"'{check}' fails without any fault")
+        print(f"baseline '{check}' passes")
+
     caught = missed = 0
     for row in rows:
         tree = Path(args.work) / row["id"]
-        if tree.exists():
-            shutil.rmtree(tree)
-        files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
-        for name in files:
-            target = tree / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            if (ROOT / name).is_file():
-                shutil.copy2(ROOT / name, target)
+        copy_tree(tree)
         apply_fault(row, tree)
         try:
             result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
