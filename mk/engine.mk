@@ -2,7 +2,7 @@
 # placed and routed out of context
 
 ENGINE_BUILD := build/engine
-ENGINE_RTL   := rtl/pkg/trkfit_pkg.sv $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_UNIT_RTL   := rtl/pkg/trkfit_pkg.sv $(sort $(wildcard rtl/engine/*.sv))
 ENGINE_SEEDS ?= 1 2
 ENGINE_FREQ  ?= 120
 
@@ -10,9 +10,9 @@ ENGINE_FREQ  ?= 120
 
 engine-lint:
 	@mkdir -p $(ENGINE_BUILD)
-	verilator --lint-only -Wall flow/engine/lint.vlt --top-module fit_engine $(ENGINE_RTL)
-	verilator --lint-only -Wall flow/engine/lint.vlt --top-module table_port $(ENGINE_RTL)
-	iverilog -g2012 -o $(ENGINE_BUILD)/lint.vvp -s fit_engine -s table_port $(ENGINE_RTL)
+	verilator --lint-only -Wall flow/engine/lint.vlt --top-module fit_engine $(ENGINE_UNIT_RTL)
+	verilator --lint-only -Wall flow/engine/lint.vlt --top-module table_port $(ENGINE_UNIT_RTL)
+	iverilog -g2012 -o $(ENGINE_BUILD)/lint.vvp -s fit_engine -s table_port $(ENGINE_UNIT_RTL)
 
 # The leverage and weight tables come from the model's geometry
 engine-tables:
@@ -20,7 +20,7 @@ engine-tables:
 	g++ -std=c++17 -O2 -Wall -Wextra -Imodel -o $(ENGINE_BUILD)/gen_leverage flow/engine/gen_leverage.cpp model/geometry.cpp
 	$(ENGINE_BUILD)/gen_leverage rtl/engine/fit_leverage.sv
 
-$(ENGINE_BUILD)/fit_engine.json: $(ENGINE_RTL) flow/engine/ooc_engine.ys
+$(ENGINE_BUILD)/fit_engine.json: $(ENGINE_UNIT_RTL) flow/engine/ooc_engine.ys
 	@mkdir -p $(ENGINE_BUILD)
 	TMPDIR=/tmp yosys -q -l $(ENGINE_BUILD)/yosys.log flow/engine/ooc_engine.ys
 	flow/engine/check_synth.py $(ENGINE_BUILD)/yosys.log
