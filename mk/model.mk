@@ -34,3 +34,11 @@ cases-check:
 	@echo "cases-check: tests/cases matches model/writecases"
 
 TEST_TARGETS += model-test cases-check
+
+# Field upgrade: the same bars for the fit with the vertex segment and q/p
+.PHONY: upgrade-accuracy upgrade-acceptance
+upgrade-accuracy: model-build
+	$(MODEL_BUILD)/upgrade_accuracy --count 100000 --seed 1
+
+upgrade-acceptance: model-build
+	$(MODEL_BUILD)/upgrade_acceptance --seed 1
