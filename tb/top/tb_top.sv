@@ -70,7 +70,16 @@ module tb_top;
   // Flash
   logic flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
   wire  flash_miso;
+`ifdef TB_GATE
+  // A netlist keeps only the top's own nets. The flash clock is read from
+  // the net that feeds USRMCLK, and the tables count as valid once every
+  // throttle pin has fallen.
+  wire  flash_sck = dut.flash_sck;
+  wire  tables_valid = link_throttle === 4'b0000;
+`else
   wire  flash_sck = dut.u_ctrl.u_usrmclk.mclk;
+  wire  tables_valid = dut.tables_valid;
+`endif
   tb_spi_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
   // Ethernet, idle
@@ -152,6 +161,7 @@ module tb_top;
   realtime lock_time [4];
   logic [3:0] locked_prev = '0;
 
+`ifndef TB_GATE
   always @(posedge dut.fit_clk) begin
     for (int n = 0; n < 4; n++) begin
       if (locked_prev[n] && !dut.link_locked[n]) begin
@@ -162,6 +172,7 @@ module tb_top;
     end
     locked_prev <= dut.link_locked;
   end
+`endif
 
   // Disturbed windows: events whose trailer left inside one may differ
   realtime disturb_start [$];
@@ -181,15 +192,20 @@ module tb_top;
   // Steps
   task automatic wait_tables();
     realtime t0 = $realtime;
-    while (dut.tables_valid !== 1'b1 && $realtime - t0 < 8.0e6) #1000;
-    check(dut.tables_valid === 1'b1, $sformatf("tables valid after boot from flash (%0.1f us, %0d bytes read)",
+    while (tables_valid !== 1'b1 && $realtime - t0 < 8.0e6) #1000;
+    check(tables_valid === 1'b1, $sformatf("tables valid after boot from flash (%0.1f us, %0d bytes read)",
                                                $realtime / 1000.0, flash.bytes_read));
   endtask
 
   task automatic wait_locked(input realtime limit);
+`ifdef TB_GATE
+    #(limit);
+    $display("lock is not visible in the netlist: waited %0.1f us without a check", limit / 1000.0);
+`else
     realtime t0 = $realtime;
     while (dut.link_locked !== 4'hf && $realtime - t0 < limit) #1000;
     check(dut.link_locked === 4'hf, $sformatf("all four links locked (%b)", dut.link_locked));
+`endif
   endtask
 
   // A clock stop of 2 us between frames; the link must drop within one frame
@@ -203,17 +219,25 @@ module tb_top;
     #2000;
     clock_stop[n] = 0;
     #2000;
+`ifdef TB_GATE
+    #200000;
+    $display("lock is not visible in the netlist: drop and relock of link %0d not checked", n);
+`else
     check(drops[n] == drops_before + 1 && drop_time[n] - t0 <= 4000.0,
           $sformatf("link %0d dropped within one frame period (%0d drops, %0.2f us)", n, drops[n] - drops_before,
                     (drop_time[n] - t0) / 1000.0));
     while (dut.link_locked[n] !== 1'b1 && $realtime - t0 < 200.0e3) #500;
     check(dut.link_locked[n] === 1'b1, $sformatf("link %0d relocked by itself (%0.2f us after the stop)", n,
                                                  (lock_time[n] - t0) / 1000.0));
+`endif
     disturbed(t0, $realtime);
   endtask
 
   // One domain's reset request alone, held for 2 us in mid-traffic
   task automatic domain_reset(input string domain);
+`ifdef TB_GATE
+    fail($sformatf("the %s reset request is not a net of the netlist", domain));
+`else
     realtime t0 = $realtime;
     case (domain)
       "fit":  force dut.fit_rst_req = 1'b1;
@@ -241,6 +265,7 @@ module tb_top;
     check(out_sink.crc_errors == 0 || domain == "tx", $sformatf("output frames good after the %s reset", domain));
     wait_locked(200.0e3);
     disturbed(t0, $realtime);
+`endif
   endtask
 
   // Results
@@ -390,7 +415,7 @@ module tb_top;
       forever begin
         #100000;
         $display("[%t] tables %b locked %b throttles %b words out %0d frames out %0d flash bytes %0d", $realtime,
-                 dut.tables_valid, dut.link_locked, link_throttle, words_out, out_sink.frames_good, flash.bytes_read);
+                 tables_valid, locked_prev, link_throttle, words_out, out_sink.frames_good, flash.bytes_read);
       end
 
   initial begin

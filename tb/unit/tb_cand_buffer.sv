@@ -1,0 +1,800 @@
+// Unit testbench of cand_buffer
+`timescale 1ns/1ps
+module tb_cand_buffer;
+  import tb_pkg::*;
+  import trkfit_pkg::*;
+
+  localparam longint WRAP = longint'(1) << TSTAMP_W;
+
+  string fault = "";
+
+  logic clk = 1'b0;
+  always #(1.0e3 / 90.0 / 2.0) clk = ~clk;
+  logic    rst = 1'b1;
+  tstamp_t now = '0;
+  longint  cycle = 0;
+  always @(posedge clk) begin
+    now <= now + 1'b1;
+    cycle <= cycle + 1;
+  end
+
+  // Device under test
+  word_t       link_word  [N_LINKS];
+  logic        link_valid [N_LINKS];
+  logic        link_ready [N_LINKS];
+  logic [N_LINKS-1:0] link_locked = '1;
+  logic [N_LINKS-1:0] throttle_req;
+  word_t       eoe_word  [N_LINKS];
+  tstamp_t     eoe_time  [N_LINKS];
+  logic        eoe_valid [N_LINKS];
+  logic        eoe_ready [N_LINKS];
+  logic [N_ENGINES-1:0] engine_free = '0;
+  beat_t       disp_data;
+  tstamp_t     disp_tstamp;
+  logic        disp_first;
+  logic [N_ENGINES-1:0] disp_valid;
+  beat_t       tmo_data;
+  logic        tmo_valid, tmo_last;
+  logic        tmo_ready = 1'b1;
+  logic [9:0]  occupancy [N_LINKS];
+  logic        timeout_pulse, overflow_pulse;
+  logic [11:0] reset_discards;
+
+  cand_buffer dut (
+    .clk, .rst, .now,
+    .link_word, .link_valid, .link_ready, .link_locked, .throttle_req,
+    .eoe_word, .eoe_time, .eoe_valid, .eoe_ready,
+    .engine_free, .disp_data, .disp_tstamp, .disp_first, .disp_valid,
+    .tmo_data, .tmo_valid, .tmo_last, .tmo_ready,
+    .occupancy, .timeout_pulse, .overflow_pulse, .reset_discards
+  );
+
+  // Error tally by kind, a few printed each
+  int errors [string];
+
+  function automatic void error(input string kind, input string text);
+    if (!errors.exists(kind)) errors[kind] = 0;
+    if (errors[kind] < 5) $display("[%0d] %s: %s", cycle, kind, text);
+    errors[kind]++;
+  endfunction
+
+  function automatic int errors_of(input string kind);
+    return errors.exists(kind) ? errors[kind] : 0;
+  endfunction
+
+  // Candidates. A candidate's id is {event, index}, so the header names it.
+  localparam int ST_QUEUED = 0, ST_COMMITTED = 1, ST_DISPATCHED = 2, ST_TIMED_OUT = 3, ST_DISCARDED = 4;
+
+  logic [16*36-1:0] slot_words [int];     // the sixteen words as dispatched, missing ones zero
+  int               cand_link  [int];
+  int               cand_state [int];
+  longint           commit_cycle [int];
+  tstamp_t          commit_now [int];
+  int               next_id = 0;
+  int               part_queue [N_LINKS][$];   // committed, in commit order, until seen leaving
+
+  typedef struct packed {
+    word_t       word;
+    logic [31:0] id;
+    logic        first;
+    logic        last;
+    logic [1:0]  kind;     // 0 candidate word, 1 end-of-event, 2 junk
+  } item_t;
+
+  item_t link_queue [N_LINKS][$];
+  int    link_rate [N_LINKS] = '{0, 0, 0, 0};   // chance of a word each cycle, in 1/1000
+
+  function automatic int queue_candidate(input int link, input int seeds, input int hits);
+    int id = next_id++;
+    word_t header;
+    word_t words [$];
+    logic [16*36-1:0] slot = '0;
+    header = {KIND_CAND, 4'(hits), 2'(seeds), 10'(id % 1024), 2'(link), 16'(id / 1024)};
+    words.push_back(header);
+    slot[15*36 +: 36] = header;
+    for (int s = 0; s < seeds; s++) begin
+      word_t w = {$urandom(), 4'($urandom())};
+      words.push_back(w);
+      slot[(14 - s) * 36 +: 36] = w;
+    end
+    for (int h = 0; h < hits; h++) begin
+      word_t w = {4'($urandom_range(15)), 14'($urandom()), 18'($urandom())};
+      if ($urandom_range(3) != 0) w[35:32] = 4'($urandom_range(11));
+      words.push_back(w);
+      if (h < MAX_HITS) slot[(11 - h) * 36 +: 36] = w;
+    end
+    foreach (words[i])
+      link_queue[link].push_back('{word: words[i], id: 32'(id), first: i == 0, last: i == words.size() - 1,
+                                   kind: 2'd0});
+    slot_words[id] = slot;
+    cand_link[id] = link;
+    cand_state[id] = ST_QUEUED;
+    return id;
+  endfunction
+
+  function automatic void queue_eoe(input int link, input int event_number, input int count);
+    word_t w = {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(event_number)};
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1});
+  endfunction
+
+  function automatic void queue_junk(input int link);
+    word_t w = {2'($urandom_range(2, 3)), 34'($urandom())};
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd2});
+  endfunction
+
+  function automatic void queue_random(input int link);
+    int seeds = $urandom_range(9) == 0 ? $urandom_range(2) : 3;
+    int hits = $urandom_range(19) == 0 ? $urandom_range(15) : $urandom_range(6, 12);
+    int r = $urandom_range(99);
+    void'(queue_candidate(link, seeds, hits));
+    if (r < 15) queue_eoe(link, $urandom_range(65535), $urandom_range(1023));
+    else if (r < 17) queue_junk(link);
+  endfunction
+
+  // Link drivers. Queues in arrays are read with [0] and delete(0), because
+  // pop_front() on them returns zero in Verilator 5.046.
+  item_t  current [N_LINKS];
+  bit     holding [N_LINKS] = '{0, 0, 0, 0};
+  int     partial [N_LINKS] = '{-1, -1, -1, -1};   // candidate whose header was taken
+  longint partition_count [N_LINKS] = '{0, 0, 0, 0};  // committed, not yet seen leaving
+  int     eoe_held [N_LINKS] = '{0, 0, 0, 0};
+  word_t  eoe_expected [N_LINKS][$];
+  tstamp_t eoe_expected_time [N_LINKS][$];
+  longint committed_total = 0;
+  int     overflow_pulses = 0;
+  int     held_headers = 0;
+  logic [31:0] held_id [N_LINKS] = '{-1, -1, -1, -1};
+  int     post_reset_checks = 0;
+  logic   rst_before = 1'b1;
+  bit     reset_test = 0;
+
+  function automatic void take_word(input int n, input item_t it);
+    if (it.kind == 2'd1) begin
+      eoe_expected[n].push_back(it.word);
+      eoe_expected_time[n].push_back(now);
+      eoe_held[n]++;
+      return;
+    end
+    if (it.kind == 2'd2) return;
+    if (it.first) partial[n] = int'(it.id);
+    if (it.last) begin
+      int id = int'(it.id);
+      partial[n] = -1;
+      cand_state[id] = ST_COMMITTED;
+      commit_cycle[id] = cycle;
+      commit_now[id] = now;
+      partition_count[n]++;
+      committed_total++;
+      part_queue[n].push_back(id);
+    end
+  endfunction
+
+  // Drop the rest of a candidate whose header went in before a reset
+  function automatic void restart_link(input int n);
+    if (holding[n] && !current[n].first) holding[n] = 0;
+    while (!holding[n] && link_queue[n].size() > 0 && !link_queue[n][0].first) link_queue[n].delete(0);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int n = 0; n < N_LINKS; n++) begin
+      if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
+        take_word(n, current[n]);
+        holding[n] = 0;
+      end
+      if (reset_test && rst_before && !rst) begin
+        post_reset_checks++;
+        if (link_valid[n] !== 1'b1 || link_ready[n] !== 1'b1)
+          error("first cycle after reset", $sformatf("link %0d valid %b ready %b", n, link_valid[n], link_ready[n]));
+      end
+      if (!holding[n] && link_queue[n].size() > 0 &&
+          (partial[n] >= 0 || $urandom_range(999) < link_rate[n])) begin
+        current[n] = link_queue[n][0];
+        link_queue[n].delete(0);
+        holding[n] = 1;
+      end
+      link_valid[n] <= holding[n];
+      link_word[n] <= holding[n] ? current[n].word : 36'(0);
+    end
+    rst_before = rst;
+  end
+
+  // link_ready may only be low for a header at a full partition or an
+  // end-of-event word behind a full holding register
+  always @(posedge clk) begin
+    for (int n = 0; n < N_LINKS; n++)
+      if (!rst && link_valid[n] === 1'b1 && link_ready[n] !== 1'b1) begin
+        bit allowed;
+        allowed = 0;
+        if (current[n].kind == 2'd0 && current[n].first && partition_count[n] >= PART_SLOTS) allowed = 1;
+        if (current[n].kind == 2'd1 && eoe_held[n] > 0) allowed = 1;
+        if (!allowed)
+          error("link_ready low", $sformatf("link %0d, word %h, %0d slots held", n, current[n].word,
+                                            partition_count[n]));
+        if (current[n].kind == 2'd0 && current[n].first && held_id[n] != current[n].id) begin
+          held_id[n] = current[n].id;
+          held_headers++;
+        end
+      end
+    if (overflow_pulse === 1'b1 && !rst) overflow_pulses++;
+  end
+
+  // End-of-event port
+  int eoe_stall = 0;      // chance of eoe_ready low, in 1/100
+  int eoe_seen = 0;
+  always @(posedge clk) begin
+    for (int n = 0; n < N_LINKS; n++) begin
+      if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && !rst) begin
+        eoe_seen++;
+        eoe_held[n]--;
+        if (eoe_expected[n].size() == 0) begin
+          error("end-of-event", $sformatf("link %0d: unexpected word %h", n, eoe_word[n]));
+        end else begin
+          word_t w;
+          tstamp_t t;
+          w = eoe_expected[n][0];
+          t = eoe_expected_time[n][0];
+          eoe_expected[n].delete(0);
+          eoe_expected_time[n].delete(0);
+          if (eoe_word[n] !== w)
+            error("end-of-event", $sformatf("link %0d: word %h, sent %h", n, eoe_word[n], w));
+          if (eoe_time[n] - t > 1)
+            error("end-of-event time", $sformatf("link %0d: time %0d, arrived %0d", n, eoe_time[n], t));
+        end
+      end
+      eoe_ready[n] <= $urandom_range(99) >= eoe_stall;
+    end
+  end
+
+  // Engines: idle (free when enabled), receiving eight beats, then fitting
+  logic [N_ENGINES-1:0] engine_enable = '0;
+  int     fit_min = 0, fit_max = 0;
+  int     engine_state [N_ENGINES];
+  int     engine_beat  [N_ENGINES];
+  longint engine_until [N_ENGINES];
+  beat_t  engine_beats [N_ENGINES][8];
+  tstamp_t engine_stamp [N_ENGINES];
+  logic [N_ENGINES-1:0] free_history [$];
+  int     last_engine = N_ENGINES - 1;
+  int     dispatched = 0;
+  int     dispatch_order [$];
+
+  function automatic void leave_partition(input int id, input bit timed_out);
+    int n = cand_link[id];
+    int pos = -1;
+    foreach (part_queue[n][i])
+      if (part_queue[n][i] == id) begin
+        pos = i;
+        break;
+      end
+    if (pos < 0) begin
+      error("partition order", $sformatf("candidate %0d left twice or was never committed", id));
+      return;
+    end
+    // Expired heads leave as timeouts ahead of younger ones, so a dispatch
+    // may pass only candidates that are past the deadline.
+    for (int i = 0; i < pos; i++)
+      if (timed_out || cycle - commit_cycle[part_queue[n][i]] < DISPATCH_DEADLINE)
+        error("partition order", $sformatf("link %0d: candidate %0d left before %0d", n, id, part_queue[n][i]));
+    part_queue[n].delete(pos);
+    partition_count[n]--;
+  endfunction
+
+  // Oldest first: the head of no other partition may be older, unless it is
+  // new or near the deadline
+  function automatic void check_oldest(input int id);
+    int link = cand_link[id];
+    for (int n = 0; n < N_LINKS; n++) begin
+      int other;
+      longint age;
+      if (n == link || part_queue[n].size() == 0) continue;
+      other = part_queue[n][0];
+      age = cycle - commit_cycle[other];
+      if (age >= 40 && age < DISPATCH_DEADLINE - 16 &&
+          (commit_cycle[other] < commit_cycle[id] || (commit_cycle[other] == commit_cycle[id] && n < link)))
+        error("oldest first", $sformatf("candidate %0d of link %0d sent while %0d of link %0d (older by %0d) waited",
+                                        id, link, other, n, commit_cycle[id] - commit_cycle[other]));
+    end
+  endfunction
+
+  function automatic void check_engine_choice(input int e);
+    bit found = 0;
+    for (int d = 5; d <= 7 && !found; d++) begin
+      logic [N_ENGINES-1:0] f;
+      bit ok;
+      if (free_history.size() < d) continue;
+      f = free_history[free_history.size() - d];
+      ok = f[e];
+      for (int k = (last_engine + 1) % N_ENGINES; k != e; k = (k + 1) % N_ENGINES)
+        if (f[k]) ok = 0;
+      if (ok) found = 1;
+    end
+    if (!found) error("engine choice", $sformatf("engine %0d after %0d is not the next free one", e, last_engine));
+    last_engine = e;
+  endfunction
+
+  function automatic void finish_dispatch(input int e);
+    logic [35:0] header = engine_beats[e][0][71:36];
+    int id = int'({header[15:0], header[27:18]});
+    logic [16*36-1:0] want;
+    if (!slot_words.exists(id) || cand_state[id] != ST_COMMITTED) begin
+      error("dispatch", $sformatf("engine %0d got an unknown or finished candidate, header %h", e, header));
+      return;
+    end
+    want = slot_words[id];
+    if (fault == "expect" && dispatched == 7) want[100] = !want[100];
+    for (int b = 0; b < 8; b++)
+      if (engine_beats[e][b] !== want[(7 - b) * 72 +: 72])
+        error("dispatch data", $sformatf("candidate %0d beat %0d: %h, sent %h", id, b, engine_beats[e][b],
+                                         want[(7 - b) * 72 +: 72]));
+    if (engine_stamp[e] - commit_now[id] > 2)
+      error("dispatch stamp", $sformatf("candidate %0d: %0d, committed at %0d", id, engine_stamp[e], commit_now[id]));
+    cand_state[id] = ST_DISPATCHED;
+    dispatched++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (disp_valid !== '0) error("port in reset", "disp_valid during reset");
+      for (int e = 0; e < N_ENGINES; e++) engine_state[e] = 0;
+      last_engine = N_ENGINES - 1;
+    end else begin
+      if (disp_valid !== '0 && !$onehot(disp_valid))
+        error("dispatch framing", $sformatf("disp_valid %b not one-hot", disp_valid));
+      for (int e = 0; e < N_ENGINES; e++) begin
+        if (disp_valid[e] === 1'b1) begin
+          if (disp_first === 1'b1) begin
+            if (engine_state[e] != 0)
+              error("dispatch framing", $sformatf("engine %0d sent a candidate while not free", e));
+            engine_state[e] = 1;
+            engine_beat[e] = 0;
+            engine_stamp[e] = disp_tstamp;
+            check_engine_choice(e);
+          end else if (engine_state[e] != 1) begin
+            error("dispatch framing", $sformatf("engine %0d beat without disp_first", e));
+            continue;
+          end
+          if (engine_beat[e] < 8) engine_beats[e][engine_beat[e]] = disp_data;
+          if (engine_beat[e] == 0) begin
+            logic [35:0] header;
+            int id;
+            header = disp_data[71:36];
+            id = int'({header[15:0], header[27:18]});
+            if (cand_state.exists(id)) begin
+              if (cycle - commit_cycle[id] > DISPATCH_DEADLINE + 10)
+                error("dispatch deadline", $sformatf("candidate %0d dispatched at age %0d", id, cycle - commit_cycle[id]));
+              check_oldest(id);
+              leave_partition(id, 0);
+              dispatch_order.push_back(id);
+            end
+          end
+          engine_beat[e]++;
+          if (engine_beat[e] == 8) begin
+            finish_dispatch(e);
+            engine_state[e] = 2;
+            engine_until[e] = cycle + longint'($urandom_range(fit_max, fit_min));
+          end
+        end else if (engine_state[e] == 1) begin
+          error("dispatch framing", $sformatf("engine %0d: gap after beat %0d", e, engine_beat[e]));
+          engine_state[e] = 0;
+        end
+        if (engine_state[e] == 2 && cycle >= engine_until[e]) engine_state[e] = 0;
+      end
+    end
+
+    free_history.push_back(engine_free);
+    if (free_history.size() > 16) void'(free_history.pop_front());
+    for (int e = 0; e < N_ENGINES; e++)
+      engine_free[e] <= engine_enable[e] && engine_state[e] == 0 && !(disp_valid[e] === 1'b1 && disp_first === 1'b1);
+  end
+
+  // Timeout port
+  int     tmo_stall = 0;     // chance of tmo_ready low, in 1/100
+  bit     tmo_hold = 0;      // tmo_ready held low
+  bit     tmo_prompt = 0;    // tmo_ready always high and no dispatch competes
+  beat_t  tmo_beats [$];
+  longint tmo_first_cycle = 0;
+  longint tmo_last_end = 0;
+  int     timeouts = 0;
+  int     timeout_pulses = 0;
+
+  function automatic void finish_timeout();
+    logic [35:0] w0 = tmo_beats[0][71:36];
+    int id = -1;
+    logic [16*36-1:0] slot;
+    logic [35:0] header;
+    logic [N_LAYERS-1:0] layers = '0;
+    logic [HITID_W-1:0] ids [N_LAYERS];
+    beat_t want [5];
+    logic [FLAG_W-1:0] flags = '0;
+    int hits;
+    // Only 12 bits of the event number travel, so find the candidate by them
+    foreach (cand_state[k])
+      if (cand_state[k] == ST_COMMITTED && 12'(k / 1024) == w0[11:0] && 10'(k % 1024) == w0[21:12] &&
+          2'(cand_link[k]) == w0[23:22]) id = k;
+    if (id < 0) begin
+      error("timeout", $sformatf("record %h names no waiting candidate", w0));
+      return;
+    end
+    slot = slot_words[id];
+    header = slot[15*36 +: 36];
+    hits = int'(hdr_hits(header));
+    for (int l = 0; l < N_LAYERS; l++) ids[l] = '0;
+    for (int h = 0; h < hits && h < MAX_HITS; h++) begin
+      logic [35:0] w = slot[(11 - h) * 36 +: 36];
+      int layer = int'(hit_layer(w));
+      if (layer < N_LAYERS && !layers[layer]) begin
+        layers[layer] = 1'b1;
+        ids[layer] = hit_id(w);
+      end
+    end
+    flags[FLAG_TIMEOUT] = 1'b1;
+    want[0] = {REC_FLAGGED, flags, hdr_hits(header), hdr_link(header), hdr_index(header), header[11:0],
+               layers, 24'd0};
+    want[1] = '0;
+    want[2] = {2'b00, ids[4], ids[3], ids[2], ids[1], ids[0]};
+    want[3] = {2'b00, ids[9], ids[8], ids[7], ids[6], ids[5]};
+    want[4] = {12'd0, commit_now[id], layers, ids[11], ids[10]};
+    for (int b = 0; b < 5; b++) begin
+      beat_t mask = b == 4 ? {12'hfff, 20'h0, 40'hff_ffff_ffff} : '1;
+      if (((tmo_beats[b] ^ want[b]) & mask) != 0)
+        error("timeout record", $sformatf("candidate %0d beat %0d: %h, expected %h", id, b, tmo_beats[b], want[b]));
+    end
+    if (tmo_beats[4][59:40] - commit_now[id] > 2)
+      error("timeout record", $sformatf("candidate %0d stamp %0d, committed at %0d", id, tmo_beats[4][59:40],
+                                        commit_now[id]));
+    if (tmo_first_cycle - commit_cycle[id] < DISPATCH_DEADLINE)
+      error("timeout deadline", $sformatf("candidate %0d timed out at age %0d", id, tmo_first_cycle - commit_cycle[id]));
+    if (tmo_prompt) begin
+      longint due = commit_cycle[id] + DISPATCH_DEADLINE;
+      if (tmo_last_end > due) due = tmo_last_end;
+      if (tmo_first_cycle - due > 40)
+        error("timeout delay", $sformatf("candidate %0d sent %0d cycles after it was due", id, tmo_first_cycle - due));
+    end
+    leave_partition(id, 1);
+    cand_state[id] = ST_TIMED_OUT;
+    timeouts++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (tmo_valid !== 1'b0) error("port in reset", "tmo_valid during reset");
+      for (int n = 0; n < N_LINKS; n++)
+        if (eoe_valid[n] !== 1'b0 || link_ready[n] !== 1'b0)
+          error("port in reset", $sformatf("link %0d: eoe_valid %b link_ready %b", n, eoe_valid[n], link_ready[n]));
+      tmo_beats.delete();
+    end else begin
+      if (timeout_pulse === 1'b1) timeout_pulses++;
+      if (tmo_valid === 1'b1 && tmo_ready === 1'b1) begin
+        if (tmo_beats.size() == 0) tmo_first_cycle = cycle;
+        tmo_beats.push_back(tmo_data);
+        if ((tmo_last === 1'b1) != (tmo_beats.size() == RESULT_BEATS))
+          error("timeout framing", $sformatf("tmo_last %b on beat %0d", tmo_last, tmo_beats.size() - 1));
+        if (tmo_beats.size() == RESULT_BEATS) begin
+          finish_timeout();
+          tmo_beats.delete();
+          tmo_last_end = cycle;
+        end
+      end
+    end
+    tmo_ready <= !tmo_hold && $urandom_range(99) >= tmo_stall;
+  end
+
+  // Waits
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_links_idle(input int limit);
+    int waited = 0;
+    while (waited < limit && (link_queue[0].size() + link_queue[1].size() + link_queue[2].size() +
+                              link_queue[3].size() > 0 || holding[0] || holding[1] || holding[2] || holding[3])) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited = 0;
+    while (waited < limit && (part_queue[0].size() + part_queue[1].size() + part_queue[2].size() +
+                              part_queue[3].size() > 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic int count_state(input int st);
+    int c = 0;
+    foreach (cand_state[id]) if (cand_state[id] == st) c++;
+    return c;
+  endfunction
+
+  // One dispatch to engine 0, then every engine off again
+  task automatic dispatch_one();
+    int start_count = dispatch_order.size();
+    engine_enable = 12'h001;
+    while (dispatch_order.size() == start_count) @(posedge clk);
+    engine_enable = '0;
+    cycles(32);
+  endtask
+
+  // Reset of fit_clk: returns the discards the buffer should count
+  function automatic int expected_discards();
+    int c = 0;
+    foreach (cand_state[id]) if (cand_state[id] == ST_COMMITTED) c++;
+    for (int n = 0; n < N_LINKS; n++) if (partial[n] >= 0) c++;
+    return c;
+  endfunction
+
+  task automatic fit_reset(input int length);
+    int want;
+    rst <= 1'b1;
+    @(posedge clk);
+    // the first cycle of reset: the count is taken from the state before it
+    want = expected_discards();
+    foreach (cand_state[id]) if (cand_state[id] == ST_COMMITTED) cand_state[id] = ST_DISCARDED;
+    for (int n = 0; n < N_LINKS; n++) begin
+      if (partial[n] >= 0) cand_state[partial[n]] = ST_DISCARDED;
+      partial[n] = -1;
+      part_queue[n].delete();
+      partition_count[n] = 0;
+      eoe_expected[n].delete();
+      eoe_expected_time[n].delete();
+      eoe_held[n] = 0;
+      restart_link(n);
+    end
+    repeat (length) @(posedge clk);
+    // an end-of-event word and a header wait at the ports as the reset ends
+    for (int n = 0; n < N_LINKS; n++) begin
+      if (n == 3) begin
+        item_t it;
+        queue_eoe(3, 7, 1);
+        it = link_queue[3][link_queue[3].size() - 1];
+        link_queue[3].delete(link_queue[3].size() - 1);
+        if (holding[3]) link_queue[3].push_front(current[3]);
+        current[3] = it;
+        holding[3] = 1;
+      end else if (!holding[n]) begin
+        void'(queue_candidate(n, 3, 8));
+        current[n] = link_queue[n][0];
+        link_queue[n].delete(0);
+        holding[n] = 1;
+      end
+    end
+    @(posedge clk);
+    reset_test = 1;
+    rst <= 1'b0;
+    cycles(100);
+    reset_test = 0;
+    check(reset_discards == 12'(want), $sformatf("reset_discards %0d, expected %0d", reset_discards, want));
+  endtask
+
+  // Phases
+  task automatic phase_order();
+    int ids [$];
+    int sorted [$];
+    int start_count = dispatch_order.size();
+    // engines off while four links commit in a fixed interleave, two of them
+    // in the same cycle
+    engine_enable = '0;
+    link_rate = '{1000, 1000, 1000, 1000};
+    for (int k = 0; k < 6; k++) begin
+      ids.push_back(queue_candidate((k * 3) % 4, 3, 6 + k));
+      cycles(40);
+      wait_links_idle(200);
+    end
+    for (int k = 0; k < 2; k++) begin
+      ids.push_back(queue_candidate(3, 0, 0));
+      ids.push_back(queue_candidate(1, 0, 0));
+      wait_links_idle(200);
+      cycles(20);
+    end
+    cycles(50);
+    check(dispatched == 0 && timeouts == 0, "nothing leaves while no engine is free");
+    sorted = ids;
+    sorted.sort() with (commit_cycle[item] * 4 + cand_link[item]);
+    engine_enable = '1;
+    fit_min = 300;
+    fit_max = 300;
+    wait_drained(2000);
+    begin
+      bit same = dispatch_order.size() - start_count == sorted.size();
+      for (int i = 0; same && i < sorted.size(); i++) if (dispatch_order[start_count + i] != sorted[i]) same = 0;
+      check(same, $sformatf("dispatch order is commit order, lower link first on a tie (%0d candidates)",
+                            sorted.size()));
+      check(commit_cycle[ids[6]] == commit_cycle[ids[7]], "two links committed in one cycle");
+    end
+    cycles(400);
+  endtask
+
+  task automatic phase_throttle();
+    engine_enable = '0;
+    link_rate = '{1000, 1000, 0, 0};
+
+    // an unlocked link is never throttled
+    link_locked = 4'b1101;
+    repeat (THROTTLE_ON + 10) void'(queue_candidate(1, 0, 0));
+    wait_links_idle(2000);
+    cycles(20);
+    check(throttle_req[1] === 1'b0, $sformatf("no throttle for an unlocked link at %0d slots", partition_count[1]));
+    link_locked = 4'b1111;
+    cycles(10);
+    check(throttle_req[1] === 1'b1, "throttle high once the link is locked");
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    wait_drained(20000);
+    engine_enable = '0;
+    cycles(20);
+
+    // thresholds on link 0
+    repeat (THROTTLE_ON) void'(queue_candidate(0, 0, 0));
+    wait_links_idle(2000);
+    cycles(20);
+    check(throttle_req === 4'b0000 && partition_count[0] == THROTTLE_ON,
+          $sformatf("throttle low at %0d slots", partition_count[0]));
+    void'(queue_candidate(0, 0, 0));
+    wait_links_idle(100);
+    cycles(20);
+    check(throttle_req === 4'b0001, $sformatf("throttle high at %0d slots", partition_count[0]));
+
+    // fill to the last slot, then one header more
+    repeat (PART_SLOTS - THROTTLE_ON - 1) void'(queue_candidate(0, 3, 12));
+    void'(queue_candidate(0, 1, 2));
+    for (int waited = 0; waited < 5000 && (link_queue[0].size() > 0 || partition_count[0] < PART_SLOTS); waited++)
+      @(posedge clk);
+    cycles(20);
+    check(partition_count[0] == PART_SLOTS && holding[0] && link_ready[0] === 1'b0 && link_ready[1] === 1'b1,
+          $sformatf("header waits at a full partition (%0d slots, ready %b)", partition_count[0], link_ready[0]));
+    check(overflow_pulses == 1 && held_headers == 1, $sformatf("one overflow pulse for the waiting header (%0d)",
+                                                               overflow_pulses));
+    check(occupancy[0] == 10'(PART_SLOTS), $sformatf("occupancy %0d at a full partition", occupancy[0]));
+
+    // drain one at a time down to the release
+    begin
+      int bad = 0, steps = 0;
+      while (partition_count[0] > THROTTLE_OFF - 2 && steps < 300) begin
+        dispatch_one();
+        steps++;
+        if (throttle_req[0] !== (partition_count[0] >= THROTTLE_OFF) || occupancy[0] != 10'(partition_count[0])) begin
+          bad++;
+          if (bad < 4) $display("throttle %b, occupancy %0d at %0d slots", throttle_req[0], occupancy[0],
+                                partition_count[0]);
+        end
+      end
+      check(bad == 0 && steps > 200, $sformatf("throttle held to 288 slots and released below (%0d steps, %0d bad)",
+                                               steps, bad));
+    end
+    engine_enable = '1;
+    wait_drained(20000);
+    cycles(20);
+    check(throttle_req === 4'b0000, "every throttle released when drained");
+  endtask
+
+  // Engines off past the deadline: every candidate times out at 300 us
+  task automatic phase_timeout();
+    engine_enable = '0;
+    tmo_prompt = 1;
+    link_rate = '{300, 300, 300, 300};
+    for (int k = 0; k < 6; k++)
+      for (int n = 0; n < N_LINKS; n++) void'(queue_candidate(n, $urandom_range(3), $urandom_range(12)));
+    wait_links_idle(5000);
+    cycles(DISPATCH_DEADLINE + 1000);
+    tmo_prompt = 0;
+    check(timeouts == 24 && count_state(ST_COMMITTED) == 0,
+          $sformatf("24 candidates timed out with no engine free (%0d timeouts)", timeouts));
+    check(timeout_pulses == timeouts, $sformatf("one timeout_pulse per record (%0d)", timeout_pulses));
+
+    // the merger stalls now and then while some expire and others are fitted
+    tmo_stall = 50;
+    for (int k = 0; k < 8; k++)
+      for (int n = 0; n < N_LINKS; n++) void'(queue_candidate(n, 3, $urandom_range(6, 12)));
+    wait_links_idle(5000);
+    cycles(DISPATCH_DEADLINE - 200);
+    for (int k = 0; k < 6; k++)
+      for (int n = 0; n < N_LINKS; n++) void'(queue_candidate(n, 3, 10));
+    wait_links_idle(5000);
+    engine_enable = '1;
+    fit_min = 100;
+    fit_max = 400;
+    cycles(2000);
+    wait_drained(40000);
+    tmo_stall = 0;
+  endtask
+
+  // Random traffic with three fit_clk resets in the middle of it
+  task automatic phase_random();
+    engine_enable = '1;
+    fit_min = 60;
+    fit_max = 220;
+    eoe_stall = 20;
+    tmo_stall = 10;
+    link_rate = '{250, 300, 200, 350};
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 300; k++)
+        for (int n = 0; n < N_LINKS; n++) queue_random(n);
+      for (int t = 0; t < 40; t++) begin
+        cycles(500);
+        if ($urandom_range(3) == 0) engine_enable = 12'($urandom()) | 12'h1;
+        else engine_enable = '1;
+        if (t == 20 && round < 3) fit_reset(5 + 20 * round);
+      end
+      engine_enable = '1;
+    end
+    wait_links_idle(100000);
+    wait_drained(100000);
+    cycles(500);
+  endtask
+
+  // DR-10: a stall longer than the timestamp wrap
+  task automatic phase_wrap();
+    int timeouts_start = timeouts, dispatched_start = dispatched;
+    engine_enable = '0;
+    tmo_hold = 1;
+    link_rate = '{1000, 1000, 1000, 1000};
+    for (int k = 0; k < 3; k++)
+      for (int n = 0; n < N_LINKS; n++) void'(queue_candidate(n, 3, 9));
+    wait_links_idle(1000);
+    // release when the oldest looks about 300 cycles old modulo the wrap
+    cycles(int'(WRAP) + 300 - 60);
+    engine_enable = '1;
+    tmo_hold = 0;
+    fit_min = 20;
+    fit_max = 40;
+    wait_drained(5000);
+    check(timeouts - timeouts_start == 12 && dispatched == dispatched_start,
+          $sformatf("after a stall past the wrap all 12 time out (%0d timeouts, %0d fitted)",
+                    timeouts - timeouts_start, dispatched - dispatched_start));
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("fault=%s", fault));
+    for (int n = 0; n < N_LINKS; n++) begin
+      link_valid[n] = 1'b0;
+      link_word[n] = '0;
+      eoe_ready[n] = 1'b1;
+    end
+    for (int e = 0; e < N_ENGINES; e++) engine_state[e] = 0;
+    cycles(10);
+    rst <= 1'b0;
+    cycles(5);
+
+    phase_order();
+    phase_throttle();
+    phase_timeout();
+    phase_random();
+    if (!$test$plusargs("short")) phase_wrap();
+
+    cycles(100);
+    check(count_state(ST_QUEUED) == 0 && count_state(ST_COMMITTED) == 0,
+          $sformatf("every candidate left (%0d queued, %0d waiting)", count_state(ST_QUEUED), count_state(ST_COMMITTED)));
+    $display("%0d candidates: %0d dispatched, %0d timed out, %0d discarded by resets; %0d end-of-event words",
+             next_id, count_state(ST_DISPATCHED), count_state(ST_TIMED_OUT), count_state(ST_DISCARDED), eoe_seen);
+    check(dispatched > 3000 && timeouts > 30, "enough traffic");
+    check(post_reset_checks == 3 * N_LINKS, $sformatf("ports checked in the first cycle after %0d resets",
+                                                       post_reset_checks / N_LINKS));
+    foreach (eoe_expected[n])
+      check(eoe_expected[n].size() == 0, $sformatf("link %0d: every end-of-event word passed on", n));
+    begin
+      string kinds [$] = '{"dispatch data", "dispatch framing", "dispatch stamp", "dispatch deadline", "engine choice",
+                           "oldest first", "partition order", "timeout", "timeout record", "timeout framing",
+                           "timeout deadline", "timeout delay", "end-of-event", "end-of-event time", "link_ready low",
+                           "port in reset", "first cycle after reset", "dispatch"};
+      foreach (kinds[i]) check(errors_of(kinds[i]) == 0, $sformatf("%s: %0d errors", kinds[i], errors_of(kinds[i])));
+      foreach (errors[k]) begin
+        bit listed;
+        listed = 0;
+        foreach (kinds[i]) if (kinds[i] == k) listed = 1;
+        if (!listed) check(0, $sformatf("%s: %0d errors", k, errors[k]));
+      end
+    end
+    finish_test();
+  end
+
+  initial begin
+    #40ms;
+    fail("time limit");
+    finish_test();
+  end
+
+endmodule

@@ -1,0 +1,659 @@
+// Unit testbench of event_merger
+`timescale 1ns/1ps
+module tb_event_merger;
+  import tb_pkg::*;
+  import trkfit_pkg::*;
+
+  `include "cases.svh"
+
+  localparam int PORTS = N_ENGINES + 1;
+  localparam int SCAN_DELAY = 700;     // a full scanner round and the close, in cycles
+
+  typedef logic [143:0] record_t;      // {w0, w1, w2, w3}, w2 and w3 zero for two words
+  typedef logic [5*72-1:0] message_t;  // beat b at bits 72(4-b)+71..72(4-b)
+
+  string fault = "";
+
+  logic clk = 1'b0;
+  always #(1.0e3 / 90.0 / 2.0) clk = ~clk;
+  logic    rst = 1'b1;
+  tstamp_t now = '0;
+  longint  cycle = 0;
+  always @(posedge clk) begin
+    now <= now + 1'b1;
+    cycle <= cycle + 1;
+  end
+
+  // Device under test
+  logic [N_LINKS-1:0] link_locked = '1;
+  word_t   eoe_word  [N_LINKS];
+  tstamp_t eoe_time  [N_LINKS];
+  logic    eoe_valid [N_LINKS];
+  logic    eoe_ready [N_LINKS];
+  beat_t   res_data  [PORTS];
+  logic    res_valid [PORTS];
+  logic    res_last  [PORTS];
+  logic    res_ready [PORTS];
+  logic [4:0] share_frac = 5'd8;
+  word_t   out_word;
+  tstamp_t out_tstamp;
+  logic    out_valid, out_end;
+  logic    out_ready = 1'b1;
+  logic    ghost_pulse, alone_pulse, drop_pulse, event_pulse;
+  logic [10:0] store_used;
+
+  event_merger dut (
+    .clk, .rst, .now, .link_locked,
+    .eoe_word, .eoe_time, .eoe_valid, .eoe_ready,
+    .res_data, .res_valid, .res_last, .res_ready,
+    .share_frac,
+    .out_word, .out_tstamp, .out_valid, .out_end, .out_ready,
+    .ghost_pulse, .alone_pulse, .drop_pulse, .event_pulse, .store_used
+  );
+
+  // End-of-event drivers, stamped when offered
+  word_t eoe_store [int];              // key link * 65536 + sequence number
+  int    eoe_queued [N_LINKS] = '{0, 0, 0, 0};
+  int    eoe_taken [N_LINKS] = '{0, 0, 0, 0};
+  bit    eoe_busy [N_LINKS] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    for (int n = 0; n < N_LINKS; n++) begin
+      if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1) eoe_busy[n] = 0;
+      if (!eoe_busy[n] && eoe_taken[n] < eoe_queued[n]) begin
+        eoe_word[n] <= eoe_store[n * 65536 + eoe_taken[n]];
+        eoe_taken[n]++;
+        eoe_time[n] <= now + 1'b1;
+        eoe_busy[n] = 1;
+      end
+      eoe_valid[n] <= eoe_busy[n];
+    end
+  end
+
+  // Result drivers. Messages are kept as beats in one store and each port
+  // numbers the messages queued on it. Arrays of queues are avoided, because
+  // push_back() on them can overwrite in Verilator 5.046.
+  beat_t    beat_store [$];
+  int       port_message [int];      // key port * 65536 + sequence number
+  int       port_queued [PORTS];
+  int       port_taken [PORTS];
+  int       res_current [PORTS];
+  int       res_beat [PORTS];
+  bit       res_busy [PORTS];
+  int       messages_taken = 0;
+  int       message_count = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst) begin
+        res_busy[p] = 0;
+      end else if (res_valid[p] === 1'b1 && res_ready[p] === 1'b1) begin
+        res_beat[p]++;
+        if (res_beat[p] == RESULT_BEATS) begin
+          res_busy[p] = 0;
+          messages_taken++;
+        end
+      end
+      if (!res_busy[p] && port_taken[p] < port_queued[p]) begin
+        res_current[p] = port_message[p * 65536 + port_taken[p]];
+        port_taken[p]++;
+        res_beat[p] = 0;
+        res_busy[p] = 1;
+        if (verbose > 1) $display("port %0d takes %0d: %h", p, res_current[p], beat_store[RESULT_BEATS * res_current[p]]);
+      end
+      res_valid[p] <= res_busy[p];
+      res_data[p]  <= res_busy[p] ? beat_store[RESULT_BEATS * res_current[p] + res_beat[p]] : '0;
+      res_last[p]  <= res_busy[p] && res_beat[p] == RESULT_BEATS - 1;
+    end
+  end
+
+  function automatic void send(input int port, input message_t m);
+    int index;
+    if (port < 0 || port >= PORTS) $fatal(1, "no result port %0d", port);
+    index = message_count;
+    message_count++;
+    port_message[port * 65536 + port_queued[port]] = index;
+    port_queued[port]++;
+    for (int b = 0; b < RESULT_BEATS; b++) beat_store.push_back(beat_of(m, b));
+    if (verbose > 1) $display("send %0d to %0d: %h", index, port, m[359:288]);
+  endfunction
+
+  function automatic beat_t beat_of(input message_t m, input int b);
+    case (b)
+      0: return m[359:288];
+      1: return m[287:216];
+      2: return m[215:144];
+      3: return m[143:72];
+      default: return m[71:0];
+    endcase
+  endfunction
+
+  function automatic int results_waiting();
+    int c = 0;
+    for (int p = 0; p < PORTS; p++) c += port_queued[p] - port_taken[p] + int'(res_busy[p]);
+    return c;
+  endfunction
+
+  // Output: records gathered into groups that end at a trailer, or lone records
+  int      out_stall = 0;             // chance of out_ready low, in 1/100
+  word_t   partial [$];
+  record_t group [$];
+  record_t groups [int][$];            // by event number
+  logic [71:0] trailers [int];
+  longint  trailer_cycle [int];
+  word_t   group_words [int][$];
+  record_t lone [$];
+  longint  lone_cycle [$];
+  int      framing_errors = 0;
+  int      ghost_pulses = 0, alone_pulses = 0, drop_pulses = 0, event_pulses = 0;
+
+  function automatic void framing(input string text);
+    if (framing_errors < 5) $display("[%0d] %s", cycle, text);
+    framing_errors++;
+  endfunction
+
+  function automatic int record_length(input word_t w0);
+    case (w0[35:34])
+      REC_TRACK: return 4;
+      REC_FLAGGED, REC_TRAILER: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && out_valid === 1'b1 && out_ready === 1'b1) begin
+      word_t words [$];
+      partial.push_back(out_word);
+      words = partial;
+      if (record_length(words[0]) == 1) begin
+        framing($sformatf("output word %h starts no record", words[0]));
+        partial.delete();
+      end else if (words.size() == record_length(words[0])) begin
+        record_t r;
+        r = '0;
+        foreach (words[i]) r[36 * (3 - i) +: 36] = words[i];
+        partial.delete();
+        if (verbose > 0) $display("[%0d] out %h", cycle, r[143 -: 36 * 4]);
+        if (words[0][35:34] == REC_TRAILER) begin
+          int ev;
+          ev = int'(words[0][15:0]);
+          trailers[ev] = {words[0], words[1]};
+          trailer_cycle[ev] = cycle;
+          groups[ev] = group;
+          group.delete();
+          if (out_end !== 1'b1) framing($sformatf("trailer of %0d without out_end", ev));
+        end else if (words[0][28 + FLAG_ALONE]) begin
+          lone.push_back(r);
+          lone_cycle.push_back(cycle);
+          if (out_end !== 1'b1) framing("lone record without out_end");
+          if (group.size() > 0) framing("lone record inside a group");
+        end else begin
+          group.push_back(r);
+          if (out_end === 1'b1) framing("out_end inside a group");
+        end
+      end else if (out_end === 1'b1) begin
+        framing("out_end inside a record");
+      end
+    end
+    if (!rst) begin
+      ghost_pulses += int'(ghost_pulse === 1'b1);
+      alone_pulses += int'(alone_pulse === 1'b1);
+      drop_pulses += int'(drop_pulse === 1'b1);
+      event_pulses += int'(event_pulse === 1'b1);
+    end
+    out_ready <= $urandom_range(99) >= out_stall;
+  end
+
+  // Ports stay closed in reset and while the window is cleared
+  int reset_errors = 0;
+  always @(posedge clk)
+    if (rst) begin
+      for (int n = 0; n < N_LINKS; n++) if (eoe_ready[n] !== 1'b0) reset_errors++;
+      for (int p = 0; p < PORTS; p++) if (res_ready[p] !== 1'b0) reset_errors++;
+      if (out_valid !== 1'b0) reset_errors++;
+    end
+
+  // Message and record builders
+  function automatic message_t flagged_message(input int link, input int index, input int ev, input int flag,
+                                               input int hits, input tstamp_t commit);
+    word_t w0, w1;
+    logic [FLAG_W-1:0] flags = '0;
+    flags[flag] = 1'b1;
+    w0 = {REC_FLAGGED, flags, 4'(hits), 2'(link), 10'(index), 12'(ev)};
+    w1 = {12'($urandom()), 12'($urandom()), 12'($urandom())};
+    return {w0, w1, 72'd0, 72'd0, 72'd0, 12'd0, commit, 40'd0};
+  endfunction
+
+  function automatic message_t track_message(input int link, input int index, input int ev, input int chi2,
+                                             input int id_base, input tstamp_t commit);
+    word_t w0, w1, w2, w3;
+    logic [N_LAYERS-1:0][HITID_W-1:0] ids;
+    w0 = {REC_TRACK, 6'd0, 4'd12, 2'(link), 10'(index), 12'(ev)};
+    w1 = {$urandom(), 4'($urandom())};
+    w2 = {$urandom(), 4'($urandom())};
+    w3 = {18'($urandom()), 10'd0, 8'(chi2)};
+    for (int l = 0; l < N_LAYERS; l++) ids[l] = HITID_W'(id_base + l);
+    return {w0, w1, w2, w3, 2'b00, ids[4], ids[3], ids[2], ids[1], ids[0], 2'b00, ids[9], ids[8], ids[7], ids[6],
+            ids[5], 12'd0, commit, 12'hfff, ids[11], ids[10]};
+  endfunction
+
+  function automatic record_t message_record(input message_t m);
+    record_t r = m[5*72-1 -: 144];
+    if (m[5*72-1 -: 2] != REC_TRACK) r[71:0] = '0;
+    return r;
+  endfunction
+
+  function automatic message_t stamped(input message_t m, input tstamp_t commit);
+    m[59:40] = commit;
+    return m;
+  endfunction
+
+  function automatic void push_eoe(input int link, input word_t w);
+    eoe_store[link * 65536 + eoe_queued[link]] = w;
+    eoe_queued[link]++;
+  endfunction
+
+  function automatic void queue_eoe(input int link, input int ev, input int count);
+    push_eoe(link, {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(ev)});
+  endfunction
+
+  // Waits
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_trailer(input int ev, input int limit);
+    for (int waited = 0; waited < limit && !trailers.exists(ev); waited++) @(posedge clk);
+  endtask
+
+  task automatic wait_results(input int limit);
+    for (int waited = 0; waited < limit && results_waiting() > 0; waited++) @(posedge clk);
+  endtask
+
+  task automatic reset_merger();
+    rst <= 1'b1;
+    cycles(4);
+    rst <= 1'b0;
+    cycles(EVENT_WINDOW + 20);
+  endtask
+
+  // Trailer and group checks
+  function automatic logic [71:0] trailer(input int ev, input int missing_links, input int records,
+                                          input int announced, input int ghosts, input int flags);
+    return {REC_TRAILER, 4'(missing_links), 2'b00, 12'(records), 16'(ev), 12'(announced), 12'(ghosts), 12'(flags)};
+  endfunction
+
+  function automatic string flag_text(input logic [11:0] f);
+    return $sformatf("%b", f[5:0]);
+  endfunction
+
+  function automatic bit same_set(input record_t a [$], input record_t b [$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) begin
+      int hit = -1;
+      foreach (b[j])
+        if (a[i] == b[j]) begin
+          hit = j;
+          break;
+        end
+      if (hit < 0) return 0;
+      b.delete(hit);
+    end
+    return 1;
+  endfunction
+
+  function automatic bit same_words(input word_t a [$], input word_t b [$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] !== b[i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_trailer(input int ev, input logic [71:0] want, input string what);
+    if (!trailers.exists(ev)) begin
+      fail($sformatf("%s: event %0d has no trailer", what, ev));
+      return;
+    end
+    if (trailers[ev] !== want)
+      $display("event %0d trailer %h %h, expected %h %h (flags %s, expected %s)", ev, trailers[ev][71:36],
+               trailers[ev][35:0], want[71:36], want[35:0], flag_text(trailers[ev][11:0]), flag_text(want[11:0]));
+    check(trailers[ev] === want, $sformatf("%s: event %0d trailer", what, ev));
+  endfunction
+
+  function automatic void check_group(input int ev, input record_t want [$], input string what);
+    bit ok;
+    if (!groups.exists(ev)) begin
+      fail($sformatf("%s: event %0d has no group", what, ev));
+      return;
+    end
+    ok = same_set(groups[ev], want);
+    if (!ok) begin
+      $display("event %0d: %0d records, expected %0d", ev, groups[ev].size(), want.size());
+      foreach (groups[ev][i]) $display("  got      %h", groups[ev][i]);
+      foreach (want[i]) $display("  expected %h", want[i]);
+    end
+    check(ok, $sformatf("%s: event %0d records as a set", what, ev));
+  endfunction
+
+  // Case files from the model
+  function automatic void read_words(input string name, input int count, output word_t words [$]);
+    logic [35:0] mem [0:99];
+    string dir;
+    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+    for (int i = 0; i < 100; i++) mem[i] = 'x;
+    $readmemh({dir, "/", name}, mem);
+    words.delete();
+    for (int i = 0; i < count; i++) words.push_back(mem[i]);
+    check(count > 0 && !$isunknown(mem[count - 1]), $sformatf("case file %s read", name));
+  endfunction
+
+  function automatic void read_messages(input string name, input int beats, output message_t messages [$]);
+    logic [71:0] mem [0:399];
+    string dir;
+    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+    for (int i = 0; i < 400; i++) mem[i] = 'x;
+    $readmemh({dir, "/", name}, mem);
+    messages.delete();
+    for (int m = 0; m < beats / RESULT_BEATS; m++)
+      messages.push_back({mem[5 * m], mem[5 * m + 1], mem[5 * m + 2], mem[5 * m + 3], mem[5 * m + 4]});
+    check(beats > 0 && !$isunknown(mem[beats - 1]), $sformatf("case file %s read", name));
+  endfunction
+
+  function automatic void words_to_records(input word_t words [$], output record_t records [$],
+                                           output logic [71:0] last_trailer);
+    int i = 0;
+    records.delete();
+    while (i < words.size()) begin
+      int length = record_length(words[i]);
+      record_t r = '0;
+      for (int k = 0; k < length; k++) r[36 * (3 - k) +: 36] = words[i + k];
+      if (words[i][35:34] == REC_TRAILER) last_trailer = {words[i], words[i + 1]};
+      else records.push_back(r);
+      i += length;
+    end
+  endfunction
+
+  // DR-06: a 12-hit track and its 6-hit clone
+  task automatic case_short_clone();
+    word_t eoe [$], expected_words [$];
+    message_t messages [$];
+    record_t want [$];
+    logic [71:0] want_trailer;
+    int ev;
+    read_words("short_clone_eoe.hex", SHORT_CLONE_EOE_WORDS, eoe);
+    read_words("short_clone_expected.hex", SHORT_CLONE_EXPECTED_WORDS, expected_words);
+    read_messages("short_clone_results.hex", SHORT_CLONE_RESULT_BEATS, messages);
+    words_to_records(expected_words, want, want_trailer);
+    if (fault == "expect") want[0][100] = !want[0][100];
+    ev = int'(want_trailer[51:36]);
+    foreach (eoe[n]) push_eoe(n, eoe[n]);
+    cycles(50);
+    foreach (messages[m]) send(m * 5, stamped(messages[m], now - 20'd500));
+    wait_trailer(ev, 2000);
+    check_group(ev, want, "short clone");
+    check_trailer(ev, want_trailer, "short clone");
+    check(ghost_pulses == 1, $sformatf("short clone: one ghost pulse (%0d)", ghost_pulses));
+  endtask
+
+  // DR-07: one event's results in three orders give the same output
+  task automatic case_three_orders();
+    word_t eoe [$], expected_words [$];
+    message_t messages [$];
+    record_t want [$];
+    logic [71:0] want_trailer;
+    word_t first_words [$];
+    int ev, per_order;
+    read_words("three_orders_eoe.hex", THREE_ORDERS_EOE_WORDS, eoe);
+    read_words("three_orders_expected.hex", THREE_ORDERS_EXPECTED_WORDS, expected_words);
+    read_messages("three_orders_results.hex", THREE_ORDERS_RESULT_BEATS, messages);
+    words_to_records(expected_words, want, want_trailer);
+    ev = int'(want_trailer[51:36]);
+    per_order = messages.size() / 3;
+    for (int order = 0; order < 3; order++) begin
+      word_t this_words [$];
+      reset_merger();
+      trailers.delete(ev);
+      groups.delete(ev);
+      // the end-of-event words come first, in the middle or last
+      for (int m = 0; m <= per_order; m++) begin
+        if (m == order * per_order / 2) foreach (eoe[n]) push_eoe(n, eoe[n]);
+        if (m == per_order) break;
+        send($urandom_range(PORTS - 1), stamped(messages[order * per_order + m], now - 20'd800));
+        wait_results(200);
+        cycles($urandom_range(30));
+      end
+      wait_trailer(ev, 5000);
+      check_group(ev, want, $sformatf("three orders, order %0d", order));
+      check_trailer(ev, want_trailer, $sformatf("three orders, order %0d", order));
+      if (groups.exists(ev)) foreach (groups[ev][i]) for (int k = 0; k < 4; k++) this_words.push_back(groups[ev][i][36 * (3 - k) +: 36]);
+      if (order == 0) first_words = this_words;
+      else check(same_words(this_words, first_words), $sformatf("three orders: order %0d sends the same sequence as order 0",
+                                                        order));
+    end
+    check(reset_errors == 0, $sformatf("no port open in reset (%0d)", reset_errors));
+  endtask
+
+  // Closing rules: unlocked link, deadline with a lost candidate (DR-13),
+  // skew allowance (DR-15), a lone result, a late record
+  task automatic case_closing();
+    message_t lost, held, late;
+    longint eoe_cycle [int];
+    int ev;
+
+    // a link not locked at opening is not awaited
+    link_locked = 4'b1011;
+    queue_eoe(0, 600, 0);
+    queue_eoe(1, 600, 0);
+    queue_eoe(3, 600, 0);
+    wait_trailer(600, 1000);
+    check_trailer(600, trailer(600, 4'b0100, 0, 0, 0, 1 << EVF_UNLOCKED), "unlocked link");
+    link_locked = 4'b1111;
+    cycles(20);
+
+    // the unlocked link's word for the closed event is dropped
+    begin
+      int events_before = event_pulses;
+      queue_eoe(2, 600, 0);
+      cycles(200);
+      check(drop_pulses == 1 && event_pulses == events_before,
+            $sformatf("end-of-event word for a closed event dropped (%0d drops)", drop_pulses));
+    end
+
+    // DR-13: the only candidate was lost, every link announced
+    eoe_cycle[601] = cycle;
+    queue_eoe(0, 601, 0);
+    queue_eoe(1, 601, 1);
+    queue_eoe(2, 601, 0);
+    queue_eoe(3, 601, 0);
+    lost = flagged_message(1, 0, 601, FLAG_CHI2, 9, 0);
+
+    // DR-15: link 3 never announces; 602 has a candidate out, 603 none
+    eoe_cycle[602] = cycle;
+    for (int n = 0; n < 3; n++) queue_eoe(n, 602, n == 0 ? 1 : 0);
+    for (int n = 0; n < 3; n++) queue_eoe(n, 603, 0);
+    held = track_message(0, 0, 602, 20, 100, 0);
+
+    // a result committed 34,000 cycles ago opens its event, which is past
+    // its deadline at once. FLAG_LATE is left out of the compare, because
+    // the late rule is moving from the merger to the output link.
+    cycles(100);
+    eoe_cycle[603] = eoe_cycle[602];
+    late = track_message(2, 0, 604, 30, 200, now - 20'(34000));
+    send(3, late);
+    wait_trailer(604, 2000);
+    check_trailer(604, trailer(604, 4'b1111, 1, 0, 0, 1 << EVF_DEADLINE), "deadline from an old commit");
+    if (groups.exists(604) && groups[604].size() == 1) groups[604][0][108 + 28 + FLAG_LATE] = 1'b0;
+    check_group(604, '{message_record(late)}, "record past its deadline");
+
+    wait_trailer(603, SKEW_ALLOWANCE + SCAN_DELAY);
+    check(trailers.exists(603) && trailer_cycle[603] - eoe_cycle[603] >= SKEW_ALLOWANCE,
+          $sformatf("skew: event 603 closed %0d cycles after its first end-of-event word",
+                    trailers.exists(603) ? trailer_cycle[603] - eoe_cycle[603] : -1));
+    check_trailer(603, trailer(603, 4'b1000, 0, 0, 0, 1 << EVF_SKEW), "skew with nothing outstanding");
+    cycles(3000);
+    check(!trailers.exists(602), "skew: event 602 stays open while its candidate is out");
+    send(7, stamped(held, now - 20'd100));
+    wait_trailer(602, 1000);
+    check_trailer(602, trailer(602, 4'b1000, 1, 1, 0, 1 << EVF_SKEW), "skew marks the link missing only");
+    check_group(602, '{message_record(held)}, "skew");
+
+    wait_trailer(601, EVENT_DEADLINE + SCAN_DELAY);
+    check(trailers.exists(601) && trailer_cycle[601] - eoe_cycle[601] >= EVENT_DEADLINE &&
+          trailer_cycle[601] - eoe_cycle[601] <= EVENT_DEADLINE + SCAN_DELAY,
+          $sformatf("DR-13: event 601 closed %0d cycles after its first end-of-event word",
+                    trailers.exists(601) ? trailer_cycle[601] - eoe_cycle[601] : -1));
+    check_trailer(601, trailer(601, 0, 0, 1, 0, (1 << EVF_DEADLINE) | (1 << EVF_MISSING)), "DR-13");
+
+    // the lost candidate turns up after all and goes alone
+    lone.delete();
+    send(12, stamped(lost, now - 20'd100));
+    for (int waited = 0; waited < 1000 && lone.size() == 0; waited++) @(posedge clk);
+    check(lone.size() == 1 && lone[0] == (message_record(lost) | (record_t'(1) << (108 + 28 + FLAG_ALONE))),
+          "result for a closed event sent alone with FLAG_ALONE");
+    check(alone_pulses == 1, $sformatf("one alone pulse (%0d)", alone_pulses));
+  endtask
+
+  // Store full: 64 events hold 1,024 flagged records, then one more result
+  // goes alone
+  task automatic case_store();
+    record_t want [int][$];
+    message_t extra;
+    int alone_before = lone.size();
+    for (int e = 0; e < 64; e++) begin
+      queue_eoe(0, 700 + e, 17);
+      for (int n = 1; n < 4; n++) queue_eoe(n, 700 + e, 0);
+    end
+    for (int k = 0; k < 16; k++)
+      for (int e = 0; e < 64; e++) begin
+        message_t m;
+        m = flagged_message(0, k, 700 + e, FLAG_CHI2, 10, now - 20'd50);
+        want[700 + e].push_back(message_record(m));
+        send((k + e) % PORTS, m);
+      end
+    wait_results(60000);
+    cycles(100);
+    if (verbose > 0) $display("store case: %0d messages sent, %0d taken, %0d waiting, cycle %0d", message_count,
+                              messages_taken, results_waiting(), cycle);
+    check(store_used == 11'(TRACK_STORE), $sformatf("store_used %0d with 1,024 records held", store_used));
+    extra = flagged_message(0, 16, 700, FLAG_PIVOT, 8, now - 20'd50);
+    send(0, extra);
+    wait_trailer(700, 2000);
+    check(lone.size() == alone_before + 1 &&
+          lone[lone.size() - 1] == (message_record(extra) | (record_t'(1) << (108 + 28 + FLAG_ALONE))),
+          "result at a full store sent alone");
+    check_trailer(700, trailer(700, 0, 16, 17, 0, 1 << EVF_STOREFULL), "store full");
+    check_group(700, want[700], "store full");
+    for (int e = 1; e < 64; e++) begin
+      message_t m = flagged_message(0, 16, 700 + e, FLAG_FEW_HITS, 4, now - 20'd50);
+      want[700 + e].push_back(message_record(m));
+      send(e % PORTS, m);
+    end
+    wait_results(20000);
+    for (int e = 1; e < 64; e++) wait_trailer(700 + e, 2000);
+    begin
+      int right = 0;
+      for (int e = 1; e < 64; e++)
+        if (trailers.exists(700 + e) && trailers[700 + e] == trailer(700 + e, 0, 17, 17, 0, 0) &&
+            same_set(groups[700 + e], want[700 + e])) right++;
+      check(right == 63, $sformatf("store freed: the other 63 events close normally with 17 records (%0d)", right));
+    end
+  endtask
+
+  // 65 tracks of one event that share nothing
+  task automatic case_track65();
+    record_t want [int][$];
+    message_t extra;
+    int alone_before = lone.size();
+    for (int n = 0; n < 4; n++) queue_eoe(n, 800, n == 1 ? 65 : 0);
+    for (int k = 0; k < 65; k++) begin
+      message_t m = track_message(1, k, 800, 10 + k, 16 * k, now - 20'd50);
+      if (k < 64) want[800].push_back(message_record(m));
+      else extra = m;
+      send(k % N_ENGINES, m);
+      wait_results(500);
+    end
+    wait_trailer(800, 5000);
+    check(lone.size() == alone_before + 1 &&
+          lone[lone.size() - 1] == (message_record(extra) | (record_t'(1) << (108 + 28 + FLAG_ALONE))),
+          "65th track of an event sent alone");
+    check_trailer(800, trailer(800, 0, 64, 65, 0, 1 << EVF_STOREFULL), "65th track");
+    check_group(800, want[800], "65th track");
+  endtask
+
+  // DR-14: 512 events open at once, the 513th evicts the oldest
+  task automatic case_window();
+    int first = 1000;
+    longint opened;
+    int early = 0;
+    trailers.delete();
+    opened = cycle;
+    for (int e = 0; e < EVENT_WINDOW; e++) queue_eoe(0, first + e, 1);
+    for (int waited = 0; waited < 8000 && eoe_taken[0] < eoe_queued[0]; waited++) @(posedge clk);
+    cycles(50);
+    foreach (trailers[ev]) early++;
+    check(early == 0 && cycle - opened < SKEW_ALLOWANCE - 500,
+          $sformatf("512 events open together (%0d closed early, %0d cycles)", early, cycle - opened));
+    queue_eoe(0, first + EVENT_WINDOW, 1);
+    wait_trailer(first, 1000);
+    check_trailer(first, trailer(first, 4'b1110, 0, 1, 0, (1 << EVF_EVICTED) | (1 << EVF_MISSING)),
+                  "window of 512, eviction");
+    check(!trailers.exists(first + 1), "only the oldest event evicted");
+    cycles(EVENT_DEADLINE + 1500);
+    begin
+      int closed = 0, right = 0;
+      for (int e = 1; e <= EVENT_WINDOW; e++)
+        if (trailers.exists(first + e)) begin
+          closed++;
+          if (trailers[first + e] == trailer(first + e, 4'b1110, 0, 1, 0,
+                                             (1 << EVF_DEADLINE) | (1 << EVF_MISSING) | (1 << EVF_SKEW))) right++;
+        end
+      check(closed == EVENT_WINDOW && right == EVENT_WINDOW,
+            $sformatf("the other 512 close at their deadline with the link mask and flags (%0d closed, %0d right)",
+                      closed, right));
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("verbose=%d", verbose));
+    for (int n = 0; n < N_LINKS; n++) begin
+      eoe_valid[n] = 1'b0;
+      eoe_word[n] = '0;
+      eoe_time[n] = '0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      res_valid[p] = 1'b0;
+      res_busy[p] = 0;
+      port_queued[p] = 0;
+      port_taken[p] = 0;
+    end
+    out_stall = 20;
+    reset_merger();
+
+    case_short_clone();
+    case_three_orders();
+    reset_merger();
+    ghost_pulses = 0;
+    alone_pulses = 0;
+    drop_pulses = 0;
+    lone.delete();
+    if ($test$plusargs("track65")) begin
+      case_track65();
+    end else begin
+      case_closing();
+      case_store();
+      case_window();
+    end
+
+    check(framing_errors == 0, $sformatf("output framing: %0d errors", framing_errors));
+    check(partial.size() == 0 && group.size() == 0, "no record left unfinished at the output");
+    finish_test();
+  end
+
+  initial begin
+    #20ms;
+    fail("time limit");
+    finish_test();
+  end
+
+endmodule
