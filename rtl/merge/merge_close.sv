@@ -224,6 +224,6 @@ module merge_close import trkfit_pkg::*; #(
   assign out_valid  = !rst && emit_busy;
   assign out_word   = words[word_index[1:0]];
   assign out_tstamp = emit_tstamp;
-  assign out_end    = emit_end && word_index + 3'd1 == word_count;
+  assign out_end    = out_valid && emit_end && word_index + 3'd1 == word_count;
 
 endmodule
