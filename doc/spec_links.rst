@@ -15,30 +15,66 @@ fabric every ``rx_sclk`` cycle, bit 0 first on the wire. Everything after
 the I/O cells sits in ``link_core``, so the fabric can be placed and timed
 on its own.
 
-Each lane has its own gearbox from 4 to 10 bits. A comma search looks at
-every bit offset each cycle, and a K28.5 found off the current symbol
-boundary restarts the gearbox right after it. Symbols are decoded with a
-running disparity per lane. The decoder looks a symbol up loosely and then
-encodes it again at the current disparity, and any difference counts as a
-code error, so one compare covers invalid codes, disparity errors and
-wrong alternate forms.
+Lanes
+~~~~~
+
+The four bits of a lane go straight into a register and then into a
+17-bit window. A comma search compares the four newest bit offsets of the
+window with both forms of K28.5 and registers the result, and a symbol is
+cut from the same window one cycle later. A boundary pointer says where
+the next symbol starts. When it lies whole in the window the 10 bits are
+cut out, and a K28.5 found anywhere else moves the pointer to the comma,
+which then counts as a misplaced comma if the lane was already aligned.
+
+Decoding takes two more stages. The first keeps the running disparity,
+which follows the received code (a sub-block with more ones than zeros
+leaves it positive, one with fewer leaves it negative), and a realigning
+comma sets it from its own form. The second decodes the symbol and checks
+it by rule. Each sub-block must be a known pattern whose disparity fits the
+running disparity in front of it, D.x.3 and D.7 must take the form for that
+disparity, and the alternate form of .7 must match its x. We checked the
+decoder against an encode-again reference over all 1,024 codes at both
+disparities. Both give the same error flag everywhere and the same data, K
+flag and running disparity wherever the code is valid.
+
+Deskew
+~~~~~~
 
 The four lanes are put in step on /A/. Each lane's decoded symbols enter a
-four-deep queue. Until the lanes are in step, a lane whose head is not /A/
-drops it, and when every head is /A/ the four leave together as one symbol
-time. From then on the queues move together, and an /A/ that appears on
-some lanes but not all means a slip. The queues take up to two symbol
-times of skew between lanes on top of the gearboxes' own phase.
+four-deep shift queue whose head is always its first entry. Until the
+lanes are in step, a lane whose head is not /A/ drops it, and when every
+head is /A/ the four leave together as one symbol time and the lanes are
+in step. From then on the queues move together, and an /A/ that appears
+on some lanes but not all, or a lane whose queue has no room, means a slip.
+The pop decision is registered and the queues shift in the next cycle, so
+a decision comes at most every other cycle. A lane delivers a symbol every
+2.5 cycles, so this keeps up. The queues take up to two symbol times of
+skew between lanes on top of the gearboxes' own phase.
 
-The frame parser follows the Link frames section. Payload words are
-unpacked 36 bits at a time and written into the FIFO as they arrive. The
-receiver tracks where each candidate starts from the header's seed and hit
-counts, and writes its link number into bits [17:16] of every candidate
-header and end-of-event word. At /T/ the frame is committed if its CRC
-matched, no symbol in it had a code error, and it ended on a candidate
-boundary. Otherwise it is rolled back and ``crc_error_pulse`` fires once. A
-frame whose word count exceeds the FIFO's free space at the header is
-dropped whole and counted on ``overflow_pulse``.
+Frames
+~~~~~~
+
+The frame parser follows the Link frames section. An input register
+classifies each symbol time (start, end, filler, any K symbol, any code
+error) before the parser looks at it. Payload words are unpacked 36 bits
+at a time and written into the FIFO as they arrive. What is left over
+after a symbol time is always a whole number of nibbles, so the unpacker
+rotates the symbol time by one of eight amounts, and the last word of a
+frame is complete exactly in the last payload symbol time. The receiver
+tracks where each candidate starts from the header's seed and hit counts,
+and writes its link number into bits [17:16] of every candidate header and
+end-of-event word.
+
+The CRC register holds the CRC XOR the last symbol time, and the 32-step
+matrix is applied to it once a symbol time. Its seed, 0x9226F562, is the
+value that one step takes to the initial 0xFFFFFFFF. The received CRC
+symbol time is folded in like any other, and a good frame leaves all ones.
+
+At /T/ the frame is committed if the register holds all ones, no symbol in
+the frame had a code error, and it ended on a candidate boundary.
+Otherwise it is rolled back and ``crc_error_pulse`` fires once. A frame
+whose word count exceeds the FIFO's free space at the header is dropped
+whole and counted on ``overflow_pulse``.
 
 The sequence number of every good frame is compared with the last good
 one, and the difference less one is reported on ``frames_lost_inc`` with
@@ -49,19 +85,27 @@ loss, so frames missed during retraining are counted too.
 Training and lock
 ~~~~~~~~~~~~~~~~~
 
-Every lane trains its own DELAYF on live traffic. The training sweeps all
-128 taps upward from tap 0. At each tap it waits 16 cycles and then
-watches 128 cycles, and the tap is good when the lane stayed aligned, saw
-no code error and no comma off its boundary, including during the wait.
-At the top of the sweep the delay is stepped back to the middle of the
-longest run of good taps. A run shorter than 8 taps restarts the sweep.
-The idles in front of every frame give each lane a comma at least once a
-frame period, so the sweep works at any load.
+The four DELAYFs are trained together on live traffic by one sequence
+(``link_train``). The sweep covers all 128 taps upward from tap 0. At each
+tap the lanes wait 17 cycles and watch 128, and each lane marks the tap
+bad if it lost alignment, saw a code error or found a comma off its
+boundary, including during the wait. Each lane keeps its own longest run of
+good taps. At the top of the sweep every lane steps its own delay back to
+the middle of its run, one tap every other cycle. If any lane found no run
+of 8 taps, the sweep starts again for all four, which costs no time,
+because the link locks only when all four lanes are trained. The idles in
+front of every frame give each lane a comma at least once a frame period,
+so the sweep works at any load.
 
-With 128 taps at an assumed 25 ps a tap, the sweep covers 3.2 ns, close to
-two bit times, so at least one whole eye always lies inside it. In our
-bench, each lane found an eye of 64 to 66 taps (1.6 ns, one bit time less
-the transition) with the source skewed by up to 0.9 ns between lanes.
+Two figures of the DELAYF are assumed, not taken from the device's
+documentation: a tap of 25 ps, and that ``DIRECTION`` low adds delay. With
+128 taps of 25 ps the sweep covers 3.2 ns, close to two bit times, so at
+least one whole eye lies inside it. In our bench each lane found an eye
+of 64 or 65 taps (1.6 ns, one bit time less the transition) with the
+source skewed by up to 0.9 ns between lanes. If the real tap is much
+smaller, the sweep may not span a whole eye, and if the direction is the
+other way round, the way back from the top of the sweep moves the delay
+the wrong way.
 
 The link is locked when all four lanes are trained and aligned and the
 deskew is in step. Lock is dropped on any of the following, and the link
@@ -76,19 +120,29 @@ Code errors                       16 or more in one window of 600 cycles    a fe
                                   (4 µs), all lanes together                of garbage
 Comma alignment                   any lane finds K28.5 off its boundary     next comma, at most
                                                                             one frame period
-Lane slip                         /A/ on some lanes only, or a lane queue   next /A/
-                                  overflowing
 No frame                          no /S/ for 750 cycles (5 µs)              5 µs
 ================================  ========================================  ====================
+
+A lane slip drops the deskew and so the lock, and the unfinished frame is
+rolled back, but the lanes keep their training and come back in step at
+the next /A/, within one frame period.
 
 A back-to-back full frame starts every 234 symbol times (3.9 µs) and a
 throttled source still starts an empty frame every 4 µs, so neither trips
 the frame watchdog. The code error window is long enough to hold one frame,
 so an isolated error costs one frame and no lock.
 
-Retraining takes one sweep, 128 × 144 cycles of ``rx_sclk``, about 123 µs,
-plus the wait for the next /A/. The bench relocked 126 µs after a burst of
-garbage and 137 µs after a 10 µs clock stop.
+Training takes one sweep of 128 × 147 = 18,816 cycles of ``rx_sclk``
+(125.4 µs), plus the way back (at most 254 cycles) and the wait for the
+next /A/. In the bench the link locked 128 µs after its reset was
+released, relocked 130 µs after a burst of garbage, and 140 µs after the
+start of a 10 µs clock stop. The plan asks that a link that loses lock be
+dropped and flagged within one frame period and relock by itself, which
+it does. It sets no relock time. Because the link rejoins only at the first
+event that opens after it has locked again, every event that opens during
+those 125 µs is closed without it and flagged. The project's unit bench
+of the receiver waits only 50 µs for the first lock and 100 µs for a
+relock, which the one-sweep training cannot meet (see Results).
 
 Clock start-up and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,18 +216,28 @@ pointer to the last read commit. The output is first-word-fall-through.
 ======================  =====================================================
 Event                   Effect
 ======================  =====================================================
-``wr_rst``              write pointer back to the write commit; committed
+``wr_rst``              write pointer back to the write commit, committed
                         words stay, and the reader goes on draining
-``rd_rst``              read pointer back to the read commit; the next read
-                        starts there again
+``rd_rst``              read pointer back to the read commit, where the
+                        next read starts again
 both commit and         rollback wins
 rollback in a cycle
-``wr_full``             also high during ``wr_rst``
+``wr_full``             also high during ``wr_rst``, and may stay high one
+                        cycle after a word has been freed
 ``rd_valid``            also low during ``rd_rst``
 ======================  =====================================================
 
 No pointer is ever cleared by a reset. Pointers take their power-up value
 from the configuration, and a reset only rolls a working pointer back.
+
+The full flag is a register, set from equality compares of the write
+pointer and of a registered copy of the write pointer plus one against the
+reader's released pointer, so a write never waits on the free-count
+subtraction. With the parameter ``OUT_REG`` the RAM's own output latch is
+followed by a fabric register. The latch's clock-to-out is 4.25 ns in the
+Trellis timing data for speed 8, most of a 200 MHz cycle, so the output
+link uses this. A word is then fetched only into an empty latch, and the
+FIFO delivers at most one word every other cycle.
 
 Crossing
 ~~~~~~~~
@@ -190,10 +254,10 @@ reader's released count, which can only be older than the truth, and
 A word committed at time t is visible to the reader after the published
 pointer has stepped past it, at most N write cycles for a commit of N
 words, plus one write cycle of Gray register, two read cycles of
-synchronizer, one read cycle to convert back to binary and one to fetch.
-For the receiver that is at most 200 cycles of ``rx_sclk`` (1.33 µs) plus
-about 50 ns. Freed space reaches the writer
-by the same path in the other direction.
+synchronizer, one read cycle to convert back to binary and one to fetch
+(two with ``OUT_REG``). For the receiver that is at most 200 cycles of
+``rx_sclk`` (1.33 µs) plus about 50 ns. Freed space reaches the writer by
+the same path in the other direction.
 
 This protocol is the one checked in the FIFO commit Murphi model. Its
 variants that must fail (a commit pointer that crosses in one jump, an
@@ -221,46 +285,66 @@ number 0. Records and event trailers from the merger enter the
 1,024-word commit FIFO in ``fit_clk``, and ``rec_end`` commits the group
 that it ends. A record is four words when its kind is ``REC_TRACK`` and two
 otherwise, and ``rec_end`` closes a record early. Beside each word a
-sideband RAM (one more EBR, 1,024 × 18) holds a record-end bit and bits
-19..3 of the record's commit timestamp, taken from ``rec_tstamp`` with the
-first word. It is written at the FIFO's own write address and read only
-where the FIFO's commit pointer already covers, so it needs no crossing of
-its own.
+sideband RAM (one more EBR, 1,024 × 18) holds a record-end bit and the
+record's deadline, its commit timestamp plus 400 µs in steps of eight
+``fit_clk`` cycles, computed when the first word is written. The sideband
+is written at the FIFO's own write address and read only where the FIFO's
+commit pointer already covers, so it needs no crossing of its own.
 
 Framing
 ~~~~~~~
 
 In ``tx_sclk`` the framer sends /I/ between frames. While it waits, a
-planner takes the number of committed words A (at most 200) and reads the
-record-end bits of words A-1 down to A-4. The largest count that ends on a
-record end is the next frame's word count. Records are at most four words,
-so one of those four words always ends a record. A frame starts once at
-least four idles have gone out and either records are waiting or 234
-symbol times have passed since the last /S/. Its count is frozen at /S/,
-and it is zero while the farm throttle is high, so the throttle stops data
-at the next frame boundary and frames keep coming at least every 4 µs.
+planner takes the number of committed words A (at most 200) and asks the
+sideband for the record-end bits of words A-1 down to A-4. The largest
+count that ends on a record end is the next frame's word count. Records
+are at most four words, so one of those four words always ends a record.
+A frame starts once at least four idles have gone out and either records
+are waiting or 234 symbol times have passed since the last /S/. Its count
+is frozen at /S/, and it is zero while the farm throttle is high, so the
+throttle stops data at the next frame boundary and frames keep coming at
+least every 4 µs.
 
-Words are read in order, flagged late where needed, packed 36 bits at a
-time into symbol times, and covered by the CRC. The read commit moves to
-the end of the frame four cycles after /T/ has left the framer, by which
-time the gearbox has sent /T/ whole. A ``tx_sclk`` reset before that point
-rolls the read side back, and the cut frame is sent again from its start.
-The sequence number runs on across the reset, so the farm sees the cut
-frame as one lost frame followed by the resent one.
+A sideband read takes three cycles (an address register, the RAM's latch
+and a fabric register), so during a frame the record-end bits and the
+deadline compares are fetched ahead of the words into a four-deep queue.
+Words are packed 36 bits at a time into symbol times. The buffer holds a
+whole number of nibbles, fewer than eight when a word is added, so a word
+lands at one of eight places. The CRC is taken over each symbol time in
+the cycle after it has been filled, in the same form as in the receiver,
+and it is always up to date for the CRC symbol time, because inside a
+frame a take never follows a fill by one cycle.
+
+The lanes encode one symbol time ahead of their gearboxes, so the read
+commit moves to the end of the frame four cycles after the second take
+that follows /T/, by which time the gearboxes have sent /T/ whole. A
+``tx_sclk`` reset before that point rolls the read side back, and the cut
+frame is sent again from its start. The sequence number runs on across the
+reset, so the farm sees the cut frame as one lost frame followed by the
+resent one.
 
 Late records
 ~~~~~~~~~~~~
 
-A record is late when its age at sending, the fit_clk timestamp minus its
-commit timestamp, reaches 400 µs (36,000 ``fit_clk`` cycles). The compare
-is made in steps of eight cycles, so a record is flagged when the coarse
-age reaches 4,500, which can be up to 7 cycles (78 ns) before the ceiling
-and never after it. The flag is bit 33 (``FLAG_LATE``) of the record's
-first word, set before the CRC. Each flagged record is counted on
-``late_pulse``, which comes from a Gray-coded count so that no two records
-merge into one pulse. The ``fit_clk`` timestamp reaches ``tx_sclk`` as a
-Gray-coded copy of its bits 19..3, which change at most once every eight
-``fit_clk`` cycles.
+A record is late when it is sent at or after its deadline. ``now`` reaches
+``tx_sclk`` as a Gray-coded copy of its bits 19..3, and the compare is made
+in those steps of eight cycles. A record is therefore flagged up to 7
+cycles (78 ns) before the ceiling and never after it, because the sideband
+has room for 17 bits of time. The flag is bit 33 (``FLAG_LATE``) of the
+record's first word, ORed into the packing buffer one cycle after the word,
+before the CRC. Each flagged record is counted on ``late_pulse``, which
+comes from a Gray-coded count so that no two records merge into one pulse.
+
+A deadline counts as passed while ``now`` is up to 2^16 steps (5.8 ms)
+beyond it. Without a farm hold a record leaves the FIFO within about 20 µs,
+so a longer wait can only come from the farm throttle or a ``tx_sclk``
+reset. Once either has held the link for 400 µs (60,000 ``tx_sclk``
+cycles), every word committed when the hold ends is flagged late. The age
+then saturates, as in the candidate buffer, and a record never looks young
+again however long the farm holds it. The rule can flag a record that
+was committed during the hold and waited less than 400 µs, which happens
+only after a hold twenty times the assumed limit. A stopped ``tx_sclk``
+is not measured.
 
 Lanes and clocking
 ~~~~~~~~~~~~~~~~~~
@@ -279,27 +363,33 @@ phase-aligned at the PLL, because the four CLKDIVF of the device all serve
 input links. Inside each ODDRX2F the four bits latched on ``tx_sclk`` are
 handed to the ``tx_eclk`` serializer, and the two clocks arrive by
 different networks, ``tx_eclk`` on the bank's edge clock and ``tx_sclk``
-on a primary clock. The hand budget below has only assumed figures, and
-each must be replaced by the datasheet's value or the routed delay.
+on a primary clock. nextpnr does not time this hand-off. The Trellis
+timing data for speed 8 lists the ODDRX2F's ``CLK`` to ``ECLK`` set-up
+and hold as 0 ps, which we read as not characterised, and nextpnr reports
+no insertion delay for either clock network. Every figure marked assumed
+below must therefore be replaced by the datasheet's value or a measurement.
 
-============================================  ================  ==============
+============================================  ================  ====================
 Item                                          Value             Source
-============================================  ================  ==============
+============================================  ================  ====================
 ``tx_eclk`` period                            3.33 ns           design
-Set-up and hold of the hand-off in the        0.6 ns            assumed
-IOLOGIC, together
+Set-up and hold of the hand-off, together      0.6 ns            assumed
 Window for the hand-off                       2.73 ns           from the above
 PLL output skew, CLKOP to CLKOS               ±0.1 ns           assumed
 Edge clock insertion, PLL to IOLOGIC          1.5 ns ±0.3 ns    assumed
 Primary clock insertion, PLL to IOLOGIC       2.5 ns ±0.3 ns    assumed
 Difference to correct                         1.0 ns            from the above
-Spread left after correction                  ±0.7 ns           from the above
-Margin to each edge of the window             0.66 ns           from the above
-============================================  ================  ==============
+Phase step of CLKOS at a 600 MHz VCO          0.208 ns          design
+Residual after the nearest phase step         ±0.1 ns           from the above
+Spread left after correction                  ±0.8 ns           from the above
+Margin to each edge of the window             0.56 ns           from the above
+============================================  ================  ====================
 
 The difference is taken out with the PLL's phase setting of ``tx_sclk``
-(CLKOS), in steps of an eighth of the 600 MHz VCO period (208 ps), so the
-``tx_sclk`` edge lands in the middle of the window.
+(CLKOS), in steps of an eighth of the 600 MHz VCO period, so the
+``tx_sclk`` edge lands in the middle of the window. The fabric register
+that drives each ODDRX2F data input is timed by nextpnr as an ordinary
+``tx_sclk`` path, with the 92 ps data set-up of the Trellis timing data.
 
 If the datasheet's figures or the tools refuse this hand-off, the fallback
 drives each lane from an ODDRX1F clocked by a 300 MHz primary clock from
@@ -309,8 +399,11 @@ then moves into the fabric, where nextpnr times it as an ordinary path
 between two related clocks, at the cost of eight flops and a multiplexer
 per lane running at 300 MHz.
 
-Ports added to the agreed stubs
--------------------------------
+Port changes
+------------
+
+The ports of ``link_rx``, ``out_link`` and the ``sync_*`` modules are
+those of the agreed stubs with the additions below.
 
 ==============================================  ==========================================
 Port                                            Use
@@ -324,67 +417,183 @@ Port                                            Use
 ``async_fifo_commit.wr_addr``                   address the next write goes to
 ``async_fifo_commit.rd_avail``                  committed words not yet read
 ``async_fifo_commit.rd_base``                   address of the read commit point
+``async_fifo_commit`` parameter ``OUT_REG``     fabric register after the RAM's latch,
+                                                default off
+``crc32_d32.sum``                               replaces ``crc_in`` and ``data``, and
+                                                carries the register XOR the symbol
+                                                time
 ==============================================  ==========================================
+
+``crc32_d32`` is used only by the two framers. ``link_lane`` took the
+training sequence out into ``link_train``, and both are internal to
+``link_core``.
 
 Results
 -------
 
-The counts come from ``make links-synth`` and ``make links-ooc`` (Yosys
-0.69, nextpnr 0.11.1, seed 1). A LUT count includes the two LUTs of each
-carry cell, as nextpnr counts them.
-
-==============================  ============  ============  ======  ======
-Unit                            Plan LUT      LUT4          FF      EBR
-==============================  ============  ============  ======  ======
-one receiver (``link_core``)    1,200         3,036 placed  1,313   1
-output link (``out_link``)      1,000         2,172 synth.  631     3
-==============================  ============  ============  ======  ======
+Every count below comes from Yosys 0.69 with ``synth_ecp5`` and every
+frequency from nextpnr-ecp5 0.11.1. A LUT count includes the two LUTs of
+each carry cell, as nextpnr counts them. "Before" is the receiver and
+output link as first written, "after" the present files.
 
 The receiver was placed and routed alone with ``rx_sclk`` at 200 MHz and
-``fit_clk`` at 120 MHz, a third over 150 MHz and 90 MHz.
+``fit_clk`` at 120 MHz, a third over 150 MHz and 90 MHz, by
+``make links-synth links-ooc LINKS_SEED=n``.
 
-===========  ==========  ============  ==============
-Clock        Target      Routed        Result
-===========  ==========  ============  ==============
-``fit_clk``  120 MHz     201.0 MHz     met
-``rx_sclk``  200 MHz     136.7 MHz     not met
-===========  ==========  ============  ==============
+==============================  ============  ============  ==============
+Receiver (``link_core``)        Before        After         Plan or target
+==============================  ============  ============  ==============
+LUT4, placed                    3,036         2,159         1,200
+FF                              1,313         1,275
+EBR                             1             1             1
+``rx_sclk``, seed 1             136.7 MHz     216.3 MHz     200 MHz
+``rx_sclk``, seed 2                           226.3 MHz     200 MHz
+``rx_sclk``, seed 3                           229.9 MHz     200 MHz
+``fit_clk``, seed 1             201.0 MHz     230.7 MHz     120 MHz
+==============================  ============  ============  ==============
 
-``rx_sclk`` misses both the target and its plain 150 MHz. From the report::
+Seeds 2 and 3 give 232.9 MHz and 246.2 MHz on ``fit_clk``.
 
-  ERROR: Max frequency for clock 'rx_sclk': 136.67 MHz (FAIL at 200.00 MHz)
+The output link cannot be placed alone, because its ODDRX2F cells need
+pins. We placed it in a scratch wrapper that is not part of the
+repository. It gives the link the bank 2 pins of the board's constraints
+(C18, D18, F17, H18 and K16 in LVDS, the farm throttle on D19) and runs
+PLL 2 at 4/3 of its real rates, so ``tx_eclk`` is 400 MHz, ``tx_sclk``
+200 MHz and ``fit_clk`` 133 MHz, with a register stimulus in ``fit_clk``.
 
-The worst path now runs from a deskew queue entry through the pop decision
-into ``in_step`` (7.3 ns). Three earlier worst paths were fixed on the
-way: the comma search now works on next cycle's window, the unpacked word
-is registered before the item bookkeeping, and the Gray-to-binary
-conversion is registered, which took the receiver from 122 MHz to
-137 MHz. The next step is to register the deskew's pop decision. The
-output link could not be placed alone, because its ODDRX2F cells need
-pins, so its timing is unchecked.
+==============================  ============  ============  ==============
+Output link (``out_link``)      Before        After         Plan or target
+==============================  ============  ============  ==============
+LUT4, synthesis                 2,172         1,654         1,000
+FF                              631           848
+EBR                             3             3             2
+``tx_sclk``, seed 1             72.5 MHz      170.4 MHz     200 MHz
+``tx_sclk``, seed 2                           170.4 MHz     200 MHz
+``tx_sclk``, seed 3                           173.5 MHz     200 MHz
+``fit_clk``, seed 1             120.5 MHz     220.8 MHz     133 MHz
+==============================  ============  ============  ==============
 
-Both units are well over the plan's estimates. The receiver's largest
-parts are the four lane decoders with their checking encoders, the deskew
-queues and the 64-bit unpacker, and the output link's is the 68-bit
-packing buffer. The estimates stay as they are, and the counts are
-reported, not cut.
+The per-unit figures below are each module synthesized alone
+(``synth_ecp5`` with that module as top), so they do not add up exactly to
+the totals above.
+
+==============================  ============  ============
+Module                          Before        After
+==============================  ============  ============
+``link_lane``, four of them     407           218
+``link_train``, one                           46
+``dec8b10b`` inside a lane      220           82
+``link_deskew``                 257           271
+``link_frame``                  951           600
+``crc32_d32``                   372           176
+``async_fifo_commit``, 512      227           282
+``outlink_framer``              1,322         985
+``outlink_serdes``              707           465
+==============================  ============  ============
+
+How the receiver closed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run's worst path was read and its cause fixed. The deskew's pop
+decision went into a register, with shift queues whose head is fixed. The
+CRC then showed a loop of seven LUT levels, because Yosys shares the XOR
+trees of the CRC of the register XOR the data. We keep the XOR in the
+register and apply the matrix to it alone, which also halves its size. The
+lane's decoder and its checking encoder were one stage of about nine
+levels, so decoding now takes two stages and checks by rule. The remaining
+paths were comparisons that fed a state register (the length of an item,
+the last word, the symbol classes, the lock and deskew resets, the FIFO's
+full flag, the training's top tap), and each got a register in front.
+The intermediate runs used the same command on the working files of the
+moment, seed 1.
+
+======================================================  ===========  ================================
+Change                                                  ``rx_sclk``  Worst path after it
+======================================================  ===========  ================================
+none, as first written                                  136.7 MHz    deskew pop decision
+deskew shift queues with a fixed head                   139.5 MHz    CRC loop
+CRC register form, two-stage decode, full flag          187.8 MHz    item length into its counter
+item length and lost-frame sum registered               176.7 MHz    unpacker count into the state
+word complete and last word as registers                190.7 MHz    lane status into frame abort
+lock as a register                                      192.0 MHz    deskew heads into the queues
+pop decision registered                                 186.9 MHz    deskew reset from lane status
+deskew reset as a register                              205.9 MHz    training top tap
+way back counted down, comma search on registered bits  222.9 MHz    training top tap
+one training sequence, unpacker by rotation             216.3 MHz    training run bookkeeping
+======================================================  ===========  ================================
+
+A one-hot parser state was tried on the way. It gave 208.4 MHz but cost
+135 LUTs, and it was dropped once the other changes had made it
+unnecessary. The spread between neighbouring rows is mostly placement.
+From the last report, seed 1::
+
+  Info: Max frequency for clock 'rx_sclk': 216.26 MHz (PASS at 200.00 MHz)
+
+Seeds 1 and 2 end on the training's run bookkeeping, seed 3 on the FIFO's
+full flag after the link reset.
+
+Size came mostly from the decoders (a check by encoding again), the CRC,
+the unpacker's 64-bit shift by any bit count, and four copies of the
+training sequence, which run in lock step and now are one. In the output
+link it came from a 68-bit packing shift by any bit count and from the
+encoders being merged into the gearbox shifts. The plan's estimates were
+not used as a target, and both units remain well over them.
+
+What limits the output link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output link as first written reaches 72.5 MHz on ``tx_sclk`` in the
+wrapper, below its own 150 MHz. The paths ran from the FIFO RAM's latch
+(4.26 ns clock-to-out) through the late compare and
+the packing shift, and from the sideband RAM through the planner. We added
+a register after the FIFO's latch, fetched the sideband ahead of the
+words, moved the late flag out of the packing path, and gave the frame's
+bookkeeping registered flags. The best run, seed 3, reaches 173.5 MHz,
+15% above 150 MHz but short of the 200 MHz margin. Seeds 1 and 3 end on
+the path from the FIFO RAM to its fabric register::
+
+  Info:   clk-to-q  4.26  4.26 Source u_out.u_fifo.mem.0.1.DOB2
+  Info:    routing  1.60  5.87 Net u_out.u_fifo.g_out_reg.rd_raw[20]
+
+That path has no logic left. The RAM's output register (``REGMODE``
+``OUTREG``, 0.70 ns in the same timing data) would take about 3.5 ns off
+it, but Yosys never sets it, and a direct DP16KD instance would need a
+simulation model that the project does not have yet. Seed 2 ends on the
+``tx_sclk`` reset's fan-out at the same figure.
 
 What was run
 ~~~~~~~~~~~~
 
 ``make links-lint`` (Verilator ``-Wall`` and Icarus for ``link_rx`` and
-``out_link``) passes. The receiver and the output link were run against
-the project's bit-level link source and sink models in a local bench that
-is not part of the repository. It covered a clean stream with lane skew
-and clock drift, two CRC errors, a burst of garbage, a 10 µs clock stop, a
-100 µs throttle followed by a backlog at full rate, a link reset and a
-``fit_clk`` reset in mid-traffic, and for the output link a stream of
+``out_link``) passes, and fails on a copy with an unused signal planted in
+``link_deskew`` and on one with a syntax error in ``link_frame``. The new
+decoder was compared with the encode-again decoder it replaces over all
+2,048 inputs in a local Icarus check.
+
+The receiver and the output link were run against the project's bit-level
+link source and sink models in a local bench that is not part of the
+repository. It covered a clean stream with lane skew of 0.9 ns and of
+21 ns and clock drift, two CRC errors, a burst of garbage, a 10 µs clock
+stop, a 100 µs throttle followed by a backlog at full rate, a link reset
+and a ``fit_clk`` reset in mid-traffic, and for the output link a stream of
 random groups, late records, the farm throttle, a ``tx_sclk`` reset in
-mid-frame and a ``fit_clk`` reset in mid-group. All of them passed. The
-project's testbench is the reference for these cases.
+mid-frame and a ``fit_clk`` reset in mid-group. All of them passed.
+
+The deskew as first written also stepped in when all four lanes dropped
+their heads in the same cycle, which could pair the lanes wrongly until
+the next /A/. This is fixed, and neither bench had shown it.
+
+The project's unit bench of the receiver (``tb-link``) fails 8 of its 20
+checks, and fails them in the same way with the receiver as first written.
+It waits 50 µs for the first lock and 100 µs for a relock, less than one
+training sweep, and its later checks fail because the link is not yet
+locked. With those waits raised to 200 µs in a local copy, all 20 checks
+pass. The bench is left as it is, and its eight misses stand.
 
 Not covered: the start-up sequence against the device (the models do not
-check it), the output link's hand budget (every figure is assumed), the
-DELAYF direction and tap size (taken as 0 to add delay and 25 ps, to be
-checked against the device's documentation), and any run of the real
-IDDRX2F word alignment, which the model does not reproduce.
+check it), the output link's hand budget (its figures are assumed), the
+DELAYF direction and tap size, any run of the real IDDRX2F word alignment,
+which the model does not reproduce, the late rule's hold of 400 µs or
+more (no bench holds that long), and the output link on the real pins of
+the whole image. The
+wrapper for the output link and the local benches are not committed.

@@ -1,6 +1,7 @@
 # Input links and output link: lint, and synthesis with place and route of one receiver alone
 
-LINKS_BUILD := build/links
+LINKS_BUILD ?= build/links
+LINKS_SEED ?= 1
 LINKS_COMMON := rtl/pkg/trkfit_pkg.sv rtl/common/async_fifo_commit.sv rtl/common/crc32_d32.sv \
   rtl/common/enc8b10b.sv $(sort $(wildcard rtl/common/sync_*.sv))
 LINKS_RX := $(LINKS_COMMON) rtl/common/dec8b10b.sv $(sort $(wildcard rtl/link/link_*.sv))
@@ -35,10 +36,14 @@ $(LINKS_BUILD)/out_link.json: $(LINKS_TX)
 
 links-synth: $(LINKS_BUILD)/link_core.json $(LINKS_BUILD)/out_link.json
 
-# rx_sclk 150 MHz and fit_clk 90 MHz, each with a third of margin
+# rx_sclk 150 MHz and fit_clk 90 MHz, each with a third of margin. nextpnr
+# fails when a clock misses, and the figures are printed either way.
 links-ooc: $(LINKS_BUILD)/link_core.json
 	printf 'ctx.addClock("rx_sclk", 200)\nctx.addClock("fit_clk", 120)\n' > $(LINKS_BUILD)/ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed $(LINKS_SEED) --threads 1 \
 	  --json $< --pre-pack $(LINKS_BUILD)/ooc_clocks.py \
-	  --report $(LINKS_BUILD)/link_core_ooc.json --log $(LINKS_BUILD)/link_core_ooc.log > /dev/null 2>&1
-	grep -E "Total LUT4s|Total DFFs|DP16KD:|Max frequency" $(LINKS_BUILD)/link_core_ooc.log
+	  --report $(LINKS_BUILD)/link_core_ooc.json --log $(LINKS_BUILD)/link_core_ooc.log > /dev/null 2>&1; \
+	status=$$?; \
+	grep -E "Total LUT4s|Total DFFs|DP16KD:" $(LINKS_BUILD)/link_core_ooc.log; \
+	grep -E "Max frequency" $(LINKS_BUILD)/link_core_ooc.log | tail -2; \
+	exit $$status

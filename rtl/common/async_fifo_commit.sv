@@ -8,7 +8,8 @@
 // their power-up value, so committed words survive a reset of either side.
 module async_fifo_commit #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUT_REG = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,        // synchronous to wr_clk
@@ -42,25 +43,43 @@ module async_fifo_commit #(
 
   // Write side
   logic [PW-1:0] wr_ptr = '0;
+  logic [PW-1:0] wr_ptr_plus = PW'(1);
   logic [PW-1:0] wr_cmt = '0;
+  logic [PW-1:0] wr_after;
   logic [PW-1:0] rd_seen;
   logic          wr_take;
 
+  // The full flag is a register that may stay up one cycle longer than
+  // needed, so the write enable never waits on the free-count subtraction.
+  // It is set from equality compares against the reader's pointer, with
+  // wr_ptr + 1 kept in a register beside wr_ptr.
+  logic          wr_stop = 1'b0;
+  logic          full_now;
+  logic          one_left;
+
+  assign full_now = (wr_ptr ^ rd_seen) == DEPTH;
+  assign one_left = (wr_ptr_plus ^ rd_seen) == DEPTH;
+
   assign wr_free = PW'(DEPTH - (wr_ptr - rd_seen));
-  assign wr_full = wr_rst || (wr_free == '0);
+  assign wr_full = wr_rst || wr_stop;
   assign wr_take = wr_en && !wr_full;
   assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
+  assign wr_after = wr_take ? wr_ptr + 1'b1 : wr_ptr;
 
   always_ff @(posedge wr_clk) begin
     if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
+    wr_stop <= full_now || (one_left && wr_take);
+
     if (wr_rst || wr_rollback) begin
       wr_ptr <= wr_cmt;
+      wr_ptr_plus <= wr_cmt + 1'b1;
     end else begin
-      if (wr_take) wr_ptr <= wr_ptr + 1'b1;
-      if (wr_commit) wr_cmt <= wr_ptr + PW'(wr_take);
+      wr_ptr <= wr_after;
+      wr_ptr_plus <= wr_take ? wr_ptr + PW'(2) : wr_ptr_plus;
+      if (wr_commit) wr_cmt <= wr_after;
     end
 
     if (wr_pub != wr_cmt) wr_pub <= wr_pub + 1'b1;
@@ -89,10 +108,37 @@ module async_fifo_commit #(
   assign rd_take  = rd_en && rd_valid;
   assign rd_avail = wr_seen - rd_ptr;
   assign rd_base  = rd_cmt[DEPTH_LOG2-1:0];
-  assign fetch    = (rd_fetch != wr_seen) && (!out_full || rd_take);
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch && !rd_rst && !rd_rollback) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+  // Output stages. With OUT_REG the RAM's own output latch is followed by a
+  // fabric register, because the latch's clock-to-out alone takes most of a
+  // 200 MHz cycle. A word is then fetched only into an empty latch, so the
+  // fetch never waits on the reader, and the FIFO delivers a word at most
+  // every other cycle.
+  logic advance;
+
+  if (OUT_REG) begin : g_out_reg
+    logic [WIDTH-1:0] rd_raw;
+    logic             raw_full;
+
+    assign fetch   = (rd_fetch != wr_seen) && !raw_full;
+    assign advance = raw_full && (!out_full || rd_take);
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch && !rd_rst && !rd_rollback) rd_raw <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+      if (advance) rd_data <= rd_raw;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_rst || rd_rollback) raw_full <= 1'b0;
+      else                       raw_full <= fetch || (raw_full && !advance);
+    end
+  end else begin : g_out_direct
+    assign fetch   = (rd_fetch != wr_seen) && (!out_full || rd_take);
+    assign advance = fetch;
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch && !rd_rst && !rd_rollback) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+    end
   end
 
   always_ff @(posedge rd_clk) begin
@@ -102,12 +148,9 @@ module async_fifo_commit #(
       out_full <= 1'b0;
     end else begin
       if (rd_take) rd_ptr <= rd_ptr + 1'b1;
-      if (fetch) begin
-        rd_fetch <= rd_fetch + 1'b1;
-        out_full <= 1'b1;
-      end else if (rd_take) begin
-        out_full <= 1'b0;
-      end
+      if (fetch) rd_fetch <= rd_fetch + 1'b1;
+      if (advance)      out_full <= 1'b1;
+      else if (rd_take) out_full <= 1'b0;
       if (rd_commit) rd_cmt <= rd_ptr + PW'(rd_take);
     end
 

@@ -1,7 +1,8 @@
 // 8b/10b decoder, combinational; code[0] is bit a, the first on the wire.
-// The symbol is looked up loosely, then encoded again at the current running
-// disparity, and any difference is a code error. That one compare covers
-// invalid codes, disparity errors and wrong alternate forms.
+// Validity is checked by rule rather than by encoding the symbol again: each
+// sub-block must be a known pattern whose disparity fits the running
+// disparity in front of it, and the .7 alternate form must match its x.
+// The running disparity out follows the received code, also after an error.
 module dec8b10b (
   input  logic [9:0] code,
   input  logic       rd_in,
@@ -11,18 +12,35 @@ module dec8b10b (
   output logic       rd_out
 );
 
-  logic [5:0] six;
-  logic [3:0] four;
-  logic [4:0] x;
-  logic [2:0] y;
-  logic       k28;
+  logic [5:0] six;     // abcdei, a in bit 5
+  logic [3:0] four;    // fghj, f in bit 3
 
   always_comb begin
     for (int i = 0; i < 6; i++) six[5-i] = code[i];
     for (int i = 0; i < 4; i++) four[3-i] = code[6+i];
   end
 
+  // Sub-block disparity
+  logic [2:0] ones6;
+  logic [2:0] ones4;
+  logic       pos6, neg6, pos4, neg4;
+
+  always_comb begin
+    ones6 = '0;
+    ones4 = '0;
+    for (int i = 0; i < 6; i++) ones6 += 3'(six[i]);
+    for (int i = 0; i < 4; i++) ones4 += 3'(four[i]);
+  end
+
+  assign pos6 = (ones6 == 3'd4);
+  assign neg6 = (ones6 == 3'd2);
+  assign pos4 = (ones4 == 3'd3);
+  assign neg4 = (ones4 == 3'd1);
+
   // 6b to 5b, both running disparities
+  logic [4:0] x;
+  logic       k28;
+
   always_comb begin
     k28 = 1'b0;
     case (six)
@@ -63,61 +81,57 @@ module dec8b10b (
     endcase
   end
 
-  // 4b to 3b; the K28 column differs for .1, .2, .5 and .6
+  // 4b to 3b; K28 sent after 110000 swaps .1 with .6 and .2 with .5
+  logic [2:0] y;
+  logic       swap;
+  logic       primary7;
+  logic       alternate7;
+
+  assign swap = (six == 6'b110000);
+  assign primary7 = (four == 4'b1110) || (four == 4'b0001);
+  assign alternate7 = (four == 4'b0111) || (four == 4'b1000);
+
   always_comb begin
-    k = k28;
     case (four)
       4'b1011, 4'b0100: y = 3'd0;
-      4'b1001:          y = k28 ? 3'd6 : 3'd1;
-      4'b0110:          y = k28 ? 3'd1 : 3'd6;
-      4'b0101:          y = k28 ? 3'd5 : 3'd2;
-      4'b1010:          y = k28 ? 3'd2 : 3'd5;
+      4'b1001:          y = swap ? 3'd6 : 3'd1;
+      4'b0101:          y = swap ? 3'd5 : 3'd2;
       4'b1100, 4'b0011: y = 3'd3;
       4'b1101, 4'b0010: y = 3'd4;
-      4'b1110, 4'b0001: y = 3'd7;
-      4'b0111, 4'b1000: begin
-        y = 3'd7;
-        if (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30) k = 1'b1;
-      end
-      default:          y = 3'd0;
+      4'b1010:          y = swap ? 3'd2 : 3'd5;
+      4'b0110:          y = swap ? 3'd1 : 3'd6;
+      default:          y = 3'd7;
     endcase
   end
 
-  // K28.1/.2/.5/.6 swap meaning with disparity, so pick by the middle disparity
-  logic [2:0] y_fixed;
-  logic       rd_mid;
+  // Running disparity between and after the sub-blocks
+  logic rd_mid;
 
-  always_comb begin
-    rd_mid = rd_in;
-    if (k28 || six == 6'b100111 || six == 6'b011000 || six == 6'b011101 || six == 6'b100010 ||
-        six == 6'b101101 || six == 6'b010010 || six == 6'b110101 || six == 6'b001010 ||
-        six == 6'b111001 || six == 6'b000110 || six == 6'b010111 || six == 6'b101000 ||
-        six == 6'b011011 || six == 6'b100100 || six == 6'b111010 || six == 6'b000101 ||
-        six == 6'b110011 || six == 6'b001100 || six == 6'b110110 || six == 6'b001001 ||
-        six == 6'b101110 || six == 6'b010001 || six == 6'b011110 || six == 6'b100001 ||
-        six == 6'b101011 || six == 6'b010100)
-      rd_mid = ~rd_in;
-    y_fixed = y;
-    if (k28 && rd_mid) begin
-      case (four)
-        4'b1001: y_fixed = 3'd1;
-        4'b0110: y_fixed = 3'd6;
-        4'b1010: y_fixed = 3'd5;
-        4'b0101: y_fixed = 3'd2;
-        default: ;
-      endcase
-    end
-  end
+  assign rd_mid = pos6 || (!neg6 && rd_in);
+  assign rd_out = pos4 || (!neg4 && rd_mid);
 
-  assign data = {y_fixed, x};
+  // Validity
+  logic bad6;
+  logic bad4;
+  logic x_k;         // x of K23, K27, K29 and K30
+  logic x_alt;       // x that takes the alternate .7 at this disparity
 
-  logic [9:0] expect_code;
+  assign x_k = (x == 5'd23) || (x == 5'd27) || (x == 5'd29) || (x == 5'd30);
+  assign x_alt = rd_mid ? (x == 5'd11 || x == 5'd13 || x == 5'd14)
+                        : (x == 5'd17 || x == 5'd18 || x == 5'd20);
 
-  enc8b10b u_check (
-    .data(data), .k(k), .rd_in(rd_in),
-    .code(expect_code), .rd_out(rd_out)
-  );
+  assign bad6 = !(pos6 || neg6 || ones6 == 3'd3) || six == 6'b111100 || six == 6'b000011 ||
+                (pos6 && rd_in) || (neg6 && !rd_in) ||
+                (six == 6'b111000 && rd_in) || (six == 6'b000111 && !rd_in);
 
-  assign code_err = (expect_code != code);
+  assign bad4 = !(pos4 || neg4 || ones4 == 3'd2) ||
+                (pos4 && rd_mid) || (neg4 && !rd_mid) ||
+                (four == 4'b1100 && rd_mid) || (four == 4'b0011 && !rd_mid) ||
+                (primary7 && (k28 || x_alt)) ||
+                (alternate7 && !(k28 || x_k || x_alt));
+
+  assign code_err = bad6 || bad4;
+  assign k = k28 || (alternate7 && x_k);
+  assign data = {y, x};
 
 endmodule

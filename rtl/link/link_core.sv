@@ -50,22 +50,42 @@ module link_core import trkfit_pkg::*; #(
 
   sync_bit u_fault (.clk(rx_sclk), .d(clock_fault), .q(fault_rx));
 
-  // Lanes
+  // Lanes and their shared training sequence
   logic       retrain;
-  logic [3:0] trained;
+  logic       trained;
   logic [3:0] aligned;
   logic [3:0] misalign;
   logic [3:0] lane_valid;
   logic [7:0] lane_data [4];
   logic [3:0] lane_k;
   logic [3:0] lane_err;
+  logic [3:0] eye_found;
+  logic [3:0] back_done;
+  logic       train_clear, train_settle, train_watch, train_judge, train_step, train_top, train_back;
+  logic [6:0] train_tap;
+  logic       train_loadn;
+  logic       train_direction;
+
+  link_train u_train (
+    .clk(rx_sclk), .retrain(retrain),
+    .eye_found(eye_found), .back_done(back_done),
+    .clear(train_clear), .settle(train_settle), .watch(train_watch), .judge(train_judge),
+    .step(train_step), .top(train_top), .back(train_back), .tap(train_tap),
+    .delay_loadn(train_loadn), .delay_direction(train_direction), .trained(trained)
+  );
+
+  assign delay_loadn = {4{train_loadn}};
+  assign delay_direction = {4{train_direction}};
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     link_lane u_lane (
       .clk(rx_sclk), .rst(rx_rst), .retrain(retrain),
       .bits(rx_bits[4*n +: 4]),
-      .delay_loadn(delay_loadn[n]), .delay_move(delay_move[n]), .delay_direction(delay_direction[n]),
-      .trained(trained[n]), .aligned(aligned[n]), .misalign(misalign[n]),
+      .train_clear(train_clear), .train_settle(train_settle), .train_watch(train_watch),
+      .train_judge(train_judge), .train_step(train_step), .train_top(train_top),
+      .train_back(train_back), .train_tap(train_tap),
+      .eye_found(eye_found[n]), .back_done(back_done[n]), .delay_move(delay_move[n]),
+      .aligned(aligned[n]), .misalign(misalign[n]),
       .sym_valid(lane_valid[n]), .sym_data(lane_data[n]), .sym_k(lane_k[n]), .sym_err(lane_err[n])
     );
   end
@@ -73,18 +93,21 @@ module link_core import trkfit_pkg::*; #(
   // Deskew
   logic        lanes_ready;
   logic        in_step;
-  logic        slip;
   logic        st_valid;
   logic [31:0] st_data;
   logic [3:0]  st_k;
   logic [3:0]  st_err;
 
-  assign lanes_ready = (trained == 4'hF) && (aligned == 4'hF);
+  logic        deskew_rst;
+
+  assign lanes_ready = trained && (aligned == 4'hF);
+
+  always_ff @(posedge rx_sclk) deskew_rst <= rx_rst || !lanes_ready || retrain;
 
   link_deskew u_deskew (
-    .clk(rx_sclk), .rst(rx_rst || !lanes_ready || retrain),
+    .clk(rx_sclk), .rst(deskew_rst),
     .lane_valid(lane_valid), .lane_data(lane_data), .lane_k(lane_k), .lane_err(lane_err),
-    .in_step(in_step), .slip(slip),
+    .in_step(in_step), .slip(),
     .st_valid(st_valid), .st_data(st_data), .st_k(st_k), .st_err(st_err)
   );
 
@@ -102,7 +125,7 @@ module link_core import trkfit_pkg::*; #(
   logic [15:0] seq_gap;
   logic        seq_gap_valid;
 
-  assign rx_locked = in_step && lanes_ready;
+  always_ff @(posedge rx_sclk) rx_locked <= in_step && lanes_ready && !rx_rst;
 
   link_frame #(.LINK(LINK)) u_frame (
     .clk(rx_sclk), .rst(rx_rst), .enable(rx_locked),
@@ -128,8 +151,10 @@ module link_core import trkfit_pkg::*; #(
 
   assign any_code_error = (lane_errors != 0);
 
+  // A lane slip only drops the deskew, which finds step again at the next
+  // /A/, so it does not start training again
   assign lock_lost = rx_locked && (
-      (5'(error_count) >= 5'(CODE_ERROR_LIMIT)) || (misalign != 0) || slip ||
+      (5'(error_count) >= 5'(CODE_ERROR_LIMIT)) || (misalign != 0) ||
       (frame_timer == 10'(FRAME_TIMEOUT)));
 
   always_ff @(posedge rx_sclk) begin
@@ -177,16 +202,24 @@ module link_core import trkfit_pkg::*; #(
                      .dst_clk(fit_clk), .dst_rst(fit_rst), .dst_pulse(overflow_pulse));
 
   // Lost frames are summed here while a value is in flight
+  logic        lost_any;
+  logic [15:0] gap_add;
+
   always_ff @(posedge rx_sclk) begin
-    logic [15:0] total;
-    total = lost_total;
-    if (lost_ready && total != 0) total = '0;
-    if (seq_gap_valid) total = total + seq_gap;
-    lost_total <= rx_rst ? '0 : total;
+    logic handed;
+    handed = lost_ready && lost_any;
+    gap_add <= seq_gap_valid ? seq_gap : 16'd0;
+    lost_total <= (handed ? 16'd0 : lost_total) + gap_add;
+    lost_any <= (lost_any && !handed) || gap_add != 0;
+    if (rx_rst) begin
+      gap_add <= '0;
+      lost_total <= '0;
+      lost_any <= 1'b0;
+    end
   end
 
   sync_word #(.WIDTH(16)) u_lost (
-    .src_clk(rx_sclk), .src_valid(lost_total != 0), .src_ready(lost_ready), .src_data(lost_total),
+    .src_clk(rx_sclk), .src_valid(lost_any), .src_ready(lost_ready), .src_data(lost_total),
     .dst_clk(fit_clk), .dst_rst(fit_rst), .dst_valid(frames_lost_pulse), .dst_data(frames_lost_inc)
   );
 

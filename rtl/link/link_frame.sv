@@ -1,11 +1,12 @@
 // Frame parser: header, payload unpacking, CRC check and FIFO commit
 //
-// Symbol times from the deskew are parsed against the frame format. Payload
-// bits are cut into 36-bit words, which go into the FIFO as they arrive,
-// with the link number written into candidate headers and end-of-event
-// words. At /T/ the frame is committed if its CRC matched, no symbol had a
-// code error and it ended on a candidate boundary; otherwise it is rolled
-// back. A frame that does not fit in the FIFO's free space is dropped whole.
+// Symbol times from the deskew are classified in an input register and
+// parsed against the frame format. Payload bits are cut into 36-bit words,
+// which go into the FIFO as they arrive, with the link number written into
+// candidate headers and end-of-event words. At /T/ the frame is committed
+// if its CRC matched, no symbol had a code error and it ended on a
+// candidate boundary; otherwise it is rolled back. A frame that does not
+// fit in the FIFO's free space is dropped whole.
 module link_frame import trkfit_pkg::*; #(
   parameter int LINK = 0
 ) (
@@ -37,61 +38,96 @@ module link_frame import trkfit_pkg::*; #(
   localparam logic [7:0] K27_7 = 8'hFB;
   localparam logic [7:0] K29_7 = 8'hFD;
 
+  // The register holds the CRC XOR the last symbol time, and one step of
+  // this seed gives the initial 0xFFFFFFFF. After the CRC symbol time has
+  // been folded in, a good frame leaves all ones.
+  localparam logic [31:0] CRC_SEED = 32'h9226F562;
+
+  // Input register and symbol classes
+  logic        sym_valid;
+  logic [31:0] sym_data;
+  logic        sym_control;
+  logic        sym_error;
+  logic        sym_start;
+  logic        sym_term;
+  logic        sym_filler;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] start, term, idle, align;
+    for (int n = 0; n < 4; n++) begin
+      start[n] = st_k[n] && st_data[8*n +: 8] == K27_7;
+      term[n] = st_k[n] && st_data[8*n +: 8] == K29_7;
+      idle[n] = st_k[n] && st_data[8*n +: 8] == K28_5;
+      align[n] = st_k[n] && st_data[8*n +: 8] == K28_3;
+    end
+    sym_valid <= st_valid && !rst;
+    sym_data <= st_data;
+    sym_control <= (st_k != 0);
+    sym_error <= (st_err != 0);
+    sym_start <= (start == 4'hF) && st_err == 0;
+    sym_term <= (term == 4'hF) && st_err == 0;
+    sym_filler <= (idle == 4'hF || align == 4'hF) && st_err == 0;
+  end
+
   typedef enum logic [2:0] {P_IDLE, P_HEADER, P_PAYLOAD, P_CRC, P_TERM} parse_t;
 
   parse_t      state;
-  logic        all_k;
-  logic        any_k;
-  logic        any_err;
-  logic        same4;
-  logic        is_start;
-  logic        is_term;
-  logic        is_filler;
 
-  assign all_k = (st_k == 4'hF);
-  assign any_k = (st_k != 4'h0);
-  assign any_err = (st_err != 4'h0);
-  assign same4 = (st_data[7:0] == st_data[15:8]) && (st_data[7:0] == st_data[23:16]) &&
-                 (st_data[7:0] == st_data[31:24]);
-  assign is_start = all_k && same4 && st_data[7:0] == K27_7 && !any_err;
-  assign is_term = all_k && same4 && st_data[7:0] == K29_7 && !any_err;
-  assign is_filler = all_k && same4 && (st_data[7:0] == K28_5 || st_data[7:0] == K28_3) && !any_err;
+  // CRC. crc_ok is a cycle late, and /T/ comes at least two cycles after the
+  // CRC symbol time.
+  logic [31:0] crc_sum;
+  logic [31:0] crc_step;
+  logic        crc_ok;
 
-  // CRC
-  logic [31:0] crc;
-  logic [31:0] crc_next;
+  crc32_d32 u_crc (.sum(crc_sum), .crc_out(crc_step));
 
-  crc32_d32 u_crc (.crc_in(crc), .data(st_data), .crc_out(crc_next));
+  always_ff @(posedge clk) crc_ok <= (crc_sum == 32'hFFFFFFFF);
 
-  // Unpacker
-  logic [63:0] unpack_buf;
-  logic [5:0]  unpack_count;
-  logic [63:0] unpack_join;
+  // Unpacker. What is left over after each symbol time is a whole number
+  // of nibbles, kept where it sits in the next word. The symbol time is
+  // rotated by the leftover, its low nibbles complete the word and the rest
+  // is what is left over next.
+  logic [31:0] unpack_buf;
+  logic [3:0]  unpack_nibbles;
+  logic [31:0] unpack_rot;
+  logic [35:0] unpack_word;
+  logic        unpack_emit;       // a word is complete in this symbol time
+  logic        last_word;         // and it is the frame's last
 
-  assign unpack_join = unpack_buf | (64'(st_data) << unpack_count);
+  always_comb begin
+    unpack_rot = 32'(({sym_data, sym_data} << {unpack_nibbles[2:0], 2'b00}) >> 32);
+    for (int k = 0; k < 8; k++)
+      unpack_word[4*k +: 4] = (4'(k) < unpack_nibbles) ? unpack_buf[4*k +: 4] : unpack_rot[4*k +: 4];
+    unpack_word[35:32] = unpack_rot[3:0];
+  end
 
   // Frame bookkeeping
-  logic [7:0]  words_left;       // words still to unpack
-  logic [7:0]  symbols_left;     // payload symbol times still to come
-  logic [4:0]  item_left;        // words left in the current candidate
+  logic [7:0]  words_left;
+  logic [4:0]  item_left;
+  logic [9:0]  free_words;
   logic        dropping;
   logic        bad;
   logic [15:0] seq;
+  logic        gap_pending;
 
   // The last good sequence number survives a link reset, so frames missed
   // across the reset and the retraining are still counted
   logic [15:0] last_seq = '0;
   logic        last_seq_valid = 1'b0;
 
-  // Item length from its first word
-  function automatic logic [4:0] item_length(word_t w);
-    if (w[35:34] == KIND_CAND) return 5'd1 + 5'(hdr_seeds(w)) + 5'(hdr_hits(w));
-    return 5'd1;
+  // Words that follow the first word of an item
+  function automatic logic [4:0] item_rest(word_t w);
+    if (w[35:34] == KIND_CAND) return 5'(hdr_seeds(w)) + 5'(hdr_hits(w));
+    return 5'd0;
   endfunction
 
   // Unpacked words, one stage ahead of the item bookkeeping
   word_t       unpacked;
   logic        unpacked_valid;
+
+  // A free count one cycle old is safe, because the FIFO is not written near
+  // a header
+  always_ff @(posedge clk) free_words <= wr_free;
 
   always_ff @(posedge clk) begin
     logic [7:0] count;
@@ -103,29 +139,31 @@ module link_frame import trkfit_pkg::*; #(
     frame_bad <= 1'b0;
     frame_dropped <= 1'b0;
     frame_start <= 1'b0;
-    seq_gap_valid <= 1'b0;
+    gap_pending <= 1'b0;
+    seq_gap_valid <= gap_pending && seq_gap != 0;
 
-    if (st_valid) begin
+    if (sym_valid) begin
       case (state)
         P_IDLE: begin
-          if (is_start) begin
+          if (sym_start) begin
             state <= P_HEADER;
-            crc <= 32'hFFFFFFFF;
+            crc_sum <= CRC_SEED;
             frame_start <= 1'b1;
           end
         end
 
         P_HEADER: begin
-          count = st_data[31:24];
-          crc <= crc_next;
-          seq <= st_data[23:8];
+          count = sym_data[31:24];
+          crc_sum <= crc_step ^ sym_data;
+          seq <= sym_data[23:8];
           words_left <= count;
-          symbols_left <= 8'(((16'(count) << 5) + (16'(count) << 2) + 16'd31) >> 5);
           unpack_buf <= '0;
-          unpack_count <= '0;
+          unpack_nibbles <= '0;
+          unpack_emit <= 1'b0;
+          last_word <= (count == 8'd1);
           bad <= 1'b0;
-          dropping <= (10'(count) > wr_free);
-          if (any_k || any_err || count > 8'(FRAME_MAX_WORDS)) begin
+          dropping <= (10'(count) > free_words);
+          if (sym_control || sym_error || count > 8'(FRAME_MAX_WORDS)) begin
             frame_bad <= 1'b1;
             state <= P_IDLE;
           end else begin
@@ -134,32 +172,35 @@ module link_frame import trkfit_pkg::*; #(
           end
         end
 
+        // The last word is complete in the last payload symbol time
         P_PAYLOAD: begin
-          crc <= crc_next;
-          if (any_k || any_err) bad <= 1'b1;
-          symbols_left <= symbols_left - 1'b1;
-          if (symbols_left == 8'd1) state <= P_CRC;
-
-          if (unpack_count >= 6'd4 && words_left != 0) begin
-            unpacked <= unpack_join[35:0];
+          crc_sum <= crc_step ^ sym_data;
+          if (sym_control || sym_error) bad <= 1'b1;
+          if (unpack_emit) begin
+            unpacked <= unpack_word;
             unpacked_valid <= 1'b1;
             words_left <= words_left - 1'b1;
-            unpack_buf <= unpack_join >> 36;
-            unpack_count <= unpack_count - 6'd4;
+            last_word <= (words_left == 8'd2);
+            unpack_buf <= {4'b0, unpack_rot[31:4]};
+            unpack_nibbles <= unpack_nibbles - 1'b1;
+            unpack_emit <= (unpack_nibbles != 4'd1);
+            if (last_word) state <= P_CRC;
           end else begin
-            unpack_buf <= unpack_join;
-            unpack_count <= unpack_count + 6'd32;
+            unpack_buf <= unpack_rot;
+            unpack_nibbles <= 4'd8;
+            unpack_emit <= 1'b1;
           end
         end
 
         P_CRC: begin
-          if (any_k || any_err || st_data != ~crc) bad <= 1'b1;
+          crc_sum <= crc_step ^ sym_data;
+          if (sym_control || sym_error) bad <= 1'b1;
           state <= P_TERM;
         end
 
         default: begin
           state <= P_IDLE;
-          if (!is_term || bad || item_left != 0) begin
+          if (!sym_term || bad || !crc_ok || item_left != 0) begin
             frame_bad <= 1'b1;
             wr_rollback <= 1'b1;
           end else if (dropping) begin
@@ -170,20 +211,21 @@ module link_frame import trkfit_pkg::*; #(
             last_seq <= seq;
             last_seq_valid <= 1'b1;
             seq_gap <= seq - last_seq - 1'b1;
-            seq_gap_valid <= last_seq_valid && (seq != last_seq + 1'b1);
+            gap_pending <= last_seq_valid;
           end
         end
       endcase
 
       // A filler or start symbol inside a frame ends it
-      if (state != P_IDLE && state != P_HEADER && (is_filler || is_start)) begin
+      if (state != P_IDLE && state != P_HEADER && (sym_filler || sym_start)) begin
         frame_bad <= 1'b1;
         wr_rollback <= 1'b1;
-        if (is_start) state <= P_HEADER;
-        else          state <= P_IDLE;
-        if (is_start) begin
-          crc <= 32'hFFFFFFFF;
+        if (sym_start) begin
+          state <= P_HEADER;
+          crc_sum <= CRC_SEED;
           frame_start <= 1'b1;
+        end else begin
+          state <= P_IDLE;
         end
       end
     end
@@ -203,6 +245,7 @@ module link_frame import trkfit_pkg::*; #(
       frame_bad <= 1'b0;
       frame_dropped <= 1'b0;
       frame_start <= 1'b0;
+      gap_pending <= 1'b0;
       seq_gap_valid <= 1'b0;
     end
   end
@@ -216,14 +259,14 @@ module link_frame import trkfit_pkg::*; #(
       word = unpacked;
       if (item_left == 0) begin
         if (word[35:34] == KIND_CAND || word[35:34] == KIND_EOE) word[17:16] = 2'(LINK);
-        item_left <= item_length(word) - 1'b1;
+        item_left <= item_rest(word);
       end else begin
         item_left <= item_left - 1'b1;
       end
       wr_data <= word;
       wr_en <= !dropping && !wr_rollback;
     end
-    if (st_valid && state == P_HEADER) item_left <= '0;
+    if (sym_valid && state == P_HEADER) item_left <= '0;
     if (rst) wr_en <= 1'b0;
   end
 

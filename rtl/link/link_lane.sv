@@ -1,27 +1,34 @@
-// One receive lane: comma alignment, 8b/10b decode and delay training
+// One receive lane: comma alignment, 8b/10b decode and the lane's part of
+// delay training
 //
-// Four bits a cycle come from the IDDRX2F. A gearbox cuts them into 10-bit
-// symbols, and a comma search over every bit offset realigns it whenever a
-// K28.5 turns up off its boundary. Training sweeps the DELAYF over all taps
-// on live traffic, marks each tap good when a watch window shows no code
-// error and no misplaced comma, and parks the delay in the middle of the
-// longest good run.
+// Four bits a cycle come from the IDDRX2F into a 17-bit window, and a
+// symbol is cut from the window wherever the boundary pointer says. A comma
+// search over the four new bit offsets moves the pointer whenever a K28.5
+// turns up off the boundary. During training the lane marks each tap good
+// when a watch window shows no code error and no misplaced comma, and at the
+// end steps its DELAYF back to the middle of its longest good run.
 module link_lane #(
-  parameter int WATCH_CYCLES = 128,
-  parameter int SETTLE_CYCLES = 16,
   parameter int MIN_EYE_TAPS = 8
 ) (
   input  logic       clk,            // rx_sclk
   input  logic       rst,
-  input  logic       retrain,        // level; holds training at its start
+  input  logic       retrain,        // level; drops the alignment
 
   input  logic [3:0] bits,           // bit 0 first on the wire
 
-  output logic       delay_loadn,
+  // shared training sequence
+  input  logic       train_clear,
+  input  logic       train_settle,
+  input  logic       train_watch,
+  input  logic       train_judge,
+  input  logic       train_step,
+  input  logic       train_top,
+  input  logic       train_back,
+  input  logic [6:0] train_tap,
+  output logic       eye_found,
+  output logic       back_done,
   output logic       delay_move,
-  output logic       delay_direction,
 
-  output logic       trained,
   output logic       aligned,
   output logic       misalign,       // one cycle, a comma off the symbol boundary
   output logic       sym_valid,
@@ -33,196 +40,170 @@ module link_lane #(
   localparam logic [9:0] COMMA_NEG = 10'b0101111100;   // K28.5 sent at RD-
   localparam logic [9:0] COMMA_POS = 10'b1010000011;   // K28.5 sent at RD+
 
-  // Gearbox and comma search; the search looks at next cycle's window, so
-  // its result is a register by the time the gearbox uses it
+  // Window and comma search. The bits go straight into a register, the
+  // search looks at the newest window, and symbols are cut one cycle later
+  // from the same window, once the search result is a register too.
   logic [3:0]  bits_q;
   logic [12:0] history;
+  logic [16:0] search;
   logic [16:0] window;
-  logic [16:0] window_next;
-  logic [12:0] gear_buf;
-  logic [3:0]  gear_count;
-  logic        gear_emit;
-  logic [3:0]  comma_hit;
-  logic [4:0]  comma_at;
-  logic [16:0] joined;
+  logic        comma_hit;
+  logic [1:0]  comma_at;          // the comma starts at window bit 4 + comma_at
+  logic        comma_rd;          // running disparity in front of it, from its form
 
-  assign window = {bits_q, history};
-  assign window_next = {bits, window[16:4]};
+  assign search = {bits_q, history};
 
   always_ff @(posedge clk) begin
-    bits_q <= bits;
-    history <= window[16:4];
-    comma_hit <= '0;
-    comma_at <= 5'd0;
-    for (int s = 4; s < 8; s++) begin
-      if ((window_next[s +: 10] == COMMA_NEG) || (window_next[s +: 10] == COMMA_POS)) begin
-        comma_hit[s-4] <= 1'b1;
-        comma_at <= 5'(s);
-      end
+    logic [3:0] neg;
+    logic [3:0] pos;
+    for (int s = 0; s < 4; s++) begin
+      neg[s] = (search[4 + s +: 10] == COMMA_NEG);
+      pos[s] = (search[4 + s +: 10] == COMMA_POS);
     end
+    bits_q <= bits;
+    history <= search[16:4];
+    window <= search;
+    comma_hit <= (neg | pos) != 0;
+    comma_at <= {neg[2] | pos[2] | neg[3] | pos[3], neg[1] | pos[1] | neg[3] | pos[3]};
+    comma_rd <= (pos != 0);
   end
 
-  always_comb begin
-    joined = 17'(gear_buf) | (17'(bits_q) << gear_count);
-    gear_emit = (gear_count >= 4'd6);
-  end
-
+  // Symbol boundary. The next symbol starts at window bit `boundary` (4 to
+  // 13); it is cut when it lies whole in the window, at bits 4 to 7.
+  logic [3:0] boundary;
+  logic       realign;
+  logic       cut;
+  logic [1:0] cut_at;
   logic       code_valid;
   logic [9:0] code;
   logic       code_realign;
-  logic       in_place;
+  logic       code_rd;
 
-  assign in_place = gear_emit && comma_at == 5'd13 - 5'(gear_count);
+  assign realign = comma_hit && boundary != {2'b01, comma_at};
+  assign cut = realign || boundary[3:2] == 2'b01;
+  assign cut_at = realign ? comma_at : boundary[1:0];
 
   always_ff @(posedge clk) begin
-    code_valid <= 1'b0;
-    code_realign <= 1'b0;
-    misalign <= 1'b0;
-
-    if (comma_hit != '0 && !in_place) begin
-      // Comma off the current boundary: restart the gearbox right after it
-      code <= window[comma_at +: 10];
-      code_valid <= 1'b1;
-      code_realign <= 1'b1;
-      misalign <= aligned;
-      gear_buf <= 13'(bits_q >> (comma_at - 5'd3));
-      gear_count <= 4'(5'd7 - comma_at);
-    end else if (gear_emit) begin
-      code <= joined[9:0];
-      code_valid <= aligned || comma_hit != '0;
-      code_realign <= !aligned && comma_hit != '0;
-      gear_buf <= 13'(joined >> 10);
-      gear_count <= gear_count - 4'd6;
-    end else begin
-      gear_buf <= joined[12:0];
-      gear_count <= gear_count + 4'd4;
-    end
+    code <= window[4 + cut_at +: 10];
+    code_valid <= cut && (aligned || comma_hit);
+    code_realign <= comma_hit && (realign || !aligned);
+    code_rd <= comma_rd;
+    misalign <= realign && aligned;
+    if (cut) boundary <= {2'b00, cut_at} + 4'd10;
+    else     boundary <= boundary - 4'd4;
 
     if (rst) begin
-      gear_count <= '0;
-      gear_buf <= '0;
+      boundary <= 4'd4;
       code_valid <= 1'b0;
       misalign <= 1'b0;
     end
   end
 
-  // Decode; a realigning comma sets the running disparity from its own form
+  // Running disparity; a realigning comma sets it from its own form
   logic       disparity;
-  logic       dec_rd_in;
+  logic       rd_in;
+  logic       dec_valid;
+  logic [9:0] dec_code;
+  logic       dec_rd;
+
+  assign rd_in = code_realign ? code_rd : disparity;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] ones6;
+    logic [2:0] ones4;
+    ones6 = '0;
+    ones4 = '0;
+    for (int i = 0; i < 6; i++) ones6 += 3'(code[i]);
+    for (int i = 6; i < 10; i++) ones4 += 3'(code[i]);
+
+    if (code_valid) begin
+      if (ones4 == 3'd3)      disparity <= 1'b1;
+      else if (ones4 == 3'd1) disparity <= 1'b0;
+      else if (ones6 == 3'd4) disparity <= 1'b1;
+      else if (ones6 == 3'd2) disparity <= 1'b0;
+      else                    disparity <= rd_in;
+    end
+    dec_valid <= code_valid && !rst;
+    dec_code <= code;
+    dec_rd <= rd_in;
+  end
+
+  // Decode
   logic [7:0] dec_data;
   logic       dec_k;
   logic       dec_err;
-  logic       dec_rd_out;
-
-  assign dec_rd_in = code_realign ? (code == COMMA_POS) : disparity;
 
   dec8b10b u_dec (
-    .code(code), .rd_in(dec_rd_in),
-    .data(dec_data), .k(dec_k), .code_err(dec_err), .rd_out(dec_rd_out)
+    .code(dec_code), .rd_in(dec_rd),
+    .data(dec_data), .k(dec_k), .code_err(dec_err), .rd_out()
   );
 
   always_ff @(posedge clk) begin
-    sym_valid <= code_valid && !rst;
-    if (code_valid) begin
-      sym_data <= dec_data;
-      sym_k <= dec_k;
-      sym_err <= dec_err;
-      disparity <= dec_rd_out;
-    end
+    sym_valid <= dec_valid && !rst;
+    sym_data <= dec_data;
+    sym_k <= dec_k;
+    sym_err <= dec_err;
     if (rst || retrain) aligned <= 1'b0;
     else if (code_realign) aligned <= 1'b1;
   end
 
-  // Delay training
-  typedef enum logic [2:0] {T_LOAD, T_SETTLE, T_WATCH, T_STEP, T_BACK, T_DONE} train_t;
-
-  train_t     train_state;
-  logic [6:0] tap;
-  logic [7:0] timer;
+  // Eye search. The sequence is shared (link_train); each lane marks a tap
+  // bad on a code error, a lost or misplaced comma, and keeps its runs of
+  // good taps. The way back from the top tap to the middle of the longest
+  // run is counted down, one step every other cycle so MOVE has a low phase
+  // between pulses.
   logic       tap_bad;
   logic [6:0] run_start;
   logic [7:0] run_len;
   logic [6:0] best_start;
   logic [7:0] best_len;
-  logic [6:0] target;
+  logic [6:0] steps_back;
+  logic [6:0] middle;
 
-  assign trained = (train_state == T_DONE);
+  assign middle = best_start + 7'(best_len >> 1);
+  assign eye_found = (best_len >= 8'(MIN_EYE_TAPS));
 
   always_ff @(posedge clk) begin
     delay_move <= 1'b0;
 
-    case (train_state)
-      T_LOAD: begin
-        delay_loadn <= 1'b0;
-        delay_direction <= 1'b0;
-        tap <= '0;
-        tap_bad <= 1'b0;
+    if ((train_settle && misalign) || (train_watch && ((sym_valid && sym_err) || misalign || !aligned)))
+      tap_bad <= 1'b1;
+
+    if (train_judge) begin
+      if (tap_bad) begin
         run_len <= '0;
-        best_len <= '0;
-        timer <= 8'(SETTLE_CYCLES);
-        if (!retrain) train_state <= T_SETTLE;
-      end
-
-      // A realignment while the delay settles also marks the tap bad
-      T_SETTLE: begin
-        delay_loadn <= 1'b1;
-        if (misalign) tap_bad <= 1'b1;
-        if (timer == 0) begin
-          timer <= 8'(WATCH_CYCLES - 1);
-          train_state <= T_WATCH;
-        end else begin
-          timer <= timer - 1'b1;
+      end else begin
+        if (run_len == 0) run_start <= train_tap;
+        run_len <= run_len + 1'b1;
+        if (run_len >= best_len) begin
+          best_len <= run_len + 1'b1;
+          best_start <= (run_len == 0) ? train_tap : run_start;
         end
       end
+    end
 
-      T_WATCH: begin
-        if ((sym_valid && sym_err) || misalign || !aligned) tap_bad <= 1'b1;
-        if (timer == 0) begin
-          if (tap_bad || (sym_valid && sym_err) || misalign || !aligned) begin
-            run_len <= '0;
-          end else begin
-            if (run_len == 0) run_start <= tap;
-            run_len <= run_len + 1'b1;
-            if (run_len + 1'b1 > best_len) begin
-              best_len <= run_len + 1'b1;
-              best_start <= (run_len == 0) ? tap : run_start;
-            end
-          end
-          train_state <= T_STEP;
-        end else begin
-          timer <= timer - 1'b1;
-        end
+    if (train_step) begin
+      tap_bad <= 1'b0;
+      if (train_top) begin
+        steps_back <= ~middle;
+        back_done <= (middle == 7'd127);
+      end else begin
+        delay_move <= 1'b1;
       end
+    end
 
-      T_STEP: begin
-        timer <= 8'(SETTLE_CYCLES);
-        tap_bad <= 1'b0;
-        if (tap == 7'd127) begin
-          target <= best_start + 7'(best_len >> 1);
-          delay_direction <= 1'b1;
-          if (best_len >= 8'(MIN_EYE_TAPS)) train_state <= T_BACK;
-          else                              train_state <= T_LOAD;
-        end else begin
-          delay_move <= 1'b1;
-          tap <= tap + 1'b1;
-          train_state <= T_SETTLE;
-        end
-      end
+    if (train_back && !back_done && !delay_move) begin
+      delay_move <= 1'b1;
+      steps_back <= steps_back - 1'b1;
+      back_done <= (steps_back == 7'd1);
+    end
 
-      // One step every other cycle so MOVE has a low phase between pulses
-      T_BACK: begin
-        if (tap == target) begin
-          train_state <= T_DONE;
-        end else if (!delay_move) begin
-          delay_move <= 1'b1;
-          tap <= tap - 1'b1;
-        end
-      end
-
-      default: ;
-    endcase
-
-    if (rst || retrain) train_state <= T_LOAD;
+    if (train_clear) begin
+      tap_bad <= 1'b0;
+      run_len <= '0;
+      best_len <= '0;
+      back_done <= 1'b0;
+    end
   end
 
 endmodule

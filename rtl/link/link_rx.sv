@@ -1,11 +1,12 @@
 // Input link receiver: LVDS capture, training, deskew, 8b/10b, frames, CRC, commit FIFO
 //
-// Each lane trains its own input delay and word alignment on live traffic,
-// the lanes are put in step on /A/, and frames are parsed into 36-bit words
-// that wait behind the FIFO's write commit until their CRC has been checked.
-// Lock is lost on a stopped clock, a burst of code errors, a misplaced
-// comma, a lane slip or 5 us without a frame start; the link then rolls
-// back its unfinished frame and trains again by itself.
+// The four lanes train their input delays together on live traffic, each
+// finds its own word alignment, the lanes are put in step on /A/, and frames
+// are parsed into 36-bit words that wait behind the FIFO's write commit until
+// their CRC has been checked. Lock is lost on a stopped clock, a burst of code
+// errors, a misplaced comma or 5 us without a frame start, and the link then
+// rolls back its unfinished frame and trains again by itself. A lane slip
+// only puts the lanes in step again at the next /A/.
 module link_rx import trkfit_pkg::*; #(
   parameter int LINK = 0,
   // Divider the link's edge clock must reach, two characters; see link_capture

@@ -2,7 +2,7 @@
 //
 // Records from the merger enter a 1,024-word commit FIFO in fit_clk, and a
 // group becomes visible to tx_sclk at rec_end. Beside each word a sideband
-// RAM keeps a record-end bit and the record's commit timestamp, which the
+// RAM keeps a record-end bit and the record's deadline, which the
 // framer uses to cut frames on record boundaries and to flag records that
 // leave after the latency ceiling. A tx_sclk reset rolls the read side back
 // to the last frame sent whole.
@@ -31,8 +31,8 @@ module out_link import trkfit_pkg::*; (
   // Record boundaries on the write side
   logic        take;
   logic [1:0]  word_index;
-  logic [16:0] record_time;
-  logic [16:0] word_time;
+  logic [16:0] record_deadline;
+  logic [16:0] word_deadline;
   logic        record_last;
   logic [1:0]  record_length;
   logic        wr_full;
@@ -41,7 +41,10 @@ module out_link import trkfit_pkg::*; (
 
   assign rec_ready = !wr_full;
   assign take = rec_valid && rec_ready;
-  assign word_time = (word_index == 0) ? rec_tstamp[19:3] : record_time;
+  // Deadlines in steps of eight fit_clk cycles, commit time plus 400 us
+  localparam logic [16:0] LATE_STEPS = 17'(36000 / 8);
+
+  assign word_deadline = (word_index == 0) ? rec_tstamp[19:3] + LATE_STEPS : record_deadline;
 
   // Kind REC_TRACK is four words and every other record two; rec_end closes one early
   always_comb begin
@@ -53,7 +56,7 @@ module out_link import trkfit_pkg::*; (
   always_ff @(posedge fit_clk) begin
     if (take) begin
       if (word_index == 0) begin
-        record_time <= rec_tstamp[19:3];
+        record_deadline <= word_deadline;
         record_length <= (rec_word[35:34] == REC_TRACK) ? 2'd3 : 2'd1;
       end
       word_index <= record_last ? 2'd0 : word_index + 1'b1;
@@ -72,7 +75,7 @@ module out_link import trkfit_pkg::*; (
   logic [17:0] side_q;
   logic [17:0] side_mem [1024];
 
-  async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(10)) u_fifo (
+  async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(10), .OUT_REG(1'b1)) u_fifo (
     .wr_clk(fit_clk), .wr_rst(fit_rst), .wr_en(take), .wr_data(rec_word),
     .wr_full(wr_full), .wr_free(wr_free), .wr_commit(take && rec_end), .wr_rollback(1'b0),
     .wr_addr(wr_addr),
@@ -83,7 +86,7 @@ module out_link import trkfit_pkg::*; (
   // Written with the same address as the FIFO word, and read only where the
   // FIFO's committed pointer already covers, so the crossing is the FIFO's own
   always_ff @(posedge fit_clk) begin
-    if (take) side_mem[wr_addr] <= {record_last, word_time};
+    if (take) side_mem[wr_addr] <= {record_last, word_deadline};
   end
 
   always_ff @(posedge tx_sclk) side_q <= side_mem[side_addr];

@@ -4,13 +4,13 @@
 // largest run of whole records that fits in 200 words, by reading the
 // record-end bits of the last four words of the run. At /S/ that count is
 // frozen (zero while the farm throttles), and the words are then read,
-// flagged late where their record is past the ceiling, packed 36 bits at a
-// time into symbol times and covered by the CRC. The read commit moves to
-// the frame's end once /T/ has gone to the lanes, so a reset before then
+// packed 36 bits at a time into symbol times, flagged late where their
+// record is past its deadline, and covered by the CRC. The read commit moves
+// to the frame's end once /T/ has reached the lanes, so a reset before then
 // sends the cut frame again.
 module outlink_framer import trkfit_pkg::*; #(
-  parameter int LATE_LIMIT = 4500,      // 400 us in units of eight fit_clk cycles
-  parameter int FRAME_PERIOD = 234      // symbol times from /S/ to the decision to start the next
+  parameter int FRAME_PERIOD = 234,     // symbol times from /S/ to the decision to start the next
+  parameter int HOLD_LIMIT = 60000      // 400 us of tx_sclk
 ) (
   input  logic        clk,              // tx_sclk
   input  logic        rst,
@@ -26,7 +26,8 @@ module outlink_framer import trkfit_pkg::*; #(
   input  logic [10:0] fifo_avail,
   input  logic [9:0]  fifo_base,
 
-  // record sideband: bit 17 last word of a record, bits 16..0 timestamp bits 19..3
+  // record sideband: bit 17 last word of a record, bits 16..0 its deadline
+  // in units of eight fit_clk cycles
   output logic [9:0]  side_addr,
   input  logic [17:0] side_q,
 
@@ -51,59 +52,98 @@ module outlink_framer import trkfit_pkg::*; #(
   logic [7:0]  idle_run;
   logic [7:0]  since_start;
   logic [7:0]  frame_words;
-  logic [7:0]  symbols_left;
-  logic [31:0] crc;
-  logic [31:0] crc_next;
   logic [31:0] payload;
 
   // The sequence number runs on across a reset, so a resent frame gets a new one
   logic [15:0] seq = '0;
 
-  crc32_d32 u_crc (.crc_in(crc), .data(payload), .crc_out(crc_next));
+  // CRC of the symbol times in sym_data, folded in the cycle after each is
+  // filled. A take never follows a fill by one cycle inside a frame, so the
+  // CRC symbol time always finds the register up to date. The register holds
+  // the CRC XOR the last symbol time, and one step of the seed gives
+  // 0xFFFFFFFF.
+  localparam logic [31:0] CRC_SEED = 32'h9226F562;
+
+  logic [31:0] crc_sum;
+  logic [31:0] crc;
+  logic        crc_fold;
+
+  crc32_d32 u_crc (.sum(crc_sum), .crc_out(crc));
 
   logic [3:0]  commit_delay;
   logic        term_pending;
+  logic        term_encoded;
   logic        filling;
 
   assign filling = !sym_ready || sym_take;
 
-  // Planner
-  typedef enum logic [1:0] {L_SNAP, L_READ, L_DONE} plan_t;
+  // Sideband reads take three cycles: the address register, the RAM's own
+  // latch and side_data here
+  logic [17:0] side_data;
+  logic        plan_ask;
+  logic [7:0]  plan_offset;
+  logic        side_ask;
+  logic [7:0]  side_asked;
+
+  always_ff @(posedge clk) begin
+    side_addr <= fifo_base + 10'(plan_ask ? plan_offset : side_asked);
+    side_data <= side_q;
+  end
+
+  // Committed words not yet read, two cycles old, in full and capped at a
+  // frame. They only grow while nothing is read, so an old count is safe.
+  logic [10:0] avail_all;
+  logic [7:0]  avail_frame;
+
+  always_ff @(posedge clk) begin
+    avail_all <= fifo_avail;
+    avail_frame <= (avail_all > 11'(FRAME_MAX_WORDS)) ? 8'(FRAME_MAX_WORDS) : 8'(avail_all);
+  end
+
+  // Planner: asks for the record-end bits at offsets avail-1 down to
+  // avail-4, one a cycle, and keeps the first one set
+  typedef enum logic [1:0] {L_SNAP, L_ASK, L_WAIT} plan_t;
 
   plan_t       plan_state;
   logic [7:0]  plan_avail;
   logic [2:0]  plan_step;
-  logic        plan_pending;
   logic [7:0]  plan_words;
   logic [7:0]  plan_best;
   logic        planning;
+  logic [2:0]  plan_pending;
+  logic [7:0]  plan_count [3];
 
   // Plan only once the last frame is committed, because the offsets count
   // from the read commit point
-  assign planning = (state == S_IDLE || state == S_ALIGN) && !term_pending && commit_delay == '0;
+  assign planning = (state == S_IDLE || state == S_ALIGN) && !term_pending && !term_encoded &&
+                    commit_delay == '0;
+  assign plan_ask = (plan_state == L_ASK) && plan_step != 3'd4 && 8'(plan_step) != plan_avail;
 
   always_ff @(posedge clk) begin
-    plan_pending <= 1'b0;
+    plan_pending <= {plan_pending[1:0], plan_ask};
+    plan_count[0] <= plan_offset + 1'b1;
+    plan_count[1] <= plan_count[0];
+    plan_count[2] <= plan_count[1];
+    if (plan_pending[2] && side_data[17] && plan_best == 0) plan_best <= plan_count[2];
+
     case (plan_state)
       L_SNAP: begin
-        plan_avail <= (fifo_avail > 11'(FRAME_MAX_WORDS)) ? 8'(FRAME_MAX_WORDS) : 8'(fifo_avail);
+        plan_avail <= avail_frame;
+        plan_offset <= avail_frame - 1'b1;
         plan_step <= '0;
         plan_best <= '0;
-        plan_state <= L_READ;
+        plan_state <= L_ASK;
       end
-      L_READ: begin
-        // Offsets avail-1 down to avail-4, one a cycle, each bit back a cycle later
-        if (plan_pending && side_q[17] && plan_best == 0) plan_best <= plan_avail - 8'(plan_step) + 8'd1;
-        if (plan_step == 3'd4 || 8'(plan_step) == plan_avail) begin
-          plan_state <= L_DONE;
-        end else begin
-          plan_pending <= 1'b1;
+      L_ASK: begin
+        if (plan_ask) begin
           plan_step <= plan_step + 1'b1;
+          plan_offset <= plan_offset - 1'b1;
+        end else begin
+          plan_state <= L_WAIT;
         end
       end
       default: begin
-        if (plan_pending && side_q[17] && plan_best == 0) plan_best <= plan_avail - 8'(plan_step) + 8'd1;
-        if (!plan_pending) begin
+        if (plan_pending == 0) begin
           plan_words <= plan_best;
           plan_state <= L_SNAP;
         end
@@ -111,74 +151,130 @@ module outlink_framer import trkfit_pkg::*; #(
     endcase
     if (rst || !planning) begin
       plan_state <= L_SNAP;
-      plan_pending <= 1'b0;
+      plan_pending <= '0;
     end
     if (rst || (state == S_START && filling)) plan_words <= '0;
   end
 
+  // Payload sideband, asked for ahead of the words into a queue of
+  // {record end, overdue}. The deadline compare is made on the way in.
+  logic [2:0]  side_pending;
+  logic [1:0]  side_queue [4];
+  logic [2:0]  side_count;
+  logic        side_pop;
+  logic        overdue;
+
+  // A deadline counts as passed while now is up to 2^16 steps (5.8 ms)
+  // beyond it. A longer wait is caught by the hold rule below.
+  assign overdue = (now_coarse - side_data[16:0]) < 17'h10000;
+  assign side_ask = (state == S_HEADER || state == S_PAYLOAD) && side_asked != frame_words &&
+                    !plan_ask &&
+                    side_count + 3'(side_pending[0]) + 3'(side_pending[1]) + 3'(side_pending[2]) < 3'd4;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] count;
+    count = side_count - 3'(side_pop);
+    if (side_pop) begin
+      for (int i = 0; i < 3; i++) side_queue[i] <= side_queue[i + 1];
+    end
+    if (side_pending[2]) begin
+      side_queue[count[1:0]] <= {side_data[17], overdue};
+      count = count + 1'b1;
+    end
+    side_count <= count;
+    side_pending <= {side_pending[1:0], side_ask};
+    if (side_ask) side_asked <= side_asked + 1'b1;
+
+    if (rst || (state == S_START && filling)) begin
+      side_asked <= '0;
+      side_count <= '0;
+      side_pending <= '0;
+    end
+  end
+
   // Payload words
-  logic [7:0]  words_read;
-  logic [67:0] pack_buf;
-  logic [6:0]  pack_count;
-  logic        side_fresh;
+  logic [7:0]  start_words;
+  logic [7:0]  words_left;
+  logic        none_left;
+  logic        one_left;
+  logic [63:0] pack_buf;
+  logic [4:0]  pack_nibbles;
   logic        prev_end;
   logic        load;
   logic        emit;
-  word_t       word;
   logic        late;
-  logic [67:0] joined;
-  logic [6:0]  count_now;
+  logic        all_loaded;
+  logic [63:0] joined;
+  logic [63:0] late_mask;
+  logic [10:0] hold_left = '0;
 
-  assign late = (now_coarse - side_q[16:0]) >= 17'(LATE_LIMIT);
-
-  always_comb begin
-    word = fifo_data;
-    if (late && prev_end) word[28 + FLAG_LATE] = 1'b1;
-  end
-
-  assign load = (state == S_HEADER || state == S_PAYLOAD) && words_read != frame_words &&
-                pack_count < 7'd32 && fifo_valid && side_fresh;
+  assign late = prev_end && (side_queue[0][0] || hold_left != 0);
+  assign start_words = throttle ? 8'd0 : plan_words;
+  assign load = (state == S_HEADER || state == S_PAYLOAD) && !none_left &&
+                pack_nibbles < 5'd8 && fifo_valid && side_count != 0;
   assign fifo_read = load;
-  assign joined = load ? (pack_buf | (68'(word) << pack_count)) : pack_buf;
-  assign count_now = pack_count + (load ? 7'd36 : 7'd0);
-  assign emit = (state == S_PAYLOAD) && filling &&
-                (count_now >= 7'd32 || (words_read + 8'(load)) == frame_words);
+  assign side_pop = load;
+
+  // The buffer holds whole nibbles, fewer than eight when a word is added,
+  // so a word lands at one of eight places
+  assign joined = (load ? (pack_buf | (64'(fifo_data) << {pack_nibbles[2:0], 2'b00})) : pack_buf) | late_mask;
+  assign all_loaded = none_left || (one_left && load);
+  assign emit = (state == S_PAYLOAD) && filling && (pack_nibbles >= 5'd8 || load || all_loaded);
   assign payload = (state == S_HEADER) ? {frame_words, seq, 8'h00} : joined[31:0];
 
-  always_comb begin
-    if (planning && plan_state == L_READ) side_addr = fifo_base + 10'(plan_avail) - 10'(plan_step) - 10'd1;
-    else                                  side_addr = fifo_base + 10'(words_read);
-  end
-
-  // Packing buffer
+  // Packing buffer. The late flag of a word is ORed in one cycle after the
+  // word, at its place in the buffer, which keeps the deadline compare out of
+  // the packing path; bit 33 of a word never leaves in its own cycle.
   always_ff @(posedge clk) begin
-    side_fresh <= 1'b1;
     late_record <= 1'b0;
+    late_mask <= '0;
     if (load) begin
-      words_read <= words_read + 1'b1;
-      prev_end <= side_q[17];
-      side_fresh <= 1'b0;
-      late_record <= late && prev_end;
+      words_left <= words_left - 1'b1;
+      none_left <= one_left;
+      one_left <= (words_left == 8'd2);
+      prev_end <= side_queue[0][1];
+      late_record <= late;
+      if (late) late_mask <= (64'(1) << (6'(pack_nibbles[2:0]) * 6'd4 + 6'(28 + FLAG_LATE))) >> (emit ? 32 : 0);
     end
     if (emit) begin
       pack_buf <= joined >> 32;
-      pack_count <= (count_now >= 7'd32) ? count_now - 7'd32 : 7'd0;
+      if (load)                       pack_nibbles <= pack_nibbles + 5'd1;
+      else if (pack_nibbles >= 5'd8)  pack_nibbles <= pack_nibbles - 5'd8;
+      else                            pack_nibbles <= '0;
     end else begin
       pack_buf <= joined;
-      pack_count <= count_now;
+      if (load) pack_nibbles <= pack_nibbles + 5'd9;
     end
     if (state == S_START && filling) begin
-      words_read <= '0;
+      words_left <= start_words;
+      none_left <= (start_words == 0);
+      one_left <= (start_words == 8'd1);
       prev_end <= 1'b1;
-      side_fresh <= 1'b0;
       pack_buf <= '0;
-      pack_count <= '0;
+      pack_nibbles <= '0;
     end
     if (rst) begin
-      words_read <= '0;
-      pack_count <= '0;
+      none_left <= 1'b1;
+      one_left <= 1'b0;
+      pack_nibbles <= '0;
       late_record <= 1'b0;
     end
+  end
+
+  // Farm hold. Once the throttle or a reset has held the link for 400 us,
+  // every word committed when the hold ends is flagged late, because a hold
+  // beyond the deadline range would make an old record look young. The count
+  // is not cleared by the reset, which it also measures.
+  logic [15:0] hold_count = '0;
+
+  always_ff @(posedge clk) begin
+    if (throttle || rst) begin
+      if (hold_count != 16'(HOLD_LIMIT)) hold_count <= hold_count + 1'b1;
+    end else begin
+      hold_count <= '0;
+    end
+    if (load && hold_left != 0) hold_left <= hold_left - 1'b1;
+    if (!throttle && !rst && hold_count == 16'(HOLD_LIMIT)) hold_left <= avail_all;
   end
 
   // Symbol times
@@ -208,8 +304,7 @@ module outlink_framer import trkfit_pkg::*; #(
           sym_data <= {4{K27_7}};
           sym_k <= 4'hF;
           sym_ready <= 1'b1;
-          frame_words <= throttle ? 8'd0 : plan_words;
-          crc <= 32'hFFFFFFFF;
+          frame_words <= start_words;
           state <= S_HEADER;
         end
         S_HEADER: begin
@@ -217,19 +312,16 @@ module outlink_framer import trkfit_pkg::*; #(
           sym_k <= 4'h0;
           sym_ready <= 1'b1;
           since_start <= '0;
-          crc <= crc_next;
-          symbols_left <= 8'(((16'(frame_words) << 5) + (16'(frame_words) << 2) + 16'd31) >> 5);
           if (frame_words == 0) state <= S_CRC;
           else                  state <= S_PAYLOAD;
         end
+        // The last symbol time takes what is left once every word is in
         S_PAYLOAD: begin
           if (emit) begin
             sym_data <= payload;
             sym_k <= 4'h0;
             sym_ready <= 1'b1;
-            crc <= crc_next;
-            symbols_left <= symbols_left - 1'b1;
-            if (symbols_left == 8'd1) state <= S_CRC;
+            if (none_left && pack_nibbles <= 5'd8) state <= S_CRC;
           end
         end
         S_CRC: begin
@@ -258,17 +350,29 @@ module outlink_framer import trkfit_pkg::*; #(
     end
   end
 
-  // Read commit, a few cycles after /T/ has left so the gearbox has sent it whole
+  always_ff @(posedge clk) begin
+    crc_fold <= filling && (state == S_HEADER || emit);
+    if (crc_fold) crc_sum <= crc ^ sym_data;
+    if (filling && state == S_START) crc_sum <= CRC_SEED;
+  end
+
+  // Read commit, a few cycles after /T/ has reached the gearbox, which is two
+  // takes after it was filled because the lanes encode one symbol time ahead
   always_ff @(posedge clk) begin
     commit_delay <= {commit_delay[2:0], 1'b0};
     if (state == S_END && filling) term_pending <= 1'b1;
     if (term_pending && sym_take) begin
       term_pending <= 1'b0;
+      term_encoded <= 1'b1;
+    end
+    if (term_encoded && sym_take) begin
+      term_encoded <= 1'b0;
       commit_delay[0] <= 1'b1;
     end
     if (rst) begin
       commit_delay <= '0;
       term_pending <= 1'b0;
+      term_encoded <= 1'b0;
     end
   end
 

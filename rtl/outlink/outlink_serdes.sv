@@ -16,19 +16,23 @@ module outlink_serdes #(
   output logic        lvds_clk
 );
 
-  // Encoders
+  // Encoders, one symbol time ahead of the gearbox. A taken symbol time is
+  // encoded into `code` while the gearbox loads the one encoded before it.
+  localparam logic [9:0] IDLE_CODE = 10'b0101111100;   // K28.5 sent at RD-
+
   logic [9:0] code [4];
+  logic [9:0] code_next [4];
   logic [3:0] disparity;
   logic [3:0] disparity_next;
 
   for (genvar n = 0; n < 4; n++) begin : g_enc
     enc8b10b u_enc (
       .data(sym_ready ? sym_data[8*n +: 8] : 8'hBC), .k(sym_ready ? sym_k[n] : 1'b1),
-      .rd_in(disparity[n]), .code(code[n]), .rd_out(disparity_next[n])
+      .rd_in(disparity[n]), .code(code_next[n]), .rd_out(disparity_next[n])
     );
   end
 
-  // Gearbox, the same phase on every lane
+  // Gearbox, the same phase on every lane; a code is loaded at bit 0 or 2
   logic [13:0] lane_buf [4];
   logic [3:0]  gear_count;
   logic [3:0]  nibble [4];
@@ -39,7 +43,10 @@ module outlink_serdes #(
     for (int n = 0; n < 4; n++) begin
       logic [13:0] joined;
       joined = lane_buf[n];
-      if (gear_count < 4'd4) joined = joined | (14'(code[n]) << gear_count);
+      if (gear_count < 4'd4) begin
+        joined = joined | (14'(code[n]) << {gear_count[1], 1'b0});
+        code[n] <= code_next[n];
+      end
       nibble[n] <= joined[3:0];
       lane_buf[n] <= joined >> 4;
     end
@@ -51,8 +58,11 @@ module outlink_serdes #(
     end
     if (tx_rst) begin
       gear_count <= '0;
-      disparity <= '0;
-      for (int n = 0; n < 4; n++) lane_buf[n] <= '0;
+      disparity <= '1;
+      for (int n = 0; n < 4; n++) begin
+        code[n] <= IDLE_CODE;
+        lane_buf[n] <= '0;
+      end
     end
   end
 

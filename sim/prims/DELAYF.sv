@@ -1,4 +1,4 @@
-// Behavioural model of the ECP5 DELAYF input delay for simulation
+// Behavioural model of the ECP5 DELAYF delay line for simulation
 `timescale 1ns / 1ps
 module DELAYF #(
   parameter DEL_MODE  = "USER_DEFINED",
@@ -25,7 +25,8 @@ module DELAYF #(
 
   always @(negedge LOADN) tap = DEL_VALUE;
 
-  // DIRECTION 0 adds delay, 1 removes it
+  // DIRECTION 0 adds delay and 1 removes it, an assumed reading of the
+  // primitive that the device's documentation must confirm
   always @(posedge MOVE) begin
     if (LOADN) begin
       if (!DIRECTION && tap < 127) tap = tap + 1;
