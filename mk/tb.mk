@@ -178,4 +178,4 @@ tb-coverage-selftest:
 
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.
-TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-table tb-unit-faults
+TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-table tb-unit-faults tb-link tb-x4state

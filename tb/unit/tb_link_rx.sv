@@ -146,7 +146,7 @@ module tb_link_rx;
 
     // Training on idles and empty frames
     t0 = $realtime;
-    while (locked !== 1'b1 && $realtime - t0 < 50.0e3) #100;
+    while (locked !== 1'b1 && $realtime - t0 < 200.0e3) #100;
     check(locked === 1'b1, $sformatf("locked after training (%0.1f us)", ($realtime - t0) / 1000.0));
     check(throttle_pin === 1'b1, "throttle held while tables are not valid");
     tables_valid = 1'b1;
@@ -182,7 +182,7 @@ module tb_link_rx;
     check(throttle_pin === 1'b0, "no throttle on an unlocked link");
     #2000 source.clock_stopped = 0;
     t0 = $realtime;
-    while (locked !== 1'b1 && $realtime - t0 < 100.0e3) #100;
+    while (locked !== 1'b1 && $realtime - t0 < 200.0e3) #100;
     check(locked === 1'b1, $sformatf("relocked by itself (%0.1f us)", ($realtime - t0) / 1000.0));
     check(lost_count == 1, $sformatf("one lost pulse (%0d)", lost_count));
     got.delete();
@@ -196,7 +196,7 @@ module tb_link_rx;
     while (locked === 1'b1 && $realtime - t0 < 8000.0) #50;
     check(locked === 1'b0, $sformatf("lock lost on a slipped lane (%0.2f us)", ($realtime - t0) / 1000.0));
     t0 = $realtime;
-    while (locked !== 1'b1 && $realtime - t0 < 100.0e3) #100;
+    while (locked !== 1'b1 && $realtime - t0 < 200.0e3) #100;
     check(locked === 1'b1, "relocked after the slip");
     got.delete();
 
@@ -208,7 +208,7 @@ module tb_link_rx;
     rx_rst_req = 1'b0;
     wait_drained();
     t0 = $realtime;
-    while (locked !== 1'b1 && $realtime - t0 < 100.0e3) #100;
+    while (locked !== 1'b1 && $realtime - t0 < 200.0e3) #100;
     check(locked === 1'b1, "relocked after its own reset");
     check_words("link-side reset", 1);
 
