@@ -22,6 +22,8 @@ RTL_OPERATORS = {
     "arithmetic": (r"(?<=[\w)\]] )([+-])(?= [\w(])", {"+": "-", "-": "+"}),
     "condition": (r"\bif \((.*)\)", None),
 }
+DECLARATIONS = ("input", "output", "inout", "logic", "wire", "reg", "parameter", "localparam", "typedef",
+                "module", "import", "function", "task")
 LPF_OPERATORS = {
     "frequency": (r"FREQUENCY (?:PORT|NET) \"[^\"]+\" ([0-9.]+) MH[Zz]", None),
     "io_type": (r"IO_TYPE=(LVDS|LVCMOS33|LVCMOS25)", {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}),
@@ -34,14 +36,15 @@ def read_table():
         return []
     with TABLE.open() as handle:
         lines = [line for line in handle if not line.startswith("#")]
-    return list(csv.DictReader(lines, delimiter="\t"))
+    return list(csv.DictReader(lines, delimiter="\t", quoting=csv.QUOTE_NONE, quotechar=None))
 
 
 def write_table(rows):
     header = "# Planted faults, drawn by scripts/mutate.py draw; rows are only ever added\n"
     with TABLE.open("w", newline="") as handle:
         handle.write(header)
-        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n", quoting=csv.QUOTE_NONE,
+                                quotechar=None)
         writer.writeheader()
         writer.writerows(rows)
 
@@ -87,6 +90,9 @@ def draw(args):
         for number, line in enumerate(text):
             stripped = line.strip()
             if not stripped or stripped.startswith(("//", "#")):
+                continue
+            # Faults go into logic, not into declarations, whose changes mostly fail to build
+            if stripped.startswith(DECLARATIONS):
                 continue
             for name, before, after in mutations(line, operators):
                 spots.append((number, stripped, name, before, after))
