@@ -40,8 +40,19 @@ the host would lose its only way to release it.
 Logic that keeps state across a reset is never cleared by it. In this block that
 is the counter totals, the fit settings and tables_valid on the fit_clk side
 (the tables in the engines' memories survive a fit_clk reset too), the FIFO
-pointers and memories, and the spy stream positions. A command toward fit_clk waits
-while fit_rst is asserted, so no table write or setting lands during a reset.
+pointers and memories, the spy stream positions and the Ethernet port's IPv4
+address. A command toward fit_clk waits while fit_rst is asserted, so no table
+write or setting lands during a reset.
+
+Every register access completes within 2^19 ctrl_clk cycles (10.5 ms), whatever
+the reset state of the other domains. Only a write of TABLE_DATA_LO can take that
+long, and only behind a table load, which takes up to 7.4 ms. Such a write is
+dropped at once while the fit_clk reset is requested (RESET_HOLD[0], a fit pulse
+in progress, or the boot hold), and also when the fit side has not taken it after
+2^19 cycles. A dropped write is acknowledged, counted in TABLE_DROPS, and leaves
+TABLE_ADDR where it was, so the host can send it again. Every other access
+completes within about 2 µs, because the counters run through a fit_clk reset and
+fit_clk comes from the same PLL as ctrl_clk.
 
 Registers
 ---------
@@ -64,7 +75,8 @@ Address  Name               Access  Reset        Contents
 0x0011   RESET_PULSE        W       (none)       Timed requests: [0] fit, [4:1] links, [5] tx,
                                                  [6] eth. Reads return the pulses in progress
 0x0012   SPY_PRESCALE       RW      0            [7:0] candidates, [15:8] results, 0 is off
-0x0013   COUNTER_CLEAR      W       (none)       Writing a one to bit 0 clears all counters
+0x0013   COUNTER_CLEAR      W       (none)       Writing a one to bit 0 clears all counters,
+                                                 FRAMES_LOST and TABLE_DROPS
 0x0020   CHI2_CUT           RW      144          [15:0] per-hit cut, LSB 1/16
 0x0021   PIVOT_FLOOR        RW      2048         [15:0] smallest pivot, LSB 2^-16
 0x0022   SHARE_FRAC         RW      8            [4:0] in sixteenths of the shorter track
@@ -72,6 +84,8 @@ Address  Name               Access  Reset        Contents
 0x0031   TABLE_DATA_HI      RW      0            [3:0] bits 35:32 of the next entry
 0x0032   TABLE_DATA_LO      RW      0            A write sends {HI, LO} to TABLE_ADDR in all six
                                                  ports, then increments TABLE_ADDR
+0x0033   TABLE_DROPS        R       0            [15:0] table writes dropped (see `Resets`_),
+                                                 cleared by COUNTER_CLEAR
 0x0040   FLASH_ADDR         RW      0            [23:8] flash address, bits 7:0 read zero
 0x0041   FLASH_CMD          RW      0            Write starts an operation (table below).
                                                  Reads return the last one started
@@ -84,6 +98,10 @@ Address  Name               Access  Reset        Contents
 0x0045   FLASH_BUF          RW      (none)       Page buffer word at FLASH_BUF_PTR, then the pointer
                                                  increments. Flash byte 4w+k is bits 8k+7..8k of word w
 0x0100   COUNTER 0 to 31    R       0 at boot    Event counters (see `Counters`_), 0x0100 to 0x011F
+0x0120   FRAMES_LOST 0..3   R       0 at boot    Frames lost by sequence number, links 0 to 3,
+                                                 0x0120 to 0x0123, cleared by COUNTER_CLEAR
+0x0124   RESET_DISCARDS     R       0            [11:0] candidates discarded by the last fit_clk
+                                                 reset
 0x0140   CLOCK_KHZ 0 to 7   R       0            Measured clocks in kHz, 0x0140 to 0x0147
 =======  =================  ======  ===========  =================================================
 
@@ -104,6 +122,9 @@ Case                                      Outcome
 TABLE_DATA_LO written during a table      The access is held (no acknowledge) until the load
 load                                      ends, then applied, so the host's entry is the one
                                           left in the tables. A load takes up to 7.4 ms.
+                                          After 10.5 ms the write is dropped and counted
+TABLE_DATA_LO written while the fit_clk   Dropped at once and counted in TABLE_DROPS.
+reset is requested                        TABLE_ADDR does not move
 TABLE_DATA_LO written at any other time   Applied to all six ports in one fit_clk cycle. An
                                           engine reads a whole old or a whole new entry
 Fit settings written during a load        Acknowledged at once and sent between loader entries
@@ -113,8 +134,8 @@ Program or erase below 0x400000           Refused before any byte reaches the fl
                                           refused set and FLASH_REFUSALS incremented
 Counter read                              Returns the total at one instant during the read.
                                           A read issued after a clear returns the cleared count
+Counter read during a fit_clk reset       Answered as usual, because the counters keep running
 Counter clear during a load               Sent between loader entries
-Any access while fit_clk is stopped       Table writes and counter reads wait until it runs
 ========================================  ==================================================
 
 Flash
@@ -166,37 +187,92 @@ timeout bit. To rewrite a table copy, the host erases its three sectors, program
 41 pages, reads them back, and then issues a load (code 5). While the load runs
 tables_valid is low and the links are throttled.
 
+SPI timing
+~~~~~~~~~~
+
+SCK is ctrl_clk divided by two, so each SCK phase lasts one 20 ns ctrl_clk period.
+A rising ctrl_clk edge launches every SCK edge, and MOSI changes with the falling
+SCK. MISO is captured by a flop on the falling ctrl_clk edge that lies 30 ns after
+the launch of the falling SCK that made the flash drive the bit, and 10 ns before the
+launch of the next one. The captured bit is shifted in on the following rising edge.
+nextpnr times that half-cycle path as part of ctrl_clk, but nothing at the pins, so
+the pin budget below is ours. Figures marked *assumed* are not given by any report or
+datasheet that the flow reads and must be checked against the flash and the board.
+
+==========================================  ==============  ===================
+Figure                                      Value           Source
+==========================================  ==============  ===================
+SCK phase                                   20 ns           ctrl_clk period
+SCK output delay through USRMCLK, d_sck     0 to 12 ns      assumed
+MOSI and CS output delay, d_out             2 to 8 ns       assumed
+Board trace, each way                       0 to 1 ns       assumed
+MISO input delay to the capture flop, d_in  0.5 to 3 ns     assumed
+Capture flop setup and hold                 0.5 ns each     assumed
+Flash output valid after SCK falls, tV      8 ns at most    assumed
+Flash output hold after SCK falls, tHO      0 ns at least   assumed
+Flash input setup and hold, tSU and tH      3 ns each       assumed
+==========================================  ==============  ===================
+
+Times below run from the ctrl_clk edge that launches a falling SCK.
+
+==================  =========================================================  ========
+Check               Arithmetic                                                 Margin
+==================  =========================================================  ========
+MISO setup          12 + 1 + 8 + 1 + 3 + 0.5 = 25.5 ns, captured at 30 ns      4.5 ns
+MISO hold           next change at 40 + 0 + 0 + 0 + 0.5 = 40.5 ns, against     10 ns
+                    capture at 30 + 0.5 ns
+MOSI setup          MOSI at the flash by 8 + 1 + 3 = 12 ns, SCK rises there    8 ns
+                    at 20 ns at the earliest
+MOSI hold           SCK rises at the flash by 20 + 12 + 1 + 3 = 36 ns, MOSI    6 ns
+                    changes at 40 + 2 = 42 ns at the earliest
+==================  =========================================================  ========
+
+The read path therefore holds for any SCK output delay below 16.5 ns, and its hold
+no longer depends on that delay. Before, MISO was captured on the rising edge that
+launches the next falling SCK, which gave 14.5 ns of setup margin but a hold margin of
+d_sck + tHO + d_in less the flop's hold, zero with the figures above. Chip select
+falls two ctrl_clk periods before the first rising SCK, rises two periods after the
+last falling SCK, and stays high at least eight periods (160 ns) between commands.
+
 Counters
 --------
 
 Each bit of ``stat_pulse`` counts one event per fit_clk cycle in which it is high.
 The 32-bit totals sit in a small RAM in fit_clk, and a scanner adds the pulses
 gathered since its last visit to one counter a cycle, so each counter is visited
-every 32 cycles. Totals wrap. A fit_clk reset does not clear them.
+every 32 cycles. Totals wrap. A fit_clk reset does not clear them. The bit
+assignment is made by the top level.
 
 ======  ======================================  ============================
 Bits    Event                                   Source
 ======  ======================================  ============================
 3:0     Lock lost, links 0 to 3                 link_rx lost_pulse
 7:4     Frame CRC error, links 0 to 3           link_rx crc_error_pulse
-11:8    Frame sequence gap, links 0 to 3        link_rx frames_lost_pulse
+11:8    Sequence gap, links 0 to 3              link_rx frames_lost_pulse
 15:12   8b/10b code error, links 0 to 3         link_rx code_error_pulse
 19:16   Frame received, links 0 to 3            link_rx frame_pulse
 20      Candidate timed out                     cand_buffer timeout_pulse
 21      Word arrived with its partition full    cand_buffer overflow_pulse
 22      Ghost removed                           event_merger ghost_pulse
 23      Result sent alone                       event_merger alone_pulse
-24      Record flagged late                     event_merger late_pulse
+24      Record flagged late                     out_link late_pulse
 25      Event closed                            event_merger event_pulse
 26      Output frame sent                       out_link frame_pulse
-27      Flagged record sent                     eth_top flagged_pulse
-28      Track record sent                       eth_top track_pulse
-29      Spy candidate dropped                   eth_top cand_drop_pulse
-30      Spy result dropped                      eth_top result_drop_pulse
-31      Not assigned                            tied low by the top level
+27      Frame dropped, receiver FIFO full       link_rx overflow_pulse, any link
+28      Flagged record sent                     eth_top flagged_pulse
+29      Track record sent                       eth_top track_pulse
+30      Spy candidate dropped                   eth_top cand_drop_pulse
+31      Spy result dropped                      eth_top result_drop_pulse
 ======  ======================================  ============================
 
-Note that bits 11:8 count gaps, not frames. A gap of several frames counts once.
+Counters 8 to 11 count sequence gaps, and a gap of several frames counts once. The
+number of frames lost is kept beside them in FRAMES_LOST 0..3. Each of those adds
+the ``frames_lost_inc`` value that link_rx gives with its gap pulse, so a gap from
+sequence number 7 to 10 adds one to counter 8 + n and two to FRAMES_LOST n. The four
+totals are 32 bits wide, wrap, survive a fit_clk reset and are cleared by
+COUNTER_CLEAR. RESET_DISCARDS reads the candidate buffer's ``reset_discards``,
+which the buffer latches at the start of each fit_clk reset. COUNTER_CLEAR does not
+clear it. All three kinds of value are read over the same handshake as the counters.
 
 Clock monitors
 --------------
@@ -230,7 +306,16 @@ the UDP checksum. It sends UDP checksums of zero.
 
 The defaults are MAC 02:54:46:00:00:01 and IPv4 192.168.1.100, set by the
 parameters ``MAC_ADDR`` and ``IP_ADDR`` of ``eth_top``. The IPv4 address can be
-changed through ETH_IP.
+changed through ETH_IP. It keeps its value across an Ethernet reset and returns to
+``IP_ADDR`` only at configuration, so a host that moved the port to another address
+still reaches it after resetting it. The reply to the write of ETH_IP already leaves
+from the new address.
+
+The receive FIFO's block RAM has no output register, so the protocol engine takes
+its bytes through a two-entry skid register, and the header checks run in three
+registered steps after the last header byte. The transmitter looks each header byte
+up two cycles ahead, as a constant or one of 26 field bytes, and registers each spy
+FIFO's output before selecting the source.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
@@ -273,7 +358,8 @@ Ethernet registers
 =======  ============  ======  ==============  ==========================================
 Address  Name          Access  Reset           Contents
 =======  ============  ======  ==============  ==========================================
-0xE000   ETH_IP        RW      IP_ADDR         IPv4 address of the port
+0xE000   ETH_IP        RW      IP_ADDR         IPv4 address of the port, kept across an
+                                               Ethernet reset
 0xE001   ETH_MAC_HI    R       MAC_ADDR        [15:0] MAC bits 47:32
 0xE002   ETH_MAC_LO    R       MAC_ADDR        MAC bits 31:0
 0xE003   ETH_PHY       RW      0               [0] hold the PHY in reset, [1] PHY reset active
@@ -289,8 +375,8 @@ Address  Name          Access  Reset           Contents
 0xE00E   ARP_REPLIES   R       0               ARP replies sent
 =======  ============  ======  ==============  ==========================================
 
-The counters are cleared by an Ethernet reset. MDC is eth_tx_clk divided by 64
-(1.95 MHz). The PHY reset output is held low for 10 ms after configuration, and an
+The counters and ETH_PHY[0] are cleared by an Ethernet reset. MDC is eth_tx_clk
+divided by 64 (1.95 MHz). The PHY reset output is held low for 10 ms after configuration, and an
 Ethernet reset does not repeat that, so a reset of the port alone keeps the link up.
 
 Spy stream
@@ -346,7 +432,7 @@ spy_prescale                      in    fit_clk      From ctrl_top
 link_word, link_valid,            in    fit_clk      Tap between each link_rx and the buffer
 link_ready
 rec_word, rec_valid, rec_ready    in    fit_clk      Tap between the merger and out_link
-flagged_pulse, track_pulse,       out   fit_clk      Counter bits 27 to 30
+flagged_pulse, track_pulse,       out   fit_clk      Counter bits 28 to 31
 cand_drop_pulse,
 result_drop_pulse
 ================================  ====  ===========  ====================================
@@ -355,6 +441,36 @@ The register bus in ctrl_clk works as follows. The master raises ``reg_req`` for
 cycle with the other fields valid and holds them until ``reg_ack``. The control
 block answers with ``reg_ack`` high for one cycle, with ``reg_rdata`` valid for a
 read, after two or more cycles.
+
+Ports of ctrl_top
+~~~~~~~~~~~~~~~~~
+
+================================  ====  ===========  ====================================
+Port                              Dir   Clock        Use
+================================  ====  ===========  ====================================
+ctrl_clk                          in                 50 MHz from PLL 0
+pll_locked                        in    async        All PLLs locked, synchronized inside
+flash_cs_n, flash_mosi            out   ctrl_clk     SPI flash, SCK leaves through USRMCLK
+flash_miso                        in    ctrl_clk     Captured on the falling edge
+reg_req, reg_we, reg_addr,        in    ctrl_clk     Register bus from eth_top
+reg_wdata
+reg_ack, reg_rdata                out   ctrl_clk     Register bus to eth_top
+fit_rst_req, eth_rst_req,         out   ctrl_clk     Reset request levels, one per domain
+rx_rst_req, tx_rst_req
+ctrl_rst                          out   ctrl_clk     Reset of the ctrl_clk domain
+fit_clk, fit_rst                  in                 Fit clock and its reset
+tbl_wr_en, tbl_wr_addr,           out   fit_clk      Table writes to all six table ports
+tbl_wr_data
+tables_valid                      out   fit_clk      A good table copy has been loaded
+chi2_cut, pivot_floor,            out   fit_clk      Fit settings and spy prescale
+share_frac, spy_prescale
+stat_pulse                        in    fit_clk      Counter pulses, see `Counters`_
+frames_lost_inc,                  in    fit_clk      From each link_rx, the increment valid
+frames_lost_valid                                    in the cycle of its frames_lost_pulse
+reset_discards                    in    fit_clk      From cand_buffer
+link_locked                       in    fit_clk      Lock of each input link
+mon_clk                           in                 Clocks under measurement
+================================  ====  ===========  ====================================
 
 Crossings
 ---------
@@ -372,7 +488,7 @@ Table, settings, valid, clear to fit_clk      4-phase        payload held from o
                                               handshake      cycle before the request, skew
                                                              below 2 fit_clk periods (22 ns)
 Counter read, ctrl_clk and fit_clk            4-phase        index and snapshot stable for
-                                              handshake      2 periods of the reading clock
+(counters, frames lost, reset discards)       handshake      2 periods of the reading clock
 Monitored clock dividers into ctrl_clk        2-flop level   level lasts 8 source cycles
 Register bus eth_tx_clk to ctrl_clk           4-phase        payload held from one eth_tx_clk
                                               handshake      cycle before the request, skew
@@ -392,54 +508,156 @@ committed at once.
 Runs
 ----
 
-The figures below come from ``make -f mk/ctrl.mk ctrl-lint`` and ``ctrl-ooc`` (seed 1,
-``--placer static``, out of context, every clock a third above its own frequency).
-The LUT figure is nextpnr's TRELLIS_COMB count, which includes carry cells. The
-customer's unit estimates (control 2,500 LUTs and 6 EBRs, Ethernet 3,000 LUTs and
-8 EBRs) are estimates only.
+The figures below come from ``make -f mk/ctrl.mk ctrl-lint`` and
+``make -f mk/ctrl.mk ctrl-ooc CTRL_SEED=n`` for n from 1 to 4 (``--placer static``,
+out of context, every clock checked a third above its own frequency). The LUT figure
+is nextpnr's TRELLIS_COMB count, which includes carry cells. The customer's unit
+estimates (control 2,500 LUTs and 6 EBRs, Ethernet 3,000 LUTs and 8 EBRs) are
+estimates only.
 
-=========  ============  =====  ============  ==========================================
-Unit       LUTs          FFs    EBRs          Worst clock against its check
-=========  ============  =====  ============  ==========================================
-ctrl_top   2,776         1,747  1, and 16     ctrl_clk 134.6 MHz (67), fit_clk 215.5 MHz
-           (est. 2,500)         LUT RAMs      (120), monitored clocks 662 MHz (200)
-                                (est. 6)
-eth_top    5,392         3,451  7 (est. 8)    eth_tx_clk 125.8 MHz (167, fails),
-           (est. 3,000)                       eth_rx_clk 158.5 MHz (167, fails),
-                                              fit_clk 165.3 MHz (120), ctrl_clk 413 MHz
-=========  ============  =====  ============  ==========================================
+=========  =====  =====  ====  ==========  ==========  ==========  ==========
+Unit       LUTs   FFs    EBRs  Clock       Check, MHz  Seed 1      Seeds 2 to 4
+=========  =====  =====  ====  ==========  ==========  ==========  ==========
+eth_top    4,993  3,707  7     eth_tx_clk  167         171.6       176.3, 183.4, 169.4
+                               eth_rx_clk  167         194.6       185.5, 181.5, 177.0
+                               fit_clk     120         171.4       180.6, 179.2, 178.4
+                               ctrl_clk    67          408.8       423.7, 382.3, 439.8
+ctrl_top   3,066  1,912  1     ctrl_clk    67          129.9       119.2, 122.1, 121.1
+                               fit_clk     120         205.0       195.7, 202.8, 198.6
+                               mon_clk     200         662.7       662.7, 702.3, 702.3
+=========  =====  =====  ====  ==========  ==========  ==========  ==========
 
-Both lint steps pass. The lint target was also run once with a copy of
-``ctrl_sync.sv`` that declared an unused signal, and it failed as it should.
+eth_top also uses 10 LUT RAM write ports (the spy stream positions) and ctrl_top 16
+(the counter totals). Every clock passes on all four seeds. Both lint steps pass,
+and the lint target failed as it should when it was run once with a copy of
+``ctrl_regs.sv`` that declared an unused signal.
 
-A private testbench (not in the repository) booted ctrl_top with a flash model whose
-copy A had a bad CRC. The loader fell back to copy B and wrote its 2,048 entries,
-all matching, before tables_valid. Through eth_top it answered an ARP request and
-register requests for ID, SCRATCH, STATUS, a counter, ETH_IP, the clock monitors,
-a table write held behind the load, a refused erase of the golden range, a page read
-and a program, all checked by a script against zlib's CRC and the IPv4 checksum. It
-also checked the spy datagrams of both kinds. That testbench did not cover resets
-in mid-traffic, MDIO, FIFO overflow or a lost datagram.
+Ethernet timing closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start, seed 1 gave eth_tx_clk 125.8 MHz and eth_rx_clk 158.5 MHz. The worst
+eth_tx_clk path began at the receive FIFO's block RAM and went straight into the
+protocol state::
+
+  clk-to-q  4.26  4.26 Source u_rx_fifo.mem.0.0.DOB8
+  ...
+  setup     0.00  7.95 Source u_proto.state_TRELLIS_FF_Q.DI
+
+We put a skid register in front of the protocol engine, and then followed each
+report in turn. Most of what came next had one cause. The engine's byte strobe
+depended on comparisons and decoded state and fanned out to about 500 flops, so
+its routing alone used 5 ns. We made the payload-empty test a flop, gave the 336
+header flops their own strobe, registered the header checks in two steps and the
+command limits and magic check in one each, and registered the Ethernet-side
+register requests before the MDIO shifter. In the transmitter the header byte
+choice, the reply buffer address, the spy source mux and the word-start flag now
+come from flops, and the FIFOs keep their incremented read pointer and both
+outcomes of the empty test ready. The reply buffer also lost a bypass register
+that Yosys had added for read-write collisions that cannot happen (``no_rw_check``).
+The receive MAC registers its end-of-frame checks before it commits a frame, and
+the receive FIFO forms its free space for both outcomes of a write (``EARLY_FREE``).
+
+Two steps failed on the way. After the length check was split into two registered
+steps, the private testbench below saw no replies at all, because the length fields
+only reach their final place in the header shift register one cycle after the last
+header byte. The engine now waits one more state (``P_SETTLE``) before it decides.
+A run of all four seeds then failed eth_tx_clk on seed 2 (144.3 MHz, five LUT levels
+of the header field mux) and, after that was registered, eth_rx_clk on seed 4
+(162.4 MHz, the free-space subtraction behind the write enable). Both fixes are in
+the table above. Intermediate runs used the same nextpnr options on eth_top alone
+and are not kept.
+
+==================  ========================  ========================
+Seed 1              Before                    After
+==================  ========================  ========================
+eth_top LUTs        5,392                     4,993
+eth_top FFs         3,451                     3,707
+eth_tx_clk          125.8 MHz, fails          171.6 MHz
+eth_rx_clk          158.5 MHz, fails          194.6 MHz
+ctrl_top LUTs       2,776                     3,066
+ctrl_top FFs        1,747                     1,912
+ctrl_clk            134.6 MHz                 129.9 MHz
+==================  ========================  ========================
+
+Ethernet size
+~~~~~~~~~~~~~
+
+The groups below come from a hierarchical synthesis of eth_top (``read_slang
+--keep-hierarchy`` and ``synth_ecp5 -noflatten``, which the make target does not
+run), counted as LUT4 plus two per CCU2C. Their sum is close to the flat figure.
+
+========================  ======  =====  ===========================================
+Group                     Before  After  Cause of the change
+========================  ======  =====  ===========================================
+Transmitter               2,295   1,473  A byte ROM over 26 field bytes instead of an
+                                         AND-OR over 42 header bytes, spy positions
+                                         in LUT RAM behind one adder, and a chooser
+                                         without indexed loops
+Spy FIFOs, five           975     1,070  Read pointer and empty test kept ready
+Ethernet registers        714     778    Request register stage
+Protocol engine           718     600    Six-bit header position, fewer wide
+                                         compares
+Spy taps, five            484     484
+Receive FIFO              213     288    EARLY_FREE and the read-side changes
+Receive MAC               185     202    Registered frame-end checks
+========================  ======  =====  ===========================================
+
+The transmitter's header AND-OR, its five indexed round-robin loops and its five
+per-word position adders were waste, and they are gone. The four link FIFOs are
+not. One FIFO shared by the links would save about 600 LUTs and three EBRs, but the
+datagram's source byte could no longer name one link, and a sampled candidate that
+overlaps one on another link would have to be dropped, so it would change the
+interface. We kept one FIFO per link.
+
+Testbench
+~~~~~~~~~
+
+A private testbench (not in the repository) runs ctrl_top and eth_top together in
+Verilator with a flash model and GMII byte streams written by a Python script, and
+a second script checks every transmitted frame against zlib's CRC and the IPv4
+checksum. The first stream was the one used before these changes, and the ARP and
+register replies came out byte for byte the same. The spy datagrams split
+differently because the source choice now takes a cycle longer. A second stream,
+sent after the table load, checked these cases:
+
+* with RESET_HOLD[0] set, a TABLE_DATA_LO write was acknowledged and counted in
+  TABLE_DROPS, TABLE_ADDR stayed at 7, and no table write reached fit_clk. After the
+  hold was cleared in the same request, the next write reached entry 7
+* FRAMES_LOST read 1, 0, 10 and 0 after gap pulses of 5 + 5 on link 2 and 1 on
+  link 0, and RESET_DISCARDS read the value driven on ``reset_discards`` (37)
+* ETH_IP was set to 192.168.1.101 and RESET_PULSE[6] written. A request that arrived
+  during the Ethernet reset got no reply, a request to the new address after it was
+  answered from that address, and one to the old address was ignored.
+
+A burst run sent 40 candidates on each of links 1 and 2. A third script rebuilt
+each spy source's word stream from the datagrams and checked that the positions
+run on without gaps, that every first-item index is right and that every item is
+whole (640 and 515 words). It reported 18 errors on a copy of the output with one
+datagram removed. With the Ethernet reset of the second stream cutting a spy
+datagram, the positions showed the 4 words lost and nothing else. The flash model
+delays SCK and drives MISO unknown 0.5 ns and valid tV after the falling SCK. The
+tables loaded with an SCK delay of 0 or 12 ns and tV of 8 ns, and did not load with
+12 ns and 19 ns, which is 1 ns past the 30 ns capture point of the budget. A
+400 µs four-state run in Icarus showed no unknown control output after reset.
+
+That testbench did not cover MDIO, receive FIFO overflow, a lost datagram on the
+wire or the RGMII cells, and the project's own testbenches do not exercise the
+Ethernet port yet.
 
 Known weaknesses
 ----------------
 
-* eth_top misses its check a third above 125 MHz in both Ethernet clocks, and passes
-  the real 125 MHz of eth_tx_clk by less than 1%. The worst eth_tx_clk path starts at
-  the receive FIFO's block RAM output (4.3 ns clock to output, no output register) and
-  runs through the end-of-frame flag into the protocol state. A register stage in
-  front of the protocol engine is the next step. The worst eth_rx_clk path runs from
-  the frame length through the address and length checks into the FIFO write.
-* eth_top is about 80% above its estimate. The largest parts are the transmitter
-  (about 1,900 LUTs, mostly the byte selection of the 42 header bytes and the five
-  spy sources) and the six FIFOs (about 200 LUTs each). One spy FIFO shared by the
-  four links would save about 600 LUTs and three EBRs.
-
-* MISO is sampled on the ctrl_clk edge that launches the falling SCK. Hold then
-  rests on the SCK output delay through USRMCLK and the flash's output hold,
-  against the MISO input delay. That budget is not yet in the flash interface's
-  timing budget.
+* eth_top is 66% above its estimate and ctrl_top 23% above its own. The largest
+  remaining Ethernet groups are the five spy FIFOs and their taps (about 1,550 LUTs
+  together) and the Ethernet registers, whose seven 32-bit counters and read mux
+  take most of their 778. The frames-lost totals and the table-write timeout added
+  about 290 LUTs to ctrl_top.
+* The SPI budget rests on assumed figures (see `SPI timing`_). The SCK output delay
+  through USRMCLK is not given by the flow, and the read path fails if it passes
+  16.5 ns.
+* eth_tx_clk passes its check by 1.5% on seed 4, so the margin against the full
+  device taking a third back is thin.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.
-* The Ethernet and control units are larger than the customer's unit estimates
-  (see `Runs`_).
+* An Ethernet reset in the middle of a spy datagram loses the words already taken
+  from its FIFO. The positions in the next datagram of that source show how many.

@@ -14,6 +14,8 @@ CTRL_YOSYS_PRE := read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.
 
 .PHONY: ctrl-lint ctrl-synth ctrl-ooc
 
+TEST_TARGETS += ctrl-lint
+
 ctrl-lint:
 	@mkdir -p $(CTRL_BUILD)
 	$(CTRL_VERILATOR) --top-module ctrl_top sim/prims/USRMCLK.sv $(CTRL_RTL)

@@ -6,7 +6,8 @@
 // The writer must check wr_free, because a write into a full FIFO is not blocked here.
 module ctrl_async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit EARLY_FREE = 1'b0    // form wr_free for both outcomes of a write, for a fast wr_clk
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -21,7 +22,7 @@ module ctrl_async_fifo #(
   input  logic                rd_ready,
   output logic                rd_valid,
   output logic [WIDTH-1:0]    rd_data,
-  output logic [DEPTH_LOG2:0] rd_avail
+  output logic [DEPTH_LOG2:0] rd_avail       // a cycle behind the pointers
 );
 
   localparam int P = DEPTH_LOG2 + 1;
@@ -59,9 +60,13 @@ module ctrl_async_fifo #(
 
   // Free space is registered from the decoded read pointer of the cycle before, so it is
   // exact for our own writes and at most two cycles pessimistic about the reader's.
-  // The write enable only borrows into the last subtraction, to keep it off long paths.
+  // With EARLY_FREE both outcomes of a write are formed from flops and the write enable
+  // only selects. Otherwise it borrows into the last subtraction, which costs less.
+  logic [P-1:0] free_less;
+
   assign write     = wr_en && !wr_rst;
   assign free_keep = P'(DEPTH) - (wr_ptr - rd_seen);
+  assign free_less = P'(DEPTH - 1) - (wr_ptr - rd_seen);
   assign free_back = P'(DEPTH) - (wr_done - rd_seen);
   assign wr_free   = free;
 
@@ -76,7 +81,7 @@ module ctrl_async_fifo #(
       free   <= free_back;
     end else begin
       wr_ptr <= wr_ptr + P'(write);
-      free   <= free_keep - P'(write);
+      free   <= EARLY_FREE ? (write ? free_less : free_keep) : free_keep - P'(write);
       if (wr_commit)
         wr_done <= wr_ptr + P'(write);
     end
@@ -90,23 +95,36 @@ module ctrl_async_fifo #(
   logic [P-1:0] wr_gray_sync;
   logic [P-1:0] wr_seen = '0;
   logic [P-1:0] rd_next;
+  logic [P-1:0] rd_ptr_plus = P'(1);
   logic [WIDTH-1:0] rd_word;
 
   ctrl_sync #(.WIDTH(P)) u_wr_ptr_sync (.clk(rd_clk), .d(wr_pub_gray), .q(wr_gray_sync));
 
-  always_ff @(posedge rd_clk)
-    wr_seen <= from_gray(wr_gray_sync);
+  // The incremented pointer and both outcomes of the empty test are kept ready, so a read
+  // only selects them and no carry chain or compare sits in front of the block RAM address.
+  logic [P-1:0] wr_seen_next;
+  logic         filled = 1'b0;
+  logic         pop;
 
-  assign rd_avail = wr_seen - rd_ptr;
-  assign rd_valid = wr_seen != rd_ptr && !rd_rst;
-  assign rd_next  = rd_ptr + P'(rd_valid && rd_ready);
+  assign wr_seen_next = from_gray(wr_gray_sync);
+  assign rd_valid     = filled && !rd_rst;
+  assign pop          = rd_valid && rd_ready;
+  assign rd_next      = pop ? rd_ptr_plus : rd_ptr;
+
+  always_ff @(posedge rd_clk) begin
+    wr_seen <= wr_seen_next;
+    filled  <= pop ? wr_seen_next != rd_ptr_plus : wr_seen_next != rd_ptr;
+  end
 
   // Read at the next pointer every cycle, so rd_data always holds the word at rd_ptr.
   // A word is in memory two write clocks before the pointer that counts it is published.
   always_ff @(posedge rd_clk) begin
     rd_ptr      <= rd_next;
+    if (pop)
+      rd_ptr_plus <= rd_ptr_plus + 1'b1;
     rd_ptr_gray <= to_gray(rd_next);
     rd_word     <= mem[rd_next[DEPTH_LOG2-1:0]];
+    rd_avail    <= wr_seen - rd_ptr;
   end
 
   assign rd_data = rd_word;

@@ -1,17 +1,23 @@
 // Event counters of the fit_clk pulse bus, read from ctrl_clk.
 // The 32-bit totals sit in a small RAM that a scanner visits one counter per cycle,
-// adding the six-bit pre-count gathered since the last visit. A ctrl_clk read asks for
-// one counter over a four-phase handshake and receives the total written on its next visit.
-module ctrl_counters (
+// adding the six-bit pre-count gathered since the last visit. Beside them sit one total of
+// frames lost by sequence number per link and the buffer's count of candidates discarded
+// by the last fit_clk reset. A ctrl_clk read asks for one value over a four-phase handshake.
+module ctrl_counters #(
+  parameter int LINKS = 4
+) (
   input  logic        fit_clk,
   input  logic [31:0] stat_pulse,
+  input  logic [15:0] frames_lost_inc [LINKS],
+  input  logic [LINKS-1:0] frames_lost_valid,
+  input  logic [11:0] reset_discards,
   input  logic        clear_start,
   output logic        clear_busy,
 
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
   input  logic        read_start,
-  input  logic [4:0]  read_index,
+  input  logic [5:0]  read_index,       // 0 to 31 counters, then the frames lost, then discards
   output logic        read_ready,
   output logic        read_done,
   output logic [31:0] read_value
@@ -50,19 +56,41 @@ module ctrl_counters (
 
   assign clear_busy = clear_left != 0;
 
+  // frames lost by sequence number, added whole and zeroed by the boot clear
+  logic [31:0] lost_total [LINKS];
+
+  always_ff @(posedge fit_clk)
+    for (int n = 0; n < LINKS; n++)
+      if (clear_start)
+        lost_total[n] <= '0;
+      else if (frames_lost_valid[n])
+        lost_total[n] <= lost_total[n] + 32'(frames_lost_inc[n]);
+
   // fit side of the read handshake
   logic        request = 1'b0;
   logic        request_seen;
-  logic [4:0]  hold_index;
+  logic [5:0]  hold_index;
   logic        ack = 1'b0;
   logic [31:0] snapshot = '0;
+
+  logic [31:0] extra_value;
+
+  always_comb begin
+    extra_value = 32'(reset_discards);
+    for (int n = 0; n < LINKS; n++)
+      if (hold_index[4:0] == 5'(n))
+        extra_value = lost_total[n];
+  end
 
   ctrl_sync u_request_sync (.clk(fit_clk), .d(request), .q(request_seen));
 
   always_ff @(posedge fit_clk) begin
     if (!request_seen) begin
       ack <= 1'b0;
-    end else if (!ack && scan_index == hold_index) begin
+    end else if (!ack && hold_index[5]) begin
+      snapshot <= extra_value;
+      ack      <= 1'b1;
+    end else if (!ack && scan_index == hold_index[4:0]) begin
       snapshot <= total_next;
       ack      <= 1'b1;
     end

@@ -73,8 +73,15 @@ module ctrl_flash #(
   logic       sck;
   logic       mosi;
 
-  // MISO is sampled on the ctrl_clk edge that launches the falling SCK, so the flash's
-  // output still holds the bit it drove on the previous falling edge, a full SCK period ago.
+  // MISO is captured on the falling ctrl_clk edge before the one that launches the falling
+  // SCK, 30 ns after the previous falling SCK was launched. The bit then has 30 ns to arrive
+  // and stays 10 ns plus the SCK output delay after capture, so hold no longer rests on the
+  // delay through USRMCLK.
+  logic miso_seen;
+
+  always_ff @(negedge ctrl_clk)
+    miso_seen <= flash_miso;
+
   always_ff @(posedge ctrl_clk) begin
     spi_done <= 1'b0;
     if (ctrl_rst) begin
@@ -86,11 +93,11 @@ module ctrl_flash #(
         sck <= 1'b1;
       end else begin
         sck      <= 1'b0;
-        shift_in <= {shift_in[5:0], flash_miso};
+        shift_in <= {shift_in[5:0], miso_seen};
         if (spi_bit == 3'd7) begin
           spi_active <= 1'b0;
           spi_done   <= 1'b1;
-          spi_rx     <= {shift_in, flash_miso};
+          spi_rx     <= {shift_in, miso_seen};
         end else begin
           spi_bit   <= spi_bit + 1'b1;
           mosi      <= shift_out[6];

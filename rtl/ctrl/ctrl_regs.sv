@@ -26,6 +26,7 @@ module ctrl_regs #(
   output logic [5:0]  reset_hold,
   output logic [6:0]  reset_pulse,
   input  logic [6:0]  reset_busy,
+  input  logic        fit_held,         // fit_clk reset requested
 
   // commands toward fit_clk
   output logic        fit_valid,
@@ -50,7 +51,7 @@ module ctrl_regs #(
 
   // counters and clock monitors
   output logic        count_start,
-  output logic [4:0]  count_index,
+  output logic [5:0]  count_index,
   input  logic        count_ready,
   input  logic        count_done,
   input  logic [31:0] count_value,
@@ -71,6 +72,7 @@ module ctrl_regs #(
   localparam logic [15:0] A_TABLE_ADDR     = 16'h0030;
   localparam logic [15:0] A_TABLE_DATA_HI  = 16'h0031;
   localparam logic [15:0] A_TABLE_DATA_LO  = 16'h0032;
+  localparam logic [15:0] A_TABLE_DROPS    = 16'h0033;
   localparam logic [15:0] A_FLASH_ADDR     = 16'h0040;
   localparam logic [15:0] A_FLASH_CMD      = 16'h0041;
   localparam logic [15:0] A_FLASH_STATUS   = 16'h0042;
@@ -78,6 +80,7 @@ module ctrl_regs #(
   localparam logic [15:0] A_FLASH_BUF_PTR  = 16'h0044;
   localparam logic [15:0] A_FLASH_BUF      = 16'h0045;
   localparam logic [15:0] A_COUNTER        = 16'h0100;   // 32 counters
+  localparam logic [15:0] A_RESET_DISCARDS = 16'h0124;   // after the four frames-lost totals
   localparam logic [15:0] A_CLOCK_KHZ      = 16'h0140;   // 8 clocks
 
   localparam logic [31:0] ID = 32'h5446_4954;
@@ -103,6 +106,8 @@ module ctrl_regs #(
   logic [31:0] refusals;
   logic        settings_dirty;
   logic        clear_pending;
+  logic [15:0] table_drops;
+  logic [18:0] table_wait;
 
   // bus
   typedef enum logic [2:0] {B_IDLE, B_DECODE, B_TABLE, B_COUNT, B_BUF_READ, B_BUF_WAIT} bus_t;
@@ -135,6 +140,7 @@ module ctrl_regs #(
       A_TABLE_ADDR:     read_mux = {21'd0, table_addr};
       A_TABLE_DATA_HI:  read_mux = {28'd0, table_hi};
       A_TABLE_DATA_LO:  read_mux = table_lo;
+      A_TABLE_DROPS:    read_mux = {16'd0, table_drops};
       A_FLASH_ADDR:     read_mux = {8'd0, flash_addr, 8'd0};
       A_FLASH_CMD:      read_mux = {29'd0, flash_last_op};
       A_FLASH_STATUS:   read_mux = {16'd0, flash_status, 3'd0, load_busy, sticky_timeout,
@@ -147,9 +153,9 @@ module ctrl_regs #(
     endcase
   end
 
-  assign table_write  = bus == B_TABLE;
+  assign table_write  = bus == B_TABLE && !fit_held;
   assign flash_cmd_op = wdata[2:0];
-  assign count_index = addr[4:0];
+  assign count_index = addr[5:0];
   assign buf_addr    = buf_ptr;
   assign buf_wdata   = wdata;
 
@@ -178,6 +184,7 @@ module ctrl_regs #(
       sticky_dropped <= 1'b0;
       sticky_timeout <= 1'b0;
       refusals       <= '0;
+      table_drops    <= '0;
       settings_dirty <= 1'b1;
       clear_pending  <= 1'b1;
     end else begin
@@ -205,16 +212,21 @@ module ctrl_regs #(
               A_RESET_HOLD:    reset_hold <= wdata[5:0];
               A_RESET_PULSE:   reset_pulse <= wdata[6:0];
               A_SPY_PRESCALE:  spy_prescale <= wdata[15:0];
-              A_COUNTER_CLEAR: if (wdata[0]) clear_pending <= 1'b1;
+              A_COUNTER_CLEAR:
+                if (wdata[0]) begin
+                  clear_pending <= 1'b1;
+                  table_drops   <= '0;
+                end
               A_CHI2_CUT:      chi2_cut <= wdata[15:0];
               A_PIVOT_FLOOR:   pivot_floor <= wdata[15:0];
               A_SHARE_FRAC:    share_frac <= wdata[4:0];
               A_TABLE_ADDR:    table_addr <= wdata[10:0];
               A_TABLE_DATA_HI: table_hi <= wdata[3:0];
               A_TABLE_DATA_LO: begin
-                table_lo <= wdata;
-                reg_ack  <= 1'b0;
-                bus      <= B_TABLE;
+                table_lo   <= wdata;
+                table_wait <= '0;
+                reg_ack    <= 1'b0;
+                bus        <= B_TABLE;
               end
               A_FLASH_ADDR:    flash_addr <= wdata[23:8];
               A_FLASH_CMD: begin
@@ -240,7 +252,7 @@ module ctrl_regs #(
             if (addr == A_SPY_PRESCALE || addr == A_CHI2_CUT || addr == A_PIVOT_FLOOR ||
                 addr == A_SHARE_FRAC)
               settings_dirty <= 1'b1;
-          end else if (addr[15:5] == A_COUNTER[15:5]) begin
+          end else if (addr >= A_COUNTER && addr <= A_RESET_DISCARDS) begin
             bus <= B_COUNT;
           end else if (addr == A_FLASH_BUF && !flash_busy) begin
             bus <= B_BUF_READ;
@@ -250,13 +262,21 @@ module ctrl_regs #(
           end
         end
 
-        // a table write is acknowledged once the fit side has taken it
-        B_TABLE:
-          if (fit_ready && !settings_dirty) begin
+        // A table write is acknowledged once the fit side has taken it. It is dropped and
+        // counted while the fit_clk reset is requested, or after 2^19 cycles (10.5 ms, longer
+        // than a whole table load), so the bus never waits on a domain held in reset.
+        B_TABLE: begin
+          table_wait <= table_wait + 1'b1;
+          if (fit_ready && !settings_dirty && !fit_held) begin
             reg_ack    <= 1'b1;
             table_addr <= table_addr + 1'b1;
             bus        <= B_IDLE;
+          end else if (fit_held || &table_wait) begin
+            reg_ack     <= 1'b1;
+            table_drops <= table_drops + 1'b1;
+            bus         <= B_IDLE;
           end
+        end
 
         B_COUNT:
           if (count_ready && !count_start) begin

@@ -1,4 +1,5 @@
 // Control block: resets, flash loader, registers, counters, clock monitors
+// Ports added for the counters: frames_lost_inc, frames_lost_valid and reset_discards.
 module ctrl_top import trkfit_pkg::*; #(
   parameter logic [31:0] VERSION = 32'h0001_0000
 ) (
@@ -37,6 +38,9 @@ module ctrl_top import trkfit_pkg::*; #(
   output logic [4:0]  share_frac,
   output logic [15:0] spy_prescale,
   input  logic [31:0] stat_pulse,        // one counter each, see the register map
+  input  logic [15:0] frames_lost_inc [N_LINKS],   // link_rx, valid with frames_lost_valid
+  input  logic [N_LINKS-1:0] frames_lost_valid,
+  input  logic [11:0] reset_discards,    // cand_buffer, held after a fit_clk reset
   input  logic [N_LINKS-1:0] link_locked,
 
   // clocks under measurement, counted against ctrl_clk
@@ -143,7 +147,7 @@ module ctrl_top import trkfit_pkg::*; #(
   logic [10:0] host_addr;
   logic [52:0] host_data;
   logic        count_start;
-  logic [4:0]  count_index;
+  logic [5:0]  count_index;
   logic        count_ready;
   logic        count_done;
   logic [31:0] count_value;
@@ -171,6 +175,7 @@ module ctrl_top import trkfit_pkg::*; #(
     .reset_hold      (reset_hold),
     .reset_pulse     (reset_pulse),
     .reset_busy      (reset_busy),
+    .fit_held        (rst_req[0]),
     .fit_valid       (host_valid),
     .fit_ready       (host_ready),
     .fit_kind        (host_kind),
@@ -243,18 +248,21 @@ module ctrl_top import trkfit_pkg::*; #(
     .clear_busy   (clear_busy)
   );
 
-  ctrl_counters u_counters (
-    .fit_clk     (fit_clk),
-    .stat_pulse  (stat_pulse),
-    .clear_start (clear_start),
-    .clear_busy  (clear_busy),
-    .ctrl_clk    (ctrl_clk),
-    .ctrl_rst    (ctrl_rst),
-    .read_start  (count_start),
-    .read_index  (count_index),
-    .read_ready  (count_ready),
-    .read_done   (count_done),
-    .read_value  (count_value)
+  ctrl_counters #(.LINKS(N_LINKS)) u_counters (
+    .fit_clk           (fit_clk),
+    .stat_pulse        (stat_pulse),
+    .frames_lost_inc   (frames_lost_inc),
+    .frames_lost_valid (frames_lost_valid),
+    .reset_discards    (reset_discards),
+    .clear_start       (clear_start),
+    .clear_busy        (clear_busy),
+    .ctrl_clk          (ctrl_clk),
+    .ctrl_rst          (ctrl_rst),
+    .read_start        (count_start),
+    .read_index        (count_index),
+    .read_ready        (count_ready),
+    .read_done         (count_done),
+    .read_value        (count_value)
   );
 
   ctrl_clock_mon u_clock_mon (

@@ -78,6 +78,23 @@ module eth_local #(
         counts[c] <= counts[c] + 1'b1;
   end
 
+  // Requests are registered first, and an MDIO start once more, so the address decode never
+  // reaches the MDIO shifter in the same cycle. The acknowledge follows a cycle later.
+  logic        req;
+  logic        we;
+  logic [7:0]  addr;
+  logic [31:0] wdata;
+
+  logic        mdio_start;
+
+  always_ff @(posedge clk) begin
+    req        <= bus_req && !rst;
+    we         <= bus_we;
+    addr       <= bus_addr;
+    wdata      <= bus_wdata;
+    mdio_start <= req && we && addr == A_MDIO && !rst;
+  end
+
   // MDIO, MDC at clk / 64; our bits change on the falling edge, the PHY's are taken on the rising
   logic [5:0]  divider;
   logic [6:0]  bit_count;
@@ -114,38 +131,42 @@ module eth_local #(
           bit_count <= bit_count - 1'b1;
         end
       end
-    end else if (bus_req && bus_we && bus_addr == A_MDIO) begin
+    end else if (mdio_start) begin
       mdio_busy <= 1'b1;
-      reading   <= bus_wdata[27:26] == 2'b10;
-      shift     <= {32'hFFFF_FFFF, 2'b01, bus_wdata[27:16], 2'b10, bus_wdata[15:0]};
+      reading   <= wdata[27:26] == 2'b10;
+      shift     <= {32'hFFFF_FFFF, 2'b01, wdata[27:16], 2'b10, wdata[15:0]};
       bit_count <= 7'd64;
       divider   <= '0;
     end
   end
 
-  // bus
+  // The IP address takes IP_ADDR at configuration and no reset clears it, so the host can
+  // still reach the port at the address it gave after resetting the port alone.
+  logic [31:0] own_ip = IP_ADDR;
+
+  assign ip_addr = own_ip;
+
   always_ff @(posedge clk) begin
-    bus_ack <= bus_req;
+    bus_ack <= req;
     if (rst) begin
-      ip_addr  <= IP_ADDR;
       phy_hold <= 1'b0;
-    end else if (bus_req) begin
-      if (bus_we) begin
-        case (bus_addr)
-          A_IP:        ip_addr <= bus_wdata;
-          A_PHY_RESET: phy_hold <= bus_wdata[0];
+    end else if (req) begin
+      if (we) begin
+        case (addr)
+          A_IP:        own_ip <= wdata;
+          A_PHY_RESET: phy_hold <= wdata[0];
           default: ;
         endcase
       end
-      case (bus_addr)
-        A_IP:        bus_rdata <= ip_addr;
+      case (addr)
+        A_IP:        bus_rdata <= own_ip;
         A_MAC_HI:    bus_rdata <= {16'd0, MAC_ADDR[47:32]};
         A_MAC_LO:    bus_rdata <= MAC_ADDR[31:0];
         A_PHY_RESET: bus_rdata <= {30'd0, !phy_rst_n, phy_hold};
         A_MDIO:      bus_rdata <= {mdio_busy, 15'd0, read_data};
         default:
-          if (bus_addr >= A_COUNT_BASE && bus_addr < A_COUNT_BASE + 8'd7)
-            bus_rdata <= counts[3'(bus_addr - A_COUNT_BASE)];
+          if (addr >= A_COUNT_BASE && addr < A_COUNT_BASE + 8'd7)
+            bus_rdata <= counts[3'(addr - A_COUNT_BASE)];
           else
             bus_rdata <= '0;
       endcase

@@ -28,7 +28,7 @@ module eth_rx_mac #(
   localparam int MIN_LENGTH = 64;
   localparam int MAX_LENGTH = 1522;
 
-  typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, SKIP} state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, CLOSE, SKIP} state_t;
 
   state_t      state;
   logic [31:0] crc;
@@ -40,6 +40,8 @@ module eth_rx_mac #(
   logic        error_seen;
   logic        overflow;
   logic        good;
+  logic        frame_good;
+  logic        frame_room;
   logic        toggle_good = 1'b0;
   logic        toggle_bad = 1'b0;
   logic        toggle_overflow = 1'b0;
@@ -107,21 +109,28 @@ module eth_rx_mac #(
               state         <= SKIP;
             end
           end else begin
-            // frame end: the oldest held byte is the last one before the FCS
-            if (good && fifo_free > 12'd1) begin
-              fifo_write  <= 1'b1;
-              fifo_data   <= {1'b1, held[39:32]};
-              fifo_commit <= 1'b1;
-              toggle_good <= !toggle_good;
-            end else begin
-              fifo_rollback <= 1'b1;
-              if (good || overflow)
-                toggle_overflow <= !toggle_overflow;
-              else
-                toggle_bad <= !toggle_bad;
-            end
-            state <= PREAMBLE;
+            frame_good <= good;
+            frame_room <= fifo_free > 12'd1;
+            state      <= CLOSE;
           end
+
+        // The checks were registered in the cycle before. The oldest held byte is the last
+        // one before the FCS.
+        CLOSE: begin
+          if (frame_good && frame_room) begin
+            fifo_write  <= 1'b1;
+            fifo_data   <= {1'b1, held[39:32]};
+            fifo_commit <= 1'b1;
+            toggle_good <= !toggle_good;
+          end else begin
+            fifo_rollback <= 1'b1;
+            if (frame_good || overflow)
+              toggle_overflow <= !toggle_overflow;
+            else
+              toggle_bad <= !toggle_bad;
+          end
+          state <= PREAMBLE;
+        end
 
         SKIP:
           if (!rx_dv)

@@ -49,17 +49,18 @@ module eth_rx_proto #(
 
   localparam logic [15:0] MAGIC = 16'h5446;
 
-  typedef enum logic [3:0] {
-    P_HEAD, P_CLASSIFY, P_DECIDE, P_DRAIN, P_WAIT_BUFFER, P_MAGIC, P_CMD, P_CHECK, P_ECHO,
-    P_ACCESS, P_WDATA, P_BUS, P_RDATA, P_FINISH
+  typedef enum logic [4:0] {
+    P_HEAD, P_CLASSIFY, P_SETTLE, P_COMBINE, P_DECIDE, P_DRAIN, P_WAIT_BUFFER, P_MAGIC, P_START,
+    P_CMD, P_LIMITS, P_CHECK, P_ECHO, P_ACCESS, P_WDATA, P_BUS, P_RDATA, P_FINISH
   } state_t;
 
   state_t       state;
-  logic [10:0]  pos;
+  logic [5:0]   pos;
   logic [335:0] head;
   logic [19:0]  ip_sum;
   logic         ended;
   logic [10:0]  payload_left;
+  logic         payload_empty;
   logic [10:0]  reply_used;
   logic [31:0]  command;
   logic [7:0]   remaining;
@@ -68,6 +69,10 @@ module eth_rx_proto #(
   logic         byte_taken;
   logic         answering;
   logic         sum_add;
+  logic         magic_ok;
+  logic         command_legal;
+  logic         data_present;
+  logic         reply_room;
   logic [15:0]  sum_term;
 
   function automatic logic [7:0] head_byte(logic [335:0] h, int i);
@@ -78,34 +83,44 @@ module eth_rx_proto #(
   logic [15:0] eth_type;
   logic [15:0] ip_total;
   logic [15:0] udp_length;
-  logic [16:0] ip_folded;
-  logic        arp_request;
-  logic        udp_request;
 
   assign eth_type   = {head_byte(head, 12), head_byte(head, 13)};
   assign ip_total   = {head_byte(head, 16), head_byte(head, 17)};
   assign udp_length = {head_byte(head, 38), head_byte(head, 39)};
-  assign ip_folded  = 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
 
-  // the header checks are registered, one cycle before the decision
-  logic arp_ok;
-  logic udp_ok;
+  // The header checks run in two registered steps, each term and then their AND. The
+  // checksum fold and the length difference take steps of their own, which settle during
+  // the last bytes of the header.
+  logic [16:0] ip_folded;
+  logic        sum_ok;
+  logic        arp_type;
+  logic        arp_target;
+  logic        udp_type;
+  logic        udp_target;
+  logic        udp_port;
+  logic [16:0] ip_spare;
+  logic [2:0]  length_ok;
+  logic        arp_ok;
+  logic        udp_ok;
 
   always_ff @(posedge clk) begin
-    arp_ok <= arp_request;
-    udp_ok <= udp_request;
+    ip_folded  <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
+    sum_ok     <= ip_folded[15:0] + 16'(ip_folded[16]) == 16'hFFFF;
+
+    arp_type   <= eth_type == 16'h0806 && head[223:160] == 64'h0001_0800_0604_0001;
+    arp_target <= head[31:0] == ip_addr;
+    udp_type   <= eth_type == 16'h0800 && head_byte(head, 14) == 8'h45 && head[173:160] == 14'd0 &&
+                  head_byte(head, 23) == 8'd17;
+    udp_target <= head[95:64] == ip_addr;
+    udp_port   <= {head_byte(head, 36), head_byte(head, 37)} == REG_PORT;
+    length_ok[0] <= udp_length >= 16'd8;
+    length_ok[1] <= ip_total >= 16'd28 && ip_total <= 16'd1500;
+    ip_spare     <= 17'(ip_total) - 17'(udp_length);
+    length_ok[2] <= !ip_spare[16] && ip_spare >= 17'd20;
+
+    arp_ok <= arp_type && arp_target;
+    udp_ok <= udp_type && udp_target && udp_port && &length_ok && sum_ok;
   end
-
-  assign arp_request = eth_type == 16'h0806 && head[223:160] == 64'h0001_0800_0604_0001 &&
-                       head[31:0] == ip_addr;
-
-  assign udp_request = eth_type == 16'h0800 && head_byte(head, 14) == 8'h45 &&
-                       head[173:160] == 14'd0 &&
-                       head_byte(head, 23) == 8'd17 && head[95:64] == ip_addr &&
-                       (ip_folded[15:0] + 16'(ip_folded[16])) == 16'hFFFF &&
-                       {head_byte(head, 36), head_byte(head, 37)} == REG_PORT &&
-                       udp_length >= 16'd8 && ip_total >= 16'd28 &&
-                       udp_length <= ip_total - 16'd20 && ip_total <= 16'd1500;
 
   // command word
   logic       op_write;
@@ -122,8 +137,9 @@ module eth_rx_proto #(
   assign need_in  = op_write ? 12'({op_count, 2'b00}) : 12'd0;
   assign need_out = 12'd4 + (op_write ? 12'd0 : 12'({op_count, 2'b00}));
 
-  // reply buffer
-  logic [7:0]  reply_ram [2048];
+  // Reply buffer. The transmitter reads only while reply_valid is high and we write only
+  // while it is low, so read-write collisions need no bypass logic.
+  (* no_rw_check *) logic [7:0] reply_ram [2048];
   logic        reply_we;
   logic [7:0]  reply_wdata;
 
@@ -137,20 +153,47 @@ module eth_rx_proto #(
     reply_byte <= reply_q;
   end
 
+  // Input stage with a skid register. The FIFO's block RAM has no output register, so
+  // its data and our ready both stop at flops here.
+  logic       in_valid = 1'b0;
+  logic [8:0] in_data;
+  logic       skid_valid = 1'b0;
+  logic [8:0] skid_data;
+  logic       in_ready;
+
+  assign rx_ready = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!in_valid || byte_taken) begin
+      in_valid   <= skid_valid || rx_valid;
+      in_data    <= skid_valid ? skid_data : rx_data;
+      skid_valid <= 1'b0;
+    end else if (rx_valid && !skid_valid) begin
+      skid_valid <= 1'b1;
+      skid_data  <= rx_data;
+    end
+  end
+
   // byte consumption
   always_comb begin
-    rx_ready = 1'b0;
+    in_ready = 1'b0;
     case (state)
-      P_HEAD, P_DRAIN, P_MAGIC, P_CMD, P_WDATA: rx_ready = 1'b1;
+      P_HEAD, P_DRAIN, P_MAGIC, P_CMD, P_WDATA: in_ready = 1'b1;
       default: ;
     endcase
     if (state == P_DRAIN && ended)
-      rx_ready = 1'b0;
-    if ((state == P_MAGIC || state == P_CMD || state == P_WDATA) && (ended || payload_left == 0))
-      rx_ready = 1'b0;
+      in_ready = 1'b0;
+    if ((state == P_MAGIC || state == P_CMD || state == P_WDATA) && (ended || payload_empty))
+      in_ready = 1'b0;
   end
 
-  assign byte_taken = rx_valid && rx_ready;
+  assign byte_taken = in_valid && in_ready && !rst;
+
+  // The header flops take their own strobe, because in_ready is always high in P_HEAD.
+  // This keeps 350 flops off byte_taken, which then stays a small net.
+  logic head_take;
+
+  assign head_take = in_valid && state == P_HEAD && !rst;
 
   always_ff @(posedge clk) begin
     bus_req       <= 1'b0;
@@ -176,33 +219,42 @@ module eth_rx_proto #(
       if (reply_we)
         reply_used <= reply_used + 1'b1;
 
-      // header checksum a cycle behind the bytes, which come straight from block RAM
+      // header checksum a cycle behind the bytes
       if (sum_add) begin
         ip_sum  <= ip_sum + 20'(sum_term);
         sum_add <= 1'b0;
       end
 
       if (byte_taken) begin
-        pos <= pos + 1'b1;
-        if (rx_data[8])
+        if (in_data[8])
           ended <= 1'b1;
-        if (state == P_MAGIC || state == P_CMD || state == P_WDATA)
-          payload_left <= payload_left - 1'b1;
+        if (state == P_MAGIC || state == P_CMD || state == P_WDATA) begin
+          payload_left  <= payload_left - 1'b1;
+          payload_empty <= payload_left == 11'd1;
+        end
       end
 
       case (state)
         P_HEAD:
-          if (byte_taken) begin
-            head <= {head[327:0], rx_data[7:0]};
-            sum_add  <= pos >= 11'd14 && pos < 11'd34;
-            sum_term <= pos[0] ? {8'd0, rx_data[7:0]} : {rx_data[7:0], 8'd0};
-            if (rx_data[8])
+          if (head_take) begin
+            pos      <= pos + 1'b1;
+            head     <= {head[327:0], in_data[7:0]};
+            sum_add  <= pos >= 6'd14 && pos < 6'd34;
+            sum_term <= pos[0] ? {8'd0, in_data[7:0]} : {in_data[7:0], 8'd0};
+            if (in_data[8])
               state <= P_FINISH;
-            else if (pos == 11'd41)
+            else if (pos == 6'd41)
               state <= P_CLASSIFY;
           end
 
+        // the header checks take three registered steps after the last header byte
         P_CLASSIFY:
+          state <= P_SETTLE;
+
+        P_SETTLE:
+          state <= P_COMBINE;
+
+        P_COMBINE:
           state <= P_DECIDE;
 
         P_DECIDE: begin
@@ -212,11 +264,12 @@ module eth_rx_proto #(
             arp_mac   <= head[159:112];
             arp_ip    <= head[111:80];
           end else if (udp_ok) begin
-            reply_mac    <= head[287:240];
-            reply_ip     <= head[127:96];
-            reply_port   <= head[63:48];
-            payload_left <= 11'(udp_length - 16'd8);
-            state        <= P_WAIT_BUFFER;
+            reply_mac     <= head[287:240];
+            reply_ip      <= head[127:96];
+            reply_port    <= head[63:48];
+            payload_left  <= 11'(udp_length - 16'd8);
+            payload_empty <= udp_length == 16'd8;
+            state         <= P_WAIT_BUFFER;
           end
         end
 
@@ -229,48 +282,58 @@ module eth_rx_proto #(
           end
 
         P_MAGIC:
-          if (ended || payload_left == 0) begin
+          if (ended || payload_empty) begin
             state <= P_DRAIN;
           end else if (byte_taken) begin
-            data        <= {data[23:0], rx_data[7:0]};
+            if (byte_index == 2'd0)
+              magic_ok <= in_data[7:0] == MAGIC[15:8];
+            else if (byte_index == 2'd1)
+              magic_ok <= magic_ok && in_data[7:0] == MAGIC[7:0];
             reply_we    <= 1'b1;
-            reply_wdata <= rx_data[7:0];
+            reply_wdata <= in_data[7:0];
             byte_index  <= byte_index + 1'b1;
             if (byte_index == 2'd3)
-              state <= P_CHECK;
+              state <= P_START;
+          end
+
+        // the magic and sequence number just went into the reply
+        P_START:
+          if (!magic_ok) begin
+            state <= P_DRAIN;
+          end else begin
+            spy_dest_valid <= 1'b1;
+            spy_mac        <= reply_mac;
+            spy_ip         <= reply_ip;
+            answering      <= 1'b1;
+            state          <= P_CMD;
           end
 
         P_CMD:
-          if (ended || payload_left == 0) begin
+          if (ended || payload_empty) begin
             state <= P_FINISH;
           end else if (byte_taken) begin
-            command    <= {command[23:0], rx_data[7:0]};
+            command    <= {command[23:0], in_data[7:0]};
             byte_index <= byte_index + 1'b1;
             if (byte_index == 2'd3)
-              state <= P_CHECK;
+              state <= P_LIMITS;
           end
 
-        P_CHECK: begin
-          if (pos == 11'd46) begin
-            // the magic and sequence number just went into the reply
-            if (data[31:16] != MAGIC) begin
-              state <= P_DRAIN;
-            end else begin
-              spy_dest_valid <= 1'b1;
-              spy_mac        <= reply_mac;
-              spy_ip         <= reply_ip;
-              answering      <= 1'b1;
-              state          <= P_CMD;
-            end
-          end else if (!op_legal || 12'(payload_left) < need_in ||
-                       12'(reply_used) + need_out > 12'(REPLY_MAX)) begin
+        // the limits are registered here and acted on in the next cycle
+        P_LIMITS: begin
+          command_legal <= op_legal;
+          data_present  <= 12'(payload_left) >= need_in;
+          reply_room    <= 12'(reply_used) + need_out <= 12'(REPLY_MAX);
+          state         <= P_CHECK;
+        end
+
+        P_CHECK:
+          if (!command_legal || !data_present || !reply_room) begin
             state <= P_FINISH;
           end else begin
             remaining <= op_count;
             bus_addr  <= command[15:0];
             state     <= P_ECHO;
           end
-        end
 
         P_ECHO: begin
           reply_we    <= 1'b1;
@@ -297,7 +360,7 @@ module eth_rx_proto #(
           if (ended) begin
             state <= P_FINISH;
           end else if (byte_taken) begin
-            bus_wdata  <= {bus_wdata[23:0], rx_data[7:0]};
+            bus_wdata  <= {bus_wdata[23:0], in_data[7:0]};
             byte_index <= byte_index + 1'b1;
             if (byte_index == 2'd3) begin
               bus_req <= 1'b1;
@@ -337,7 +400,7 @@ module eth_rx_proto #(
         end
 
         P_DRAIN:
-          if (ended || (byte_taken && rx_data[8])) begin
+          if (ended || (byte_taken && in_data[8])) begin
             state     <= P_HEAD;
             pos       <= '0;
             ip_sum    <= '0;

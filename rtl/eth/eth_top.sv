@@ -82,7 +82,7 @@ module eth_top import trkfit_pkg::*; #(
   logic [8:0] rx_rdata;
   logic       rx_ready;
 
-  ctrl_async_fifo #(.WIDTH(9), .DEPTH_LOG2(11)) u_rx_fifo (
+  ctrl_async_fifo #(.WIDTH(9), .DEPTH_LOG2(11), .EARLY_FREE(1'b1)) u_rx_fifo (
     .wr_clk      (eth_rx_clk),
     .wr_rst      (eth_rx_rst),
     .wr_en       (rx_write),

@@ -1,7 +1,8 @@
 // Transmit MAC: ARP replies, register replies and spy packets, one frame at a time.
-// A frame is picked in that order of priority, and its 42 header bytes are built while
-// the preamble goes out. The payload then streams from the reply buffer, or from one spy
-// FIFO whose word count was fixed at the start, so the lengths in the headers are exact.
+// A frame is picked in that order of priority. Each of its 42 header bytes is looked up two
+// cycles ahead as a constant or as one of 26 field bytes. The payload then streams from the
+// reply buffer, or from one spy FIFO whose word count was fixed at the start, so the lengths
+// in the headers are exact.
 module eth_tx_mac import trkfit_pkg::*; #(
   parameter logic [47:0] MAC_ADDR = 48'h02_00_00_00_00_01,
   parameter logic [15:0] REG_PORT = 16'h7A00,
@@ -58,6 +59,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [15:0] src_port;
   logic [15:0] dst_port;
   logic [10:0] payload_length;       // UDP payload bytes
+  logic [10:0] payload_last;
   logic [15:0] ip_id;
   logic [2:0]  source;
   logic [8:0]  spy_words;
@@ -65,55 +67,73 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [31:0] spy_seq;
   logic [10:0] pos;
   logic [10:0] frame_bytes;
+  logic        frame_long;       // at least the minimum frame, counting this cycle's byte
   logic [31:0] crc;
-  logic [335:0] header;
   logic [95:0]  spy_header;
 
-  // Stream position of every spy source. These follow the FIFOs, which are never
-  // cleared, so they are not cleared by a reset either.
-  logic [SPY_SOURCES-1:0][31:0] seq = '0;
-  logic [SPY_SOURCES-1:0][4:0]  item_left = '0;
+  // Stream position of every spy source and the words left in its current item, in LUT RAM
+  // read at the source being sent. These follow the FIFOs, which are never cleared, so they
+  // are not cleared by a reset either.
+  logic [36:0] position [8];
+
+  initial
+    for (int k = 0; k < 8; k++)
+      position[k] = '0;
+
+  logic [31:0] seq_now;
+  logic [4:0]  item_now;
+
+  assign {item_now, seq_now} = position[source];
+
   logic [2:0]  turn = '0;
 
-  // Spy choice, in two registered steps. Counts only grow while the transmitter is idle,
-  // so a choice made two cycles early is still safe to send.
+  // Spy choice in three registered steps: waiting sources and their counts, the next one in
+  // turn, and its word count. Counts only grow while the transmitter is idle, so a count
+  // taken a few cycles early is still safe to send.
+  logic [SPY_SOURCES-1:0]      spy_waiting;
+  logic [SPY_SOURCES-1:0][8:0] spy_count;
+  logic       pick_ready;
+  logic [2:0] pick;
   logic       spy_ready;
   logic [2:0] spy_pick;
   logic [8:0] spy_take;
 
-  logic [SPY_SOURCES-1:0]      spy_waiting;
-  logic [SPY_SOURCES-1:0][8:0] spy_count;
-
   always_ff @(posedge clk) begin
-    logic [3:0] s;
+    logic found;
     for (int k = 0; k < SPY_SOURCES; k++) begin
       spy_waiting[k] <= spy_avail[k] != 0;
       spy_count[k]   <= spy_avail[k] > 10'(SPY_MAX_WORDS) ? 9'(SPY_MAX_WORDS) : 9'(spy_avail[k]);
     end
 
-    spy_ready <= 1'b0;
-    for (int k = SPY_SOURCES - 1; k >= 0; k--) begin
-      s = 4'(turn) + 4'(k);
-      if (s >= 4'(SPY_SOURCES))
-        s = s - 4'(SPY_SOURCES);
-      if (spy_waiting[s[2:0]]) begin
-        spy_ready <= spy_dest_valid;
-        spy_pick  <= s[2:0];
-        spy_take  <= spy_count[s[2:0]];
+    found = 1'b0;
+    for (int k = 0; k < SPY_SOURCES; k++)
+      if (!found && spy_waiting[k] && 3'(k) >= turn) begin
+        pick  <= 3'(k);
+        found = 1'b1;
       end
-    end
+    for (int k = 0; k < SPY_SOURCES; k++)
+      if (!found && spy_waiting[k]) begin
+        pick  <= 3'(k);
+        found = 1'b1;
+      end
+    pick_ready <= found && spy_dest_valid;
+
+    spy_ready <= pick_ready;
+    spy_pick  <= pick;
+    spy_take  <= spy_count[pick];
   end
 
-  // IP header checksum, a pipeline that settles during the preamble
+  // lengths and IP header checksum, a pipeline that settles during the preamble
   logic [15:0] total_length;
+  logic [15:0] udp_length;
   logic [17:0] ip_part [3];
   logic [19:0] ip_sum;
   logic [16:0] ip_fold;
   logic [15:0] ip_check;
 
-  assign total_length = 16'd28 + 16'(payload_length);
-
   always_ff @(posedge clk) begin
+    total_length <= 16'd28 + 16'(payload_length);
+    udp_length   <= 16'd8 + 16'(payload_length);
     ip_part[0] <= 18'h4500 + 18'(total_length) + 18'(ip_id);
     ip_part[1] <= 18'h8011 + 18'(ip_addr[31:16]) + 18'(ip_addr[15:0]);
     ip_part[2] <= 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
@@ -122,54 +142,145 @@ module eth_tx_mac import trkfit_pkg::*; #(
     ip_check   <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
   end
 
-  always_comb begin
-    if (job == JOB_ARP)
-      header = {dst_mac, MAC_ADDR, 16'h0806,
-                16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                MAC_ADDR, ip_addr, dst_mac, dst_ip};
-    else
-      header = {dst_mac, MAC_ADDR, 16'h0800,
-                8'h45, 8'h00, total_length, ip_id, 16'h4000, 8'd64, 8'd17, ip_check,
-                ip_addr, dst_ip,
-                src_port, dst_port, 16'd8 + 16'(payload_length), 16'h0000};
-    spy_header = {SPY_MAGIC, 5'd0, source, 8'd0, spy_seq, spy_first, 7'd0, spy_words};
-  end
+  assign spy_header = {SPY_MAGIC, 5'd0, source, 8'd0, spy_seq, spy_first, 7'd0, spy_words};
 
   // Byte n of a big-endian vector, as an AND-OR over constant slices rather than a shifter
-  function automatic logic [7:0] pick_byte(logic [335:0] v, logic [5:0] n);
+  function automatic logic [7:0] pick_byte(logic [95:0] v, logic [3:0] n);
     logic [7:0] b;
     b = '0;
-    for (int i = 0; i < 42; i++)
-      b |= v[8*(41 - i) +: 8] & {8{n == 6'(i)}};
+    for (int i = 0; i < 12; i++)
+      b |= v[8*(11 - i) +: 8] & {8{n == 4'(i)}};
     return b;
+  endfunction
+
+  // Header bytes. Every byte is either a constant or one of the field bytes below.
+  logic [7:0] field [26];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++)
+      field[i] = dst_mac[8*(5 - i) +: 8];
+    for (int i = 0; i < 4; i++) begin
+      field[6 + i]  = ip_addr[8*(3 - i) +: 8];
+      field[10 + i] = dst_ip[8*(3 - i) +: 8];
+    end
+    {field[14], field[15]} = total_length;
+    {field[16], field[17]} = ip_id;
+    {field[18], field[19]} = ip_check;
+    {field[20], field[21]} = src_port;
+    {field[22], field[23]} = dst_port;
+    {field[24], field[25]} = udp_length;
+  end
+
+  localparam logic [4:0] F_DST_MAC = 5'd0;
+  localparam logic [4:0] F_IP      = 5'd6;
+  localparam logic [4:0] F_DST_IP  = 5'd10;
+  localparam logic [4:0] F_TOTAL   = 5'd14;
+  localparam logic [4:0] F_ID      = 5'd16;
+  localparam logic [4:0] F_CHECK   = 5'd18;
+  localparam logic [4:0] F_PORTS   = 5'd20;
+
+  // {1, field index} or {0, constant}, one flat case so that it maps to a small ROM
+  function automatic logic [8:0] header_select(logic arp, logic [5:0] n);
+    logic [8:0] c;
+    case (n)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+        c = {4'b1000, F_DST_MAC + 5'(n)};
+      6'd6:  c = {1'b0, MAC_ADDR[47:40]};
+      6'd7:  c = {1'b0, MAC_ADDR[39:32]};
+      6'd8:  c = {1'b0, MAC_ADDR[31:24]};
+      6'd9:  c = {1'b0, MAC_ADDR[23:16]};
+      6'd10: c = {1'b0, MAC_ADDR[15:8]};
+      6'd11: c = {1'b0, MAC_ADDR[7:0]};
+      6'd12: c = 9'h008;
+      6'd13: c = arp ? 9'h006 : 9'h000;
+      6'd14: c = arp ? 9'h000 : 9'h045;
+      6'd15: c = arp ? 9'h001 : 9'h000;
+      6'd16: c = arp ? 9'h008 : {4'b1000, F_TOTAL};
+      6'd17: c = arp ? 9'h000 : {4'b1000, F_TOTAL + 5'd1};
+      6'd18: c = arp ? 9'h006 : {4'b1000, F_ID};
+      6'd19: c = arp ? 9'h004 : {4'b1000, F_ID + 5'd1};
+      6'd20: c = arp ? 9'h000 : 9'h040;
+      6'd21: c = arp ? 9'h002 : 9'h000;
+      6'd22: c = arp ? {1'b0, MAC_ADDR[47:40]} : 9'h040;
+      6'd23: c = arp ? {1'b0, MAC_ADDR[39:32]} : 9'h011;
+      6'd24: c = arp ? {1'b0, MAC_ADDR[31:24]} : {4'b1000, F_CHECK};
+      6'd25: c = arp ? {1'b0, MAC_ADDR[23:16]} : {4'b1000, F_CHECK + 5'd1};
+      6'd26: c = arp ? {1'b0, MAC_ADDR[15:8]}  : {4'b1000, F_IP};
+      6'd27: c = arp ? {1'b0, MAC_ADDR[7:0]}   : {4'b1000, F_IP + 5'd1};
+      6'd28, 6'd29:
+        c = arp ? {4'b1000, F_IP + 5'(n - 6'd28)} : {4'b1000, F_IP + 5'(n - 6'd26)};
+      6'd30, 6'd31:
+        c = arp ? {4'b1000, F_IP + 5'(n - 6'd28)} : {4'b1000, F_DST_IP + 5'(n - 6'd30)};
+      6'd32, 6'd33:
+        c = arp ? {4'b1000, F_DST_MAC + 5'(n - 6'd32)} : {4'b1000, F_DST_IP + 5'(n - 6'd30)};
+      6'd34, 6'd35, 6'd36, 6'd37:
+        c = arp ? {4'b1000, F_DST_MAC + 5'(n - 6'd32)} : {4'b1000, F_PORTS + 5'(n - 6'd34)};
+      6'd38, 6'd39:
+        c = arp ? {4'b1000, F_DST_IP + 5'(n - 6'd38)} : {4'b1000, F_PORTS + 5'(n - 6'd34)};
+      6'd40, 6'd41:
+        c = arp ? {4'b1000, F_DST_IP + 5'(n - 6'd38)} : 9'h000;
+      default: c = 9'h000;
+    endcase
+    return c;
+  endfunction
+
+  // The choice and the byte are registered in turn, so header_index runs two bytes ahead of
+  // the header, from 0 in the second last preamble cycle.
+  logic [5:0] header_index;
+  logic [8:0] header_next;
+  logic [7:0] header_byte;
+
+  always_ff @(posedge clk) begin
+    if (state == T_HEADER || (state == T_PREAMBLE && pos[2:1] == 2'b11))
+      header_index <= header_index + 1'b1;
+    else
+      header_index <= '0;
+    header_next <= header_select(job == JOB_ARP, header_index);
+    header_byte <= header_next[8] ? field[header_next[4:0]] : header_next[7:0];
+  end
+
+
+  // words that follow the first word of an item
+  function automatic logic [4:0] item_rest(logic [2:0] src, word_t w);
+    if (src == 3'd4)
+      return w[35:34] == REC_TRACK ? 5'd3 : (w[35:34] == REC_FLAGGED || w[35:34] == REC_TRAILER ? 5'd1 : 5'd0);
+    else
+      return w[35:34] == KIND_CAND ? 5'(hdr_seeds(w)) + 5'(hdr_hits(w)) : 5'd0;
   endfunction
 
   // spy payload: twelve header bytes, then five bytes a word, high nibble first
   logic [2:0]  word_byte;
   word_t       word_now;
-  word_t       word_held;
+  logic [31:0] word_held;
   logic [7:0]  spy_byte;
 
-  // The FIFO outputs come straight from block RAM, so the selected word is registered
-  // before use. A pop reaches it two cycles later, well inside the five bytes of a word.
-  always_ff @(posedge clk)
-    word_now <= spy_word[source];
+  // The FIFO outputs come straight from block RAM, so each is registered before the source
+  // mux and again after it. A pop reaches word_now four cycles later and word_rest five,
+  // just in time for the next word.
+  logic [SPY_SOURCES-1:0][35:0] word_raw;
 
-  always_comb begin
-    if (pos < 11'd12)
-      spy_byte = pick_byte({spy_header, 240'd0}, pos[5:0]);
-    else if (word_byte == 3'd0)
-      spy_byte = {4'd0, word_now[35:32]};
-    else
-      spy_byte = word_held[8*(4 - int'(word_byte)) +: 8];
+  logic [4:0] word_rest;
+
+  always_ff @(posedge clk) begin
+    word_raw  <= spy_word;
+    word_now  <= word_raw[source];
+    word_rest <= item_rest(source, word_now);
   end
 
-  function automatic logic [4:0] item_length(logic [2:0] src, word_t w);
-    if (src == 3'd4)
-      return w[35:34] == REC_TRACK ? 5'd4 : (w[35:34] == REC_FLAGGED || w[35:34] == REC_TRAILER ? 5'd2 : 5'd1);
+  // in_words is set from the thirteenth payload byte on, and word_start on the first byte of
+  // each word, both registered a cycle ahead
+  logic in_words;
+  logic word_start;
+
+  always_comb begin
+    if (!in_words)
+      spy_byte = pick_byte(spy_header, pos[3:0]);
+    else if (word_start)
+      spy_byte = {4'd0, word_now[35:32]};
     else
-      return w[35:34] == KIND_CAND ? 5'd1 + 5'(hdr_seeds(w)) + 5'(hdr_hits(w)) : 5'd1;
-  endfunction
+      spy_byte = word_held[31:24];
+  end
+
 
   // byte out
   logic [7:0] out_byte;
@@ -181,7 +292,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
     case (state)
       T_PREAMBLE: out_byte = pos == 11'd7 ? 8'hD5 : 8'h55;
       T_HEADER: begin
-        out_byte = pick_byte(header, pos[5:0]);
+        out_byte = header_byte;
         crc_on   = 1'b1;
       end
       T_PAYLOAD: begin
@@ -193,14 +304,17 @@ module eth_tx_mac import trkfit_pkg::*; #(
     endcase
   end
 
-  // the reply buffer answers two cycles after its address
-  always_comb
-    if (state == T_PAYLOAD)
-      reply_addr = pos + 11'd2;
+  // The reply buffer answers two cycles after its address, so the address runs two bytes
+  // ahead of the payload. It is registered to keep the buffer's address off the counters.
+  always_ff @(posedge clk)
+    if (state == T_HEADER && pos == 11'd40)
+      reply_addr <= 11'd1;
     else if (state == T_HEADER && pos == 11'd41)
-      reply_addr = 11'd1;
+      reply_addr <= 11'd2;
+    else if (state == T_PAYLOAD)
+      reply_addr <= reply_addr + 1'b1;
     else
-      reply_addr = 11'd0;
+      reply_addr <= '0;
 
   // Output in two stages: the byte and its kind are registered first, then the CRC is
   // taken and the FCS inserted, which keeps block RAM outputs away from the CRC logic.
@@ -240,6 +354,10 @@ module eth_tx_mac import trkfit_pkg::*; #(
 
     if (crc_on)
       frame_bytes <= frame_bytes + 1'b1;
+    frame_long <= frame_bytes >= 11'(MIN_FRAME - 1) || (crc_on && frame_bytes == 11'(MIN_FRAME - 2));
+    in_words   <= state == T_PAYLOAD && (in_words || pos == 11'd11);
+    word_start <= state == T_PAYLOAD && job == JOB_SPY && pos != payload_last &&
+                  (in_words ? word_byte == 3'd4 : pos == 11'd11);
 
     if (rst) begin
       state <= T_IDLE;
@@ -275,20 +393,22 @@ module eth_tx_mac import trkfit_pkg::*; #(
             source         <= spy_pick;
             spy_words      <= spy_take;
             payload_length <= 11'd12 + {spy_take, 2'b00} + 11'(spy_take);
-            spy_seq        <= seq[spy_pick];
-            spy_first      <= 16'(item_left[spy_pick]);
             turn           <= spy_pick == 3'(SPY_SOURCES - 1) ? 3'd0 : spy_pick + 1'b1;
             state          <= T_PREAMBLE;
           end
         end
 
-        T_PREAMBLE:
+        T_PREAMBLE: begin
+          spy_seq      <= seq_now;
+          spy_first    <= 16'(item_now);
+          payload_last <= payload_length - 1'b1;
           if (pos == 11'd7) begin
             pos   <= '0;
             state <= T_HEADER;
-            if (job == JOB_SPY && 16'(spy_words) <= spy_first)
+            if (job == JOB_SPY && spy_words <= 9'(spy_first))
               spy_first <= 16'hFFFF;
           end
+        end
 
         T_HEADER:
           if (pos == 11'd41) begin
@@ -296,29 +416,25 @@ module eth_tx_mac import trkfit_pkg::*; #(
             word_byte <= '0;
             if (job != JOB_ARP && payload_length != 0)
               state <= T_PAYLOAD;
-            else if (frame_bytes >= 11'(MIN_FRAME - 1))
+            else if (frame_long)
               state <= T_FCS;
             else
               state <= T_PAD;
           end
 
         T_PAYLOAD: begin
-          if (job == JOB_SPY && pos >= 11'd12) begin
+          if (job == JOB_SPY && in_words) begin
             word_byte <= word_byte == 3'd4 ? 3'd0 : word_byte + 1'b1;
-            if (word_byte == 3'd0) begin
-              word_held <= word_now;
-              spy_pop[source] <= 1'b1;
-              for (int k = 0; k < SPY_SOURCES; k++)
-                if (3'(k) == source) begin
-                  seq[k]       <= seq[k] + 1'b1;
-                  item_left[k] <= item_left[k] == 0 ? item_length(source, word_now) - 1'b1
-                                                    : item_left[k] - 1'b1;
-                end
-            end
+            word_held <= {word_held[23:0], 8'd0};
           end
-          if (pos == payload_length - 1'b1) begin
+          if (word_start) begin
+            word_held        <= word_now[31:0];
+            spy_pop[source]  <= 1'b1;
+            position[source] <= {item_now == 0 ? word_rest : item_now - 1'b1, seq_now + 1'b1};
+          end
+          if (pos == payload_last) begin
             pos <= '0;
-            if (frame_bytes >= 11'(MIN_FRAME - 1))
+            if (frame_long)
               state <= T_FCS;
             else
               state <= T_PAD;
@@ -326,7 +442,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
         end
 
         T_PAD:
-          if (frame_bytes >= 11'(MIN_FRAME - 1)) begin
+          if (frame_long) begin
             pos   <= '0;
             state <= T_FCS;
           end
