@@ -337,7 +337,8 @@ Address        Name              Access  Reset        Meaning
 0x0011         RESET_PULSE       W / R   0            write 1 to reset a domain once: bits as RESET_HOLD and [6] both
                                                       Ethernet domains. Reads [6:0] pulse in progress.
 0x0012         SPY_PRESCALE      RW      0            [7:0] one candidate in N per link, [15:8] one record in N
-0x0013         COUNTER_CLEAR     W                    write [0] = 1 to clear all 32 counters
+0x0013         COUNTER_CLEAR     W                    write [0] = 1 to clear the 32 counters, FRAMES_LOST and
+                                                      TABLE_DROPS
 0x0020         CHI2_CUT          RW      144          [15:0] χ² cut per hit, LSB 1/16
 0x0021         PIVOT_FLOOR       RW      2,048        [15:0] smallest pivot accepted, LSB 2^-16
 0x0022         SHARE_FRAC        RW      8            [4:0] ghost cut, tracks share when 16 × common hits ≥
@@ -347,6 +348,8 @@ Address        Name              Access  Reset        Meaning
 0x0032         TABLE_DATA_LO     RW      0            writing [31:0] writes {TABLE_DATA_HI, value} to every table
                                                       copy at TABLE_ADDR, acknowledged once the crossing to
                                                       fit_clk has taken it
+0x0033         TABLE_DROPS       R       0            [15:0] table writes dropped under a fit_clk reset or after
+                                                      the 10.5 ms crossing timeout
 0x0040         FLASH_ADDR        RW      0            [23:8] flash page address, [7:0] read zero
 0x0041         FLASH_CMD         W / R   0            [2:0] start an operation: 1 read page, 2 program page,
                                                       3 erase the 4 KiB sector, 4 read the flash status,
@@ -359,8 +362,10 @@ Address        Name              Access  Reset        Meaning
 0x0045         FLASH_BUF         RW                   page buffer word at the pointer, flash byte 4w + k in bits
                                                       8k + 7 to 8k. Each access increments the pointer.
 0x0100-0x011F  COUNTER[0..31]    R       0            event counters, 32 bits, wrapping (table below)
+0x0120-0x0123  FRAMES_LOST[0..3] R       0            frames lost by sequence number, links 0 to 3, 32 bits
+0x0124         RESET_DISCARDS    R       0            [11:0] candidates discarded by the last fit_clk reset
 0x0140-0x0147  CLOCK_KHZ[0..7]   R       0            measured frequency in kHz over an 8 ms gate (table below)
-0xE000         IP_ADDR           RW      0xC0A80164   IP address of the image
+0xE000         IP_ADDR           RW      0xC0A80164   IP address of the image, kept across an Ethernet reset
 0xE001         MAC_HI            R       0x00000254   MAC address bits 47:32
 0xE002         MAC_LO            R       0x46000001   MAC address bits 31:0
 0xE003         PHY_RESET         RW      0            [0] hold the PHY in reset. Reads [1] PHY reset pin asserted.
@@ -435,9 +440,8 @@ progress                              read asked for in that cycle waits one cyc
                                       Which fits see the new entry is free.
 host table write against the boot     Host writes wait until the load has finished, so the host's value stays.
 load or a reload                      The register write is acknowledged only then.
-host table write while fit_clk is     May wait until fit_clk leaves reset, and the register bus waits with it,
-held in reset (†)                     so RESET_HOLD cannot be cleared meanwhile. The host must not write table
-                                      entries while RESET_HOLD[0] is set.
+host table write while fit_clk is     Dropped at once and counted in TABLE_DROPS. TABLE_ADDR does not move,
+held in reset                         and the register bus never waits on a domain in reset.
 settings write against fits in        The four settings change in one fit_clk cycle. Whether a fit in progress
 progress                              uses the old or the new values, or the old for its earlier passes, is free.
 counter read against an increment     Free. An increment in the same cycle shows in this read or the next.

@@ -332,7 +332,7 @@ control block. The following rules hold in every domain.
   A read-side reset rolls the read pointer back to the last read commit.
 * A fit_clk reset discards the candidates in flight and counts them. This is
   the one case in which a candidate gets no record. The buffer latches the
-  count (``reset_discards``), but no register reads it yet.
+  count (``reset_discards``), which the host reads in RESET_DISCARDS.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -356,7 +356,7 @@ ctrl_clk        Held only while a PLL is unlocked. The registers return to their
                 other domain is held in reset, and the tables are loaded again from flash when it
                 ends.
 eth_rx_clk,     One request resets both Ethernet domains. A frame in reception is dropped and a
-eth_tx_clk      reply in preparation is lost. The IP address returns to its default and the spy
+eth_tx_clk      reply in preparation is lost. The IP address is kept and the spy
                 stream stops until the next register request names a host. The PHY reset pin
                 and the fit path are not touched.
 ==============  ================================================================================
@@ -381,8 +381,8 @@ On loss the link is dropped and flagged, the words of its unfinished frame
 are discarded, and the receiver retrains on the idles and /A/ in front of the
 next frames by itself. While a link is not locked its throttle is not
 asserted, so the source keeps sending empty or live frames and never builds
-a backlog. Each gap in the frame sequence numbers is counted, but the number
-of frames in it is not yet readable by the host. A link
+a backlog. Each gap in the frame sequence numbers is counted, and the number
+of frames lost is readable in FRAMES_LOST. A link
 rejoins at the first event that opens after it has locked again, because the
 links expected by an event are those locked when it opens. Its candidates of
 earlier events arrive for events that have closed or do not wait for it, and
