@@ -362,7 +362,7 @@ Address        Name              Access  Reset        Meaning
 0x0045         FLASH_BUF         RW                   page buffer word at the pointer, flash byte 4w + k in bits
                                                       8k + 7 to 8k. Each access increments the pointer.
 0x0100-0x011F  COUNTER[0..31]    R       0            event counters, 32 bits, wrapping (table below)
-0x0120-0x0123  FRAMES_LOST[0..3] R       0            frames lost by sequence number, links 0 to 3, 32 bits
+0x0120-0x0123  FRAMES_LOST[n]    R       0            frames lost by sequence number, link n = 0 to 3, 32 bits
 0x0124         RESET_DISCARDS    R       0            [11:0] candidates discarded by the last fit_clk reset
 0x0140-0x0147  CLOCK_KHZ[0..7]   R       0            measured frequency in kHz over an 8 ms gate (table below)
 0xE000         IP_ADDR           RW      0xC0A80164   IP address of the image, kept across an Ethernet reset
