@@ -141,8 +141,7 @@ dropped and flagged within one frame period and relock by itself, which
 it does. It sets no relock time. Because the link rejoins only at the first
 event that opens after it has locked again, every event that opens during
 those 125 µs is closed without it and flagged. The project's unit bench
-of the receiver waits only 50 µs for the first lock and 100 µs for a
-relock, which the one-sweep training cannot meet (see Results).
+of the receiver waits up to 200 µs for the first lock and for a relock.
 
 Clock start-up and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,11 +232,33 @@ from the configuration, and a reset only rolls a working pointer back.
 The full flag is a register, set from equality compares of the write
 pointer and of a registered copy of the write pointer plus one against the
 reader's released pointer, so a write never waits on the free-count
-subtraction. With the parameter ``OUT_REG`` the RAM's own output latch is
-followed by a fabric register. The latch's clock-to-out is 4.25 ns in the
-Trellis timing data for speed 8, most of a 200 MHz cycle, so the output
-link uses this. A word is then fetched only into an empty latch, and the
-FIFO delivers at most one word every other cycle.
+subtraction.
+
+With the parameter ``OUT_REG`` the memory is built from DP16KD blocks
+placed by hand in 1,024 × 18 mode, one for every 18 bits of width, and the
+read port uses the block's output register (``REGMODE_B`` ``OUTREG``).
+A word then passes three stages: the RAM's latch, the RAM's output
+register and a fabric register that drives ``rd_data``. The latch's
+clock-to-out is 4.26 ns in the Trellis timing data for speed 8, most of a
+200 MHz cycle, against 0.70 ns from the output register, and the fabric
+register keeps the long route from the RAM column out of the reader's
+logic. Yosys never sets the output register on an inferred memory, which
+is why the blocks are instantiated. Each RAM stage takes a word only when
+it is empty, so neither RAM enable depends on ``rd_en``, and the FIFO
+delivers at most one word every other cycle. The fetch decision comes from
+a register that compares the fetch pointer with the writer's visible
+count of the cycle before, which can only be behind. ``OUT_REG`` needs a
+depth of 1,024 words or less, and a deeper FIFO stops elaboration. The
+timing of ``rd_valid`` and ``rd_data`` at the port is the same in both
+forms. Only the latency from a commit to the first word differs (see
+Crossing).
+
+The DP16KD model in ``sim/prims`` carries the blackbox attribute, so
+``read_slang`` takes the same file as the cell's declaration in synthesis.
+The cell library of Yosys declares no DP16KD. The model covers the 18-bit
+and 9-bit widths, the three write modes, the output register and the
+initial contents, and it stops the simulation on any other setting. Only
+the 18-bit mode with the output register is exercised by a bench.
 
 Crossing
 ~~~~~~~~
@@ -255,7 +276,7 @@ A word committed at time t is visible to the reader after the published
 pointer has stepped past it, at most N write cycles for a commit of N
 words, plus one write cycle of Gray register, two read cycles of
 synchronizer, one read cycle to convert back to binary and one to fetch
-(two with ``OUT_REG``). For the receiver that is at most 200 cycles of
+(four with ``OUT_REG``). For the receiver that is at most 200 cycles of
 ``rx_sclk`` (1.33 µs) plus about 50 ns. Freed space reaches the writer by
 the same path in the other direction.
 
@@ -285,7 +306,8 @@ number 0. Records and event trailers from the merger enter the
 1,024-word commit FIFO in ``fit_clk``, and ``rec_end`` commits the group
 that it ends. A record is four words when its kind is ``REC_TRACK`` and two
 otherwise, and ``rec_end`` closes a record early. Beside each word a
-sideband RAM (one more EBR, 1,024 × 18) holds a record-end bit and the
+sideband RAM (one more EBR, a DP16KD with its output register, 1,024 × 18)
+holds a record-end bit and the
 record's deadline, its commit timestamp plus 400 µs in steps of eight
 ``fit_clk`` cycles, computed when the first word is written. The sideband
 is written at the FIFO's own write address and read only where the FIFO's
@@ -306,14 +328,32 @@ throttle stops data at the next frame boundary and frames keep coming at
 least every 4 µs.
 
 A sideband read takes three cycles (an address register, the RAM's latch
-and a fabric register), so during a frame the record-end bits and the
-deadline compares are fetched ahead of the words into a four-deep queue.
+and the RAM's output register), so during a frame the record-end bits and
+the deadline compares are fetched ahead of the words into a four-deep
+queue. The first word's entry is asked for in the cycle that fills /S/.
 Words are packed 36 bits at a time into symbol times. The buffer holds a
 whole number of nibbles, fewer than eight when a word is added, so a word
-lands at one of eight places. The CRC is taken over each symbol time in
-the cycle after it has been filled, in the same form as in the receiver,
-and it is always up to date for the CRC symbol time, because inside a
-frame a take never follows a fill by one cycle.
+lands at one of eight places. A symbol time is emitted only from eight
+nibbles or more, or from what is left once every word is in, so a load
+and an emit never fall in the same cycle and a word leaves at the
+earliest in the cycle after its load. The load and emit decisions come
+from registered flags kept beside the nibble count, because they select
+every bit of the buffer.
+
+The serializer takes a symbol time every two or three cycles, and the
+framer must have the next one ready by then, or an idle would go out
+inside the frame. A symbol time is filled in the cycle of the take or, at
+the latest, in the cycle after it. At the start of a frame the header is
+taken five cycles after /S/ is filled. The first word's sideband entry is
+there after four, the word is loaded in that cycle, and the first payload
+symbol time is filled together with the header's take, one cycle ahead of
+the latest allowed. In the bench every frame started this way.
+
+The CRC is taken over each symbol time in the cycle after it has been
+filled, in the same form as in the receiver. A payload symbol time filled
+in the cycle after a take can be followed by a take in the next cycle,
+before its fold, so the CRC symbol time waits for the fold and is still
+ready for the take after.
 
 The lanes encode one symbol time ahead of their gearboxes, so the read
 commit moves to the end of the frame four cycles after the second take
@@ -417,8 +457,8 @@ Port                                            Use
 ``async_fifo_commit.wr_addr``                   address the next write goes to
 ``async_fifo_commit.rd_avail``                  committed words not yet read
 ``async_fifo_commit.rd_base``                   address of the read commit point
-``async_fifo_commit`` parameter ``OUT_REG``     fabric register after the RAM's latch,
-                                                default off
+``async_fifo_commit`` parameter ``OUT_REG``     RAM output register and fabric register
+                                                after the RAM's latch, default off
 ``crc32_d32.sum``                               replaces ``crc_in`` and ``data``, and
                                                 carries the register XOR the symbol
                                                 time
@@ -434,7 +474,8 @@ Results
 Every count below comes from Yosys 0.69 with ``synth_ecp5`` and every
 frequency from nextpnr-ecp5 0.11.1. A LUT count includes the two LUTs of
 each carry cell, as nextpnr counts them. "Before" is the receiver and
-output link as first written, "after" the present files.
+output link as first written, "after" the present files. For the output
+link, "earlier" is the state before the RAM output registers were used.
 
 The receiver was placed and routed alone with ``rx_sclk`` at 200 MHz and
 ``fit_clk`` at 120 MHz, a third over 150 MHz and 90 MHz, by
@@ -455,23 +496,28 @@ EBR                             1             1             1
 Seeds 2 and 3 give 232.9 MHz and 246.2 MHz on ``fit_clk``.
 
 The output link cannot be placed alone, because its ODDRX2F cells need
-pins. We placed it in a scratch wrapper that is not part of the
-repository. It gives the link the bank 2 pins of the board's constraints
-(C18, D18, F17, H18 and K16 in LVDS, the farm throttle on D19) and runs
-PLL 2 at 4/3 of its real rates, so ``tx_eclk`` is 400 MHz, ``tx_sclk``
-200 MHz and ``fit_clk`` 133 MHz, with a register stimulus in ``fit_clk``.
+pins. It is placed in a timing wrapper (``flow/outlink/ol_wrap.sv`` and
+``ol_wrap.lpf``) that gives the link the bank 2 pins of the board's
+constraints (C18, D18, F17, H18 and K16 in LVDS, the farm throttle on D19)
+and runs PLL 2 at 4/3 of its real rates, so ``tx_eclk`` is 400 MHz,
+``tx_sclk`` 200 MHz and ``fit_clk`` 133 MHz, with a register stimulus in
+``fit_clk``. The run is ``make outlink-timing LINKS_SEED=n``, and the
+synthesis counts come from ``make links-synth``.
 
-==============================  ============  ============  ==============
-Output link (``out_link``)      Before        After         Plan or target
-==============================  ============  ============  ==============
-LUT4, synthesis                 2,172         1,654         1,000
-FF                              631           848
-EBR                             3             3             2
-``tx_sclk``, seed 1             72.5 MHz      170.4 MHz     200 MHz
-``tx_sclk``, seed 2                           170.4 MHz     200 MHz
-``tx_sclk``, seed 3                           173.5 MHz     200 MHz
-``fit_clk``, seed 1             120.5 MHz     220.8 MHz     133 MHz
-==============================  ============  ============  ==============
+==============================  ============  ============  ============  ==============
+Output link (``out_link``)      Before        Earlier       After         Plan or target
+==============================  ============  ============  ============  ==============
+LUT4, synthesis                 2,172         1,654         1,674         1,000
+FF                              631           848           831
+EBR                             3             3             3             2
+``tx_sclk``, seed 1             72.5 MHz      170.4 MHz     208.3 MHz     200 MHz
+``tx_sclk``, seed 2                           170.4 MHz     216.3 MHz     200 MHz
+``tx_sclk``, seed 3                           173.5 MHz     200.0 MHz     200 MHz
+``fit_clk``, seed 1             120.5 MHz     220.8 MHz     239.1 MHz     133 MHz
+==============================  ============  ============  ============  ==============
+
+Seeds 4 and 5 give 200.4 MHz and 211.1 MHz on ``tx_sclk``. Seed 3 passes
+with 0.04 MHz to spare, so the margin is thin.
 
 The per-unit figures below are each module synthesized alone
 (``synth_ecp5`` with that module as top), so they do not add up exactly to
@@ -487,9 +533,13 @@ Module                          Before        After
 ``link_frame``                  951           600
 ``crc32_d32``                   372           176
 ``async_fifo_commit``, 512      227           282
-``outlink_framer``              1,322         985
-``outlink_serdes``              707           465
+``outlink_framer``              1,322         923
+``outlink_serdes``              707           463
 ==============================  ============  ============
+
+The output link's FIFO alone (1,024 words with ``OUT_REG``) takes 328
+LUTs and 217 FFs, against 308 and 215 with only a fabric register after
+the latch.
 
 How the receiver closed
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,27 +589,50 @@ link it came from a 68-bit packing shift by any bit count and from the
 encoders being merged into the gearbox shifts. The plan's estimates were
 not used as a target, and both units remain well over them.
 
-What limits the output link
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the output link closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output link as first written reaches 72.5 MHz on ``tx_sclk`` in the
-wrapper, below its own 150 MHz. The paths ran from the FIFO RAM's latch
-(4.26 ns clock-to-out) through the late compare and
-the packing shift, and from the sideband RAM through the planner. We added
-a register after the FIFO's latch, fetched the sideband ahead of the
-words, moved the late flag out of the packing path, and gave the frame's
-bookkeeping registered flags. The best run, seed 3, reaches 173.5 MHz,
-15% above 150 MHz but short of the 200 MHz margin. Seeds 1 and 3 end on
-the path from the FIFO RAM to its fabric register::
+The output link as first written reached 72.5 MHz on ``tx_sclk`` in the
+wrapper, below its own 150 MHz, through the FIFO RAM's latch, the late
+compare and the packing shift. A register after the latch, the sideband
+fetched ahead of the words, the late flag out of the packing path and
+registered frame bookkeeping brought it to 170.4 MHz (seed 1), where the
+RAM's unregistered output (4.26 ns) and 1.6 ns of routing made the whole
+path.
 
-  Info:   clk-to-q  4.26  4.26 Source u_out.u_fifo.mem.0.1.DOB2
-  Info:    routing  1.60  5.87 Net u_out.u_fifo.g_out_reg.rd_raw[20]
+Both RAMs of the link (the FIFO's two blocks and the sideband) now use
+their output registers. The next paths ran from the FIFO's ``rd_valid``
+and the ``tx_sclk`` reset through the load decision and the packing buffer
+into ``sym_data``, so the load and emit decisions were made from
+registered flags and moved apart (a word leaves in the cycle after its
+load at the earliest). After that the long routes from the RAM column and
+the remaining counts and compares in front of state registers showed up
+one by one, and each got a register. Every row below is ``make
+outlink-timing`` on the working files of the moment.
 
-That path has no logic left. The RAM's output register (``REGMODE``
-``OUTREG``, 0.70 ns in the same timing data) would take about 3.5 ns off
-it, but Yosys never sets it, and a direct DP16KD instance would need a
-simulation model that the project does not have yet. Seed 2 ends on the
-``tx_sclk`` reset's fan-out at the same figure.
+==================================================  ===================  ====================================
+Change                                              ``tx_sclk`` (MHz)    Worst path after it
+==================================================  ===================  ====================================
+earlier state (seeds 1, 2, 3)                       170.4, 170.4, 173.5  RAM latch to fabric register
+RAM output registers on the FIFO and sideband       172.1, 164.7, 173.2  ``rd_valid`` into the packing buffer
+load decision from flags                            175.8 (seed 1)       reset into ``sym_data``
+load and emit apart, CRC waits for its fold         197.0, 179.5         emit flags, RAM into the buffer
+fabric register after the RAM output register       191.8, 184.7, 185.6  take into the frame clear,
+                                                                         late compare, fetch compare
+take slot, hold count and fetch compare registered  204.8, 195.5, 200.0  flags, planner address adder
+planner request and flags registered case by case   208.3, 216.3, 200.0  CRC into ``sym_data``, sideband
+                                                                         deadline compare, frame state
+==================================================  ===================  ====================================
+
+A last attempt kept the end-of-payload test (``none_left`` and at most
+eight nibbles) as a register too. It gave 165.6, 196.8 and 187.0 MHz,
+because the flag logic came out deeper (seed 1 ended on six LUT levels
+from the reset into ``pack_open``), and it was dropped.
+From the final seed 3 report::
+
+  Info: Max frequency for clock '$glbnet$tx_sclk': 200.04 MHz (PASS at 200.00 MHz)
+  Info:   clk-to-q  0.40  0.40 Source u_out.u_framer.pack_nibbles_TRELLIS_FF_Q_4.Q
+  Info:      setup  0.00  5.00 Source u_out.u_framer.state_TRELLIS_FF_Q_1.M
 
 What was run
 ~~~~~~~~~~~~
@@ -577,23 +650,26 @@ repository. It covered a clean stream with lane skew of 0.9 ns and of
 stop, a 100 µs throttle followed by a backlog at full rate, a link reset
 and a ``fit_clk`` reset in mid-traffic, and for the output link a stream of
 random groups, late records, the farm throttle, a ``tx_sclk`` reset in
-mid-frame and a ``fit_clk`` reset in mid-group. All of them passed.
+mid-frame and a ``fit_clk`` reset in mid-group. All of them passed. With
+the RAM output registers the output-link bench was run again on all five
+cases, with one more check that no symbol time is missing inside a frame.
+All cases pass, and the new check fails on a copy of the framer that asks
+for one sideband entry at a time.
 
 The deskew as first written also stepped in when all four lanes dropped
 their heads in the same cycle, which could pair the lanes wrongly until
 the next /A/. This is fixed, and neither bench had shown it.
 
-The project's unit bench of the receiver (``tb-link``) fails 8 of its 20
-checks, and fails them in the same way with the receiver as first written.
-It waits 50 µs for the first lock and 100 µs for a relock, less than one
-training sweep, and its later checks fail because the link is not yet
-locked. With those waits raised to 200 µs in a local copy, all 20 checks
-pass. The bench is left as it is, and its eight misses stand.
+The project's unit bench of the receiver (``make tb-link``) passes all 20
+checks with the present files. ``make tb-x4state`` passes with the DP16KD
+model in the image, and ``make lint-links lint-prims lint-icarus`` passes
+with the model as the cell's declaration.
 
 Not covered: the start-up sequence against the device (the models do not
 check it), the output link's hand budget (its figures are assumed), the
 DELAYF direction and tap size, any run of the real IDDRX2F word alignment,
 which the model does not reproduce, the late rule's hold of 400 µs or
-more (no bench holds that long), and the output link on the real pins of
-the whole image. The
-wrapper for the output link and the local benches are not committed.
+more (no bench holds that long), the output link on the real pins of
+the whole image, the 9-bit mode and initial contents of the DP16KD model,
+and the model's output register against the device (it follows the cell's
+parameters, not a measurement). The local benches are not committed.

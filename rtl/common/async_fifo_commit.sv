@@ -35,8 +35,6 @@ module async_fifo_commit #(
   localparam int PW = DEPTH_LOG2 + 1;
   localparam logic [PW-1:0] DEPTH = PW'(1) << DEPTH_LOG2;
 
-  logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
-
   // Published commit pointers
   logic [PW-1:0] wr_pub = '0;
   logic [PW-1:0] rd_pub = '0;
@@ -65,10 +63,6 @@ module async_fifo_commit #(
   assign wr_take = wr_en && !wr_full;
   assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
   assign wr_after = wr_take ? wr_ptr + 1'b1 : wr_ptr;
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
-  end
 
   always_ff @(posedge wr_clk) begin
     wr_stop <= full_now || (one_left && wr_take);
@@ -109,30 +103,100 @@ module async_fifo_commit #(
   assign rd_avail = wr_seen - rd_ptr;
   assign rd_base  = rd_cmt[DEPTH_LOG2-1:0];
 
-  // Output stages. With OUT_REG the RAM's own output latch is followed by a
-  // fabric register, because the latch's clock-to-out alone takes most of a
-  // 200 MHz cycle. A word is then fetched only into an empty latch, so the
-  // fetch never waits on the reader, and the FIFO delivers a word at most
-  // every other cycle.
+  // Output stages. With OUT_REG the RAM's own latch is followed by the
+  // RAM's output register and then a fabric register, because the latch's
+  // clock-to-out alone takes most of a 200 MHz cycle and the RAM sits far
+  // from the reader's logic. Yosys never sets the output register on an
+  // inferred memory, so the blocks are placed here by hand, in 1,024 x 18
+  // mode. Each RAM stage takes a word only when it is empty, so neither RAM
+  // enable waits on the reader, and the FIFO delivers a word at most every
+  // other cycle.
   logic advance;
 
   if (OUT_REG) begin : g_out_reg
-    logic [WIDTH-1:0] rd_raw;
-    logic             raw_full;
+    localparam int BLOCKS = (WIDTH + 17) / 18;
 
-    assign fetch   = (rd_fetch != wr_seen) && !raw_full;
-    assign advance = raw_full && (!out_full || rd_take);
+    logic [18*BLOCKS-1:0] wr_wide;
+    logic [18*BLOCKS-1:0] rd_wide;
+    logic [13:0]          wr_port;
+    logic [13:0]          rd_port;
+    logic                 raw_full;
+    logic                 mid_full;
+    logic                 move;
+    logic                 fetch_ram;
+    logic                 more = 1'b0;
 
-    always_ff @(posedge rd_clk) begin
-      if (fetch && !rd_rst && !rd_rollback) rd_raw <= mem[rd_fetch[DEPTH_LOG2-1:0]];
-      if (advance) rd_data <= rd_raw;
+    if (DEPTH_LOG2 > 10) begin : g_too_deep
+      $fatal(1, "async_fifo_commit: OUT_REG needs DEPTH_LOG2 of 10 or less");
+    end
+
+    // Word address on AD13..AD4, and both write byte enables on AD1..AD0
+    assign wr_wide = (18*BLOCKS)'(wr_data);
+    assign wr_port = {10'(wr_ptr[DEPTH_LOG2-1:0]), 4'b0011};
+    assign rd_port = {10'(rd_fetch[DEPTH_LOG2-1:0]), 4'b0000};
+    assign fetch     = more && !raw_full;
+    assign fetch_ram = fetch && !rd_rst && !rd_rollback;
+    assign move      = raw_full && !mid_full;
+    assign advance   = mid_full && (!out_full || rd_take);
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+      logic [17:0] din;
+      logic [17:0] dout;
+      logic [17:0] unused_port_a;
+
+      assign din = wr_wide[18*b +: 18];
+      assign rd_wide[18*b +: 18] = dout;
+
+      DP16KD #(
+        .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+        .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
+      ) u_ram (
+        .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]), .DIA13(din[13]), .DIA12(din[12]),
+        .DIA11(din[11]), .DIA10(din[10]), .DIA9(din[9]), .DIA8(din[8]), .DIA7(din[7]), .DIA6(din[6]),
+        .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]), .DIA2(din[2]), .DIA1(din[1]), .DIA0(din[0]),
+        .ADA13(wr_port[13]), .ADA12(wr_port[12]), .ADA11(wr_port[11]), .ADA10(wr_port[10]), .ADA9(wr_port[9]), .ADA8(wr_port[8]), .ADA7(wr_port[7]),
+        .ADA6(wr_port[6]), .ADA5(wr_port[5]), .ADA4(wr_port[4]), .ADA3(wr_port[3]), .ADA2(wr_port[2]), .ADA1(wr_port[1]), .ADA0(wr_port[0]),
+        .CEA(1'b1), .OCEA(1'b1), .CLKA(wr_clk), .WEA(wr_take), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .DOA17(unused_port_a[17]), .DOA16(unused_port_a[16]), .DOA15(unused_port_a[15]), .DOA14(unused_port_a[14]), .DOA13(unused_port_a[13]), .DOA12(unused_port_a[12]),
+        .DOA11(unused_port_a[11]), .DOA10(unused_port_a[10]), .DOA9(unused_port_a[9]), .DOA8(unused_port_a[8]), .DOA7(unused_port_a[7]), .DOA6(unused_port_a[6]),
+        .DOA5(unused_port_a[5]), .DOA4(unused_port_a[4]), .DOA3(unused_port_a[3]), .DOA2(unused_port_a[2]), .DOA1(unused_port_a[1]), .DOA0(unused_port_a[0]),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0),
+        .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .ADB13(rd_port[13]), .ADB12(rd_port[12]), .ADB11(rd_port[11]), .ADB10(rd_port[10]), .ADB9(rd_port[9]), .ADB8(rd_port[8]), .ADB7(rd_port[7]),
+        .ADB6(rd_port[6]), .ADB5(rd_port[5]), .ADB4(rd_port[4]), .ADB3(rd_port[3]), .ADB2(rd_port[2]), .ADB1(rd_port[1]), .ADB0(rd_port[0]),
+        .CEB(fetch_ram), .OCEB(move), .CLKB(rd_clk), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]), .DOB13(dout[13]), .DOB12(dout[12]),
+        .DOB11(dout[11]), .DOB10(dout[10]), .DOB9(dout[9]), .DOB8(dout[8]), .DOB7(dout[7]), .DOB6(dout[6]),
+        .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]), .DOB2(dout[2]), .DOB1(dout[1]), .DOB0(dout[0])
+      );
     end
 
     always_ff @(posedge rd_clk) begin
-      if (rd_rst || rd_rollback) raw_full <= 1'b0;
-      else                       raw_full <= fetch || (raw_full && !advance);
+      if (advance) rd_data <= rd_wide[WIDTH-1:0];
+
+      // more says that the word at rd_fetch is committed. It is taken
+      // against this cycle's wr_seen, which can only be behind the next one.
+      if (rd_rst || rd_rollback) more <= rd_cmt != wr_seen;
+      else if (fetch)            more <= rd_fetch + 1'b1 != wr_seen;
+      else                       more <= rd_fetch != wr_seen;
+
+      if (rd_rst || rd_rollback) begin
+        raw_full <= 1'b0;
+        mid_full <= 1'b0;
+      end else begin
+        raw_full <= fetch || (raw_full && !move);
+        mid_full <= move || (mid_full && !advance);
+      end
     end
   end else begin : g_out_direct
+    logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
     assign fetch   = (rd_fetch != wr_seen) && (!out_full || rd_take);
     assign advance = fetch;
 

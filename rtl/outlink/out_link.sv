@@ -73,7 +73,6 @@ module out_link import trkfit_pkg::*; (
   logic [9:0]  fifo_base;
   logic [9:0]  side_addr;
   logic [17:0] side_q;
-  logic [17:0] side_mem [1024];
 
   async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(10), .OUT_REG(1'b1)) u_fifo (
     .wr_clk(fit_clk), .wr_rst(fit_rst), .wr_en(take), .wr_data(rec_word),
@@ -84,12 +83,42 @@ module out_link import trkfit_pkg::*; (
   );
 
   // Written with the same address as the FIFO word, and read only where the
-  // FIFO's committed pointer already covers, so the crossing is the FIFO's own
-  always_ff @(posedge fit_clk) begin
-    if (take) side_mem[wr_addr] <= {record_last, word_deadline};
-  end
+  // FIFO's committed pointer already covers, so the crossing is the FIFO's
+  // own. The RAM's output register holds side_q, for the same reason as in
+  // the FIFO.
+  logic [17:0] side_din;
+  logic [13:0] side_wr_port;
+  logic [13:0] side_rd_port;
+  logic [17:0] unused_side_a;
 
-  always_ff @(posedge tx_sclk) side_q <= side_mem[side_addr];
+  assign side_din = {record_last, word_deadline};
+  assign side_wr_port = {wr_addr, 4'b0011};
+  assign side_rd_port = {side_addr, 4'b0000};
+
+  DP16KD #(
+    .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
+  ) u_side_ram (
+    .DIA17(side_din[17]), .DIA16(side_din[16]), .DIA15(side_din[15]), .DIA14(side_din[14]), .DIA13(side_din[13]), .DIA12(side_din[12]),
+    .DIA11(side_din[11]), .DIA10(side_din[10]), .DIA9(side_din[9]), .DIA8(side_din[8]), .DIA7(side_din[7]), .DIA6(side_din[6]),
+    .DIA5(side_din[5]), .DIA4(side_din[4]), .DIA3(side_din[3]), .DIA2(side_din[2]), .DIA1(side_din[1]), .DIA0(side_din[0]),
+    .ADA13(side_wr_port[13]), .ADA12(side_wr_port[12]), .ADA11(side_wr_port[11]), .ADA10(side_wr_port[10]), .ADA9(side_wr_port[9]), .ADA8(side_wr_port[8]), .ADA7(side_wr_port[7]),
+    .ADA6(side_wr_port[6]), .ADA5(side_wr_port[5]), .ADA4(side_wr_port[4]), .ADA3(side_wr_port[3]), .ADA2(side_wr_port[2]), .ADA1(side_wr_port[1]), .ADA0(side_wr_port[0]),
+    .CEA(1'b1), .OCEA(1'b1), .CLKA(fit_clk), .WEA(take), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .DOA17(unused_side_a[17]), .DOA16(unused_side_a[16]), .DOA15(unused_side_a[15]), .DOA14(unused_side_a[14]), .DOA13(unused_side_a[13]), .DOA12(unused_side_a[12]),
+    .DOA11(unused_side_a[11]), .DOA10(unused_side_a[10]), .DOA9(unused_side_a[9]), .DOA8(unused_side_a[8]), .DOA7(unused_side_a[7]), .DOA6(unused_side_a[6]),
+    .DOA5(unused_side_a[5]), .DOA4(unused_side_a[4]), .DOA3(unused_side_a[3]), .DOA2(unused_side_a[2]), .DOA1(unused_side_a[1]), .DOA0(unused_side_a[0]),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0),
+    .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .ADB13(side_rd_port[13]), .ADB12(side_rd_port[12]), .ADB11(side_rd_port[11]), .ADB10(side_rd_port[10]), .ADB9(side_rd_port[9]), .ADB8(side_rd_port[8]), .ADB7(side_rd_port[7]),
+    .ADB6(side_rd_port[6]), .ADB5(side_rd_port[5]), .ADB4(side_rd_port[4]), .ADB3(side_rd_port[3]), .ADB2(side_rd_port[2]), .ADB1(side_rd_port[1]), .ADB0(side_rd_port[0]),
+    .CEB(1'b1), .OCEB(1'b1), .CLKB(tx_sclk), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOB17(side_q[17]), .DOB16(side_q[16]), .DOB15(side_q[15]), .DOB14(side_q[14]), .DOB13(side_q[13]), .DOB12(side_q[12]),
+    .DOB11(side_q[11]), .DOB10(side_q[10]), .DOB9(side_q[9]), .DOB8(side_q[8]), .DOB7(side_q[7]), .DOB6(side_q[6]),
+    .DOB5(side_q[5]), .DOB4(side_q[4]), .DOB3(side_q[3]), .DOB2(side_q[2]), .DOB1(side_q[1]), .DOB0(side_q[0])
+  );
 
   always_ff @(posedge fit_clk) fifo_used <= 11'd1024 - wr_free;
 

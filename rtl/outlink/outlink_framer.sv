@@ -58,10 +58,8 @@ module outlink_framer import trkfit_pkg::*; #(
   logic [15:0] seq = '0;
 
   // CRC of the symbol times in sym_data, folded in the cycle after each is
-  // filled. A take never follows a fill by one cycle inside a frame, so the
-  // CRC symbol time always finds the register up to date. The register holds
-  // the CRC XOR the last symbol time, and one step of the seed gives
-  // 0xFFFFFFFF.
+  // filled. The register holds the CRC XOR the last symbol time, and one
+  // step of the seed gives 0xFFFFFFFF.
   localparam logic [31:0] CRC_SEED = 32'h9226F562;
 
   logic [31:0] crc_sum;
@@ -77,18 +75,17 @@ module outlink_framer import trkfit_pkg::*; #(
 
   assign filling = !sym_ready || sym_take;
 
-  // Sideband reads take three cycles: the address register, the RAM's own
-  // latch and side_data here
+  // Sideband reads take three cycles: the address register here, and the
+  // RAM's latch and output register
   logic [17:0] side_data;
   logic        plan_ask;
   logic [7:0]  plan_offset;
   logic        side_ask;
   logic [7:0]  side_asked;
 
-  always_ff @(posedge clk) begin
-    side_addr <= fifo_base + 10'(plan_ask ? plan_offset : side_asked);
-    side_data <= side_q;
-  end
+  always_ff @(posedge clk) side_addr <= fifo_base + 10'(plan_ask ? plan_offset : side_asked);
+
+  assign side_data = side_q;
 
   // Committed words not yet read, two cycles old, in full and capped at a
   // frame. They only grow while nothing is read, so an old count is safe.
@@ -108,6 +105,7 @@ module outlink_framer import trkfit_pkg::*; #(
   logic [7:0]  plan_avail;
   logic [2:0]  plan_step;
   logic [7:0]  plan_words;
+  logic        plan_any;
   logic [7:0]  plan_best;
   logic        planning;
   logic [2:0]  plan_pending;
@@ -117,9 +115,12 @@ module outlink_framer import trkfit_pkg::*; #(
   // from the read commit point
   assign planning = (state == S_IDLE || state == S_ALIGN) && !term_pending && !term_encoded &&
                     commit_delay == '0;
-  assign plan_ask = (plan_state == L_ASK) && plan_step != 3'd4 && 8'(plan_step) != plan_avail;
 
+  // plan_ask is high in L_ASK while plan_step is below 4 and below
+  // plan_avail. It is kept as a register because it steers the sideband
+  // address adder.
   always_ff @(posedge clk) begin
+    plan_ask <= 1'b0;
     plan_pending <= {plan_pending[1:0], plan_ask};
     plan_count[0] <= plan_offset + 1'b1;
     plan_count[1] <= plan_count[0];
@@ -133,11 +134,13 @@ module outlink_framer import trkfit_pkg::*; #(
         plan_step <= '0;
         plan_best <= '0;
         plan_state <= L_ASK;
+        plan_ask <= avail_frame != 0;
       end
       L_ASK: begin
         if (plan_ask) begin
           plan_step <= plan_step + 1'b1;
           plan_offset <= plan_offset - 1'b1;
+          plan_ask <= plan_step != 3'd3 && 8'(plan_step + 1'b1) != plan_avail;
         end else begin
           plan_state <= L_WAIT;
         end
@@ -145,29 +148,46 @@ module outlink_framer import trkfit_pkg::*; #(
       default: begin
         if (plan_pending == 0) begin
           plan_words <= plan_best;
+          plan_any <= plan_best != 0;
           plan_state <= L_SNAP;
         end
       end
     endcase
     if (rst || !planning) begin
       plan_state <= L_SNAP;
+      plan_ask <= 1'b0;
       plan_pending <= '0;
     end
-    if (rst || (state == S_START && filling)) plan_words <= '0;
+    if (rst || (state == S_START && filling)) begin
+      plan_words <= '0;
+      plan_any <= 1'b0;
+    end
   end
 
   // Payload sideband, asked for ahead of the words into a queue of
   // {record end, overdue}. The deadline compare is made on the way in.
+  logic [7:0]  start_words;
+  logic        start_any;
   logic [2:0]  side_pending;
   logic [1:0]  side_queue [4];
   logic [2:0]  side_count;
+  logic        side_any;
   logic        side_pop;
   logic        overdue;
+
+  assign start_words = throttle ? 8'd0 : plan_words;
+  assign start_any = plan_any && !throttle;
 
   // A deadline counts as passed while now is up to 2^16 steps (5.8 ms)
   // beyond it. A longer wait is caught by the hold rule below.
   assign overdue = (now_coarse - side_data[16:0]) < 17'h10000;
-  assign side_ask = (state == S_HEADER || state == S_PAYLOAD) && side_asked != frame_words &&
+
+  // The first word's sideband is asked for as /S/ is filled, one cycle
+  // before the header state, which gives the first payload symbol time a
+  // cycle to spare. The queue is therefore cleared in the idle state rather
+  // than at /S/.
+  assign side_ask = ((state == S_START && filling && start_any) ||
+                     ((state == S_HEADER || state == S_PAYLOAD) && side_asked != frame_words)) &&
                     !plan_ask &&
                     side_count + 3'(side_pending[0]) + 3'(side_pending[1]) + 3'(side_pending[2]) < 3'd4;
 
@@ -181,83 +201,111 @@ module outlink_framer import trkfit_pkg::*; #(
       side_queue[count[1:0]] <= {side_data[17], overdue};
       count = count + 1'b1;
     end
-    side_count <= count;
     side_pending <= {side_pending[1:0], side_ask};
     if (side_ask) side_asked <= side_asked + 1'b1;
 
-    if (rst || (state == S_START && filling)) begin
+    if (rst || state == S_IDLE) begin
       side_asked <= '0;
-      side_count <= '0;
       side_pending <= '0;
+      count = '0;
     end
+    side_count <= count;
+    side_any <= count != 0;
   end
 
   // Payload words
-  logic [7:0]  start_words;
   logic [7:0]  words_left;
   logic        none_left;
   logic        one_left;
   logic [63:0] pack_buf;
   logic [4:0]  pack_nibbles;
+  logic        pack_open;
+  logic        pack_flush;
   logic        prev_end;
   logic        load;
   logic        emit;
   logic        late;
-  logic        all_loaded;
   logic [63:0] joined;
   logic [63:0] late_mask;
   logic [10:0] hold_left = '0;
+  logic        hold_any = 1'b0;
 
-  assign late = prev_end && (side_queue[0][0] || hold_left != 0);
-  assign start_words = throttle ? 8'd0 : plan_words;
-  assign load = (state == S_HEADER || state == S_PAYLOAD) && !none_left &&
-                pack_nibbles < 5'd8 && fifo_valid && side_count != 0;
+  assign late = prev_end && (side_queue[0][0] || hold_any);
+
+  // Load and emit come from flags kept beside the counts, because they
+  // select every bit of the packing buffer. A word is loaded only into a
+  // buffer of fewer than eight nibbles and a symbol time is emitted only
+  // from eight or more, so the two never meet and a word leaves at the
+  // earliest in the cycle after its load. none_left is low only in the
+  // header and payload states.
+  assign load = pack_open && side_any && fifo_valid;
   assign fifo_read = load;
   assign side_pop = load;
 
-  // The buffer holds whole nibbles, fewer than eight when a word is added,
-  // so a word lands at one of eight places
-  assign joined = (load ? (pack_buf | (64'(fifo_data) << {pack_nibbles[2:0], 2'b00})) : pack_buf) | late_mask;
-  assign all_loaded = none_left || (one_left && load);
-  assign emit = (state == S_PAYLOAD) && filling && (pack_nibbles >= 5'd8 || load || all_loaded);
+  assign joined = pack_buf | late_mask;
+  assign emit = (state == S_PAYLOAD) && filling && pack_flush;
   assign payload = (state == S_HEADER) ? {frame_words, seq, 8'h00} : joined[31:0];
 
-  // Packing buffer. The late flag of a word is ORed in one cycle after the
-  // word, at its place in the buffer, which keeps the deadline compare out of
-  // the packing path; bit 33 of a word never leaves in its own cycle.
+  // Packing buffer. It holds whole nibbles, fewer than eight when a word is
+  // added, so a word lands at one of eight places. The late flag of a word
+  // is ORed in one cycle after the word, at its place in the buffer, which
+  // keeps the deadline compare out of the packing path.
   always_ff @(posedge clk) begin
+    logic [4:0] nibbles;
+    logic       none;
+
+    nibbles = pack_nibbles;
+    none = none_left;
     late_record <= 1'b0;
     late_mask <= '0;
     if (load) begin
       words_left <= words_left - 1'b1;
-      none_left <= one_left;
+      none = one_left;
       one_left <= (words_left == 8'd2);
       prev_end <= side_queue[0][1];
       late_record <= late;
-      if (late) late_mask <= (64'(1) << (6'(pack_nibbles[2:0]) * 6'd4 + 6'(28 + FLAG_LATE))) >> (emit ? 32 : 0);
-    end
-    if (emit) begin
+      if (late) late_mask <= 64'(1) << (6'(pack_nibbles[2:0]) * 6'd4 + 6'(28 + FLAG_LATE));
+      pack_buf <= joined | (64'(fifo_data) << {pack_nibbles[2:0], 2'b00});
+      nibbles = pack_nibbles + 5'd9;
+    end else if (emit) begin
       pack_buf <= joined >> 32;
-      if (load)                       pack_nibbles <= pack_nibbles + 5'd1;
-      else if (pack_nibbles >= 5'd8)  pack_nibbles <= pack_nibbles - 5'd8;
-      else                            pack_nibbles <= '0;
+      nibbles = (pack_nibbles >= 5'd8) ? pack_nibbles - 5'd8 : '0;
     end else begin
       pack_buf <= joined;
-      if (load) pack_nibbles <= pack_nibbles + 5'd9;
     end
     if (state == S_START && filling) begin
       words_left <= start_words;
-      none_left <= (start_words == 0);
+      none = !start_any;
       one_left <= (start_words == 8'd1);
       prev_end <= 1'b1;
       pack_buf <= '0;
-      pack_nibbles <= '0;
+      nibbles = '0;
     end
     if (rst) begin
-      none_left <= 1'b1;
+      none = 1'b1;
       one_left <= 1'b0;
-      pack_nibbles <= '0;
+      nibbles = '0;
       late_record <= 1'b0;
+    end
+    pack_nibbles <= nibbles;
+    none_left <= none;
+
+    // pack_open and pack_flush become !none_left && pack_nibbles < 8 and
+    // none_left || pack_nibbles >= 8, taken case by case so that no count
+    // lies in front of them. A load leaves nine nibbles or more, and an
+    // emit leaves fewer than eight unless sixteen were held.
+    if (rst) begin
+      pack_open <= 1'b0;
+      pack_flush <= 1'b1;
+    end else if (state == S_START && filling) begin
+      pack_open <= start_any;
+      pack_flush <= !start_any;
+    end else if (emit) begin
+      pack_open <= !none_left && !pack_nibbles[4];
+      pack_flush <= none_left || pack_nibbles[4];
+    end else if (load) begin
+      pack_open <= 1'b0;
+      pack_flush <= 1'b1;
     end
   end
 
@@ -273,8 +321,14 @@ module outlink_framer import trkfit_pkg::*; #(
     end else begin
       hold_count <= '0;
     end
-    if (load && hold_left != 0) hold_left <= hold_left - 1'b1;
-    if (!throttle && !rst && hold_count == 16'(HOLD_LIMIT)) hold_left <= avail_all;
+    if (load && hold_any) begin
+      hold_left <= hold_left - 1'b1;
+      hold_any <= hold_left != 11'd1;
+    end
+    if (!throttle && !rst && hold_count == 16'(HOLD_LIMIT)) begin
+      hold_left <= avail_all;
+      hold_any <= avail_all != 0;
+    end
   end
 
   // Symbol times
@@ -324,11 +378,16 @@ module outlink_framer import trkfit_pkg::*; #(
             if (none_left && pack_nibbles <= 5'd8) state <= S_CRC;
           end
         end
+        // A payload symbol time filled one cycle after a take can be
+        // followed by a take in the next cycle, before its CRC fold, so the
+        // CRC waits for the fold and is still ready for the take after.
         S_CRC: begin
-          sym_data <= ~crc;
-          sym_k <= 4'h0;
-          sym_ready <= 1'b1;
-          state <= S_END;
+          if (!crc_fold) begin
+            sym_data <= ~crc;
+            sym_k <= 4'h0;
+            sym_ready <= 1'b1;
+            state <= S_END;
+          end
         end
         default: begin
           sym_data <= {4{K29_7}};

@@ -35,29 +35,35 @@ module outlink_serdes #(
   // Gearbox, the same phase on every lane; a code is loaded at bit 0 or 2
   logic [13:0] lane_buf [4];
   logic [3:0]  gear_count;
+  logic        gear_load;
   logic [3:0]  nibble [4];
 
-  assign sym_take = (gear_count < 4'd4) && !tx_rst;
+  // gear_load is gear_count < 4, kept as a register because sym_take
+  // reaches most of the framer
+  assign sym_take = gear_load && !tx_rst;
 
   always_ff @(posedge tx_sclk) begin
     for (int n = 0; n < 4; n++) begin
       logic [13:0] joined;
       joined = lane_buf[n];
-      if (gear_count < 4'd4) begin
+      if (gear_load) begin
         joined = joined | (14'(code[n]) << {gear_count[1], 1'b0});
         code[n] <= code_next[n];
       end
       nibble[n] <= joined[3:0];
       lane_buf[n] <= joined >> 4;
     end
-    if (gear_count < 4'd4) begin
+    if (gear_load) begin
       gear_count <= gear_count + 4'd6;
+      gear_load <= 1'b0;
       disparity <= disparity_next;
     end else begin
       gear_count <= gear_count - 4'd4;
+      gear_load <= gear_count < 4'd8;
     end
     if (tx_rst) begin
       gear_count <= '0;
+      gear_load <= 1'b1;
       disparity <= '1;
       for (int n = 0; n < 4; n++) begin
         code[n] <= IDLE_CODE;
