@@ -1,0 +1,702 @@
+// Lean fit engine: six contexts sharing a layer unit and a solve lane
+//
+// A candidate is written into an idle context as it arrives, and its context
+// then moves from step to step: table read, prediction and hit choice,
+// accumulation, solve, residuals and the worst hit, then a drop or a swap
+// and another pass, and finally the record. Per-layer work runs in the layer
+// unit one context at a time, the solve runs in the solve lane with all
+// contexts interleaved, and the leverage weights of a pass are formed while
+// its solve runs.
+module fit_engine import trkfit_pkg::*; (
+  input  logic        clk,               // fit_clk
+  input  logic        rst,               // synchronous
+
+  // dispatch bus
+  output logic        free,              // a whole candidate can be taken now
+  input  beat_t       disp_data,
+  input  tstamp_t     disp_tstamp,
+  input  logic        disp_first,
+  input  logic        disp_valid,
+
+  // field table, read latency two cycles after an accepted request
+  output logic        tbl_rd_en,
+  output logic [10:0] tbl_rd_addr,
+  input  logic        tbl_rd_wait,       // request not accepted this cycle, hold it
+  input  logic [35:0] tbl_rd_data,
+  input  logic        tbl_rd_valid,
+
+  // fit cut and floor, from registers
+  input  logic [15:0] chi2_cut,          // per-hit contribution, LSB 1/16
+  input  logic [15:0] pivot_floor,
+
+  // result messages, five beats
+  output beat_t       res_data,
+  output logic        res_valid,
+  output logic        res_last,
+  input  logic        res_ready,
+
+  output logic [2:0]  contexts_busy
+);
+
+  localparam int NCTX  = 6;
+  localparam int NSLOT = 3;
+
+  localparam logic [2:0] T_SEED = 3'd0, T_PRED = 3'd1, T_ACC = 3'd2, T_RES = 3'd3, T_POST = 3'd4, T_OUT = 3'd5,
+                         T_ID = 3'd6;
+
+  typedef enum logic [3:0] {
+    S_IDLE, S_LOAD, S_TABLE, S_PRED_WAIT, S_PRED, S_ACC_WAIT, S_ACC, S_SOLVE,
+    S_RES_WAIT, S_RES, S_OUT_WAIT, S_OUT, S_SEND
+  } state_t;
+
+  localparam logic [1:0] END_FIT = 2'd0, END_CHI2 = 2'd1, END_FEW = 2'd2, END_PIVOT = 2'd3;
+
+  // Context state
+  state_t      state    [NCTX];
+  logic [3:0]  hits     [NCTX];
+  logic [10:0] region   [NCTX];
+  logic [11:0] kept     [NCTX];
+  logic [11:0] dropped  [NCTX];
+  logic [11:0] swapped  [NCTX];
+  logic [1:0]  pass     [NCTX];
+  logic [1:0]  outcome  [NCTX];
+  logic [11:0] chi2     [NCTX];
+  logic        multi    [NCTX];
+  logic [NCTX-1:0] lev_pending, lev_ready;
+
+  function automatic logic [3:0] count_ones(input logic [11:0] v);
+    logic [3:0] n;
+    n = '0;
+    for (int i = 0; i < 12; i++)
+      n = n + 4'(v[i]);
+    return n;
+  endfunction
+
+  function automatic logic [3:0] slot_count(input logic [3:0] n);
+    return n > 4'd12 ? 4'd12 : n;
+  endfunction
+
+  // Intake
+  logic [NCTX-1:0] idle;
+  logic [2:0]      alloc_ctx;
+  logic [2:0]      idle_count;
+  logic            free_q;
+  logic            loading;
+  logic [2:0]      load_ctx;
+  logic [2:0]      load_beat;
+  logic            first_accept, beat_accept;
+  logic [2:0]      write_ctx, write_beat;
+  logic [17:0]     load_tx;
+
+  always_comb begin
+    alloc_ctx  = '0;
+    idle_count = '0;
+    for (int c = NCTX - 1; c >= 0; c--) begin
+      idle[c] = state[c] == S_IDLE;
+      if (idle[c])
+        alloc_ctx = 3'(c);
+    end
+    for (int c = 0; c < NCTX; c++)
+      idle_count = idle_count + 3'(idle[c]);
+  end
+
+  assign first_accept = disp_valid && disp_first && free_q && !loading;
+  assign beat_accept  = first_accept || (disp_valid && loading && !disp_first);
+  assign write_ctx    = first_accept ? alloc_ctx : load_ctx;
+  assign write_beat   = first_accept ? 3'd0 : load_beat;
+
+  // Registered outputs are also held low by rst itself, so that nothing is
+  // offered in the first cycle of a reset.
+  assign free = free_q && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading <= 1'b0;
+      free_q  <= 1'b0;
+    end else begin
+      if (first_accept) begin
+        loading   <= 1'b1;
+        load_ctx  <= alloc_ctx;
+        load_beat <= 3'd1;
+      end else if (beat_accept) begin
+        load_beat <= load_beat + 3'd1;
+        if (load_beat == 3'd7)
+          loading <= 1'b0;
+      end
+      free_q <= first_accept ? idle_count > 3'd1 : idle_count != 3'd0;
+    end
+    if (beat_accept && write_beat == 3'd0)
+      load_tx <= disp_data[17:0];
+  end
+
+  // Hit words, even slots in one EBR and odd slots in the other, written by
+  // the intake and read by the layer unit through the EBR output register
+  logic [35:0] hit_even [0:511];
+  logic [35:0] hit_odd  [0:511];
+  logic        hit_we;
+  logic [5:0]  hit_waddr;
+  logic [35:0] even_read, odd_read, even_b, odd_b;
+  logic [5:0]  layer_hit_addr;
+
+  assign hit_we    = beat_accept && write_beat >= 3'd2;
+  assign hit_waddr = {write_ctx, write_beat - 3'd2};
+
+  always_ff @(posedge clk) begin
+    if (hit_we) begin
+      hit_even[{3'd0, hit_waddr}] <= disp_data[71:36];
+      hit_odd[{3'd0, hit_waddr}]  <= disp_data[35:0];
+    end
+    even_read <= hit_even[{3'd0, layer_hit_addr}];
+    odd_read  <= hit_odd[{3'd0, layer_hit_addr}];
+    even_b    <= even_read;
+    odd_b     <= odd_read;
+  end
+
+  // Field-table request, one at a time
+  logic        table_busy, table_sent, table_request;
+  logic [2:0]  table_ctx;
+  logic        table_pick;
+  logic [2:0]  table_pick_ctx;
+
+  always_comb begin
+    table_pick     = 1'b0;
+    table_pick_ctx = '0;
+    for (int c = NCTX - 1; c >= 0; c--)
+      if (state[c] == S_TABLE) begin
+        table_pick     = 1'b1;
+        table_pick_ctx = 3'(c);
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_busy    <= 1'b0;
+      table_request <= 1'b0;
+    end else if (!table_busy) begin
+      if (table_pick) begin
+        table_busy  <= 1'b1;
+        table_sent  <= 1'b0;
+        table_ctx   <= table_pick_ctx;
+        table_request <= 1'b1;
+        tbl_rd_addr <= region[table_pick_ctx];
+      end
+    end else begin
+      if (table_request && !tbl_rd_wait) begin
+        table_request <= 1'b0;
+        table_sent    <= 1'b1;
+      end
+      if (table_sent && tbl_rd_valid)
+        table_busy <= 1'b0;
+    end
+  end
+
+  logic table_done;
+  assign tbl_rd_en = table_request && !rst;
+  assign table_done = table_busy && table_sent && tbl_rd_valid;
+
+  // Field-table ROM: leverage unit on port A, solve lane on port B
+  logic [9:0]  rom_addr_a, rom_addr_b;
+  logic [16:0] rom_data_a, rom_data_b;
+
+  lean_table_rom table_rom (
+    .clk, .addr_a(rom_addr_a), .data_a(rom_data_a), .addr_b(rom_addr_b), .data_b(rom_data_b)
+  );
+
+  // Unit results
+  logic        pred_done, acc_done, post_done, out_done;
+  logic [2:0]  pred_ctx, post_ctx;
+  logic [11:0] pred_layers;
+  logic        pred_multi;
+  logic        post_outlier, post_swap;
+  logic [3:0]  post_slot, post_layer;
+  logic [11:0] post_chi2;
+  logic        id_valid;
+  logic [3:0]  id_layer;
+  logic [13:0] id_value;
+  logic [19:0] out_a, out_b;
+  logic [17:0] out_c;
+  logic [15:0] out_y0, out_ty;
+  logic        base_we;
+  logic [6:0]  base_addr;
+  logic [22:0] base_data;
+  logic        delta_we;
+  logic [2:0]  delta_ctx, delta_index;
+  logic [17:0] delta_data;
+  logic        weight_we;
+  logic [6:0]  weight_addr;
+  logic [16:0] weight_data;
+  logic        solve_done, solve_pivot;
+  logic [2:0]  solve_done_ctx, solve_pivot_ctx;
+  logic        lev_busy, lev_done;
+  logic [2:0]  lev_done_ctx;
+  logic        lev_start;
+  logic [2:0]  lev_start_ctx;
+  logic        swap_we;
+  logic        post_go, post_outlier_q;
+  logic [2:0]  post_ctx_q;
+  logic [3:0]  post_layer_q, post_slot_q;
+  logic [11:0] post_chi2_q;
+  logic        post_final, post_swapped, post_few;
+  logic [11:0] post_kept;
+
+
+  // Layer unit issue
+  logic        issue_busy;
+  logic [2:0]  issue_ctx;
+  logic [2:0]  issue_kind;
+  logic [5:0]  issue_count;
+  logic [5:0]  issue_end;
+  logic [1:0]  issue_solve;
+  logic        item_valid;
+  logic [2:0]  item_ctx, item_type;
+  logic [3:0]  item_index;
+  logic [1:0]  item_solve;
+  logic        item_keep, item_first, item_last;
+  logic        out_reserved;
+  logic        builder_take, builder_release;
+  logic [2:0]  builder_ctx;
+  logic [2:0]  acc_ctx;
+
+  logic        pick_any;
+  logic [2:0]  pick_ctx;
+  logic        acc_busy, swap_busy;
+  logic [NSLOT-1:0] solve_busy;
+  logic        solve_free;
+  logic [1:0]  solve_pick;
+  logic [1:0]  ctx_solve [NCTX];
+
+  always_comb begin
+    solve_free = 1'b0;
+    solve_pick = '0;
+    for (int s = NSLOT - 1; s >= 0; s--)
+      if (!solve_busy[s]) begin
+        solve_free = 1'b1;
+        solve_pick = 2'(s);
+      end
+  end
+
+  // Requests are registered and then served in rotation from the context
+  // after the last one served, so a context that keeps asking cannot starve
+  // the others.
+  logic [NCTX-1:0] wants, wants_q, above;
+  logic [2:0]      last_served;
+
+  always_comb
+    for (int c = 0; c < NCTX; c++)
+      wants[c] = state[c] == S_PRED_WAIT || (state[c] == S_ACC_WAIT && !acc_busy && solve_free) ||
+                 (state[c] == S_RES_WAIT && lev_ready[c]) || (state[c] == S_OUT_WAIT && !out_reserved);
+
+  always_ff @(posedge clk)
+    wants_q <= rst ? '0 : wants;
+
+  always_comb begin
+    for (int c = 0; c < NCTX; c++)
+      above[c] = wants_q[c] && 3'(c) > last_served;
+    pick_any = wants_q != '0 && !swap_busy;
+    pick_ctx = '0;
+    for (int c = NCTX - 1; c >= 0; c--)
+      if (above == '0 ? wants_q[c] : above[c])
+        pick_ctx = 3'(c);
+  end
+
+  // The choice is registered, checked in the next cycle and taken in the one
+  // after, if its context still waits in the same step. A waiting context
+  // changes state only when the unit takes it, and every other condition of
+  // the choice can only ease in those cycles, because only the issuer itself
+  // tightens them. Two choices are never taken back to back.
+  logic        pick_valid, pick_check, pick_go;
+  logic [2:0]  pick_reg, go_ctx;
+  state_t      pick_state, go_state;
+
+  always_ff @(posedge clk) begin
+    pick_valid <= pick_any && !rst;
+    pick_reg   <= pick_ctx;
+    pick_state <= state[pick_ctx];
+  end
+
+  assign pick_check = !issue_busy && !pick_go && pick_valid && state[pick_reg] == pick_state && !swap_busy &&
+                      (pick_state == S_PRED_WAIT || pick_state == S_ACC_WAIT || pick_state == S_RES_WAIT ||
+                       pick_state == S_OUT_WAIT);
+
+  always_ff @(posedge clk) begin
+    pick_go  <= pick_check && !rst;
+    go_ctx   <= pick_reg;
+    go_state <= pick_state;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      last_served <= 3'(NCTX - 1);
+    else if (pick_go)
+      last_served <= go_ctx;
+
+  // A prediction phase is a seed item, three gaps and the hit slots. A
+  // residual phase is twelve layers, ten gaps for the collector and the slots,
+  // or one slot when no layer has a second hit. A record phase is twelve
+  // identifiers and the record fields.
+  logic [3:0] n_slots;
+  assign n_slots = slot_count(hits[issue_ctx]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_busy   <= 1'b0;
+      item_valid   <= 1'b0;
+      out_reserved <= 1'b0;
+      solve_busy   <= '0;
+    end else begin
+      item_valid <= 1'b0;
+      if (!issue_busy) begin
+        if (pick_go) begin
+          issue_busy  <= 1'b1;
+          issue_ctx   <= go_ctx;
+          issue_count <= '0;
+          case (go_state)
+            S_PRED_WAIT: begin
+              issue_kind <= T_PRED;
+              issue_end  <= 6'd3 + 6'(slot_count(hits[go_ctx]) == 4'd0 ? 4'd1 : slot_count(hits[go_ctx]));
+            end
+            S_ACC_WAIT: begin
+              issue_kind  <= T_ACC;
+              issue_end   <= 6'd11;
+              issue_solve <= solve_pick;
+              acc_ctx     <= go_ctx;
+              solve_busy[solve_pick] <= 1'b1;
+              ctx_solve[go_ctx]    <= solve_pick;
+            end
+            S_RES_WAIT: begin
+              issue_kind <= T_RES;
+              issue_end  <= 6'd21 + 6'(slot_count(hits[go_ctx]) == 4'd0 || !multi[go_ctx]
+                                       ? 4'd1 : slot_count(hits[go_ctx]));
+            end
+            default: begin
+              issue_kind   <= T_OUT;
+              issue_end    <= 6'd12;
+              out_reserved <= 1'b1;
+              builder_ctx  <= go_ctx;
+            end
+          endcase
+        end
+      end else begin
+        issue_count <= issue_count + 6'd1;
+        if (issue_count == issue_end)
+          issue_busy <= 1'b0;
+        item_ctx   <= issue_ctx;
+        item_solve <= issue_solve;
+        item_valid <= 1'b1;
+        item_keep  <= 1'b1;
+        item_first <= 1'b0;
+        item_last  <= issue_count == issue_end;
+        case (issue_kind)
+          T_PRED: begin
+            item_type  <= issue_count == 6'd0 ? T_SEED : T_PRED;
+            item_valid <= issue_count == 6'd0 || issue_count >= 6'd4;
+            item_index <= 4'(issue_count - 6'd4);
+            item_keep  <= 4'(issue_count - 6'd4) < n_slots;
+            item_first <= issue_count == 6'd4;
+          end
+          T_ACC: begin
+            item_type  <= T_ACC;
+            item_index <= issue_count[3:0];
+            item_keep  <= kept[issue_ctx][issue_count[3:0]];
+            item_first <= issue_count == 6'd0;
+          end
+          T_RES: begin
+            item_valid <= issue_count < 6'd12 || issue_count >= 6'd22;
+            if (issue_count < 6'd12) begin
+              item_type  <= T_RES;
+              item_index <= issue_count[3:0];
+              item_keep  <= kept[issue_ctx][issue_count[3:0]];
+              item_first <= issue_count == 6'd0;
+            end else begin
+              item_type  <= T_POST;
+              item_index <= 4'(issue_count - 6'd22);
+              item_keep  <= 4'(issue_count - 6'd22) < n_slots;
+              item_first <= issue_count == 6'd22;
+            end
+          end
+          default: begin
+            item_type  <= issue_count == 6'd12 ? T_OUT : T_ID;
+            item_index <= issue_count[3:0];
+            item_keep  <= kept[issue_ctx][issue_count[3:0]];
+            item_first <= issue_count == 6'd0;
+          end
+        endcase
+      end
+      if (builder_release)
+        out_reserved <= 1'b0;
+      if (solve_done)
+        solve_busy[ctx_solve[solve_done_ctx]] <= 1'b0;
+      if (solve_pivot)
+        solve_busy[ctx_solve[solve_pivot_ctx]] <= 1'b0;
+    end
+  end
+
+  lean_layer #(.NCTX(NCTX)) layer_unit (
+    .clk, .rst,
+    .in_valid(item_valid), .in_ctx(item_ctx), .in_type(item_type), .in_index(item_index),
+    .in_solve(item_solve), .in_keep(item_keep), .in_first(item_first), .in_last(item_last),
+    .chi2_cut,
+    .seed0_we(beat_accept && write_beat == 3'd0), .seed1_we(beat_accept && write_beat == 3'd1),
+    .store_ctx(write_ctx), .store_data0(write_beat == 3'd0 ? disp_data[35:0] : disp_data[71:36]),
+    .store_data1(disp_data[35:18]),
+    .k_we(table_done), .k_ctx(table_ctx), .k_data(tbl_rd_data[35:18]),
+    .hit_addr(layer_hit_addr), .hit_even_data(even_b), .hit_odd_data(odd_b),
+    .swap_we, .swap_ctx(post_ctx_q), .swap_layer(post_layer_q), .swap_slot(post_slot_q), .swap_busy,
+    .delta_we, .delta_ctx, .delta_index, .delta_data,
+    .weight_we, .weight_addr, .weight_data,
+    .base_we, .base_addr, .base_data,
+    .pred_done, .pred_ctx, .pred_layers, .pred_multi,
+    .acc_busy, .acc_done,
+    .post_done, .post_ctx, .post_outlier, .post_swap, .post_slot, .post_layer, .post_chi2,
+    .id_valid, .id_layer, .id_value,
+    .out_done, .out_a, .out_b, .out_c, .out_y0, .out_ty
+  );
+
+  lean_solve #(.NSLOT(NSLOT)) solve_lane (
+    .clk, .rst,
+    .start(acc_done), .start_slot(ctx_solve[acc_ctx]), .start_ctx(acc_ctx), .pivot_floor,
+    .base_we, .base_addr, .base_data,
+    .seed_addr(rom_addr_b), .seed_data(rom_data_b),
+    .done(solve_done), .done_ctx(solve_done_ctx), .pivot(solve_pivot), .pivot_ctx(solve_pivot_ctx),
+    .delta_we, .delta_ctx, .delta_index, .delta_data
+  );
+
+  logic [2:0] lev_last;
+
+  always_comb begin
+    lev_start     = 1'b0;
+    lev_start_ctx = '0;
+    for (int i = NCTX; i >= 1; i--) begin
+      logic [3:0] c;
+      c = 4'(lev_last) + 4'(i);
+      if (c >= 4'(NCTX))
+        c = c - 4'(NCTX);
+      if (lev_pending[c[2:0]]) begin
+        lev_start     = !lev_busy;
+        lev_start_ctx = c[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      lev_last <= 3'(NCTX - 1);
+    else if (lev_start)
+      lev_last <= lev_start_ctx;
+
+  lean_leverage leverage_unit (
+    .clk, .rst,
+    .start(lev_start), .start_ctx(lev_start_ctx), .start_mask(kept[lev_start_ctx]),
+    .busy(lev_busy), .done(lev_done), .done_ctx(lev_done_ctx),
+    .rom_addr(rom_addr_a), .rom_data(rom_data_a),
+    .weight_we, .weight_addr, .weight_data
+  );
+
+  // Context steps. Every event names its context, and each event's new
+  // values are formed once and written to that context only.
+
+  // A decision is formed in the cycle after the layer unit reports and
+  // applied in the next, which keeps the context muxes off the write paths.
+
+  always_ff @(posedge clk) begin
+    post_go        <= post_done && !rst;
+    post_ctx_q     <= post_ctx;
+    post_layer_q   <= post_layer;
+    post_slot_q    <= post_slot;
+    post_chi2_q    <= post_chi2;
+    post_outlier_q <= post_outlier;
+    post_final     <= !post_outlier || pass[post_ctx] == 2'd3;
+    post_swapped   <= post_swap && !swapped[post_ctx][post_layer];
+    post_kept      <= kept[post_ctx] & ~(12'd1 << post_layer);
+    post_few       <= count_ones(kept[post_ctx]) < 4'd7;
+  end
+
+  assign swap_we = post_go && !post_final && post_swapped;
+
+  logic        pred_go, pred_few, pred_multi_q;
+  logic [2:0]  pred_ctx_q;
+  logic [11:0] pred_layers_q;
+
+  always_ff @(posedge clk) begin
+    pred_go       <= pred_done && !rst;
+    pred_ctx_q    <= pred_ctx;
+    pred_layers_q <= pred_layers;
+    pred_multi_q  <= pred_multi;
+    pred_few      <= count_ones(pred_layers) < 4'd6;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_accept && write_beat == 3'd0) begin
+      state[write_ctx] <= S_LOAD;
+      hits[write_ctx]  <= disp_data[69:66];
+    end
+    if (beat_accept && write_beat == 3'd1)
+      region[write_ctx] <= region_index(load_tx, disp_data[53:36]);
+    if (beat_accept && write_beat == 3'd7)
+      state[write_ctx] <= S_TABLE;
+
+    if (table_done)
+      state[table_ctx] <= S_PRED_WAIT;
+
+    if (pick_go)
+      case (go_state)
+        S_PRED_WAIT: state[go_ctx] <= S_PRED;
+        S_ACC_WAIT:  state[go_ctx] <= S_ACC;
+        S_RES_WAIT:  state[go_ctx] <= S_RES;
+        default:     state[go_ctx] <= S_OUT;
+      endcase
+
+    if (pred_go) begin
+      kept[pred_ctx_q]    <= pred_layers_q;
+      dropped[pred_ctx_q] <= '0;
+      swapped[pred_ctx_q] <= '0;
+      pass[pred_ctx_q]    <= '0;
+      multi[pred_ctx_q]   <= pred_multi_q;
+      outcome[pred_ctx_q] <= END_FEW;
+      if (pred_few)
+        state[pred_ctx_q] <= S_OUT_WAIT;
+      else
+        state[pred_ctx_q] <= S_ACC_WAIT;
+    end
+
+    if (acc_done)
+      state[acc_ctx] <= S_SOLVE;
+    if (solve_done)
+      state[solve_done_ctx] <= S_RES_WAIT;
+    if (solve_pivot) begin
+      outcome[solve_pivot_ctx] <= END_PIVOT;
+      state[solve_pivot_ctx]   <= S_OUT_WAIT;
+    end
+
+    if (post_go) begin
+      pass[post_ctx_q] <= pass[post_ctx_q] + 2'd1;
+      chi2[post_ctx_q] <= post_chi2_q;
+      if (post_final) begin
+        outcome[post_ctx_q] <= post_outlier_q ? END_CHI2 : END_FIT;
+        state[post_ctx_q]   <= S_OUT_WAIT;
+      end else if (post_swapped) begin
+        swapped[post_ctx_q][post_layer_q] <= 1'b1;
+        state[post_ctx_q]               <= S_ACC_WAIT;
+      end else begin
+        kept[post_ctx_q]                <= post_kept;
+        dropped[post_ctx_q][post_layer_q] <= 1'b1;
+        outcome[post_ctx_q]             <= END_FEW;
+        if (post_few)
+          state[post_ctx_q] <= S_OUT_WAIT;
+        else
+          state[post_ctx_q] <= S_ACC_WAIT;
+      end
+    end
+
+    if (builder_take)
+      state[builder_ctx] <= S_SEND;
+    if (builder_release)
+      state[builder_ctx] <= S_IDLE;
+
+    if (rst)
+      for (int c = 0; c < NCTX; c++)
+        state[c] <= S_IDLE;
+  end
+
+  // Leverage requests: a new kept mask needs new weights before its residuals
+  logic pred_request, post_request;
+
+  assign pred_request = pred_go && !pred_few;
+  assign post_request = post_go && !post_final && !post_swapped && !post_few;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lev_pending <= '0;
+      lev_ready   <= '0;
+    end else begin
+      if (lev_start)
+        lev_pending[lev_start_ctx] <= 1'b0;
+      if (lev_done)
+        lev_ready[lev_done_ctx] <= 1'b1;
+      if (pred_request) begin
+        lev_pending[pred_ctx_q] <= 1'b1;
+        lev_ready[pred_ctx_q]   <= 1'b0;
+      end
+      if (post_request) begin
+        lev_pending[post_ctx_q] <= 1'b1;
+        lev_ready[post_ctx_q]   <= 1'b0;
+      end
+    end
+  end
+
+  // Header fields for the record, read by the result builder
+  (* ram_style = "distributed" *) logic [43:0] header_mem [0:NCTX-1];
+  logic [43:0] header_word;
+
+  always_ff @(posedge clk)
+    if (beat_accept && write_beat == 3'd0)
+      header_mem[write_ctx] <= {disp_tstamp, disp_data[53:52], disp_data[63:54], disp_data[47:36]};
+
+  assign header_word = header_mem[builder_ctx];
+
+  // Result builder
+  logic           sending;
+  logic [13:0]    ids [12];
+  logic [35:0]    w0, w1, w2, w3;
+  logic [2:0]     beat;
+  logic [19:0]    stamp;
+  logic [11:0]    layers_used;
+
+  assign builder_take = out_done;
+
+  always_ff @(posedge clk) begin
+    if (id_valid)
+      ids[id_layer] <= id_value;
+    if (rst) begin
+      sending         <= 1'b0;
+      builder_release <= 1'b0;
+    end else begin
+      builder_release <= 1'b0;
+      if (out_done) begin
+        sending     <= 1'b1;
+        beat        <= '0;
+        stamp       <= header_word[43:24];
+        layers_used <= kept[builder_ctx];
+        case (outcome[builder_ctx])
+          END_FIT: begin
+            w0 <= {REC_TRACK, 6'd0, count_ones(kept[builder_ctx]), header_word[23:0]};
+            w1 <= {out_a, out_y0};
+            w2 <= {out_b, out_ty};
+            w3 <= {out_c, 10'd0, chi2[builder_ctx] > 12'd255 ? 8'd255 : chi2[builder_ctx][7:0]};
+          end
+          default: begin
+            w0 <= {REC_FLAGGED,
+                   outcome[builder_ctx] == END_CHI2 ? 6'b000001 : outcome[builder_ctx] == END_FEW ? 6'b000010 : 6'b000100,
+                   hits[builder_ctx], header_word[23:0]};
+            w1 <= {kept[builder_ctx], dropped[builder_ctx], outcome[builder_ctx] == END_CHI2 ? chi2[builder_ctx] : 12'd0};
+            w2 <= '0;
+            w3 <= '0;
+          end
+        endcase
+      end else if (sending && res_ready) begin
+        beat <= beat + 3'd1;
+        if (beat == 3'd4) begin
+          sending         <= 1'b0;
+          builder_release <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign res_valid = sending && !rst;
+  assign res_last  = beat == 3'd4;
+
+  always_comb
+    case (beat)
+      3'd0:    res_data = {w0, w1};
+      3'd1:    res_data = {w2, w3};
+      3'd2:    res_data = {2'd0, ids[4], ids[3], ids[2], ids[1], ids[0]};
+      3'd3:    res_data = {2'd0, ids[9], ids[8], ids[7], ids[6], ids[5]};
+      default: res_data = {12'd0, stamp, layers_used, ids[11], ids[10]};
+    endcase
+
+  // Busy contexts
+  always_ff @(posedge clk)
+    contexts_busy <= 3'(NCTX) - idle_count;
+
+endmodule

@@ -1,0 +1,806 @@
+// Layer unit: every per-hit and per-layer product of the fit
+//
+// Items enter one a cycle and pass a fixed pipeline whose dataflow is chosen
+// by the item type: seed terms, hit prediction and choice, accumulation of
+// the normal equations, fit residuals with the worst hit, the swap search,
+// hit identifiers and the record fields. Collectors at the end of the
+// pipeline turn a phase of items into per-context results. A value named x_k
+// belongs to the item whose tag is in tag[k].
+module lean_layer import lean_tables_pkg::*; #(
+  parameter int NCTX = 6
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // item stream
+  input  logic        in_valid,
+  input  logic [2:0]  in_ctx,
+  input  logic [2:0]  in_type,
+  input  logic [3:0]  in_index,     // hit slot, or layer
+  input  logic [1:0]  in_solve,     // solve slot of an ACC phase
+  input  logic        in_keep,
+  input  logic        in_first,
+  input  logic        in_last,
+
+  input  logic [15:0] chi2_cut,
+
+  // seed and table stores
+  input  logic        seed0_we,
+  input  logic        seed1_we,
+  input  logic [2:0]  store_ctx,
+  input  logic [35:0] store_data0,
+  input  logic [17:0] store_data1,
+  input  logic        k_we,
+  input  logic [2:0]  k_ctx,
+  input  logic [17:0] k_data,
+
+  // hit words, read one cycle after the address
+  output logic [5:0]  hit_addr,
+  input  logic [35:0] hit_even_data,
+  input  logic [35:0] hit_odd_data,
+
+  // swapped-in slot of a layer
+  input  logic        swap_we,
+  input  logic [2:0]  swap_ctx,
+  input  logic [3:0]  swap_layer,
+  input  logic [3:0]  swap_slot,
+  output logic        swap_busy,
+
+  // corrections from the solve lane, weights from the leverage unit
+  input  logic        delta_we,
+  input  logic [2:0]  delta_ctx,
+  input  logic [2:0]  delta_index,
+  input  logic [17:0] delta_data,
+  input  logic        weight_we,
+  input  logic [6:0]  weight_addr,
+  input  logic [16:0] weight_data,
+
+  // normal equations to the solve lane
+  output logic        base_we,
+  output logic [6:0]  base_addr,
+  output logic [22:0] base_data,
+
+  // phase results
+  output logic        pred_done,
+  output logic [2:0]  pred_ctx,
+  output logic [11:0] pred_layers,
+  output logic        pred_multi,
+
+  output logic        acc_busy,
+  output logic        acc_done,
+
+  output logic        post_done,
+  output logic [2:0]  post_ctx,
+  output logic        post_outlier,
+  output logic        post_swap,
+  output logic [3:0]  post_slot,
+  output logic [3:0]  post_layer,
+  output logic [11:0] post_chi2,
+
+  output logic        id_valid,
+  output logic [3:0]  id_layer,
+  output logic [13:0] id_value,
+
+  output logic        out_done,
+  output logic [19:0] out_a,
+  output logic [19:0] out_b,
+  output logic [17:0] out_c,
+  output logic [15:0] out_y0,
+  output logic [15:0] out_ty
+);
+
+  localparam logic [2:0] T_SEED = 3'd0, T_PRED = 3'd1, T_ACC = 3'd2, T_RES = 3'd3, T_POST = 3'd4, T_OUT = 3'd5,
+                         T_ID = 3'd6;
+
+  localparam logic signed [17:0] SEC1 = 18'sd128172;
+  localparam logic signed [17:0] TAN  = 18'sd91739;
+  localparam logic signed [17:0] COT  = 18'sd93635;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] ctx;
+    logic [2:0] kind;
+    logic [3:0] index;
+    logic [1:0] solve_slot;
+    logic       keep;
+    logic       first;
+    logic       last;
+  } tag_t;
+
+  localparam int LAST_STAGE = 13;
+  tag_t tag [0:LAST_STAGE];
+  // Icarus cannot select a member of an array element, so every stage's tag
+  // also has a name of its own.
+  tag_t tag0, tag1, tag2, tag3, tag4, tag5, tag6, tag7, tag8, tag9, tag10, tag11, tag12, tag13;
+
+  assign {tag0, tag1, tag2, tag3, tag4, tag5, tag6, tag7, tag8, tag9, tag10, tag11, tag12, tag13} =
+    {tag[0], tag[1], tag[2], tag[3], tag[4], tag[5], tag[6], tag[7], tag[8], tag[9], tag[10], tag[11], tag[12], tag[13]};
+
+  always_ff @(posedge clk) begin
+    tag[0] <= '{in_valid, in_ctx, in_type, in_index, in_solve, in_keep, in_first, in_last};
+    for (int s = 1; s <= LAST_STAGE; s++)
+      tag[s] <= tag[s-1];
+    if (rst)
+      for (int s = 0; s <= LAST_STAGE; s++)
+        tag[s] <= '0;
+  end
+
+  function automatic logic signed [17:0] sat18(input logic signed [27:0] v);
+    if (v > 28'sd131071)  return 18'sd131071;
+    if (v < -28'sd131072) return -18'sd131072;
+    return 18'(v);
+  endfunction
+
+  // Per-context stores
+  (* ram_style = "distributed" *) logic [35:0] seed0_mem  [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [53:0] seed1_mem  [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] k_mem      [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] delta0_mem [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] delta1_mem [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] delta2_mem [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] delta3_mem [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [17:0] delta4_mem [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [16:0] weight_mem [0:NCTX*16-1];
+  (* ram_style = "distributed" *) logic [21:0] slot_mem   [0:NCTX*16-1];   // {layer, r}
+  (* ram_style = "distributed" *) logic [17:0] h2_mem     [0:NCTX*16-1];
+  (* ram_style = "distributed" *) logic [3:0]  chosen_mem [0:NCTX*16-1];   // kept slot of a layer
+
+  always_ff @(posedge clk) begin
+    if (seed0_we) seed0_mem[store_ctx] <= store_data0;
+    if (seed1_we) seed1_mem[store_ctx] <= {store_data0, store_data1};
+    if (k_we)     k_mem[k_ctx]         <= k_data;
+    if (delta_we)
+      case (delta_index)
+        3'd0:    delta0_mem[delta_ctx] <= delta_data;
+        3'd1:    delta1_mem[delta_ctx] <= delta_data;
+        3'd2:    delta2_mem[delta_ctx] <= delta_data;
+        3'd3:    delta3_mem[delta_ctx] <= delta_data;
+        default: delta4_mem[delta_ctx] <= delta_data;
+      endcase
+    if (weight_we)
+      weight_mem[weight_addr] <= weight_data;
+  end
+
+  // Stage 0: context and layer stores
+  logic signed [17:0] x0_0, tx_0, y0_0, ty_0, c_0, k_0;
+  logic signed [17:0] da_0, db_0, dc_0, dy_0, dt_0;
+  logic [16:0]        w_0;
+  logic signed [17:0] h2_0;
+
+  always_ff @(posedge clk) begin
+    {x0_0, tx_0} <= seed0_mem[in_ctx];
+    {y0_0, ty_0, c_0} <= seed1_mem[in_ctx];
+    k_0  <= k_mem[in_ctx];
+    da_0 <= delta0_mem[in_ctx];
+    db_0 <= delta1_mem[in_ctx];
+    dc_0 <= delta2_mem[in_ctx];
+    dy_0 <= delta3_mem[in_ctx];
+    dt_0 <= delta4_mem[in_ctx];
+    w_0  <= weight_mem[{in_ctx, in_index}];
+    h2_0 <= h2_mem[{in_ctx, in_index}];
+  end
+
+  // Stage 1: the slot of the item, its slot word and its hit word
+  logic [3:0]         slot_0;
+  logic [21:0]        slotword_1;
+  logic [3:0]         slot_1;
+  logic               odd_1;
+  logic signed [17:0] x0_1, tx_1, y0_1, ty_1, c_1, k_1;
+  logic signed [17:0] da_1, db_1, dc_1, dy_1, dt_1;
+  logic [16:0]        w_1;
+  logic signed [17:0] h2_1;
+
+  // The item's slot is resolved in its issue cycle so that the hit-word EBR
+  // can use its output register and still deliver the word in stage 1.
+  logic [3:0] slot_in;
+
+  assign slot_in  = (in_type == T_ACC || in_type == T_RES || in_type == T_ID) ? chosen_mem[{in_ctx, in_index}] : in_index;
+  assign hit_addr = {in_ctx, slot_in[3:1]};
+
+  always_ff @(posedge clk)
+    slot_0 <= slot_in;
+
+  always_ff @(posedge clk) begin
+    slotword_1 <= slot_mem[{tag0.ctx, slot_0}];
+    slot_1     <= slot_0;
+    odd_1      <= slot_0[0];
+    {x0_1, tx_1, y0_1, ty_1, c_1, k_1} <= {x0_0, tx_0, y0_0, ty_0, c_0, k_0};
+    {da_1, db_1, dc_1, dy_1, dt_1} <= {da_0, db_0, dc_0, dy_0, dt_0};
+    w_1  <= w_0;
+    h2_1 <= h2_0;
+  end
+
+  logic [35:0] hit_1;
+  assign hit_1 = odd_1 ? hit_odd_data : hit_even_data;
+
+  // Hit identifiers for the result builder
+  always_ff @(posedge clk) begin
+    id_valid <= tag1.valid && tag1.kind == T_ID && !rst;
+    id_layer <= tag1.index;
+    id_value <= tag1.keep ? hit_1[31:18] : 14'd0;
+  end
+
+  // Stage 2: layer and measurement
+  logic [3:0]         layer_2;
+  logic signed [17:0] pos_2, r_2, h2_2;
+  logic signed [17:0] x0_2, tx_2, y0_2, ty_2, c_2, k_2;
+  logic signed [17:0] da_2, db_2, dc_2, dy_2, dt_2;
+  logic [16:0]        w_2;
+  logic [3:0]         slot_2;
+
+  always_ff @(posedge clk) begin
+    case (tag1.kind)
+      T_PRED:  layer_2 <= hit_1[35:32];
+      T_POST:  layer_2 <= slotword_1[21:18];
+      default: layer_2 <= tag1.index;
+    endcase
+    pos_2  <= hit_1[17:0];
+    r_2    <= slotword_1[17:0];
+    h2_2   <= h2_1;
+    slot_2 <= slot_1;
+    {x0_2, tx_2, y0_2, ty_2, c_2, k_2} <= {x0_1, tx_1, y0_1, ty_1, c_1, k_1};
+    {da_2, db_2, dc_2, dy_2, dt_2} <= {da_1, db_1, dc_1, dy_1, dt_1};
+    w_2 <= w_1;
+  end
+
+  // Phase registers of the seed item and of the residual collector
+  logic signed [19:0] ys0_phase;
+  logic signed [17:0] tys_phase;
+  logic signed [17:0] worst_t, worst_r;
+  logic [16:0]        worst_w;
+  logic [3:0]         worst_layer, worst_slot;
+  logic [37:0]        chi2_sum;
+
+  // Stage 3: operands of the first four products
+  layer_const_t       lc_2;
+  logic signed [17:0] a1, b1, a2, b2, a3, b3, a4, b4;
+
+  assign lc_2 = layer_const(layer_2);
+
+  always_ff @(posedge clk) begin
+    case (tag2.kind)
+      T_PRED:  begin a1 <= tx_2; b1 <= lc_2.dz; end
+      T_ACC:   begin a1 <= r_2;  b1 <= lc_2.dz; end
+      T_RES:   begin a1 <= db_2; b1 <= lc_2.dz; end
+      T_SEED:  begin a1 <= TAN;  b1 <= y0_2;    end
+      default: begin a1 <= dy_2; b1 <= COT;     end
+    endcase
+    case (tag2.kind)
+      T_PRED:  begin a2 <= pos_2;   b2 <= SEC1; end
+      T_ACC:   begin a2 <= lc_2.dz; b2 <= h2_2; end
+      T_RES:   begin a2 <= lc_2.dz; b2 <= dt_2; end
+      T_SEED:  begin a2 <= TAN;     b2 <= ty_2; end
+      default: begin a2 <= dt_2;    b2 <= COT;  end
+    endcase
+    case (tag2.kind)
+      T_PRED:  begin a3 <= tys_phase; b3 <= lc_2.dz; end
+      T_ACC:   begin a3 <= h2_2;      b3 <= h2_2;    end
+      default: begin a3 <= worst_t;   b3 <= worst_t; end
+    endcase
+    case (tag2.kind)
+      T_PRED:  begin a4 <= k_2;     b4 <= lc_2.dz3;     end
+      T_ACC:   begin a4 <= h2_2;    b4 <= r_2;          end
+      T_RES:   begin a4 <= h2_2;    b4 <= dc_2;         end
+      default: begin a4 <= worst_t; b4 <= 18'(worst_w); end
+    endcase
+  end
+
+  // Values carried past the products
+  logic [3:0]         layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11;
+  logic signed [17:0] pos_3, pos_4, pos_5, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11, h2_3, h2_4, h2_5;
+  logic signed [17:0] x0_3, x0_4, x0_5, tx_3, tx_4, tx_5, y0_3, y0_4, ty_3, ty_4;
+  logic signed [17:0] c_3, c_4, c_5, c_6, c_7, c_8;
+  logic signed [17:0] da_3, da_4, da_5, db_3, db_4, db_5, dc_3, dc_4, dc_5, dy_3, dy_4, dy_5;
+  logic [16:0]        w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10, w_11;
+  logic [3:0]         slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10, slot_11;
+  logic [1:0]         s_3, s_4, s_5;
+  logic signed [17:0] dz2_3, dz2_4, dz2_5, dz16_3, dz16_4, dz16_5;
+  logic signed [17:0] sdz16_3, sdz16_4, sdz16_5, sdz2_3, sdz2_4, sdz2_5;
+
+  always_ff @(posedge clk) begin
+    {layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11} <=
+      {layer_2, layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10};
+    {slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10, slot_11} <=
+      {slot_2, slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10};
+    {pos_3, pos_4, pos_5} <= {pos_2, pos_3, pos_4};
+    {r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11} <= {r_2, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10};
+    {h2_3, h2_4, h2_5} <= {h2_2, h2_3, h2_4};
+    {x0_3, x0_4, x0_5} <= {x0_2, x0_3, x0_4};
+    {tx_3, tx_4, tx_5} <= {tx_2, tx_3, tx_4};
+    {y0_3, y0_4} <= {y0_2, y0_3};
+    {ty_3, ty_4} <= {ty_2, ty_3};
+    {c_3, c_4, c_5, c_6, c_7, c_8} <= {c_2, c_3, c_4, c_5, c_6, c_7};
+    {da_3, da_4, da_5} <= {da_2, da_3, da_4};
+    {db_3, db_4, db_5} <= {db_2, db_3, db_4};
+    {dc_3, dc_4, dc_5} <= {dc_2, dc_3, dc_4};
+    {dy_3, dy_4, dy_5} <= {dy_2, dy_3, dy_4};
+    {w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10, w_11} <= {w_2, w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10};
+    {s_3, s_4, s_5} <= {lc_2.stereo, s_3, s_4};
+    {dz2_3, dz2_4, dz2_5} <= {lc_2.dz2, dz2_3, dz2_4};
+    {dz16_3, dz16_4, dz16_5} <= {lc_2.dz16, dz16_3, dz16_4};
+    {sdz16_3, sdz16_4, sdz16_5} <= {lc_2.sdz16, sdz16_3, sdz16_4};
+    {sdz2_3, sdz2_4, sdz2_5} <= {lc_2.sdz2, sdz2_3, sdz2_4};
+  end
+
+  // Stage 4: products
+  logic signed [35:0] p1, p2, p3, p4;
+
+  always_ff @(posedge clk) begin
+    p1 <= a1 * b1;
+    p2 <= a2 * b2;
+    p3 <= a3 * b3;
+    p4 <= a4 * b4;
+  end
+
+  // Stage 5: rounding, rnd(P, n) = (P >>> n) + P[n-1]
+  logic signed [23:0] q1;
+  logic signed [19:0] q2;
+  logic signed [35:0] q3;
+  logic signed [21:0] q4;
+  logic               half1, half2, half3, half4;
+
+  always_comb begin
+    case (tag4.kind)
+      T_PRED:  begin q1 = 24'(p1 >>> 12); half1 = p1[11]; end
+      T_SEED:  begin q1 = 24'(p1 >>> 15); half1 = p1[14]; end
+      default: begin q1 = 24'(p1 >>> 17); half1 = p1[16]; end
+    endcase
+    case (tag4.kind)
+      T_PRED:  begin q2 = 20'(p2 >>> 20); half2 = p2[19]; end
+      default: begin q2 = 20'(p2 >>> 17); half2 = p2[16]; end
+    endcase
+    case (tag4.kind)
+      T_PRED:  begin q3 = p3 >>> 15; half3 = p3[14]; end
+      T_ACC:   begin q3 = p3 >>> 16; half3 = p3[15]; end
+      default: begin q3 = p3;        half3 = 1'b0;   end
+    endcase
+    case (tag4.kind)
+      T_PRED:  begin q4 = 22'(p4 >>> 17); half4 = p4[16]; end
+      T_POST:  begin q4 = 22'(p4 >>> 14); half4 = p4[13]; end
+      default: begin q4 = 22'(p4 >>> 16); half4 = p4[15]; end
+    endcase
+  end
+
+  logic signed [23:0] rnd1_5;
+  logic signed [19:0] rnd2_5;
+  logic signed [35:0] rnd3_5;
+  logic signed [21:0] rnd4_5;
+  logic signed [37:0] y0_sum_5, ty_sum_5;
+
+  always_ff @(posedge clk) begin
+    rnd1_5 <= q1 + {23'd0, half1};
+    rnd2_5 <= q2 + {19'd0, half2};
+    rnd3_5 <= q3 + {35'd0, half3};
+    rnd4_5 <= q4 + {21'd0, half4};
+    y0_sum_5 <= 38'($signed({y0_4, 18'd0})) + 38'(p1);
+    ty_sum_5 <= 38'($signed({ty_4, 18'd0})) + 38'(p2);
+  end
+
+  always_ff @(posedge clk)
+    if (tag5.valid && tag5.kind == T_SEED) begin
+      ys0_phase <= 20'(rnd1_5);
+      tys_phase <= 18'(rnd2_5);
+    end
+
+  // Stage 5 to 7: sums before the second products, two adders a stage
+  logic signed [1:0]  s5, s6;
+  logic               stereo5, minus5, minus6;
+  logic signed [24:0] pa_6, py_6, mx_6, predict_7, measure_7;
+  logic signed [17:0] h2_6, h2_7, h2_8;
+  logic signed [25:0] ua_6, ub_6, uab_7, rho_sum;
+  logic signed [19:0] ry_6;
+  logic signed [20:0] sry_7;
+  logic signed [17:0] rho_8;
+  logic signed [24:0] predict_8, measure_8;
+
+  assign s5      = $signed(s_5);
+  assign stereo5 = s_5 != 2'd0;
+  assign minus5  = s_5 == 2'd3;
+
+  always_ff @(posedge clk) begin
+    pa_6 <= 25'($signed({x0_5, 5'd0})) + 25'(rnd1_5);
+    py_6 <= 25'(ys0_phase) + 25'(rnd3_5);
+    mx_6 <= 25'($signed({pos_5, 5'd0})) + (stereo5 ? 25'(rnd2_5) : 25'sd0);
+    h2_6 <= dz2_5 + 18'(rnd4_5);
+    ua_6 <= 26'(r_5) - 26'(da_5);
+    ub_6 <= 26'(rnd1_5) + 26'(rnd4_5);
+    ry_6 <= 20'(dy_5) + 20'(rnd2_5);
+    {s6, minus6} <= {s5, minus5};
+  end
+
+  always_ff @(posedge clk) begin
+    predict_7 <= pa_6 + (s6 != 2'sd0 ? (py_6 ^ {25{minus6}}) : 25'sd0) + 25'(s6 != 2'sd0 && minus6);
+    measure_7 <= mx_6;
+    h2_7      <= h2_6;
+    uab_7     <= ua_6 - ub_6;
+    sry_7     <= s6 == 2'sd0 ? 21'sd0 : (minus6 ? -21'(ry_6) : 21'(ry_6));
+  end
+
+  assign rho_sum = uab_7 - 26'(sry_7);
+
+  always_ff @(posedge clk) begin
+    rho_8     <= sat18(28'(rho_sum));
+    predict_8 <= predict_7;
+    measure_8 <= measure_7;
+    h2_8      <= h2_7;
+  end
+
+  always_ff @(posedge clk)
+    if (tag6.valid && tag6.kind == T_PRED && tag6.keep && layer_6 < 4'd12)
+      h2_mem[{tag6.ctx, layer_6}] <= h2_6;
+
+  // Accumulation of the normal equations at stage 5. The layer's keep bit
+  // and stereo type act as clock enables, v layers enter the s-weighted sums
+  // inverted with a carry, and the sums clear after each drain. A00, A30 and
+  // A33 are counts of kept, u and v layers.
+  // Index: 0 A10, 1 A11, 2 A20, 3 A21, 4 A22, 5 A31 (= A40), 6 A41, 7 A32,
+  // 8 A42, 9 A43, 10 A44, 11 g0 .. 15 g4.
+  logic signed [22:0] acc [16];
+  logic [3:0]         count_all, count_u, count_v;
+  logic               acc_item, acc_stereo, acc_clear;
+
+  assign acc_item   = tag5.valid && tag5.kind == T_ACC && tag5.keep;
+  assign acc_stereo = acc_item && stereo5;
+
+  function automatic logic signed [22:0] signed_add(input logic signed [22:0] a, input logic signed [22:0] v,
+                                                    input logic minus);
+    return a + (v ^ {23{minus}}) + 23'(minus);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (acc_item) begin
+      acc[0]  <= acc[0]  + 23'(dz16_5);
+      acc[1]  <= acc[1]  + 23'(dz2_5);
+      acc[2]  <= acc[2]  + 23'(h2_5);
+      acc[3]  <= acc[3]  + 23'(rnd2_5);
+      acc[4]  <= acc[4]  + 23'(rnd3_5);
+      acc[5]  <= acc[5]  + 23'(sdz16_5);
+      acc[6]  <= acc[6]  + 23'(sdz2_5);
+      acc[11] <= acc[11] + 23'(r_5);
+      acc[12] <= acc[12] + 23'(rnd1_5);
+      acc[13] <= acc[13] + 23'(rnd4_5);
+      count_all <= count_all + 4'd1;
+    end
+    if (acc_stereo) begin
+      acc[7]  <= signed_add(acc[7],  23'(h2_5),   minus5);
+      acc[8]  <= signed_add(acc[8],  23'(rnd2_5), minus5);
+      acc[9]  <= acc[9]  + 23'(dz16_5);
+      acc[10] <= acc[10] + 23'(dz2_5);
+      acc[14] <= signed_add(acc[14], 23'(r_5),    minus5);
+      acc[15] <= signed_add(acc[15], 23'(rnd1_5), minus5);
+      if (minus5)
+        count_v <= count_v + 4'd1;
+      else
+        count_u <= count_u + 4'd1;
+    end
+    if (acc_clear || rst) begin
+      for (int e = 0; e < 16; e++)
+        acc[e] <= '0;
+      {count_all, count_u, count_v} <= '0;
+    end
+  end
+
+  // Drain in the base-file order of the solve lane (A in row order, then g)
+  logic       draining;
+  logic [4:0] drain_count;
+  logic [1:0] drain_slot;
+  logic signed [22:0] drain_value;
+
+  assign acc_clear = draining && drain_count == 5'd19;
+
+  always_comb
+    case (drain_count)
+      5'd0:    drain_value = {3'd0, count_all, 16'd0};
+      5'd1:    drain_value = acc[0];
+      5'd2:    drain_value = acc[1];
+      5'd3:    drain_value = acc[2];
+      5'd4:    drain_value = acc[3];
+      5'd5:    drain_value = acc[4];
+      5'd6:    drain_value = $signed({3'd0, count_u, 16'd0}) - $signed({3'd0, count_v, 16'd0});
+      5'd7:    drain_value = acc[5];
+      5'd8:    drain_value = acc[7];
+      5'd9:    drain_value = {3'd0, count_u + count_v, 16'd0};
+      5'd10:   drain_value = acc[5];
+      5'd11:   drain_value = acc[6];
+      5'd12:   drain_value = acc[8];
+      5'd13:   drain_value = acc[9];
+      5'd14:   drain_value = acc[10];
+      5'd15:   drain_value = acc[11];
+      5'd16:   drain_value = acc[12];
+      5'd17:   drain_value = acc[13];
+      5'd18:   drain_value = acc[14];
+      default: drain_value = acc[15];
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+      acc_busy <= 1'b0;
+      acc_done <= 1'b0;
+      base_we  <= 1'b0;
+    end else begin
+      acc_done <= 1'b0;
+      base_we  <= draining;
+      if (in_valid && in_type == T_ACC && in_first)
+        acc_busy <= 1'b1;
+      if (tag5.valid && tag5.kind == T_ACC && tag5.last) begin
+        draining    <= 1'b1;
+        drain_count <= '0;
+        drain_slot  <= tag5.solve_slot;
+      end else if (draining) begin
+        drain_count <= drain_count + 5'd1;
+        if (drain_count == 5'd19) begin
+          draining <= 1'b0;
+          acc_busy <= 1'b0;
+          acc_done <= 1'b1;
+        end
+      end
+    end
+    base_addr <= {drain_slot, drain_count};
+    base_data <= drain_value;
+  end
+
+  // Stage 8 to 10: second products
+  logic signed [17:0] a5, b5, a6, b6;
+  logic signed [24:0] predict_9, measure_9, predict_10, measure_10;
+  logic signed [35:0] p5, p6;
+
+  always_ff @(posedge clk) begin
+    if (tag8.kind == T_PRED) begin
+      a5 <= c_8;
+      b5 <= h2_8;
+    end else begin
+      a5 <= rho_8;
+      b5 <= 18'(w_8);
+    end
+    a6 <= rho_8;
+    b6 <= rho_8;
+    {predict_9, measure_9} <= {predict_8, measure_8};
+    p5 <= a5 * b5;
+    p6 <= a6 * b6;
+    {predict_10, measure_10} <= {predict_9, measure_9};
+  end
+
+  // Stage 11: prediction complete, studentized residual
+  logic signed [24:0] predict_11, measure_11;
+  logic signed [17:0] t_11;
+  logic [35:0]        rho_sq_11;
+
+  always_ff @(posedge clk) begin
+    predict_11 <= predict_10 + 25'((p5 >>> 11) + $signed({1'b0, p5[10]}));
+    measure_11 <= measure_10;
+    t_11       <= sat18(28'((p5 >>> 14) + $signed({1'b0, p5[13]})));
+    rho_sq_11  <= p6;
+  end
+
+  // Residual collector at stage 12: worst |t| (lowest layer on a tie) and
+  // the sum of rho^2
+  logic signed [17:0] t_12, r_12c;
+  logic [17:0]        t_mag_12;
+  logic [35:0]        rho_sq_12;
+  logic [16:0]        w_12;
+  logic [3:0]         layer_12c, slot_12;
+  logic [17:0]        worst_mag;
+  logic               worst_any;
+  logic               res_item, res_new;
+
+  always_ff @(posedge clk) begin
+    t_12      <= t_11;
+    t_mag_12  <= t_11[17] ? 18'(-t_11) : 18'(t_11);
+    rho_sq_12 <= rho_sq_11;
+    w_12      <= w_11;
+    r_12c     <= r_11;
+    layer_12c <= layer_11;
+    slot_12   <= slot_11;
+  end
+
+  assign res_item = tag12.valid && tag12.kind == T_RES;
+  assign res_new  = tag12.keep && (tag12.first || !worst_any || t_mag_12 > worst_mag);
+
+  always_ff @(posedge clk) begin
+    if (res_item) begin
+      chi2_sum  <= (tag12.first ? 38'd0 : chi2_sum) + (tag12.keep ? 38'(rho_sq_12) : 38'd0);
+      worst_any <= (worst_any && !tag12.first) || tag12.keep;
+    end
+    if (res_item && res_new) begin
+      worst_mag   <= t_mag_12;
+      worst_t     <= t_12;
+      worst_w     <= w_12;
+      worst_r     <= r_12c;
+      worst_layer <= layer_12c;
+      worst_slot  <= slot_12;
+    end
+  end
+
+  // Stages 12 and 13: seed residual and the hit choice
+  logic signed [17:0] r_12;
+  logic [3:0]         layer_12;
+
+  always_ff @(posedge clk) begin
+    r_12     <= sat18(28'(measure_11) - 28'(predict_11));
+    layer_12 <= layer_11;
+  end
+
+  logic [17:0] r_mag_13;
+  logic [3:0]  layer_13;
+  logic        pred_item, pred_hit, pred_best;
+  logic [17:0] best_mag [12];
+  logic [11:0] seen;
+  logic        multi;
+
+  always_ff @(posedge clk) begin
+    r_mag_13 <= r_12[17] ? 18'(-r_12) : 18'(r_12);
+    layer_13 <= layer_12;
+  end
+
+  assign pred_item = tag12.valid && tag12.kind == T_PRED && tag12.keep;
+  assign pred_hit  = tag13.valid && tag13.kind == T_PRED && tag13.keep && layer_13 < 4'd12;
+  assign pred_best = pred_hit && (tag13.first || !seen[layer_13] || r_mag_13 < best_mag[layer_13]);
+
+  always_ff @(posedge clk)
+    if (pred_item)
+      slot_mem[{tag12.ctx, tag12.index}] <= {layer_12, r_12};
+
+  always_ff @(posedge clk) begin
+    if (pred_best)
+      best_mag[layer_13] <= r_mag_13;
+    if (tag13.valid && tag13.kind == T_PRED) begin
+      if (tag13.first)
+        seen <= pred_hit ? 12'(1) << layer_13 : '0;
+      else if (pred_hit)
+        seen[layer_13] <= 1'b1;
+      multi <= (tag13.first ? 1'b0 : multi) | (pred_hit && !tag13.first && seen[layer_13]);
+    end
+  end
+
+  // Chosen-slot writes, from the hit choice or from a swap
+  logic       best_write;
+  logic [2:0] best_ctx;
+  logic [3:0] best_layer, best_slot;
+  logic       swap_pending;
+  logic [2:0] pending_ctx;
+  logic [3:0] pending_layer, pending_slot;
+
+  always_ff @(posedge clk) begin
+    best_write <= pred_best && !rst;
+    best_ctx   <= tag13.ctx;
+    best_layer <= layer_13;
+    best_slot  <= tag13.index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (best_write)
+      chosen_mem[{best_ctx, best_layer}] <= best_slot;
+    else if (swap_pending)
+      chosen_mem[{pending_ctx, pending_layer}] <= pending_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      swap_pending <= 1'b0;
+    else if (swap_we)
+      swap_pending <= 1'b1;
+    else if (!best_write)
+      swap_pending <= 1'b0;
+    if (swap_we) begin
+      pending_ctx   <= swap_ctx;
+      pending_layer <= swap_layer;
+      pending_slot  <= swap_slot;
+    end
+  end
+
+  assign swap_busy = swap_pending || swap_we;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pred_done <= 1'b0;
+    else
+      pred_done <= tag13.valid && tag13.kind == T_PRED && tag13.last;
+    pred_ctx <= tag13.ctx;
+  end
+
+  assign pred_layers = seen;
+  assign pred_multi  = multi;
+
+  // Swap search and outlier test, stages 5 to 8
+  logic signed [20:0] e1_6, d_6, e_7;
+  logic [20:0]        d_mag_7, e_mag_8, d_mag_8;
+  logic [35:0]        t_sq_6, t_sq_7;
+  logic [40:0]        t_24_7;
+  logic [41:0]        t_sq_25_8;
+  logic               candidate_6, candidate_7, candidate_8;
+  logic [20:0]        nearest, near;
+  logic [3:0]         pick;
+  logic               picked, outlier, take;
+
+  always_ff @(posedge clk) begin
+    e1_6        <= 21'(r_5) - 21'(worst_r);
+    d_6         <= 21'(rnd4_5);
+    t_sq_6      <= 36'(rnd3_5);
+    candidate_6 <= tag5.keep && layer_5 == worst_layer && tag5.index != worst_slot;
+    e_7         <= e1_6 + d_6;
+    d_mag_7     <= d_6[20] ? 21'(-d_6) : 21'(d_6);
+    t_24_7      <= {2'd0, t_sq_6, 3'd0} + {1'b0, t_sq_6, 4'd0};
+    t_sq_7      <= t_sq_6;
+    candidate_7 <= candidate_6;
+    e_mag_8     <= e_7[20] ? 21'(-e_7) : 21'(e_7);
+    d_mag_8     <= d_mag_7;
+    t_sq_25_8   <= {1'b0, t_24_7} + {6'd0, t_sq_7};
+    candidate_8 <= candidate_7;
+  end
+
+  always_comb begin
+    near = tag8.first ? d_mag_8 : nearest;
+    take = candidate_8 && e_mag_8 < near;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      post_done <= 1'b0;
+    else
+      post_done <= tag8.valid && tag8.kind == T_POST && tag8.last;
+    post_ctx <= tag8.ctx;
+    if (tag8.valid && tag8.kind == T_POST) begin
+      nearest <= take ? e_mag_8 : near;
+      picked  <= take || (picked && !tag8.first);
+      if (take)
+        pick <= tag8.index;
+      outlier <= t_sq_25_8 > {10'd0, chi2_cut, 16'd0};
+    end
+  end
+
+  // chi2 = rnd(S x 25, 19), limited to 12 bits, formed in the background
+  logic [42:0] chi2_24;
+  logic [43:0] chi2_wide;
+  logic [24:0] chi2_round;
+  logic [11:0] chi2_code;
+
+  always_ff @(posedge clk) begin
+    chi2_24    <= {2'd0, chi2_sum, 3'd0} + {1'b0, chi2_sum, 4'd0};
+    chi2_wide  <= {1'b0, chi2_24} + {6'd0, chi2_sum};
+    chi2_round <= 25'((chi2_wide >> 19) + 44'(chi2_wide[18]));
+    chi2_code  <= chi2_round > 25'd4095 ? 12'd4095 : chi2_round[11:0];
+  end
+
+  assign post_outlier = outlier;
+  assign post_swap    = picked;
+  assign post_slot    = pick;
+  assign post_layer   = worst_layer;
+  assign post_chi2    = chi2_code;
+
+  // Record fields of the OUT item, stages 5 to 7
+  logic signed [20:0] a_out_6, b_out_6;
+  logic signed [18:0] c_out_6;
+  logic signed [37:0] y0_out_6, ty_out_6;
+
+  always_ff @(posedge clk) begin
+    a_out_6  <= 21'($signed({x0_5, 2'd0})) + 21'(da_5 >>> 3) + 21'(da_5[2]);
+    b_out_6  <= 21'($signed({tx_5, 2'd0})) + 21'(db_5 >>> 3) + 21'(db_5[2]);
+    c_out_6  <= 19'(c_5) + 19'(dc_5 >>> 5) + 19'(dc_5[4]);
+    y0_out_6 <= (y0_sum_5 >>> 20) + $signed({37'd0, y0_sum_5[19]});
+    ty_out_6 <= (ty_sum_5 >>> 20) + $signed({37'd0, ty_sum_5[19]});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      out_done <= 1'b0;
+    else
+      out_done <= tag6.valid && tag6.kind == T_OUT;
+    if (a_out_6 > 21'sd524287)       out_a <= 20'h7FFFF;
+    else if (a_out_6 < -21'sd524288) out_a <= 20'h80000;
+    else                         out_a <= a_out_6[19:0];
+    if (b_out_6 > 21'sd524287)       out_b <= 20'h7FFFF;
+    else if (b_out_6 < -21'sd524288) out_b <= 20'h80000;
+    else                         out_b <= b_out_6[19:0];
+    if (c_out_6 > 19'sd131071)       out_c <= 18'h1FFFF;
+    else if (c_out_6 < -19'sd131072) out_c <= 18'h20000;
+    else                         out_c <= c_out_6[17:0];
+    if (y0_out_6 > 38'sd32767)       out_y0 <= 16'h7FFF;
+    else if (y0_out_6 < -38'sd32768) out_y0 <= 16'h8000;
+    else                         out_y0 <= y0_out_6[15:0];
+    if (ty_out_6 > 38'sd32767)       out_ty <= 16'h7FFF;
+    else if (ty_out_6 < -38'sd32768) out_ty <= 16'h8000;
+    else                         out_ty <= ty_out_6[15:0];
+  end
+
+endmodule

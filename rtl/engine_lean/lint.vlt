@@ -1,0 +1,11 @@
+`verilator_config
+// The package's field functions each use only part of their word
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/trkfit_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/trkfit_pkg.sv"
+// Table bits [17:0] hold the q/p coefficient, which only the field upgrade reads
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/fit_engine.sv" -match "*tbl_rd_data*"
+// The generated file holds the table package and the ROM that uses it
+lint_off -rule DECLFILENAME -file "*rtl/engine_lean/lean_tables.sv"
+// Each pipeline stage uses only some fields of the item tag or the solve step
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'tag*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_solve.sv" -match "*'op*"
