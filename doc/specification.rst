@@ -305,10 +305,13 @@ The input links take all four dividers, because their clocks arrive from
 outside and must be divided in phase with the data they forward. The output
 link takes both its clocks from PLL 2, which runs its VCO at 600 MHz and
 gives tx_eclk at 300 MHz (divide by 2) into bank 2's edge clock and tx_sclk
-at 150 MHz (divide by 4) on the primary clock tree, both at zero phase at the
-PLL. The hand-off from tx_sclk to tx_eclk inside each ODDRX2F is not timed
-by nextpnr, so it needs a hand budget of the two trees' insertion delays
-against the cell's window. That budget is not written yet. If it cannot be
+at 150 MHz (divide by 4) on the primary clock tree. The hand-off from
+tx_sclk to tx_eclk inside each ODDRX2F is not timed by nextpnr, so it has a
+hand budget of the two trees' insertion delays against the cell's window
+(Links document, section Output link clocking). By its assumed figures
+tx_sclk arrives 1.0 ns after tx_eclk, so PLL 2 delays CLKOS by 27 phase
+steps (5.625 ns, which is 1.04 ns early modulo the tx_sclk period), leaving
+0.56 ns of margin to each edge of the window. If it cannot be
 met, the fallback is ODDRX1F lanes on a 300 MHz clock from PLL 2, fed by a
 2:1 gearbox in the fabric from tx_sclk. The fallback costs a 300 MHz fabric
 stage of five lanes and changes no pin. Which edge clock and divider each

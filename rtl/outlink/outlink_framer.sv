@@ -230,7 +230,8 @@ module outlink_framer import trkfit_pkg::*; #(
   logic [10:0] hold_left = '0;
   logic        hold_any = 1'b0;
 
-  assign late = prev_end && (side_queue[0][0] || hold_any);
+  // Bit 33 of a trailer is a link-missing bit, so a trailer is never flagged
+  assign late = prev_end && fifo_data[35:34] != REC_TRAILER && (side_queue[0][0] || hold_any);
 
   // Load and emit come from flags kept beside the counts, because they
   // select every bit of the packing buffer. A word is loaded only into a
