@@ -281,8 +281,12 @@ synchronizer, one read cycle to convert back to binary and one to fetch
 the same path in the other direction.
 
 This protocol is the one checked in the FIFO commit Murphi model. Its
-variants that must fail (a commit pointer that crosses in one jump, an
-asynchronous reset during a commit) stand for the two rules above.
+variant with an asynchronous reset during a commit must fail, and it does.
+The variant with a commit pointer that crosses in one jump passes, because
+the model's reader takes one word an edge and a mis-sampled value lasts one
+edge. We keep the one-step publication all the same, because the output
+link's frame planner reads a count of up to 200 words at once and freezes it
+at /S/, which the model does not cover.
 
 Sizes
 ~~~~~

@@ -115,7 +115,8 @@ checked by the image. They are:
 
 * the farm holds its throttle line for at most 20 µs at a time
 * a source reacts to its throttle line within one frame period (4 µs)
-* events arrive at 1 MHz on average
+* events arrive at 1 MHz on average, with six tracks an event on average and
+  at most 50 tracks an event while the rate is 6 M candidates/s
 * the track-finding boards send an event within the 100 µs skew allowance of
   each other.
 
@@ -223,7 +224,11 @@ comparison cycles only. The merger as built also spends one cycle storing
 each record and at least one walk cycle on it, so the largest event it
 sustains at 6 M/s is 50 tracks, measured in a harness against the model (the
 Candidate buffer, dispatcher and event merger document, section Rates).
-Events of 51 tracks and more at 6 M/s slow the stage.
+Events of 51 tracks and more at 6 M/s slow the stage. The event size is
+therefore an assumed figure of the input. On the model's mixed sample, whose
+events run from 1 to 200 tracks (40 records an event on average), a record
+costs about 30 walk cycles and the merger sustains about 3.0 M records/s, so
+the full-length run at 6 M/s must use events of the assumed size.
 
 Event window and skew allowance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +394,15 @@ of frames lost is readable in FRAMES_LOST. A link
 rejoins at the first event that opens after it has locked again, because the
 links expected by an event are those locked when it opens. Its candidates of
 earlier events arrive for events that have closed or do not wait for it, and
-they go out alone, flagged FLAG_ALONE. The relock time is not yet measured.
+they go out alone, flagged FLAG_ALONE. Relock takes one delay-training sweep
+of about 125 µs plus up to 6 µs to the next /A/ (Links document, section
+Training and lock), and every event that opens meanwhile closes without the link.
+Note that the event a source is sending when its link locks again is
+usually expected from the link, because its first end-of-event word arrives
+after the lock, while some of its candidates went in frames lost during
+training. That event then waits to its 340 µs deadline and closes flagged
+EVF_MISSING. Its records still leave inside the ceiling, but each relock
+under load holds one event this way.
 
 Field tables
 ~~~~~~~~~~~~
@@ -573,9 +586,15 @@ the link and output framing stay as they are.
 Field                               Bits         Use after the upgrade
 ==================================  ===========  =============================================
 seed word 2                         [17:0]       vertex segment, zero in the shipping image
+track record w2                     [15:0]       ty in 1/32 mm (1/16 mm in the shipping image)
 track record w3                     [17:8]       q/p, zero in the shipping image
 field-table entry                   [17:0]       q/p coefficient, zero in the shipping image
 ==================================  ===========  =============================================
+
+The upgraded image reports a new version in its identification register, so
+the farm knows which LSB w2 [15:0] carries. The Field upgrade document gives
+the segment's format, the q/p scale, the extra arithmetic and the model's
+figures for both images.
 
 The upgrade must grow the existing units by a tenth at most, on the same
 pins and clocks. The segment adds rows to the normal equations and q/p needs
