@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Each row
 below is a fault that was shown with a failing case, the fix that is now in
-the specification, and the test or run that covers it. DR-13 to DR-17 came
-from a second reading of the plan, and DR-18 onward were found by the team
-while building it.
+the specification, and the test or run that covers it, with its result on
+the design as it stands. DR-13 to DR-17 came from a second reading of the
+plan. DR-18 to DR-23 were found by the team while building it, and DR-24 to
+DR-34 by a review of the changes made since the plan (architecture changes
+get the same review as the plan).
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,9 @@ while building it.
        300 MHz edge clock and 150 MHz tx_sclk from PLL 2, phase-aligned, with
        a hand budget for the hand-off in the ODDRX2F. Fallback is ODDRX1F at
        300 MHz behind a 2:1 gearbox.
-     - ``make pnr`` (full image with every I/O cell), output link budget in
-       the specification
+     - ``make pnr`` of the image without engines placed every I/O cell and
+       edge clock (run record First place and route); the full image does
+       not fit yet (DR-22). Output link budget in the Links document
    * - DR-02
      - With four candidates in flight and about 700 cycles of residence, an
        engine accepts one candidate every 175 to 180 cycles, and the field
@@ -35,8 +38,9 @@ while building it.
      - critical
      - Six candidates in flight per engine, held in its two EBRs, with the
        schedule derived from the model's widths.
-     - ``make tb-engine`` (interval assertion with three refits each),
-       ``model/accuracy`` slot count
+     - ``make tb-engine``: six accepted candidates within 900 cycles with
+       three refits each. The first engine meets it (822 cycles), the lean
+       engine does not (DR-23)
    * - DR-03
      - A 240-word frame lasts 4.57 µs, longer than the lock period, and a
        throttled source sends no frames, so healthy links drop in bursts.
@@ -44,8 +48,8 @@ while building it.
      - Frames of at most 200 words with preamble fit in 3.90 µs. A frame
        starts every 4 µs, empty when throttled. Loss is seen within one frame
        period, with a 5 µs frame watchdog behind it.
-     - ``make tb-top`` (back-to-back full frames under a long throttle, lock
-       loss and relock), ``make tb-link``
+     - ``make tb-link`` passes (full frames, throttle, lock loss and
+       relock); ``make tb-top`` cases not yet passing
    * - DR-04
      - A link dropped for 1 ms replays a backlog after relock, and the other
        links' tracks wait for it until the track store and window overflow.
@@ -53,35 +57,37 @@ while building it.
      - An unlocked link is not throttled. It rejoins at the first event that
        opens after relock. The merger waits at most 100 µs of skew for a
        link. Window and store are sized in the specification.
-     - ``make tb-top-long`` (one link dropped and relocked), ``make
-       tb-merger``
+     - ``make tb-merger`` passes (lock loss, skew); ``make tb-top-long``
+       not run
    * - DR-05
      - The y block of the normal matrix sits about ten bits below the x block
        because y enters only through the stereo layers, so ty misses 0.1σ.
      - major
      - Solve for corrections to the seed, with y scaled by 1/sin α and one
        global dz scale.
-     - ``model/accuracy`` (0.1σ bar per parameter)
+     - ``accuracy --count 100000 --seed 1`` passes (99.92 % within 0.1 σ)
    * - DR-06
      - Ranking ghosts by χ²/ndf first keeps short clones, and a 5-hit fit has
        ndf 0.
      - major
      - Rank by hit count, then χ²/ndf, then candidate number. Shared fraction
        over the shorter track. At least six hits to fit.
-     - ``model/acceptance`` (ghost bars), ``make tb-merger`` (short clone)
+     - ``make acceptance`` passes (ghosts removed 99.79 %, tracks lost
+       0.26 %), ``make tb-merger`` short clone passes
    * - DR-07
      - Removing ghosts on arrival depends on arrival order, so the RTL
        cannot match the model when engines finish in another order.
      - major
      - One share bit per pair on arrival, and a best-first walk at close.
-     - ``make tb-merger`` (one event returned in several orders)
+     - ``make tb-merger``, one event in three orders, passes
    * - DR-08
      - Eight EBRs feed four comparisons a cycle only with 6-bit hit
        identifiers, so 64-track events fall behind at 6 M/s.
      - major
      - A separate hit-identifier store of twelve EBRs reading two tracks a
        cycle. The largest event sustained at 6 M/s is stated.
-     - ``make tb-top-long`` with large events, ghost stage occupancy
+     - measured in a merger harness against the model (50 tracks at
+       6 M/s); ``make tb-top-long`` not run
    * - DR-09
      - Flushing a FIFO on either side's reset throws away finished results and
        CRC-good words.
@@ -89,8 +95,8 @@ while building it.
      - Committed data survives a reset of either side. A write-side reset
        drops uncommitted words, and a read-side reset rolls back to the last
        read commit and resends the cut frame.
-     - ``make tb-top`` (each domain reset alone), ``make model`` (FIFO
-       protocol)
+     - ``make model`` passes, ``make tb-link`` and ``make tb-buffer``
+       resets pass; ``make tb-top`` reset cases not yet passing
    * - DR-10
      - A 16-bit timestamp wraps at 728 µs, so an old candidate looks young
        after a long farm throttle.
@@ -98,21 +104,21 @@ while building it.
      - 20-bit timestamps with saturating ages. The farm throttle is an
        assumed figure (20 µs at a time) inside the budget, and a longer hold
        flags records late.
-     - ``make tb-buffer`` (wrap with a long stall), ``make tb-top`` (farm
-       throttle past the ceiling)
+     - ``make tb-buffer`` wrap case passes; ``make tb-out-link`` late
+       flag (DR-26, DR-29)
    * - DR-11
      - With throttle thresholds of 448 and 384 slots, full partitions hold
        309 µs of work, past the 300 µs dispatch deadline.
      - major
      - Assert at 352 slots and release at 288, which bounds the wait at about
        245 µs.
-     - ``make tb-top-long`` (bursts until throttled, no timeouts)
+     - ``make tb-top-long`` not run
    * - DR-12
      - A table write on one port of an EBR can meet the other engine's read
        of the same address.
      - minor
      - A write takes both ports of its pair for one cycle.
-     - ``make tb-engine`` (table rewrite during fits)
+     - ``make tb-table`` passes (11,715 writes against reads)
    * - DR-13
      - An event whose only candidate was lost in a bad frame is announced but
        never returns a candidate, so no closing rule fires and it holds a
@@ -120,14 +126,14 @@ while building it.
      - major
      - The event deadline also runs from the event's first end-of-event
        word. At expiry the event closes, flagged as missing candidates.
-     - ``make tb-merger``, ``make tb-top`` (CRC error case)
+     - ``make tb-merger`` passes; ``make model`` variant fails as it must
    * - DR-14
      - At 1 MHz, one event held open to its 340 µs deadline leaves no window
        entry for event 128.
      - major
      - The window holds 512 events, enough for 340 µs plus arrival and
        closing time at 1 MHz.
-     - ``make tb-merger`` (window of 512)
+     - ``make tb-merger`` passes (512 open, the 513th evicts)
    * - DR-15
      - With one link throttled and 100 µs behind, the skew timer closes events
        whose other candidates are still in the buffer, so no ghost in them is
@@ -135,7 +141,7 @@ while building it.
      - major
      - Skew expiry only marks the link missing. The event closes when the
        other links' announced candidates have returned, or at its deadline.
-     - ``make tb-merger`` (lagging link)
+     - ``make tb-merger`` passes; ``make model`` variant fails as it must
    * - DR-16
      - An asynchronous reset asserted inside the setup window of a pointer
        that must survive the reset can load a mix of old and new bits, and
@@ -144,12 +150,127 @@ while building it.
      - Every domain reset is asserted and released synchronously to its own
        clock, and retained pointers and FIFO memory have no asynchronous
        clear.
-     - ``make model`` (FIFO protocol with resets), ``make lint`` (no
-       asynchronous reset in retained state)
+     - ``make model`` asynchronous-reset variant fails as it must
    * - DR-17
      - A source that sends the lane-alignment symbol only at start-up gives a
        receiver that lost lock in traffic nothing to retrain on.
      - major
      - Every frame is preceded by at least four idle symbol times and one
        /A/, at any load, inside the 4 µs frame period.
-     - ``make tb-top`` (lock loss under full load, relock)
+     - ``make tb-link`` relock after a stopped clock and a slipped lane
+       passes
+   * - DR-18
+     - The record's a and b in 1/64 mm are within 0.1 σ of the double fit on
+       only 62 % and 70 % of clean candidates, because rounding alone moves
+       them by up to 0.16 σ.
+     - major
+     - a and b are sent in 1/256 mm (20 bits), y0 and ty in 1/16 mm.
+     - ``accuracy`` record column passes (99.92 %)
+   * - DR-19
+     - With raw residuals a wrong stereo hit pulls y so the largest residual
+       lands on a good x hit, which is dropped; noise removed 90.4 %, good
+       hits lost 2.6 %, tracks lost 1.8 %.
+     - critical
+     - Studentized residuals with leverage from a station-pattern table, and
+       a swap to a layer's second hit before a drop.
+     - ``make acceptance`` passes on seed 1 and on seed 2, not tuned on
+   * - DR-20
+     - One merger operation at a time sustains about 4.6 M results/s for
+       six-track events.
+     - major
+     - A pipelined core and walk engine. Measured 11.7 cycles a result, and
+       6 M/s up to 50-track events.
+     - a merger harness against the model, not committed; ``make
+       tb-top-long`` not run
+   * - DR-21
+     - nextpnr takes a divider by edge-clock index and ignores placement
+       attributes, so the plan's mapping of links 2 and 3 fails to route.
+     - major
+     - Link 2 on CLKDIV_R1, link 3 on CLKDIV_R0, link 1 through the left
+       bridge, the output link on bank 2's edge clock 0, PLL 2 in the UR
+       corner.
+     - ``make pack-check`` and ``flow/check_pnr.py`` check every edge clock
+   * - DR-22
+     - Twelve engines do not fit the device. The first engine packs to 20,128
+       cells and the lean engine to 9,448 against about 4,700 available to
+       each.
+     - critical
+     - None yet. Both attempts and their limits are in the engine documents.
+     - ``make pack-check`` fails, listed as a miss
+   * - DR-23
+     - The lean engine's single-multiplier solve lane runs four 76-step
+       solves, so it cannot accept a candidate faster than every 304 cycles.
+     - critical
+     - A second solve lane on the eighth multiplier (in progress).
+     - ``make tb-engine ENGINE_DIR=rtl/engine_lean``
+   * - DR-24
+     - After a reset a result opens event {0, low 12 bits}. With sources at
+       event 0x9234 every later end-of-event word is dropped until the next
+       reset.
+     - critical
+     - A result never opens an event until an end-of-event word has set the
+       16-bit reference. It goes alone meanwhile.
+     - ``make tb-merger-restart``
+   * - DR-25
+     - On the model's mixed sample (40 records an event on average) the merger
+       sustains about 3.0 M records/s.
+     - major
+     - The event size is an assumed input figure, six tracks on average and
+       at most 50 at 6 M/s. No hardware change.
+     - ``make tb-top-long`` with the assumed event size, not run
+   * - DR-26
+     - After a 400 µs farm hold every trailer in the output FIFO gets bit 33,
+       which reads as link 3 missing.
+     - major
+     - The framer never flags a trailer.
+     - ``make tb-out-link``
+   * - DR-27
+     - PLL 2's CLKOS was at zero phase, leaving the hand-off inside the
+       ODDRX2F at -0.34 ns by the budget's assumed figures.
+     - major
+     - CLKOS is delayed 27 phase steps, 1.04 ns early modulo its period.
+     - hand budget only; nextpnr does not time the hand-off
+   * - DR-28
+     - The additive leverage table is off by up to 2.7 times on patterns with
+       two incomplete stations (mask 0x4EA flags 26.7 % of clean candidates).
+     - minor
+     - None yet. Such patterns are rare at 2 % inefficiency.
+     - no test yet, listed in the known issues
+   * - DR-29
+     - FLAG_LATE counted from the commit, up to 3.8 µs after the last word at
+       the pins, so a record leaving at 403 µs is not flagged.
+     - minor
+     - Flag at commit plus 395 µs.
+     - ``make tb-out-link``
+   * - DR-30
+     - A record entering the output FIFO after a farm hold of 6 to 12 ms
+       reads its deadline as ahead and is not flagged late.
+     - minor
+     - None yet.
+     - no test yet, listed in the known issues
+   * - DR-31
+     - An end-of-event word after the skew expiry puts the link back in the
+       event, which then waits to its deadline.
+     - minor
+     - The word is ignored for closing and counted as a dropped word.
+     - ``make tb-merger-restart``
+   * - DR-32
+     - The event being sent when a link relocks waits to its deadline for
+       candidates lost during training.
+     - minor
+     - Stated in the specification. No change.
+     - none
+   * - DR-33
+     - The upgraded record's ty LSB of 1/32 mm was in no table of the
+       specification, and nothing tells the images apart.
+     - minor
+     - Listed in the Field upgrade table, with a new version number for the
+       upgraded image.
+     - none
+   * - DR-34
+     - The links document said a jumping Gray crossing must fail, but the
+       model passes it.
+     - minor
+     - Text corrected, with the frame planner as the reason for the one-step
+       publication.
+     - ``make model``
