@@ -99,8 +99,8 @@ eth_txc_clk     125      PLL 1 CLKOS, 90 degrees late, TXC cell only     none
 eth_rx_clk      125      PHY RXC on PCLKT1_0, primary clock              eth_rx_rst
 tx_eclk         300      PLL 2 CLKOP (UR corner), ECLKSYNCB, bank 2      tx_rst
                          ECLK0
-tx_sclk         150      PLL 2 CLKOS, primary clock, zero phase to       tx_rst
-                         tx_eclk at the PLL
+tx_sclk         150      PLL 2 CLKOS, primary clock, 27 phase steps      tx_rst
+                         (5.625 ns) after tx_eclk at the PLL
 rx_eclk[n]      300      forwarded clock on PCLK pin, ECLKSYNCB          own
 rx_sclk[n]      150      CLKDIVF of link n, primary clock                own
 ==============  =======  ==============================================  =========
@@ -202,8 +202,13 @@ pin is driven by the Ethernet block.
 Counter pulses
 --------------
 
-The top collects the units' one-cycle event pulses, all in fit_clk, into
-the control block's ``stat_pulse`` bus, one counter for each bit.
+The top collects the units' one-cycle event pulses, all in fit_clk, into a
+64-bit event vector (``stat_events``), one counter for each bit. The control
+block counts bits 31:0 on its ``stat_pulse`` port today. Bits 36:32 are
+wired and wait for that port to grow to 64 bits, and bits 63:37 are zero.
+The frame-loss counts of the links (``frames_lost_inc``, valid with
+``frames_lost_pulse``) and the buffer's reset discard count go to the
+control block on their own ports.
 
 ======  ==========================================================
 Bits    Event
@@ -225,53 +230,108 @@ Bits    Event
 29      the Ethernet block counted a track record
 30      a spy candidate was dropped
 31      a spy result was dropped
+35:32   link n dropped a frame for want of FIFO space, not counted yet
+36      the merger dropped an end-of-event word of a closed event
+        (``drop_pulse``), not counted yet
 ======  ==========================================================
 
-The bus is full, so the four links' FIFO overflows share bit 27.
+Bit 27 keeps the OR of bits 35:32 so that the 32-bit map stays valid. Two
+kinds of words are discarded by the candidate buffer without a pulse: a
+word outside a candidate that is neither a header nor an end-of-event word,
+and a hit word beyond the sixteenth word of a slot. They need a pulse from
+the buffer before they can take bits of the upper word.
 
 Clock crossings
 ---------------
 
 Every crossing uses one of three mechanisms: a Gray-coded FIFO, a request
 and acknowledge handshake, or a two-flop synchronizer on a level. The top
-itself only has the reset requests and the PLL lock levels.
+itself only has the reset requests and the PLL lock levels. In a handshake
+the sender holds its word still from a cycle before the request rises until
+the acknowledge has come back and gone, and the receiver takes the word
+only while the synchronized request is high. The register that takes the
+word is its capture register, and it is listed in
+``flow/synchronizers.txt`` next to the first stages of the synchronizers.
 
-==================  ==================  ======================================  ============
-From                To                  Path and mechanism                      Unit
-==================  ==================  ======================================  ============
-ctrl_clk, PLL lock  every domain        reset request levels, two flops         top
-rx_sclk[n]          fit_clk             link word FIFO, Gray pointers with      link_rx
-                                        commit and rollback
-rx_sclk[n]          fit_clk             lock level, two flops; frame and error  link_rx
-                                        events, pulse handshake; frames-lost
-                                        count, word handshake
-fit_clk             rx_sclk[n]          throttle request, two flops             link_rx
-fit_clk             tx_sclk             record FIFO, Gray pointers              out_link
-tx_sclk             tx_eclk             ODDRX2F hand-off, phase-aligned at      out_link
-                                        PLL 2, budgeted by hand
-tx_sclk             fit_clk             farm throttle and status                out_link
-ctrl_clk            fit_clk             settings and table writes, request and  ctrl_top
-                                        acknowledge
-fit_clk             ctrl_clk            counter pulses and link lock            ctrl_top
-every clock         ctrl_clk            clock monitors                          ctrl_top
-eth_rx_clk          eth_tx_clk          receive FIFO, Gray pointers             eth_top
-eth_tx_clk          ctrl_clk            register bus                            eth_top
-fit_clk             eth_tx_clk          spy FIFOs, Gray pointers                eth_top
-==================  ==================  ======================================  ============
+The table lists every crossing that the routed design contains, with the
+longest routed delay of its register-to-register paths. The delays come
+from the second routed run with stand-in engines (the run record of the
+crossing check, seed 1, 758 paths). That run has no real engine, so paths inside the engines
+are absent, but every crossing of the image is outside them.
+
+==============  ==============  ===========================================  ========  ==========
+From            To              Path, synchronizer or capture register       Unit      Routed max
+==============  ==============  ===========================================  ========  ==========
+ctrl_clk        every domain    reset request level, two flops in the        top,      1.28 ns
+                                domain (``top_reset_sync``,                  link_rx
+                                ``u_rx_rst``), one OR gate with the PLL
+                                locks on the way
+rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.73 ns
+rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   1.04 ns
+                                (``u_clock_mon``), two flops
+rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.71 ns
+                                (``u_good``, ``u_bad``, ``u_code``,
+                                ``u_drop``, ``u_lost``)
+rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.80 ns
+                                (``u_lost`` word), captured in
+                                ``frames_lost_inc``
+fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   1.03 ns
+                                clock fault level, event acknowledges
+fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.87 ns
+                                and the time base (``u_now``), frame
+                                acknowledge
+tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.73 ns
+                                count (``u_late``), frame request
+tx_sclk         tx_eclk         ODDRX2F hand-off, phase-aligned at PLL 2,    out_link  not timed
+                                budgeted by hand
+ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  2.18 ns
+                                request in ``u_request_sync``, captured in
+                                ``tbl_wr_*``, ``chi2_cut``,
+                                ``pivot_floor``, ``share_frac``,
+                                ``spy_prescale``, ``tables_valid``,
+                                ``clear_start``, ``clearing``, ``ack``
+fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.82 ns
+ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  1.97 ns
+                                captured in ``u_counters.ack`` and
+                                ``u_counters.snapshot``
+fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.02 ns
+                                acknowledge in two flops
+fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.09 ns
+                                flops (``u_status_sync``)
+every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.72 ns
+eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   0.80 ns
+                                in two flops, captured in ``u_regs.we``,
+                                ``u_regs.addr`` and ``buf_wdata``
+ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   1.00 ns
+                                captured in ``bridge_rdata``
+eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.55 ns
+                                frame status toggles in two flops
+eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.55 ns
+fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.74 ns
+eth_tx_clk      fit_clk         spy FIFO read pointers, Gray                 eth_top   0.62 ns
+==============  ==============  ===========================================  ========  ==========
 
 nextpnr times each clock alone, so the routed delay of every crossing is
 read from the routed design instead. ``flow/crossings.py`` runs inside
-nextpnr after routing and lists every register-to-register path between
-two clocks, through at most two LUTs, with its routed delay.
-``flow/check_pnr.py`` then requires each such path to end in a register
-named in ``flow/synchronizers.txt`` and its delay to stay below one period
-of the receiving clock, and it prints every path with its delay. The file
-names the first stages of the synchronizers, and a unit that moves a word
-held steady under a handshake must add the word's capture register there,
-because the check cannot tell such a word from a missing synchronizer. A
-path through a LUT passes when it ends in a named register. The reset
-requests are such paths (one OR gate of two slow levels). The run records
-under ``runs/`` give the routed delays of each run.
+nextpnr after routing and lists every path from a register to the data,
+enable or local reset pin of a register of another clock, through at most
+two LUTs, with its routed delay. ``flow/check_pnr.py`` then requires each
+such path to end in a register named in ``flow/synchronizers.txt`` and its
+delay to stay below one period of the receiving clock, and it prints every
+path with its delay. The check cannot tell a held word from a missing
+synchronizer, so each capture register is declared by hand after reading
+the RTL. Some capture registers lose their net name in synthesis (the
+register bus's ``we`` came out as a net named after ``buf_we``), so the
+register bus words are also declared by their source with a ``from`` line,
+which accepts any register that takes them. A path through a LUT passes
+when it ends in a named register. The reset requests are such paths (one
+OR gate of two slow levels).
+
+A handshake's word must settle before the receiver samples it. The sender
+holds it for at least one cycle of its own clock before the request rises,
+and the request then passes two flops of the receiving clock, so a routed
+delay below one receiving period leaves at least a period of margin. The
+longest such delay above is 2.18 ns against 11.1 ns of fit_clk.
 
 Floorplan
 ---------
@@ -288,23 +348,53 @@ colour per top-level unit, and prints the legend.
 Flow
 ----
 
-========================  ============================================================  ====
-Target                    What it does                                                  CI
-========================  ============================================================  ====
-``make lint``             Verilator ``-Wall`` and Icarus over all RTL with the vendor   yes
-                          cells as black boxes, and a compile of the models in
-                          ``sim/prims``
-``make lpf-check``        constraints against the pin database                          yes
-``make flow-selftest``    every flow check run on bad inputs                            yes
-``make synth``            Yosys ``read_slang`` and ``synth_ecp5``, utilisation printed  yes
-``make pack-check``       nextpnr ``--pack-only``, constraints and edge clocks          yes
-                          checked, utilisation compared with the device
-``make pnr``              place and route on the seed in ``flow/seed`` with ``--placer  no
-                          static``, then ``flow/check_pnr.py``
-``make -j2 pnr-seeds``    the committed seed and seeds 2, 3 and 4                       no
-``make bitstream``        ``ecppack`` of the committed seed                             no
-``make placement-png``    placement picture of the committed seed                       no
-========================  ============================================================  ====
+==========================  ============================================================  ====
+Target                      What it does                                                  CI
+==========================  ============================================================  ====
+``make lint``               Verilator ``-Wall`` over the whole image once for each area,  yes
+                            Icarus over all RTL with the vendor cells as black boxes,
+                            and a compile of the models in ``sim/prims``
+``make lpf-check``          constraints against the pin database                          yes
+``make flow-selftest``      every flow check run on bad inputs                            yes
+``make synth``              Yosys ``read_slang`` and ``synth_ecp5``, utilisation printed  yes
+``make pack-check``         nextpnr ``--pack-only``, constraints and edge clocks          miss
+                            checked, utilisation compared with the device
+``make pnr``                place and route on the seed in ``flow/seed`` with ``--placer  no
+                            static``, then ``flow/check_pnr.py``
+``make -j2 pnr-seeds``      the committed seed and seeds 2, 3 and 4                       no
+``make bitstream``          ``ecppack`` of the committed seed, the shipping image         no
+``make golden-bitstream``   the same routed design packed as the golden image             no
+``make placement-png``      placement picture of the committed seed                       no
+``make release``            every full-size result, rebuilt in a fresh clone of the       no
+                            committed tree
+==========================  ============================================================  ====
+
+The image takes its fit engine from ``ENGINE_DIR`` (``rtl/engine`` unless
+set, for example ``make ENGINE_DIR=rtl/engine_lean pnr``). Both engine
+folders hold a module ``fit_engine`` with the same ports, and the table port
+comes from ``rtl/engine`` in either case.
+
+Lint is split by area, because every area keeps its own waivers. Each of
+``lint-top``, ``lint-links``, ``lint-ctrl``, ``lint-datapath`` and
+``lint-engine`` reads the whole image with that area's waiver file, counts
+only the warnings in that area's own folders, and fails on any of them and
+on any warning outside every area. An area whose files still warn keeps its
+target but leaves ``make lint`` (``LINT_MISSES`` in the flow fragment)
+until its owner has fixed them, so nobody waives a warning in another
+area's files.
+
+Synthesis keeps the repeated units apart. ``read_slang --keep-hierarchy``
+gives every instance its own module, the twelve engine instances and the six
+table-port instances are pointed at one module each, and ``synth_ecp5``
+runs once with those two kept. The netlist is flattened before it is
+written, so that logic behind unused engine outputs is removed and nextpnr
+sees the same names and cell order as from a flat synthesis. On the flat
+image ``memory_libmap`` alone took 1,122 s, because it spends time in
+proportion to the module for every one of the engines' small LUT RAMs. The
+whole synthesis now takes about five minutes. The cells differ slightly
+from a flat run, because a flat run merges logic that the engines compute
+from the same dispatch bus (the run record of the hierarchical synthesis
+has the comparison).
 
 A stage is rerun when the content of its inputs or its options change. Each
 stage writes a stamp with the SHA-256 of its input files, its options and
@@ -322,6 +412,42 @@ nextpnr's own model. Clocks that only drive I/O cells or PLLs (ref_clk, the
 edge clocks and eth_txc_clk) have no register that nextpnr times, and the
 check only requires their constraint to have been applied.
 
+Bitstreams and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The shipping image (``trkfit.bit``) is written to the flash at 0x400000.
+The golden image (``trkfit_golden.bit``) is the same routed design packed
+with ``ecppack --bootaddr 0x400000`` and is written at address 0, so the
+device goes on to configure from 0x400000 and falls back to the golden
+image when the shipping image fails to configure. The flash map is in the Control block document (section Flash).
+Neither image has been packed from a routed full image yet, and the jump
+and the fallback have not been tried on a device.
+
+``make release`` clones the committed tree into ``build/release`` and runs
+there, one after the other: the model's acceptance run, the Murphi models,
+synthesis, the pack check, place and route on four seeds with their
+summary, both bitstreams and the long testbench targets. Every target runs
+even when one before it fails, and the release fails if any did. A working
+tree that differs from its commit is reported, and only the commit is
+built.
+
+Known misses
+~~~~~~~~~~~~
+
+* The image does not fit. Packed with ``rtl/engine`` it needs 274,843 logic
+  sites against 83,640 (each engine takes about eight times its share), and
+  with ``rtl/engine_lean`` 142,241 logic sites and 97,047 registers against
+  83,640 each. ``make pack-check`` therefore fails and stays out of CI, and
+  ``make pnr`` cannot place the image (run record of the first place and
+  route of the full image).
+* No routed full image exists, so no figure of fit_clk with the engines, no
+  hold result of the full image and no placement picture of it exist. The
+  crossing delays above come from the run with stand-in engines, in which
+  fit_clk reached 88.21 MHz, short of its target, and every other clock
+  met its target.
+* Crossings are traced through at most two LUTs. A held word decoded
+  through deeper logic before its capture register would not be seen.
+
 Cell models
 -----------
 
@@ -333,3 +459,7 @@ period and sets no timescale, so the testbench's time precision must resolve
 a VCO period. With 1 ps, PLL 0's CLKOP comes out at 89.99 MHz. The
 ``USRMCLK`` model has no output port, like the cell, and a testbench sees
 the flash clock on its ``mclk`` net by hierarchical name.
+
+Yosys's cell library declares no ``DP16KD``, so the link units' model of
+that cell (``sim/prims/DP16KD.sv``, marked as a black box) also serves as
+its declaration in the synthesis file list and in the whole-image lint.

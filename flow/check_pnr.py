@@ -41,12 +41,17 @@ def read_clocks(path):
 
 
 def read_patterns(path):
-    patterns = []
+    """Sink patterns, and source patterns of words held under a handshake ("from PATTERN")."""
+    sinks, sources = [], []
     for line in open(path):
         fields = line.split("#")[0].split()
-        if fields:
-            patterns.append(fields[0])
-    return patterns
+        if len(fields) == 2 and fields[0] == "from":
+            sources.append(fields[1])
+        elif len(fields) == 1:
+            sinks.append(fields[0])
+        elif fields:
+            raise SystemExit(f"{path}: bad line '{line.strip()}'")
+    return sinks, sources
 
 
 def check_log(text, clocks, full, errors):
@@ -127,14 +132,16 @@ def check_timing(text, report, clocks, errors):
             print(f"utilisation {name:14s} {util[name]['used']:6d} / {util[name]['available']:6d}")
 
 
-def check_crossings(crossings, clocks, patterns, errors):
+def check_crossings(crossings, clocks, synchronizers, errors):
+    sinks, sources = synchronizers
     periods = {name: 1000.0 / mhz for name, (mhz, _) in clocks.items()}
     print(f"crossings: {len(crossings)} register-to-register paths between clocks")
     for crossing in sorted(crossings, key=lambda c: (c["to_clock"], c["sink"], c["source"])):
         source_clock = clock_name(crossing["from_clock"])
         sink_clock = clock_name(crossing["to_clock"])
         bound = periods.get(sink_clock)
-        synchronizer = any(fnmatch.fnmatchcase(crossing["sink"], p) for p in patterns)
+        synchronizer = (any(fnmatch.fnmatchcase(crossing["sink"], p) for p in sinks)
+                        or any(fnmatch.fnmatchcase(crossing["source"], p) for p in sources))
         state = "ok"
         if bound is None:
             state = "UNKNOWN CLOCK"

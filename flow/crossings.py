@@ -5,7 +5,9 @@ import json
 import os
 
 SEQUENTIAL = {"TRELLIS_FF"}
-DATA_PORTS = {"DI", "M"}
+
+# Enable and local set/reset are sampled on the clock edge like the data pins
+DATA_PORTS = {"DI", "M", "CE", "LSR"}
 
 
 def clock_of(cell):

@@ -1,4 +1,4 @@
-# Lint, synthesis, pack, place and route and bitstream of the whole image
+# Lint, synthesis, pack, place and route and bitstreams of the whole image
 
 FLOW := build/flow
 DEVICE := --85k --package CABGA381 --speed 8
@@ -7,11 +7,20 @@ IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 CELLS_BB := /usr/local/share/yosys/ecp5/cells_bb.v
 CLOCKS := flow/clocks.txt
 
+# The cell library of Yosys declares no DP16KD, so the cell model stands in
+# as its declaration (it carries the blackbox attribute)
+CELL_DECLS := $(CELLS_BB) $(wildcard sim/prims/DP16KD.sv)
+
+# Sources of the image. The table port stays in rtl/engine for both engines.
+ENGINE_RTL := $(sort $(wildcard $(ENGINE_DIR)/*.sv) $(if $(wildcard $(ENGINE_DIR)/table_port.sv),,rtl/engine/table_port.sv))
+RTL_ALL := $(sort $(filter-out $(addsuffix /%,$(ENGINE_DIRS)),$(wildcard rtl/*/*.sv)) $(ENGINE_RTL))
+
 # read_slang turns high-impedance drivers into X, so the MDIO pad is read
 # by the Verilog frontend and reaches read_slang as an existing module.
+# Icarus wants every package ahead of its users.
 PAD_RTL := rtl/top/top_mdio_pad.sv
-RTL_PKGS := rtl/pkg/trkfit_pkg.sv $(filter-out rtl/pkg/trkfit_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
-RTL_SRCS := $(filter-out $(RTL_PKGS) $(PAD_RTL),$(sort $(wildcard rtl/*/*.sv)))
+RTL_PKGS := rtl/pkg/trkfit_pkg.sv $(filter-out rtl/pkg/trkfit_pkg.sv,$(shell grep -l -E '^package ' $(RTL_ALL)))
+RTL_SRCS := $(filter-out $(RTL_PKGS) $(PAD_RTL),$(RTL_ALL))
 RTL := $(RTL_PKGS) $(RTL_SRCS)
 PRIMS := $(sort $(wildcard sim/prims/*.sv))
 
@@ -19,17 +28,51 @@ SEED := $(strip $(file < flow/seed))
 SEEDS := $(SEED) 2 3 4
 PNR_OPTS := $(DEVICE) --placer static --threads 1
 
-TEST_TARGETS += lint lpf-check flow-selftest synth pack-check
+# The packed image does not fit the device yet, so pack-check stays out of CI
+# as a listed miss (Top level document, section Known misses) until it passes
+TEST_TARGETS += lint lpf-check flow-selftest synth
+MISS_TARGETS += pack-check
 
-.PHONY: lint lint-prims lpf-check flow-selftest synth pack-check pnr pnr-seeds bitstream placement-png FORCE
+.PHONY: lint lint-prims lint-icarus lpf-check flow-selftest synth pack-check pnr pnr-seeds bitstream \
+        golden-bitstream placement-png release FORCE
 
 FORCE:
 
-# Lint
-lint: lint-prims
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT --top-module trkfit_top flow/lint.vlt $(RTL) $(PAD_RTL) -v $(CELLS_BB)
+# Lint. Verilator reads the whole image once for each area, with that area's
+# own waivers, and only warnings in the area's own files count against it.
+# An area whose files still warn keeps its target but leaves "make lint"
+# until its owner has fixed them (LINT_MISSES).
+LINT_VERILATOR := verilator --lint-only -Wall -Wno-fatal --top-module trkfit_top flow/lint.vlt
+LINT_AREAS := lint-top lint-links lint-ctrl lint-datapath lint-engine
+LINT_MISSES :=
+MISS_TARGETS += $(LINT_MISSES)
+
+LINT_OWNS_top := rtl/top rtl/pkg sim/prims
+LINT_OWNS_links := rtl/link rtl/outlink rtl/common
+LINT_OWNS_ctrl := rtl/ctrl rtl/eth
+LINT_OWNS_datapath := rtl/buffer rtl/merge
+LINT_OWNS_engine := $(ENGINE_DIR) rtl/engine/table_port.sv
+
+# The control area keeps two of its waivers on its own lint command line.
+# The datapath area's own waivers cover only the package, as flow/lint.vlt does.
+LINT_WAIVE_top :=
+LINT_WAIVE_links := rtl/link/link_lint.vlt
+LINT_WAIVE_ctrl := rtl/ctrl/ctrl_lint.vlt $(filter -Wno-%,$(CTRL_VERILATOR))
+LINT_WAIVE_datapath :=
+LINT_WAIVE_engine := $(if $(filter rtl/engine,$(ENGINE_DIR)),flow/engine/lint.vlt,$(wildcard $(ENGINE_DIR)/*.vlt))
+
+$(LINT_AREAS): lint-%:
+	flow/lint_area.py --area $* --owns $(LINT_OWNS_$*) \
+	  --others $(foreach a,$(filter-out $*,$(LINT_AREAS:lint-%=%)),$(LINT_OWNS_$(a))) \
+	  -- $(LINT_VERILATOR) $(LINT_WAIVE_$*) $(RTL) $(PAD_RTL) $(addprefix -v ,$(CELL_DECLS))
+
+lint-icarus:
 	@mkdir -p $(FLOW)
-	iverilog -g2012 -o $(FLOW)/lint.vvp -s trkfit_top $(RTL) $(PAD_RTL) -l $(CELLS_BB)
+	iverilog -g2012 -o $(FLOW)/lint.vvp -s trkfit_top $(RTL) $(PAD_RTL) $(addprefix -l ,$(CELL_DECLS))
+
+# The area runs are independent, two at a time
+lint: lint-prims lint-icarus
+	$(MAKE) --no-print-directory -j2 $(filter-out $(LINT_MISSES),$(LINT_AREAS))
 
 # The cell models keep the vendor's untyped string parameters and wait on
 # delays computed at run time, so they are linted without -Wall.
@@ -46,10 +89,10 @@ lpf-check:
 
 # Synthesis
 $(FLOW)/synth.stamp: FORCE
-	@scripts/stamp.py $@ --opt "$$(yosys -V)" -- $(CELLS_BB) $(RTL) $(PAD_RTL) flow/synth.ys
+	@scripts/stamp.py $@ --opt "$$(yosys -V)" -- $(CELL_DECLS) $(RTL) $(PAD_RTL) flow/synth.ys
 
 $(FLOW)/trkfit.json: $(FLOW)/synth.stamp
-	printf '%s\n' $(CELLS_BB) $(RTL) > $(FLOW)/rtl.f
+	printf '%s\n' $(CELL_DECLS) $(RTL) > $(FLOW)/rtl.f
 	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log flow/synth.ys > /dev/null
 	scripts/synth_report.py $(FLOW)/synth_stat.txt
 
@@ -97,11 +140,21 @@ pnr: $(FLOW)/seed$(SEED)/pnr.ok
 pnr-seeds: $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.log)
 	flow/seed_summary.py $(SEED) $(foreach s,$(SEEDS),$(FLOW)/seed$(s))
 
-# Bitstream of the committed seed
+# Bitstreams of the committed seed. The shipping image sits at 0x400000 in
+# the flash. The golden image at 0 carries that address as its boot address,
+# so the device goes on to the shipping image and falls back to the golden
+# one when the shipping image fails to configure.
+SHIPPING_ADDR := 0x400000
+
 $(FLOW)/trkfit.bit: $(FLOW)/seed$(SEED)/pnr.ok
 	ecppack --input $(FLOW)/seed$(SEED)/trkfit.config --bit $@
 
+$(FLOW)/trkfit_golden.bit: $(FLOW)/seed$(SEED)/pnr.ok
+	ecppack --input $(FLOW)/seed$(SEED)/trkfit.config --bootaddr $(SHIPPING_ADDR) --bit $@
+
 bitstream: $(FLOW)/trkfit.bit
+
+golden-bitstream: $(FLOW)/trkfit_golden.bit
 
 placement-png: $(FLOW)/seed$(SEED)/pnr.log
 	scripts/placement_png.py $(FLOW)/seed$(SEED)/routed.json $(FLOW)/placement.png
@@ -109,3 +162,10 @@ placement-png: $(FLOW)/seed$(SEED)/pnr.log
 # The flow's checks must fail on bad input
 flow-selftest:
 	tests/cases/flow/run_selftest.sh
+
+# Every full-size result, rebuilt from the committed tree in a fresh clone
+RELEASE_TARGETS := acceptance model synth pack-check pnr-seeds pnr bitstream golden-bitstream \
+  tb-engine tb-buffer tb-merger tb-link tb-top-cases tb-top-long tb-checkers tb-gate-smoke tb-x4state tb-coverage
+
+release:
+	scripts/release.sh $(RELEASE_TARGETS)

@@ -290,11 +290,15 @@ module trkfit_top import trkfit_pkg::*; (
     .fifo_used         (out_fifo_used)
   );
 
-  // Counter pulses, one bit per counter in the control block
-  logic [31:0] stat_pulse;
+  // Counter events, one counter each. The control block counts bits 31:0
+  // today, and the upper word waits for its port to grow to 64 bits.
+  logic [63:0] stat_events;
   logic        flagged_pulse, track_pulse, cand_drop_pulse, result_drop_pulse;
 
-  assign stat_pulse = {
+  assign stat_events = {
+    27'd0,
+    drop_pulse,
+    rx_overflow_pulse,
     result_drop_pulse,
     cand_drop_pulse,
     track_pulse,
@@ -320,35 +324,38 @@ module trkfit_top import trkfit_pkg::*; (
   logic [31:0] reg_wdata, reg_rdata;
 
   ctrl_top u_ctrl (
-    .ctrl_clk     (ctrl_clk),
-    .pll_locked   (pll_fit_locked & pll_eth_locked & pll_tx_locked),
-    .flash_cs_n   (flash_cs_n),
-    .flash_mosi   (flash_mosi),
-    .flash_miso   (flash_miso),
-    .reg_req      (reg_req),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .fit_rst_req  (fit_rst_req),
-    .eth_rst_req  (eth_rst_req),
-    .rx_rst_req   (rx_rst_req),
-    .tx_rst_req   (tx_rst_req),
-    .ctrl_rst     (ctrl_rst),
-    .fit_clk      (fit_clk),
-    .fit_rst      (fit_rst),
-    .tbl_wr_en    (tbl_wr_en),
-    .tbl_wr_addr  (tbl_wr_addr),
-    .tbl_wr_data  (tbl_wr_data),
-    .tables_valid (tables_valid),
-    .chi2_cut     (chi2_cut),
-    .pivot_floor  (pivot_floor),
-    .share_frac   (share_frac),
-    .spy_prescale (spy_prescale),
-    .stat_pulse   (stat_pulse),
-    .link_locked  (link_locked),
-    .mon_clk      ({eth_rx_clk, eth_tx_clk, tx_sclk, rx_sclk, fit_clk})
+    .ctrl_clk          (ctrl_clk),
+    .pll_locked        (pll_fit_locked & pll_eth_locked & pll_tx_locked),
+    .flash_cs_n        (flash_cs_n),
+    .flash_mosi        (flash_mosi),
+    .flash_miso        (flash_miso),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .fit_rst_req       (fit_rst_req),
+    .eth_rst_req       (eth_rst_req),
+    .rx_rst_req        (rx_rst_req),
+    .tx_rst_req        (tx_rst_req),
+    .ctrl_rst          (ctrl_rst),
+    .fit_clk           (fit_clk),
+    .fit_rst           (fit_rst),
+    .tbl_wr_en         (tbl_wr_en),
+    .tbl_wr_addr       (tbl_wr_addr),
+    .tbl_wr_data       (tbl_wr_data),
+    .tables_valid      (tables_valid),
+    .chi2_cut          (chi2_cut),
+    .pivot_floor       (pivot_floor),
+    .share_frac        (share_frac),
+    .spy_prescale      (spy_prescale),
+    .stat_pulse        (stat_events[31:0]),
+    .frames_lost_inc   (frames_lost_inc),
+    .frames_lost_valid (frames_lost_pulse),
+    .reset_discards    (reset_discards),
+    .link_locked       (link_locked),
+    .mon_clk           ({eth_rx_clk, eth_tx_clk, tx_sclk, rx_sclk, fit_clk})
   );
 
   // Flash pins beyond the single-bit SPI stay inactive
@@ -430,8 +437,7 @@ module trkfit_top import trkfit_pkg::*; (
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_status;
   assign unused_status = ^{occupancy[0], occupancy[1], occupancy[2], occupancy[3],
-                           contexts_busy[0], store_used, out_fifo_used, reset_discards, drop_pulse,
-                           frames_lost_inc[0], frames_lost_inc[1], frames_lost_inc[2], frames_lost_inc[3]};
+                           contexts_busy[0], store_used, out_fifo_used, stat_events[63:32]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -55,17 +55,36 @@ expect_fail pnr_bad_crossing "NOT A SYNCHRONIZER" flow/check_pnr.py \
 expect_fail pnr_wrong_eclk "plan says bank 6 ECLK0" flow/check_pnr.py \
   --log $cases/pnr_wrong_eclk.log --report $cases/report_good.json --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
 
+expect_fail pnr_unheld_source "NOT A SYNCHRONIZER" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_unheld.json --clocks $cases/clocks.txt
+
 expect_fail pack_over_full "TRELLIS_COMB: 90000 used, the device has 83640" flow/check_pnr.py \
   --pack-only --log $cases/pack_over_full.log --clocks $cases/clocks.txt
 
+# Lint of one area
+lint_case="verilator --lint-only -Wall -Wno-fatal --top-module lint_warn $cases/lint_warn.sv"
+expect_fail lint_own_warning "UNUSEDSIGNAL" flow/lint_area.py --area case --owns $cases -- $lint_case
+expect_fail lint_unowned_warning "0 warnings in its own files, 1 without an owner" \
+  flow/lint_area.py --area case --owns $cases/other -- $lint_case
+expect_fail lint_no_tool "cannot run" flow/lint_area.py --area case --owns $cases -- no-such-verilator
+
 # The good inputs must pass, or the cases above prove nothing
-if flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
-     --crossings $cases/crossings_good.json --clocks $cases/clocks.txt > "$out/pnr_good.txt" 2>&1; then
-  echo "selftest pnr_good: passed"
-else
-  echo "selftest pnr_good: good input failed"
-  failures=$((failures + 1))
-fi
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.txt" 2>&1; then
+    echo "selftest $name: passed"
+  else
+    echo "selftest $name: good input failed"
+    failures=$((failures + 1))
+  fi
+}
+
+expect_pass pnr_good flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
+  --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
+expect_pass pnr_held_source flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
+  --crossings $cases/crossings_held.json --clocks $cases/clocks.txt
+expect_pass lint_other_area flow/lint_area.py --area case --owns $cases/other --others $cases -- $lint_case
 
 # Content stamps
 expect_fail stamp_missing_input "is missing" scripts/stamp.py "$out/stamp" -- "$out/no_such_file"
