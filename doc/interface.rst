@@ -461,6 +461,12 @@ event in one cycle                    order.
 result for an event that is closing   The merger runs one operation at a time. A result taken before the close
                                       is part of the group, and one taken after goes out alone with FLAG_ALONE.
 end-of-event word for a closed event  Dropped. The event is not reopened.
+end-of-event word from a link that    Dropped and counted on ``drop_pulse``, like a word for a closed event.
+the skew allowance has marked         The link stays missing, and the event closes without its candidates,
+missing                               which go alone when they come.
+result before any end-of-event word   Sent alone with FLAG_ALONE. The record carries 12 bits of its event
+after a fit_clk reset                 number, and until an end-of-event word has opened an event nothing gives
+                                      the upper four.
 result while the track store is full  Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
 257th track of one event              Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
 an event 512 numbers after an open    The open event is closed first with EVF_EVICTED.

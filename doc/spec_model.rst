@@ -180,16 +180,17 @@ Event merger
 Times below are fit_clk cycles. The event deadline is 30,600 cycles
 (340 µs) and the skew allowance 9,000 cycles (100 µs).
 
-An event opens at its first end-of-event word or its first result. Its
-expected links are the links locked at that moment, so a link that relocks
-rejoins at the next event that opens. The event waits for every expected
-link that has not been excluded or marked missing to announce the event,
-and for every candidate announced by those links to return. When that is
-true, the event closes at once. Any close with an announced candidate still
-out sets EVF_MISSING, and that candidate's result goes alone when it comes.
-The merger also keeps, per event, the oldest commit timestamp among its
-results (ages are taken modulo 2^20) and the time of its first end-of-event
-word.
+An event opens at its first end-of-event word or its first result, but a
+result opens one only after an end-of-event word has opened an event since
+the reset (for the model, since it was built). Its expected links are the
+links locked at that moment, so a link that relocks rejoins at the next
+event that opens. The event waits for every expected link that has not been
+excluded or marked missing to announce the event, and for every candidate
+announced by those links to return. When that is true, the event closes at
+once. Any close with an announced candidate still out sets EVF_MISSING, and
+that candidate's result goes alone when it comes. The merger also keeps, per
+event, the oldest commit timestamp among its results (ages are taken modulo
+2^20) and the time of its first end-of-event word.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,8 @@ word.
      - normal close
    * - first end-of-event word plus 9,000 cycles
      - expected links that are locked and have not announced are marked missing (EVF_SKEW), and the event does not close for this
+   * - an end-of-event word from a link that is missing for its event
+     - the word is dropped and counted, and the link stays missing
    * - the earlier of the first end-of-event word and the oldest commit, plus 30,600 cycles
      - close (EVF_DEADLINE), with EVF_MISSING when an announced candidate has not returned
    * - an awaited link loses lock
@@ -210,7 +213,7 @@ word.
      - that event is closed first (EVF_EVICTED, and EVF_MISSING as above), however few events are open
    * - a result arrives while 1,024 records are held, or a track arrives for an event that holds 256 tracks
      - the result is sent alone (FLAG_ALONE) and its event gets EVF_STOREFULL
-   * - a result for a closed event
+   * - a result for a closed event, or any result before an end-of-event word has opened an event
      - the result is sent alone (FLAG_ALONE)
    * - an end-of-event word for a closed event
      - the word is dropped and counted
@@ -220,13 +223,23 @@ well as tracks, and the limit of 256 tracks an event counts tracks only. It
 is the number of track positions that the merger's share bits cover, and it
 holds every event of the mixed mode. Which tracks of a larger event go alone
 depends on the order in which they arrive, so a testbench must give the
-model the merger's order for such events. A record carries only the low 12 bits of its event number.
-It joins the open event with those bits. If none is open and the number is
-1 to 2,047 ahead of the newest opened event, it opens that event, and
-otherwise the event is taken as closed. An end-of-event word is taken as
-being for a closed event when its 16-bit number is not open and not 1 to
-32,767 ahead of the newest opened event. Events that close in the same
-cycle go out in the order in which they opened.
+model the merger's order for such events.
+
+A record carries only the low 12 bits of its event number. It joins the
+open event with those bits. If none is open and the number is 1 to 2,047
+ahead of the newest opened event, it opens that event, and otherwise the
+event is taken as closed. The upper four bits come from the newest opened
+event, so before the first end-of-event word there is nothing to take them
+from, and the result goes alone. Its event then opens at its end-of-event
+words under its full number and, since they announce the candidate that
+went alone, closes at its deadline with EVF_MISSING. An end-of-event word
+is taken as being for a closed event when its 16-bit number is not open and
+not 1 to 32,767 ahead of the newest opened event. A word from a link that
+the skew allowance has marked missing is dropped because the link's
+candidates come at least as late, and the event would wait for them again.
+The allowance is checked when the word comes, so a word after it has run
+out is dropped even if no check has yet marked the link. Events that close
+in the same cycle go out in the order in which they opened.
 
 At close the event's records go out as one group: the kept tracks, best
 first, then the flagged records by candidate number, then the two-word

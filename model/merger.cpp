@@ -33,7 +33,7 @@ Merger::Event* Merger::find(unsigned number) {
 }
 
 bool Merger::is_new(unsigned number) const {
-  if (!any_opened_) return true;
+  if (!has_reference_) return true;
   unsigned d = (number - newest_) & 0xFFFF;
   return d != 0 && d < 0x8000;
 }
@@ -52,9 +52,18 @@ Merger::Event* Merger::open(unsigned number, uint64_t now) {
   e.excluded = ~locked_ & ((1u << kLinks) - 1);
   if (e.excluded) e.flags |= kEvUnlocked;
   open_.push_back(e);
-  any_opened_ = true;
   newest_ = number;
   return &open_.back();
+}
+
+// The skew allowance only marks the late links missing
+void Merger::mark_late(Event& e, uint64_t now) {
+  if (!e.has_eoe || now < e.first_eoe + settings_.skew_allowance) return;
+  unsigned late = ~e.excluded & ~e.announced_mask & ~e.missing & ((1u << kLinks) - 1);
+  if (late) {
+    e.missing |= late;
+    e.flags |= kEvSkew;
+  }
 }
 
 // An excluded link is waited for neither to announce nor to return its candidates
@@ -113,16 +122,7 @@ void Merger::check(uint64_t now) {
     closed = false;
     for (auto it = open_.begin(); it != open_.end(); ++it) {
       Event& e = *it;
-
-      // Skew allowance only marks the late links missing
-      if (e.has_eoe && now >= e.first_eoe + settings_.skew_allowance) {
-        unsigned late = ~e.excluded & ~e.announced_mask & ~e.missing & ((1u << kLinks) - 1);
-        if (late) {
-          e.missing |= late;
-          e.flags |= kEvSkew;
-        }
-      }
-
+      mark_late(e, now);
       if (now >= deadline(e)) {
         e.flags |= kEvDeadline;
         close(it, now);
@@ -158,12 +158,17 @@ void Merger::set_locked(unsigned link, bool locked, uint64_t now) {
 void Merger::end_of_event(unsigned link, word_t word, uint64_t now) {
   unsigned number = unsigned(bits(word, 15, 0));
   Event* e = find(number);
+
+  // A link already marked missing stays missing, so its word is dropped like one for a closed event
+  if (e) mark_late(*e, now);
+  if (e ? (e->missing >> link & 1) != 0 : !is_new(number)) {
+    ++late_eoe;
+    check(now);
+    return;
+  }
   if (!e) {
-    if (!is_new(number)) {
-      ++late_eoe;
-      return;
-    }
     e = open(number, now);
+    has_reference_ = true;
   }
   if (!(e->announced_mask >> link & 1)) {
     e->announced_mask |= 1u << link;
@@ -183,16 +188,13 @@ void Merger::result(const Result& r, uint64_t now) {
   for (Event& o : open_)
     if ((o.number & 0xFFF) == low) e = &o;
   if (!e) {
-    unsigned number = low;
-    if (any_opened_) {
-      unsigned d = (low - newest_) & 0xFFF;
-      if (d == 0 || d >= 0x800) {
-        send_alone(r, now);
-        return;
-      }
-      number = (newest_ + d) & 0xFFFF;
+    // Until an end-of-event word has given the 16-bit reference, a result cannot tell which event it opens
+    unsigned d = (low - newest_) & 0xFFF;
+    if (!has_reference_ || d == 0 || d >= 0x800) {
+      send_alone(r, now);
+      return;
     }
-    e = open(number, now);
+    e = open((newest_ + d) & 0xFFFF, now);
   }
 
   e->returned[r.link()]++;

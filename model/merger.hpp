@@ -66,7 +66,7 @@ class Merger {
     unsigned number = 0;
     unsigned excluded = 0;  // links not locked at open, or that lost lock since
     unsigned announced_mask = 0;
-    unsigned missing = 0;  // marked missing by the skew allowance or lock loss
+    unsigned missing = 0;  // marked missing by the skew allowance
     std::array<unsigned, kLinks> announced{};
     std::array<unsigned, kLinks> returned{};
     bool has_eoe = false;
@@ -81,6 +81,7 @@ class Merger {
   Event* find(unsigned number);
   Event* open(unsigned number, uint64_t now);
   bool is_new(unsigned number) const;
+  void mark_late(Event& e, uint64_t now);
   bool complete(const Event& e) const;
   uint64_t deadline(const Event& e) const;
   void close(std::deque<Event>::iterator it, uint64_t now);
@@ -90,7 +91,7 @@ class Merger {
   MergerSettings settings_;
   std::deque<Event> open_;
   unsigned locked_ = (1u << kLinks) - 1;
-  bool any_opened_ = false;
+  bool has_reference_ = false;  // an end-of-event word has opened an event since the reset
   unsigned newest_ = 0;
   unsigned held_ = 0;
 };

@@ -100,8 +100,8 @@ void deadline_from_eoe() {
 void deadline_from_commit() {
   Merger m;
   uint64_t t = 2000000;
-  m.result(at(track(12, 0, 0, kAll, 0, 3), uint32_t(t - 20000)), t);
-  m.end_of_event(0, eoe_word(12, 2), t + 10);
+  m.end_of_event(0, eoe_word(12, 2), t);
+  m.result(at(track(12, 0, 0, kAll, 0, 3), uint32_t(t - 20000)), t + 10);
   m.advance(t - 20000 + kEventDeadline - 1);
   CHECK(m.out.empty());
   m.advance(t - 20000 + kEventDeadline);
@@ -225,6 +225,93 @@ void event_number_wrap() {
   CHECK(m.out.size() == 2 && m.out[1].event == 0x1000 && trailer_records(m.out[1]) == 1);
 }
 
+// Reset while the sources are at event 0x9234: a result that comes before any
+// end-of-event word goes alone, and the 16-bit number then comes from the words
+void result_before_reference() {
+  Merger m;
+  uint64_t t = 1000;
+  m.result(at(track(0x9234, 0, 0, kAll, 0, 3), uint32_t(t - 100)), t);
+  CHECK(m.alone == 1 && m.open_events() == 0 && m.out.size() == 1);
+  if (m.out.size() == 1) {
+    CHECK(m.out[0].alone && (bits(m.out[0].words[0], 33, 28) & kFlagAlone) && m.out[0].event == 0x234);
+  }
+
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(0x9234, l < 2 ? 1 : 0), t + 50 + l);
+  CHECK(m.late_eoe == 0 && m.open_events() == 1);
+  m.result(at(track(0x9234, 1, 0, kAll, 500, 3), uint32_t(t + 250)), t + 300);
+  CHECK(m.out.size() == 1 && m.open_events() == 1);
+
+  // The next event opens from a result, relative to 0x9234, and its words join it
+  m.result(at(track(0x9235, 2, 0, kAll, 900, 3), uint32_t(t + 400)), t + 500);
+  CHECK(m.open_events() == 2 && m.alone == 1);
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(0x9235, l == 2 ? 1 : 0), t + 600);
+  CHECK(m.late_eoe == 0 && m.out.size() == 2);
+  if (m.out.size() == 2) {
+    CHECK(!m.out[1].alone && m.out[1].event == 0x9235 && trailer_flags(m.out[1]) == 0);
+    CHECK(trailer_records(m.out[1]) == 1 && bits(m.out[1].words.back(), 35, 24) == 1);
+  }
+
+  // Link 0 announced the candidate that went alone, so 0x9234 waits for its deadline
+  m.advance(t + 50 + kEventDeadline - 1);
+  CHECK(m.out.size() == 2);
+  m.advance(t + 50 + kEventDeadline);
+  CHECK(m.out.size() == 3 && m.late_eoe == 0);
+  if (m.out.size() == 3) {
+    CHECK(m.out[2].event == 0x9234 && bits(m.out[2].words[m.out[2].words.size() - 2], 15, 0) == 0x9234);
+    CHECK(trailer_flags(m.out[2]) == (kEvDeadline | kEvMissing) && trailer_missing(m.out[2]) == 0);
+    CHECK(trailer_records(m.out[2]) == 1 && bits(m.out[2].words.back(), 35, 24) == 2);
+  }
+
+  // An event whose candidates all come back after the words closes normally
+  m.end_of_event(0, eoe_word(0x9236, 1), t + 700);
+  m.result(at(track(0x9236, 0, 0, kAll, 1200, 3), uint32_t(t + 650)), t + 800);
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(0x9236, 0), t + 900);
+  CHECK(m.out.size() == 4 && m.alone == 1 && m.late_eoe == 0);
+  if (m.out.size() == 4) {
+    CHECK(m.out[3].event == 0x9236 && trailer_flags(m.out[3]) == 0 && trailer_records(m.out[3]) == 1);
+  }
+}
+
+// Link 3 runs 150 us behind and the buffer wait is 200 us. The skew allowance
+// marks it missing at 100 us, its end-of-event word at 150 us is dropped, and
+// the event closes when the other links' candidates return.
+void skew_late_word() {
+  Merger m;
+  const uint64_t us = kFitMHz;
+  uint64_t t = 20000;
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(50, 1), t);
+  m.advance(t + kSkewAllowance);
+  CHECK(m.out.empty() && m.open_events() == 1);
+  m.end_of_event(3, eoe_word(50, 1), t + 150 * us);
+  CHECK(m.late_eoe == 1 && m.open_events() == 1);
+  for (unsigned l = 0; l < 3; ++l) m.result(at(track(50, l, 0, kAll, 100 * l, 3), uint32_t(t)), t + 200 * us + l);
+  CHECK(m.out.size() == 1);
+  if (m.out.size() == 1) {
+    CHECK(m.out[0].time == t + 200 * us + 2 && trailer_flags(m.out[0]) == kEvSkew);
+    CHECK(trailer_missing(m.out[0]) == 0x8 && trailer_records(m.out[0]) == 3);
+    CHECK(bits(m.out[0].words.back(), 35, 24) == 3);
+  }
+  m.result(at(track(50, 3, 0, kAll, 900, 3), uint32_t(t + 150 * us)), t + 362 * us);
+  CHECK(m.out.size() == 2 && m.alone == 1);
+
+  // The word is dropped as well when no check has marked the link yet
+  t += 400 * us;
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(51, 0), t);
+  m.end_of_event(0, eoe_word(51, 2), t + kSkewAllowance);
+  CHECK(m.late_eoe == 2 && m.out.size() == 3);
+  if (m.out.size() == 3) {
+    CHECK(m.out[2].time == t + kSkewAllowance && trailer_flags(m.out[2]) == kEvSkew);
+    CHECK(trailer_missing(m.out[2]) == 0x1 && bits(m.out[2].words.back(), 35, 24) == 0);
+  }
+
+  // A word one cycle inside the allowance still counts
+  t += 400 * us;
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(52, 0), t);
+  m.end_of_event(0, eoe_word(52, 0), t + kSkewAllowance - 1);
+  CHECK(m.late_eoe == 2 && m.out.size() == 4);
+  if (m.out.size() == 4) CHECK(trailer_flags(m.out[3]) == 0 && trailer_missing(m.out[3]) == 0);
+}
+
 }  // namespace
 
 int main() {
@@ -241,5 +328,7 @@ int main() {
   unlocked_link();
   arrival_order();
   event_number_wrap();
+  result_before_reference();
+  skew_late_word();
   return check::summary();
 }

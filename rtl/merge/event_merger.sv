@@ -35,7 +35,7 @@ module event_merger import trkfit_pkg::*; (
 
   output logic        ghost_pulse,
   output logic        alone_pulse,
-  output logic        drop_pulse,        // end-of-event word for a closed event
+  output logic        drop_pulse,        // end-of-event word dropped
   output logic        event_pulse,
   output logic [10:0] store_used
 );
@@ -207,7 +207,7 @@ module event_merger import trkfit_pkg::*; (
   logic [15:0] op_number;
   logic        op_track;
   logic [15:0] newest;
-  logic        any_opened;
+  logic        has_reference;
   logic [10:0] held;
   logic [1:0]  eoe_last, eoe_pick;
   logic        eoe_found;
@@ -265,8 +265,11 @@ module event_merger import trkfit_pkg::*; (
   logic        is_new, is_ahead, joins;
 
   assign event_distance = op_words[0][11:0] - newest[11:0];
-  assign is_new   = !any_opened || ((op_number - newest) != 16'd0 && (op_number - newest) < 16'h8000);
-  assign is_ahead = !any_opened || (event_distance != 12'd0 && !event_distance[11]);
+  // A result carries only 12 bits of its event number, so it opens an event
+  // only relative to a 16-bit number that an end-of-event word has set since
+  // the reset. Until then every result goes alone.
+  assign is_new   = !has_reference || ((op_number - newest) != 16'd0 && (op_number - newest) < 16'h8000);
+  assign is_ahead = has_reference && event_distance != 12'd0 && !event_distance[11];
   assign joins    = entry.open && (op == OP_EOE ? entry.number == op_number
                                                 : entry.number[11:0] == op_words[0][11:0]);
 
@@ -274,13 +277,14 @@ module event_merger import trkfit_pkg::*; (
   assign held_after = (entry.open && !joins) ? held - entry.records : held;
 
   // Icarus indexes packed arrays by a variable only outside a struct.
-  logic [3:0]       entry_excluded, entry_announced;
+  logic [3:0]       entry_excluded, entry_announced, entry_missing;
   logic [3:0][3:0]  entry_unlocks;
   logic [3:0][9:0]  entry_count;
   logic [3:0][10:0] entry_returned;
 
   assign entry_excluded  = entry.excluded;
   assign entry_announced = entry.announced;
+  assign entry_missing   = entry.missing;
   assign entry_unlocks  = entry.unlocks;
   assign entry_count    = entry.count;
   assign entry_returned = entry.returned;
@@ -289,6 +293,13 @@ module event_merger import trkfit_pkg::*; (
     for (int link = 0; link < N_LINKS; link++)
       lost_lock[link] = entry_unlocks[link] != unlock_count[link] && !entry_excluded[link];
   end
+
+  // A link that the skew allowance has marked missing, or would mark now,
+  // stays missing. Its late end-of-event word is dropped and the operation
+  // becomes a check, so the event does not wait for the link's candidates.
+  logic skew_now, eoe_ignored;
+
+  assign skew_now = entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
 
   // the updated entry and what the operation does
   event_t      base, updated;
@@ -431,7 +442,7 @@ module event_merger import trkfit_pkg::*; (
       state         <= INIT;
       slot          <= '0;
       newest        <= '0;
-      any_opened    <= 1'b0;
+      has_reference <= 1'b0;
       held          <= '0;
       eoe_last      <= '0;
       lone_valid    <= 1'b0;
@@ -485,6 +496,13 @@ module event_merger import trkfit_pkg::*; (
           unlock_seen    <= unlock_count;
           locked_seen    <= link_locked;
           lost_lock_seen <= lost_lock;
+          eoe_ignored    <= 1'b0;
+          if (op == OP_EOE && joins
+              && (entry_missing[op_link]
+                  || (skew_now && !entry_announced[op_link] && !entry_excluded[op_link] && !lost_lock[op_link]))) begin
+            op          <= OP_CHECK;
+            eoe_ignored <= 1'b1;
+          end
           if (op == OP_CHECK && !entry.open)     path <= P_NONE;
           else if (op == OP_CHECK)               path <= P_JOIN;
           else if (joins)                        path <= P_JOIN;
@@ -492,8 +510,7 @@ module event_merger import trkfit_pkg::*; (
           else if (op == OP_RESULT && !is_ahead) path <= P_ALONE;
           else if (entry.open)                   path <= P_EVICT;
           else                                   path <= P_OPEN;
-          if (op == OP_RESULT && !joins)
-            op_number <= any_opened ? newest + 16'(event_distance) : {4'd0, op_words[0][11:0]};
+          if (op == OP_RESULT && !joins) op_number <= newest + 16'(event_distance);
           for (int link = 0; link < N_LINKS; link++) begin
             unlocked_old[link] <= lost_lock[link]
                                && (!entry_announced[link] || entry_returned[link] < 11'(entry_count[link]));
@@ -510,7 +527,7 @@ module event_merger import trkfit_pkg::*; (
             less_after[op_link] <= (entry_returned[op_link] == '1 ? entry_returned[op_link]
                                                                  : entry_returned[op_link] + 11'd1)
                                  < 11'(entry_count[op_link]);
-          skew_due     <= entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
+          skew_due     <= skew_now;
           deadline_old <= entry_expired
                        || (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
                        || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE));
@@ -544,8 +561,8 @@ module event_merger import trkfit_pkg::*; (
           task_pending  <= store || close;
           written       <= 1'b0;
           if (path == P_OPEN || path == P_EVICT) begin
-            newest     <= op_number;
-            any_opened <= 1'b1;
+            newest        <= op_number;
+            has_reference <= 1'b1;
           end
           state <= COMMIT;
         end
@@ -555,7 +572,7 @@ module event_merger import trkfit_pkg::*; (
             written <= 1'b1;
             held    <= held + 11'(result_store) - (path == P_EVICT ? entry.records : 11'd0)
                             - (result_close ? result.records : 11'd0);
-            drop_pulse <= path == P_DROP;
+            drop_pulse <= path == P_DROP || eoe_ignored;
           end
           if (task_ready) begin
             if (evict_pending) evict_pending <= 1'b0;
