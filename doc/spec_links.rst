@@ -363,18 +363,22 @@ The lanes encode one symbol time ahead of their gearboxes, so the read
 commit moves to the end of the frame four cycles after the second take
 that follows /T/, by which time the gearboxes have sent /T/ whole. A
 ``tx_sclk`` reset before that point rolls the read side back, and the cut
-frame is sent again from its start. The sequence number runs on across the
-reset, so the farm sees the cut frame as one lost frame followed by the
-resent one.
+frame is sent again from its start with the same sequence number, because
+the sequence number moves on only when /T/ is sent. The farm sees the cut
+frame as a bad frame, without /T/ or CRC, and then the same frame whole, so
+no sequence number is skipped and no word is lost or repeated.
 
 Late records
 ~~~~~~~~~~~~
 
-A record is late when it is sent at or after its deadline. ``now`` reaches
-``tx_sclk`` as a Gray-coded copy of its bits 19..3, and the compare is made
-in those steps of eight cycles. A record is therefore flagged up to 7
-cycles (78 ns) before the ceiling and never after it, because the sideband
-has room for 17 bits of time. The flag is bit 33 (``FLAG_LATE``) of the
+A record is late when it is sent 395 µs or more after its candidate's
+commit, because the commit comes at most 5 µs after the candidate's last word
+at the pins. ``now`` reaches ``tx_sclk`` as a Gray-coded copy of its bits
+19..3, and the compare is made in those steps of eight cycles, as the
+record's sideband entry enters the framer's queue, with a ``now`` about 3
+cycles old. The word then reaches the pins about 5 cycles later. The
+deadline is therefore set at 4,441 steps (35,528 cycles, 394.76 µs), so a
+record is flagged up to about 30 cycles before 395 µs and never after it. The flag is bit 33 (``FLAG_LATE``) of the
 record's first word, ORed into the packing buffer one cycle after the word,
 before the CRC. Each flagged record is counted on ``late_pulse``, which
 comes from a Gray-coded count so that no two records merge into one pulse.

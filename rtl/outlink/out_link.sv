@@ -42,9 +42,11 @@ module out_link import trkfit_pkg::*; (
   assign rec_ready = !wr_full;
   assign take = rec_valid && rec_ready;
   // Deadlines in steps of eight fit_clk cycles. The ceiling runs from the
-  // candidate's last word at the pins, up to 5 us before its commit, so we
-  // flag at commit plus 395 us and never miss a late record.
-  localparam logic [16:0] LATE_STEPS = 17'(35550 / 8);
+  // candidate's last word at the pins, up to 5 us before its commit, so a
+  // record sent 395 us after commit is late. The compare sees a now about 3
+  // cycles old and the word reaches the pins about 5 cycles after it, so the
+  // step count keeps 22 cycles in hand below 35,550.
+  localparam logic [16:0] LATE_STEPS = 17'd4441;
 
   assign word_deadline = (word_index == 0) ? rec_tstamp[19:3] + LATE_STEPS : record_deadline;
 
