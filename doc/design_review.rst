@@ -210,7 +210,8 @@ get the same review as the plan).
      - critical
      - A result never opens an event until an end-of-event word has set the
        16-bit reference. It goes alone meanwhile.
-     - ``make tb-merger-restart``
+     - ``make tb-merger-restart`` passes (fails 15 checks on the merger
+       before the fix), model ``test_merger``
    * - DR-25
      - On the model's mixed sample (40 records an event on average) the merger
        sustains about 3.0 M records/s.
@@ -223,7 +224,7 @@ get the same review as the plan).
        which reads as link 3 missing.
      - major
      - The framer never flags a trailer.
-     - ``make tb-out-link``
+     - ``make tb-out-link`` passes (90 trailers carried bit 33 before)
    * - DR-27
      - PLL 2's CLKOS was at zero phase, leaving the hand-off inside the
        ODDRX2F at -0.34 ns by the budget's assumed figures.
@@ -240,8 +241,9 @@ get the same review as the plan).
      - FLAG_LATE counted from the commit, up to 3.8 µs after the last word at
        the pins, so a record leaving at 403 µs is not flagged.
      - minor
-     - Flag at commit plus 395 µs.
-     - ``make tb-out-link``
+     - Flag at commit plus 395 µs, at 4,441 steps of eight cycles so the
+       compare's own delay stays inside it.
+     - ``make tb-out-link`` passes
    * - DR-30
      - A record entering the output FIFO after a farm hold of 6 to 12 ms
        reads its deadline as ahead and is not flagged late.
@@ -253,7 +255,7 @@ get the same review as the plan).
        event, which then waits to its deadline.
      - minor
      - The word is ignored for closing and counted as a dropped word.
-     - ``make tb-merger-restart``
+     - ``make tb-merger-restart`` passes, model ``test_merger``
    * - DR-32
      - The event being sent when a link relocks waits to its deadline for
        candidates lost during training.

@@ -55,6 +55,4 @@ tb-merger-restart-fault: $(TB_REVIEW_BUILD)/restart/sim
 tb-out-link-fault: $(TB_REVIEW_BUILD)/outlink/sim
 	@$(call TB_REVIEW_FAULT,900,$(TB_REVIEW_BUILD)/outlink/fault,$<,no trailer flagged late)
 
-# tb-out-link fails on the resent frame's sequence number and on records
-# that leave just past the late ceiling, and stays a miss until it passes
 TEST_TARGETS += tb-merger-restart tb-merger-restart-fault tb-out-link tb-out-link-fault
