@@ -2,14 +2,14 @@ Lean fit engine
 ===============
 
 The lean fit engine is a second implementation of ``fit_engine``, with the
-ports of the agreed stub, written to spend as few logic cells as the fit
-allows. It holds up to six candidates in flight, one in each context. The
-per-hit and per-layer products run in a layer unit that takes one item a
-cycle through a fixed pipeline, the LDLᵀ solves run in a solve lane with a
-single multiplier that interleaves three solves, and the leverage weights of
-a pass are formed by a small unit while that pass is being solved. The
-arithmetic is the one of the Fit arithmetic document, and every field of the
-result message matches the bit-exact model.
+ports of the agreed stub, written to spend few logic cells for its rate. It
+holds up to six candidates in flight, one in each context. The per-hit and
+per-layer products run in a layer unit that takes one item a cycle through a
+fixed pipeline. The LDLᵀ solves run in two solve lanes of one multiplier
+each, and every context has a solve slot of its own in one of them. The
+leverage weights of a pass are formed by a small unit while that pass is
+being solved. The arithmetic is the one of the Fit arithmetic document, and
+every field of the result message matches the bit-exact model.
 
 Structure
 ---------
@@ -29,19 +29,23 @@ Structure
      - hit words in two EBRs (even and odd slots), header fields in
        distributed RAM, context state in registers
      - takes the dispatch beats, reads the field table, moves each context
-       from step to step, sends the result message
+       from step to step, issues the layer unit's items, sends the result
+       message
    * - layer unit
      - ``lean_layer``
      - 6
      - seeds, k, corrections, weights, slot words {layer, r}, h2 and kept
-       slot of every layer, all per context in distributed RAM
+       slot of every layer, all per context in distributed RAM, and the
+       sums of the normal equations with a copy of them for the drain
      - seed terms, prediction and hit choice, accumulation, fit residuals
        and the worst hit, swap search, hit identifiers, record fields
-   * - solve lane
+   * - two solve lanes
      - ``lean_solve``
-     - 1
-     - operand file (32 × 18 bits) and base file (20 × 23 bits) for each of
-       three solve slots, in distributed RAM
+     - 1 each
+     - for each of three slots: operand file (32 × 18 bits), base file
+       (20 × 23 bits in two banks), column-0 file (5 × 18 bits), z file
+       (4 × 18 bits), pivot exponents and the reciprocal seed of the current
+       pivot
      - the LDLᵀ solve with its reciprocals
    * - leverage unit
      - ``lean_leverage``
@@ -52,43 +56,58 @@ Structure
      - ``lean_table_rom``
      - 0
      - one EBR, 1,024 × 17 bits
-     - LEV at 0 to 575, W at 576 to 824, reciprocal seeds at 832 to 959;
-       port A serves the leverage unit and port B the solve lane
+     - LEV at 0 to 575 and W at 576 to 824, both ports read by the leverage
+       unit
+
+Lane 0 solves the even contexts and lane 1 the odd ones, and context c uses
+slot c[2:1] of its lane. The corrections of each lane go to a store of their
+own in the layer unit, so each store has one writer.
 
 The ROM, the layer constants (DZ, DZ2, DZ3, rnd(DZ, 1) and their stereo
-multiples) and the solve program are generated from the model's geometry by
-``rtl/engine_lean/lean_gen.cpp`` into ``lean_tables.sv``. Run
-``make engine-lean-tables`` to write it again; ``make engine-lean-lint``
-fails if the committed file differs from what the generator writes.
+multiples), the 128 reciprocal seeds and the solve program are generated from
+the model's geometry by ``rtl/engine_lean/lean_gen.cpp`` into
+``lean_tables.sv``. Run ``make engine-lean-tables`` to write it again.
+``make engine-lean-lint`` fails if the committed file differs from what the
+generator writes. The generator also schedules the program and stops with an
+error if a step would read a drained entry before the drain has written it.
 
 Context steps
 -------------
 
-A context moves through the steps below. Each unit serves one request at a
-time and reports the context it has finished with.
+A context moves through the steps below. The intake, the table port and the
+lanes work on their own, and the layer unit serves one phase at a time.
 
 ==========  ==================================================================
 Step        Left when
 ==========  ==================================================================
-idle        beat 0 of a candidate arrives; the lowest idle context is taken
-load        beat 7 is written
+idle        beat 0 of a candidate arrives, and the lowest idle context is taken
+load        beat 7 is written. The table request goes out once beat 1 has
+            given the region, so the entry has usually arrived by then.
 table       the table entry has arrived (two cycles after an accepted request)
-predict     the layer unit has chosen a hit on every layer; fewer than six
-            layers go straight to the record as FLAG_FEW_HITS
-accumulate  the layer unit has written the normal equations into a free solve
-            slot
-solve       the solve lane has written δ, or has found a pivot below its
-            floor (FLAG_PIVOT)
+predict     the layer unit has chosen a hit on every layer. Fewer than six
+            layers go straight to the record as FLAG_FEW_HITS.
+accumulate  the last kept layer has been summed, and the solve starts with
+            the drain of the sums into the context's slot
+solve       the lane has written δ, or has found a pivot below its floor
+            (FLAG_PIVOT)
 residuals   the layer unit has found the worst hit, tested it against the cut
-            and searched for a swap; the context then ends, or swaps, or drops
-            the hit and goes back to accumulate
-record      the layer unit has sent the hit identifiers and the record fields
-send        the last beat of the result message is taken
+            and searched for a swap. The context then ends, or swaps, or
+            drops the hit and goes back to accumulate.
+record      the layer unit has formed the record fields. The result builder
+            takes the whole message and the context is idle again.
 ==========  ==================================================================
 
 The residuals of a pass also wait for the leverage weights of its mask. The
-leverage unit takes six cycles a layer, 72 cycles a mask, so the weights are
-always ready long before the solve has finished.
+leverage unit reads stations 0 and 1 of a layer on the two ROM ports in one
+cycle, and station 2 with the weight of the layer before in the next, so a
+mask takes 27 cycles and is ready long before its solve ends.
+
+The issuer picks a waiting context in rotation from the one after the last
+served, holds the choice, and starts its phase in the cycle of the current
+phase's last item, so phases follow each other without a gap. A context
+changes state only when its phase starts, and only the issuer takes the
+exclusive resources (the result builder, the residual collector), so a held
+choice stays valid.
 
 Layer unit
 ----------
@@ -115,64 +134,113 @@ ID          none                                         identifier of the kept 
 OUT         δys × COT, δtys × COT                        record fields
 ==========  ===========================================  ==============================
 
-A prediction phase is a SEED item, three empty cycles and one item per hit
-slot. A residual phase is twelve RES items, ten empty cycles for the
-collector and one POST item per slot, or a single POST item when no layer has
-a second hit. A record phase is twelve ID items and one OUT item.
+The phases are issued as follows.
+
+* Prediction: a SEED item, three empty cycles and one PRED item per hit slot.
+* Accumulation: one empty cycle or more and one ACC item per kept layer, at
+  least ten cycles in all.
+* Residuals: one RES item per kept layer. The POST items (one per hit slot,
+  or a single one when no layer has a second hit) follow the last RES item
+  by eleven cycles, when the collector has the worst hit. Other phases run in
+  between, and the POST items take precedence over them.
+* Record: twelve ID items and one OUT item.
+
+No residual phase may start while another one is being issued. After the
+last RES item, the next one waits for the POST items, except that a single
+POST item only has to be at most four cycles away when the next phase is
+chosen. Its results are taken eleven cycles after it is issued, and a new
+phase first writes the collector fourteen cycles after its first item, which
+comes three cycles before the POST item at the earliest.
 
 We accumulate the normal equations afresh from the kept layers at every pass
 instead of subtracting a dropped or swapped hit. Integer sums do not depend
 on their order, so the result equals the downdate of the Fit arithmetic
-document, and the unit needs no path that reads the sums back. The keep bit
-and the stereo type of a layer act as clock enables, a v layer enters the
-s-weighted sums inverted with a carry, and A00, A30 and A33 are counts of
-kept, u and v layers. The sums are written to the solve slot in 20 cycles,
-and the next accumulation waits until they are written.
+document, and the unit needs no path that reads the sums back. The stereo
+type of a layer acts as a clock enable, a v layer enters the s-weighted sums
+inverted with a carry, and A00, A30 and A33 are counts of kept, u and v
+layers.
 
-Solve lane
-----------
+When the last ACC item of a phase has been summed, the drain starts and the
+sums are copied and cleared in the same cycle, which frees them for the next
+phase. The empty cycle that opens every accumulation phase keeps its first
+term from landing in that cycle. The drain writes two base entries a cycle,
+ten cycles in all, in the order the solve program reads them (column by
+column, g_j after A_4j). One cycle behind its first five pairs it writes
+the column-0 entries u_10 to u_40 and Y_0, rounded and saturated as the
+Fit arithmetic document states. The ten-cycle minimum of an accumulation
+phase keeps one drain from overlapping the next. The solve starts with the
+drain.
 
-The solve is a fixed program of 76 steps (65 products and 11 loads). A step
-forms one product, rounds it with a fixed shift or with the pivot exponent,
-and adds it to the lane's accumulator; the last step of a dot product rounds
-and saturates the sum and writes it to the operand file. Reciprocal steps
-take their seed from the table ROM. The steps of one dot product issue back
-to back, so the single accumulator can hold their sum. Every step carries the
-distance to its successor, which the generator computes from a
-read-after-write distance of 9 cycles (6 for a pivot exponent). Contexts in
-different slots interleave freely, because a delay can only grow when another
-slot takes an issue cycle. By the generator's schedule one solve alone takes
-232 cycles from its first step to its last write.
+Solve lanes
+-----------
+
+The solve is a fixed program of 66 steps: the load of A00 for the first
+pivot and 65 products. A step forms one product, rounds it with a fixed
+shift or with the pivot exponent, and adds it to the lane's accumulator. The
+last step of a dot product rounds and saturates the sum and writes it. The
+steps of one dot product issue back to back, so the single accumulator can
+hold their sum. Column 0 of the factor needs no product, so its entries come
+from the column-0 file written by the drain, and back substitution takes
+z_i as the base of its dot product from the z file, so neither needs a load
+step. δ4 equals z4 and is written by the step that forms it.
+
+Every step carries the distance to its successor, which the generator
+computes from these read-after-write distances:
+
+==================================  =========
+Result read                         Distance
+==================================  =========
+any result, as an operand           5 cycles
+normalised pivot and its exponent   6 cycles
+z_i, as the base of a dot product   8 cycles
+==================================  =========
+
+The lane pipeline has seven stages after the issue: operand read, multiplier
+operands, product, shift, accumulate, round, and saturate with the
+write-back. A result is passed to the multiplier operands from the saturate
+stage and from the write-back, which gives the distance of five. A
+normalised pivot has no early copy, because its reciprocal seed is looked up
+from the mantissa as it is written, so its distance is six. The seed table is
+in logic, one copy per lane.
+
+One solve alone takes 129 cycles. Slots in one lane interleave freely,
+because a delay can only grow when another slot takes an issue cycle. When
+several slots are ready, the one furthest through its program goes first,
+which shortens the mean solve. That order is registered and may lag by one
+cycle, which changes only the choice.
 
 ============  =============================================
 Slot          Operand file content
 ============  =============================================
-0 to 9        u_ij, i > j, in row order
+0 to 9        u_ij, i > j ≥ 1, at i(i − 1)/2 + j
 10 to 19      L_ij in the same order
 20 to 24      X_j, then z_j once every L_ij of column j is formed
 25 to 29      Y_i, then δ_i in the back substitution
 30, 31        mantissa m and ε of the current reciprocal
 ============  =============================================
 
-The base file holds A in row order (A00, A10, A11, A20, …) and then g0 to g4.
-A pivot below its floor stops the slot's program; steps already issued
-finish without effect.
+The base file holds A and g column by column (A_jj to A_4j, then g_j), in
+two banks by entry parity. A pivot below its floor stops the slot's
+program, and steps already issued finish without effect.
 
 Interval
 --------
 
-The engine accepts a candidate whenever a context is idle. Its rate is set by
-the solve lane, which can issue one step a cycle, so a candidate with three
-refits needs at least 4 × 76 = 304 cycles of the lane. Three slots do not
-keep the lane busy all the time, because each solve is a chain of 232 cycles
-and a context also spends cycles in the layer unit between its solves.
+The engine accepts a candidate whenever a context is idle. With every
+candidate taking three refits, a candidate needs four solves of 66 lane
+steps, 264 issue cycles, so the two lanes allow one candidate every 132
+cycles at full load. In the first worst-case run below they issue 1.51
+steps a cycle, and a context spends 166 cycles on average in the solve step
+against 129 for a solve alone, the rest being contention in the lanes. The
+residence of a candidate, and with six contexts the interval, is set mostly
+by those solves.
 
 A testbench checks DR-02 with every candidate taking three refits (twelve
 hits on twelve layers and ``chi2_cut`` 0), the dispatcher always offering a
 candidate and ``res_ready`` high. Counting the first accepted candidate as 0,
 candidate *k* + 6 must be accepted at most 1,080 cycles (6 × 180) after
-candidate *k*, for every *k* from 6 on. The engine as built does not meet
-this rule. The private harness described under Verification measured:
+candidate *k*, for every *k* from 6 on. The harness described under
+Verification measured:
 
 .. list-table::
    :header-rows: 1
@@ -186,40 +254,63 @@ this rule. The private harness described under Verification measured:
      - Longest latency
    * - ``--mode worst --cut 0 --seed 3``
      - 600
-     - 452.2
-     - 2,119
-     - 3,330
-     - 3,614
+     - 173.7
+     - 823
+     - 1,049
+     - 1,212
    * - ``--mode worst --cut 0 --seed 9 --stall 0.5``
      - 600
-     - 451.0
-     - 1,981
-     - 3,472
-     - 3,463
+     - 169.4
+     - 835
+     - 1,117
+     - 1,230
    * - ``--mode mixed --seed 1``
      - 3,000
-     - 168.9
-     - 785
-     - 2,066
-     - 3,269
+     - 77.2
+     - 360
+     - 841
+     - 1,285
    * - ``--mode clean --seed 8``
      - 1,000
-     - 117.4
-     - 397
-     - 1,028
-     - 1,630
+     - 57.1
+     - 129
+     - 451
+     - 670
 
 All figures are fit_clk cycles. The worst mode keeps generated candidates
 with twelve hits on twelve layers, and ``chi2_cut`` 0 makes every pass an
-outlier, so each candidate takes three refits and ends with FLAG_CHI2. The
-latency runs from beat 0 to the last result beat.
+outlier, so each candidate takes three refits and ends with FLAG_CHI2. In
+that mode the timing does not depend on the data, so other seeds give the
+same figures. The latency runs from beat 0 to the last result beat. The
+second run stalls ``res_ready`` half the time, which the DR-02 rule does not
+do. Its longest six is 1,117 cycles.
 
-The mean interval of the worst case is about three times the 150-cycle
-design point. Because the lane is the limit, more solve slots help: with
-``NSLOT`` = 4 the same worst-case run (seed 3, 300 candidates) averaged 375
-cycles a candidate, in a state of the design before requests were served in
-rotation, and synthesis counted 202 LUT4 and 32 distributed-RAM cells more.
-We keep three slots, since area comes first.
+The interval started at 452 cycles with one lane of three slots. The steps
+that brought it down, each measured with ``--mode worst --cut 0 --seed 3``
+at 300 or 600 candidates, were:
+
+=================================================================  ==============
+Change                                                             Mean interval
+=================================================================  ==============
+one lane, three slots                                              452.2
+two lanes, a slot per context, leverage on both ROM ports          270.6
+seed in the read stage, write-back passed around the file          250.1
+drain in program order, the solve starting with it                 238.2
+result passed from the write-back to the multiplier operands       226.2
+back substitution reordered, δ4 taken from z4                      223.5
+sums copied for the drain, phases back to back, POST items later   199.4
+result passed from the saturate stage                              193.2
+furthest slot first                                                182.7
+sums cleared in the copy cycle, kept layers only, context freed    184.0
+at hand-over, slot order registered
+direct pick, earlier table read                                    181.7
+column-0 file and z file (66 steps)                                173.7
+=================================================================  ==============
+
+A change that leaves the schedule alone can still move the mean by about
+two cycles, because the contexts then interleave differently. Giving each
+solve to the less busy lane instead of by context parity was also tried and
+gave 183.2 against 182.7, so it was left out.
 
 Ports and reset
 ---------------
@@ -250,18 +341,22 @@ The ports are those of the agreed stub (package ``trkfit_pkg``).
      - one request at a time, held while ``tbl_rd_wait`` is high
    * - ``tbl_rd_data``, ``tbl_rd_valid``
      - in
-     - the entry, two cycles after the accepting cycle; bits [17:0] are not
-       read
+     - the entry, two cycles after the accepting cycle. Bits [17:0] are
+       not read.
    * - ``chi2_cut``, ``pivot_floor``
      - in
-     - read while fits run; they should change only while
-       ``contexts_busy`` is zero
+     - read while fits run. They should change only while
+       ``contexts_busy`` is zero.
    * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
      - out, out, out, in
      - five beats, valid/ready, ``res_last`` with beat 4
    * - ``contexts_busy``
      - out
      - registered count of contexts that are not idle
+
+A context is idle again as soon as the result builder has taken its
+message, so a new candidate can load while the previous message is still
+being sent.
 
 ``rst`` returns every context to idle and drops the candidates in flight
 without a result. While it is high ``free``, ``tbl_rd_en`` and ``res_valid``
@@ -289,11 +384,11 @@ and fails if the engine uses more than 8 MULT18X18D or 3 EBRs.
      - Source
    * - logic cells after packing (TRELLIS_COMB)
      - about 4,000
-     - 9,448
+     - 13,395
      - ``make engine-lean-ooc``, both seeds
    * - MULT18X18D
      - 8
-     - 7
+     - 8
      - same
    * - EBR (DP16KD)
      - 3
@@ -301,55 +396,65 @@ and fails if the engine uses more than 8 MULT18X18D or 3 EBRs.
      - same
    * - distributed-RAM write cells (TRELLIS_RAMW)
      - none set
-     - 277
+     - 432
      - same
    * - flip-flops (TRELLIS_FF)
      - none set
-     - 6,500
+     - 7,746
      - same
    * - maximum frequency, seed 1
      - 120 MHz
-     - 134.90 MHz
+     - 125.75 MHz
      - same
    * - maximum frequency, seed 2
      - 120 MHz
-     - 142.65 MHz
+     - 121.15 MHz
      - same
 
-Yosys counts 5,630 LUT4, 897 CCU2C and 277 TRELLIS_DPR16X4 before packing.
-On both seeds the limiting path runs from the table ROM's output (4.1 ns
-clock to output) into the leverage sum.
+Both seeds meet the frequency, and the target fails on the cell count, so
+``make engine-lean-ooc`` exits with an error. Yosys counts 8,333 LUT4,
+1,014 CCU2C and 432 TRELLIS_DPR16X4 before packing. On seed 1 the limiting
+path runs from a context's step through a lane's done event back into the
+step registers (7.95 ns), and on seed 2 from a lane's delay counters through
+the grant into the program counters (8.25 ns).
 
-The units were also synthesized alone (the top with the other units as black
-boxes) to see where the cells go. An estimate of their logic cells counts a
-CCU2C as two and a distributed-RAM cell as four.
+Two paths were moved during the work because they failed. With the
+saturated result passed straight to the multiplier, Yosys moved the
+write-back register behind the seed ROM, and the path through the
+saturation compare and the ROM gave 98.8 MHz. The saturation test now
+looks at the sign bits only, and the pivot is normalised by whole bytes in
+the rounding stage, so the ROM follows a short shift. The column-0 rounding
+in the drain first gave 110.6 MHz and is now picked in one cycle and rounded
+in the next.
+
+The units were also synthesized alone to see where the cells go. An
+estimate of their logic cells counts a CCU2C as two and a distributed-RAM
+cell as four. The top's figures are the rest of the whole netlist.
 
 ==================  =====  =====  ========  ======  =========
 Unit                LUT4   CCU2C  DPR16X4   FF      estimate
 ==================  =====  =====  ========  ======  =========
-``lean_layer``      1,962  737    160       4,563   4,076
-``lean_solve``      1,675  120    100       787     2,315
-``lean_leverage``   60     11     0         59      82
-``fit_engine``      2,178  23     17        1,079   2,292
+``lean_layer``      2,126  755    185       4,964   4,376
+``lean_solve``      2,019  116    115       797     2,711
+``lean_solve``      2,019  116    115       797     2,711
+``lean_leverage``   33     25     0         66      83
+``fit_engine``      2,136  2      17        1,122   2,208
 ==================  =====  =====  ========  ======  =========
 
-The packed total exceeds the sum of the estimates (8,765) by about 680 cells.
-
-The layer unit is the largest part. Its per-context stores take 160
-distributed-RAM cells (about 640 logic cells), and the rest goes into the
-operand multiplexers of its six multipliers, the rounding and sums between
-the products, the sixteen accumulators with their drain, the record fields,
-the χ² code and the swap search. In the solve lane the two register files
-take 100 distributed-RAM cells (about 400 logic cells), and the rounding
-shifter, the post stage and the normalisation most of the remainder. The
-top's cells go mainly into the per-context state, which eleven different
-events write.
+The sum of the estimates is 12,089, and packing adds about 1,300 cells.
+Each lane is estimated at 2,711 cells, against 2,315 for the single lane
+before. In a lane
+the two files of 96 × 18 bits for the operand reads and the base banks take
+most of the distributed RAM, and the program ROM, the rounding shifter, the
+two-step normalisation, the seed table and the bypass multiplexers most of
+the LUTs. The layer unit grew by the second correction store and the
+copy of the sums for the drain.
 
 Verification
 ------------
 
-A private harness (Verilator, outside the repository) drives ``fit_engine``
-with a dispatcher model that decides five cycles before beat 0 and samples
+A harness outside the repository (Verilator) drives ``fit_engine`` with a
+dispatcher model that decides five cycles before beat 0 and samples
 ``free`` the cycle before, a table port with random waits, and a result sink
 with random stalls. It compares every result message (record words, hit
 identifiers, layers used and timestamp) with ``fit_dpi_candidate`` of the
@@ -357,8 +462,8 @@ model's DPI library (``make model-dpi``). The candidates are generated
 events of the model's mixed and clean modes, some mutated with a second hit
 on a layer, layer fields of 12 to 15, permuted slots or hit counts of 13 to
 15, at ``chi2_cut`` 0, 16, 40, 144 and 4,000 and ``pivot_floor`` 0, 1, 2,048
-and 65,535. One run resets the engine every 7,001 cycles for three cycles;
-the candidates in flight are dropped without a result and every later one
+and 65,535. One run resets the engine every 7,001 cycles for three cycles.
+The candidates in flight are dropped without a result and every later one
 must match. The harness is a debugging bench, so the project's engine
 testbench must confirm these figures.
 
@@ -410,7 +515,7 @@ testbench must confirm these figures.
      - 2,000
      - 48
      - 110
-     - 1,727
+     - 1,868
    * - ``--mode worst --cut 0 --seed 3``
      - 600
      - 0
@@ -422,31 +527,30 @@ testbench must confirm these figures.
      - 600
      - 600
 
-Every one of the 14,927 messages compared matched in every field. In the
-reset run, 46 resets dropped 273 candidates in flight, and none of them
+Every one of the 15,068 messages compared matched in every field. In the
+reset run, 22 resets dropped 132 candidates in flight, and none of them
 produced a message. The swap and refit counts come from the model's own fit
-of the same candidates.
+of the same candidates. The steps of the table under Interval were each
+checked with at least one mutated mixed run and a worst-case run, and most
+of them with all ten runs. The final state passed all ten.
 
-The project's engine testbench is written by another engineer from the
-specification and has not been run against this engine. No netlist
-simulation, four-state run or coverage measurement has been made.
+The project's engine testbench has not been run against this engine. No
+netlist simulation, four-state run or coverage measurement has been made.
 
 Known issues
 ------------
 
-* Area is not met: 9,448 logic cells after packing against about 4,000.
-  The first complete version had 12,478. Register files for three solve
-  slots instead of all six contexts, the reciprocal seeds in the table EBR,
-  accumulators without read-back and a top that forms each decision once
-  brought it to 8,993, and the pipelining that then met 120 MHz added about
-  450. We found no way to the
-  target within this structure. It would need far fewer per-context stores
-  in distributed RAM and a context state with one write port.
-* The interval is not met and DR-02 fails: the worst case averages 452
-  cycles a candidate against 150 (design) and 180 (limit). The solve lane's
-  single multiplier bounds it at 304 cycles.
-* A candidate stays in the engine up to 3,614 cycles in the runs above
-  (40 µs at 90 MHz), against the 12 µs of the specification's latency
-  budget.
-* The q/p field of the field upgrade is not formed; its record bits are zero,
-  as the shipping image requires.
+* Area is not met. The engine packs into 13,395 logic cells against about
+  4,000 (9,448 before the second lane). The second lane with its files and seed
+  table, the per-lane correction stores and the copy of the sums account
+  for most of the growth.
+* The interval meets the 180-cycle limit but not the 150-cycle design
+  point. The worst case averages 173.7 cycles a candidate, and DR-02 holds
+  with 1,049 cycles for the longest six. The two lanes need 132 cycles a
+  candidate at full load, so contention and the solve chain leave little
+  room below 170 in this structure.
+* A candidate stays in the engine up to 1,212 cycles in the worst-case run
+  (13.5 µs at 90 MHz) and up to 1,378 cycles in the mutated mixed run,
+  against the 12 µs of the specification's latency budget.
+* The q/p field of the field upgrade is not formed. Its record bits are
+  zero, as the shipping image requires.

@@ -1,12 +1,12 @@
-// Lean fit engine: six contexts sharing a layer unit and a solve lane
+// Lean fit engine: six contexts sharing a layer unit and two solve lanes
 //
 // A candidate is written into an idle context as it arrives, and its context
 // then moves from step to step: table read, prediction and hit choice,
 // accumulation, solve, residuals and the worst hit, then a drop or a swap
 // and another pass, and finally the record. Per-layer work runs in the layer
-// unit one context at a time, the solve runs in the solve lane with all
-// contexts interleaved, and the leverage weights of a pass are formed while
-// its solve runs.
+// unit one phase at a time, the solves run in two lanes of three contexts
+// each, interleaved, and the leverage weights of a pass are formed while its
+// solve runs.
 module fit_engine import trkfit_pkg::*; (
   input  logic        clk,               // fit_clk
   input  logic        rst,               // synchronous
@@ -38,15 +38,14 @@ module fit_engine import trkfit_pkg::*; (
   output logic [2:0]  contexts_busy
 );
 
-  localparam int NCTX  = 6;
-  localparam int NSLOT = 3;
+  localparam int NCTX = 6;
 
   localparam logic [2:0] T_SEED = 3'd0, T_PRED = 3'd1, T_ACC = 3'd2, T_RES = 3'd3, T_POST = 3'd4, T_OUT = 3'd5,
                          T_ID = 3'd6;
 
   typedef enum logic [3:0] {
     S_IDLE, S_LOAD, S_TABLE, S_PRED_WAIT, S_PRED, S_ACC_WAIT, S_ACC, S_SOLVE,
-    S_RES_WAIT, S_RES, S_OUT_WAIT, S_OUT, S_SEND
+    S_RES_WAIT, S_RES, S_OUT_WAIT, S_OUT
   } state_t;
 
   localparam logic [1:0] END_FIT = 2'd0, END_CHI2 = 2'd1, END_FEW = 2'd2, END_PIVOT = 2'd3;
@@ -56,6 +55,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [3:0]  hits     [NCTX];
   logic [10:0] region   [NCTX];
   logic [11:0] kept     [NCTX];
+  logic [3:0]  kept_num [NCTX];
   logic [11:0] dropped  [NCTX];
   logic [11:0] swapped  [NCTX];
   logic [1:0]  pass     [NCTX];
@@ -152,17 +152,19 @@ module fit_engine import trkfit_pkg::*; (
     odd_b     <= odd_read;
   end
 
-  // Field-table request, one at a time
+  // Field-table request, one at a time, made as soon as beat 1 has given the
+  // region, so that the entry usually arrives while the candidate still loads
   logic        table_busy, table_sent, table_request;
   logic [2:0]  table_ctx;
   logic        table_pick;
   logic [2:0]  table_pick_ctx;
+  logic [NCTX-1:0] table_want, table_ready;
 
   always_comb begin
     table_pick     = 1'b0;
     table_pick_ctx = '0;
     for (int c = NCTX - 1; c >= 0; c--)
-      if (state[c] == S_TABLE) begin
+      if (table_want[c]) begin
         table_pick     = 1'b1;
         table_pick_ctx = 3'(c);
       end
@@ -194,7 +196,22 @@ module fit_engine import trkfit_pkg::*; (
   assign tbl_rd_en = table_request && !rst;
   assign table_done = table_busy && table_sent && tbl_rd_valid;
 
-  // Field-table ROM: leverage unit on port A, solve lane on port B
+  always_ff @(posedge clk)
+    if (rst) begin
+      table_want  <= '0;
+      table_ready <= '0;
+    end else begin
+      if (!table_busy && table_pick)
+        table_want[table_pick_ctx] <= 1'b0;
+      if (table_done)
+        table_ready[table_ctx] <= 1'b1;
+      if (beat_accept && write_beat == 3'd0)
+        table_ready[write_ctx] <= 1'b0;
+      if (beat_accept && write_beat == 3'd1)
+        table_want[write_ctx] <= 1'b1;
+    end
+
+  // Leverage and weight ROM, both ports read by the leverage unit
   logic [9:0]  rom_addr_a, rom_addr_b;
   logic [16:0] rom_data_a, rom_data_b;
 
@@ -216,17 +233,20 @@ module fit_engine import trkfit_pkg::*; (
   logic [19:0] out_a, out_b;
   logic [17:0] out_c;
   logic [15:0] out_y0, out_ty;
-  logic        base_we;
-  logic [6:0]  base_addr;
-  logic [22:0] base_data;
-  logic        delta_we;
-  logic [2:0]  delta_ctx, delta_index;
-  logic [17:0] delta_data;
+  logic [1:0]  base_we;
+  logic [5:0]  base_addr;
+  logic [45:0] base_data;
+  logic [1:0]  col0_we;
+  logic [4:0]  col0_addr;
+  logic [17:0] col0_data;
+  logic [1:0]        delta_we;
+  logic [1:0][2:0]   delta_ctx, delta_index;
+  logic [1:0][17:0]  delta_data;
   logic        weight_we;
   logic [6:0]  weight_addr;
   logic [16:0] weight_data;
-  logic        solve_done, solve_pivot;
-  logic [2:0]  solve_done_ctx, solve_pivot_ctx;
+  logic [1:0]      solve_done, solve_pivot;
+  logic [1:0][2:0] solve_done_ctx, solve_pivot_ctx;
   logic        lev_busy, lev_done;
   logic [2:0]  lev_done_ctx;
   logic        lev_start;
@@ -237,6 +257,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [3:0]  post_layer_q, post_slot_q;
   logic [11:0] post_chi2_q;
   logic        post_final, post_swapped, post_few;
+  logic [3:0]  post_num;
   logic [11:0] post_kept;
 
 
@@ -246,11 +267,13 @@ module fit_engine import trkfit_pkg::*; (
   logic [2:0]  issue_kind;
   logic [5:0]  issue_count;
   logic [5:0]  issue_end;
-  logic [1:0]  issue_solve;
+  logic [11:0] issue_mask;
+  logic [3:0]  issue_layer;
+  logic [3:0]  issue_gaps;
+  logic [3:0]  kept_count;
   logic        item_valid;
   logic [2:0]  item_ctx, item_type;
   logic [3:0]  item_index;
-  logic [1:0]  item_solve;
   logic        item_keep, item_first, item_last;
   logic        out_reserved;
   logic        builder_take, builder_release;
@@ -259,129 +282,123 @@ module fit_engine import trkfit_pkg::*; (
 
   logic        pick_any;
   logic [2:0]  pick_ctx;
-  logic        acc_busy, swap_busy;
-  logic [NSLOT-1:0] solve_busy;
-  logic        solve_free;
-  logic [1:0]  solve_pick;
-  logic [1:0]  ctx_solve [NCTX];
+  logic        swap_busy;
 
-  always_comb begin
-    solve_free = 1'b0;
-    solve_pick = '0;
-    for (int s = NSLOT - 1; s >= 0; s--)
-      if (!solve_busy[s]) begin
-        solve_free = 1'b1;
-        solve_pick = 2'(s);
-      end
-  end
+  // The outlier items of a residual phase follow its last layer item by
+  // eleven cycles, and other phases run in between. Until they are issued no
+  // other residual phase may start, because they read its collector.
+  logic        post_wait, post_now;
+  logic [3:0]  post_timer;
+  logic [2:0]  post_item_ctx;
+  logic [3:0]  post_index, post_end, post_slots;
+  logic        res_block;
 
-  // Requests are registered and then served in rotation from the context
-  // after the last one served, so a context that keeps asking cannot starve
-  // the others.
-  logic [NCTX-1:0] wants, wants_q, above;
+  // Requests are served in rotation from the context after the last one
+  // served, so a context that keeps asking cannot starve the others. The
+  // choice is held until the issuer can start it, which is in the cycle of
+  // the current phase's last item, and no other choice is made meanwhile. A
+  // waiting context changes state only when its phase starts, and only the
+  // issuer sets the exclusive resources, so a held choice stays valid.
+  logic [NCTX-1:0] wants, above;
   logic [2:0]      last_served;
+  logic            pick_take, go_pending;
+  logic [2:0]      go_ctx;
+  state_t          go_state;
+  logic            phase_last, start_phase;
+
+  // The results of a single outlier item are taken eleven cycles after it is
+  // issued, and a residual phase first writes the collector fourteen cycles
+  // after its first item, so the next phase is chosen when the outlier item is
+  // at most four cycles away and issues its first item three cycles before it
+  // at the earliest.
+  assign res_block = (post_wait && (post_end != 4'd0 || post_timer > 4'd4)) || (issue_busy && issue_kind == T_RES);
 
   always_comb
     for (int c = 0; c < NCTX; c++)
-      wants[c] = state[c] == S_PRED_WAIT || (state[c] == S_ACC_WAIT && !acc_busy && solve_free) ||
-                 (state[c] == S_RES_WAIT && lev_ready[c]) || (state[c] == S_OUT_WAIT && !out_reserved);
-
-  always_ff @(posedge clk)
-    wants_q <= rst ? '0 : wants;
+      wants[c] = state[c] == S_PRED_WAIT || state[c] == S_ACC_WAIT ||
+                 (state[c] == S_RES_WAIT && lev_ready[c] && !res_block) || (state[c] == S_OUT_WAIT && !out_reserved);
 
   always_comb begin
     for (int c = 0; c < NCTX; c++)
-      above[c] = wants_q[c] && 3'(c) > last_served;
-    pick_any = wants_q != '0 && !swap_busy;
+      above[c] = wants[c] && 3'(c) > last_served;
+    pick_any = wants != '0;
     pick_ctx = '0;
     for (int c = NCTX - 1; c >= 0; c--)
-      if (above == '0 ? wants_q[c] : above[c])
+      if (above == '0 ? wants[c] : above[c])
         pick_ctx = 3'(c);
   end
 
-  // The choice is registered, checked in the next cycle and taken in the one
-  // after, if its context still waits in the same step. A waiting context
-  // changes state only when the unit takes it, and every other condition of
-  // the choice can only ease in those cycles, because only the issuer itself
-  // tightens them. Two choices are never taken back to back.
-  logic        pick_valid, pick_check, pick_go;
-  logic [2:0]  pick_reg, go_ctx;
-  state_t      pick_state, go_state;
+  assign pick_take = pick_any && !go_pending && !swap_busy;
+
+  assign post_now    = post_wait && post_timer == 4'd0;
+  assign phase_last  = issue_busy && !post_now && issue_count == issue_end;
+  assign start_phase = go_pending && (!issue_busy || phase_last);
 
   always_ff @(posedge clk) begin
-    pick_valid <= pick_any && !rst;
-    pick_reg   <= pick_ctx;
-    pick_state <= state[pick_ctx];
-  end
-
-  assign pick_check = !issue_busy && !pick_go && pick_valid && state[pick_reg] == pick_state && !swap_busy &&
-                      (pick_state == S_PRED_WAIT || pick_state == S_ACC_WAIT || pick_state == S_RES_WAIT ||
-                       pick_state == S_OUT_WAIT);
-
-  always_ff @(posedge clk) begin
-    pick_go  <= pick_check && !rst;
-    go_ctx   <= pick_reg;
-    go_state <= pick_state;
+    if (rst)
+      go_pending <= 1'b0;
+    else if (pick_take)
+      go_pending <= 1'b1;
+    else if (start_phase)
+      go_pending <= 1'b0;
+    if (pick_take) begin
+      go_ctx   <= pick_ctx;
+      go_state <= state[pick_ctx];
+    end
   end
 
   always_ff @(posedge clk)
     if (rst)
       last_served <= 3'(NCTX - 1);
-    else if (pick_go)
-      last_served <= go_ctx;
+    else if (pick_take)
+      last_served <= pick_ctx;
 
-  // A prediction phase is a seed item, three gaps and the hit slots. A
-  // residual phase is twelve layers, ten gaps for the collector and the slots,
-  // or one slot when no layer has a second hit. A record phase is twelve
-  // identifiers and the record fields.
+  // A prediction phase is a seed item, three gaps and the hit slots. An
+  // accumulation phase is one gap or more and the kept layers, at least ten
+  // cycles in all, because the drain of its sums takes ten. A residual phase
+  // is the kept layers, followed later by the outlier items: one for each hit
+  // slot, or a single one when no layer has a second hit. A record phase is
+  // twelve identifiers and the record fields.
+  assign kept_count = kept_num[go_ctx];
+
   logic [3:0] n_slots;
   assign n_slots = slot_count(hits[issue_ctx]);
+
+  always_comb begin
+    issue_layer = '0;
+    for (int l = 11; l >= 0; l--)
+      if (issue_mask[l])
+        issue_layer = 4'(l);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_busy   <= 1'b0;
       item_valid   <= 1'b0;
       out_reserved <= 1'b0;
-      solve_busy   <= '0;
+      post_wait    <= 1'b0;
     end else begin
       item_valid <= 1'b0;
-      if (!issue_busy) begin
-        if (pick_go) begin
-          issue_busy  <= 1'b1;
-          issue_ctx   <= go_ctx;
-          issue_count <= '0;
-          case (go_state)
-            S_PRED_WAIT: begin
-              issue_kind <= T_PRED;
-              issue_end  <= 6'd3 + 6'(slot_count(hits[go_ctx]) == 4'd0 ? 4'd1 : slot_count(hits[go_ctx]));
-            end
-            S_ACC_WAIT: begin
-              issue_kind  <= T_ACC;
-              issue_end   <= 6'd11;
-              issue_solve <= solve_pick;
-              acc_ctx     <= go_ctx;
-              solve_busy[solve_pick] <= 1'b1;
-              ctx_solve[go_ctx]    <= solve_pick;
-            end
-            S_RES_WAIT: begin
-              issue_kind <= T_RES;
-              issue_end  <= 6'd21 + 6'(slot_count(hits[go_ctx]) == 4'd0 || !multi[go_ctx]
-                                       ? 4'd1 : slot_count(hits[go_ctx]));
-            end
-            default: begin
-              issue_kind   <= T_OUT;
-              issue_end    <= 6'd12;
-              out_reserved <= 1'b1;
-              builder_ctx  <= go_ctx;
-            end
-          endcase
-        end
-      end else begin
+
+      // Outlier items take precedence, the phase holds its place
+      if (post_wait && post_timer != 4'd0)
+        post_timer <= post_timer - 4'd1;
+      if (post_now) begin
+        post_index <= post_index + 4'd1;
+        if (post_index == post_end)
+          post_wait <= 1'b0;
+        item_ctx   <= post_item_ctx;
+        item_valid <= 1'b1;
+        item_type  <= T_POST;
+        item_index <= post_index;
+        item_keep  <= post_index < post_slots;
+        item_first <= post_index == 4'd0;
+        item_last  <= post_index == post_end;
+      end else if (issue_busy) begin
         issue_count <= issue_count + 6'd1;
         if (issue_count == issue_end)
           issue_busy <= 1'b0;
         item_ctx   <= issue_ctx;
-        item_solve <= issue_solve;
         item_valid <= 1'b1;
         item_keep  <= 1'b1;
         item_first <= 1'b0;
@@ -396,22 +413,26 @@ module fit_engine import trkfit_pkg::*; (
           end
           T_ACC: begin
             item_type  <= T_ACC;
-            item_index <= issue_count[3:0];
-            item_keep  <= kept[issue_ctx][issue_count[3:0]];
-            item_first <= issue_count == 6'd0;
+            item_valid <= issue_gaps == 4'd0;
+            item_index <= issue_layer;
+            if (issue_gaps != 4'd0)
+              issue_gaps <= issue_gaps - 4'd1;
+            else
+              issue_mask <= issue_mask & (issue_mask - 12'd1);
           end
           T_RES: begin
-            item_valid <= issue_count < 6'd12 || issue_count >= 6'd22;
-            if (issue_count < 6'd12) begin
-              item_type  <= T_RES;
-              item_index <= issue_count[3:0];
-              item_keep  <= kept[issue_ctx][issue_count[3:0]];
-              item_first <= issue_count == 6'd0;
-            end else begin
-              item_type  <= T_POST;
-              item_index <= 4'(issue_count - 6'd22);
-              item_keep  <= 4'(issue_count - 6'd22) < n_slots;
-              item_first <= issue_count == 6'd22;
+            item_type  <= T_RES;
+            item_index <= issue_layer;
+            item_first <= issue_count == 6'd0;
+            issue_mask <= issue_mask & (issue_mask - 12'd1);
+            item_last  <= 1'b0;
+            if (issue_count == issue_end) begin
+              post_wait     <= 1'b1;
+              post_timer    <= 4'd10;
+              post_item_ctx <= issue_ctx;
+              post_index    <= '0;
+              post_slots    <= n_slots;
+              post_end      <= n_slots == 4'd0 || !multi[issue_ctx] ? 4'd0 : n_slots - 4'd1;
             end
           end
           default: begin
@@ -422,19 +443,45 @@ module fit_engine import trkfit_pkg::*; (
           end
         endcase
       end
+
+      if (start_phase) begin
+        issue_busy  <= 1'b1;
+        issue_ctx   <= go_ctx;
+        issue_count <= '0;
+        case (go_state)
+          S_PRED_WAIT: begin
+            issue_kind <= T_PRED;
+            issue_end  <= 6'd3 + 6'(slot_count(hits[go_ctx]) == 4'd0 ? 4'd1 : slot_count(hits[go_ctx]));
+          end
+          S_ACC_WAIT: begin
+            issue_kind <= T_ACC;
+            issue_end  <= kept_count < 4'd9 ? 6'd9 : 6'(kept_count);
+            issue_gaps <= kept_count < 4'd9 ? 4'd10 - kept_count : 4'd1;
+            issue_mask <= kept[go_ctx];
+          end
+          S_RES_WAIT: begin
+            issue_kind <= T_RES;
+            issue_end  <= 6'(kept_count) - 6'd1;
+            issue_mask <= kept[go_ctx];
+          end
+          default: begin
+            issue_kind   <= T_OUT;
+            issue_end    <= 6'd12;
+            out_reserved <= 1'b1;
+            builder_ctx  <= go_ctx;
+          end
+        endcase
+      end
+
       if (builder_release)
         out_reserved <= 1'b0;
-      if (solve_done)
-        solve_busy[ctx_solve[solve_done_ctx]] <= 1'b0;
-      if (solve_pivot)
-        solve_busy[ctx_solve[solve_pivot_ctx]] <= 1'b0;
     end
   end
 
   lean_layer #(.NCTX(NCTX)) layer_unit (
     .clk, .rst,
     .in_valid(item_valid), .in_ctx(item_ctx), .in_type(item_type), .in_index(item_index),
-    .in_solve(item_solve), .in_keep(item_keep), .in_first(item_first), .in_last(item_last),
+    .in_keep(item_keep), .in_first(item_first), .in_last(item_last),
     .chi2_cut,
     .seed0_we(beat_accept && write_beat == 3'd0), .seed1_we(beat_accept && write_beat == 3'd1),
     .store_ctx(write_ctx), .store_data0(write_beat == 3'd0 ? disp_data[35:0] : disp_data[71:36]),
@@ -444,21 +491,30 @@ module fit_engine import trkfit_pkg::*; (
     .swap_we, .swap_ctx(post_ctx_q), .swap_layer(post_layer_q), .swap_slot(post_slot_q), .swap_busy,
     .delta_we, .delta_ctx, .delta_index, .delta_data,
     .weight_we, .weight_addr, .weight_data,
-    .base_we, .base_addr, .base_data,
+    .base_we, .base_addr, .base_data, .col0_we, .col0_addr, .col0_data,
     .pred_done, .pred_ctx, .pred_layers, .pred_multi,
-    .acc_busy, .acc_done,
+    .acc_done, .acc_ctx,
     .post_done, .post_ctx, .post_outlier, .post_swap, .post_slot, .post_layer, .post_chi2,
     .id_valid, .id_layer, .id_value,
     .out_done, .out_a, .out_b, .out_c, .out_y0, .out_ty
   );
 
-  lean_solve #(.NSLOT(NSLOT)) solve_lane (
+  // Solve lanes: lane 0 takes the even contexts and lane 1 the odd ones, and
+  // the slot of a context in its lane is ctx[2:1]
+  lean_solve #(.NSLOT(NCTX / 2)) solve_lane0 (
     .clk, .rst,
-    .start(acc_done), .start_slot(ctx_solve[acc_ctx]), .start_ctx(acc_ctx), .pivot_floor,
-    .base_we, .base_addr, .base_data,
-    .seed_addr(rom_addr_b), .seed_data(rom_data_b),
-    .done(solve_done), .done_ctx(solve_done_ctx), .pivot(solve_pivot), .pivot_ctx(solve_pivot_ctx),
-    .delta_we, .delta_ctx, .delta_index, .delta_data
+    .start(acc_done && !acc_ctx[0]), .start_slot(acc_ctx[2:1]), .start_ctx(acc_ctx), .pivot_floor,
+    .base_we(base_we[0]), .base_addr, .base_data, .col0_we(col0_we[0]), .col0_addr, .col0_data,
+    .done(solve_done[0]), .done_ctx(solve_done_ctx[0]), .pivot(solve_pivot[0]), .pivot_ctx(solve_pivot_ctx[0]),
+    .delta_we(delta_we[0]), .delta_ctx(delta_ctx[0]), .delta_index(delta_index[0]), .delta_data(delta_data[0])
+  );
+
+  lean_solve #(.NSLOT(NCTX / 2)) solve_lane1 (
+    .clk, .rst,
+    .start(acc_done && acc_ctx[0]), .start_slot(acc_ctx[2:1]), .start_ctx(acc_ctx), .pivot_floor,
+    .base_we(base_we[1]), .base_addr, .base_data, .col0_we(col0_we[1]), .col0_addr, .col0_data,
+    .done(solve_done[1]), .done_ctx(solve_done_ctx[1]), .pivot(solve_pivot[1]), .pivot_ctx(solve_pivot_ctx[1]),
+    .delta_we(delta_we[1]), .delta_ctx(delta_ctx[1]), .delta_index(delta_index[1]), .delta_data(delta_data[1])
   );
 
   logic [2:0] lev_last;
@@ -488,7 +544,7 @@ module fit_engine import trkfit_pkg::*; (
     .clk, .rst,
     .start(lev_start), .start_ctx(lev_start_ctx), .start_mask(kept[lev_start_ctx]),
     .busy(lev_busy), .done(lev_done), .done_ctx(lev_done_ctx),
-    .rom_addr(rom_addr_a), .rom_data(rom_data_a),
+    .rom_addr_a, .rom_data_a, .rom_addr_b, .rom_data_b,
     .weight_we, .weight_addr, .weight_data
   );
 
@@ -509,11 +565,13 @@ module fit_engine import trkfit_pkg::*; (
     post_swapped   <= post_swap && !swapped[post_ctx][post_layer];
     post_kept      <= kept[post_ctx] & ~(12'd1 << post_layer);
     post_few       <= count_ones(kept[post_ctx]) < 4'd7;
+    post_num       <= count_ones(kept[post_ctx]) - 4'd1;
   end
 
   assign swap_we = post_go && !post_final && post_swapped;
 
   logic        pred_go, pred_few, pred_multi_q;
+  logic [3:0]  pred_num;
   logic [2:0]  pred_ctx_q;
   logic [11:0] pred_layers_q;
 
@@ -523,6 +581,7 @@ module fit_engine import trkfit_pkg::*; (
     pred_layers_q <= pred_layers;
     pred_multi_q  <= pred_multi;
     pred_few      <= count_ones(pred_layers) < 4'd6;
+    pred_num      <= count_ones(pred_layers);
   end
 
   always_ff @(posedge clk) begin
@@ -532,13 +591,17 @@ module fit_engine import trkfit_pkg::*; (
     end
     if (beat_accept && write_beat == 3'd1)
       region[write_ctx] <= region_index(load_tx, disp_data[53:36]);
-    if (beat_accept && write_beat == 3'd7)
-      state[write_ctx] <= S_TABLE;
+    if (beat_accept && write_beat == 3'd7) begin
+      if (table_ready[write_ctx] || (table_done && table_ctx == write_ctx))
+        state[write_ctx] <= S_PRED_WAIT;
+      else
+        state[write_ctx] <= S_TABLE;
+    end
 
-    if (table_done)
+    if (table_done && state[table_ctx] == S_TABLE)
       state[table_ctx] <= S_PRED_WAIT;
 
-    if (pick_go)
+    if (start_phase)
       case (go_state)
         S_PRED_WAIT: state[go_ctx] <= S_PRED;
         S_ACC_WAIT:  state[go_ctx] <= S_ACC;
@@ -548,6 +611,7 @@ module fit_engine import trkfit_pkg::*; (
 
     if (pred_go) begin
       kept[pred_ctx_q]    <= pred_layers_q;
+      kept_num[pred_ctx_q] <= pred_num;
       dropped[pred_ctx_q] <= '0;
       swapped[pred_ctx_q] <= '0;
       pass[pred_ctx_q]    <= '0;
@@ -561,11 +625,13 @@ module fit_engine import trkfit_pkg::*; (
 
     if (acc_done)
       state[acc_ctx] <= S_SOLVE;
-    if (solve_done)
-      state[solve_done_ctx] <= S_RES_WAIT;
-    if (solve_pivot) begin
-      outcome[solve_pivot_ctx] <= END_PIVOT;
-      state[solve_pivot_ctx]   <= S_OUT_WAIT;
+    for (int ln = 0; ln < 2; ln++) begin
+      if (solve_done[ln])
+        state[solve_done_ctx[ln]] <= S_RES_WAIT;
+      if (solve_pivot[ln]) begin
+        outcome[solve_pivot_ctx[ln]] <= END_PIVOT;
+        state[solve_pivot_ctx[ln]]   <= S_OUT_WAIT;
+      end
     end
 
     if (post_go) begin
@@ -579,6 +645,7 @@ module fit_engine import trkfit_pkg::*; (
         state[post_ctx_q]               <= S_ACC_WAIT;
       end else begin
         kept[post_ctx_q]                <= post_kept;
+        kept_num[post_ctx_q]            <= post_num;
         dropped[post_ctx_q][post_layer_q] <= 1'b1;
         outcome[post_ctx_q]             <= END_FEW;
         if (post_few)
@@ -588,9 +655,8 @@ module fit_engine import trkfit_pkg::*; (
       end
     end
 
+    // The builder holds the whole message from here, so the context is free
     if (builder_take)
-      state[builder_ctx] <= S_SEND;
-    if (builder_release)
       state[builder_ctx] <= S_IDLE;
 
     if (rst)
@@ -659,7 +725,7 @@ module fit_engine import trkfit_pkg::*; (
         layers_used <= kept[builder_ctx];
         case (outcome[builder_ctx])
           END_FIT: begin
-            w0 <= {REC_TRACK, 6'd0, count_ones(kept[builder_ctx]), header_word[23:0]};
+            w0 <= {REC_TRACK, 6'd0, kept_num[builder_ctx], header_word[23:0]};
             w1 <= {out_a, out_y0};
             w2 <= {out_b, out_ty};
             w3 <= {out_c, 10'd0, chi2[builder_ctx] > 12'd255 ? 8'd255 : chi2[builder_ctx][7:0]};

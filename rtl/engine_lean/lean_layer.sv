@@ -17,7 +17,6 @@ module lean_layer import lean_tables_pkg::*; #(
   input  logic [2:0]  in_ctx,
   input  logic [2:0]  in_type,
   input  logic [3:0]  in_index,     // hit slot, or layer
-  input  logic [1:0]  in_solve,     // solve slot of an ACC phase
   input  logic        in_keep,
   input  logic        in_first,
   input  logic        in_last,
@@ -47,18 +46,21 @@ module lean_layer import lean_tables_pkg::*; #(
   output logic        swap_busy,
 
   // corrections from the solve lane, weights from the leverage unit
-  input  logic        delta_we,
-  input  logic [2:0]  delta_ctx,
-  input  logic [2:0]  delta_index,
-  input  logic [17:0] delta_data,
+  input  logic [1:0]        delta_we,
+  input  logic [1:0][2:0]  delta_ctx,
+  input  logic [1:0][2:0]  delta_index,
+  input  logic [1:0][17:0] delta_data,
   input  logic        weight_we,
   input  logic [6:0]  weight_addr,
   input  logic [16:0] weight_data,
 
-  // normal equations to the solve lane
-  output logic        base_we,
-  output logic [6:0]  base_addr,
-  output logic [22:0] base_data,
+  // normal equations to the solve lane of the context
+  output logic [1:0]  base_we,
+  output logic [5:0]  base_addr,      // {slot, entry pair}
+  output logic [45:0] base_data,      // {odd entry, even entry}
+  output logic [1:0]  col0_we,
+  output logic [4:0]  col0_addr,      // {slot, entry}
+  output logic [17:0] col0_data,
 
   // phase results
   output logic        pred_done,
@@ -66,8 +68,8 @@ module lean_layer import lean_tables_pkg::*; #(
   output logic [11:0] pred_layers,
   output logic        pred_multi,
 
-  output logic        acc_busy,
   output logic        acc_done,
+  output logic [2:0]  acc_ctx,
 
   output logic        post_done,
   output logic [2:0]  post_ctx,
@@ -101,7 +103,6 @@ module lean_layer import lean_tables_pkg::*; #(
     logic [2:0] ctx;
     logic [2:0] kind;
     logic [3:0] index;
-    logic [1:0] solve_slot;
     logic       keep;
     logic       first;
     logic       last;
@@ -117,7 +118,7 @@ module lean_layer import lean_tables_pkg::*; #(
     {tag[0], tag[1], tag[2], tag[3], tag[4], tag[5], tag[6], tag[7], tag[8], tag[9], tag[10], tag[11], tag[12], tag[13]};
 
   always_ff @(posedge clk) begin
-    tag[0] <= '{in_valid, in_ctx, in_type, in_index, in_solve, in_keep, in_first, in_last};
+    tag[0] <= '{in_valid, in_ctx, in_type, in_index, in_keep, in_first, in_last};
     for (int s = 1; s <= LAST_STAGE; s++)
       tag[s] <= tag[s-1];
     if (rst)
@@ -135,11 +136,6 @@ module lean_layer import lean_tables_pkg::*; #(
   (* ram_style = "distributed" *) logic [35:0] seed0_mem  [0:NCTX-1];
   (* ram_style = "distributed" *) logic [53:0] seed1_mem  [0:NCTX-1];
   (* ram_style = "distributed" *) logic [17:0] k_mem      [0:NCTX-1];
-  (* ram_style = "distributed" *) logic [17:0] delta0_mem [0:NCTX-1];
-  (* ram_style = "distributed" *) logic [17:0] delta1_mem [0:NCTX-1];
-  (* ram_style = "distributed" *) logic [17:0] delta2_mem [0:NCTX-1];
-  (* ram_style = "distributed" *) logic [17:0] delta3_mem [0:NCTX-1];
-  (* ram_style = "distributed" *) logic [17:0] delta4_mem [0:NCTX-1];
   (* ram_style = "distributed" *) logic [16:0] weight_mem [0:NCTX*16-1];
   (* ram_style = "distributed" *) logic [21:0] slot_mem   [0:NCTX*16-1];   // {layer, r}
   (* ram_style = "distributed" *) logic [17:0] h2_mem     [0:NCTX*16-1];
@@ -149,16 +145,24 @@ module lean_layer import lean_tables_pkg::*; #(
     if (seed0_we) seed0_mem[store_ctx] <= store_data0;
     if (seed1_we) seed1_mem[store_ctx] <= {store_data0, store_data1};
     if (k_we)     k_mem[k_ctx]         <= k_data;
-    if (delta_we)
-      case (delta_index)
-        3'd0:    delta0_mem[delta_ctx] <= delta_data;
-        3'd1:    delta1_mem[delta_ctx] <= delta_data;
-        3'd2:    delta2_mem[delta_ctx] <= delta_data;
-        3'd3:    delta3_mem[delta_ctx] <= delta_data;
-        default: delta4_mem[delta_ctx] <= delta_data;
-      endcase
     if (weight_we)
       weight_mem[weight_addr] <= weight_data;
+  end
+
+  // Corrections, one store for each solve lane. Lane 0 solves the even
+  // contexts and lane 1 the odd ones, so each store has one writer.
+  logic [17:0] delta_read [2][5];
+
+  for (genvar ln = 0; ln < 2; ln++) begin : lane_delta
+    for (genvar i = 0; i < 5; i++) begin : index
+      (* ram_style = "distributed" *) logic [17:0] delta_mem [0:NCTX/2-1];
+
+      always_ff @(posedge clk)
+        if (delta_we[ln] && delta_index[ln] == 3'(i))
+          delta_mem[delta_ctx[ln][2:1]] <= delta_data[ln];
+
+      assign delta_read[ln][i] = delta_mem[in_ctx[2:1]];
+    end
   end
 
   // Stage 0: context and layer stores
@@ -171,11 +175,10 @@ module lean_layer import lean_tables_pkg::*; #(
     {x0_0, tx_0} <= seed0_mem[in_ctx];
     {y0_0, ty_0, c_0} <= seed1_mem[in_ctx];
     k_0  <= k_mem[in_ctx];
-    da_0 <= delta0_mem[in_ctx];
-    db_0 <= delta1_mem[in_ctx];
-    dc_0 <= delta2_mem[in_ctx];
-    dy_0 <= delta3_mem[in_ctx];
-    dt_0 <= delta4_mem[in_ctx];
+    {da_0, db_0, dc_0, dy_0, dt_0} <= in_ctx[0] ? {delta_read[1][0], delta_read[1][1], delta_read[1][2], delta_read[1][3],
+                                                    delta_read[1][4]}
+                                                 : {delta_read[0][0], delta_read[0][1], delta_read[0][2], delta_read[0][3],
+                                                    delta_read[0][4]};
     w_0  <= weight_mem[{in_ctx, in_index}];
     h2_0 <= h2_mem[{in_ctx, in_index}];
   end
@@ -431,8 +434,8 @@ module lean_layer import lean_tables_pkg::*; #(
 
   // Accumulation of the normal equations at stage 5. The layer's keep bit
   // and stereo type act as clock enables, v layers enter the s-weighted sums
-  // inverted with a carry, and the sums clear after each drain. A00, A30 and
-  // A33 are counts of kept, u and v layers.
+  // inverted with a carry, and the sums clear in the cycle their copy is
+  // taken for the drain. A00, A30 and A33 are counts of kept, u and v layers.
   // Index: 0 A10, 1 A11, 2 A20, 3 A21, 4 A22, 5 A31 (= A40), 6 A41, 7 A32,
   // 8 A42, 9 A43, 10 A44, 11 g0 .. 15 g4.
   logic signed [22:0] acc [16];
@@ -480,64 +483,109 @@ module lean_layer import lean_tables_pkg::*; #(
     end
   end
 
-  // Drain in the base-file order of the solve lane (A in row order, then g)
+  // Drain two entries a cycle in the order the solve program reads them
+  // (column by column, g_j after A_4j), so that the solve can start with the
+  // drain. The first pair is taken from the sums themselves and the rest from
+  // a copy made in the same cycle, which frees the sums for the next phase.
+  // That phase opens with an empty item, so its first term always arrives
+  // after the clear.
   logic       draining;
-  logic [4:0] drain_count;
-  logic [1:0] drain_slot;
-  logic signed [22:0] drain_value;
+  logic [3:0] drain_count;
+  logic [2:0] drain_ctx;
+  logic signed [22:0] drain_even, drain_odd;
+  logic signed [22:0] held [1:15];
+  logic [3:0]         held_u, held_v;
+  logic signed [22:0] count_a00, count_a30, count_a33;
 
-  assign acc_clear = draining && drain_count == 5'd19;
+  assign acc_clear = draining && drain_count == 4'd0;
+
+  always_ff @(posedge clk)
+    if (acc_clear) begin
+      for (int e = 1; e < 16; e++)
+        held[e] <= acc[e];
+      {held_u, held_v} <= {count_u, count_v};
+    end
+
+  assign count_a00 = {3'd0, count_all, 16'd0};
+  assign count_a30 = $signed({3'd0, held_u, 16'd0}) - $signed({3'd0, held_v, 16'd0});
+  assign count_a33 = {3'd0, held_u + held_v, 16'd0};
+
+  assign acc_ctx = drain_ctx;
 
   always_comb
     case (drain_count)
-      5'd0:    drain_value = {3'd0, count_all, 16'd0};
-      5'd1:    drain_value = acc[0];
-      5'd2:    drain_value = acc[1];
-      5'd3:    drain_value = acc[2];
-      5'd4:    drain_value = acc[3];
-      5'd5:    drain_value = acc[4];
-      5'd6:    drain_value = $signed({3'd0, count_u, 16'd0}) - $signed({3'd0, count_v, 16'd0});
-      5'd7:    drain_value = acc[5];
-      5'd8:    drain_value = acc[7];
-      5'd9:    drain_value = {3'd0, count_u + count_v, 16'd0};
-      5'd10:   drain_value = acc[5];
-      5'd11:   drain_value = acc[6];
-      5'd12:   drain_value = acc[8];
-      5'd13:   drain_value = acc[9];
-      5'd14:   drain_value = acc[10];
-      5'd15:   drain_value = acc[11];
-      5'd16:   drain_value = acc[12];
-      5'd17:   drain_value = acc[13];
-      5'd18:   drain_value = acc[14];
-      default: drain_value = acc[15];
+      4'd0:    {drain_even, drain_odd} = {count_a00, acc[0]};
+      4'd1:    {drain_even, drain_odd} = {held[2],   count_a30};
+      4'd2:    {drain_even, drain_odd} = {held[5],   held[11]};
+      4'd3:    {drain_even, drain_odd} = {held[1],   held[3]};
+      4'd4:    {drain_even, drain_odd} = {held[5],   held[6]};
+      4'd5:    {drain_even, drain_odd} = {held[12],  held[4]};
+      4'd6:    {drain_even, drain_odd} = {held[7],   held[8]};
+      4'd7:    {drain_even, drain_odd} = {held[13],  count_a33};
+      4'd8:    {drain_even, drain_odd} = {held[9],   held[14]};
+      default: {drain_even, drain_odd} = {held[10],  held[15]};
     endcase
+
+  // Column 0 of the factor, u_i0 = sat(rnd(A_i0, 4)) and Y_0 = sat(rnd(g_0, 2)),
+  // one entry a cycle with the first five pairs: the entry is picked in one
+  // cycle and rounded in the next
+  logic signed [22:0] col0_value;
+  logic               col0_pick, col0_y;
+  logic [4:0]         col0_at;
+  logic signed [20:0] col0_round;
+
+  always_ff @(posedge clk) begin
+    case (drain_count)
+      4'd0:    col0_value <= acc[0];
+      4'd1:    col0_value <= held[2];
+      4'd2:    col0_value <= count_a30;
+      4'd3:    col0_value <= held[5];
+      default: col0_value <= held[11];
+    endcase
+    col0_pick <= draining && drain_count < 4'd5 && !rst;
+    col0_y    <= drain_count == 4'd4;
+    col0_at   <= {drain_ctx, drain_count[1:0]};
+  end
+
+  always_comb
+    if (col0_y)
+      col0_round = 21'((col0_value + 23'sd2) >>> 2);
+    else
+      col0_round = 21'((col0_value + 23'sd8) >>> 4);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      col0_we <= '0;
+    else
+      col0_we <= {col0_pick && col0_at[2], col0_pick && !col0_at[2]};
+    col0_addr <= {col0_at[4:3], col0_y, col0_at[1:0]};
+    if (&col0_round[20:17] || ~|col0_round[20:17])
+      col0_data <= col0_round[17:0];
+    else
+      col0_data <= col0_round[20] ? -18'sd131072 : 18'sd131071;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b0;
-      acc_busy <= 1'b0;
       acc_done <= 1'b0;
-      base_we  <= 1'b0;
+      base_we  <= '0;
     end else begin
       acc_done <= 1'b0;
-      base_we  <= draining;
-      if (in_valid && in_type == T_ACC && in_first)
-        acc_busy <= 1'b1;
+      base_we  <= {draining && drain_ctx[0], draining && !drain_ctx[0]};
       if (tag5.valid && tag5.kind == T_ACC && tag5.last) begin
         draining    <= 1'b1;
         drain_count <= '0;
-        drain_slot  <= tag5.solve_slot;
+        drain_ctx   <= tag5.ctx;
+        acc_done    <= 1'b1;
       end else if (draining) begin
-        drain_count <= drain_count + 5'd1;
-        if (drain_count == 5'd19) begin
+        drain_count <= drain_count + 4'd1;
+        if (drain_count == 4'd9)
           draining <= 1'b0;
-          acc_busy <= 1'b0;
-          acc_done <= 1'b1;
-        end
       end
     end
-    base_addr <= {drain_slot, drain_count};
-    base_data <= drain_value;
+    base_addr <= {drain_ctx[2:1], drain_count};
+    base_data <= {drain_odd, drain_even};
   end
 
   // Stage 8 to 10: second products

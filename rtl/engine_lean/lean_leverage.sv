@@ -10,9 +10,11 @@ module lean_leverage import lean_tables_pkg::*; (
   output logic        done,
   output logic [2:0]  done_ctx,
 
-  // table ROM, data one cycle after the address
-  output logic [9:0]  rom_addr,
-  input  logic [16:0] rom_data,
+  // table ROM, both ports, data one cycle after the address
+  output logic [9:0]  rom_addr_a,
+  input  logic [16:0] rom_data_a,
+  output logic [9:0]  rom_addr_b,
+  input  logic [16:0] rom_data_b,
 
   output logic        weight_we,
   output logic [6:0]  weight_addr,
@@ -21,24 +23,33 @@ module lean_leverage import lean_tables_pkg::*; (
 
   logic [2:0]  ctx;
   logic [11:0] mask;
-  logic [3:0]  layer;
-  logic [2:0]  step;
-  logic [9:0]  lambda;
-  logic [3:0]  pattern;
-  logic [5:0]  row;
+  logic [4:0]  step;
+  logic [9:0]  partial, lambda;
 
-  // Steps 0 to 2 read the three station entries, step 4 the weight
-  always_comb begin
-    case (step)
-      3'd0:    pattern = mask[3:0];
-      3'd1:    pattern = mask[7:4];
-      default: pattern = mask[11:8];
+  // A layer takes two cycles: stations 0 and 1 on an even step, station 2
+  // and the weight of the layer before on an odd one
+  function automatic logic [9:0] lev_addr(input logic [3:0] layer, input logic [1:0] station,
+                                          input logic [11:0] m);
+    logic [3:0] pattern;
+    case (station)
+      2'd0:    pattern = m[3:0];
+      2'd1:    pattern = m[7:4];
+      default: pattern = m[11:8];
     endcase
-    row = {layer, 1'b0} + 6'(layer) + 6'(step[1:0]);
-    if (step == 3'd4)
-      rom_addr = 10'(WEIGHT_BASE) + (lambda > 10'd248 ? 10'd248 : lambda);
-    else
-      rom_addr = {row, pattern};
+    return {6'({layer, 1'b0}) + 6'(layer) + 6'(station), pattern};
+  endfunction
+
+  logic [3:0] layer;
+  assign layer = step[4:1];
+
+  always_comb begin
+    if (!step[0]) begin
+      rom_addr_a = lev_addr(layer, 2'd0, mask);
+      rom_addr_b = lev_addr(layer, 2'd1, mask);
+    end else begin
+      rom_addr_a = lev_addr(layer, 2'd2, mask);
+      rom_addr_b = 10'(WEIGHT_BASE) + (lambda > 10'd248 ? 10'd248 : lambda);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -50,32 +61,25 @@ module lean_leverage import lean_tables_pkg::*; (
       done      <= 1'b0;
       weight_we <= 1'b0;
       if (start && !busy) begin
-        busy  <= 1'b1;
-        ctx   <= start_ctx;
-        mask  <= start_mask;
-        layer <= '0;
-        step  <= '0;
+        busy <= 1'b1;
+        ctx  <= start_ctx;
+        mask <= start_mask;
+        step <= '0;
       end else if (busy) begin
-        step <= step + 3'd1;
-        case (step)
-          3'd1:    lambda <= 10'(rom_data[7:0]);
-          3'd2,
-          3'd3:    lambda <= lambda + 10'(rom_data[7:0]);
-          default: ;
-        endcase
-        if (step == 3'd5) begin
-          weight_we <= 1'b1;
-          step      <= '0;
-          layer     <= layer + 4'd1;
-          if (layer == 4'd11) begin
-            busy <= 1'b0;
-            done <= 1'b1;
-          end
+        step <= step + 5'd1;
+        weight_we <= !step[0] && step >= 5'd4;
+        if (step == 5'd26) begin
+          busy <= 1'b0;
+          done <= 1'b1;
         end
       end
     end
-    weight_addr <= {ctx, layer};
-    weight_data <= rom_data;
+    if (step[0])
+      partial <= 10'(rom_data_a[7:0]) + 10'(rom_data_b[7:0]);
+    else
+      lambda <= partial + 10'(rom_data_a[7:0]);
+    weight_addr <= {ctx, 4'(step[4:1] - 4'd2)};
+    weight_data <= rom_data_b;
   end
 
   assign done_ctx = ctx;

@@ -1,4 +1,4 @@
-// Solve lane: the LDL^T solve of every context on one multiplier
+// Solve lane: the LDL^T solves of three contexts on one multiplier
 //
 // Each solve slot runs the same generated program of single-product steps. A
 // step issues when its context's delay counter has run out, and the steps of
@@ -16,14 +16,14 @@ module lean_solve import lean_tables_pkg::*; #(
   input  logic [2:0]  start_ctx,
   input  logic [15:0] pivot_floor,
 
-  // normal matrix and right-hand side, written by the layer unit
+  // normal matrix and right-hand side, and column 0 of the factor (u_10 to
+  // u_40, then Y_0), written by the layer unit
   input  logic        base_we,
-  input  logic [6:0]  base_addr,
-  input  logic [22:0] base_data,
-
-  // reciprocal seed, read from the table ROM one cycle after the address
-  output logic [9:0]  seed_addr,
-  input  logic [16:0] seed_data,
+  input  logic [5:0]  base_addr,
+  input  logic [45:0] base_data,
+  input  logic        col0_we,
+  input  logic [4:0]  col0_addr,
+  input  logic [17:0] col0_data,
 
   output logic        done,
   output logic [2:0]  done_ctx,
@@ -38,9 +38,9 @@ module lean_solve import lean_tables_pkg::*; #(
 
   localparam int DEPTH = NSLOT * 32;
 
-  logic [8:1] valid;
-  logic [1:0] ctx  [1:9];
-  uop_t       op1, op2, op3, op4, op5, op6, op7, op8;
+  logic [7:1] valid;
+  logic [1:0] slot [1:7];
+  uop_t       op1, op2, op3, op4, op5, op6, op7;
 
   // Issue
   logic [NSLOT-1:0] active;
@@ -51,6 +51,8 @@ module lean_solve import lean_tables_pkg::*; #(
   logic [1:0]       hold_ctx;
   logic             grant;
   logic [1:0]       grant_ctx;
+  logic [NSLOT-1:0] ready, wins;
+  logic [NSLOT-1:0] beats [NSLOT];
   logic [4:0]       step_dnext [NSLOT];
   logic             step_last  [NSLOT];
   logic             step_fin   [NSLOT];
@@ -72,13 +74,30 @@ module lean_solve import lean_tables_pkg::*; #(
       grant     = 1'b1;
       grant_ctx = hold_ctx;
     end else begin
-      for (int c = NSLOT - 1; c >= 0; c--)
-        if (active[c] && wait_count[c] == 5'd0) begin
+      for (int c = 0; c < NSLOT; c++)
+        if (wins[c]) begin
           grant     = 1'b1;
           grant_ctx = 2'(c);
         end
     end
   end
+
+  // Among ready slots the one furthest through its program goes first, which
+  // shortens the mean solve. The order is registered, so it may lag a cycle;
+  // that changes only the choice, never what is ready.
+  always_comb
+    for (int c = 0; c < NSLOT; c++) begin
+      ready[c] = active[c] && wait_count[c] == 5'd0;
+      wins[c]  = ready[c];
+      for (int d = 0; d < NSLOT; d++)
+        if (d != c && ready[d] && !beats[c][d])
+          wins[c] = 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < NSLOT; c++)
+      for (int d = 0; d < NSLOT; d++)
+        beats[c][d] <= pc[c] > pc[d] || (pc[c] == pc[d] && c < d);
 
   always_comb issue_op = solve_op(issue_pc);
 
@@ -115,27 +134,29 @@ module lean_solve import lean_tables_pkg::*; #(
         {step_dnext[start_slot], step_last[start_slot], step_fin[start_slot]} <= solve_step(7'd0);
       end
       if (pivot)
-        active[ctx[8]] <= 1'b0;
+        active[slot[7]] <= 1'b0;
     end
   end
 
-  // Pipeline valid bits and the op of each stage
-
+  // Pipeline valid bits, slot and op of each stage
   always_ff @(posedge clk) begin
     if (rst)
       valid <= '0;
     else
-      valid <= {valid[7:1], issue_valid};
-    ctx[1] <= issue_slot;
-    for (int s = 2; s <= 9; s++)
-      ctx[s] <= ctx[s-1];
-    {op1, op2, op3, op4, op5, op6, op7, op8} <= {issue_op, op1, op2, op3, op4, op5, op6, op7};
+      valid <= {valid[6:1], issue_valid};
+    slot[1] <= issue_slot;
+    for (int s = 2; s <= 7; s++)
+      slot[s] <= slot[s-1];
+    {op1, op2, op3, op4, op5, op6, op7} <= {issue_op, op1, op2, op3, op4, op5, op6};
   end
 
   // Register files
   (* ram_style = "distributed" *) logic [17:0] operand_file  [0:DEPTH-1];
-  (* ram_style = "distributed" *) logic [22:0] base_file     [0:DEPTH-1];
+  (* ram_style = "distributed" *) logic [22:0] base_even     [0:NSLOT*16-1];
+  (* ram_style = "distributed" *) logic [22:0] base_odd      [0:NSLOT*16-1];
   (* ram_style = "distributed" *) logic [4:0]  exponent_file [0:NSLOT*8-1];
+  (* ram_style = "distributed" *) logic [17:0] col0_file     [0:NSLOT*8-1];
+  (* ram_style = "distributed" *) logic [17:0] z_file        [0:NSLOT*4-1];
 
   logic        wb_we;
   logic [6:0]  wb_addr;
@@ -143,112 +164,153 @@ module lean_solve import lean_tables_pkg::*; #(
   logic        wb_exp_we;
   logic [4:0]  wb_exp_addr;
   logic [4:0]  wb_exp;
+  logic        wb_z_we;
+  logic [3:0]  wb_z_addr;
 
   always_ff @(posedge clk) begin
     if (wb_we)
       operand_file[wb_addr] <= wb_data;
     if (wb_exp_we)
       exponent_file[wb_exp_addr] <= wb_exp;
-    if (base_we)
-      base_file[base_addr] <= base_data;
+    if (base_we) begin
+      base_even[base_addr] <= base_data[22:0];
+      base_odd[base_addr]  <= base_data[45:23];
+    end
+    if (col0_we)
+      col0_file[col0_addr] <= col0_data;
+    if (wb_z_we)
+      z_file[wb_z_addr] <= wb_data;
   end
 
-  // s1: operand reads
-  logic signed [17:0] p2, q2;
+  logic signed [17:0] sat7;
+
+  // Reciprocal seed of each slot's mantissa (slot 30), looked up as the
+  // mantissa is written. Synthesis moves the index register behind the ROM,
+  // so the ROM's input path is the fine normalising shift only.
+  logic [6:0]  seed_index;
+  (* rom_style = "logic" *)
+  logic [16:0] seed_wb;
+  logic [16:0] seed_file [NSLOT];
+
+  always_comb seed_wb = recip_seed(seed_index);
+
+  always_ff @(posedge clk)
+    if (wb_we && wb_addr[4:0] == 5'd30)
+      seed_file[wb_addr[6:5]] <= seed_wb;
+
+  // s1: operand reads. A write of this cycle is passed around the files here,
+  // and in s2 the write of that cycle or the saturated result one stage
+  // before it, so a step can read a result five cycles after its writer
+  // issued. A normalised pivot has no early copy and is read after six.
+  logic [6:0]         p_addr, q_addr;
+  logic               p_near, q_near, p_far, q_far;
+  logic signed [17:0] p_read, q_read;
+  logic [16:0]        seed_read;
+  logic signed [17:0] p2, q2, z2;
   logic signed [22:0] file2;
+  logic [16:0]        seed2;
 
-  always_ff @(posedge clk) begin
-    p2    <= operand_file[{ctx[1], op1.pa}];
-    q2    <= operand_file[{ctx[1], op1.qa}];
-    file2 <= base_file[{ctx[1], op1.ba}];
+  assign p_addr = {slot[1], op1.pa};
+  assign q_addr = {slot[1], op1.qa};
+
+  always_comb begin
+    p_read    = wb_we && wb_addr == p_addr ? wb_data : operand_file[p_addr];
+    q_read    = wb_we && wb_addr == q_addr ? wb_data : operand_file[q_addr];
+    seed_read = wb_we && wb_addr == p_addr ? seed_wb : seed_file[slot[1]];
   end
 
-  // s2: reciprocal seed of the mantissa in p, from the table ROM
-  logic signed [17:0] p3, q3;
-  logic signed [22:0] file3;
-  logic [16:0]        seed3;
-
-  assign seed_addr = 10'(SEED_BASE) + 10'(p2[15:9]);
-  assign seed3     = seed_data;
-
   always_ff @(posedge clk) begin
-    p3    <= p2;
-    q3    <= q2;
-    file3 <= file2;
+    p2      <= p_read;
+    q2      <= op1.qcol ? col0_file[{slot[1], op1.qa[2:0]}] : q_read;
+    file2   <= op1.ba[0] ? base_odd[{slot[1], op1.ba[4:1]}] : base_even[{slot[1], op1.ba[4:1]}];
+    z2      <= z_file[{slot[1], op1.ej[1:0]}];
+    seed2   <= seed_read;
+    p_near  <= valid[6] && op6.last && op6.post != 3'd4 && {slot[6], op6.dst} == p_addr;
+    q_near  <= valid[6] && op6.last && op6.post != 3'd4 && {slot[6], op6.dst} == q_addr && !op1.qcol;
+    p_far   <= valid[7] && op7.last && {slot[7], op7.dst} == p_addr;
+    q_far   <= valid[7] && op7.last && {slot[7], op7.dst} == q_addr && !op1.qcol;
   end
 
-  // s3: multiplier operands and the base of a dot product
+  // s2: multiplier operands and the base of a dot product
+  logic signed [17:0] p_now, q_now;
+  logic [16:0]        seed_now;
   logic signed [17:0] mul_a, mul_b;
-  logic signed [37:0] base4;
+  logic signed [37:0] base3;
+
+  always_comb begin
+    p_now    = p_near ? sat7 : p_far ? wb_data : p2;
+    q_now    = q_near ? sat7 : q_far ? wb_data : q2;
+    seed_now = p_far ? seed_wb : seed2;
+  end
 
   always_ff @(posedge clk) begin
-    mul_a <= op3.asel ? $signed({1'b0, seed3}) : p3;
-    mul_b <= op3.bmul ? $signed({1'b0, seed3}) : q3;
-    case (op3.bsel)
-      3'd1:    base4 <= 38'(file3);
-      3'd2:    base4 <= 38'(p3);
-      3'd3:    base4 <= 38'({1'b0, seed3});
-      3'd4:    base4 <= 38'sh2_0000_0000;
-      default: base4 <= '0;
+    mul_a <= op2.asel ? $signed({1'b0, seed_now}) : p_now;
+    mul_b <= op2.bmul ? $signed({1'b0, seed_now}) : q_now;
+    case (op2.bsel)
+      3'd1:    base3 <= 38'(file2);
+      3'd2:    base3 <= 38'(p_now);
+      3'd3:    base3 <= 38'({1'b0, seed_now});
+      3'd4:    base3 <= 38'sh2_0000_0000;
+      3'd5:    base3 <= 38'(z2);
+      default: base3 <= '0;
     endcase
   end
 
-  // s4: product and the pivot exponent of the step
-  logic signed [35:0] product5;
-  logic signed [37:0] base5;
-  logic [4:0]         exp5;
+  // s3: product and the pivot exponent of the step
+  logic signed [35:0] product4;
+  logic signed [37:0] base4;
+  logic [4:0]         exp4;
 
   always_ff @(posedge clk) begin
-    product5 <= mul_a * mul_b;
-    base5    <= base4;
-    exp5     <= exponent_file[{ctx[4], op4.ej}];
+    product4 <= mul_a * mul_b;
+    base4    <= base3;
+    exp4     <= exponent_file[{slot[3], op3.ej}];
   end
 
-  // s5: shift for rounding, half an LSB is added in s6 as a carry
+  // s4: shift for rounding, half an LSB is added in s5 as a carry
   logic [4:0]         shift_plus1;
-  logic signed [37:0] shifted6;
-  logic signed [37:0] base6;
+  logic signed [37:0] shifted5;
+  logic signed [37:0] base5;
 
   always_comb
-    case (op5.shp)
+    case (op4.shp)
       3'd1:    shift_plus1 = 5'd10;
       3'd2:    shift_plus1 = 5'd12;
       3'd3:    shift_plus1 = 5'd14;
       3'd4:    shift_plus1 = 5'd26;
-      3'd5:    shift_plus1 = exp5 + 5'd1;
-      3'd6:    shift_plus1 = exp5;
+      3'd5:    shift_plus1 = exp4 + 5'd1;
+      3'd6:    shift_plus1 = exp4;
       default: shift_plus1 = 5'd1;
     endcase
 
   always_ff @(posedge clk) begin
-    shifted6 <= $signed({product5, 2'b00}) >>> shift_plus1;
-    base6    <= base5;
+    shifted5 <= $signed({product4, 2'b00}) >>> shift_plus1;
+    base5    <= base4;
   end
 
-  // s6: accumulate; rnd(P, n) = (w >>> 1) + w[0] with w = (4 P) >>> (n + 1)
+  // s5: accumulate; rnd(P, n) = (w >>> 1) + w[0] with w = (4 P) >>> (n + 1)
   logic signed [37:0] accumulator;
   logic signed [37:0] sum_in, term;
   logic               carry;
 
   always_comb begin
-    sum_in = op6.first ? base6 : accumulator;
-    term   = op6.prod ? (shifted6 >>> 1) : 38'sd0;
-    carry  = op6.prod & shifted6[0];
+    sum_in = op5.first ? base5 : accumulator;
+    term   = op5.prod ? (shifted5 >>> 1) : 38'sd0;
+    carry  = op5.prod & shifted5[0];
   end
 
   always_ff @(posedge clk)
-    if (valid[6])
-      accumulator <= op6.neg ? sum_in - term - 38'(carry) : sum_in + term + 38'(carry);
+    if (valid[5])
+      accumulator <= op5.neg ? sum_in - term - 38'(carry) : sum_in + term + 38'(carry);
 
-  // s7: rounding, or the pivot's leading one; saturation follows in s8
+  // s6: rounding, or the pivot's leading one; saturation follows in s7
   logic signed [38:0] post_shifted;
-  logic signed [38:0] post_round, round8;
-  logic [4:0]         lead8;
-  logic [28:0]        pivot8;
+  logic signed [38:0] post_round, round7;
+  logic [4:0]         lead7;
   logic               pivot_bad;
 
   always_comb begin
-    case (op7.post)
+    case (op6.post)
       3'd1:    post_shifted = $signed({accumulator, 1'b0}) >>> 2;
       3'd2:    post_shifted = $signed({accumulator, 1'b0}) >>> 4;
       3'd3:    post_shifted = $signed({accumulator, 1'b0}) >>> 8;
@@ -258,57 +320,70 @@ module lean_solve import lean_tables_pkg::*; #(
     pivot_bad  = accumulator[37] || accumulator == '0 || accumulator < 38'(pivot_floor);
   end
 
+  // The pivot is normalised in two steps: here by whole bytes, so that its
+  // leading one lands in bits 31 to 24, and in s7 by the rest
+  logic [31:0] coarse7;
+
   always_ff @(posedge clk) begin
-    round8 <= post_round;
-    lead8  <= '0;
+    round7 <= post_round;
+    lead7  <= '0;
     for (int b = 0; b < 29; b++)
       if (accumulator[b])
-        lead8 <= 5'(b);
-    pivot8 <= accumulator[28:0];
+        lead7 <= 5'(b);
+    if (|accumulator[28:24])
+      coarse7 <= {3'd0, accumulator[28:0]};
+    else if (|accumulator[23:16])
+      coarse7 <= {accumulator[23:0], 8'd0};
+    else if (|accumulator[15:8])
+      coarse7 <= {accumulator[15:0], 16'd0};
+    else
+      coarse7 <= {accumulator[7:0], 24'd0};
   end
 
-  logic signed [17:0] sat8;
-
+  // In range when bits 38 to 17 all equal the sign; no compare chain, since
+  // this feeds the bypass to the multiplier
   always_comb
-    if (round8 > 39'sd131071)
-      sat8 = 18'sd131071;
-    else if (round8 < -39'sd131072)
-      sat8 = -18'sd131072;
+    if (&round7[38:17] || ~|round7[38:17])
+      sat7 = 18'(round7);
     else
-      sat8 = 18'(round8);
+      sat7 = round7[38] ? -18'sd131072 : 18'sd131071;
 
-  // s8: normalised mantissa, 2^16 <= m < 2^17
+  // s7: normalised mantissa, 2^16 <= m < 2^17, and the write-back
   logic [16:0] mantissa;
 
-  assign mantissa = 17'((pivot8 << (5'd28 - lead8)) >> 12);
+  assign mantissa = 17'((coarse7 << (3'd7 - lead7[2:0])) >> 15);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_we     <= 1'b0;
       wb_exp_we <= 1'b0;
+      wb_z_we   <= 1'b0;
       pivot     <= 1'b0;
       done      <= 1'b0;
       delta_we  <= 1'b0;
     end else begin
-      wb_we     <= valid[8] && op8.last;
-      wb_exp_we <= valid[8] && op8.last && op8.post == 3'd4;
-      pivot     <= valid[7] && op7.last && op7.post == 3'd4 && pivot_bad;
-      done      <= valid[8] && op8.fin;
-      delta_we  <= valid[8] && op8.wd;
+      wb_we     <= valid[7] && op7.last;
+      wb_exp_we <= valid[7] && op7.last && op7.post == 3'd4;
+      wb_z_we   <= valid[7] && op7.zw;
+      pivot     <= valid[6] && op6.last && op6.post == 3'd4 && pivot_bad;
+      done      <= valid[7] && op7.fin;
+      delta_we  <= valid[7] && op7.wd;
     end
-    wb_addr     <= {ctx[8], op8.dst};
-    wb_data     <= op8.post == 3'd4 ? {1'b0, mantissa} : sat8;
-    wb_exp_addr <= {ctx[8], op8.ej};
-    wb_exp      <= lead8;
-    delta_ctx   <= slot_ctx[ctx[8]];
-    delta_index <= op8.di;
-    delta_data  <= sat8;
+    wb_addr     <= {slot[7], op7.dst};
+    wb_data     <= op7.post == 3'd4 ? {1'b0, mantissa} : sat7;
+    seed_index  <= mantissa[15:9];
+    wb_exp_addr <= {slot[7], op7.ej};
+    wb_z_addr   <= {slot[7], op7.ej[1:0]};
+    wb_exp      <= lead7;
+    delta_ctx   <= slot_ctx[slot[7]];
+    delta_index <= op7.di;
+    delta_data  <= sat7;
   end
 
   logic [1:0] done_slot;
-  always_ff @(posedge clk) done_slot <= ctx[8];
+  always_ff @(posedge clk) done_slot <= slot[7];
 
-  assign pivot_ctx = slot_ctx[ctx[8]];
+  assign pivot_ctx = slot_ctx[slot[7]];
   assign done_ctx  = slot_ctx[done_slot];
 
 endmodule

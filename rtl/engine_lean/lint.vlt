@@ -9,3 +9,5 @@ lint_off -rule DECLFILENAME -file "*rtl/engine_lean/lean_tables.sv"
 // Each pipeline stage uses only some fields of the item tag or the solve step
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'tag*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_solve.sv" -match "*'op*"
+// Port A of the table ROM reads only leverage entries, which are eight bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_leverage.sv" -match "*rom_data_a*"
