@@ -1,11 +1,9 @@
 // One link's partition of the candidate buffer.
-// Each word is decoded at the link port and acted on from a register stage a
-// cycle later. A candidate is written word by word into the tail slot of a
-// 512-slot circular queue and committed with its arrival time when its last
-// word is written, and end-of-event words go to a holding register toward
-// the merger. link_ready is a register set a cycle ahead for whatever word comes
-// next, and an expiry scanner marks committed slots that reach the dispatch
-// deadline.
+// Candidates are written word by word into the tail slot of a 512-slot
+// circular queue and become visible, stamped with `now`, when their last
+// word is written. End-of-event words bypass the queue through a one-word
+// holding register. An expiry scanner walks the committed slots in order and
+// marks each one expired once its age reaches the dispatch deadline.
 module buf_partition import trkfit_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -33,7 +31,7 @@ module buf_partition import trkfit_pkg::*; (
   output beat_t       read_data,
 
   output logic [9:0]  occupancy,
-  output logic [9:0]  claimed,      // slots whose header has crossed the port, popped ones excepted
+  output logic        receiving,
   output logic        overflow
 );
 
@@ -41,96 +39,41 @@ module buf_partition import trkfit_pkg::*; (
   localparam logic [1:0] TAG_HEAD = 2'd1;
   localparam logic [1:0] TAG_SCAN = 2'd2;
 
-  // port decode
-  logic       port_ready;
+  logic [9:0] count;
+  logic [8:0] tail;
   logic       in_cand;
   logic [4:0] words_left;
-  logic       is_header, is_eoe, alone, accept, waiting;
-  logic       take_header, take_body, take_eoe, last_word, cand_next;
+  logic [4:0] position;
+  logic [1:0] seeds;
+  logic       commit_pending;
+  logic       eoe_hold;
 
-  assign link_ready = port_ready && !rst;
+  // word decode
+  logic is_header, is_eoe, slot_free, accept;
+  logic take_header, take_body, take_eoe, last_word;
 
   assign is_header = link_word[35:34] == KIND_CAND;
   assign is_eoe    = link_word[35:34] == KIND_EOE;
-  assign alone     = hdr_seeds(link_word) == 2'd0 && hdr_hits(link_word) == 4'd0;
-  assign accept    = link_valid && link_ready;
-  assign waiting   = link_valid && !link_ready && !rst;
+  assign slot_free = (count + 10'(commit_pending)) < 10'(PART_SLOTS);
 
+  always_comb begin
+    link_ready = 1'b0;
+    if (!rst) begin
+      if (in_cand)        link_ready = 1'b1;
+      else if (is_eoe)    link_ready = !eoe_hold;
+      else if (is_header) link_ready = slot_free;
+      else                link_ready = 1'b1;
+    end
+  end
+
+  assign accept      = link_valid && link_ready;
   assign take_header = accept && !in_cand && is_header;
   assign take_body   = accept && in_cand;
   assign take_eoe    = accept && !in_cand && is_eoe;
-  assign last_word   = (take_header && alone) || (take_body && words_left == 5'd1);
-  assign cand_next   = take_header ? !alone : take_body ? words_left != 5'd1 : in_cand;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_cand    <= 1'b0;
-      words_left <= '0;
-      claimed    <= '0;
-    end else begin
-      in_cand <= cand_next;
-      if (take_header) words_left <= 5'(hdr_seeds(link_word)) + 5'(hdr_hits(link_word));
-      if (take_body)   words_left <= words_left - 5'd1;
-      claimed <= claimed + 10'(take_header) - 10'(pop);
-    end
-  end
-
-  // ready for the next word
-  logic       eoe_hold;
-  logic       eoe_pop;
-  logic       stage_eoe;
-  logic       slots_full_next, eoe_full_next, ready_next;
-
-  // Between candidates the next word is not known when link_ready is set,
-  // so it must fit whether it is a header or an end-of-event word. A word
-  // still waiting from this cycle is known, and only its own need counts.
-  assign slots_full_next = !pop && (claimed == 10'(PART_SLOTS)
-                                    || (claimed == 10'(PART_SLOTS - 1) && take_header));
-  assign eoe_full_next   = 2'(eoe_hold) - 2'(eoe_pop) + 2'(stage_eoe) + 2'(take_eoe) >= 2'd2;
-
-  always_comb begin
-    if (cand_next)                 ready_next = 1'b1;
-    else if (waiting && is_header) ready_next = !slots_full_next;
-    else if (waiting && is_eoe)    ready_next = !eoe_full_next;
-    else if (waiting)              ready_next = 1'b1;
-    else                           ready_next = !slots_full_next && !eoe_full_next;
-  end
-
-  always_ff @(posedge clk) port_ready <= rst || ready_next;
-
-  // register stage
-  word_t   stage_word;
-  tstamp_t stage_time;
-  logic    stage_header, stage_body, stage_last, stage_wait;
-
-  // An end-of-event word waits in the stage while the holding register is
-  // full. link_ready is low whenever that can happen, so nothing is lost.
-  assign stage_wait = stage_eoe && eoe_hold && !eoe_pop;
-
-  always_ff @(posedge clk) begin
-    if (!stage_wait) begin
-      stage_word <= link_word;
-      stage_time <= now;
-    end
-    if (rst) begin
-      stage_header <= 1'b0;
-      stage_body   <= 1'b0;
-      stage_eoe    <= 1'b0;
-      stage_last   <= 1'b0;
-    end else begin
-      stage_header <= take_header;
-      stage_body   <= take_body;
-      stage_eoe    <= take_eoe || stage_wait;
-      stage_last   <= last_word;
-    end
-  end
+  assign last_word   = (take_header && hdr_seeds(link_word) == 2'd0 && hdr_hits(link_word) == 4'd0)
+                    || (take_body && words_left == 5'd1);
 
   // write side
-  logic [9:0]  count;
-  logic [8:0]  tail;
-  logic [4:0]  position;
-  logic [1:0]  seeds;
-  logic        commit_pending;
   logic        write_enable;
   logic [11:0] write_addr;
   logic        write_odd;
@@ -141,36 +84,42 @@ module buf_partition import trkfit_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       tail           <= '0;
+      in_cand        <= 1'b0;
+      words_left     <= '0;
       position       <= '0;
       seeds          <= '0;
       write_enable   <= 1'b0;
       commit_pending <= 1'b0;
     end else begin
       write_enable   <= 1'b0;
-      commit_pending <= stage_last;
+      commit_pending <= last_word;
 
-      if (stage_header) begin
+      if (take_header) begin
         write_enable <= 1'b1;
         write_addr   <= {tail, 3'd0};
         write_odd    <= 1'b0;
-        write_word   <= stage_word;
-        seeds        <= hdr_seeds(stage_word);
-        position     <= (hdr_seeds(stage_word) == 2'd0) ? 5'd4 : 5'd1;
+        write_word   <= link_word;
+        seeds        <= hdr_seeds(link_word);
+        words_left   <= 5'(hdr_seeds(link_word)) + 5'(hdr_hits(link_word));
+        position     <= (hdr_seeds(link_word) == 2'd0) ? 5'd4 : 5'd1;
+        in_cand      <= !last_word;
       end
 
-      if (stage_body) begin
+      if (take_body) begin
         // Hit words past the sixteenth slot word are dropped.
         write_enable <= !position[4];
         write_addr   <= {tail, position[3:1]};
         write_odd    <= position[0];
-        write_word   <= stage_word;
+        write_word   <= link_word;
+        words_left   <= words_left - 5'd1;
         if (position < 5'd4 && position[1:0] == seeds) position <= 5'd4;
         else if (!position[4])                         position <= position + 5'd1;
+        if (last_word) in_cand <= 1'b0;
       end
 
-      if (stage_last) begin
+      if (last_word) begin
         commit_slot  <= tail;
-        commit_stamp <= stage_time;
+        commit_stamp <= now;
         tail         <= tail + 9'd1;
       end
     end
@@ -265,20 +214,20 @@ module buf_partition import trkfit_pkg::*; (
                      && head_age < tstamp_t'(DISPATCH_DEADLINE);
   assign head_expired = head_ok && expired != 10'd0;
 
-  // end-of-event holding register
-  assign eoe_valid = eoe_hold && !rst;
-  assign eoe_pop   = eoe_valid && eoe_ready;
-
+  // end-of-event bypass
   always_ff @(posedge clk) begin
-    if (rst) eoe_hold <= 1'b0;
-    else if (stage_eoe && !stage_wait) eoe_hold <= 1'b1;
-    else if (eoe_pop) eoe_hold <= 1'b0;
-
-    if (stage_eoe && !stage_wait) begin
-      eoe_word <= stage_word;
-      eoe_time <= stage_time;
+    if (rst) begin
+      eoe_hold <= 1'b0;
+    end else begin
+      if (eoe_hold && eoe_ready) eoe_hold <= 1'b0;
+      if (take_eoe) begin
+        eoe_hold <= 1'b1;
+        eoe_word <= link_word;
+        eoe_time <= now;
+      end
     end
   end
+  assign eoe_valid = eoe_hold && !rst;
 
   // throttle with hysteresis
   logic throttle;
@@ -289,14 +238,13 @@ module buf_partition import trkfit_pkg::*; (
   end
   assign throttle_req = throttle && link_locked;
 
-  // one overflow per header held back
-  logic refused, refused_q;
-  assign refused = waiting && is_header && claimed == 10'(PART_SLOTS);
-  always_ff @(posedge clk) begin
-    refused_q <= refused;
-    overflow  <= refused && !refused_q;
-  end
+  // one overflow per word held back
+  logic held, held_q;
+  assign held = !rst && link_valid && !in_cand && is_header && !slot_free;
+  always_ff @(posedge clk) held_q <= held;
+  assign overflow = held && !held_q;
 
   assign occupancy = count;
+  assign receiving = in_cand;
 
 endmodule

@@ -45,7 +45,7 @@ module cand_buffer import trkfit_pkg::*; (
   logic [8:0]  head_slot    [N_LINKS];
   logic        pop          [N_LINKS];
   beat_t       read_data    [N_LINKS];
-  logic [9:0]  claimed      [N_LINKS];
+  logic        receiving    [N_LINKS];
   logic        overflow     [N_LINKS];
   logic [11:0] read_addr;
   logic [1:0]  in_flight;
@@ -61,7 +61,7 @@ module cand_buffer import trkfit_pkg::*; (
       .head_age(head_age[link]), .head_stamp(head_stamp[link]), .head_slot(head_slot[link]),
       .pop(pop[link]),
       .read_addr, .read_data(read_data[link]),
-      .occupancy(occupancy[link]), .claimed(claimed[link]), .overflow(overflow[link])
+      .occupancy(occupancy[link]), .receiving(receiving[link]), .overflow(overflow[link])
     );
   end
 
@@ -83,16 +83,14 @@ module cand_buffer import trkfit_pkg::*; (
   assign overflow_pulse = overflow[0] || overflow[1] || overflow[2] || overflow[3];
 
   // Count what the reset throws away on its first cycle. The register
-  // itself is never reset, so the figure stays readable afterwards. A slot
-  // is still claimed in the cycle its pop is out, while the dispatcher
-  // already counts it in flight, so the pops are taken off.
+  // itself is never reset, so the figure stays readable afterwards.
   logic        rst_q;
   logic [11:0] held_now;
 
   always_comb begin
     held_now = 12'(in_flight);
     for (int link = 0; link < N_LINKS; link++)
-      held_now = held_now + 12'(claimed[link]) - 12'(pop[link]);
+      held_now = held_now + 12'(occupancy[link]) + 12'(receiving[link]);
   end
 
   always_ff @(posedge clk) begin
