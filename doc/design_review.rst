@@ -229,8 +229,10 @@ get the same review as the plan).
      - PLL 2's CLKOS was at zero phase, leaving the hand-off inside the
        ODDRX2F at -0.34 ns by the budget's assumed figures.
      - major
-     - CLKOS is delayed 27 phase steps, 1.04 ns early modulo its period.
-     - hand budget only; nextpnr does not time the hand-off
+     - Open. The budget's fix (CLKOS 27 phase steps late, 1.04 ns early
+       modulo its period) gave four code errors at boot in the top-level
+       bench's simulation models, so CLKOS stays at zero phase.
+     - ``make tb-top``; nextpnr does not time the hand-off
    * - DR-28
      - The additive leverage table is off by up to 2.7 times on patterns with
        two incomplete stations (mask 0x4EA flags 26.7 % of clean candidates).

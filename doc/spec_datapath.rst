@@ -290,6 +290,18 @@ ahead of the newest opened event is dropped and counted on ``drop_pulse``. A
 result whose event is not open and is not 1 to 2,047 ahead goes out alone
 with FLAG_ALONE.
 
+A result takes the upper four bits of its event number from the newest
+opened event, and after a reset there is none. Until an end-of-event word
+has opened an event, every result therefore goes out alone with FLAG_ALONE
+and is counted on ``alone_pulse``. Say fit_clk is reset while the sources
+are at event 0x9234 and a result of that event comes first. It goes alone,
+and the event opens as 0x9234 at its first end-of-event word. If a result
+could open an event here, it would open 0x0234, every later end-of-event
+word would look 0x9000 events old and be dropped, and every event would
+close at its deadline under the wrong number until the next reset. The
+end-of-event words still announce the candidate that went alone, so
+0x9234 itself closes at its deadline with EVF_MISSING.
+
 Closing rules
 ~~~~~~~~~~~~~
 
@@ -306,6 +318,8 @@ has been applied.
      - normal close
    * - 9,000 cycles after the first end-of-event word
      - links that are neither excluded nor announced nor missing are marked missing (EVF_SKEW), and the event then closes as above
+   * - an end-of-event word from a link that is missing, or would be marked missing now
+     - the word is dropped and counted on ``drop_pulse``, the link stays missing, and the operation is applied as a check
    * - 30,600 cycles after the earlier of the first end-of-event word and the oldest commit timestamp of its results
      - close with EVF_DEADLINE
    * - a link loses lock while the event is open
@@ -323,6 +337,17 @@ candidate) and opens 515 in entry 3. Because events arrive in order, the
 evicted event is then the oldest. An event that has been open for 340 µs
 closes at its deadline, so at 1 MHz (assumed) about 349 events are open and
 no event is evicted.
+
+A missing link is not taken back by its late end-of-event word, because
+its candidates come at least as late and the event would wait for them
+again. Take link 3 running 150 µs behind the others with a buffer wait of
+200 µs. The allowance marks link 3 missing at 100 µs and its word comes at
+150 µs. The event closes at about 200 µs, when the other links' candidates
+have returned, and link 3's candidates go alone at about 362 µs. If the word
+were taken, the event would wait for those candidates and close at its
+340 µs deadline with EVF_DEADLINE and EVF_MISSING. The core checks the
+allowance itself when the word comes, so the scanner's sweep does not decide
+whether a word just past the allowance is dropped.
 
 A flagged record counts against the 1,024 records of the store but not
 against the 256 track positions of its event. The share bits cover 256
@@ -581,10 +606,12 @@ Results
 The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context`` at 120 MHz). The buffer row is ``make datapath-ooc`` on
-seed 1. The merger row is its route target alone on seeds 1 and 2, for
-example ``make build/merger2/s2/event_merger.route.json
-DATAPATH_BUILD=build/merger2/s2 DATAPATH_SEED=2``. The LUT and FF counts
-are Yosys's for seed 1. LUT and EBR counts of the plan are estimates.
+seed 1. The merger row is its route target alone on seeds 1 and 2 from one
+synthesis, for example ``make build/merger3/ooc/s2/event_merger.route.json
+DATAPATH_BUILD=build/merger3/ooc/s2 DATAPATH_SEED=2``, with the start-up
+rules of Event window and the late-word rule of Closing rules in place. The
+LUT and FF counts are Yosys's. LUT and EBR counts of the plan are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -602,10 +629,10 @@ are Yosys's for seed 1. LUT and EBR counts of the plan are estimates.
      - 129.05 MHz
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 5,262 + 372
-     - 5,411
+     - 5,328 + 371
+     - 5,412
      - 52
-     - 116.70 MHz (seed 1), 119.15 MHz (seed 2), not met
+     - 122.65 MHz (seed 1), 119.62 MHz (seed 2), not met on seed 2
      - 3,000 LUTs, 20 EBRs
 
 The merger's earlier single-operation design reached 105.39 MHz with its
@@ -633,6 +660,39 @@ brought it to the figures above.
      - 3,958 + 370, 2,929, 38
      - 5,262 + 372, 5,411, 52
 
+Two rules came after those runs. A result opens no event until an
+end-of-event word has opened one since the reset (Event window), and an
+end-of-event word from a link that is already missing is dropped (Closing
+rules). The late word becomes a check in the classify stage, which adds no
+logic to the apply stage, and the start-up rule only removes a multiplexer.
+The table compares the runs before and after them, on the same flow and
+seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merger
+     - Before the two rules
+     - After
+   * - Fmax, seed 1
+     - 116.70 MHz
+     - 122.65 MHz
+   * - Fmax, seed 2
+     - 119.15 MHz
+     - 119.62 MHz
+   * - LUT4 + CCU2C, FF, EBR
+     - 5,262 + 372, 5,411, 52
+     - 5,328 + 371, 5,412, 52
+
+We do not credit the gain on seed 1 to the change, because the core grew
+by about 60 LUTs and placement alone moves these figures by a few MHz.
+After the change neither critical path passes through the core. On seed 1
+it runs in the close engine from the output word index through
+``emit_done`` and ``update`` to the ``blocked`` mask (1.84 ns logic,
+6.32 ns routing). On seed 2 it runs from the walk's record register through
+the share-threshold product, which Yosys maps to a MULT18X18D, into
+``s3_limit_a`` (4.01 ns logic, 4.35 ns routing).
+
 The buffer was checked with small self-checking testbenches that are not
 part of the repository (dispatch content and age order, timeouts, the
 throttle thresholds, overflow and the reset count). The merger was checked
@@ -641,14 +701,83 @@ run at full length, and the merger's lone-record paths (closed events, a
 full store, more than 256 tracks), lock loss and eviction were checked only
 in the model's unit tests, not in the harness.
 
+The two later rules were checked with a second private harness, which
+drives scripted inputs into ``event_merger`` and the model and compares
+every group, lone record and pulse count. The boot case runs events 0x9230
+to 0x9233, resets the merger, sends two results of 0x9234 before its
+end-of-event words and then 16 more events, five of whose eight results
+come before their words. The skew case runs 20 events whose link 3 word
+comes 150 µs late, or at a random time up to 7 µs past the allowance, with
+the other links' candidates returning at 200 µs and link 3's at 362 µs. Each case also
+checks the expected outcome on its own, so that it fails where the RTL and
+the model agree on a wrong result. With the RTL and model from before the
+rules, both cases fail while the two agree, which is the review's point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, seed 1
+     - Before the two rules
+     - After
+   * - boot, event 0x9234
+     - opened as 0x0234 by the first result, closed at its deadline with all four links missing
+     - closed as 0x9234 at its deadline with EVF_MISSING
+   * - boot, events 0x9235 to 0x9244
+     - every end-of-event word dropped (68 drops), none closed normally
+     - all closed normally, no drop
+   * - boot, lone records
+     - 0
+     - 2, the results that came first
+   * - skew, 20 events
+     - link 3 taken back, closed at the 340 µs deadline with EVF_MISSING
+     - closed at about 200 µs with EVF_SKEW and link 3 missing
+   * - skew, drops and lone records
+     - 0 drops, 40 lone records
+     - 20 drops, 40 lone records
+   * - RTL against the model
+     - boot agrees, skew differs in 4 events (the word beat the scanner)
+     - both agree, seeds 1 to 5
+
+The harness of Rates was run again on the new RTL and gave the figures
+above unchanged (mixed mode 7,225 results and 467 ghosts, deadline closes
+at most 557 cycles after the model's, 11.66 cycles a result for six-track
+events). The commands are run from ``build/merger3/harness``, which is not
+part of the repository. ``build/merger3/oldrtl`` and ``oldmodel`` hold
+``rtl/merge`` and the merger model as of commit 9450df2::
+
+   ./build.sh obj                                    # RTL and model of the checkout
+   ./obj/Vevent_merger boot 1
+   ./obj/Vevent_merger skew 1
+   ./build.sh obj_old build/merger3/oldrtl build/merger3/oldmodel
+   ./obj_old/Vevent_merger boot 1
+   ./build.sh obj_regress rtl/merge model regress.cpp
+   ./obj_regress/Vevent_merger compare 0 40 200 1
+
 Known issues
 ~~~~~~~~~~~~
 
-* The merger misses 120 MHz out of context, with 116.70 MHz on seed 1 and
-  119.15 MHz on seed 2. The critical path of seed 1 runs through the core's
-  apply stage, from the announced and missing masks through the closing
-  rules to the registered result entry. Moving the per-link closing terms
-  into the classify stage is the next step.
+* In a routed image with stand-in engines, fit_clk reached 88.21 MHz on a
+  path from a receiver FIFO's unregistered RAM output through the
+  partition's word decode and back into the FIFO's read enable. A register
+  stage on each link port with a ready set a cycle ahead removed the loop
+  and passed ``make tb-buffer``, but 31 events of the top-level smoke case
+  then differed from the model, and the change was taken out again. The
+  cause of those differences was not found. The stage and the fault it
+  missed are the next step for this path.
+* A candidate that commits in the first cycle of a fit_clk reset is missing
+  from ``reset_discards``, and one whose slot is popped in that cycle is
+  counted twice, so the count can be off by a few candidates.
+* The merger misses 120 MHz out of context on seed 2 (119.62 MHz) and
+  meets it on seed 1 (122.65 MHz). The critical path of seed 2 runs through
+  the walk's share-threshold product (see Results).
+* After a reset, the results that come before the first end-of-event word
+  go alone. Their own event still counts them as announced, so it closes at
+  its deadline with EVF_MISSING rather than at once.
+* The core checks the skew allowance for a late end-of-event word in its
+  classify stage, two cycles after it takes the word, while the model uses
+  the cycle the word is taken. A word taken one or two cycles before the
+  allowance runs out is dropped by the RTL and kept by the model. The
+  harness cases keep their words clear of that boundary.
 * The largest event sustained at 6 M/s is 50 tracks, against the plan's 61
   (see Rates).
 * The merger uses 52 EBRs against the plan's 20 and about 5,300 LUT4

@@ -99,8 +99,8 @@ eth_txc_clk     125      PLL 1 CLKOS, 90 degrees late, TXC cell only     none
 eth_rx_clk      125      PHY RXC on PCLKT1_0, primary clock              eth_rx_rst
 tx_eclk         300      PLL 2 CLKOP (UR corner), ECLKSYNCB, bank 2      tx_rst
                          ECLK0
-tx_sclk         150      PLL 2 CLKOS, primary clock, 27 phase steps      tx_rst
-                         (5.625 ns) after tx_eclk at the PLL
+tx_sclk         150      PLL 2 CLKOS, primary clock, zero phase to       tx_rst
+                         tx_eclk at the PLL
 rx_eclk[n]      300      forwarded clock on PCLK pin, ECLKSYNCB          own
 rx_sclk[n]      150      CLKDIVF of link n, primary clock                own
 ==============  =======  ==============================================  =========

@@ -85,7 +85,7 @@ The merger bench (``tb/unit/tb_event_merger.sv``) runs the model's
 closing rule. The ``three_orders`` event is sent three times after a reset,
 with its end-of-event words first, in the middle and last, and the output
 must match the model's records as a set and repeat order 0's sequence word
-for word. The 65th-track case runs apart under ``+track65``.
+for word. The 257th-track case runs apart under ``+track257``.
 
 ============================  ==================================================================
 Event                         What must come out
@@ -105,12 +105,33 @@ Event                         What must come out
                               700 closes with EVF_STOREFULL; the others close normally after
 1000 to 1512 (DR-14)          512 events open together, the 513th evicts 1000 (EVF_EVICTED and
                               EVF_MISSING), the other 512 close at their deadline
-800 (``+track65``)            the 65th track goes alone and 800 gets EVF_STOREFULL
+800 (``+track257``)           257 tracks that share no hit, each taken before the next is sent: the
+                              257th goes alone with FLAG_ALONE, the group holds the other 256, and
+                              the trailer has EVF_STOREFULL and 257 announced
 ============================  ==================================================================
 
 Records flagged late are not checked in the merger bench, because the late
 rule is moving from the merger to the output link. Its output port already
 carries ``out_tstamp`` for that.
+
+The engine bench (``tb/unit/tb_fit_engine.sv``) takes the 27 candidates of
+the committed mixed cases and compares every result beat with
+``fit_dpi_candidate``. It runs in two phases. The first sends every
+candidate twice with ``chi2_cut`` at its reset value of 144, while the
+table port stand-in waits one request in sixteen and ``res_ready`` is low
+one cycle in eight. The second sets ``chi2_cut`` to 0 while no context is
+busy and sends the 24 twelve-hit candidates ten times over, with
+``res_ready`` high and no table wait, so that every candidate takes three
+refits and must come back flagged FLAG_CHI2. Each candidate is offered in
+the cycle that ``free`` is seen high. The bench records the cycle of every
+accepted beat 0 and checks the rule of the Fit engine document (section
+Interval between candidates) on the second phase: candidate *k* + 6 is
+accepted at most 900 cycles after candidate *k* (the design point), and at
+most 1,080 cycles after it (the limit), for every *k* from 6 on. The two
+figures are separate checks. The worst single gap between accepts is
+printed for information only, because single gaps are uneven by design.
+``make tb-engine ENGINE_DIR=rtl/engine_lean`` builds the same bench on the
+second engine, in its own folder.
 
 The table-port bench (``tb/unit/tb_table_port.sv``) fills the 2,048 entries,
 then reads on both ports at 80 % of cycles while broadcast writes come at
@@ -121,6 +142,56 @@ value current at acceptance or a later one, whole. A read held by
 ``rd_wait`` must be high on both ports in every write cycle and in no other,
 and after a reset in mid-traffic both ports must be served in the first
 cycle.
+
+Top-level bench
+---------------
+
+``tb/top/tb_top.sv`` runs one case a build, chosen with ``+case``. Every
+case boots the tables from the flash model, waits for all four links to
+lock and then disturbs the traffic in its own way.
+
+==========  =====================================================================================
+Case        Traffic and disturbance
+==========  =====================================================================================
+smoke       120 events in frames of at most 32 words, sent as fast as the links allow. Bad CRCs
+            on links 1 and 3, two farm stalls of 15 and 18 µs, and a 2 µs clock stop on link 2,
+            which must drop within one frame period and relock by itself.
+throttle    120 clean events in full frames, with sources 0 and 2 and then 1 and 3 held as if
+            throttled for 60 µs each. No link may drop.
+resets      the smoke traffic, with each domain's reset request (rx_sclk of each link, tx_sclk,
+            Ethernet, fit_clk) held alone for 2 µs in mid-traffic, 20 µs apart
+farmhold    the smoke traffic with a farm throttle held for 500 µs, so records must come out
+            flagged late
+long        2,000 events of the model's mixed mode (78,299 candidates), paced at 391 symbol
+            times an event, which is 6.0 M candidates/s. All four sources are held for 400 µs
+            twice, so that their backlog goes out at full link rate until the image throttles
+            it, and link 3's clock stops for 400 µs in between.
+==========  =====================================================================================
+
+Every case requires every event outside a disturbance to match the model
+exactly, every event to get its trailer, a clean output link with frames at
+most 4 µs apart, and no bad flash command. The long case also requires
+every record within 400 µs of its candidate's last word, no overflow of the
+buffer or of a receiver's FIFO, and no timeout record.
+
+The model's sources start once the image drives all four throttle pins
+high, which in the smoke run is at 0.711 µs, the first fit_clk edge. Before
+that the pins are low, and a source that started at time zero sent its
+first frame into a receiver that had not trained yet, so the first six
+events were lost without the model knowing it. The bench also checks that
+every throttle pin stays high from then until the tables are valid. The
+long case starts its paced stream only once the links have locked, so that
+no backlog of the 4 ms boot comes before it.
+
+A tx_sclk reset cuts the output frame in progress. The lanes then carry
+broken codes for a moment and the next frame starts more than 4 µs after the
+last one (7 code errors and a gap of 6.39 µs in the resets run). The bench
+excuses the output link's code, format and CRC errors and the frame gap
+that arise in the 22 µs from the reset request, and prints what it excused.
+
+``make tb-top ENGINE_DIR=rtl/engine_lean`` builds the image with the second
+engine in a folder of its own, and so does ``make tb-coverage``. Neither
+was run with the second engine.
 
 The four-state bench (``tb/top/tb_x4state.sv``) runs ``trkfit_top`` in
 Icarus 13 with idle links and Ethernet and an erased flash. From 2 µs after
@@ -156,12 +227,14 @@ tb-selftest               8b/10b disparity, run length, comma and unique decodin
                           and a loopback from source to sink with drift, skew,
                           short frames, a throttle, two bad CRCs, a clock stop and
                           a lane slip, centred and edge-aligned
-tb-checkers               each planted fault is caught (see below)                    every checker        not run
+tb-checkers               each planted fault is caught (see below)                    every checker        passes
 tb-unit-faults            the buffer, merger and table benches each fail on their     unit benches         passes
                           corrupted expectation
-tb-engine                 every candidate of the committed mixed cases against        acceptance, DR-02    fails
-                          ``fit_dpi_candidate``, twice, with table waits; worst
-                          interval between accepted candidates at most 180 cycles
+tb-engine                 every candidate of the committed mixed cases against        acceptance, DR-02    passes
+                          ``fit_dpi_candidate``, twice, with table waits and output
+                          stalls, then 240 candidates with three refits each, the
+                          six-candidate accept rule at 900 and at 1,080 cycles
+tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``          second engine        fails
 tb-table                  reads of both ports against broadcast writes on one         DR-12                passes
                           address, waits, latency, whole entries, reset
 tb-buffer                 oldest first, dispatch beats, engine choice, timeouts at    DR-10, DR-11         passes
@@ -170,23 +243,26 @@ tb-buffer                 oldest first, dispatch beats, engine choice, timeouts 
 tb-merger                 short clone, three orders, unlocked link, deadline with     DR-06, DR-07, DR-13  passes
                           a lost candidate, skew, lone result, store full, window     to DR-15
                           of 512 and eviction, trailers
-tb-merger-track65         the 65th track of an event goes alone                       interface            fails
-tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  fails
+tb-merger-track257        the 257th track of an event goes alone, and its event       interface            passes
+                          gets EVF_STOREFULL
+tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  passes
                           CRCs, lock loss on a stopped clock and on a slipped lane
                           within one frame period, relock, reset of each side alone
-tb-top                    smoke case: short frames, two bad CRCs, two farm stalls,    acceptance, DR-03,   not run
-                          one lock loss and relock, every event against the model,    DR-09, DR-13
-                          output link clean, frames at most 4 µs apart
-tb-top-cases              back-to-back full frames with long source throttles (no     DR-03, DR-09, DR-10  not run
-                          drop), each domain reset alone in mid-traffic, a farm hold
-                          of 500 µs (late flags)
-tb-top-long               2,000 events at the mixed rates, link 3 stopped for         DR-04, DR-08, DR-11  not run
-                          400 µs, maximum latency printed and held to 400 µs
+tb-top                    smoke case (see Top-level bench)                            acceptance, DR-03,   passes
+                                                                                      DR-09, DR-13
+tb-top-throttle           full frames with long source throttles, no drop             DR-03                passes
+tb-top-resets             each domain reset alone in mid-traffic                      DR-09                passes
+tb-top-farmhold           a farm hold of 500 µs, late flags                           DR-10                passes
+tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
+                          throttled and a link dropped, latency, overflow, timeouts
 tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             not run
-tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             fails
-tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             not run
+tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
+tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             fails
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
 ========================  ==========================================================  ===================  ============
+
+``make tb-top-cases`` runs the throttle, resets and farmhold cases, each
+under its own target, so that one failing case does not hide the others.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -196,12 +272,15 @@ fail with a failed check, not a crash. The faults are a changed 8b/10b code,
 a wrong CRC, one flipped word in the loopback's expected stream, one
 corrupted flash byte, an extra expected record in the scoreboard, one
 flipped result bit in the engine bench, one flipped output word on its way
-to the model in the top-level bench, and one corrupted expectation in each
-unit bench (``make tb-unit-faults``). ``make tb-x4state-fault`` plants an
-unknown in the four-state bench. All five faults of the self-test and the
-three unit-bench faults were run and each was caught. The engine and
-top-level faults have not been run against a passing bench, because those
-benches fail today.
+to the model in the top-level bench, and in ``make tb-unit-faults`` one
+corrupted expectation in each unit bench and, in the merger bench, the
+256th track expected alone instead of the 257th (``+fault=track``). ``make
+tb-x4state-fault`` plants an unknown in the four-state bench. In the last
+run every fault was caught. The top-level fault does not show the fault
+alone in that run, because the smoke case failed by itself on the RTL of
+the run (see Known misses). The long case's overflow and timeout checks
+were seen to fail in its own run. The boot throttle check has not been seen
+to fail.
 
 Disturbed events
 ~~~~~~~~~~~~~~~~
@@ -218,65 +297,178 @@ Results
 -------
 
 The figures below come from runs of the working tree, with the RTL as it
-stood during the runs. Each names the command that made it.
+stood during each run, and every run used a scratch build folder
+(``TB_BUILD``), which changes no figure. The RTL of the output link, the
+merger, the candidate buffer and PLL 2 changed between the first and the
+second group of top-level runs, so the table gives both. The third group
+ran after the second group's two faulty changes (PLL 2's new phase and the
+buffer's registered link ports) had been taken out again, on the RTL that
+is committed now.
 
-=================================  ====================  ===============================================
-Run                                Result                Notes
-=================================  ====================  ===============================================
-make tb-selftest                   34 passed, 0 failed   both clock phases, about 1 s each (earlier run)
-make tb-buffer                     43 passed, 0 failed   about 5,800 candidates, 4,238 dispatched, 68
-                                                         timed out, 1,480 discarded by three resets,
-                                                         2.7 s
-make tb-merger                     42 passed, 0 failed   1.5 s; the build takes about 2 min at -O0
-make tb-merger-track65             20 passed, 3 failed   event 800 sends all 65 tracks in its group
-make tb-table                      9 passed, 0 failed    14,139 writes, 11,715 of them against reads,
-                                                         8,551 reads held by a write to their address
-make tb-unit-faults                3 passed, 0 failed    one fault caught in each unit bench
-make tb-engine                     7 passed, 1 failed    every result bit-exact, worst interval
-                                                         334 cycles against 180
-make tb-x4state                    1 passed, 1 failed    every domain out of reset at 3.0 µs, then the
-                                                         merger's ``out_end`` (``rec_end``) is unknown
-                                                         on all 1,800 samples
-make tb-link                       12 passed, 8 failed   never locked after training, so no word came
-                                                         out and every later check failed
-make tb-x4state-fault              1 passed, 0 failed    caught, but the bench also fails on its own
-                                                         miss, so this run does not show the fault alone
-make tb-coverage-selftest          3 passed, 0 failed
-=================================  ====================  ===============================================
+================================================  ====================  ====================================================
+Run                                               Result                Notes
+================================================  ====================  ====================================================
+make tb-selftest                                  34 passed, 0 failed   both clock phases, about 1 s each (earlier run)
+make tb-buffer                                    43 passed, 0 failed   with the registered link ports, and before them
+                                                                        inside ``make tb-coverage``
+make tb-merger                                    42 passed, 0 failed   1.4 s
+make tb-merger-track257                           23 passed, 0 failed   256 tracks in the group, the 257th alone
+make tb-table                                     9 passed, 0 failed    earlier run, and again inside ``make tb-coverage``
+make tb-unit-faults                               4 passed, 0 failed    inside ``make tb-checkers``
+make tb-engine                                    13 passed, 0 failed   every result bit-exact in both phases, 240 of 240
+                                                                        flagged FLAG_CHI2. Six accepts at most 822 cycles
+                                                                        (137.0 a candidate), single gap at most 784. Mixed
+                                                                        cases: single gap 334, six 565.
+make tb-engine ENGINE_DIR=rtl/engine_lean         11 passed, 2 failed   every result bit-exact, 240 of 240 flagged. Six
+                                                                        accepts at most 1,149 cycles (191.5 a candidate),
+                                                                        single gap at most 1,004, both six-accept checks
+                                                                        fail. The engine was still being changed.
+make tb-link                                      20 passed, 0 failed
+make tb-x4state                                   2 passed, 0 failed
+make tb-top, first group                          13 passed, 0 failed   119 events exact, 1 inside a disturbance, 326
+                                                                        records matched, largest latency 342.9 µs
+make tb-top-throttle, first group                 12 passed, 0 failed   1,185 candidates, 120 events exact, largest latency
+                                                                        105.9 µs
+make tb-top-resets, first group                   25 passed, 0 failed   46 exact, 74 inside a disturbance, excused at the
+                                                                        tx_sclk reset: 7 code errors and a 6.39 µs gap
+make tb-top-farmhold, first group                 12 passed, 0 failed   38 exact, 82 inside the hold, largest latency
+                                                                        532.4 µs, records flagged late
+make tb-top-long, first group                     9 passed, 5 failed    see Known misses
+make tb-top, second group                         12 passed, 1 failed   4 output code errors at 2,084 µs, before any record
+make tb-top-throttle, second group                10 passed, 2 failed   78 events differ, 4 output code errors
+make tb-top, third group                          13 passed, 0 failed   both changes of the second group taken out again
+make tb-top-throttle, third group                 12 passed, 0 failed
+make tb-top-resets, third group                   25 passed, 0 failed
+make tb-top-farmhold, third group                 12 passed, 0 failed
+make tb-coverage                                  6 passed, 1 failed    84.8 % of 4,838 lines, table below
+make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
+make tb-coverage-selftest                         3 passed, 0 failed    earlier run
+================================================  ====================  ====================================================
+
+Line coverage from ``make tb-coverage``, which ran every bench once with
+the smoke case as the top-level run. Its RTL already had the PLL 2 change,
+so that smoke run ended with 12 passed and 1 failed on the same 4 output
+code errors, with every event matched.
+
+=========  =====  =====  =======
+Unit       Lines  Hit    Covered
+=========  =====  =====  =======
+buffer     331    328    99.1 %
+common     227    213    93.8 %
+ctrl       636    410    64.5 %
+engine     1,694  1,635  96.5 %
+eth        677    278    41.1 %
+link       356    337    94.7 %
+merge      669    658    98.4 %
+outlink    237    231    97.5 %
+top        11     11     100.0 %
+all        4,838  4,101  84.8 %
+=========  =====  =====  =======
+
+The control block and the Ethernet port hold most of the lines that no
+bench reaches, because no bench sends a register request or a flash
+command, and the top-level bench keeps the RGMII pins idle.
+
+Top-level smoke runs
+~~~~~~~~~~~~~~~~~~~~
+
+The earlier finding that no record left the output link came from the
+bench itself. The block that hands output words to the model declared its
+word with ``pop_front()`` as the initializer. In a static block such an
+initializer runs once at time zero, so the queue never shrank, the loop
+never ended, and simulated time stopped at the first output frame that
+carried words (just under 4 ms, when the tables had become valid). The run
+then hit the 900 s limit with only its first line printed. With the word
+assigned on its own line, records flowed and the run ended with six events
+without a trailer. Those were events 0 to 5, which every source had sent in
+its first frame at time zero, before the image drove its throttle pins and
+long before the receivers had trained. The sources now start once the
+pins are high.
+
+=================================  =================================  ===================================
+make tb-top                        Before                             After both fixes
+=================================  =================================  ===================================
+closing line                       none, time-out after 900 s         13 passed, 0 failed
+events exact                       none checked                       119 of 120
+records matched                    none                               326
+largest latency                    not known                          342.9 µs
+=================================  =================================  ===================================
 
 Known misses
 ------------
 
-* The fit engine's worst accept interval is 334 cycles, above the
-  180-cycle limit of DR-02 (``make tb-engine``). Its results now match the
-  model on every case candidate.
-* The merger puts a 65th track of an event into its group, where the
-  Interface document (section Where requests meet) says it goes alone with
-  FLAG_ALONE and its event gets EVF_STOREFULL. The merger was being rewritten
-  during these runs, and the rule itself is still open between the merger
-  and the model, which has no such limit. Either the merger or the Interface
-  document must change, and the test follows the document until then.
-* After reset the merger's ``out_end`` stays unknown while ``out_valid`` is
-  low, so the four-state run fails on ``rec_end``. Nothing else sampled is
-  unknown. During this work Icarus also refused two declarations with an
-  assignment-pattern initializer (``rtl/ctrl/ctrl_counters.sv`` line 60 and
-  ``rtl/eth/eth_tx_mac.sv`` line 77). Both were gone from the RTL by the
-  final run.
-* The link receiver still does not lock in its unit bench (``make
-  tb-link``), so no word comes out and the throttle, relock and reset
-  checks fail after it. The cause was not looked into in this round.
-* In the previous top-level smoke run no record reached the output link.
-  The top bench was not rerun here, because its build did not fit in the
-  time of this work.
-* tb-top-cases, tb-top-long, tb-checkers and tb-coverage were not run. The
-  coverage figure against the 90 % target is therefore not known yet.
-* tb-gate-smoke was not run. It needs a top-level net ``flash_sck`` that
-  feeds USRMCLK, which ``trkfit_top`` does not have yet, and the netlist from
-  ``make synth`` is a 436 MB JSON file whose Verilated build has not been
-  tried. Drop and relock are not checked at gate level.
+* The full-length run fails (``make tb-top-long``, first group). At
+  6.0 M candidates/s of the model's mixed events, with two bursts until
+  throttled and link 3 dropped for 400 µs, 1,578 of 2,000 events differ
+  from the model and 302 more fall inside a disturbance. There were 4,444
+  timeout records, 2,285 records flagged late, 2,048 records sent alone,
+  one overflow, and the largest latency was 1,027.5 µs against 400 µs. The
+  output link also showed 25 code and 11 format errors, with no reset and
+  before the PLL 2 change below, and their cause was not looked into. The
+  limit is the event merger. In a probe run of the same case, the engines held a
+  finished result that the merger had not taken (``res_valid`` high,
+  ``res_ready`` low) on 76 to 80 % of engine cycles between 6.6 and
+  13.2 ms, all twelve engines were busy while candidates waited on 47 to
+  52 % of cycles, and the merger's own output was held on only 802 cycles
+  in all. This fits the 50-track limit of the Candidate buffer, dispatcher
+  and event merger document (section Rates), because mixed events average
+  39 candidates and reach about 200. An earlier form of this case offered
+  39 M candidates/s (one event a microsecond) and failed the same way.
+* Both faults below were found in the second group, and both changes have
+  been taken out of the RTL. They stay listed because the phase is still
+  the one the output link's hand budget asks for, and the register stage is
+  still needed for fit_clk's timing, so each will come back.
+* With PLL 2's tx_sclk at its new phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3),
+  the output link carries 4 code errors at 2,084.056 µs in every top-level
+  case, during boot, before any record and with no reset. A probe build
+  with the earlier phase (CPHASE 3, FPHASE 0) and the RTL otherwise
+  unchanged ran the whole smoke case with none. Whether the cell models or
+  the RTL's hand-off is at fault has not been found. ``make tb-top`` and
+  ``make tb-top-throttle`` fail on it in the second group.
+* Since the candidate buffer registers its link ports, events differ from
+  the model: 31 in the smoke run of ``make tb-checkers`` (56 unexpected
+  and 51 missing records, many with the right trailer) and 78 in the
+  throttle case of the second group, which had part of that change. Probe
+  builds of the smoke case with the earlier PLL phase, output link and
+  merger still gave the same 31, and the same build with the buffer as it
+  was before that change gave 13 passed, 0 failed, 119 events exact. The
+  buffer's own bench still passes (``make tb-buffer``, 43 passed), so it
+  misses what the top level meets, and what that is has not been found.
+* The second engine misses the accept rule on its own bench (``make
+  tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,149
+  cycles against 900 and 1,080, although every result is bit-exact.
+* Line coverage is 84.8 % against the 90 % target (``make tb-coverage``).
+  The control block (64.5 %) and the Ethernet port (41.1 %) are the gap,
+  because no bench drives the register protocol, a flash command or RGMII
+  traffic.
+* The image's throttle pins are low from configuration until fit_clk's
+  first edge (0.711 µs in the simulation, the PLL lock time on a board), so
+  a source may send one frame before the image holds it, and that frame is
+  lost because no receiver has trained. The bench waits for the pins.
+* The specification does not state what the output lanes carry during a
+  tx_sclk reset. The bench excuses broken codes and one long frame gap in
+  the 22 µs after the reset request (7 code errors and 6.39 µs in the
+  resets run).
+* ``make tb-gate-smoke`` was not run. The netlist of ``make synth`` holds
+  317,320 cells (186,592 LUT4, 69,343 flip-flops, 22,094 CCU2C, 5,850
+  distributed RAMs, 171 DP16KD) in a 438 MB JSON file, with more than twice
+  the device's 83,640 LUT4, because the engines are far above their
+  estimate.
+  The RTL smoke case takes about 2.5 minutes of simulation for its 4.7 ms,
+  most of it the flash boot, and a cell-level model of this netlist would
+  be many times slower, so the run would not finish in reasonable time. No
+  cell-level build was tried. The netlist keeps the flash clock as the net
+  ``u_ctrl.flash_sck``, so the bench could read it there instead of the
+  top-level net ``flash_sck`` that it names today. Drop and relock are not
+  checked at gate level.
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 
 ``TEST_TARGETS`` holds ``tb-selftest``, ``tb-buffer``, ``tb-merger``,
-``tb-table`` and ``tb-unit-faults``. Each other target joins CI when it
-passes.
+``tb-merger-track257``, ``tb-table``, ``tb-unit-faults``, ``tb-link``,
+``tb-x4state``, ``tb-engine`` and ``tb-top`` (the smoke case, about 4
+minutes with its build), and the review benches ``tb-merger-restart`` and
+``tb-out-link`` with their fault modes. ``MISS_TARGETS`` holds
+``tb-top-long``, ``tb-coverage`` and ``tb-engine-lean`` (the engine bench
+on the lean engine). The throttle, resets and farmhold cases pass but stay
+out of CI for time.

@@ -7,17 +7,24 @@ TB_COMMON := tb/common/tb_pkg.sv tb/common/tb_link_source.sv tb/common/tb_link_s
 TB_MAIN := tb/common/tb_sim_main.cpp
 
 # The folders of the units that trkfit_top instantiates, named so that a
-# scratch folder under rtl/ never joins a build
-TB_RTL_DIRS := pkg common link buffer engine merge outlink eth ctrl top
-TB_RTL_ALL := $(sort $(foreach dir,$(TB_RTL_DIRS),$(wildcard rtl/$(dir)/*.sv)))
-TB_PKGS := rtl/pkg/trkfit_pkg.sv $(filter-out rtl/pkg/trkfit_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL)))
+# scratch folder under rtl/ never joins a build. The engine comes from
+# ENGINE_DIR, and the table port always from rtl/engine.
+TB_RTL_DIRS := pkg common link buffer merge outlink eth ctrl top
+TB_ENGINE_SV := $(sort $(wildcard $(ENGINE_DIR)/*.sv) rtl/engine/table_port.sv)
+TB_RTL_ALL := $(sort $(foreach dir,$(TB_RTL_DIRS),$(wildcard rtl/$(dir)/*.sv)) $(TB_ENGINE_SV))
+TB_PKGS := rtl/pkg/trkfit_pkg.sv $(filter-out rtl/pkg/trkfit_pkg.sv,$(shell grep -l -E '^package ' $(TB_RTL_ALL)))
 TB_RTL := $(TB_PKGS) $(filter-out $(TB_PKGS),$(TB_RTL_ALL))
 TB_PRIMS := $(sort $(wildcard sim/prims/*.sv))
 TB_COMMON_RTL := rtl/pkg/trkfit_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TB_LINK_RTL := $(TB_COMMON_RTL) $(sort $(wildcard rtl/link/*.sv)) $(TB_PRIMS)
 TB_BUFFER_RTL := $(TB_COMMON_RTL) $(sort $(wildcard rtl/buffer/*.sv))
 TB_MERGER_RTL := $(TB_COMMON_RTL) $(sort $(wildcard rtl/merge/*.sv))
-TB_ENGINE_RTL := $(TB_COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(TB_PRIMS)
+TB_ENGINE_PKGS := $(shell grep -l -E '^package ' $(TB_ENGINE_SV))
+TB_ENGINE_RTL := $(TB_COMMON_RTL) $(TB_ENGINE_PKGS) $(filter-out $(TB_ENGINE_PKGS),$(TB_ENGINE_SV)) $(TB_PRIMS)
+
+# Benches that hold an engine build apart for each engine folder, because
+# make would otherwise keep a simulator built from the other one
+TB_ENGINE_TAG := $(if $(filter rtl/engine,$(ENGINE_DIR)),,-$(notdir $(ENGINE_DIR)))
 
 # The model is built into this area's own folder
 TB_MODEL := $(CURDIR)/$(TB_BUILD)/model
@@ -29,12 +36,13 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j 2 -Wno-fatal -Wno-lint 
 TB_CFLAGS := -O1 -DVL_USER_FINISH
 
 # The merger compiles to C++ that g++ takes 16 minutes over at -O1 and two
-# at -O0 with split files, and its bench runs in seconds either way.
+# at -O0 with split files, and its bench runs in seconds either way. Each
+# setting must come before its bench's eval, which reads it there.
 TB_CFLAGS_merger := -O0 -DVL_USER_FINISH
 
-.PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track65 tb-table tb-unit-faults \
-        tb-link tb-top tb-top-cases tb-top-long tb-gate-smoke tb-x4state tb-x4state-fault tb-coverage \
-        tb-coverage-selftest
+.PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults \
+        tb-link tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-smoke \
+        tb-x4state tb-x4state-fault tb-coverage tb-coverage-selftest
 
 $(TB_DPI_LIB): $(wildcard model/*.cpp model/*.hpp model/dpi/*)
 	$(MAKE) -C model BUILD=$(TB_MODEL) dpi
@@ -59,16 +67,16 @@ tb-selftest: $(TB_BUILD)/selftest/sim
 # Units
 TB_UNIT_DEPS := $(TB_COMMON) tb/dpi/trkfit_dpi_pkg.sv
 
-$(eval $(call tb_bench,engine,tb_fit_engine,$(TB_ENGINE_RTL) $(TB_COMMON) tb/unit/tb_fit_engine.sv,$(TB_DPI_LINK) +incdir+tests/cases))
+$(eval $(call tb_bench,engine$(TB_ENGINE_TAG),tb_fit_engine,$(TB_ENGINE_RTL) $(TB_COMMON) tb/unit/tb_fit_engine.sv,$(TB_DPI_LINK) +incdir+tests/cases))
 $(eval $(call tb_bench,link,tb_link_rx,$(TB_LINK_RTL) $(TB_COMMON) tb/unit/tb_link_rx.sv,))
 $(eval $(call tb_bench,buffer,tb_cand_buffer,$(TB_BUFFER_RTL) tb/common/tb_pkg.sv tb/unit/tb_cand_buffer.sv,))
 $(eval $(call tb_bench,merger,tb_event_merger,$(TB_MERGER_RTL) tb/common/tb_pkg.sv tb/unit/tb_event_merger.sv,+incdir+tests/cases --output-split 20000))
 $(eval $(call tb_bench,table,tb_table_port,rtl/engine/table_port.sv tb/common/tb_pkg.sv tb/unit/tb_table_port.sv,))
 
-$(TB_BUILD)/engine/sim: $(TB_DPI_LIB)
+$(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim: $(TB_DPI_LIB)
 
-tb-engine: $(TB_BUILD)/engine/sim
-	$(TB_RUN) 600 $(TB_BUILD)/engine/run.log $(TB_BUILD)/engine/sim
+tb-engine: $(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim
+	$(TB_RUN) 600 $(TB_BUILD)/engine$(TB_ENGINE_TAG)/run.log $<
 
 tb-buffer: $(TB_BUILD)/buffer/sim
 	$(TB_RUN) 300 $(TB_BUILD)/buffer/run.log $<
@@ -76,45 +84,52 @@ tb-buffer: $(TB_BUILD)/buffer/sim
 tb-merger: $(TB_BUILD)/merger/sim
 	$(TB_RUN) 300 $(TB_BUILD)/merger/run.log $<
 
-# The 65th track of an event, run apart because it fails (see the test plan)
-tb-merger-track65: $(TB_BUILD)/merger/sim
-	$(TB_RUN) 300 $(TB_BUILD)/merger/track65.log $< +track65
+# The 257th track of one event, run apart from the other merger cases
+tb-merger-track257: $(TB_BUILD)/merger/sim
+	$(TB_RUN) 300 $(TB_BUILD)/merger/track257.log $< +track257
 
 tb-table: $(TB_BUILD)/table/sim
 	$(TB_RUN) 120 $(TB_BUILD)/table/run.log $<
 
-# Each unit bench must fail on one corrupted expectation
+# Each unit bench must fail on one corrupted expectation, and the merger's
+# 257th-track case on its own
 tb-unit-faults: $(TB_BUILD)/buffer/sim $(TB_BUILD)/merger/sim $(TB_BUILD)/table/sim
 	for bench in buffer merger table; do \
 	  $(TB_RUN) --expect-fail 300 $(TB_BUILD)/$$bench/fault.log $(TB_BUILD)/$$bench/sim +fault=expect || exit 1; \
 	done
+	$(TB_RUN) --expect-fail 300 $(TB_BUILD)/merger/fault-track257.log $(TB_BUILD)/merger/sim +track257 +fault=track
 
 tb-link: $(TB_BUILD)/link/sim
 	$(TB_RUN) 300 $(TB_BUILD)/link/run.log $<
 
 # Top level: the CI case is the smoke case; the others run with tb-top-cases
 TB_TOP_SRCS := $(TB_RTL) $(TB_PRIMS) $(TB_UNIT_DEPS) tb/top/tb_top.sv
-$(eval $(call tb_bench,top,tb_top,$(TB_TOP_SRCS),$(TB_DPI_LINK)))
-$(TB_BUILD)/top/sim: $(TB_DPI_LIB)
+TB_TOP := $(TB_BUILD)/top$(TB_ENGINE_TAG)
+$(eval $(call tb_bench,top$(TB_ENGINE_TAG),tb_top,$(TB_TOP_SRCS),$(TB_DPI_LINK)))
+$(TB_TOP)/sim: $(TB_DPI_LIB)
 
-tb-top: $(TB_BUILD)/top/sim
-	$(TB_RUN) 900 $(TB_BUILD)/top/smoke.log $< +case=smoke
+tb-top: $(TB_TOP)/sim
+	$(TB_RUN) 900 $(TB_TOP)/smoke.log $< +case=smoke
 
-tb-top-cases: $(TB_BUILD)/top/sim
-	$(TB_RUN) 1800 $(TB_BUILD)/top/throttle.log $< +case=throttle
-	$(TB_RUN) 1800 $(TB_BUILD)/top/resets.log $< +case=resets
-	$(TB_RUN) 1800 $(TB_BUILD)/top/farmhold.log $< +case=farmhold
+# Each case has its own target, so that one failing case does not hide the others
+TB_TOP_CASES := throttle resets farmhold
 
-tb-top-long: $(TB_BUILD)/top/sim
-	$(TB_RUN) 36000 $(TB_BUILD)/top/long.log $< +case=long +progress
+tb-top-cases: $(addprefix tb-top-,$(TB_TOP_CASES))
+
+$(addprefix tb-top-,$(TB_TOP_CASES)): tb-top-%: $(TB_TOP)/sim
+	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
+
+tb-top-long: $(TB_TOP)/sim
+	$(TB_RUN) 36000 $(TB_TOP)/long.log $< +case=long +progress
 
 # Each checker must fail on its planted fault
-tb-checkers: tb-unit-faults $(TB_BUILD)/selftest/sim $(TB_BUILD)/top/sim $(TB_BUILD)/engine/sim
+TB_ENGINE := $(TB_BUILD)/engine$(TB_ENGINE_TAG)
+tb-checkers: tb-unit-faults $(TB_BUILD)/selftest/sim $(TB_TOP)/sim $(TB_ENGINE)/sim
 	for fault in 8b10b crc loopback flash scoreboard; do \
 	  $(TB_RUN) --expect-fail 120 $(TB_BUILD)/selftest/fault-$$fault.log $(TB_BUILD)/selftest/sim +fault=$$fault || exit 1; \
 	done
-	$(TB_RUN) --expect-fail 600 $(TB_BUILD)/engine/fault.log $(TB_BUILD)/engine/sim +fault=scoreboard
-	$(TB_RUN) --expect-fail 900 $(TB_BUILD)/top/fault.log $(TB_BUILD)/top/sim +case=smoke +fault=scoreboard
+	$(TB_RUN) --expect-fail 600 $(TB_ENGINE)/fault.log $(TB_ENGINE)/sim +fault=scoreboard
+	$(TB_RUN) --expect-fail 900 $(TB_TOP)/fault.log $(TB_TOP)/sim +case=smoke +fault=scoreboard
 
 # Gate level: the smoke case on the synthesized netlist with the cell models of Yosys
 TB_CELLS_SIM := /usr/local/share/yosys/ecp5/cells_sim.v
@@ -147,16 +162,17 @@ tb-x4state-fault: $(TB_BUILD)/x4state/x4.vvp
 
 # Line coverage: each bench built again with --coverage-line, the data
 # merged by verilator_coverage and summed over the RTL's own lines
-TB_COV := $(TB_BUILD)/cov
+TB_COV_NAME := cov$(TB_ENGINE_TAG)
+TB_COV := $(TB_BUILD)/$(TB_COV_NAME)
 TB_COV_BENCHES := buffer merger table engine link top
+TB_CFLAGS_$(TB_COV_NAME)/merger := -O0 -DVL_USER_FINISH
 
-$(eval $(call tb_bench,cov/buffer,tb_cand_buffer,$(TB_BUFFER_RTL) tb/common/tb_pkg.sv tb/unit/tb_cand_buffer.sv,--coverage-line))
-$(eval $(call tb_bench,cov/merger,tb_event_merger,$(TB_MERGER_RTL) tb/common/tb_pkg.sv tb/unit/tb_event_merger.sv,+incdir+tests/cases --output-split 20000 --coverage-line))
-$(eval $(call tb_bench,cov/table,tb_table_port,rtl/engine/table_port.sv tb/common/tb_pkg.sv tb/unit/tb_table_port.sv,--coverage-line))
-$(eval $(call tb_bench,cov/engine,tb_fit_engine,$(TB_ENGINE_RTL) $(TB_COMMON) tb/unit/tb_fit_engine.sv,$(TB_DPI_LINK) +incdir+tests/cases --coverage-line))
-$(eval $(call tb_bench,cov/link,tb_link_rx,$(TB_LINK_RTL) $(TB_COMMON) tb/unit/tb_link_rx.sv,--coverage-line))
-$(eval $(call tb_bench,cov/top,tb_top,$(TB_TOP_SRCS),$(TB_DPI_LINK) --coverage-line))
-TB_CFLAGS_cov/merger := -O0 -DVL_USER_FINISH
+$(eval $(call tb_bench,$(TB_COV_NAME)/buffer,tb_cand_buffer,$(TB_BUFFER_RTL) tb/common/tb_pkg.sv tb/unit/tb_cand_buffer.sv,--coverage-line))
+$(eval $(call tb_bench,$(TB_COV_NAME)/merger,tb_event_merger,$(TB_MERGER_RTL) tb/common/tb_pkg.sv tb/unit/tb_event_merger.sv,+incdir+tests/cases --output-split 20000 --coverage-line))
+$(eval $(call tb_bench,$(TB_COV_NAME)/table,tb_table_port,rtl/engine/table_port.sv tb/common/tb_pkg.sv tb/unit/tb_table_port.sv,--coverage-line))
+$(eval $(call tb_bench,$(TB_COV_NAME)/engine,tb_fit_engine,$(TB_ENGINE_RTL) $(TB_COMMON) tb/unit/tb_fit_engine.sv,$(TB_DPI_LINK) +incdir+tests/cases --coverage-line))
+$(eval $(call tb_bench,$(TB_COV_NAME)/link,tb_link_rx,$(TB_LINK_RTL) $(TB_COMMON) tb/unit/tb_link_rx.sv,--coverage-line))
+$(eval $(call tb_bench,$(TB_COV_NAME)/top,tb_top,$(TB_TOP_SRCS),$(TB_DPI_LINK) --coverage-line))
 $(TB_COV)/engine/sim $(TB_COV)/top/sim: $(TB_DPI_LIB)
 
 # A bench that fails still counts its lines; a bench that does not run
@@ -176,6 +192,13 @@ tb-coverage: $(foreach bench,$(TB_COV_BENCHES),$(TB_COV)/$(bench)/sim)
 tb-coverage-selftest:
 	tb/scripts/coverage_summary.py --selftest
 
+# The engine bench on the lean engine, which misses the DR-02 rule today
+.PHONY: tb-engine-lean
+tb-engine-lean:
+	$(MAKE) tb-engine ENGINE_DIR=rtl/engine_lean
+
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.
-TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-table tb-unit-faults tb-link tb-x4state
+TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \
+                tb-engine tb-top
+MISS_TARGETS += tb-top-long tb-coverage tb-engine-lean

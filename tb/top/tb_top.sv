@@ -137,7 +137,10 @@ module tb_top;
 
   always @(out_sink.frame_done) begin
     while (out_sink.word_q.size() > 0) begin
-      logic [35:0] w = out_sink.word_q.pop_front();
+      // Assigned apart from its declaration, because an initializer in a
+      // static block runs once at time zero and the queue would never drain
+      logic [35:0] w;
+      w = out_sink.word_q.pop_front();
       if (fault == "scoreboard" && words_out == 41) w ^= 36'h100;
       tb_out_word(64'(w), longint'($realtime));
       words_out++;
@@ -173,6 +176,21 @@ module tb_top;
     locked_prev <= dut.link_locked;
   end
 `endif
+
+  int tx_excused_codes = 0, tx_excused_formats = 0, tx_excused_crcs = 0;
+
+  // Overflows of the buffer and of the receivers' FIFOs
+  int overflows = 0;
+`ifndef TB_GATE
+  always @(posedge dut.fit_clk)
+    if (dut.fit_rst === 1'b0) overflows += int'(dut.overflow_pulse === 1'b1) + $countones(dut.rx_overflow_pulse);
+`endif
+
+  // Boot: every throttle pin must stay high until the tables are valid
+  realtime throttle_up_time = -1.0;
+  int      boot_throttle_low = 0;
+  always @(posedge ref_clk)
+    if (throttle_up_time >= 0 && tables_valid !== 1'b1 && link_throttle !== 4'hf) boot_throttle_low++;
 
   // Disturbed windows: events whose trailer left inside one may differ
   realtime disturb_start [$];
@@ -239,6 +257,10 @@ module tb_top;
     fail($sformatf("the %s reset request is not a net of the netlist", domain));
 `else
     realtime t0 = $realtime;
+    int codes_before = out_sink.code_errors;
+    int formats_before = out_sink.format_errors;
+    int crcs_before = out_sink.crc_errors;
+    realtime gap_before = out_sink.max_frame_gap;
     case (domain)
       "fit":  force dut.fit_rst_req = 1'b1;
       "tx":   force dut.tx_rst_req = 1'b1;
@@ -262,7 +284,21 @@ module tb_top;
     endcase
     if (domain == "fit") fit_reset_done = 1;
     #20000;
-    check(out_sink.crc_errors == 0 || domain == "tx", $sformatf("output frames good after the %s reset", domain));
+    check(out_sink.crc_errors == crcs_before || domain == "tx", $sformatf("output frames good after the %s reset",
+                                                                       domain));
+
+    // A tx_sclk reset cuts the output frame in progress, so the lanes carry
+    // broken codes and the frame period is broken once. Those are excused
+    // here, and only inside this window.
+    if (domain == "tx") begin
+      tx_excused_codes += out_sink.code_errors - codes_before;
+      tx_excused_formats += out_sink.format_errors - formats_before;
+      tx_excused_crcs += out_sink.crc_errors - crcs_before;
+      $display("tx_sclk reset: excused %0d code, %0d format and %0d CRC errors and a frame gap of %0.2f us",
+               out_sink.code_errors - codes_before, out_sink.format_errors - formats_before,
+               out_sink.crc_errors - crcs_before, out_sink.max_frame_gap / 1000.0);
+      out_sink.max_frame_gap = gap_before;
+    end
     wait_locked(200.0e3);
     disturbed(t0, $realtime);
 `endif
@@ -302,9 +338,11 @@ module tb_top;
   endtask
 
   task automatic check_output_link();
-    check(out_sink.crc_errors == 0 && out_sink.format_errors == 0 && out_sink.code_errors == 0,
-          $sformatf("output link clean: crc %0d, format %0d, code %0d", out_sink.crc_errors, out_sink.format_errors,
-                    out_sink.code_errors));
+    int crcs = out_sink.crc_errors - tx_excused_crcs;
+    int formats = out_sink.format_errors - tx_excused_formats;
+    int codes = out_sink.code_errors - tx_excused_codes;
+    check(crcs == 0 && formats == 0 && codes == 0,
+          $sformatf("output link clean: crc %0d, format %0d, code %0d", crcs, formats, codes));
     check(out_sink.preamble_errors == 0, $sformatf("output link preamble before every frame (%0d bad)",
                                                    out_sink.preamble_errors));
     check(out_sink.max_frame_gap <= 4000.0 * 1.001,
@@ -339,7 +377,7 @@ module tb_top;
       pace = 0;
     end else if (test_case == "long") begin
       gen_mode = GEN_MIXED;
-      pace = 60;
+      pace = 391;      // 6.0 M candidates/s at the mixed mode's 39.15 candidates an event
       n_events = 2000;
       time_limit = 60.0e6;
     end
@@ -353,10 +391,24 @@ module tb_top;
     tb_gen_pace(pace);
     $display("case %s: %0d candidates in %0d events, seed %0d, pace %0d", test_case,
              tb_gen_start(seed, gen_mode, n_events), n_events, seed, pace);
-    model_started = 1;
+
+    // The model's sources start once the image drives its throttle pins, as
+    // boards would after the image has configured. Until then the sources
+    // send their own empty frames, because a frame sent into an untrained
+    // receiver is lost and the model cannot know it.
+    wait (link_throttle === 4'hf);
+    throttle_up_time = $realtime;
+    $display("throttle pins high at %0.3f us", throttle_up_time / 1000.0);
+    if (test_case != "long") model_started = 1;
 
     wait_tables();
+    check(boot_throttle_low == 0, $sformatf("throttle pins high from %0.3f us until the tables were valid (%0d low)",
+                                            throttle_up_time / 1000.0, boot_throttle_low));
     wait_locked(100.0e3);
+
+    // The long case paces its events from here, so that no backlog of the
+    // boot time comes first. Its bursts come from held sources below.
+    model_started = 1;
 
     case (test_case)
       "smoke": begin
@@ -391,8 +443,14 @@ module tb_top;
         disturbed($realtime - 500000.0, $realtime);
       end
       "long": begin
-        #800000 clock_stop[3] = 1;
+        #500000 hold_throttle = 4'b1111;
+        #400000 hold_throttle = 4'b0000;
+        disturbed($realtime - 400000.0, $realtime);
+        #1000000 clock_stop[3] = 1;
         #400000 clock_stop[3] = 0;
+        disturbed($realtime - 400000.0, $realtime);
+        #2000000 hold_throttle = 4'b1111;
+        #400000 hold_throttle = 4'b0000;
         disturbed($realtime - 400000.0, $realtime);
       end
       default: fail($sformatf("unknown case %s", test_case));
@@ -404,8 +462,12 @@ module tb_top;
     check_output_link();
     if (test_case == "farmhold")
       check(late_records > 0, $sformatf("records held past the ceiling are flagged late (%0d)", late_records));
-    if (test_case == "long")
+    $display("overflows %0d, timeout records %0d, late records %0d", overflows, timeout_records, late_records);
+    if (test_case == "long") begin
       check(tb_latency_max_ns() <= 400000, "every record within 400 us of its candidate");
+      check(overflows == 0, $sformatf("no buffer or receiver overflow (%0d)", overflows));
+      check(timeout_records == 0, $sformatf("no timeout under bursts until throttled (%0d)", timeout_records));
+    end
     finish_test();
   end
 

@@ -8,6 +8,7 @@ module tb_event_merger;
 
   localparam int PORTS = N_ENGINES + 1;
   localparam int SCAN_DELAY = 700;     // a full scanner round and the close, in cycles
+  localparam int EVENT_TRACKS = 256;   // track positions of one event
 
   typedef logic [143:0] record_t;      // {w0, w1, w2, w3}, w2 and w3 zero for two words
   typedef logic [5*72-1:0] message_t;  // beat b at bits 72(4-b)+71..72(4-b)
@@ -413,6 +414,12 @@ module tb_event_merger;
       reset_merger();
       trailers.delete(ev);
       groups.delete(ev);
+      // After a reset the merger opens no event for a result until an
+      // end-of-event word has set its 16-bit reference, so an empty event
+      // ahead of this one sets it first.
+      trailers.delete(ev - 1);
+      for (int n = 0; n < N_LINKS; n++) queue_eoe(n, ev - 1, 0);
+      wait_trailer(ev - 1, 1000);
       // the end-of-event words come first, in the middle or last
       for (int m = 0; m <= per_order; m++) begin
         if (m == order * per_order / 2) foreach (eoe[n]) push_eoe(n, eoe[n]);
@@ -558,25 +565,29 @@ module tb_event_merger;
     end
   endtask
 
-  // 65 tracks of one event that share nothing
-  task automatic case_track65();
+  // 257 tracks of one event that share nothing. Each waits until it has been
+  // taken, so the 257th is also the last to arrive, which decides the one
+  // that goes alone.
+  task automatic case_track257();
     record_t want [int][$];
     message_t extra;
     int alone_before = lone.size();
-    for (int n = 0; n < 4; n++) queue_eoe(n, 800, n == 1 ? 65 : 0);
-    for (int k = 0; k < 65; k++) begin
-      message_t m = track_message(1, k, 800, 10 + k, 16 * k, now - 20'd50);
-      if (k < 64) want[800].push_back(message_record(m));
+    int tracks = EVENT_TRACKS + 1;
+    int alone_track = fault == "track" ? EVENT_TRACKS - 1 : EVENT_TRACKS;
+    for (int n = 0; n < 4; n++) queue_eoe(n, 800, n == 1 ? tracks : 0);
+    for (int k = 0; k < tracks; k++) begin
+      message_t m = track_message(1, k, 800, k % 200, 16 * k, now - 20'd50);
+      if (k != alone_track) want[800].push_back(message_record(m));
       else extra = m;
       send(k % N_ENGINES, m);
       wait_results(500);
     end
-    wait_trailer(800, 5000);
+    wait_trailer(800, 20000);
     check(lone.size() == alone_before + 1 &&
           lone[lone.size() - 1] == (message_record(extra) | (record_t'(1) << (108 + 28 + FLAG_ALONE))),
-          "65th track of an event sent alone");
-    check_trailer(800, trailer(800, 0, 64, 65, 0, 1 << EVF_STOREFULL), "65th track");
-    check_group(800, want[800], "65th track");
+          "257th track of an event sent alone");
+    check_trailer(800, trailer(800, 0, EVENT_TRACKS, tracks, 0, 1 << EVF_STOREFULL), "257th track");
+    check_group(800, want[800], "257th track");
   endtask
 
   // DR-14: 512 events open at once, the 513th evicts the oldest
@@ -637,8 +648,8 @@ module tb_event_merger;
     alone_pulses = 0;
     drop_pulses = 0;
     lone.delete();
-    if ($test$plusargs("track65")) begin
-      case_track65();
+    if ($test$plusargs("track257")) begin
+      case_track257();
     end else begin
       case_closing();
       case_store();

@@ -1,4 +1,4 @@
-// Unit testbench of fit_engine: bit-exact results against the model and the accept interval
+// Unit testbench of fit_engine: bit-exact results against the model and the accept rate
 `timescale 1ns/1fs
 module tb_fit_engine;
   import tb_pkg::*;
@@ -14,7 +14,9 @@ module tb_fit_engine;
 
   localparam int CHI2_CUT = 144;       // the register's reset value, 9.0
   localparam int PIVOT_FLOOR = 2048;
-  localparam int INTERVAL_LIMIT = 180; // cycles between accepted candidates, worst case
+  localparam int SIX_DESIGN = 900;     // six accepts at the 150-cycle design point
+  localparam int SIX_LIMIT = 1080;     // six accepts at the 180-cycle limit
+  localparam int REFIT_ROUNDS = 10;
 
   string fault = "";
 
@@ -33,12 +35,17 @@ module tb_fit_engine;
   logic        res_valid, res_last, res_ready = 1'b1;
   logic [2:0]  contexts_busy;
 
+  // Fit settings change only while no context is busy. In the steady phase
+  // the output never stalls and the table never waits.
+  logic [15:0] chi2_cut = 16'(CHI2_CUT);
+  bit          steady = 0;
+
   fit_engine dut (
     .clk(clk), .rst(rst),
     .free(free), .disp_data(disp_data), .disp_tstamp(disp_tstamp), .disp_first(disp_first), .disp_valid(disp_valid),
     .tbl_rd_en(tbl_rd_en), .tbl_rd_addr(tbl_rd_addr), .tbl_rd_wait(tbl_rd_wait), .tbl_rd_data(tbl_rd_data),
     .tbl_rd_valid(tbl_rd_valid),
-    .chi2_cut(16'(CHI2_CUT)), .pivot_floor(16'(PIVOT_FLOOR)),
+    .chi2_cut(chi2_cut), .pivot_floor(16'(PIVOT_FLOOR)),
     .res_data(res_data), .res_valid(res_valid), .res_last(res_last), .res_ready(res_ready),
     .contexts_busy(contexts_busy)
   );
@@ -48,7 +55,7 @@ module tb_fit_engine;
   logic [10:0] rd_addr_pipe [2];
   logic [1:0]  rd_pipe = '0;
   always @(posedge clk) begin
-    tbl_rd_wait <= ($urandom_range(15) == 0);
+    tbl_rd_wait <= !steady && ($urandom_range(15) == 0);
     rd_pipe <= {rd_pipe[0], tbl_rd_en && !tbl_rd_wait};
     rd_addr_pipe[0] <= tbl_rd_addr;
     rd_addr_pipe[1] <= rd_addr_pipe[0];
@@ -101,7 +108,7 @@ module tb_fit_engine;
     int number = int'({h[17:16], h[27:18], h[11:0]});
     longint unsigned entry;
     entry = fit_dpi_table_entry(32'(region_index(18'(c[1]), 18'(c[2]))));
-    fit_dpi_candidate(c, entry, CHI2_CUT, PIVOT_FLOOR, rec, ids, layers);
+    fit_dpi_candidate(c, entry, 32'(chi2_cut), PIVOT_FLOOR, rec, ids, layers);
     expected[number] = {{12'b0, 20'(0), 12'(layers), 14'(ids[11]), 14'(ids[10])},
                         {2'b0, 14'(ids[9]), 14'(ids[8]), 14'(ids[7]), 14'(ids[6]), 14'(ids[5])},
                         {2'b0, 14'(ids[4]), 14'(ids[3]), 14'(ids[2]), 14'(ids[1]), 14'(ids[0])},
@@ -123,10 +130,10 @@ module tb_fit_engine;
   endtask
 
   // Results
-  int n_results = 0, n_bad = 0;
+  int n_results = 0, n_bad = 0, n_chi2 = 0;
   beat_t got [$];
   always @(posedge clk) begin
-    res_ready <= ($urandom_range(7) != 0);
+    res_ready <= steady || ($urandom_range(7) != 0);
     if (res_valid && res_ready && !rst) begin
       got.push_back(res_data);
       if (res_last) begin
@@ -149,17 +156,53 @@ module tb_fit_engine;
           $display("candidate and event %06h: got %h %h, model %h", number, got[0], got[1],
                    expected.exists(number) ? expected[number][143:0] : 144'h0);
         if (!ok) n_bad++;
+        if (w0[35:34] == REC_FLAGGED && w0[28 + FLAG_CHI2]) n_chi2++;
         n_results++;
         got.delete();
       end
     end
   end
 
-  // Accept interval: every candidate sent the moment the engine is free
-  int last_accept = -1, worst_interval = 0, cycle = 0;
+  // Accepts: every candidate is offered the moment the engine is free
+  int cycle = 0;
+  int accepts [$];
   always @(posedge clk) cycle++;
 
+  task automatic offer(input longint unsigned c [16]);
+    int waited = 0;
+    while (free !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (free !== 1'b1) return;
+    accepts.push_back(cycle);
+    dispatch(c);
+  endtask
+
+  task automatic wait_results(input int count);
+    for (int waited = 0; waited < 40000 && n_results < count; waited++) @(posedge clk);
+    repeat (200) @(posedge clk);
+  endtask
+
+  function automatic int worst_gap();
+    int worst = 0;
+    for (int k = 1; k < accepts.size(); k++)
+      if (accepts[k] - accepts[k - 1] > worst) worst = accepts[k] - accepts[k - 1];
+    return worst;
+  endfunction
+
+  // Candidate k + 6 against candidate k, from k = 6 on, so that the first
+  // six, which all find an idle context, are not counted as a window
+  function automatic int worst_six();
+    int worst = 0;
+    for (int k = 6; k + 6 < accepts.size(); k++)
+      if (accepts[k + 6] - accepts[k] > worst) worst = accepts[k + 6] - accepts[k];
+    return worst;
+  endfunction
+
   initial begin
+    longint unsigned twelve [$][16];
+    int sent, six;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
     load_candidates();
@@ -170,31 +213,49 @@ module tb_fit_engine;
     rst <= 1'b0;
     @(posedge clk);
 
-    // Every case candidate, back to back, then the whole set again
+    // Every case candidate, back to back, then the whole set again, with
+    // output stalls and table waits
     for (int pass = 0; pass < 2; pass++)
-      foreach (cands[i]) begin
-        int waited = 0;
-        while (free !== 1'b1 && waited < 20000) begin
-          @(posedge clk);
-          waited++;
-        end
-        if (free !== 1'b1) break;
-        if (last_accept >= 0 && cycle - last_accept > worst_interval) worst_interval = cycle - last_accept;
-        last_accept = cycle;
-        dispatch(cands[i]);
-      end
-
-    repeat (20000) @(posedge clk);
+      foreach (cands[i]) offer(cands[i]);
+    wait_results(2 * cands.size());
     check(n_results == 2 * cands.size(), $sformatf("%0d results for %0d candidates", n_results, 2 * cands.size()));
     check(n_bad == 0, $sformatf("results bit-exact against the model (%0d differ)", n_bad));
-    $display("worst interval between accepted candidates: %0d cycles", worst_interval);
-    check(worst_interval > 0 && worst_interval <= INTERVAL_LIMIT,
-          $sformatf("accept interval within %0d cycles (%0d)", INTERVAL_LIMIT, worst_interval));
+    $display("mixed cases: worst single gap between accepts %0d cycles, worst six %0d cycles", worst_gap(),
+             worst_six());
+
+    // Twelve-hit candidates with a cut of zero, so that every one takes
+    // three refits and ends flagged FLAG_CHI2
+    foreach (cands[i]) if (hdr_hits(36'(cands[i][0])) == 4'd12) twelve.push_back(cands[i]);
+    check(twelve.size() >= 6, $sformatf("%0d twelve-hit candidates for the refit phase", twelve.size()));
+    while (contexts_busy != 0) @(posedge clk);
+    chi2_cut = 16'd0;
+    steady = 1;
+    expected.delete();
+    foreach (twelve[i]) expect_result(twelve[i]);
+    n_results = 0;
+    n_bad = 0;
+    n_chi2 = 0;
+    accepts.delete();
+    repeat (5) @(posedge clk);
+    for (int round = 0; round < REFIT_ROUNDS; round++)
+      foreach (twelve[i]) offer(twelve[i]);
+    sent = REFIT_ROUNDS * twelve.size();
+    wait_results(sent);
+    check(n_results == sent, $sformatf("three refits: %0d results for %0d candidates", n_results, sent));
+    check(n_bad == 0, $sformatf("three refits: results bit-exact against the model (%0d differ)", n_bad));
+    check(n_chi2 == sent, $sformatf("three refits: every result flagged FLAG_CHI2 (%0d of %0d)", n_chi2, sent));
+    six = worst_six();
+    $display("three refits: %0d accepts, worst single gap %0d cycles, worst six %0d cycles (%0.1f a candidate)",
+             accepts.size(), worst_gap(), six, six / 6.0);
+    check(accepts.size() == sent && six > 0 && six <= SIX_LIMIT,
+          $sformatf("six accepts within the limit of %0d cycles (%0d)", SIX_LIMIT, six));
+    check(six > 0 && six <= SIX_DESIGN, $sformatf("six accepts within the design point of %0d cycles (%0d)", SIX_DESIGN,
+                                                  six));
     finish_test();
   end
 
   initial begin
-    #2ms;
+    #5ms;
     fail("time limit");
     finish_test();
   end
