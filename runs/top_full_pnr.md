@@ -90,3 +90,22 @@ that the working files being edited were not used):
 The whole-image lint (`lint-engine` and `lint-icarus` with that engine)
 passed on the same files. No place and route was started with the lean
 engine, because it cannot fit either.
+
+## Pack check with the two-lane lean engine
+
+    make pack-check ENGINE_DIR=rtl/engine_lean     # commit c9fc5ba
+
+    utilisation TRELLIS_FF     111999 /  83640
+    utilisation TRELLIS_COMB   189091 /  83640
+    ERROR: TRELLIS_FF: 111999 used, the device has 83640
+    ERROR: TRELLIS_COMB: 189091 used, the device has 83640
+
+| engine | logic cells | registers | result |
+|---|---|---|---|
+| `rtl/engine` | 274,843 | 69,335 | does not fit |
+| `rtl/engine_lean`, one solve lane (8b269aa) | 142,241 | 97,047 | does not fit |
+| `rtl/engine_lean`, two solve lanes (cb37ecd) | 189,091 | 111,999 | does not fit |
+
+The second solve lane brought the lean engine's interval from 452 to 174
+cycles a candidate and its cells from 9,448 to 13,395, so the image moved
+further from fitting. No place and route was started.
