@@ -1,5 +1,5 @@
 `verilator_config
-// The shared package's field helpers each use part of their word
+// The package's field accessors each use part of their word
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/trkfit_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/trkfit_pkg.sv"
 // Table bits [17:0] hold the q/p coefficient, which only the field upgrade reads

@@ -1,4 +1,4 @@
-// Testbench helpers: result tally, 8b/10b, CRC-32, link framing
+// Testbench support: result tally, 8b/10b, CRC-32, link framing
 `timescale 1ns/1fs
 package tb_pkg;
 
