@@ -205,7 +205,7 @@ Bit    Name             Set when
 31     FLAG_TIMEOUT     the dispatch deadline passed, not fitted
 32     FLAG_ALONE       the record's event had closed, or the track store was full, so
                         the record was not ghost-checked
-33     FLAG_LATE        the record left the output link 400 µs or more after its commit
+33     FLAG_LATE        the record left the output link 395 µs or more after its commit
 =====  ===============  ================================================================
 
 The Fit arithmetic document (section Result record) says which fields each

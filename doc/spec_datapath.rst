@@ -449,8 +449,8 @@ Lone records are sent between groups, never inside one.
 
 The merger never sets FLAG_LATE. ``out_tstamp`` carries each record's commit
 timestamp with its words, and the output link sets the flag where a record
-leaves the image 400 µs or more after its commit (Output link document,
-section Late records). A trailer carries the time its event closed.
+leaves the image 395 µs or more after its commit (Links document, section
+Late records). A trailer carries the time its event closed.
 
 Track store
 ~~~~~~~~~~~

@@ -43,9 +43,10 @@ Events are numbered from zero, in the same order on all four links, and
 every link sends an end-of-event word for every event, with a count of zero
 where it has no candidate.
 
-We fixed the rates in ``model/gen.hpp`` before tuning any cut, and they
-stay as they are. The seed sigmas were later set to the fit accuracy run's
-values, so that both programs smear seeds alike.
+We fixed the rates in ``model/gen.hpp`` before tuning any cut, in commit
+7c4fc59, and they stay as they are. The seed sigmas had been set to the fit
+accuracy run's values before that commit, so that both programs smear seeds
+alike.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,7 @@ in the same cycle go out in the order in which they opened.
 At close the event's records go out as one group: the kept tracks, best
 first, then the flagged records by candidate number, then the two-word
 trailer. The merger never sets FLAG_LATE. The output link sets it where a
-record leaves 400 µs or more after its commit, and the model does not
+record leaves 395 µs or more after its commit, and the model does not
 predict it. The order inside the group is not part of the rules, and a
 scoreboard compares the records of an event as a set. A lone record goes out
 by itself, with ``out_end`` on its last word.

@@ -287,8 +287,10 @@ yet measured, and none of these lines holds while the merger falls behind
 its input (see Ghost stage).
 
 The output link flags a record FLAG_LATE when the record leaves the output
-link 400 µs or more after its candidate's commit time, which the merger
-passes along with the record. By the table above this happens only when the
+link 395 µs or more after its candidate's commit time, which the merger
+passes along with the record. The commit comes at most 5 µs after the
+candidate's last word at the pins (line 1), so every record past the
+ceiling is flagged, and a few just inside it may be. By the table above this happens only when the
 farm has held its throttle longer than assumed or the merger has fallen
 behind. Trailers are never flagged, because bit 33 of a trailer is a
 link-missing bit.
