@@ -229,10 +229,13 @@ get the same review as the plan).
      - PLL 2's CLKOS was at zero phase, leaving the hand-off inside the
        ODDRX2F at -0.34 ns by the budget's assumed figures.
      - major
-     - Open. The budget's fix (CLKOS 27 phase steps late, 1.04 ns early
-       modulo its period) gave four code errors at boot in the top-level
-       bench's simulation models, so CLKOS stays at zero phase.
-     - ``make tb-top``; nextpnr does not time the hand-off
+     - CLKOS is 27 phase steps late (1.04 ns early modulo its period), as
+       the budget asks. The four code errors that the top-level bench first
+       showed with this phase, at 2.08 ms, came from the PLL model, whose
+       outputs each added up their own rounded half periods and drifted
+       0.6 ns apart. The model now places every edge from its start time.
+     - ``make tb-top`` and its cases; nextpnr does not time the hand-off,
+       and the budget's figures are assumed
    * - DR-28
      - The additive leverage table is off by up to 2.7 times on patterns with
        two incomplete stations (mask 0x4EA flags 26.7 % of clean candidates).

@@ -99,8 +99,8 @@ eth_txc_clk     125      PLL 1 CLKOS, 90 degrees late, TXC cell only     none
 eth_rx_clk      125      PHY RXC on PCLKT1_0, primary clock              eth_rx_rst
 tx_eclk         300      PLL 2 CLKOP (UR corner), ECLKSYNCB, bank 2      tx_rst
                          ECLK0
-tx_sclk         150      PLL 2 CLKOS, primary clock, zero phase to       tx_rst
-                         tx_eclk at the PLL
+tx_sclk         150      PLL 2 CLKOS, primary clock, 27 phase steps      tx_rst
+                         late (1.04 ns early modulo its period)
 rx_eclk[n]      300      forwarded clock on PCLK pin, ECLKSYNCB          own
 rx_sclk[n]      150      CLKDIVF of link n, primary clock                own
 ==============  =======  ==============================================  =========
@@ -114,14 +114,17 @@ PLL    CLKI_DIV  CLKFB_DIV  VCO (MHz)  CLKOP     CLKOS     Corner
 1      1         5          500        /4, 125   /4, 125,  UL
                                                  +1 VCO
                                                  step
-2      1         12         600        /2, 300   /4, 150   UR
+2      1         12         600        /2, 300   /4, 150,  UR
+                                                 +27 steps
 =====  ========  =========  =========  ========  ========  ==========
 
 Each PLL feeds back from CLKOP, so CLKOP runs at 25 MHz × CLKFB_DIV /
 CLKI_DIV and the VCO at CLKOP times its divider. A CPHASE of the divider
 minus one is zero phase, and one more step of PLL 1's CLKOS delays it by one
-VCO period of 2 ns, which is 90 degrees of 125 MHz. PLL 0 runs its phase
-detector at 5 MHz.
+VCO period of 2 ns, which is 90 degrees of 125 MHz. PLL 2's CLKOS is set
+27 eighth-steps of its 1.67 ns VCO period late (CPHASE 6, FPHASE 3), which
+puts tx_sclk 1.04 ns ahead of tx_eclk modulo its period, as the output
+link's hand budget asks. PLL 0 runs its phase detector at 5 MHz.
 
 The PLLs are fixed to corners by a ``BEL`` attribute in ``top_clocks``.
 nextpnr ignores ``LOCATE`` on a PLL, and left alone it puts the first PLL
@@ -282,7 +285,7 @@ fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out
                                 acknowledge
 tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.73 ns
                                 count (``u_late``), frame request
-tx_sclk         tx_eclk         ODDRX2F hand-off, phase-aligned at PLL 2,    out_link  not timed
+tx_sclk         tx_eclk         ODDRX2F hand-off, 1.04 ns ahead at PLL 2,    out_link  not timed
                                 budgeted by hand
 ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  2.18 ns
                                 request in ``u_request_sync``, captured in

@@ -414,17 +414,20 @@ Known misses
   and event merger document (section Rates), because mixed events average
   39 candidates and reach about 200. An earlier form of this case offered
   39 M candidates/s (one event a microsecond) and failed the same way.
-* Both faults below were found in the second group, and both changes have
-  been taken out of the RTL. They stay listed because the phase is still
-  the one the output link's hand budget asks for, and the register stage is
-  still needed for fit_clk's timing, so each will come back.
-* With PLL 2's tx_sclk at its new phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3),
-  the output link carries 4 code errors at 2,084.056 µs in every top-level
-  case, during boot, before any record and with no reset. A probe build
-  with the earlier phase (CPHASE 3, FPHASE 0) and the RTL otherwise
-  unchanged ran the whole smoke case with none. Whether the cell models or
-  the RTL's hand-off is at fault has not been found. ``make tb-top`` and
-  ``make tb-top-throttle`` fail on it in the second group.
+* The register stage on the candidate buffer's link ports below was found
+  in the second group and has been taken out of the RTL. It stays listed
+  because fit_clk's timing still needs it.
+* PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
+  errors on the output link at 2,084.056 µs in every top-level case. The
+  cause was the PLL model, not the RTL. Each output of the model added up
+  its own half periods, each rounded to the time precision, so CLKOP and
+  CLKOS drifted by about 2 ps every tx_sclk period, 0.6 ns in 2 ms, until
+  the ODDRX2F model's read of tx_sclk on the falling tx_eclk edge, 0.63 ns
+  from a tx_sclk edge at this phase, saw the wrong half. The model now
+  places every edge from the output's start time, and with the phase in
+  the RTL ``make tb-top``, ``tb-top-throttle``, ``tb-top-resets``,
+  ``tb-top-farmhold`` and ``tb-x4state`` pass (13, 12, 25, 12 and 2
+  checks, 0 failed).
 * Since the candidate buffer registers its link ports, events differ from
   the model: 31 in the smoke run of ``make tb-checkers`` (56 unexpected
   and 51 missing records, many with the right trailer) and 78 in the

@@ -318,10 +318,7 @@ hand budget of the two trees' insertion delays against the cell's window
 (Links document, section Output link clocking). By its assumed figures
 tx_sclk arrives 1.0 ns after tx_eclk, and the budget takes that out with 27
 phase steps of CLKOS (5.625 ns, 1.04 ns early modulo the tx_sclk period),
-which leaves 0.56 ns to each edge of the window. With that setting the
-top-level bench saw four code errors on the output link at boot in the
-simulation models, so PLL 2 runs both outputs at zero phase, and by the
-same assumed figures the margin is then −0.34 ns. This is open. If it cannot be
+which leaves 0.56 ns to each edge of the window. If it cannot be
 met, the fallback is ODDRX1F lanes on a 300 MHz clock from PLL 2, fed by a
 2:1 gearbox in the fabric from tx_sclk. The fallback costs a 300 MHz fabric
 stage of five lanes and changes no pin. Which edge clock and divider each

@@ -62,17 +62,17 @@ module top_clocks (
 
   assign eth_tx_clk = eth_fb;
 
-  // PLL 2: 25 MHz * 12 = 300 MHz, VCO 600 MHz, both outputs at zero phase.
-  // The output link's hand budget asks for CLKOS 1.04 ns early, but with that
-  // phase the simulation models gave code errors at boot, so it stays at zero
-  // until the hand-off is understood.
+  // PLL 2: 25 MHz * 12 = 300 MHz, VCO 600 MHz. tx_sclk reaches the ODDRX2F
+  // about 1.0 ns after tx_eclk (primary against edge clock, assumed figures of
+  // the output link's hand budget), so CLKOS is delayed by 27 steps of
+  // 0.208 ns, 5.625 ns, which is 1.04 ns early modulo the 6.67 ns period.
   (* BEL = "X125/Y4/EHXPLL_UR", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300",
      FREQUENCY_PIN_CLKOS = "150", ICP_CURRENT = "12", LPF_RESISTOR = "8",
      MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(12), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0)
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(6), .CLKOS_FPHASE(3)
   ) pll_tx (
     .CLKI(ref_clk), .CLKFB(tx_fb),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),

@@ -120,7 +120,10 @@ module EHXPLLL #(
     end
   end
 
-  // Output dividers, each started from the same edge with its own phase
+  // Output dividers, each started from the same edge with its own phase.
+  // Every edge is placed from the start time rather than from the edge
+  // before, because delays rounded to the time precision would otherwise
+  // add up, and two outputs of one VCO drifted 0.6 ns apart in 2 ms.
   function automatic realtime offset(int div, int cphase, int fphase);
     return ((cphase - (div - 1)) + fphase / 8.0) * vco_period + div * vco_period;
   endfunction
@@ -129,40 +132,60 @@ module EHXPLLL #(
     if (CLKOP_ENABLE == "ENABLED")
       fork
         begin
-          #(offset(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE));
+          realtime start;
+          longint  half;
+          start = $realtime + offset(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+          half = 0;
+          #(start - $realtime);
           while (running) begin
-            CLKOP = 1'b1; #(CLKOP_DIV * vco_period / 2);
-            CLKOP = 1'b0; #(CLKOP_DIV * vco_period / 2);
+            CLKOP = (half % 2 == 0);
+            half++;
+            #(start + half * CLKOP_DIV * vco_period / 2 - $realtime);
           end
         end
       join_none
     if (CLKOS_ENABLE == "ENABLED")
       fork
         begin
-          #(offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+          realtime start;
+          longint  half;
+          start = $realtime + offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+          half = 0;
+          #(start - $realtime);
           while (running) begin
-            CLKOS = 1'b1; #(CLKOS_DIV * vco_period / 2);
-            CLKOS = 1'b0; #(CLKOS_DIV * vco_period / 2);
+            CLKOS = (half % 2 == 0);
+            half++;
+            #(start + half * CLKOS_DIV * vco_period / 2 - $realtime);
           end
         end
       join_none
     if (CLKOS2_ENABLE == "ENABLED")
       fork
         begin
-          #(offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+          realtime start;
+          longint  half;
+          start = $realtime + offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+          half = 0;
+          #(start - $realtime);
           while (running) begin
-            CLKOS2 = 1'b1; #(CLKOS2_DIV * vco_period / 2);
-            CLKOS2 = 1'b0; #(CLKOS2_DIV * vco_period / 2);
+            CLKOS2 = (half % 2 == 0);
+            half++;
+            #(start + half * CLKOS2_DIV * vco_period / 2 - $realtime);
           end
         end
       join_none
     if (CLKOS3_ENABLE == "ENABLED")
       fork
         begin
-          #(offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+          realtime start;
+          longint  half;
+          start = $realtime + offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+          half = 0;
+          #(start - $realtime);
           while (running) begin
-            CLKOS3 = 1'b1; #(CLKOS3_DIV * vco_period / 2);
-            CLKOS3 = 1'b0; #(CLKOS3_DIV * vco_period / 2);
+            CLKOS3 = (half % 2 == 0);
+            half++;
+            #(start + half * CLKOS3_DIV * vco_period / 2 - $realtime);
           end
         end
       join_none

@@ -105,12 +105,10 @@ Most items have more detail in the document or review row they name.
     coverage is 84.8 % against 90 %, because no bench drives register,
     flash or RGMII traffic. The smoke case has not been run on the
     synthesized netlist.
-17. Two changes were taken out again after the top-level bench failed on
-    them and stay open: PLL 2's CLKOS phase that the output link's hand
-    budget asks for (four code errors at boot in the cell models, DR-27),
-    and a register stage on the candidate buffer's link ports that fit_clk
-    needs (31 events differed). The image with stand-in engines reached
-    fit_clk 88.21 MHz against 90 on that path.
+17. A register stage on the candidate buffer's link ports, which fit_clk
+    needs, was taken out again after 31 events of the top-level bench
+    differed with it. The image with stand-in engines reached fit_clk
+    88.21 MHz against 90 on that path.
 18. The throttle pins are low from configuration until fit_clk's first
     edge, so a source can lose one frame at power-up.
 
