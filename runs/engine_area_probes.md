@@ -1,0 +1,73 @@
+# What a smaller engine would cost
+
+Twelve engines fit only if each takes at most about 3,600 logic cells
+(estimate = LUT4 + 2 × CCU2C + 4 × TRELLIS_DPR16X4 from Yosys), because the
+rest of the image takes about 29,000. Before writing a third engine from
+scratch we measured what the lean engine's structure costs in rate and in
+area, on copies of the lean engine of commit 18e0a5e and on small probe
+modules. Nothing here changed a committed file.
+
+## Rate
+
+Each row is `make tb-engine ENGINE_DIR=<copy>` on a changed copy of the lean
+engine, with the worst span of six accepts in the bench's three-refit phase
+(240 candidates). Copies with three solve lanes use nine multipliers, one
+over the engine's eight, so they are experiments only. Rows marked "timing
+only" leave out work the arithmetic needs and their results are wrong.
+
+| copy | bit-exact | worst six (cycles) | a candidate |
+|---|---|---|---|
+| lean engine as committed (two lanes of three contexts) | yes | 1,149 | 191.5 |
+| three lanes of two contexts | yes | 1,089 | 181.5 |
+| three lanes, seven contexts | yes | 1,229 | 204.8 |
+| two lanes, 40 layer-unit items fewer a candidate | timing only | 1,053 | 175.5 |
+| three lanes, 40 items fewer | timing only | 940 | 156.7 |
+| three lanes, 40 items fewer, solve of 111 cycles instead of 129 | timing only | 864 | 144.0 |
+
+The bench requires 1,080 and a design point of 900. A count of cycles per
+step on the three-lane copy put the layer unit at about 151 busy cycles a
+candidate, and a context's residence of about 1,000 cycles at 562 in its
+four solves. No single change reaches 900. Only a third lane, fewer layer
+items and a shorter solve together do, and that copy's results are wrong.
+
+## Area of the parts
+
+Yosys 0.69 `synth_ecp5` on probe modules:
+
+| part | Yosys | estimate |
+|---|---|---|
+| 16 × 18 distributed RAM, one read | 5 DPR16X4 | 20 |
+| 96 × 18 distributed RAM, one read | 30 DPR16X4, 186 LUT4 | 306 |
+| 96 × 18 distributed RAM, two reads | 60 DPR16X4, 366 LUT4 | 606 |
+| 38-bit rounding shifter, any shift | 360 LUT4 | 360 |
+| the same, four fixed shifts | 98 LUT4 | 98 |
+| pivot normalisation | 249 LUT4 | about 250 |
+| 128-entry reciprocal seed table | 123 LUT4 | 123 |
+| solve program in LUTs | 251 LUT4 | 251 |
+| one multiplier with fixed shifts and an accumulator | 164 LUT4, 19 CCU2C | 202 |
+| lean solve lane of two contexts | 1,869 LUT4, 103 CCU2C, 76 DPR16X4 | 2,379 |
+| the same with its program in an EBR | | 2,242 |
+| the same without seed table, normalisation and variable shifter | | 1,628 |
+
+The rate needs about three solve lanes. At about 1,630 cells a lane with
+the shared parts taken out, three lanes and the shared parts come to about
+5,600 cells before the layer unit, the intake and the result builder, so
+an engine of this structure stays above 6,000 cells. Counted from the
+bottom, eight multipliers with their shifters and accumulators (about
+1,600), six contexts of state in distributed RAM (about 850) and the
+control and intake (about 800) already make 3,250, with nothing left for
+the operand multiplexers and bypasses that the short solve needs. A
+microcoded engine that serves the six contexts in turn was worked through
+on paper and fails on operand bandwidth. Its state needs EBRs, whose two
+ports cannot feed some eight operands a cycle, or distributed RAM with many
+read copies.
+
+These are estimates from the probes, not a proof that 3,600 cannot be
+reached. They decided that the third attempt would cut the lean engine
+down (Lean fit engine document, Area and timing) rather than start again
+in its structure.
+
+## Not checked
+
+No probe was placed and routed. The timing-only copies were never meant to
+be correct. The engine's own bench was not changed.
