@@ -7,6 +7,7 @@ import random
 import re
 import shutil
 import subprocess
+from concurrent.futures import ThreadPoolExecutor
 import sys
 from pathlib import Path
 
@@ -137,6 +138,15 @@ def copy_tree(tree):
             shutil.copy2(ROOT / name, target)
 
 
+def run_check(check, tree, timeout):
+    """Run one check in its own tree; a time-out counts as a failure."""
+    try:
+        result = subprocess.run(check, shell=True, cwd=tree, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"time-out after {timeout} s"
+    return result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] in ("drawn", "caught", "missed")]
     if args.only:
@@ -144,36 +154,43 @@ def run(args):
     if not rows:
         raise SystemExit("no faults to run")
 
-    # A check that fails without the fault proves nothing, so each one must pass first
-    for check in sorted({row["check"] for row in rows}):
-        tree = Path(args.work) / "baseline"
-        copy_tree(tree)
-        result = subprocess.run(check, shell=True, cwd=tree, capture_output=True, text=True, timeout=args.timeout)
-        if result.returncode != 0:
-            print(result.stdout[-2000:], result.stderr[-2000:])
-            raise SystemExit(f"'{check}' fails without any fault")
-        print(f"baseline '{check}' passes")
-
-    caught = missed = 0
+    # A check that fails without the fault proves nothing, so each one must pass first.
+    # Every run has a tree of its own, so the runs can go side by side.
+    checks = sorted({row["check"] for row in rows})
+    trees = {}
+    for number, check in enumerate(checks):
+        trees[check] = Path(args.work) / f"baseline{number}"
+        copy_tree(trees[check])
     for row in rows:
-        tree = Path(args.work) / row["id"]
-        copy_tree(tree)
-        apply_fault(row, tree)
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
-                                    timeout=args.timeout)
-            failed = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            failed = True
-        if failed:
-            caught += 1
-            print(f"{row['id']} caught by '{row['check']}' ({row['operator']} in {row['file']})")
-        else:
-            missed += 1
-            print(f"{row['id']} MISSED by '{row['check']}' ({row['operator']} in {row['file']}: "
-                  f"'{row['before']}' -> '{row['after']}')")
+        copy_tree(Path(args.work) / row["id"])
+        apply_fault(row, Path(args.work) / row["id"])
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        baseline = {check: pool.submit(run_check, check, trees[check], args.timeout) for check in checks}
+        faulted = {row["id"]: pool.submit(run_check, row["check"], Path(args.work) / row["id"], args.timeout)
+                   for row in rows}
+        broken = False
+        for check in checks:
+            passed, tail = baseline[check].result()
+            if passed:
+                print(f"baseline '{check}' passes")
+            else:
+                print(tail)
+                print(f"baseline '{check}' fails without any fault")
+                broken = True
+
+        caught = missed = 0
+        for row in rows:
+            passed, _ = faulted[row["id"]].result()
+            if not passed:
+                caught += 1
+                print(f"{row['id']} caught by '{row['check']}' ({row['operator']} in {row['file']})")
+            else:
+                missed += 1
+                print(f"{row['id']} MISSED by '{row['check']}' ({row['operator']} in {row['file']}: "
+                      f"'{row['before']}' -> '{row['after']}')")
     print(f"{caught} passed, {missed} failed")
-    return 1 if missed else 0
+    return 1 if missed or broken else 0
 
 
 def main():
@@ -185,6 +202,7 @@ def main():
     p_run = sub.add_parser("run")
     p_run.add_argument("--work", default=str(ROOT / "build" / "faults"))
     p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("--jobs", type=int, default=4)
     p_run.add_argument("only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
