@@ -33,7 +33,8 @@ PNR_OPTS := $(DEVICE) --placer static --threads 1
 TEST_TARGETS += lint lpf-check flow-selftest synth
 MISS_TARGETS += pack-check
 
-.PHONY: lint lint-prims lint-icarus lpf-check flow-selftest synth pack-check pnr pnr-seeds bitstream \
+.PHONY: lint lint-prims lint-icarus lpf-check flow-selftest synth pack-check pnr pnr-seeds pnr-standin \
+        pnr-standin-seeds bitstream \
         golden-bitstream placement-png release FORCE
 
 FORCE:
@@ -91,9 +92,12 @@ lpf-check:
 $(FLOW)/synth.stamp: FORCE
 	@scripts/stamp.py $@ --opt "$$(yosys -V)" -- $(CELL_DECLS) $(RTL) $(PAD_RTL) flow/synth.ys
 
+# The script names build/flow, so a run in another FLOW folder gets a copy
+# with its own paths
 $(FLOW)/trkfit.json: $(FLOW)/synth.stamp
 	printf '%s\n' $(CELL_DECLS) $(RTL) > $(FLOW)/rtl.f
-	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log flow/synth.ys > /dev/null
+	sed 's#build/flow/#$(FLOW)/#g' flow/synth.ys > $(FLOW)/synth.ys
+	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log $(FLOW)/synth.ys > /dev/null
 	scripts/synth_report.py $(FLOW)/synth_stat.txt
 
 synth: $(FLOW)/trkfit.json
@@ -115,6 +119,10 @@ pack-check: $(FLOW)/pack.log
 $(FLOW)/seed%/pnr.stamp: $(FLOW)/trkfit.json FORCE
 	@scripts/stamp.py $@ --opt "$(PNR_OPTS) --seed $*" --opt "$$(nextpnr-ecp5 --version 2>&1)" -- $< $(LPF) flow/crossings.py
 
+# make would otherwise delete a seed's stamp as an intermediate file when
+# its check fails, and place and route the seed again on the next call
+.PRECIOUS: $(FLOW)/seed%/pnr.stamp $(FLOW)/seed%/pnr.log
+
 # nextpnr exits non-zero on a timing miss, so its status is kept and the
 # check still prints every clock before the target fails.
 $(FLOW)/seed%/pnr.log: $(FLOW)/seed%/pnr.stamp
@@ -135,6 +143,20 @@ $(FLOW)/seed%/pnr.ok: $(FLOW)/seed%/pnr.log
 	touch $@
 
 pnr: $(FLOW)/seed$(SEED)/pnr.ok
+
+# The rest of the image with the stand-in engine of flow/standin in each
+# engine's place, because twelve real engines do not fit the device. Its
+# figures time every clock, I/O path and crossing but say nothing of the
+# engines themselves.
+STANDIN_FLOW := build/flow-standin
+
+pnr-standin:
+	@mkdir -p $(STANDIN_FLOW)
+	$(MAKE) --no-print-directory FLOW=$(STANDIN_FLOW) ENGINE_DIR=flow/standin $(STANDIN_FLOW)/seed$(SEED)/pnr.ok
+
+pnr-standin-seeds:
+	@mkdir -p $(STANDIN_FLOW)
+	$(MAKE) --no-print-directory FLOW=$(STANDIN_FLOW) ENGINE_DIR=flow/standin pnr-seeds
 
 # Run with -j2 to keep to two cores
 pnr-seeds: $(foreach s,$(SEEDS),$(FLOW)/seed$(s)/pnr.log)
