@@ -49,7 +49,8 @@ get the same review as the plan).
        starts every 4 µs, empty when throttled. Loss is seen within one frame
        period, with a 5 µs frame watchdog behind it.
      - ``make tb-link`` passes (full frames, throttle, lock loss and
-       relock); ``make tb-top`` cases not yet passing
+       relock); ``make tb-top-throttle`` passes (full frames under source
+       throttles of 60 µs, no link dropped)
    * - DR-04
      - A link dropped for 1 ms replays a backlog after relock, and the other
        links' tracks wait for it until the track store and window overflow.
@@ -96,7 +97,8 @@ get the same review as the plan).
        drops uncommitted words, and a read-side reset rolls back to the last
        read commit and resends the cut frame.
      - ``make model`` passes, ``make tb-link`` and ``make tb-buffer``
-       resets pass; ``make tb-top`` reset cases not yet passing
+       resets pass; ``make tb-top-resets`` passes (each domain reset alone
+       in mid-traffic)
    * - DR-10
      - A 16-bit timestamp wraps at 728 µs, so an old candidate looks young
        after a long farm throttle.
