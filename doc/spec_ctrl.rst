@@ -375,9 +375,18 @@ Address  Name          Access  Reset           Contents
 0xE00E   ARP_REPLIES   R       0               ARP replies sent
 =======  ============  ======  ==============  ==========================================
 
-The counters and ETH_PHY[0] are cleared by an Ethernet reset. MDC is eth_tx_clk
-divided by 64 (1.95 MHz). The PHY reset output is held low for 10 ms after configuration, and an
-Ethernet reset does not repeat that, so a reset of the port alone keeps the link up.
+The counters and ETH_PHY[0] are cleared by an Ethernet reset. The seven
+counter totals share one 32-bit adder and sit in LUT RAM. Each event sets a pending
+bit, and one total a cycle is visited in turn, or the one a register read asks
+for, and takes its pending bit. A read therefore returns the same total as a
+counter in flops would, with every event up to the cycle before the read. A round
+of the visits takes at most sixteen cycles, because requests come at most every
+other cycle, and the events of one counter are at least a frame apart, so none is
+lost. A reset marks every total fresh, and a fresh total counts from zero.
+
+MDC is eth_tx_clk divided by 64 (1.95 MHz). The PHY reset output is held low for 10 ms after
+configuration, and an Ethernet reset does not repeat that, so a reset of the port alone keeps
+the link up.
 
 Spy stream
 ~~~~~~~~~~
@@ -518,17 +527,19 @@ estimates only.
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
 Unit       LUTs   FFs    EBRs  Clock       Check, MHz  Seed 1      Seeds 2 to 4
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
-eth_top    4,993  3,707  7     eth_tx_clk  167         171.6       176.3, 183.4, 169.4
-                               eth_rx_clk  167         194.6       185.5, 181.5, 177.0
-                               fit_clk     120         171.4       180.6, 179.2, 178.4
-                               ctrl_clk    67          408.8       423.7, 382.3, 439.8
+eth_top    4,636  3,481  7     eth_tx_clk  167         171.6       175.6, 181.8, 179.8
+                               eth_rx_clk  167         185.5       183.7, 188.1, 193.6
+                               fit_clk     120         178.6       168.0, 173.9, 168.6
+                               ctrl_clk    67          437.6       409.0, 405.7, 468.8
 ctrl_top   3,066  1,912  1     ctrl_clk    67          129.9       119.2, 122.1, 121.1
                                fit_clk     120         205.0       195.7, 202.8, 198.6
                                mon_clk     200         662.7       662.7, 702.3, 702.3
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
 
-eth_top also uses 10 LUT RAM write ports (the spy stream positions) and ctrl_top 16
-(the counter totals). Every clock passes on all four seeds. Both lint steps pass,
+The eth_top row is the eth_top half of that target, run with the files after the
+logic cuts below, and the ctrl_top row is from the run before them. eth_top also uses
+18 LUT RAM write ports (the spy stream positions and the port counters) and ctrl_top
+16 (the counter totals). Every clock passes on all four seeds. Both lint steps pass,
 and the lint target failed as it should when it was run once with a copy of
 ``ctrl_regs.sv`` that declared an unused signal.
 
@@ -609,6 +620,65 @@ datagram's source byte could no longer name one link, and a sampled candidate th
 overlaps one on another link would have to be dropped, so it would change the
 interface. We kept one FIFO per link.
 
+Ethernet logic cuts
+~~~~~~~~~~~~~~~~~~~
+
+The image did not fit the device, so the port was cut again with no change at
+eth_top's ports. Three changes did it:
+
+* The seven port counters moved into LUT RAM behind one adder (see `Ethernet
+  registers`_). Seven 32-bit incrementers and their 7-to-1 read multiplexer have
+  gone. The next entry and its pending and fresh flags are chosen a cycle ahead,
+  so the RAM address and the adder's inputs come from flops, and entries 8 to 15
+  hold zero and are read in place of a fresh total.
+* The MDIO shifter keeps the 32 bits after the preamble, and the 32 ones of the
+  preamble are sent while more than 32 bits are left.
+* In the transmitter, only the spy source being sent keeps its word in the first
+  register after the FIFOs, the others are cleared, so the 5-to-1 multiplexer
+  after them is an OR. The word count is capped at a datagram after the source is
+  chosen rather than once for each source.
+
+The figures below are LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4 from
+Yosys ``stat``. The unit is ``make build/ctrl/eth_top.json`` (flat, as the make
+target builds it), and the groups come from the hierarchical synthesis described
+above. "Before" is the files as committed ahead of these cuts.
+
+=============================  ======  ======  ======  ======
+Part                           Cells   Cells   FFs     FFs
+                               before  after   before  after
+=============================  ======  ======  ======  ======
+eth_top, flat                  4,483   4,138   3,707   3,481
+eth_top, hierarchical          5,019   4,333   3,732   3,506
+Ethernet registers             778     339     456     225
+Transmitter                    1,538   1,296   771     776
+=============================  ======  ======  ======  ======
+
+The EBR count stays at 7. nextpnr places 4,636 TRELLIS_COMB (seed 1) against
+4,993 before. The first version of the counters chose the entry in the same cycle
+as the read and missed eth_tx_clk on seed 1 (141.8 MHz, a path from the scan
+counter through the entry choice, the fresh flag and the adder into the RAM). With
+the entry chosen a cycle ahead, seeds 1 to 3 passed (175.7, 169.3 and 171.8 MHz)
+and seed 4 missed at 160.6 MHz, on a path from the entry through the RAM, the fresh
+gate, the adder and the read multiplexer into ``bus_rdata``. The zero entries and a
+registered counter-read flag took the gate and a multiplexer level out of that
+path and gave the figures in `Runs`_.
+
+Each change was checked against the file it replaced in local benches that run
+both versions side by side on the same random inputs and compare their outputs
+every cycle. The register block ran 400,000 cycles with 80,036 register reads
+(26,692 of nonzero counts), MDIO frames, events at least 20 cycles apart on each
+counter and resets of one to a few cycles. The transmitter ran 1,000,000 cycles
+with ARP, register and spy frames (1,013 frames, 151,427 spy words), address
+changes and resets. Both compared equal, apart from the register block's
+acknowledge in the first cycle of the simulation, which the old file left unknown
+and the new one holds low. The register bench failed as it should with events
+three cycles apart, and the transmitter bench on a copy that kept every source's
+word. These benches are not in the repository.
+
+With these files ``make ctrl-lint`` and ``make lint`` pass. The Ethernet unit
+bench (``make tb-eth``) passed 95 checks with both the old and the new files, and
+its reset-access case failed the same 3 of 5 checks with both.
+
 Testbench
 ~~~~~~~~~
 
@@ -647,15 +717,14 @@ Ethernet port yet.
 Known weaknesses
 ----------------
 
-* eth_top is 66% above its estimate and ctrl_top 23% above its own. The largest
+* eth_top is 55% above its estimate and ctrl_top 23% above its own. The largest
   remaining Ethernet groups are the five spy FIFOs and their taps (about 1,550 LUTs
-  together) and the Ethernet registers, whose seven 32-bit counters and read mux
-  take most of their 778. The frames-lost totals and the table-write timeout added
-  about 290 LUTs to ctrl_top.
+  together) and the transmitter. The frames-lost totals and the table-write
+  timeout added about 290 LUTs to ctrl_top.
 * The SPI budget rests on assumed figures (see `SPI timing`_). The SCK output delay
   through USRMCLK is not given by the flow, and the read path fails if it passes
   16.5 ns.
-* eth_tx_clk passes its check by 1.5% on seed 4, so the margin against the full
+* eth_tx_clk passes its check by 2.8% on seed 1, so the margin against the full
   device taking a third back is thin.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.

@@ -41,7 +41,8 @@ Deskew
 ~~~~~~
 
 The four lanes are put in step on /A/. Each lane's decoded symbols enter a
-four-deep shift queue whose head is always its first entry. Until the
+four-deep queue, a ring in LUT RAM with its own read and write pointers,
+and the head is read straight out of the RAM. Until the
 lanes are in step, a lane whose head is not /A/ drops it, and when every
 head is /A/ the four leave together as one symbol time and the lanes are
 in step. From then on the queues move together, and an /A/ that appears
@@ -91,7 +92,10 @@ tap the lanes wait 17 cycles and watch 128, and each lane marks the tap
 bad if it lost alignment, saw a code error or found a comma off its
 boundary, including during the wait. Each lane keeps its own longest run of
 good taps. At the top of the sweep every lane steps its own delay back to
-the middle of its run, one tap every other cycle. If any lane found no run
+the middle of its run, one tap every other cycle. The sequence's tap
+counter turns at the top and counts down with the steps, and a lane stops
+when the counter meets its middle, so no lane needs a counter of its own
+for the way back. If any lane found no run
 of 8 taps, the sweep starts again for all four, which costs no time,
 because the link locks only when all four lanes are trained. The idles in
 front of every frame give each lane a comma at least once a frame period,
@@ -299,6 +303,9 @@ output link    1,024 × 36   2      write at ``rec_end``, read at the
                                    end of each frame sent whole
 =============  ===========  =====  ==================================
 
+The output link also takes one EBR for its sideband and two for its
+encoder ROMs, five in all.
+
 A frame of 200 words fits in the input FIFO beside one being read, as the
 plan requires.
 
@@ -398,7 +405,19 @@ Lanes and clocking
 ~~~~~~~~~~~~~~~~~~
 
 Each lane has an 8b/10b encoder and a 10:4 gearbox, all four in the same
-phase, feeding an ODDRX2F that sends bit 0 first. The forwarded clock
+phase, feeding an ODDRX2F that sends bit 0 first. The encoders are ROMs in
+two DP16KD blocks in 1,024 × 18 mode, one port a lane. The address is
+``{k, data, disparity}`` and the word holds the code and the disparity
+after it. The contents are computed at elaboration from the encoding
+function in ``rtl/common/enc8b10b.sv``, so no table file is kept. A take
+latches the next symbol time into the ROM while the gearbox loads the code
+looked up at the take before, which the block's output register holds.
+Takes are at least two cycles apart, so that register always holds the
+last lookup and its disparity feeds the next address. After a
+``tx_sclk`` reset the gearbox loads an idle at negative disparity, as the
+encoder registers did before. The ROM enable comes from its own copy of
+the gearbox's load flag, which keeps the route to the block RAM row off
+the framer's take. The forwarded clock
 comes from a fifth ODDRX2F with the pattern 1, 0, 1, 0, which puts its
 edges on the data transitions. A DELAYF in the output path with a fixed
 value of 33 taps moves it to the middle of the eye. A quarter of the
@@ -467,6 +486,10 @@ Port                                            Use
 ``async_fifo_commit.rd_base``                   address of the read commit point
 ``async_fifo_commit`` parameter ``OUT_REG``     RAM output register and fabric register
                                                 after the RAM's latch, default off
+``async_fifo_commit`` parameter ``RD_EVERY``    ``rd_commit`` is always high and
+                                                ``rd_rollback`` always low, so the read
+                                                commit pointer is ``rd_ptr`` itself,
+                                                default off
 ``crc32_d32.sum``                               replaces ``crc_in`` and ``data``, and
                                                 carries the register XOR the symbol
                                                 time
@@ -474,7 +497,8 @@ Port                                            Use
 
 ``crc32_d32`` is used only by the two framers. ``link_lane`` took the
 training sequence out into ``link_train``, and both are internal to
-``link_core``.
+``link_core``. ``enc8b10b`` is now a package whose function fills the
+output lanes' encoder ROMs, and the receivers keep ``dec8b10b`` as logic.
 
 Results
 -------
@@ -482,7 +506,8 @@ Results
 Every count below comes from Yosys 0.69 with ``synth_ecp5`` and every
 frequency from nextpnr-ecp5 0.11.1. A LUT count includes the two LUTs of
 each carry cell, as nextpnr counts them. "Before" is the receiver and
-output link as first written, "after" the present files. For the output
+output link as first written, "after" the files once timing had closed,
+before the logic cuts described at the end of this section. For the output
 link, "earlier" is the state before the RAM output registers were used.
 
 The receiver was placed and routed alone with ``rx_sclk`` at 200 MHz and
@@ -641,6 +666,102 @@ From the final seed 3 report::
   Info: Max frequency for clock '$glbnet$tx_sclk': 200.04 MHz (PASS at 200.00 MHz)
   Info:   clk-to-q  0.40  0.40 Source u_out.u_framer.pack_nibbles_TRELLIS_FF_Q_4.Q
   Info:      setup  0.00  5.00 Source u_out.u_framer.state_TRELLIS_FF_Q_1.M
+
+Logic cuts
+~~~~~~~~~~
+
+The image did not fit the device, so both units were cut again with no
+change at their ports and no change to any cycle timing given above. Four
+changes did it:
+
+* The deskew queues are rings in LUT RAM with a read and a write pointer
+  each. No entry moves, so the multiplexer in front of every queue bit has
+  gone.
+* Each lane no longer counts its own way back from the top tap. It compares
+  the training sequence's tap, which now counts down on the way back, with
+  the middle of its run (see Training and lock).
+* The receiver's FIFO is built with ``RD_EVERY``, because every read
+  commits there. The read commit pointer then always equals ``rd_ptr``, and
+  the published copy, which stepped one word a cycle behind it, is a plain
+  register of ``rd_ptr``.
+* The output lanes look their codes up in two DP16KD ROMs instead of four
+  encoders built of logic (see Lanes and clocking). This takes two more
+  EBRs.
+
+Cells below are LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4 from
+the Yosys ``stat`` of ``make links-synth``. "Before" is the files as
+committed ahead of these cuts.
+
+==========================  ======  ======  ======  ======  ======  ======
+Unit                        Cells   Cells   FFs     FFs     EBRs    EBRs
+                            before  after   before  after   before  after
+==========================  ======  ======  ======  ======  ======  ======
+``link_core``, one of four  2,167   1,989   1,275   1,074   1       1
+``out_link``                1,651   1,430   831     788     3       5
+==========================  ======  ======  ======  ======  ======  ======
+
+The modules changed, from a hierarchical synthesis of each unit
+(``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten``, which no
+make target runs). Across module boundaries no constant is propagated, so
+these figures are higher than the flat ones.
+
+===================================  ======  ======  ======  ======
+Module                               Cells   Cells   FFs     FFs
+                                     before  after   before  after
+===================================  ======  ======  ======  ======
+``link_deskew``                      271     129     243     79
+``link_lane``, four                  644     598     416     388
+``link_train``                       46      52      25      26
+``async_fifo_commit`` of the input   247     197     82      72
+``link_core`` in all                 2,509   2,209   1,276   1,075
+``outlink_serdes`` and encoders      464     175     96      53
+``out_link`` in all                  1,952   1,655   831     788
+===================================  ======  ======  ======  ======
+
+The four receivers together lose 1,200 cells in this count and 712 in the
+flat one. The deskew rings take 12 TRELLIS_DPR16X4 a receiver.
+
+Both units still meet their clocks. The receiver runs are ``make
+links-ooc LINKS_SEED=n`` and the output link runs ``make outlink-timing
+LINKS_SEED=n``. Before the cuts, the output link gave 201.0 MHz on seed 1
+in the same wrapper, and this document's earlier receiver figures are in
+the table at the start of the section.
+
+=================================  ========  ========  ========
+Clock and its check (MHz)          Seed 1    Seed 2    Seed 3
+=================================  ========  ========  ========
+``rx_sclk``, 200                   220.8     214.1     224.1
+``fit_clk``, receiver, 120         231.0     230.8     218.5
+``tx_sclk``, 200                   219.1     215.7     215.5
+``fit_clk``, output link, 133      215.4     222.5     212.1
+=================================  ========  ========  ========
+
+nextpnr places 2,013 LUT4 and 1,074 FFs for the receiver, and 1,435 LUT4
+and 849 FFs for the output link in its wrapper against 1,681 and 892 before
+(seed 1). The output link first
+took the ROM enable from ``gear_load`` itself, which gave 202.1, 187.8 and
+198.8 MHz. The worst path then ran from the reset and the take into
+``pack_open`` in the framer, which the blocks' placement had stretched. A
+copy of the flag for the ROMs brought all three seeds above 210 MHz.
+
+Each change was checked against the file it replaced in local benches that
+run both versions side by side on the same random inputs and compare their
+outputs every cycle. The deskew ran 400,000 cycles with lane skew and
+slips, four lanes with their training sequence ran twelve times from
+reset (five of them locked) on an 8b/10b stream whose lanes are clean
+only inside a window of taps, the FIFO ran 450,000 write-clock cycles with
+resets, rollbacks and a full FIFO on both sides, the encoder
+function was compared with the old encoder over all 2,048 inputs, and the
+output lanes ran 300,000 cycles with 111 resets. No bench found a
+difference, and each failed on a copy with one planted change. These
+benches are not in the repository.
+
+With these files ``make links-lint`` and ``make lint`` pass, ``make tb-link``
+passes 20 checks, ``make tb-out-link`` 26 and ``make tb-out-link-fault``
+fails where it must, ``make tb-x4state`` passes 2, and the smoke case of
+``make tb-top`` passes 13 (119 of 120 events exact, the other inside a
+planned disturbance, largest latency 342.7 µs). The other top-level cases
+and the smoke case on the netlist were not run.
 
 What was run
 ~~~~~~~~~~~~

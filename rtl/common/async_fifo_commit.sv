@@ -9,7 +9,8 @@
 module async_fifo_commit #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit OUT_REG = 1'b0
+  parameter bit OUT_REG = 1'b0,
+  parameter bit RD_EVERY = 1'b0       // rd_commit always high and rd_rollback always low
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,        // synchronous to wr_clk
@@ -88,6 +89,7 @@ module async_fifo_commit #(
   logic [PW-1:0] rd_ptr = '0;    // next word to hand out
   logic [PW-1:0] rd_fetch = '0;  // next word to fetch into rd_data
   logic [PW-1:0] rd_cmt = '0;
+  logic [PW-1:0] rd_back;        // where a read-side reset returns to
   logic [PW-1:0] wr_seen;
   logic          rd_take;
   logic          fetch;
@@ -101,7 +103,8 @@ module async_fifo_commit #(
   assign rd_valid = out_full && !rd_rst;
   assign rd_take  = rd_en && rd_valid;
   assign rd_avail = wr_seen - rd_ptr;
-  assign rd_base  = rd_cmt[DEPTH_LOG2-1:0];
+  assign rd_back  = RD_EVERY ? rd_ptr : rd_cmt;
+  assign rd_base  = rd_back[DEPTH_LOG2-1:0];
 
   // Output stages. With OUT_REG the RAM's own latch is followed by the
   // RAM's output register and then a fabric register, because the latch's
@@ -178,7 +181,7 @@ module async_fifo_commit #(
 
       // more says that the word at rd_fetch is committed. It is taken
       // against this cycle's wr_seen, which can only be behind the next one.
-      if (rd_rst || rd_rollback) more <= rd_cmt != wr_seen;
+      if (rd_rst || rd_rollback) more <= rd_back != wr_seen;
       else if (fetch)            more <= rd_fetch + 1'b1 != wr_seen;
       else                       more <= rd_fetch != wr_seen;
 
@@ -205,20 +208,23 @@ module async_fifo_commit #(
     end
   end
 
+  // With RD_EVERY the commit pointer always equals rd_ptr, and the published
+  // copy, which trails it by one cycle, is a plain register of it
   always_ff @(posedge rd_clk) begin
     if (rd_rst || rd_rollback) begin
-      rd_ptr   <= rd_cmt;
-      rd_fetch <= rd_cmt;
+      rd_ptr   <= rd_back;
+      rd_fetch <= rd_back;
       out_full <= 1'b0;
     end else begin
       if (rd_take) rd_ptr <= rd_ptr + 1'b1;
       if (fetch) rd_fetch <= rd_fetch + 1'b1;
       if (advance)      out_full <= 1'b1;
       else if (rd_take) out_full <= 1'b0;
-      if (rd_commit) rd_cmt <= rd_ptr + PW'(rd_take);
+      if (rd_commit && !RD_EVERY) rd_cmt <= rd_ptr + PW'(rd_take);
     end
 
-    if (rd_pub != rd_cmt) rd_pub <= rd_pub + 1'b1;
+    if (RD_EVERY)             rd_pub <= rd_ptr;
+    else if (rd_pub != rd_cmt) rd_pub <= rd_pub + 1'b1;
   end
 
 endmodule

@@ -1,26 +1,24 @@
-// 8b/10b encoder, combinational; code[0] is bit a, the first on the wire
-module enc8b10b (
-  input  logic [7:0] data,
-  input  logic       k,
-  input  logic       rd_in,    // running disparity before the symbol, 1 = positive
-  output logic [9:0] code,
-  output logic       rd_out
-);
+// 8b/10b encoder as a function, for the output lanes' encode ROM; code[0]
+// is bit a, the first on the wire, and rd is 1 for positive disparity
+package enc8b10b;
 
-  logic [4:0] x;
-  logic [2:0] y;
-  logic [5:0] six;     // abcdei, a in bit 5
-  logic [3:0] four;    // fghj, f in bit 3
-  logic       rd_mid;
-  logic       flip6;
-  logic       flip4;
-  logic       alt7;
+  // {rd_out, code} for a symbol sent after running disparity rd_in
+  function automatic logic [10:0] encode(logic [7:0] data, logic k, logic rd_in);
+    logic [4:0] x;
+    logic [2:0] y;
+    logic [5:0] six;     // abcdei, a in bit 5
+    logic [3:0] four;    // fghj, f in bit 3
+    logic       rd_mid;
+    logic       rd_out;
+    logic       flip6;
+    logic       flip4;
+    logic       alt7;
+    logic [9:0] code;
 
-  assign x = data[4:0];
-  assign y = data[7:5];
+    x = data[4:0];
+    y = data[7:5];
 
-  // 5b/6b, written for negative running disparity
-  always_comb begin
+    // 5b/6b, written for negative running disparity
     flip6 = 1'b1;
     case (x)
       5'd0:  six = 6'b100111;
@@ -61,16 +59,14 @@ module enc8b10b (
       flip6 = 1'b1;
     end
     if (rd_in && flip6) six = ~six;
-  end
 
-  // D.7 is balanced but still has two forms, so it keeps the running disparity
-  assign rd_mid = (x == 5'd7 && !(k && x == 5'd28)) ? rd_in : (flip6 ? ~rd_in : rd_in);
+    // D.7 is balanced but still has two forms, so it keeps the running disparity
+    rd_mid = (x == 5'd7 && !(k && x == 5'd28)) ? rd_in : (flip6 ? ~rd_in : rd_in);
 
-  // 3b/4b, written for negative running disparity
-  assign alt7 = k || (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20))
-                   || (rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
+    // 3b/4b, written for negative running disparity
+    alt7 = k || (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20))
+             || (rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
 
-  always_comb begin
     flip4 = 1'b1;
     if (k && x == 5'd28) begin
       case (y)
@@ -96,19 +92,16 @@ module enc8b10b (
       endcase
     end
     if (rd_mid && flip4) four = ~four;
-  end
 
-  // K28.1, .2, .5 and .6 and D.x.3 are balanced, the rest of the flipped forms are not
-  always_comb begin
+    // K28.1, .2, .5 and .6 and D.x.3 are balanced, the rest of the flipped forms are not
     rd_out = rd_mid;
     if (four == 4'b1011 || four == 4'b0100 || four == 4'b1101 || four == 4'b0010 ||
         four == 4'b1110 || four == 4'b0001 || four == 4'b0111 || four == 4'b1000)
       rd_out = ~rd_mid;
-  end
 
-  always_comb begin
     for (int i = 0; i < 6; i++) code[i] = six[5-i];
     for (int i = 0; i < 4; i++) code[6+i] = four[3-i];
-  end
+    return {rd_out, code};
+  endfunction
 
-endmodule
+endpackage

@@ -55,11 +55,50 @@ module eth_local #(
 
   assign phy_rst_n = boot_done && !phy_hold;
 
-  // counters
+  // Requests are registered first, and an MDIO start once more, so the address decode never
+  // reaches the MDIO shifter in the same cycle. The acknowledge follows a cycle later.
+  logic        req = 1'b0;
+  logic        we;
+  logic [7:0]  addr;
+  logic [31:0] wdata;
+  logic        mdio_start;
+  logic        count_read;
+
+  always_ff @(posedge clk) begin
+    req        <= bus_req && !rst;
+    we         <= bus_we;
+    addr       <= bus_addr;
+    wdata      <= bus_wdata;
+    count_read <= bus_addr[7:3] == A_COUNT_BASE[7:3] && bus_addr[2:0] != 3'd7;
+    mdio_start <= req && we && addr == A_MDIO && !rst;
+  end
+
+  // Counters. The totals sit in LUT RAM, and each event sets a pending bit.
+  // One entry a cycle is visited, in turn or at the address of a bus
+  // request, and its pending bit is added, so a read gets the same total as
+  // a counter in flops would. A round takes at most sixteen cycles, because
+  // requests come at most every other cycle, and a counter's events are a
+  // frame apart at the least, so no event is lost. A reset marks every entry
+  // fresh, which counts as zero.
   logic [2:0]  rx_seen;
   logic [2:0]  rx_last;
-  logic [6:0]  events;
-  logic [31:0] counts [7];
+  logic [7:0]  events;
+  logic [7:0]  pending = '0;
+  logic [7:0]  fresh = '1;
+  logic [2:0]  scan = '0;
+  logic [2:0]  visit = '0;
+  logic        visit_pending = 1'b0;
+  logic        visit_fresh = 1'b1;
+  logic [31:0] total_base;
+  logic [31:0] total_next;
+
+  // Entries 8 to 15 stay zero and are read in place of a fresh entry, which
+  // keeps a gate out of the adder's path
+  (* ram_style = "distributed" *) logic [31:0] totals [16];
+
+  initial
+    for (int i = 8; i < 16; i++)
+      totals[i] = '0;
 
   ctrl_sync #(.WIDTH(3)) u_rx_sync (
     .clk (clk),
@@ -67,38 +106,44 @@ module eth_local #(
     .q   (rx_seen)
   );
 
-  assign events = {arp_pulse, request_pulse, spy_packet_pulse, tx_frame_pulse, rx_seen ^ rx_last};
+  assign events = {1'b0, arp_pulse, request_pulse, spy_packet_pulse, tx_frame_pulse, rx_seen ^ rx_last};
+  assign total_base = totals[{visit_fresh, visit}];
+  assign total_next = total_base + 32'(visit_pending);
 
+  // The next entry and its two flags are chosen a cycle ahead, so the RAM
+  // address and the adder's inputs all come from flops
   always_ff @(posedge clk) begin
+    logic [7:0] pending_next;
+    logic [7:0] fresh_next;
+    logic [2:0] scan_next;
+    logic [2:0] visit_next;
+
+    pending_next = (pending & ~(8'd1 << visit)) | events;
+    fresh_next = fresh & ~(8'd1 << visit);
+    scan_next = req ? scan : scan + 1'b1;
+    visit_next = bus_req ? bus_addr[2:0] : scan_next;
+    if (rst) begin
+      pending_next = '0;
+      fresh_next = '1;
+      scan_next = '0;
+      visit_next = '0;
+    end
+
     rx_last <= rx_seen;
-    for (int c = 0; c < 7; c++)
-      if (rst)
-        counts[c] <= '0;
-      else if (events[c])
-        counts[c] <= counts[c] + 1'b1;
+    totals[{1'b0, visit}] <= total_next;
+    pending <= pending_next;
+    fresh <= fresh_next;
+    scan <= scan_next;
+    visit <= visit_next;
+    visit_pending <= pending_next[visit_next];
+    visit_fresh <= fresh_next[visit_next];
   end
 
-  // Requests are registered first, and an MDIO start once more, so the address decode never
-  // reaches the MDIO shifter in the same cycle. The acknowledge follows a cycle later.
-  logic        req;
-  logic        we;
-  logic [7:0]  addr;
-  logic [31:0] wdata;
-
-  logic        mdio_start;
-
-  always_ff @(posedge clk) begin
-    req        <= bus_req && !rst;
-    we         <= bus_we;
-    addr       <= bus_addr;
-    wdata      <= bus_wdata;
-    mdio_start <= req && we && addr == A_MDIO && !rst;
-  end
-
-  // MDIO, MDC at clk / 64; our bits change on the falling edge, the PHY's are taken on the rising
+  // MDIO, MDC at clk / 64; our bits change on the falling edge, the PHY's are taken on the rising.
+  // The 32 preamble ones are sent while bit_count is above 32, ahead of the shifted frame.
   logic [5:0]  divider;
   logic [6:0]  bit_count;
-  logic [63:0] shift;
+  logic [31:0] shift;
   logic        reading;
   logic [15:0] read_data;
   logic        mdio_busy;
@@ -125,16 +170,20 @@ module eth_local #(
           mdio_busy <= 1'b0;
           mdio_oe   <= 1'b0;
         end else begin
-          mdio_out  <= shift[63];
           mdio_oe   <= !(reading && bit_count <= 7'd18);
-          shift     <= {shift[62:0], 1'b1};
+          if (bit_count > 7'd32) begin
+            mdio_out <= 1'b1;
+          end else begin
+            mdio_out <= shift[31];
+            shift    <= {shift[30:0], 1'b1};
+          end
           bit_count <= bit_count - 1'b1;
         end
       end
     end else if (mdio_start) begin
       mdio_busy <= 1'b1;
       reading   <= wdata[27:26] == 2'b10;
-      shift     <= {32'hFFFF_FFFF, 2'b01, wdata[27:16], 2'b10, wdata[15:0]};
+      shift     <= {2'b01, wdata[27:16], 2'b10, wdata[15:0]};
       bit_count <= 7'd64;
       divider   <= '0;
     end
@@ -143,6 +192,7 @@ module eth_local #(
   // The IP address takes IP_ADDR at configuration and no reset clears it, so the host can
   // still reach the port at the address it gave after resetting the port alone.
   logic [31:0] own_ip = IP_ADDR;
+  logic [31:0] reg_data;
 
   assign ip_addr = own_ip;
 
@@ -158,19 +208,20 @@ module eth_local #(
           default: ;
         endcase
       end
-      case (addr)
-        A_IP:        bus_rdata <= own_ip;
-        A_MAC_HI:    bus_rdata <= {16'd0, MAC_ADDR[47:32]};
-        A_MAC_LO:    bus_rdata <= MAC_ADDR[31:0];
-        A_PHY_RESET: bus_rdata <= {30'd0, !phy_rst_n, phy_hold};
-        A_MDIO:      bus_rdata <= {mdio_busy, 15'd0, read_data};
-        default:
-          if (addr >= A_COUNT_BASE && addr < A_COUNT_BASE + 8'd7)
-            bus_rdata <= counts[3'(addr - A_COUNT_BASE)];
-          else
-            bus_rdata <= '0;
-      endcase
+      bus_rdata <= count_read ? total_next : reg_data;
     end
+  end
+
+  // The counter total comes last, straight from its adder
+  always_comb begin
+    case (addr)
+      A_IP:        reg_data = own_ip;
+      A_MAC_HI:    reg_data = {16'd0, MAC_ADDR[47:32]};
+      A_MAC_LO:    reg_data = MAC_ADDR[31:0];
+      A_PHY_RESET: reg_data = {30'd0, !phy_rst_n, phy_hold};
+      A_MDIO:      reg_data = {mdio_busy, 15'd0, read_data};
+      default:     reg_data = '0;
+    endcase
   end
 
 endmodule

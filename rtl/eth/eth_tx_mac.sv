@@ -88,10 +88,10 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [2:0]  turn = '0;
 
   // Spy choice in three registered steps: waiting sources and their counts, the next one in
-  // turn, and its word count. Counts only grow while the transmitter is idle, so a count
-  // taken a few cycles early is still safe to send.
+  // turn, and its word count, capped at a datagram. Counts only grow while the transmitter is
+  // idle, so a count taken a few cycles early is still safe to send.
   logic [SPY_SOURCES-1:0]      spy_waiting;
-  logic [SPY_SOURCES-1:0][8:0] spy_count;
+  logic [SPY_SOURCES-1:0][9:0] spy_count;
   logic       pick_ready;
   logic [2:0] pick;
   logic       spy_ready;
@@ -102,7 +102,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
     logic found;
     for (int k = 0; k < SPY_SOURCES; k++) begin
       spy_waiting[k] <= spy_avail[k] != 0;
-      spy_count[k]   <= spy_avail[k] > 10'(SPY_MAX_WORDS) ? 9'(SPY_MAX_WORDS) : 9'(spy_avail[k]);
+      spy_count[k]   <= spy_avail[k];
     end
 
     found = 1'b0;
@@ -120,7 +120,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
 
     spy_ready <= pick_ready;
     spy_pick  <= pick;
-    spy_take  <= spy_count[pick];
+    spy_take  <= spy_count[pick] > 10'(SPY_MAX_WORDS) ? 9'(SPY_MAX_WORDS) : 9'(spy_count[pick]);
   end
 
   // lengths and IP header checksum, a pipeline that settles during the preamble
@@ -255,15 +255,21 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [7:0]  spy_byte;
 
   // The FIFO outputs come straight from block RAM, so each is registered before the source
-  // mux and again after it. A pop reaches word_now four cycles later and word_rest five,
+  // mux and again after it. Only the source being sent is kept in its register, which makes
+  // the mux an OR. A pop reaches word_now four cycles later and word_rest five,
   // just in time for the next word.
   logic [SPY_SOURCES-1:0][35:0] word_raw;
 
   logic [4:0] word_rest;
 
   always_ff @(posedge clk) begin
-    word_raw  <= spy_word;
-    word_now  <= word_raw[source];
+    logic [35:0] merged;
+    merged = '0;
+    for (int k = 0; k < SPY_SOURCES; k++) begin
+      word_raw[k] <= (source == 3'(k)) ? spy_word[k] : '0;
+      merged |= word_raw[k];
+    end
+    word_now  <= merged;
     word_rest <= item_rest(source, word_now);
   end
 

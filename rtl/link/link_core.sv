@@ -173,7 +173,7 @@ module link_core import trkfit_pkg::*; #(
   end
 
   // FIFO toward fit_clk
-  async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(9)) u_fifo (
+  async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(9), .RD_EVERY(1'b1)) u_fifo (
     .wr_clk(rx_sclk), .wr_rst(rx_rst), .wr_en(wr_en), .wr_data(wr_data),
     .wr_full(), .wr_free(wr_free), .wr_commit(wr_commit), .wr_rollback(wr_rollback), .wr_addr(),
     .rd_clk(fit_clk), .rd_rst(fit_rst), .rd_en(word_ready), .rd_data(word_data),

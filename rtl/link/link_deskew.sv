@@ -1,12 +1,13 @@
 // Lane deskew on the lane-alignment symbol
 //
-// Each lane's decoded symbols enter a four-deep queue whose head is always
-// entry 0. Until the lanes are in step, a lane whose head is not /A/ drops
-// it, and when every head is /A/ all four leave together. From then on the
-// queues move together one symbol time at a time, and an /A/ that shows up
-// on some lanes only means the lanes have slipped. The pop decision is
-// registered and carried out in the next cycle, so decisions come at most
-// every other cycle, which is still faster than a lane delivers symbols.
+// Each lane's decoded symbols enter a four-deep queue in LUT RAM, and its
+// head is read straight out of the RAM. Until the lanes are in step, a lane
+// whose head is not /A/ drops it, and when every head is /A/ all four leave
+// together. From then on the queues move together one symbol time at a
+// time, and an /A/ that shows up on some lanes only means the lanes have
+// slipped. The pop decision is registered and carried out in the next
+// cycle, so decisions come at most every other cycle, which is still faster
+// than a lane delivers symbols.
 module link_deskew (
   input  logic        clk,
   input  logic        rst,            // also used to drop sync on lock loss
@@ -27,19 +28,33 @@ module link_deskew (
   localparam logic [7:0] K28_3 = 8'h7C;
   localparam int DEPTH = 4;
 
-  logic [10:0]      entry [4][DEPTH];   // {is /A/, err, k, data}, entry 0 is the head
-  logic [DEPTH-1:0] filled [4];         // thermometer, bit 0 for the head
-  logic [3:0]       head_ok;
-  logic [3:0]       head_align;
-  logic [3:0]       pop;
-  logic [3:0]       pop_q;              // decided last cycle, shifted now
-  logic             busy;
-  logic [3:0]       no_room;
+  // Each queue is a ring in LUT RAM with its own pointers, so no entry is
+  // ever moved
+  logic [3:0][1:0] wr_ptr = '0;
+  logic [3:0][1:0] rd_ptr = '0;
+  logic [3:0][2:0] count = '0;
+  logic [10:0] head [4];
+  logic [3:0]  head_ok;
+  logic [3:0]  head_align;
+  logic [3:0]  pop;
+  logic [3:0]  pop_q;              // decided last cycle, carried out now
+  logic        busy;
+  logic [3:0]  no_room;
+
+  for (genvar n = 0; n < 4; n++) begin : g_ring
+    (* ram_style = "distributed" *) logic [10:0] ring [DEPTH];   // {is /A/, err, k, data}
+
+    always_ff @(posedge clk)
+      if (lane_valid[n] && count[n] - 3'(pop_q[n]) != 3'(DEPTH))
+        ring[wr_ptr[n]] <= {lane_k[n] && lane_data[n] == K28_3, lane_err[n], lane_k[n], lane_data[n]};
+
+    assign head[n] = ring[rd_ptr[n]];
+  end
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      head_ok[n] = filled[n][0];
-      head_align[n] = filled[n][0] && entry[n][0][10];
+      head_ok[n] = count[n] != 0;
+      head_align[n] = head_ok[n] && head[n][10];
     end
   end
 
@@ -58,29 +73,25 @@ module link_deskew (
     end
   end
 
-  // Shift queues
+  // Pointers
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      logic [10:0]      incoming;
-      logic [DEPTH-1:0] kept;
+      logic [2:0] kept;
+      logic       write;
 
-      incoming = {lane_k[n] && lane_data[n] == K28_3, lane_err[n], lane_k[n], lane_data[n]};
-      kept = pop_q[n] ? (filled[n] >> 1) : filled[n];
-      no_room[n] <= lane_valid[n] && kept[DEPTH-1];
+      kept = count[n] - 3'(pop_q[n]);
+      write = lane_valid[n] && kept != 3'(DEPTH);
+      no_room[n] <= lane_valid[n] && kept == 3'(DEPTH);
 
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop_q[n] && i < DEPTH - 1 && filled[n][(i + 1) % DEPTH])
-          entry[n][i] <= entry[n][(i + 1) % DEPTH];
-        else if (lane_valid[n] && !kept[i] && (i == 0 || kept[(i + DEPTH - 1) % DEPTH]))
-          entry[n][i] <= incoming;
-      end
-
-      if (lane_valid[n] && !kept[DEPTH-1]) filled[n] <= {kept[DEPTH-2:0], 1'b1};
-      else                                 filled[n] <= kept;
+      if (write) wr_ptr[n] <= wr_ptr[n] + 1'b1;
+      if (pop_q[n]) rd_ptr[n] <= rd_ptr[n] + 1'b1;
+      count[n] <= kept + 3'(write);
     end
     pop_q <= pop;
     if (rst) begin
-      for (int n = 0; n < 4; n++) filled[n] <= '0;
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      count <= '0;
       no_room <= '0;
       pop_q <= '0;
     end
@@ -89,9 +100,9 @@ module link_deskew (
   // Sync state and output
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      st_data[8*n +: 8] <= entry[n][0][7:0];
-      st_k[n] <= entry[n][0][8];
-      st_err[n] <= entry[n][0][9];
+      st_data[8*n +: 8] <= head[n][7:0];
+      st_k[n] <= head[n][8];
+      st_err[n] <= head[n][9];
     end
 
     slip <= 1'b0;

@@ -149,15 +149,15 @@ module link_lane #(
 
   // Eye search. The sequence is shared (link_train); each lane marks a tap
   // bad on a code error, a lost or misplaced comma, and keeps its runs of
-  // good taps. The way back from the top tap to the middle of the longest
-  // run is counted down, one step every other cycle so MOVE has a low phase
-  // between pulses.
+  // good taps. On the way back from the top tap the sequence's tap counts
+  // down one step every other cycle, so MOVE has a low phase between
+  // pulses, and the lane stops when the tap meets the middle of its longest
+  // run.
   logic       tap_bad;
   logic [6:0] run_start;
   logic [7:0] run_len;
   logic [6:0] best_start;
   logic [7:0] best_len;
-  logic [6:0] steps_back;
   logic [6:0] middle;
 
   assign middle = best_start + 7'(best_len >> 1);
@@ -185,7 +185,6 @@ module link_lane #(
     if (train_step) begin
       tap_bad <= 1'b0;
       if (train_top) begin
-        steps_back <= ~middle;
         back_done <= (middle == 7'd127);
       end else begin
         delay_move <= 1'b1;
@@ -194,8 +193,7 @@ module link_lane #(
 
     if (train_back && !back_done && !delay_move) begin
       delay_move <= 1'b1;
-      steps_back <= steps_back - 1'b1;
-      back_done <= (steps_back == 7'd1);
+      back_done <= (train_tap == middle);
     end
 
     if (train_clear) begin

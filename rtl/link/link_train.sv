@@ -32,6 +32,7 @@ module link_train #(
 
   train_t     state;
   logic [7:0] timer;
+  logic       back_odd;
 
   assign clear = (state == T_LOAD);
   assign settle = (state == T_SETTLE);
@@ -73,20 +74,29 @@ module link_train #(
 
       T_STEP: begin
         timer <= 8'(SETTLE_CYCLES);
+        back_odd <= 1'b0;
         if (top) begin
           delay_direction <= 1'b1;
           if (eye_found == 4'hF) state <= T_BACK;
           else                   state <= T_LOAD;
         end else begin
-          tap <= tap + 1'b1;
           state <= T_SETTLE;
         end
       end
 
-      T_BACK: if (back_done == 4'hF) state <= T_DONE;
+      T_BACK: begin
+        back_odd <= !back_odd;
+        if (back_done == 4'hF) state <= T_DONE;
+      end
 
       default: ;
     endcase
+
+    // Up one tap a step during the sweep. At the top the tap turns to 126
+    // and then counts down on every odd cycle of the way back, so a lane
+    // stepping on the even cycles stops when the tap meets its middle.
+    if (state == T_STEP || (state == T_BACK && back_odd))
+      tap <= tap + ((top || state == T_BACK) ? 7'h7F : 7'h01);
 
     if (retrain) state <= T_LOAD;
   end
