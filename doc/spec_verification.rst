@@ -175,10 +175,11 @@ every record within 400 µs of its candidate's last word, no overflow of the
 buffer or of a receiver's FIFO, and no timeout record.
 
 The model's sources start once the image drives all four throttle pins
-high, which in the smoke run is at 0.711 µs, the first fit_clk edge. Before
-that the pins are low, and a source that started at time zero sent its
-first frame into a receiver that had not trained yet, so the first six
-events were lost without the model knowing it. The bench also checks that
+high. The throttle registers start high at configuration, so this is at
+time zero. When they started low, until fit_clk's first edge at 0.711 µs,
+a source that started at time zero sent its first frame into a receiver
+that had not trained yet, and the first six events were lost without the
+model knowing it. The bench still waits for the pins, and also checks that
 every throttle pin stays high from then until the tables are valid. The
 long case starts its paced stream only once the links have locked, so that
 no backlog of the 4 ms boot comes before it.
@@ -444,10 +445,6 @@ Known misses
   The control block (64.5 %) and the Ethernet port (41.1 %) are the gap,
   because no bench drives the register protocol, a flash command or RGMII
   traffic.
-* The image's throttle pins are low from configuration until fit_clk's
-  first edge (0.711 µs in the simulation, the PLL lock time on a board), so
-  a source may send one frame before the image holds it, and that frame is
-  lost because no receiver has trained. The bench waits for the pins.
 * The specification does not state what the output lanes carry during a
   tx_sclk reset. The bench excuses broken codes and one long frame gap in
   the 22 µs after the reset request (7 code errors and 6.39 µs in the

@@ -223,10 +223,15 @@ module link_core import trkfit_pkg::*; #(
     .dst_clk(fit_clk), .dst_rst(fit_rst), .dst_valid(frames_lost_pulse), .dst_data(frames_lost_inc)
   );
 
-  // Throttle pin
+  // Throttle pin. The register starts high at configuration, so a source
+  // is held from power-up and not only from fit_clk's first edge.
+  logic throttle_hold = 1'b1;
+
   always_ff @(posedge fit_clk) begin
-    if (fit_rst) throttle_pin <= 1'b1;
-    else         throttle_pin <= !tables_valid || (throttle_req && locked);
+    if (fit_rst) throttle_hold <= 1'b1;
+    else         throttle_hold <= !tables_valid || (throttle_req && locked);
   end
+
+  assign throttle_pin = throttle_hold;
 
 endmodule

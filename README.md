@@ -109,8 +109,6 @@ Most items have more detail in the document or review row they name.
     needs, was taken out again after 31 events of the top-level bench
     differed with it. The image with stand-in engines reached fit_clk
     88.21 MHz against 90 on that path.
-18. The throttle pins are low from configuration until fit_clk's first
-    edge, so a source can lose one frame at power-up.
 
 ## Building and testing
 
