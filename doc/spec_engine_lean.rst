@@ -46,7 +46,8 @@ Structure
        (20 × 23 bits in two banks), column-0 file (5 × 18 bits), z file
        (4 × 18 bits), pivot exponents and the reciprocal seed of the current
        pivot
-     - the LDLᵀ solve with its reciprocals
+     - the LDLᵀ solve with its pivot normaliser, reciprocal seed table and
+       reciprocals
    * - leverage unit
      - ``lean_leverage``
      - 0
@@ -61,15 +62,19 @@ Structure
 
 Lane 0 solves the even contexts and lane 1 the odd ones, and context c uses
 slot c[2:1] of its lane. The corrections of each lane go to a store of their
-own in the layer unit, so each store has one writer.
+own in the layer unit, so each store has one writer. Every product of the
+engine is a ``lean_mult``, a MULT18X18D instance with its operand and
+product registers set, because an inferred multiplier leaves those 72
+flip-flops in the fabric.
 
 The ROM, the layer constants (DZ, DZ2, DZ3, rnd(DZ, 1) and their stereo
 multiples), the 128 reciprocal seeds and the solve program are generated from
 the model's geometry by ``rtl/engine_lean/lean_gen.cpp`` into
 ``lean_tables.sv``. Run ``make engine-lean-tables`` to write it again.
 ``make engine-lean-lint`` fails if the committed file differs from what the
-generator writes. The generator also schedules the program and stops with an
-error if a step would read a drained entry before the drain has written it.
+generator writes. The generator also schedules the program and stops with
+an error if a step would read a drained entry before the drain has written
+it.
 
 Context steps
 -------------
@@ -152,6 +157,13 @@ chosen. Its results are taken eleven cycles after it is issued, and a new
 phase first writes the collector fourteen cycles after its first item, which
 comes three cycles before the POST item at the earliest.
 
+The per-context stores are read just ahead of the products that need them,
+not at the issue. Seeds, k, h2 and the corrections are read in stage 1 and
+the weight in stage 7, so only the values that later stages use are carried
+down the pipeline. The layer constants that only the sums use are looked up
+again in stage 4. A store is written only while its context has no item in
+flight that reads it, so the later read returns the value of the issue.
+
 We accumulate the normal equations afresh from the kept layers at every pass
 instead of subtracting a dropped or swapped hit. Integer sums do not depend
 on their order, so the result equals the downdate of the Fit arithmetic
@@ -200,8 +212,13 @@ operands, product, shift, accumulate, round, and saturate with the
 write-back. A result is passed to the multiplier operands from the saturate
 stage and from the write-back, which gives the distance of five. A
 normalised pivot has no early copy, because its reciprocal seed is looked up
-from the mantissa as it is written, so its distance is six. The seed table is
-in logic, one copy per lane.
+from the mantissa as it is written, so its distance is six.
+
+Every lane has its own normaliser and seed table. The round stage finds the
+pivot's leading one and shifts the pivot by whole bytes, so that the leading
+one lands in bits 31 to 24, and the saturate stage shifts it by the rest.
+The seed table is in logic and follows only that short shift, because
+Yosys moves the seed index register behind it.
 
 One solve alone takes 129 cycles. Slots in one lane interleave freely,
 because a delay can only grow when another slot takes an issue cycle. When
@@ -229,18 +246,59 @@ Interval
 The engine accepts a candidate whenever a context is idle. With every
 candidate taking three refits, a candidate needs four solves of 66 lane
 steps, 264 issue cycles, so the two lanes allow one candidate every 132
-cycles at full load. In the first worst-case run below they issue 1.51
-steps a cycle, and a context spends 166 cycles on average in the solve step
-against 129 for a solve alone, the rest being contention in the lanes. The
-residence of a candidate, and with six contexts the interval, is set mostly
-by those solves.
+cycles at full load. The residence of a candidate, and with six contexts the
+interval, is set mostly by those solves.
 
-A testbench checks DR-02 with every candidate taking three refits (twelve
-hits on twelve layers and ``chi2_cut`` 0), the dispatcher always offering a
-candidate and ``res_ready`` high. Counting the first accepted candidate as 0,
-candidate *k* + 6 must be accepted at most 1,080 cycles (6 × 180) after
-candidate *k*, for every *k* from 6 on. The harness described under
-Verification measured:
+The engine testbench (``make tb-engine ENGINE_DIR=rtl/engine_lean``) checks
+DR-02 in its refit phase. It offers its 24 twelve-hit candidates ten times
+at ``chi2_cut`` 0, so that every candidate takes three refits, with
+``res_ready`` always high and no table wait. Counting the first accepted
+candidate as 0, candidate *k* + 6 must be accepted at most 1,080 cycles
+(6 × 180) after candidate *k*, for every *k* from 6 on. The bench also checks
+the 900-cycle design point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Figure (fit_clk cycles)
+     - Now
+     - With step B
+   * - longest six accepts, refit phase
+     - 1,149
+     - 1,210
+   * - longest gap between accepts, refit phase
+     - 1,004
+     - 1,011
+   * - longest six accepts, mixed cases
+     - 606
+     - 612
+   * - mean interval from candidate 6, refit phase
+     - 180.1
+     - 183.2
+   * - mean residence, refit phase
+     - 1,100.4
+     - 1,120.3
+   * - longest residence, refit phase
+     - 1,251
+     - 1,276
+
+The first three rows are printed by the testbench. The last three come from
+a copy of it, kept outside the repository, that also records when each
+candidate was accepted and when its last result beat left, and how long the
+contexts spend in each step. In the refit phase a candidate spends 681 of
+its 1,100 cycles in the solve step, 170 a solve against 129 for a solve
+alone, and the rest of a solve is contention in the lanes. Every figure of
+the Now column equals the one before the area work, because the area steps
+that were kept leave the schedule exactly as it was. Step B of the area
+work (section Area and timing) let the two lanes share one normaliser, with
+lane 0 finishing a pivot only in even cycles and lane 1 only in odd ones.
+A pivot could then wait a cycle for its parity, which cost 3.1 cycles a
+candidate and 61 cycles on the longest six, so the step was taken out
+again. Both states fail the 1,080-cycle check.
+
+The figures below were measured before the area work by the harness
+described under Verification, and it has not been run since.
 
 .. list-table::
    :header-rows: 1
@@ -367,88 +425,193 @@ what it reads.
 Area and timing
 ---------------
 
+The LFE5U-85F (83,640 LUT4 sites and flip-flops, 208 EBRs, 156 multipliers)
+holds twelve engines beside about 29,000 logic cells, 19,400 flip-flops and
+161 EBRs of other units. Each engine is given about 3,600 logic cells by the
+estimate from synthesis (LUT4 + 2 × CCU2C + 4 × TRELLIS_DPR16X4), 3,900
+TRELLIS_COMB after packing, 4,500 flip-flops, 3 EBRs and 8 multipliers.
+
 ``make engine-lean-synth`` runs Yosys 0.69 (``read_slang``, ``synth_ecp5``)
 and fails if the engine uses more than 8 MULT18X18D or 3 EBRs.
+``make engine-lean-units`` also synthesizes each unit alone and prints the
+cells of every unit, the top being the rest of the whole netlist.
 ``make engine-lean-ooc`` places and routes the netlist with nextpnr-ecp5 0.11
 (``--85k --package CABGA381 --speed 8 --out-of-context --placer static
---freq 120``), seeds 1 and 2 side by side, and fails if a seed misses
-120 MHz or 4,000 logic cells.
+--freq 120``), seeds 1 and 2 side by side. It fails if nextpnr does not
+finish, if a seed misses 120 MHz, 3,900 TRELLIS_COMB or 4,500 TRELLIS_FF, or
+if the estimate exceeds 3,600 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 34
+   :widths: 34 14 16 14 22
 
    * - Figure
      - Target
      - Measured
+     - Before
      - Source
+   * - estimated logic cells
+     - 3,600
+     - 11,831
+     - 12,089
+     - ``make engine-lean-ooc``
    * - logic cells after packing (TRELLIS_COMB)
-     - about 4,000
+     - 3,900
+     - 13,113
      - 13,395
-     - ``make engine-lean-ooc``, both seeds
+     - same, both seeds
+   * - flip-flops (TRELLIS_FF)
+     - 4,500
+     - 6,516
+     - 7,746
+     - same
+   * - distributed-RAM write cells (TRELLIS_RAMW)
+     - none set
+     - 432
+     - 432
+     - same
    * - MULT18X18D
+     - 8
      - 8
      - 8
      - same
    * - EBR (DP16KD)
      - 3
      - 3
-     - same
-   * - distributed-RAM write cells (TRELLIS_RAMW)
-     - none set
-     - 432
-     - same
-   * - flip-flops (TRELLIS_FF)
-     - none set
-     - 7,746
+     - 3
      - same
    * - maximum frequency, seed 1
      - 120 MHz
+     - 126.71 MHz
      - 125.75 MHz
      - same
    * - maximum frequency, seed 2
      - 120 MHz
+     - 121.48 MHz
      - 121.15 MHz
      - same
 
-Both seeds meet the frequency, and the target fails on the cell count, so
-``make engine-lean-ooc`` exits with an error. Yosys counts 8,333 LUT4,
-1,014 CCU2C and 432 TRELLIS_DPR16X4 before packing. On seed 1 the limiting
-path runs from a context's step through a lane's done event back into the
-step registers (7.95 ns), and on seed 2 from a lane's delay counters through
-the grant into the program counters (8.25 ns).
+The Before column is the state before the area work, measured with the same
+commands. Both seeds meet the frequency, seed 2 with little margin. The
+estimate and the packed logic cells are more than three times their targets
+and the flip-flops 45 % above theirs, so ``make engine-lean-ooc`` exits with
+an error. On seed 1 the limiting path runs from a lane's delay counters
+through the grant into the program counters (7.89 ns), and on seed 2 from
+the leverage unit's rotation register through the choice of the next mask
+into the unit's mask registers (8.23 ns).
 
-Two paths were moved during the work because they failed. With the
+The area was cut in the steps below, each taken only after the engine
+testbench found every result bit-exact. The table gives the estimate and
+the flip-flops of the whole engine after the step, from the commands of
+``make engine-lean-units``. The rest of the engine is the top and the
+leverage unit, and in the rows of steps B to E also the shared normaliser.
+Steps C to E were made with step B in place, and the last row is the
+present state, with step B taken out again. The whole engine is
+synthesized flat, and ABC maps it a little differently after any change, so
+its estimate moves by up to about 300 cells on changes that cannot grow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Step
+     - ``lean_layer``
+     - ``lean_solve``, each
+     - rest of the engine
+     - whole engine
+     - flip-flops
+   * - before
+     - 4,376
+     - 2,711
+     - 2,291
+     - 12,089
+     - 7,746
+   * - A. stores read where used, saturation by sign bits, record, χ² and
+       outlier sums narrowed to the bits that can matter
+     - 4,249
+     - 2,803
+     - 1,982
+     - 11,837
+     - 6,913
+   * - B. one normaliser and seed table for both lanes (taken out again,
+       see below)
+     - 4,249
+     - 2,366
+     - 2,484
+     - 11,465
+     - 6,788
+   * - C. t² and the column-0 rounding narrowed
+     - 4,161
+     - 2,366
+     - 2,482
+     - 11,375
+     - 6,769
+   * - D. operand and product registers inside the multipliers
+     - 4,152
+     - 2,348
+     - 2,719
+     - 11,567
+     - 6,263
+   * - E. parity flag registered and stores read a stage earlier, for
+       timing, and layer constants of the sums looked up again in stage 4
+     - 4,124
+     - 2,356
+     - 2,663
+     - 11,499
+     - 6,393
+   * - now, step B taken out again, with a normaliser and seed table in
+       each lane and no parity rule
+     - 4,124
+     - 2,868
+     - 1,971
+     - 11,831
+     - 6,516
+
+Step A mostly removed flip-flops, about 800 of them, and the carry chains of
+compares that can look at sign bits or at 16 bits. Step D moved about 500
+operand and product flip-flops of the eight multipliers into the cells.
+
+Step B saved one copy of a normaliser and seed table, which take 383 cells
+alone. It also made a lane's pivot wait for its parity, which lengthened the
+longest six accepts of ``make tb-engine ENGINE_DIR=rtl/engine_lean`` from
+1,149 to 1,210 cycles (section Interval). We took it out again, because 3 %
+of the area does not pay for 5 % of the rate while both the interval and the
+area are missed by far. Taking it out cost 332 cells on the estimate and 123
+flip-flops. A lane alone now takes 2,868 cells, 65 more than after step A.
+The step-A lane, kept as a copy outside the repository and synthesized again
+with the commands of ``make engine-lean-units``, still takes 2,803. Moving
+its operand registers into the multiplier (step D) adds 65 LUT4 to a lane
+with its own normaliser, while in the lane of step B it saved 18. We have
+not looked further into the mapping.
+
+The targets are out of reach in this structure, because the two solve lanes
+alone take more than the whole budget. A lane synthesized with one slot
+instead of three, and with a normaliser of its own, still takes about 2,100
+cells. Its rounding shifter (about 230 LUT4), its rounding stage (about
+110), its bypass network (about 190) and the normaliser (about 400) are each
+needed at the engine's rate. The layer unit needs its 16 accumulators with
+their copy and the drain (about 960 cells), the swap search (about 290) and
+the record fields (about 280) at the same time. These figures come from
+copies of the units with one part removed, synthesized alone and kept
+outside the repository. Cutting the engine to a third therefore needs fewer
+datapaths, for example one solve datapath with two multipliers in place of
+the two lanes. That is a change of architecture, which would need its own
+review.
+
+Several paths were moved during the work because they failed. With the
 saturated result passed straight to the multiplier, Yosys moved the
 write-back register behind the seed ROM, and the path through the
 saturation compare and the ROM gave 98.8 MHz. The saturation test now
-looks at the sign bits only, and the pivot is normalised by whole bytes in
-the rounding stage, so the ROM follows a short shift. The column-0 rounding
-in the drain first gave 110.6 MHz and is now picked in one cycle and rounded
-in the next.
-
-The units were also synthesized alone to see where the cells go. An
-estimate of their logic cells counts a CCU2C as two and a distributed-RAM
-cell as four. The top's figures are the rest of the whole netlist.
-
-==================  =====  =====  ========  ======  =========
-Unit                LUT4   CCU2C  DPR16X4   FF      estimate
-==================  =====  =====  ========  ======  =========
-``lean_layer``      2,126  755    185       4,964   4,376
-``lean_solve``      2,019  116    115       797     2,711
-``lean_solve``      2,019  116    115       797     2,711
-``lean_leverage``   33     25     0         66      83
-``fit_engine``      2,136  2      17        1,122   2,208
-==================  =====  =====  ========  ======  =========
-
-The sum of the estimates is 12,089, and packing adds about 1,300 cells.
-Each lane is estimated at 2,711 cells, against 2,315 for the single lane
-before. In a lane
-the two files of 96 × 18 bits for the operand reads and the base banks take
-most of the distributed RAM, and the program ROM, the rounding shifter, the
-two-step normalisation, the seed table and the bypass multiplexers most of
-the LUTs. The layer unit grew by the second correction store and the
-copy of the sums for the drain.
+looks at the sign bits only. The column-0 rounding in the drain first gave
+110.6 MHz and is now picked in one cycle and rounded in the next. With the
+multipliers' operand registers inside the cells,
+a store read in stage 2 followed by the operand select gave 114.8 MHz on
+seed 2, so the stores are read in stage 1 and registered. A tie to ground
+on the multipliers' cascade and unused control inputs made nextpnr fail to
+route its ground net, so those inputs are left open. The shared normaliser
+of step B needed two fixes of its own, its input select registered from
+stage 5 and the parity rule held in one flip-flop per slot, and both went
+with it.
 
 Verification
 ------------
@@ -532,25 +695,42 @@ reset run, 22 resets dropped 132 candidates in flight, and none of them
 produced a message. The swap and refit counts come from the model's own fit
 of the same candidates. The steps of the table under Interval were each
 checked with at least one mutated mixed run and a worst-case run, and most
-of them with all ten runs. The final state passed all ten.
+of them with all ten runs. The state before the area work passed all ten.
+The harness has not been run on the area steps.
 
-The project's engine testbench has not been run against this engine. No
-netlist simulation, four-state run or coverage measurement has been made.
+The area steps were checked with the project's engine testbench
+(``make tb-engine ENGINE_DIR=rtl/engine_lean``). It compares every result message
+with the model, first for the case candidates twice with output stalls and
+table waits at ``chi2_cut`` 144, then for 240 candidates at ``chi2_cut`` 0
+that each take three refits. After every step, and again after step B was
+taken out, all 11 of its bit-exactness and count checks passed, and its two
+interval checks failed as listed under Known issues. The bench runs only
+``pivot_floor`` 2,048, so the final state was also run in the copy of the
+bench described under Interval with ``pivot_floor`` 0, 1 and 65,535 and, in
+the mixed phase, with ``chi2_cut`` 16, 40 and 4,000. Every result matched
+the model. With a floor of 65,535 every fit ends with FLAG_PIVOT, so the
+refit phase's FLAG_CHI2 count fails there, as it should. The rewritten
+saturations, the narrowed χ² and outlier sums and the 16-bit pivot-floor
+compare were also compared with the expressions they replace on 300,000
+random operands each, by a script kept outside the repository, and agreed on
+every one. No netlist simulation, four-state run or coverage measurement has
+been made.
 
 Known issues
 ------------
 
-* Area is not met. The engine packs into 13,395 logic cells against about
-  4,000 (9,448 before the second lane). The second lane with its files and seed
-  table, the per-lane correction stores and the copy of the sums account
-  for most of the growth.
-* The interval meets the 180-cycle limit but not the 150-cycle design
-  point. The worst case averages 173.7 cycles a candidate, and DR-02 holds
-  with 1,049 cycles for the longest six. The two lanes need 132 cycles a
-  candidate at full load, so contention and the solve chain leave little
-  room below 170 in this structure.
-* A candidate stays in the engine up to 1,212 cycles in the worst-case run
-  (13.5 µs at 90 MHz) and up to 1,378 cycles in the mutated mixed run,
-  against the 12 µs of the specification's latency budget.
+* Area is not met. The engine takes 11,831 logic cells by the estimate
+  against 3,600 and packs into 13,113 against 3,900, with 6,516 flip-flops
+  against 4,500 (``make engine-lean-ooc``). The section Area and timing
+  gives the steps and why this structure cannot reach the targets.
+* DR-02 is not met in the engine testbench
+  (``make tb-engine ENGINE_DIR=rtl/engine_lean``). Its refit phase accepts
+  six candidates in at most 1,149 cycles against 1,080 (191.5 a candidate),
+  and the 900-cycle design point is missed too. The harness measured 1,049
+  on its own worst-case candidates, which are not those of the testbench.
+* A candidate stays in the engine up to 1,251 cycles in the testbench's refit
+  phase (13.9 µs at 90 MHz), against the 1,080 cycles (12 µs) of the
+  specification's latency budget. The figure comes from the copy of the
+  bench described under Interval.
 * The q/p field of the field upgrade is not formed. Its record bits are
   zero, as the shipping image requires.

@@ -564,8 +564,8 @@ module fit_engine import trkfit_pkg::*; (
     post_final     <= !post_outlier || pass[post_ctx] == 2'd3;
     post_swapped   <= post_swap && !swapped[post_ctx][post_layer];
     post_kept      <= kept[post_ctx] & ~(12'd1 << post_layer);
-    post_few       <= count_ones(kept[post_ctx]) < 4'd7;
-    post_num       <= count_ones(kept[post_ctx]) - 4'd1;
+    post_few       <= kept_num[post_ctx] < 4'd7;
+    post_num       <= kept_num[post_ctx] - 4'd1;
   end
 
   assign swap_we = post_go && !post_final && post_swapped;

@@ -126,10 +126,11 @@ module lean_layer import lean_tables_pkg::*; #(
         tag[s] <= '0;
   end
 
+  // In range when bits 27 to 17 all equal the sign, which needs no carry chain
   function automatic logic signed [17:0] sat18(input logic signed [27:0] v);
-    if (v > 28'sd131071)  return 18'sd131071;
-    if (v < -28'sd131072) return -18'sd131072;
-    return 18'(v);
+    if (&v[27:17] || ~|v[27:17])
+      return v[17:0];
+    return v[27] ? -18'sd131072 : 18'sd131071;
   endfunction
 
   // Per-context stores
@@ -161,26 +162,8 @@ module lean_layer import lean_tables_pkg::*; #(
         if (delta_we[ln] && delta_index[ln] == 3'(i))
           delta_mem[delta_ctx[ln][2:1]] <= delta_data[ln];
 
-      assign delta_read[ln][i] = delta_mem[in_ctx[2:1]];
+      assign delta_read[ln][i] = delta_mem[tag1.ctx[2:1]];
     end
-  end
-
-  // Stage 0: context and layer stores
-  logic signed [17:0] x0_0, tx_0, y0_0, ty_0, c_0, k_0;
-  logic signed [17:0] da_0, db_0, dc_0, dy_0, dt_0;
-  logic [16:0]        w_0;
-  logic signed [17:0] h2_0;
-
-  always_ff @(posedge clk) begin
-    {x0_0, tx_0} <= seed0_mem[in_ctx];
-    {y0_0, ty_0, c_0} <= seed1_mem[in_ctx];
-    k_0  <= k_mem[in_ctx];
-    {da_0, db_0, dc_0, dy_0, dt_0} <= in_ctx[0] ? {delta_read[1][0], delta_read[1][1], delta_read[1][2], delta_read[1][3],
-                                                    delta_read[1][4]}
-                                                 : {delta_read[0][0], delta_read[0][1], delta_read[0][2], delta_read[0][3],
-                                                    delta_read[0][4]};
-    w_0  <= weight_mem[{in_ctx, in_index}];
-    h2_0 <= h2_mem[{in_ctx, in_index}];
   end
 
   // Stage 1: the slot of the item, its slot word and its hit word
@@ -188,10 +171,6 @@ module lean_layer import lean_tables_pkg::*; #(
   logic [21:0]        slotword_1;
   logic [3:0]         slot_1;
   logic               odd_1;
-  logic signed [17:0] x0_1, tx_1, y0_1, ty_1, c_1, k_1;
-  logic signed [17:0] da_1, db_1, dc_1, dy_1, dt_1;
-  logic [16:0]        w_1;
-  logic signed [17:0] h2_1;
 
   // The item's slot is resolved in its issue cycle so that the hit-word EBR
   // can use its output register and still deliver the word in stage 1.
@@ -207,10 +186,6 @@ module lean_layer import lean_tables_pkg::*; #(
     slotword_1 <= slot_mem[{tag0.ctx, slot_0}];
     slot_1     <= slot_0;
     odd_1      <= slot_0[0];
-    {x0_1, tx_1, y0_1, ty_1, c_1, k_1} <= {x0_0, tx_0, y0_0, ty_0, c_0, k_0};
-    {da_1, db_1, dc_1, dy_1, dt_1} <= {da_0, db_0, dc_0, dy_0, dt_0};
-    w_1  <= w_0;
-    h2_1 <= h2_0;
   end
 
   logic [35:0] hit_1;
@@ -223,13 +198,24 @@ module lean_layer import lean_tables_pkg::*; #(
     id_value <= tag1.keep ? hit_1[31:18] : 14'd0;
   end
 
-  // Stage 2: layer and measurement
+  // Stage 2: layer and measurement. The context and layer stores are read in
+  // stage 1, just ahead of the first products, instead of at the issue.
   logic [3:0]         layer_2;
   logic signed [17:0] pos_2, r_2, h2_2;
   logic signed [17:0] x0_2, tx_2, y0_2, ty_2, c_2, k_2;
   logic signed [17:0] da_2, db_2, dc_2, dy_2, dt_2;
-  logic [16:0]        w_2;
   logic [3:0]         slot_2;
+
+  always_ff @(posedge clk) begin
+    {x0_2, tx_2}      <= seed0_mem[tag1.ctx];
+    {y0_2, ty_2, c_2} <= seed1_mem[tag1.ctx];
+    k_2               <= k_mem[tag1.ctx];
+    h2_2              <= h2_mem[{tag1.ctx, tag1.index}];
+    {da_2, db_2, dc_2, dy_2, dt_2} <= tag1.ctx[0] ? {delta_read[1][0], delta_read[1][1], delta_read[1][2],
+                                                     delta_read[1][3], delta_read[1][4]}
+                                                  : {delta_read[0][0], delta_read[0][1], delta_read[0][2],
+                                                     delta_read[0][3], delta_read[0][4]};
+  end
 
   always_ff @(posedge clk) begin
     case (tag1.kind)
@@ -239,11 +225,7 @@ module lean_layer import lean_tables_pkg::*; #(
     endcase
     pos_2  <= hit_1[17:0];
     r_2    <= slotword_1[17:0];
-    h2_2   <= h2_1;
     slot_2 <= slot_1;
-    {x0_2, tx_2, y0_2, ty_2, c_2, k_2} <= {x0_1, tx_1, y0_1, ty_1, c_1, k_1};
-    {da_2, db_2, dc_2, dy_2, dt_2} <= {da_1, db_1, dc_1, dy_1, dt_1};
-    w_2 <= w_1;
   end
 
   // Phase registers of the seed item and of the residual collector
@@ -254,51 +236,55 @@ module lean_layer import lean_tables_pkg::*; #(
   logic [3:0]         worst_layer, worst_slot;
   logic [37:0]        chi2_sum;
 
-  // Stage 3: operands of the first four products
+  // Stage 3: operands of the first four products, registered in the
+  // multipliers
   layer_const_t       lc_2;
   logic signed [17:0] a1, b1, a2, b2, a3, b3, a4, b4;
 
   assign lc_2 = layer_const(layer_2);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (tag2.kind)
-      T_PRED:  begin a1 <= tx_2; b1 <= lc_2.dz; end
-      T_ACC:   begin a1 <= r_2;  b1 <= lc_2.dz; end
-      T_RES:   begin a1 <= db_2; b1 <= lc_2.dz; end
-      T_SEED:  begin a1 <= TAN;  b1 <= y0_2;    end
-      default: begin a1 <= dy_2; b1 <= COT;     end
+      T_PRED:  begin a1 = tx_2; b1 = lc_2.dz; end
+      T_ACC:   begin a1 = r_2;  b1 = lc_2.dz; end
+      T_RES:   begin a1 = db_2; b1 = lc_2.dz; end
+      T_SEED:  begin a1 = TAN;  b1 = y0_2;    end
+      default: begin a1 = dy_2; b1 = COT;     end
     endcase
     case (tag2.kind)
-      T_PRED:  begin a2 <= pos_2;   b2 <= SEC1; end
-      T_ACC:   begin a2 <= lc_2.dz; b2 <= h2_2; end
-      T_RES:   begin a2 <= lc_2.dz; b2 <= dt_2; end
-      T_SEED:  begin a2 <= TAN;     b2 <= ty_2; end
-      default: begin a2 <= dt_2;    b2 <= COT;  end
+      T_PRED:  begin a2 = pos_2;   b2 = SEC1; end
+      T_ACC:   begin a2 = lc_2.dz; b2 = h2_2; end
+      T_RES:   begin a2 = lc_2.dz; b2 = dt_2; end
+      T_SEED:  begin a2 = TAN;     b2 = ty_2; end
+      default: begin a2 = dt_2;    b2 = COT;  end
     endcase
     case (tag2.kind)
-      T_PRED:  begin a3 <= tys_phase; b3 <= lc_2.dz; end
-      T_ACC:   begin a3 <= h2_2;      b3 <= h2_2;    end
-      default: begin a3 <= worst_t;   b3 <= worst_t; end
+      T_PRED:  begin a3 = tys_phase; b3 = lc_2.dz; end
+      T_ACC:   begin a3 = h2_2;      b3 = h2_2;    end
+      default: begin a3 = worst_t;   b3 = worst_t; end
     endcase
     case (tag2.kind)
-      T_PRED:  begin a4 <= k_2;     b4 <= lc_2.dz3;     end
-      T_ACC:   begin a4 <= h2_2;    b4 <= r_2;          end
-      T_RES:   begin a4 <= h2_2;    b4 <= dc_2;         end
-      default: begin a4 <= worst_t; b4 <= 18'(worst_w); end
+      T_PRED:  begin a4 = k_2;     b4 = lc_2.dz3;     end
+      T_ACC:   begin a4 = h2_2;    b4 = r_2;          end
+      T_RES:   begin a4 = h2_2;    b4 = dc_2;         end
+      default: begin a4 = worst_t; b4 = 18'(worst_w); end
     endcase
   end
 
-  // Values carried past the products
+  // Values carried past the products. The layer constants that only the
+  // sums use are looked up again in stage 4 instead of being carried.
   logic [3:0]         layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11;
   logic signed [17:0] pos_3, pos_4, pos_5, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11, h2_3, h2_4, h2_5;
   logic signed [17:0] x0_3, x0_4, x0_5, tx_3, tx_4, tx_5, y0_3, y0_4, ty_3, ty_4;
   logic signed [17:0] c_3, c_4, c_5, c_6, c_7, c_8;
   logic signed [17:0] da_3, da_4, da_5, db_3, db_4, db_5, dc_3, dc_4, dc_5, dy_3, dy_4, dy_5;
-  logic [16:0]        w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10, w_11;
+  logic [16:0]        w_8, w_9, w_10, w_11;
   logic [3:0]         slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10, slot_11;
-  logic [1:0]         s_3, s_4, s_5;
-  logic signed [17:0] dz2_3, dz2_4, dz2_5, dz16_3, dz16_4, dz16_5;
-  logic signed [17:0] sdz16_3, sdz16_4, sdz16_5, sdz2_3, sdz2_4, sdz2_5;
+  layer_const_t       lc_4;
+  logic [1:0]         s_5;
+  logic signed [17:0] dz2_5, dz16_5, sdz16_5, sdz2_5;
+
+  assign lc_4 = layer_const(layer_4);
 
   always_ff @(posedge clk) begin
     {layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11} <=
@@ -317,28 +303,22 @@ module lean_layer import lean_tables_pkg::*; #(
     {db_3, db_4, db_5} <= {db_2, db_3, db_4};
     {dc_3, dc_4, dc_5} <= {dc_2, dc_3, dc_4};
     {dy_3, dy_4, dy_5} <= {dy_2, dy_3, dy_4};
-    {w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10, w_11} <= {w_2, w_3, w_4, w_5, w_6, w_7, w_8, w_9, w_10};
-    {s_3, s_4, s_5} <= {lc_2.stereo, s_3, s_4};
-    {dz2_3, dz2_4, dz2_5} <= {lc_2.dz2, dz2_3, dz2_4};
-    {dz16_3, dz16_4, dz16_5} <= {lc_2.dz16, dz16_3, dz16_4};
-    {sdz16_3, sdz16_4, sdz16_5} <= {lc_2.sdz16, sdz16_3, sdz16_4};
-    {sdz2_3, sdz2_4, sdz2_5} <= {lc_2.sdz2, sdz2_3, sdz2_4};
+    {w_9, w_10, w_11} <= {w_8, w_9, w_10};
+    {s_5, dz2_5, dz16_5, sdz16_5, sdz2_5} <= {lc_4.stereo, lc_4.dz2, lc_4.dz16, lc_4.sdz16, lc_4.sdz2};
   end
 
   // Stage 4: products
   logic signed [35:0] p1, p2, p3, p4;
 
-  always_ff @(posedge clk) begin
-    p1 <= a1 * b1;
-    p2 <= a2 * b2;
-    p3 <= a3 * b3;
-    p4 <= a4 * b4;
-  end
+  lean_mult mult1 (.clk, .a(a1), .b(b1), .p(p1));
+  lean_mult mult2 (.clk, .a(a2), .b(b2), .p(p2));
+  lean_mult mult3 (.clk, .a(a3), .b(b3), .p(p3));
+  lean_mult mult4 (.clk, .a(a4), .b(b4), .p(p4));
 
   // Stage 5: rounding, rnd(P, n) = (P >>> n) + P[n-1]
   logic signed [23:0] q1;
   logic signed [19:0] q2;
-  logic signed [35:0] q3;
+  logic signed [20:0] q3;
   logic signed [21:0] q4;
   logic               half1, half2, half3, half4;
 
@@ -353,9 +333,8 @@ module lean_layer import lean_tables_pkg::*; #(
       default: begin q2 = 20'(p2 >>> 17); half2 = p2[16]; end
     endcase
     case (tag4.kind)
-      T_PRED:  begin q3 = p3 >>> 15; half3 = p3[14]; end
-      T_ACC:   begin q3 = p3 >>> 16; half3 = p3[15]; end
-      default: begin q3 = p3;        half3 = 1'b0;   end
+      T_PRED:  begin q3 = 21'(p3 >>> 15); half3 = p3[14]; end
+      default: begin q3 = 21'(p3 >>> 16); half3 = p3[15]; end
     endcase
     case (tag4.kind)
       T_PRED:  begin q4 = 22'(p4 >>> 17); half4 = p4[16]; end
@@ -366,17 +345,21 @@ module lean_layer import lean_tables_pkg::*; #(
 
   logic signed [23:0] rnd1_5;
   logic signed [19:0] rnd2_5;
-  logic signed [35:0] rnd3_5;
+  logic signed [20:0] rnd3_5;
   logic signed [21:0] rnd4_5;
-  logic signed [37:0] y0_sum_5, ty_sum_5;
+  logic signed [19:0] y0_high_5, ty_high_5;
+  logic [27:0]        t_sq_5;
+  logic               t_big_5;
 
   always_ff @(posedge clk) begin
     rnd1_5 <= q1 + {23'd0, half1};
     rnd2_5 <= q2 + {19'd0, half2};
-    rnd3_5 <= q3 + {35'd0, half3};
+    rnd3_5 <= q3 + {20'd0, half3};
     rnd4_5 <= q4 + {21'd0, half4};
-    y0_sum_5 <= 38'($signed({y0_4, 18'd0})) + 38'(p1);
-    ty_sum_5 <= 38'($signed({ty_4, 18'd0})) + 38'(p2);
+    y0_high_5 <= 20'(y0_4) + 20'(p1 >>> 18);
+    ty_high_5 <= 20'(ty_4) + 20'(p2 >>> 18);
+    t_sq_5    <= p3[27:0];
+    t_big_5   <= |p3[35:28];
   end
 
   always_ff @(posedge clk)
@@ -507,7 +490,7 @@ module lean_layer import lean_tables_pkg::*; #(
     end
 
   assign count_a00 = {3'd0, count_all, 16'd0};
-  assign count_a30 = $signed({3'd0, held_u, 16'd0}) - $signed({3'd0, held_v, 16'd0});
+  assign count_a30 = {7'({3'd0, held_u} - {3'd0, held_v}), 16'd0};
   assign count_a33 = {3'd0, held_u + held_v, 16'd0};
 
   assign acc_ctx = drain_ctx;
@@ -547,11 +530,12 @@ module lean_layer import lean_tables_pkg::*; #(
     col0_at   <= {drain_ctx, drain_count[1:0]};
   end
 
-  always_comb
-    if (col0_y)
-      col0_round = 21'((col0_value + 23'sd2) >>> 2);
-    else
-      col0_round = 21'((col0_value + 23'sd8) >>> 4);
+  logic signed [22:0] col0_sum;
+
+  always_comb begin
+    col0_sum   = col0_value + (col0_y ? 23'sd2 : 23'sd8);
+    col0_round = col0_y ? 21'(col0_sum >>> 2) : 21'(col0_sum >>> 4);
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -588,24 +572,32 @@ module lean_layer import lean_tables_pkg::*; #(
     base_data <= {drain_odd, drain_even};
   end
 
-  // Stage 8 to 10: second products
+  // Stage 8 to 10: second products, with the weight of the item's layer read
+  // in stage 7
+  always_ff @(posedge clk)
+    w_8 <= weight_mem[{tag7.ctx, layer_7}];
+
   logic signed [17:0] a5, b5, a6, b6;
   logic signed [24:0] predict_9, measure_9, predict_10, measure_10;
   logic signed [35:0] p5, p6;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (tag8.kind == T_PRED) begin
-      a5 <= c_8;
-      b5 <= h2_8;
+      a5 = c_8;
+      b5 = h2_8;
     end else begin
-      a5 <= rho_8;
-      b5 <= 18'(w_8);
+      a5 = rho_8;
+      b5 = 18'(w_8);
     end
-    a6 <= rho_8;
-    b6 <= rho_8;
+    a6 = rho_8;
+    b6 = rho_8;
+  end
+
+  lean_mult mult5 (.clk, .a(a5), .b(b5), .p(p5));
+  lean_mult mult6 (.clk, .a(a6), .b(b6), .p(p6));
+
+  always_ff @(posedge clk) begin
     {predict_9, measure_9} <= {predict_8, measure_8};
-    p5 <= a5 * b5;
-    p6 <= a6 * b6;
     {predict_10, measure_10} <= {predict_9, measure_9};
   end
 
@@ -750,12 +742,13 @@ module lean_layer import lean_tables_pkg::*; #(
   assign pred_layers = seen;
   assign pred_multi  = multi;
 
-  // Swap search and outlier test, stages 5 to 8
+  // Swap search and outlier test, stages 5 to 8. Any t^2 of 2^28 or more is
+  // an outlier at every cut, so only its low 28 bits are scaled by 25.
   logic signed [20:0] e1_6, d_6, e_7;
   logic [20:0]        d_mag_7, e_mag_8, d_mag_8;
-  logic [35:0]        t_sq_6, t_sq_7;
-  logic [40:0]        t_24_7;
-  logic [41:0]        t_sq_25_8;
+  logic [27:0]        t_sq_6, t_sq_7;
+  logic [32:0]        t_24_7, t_sq_25_8;
+  logic               t_big_6, t_big_7, t_big_8;
   logic               candidate_6, candidate_7, candidate_8;
   logic [20:0]        nearest, near;
   logic [3:0]         pick;
@@ -764,16 +757,19 @@ module lean_layer import lean_tables_pkg::*; #(
   always_ff @(posedge clk) begin
     e1_6        <= 21'(r_5) - 21'(worst_r);
     d_6         <= 21'(rnd4_5);
-    t_sq_6      <= 36'(rnd3_5);
+    t_sq_6      <= t_sq_5;
+    t_big_6     <= t_big_5;
     candidate_6 <= tag5.keep && layer_5 == worst_layer && tag5.index != worst_slot;
     e_7         <= e1_6 + d_6;
     d_mag_7     <= d_6[20] ? 21'(-d_6) : 21'(d_6);
     t_24_7      <= {2'd0, t_sq_6, 3'd0} + {1'b0, t_sq_6, 4'd0};
     t_sq_7      <= t_sq_6;
+    t_big_7     <= t_big_6;
     candidate_7 <= candidate_6;
     e_mag_8     <= e_7[20] ? 21'(-e_7) : 21'(e_7);
     d_mag_8     <= d_mag_7;
-    t_sq_25_8   <= {1'b0, t_24_7} + {6'd0, t_sq_7};
+    t_sq_25_8   <= t_24_7 + {5'd0, t_sq_7};
+    t_big_8     <= t_big_7;
     candidate_8 <= candidate_7;
   end
 
@@ -793,21 +789,25 @@ module lean_layer import lean_tables_pkg::*; #(
       picked  <= take || (picked && !tag8.first);
       if (take)
         pick <= tag8.index;
-      outlier <= t_sq_25_8 > {10'd0, chi2_cut, 16'd0};
+      outlier <= t_big_8 || t_sq_25_8[32] || t_sq_25_8[31:16] > chi2_cut ||
+                 (t_sq_25_8[31:16] == chi2_cut && |t_sq_25_8[15:0]);
     end
   end
 
-  // chi2 = rnd(S x 25, 19), limited to 12 bits, formed in the background
-  logic [42:0] chi2_24;
-  logic [43:0] chi2_wide;
-  logic [24:0] chi2_round;
+  // chi2 = rnd(S x 25, 19), limited to 12 bits, formed in the background.
+  // Any S of 2^27 or more saturates, so only its low 27 bits are scaled.
+  logic [31:0] chi2_24, chi2_wide;
+  logic [13:0] chi2_round;
+  logic        chi2_big_b, chi2_big_c;
   logic [11:0] chi2_code;
 
   always_ff @(posedge clk) begin
-    chi2_24    <= {2'd0, chi2_sum, 3'd0} + {1'b0, chi2_sum, 4'd0};
-    chi2_wide  <= {1'b0, chi2_24} + {6'd0, chi2_sum};
-    chi2_round <= 25'((chi2_wide >> 19) + 44'(chi2_wide[18]));
-    chi2_code  <= chi2_round > 25'd4095 ? 12'd4095 : chi2_round[11:0];
+    chi2_24    <= {1'b0, chi2_sum[26:0], 4'd0} + {2'd0, chi2_sum[26:0], 3'd0};
+    chi2_wide  <= chi2_24 + 32'(chi2_sum[26:0]);
+    chi2_big_b <= |chi2_sum[37:27];
+    chi2_round <= 14'(chi2_wide >> 19) + 14'(chi2_wide[18]);
+    chi2_big_c <= chi2_big_b;
+    chi2_code  <= chi2_big_c || chi2_round[13:12] != 2'd0 ? 12'd4095 : chi2_round[11:0];
   end
 
   assign post_outlier = outlier;
@@ -819,14 +819,17 @@ module lean_layer import lean_tables_pkg::*; #(
   // Record fields of the OUT item, stages 5 to 7
   logic signed [20:0] a_out_6, b_out_6;
   logic signed [18:0] c_out_6;
-  logic signed [37:0] y0_out_6, ty_out_6;
+  logic signed [18:0] y0_out_6, ty_out_6;
 
+  // rnd(y0 2^18 + P, 20) is rounded from the high part y0 + P[35:18] formed
+  // in stage 5, since the low 18 bits of the sum are those of P and carry
+  // nothing. The same holds for ty.
   always_ff @(posedge clk) begin
     a_out_6  <= 21'($signed({x0_5, 2'd0})) + 21'(da_5 >>> 3) + 21'(da_5[2]);
     b_out_6  <= 21'($signed({tx_5, 2'd0})) + 21'(db_5 >>> 3) + 21'(db_5[2]);
     c_out_6  <= 19'(c_5) + 19'(dc_5 >>> 5) + 19'(dc_5[4]);
-    y0_out_6 <= (y0_sum_5 >>> 20) + $signed({37'd0, y0_sum_5[19]});
-    ty_out_6 <= (ty_sum_5 >>> 20) + $signed({37'd0, ty_sum_5[19]});
+    y0_out_6 <= 19'(y0_high_5 >>> 2) + 19'(y0_high_5[1]);
+    ty_out_6 <= 19'(ty_high_5 >>> 2) + 19'(ty_high_5[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -834,21 +837,11 @@ module lean_layer import lean_tables_pkg::*; #(
       out_done <= 1'b0;
     else
       out_done <= tag6.valid && tag6.kind == T_OUT;
-    if (a_out_6 > 21'sd524287)       out_a <= 20'h7FFFF;
-    else if (a_out_6 < -21'sd524288) out_a <= 20'h80000;
-    else                         out_a <= a_out_6[19:0];
-    if (b_out_6 > 21'sd524287)       out_b <= 20'h7FFFF;
-    else if (b_out_6 < -21'sd524288) out_b <= 20'h80000;
-    else                         out_b <= b_out_6[19:0];
-    if (c_out_6 > 19'sd131071)       out_c <= 18'h1FFFF;
-    else if (c_out_6 < -19'sd131072) out_c <= 18'h20000;
-    else                         out_c <= c_out_6[17:0];
-    if (y0_out_6 > 38'sd32767)       out_y0 <= 16'h7FFF;
-    else if (y0_out_6 < -38'sd32768) out_y0 <= 16'h8000;
-    else                         out_y0 <= y0_out_6[15:0];
-    if (ty_out_6 > 38'sd32767)       out_ty <= 16'h7FFF;
-    else if (ty_out_6 < -38'sd32768) out_ty <= 16'h8000;
-    else                         out_ty <= ty_out_6[15:0];
+    out_a  <= a_out_6[20] == a_out_6[19] ? a_out_6[19:0] : {a_out_6[20], {19{!a_out_6[20]}}};
+    out_b  <= b_out_6[20] == b_out_6[19] ? b_out_6[19:0] : {b_out_6[20], {19{!b_out_6[20]}}};
+    out_c  <= c_out_6[18] == c_out_6[17] ? c_out_6[17:0] : {c_out_6[18], {17{!c_out_6[18]}}};
+    out_y0 <= &y0_out_6[18:15] || ~|y0_out_6[18:15] ? y0_out_6[15:0] : {y0_out_6[18], {15{!y0_out_6[18]}}};
+    out_ty <= &ty_out_6[18:15] || ~|ty_out_6[18:15] ? ty_out_6[15:0] : {ty_out_6[18], {15{!ty_out_6[18]}}};
   end
 
 endmodule

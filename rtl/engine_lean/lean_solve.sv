@@ -241,11 +241,11 @@ module lean_solve import lean_tables_pkg::*; #(
     p_now    = p_near ? sat7 : p_far ? wb_data : p2;
     q_now    = q_near ? sat7 : q_far ? wb_data : q2;
     seed_now = p_far ? seed_wb : seed2;
+    mul_a    = op2.asel ? $signed({1'b0, seed_now}) : p_now;
+    mul_b    = op2.bmul ? $signed({1'b0, seed_now}) : q_now;
   end
 
   always_ff @(posedge clk) begin
-    mul_a <= op2.asel ? $signed({1'b0, seed_now}) : p_now;
-    mul_b <= op2.bmul ? $signed({1'b0, seed_now}) : q_now;
     case (op2.bsel)
       3'd1:    base3 <= 38'(file2);
       3'd2:    base3 <= 38'(p_now);
@@ -256,13 +256,15 @@ module lean_solve import lean_tables_pkg::*; #(
     endcase
   end
 
-  // s3: product and the pivot exponent of the step
+  // s3: product, its operands registered in the multiplier, and the pivot
+  // exponent of the step
   logic signed [35:0] product4;
   logic signed [37:0] base4;
   logic [4:0]         exp4;
 
+  lean_mult mult (.clk, .a(mul_a), .b(mul_b), .p(product4));
+
   always_ff @(posedge clk) begin
-    product4 <= mul_a * mul_b;
     base4    <= base3;
     exp4     <= exponent_file[{slot[3], op3.ej}];
   end
@@ -317,7 +319,8 @@ module lean_solve import lean_tables_pkg::*; #(
       default: post_shifted = $signed({accumulator, 1'b0});
     endcase
     post_round = (post_shifted >>> 1) + $signed({38'd0, post_shifted[0]});
-    pivot_bad  = accumulator[37] || accumulator == '0 || accumulator < 38'(pivot_floor);
+    pivot_bad  = accumulator[37] || accumulator == '0 ||
+                 (accumulator[36:16] == '0 && accumulator[15:0] < pivot_floor);
   end
 
   // The pivot is normalised in two steps: here by whole bytes, so that its

@@ -9,5 +9,12 @@ lint_off -rule DECLFILENAME -file "*rtl/engine_lean/lean_tables.sv"
 // Each pipeline stage uses only some fields of the item tag or the solve step
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'tag*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_solve.sv" -match "*'op*"
+// The layer constants are looked up twice, each time for some of the fields
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'lc_*"
 // Port A of the table ROM reads only leverage entries, which are eight bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_leverage.sv" -match "*rom_data_a*"
+// The multiplier's cascade ports, unused controls and extra outputs are left open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/engine_lean/lean_mult.sv"
+lint_off -rule PINMISSING -file "*rtl/engine_lean/lean_mult.sv"
+// The multiplier model only stands in for the cell here
+lint_off -file "*sim/prims/MULT18X18D.sv"
