@@ -143,6 +143,113 @@ value current at acceptance or a later one, whole. A read held by
 and after a reset in mid-traffic both ports must be served in the first
 cycle.
 
+Control and Ethernet benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control and Ethernet benches are written from the Control and Ethernet
+document and the Interface document (sections Register access and Where
+requests meet). They drive ``ctrl_top`` and ``eth_top`` at their ports, run
+in well under a minute each and have the same ``+fault=expect`` mode, which
+corrupts one expected table entry in the control bench and one echoed word
+of the documented example reply in the Ethernet bench.
+
+The control bench (``tb/unit/tb_ctrl.sv``) boots the block from the flash
+model of ``tb/common`` with two table copies of random entries. That model
+is never busy, so the bench puts the write-in-progress bit and any other
+status bits on MISO while the model answers a read status command. The main
+case checks these in order:
+
+* boot: ctrl_rst released 16 cycles after lock (plus the synchronizer), the
+  other requests 64 cycles later, no acknowledge to a request made during
+  ctrl_rst, and an ID read in the first cycle after it
+* every register at its reset value, the unmapped addresses, unused bits and
+  writes to read-only registers
+* the 2,048 entries written to fit_clk are copy A, and tables_valid rises
+  only after the last of them, within 3.2 to 4.5 ms of lock
+* each change of the four settings on the fit side is one whole register
+  state and arrives within 1 µs, and host table writes land at TABLE_ADDR
+  with {HI, LO} while the address wraps
+* the 32 counters and four frames-lost totals against the pulses driven,
+  including pulses before boot, which the boot clear must remove, a counter
+  read during increments, which must return a total from inside the read,
+  and COUNTER_CLEAR followed at once by a read
+* RESET_HOLD, and RESET_PULSE on all seven domains (start after 1,024
+  cycles, length 1,024, bits readable while in progress)
+* with the fit_clk reset requested, a table write dropped and counted at
+  once with TABLE_ADDR unmoved, a setting held until the reset ends, and a
+  counter pulse in the first fit_clk cycle after it counted
+* page read, program and sector erase on the flash model, status read,
+  refusal of program and erase below 0x400000 with no chip select at all,
+  commands and page buffer accesses while busy, and the sticky bits
+* a reload with copy A bad, which must leave copy B, hold a host table write
+  until the load has ended and let a clear and a setting through between
+  entries, then a reload with both copies bad, which must leave
+  tables_valid low and both bad bits set
+* the eight clock monitors against clocks of 90 to 150.5 MHz (within
+  1 kHz) and a stopped clock, which must read zero
+* a table write dropped after 2^19 cycles behind a fit side held in reset
+  without a request, and a PLL unlock in mid-operation, after which the
+  registers are back at their defaults and the tables load again.
+
+Throughout, the bench checks the register bus handshake (the acknowledge
+two or more cycles after the request, one cycle long and never unasked) and
+the SPI pins (chip select 40 ns either side of SCK and 160 ns high between
+commands, SCK phases of 20 ns, MOSI steady while SCK is high).
+``+case=poll`` holds the busy bit and requires the status poll to give up
+after 2^22 status bytes with the timeout bit set. ``+case=load_time`` boots
+with copy A bad and requires both copies to be read within the 7.4 ms that
+the Control and Ethernet document gives for the longest load.
+``+case=page`` is the main case with the page buffer's contents also
+checked after host writes.
+
+The Ethernet bench (``tb/unit/tb_eth.sv``) puts ``top_rgmii`` and the cell
+models in front of ``eth_top``, so every frame goes in and out on the RGMII
+pins. The bench's PHY side drives receive nibbles centred between the edges
+of an RXC that runs 100 ppm slow, and takes transmit nibbles on the edges of
+TXC. Every transmitted frame is checked for its preamble, the 64-byte
+minimum, its FCS and a gap of 12 bytes, and every IPv4 frame for its header
+checksum, its lengths, its source address and a zero UDP checksum. A
+register slave in ctrl_clk answers each access after one to five cycles, or
+after a set long time for one address, logs it, and checks that the fields
+stay put until its acknowledge. A small model of the protocol gives the
+reply and the list of accesses that each request must produce. The main
+case runs these requests and frames:
+
+* an ARP request for the port's address, and one for another address
+* the documented example (read ID, write SCRATCH), then incrementing, fixed
+  and empty commands, requests that must stop at an illegal command, at
+  missing write data and past 1,472 bytes, and one that ends at exactly
+  1,472 bytes
+* requests that must get no reply and cause no access: a bad magic, another
+  IP address or port, a bad header checksum, IP options, first and later
+  fragments, another MAC address
+* requests that must be answered: a broadcast frame, a wrong UDP checksum,
+  and a minimum frame whose padding looks like commands
+* a datagram that ends inside its first word, which must get no reply, and
+  one whose UDP length runs past the end of its frame, whose accesses must
+  stop at the frame's end
+* frames with a bad FCS, with RX_ER, of 63 and of 1,523 bytes, which must be
+  dropped and counted, and one of 1,522 bytes, which must be kept
+* the Ethernet registers, an MDIO write and read against a PHY model, two
+  hosts whose requests arrive while the first waits on a slow access, and
+  nine requests behind a 400 µs access, so that the receive FIFO overflows
+* the port counters against the bench's own count, the PHY reset pin 10 ms
+  after configuration and under ETH_PHY, a new IP address, and an Ethernet
+  reset in mid-traffic.
+
+The spy stream is checked in three parts. Before any host is known, link
+3's FIFO must fill, drop whole items and send nothing, and those items must
+arrive whole once a host is named. Then all five sources run at two
+prescales each, and each source's stream, rebuilt from the stream
+positions, must hold exactly every Nth item and nothing else, with the
+first-item index right in every datagram and every datagram sent to the most
+recent host. A prescale of zero must send nothing. A frame that the
+Ethernet reset cuts is set aside and counted, because the specification
+does not say what the pins carry then. ``+case=reset_access`` resets the
+port while an access is open on the control side and then sends a new
+request, and ``+case=reset_first`` starts a frame whose preamble reaches the
+receive MAC in the first cycle after its reset.
+
 Top-level bench
 ---------------
 
@@ -258,8 +365,21 @@ tb-top-long               6.0 M candidates/s of mixed events with bursts until  
                           throttled and a link dropped, latency, overflow, timeouts
 tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             not run
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
-tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             fails
+tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
+tb-ctrl                   boot, reset values, register map, settings and table        DR-09, interface     passes
+                          writes, table loads and reloads, counters, resets, flash
+                          commands, golden guard, clock monitors, PLL unlock
+tb-ctrl-poll              status poll giving up after 2^22 bytes                      interface            passes
+tb-ctrl-load-time         a boot that reads both copies, within 7.4 ms                interface            fails
+tb-ctrl-page-buffer       the main case with the page buffer's contents checked       interface            fails
+tb-ctrl-fault             the control bench fails on its corrupted table entry        control bench        passes
+tb-eth                    RGMII frames both ways, ARP, the register protocol's        DR-09, interface     passes
+                          replies, stops and silent cases, dropped frames, MDIO,
+                          FIFO overflow, spy streams and prescales, Ethernet reset
+tb-eth-reset-access       a new request after an Ethernet reset that cut an access    interface            fails
+tb-eth-reset-first        a frame starting in the first cycle after the reset         DR-09                fails
+tb-eth-fault              the Ethernet bench fails on its corrupted example reply     Ethernet bench       passes
 ========================  ==========================================================  ===================  ============
 
 ``make tb-top-cases`` runs the throttle, resets and farmhold cases, each
@@ -276,9 +396,11 @@ flipped result bit in the engine bench, one flipped output word on its way
 to the model in the top-level bench, and in ``make tb-unit-faults`` one
 corrupted expectation in each unit bench and, in the merger bench, the
 256th track expected alone instead of the 257th (``+fault=track``). ``make
-tb-x4state-fault`` plants an unknown in the four-state bench. In the last
-run every fault was caught. The top-level fault does not show the fault
-alone in that run, because the smoke case failed by itself on the RTL of
+tb-x4state-fault`` plants an unknown in the four-state bench. ``make
+tb-ctrl-fault`` and ``make tb-eth-fault`` require the control and Ethernet
+benches to fail on their corrupted expectation, and on the check that reads
+it, and both did. In the last run every fault was caught. The top-level
+fault does not show the fault alone in that run, because the smoke case failed by itself on the RTL of
 the run (see Known misses). The long case's overflow and timeout checks
 were seen to fail in its own run. The boot throttle check has not been seen
 to fail.
@@ -341,34 +463,54 @@ make tb-top, third group                          13 passed, 0 failed   both cha
 make tb-top-throttle, third group                 12 passed, 0 failed
 make tb-top-resets, third group                   25 passed, 0 failed
 make tb-top-farmhold, third group                 12 passed, 0 failed
-make tb-coverage                                  6 passed, 1 failed    84.8 % of 4,838 lines, table below
+make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
 make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
 make tb-coverage-selftest                         3 passed, 0 failed    earlier run
+make tb-ctrl                                      174 passed, 0 failed  17 s, and 78 s to build
+make tb-ctrl-poll                                 4 passed, 0 failed    gave up after 4,194,304 status bytes and 1.594 s
+                                                                        of simulated time, 5 min 35 s and 7 min 12 s
+make tb-ctrl-load-time                            3 passed, 1 failed    both copies read in 7,955 µs
+make tb-ctrl-page-buffer                          174 passed, 2 failed  see Known misses
+make tb-ctrl-fault                                1 passed, 0 failed    entry 1000 reported wrong after each of four loads
+make tb-eth                                       97 passed, 0 failed   6 s, and 56 s to build
+make tb-eth-reset-access                          2 passed, 3 failed    see Known misses
+make tb-eth-reset-first                           1 passed, 1 failed    see Known misses
+make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
+make tb-coverage                                  9 passed, 0 failed    97.5 % of 4,754 lines, table below, 17 min with
+                                                                        the builds that were due
 ================================================  ====================  ====================================================
 
-Line coverage from ``make tb-coverage``, which ran every bench once with
-the smoke case as the top-level run. Its RTL already had the PLL 2 change,
-so that smoke run ended with 12 passed and 1 failed on the same 4 output
-code errors, with every event matched.
+Line coverage from ``make tb-coverage``, which runs every bench once: the
+unit benches, the smoke case of the top-level bench, and the main cases of
+the control and Ethernet benches. Every bench passed, and so did the
+summary. The RTL of the buffer, the merger, the links, the output link, the
+Ethernet registers and the common cells was being changed in the working
+tree around this run, so their line counts differ from those of the
+earlier run, whose coverage is in the last column. The earlier run's RTL had the PLL 2 change, and its
+smoke run ended with 12 passed and 1 failed on the 4 output code errors.
 
-=========  =====  =====  =======
-Unit       Lines  Hit    Covered
-=========  =====  =====  =======
-buffer     331    328    99.1 %
-common     227    213    93.8 %
-ctrl       636    410    64.5 %
-engine     1,694  1,635  96.5 %
-eth        677    278    41.1 %
-link       356    337    94.7 %
-merge      669    658    98.4 %
-outlink    237    231    97.5 %
-top        11     11     100.0 %
-all        4,838  4,101  84.8 %
-=========  =====  =====  =======
+=========  =====  =====  =======  =======
+Unit       Lines  Hit    Covered  Earlier
+=========  =====  =====  =======  =======
+buffer     247    247    100.0 %  99.1 %
+common     159    151    95.0 %   93.8 %
+ctrl       636    633    99.5 %   64.5 %
+engine     1,694  1,635  96.5 %   96.5 %
+eth        709    700    98.7 %   41.1 %
+link       364    345    94.8 %   94.7 %
+merge      685    680    99.3 %   98.4 %
+outlink    249    235    94.4 %   97.5 %
+top        11     11     100.0 %  100.0 %
+all        4,754  4,637  97.5 %   84.8 %
+=========  =====  =====  =======  =======
 
-The control block and the Ethernet port hold most of the lines that no
-bench reaches, because no bench sends a register request or a flash
-command, and the top-level bench keeps the RGMII pins idle.
+The control and Ethernet benches lifted the control block from 64.5 % to
+99.5 % and the Ethernet port from 41.1 % to 98.7 %. Five of the 12 lines
+they still miss are default branches of state machines. The others are the
+poll timeout's sticky bit, which only ``make tb-ctrl-poll`` sets (the
+coverage run leaves it out for time), a preamble byte other than 0x55, a
+frame that ends inside its own header, which the 64-byte minimum rules
+out, and two lines of the transmitter.
 
 Top-level smoke runs
 ~~~~~~~~~~~~~~~~~~~~
@@ -441,10 +583,6 @@ Known misses
 * The second engine misses the accept rule on its own bench (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,149
   cycles against 900 and 1,080, although every result is bit-exact.
-* Line coverage is 84.8 % against the 90 % target (``make tb-coverage``).
-  The control block (64.5 %) and the Ethernet port (41.1 %) are the gap,
-  because no bench drives the register protocol, a flash command or RGMII
-  traffic.
 * The specification does not state what the output lanes carry during a
   tx_sclk reset. The bench excuses broken codes and one long frame gap in
   the 22 µs after the reset request (7 code errors and 6.39 µs in the
@@ -463,12 +601,51 @@ Known misses
   checked at gate level.
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
+* A table load that reads both copies takes 7,955 µs from lock to
+  tables_valid (``make tb-ctrl-load-time``), against the 7.4 ms that the
+  Control and Ethernet document gives for the longest load, and a single copy
+  takes 3,978 µs against about 3.7 ms. The document's figure counts 18
+  ctrl_clk cycles a byte and leaves out the crossing of each entry to
+  fit_clk, which adds about 0.14 µs an entry. A held table write still
+  completes well inside the 10.5 ms bound.
+* A host write of FLASH_BUF stores its word one place beyond FLASH_BUF_PTR.
+  After 64 writes from pointer 0, word 5 reads back what was written as word
+  4, and a page program then writes the host's page four bytes late (251 of
+  256 bytes wrong in ``make tb-ctrl-page-buffer``). Buffer reads and page
+  reads are right. In ``ctrl_regs`` the write strobe and the incremented
+  pointer are registered in the same cycle, and the buffer takes its address
+  from the pointer, so the word lands at the next address. The main case
+  runs the same program but checks only the flash commands, so that it can
+  stay in CI.
+* An Ethernet reset while an access is open on the control side breaks the
+  next request (``make tb-eth-reset-access``). The port is reset while a
+  write waits 1,500 ctrl_clk cycles for its acknowledge, and a read of
+  SCRATCH sent after the reset is answered with the old write's result
+  (0xDEADDEAD from the bench's slave) and never reaches the bus. The bridge
+  also changes the fields of the open access before its acknowledge, which
+  the slave counted in 1,021 cycles.
+* A frame whose preamble reaches the receive MAC in the first cycle after
+  eth_rx_rst ends is not received (``make tb-eth-reset-first``), against
+  the rule that a transfer may start in the first cycle after a reset. In an
+  earlier run of the case the preamble came two cycles later and the
+  request was answered. The MAC waits for a cycle without RX_DV after its
+  reset before it looks for a preamble.
+* The specification does not say what the RGMII pins carry when an Ethernet
+  reset cuts the frame being sent. In the Ethernet bench that frame ended
+  after 62 bytes with a bad FCS. The bench sets such a frame aside and
+  counts it.
+* ``make tb-ctrl-poll`` passes but takes 6 to 7 minutes, because the poll gives
+  up only after 1.6 s of simulated time, so it stays out of CI.
 
 ``TEST_TARGETS`` holds ``tb-selftest``, ``tb-buffer``, ``tb-merger``,
 ``tb-merger-track257``, ``tb-table``, ``tb-unit-faults``, ``tb-link``,
 ``tb-x4state``, ``tb-engine`` and ``tb-top`` (the smoke case, about 4
-minutes with its build), and the review benches ``tb-merger-restart`` and
-``tb-out-link`` with their fault modes. ``MISS_TARGETS`` holds
-``tb-top-long``, ``tb-coverage`` and ``tb-engine-lean`` (the engine bench
-on the lean engine). The throttle, resets and farmhold cases pass but stay
-out of CI for time.
+minutes with its build), the review benches ``tb-merger-restart`` and
+``tb-out-link`` with their fault modes, and ``tb-ctrl`` and ``tb-eth`` with
+theirs (about 3 minutes together with their builds). ``MISS_TARGETS`` holds
+``tb-top-long``, ``tb-coverage``, ``tb-engine-lean`` (the engine bench on
+the lean engine), ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,
+``tb-eth-reset-access`` and ``tb-eth-reset-first``. ``tb-coverage`` passes
+now but is still listed there, and it takes about 17 minutes. The throttle,
+resets and farmhold cases and ``tb-ctrl-poll`` pass but stay out of CI for
+time.

@@ -164,7 +164,7 @@ tb-x4state-fault: $(TB_BUILD)/x4state/x4.vvp
 # merged by verilator_coverage and summed over the RTL's own lines
 TB_COV_NAME := cov$(TB_ENGINE_TAG)
 TB_COV := $(TB_BUILD)/$(TB_COV_NAME)
-TB_COV_BENCHES := buffer merger table engine link top
+TB_COV_BENCHES := buffer merger table engine link top ctrl eth
 TB_CFLAGS_$(TB_COV_NAME)/merger := -O0 -DVL_USER_FINISH
 
 $(eval $(call tb_bench,$(TB_COV_NAME)/buffer,tb_cand_buffer,$(TB_BUFFER_RTL) tb/common/tb_pkg.sv tb/unit/tb_cand_buffer.sv,--coverage-line))
@@ -185,6 +185,8 @@ tb-coverage: $(foreach bench,$(TB_COV_BENCHES),$(TB_COV)/$(bench)/sim)
 	-$(TB_RUN) 900 $(TB_COV)/engine.log $(TB_COV)/engine/sim +coverage_file=$(TB_COV)/engine.dat
 	-$(TB_RUN) 600 $(TB_COV)/link.log $(TB_COV)/link/sim +coverage_file=$(TB_COV)/link.dat
 	-$(TB_RUN) 1800 $(TB_COV)/top.log $(TB_COV)/top/sim +case=smoke +coverage_file=$(TB_COV)/top.dat
+	-$(TB_RUN) 300 $(TB_COV)/ctrl.log $(TB_COV)/ctrl/sim +coverage_file=$(TB_COV)/ctrl.dat
+	-$(TB_RUN) 300 $(TB_COV)/eth.log $(TB_COV)/eth/sim +coverage_file=$(TB_COV)/eth.dat
 	tb/scripts/coverage_summary.py --target 90 --rtl rtl --out $(TB_COV)/merged.info \
 	  $(foreach bench,$(TB_COV_BENCHES),$(TB_COV)/$(bench).dat)
 
@@ -201,4 +203,7 @@ tb-engine-lean:
 # verification plan; each goes in here once it passes.
 TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \
                 tb-engine tb-top
-MISS_TARGETS += tb-top-long tb-coverage tb-engine-lean
+MISS_TARGETS += tb-top-long tb-engine-lean
+
+# Line coverage passes but takes about 17 minutes, so it runs at a release
+# (RELEASE_TARGETS in mk/flow.mk) and not in CI
