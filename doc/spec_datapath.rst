@@ -177,11 +177,13 @@ one operation overlaps the comparison walk of the one before.
   its event gets a store address and becomes a task for the walk engine, and
   a close becomes a task too.
 * The walk engine takes one task at a time. In the cycle it takes a task it
-  writes the new record into the track store and appends it to its event's
-  arrival lanes. It then compares the record with the records of its event
-  that arrived before it, two a cycle, and its insert stage links the record
-  into the event's rank list. The next task can start walking while the
-  comparisons of the previous one are still in flight.
+  writes the new record into the track store and puts it at the head of one
+  of its event's sixteen arrival lanes. It then reads a short summary of
+  each record of its event that arrived before it, eight a cycle, ranks it
+  against the new record and screens it for shared hits. Only the records
+  that pass the screen are compared in full, and the insert stage links the
+  new record into the event's rank list. The next task can start walking
+  while the previous one is still in the pipeline.
 * The close engine walks a closed event's rank list best first, decides the
   ghosts, sends the records and the trailer, and frees the store.
 
@@ -274,8 +276,8 @@ entry holds the fields below.
    * - records, tracks held
      - 11 + 9
      -
-   * - lane heads, lane tails
-     - 2 × 4 × 10
+   * - lane heads
+     - 16 × 10
      - arrival-order lists, see Comparison walk
 
 An event opens at its first end-of-event word, or at a result whose number is
@@ -379,37 +381,85 @@ goes on sweeping, so every entry still gets its mark.
 Comparison walk
 ~~~~~~~~~~~~~~~
 
-The records of an event form four arrival-order lists (lanes), record *k*
-going to lane *k* mod 4. A record points to the next record of its own lane,
-four arrivals later. The walk reads lanes 0 and 1 in one cycle and lanes 2
-and 3 in the next, so each lane has two cycles to return its next pointer
-and the walk still visits two records a cycle.
+The records of an event form sixteen arrival-order lists (lanes). Record *k*
+is put at the head of lane *k* mod 16 and points to the record that was at
+the head before it, sixteen arrivals earlier, so the event needs only a head
+per lane and no record is rewritten when a later one arrives. The walk reads
+a 71-bit summary of each record, kept in four copies of the store so that
+eight can be read a cycle, two from each copy. It reads lanes 0, 1, 4, 5, 8,
+9, 12 and 13 in one cycle and the other eight in the next, so each lane has
+two cycles to return its next pointer. Of *k* earlier records, lane *j*
+holds ⌈(k − j)/16⌉, so the walk knows from *k* alone where each lane ends
+and the lanes need no end marker.
 
-Each comparison takes five pipeline stages: address, data, compare, select
-and accumulate. The compare stage finds the layers on which both tracks used
-the same hit identifier and the share threshold. The select stage counts
-them and picks the worse of the two records that rank above the new one.
-The accumulate stage keeps the share bits and the predecessor, which is the
-worst stored record that ranks above the new one. The insert stage then
-moves the predecessor's rank pointer to the new record and points the new
-record at the old successor, or makes the new record the event's rank head
-when nothing ranks above it. A rank head per window entry is kept in its own
-table, written only by the insert stage.
+.. list-table::
+   :header-rows: 1
 
-A task holds the walk for one cycle to store the record and for ⌈k/2⌉
-cycles to walk the *k* earlier records of its event, at least one. The next
-task starts in the following cycle. The insert stage takes two cycles, which
-always fits between two tasks, and a closing task hands its event to the
-close engine from there, so a close always follows the last record linked
-into its event. The close engine has a queue of 16 events, and the walk
-starts a closing task only while at least six places are free.
+   * - Summary field
+     - Bits
+     - Use
+   * - rank code
+     - 25
+     - the rank order as one number, see below
+   * - layer codes
+     - 12 × 3
+     - screen for shared hits
+   * - lane pointer
+     - 10
+     - the record sixteen arrivals earlier
+
+The rank code of a track is {1, hits, χ² term, inverted candidate number},
+where the χ² term is the inverted χ² code above five hits, the χ² code below
+five and zero at five. A flagged or timeout record has {0, twelve zeros,
+inverted candidate number}. One record ranks above another exactly when its
+code is the greater, which is the rank order given at the end of this
+section, so each comparison is a single 25-bit compare. For example, a
+12-hit track with χ² code 3 has code {1, 12, 252, ...} and beats every
+11-hit track whatever its χ², and ties in χ² fall to the lower candidate
+number.
+
+The layer code is 0 for an unused layer. For a used layer it is the XOR of
+the identifier's bits 2:0, 5:3, 8:6, 11:9 and 13:12, with 0 replaced by 7.
+Equal identifiers give equal codes, so the number of layers on which two
+tracks have the same non-zero code is never smaller than the number of hits
+they share. A stored track passes the screen when that number meets the
+share threshold of the pair (Ghost stage). The screen can pass a pair that
+does not share, never the other way round.
+
+Each beat of the walk goes through six stages: read, data, rank compare and
+code count, then three stages that find the worst of the eight records that
+rank above the new one and apply the screen. The last stage keeps the
+predecessor, which is the worst stored record that ranks above the new one.
+A beat in which some records passed the screen holds the walk there, and the
+stage compares those records in full, one a cycle, reading the new record and
+the stored one from the identifier store. The comparison takes four cycles
+(identifier bit pairs, layers in common, the share rule, the share bit), so a
+held beat costs one cycle for each screened record and four more. Only this
+comparison sets a share bit. The hold stops every stage before it, the
+summary reads included, and it is registered, as is the walk's readiness for
+the next task.
+
+The insert stage then moves the predecessor's rank pointer to the new record
+and points the new record at the old successor, or makes the new record the
+event's rank head when nothing ranks above it. A rank head per window entry
+is kept in its own table, written only by the insert stage.
+
+A task holds the walk for one cycle to store the record and then for one
+beat, or for 2⌈k/16⌉ beats when it has *k* earlier records, one beat less
+when only lanes 0 and 1 hold records in the last row. The insert stage takes
+two cycles, which always fits between two tasks, and a closing task hands
+its event to the close engine from there, so a close always follows the last
+record linked into its event. The close engine has a queue of 16 events, and
+the walk starts a closing task only while at least six places are free.
 
 The rank list runs from the best record to the worst. Fitted tracks come
 first, ordered by more hits, then lower χ² per degree of freedom, then lower
 candidate number. Because hits are compared first, the two degrees of
 freedom are equal when χ² is reached, so we compare the χ² codes directly,
-which is the cross-multiplication's order. Flagged and timeout records
-follow, by candidate number.
+which is the cross-multiplication's order. Below five hits the model's
+unsigned degrees of freedom wrap and reverse the χ² order, and at five they
+are zero and χ² does not count, which the rank code keeps. Flagged and
+timeout records follow, by candidate number.
 
 Ghost stage
 ~~~~~~~~~~~
@@ -421,7 +471,10 @@ Two tracks share when
    16 \cdot n_\text{common} \ge \text{share\_frac} \cdot \min(h_a, h_b)
 
 where ``n_common`` counts the layers that both tracks use with equal hit
-identifiers and ``h`` is the hit count in w0 [27:24]. A stored track that
+identifiers and ``h`` is the hit count in w0 [27:24]. The walk applies the
+rule as n_common ≥ ⌈share_frac · h / 16⌉ with ``h`` the shorter hit count,
+from a 16-entry table that it builds from a registered copy of
+``share_frac`` with adders, so it needs no multiplier. A stored track that
 shares with a new track sets the bit of its track position in the new
 track's share bits. Nothing is removed on arrival.
 
@@ -469,10 +522,14 @@ freed.
      - Size
      - EBRs
      - Why
-   * - hit identifiers, layer mask, rank key and track position
-     - 1,024 × 213
-     - 12
-     - two read ports for the walk, as in the plan
+   * - walk summaries: rank code, layer codes, lane pointer
+     - 4 × 1,024 × 71
+     - 16
+     - four copies give the walk eight reads a cycle
+   * - hit identifiers, layer mask, hit count and track position
+     - 1,024 × 193
+     - 11
+     - the exact comparison reads the new record and a screened one
    * - record words w0 to w3
      - 1,024 × 144
      - 8
@@ -481,13 +538,13 @@ freed.
      - 1,024 × 284
      - 16
      - 256 share bits per record
-   * - arrival-order pointers, rank pointers, free list
-     - 3 × 1,024 × 10
-     - 4
+   * - rank pointers, free list
+     - 2 × 1,024 × 10
+     - 3
      - each is read and written by a different engine, and Yosys builds the rank pointers, whose port A reads the old pointer while it writes, from two EBRs
    * - event window
-     - 512 × 277
-     - 8
+     - 512 × 357
+     - 10
      - the per-event state, read and written by the core
    * - timing copy for the scanner
      - 512 × 71
@@ -499,106 +556,110 @@ freed.
      - the head is written by the insert stage and a mark by the scanner
    * - in all
      -
-     - 52
-     - the plan counts only the first two rows (20)
+     - 68
+     - the plan counts only the hit identifiers and the record words (20)
 
 The plan's 20 EBRs cover the hit identifiers and the record words. The
-other memories hold state that the plan did not count. The share bits cost
-the most, and with 64 positions they took five EBRs, but the model's mixed
-mode makes events of up to 200 tracks, which would then lose their ghost
-check.
+other memories hold state that the plan did not count. The walk summaries
+and the share bits cost the most. With 64 share positions the share bits
+took five EBRs, but the model's mixed mode makes events of up to 200 tracks,
+which would then lose their ghost check. The summaries replace the two
+full-width reads a cycle of the earlier walk, which would have needed 48
+EBRs for eight reads.
 
 Rates
 ~~~~~
 
 The core takes five cycles for every operation, so it applies 18 M
 operations/s. Its choice of the next operation is registered a cycle ahead,
-so a request that arrives while the core is idle waits one cycle more. The input arbiter collects one message in eight cycles at
-most (11.25 M results/s). A stored result holds the walk engine for
-1 + max(1, ⌈k/2⌉) cycles, where *k* is the number of records of its event
-already stored, and a close without a result holds it for two cycles. The
-close engine spends four cycles on a kept track (its output words), two on
-a flagged record and on a ghost, and two on a trailer.
+so a request that arrives while the core is idle waits one cycle more. The
+input arbiter collects one message in eight cycles at most (11.25 M
+results/s). A stored result holds the walk engine for one cycle to store it
+and then for one beat, or 2⌈k/16⌉ beats (one less when only lanes 0 and 1
+hold records in the last row), where *k* is the number of records of its
+event already stored. Each record that passes the screen adds a cycle, and
+the last beat of a task waits for comparisons still in flight, up to five
+cycles. A close without a result holds the walk for two cycles. The close
+engine spends four cycles on a kept track (its output words), two on a
+flagged record and on a ghost, and two on a trailer.
 
-At 6 M/s a result arrives every 15 cycles. An event of *n* tracks then holds
-the walk engine for about n + n(n − 1)/4 cycles against 15 *n* available,
-which gives about 55 tracks before the other costs below. The core is not the limit for events of two or
-more tracks at the assumed 1 MHz of events, because 6 results and 4
-end-of-event words take it 50 of 90 cycles.
+At 6 M/s a result arrives every 15 cycles. An event of *n* tracks holds the
+walk for about n + n²/16 cycles plus the screened records, against 15 *n*
+available, which gives about 220 tracks before the screen's cost. In 50
+events of 200 results of the model's mixed mode, 0.75 stored tracks a new
+record pass the screen and 0.06 share (3-bit codes). The core is not the
+limit for events of two or more tracks at the assumed 1 MHz of events,
+because 6 results and 4 end-of-event words take it 50 of 90 cycles.
 
-We measured the rate with a private harness that drives ``event_merger``
-through Verilator and feeds the C++ merger model with the same inputs at
-the cycle the core takes them. Its events have *n* results (about 5 %
-flagged, one track in eight a clone of another) and four end-of-event words,
-released together with the event's first result. A third of the clones are
-short, a third have all twelve hits, so that χ² decides between them, and a
-third share exactly six of twelve hits, which meets the default cut with
-equality. With the χ² order reversed, or with the share compare made
-strict, the harness reports differing events, and the mixed-mode events
-alone catch neither fault. Closed loop means that
-sixteen results are always waiting, open loop that one result is offered
-every 15 cycles (6 M/s).
+We measured the rates with a harness that drives ``event_merger`` through
+Verilator and feeds the C++ merger model the same end-of-event words and
+results in the cycle the core takes them. It runs the model's mixed mode as
+generated, or cuts the mixed mode's fitted results, in generation order,
+into events of exactly *n* results, with the candidate numbers given again
+link by link. Closed loop means that sixteen results are always waiting,
+open loop that one result is offered every 15 cycles (6 M/s).
 
 .. list-table::
    :header-rows: 1
 
-   * - Tracks an event
+   * - Events (seed 1)
      - Closed loop, cycles a result
      - Open loop at 6 M/s, most results waiting
-   * - 1
-     - 27.0
-     -
-   * - 6
-     - 11.7
-     -
-   * - 20
-     - 9.8
-     -
-   * - 40
-     - 12.9
-     -
-   * - 48, 49
-     -
-     - 23
-   * - 50
-     - 15.0 (14.96)
-     - 23
-   * - 51
-     -
-     - 40
-   * - 52
-     - 15.4
-     -
-   * - 61
-     - 17.4
-     -
+   * - 1 result
+     - 27.15
+     - 299, not sustained
+   * - 6 results
+     - 11.69
+     - 1
+   * - 20 results
+     - 9.85
+     - 1
+   * - 50 results
+     - 9.36
+     - 1
+   * - 100 results
+     - 10.76
+     - 1
+   * - 150 results
+     - 13.44
+     - 5
+   * - 170 results
+     - 14.61
+     - 18
+   * - 200 results
+     - 16.42
+     - 1,919, not sustained
+   * - mixed mode, 2,000 events
+     - 12.49 (12.31 on seed 2)
+     - 97 (104 on seed 2)
 
-The largest event sustained at 6 M/s is 50 tracks, where the waiting
-results stayed at 23 over 60,000 results and the closed loop needs 14.96
-cycles a result. At 51 tracks the waiting results reached 40, and at 52 the
-closed loop needs 15.4 cycles. The plan's figure of 61 tracks counts
-comparison cycles only, and the difference is the cycle that stores each
-record, the minimum of one walk cycle per record and the end-of-event words.
-One-track events take the core 27 cycles for one result and four
-end-of-event words, so they are sustained only up to 3.3 M events/s.
-Larger events slow the stage, and the buffer and the deadlines absorb the
-delay.
+The largest event sustained at 6 M/s is 170 tracks, where the waiting
+results stayed at 18 over 51,000 results. Events of 200 tracks need 16.4
+cycles a result, and at 6 M/s they fall behind until their deadlines close
+them. The model's mixed mode, whose events reach about 200 tracks, runs at
+7.2 M results/s in closed loop and keeps up at 6 M/s, with at most 97
+results waiting behind its largest events. One-track events take the core
+27 cycles for one result and four end-of-event words, so they are sustained
+only up to 3.3 M events/s.
 
-In every run above and in 200 events of the model's mixed mode (seed 1,
-7,225 results, 467 ghosts, one result every 40 cycles) the records and
-trailers of every event were the model's, compared as sets, with no lone
-record. The deadline figure under Closing rules comes from 300 six-track
-events that each lost one candidate, one result every 60 cycles.
+In every run above but the open loop with 200-result events, the records
+and trailers of every event were the model's, compared as sets, with no
+lone record (2,000 and 2,000 mixed events, 5,052 and 4,892 ghosts). In the
+open loop with 200-result events the merger falls behind, deadlines close
+the events, and 183 of 300 events differ, because a deadline is seen up to a
+scanner sweep late (Known issues). The earlier walk of two comparisons a
+cycle took 30.44 cycles a result on the first 200 mixed events, and this one
+12.38, with the same 7,225 results and 467 ghosts.
 
-The commands, from ``build/merger2/harness`` (the harness, its build
-script and ``measure.sh``, which runs the rate rows, are not part of the
-repository)::
+The harness and its build script are kept in ``build/merge-work/harness``,
+which is not part of the repository. The commands, with ``H`` its binary::
 
-   ./build.sh
-   ./obj/Vevent_merger rate N 0 EVENTS 2       # closed loop
-   ./obj/Vevent_merger rate N 15 EVENTS 5      # open loop, 6 M/s
-   ./obj/Vevent_merger compare 0 40 200 1      # mixed mode against the model
-   ./obj/Vevent_merger deadline 6 60 300 4     # deadline closes
+   ./build.sh obj rtl/merge       # Verilator, -O0, the model library of the checkout
+   $H mixed 1 2000 0              # mixed mode, closed loop
+   $H mixed 1 2000 15             # mixed mode, open loop at 6 M/s
+   $H size 1 170 300 0            # 300 events of 170 results, closed loop
+   $H size 1 170 300 15           # the same, open loop
+   ./screen 200 50 3              # screened and sharing pairs, 50 events of 200 results
 
 Results
 -------
@@ -629,11 +690,77 @@ estimates.
      - 129.05 MHz
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 5,328 + 371
-     - 5,412
-     - 52
-     - 122.65 MHz (seed 1), 119.62 MHz (seed 2), not met on seed 2
+     - 7,034 + 564
+     - 6,939
+     - 68
+     - 124.07 MHz (seed 1), 124.55 MHz (seed 2)
      - 3,000 LUTs, 20 EBRs
+
+The merger row is the walk of eight summaries a cycle described under
+Comparison walk. Its runs used the commands of the two rules in a scratch
+folder, ``yosys`` with ``read_slang`` of the package and ``rtl/merge`` and
+``synth_ecp5 -top event_merger``, then ``nextpnr-ecp5`` with the flags above,
+``--threads 1 --freq 120`` and ``--seed 1`` or ``--seed 2``. The merger also
+has 40 TRELLIS_DPR16X4, as before. In estimated logic cells (LUT4, two per
+CCU2C, four per DPR16X4) it grew from 6,230 to 8,322.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merger
+     - Walk of two records a cycle
+     - Walk of eight summaries a cycle
+   * - cycles a result, mixed mode (closed loop, first 200 events)
+     - 30.44
+     - 12.38
+   * - largest event sustained at 6 M/s
+     - 50 tracks
+     - 170 tracks
+   * - Fmax, seeds 1 and 2, out of context
+     - 122.65 MHz, 119.62 MHz
+     - 124.07 MHz, 124.55 MHz
+   * - LUT4 + CCU2C, FF, EBR
+     - 5,328 + 371, 5,412, 52
+     - 7,034 + 564, 6,939, 68
+   * - multipliers
+     - 2 (share threshold)
+     - 0
+
+The walk was checked by ``make tb-merger`` (45 checks, among them a case of
+40 tracks in which every pair of even tracks passes the screen but shares
+nothing, which fails as it must when the exact comparison is bypassed),
+``make tb-merger-track257``, ``make tb-unit-faults``, ``make
+tb-merger-restart`` (45 checks) and ``make tb-merger-restart-fault``, ``make
+datapath-lint`` and ``make lint``, all passing. The top-level benches were
+built apart with ``TB_BUILD=build/merge-work/tbfinal``. ``make tb-top``
+passes (13 checks, 119 of 120 events exact, largest latency 342.8 µs).
+
+``make tb-top-long`` now meets the latency ceiling and still fails on two
+checks. Its largest latency fell from 1,043.2 µs to 369.8 µs, its timeout
+records from 5,073 to 0 and its late records from 2,453 to 0, and the output
+link check passes. 1,496 of 2,000 events still differ from the bench's
+expectation and two overflows remain. In the differing events every record
+matches, and the trailers differ, because the bench expects every trailer
+without event flags. A run of the same bench with a debug copy of the bench's
+model library printed every differing trailer. Of 1,727 events (disturbances
+included), 1,626 carry EVF_SKEW with link 3 missing, from event 373, just
+after link 3's clock stop, to the last event, and 100 carry EVF_UNLOCKED
+around the stop. Link 3's end-of-event words therefore stay more than the
+100 µs skew allowance behind the other links for the rest of the run, and
+its candidates go alone (1,068 lone records). Why the link does not catch up
+after it relocks was not traced, and neither were the overflows.
+
+The first version of the new walk reached 50.37 MHz, with its critical path
+from the identifier store's output (4.26 ns clock to output) through the
+exact comparison into the share bits. Registering the store's output as bit
+pairs, splitting the comparison over four stages, registering the hold and
+the walk's readiness, splitting the screen over two stages and deciding the
+core's window write in APPLY brought it to the figures above. On seed 1 the
+critical path now runs from the screen's pending mask to the identifier
+store's read address (8.06 ns), and on seed 2 from the core's loaded entry
+through its classify stage (8.03 ns).
+
+The history below is that of the earlier walk.
 
 The merger's earlier single-operation design reached 105.39 MHz with its
 critical path through the close engine's ghost decision. Registering that
@@ -767,9 +894,6 @@ Known issues
 * A candidate that commits in the first cycle of a fit_clk reset is missing
   from ``reset_discards``, and one whose slot is popped in that cycle is
   counted twice, so the count can be off by a few candidates.
-* The merger misses 120 MHz out of context on seed 2 (119.62 MHz) and
-  meets it on seed 1 (122.65 MHz). The critical path of seed 2 runs through
-  the walk's share-threshold product (see Results).
 * After a reset, the results that come before the first end-of-event word
   go alone. Their own event still counts them as announced, so it closes at
   its deadline with EVF_MISSING rather than at once.
@@ -778,11 +902,26 @@ Known issues
   the cycle the word is taken. A word taken one or two cycles before the
   allowance runs out is dropped by the RTL and kept by the model. The
   harness cases keep their words clear of that boundary.
-* The largest event sustained at 6 M/s is 50 tracks, against the plan's 61
+* The largest event sustained at 6 M/s is 170 tracks (see Rates). Events of
+  200 tracks, which the mixed mode reaches, take 16.4 cycles a result, and
+  the mixed mode keeps up only because such events are rare. Most of the
+  excess is the screen's 3-bit codes, which pass about 0.75 stored tracks
+  for each new one in those events. Codes of 4 bits would pass about 0.1 and
+  cost four EBRs more.
+* The merger uses 68 EBRs against the plan's 20, 16 more than the walk of
+  two records a cycle, and 7,034 LUT4 against the plan's 3,000, 1,706 more
+  (see Results). The walk summaries take 16 EBRs and the share bits of 256
+  track positions another 16. Replacing the share bits by a short list of
+  sharing positions per record, with an exact comparison against the kept
+  tracks at close when a list overflows, would save about 12 EBRs and the
+  256-bit vectors of the walk and close engines. That has not been built.
+* The rate figures come from a harness that is not part of the repository
   (see Rates).
-* The merger uses 52 EBRs against the plan's 20 and about 5,300 LUT4
-  against the plan's 3,000 (see Track store). The share bits of 256 track
-  positions take 16 EBRs and most of the growth in LUTs.
+* ``make tb-top-long`` fails with 1,496 of 2,000 events whose trailers differ
+  from the bench's expectation and two overflows (see Results). After link
+  3's clock stop its end-of-event words stay more than the skew allowance
+  behind, so the merger marks it missing in every later event. The cause of
+  the lag and of the overflows was not traced.
 * In an event of more than 256 tracks the later tracks go alone, and which
   ones depends on arrival order.
 * A deadline close is seen up to a scanner sweep (about 520 cycles) late, so

@@ -2,8 +2,9 @@
 // The core owns the 512-entry event window and applies one operation at a time in five cycles: an
 // end-of-event word, a result message, or a check that the scanner asks for when a deadline, the skew
 // allowance or a lock loss may change an event. A stored result becomes a task for the walk engine, which
-// compares it with its event's records two a cycle while the core goes on with the next operation, and a
-// closed event follows its last task to the close engine, which resolves the ghosts and sends the records.
+// ranks it against its event's records eight a cycle and screens them for shared hits while the core goes on
+// with the next operation, and a closed event follows its last task to the close engine, which resolves the
+// ghosts and sends the records.
 module event_merger import trkfit_pkg::*; (
   input  logic        clk,               // fit_clk
   input  logic        rst,
@@ -45,6 +46,7 @@ module event_merger import trkfit_pkg::*; (
   localparam int AUX_W = TRACK_POSITIONS + POSITION_W + TSTAMP_W;
   localparam int RECORD_W = 25 + POSITION_W + N_LAYERS + N_LAYERS * HITID_W;
   localparam int JOB_W = 59;
+  localparam int LANES = 16;
 
   typedef struct packed {
     logic             open;
@@ -62,8 +64,7 @@ module event_merger import trkfit_pkg::*; (
     logic [5:0]       flags;
     logic [10:0]      records;
     logic [POSITION_W:0] tracks;
-    logic [3:0][9:0]  lane_head;
-    logic [3:0][9:0]  lane_tail;
+    logic [LANES-1:0][9:0] lane_head;
   } event_t;
 
   function automatic logic [11:0] announced_total(logic [3:0] announced, logic [3:0][9:0] count);
@@ -133,7 +134,7 @@ module event_merger import trkfit_pkg::*; (
 
   // walk engine and track store
   logic        task_valid, task_ready, task_store, task_close;
-  logic [9:0]  task_tail;
+  logic [9:0]  task_next;
   logic [JOB_W-11:0] task_job;
   logic        job_valid, job_space;
   logic [JOB_W-1:0] job;
@@ -165,7 +166,7 @@ module event_merger import trkfit_pkg::*; (
   logic [10:0] free_count, fresh;
 
   merge_ram #(.WIDTH(10), .DEPTH(TRACK_STORE)) u_free (
-    .clk, .addr_a(free_tail), .write_a(free_valid), .data_a(free_addr), .q_a(unused_free_q),
+    .clk, .enable(1'b1), .addr_a(free_tail), .write_a(free_valid), .data_a(free_addr), .q_a(unused_free_q),
     .addr_b(free_head), .q_b(free_head_q)
   );
 
@@ -306,9 +307,9 @@ module event_merger import trkfit_pkg::*; (
   logic [3:0]  less, excluded_now, late_links, announced, missing;
   logic [3:0][9:0]  count;
   logic [3:0][10:0] returned;
-  logic [3:0][9:0]  lane_head, lane_tail, base_tail;
+  logic [LANES-1:0][9:0] lane_head, base_heads;
   logic        fresh_entry, complete, outstanding, deadline, store, alone, close, newly_announced;
-  logic [1:0]  lane;
+  logic [3:0]  lane;
 
   always_comb begin
     fresh_entry = path == P_OPEN || path == P_EVICT;
@@ -337,12 +338,11 @@ module event_merger import trkfit_pkg::*; (
     count     = base.count;
     returned  = base.returned;
     lane_head = base.lane_head;
-    lane_tail = base.lane_tail;
-    base_tail = base.lane_tail;
+    base_heads = base.lane_head;
     store     = 1'b0;
     alone     = path == P_ALONE;
     newly_announced = 1'b0;
-    lane      = base.records[1:0];
+    lane      = base.records[3:0];
     if (op == OP_EOE && (path == P_JOIN || fresh_entry)) begin
       if (!announced[op_link]) begin
         newly_announced    = 1'b1;
@@ -365,15 +365,13 @@ module event_merger import trkfit_pkg::*; (
         store = 1'b1;
         updated.records = base.records + 11'd1;
         if (op_track) updated.tracks = base.tracks + 1'b1;
-        lane_tail[lane] = spare;
-        if (base.records < 11'd4) lane_head[lane] = spare;
+        lane_head[lane] = spare;
       end
     end
     updated.announced = announced;
     updated.count     = count;
     updated.returned  = returned;
     updated.lane_head = lane_head;
-    updated.lane_tail = lane_tail;
 
     // closing rules on the updated entry
     excluded_now = updated.excluded;
@@ -395,10 +393,10 @@ module event_merger import trkfit_pkg::*; (
   // state of the operation being committed
   event_t      result;
   logic        result_store, result_alone, result_close;
-  logic        evict_pending, task_pending, written;
-  logic [9:0]  new_addr, new_tail;
+  logic        evict_pending, task_pending, written, write_now;
+  logic [9:0]  new_addr, new_next;
   logic [10:0] new_count;
-  logic [3:0][9:0] new_heads;
+  logic [LANES-1:0][9:0] new_heads;
   logic [JOB_W-11:0] evict_job;
   logic [11:0] result_total;
 
@@ -410,23 +408,23 @@ module event_merger import trkfit_pkg::*; (
   assign task_close = evict_pending || result_close;
   assign task_job   = evict_pending ? evict_job
                     : {result.number, ~result.announced, result_total, result.flags, result.records};
-  assign task_tail  = new_tail;
+  assign task_next  = new_next;
 
-  merge_walk #(.TRACK_POSITIONS(TRACK_POSITIONS), .RECORD_W(RECORD_W), .JOB_W(JOB_W)) u_walk (
+  merge_walk #(.TRACK_POSITIONS(TRACK_POSITIONS), .RECORD_W(RECORD_W), .JOB_W(JOB_W), .LANES(LANES)) u_walk (
     .clk, .rst, .share_frac,
     .task_valid, .task_ready, .task_store, .task_close,
     .task_slot(slot), .task_addr(new_addr), .task_count(new_count), .task_heads(new_heads),
-    .task_tail, .task_record(op_record),
+    .task_next, .task_record(op_record),
     .task_words({op_words[0], op_words[1], op_words[2], op_words[3]}),
     .task_commit(op_commit), .task_job,
     .job_valid, .job, .job_space,
     .close_node, .close_record, .close_aux, .close_next
   );
 
-  // window and timing table writes
+  // Window and timing table writes. The write of an operation is decided in
+  // APPLY and registered, because it fans out to every window and table RAM.
   always_comb begin
-    window_write = state == INIT || (state == COMMIT && !written
-                                     && (path == P_JOIN || path == P_OPEN || path == P_EVICT));
+    window_write = state == INIT || write_now;
     window_data  = result;
     if (state == INIT) window_data = '0;
     timing_write = window_write;
@@ -448,6 +446,7 @@ module event_merger import trkfit_pkg::*; (
       lone_valid    <= 1'b0;
       evict_pending <= 1'b0;
       task_pending  <= 1'b0;
+      write_now     <= 1'b0;
     end else begin
       if (lone_valid && lone_ready) lone_valid <= 1'b0;
 
@@ -547,7 +546,7 @@ module event_merger import trkfit_pkg::*; (
           result_alone  <= alone;
           result_close  <= close;
           new_addr      <= spare;
-          new_tail      <= base_tail[lane];
+          new_next      <= base_heads[lane];
           new_count     <= base.records;
           new_heads     <= base.lane_head;
           op_record[RECORD_W-26 -: POSITION_W] <= base.tracks[POSITION_W-1:0];
@@ -560,6 +559,7 @@ module event_merger import trkfit_pkg::*; (
                          + (newly_announced ? 12'(eoe_count(op_eoe)) : 12'd0);
           task_pending  <= store || close;
           written       <= 1'b0;
+          write_now     <= path == P_JOIN || path == P_OPEN || path == P_EVICT;
           if (path == P_OPEN || path == P_EVICT) begin
             newest        <= op_number;
             has_reference <= 1'b1;
@@ -568,6 +568,7 @@ module event_merger import trkfit_pkg::*; (
         end
 
         COMMIT: begin
+          write_now <= 1'b0;
           if (!written) begin
             written <= 1'b1;
             held    <= held + 11'(result_store) - (path == P_EVICT ? entry.records : 11'd0)

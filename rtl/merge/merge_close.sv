@@ -52,21 +52,25 @@ module merge_close import trkfit_pkg::*; #(
   logic [JOB_W-1:0] job_q;
 
   // The walk checks for room before it takes a closing task, so a job is never refused.
-  assign job_space = queue_count <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT);
-  assign job_q     = queue[queue_head];
+  logic [$clog2(QUEUE):0] queue_next;
+
+  assign queue_next = queue_count + ($clog2(QUEUE) + 1)'(job_valid) - ($clog2(QUEUE) + 1)'(job_pop);
+  assign job_q      = queue[queue_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
+      job_space   <= 1'b1;
     end else begin
       if (job_valid) begin
         queue[queue_tail] <= job;
         queue_tail <= queue_tail + 1'b1;
       end
       if (job_pop) queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + ($clog2(QUEUE) + 1)'(job_valid) - ($clog2(QUEUE) + 1)'(job_pop);
+      queue_count <= queue_next;
+      job_space   <= queue_next <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT);
     end
   end
 

@@ -1,9 +1,10 @@
-// Dual-port RAM: port A reads or writes, port B reads
+// Dual-port RAM: port A reads or writes, port B reads, both reads held while enable is low
 module merge_ram #(
   parameter int WIDTH = 18,
   parameter int DEPTH = 1024
 ) (
   input  logic                     clk,
+  input  logic                     enable,
   input  logic [$clog2(DEPTH)-1:0] addr_a,
   input  logic                     write_a,
   input  logic [WIDTH-1:0]         data_a,
@@ -18,9 +19,9 @@ module merge_ram #(
 
   always_ff @(posedge clk) begin
     if (write_a) mem[addr_a] <= data_a;
-    q_a <= mem[addr_a];
+    if (enable) q_a <= mem[addr_a];
   end
 
-  always_ff @(posedge clk) q_b <= mem[addr_b];
+  always_ff @(posedge clk) if (enable) q_b <= mem[addr_b];
 
 endmodule

@@ -26,7 +26,7 @@ module merge_scan import trkfit_pkg::*; (
   logic        read_valid, entry_valid;
 
   merge_ram #(.WIDTH(71), .DEPTH(EVENT_WINDOW)) u_table (
-    .clk,
+    .clk, .enable(1'b1),
     .addr_a(write_slot), .write_a(write), .data_a(write_data), .q_a(unused_q),
     .addr_b(scan_slot), .q_b(table_q)
   );
@@ -42,7 +42,7 @@ module merge_scan import trkfit_pkg::*; (
   assign mark_set  = !mark_read && !write && set_valid;
 
   merge_ram #(.WIDTH(1), .DEPTH(EVENT_WINDOW)) u_marks (
-    .clk,
+    .clk, .enable(1'b1),
     .addr_a(mark_addr), .write_a((write && write_clear) || mark_set), .data_a(!write), .q_a(mark),
     .addr_b(scan_slot), .q_b(mark_b)
   );

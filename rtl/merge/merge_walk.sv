@@ -1,15 +1,16 @@
 // Track store, comparison walk and rank insertion of the event merger.
-// Each task from the core is taken in one cycle, in which a new record is written into the store and
-// appended to its event's arrival lanes. The walk then compares it with the records of its event that
-// arrived before it, two a cycle, while the next task may already be walking, and the insert stage links
-// it into the event's rank list. A task that closes its event hands the event to the close engine after
-// every earlier record of that event has been linked.
+// Each task from the core is taken in one cycle, in which the new record is written into the store and put at
+// the head of one of its event's sixteen arrival lanes. The walk then reads a 71-bit summary of the event's
+// earlier records, eight a cycle, ranks each against the new record and screens it for shared hits with a
+// 3-bit code per layer. A record that passes the screen is compared exactly from the full store, so only the
+// exact comparison sets a share bit, and the insert stage links the new record into the event's rank list.
 module merge_walk import trkfit_pkg::*; #(
   parameter int TRACK_POSITIONS = 256,
   parameter int POSITION_W = $clog2(TRACK_POSITIONS),
   parameter int AUX_W = TRACK_POSITIONS + POSITION_W + TSTAMP_W,
   parameter int RECORD_W = 25 + POSITION_W + N_LAYERS + N_LAYERS * HITID_W,
-  parameter int JOB_W = 59
+  parameter int JOB_W = 59,
+  parameter int LANES = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,8 +23,8 @@ module merge_walk import trkfit_pkg::*; #(
   input  logic [8:0]  task_slot,
   input  logic [9:0]  task_addr,
   input  logic [10:0] task_count,
-  input  logic [3:0][9:0] task_heads,
-  input  logic [9:0]  task_tail,
+  input  logic [LANES-1:0][9:0] task_heads,
+  input  logic [9:0]  task_next,
   input  logic [RECORD_W-1:0] task_record,
   input  logic [143:0] task_words,
   input  tstamp_t     task_commit,
@@ -39,7 +40,9 @@ module merge_walk import trkfit_pkg::*; #(
   output logic [9:0]  close_next
 );
 
-  localparam int MIN_BEATS = 1;
+  localparam int READS = 8;            // summaries read a cycle, two per copy
+  localparam int COPIES = READS / 2;
+  localparam int INFO = 8;
 
   typedef struct packed {
     logic        track;
@@ -49,6 +52,7 @@ module merge_walk import trkfit_pkg::*; #(
   } key_t;
 
   typedef logic [N_LAYERS-1:0][HITID_W-1:0] ids_t;
+  typedef logic [N_LAYERS-1:0][2:0] codes_t;
 
   typedef struct packed {
     key_t                key;
@@ -57,46 +61,110 @@ module merge_walk import trkfit_pkg::*; #(
     ids_t                ids;
   } stored_t;
 
+  // what the exact comparison reads back
+  typedef struct packed {
+    logic                track;
+    logic [3:0]          hits;
+    logic [POSITION_W-1:0] position;
+    logic [N_LAYERS-1:0] layers;
+    ids_t                ids;
+  } full_t;
+
+  typedef logic [24:0] rank_t;
+
+  typedef struct packed {
+    rank_t      rank;
+    codes_t     codes;
+    logic [9:0] next;
+  } summary_t;
+
+  typedef struct packed {
+    logic       valid;
+    rank_t      rank;
+    logic [9:0] addr;
+  } node_t;
+
   // Tracks first, by hits, then chi2/ndf, then candidate number. With equal
   // hits the ndf cancel. Below five hits an unsigned ndf wraps and reverses
-  // the chi2 order, and we keep that so that the order stays bit-exact.
-  function automatic logic better(key_t a, key_t b);
-    if (a.track != b.track) return a.track;
-    if (!a.track)           return a.candidate < b.candidate;
-    if (a.hits != b.hits)   return a.hits > b.hits;
-    if (a.hits > 4'd5 && a.chi2 != b.chi2) return a.chi2 < b.chi2;
-    if (a.hits < 4'd5 && a.chi2 != b.chi2) return a.chi2 > b.chi2;
-    return a.candidate < b.candidate;
+  // the chi2 order, and we keep that so that the order stays bit-exact. The
+  // rank code puts these rules into one number, so a record ranks above
+  // another exactly when its code is greater.
+  function automatic rank_t rank_of(key_t key);
+    logic [7:0] chi2;
+    chi2 = key.hits > 4'd5 ? ~key.chi2 : key.hits < 4'd5 ? key.chi2 : 8'd0;
+    return key.track ? {1'b1, key.hits, chi2, ~key.candidate} : {13'd0, ~key.candidate};
   endfunction
 
-  function automatic logic [N_LAYERS-1:0] same_layers(logic [N_LAYERS-1:0] layers_a, ids_t ids_a,
-                                                       logic [N_LAYERS-1:0] layers_b, ids_t ids_b);
+  function automatic node_t worse(node_t a, node_t b);
+    if (!a.valid) return b;
+    if (!b.valid) return a;
+    return a.rank > b.rank ? b : a;
+  endfunction
+
+  // Equal hit identifiers always give equal codes, and an unused layer
+  // gives code 0, so the screen never misses a pair that shares.
+  function automatic codes_t codes_of(logic [N_LAYERS-1:0] layers, ids_t ids);
+    codes_t codes;
+    for (int layer = 0; layer < N_LAYERS; layer++) begin
+      logic [HITID_W-1:0] id;
+      logic [2:0] folded;
+      id = ids[layer];
+      folded = id[2:0] ^ id[5:3] ^ id[8:6] ^ id[11:9] ^ {1'b0, id[13:12]};
+      codes[layer] = !layers[layer] ? 3'd0 : folded == 3'd0 ? 3'd7 : folded;
+    end
+    return codes;
+  endfunction
+
+  function automatic logic [3:0] ones(logic [N_LAYERS-1:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int layer = 0; layer < N_LAYERS; layer++) count = count + 4'(bits[layer]);
+    return count;
+  endfunction
+
+  function automatic logic [N_LAYERS-1:0] same_codes(codes_t a, codes_t b);
     logic [N_LAYERS-1:0] same;
-    for (int layer = 0; layer < N_LAYERS; layer++)
-      same[layer] = layers_a[layer] && layers_b[layer] && ids_a[layer] == ids_b[layer];
+    for (int layer = 0; layer < N_LAYERS; layer++) same[layer] = a[layer] != 3'd0 && a[layer] == b[layer];
     return same;
   endfunction
 
-  function automatic logic [8:0] threshold(logic [3:0] hits_a, logic [3:0] hits_b, logic [4:0] fraction);
-    logic [3:0] shorter;
-    shorter = (hits_a < hits_b) ? hits_a : hits_b;
-    return 9'(fraction) * 9'(shorter);
+  function automatic logic [N_LAYERS-1:0][HITID_W/2-1:0] pairs_equal(ids_t ids_a, ids_t ids_b);
+    logic [N_LAYERS*HITID_W/2-1:0] equal;
+    logic [N_LAYERS*HITID_W-1:0]   flat_a, flat_b;
+    flat_a = ids_a;
+    flat_b = ids_b;
+    for (int pair = 0; pair < N_LAYERS * HITID_W / 2; pair++) equal[pair] = flat_a[2 * pair +: 2] == flat_b[2 * pair +: 2];
+    return equal;
   endfunction
 
-  function automatic logic shares(logic [N_LAYERS-1:0] same, logic [8:0] limit);
-    logic [3:0] common;
-    common = '0;
-    for (int layer = 0; layer < N_LAYERS; layer++) common = common + 4'(same[layer]);
-    return {1'b0, common, 4'd0} >= limit;
+  function automatic logic [3:0] shorter(logic [3:0] a, logic [3:0] b);
+    return (a < b) ? a : b;
   endfunction
+
+  // Common hits needed for a share, by the hit count of the shorter track:
+  // 16 * common >= share_frac * hits becomes common >= need[hits].
+  logic [4:0]       fraction;
+  logic [15:0][4:0] need;
+
+  always_ff @(posedge clk) begin
+    fraction <= share_frac;
+    for (int hits = 0; hits < 16; hits++) begin
+      logic [8:0] product;
+      product = 9'd15;
+      for (int bit_index = 0; bit_index < 4; bit_index++)
+        if (hits[bit_index]) product = product + (9'(fraction) << bit_index);
+      need[hits] <= 5'(product >> 4);
+    end
+  end
+
+  // stall: a beat at the last stage holds everything before it while its
+  // screened records are compared exactly
+  logic hold, advance;
 
   // store memories
   logic [9:0]   hit_addr_a, hit_addr_b;
   logic         hit_write;
-  stored_t      hit_q_a, hit_q_b;
-  logic [9:0]   next_addr_a, next_addr_b;
-  logic         next_write;
-  logic [9:0]   next_q_a, next_q_b;
+  full_t        hit_q_a, hit_q_b, task_full;
   logic [9:0]   rank_addr, rank_data, rank_q;
   logic         rank_write;
   logic [9:0]   aux_addr;
@@ -105,20 +173,17 @@ module merge_walk import trkfit_pkg::*; #(
   logic [143:0] unused_record_q;
   logic [AUX_W-1:0] unused_aux_q;
 
-  merge_ram #(.WIDTH(RECORD_W), .DEPTH(TRACK_STORE)) u_hits (
-    .clk, .addr_a(hit_addr_a), .write_a(hit_write), .data_a(task_record), .q_a(hit_q_a),
-    .addr_b(hit_addr_b), .q_b(hit_q_b)
-  );
-  merge_ram #(.WIDTH(10), .DEPTH(TRACK_STORE)) u_next (
-    .clk, .addr_a(next_addr_a), .write_a(next_write), .data_a(task_addr), .q_a(next_q_a),
-    .addr_b(next_addr_b), .q_b(next_q_b)
+  merge_ram #(.WIDTH($bits(full_t)), .DEPTH(TRACK_STORE)) u_hits (
+    .clk, .enable(1'b1), .addr_a(hit_addr_a), .write_a(hit_write),
+    .data_a(task_full),
+    .q_a(hit_q_a), .addr_b(hit_addr_b), .q_b(hit_q_b)
   );
   merge_ram #(.WIDTH(144), .DEPTH(TRACK_STORE)) u_records (
-    .clk, .addr_a(task_addr), .write_a(hit_write), .data_a(task_words), .q_a(unused_record_q),
+    .clk, .enable(1'b1), .addr_a(task_addr), .write_a(hit_write), .data_a(task_words), .q_a(unused_record_q),
     .addr_b(close_node), .q_b(close_record)
   );
   merge_ram #(.WIDTH(AUX_W), .DEPTH(TRACK_STORE)) u_aux (
-    .clk, .addr_a(aux_addr), .write_a(aux_write), .data_a(aux_data), .q_a(unused_aux_q),
+    .clk, .enable(1'b1), .addr_a(aux_addr), .write_a(aux_write), .data_a(aux_data), .q_a(unused_aux_q),
     .addr_b(close_node), .q_b(close_aux)
   );
 
@@ -155,88 +220,198 @@ module merge_walk import trkfit_pkg::*; #(
     logic [JOB_W-11:0] job;
   } info_t;
 
-  info_t      info [4];
-  logic [1:0] info_head, info_tail;
+  info_t      info [INFO];
+  logic [$clog2(INFO)-1:0] info_head, info_tail;
   info_t      info_out;
 
   // issue
-  logic        take, took, busy;
+  logic        take, busy, busy_next, ready, phase;
   logic [9:0]  issue, beats;
-  logic [10:0] count;
-  logic [3:0][9:0] lane_ptr;
+  logic [10:0] rest;
+  logic [LANES-1:0][9:0] lane_ptr;
   stored_t     task_new;
-  key_t        compare_key;
-  logic [N_LAYERS-1:0] compare_layers;
-  ids_t        compare_ids;
-  logic        issue_a, issue_b, issue_first, issue_last;
+  rank_t       issue_rank;
+  logic [3:0]  issue_hits;
+  codes_t      issue_codes;
+  logic [READS-1:0] issue_lanes;
+  logic        issue_first, issue_last;
+  summary_t    task_summary;
+  logic [$bits(summary_t)-1:0] summary_q [READS];
+  logic [READS-1:0][9:0] summary_next;
 
-  assign task_new   = task_record;
-  assign task_ready = !rst && !busy && (!task_close || job_space);
-  assign take       = task_valid && task_ready;
+  // Read m of a beat comes from copy m/2, port m%2, and serves lane
+  // {m/2, phase, m%2}, so each lane is read every other cycle and has two
+  // cycles to return its next pointer.
+  function automatic logic [3:0] lane_of(int read, logic beat_phase);
+    return {2'(read / 2), beat_phase, 1'(read % 2)};
+  endfunction
 
-  assign issue_a     = {issue, 1'b0} < count;
-  assign issue_b     = {issue, 1'b1} < count;
-  assign issue_first = issue == '0;
-  assign issue_last  = issue == beats - 10'd1;
+  // Beats to read the k earlier records, k - 1 at most in lanes 0 and 1
+  function automatic logic [9:0] beat_count(logic [10:0] k);
+    logic [6:0]  rows;
+    logic [10:0] last_row;
+    rows = 7'((k + 11'd15) >> 4);
+    last_row = k - {rows - 7'd1, 4'd0};
+    if (k == '0) return 10'd1;
+    return last_row <= 11'd2 ? {2'b00, rows, 1'b0} - 10'd1 : {2'b00, rows, 1'b0};
+  endfunction
 
-  always_comb begin
-    hit_addr_a  = lane_ptr[{issue[0], 1'b0}];
-    hit_addr_b  = lane_ptr[{issue[0], 1'b1}];
-    next_addr_a = hit_addr_a;
-    next_addr_b = hit_addr_b;
-    hit_write   = 1'b0;
-    next_write  = 1'b0;
-    if (!busy) begin
-      hit_addr_a  = task_addr;
-      next_addr_a = task_tail;
-      hit_write   = take && task_store;
-      next_write  = take && task_store && task_count >= 11'd4;
-    end
+  assign task_new     = task_record;
+  assign task_full    = {task_new.key.track, task_new.key.hits, task_new.position, task_new.layers, task_new.ids};
+  assign task_summary = {rank_of(task_new.key), codes_of(task_new.layers, task_new.ids), task_next};
+  assign task_ready   = ready && (!task_close || job_space);
+  assign busy_next    = take || (busy && !(advance && issue_last));
+  assign take         = task_valid && task_ready;
+  assign phase        = issue[0];
+  assign issue_first  = issue == '0;
+  assign issue_last   = issue == beats - 10'd1;
+
+  // the next pointer is the low ten bits of a summary
+  always_comb
+    for (int read = 0; read < READS; read++) summary_next[read] = summary_q[read][9:0];
+
+  // `rest` counts the earlier records from the current row of lanes on
+  always_comb
+    for (int read = 0; read < READS; read++)
+      issue_lanes[read] = busy && (rest[10:4] != '0 || rest[3:0] > lane_of(read, phase));
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    merge_ram #(.WIDTH($bits(summary_t)), .DEPTH(TRACK_STORE)) u_summary (
+      .clk, .enable(advance),
+      .addr_a(busy ? lane_ptr[lane_of(2 * copy, phase)] : task_addr), .write_a(take && task_store),
+      .data_a(task_summary), .q_a(summary_q[2 * copy]),
+      .addr_b(lane_ptr[lane_of(2 * copy + 1, phase)]), .q_b(summary_q[2 * copy + 1])
+    );
   end
 
-  // walk pipeline: s1 address, s2 data, s3 compare, s4 select, then accumulate
-  logic        s1_valid, s1_odd, s1_a, s1_b, s1_first, s1_last;
-  logic [9:0]  s1_addr_a, s1_addr_b;
-  logic        s2_valid, s2_a, s2_b, s2_first, s2_last;
-  logic [9:0]  s2_addr_a, s2_addr_b;
-  stored_t     s2_rec_a, s2_rec_b;
-  logic        s3_valid, s3_a, s3_b, s3_first, s3_last;
-  logic [9:0]  s3_addr_a, s3_addr_b;
-  key_t        s3_key_a, s3_key_b;
-  logic        s3_above_a, s3_above_b, s3_a_over_b, s3_track_a, s3_track_b;
-  logic [POSITION_W-1:0] s3_position_a, s3_position_b;
-  logic [N_LAYERS-1:0] s3_same_a, s3_same_b;
-  logic [8:0]  s3_limit_a, s3_limit_b;
+  // walk pipeline: s1 read, s2 data, s3 rank and common codes, s4 to s6 the
+  // worst record above the new one and the screen, then exact comparisons
+  // and accumulate
+  logic        s1_valid, s1_phase, s1_first, s1_last;
+  logic [READS-1:0] s1_lanes;
+  logic [READS-1:0][9:0] s1_addr;
+  rank_t       s1_rank;
+  logic [3:0]  s1_hits;
+  codes_t      s1_codes;
+
+  logic        s2_valid, s2_first, s2_last;
+  logic [READS-1:0] s2_lanes;
+  logic [READS-1:0][9:0] s2_addr;
+  logic [$bits(summary_t)-1:0] s2_summary [READS];
+  rank_t       s2_other [READS];
+  logic [READS-1:0] s2_above, s2_tracks;
+  logic [READS-1:0][3:0] s2_common;
+  logic [READS-1:0][4:0] s2_need;
+  rank_t       s2_rank;
+  logic [3:0]  s2_hits;
+  codes_t      s2_codes;
+
+  logic        s3_valid, s3_first, s3_last;
+  logic [READS-1:0] s3_above, s3_tracks;
+  logic [READS-1:0][3:0] s3_common;
+  logic [READS-1:0][4:0] s3_need;
+  logic [READS-1:0][9:0] s3_addr;
+  rank_t       s3_rank [READS];
+
   logic        s4_valid, s4_first, s4_last;
-  logic        s4_share_a, s4_share_b;
-  logic [POSITION_W-1:0] s4_position_a, s4_position_b;
-  logic        s4_pick;
-  logic [9:0]  s4_pick_addr;
-  key_t        s4_pick_key;
+  node_t       s4_node [4];
+  logic [READS-1:0] s4_screen;
+  logic [READS-1:0][9:0] s4_addr;
 
-  logic        pred_valid;
-  logic [9:0]  pred_addr;
-  key_t        pred_key;
+  logic        s5_valid, s5_first, s5_last;
+  node_t       s5_node [2];
+  logic [READS-1:0] s5_screen;
+  logic [READS-1:0][9:0] s5_addr;
+
+  logic        s6_valid, s6_first, s6_last;
+  node_t       s6_node;
+  logic [READS-1:0] pending;
+  logic [READS-1:0][9:0] s6_addr;
+
+  // exact comparison of one screened record a cycle
+  logic        verify_issue, verify_valid;
+  logic [2:0]  verify_pick;
+  logic        compare_valid, same_valid, count_valid, share_valid;
+  logic [READS-1:0] pending_next;
+  logic        s6_valid_next, s6_last_next, hold_next;
+
+  always_comb begin
+    verify_pick = '0;
+    for (int read = READS - 1; read >= 0; read--) if (pending[read]) verify_pick = 3'(read);
+  end
+
+  assign verify_issue = s6_valid && pending != '0;
+  assign advance      = !hold;
+
+  // The hold and the walk's readiness are registered, so that they reach the
+  // many enables and the store's write enables straight from flip-flops.
+  always_comb begin
+    pending_next  = pending;
+    s6_valid_next = s6_valid;
+    s6_last_next  = s6_last;
+    if (advance) begin
+      pending_next  = s5_valid ? s5_screen : '0;
+      s6_valid_next = s5_valid;
+      s6_last_next  = s5_last;
+    end else if (verify_issue) begin
+      pending_next[verify_pick] = 1'b0;
+    end
+    hold_next = s6_valid_next && (pending_next != '0
+                                  || (s6_last_next && (verify_issue || verify_valid || compare_valid || same_valid
+                                                       || count_valid)));
+  end
+
+  assign info_out   = info[info_head];
+  assign hit_addr_a = verify_issue ? info_out.addr : task_addr;
+  assign hit_addr_b = s6_addr[verify_pick];
+  assign hit_write  = take && task_store;
+
+  // The store's outputs are slow, so the exact comparison takes five
+  // cycles: pairs of identifier bits, equal layers, their count, the share
+  // rule and the share bit.
   logic [TRACK_POSITIONS-1:0] share_bits;
+  logic        compare_tracks, count_tracks, share_found;
+  logic [3:0]  count_same;
+  logic [4:0]  count_need;
+  logic [POSITION_W-1:0] count_position;
+  logic [N_LAYERS-1:0][HITID_W/2-1:0] compare_pairs;
+  logic [N_LAYERS-1:0] compare_both;
+  logic [3:0]  compare_hits;
+  logic [POSITION_W-1:0] compare_position, share_position;
+  logic [N_LAYERS-1:0] same_layers;
+  logic        same_tracks;
+  logic [3:0]  same_hits;
+  logic [POSITION_W-1:0] same_position;
+  logic [POSITION_W-1:0] unused_new_position;
 
-  logic        acc_pred_valid;
-  logic [9:0]  acc_pred_addr;
-  key_t        acc_pred_key;
-  logic [TRACK_POSITIONS-1:0] acc_share;
+  assign unused_new_position = hit_q_a.position;
+
+  always_comb
+    for (int read = 0; read < READS; read++) begin
+      rank_t  other_rank;
+      codes_t other_codes;
+      {other_rank, other_codes} = s2_summary[read][$bits(summary_t)-1:10];
+      s2_other[read]  = other_rank;
+      s2_above[read]  = s2_valid && s2_lanes[read] && other_rank > s2_rank;
+      s2_tracks[read] = s2_valid && s2_lanes[read] && s2_rank[24] && other_rank[24];
+      s2_common[read] = ones(same_codes(s2_codes, other_codes));
+      s2_need[read]   = need[shorter(s2_hits, other_rank[23:20])];
+    end
 
   // The predecessor is the worst record that ranks above the new one.
+  logic        pred_valid, acc_pred_valid;
+  logic [9:0]  pred_addr, acc_pred_addr;
+  rank_t       pred_rank, acc_pred_rank;
+
   always_comb begin
-    acc_pred_valid = s4_first ? 1'b0 : pred_valid;
+    acc_pred_valid = s6_first ? 1'b0 : pred_valid;
     acc_pred_addr  = pred_addr;
-    acc_pred_key   = pred_key;
-    if (s4_pick && (!acc_pred_valid || better(acc_pred_key, s4_pick_key))) begin
+    acc_pred_rank  = pred_rank;
+    if (s6_node.valid && (!acc_pred_valid || acc_pred_rank > s6_node.rank)) begin
       acc_pred_valid = 1'b1;
-      acc_pred_addr  = s4_pick_addr;
-      acc_pred_key   = s4_pick_key;
+      acc_pred_addr  = s6_node.addr;
+      acc_pred_rank  = s6_node.rank;
     end
-    acc_share = s4_first ? '0 : share_bits;
-    if (s4_share_a) acc_share[s4_position_a] = 1'b1;
-    if (s4_share_b) acc_share[s4_position_b] = 1'b1;
   end
 
   // insert stage
@@ -268,128 +443,155 @@ module merge_walk import trkfit_pkg::*; #(
     job_head        = (ins.store && !ins_pred_valid) ? ins.addr : head_q;
   end
 
-  assign info_out = info[info_head];
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy       <= 1'b0;
-      took       <= 1'b0;
-      s1_valid   <= 1'b0;
-      s2_valid   <= 1'b0;
-      s3_valid   <= 1'b0;
-      s4_valid   <= 1'b0;
-      ins_read   <= 1'b0;
-      ins_link   <= 1'b0;
-      job_valid  <= 1'b0;
-      info_head  <= '0;
-      info_tail  <= '0;
+      busy         <= 1'b0;
+      s1_valid     <= 1'b0;
+      s2_valid     <= 1'b0;
+      s3_valid     <= 1'b0;
+      s4_valid     <= 1'b0;
+      s5_valid     <= 1'b0;
+      s6_valid     <= 1'b0;
+      pending      <= '0;
+      hold         <= 1'b0;
+      ready        <= 1'b0;
+      verify_valid <= 1'b0;
+      compare_valid <= 1'b0;
+      same_valid   <= 1'b0;
+      count_valid  <= 1'b0;
+      share_valid  <= 1'b0;
+      ins_read     <= 1'b0;
+      ins_link     <= 1'b0;
+      job_valid    <= 1'b0;
+      info_head    <= '0;
+      info_tail    <= '0;
     end else begin
-      job_valid <= 1'b0;
+      job_valid    <= 1'b0;
+      verify_valid <= verify_issue;
+      compare_valid <= verify_valid;
+      same_valid   <= compare_valid;
+      count_valid  <= same_valid;
+      share_valid  <= count_valid;
+      hold         <= hold_next;
+      ready        <= !busy_next && !hold_next;
+      pending      <= pending_next;
+      ins_read     <= advance && s6_valid && s6_last;
+      ins_link     <= ins_read;
 
-      // issue
-      took <= take;
-      if (took) begin
-        compare_key    <= task_new.key;
-        compare_layers <= task_new.layers;
-        compare_ids    <= task_new.ids;
+      if (advance) begin
+        // issue
+        if (busy) begin
+          issue <= issue + 10'd1;
+          if (phase && rest[10:4] != '0) rest <= rest - 11'd16;
+          if (issue_last) busy <= 1'b0;
+        end
+        s1_valid <= busy;
+        s1_phase <= phase;
+        s1_lanes <= issue_lanes;
+        s1_first <= issue_first;
+        s1_last  <= issue_last;
+        s1_rank  <= issue_rank;
+        s1_hits  <= issue_hits;
+        s1_codes <= issue_codes;
+        for (int read = 0; read < READS; read++) s1_addr[read] <= lane_ptr[lane_of(read, phase)];
+
+        // data, and each lane's next pointer
+        if (s1_valid)
+          for (int read = 0; read < READS; read++) lane_ptr[lane_of(read, s1_phase)] <= summary_next[read];
+        s2_valid   <= s1_valid;
+        s2_first   <= s1_first;
+        s2_last    <= s1_last;
+        s2_lanes   <= s1_lanes;
+        s2_addr    <= s1_addr;
+        s2_rank    <= s1_rank;
+        s2_hits    <= s1_hits;
+        s2_codes   <= s1_codes;
+        for (int read = 0; read < READS; read++) s2_summary[read] <= summary_q[read];
+
+        // rank and screen
+        s3_valid <= s2_valid;
+        s3_first <= s2_first;
+        s3_last  <= s2_last;
+        s3_addr  <= s2_addr;
+        s3_above  <= s2_above;
+        s3_tracks <= s2_tracks;
+        s3_common <= s2_common;
+        s3_need   <= s2_need;
+        for (int read = 0; read < READS; read++) s3_rank[read] <= s2_other[read];
+
+        // worst of the records above the new one, over three stages
+        s4_valid  <= s3_valid;
+        s4_first  <= s3_first;
+        s4_last   <= s3_last;
+        for (int read = 0; read < READS; read++)
+          s4_screen[read] <= s3_tracks[read] && 5'(s3_common[read]) >= s3_need[read];
+        s4_addr   <= s3_addr;
+        for (int node = 0; node < 4; node++)
+          s4_node[node] <= worse({s3_above[2 * node], s3_rank[2 * node], s3_addr[2 * node]},
+                                 {s3_above[2 * node + 1], s3_rank[2 * node + 1], s3_addr[2 * node + 1]});
+        s5_valid  <= s4_valid;
+        s5_first  <= s4_first;
+        s5_last   <= s4_last;
+        s5_screen <= s4_screen;
+        s5_addr   <= s4_addr;
+        for (int node = 0; node < 2; node++) s5_node[node] <= worse(s4_node[2 * node], s4_node[2 * node + 1]);
+        s6_valid <= s5_valid;
+        s6_first <= s5_first;
+        s6_last  <= s5_last;
+        s6_addr  <= s5_addr;
+        s6_node  <= worse(s5_node[0], s5_node[1]);
+        if (s5_valid && s5_first) share_bits <= '0;
+
+        // accumulate the beat that leaves
+        if (s6_valid) begin
+          pred_valid <= acc_pred_valid;
+          pred_addr  <= acc_pred_addr;
+          pred_rank  <= acc_pred_rank;
+        end
       end
-      if (busy) begin
-        issue <= issue + 10'd1;
-        if (issue_last) busy <= 1'b0;
-      end
-      s1_valid  <= busy;
-      s1_odd    <= issue[0];
-      s1_a      <= issue_a;
-      s1_b      <= issue_b;
-      s1_first  <= issue_first;
-      s1_last   <= issue_last;
-      s1_addr_a <= hit_addr_a;
-      s1_addr_b <= hit_addr_b;
-      if (s1_valid) begin
-        lane_ptr[{s1_odd, 1'b0}] <= next_q_a;
-        lane_ptr[{s1_odd, 1'b1}] <= next_q_b;
-      end
+
+      compare_tracks   <= hit_q_a.track && hit_q_b.track;
+      compare_both     <= hit_q_a.layers & hit_q_b.layers;
+      compare_pairs    <= pairs_equal(hit_q_a.ids, hit_q_b.ids);
+      compare_hits     <= shorter(hit_q_a.hits, hit_q_b.hits);
+      compare_position <= hit_q_b.position;
+      for (int layer = 0; layer < N_LAYERS; layer++)
+        same_layers[layer] <= compare_both[layer] && &compare_pairs[layer];
+      same_tracks      <= compare_tracks;
+      same_hits        <= compare_hits;
+      same_position    <= compare_position;
+      count_tracks     <= same_tracks;
+      count_same       <= ones(same_layers);
+      count_need       <= need[same_hits];
+      count_position   <= same_position;
+      share_found      <= count_valid && count_tracks && 5'(count_same) >= count_need;
+      share_position   <= count_position;
+      if (share_valid && share_found) share_bits[share_position] <= 1'b1;
+
       if (take) begin
-        busy     <= 1'b1;
-        issue    <= '0;
-        count    <= task_store ? task_count : 11'd0;
-        beats    <= (task_store && task_count > 11'(2 * MIN_BEATS)) ? 10'((task_count + 11'd1) >> 1)
-                                                                   : 10'(MIN_BEATS);
-        lane_ptr <= task_heads;
+        busy        <= 1'b1;
+        issue       <= '0;
+        rest        <= task_store ? task_count : 11'd0;
+        beats       <= beat_count(task_store ? task_count : 11'd0);
+        lane_ptr    <= task_heads;
+        issue_rank  <= rank_of(task_new.key);
+        issue_hits  <= task_new.key.hits;
+        issue_codes <= codes_of(task_new.layers, task_new.ids);
         info[info_tail] <= {task_store, task_close, task_slot, task_addr, task_new.position, task_commit, task_job};
-        info_tail <= info_tail + 2'd1;
+        info_tail <= info_tail + 1'b1;
       end
 
-      // data
-      s2_valid  <= s1_valid;
-      s2_a      <= s1_a;
-      s2_b      <= s1_b;
-      s2_first  <= s1_first;
-      s2_last   <= s1_last;
-      s2_addr_a <= s1_addr_a;
-      s2_addr_b <= s1_addr_b;
-      s2_rec_a  <= hit_q_a;
-      s2_rec_b  <= hit_q_b;
-
-      // compare
-      s3_valid      <= s2_valid;
-      s3_a          <= s2_a;
-      s3_b          <= s2_b;
-      s3_first      <= s2_first;
-      s3_last       <= s2_last;
-      s3_addr_a     <= s2_addr_a;
-      s3_addr_b     <= s2_addr_b;
-      s3_key_a      <= s2_rec_a.key;
-      s3_key_b      <= s2_rec_b.key;
-      s3_above_a    <= better(s2_rec_a.key, compare_key);
-      s3_above_b    <= better(s2_rec_b.key, compare_key);
-      s3_a_over_b   <= better(s2_rec_a.key, s2_rec_b.key);
-      s3_track_a    <= compare_key.track && s2_rec_a.key.track;
-      s3_track_b    <= compare_key.track && s2_rec_b.key.track;
-      s3_position_a <= s2_rec_a.position;
-      s3_position_b <= s2_rec_b.position;
-      s3_same_a     <= same_layers(compare_layers, compare_ids, s2_rec_a.layers, s2_rec_a.ids);
-      s3_same_b     <= same_layers(compare_layers, compare_ids, s2_rec_b.layers, s2_rec_b.ids);
-      s3_limit_a    <= threshold(compare_key.hits, s2_rec_a.key.hits, share_frac);
-      s3_limit_b    <= threshold(compare_key.hits, s2_rec_b.key.hits, share_frac);
-
-      // select: the worse of the two records that rank above the new one
-      s4_valid      <= s3_valid;
-      s4_first      <= s3_first;
-      s4_last       <= s3_last;
-      s4_share_a    <= s3_valid && s3_a && s3_track_a && shares(s3_same_a, s3_limit_a);
-      s4_share_b    <= s3_valid && s3_b && s3_track_b && shares(s3_same_b, s3_limit_b);
-      s4_position_a <= s3_position_a;
-      s4_position_b <= s3_position_b;
-      s4_pick       <= s3_valid && ((s3_a && s3_above_a) || (s3_b && s3_above_b));
-      if (s3_b && s3_above_b && !(s3_a && s3_above_a && !s3_a_over_b)) begin
-        s4_pick_addr <= s3_addr_b;
-        s4_pick_key  <= s3_key_b;
-      end else begin
-        s4_pick_addr <= s3_addr_a;
-        s4_pick_key  <= s3_key_a;
-      end
-
-      // accumulate
-      if (s4_valid) begin
-        pred_valid <= acc_pred_valid;
-        pred_addr  <= acc_pred_addr;
-        pred_key   <= acc_pred_key;
-        share_bits <= acc_share;
-      end
       // insert
-      ins_read <= s4_valid && s4_last;
-      ins_link <= ins_read;
       if (ins_link) begin
         job_valid <= ins.close;
         job       <= {ins.job[JOB_W-11:11], job_head, ins.job[10:0]};
       end
-      if (s4_valid && s4_last) begin
+      if (advance && s6_valid && s6_last) begin
         ins            <= info_out;
-        info_head      <= info_head + 2'd1;
+        info_head      <= info_head + 1'b1;
         ins_pred_valid <= acc_pred_valid;
         ins_pred       <= acc_pred_addr;
-        ins_share      <= acc_share;
+        ins_share      <= share_bits;
       end
     end
   end

@@ -238,6 +238,16 @@ module tb_event_merger;
             ids[5], 12'd0, commit, 12'hfff, ids[11], ids[10]};
   endfunction
 
+  // A track message with its own hit identifiers
+  function automatic message_t track_with_ids(input int link, input int index, input int ev, input int chi2,
+                                              input logic [N_LAYERS-1:0][HITID_W-1:0] ids, input tstamp_t commit);
+    message_t m = track_message(link, index, ev, chi2, 0, commit);
+    m[215:144] = {2'b00, ids[4], ids[3], ids[2], ids[1], ids[0]};
+    m[143:72]  = {2'b00, ids[9], ids[8], ids[7], ids[6], ids[5]};
+    m[27:0]    = {ids[11], ids[10]};
+    return m;
+  endfunction
+
   function automatic record_t message_record(input message_t m);
     record_t r = m[5*72-1 -: 144];
     if (m[5*72-1 -: 2] != REC_TRACK) r[71:0] = '0;
@@ -437,6 +447,50 @@ module tb_event_merger;
                                                         order));
     end
     check(reset_errors == 0, $sformatf("no port open in reset (%0d)", reset_errors));
+  endtask
+
+  // Screened pairs. Each odd track shares six of its twelve hits with the
+  // even track before it, which meets the default cut exactly. On layers 6
+  // to 11 every even track differs from every other even track only by bit
+  // flips that the walk's 3-bit codes fold away, so each pair of even tracks
+  // passes the screen and only the exact comparison finds that they share
+  // nothing. The even tracks are kept and the odd ones are ghosts, whatever
+  // the arrival order.
+  task automatic case_screen();
+    localparam int TRACKS = 40;
+    localparam int EV = 900;
+    logic [N_LAYERS-1:0][HITID_W-1:0] ids [TRACKS];
+    message_t messages [TRACKS];
+    record_t want [$];
+    int order [$];
+    int ghosts_before;
+    reset_merger();
+    for (int k = 0; k < TRACKS; k++)
+      for (int l = 0; l < N_LAYERS; l++) begin
+        logic [HITID_W-1:0] invisible;
+        invisible = '0;
+        for (int b = 0; b < 6; b++)
+          if ((k / 2) >> b & 1) invisible = invisible | (HITID_W'(9) << (b < 3 ? b : b + 3));
+        if (k % 2 == 1 && l < 6) ids[k][l] = ids[k - 1][l];
+        else if (k % 2 == 0 && l >= 6) ids[k][l] = HITID_W'(14'h2000 + 64 * l) ^ invisible;
+        else ids[k][l] = HITID_W'(256 * k + l);
+      end
+    for (int k = 0; k < TRACKS; k++) begin
+      messages[k] = track_with_ids(0, k, EV, 10 + k, ids[k], now - 20'd500);
+      if (k % 2 == 0) want.push_back(message_record(messages[k]));
+      order.push_back(k);
+    end
+    order.shuffle();
+    queue_eoe(0, EV, TRACKS);
+    for (int n = 1; n < N_LINKS; n++) queue_eoe(n, EV, 0);
+    cycles(50);
+    ghosts_before = ghost_pulses;
+    foreach (order[i]) send($urandom_range(N_ENGINES - 1), messages[order[i]]);
+    wait_trailer(EV, 20000);
+    check_group(EV, want, "screen");
+    check_trailer(EV, trailer(EV, 0, TRACKS / 2, TRACKS, TRACKS / 2, 0), "screen");
+    check(ghost_pulses - ghosts_before == TRACKS / 2,
+          $sformatf("screen: %0d ghost pulses (%0d)", TRACKS / 2, ghost_pulses - ghosts_before));
   endtask
 
   // Closing rules: unlocked link, deadline with a lost candidate (DR-13),
@@ -643,6 +697,7 @@ module tb_event_merger;
 
     case_short_clone();
     case_three_orders();
+    case_screen();
     reset_merger();
     ghost_pulses = 0;
     alone_pulses = 0;
