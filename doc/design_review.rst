@@ -85,10 +85,13 @@ get the same review as the plan).
      - Eight EBRs feed four comparisons a cycle only with 6-bit hit
        identifiers, so 64-track events fall behind at 6 M/s.
      - major
-     - A separate hit-identifier store of twelve EBRs reading two tracks a
-       cycle. The largest event sustained at 6 M/s is stated.
-     - measured in a merger harness against the model (50 tracks at
-       6 M/s); ``make tb-top-long`` not run
+     - A separate hit-identifier store. The walk now screens eight stored
+       records a cycle with 3-bit codes per layer and compares exactly only
+       those that pass (DR-25). The largest event sustained at 6 M/s is
+       stated.
+     - measured in a merger harness against the model (170 tracks at
+       6 M/s); ``make tb-merger`` screen case; ``make tb-top-long`` meets
+       the latency ceiling but fails (see DR-25)
    * - DR-09
      - Flushing a FIFO on either side's reset throws away finished results and
        CRC-good words.
@@ -180,10 +183,9 @@ get the same review as the plan).
      - One merger operation at a time sustains about 4.6 M results/s for
        six-track events.
      - major
-     - A pipelined core and walk engine. Measured 11.7 cycles a result, and
-       6 M/s up to 50-track events.
-     - a merger harness against the model, not committed; ``make
-       tb-top-long`` not run
+     - A pipelined core and walk engine. Measured 11.7 cycles a result on
+       six-track events.
+     - a merger harness against the model, not committed
    * - DR-21
      - nextpnr takes a divider by edge-clock index and ignores placement
        attributes, so the plan's mapping of links 2 and 3 fails to route.
@@ -218,9 +220,14 @@ get the same review as the plan).
      - On the model's mixed sample (40 records an event on average) the merger
        sustains about 3.0 M records/s.
      - major
-     - The event size is an assumed input figure, six tracks on average and
-       at most 50 at 6 M/s. No hardware change.
-     - ``make tb-top-long`` with the assumed event size, not run
+     - The walk reads eight 71-bit summaries of earlier records a cycle, in
+       sixteen arrival lanes an event, and screens them for shared hits
+       before an exact compare. Measured 12.5 cycles a result on the mixed
+       sample (7.2 M/s) and 6 M/s up to 170 tracks, for 16 more EBRs.
+     - a merger harness against the model, not committed; ``make
+       tb-top-long`` on mixed events: latency 369.8 µs, no timeout or late
+       record, but the trailers of link 3 after its relock differ and two
+       overflows remain
    * - DR-26
      - After a 400 µs farm hold every trailer in the output FIFO gets bit 33,
        which reads as link 3 missing.

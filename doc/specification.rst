@@ -116,7 +116,7 @@ checked by the image. They are:
 * the farm holds its throttle line for at most 20 µs at a time
 * a source reacts to its throttle line within one frame period (4 µs)
 * events arrive at 1 MHz on average, with six tracks an event on average and
-  at most 50 tracks an event while the rate is 6 M candidates/s
+  at most 170 tracks an event while the rate is 6 M candidates/s
 * the track-finding boards send an event within the 100 µs skew allowance of
   each other.
 
@@ -215,20 +215,16 @@ Ghost stage
 ~~~~~~~~~~~
 
 At 6 M/s a track reaches the merger every 90 MHz / 6 M = 15 cycles. The
-k-th track of an event is compared with the k − 1 tracks already stored, two
-comparisons a cycle, so an event of *n* tracks needs n (n − 1) / 4 cycles
-against 15 *n* available. The stage keeps up while n − 1 ≤ 60, which makes
-61 tracks the largest event sustained at 6 M/s. Larger events slow the
-stage, and the buffer and the deadlines absorb the delay. This figure counts
-comparison cycles only. The merger as built also spends one cycle storing
-each record and at least one walk cycle on it, so the largest event it
-sustains at 6 M/s is 50 tracks, measured in a harness against the model (the
-Candidate buffer, dispatcher and event merger document, section Rates).
-Events of 51 tracks and more at 6 M/s slow the stage. The event size is
-therefore an assumed figure of the input. On the model's mixed sample, whose
-events run from 1 to 200 tracks (40 records an event on average), a record
-costs about 30 walk cycles and the merger sustains about 3.0 M records/s, so
-the full-length run at 6 M/s must use events of the assumed size.
+k-th track of an event is screened against the k − 1 tracks already stored,
+eight a cycle, and only the tracks that pass the screen are compared exactly
+(Candidate buffer, dispatcher and event merger document, section Comparison
+walk). An event of *n* tracks then needs about n (n − 1) / 16 walk cycles
+plus the exact compares, against 15 *n* available. Measured in a harness
+against the model (same document, section Rates), the merger takes 12.5
+cycles a result on the model's mixed sample, whose events run from 1 to
+200 tracks (40 records an event on average), which is 7.2 M results/s, and
+it sustains 6 M/s for events of up to 170 tracks. Larger events slow the
+stage, and the buffer and the deadlines absorb the delay.
 
 Event window and skew allowance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
