@@ -474,6 +474,14 @@ one
 two hosts sending requests            Served in arrival order. The spy stream follows the most recent host.
 register request during an Ethernet   The request is lost without a reply, and the host repeats it. Its
 reset                                 sequence number tells a repeat from a new request.
+Ethernet reset while a register       The access runs on to its acknowledge with its fields unchanged, and its
+access is open on the control side    result is discarded without a reply. A request that arrives after the
+                                      reset waits for that acknowledge, then reaches the register bus and gets
+                                      its own reply.
+frame starting as the Ethernet reset  A frame whose preamble reaches the port in the first cycle after the
+ends                                  reset, or later, is received. A frame already past its preamble in that
+                                      cycle is dropped. It is counted as a frame with errors only if its
+                                      remaining bytes look like the start of a frame for the port.
 spy item against a full spy FIFO      The item is dropped whole and counted. The fit path is never held up.
 farm throttle rising mid-frame        The frame in progress is finished, and records wait in the output FIFO.
 ====================================  ============================================================================

@@ -22,9 +22,31 @@ Boot sequence
    has been written, so the links stay throttled until then.
 #. The counters are cleared and the fit settings are sent to fit_clk.
 
-A load takes about 3.7 ms a copy (10,244 bytes at 18 ctrl_clk cycles a byte). If
-neither copy is good, tables_valid stays low and STATUS shows both copies bad.
-A loss of PLL lock takes the control block back to step 2.
+A copy is read with one READ command. Each byte takes 18 ctrl_clk cycles: 16 SCK
+phases, one cycle to take the byte and one to start the shifter again. Each entry is
+handed to the fit side while the bytes of the next one arrive, so the crossing to
+fit_clk costs nothing as long as the fit side takes an entry within the 90 cycles of
+the next one (its handshake needs about ten). The command and address bytes take 19
+cycles each, and the copy ends with an 8-cycle gap before its CRC is checked.
+
+==============================================  =========================  ==========
+Step                                            Cycles                     Time
+==============================================  =========================  ==========
+Reset release and both tables_valid crossings   about 100                  2.0 µs
+READ and address, 4 bytes                       4 × 19 = 76                1.5 µs
+2,048 entries and the CRC, 10,244 bytes         10,244 × 18 = 184,392      3,687.8 µs
+Gap before the CRC check                        8                          0.2 µs
+One copy from lock                              about 184,580              3.69 ms
+Second copy (READ, bytes and gap)               184,476                    3.69 ms
+Both copies from lock                           about 369,060              7.38 ms
+==============================================  =========================  ==========
+
+``make tb-ctrl`` measured 3,692 µs from lock to tables_valid for one copy, and ``make
+tb-ctrl-load-time`` measured 7,381 µs for a boot with copy A bad. An earlier loader
+started each byte one cycle later and stopped for two cycles at every entry, which
+gave 3,978 µs and 7,955 µs in those two runs. If neither copy is good, tables_valid
+stays low and STATUS shows both copies bad. A loss of PLL lock takes the control
+block back to step 2.
 
 Resets
 ------
@@ -53,6 +75,16 @@ in progress, or the boot hold), and also when the fit side has not taken it afte
 TABLE_ADDR where it was, so the host can send it again. Every other access
 completes within about 2 µs, because the counters run through a fit_clk reset and
 fit_clk comes from the same PLL as ctrl_clk.
+
+An Ethernet reset does not cut a register access that the control side has already
+started. The bridge in eth_tx_clk keeps its request up through the reset until the
+acknowledge comes back and then discards the result. A request made after the reset
+waits in a staging register meanwhile, so the fields on the register bus never move
+before an acknowledge. Behind a held table write that wait can reach the 10.5 ms
+above. The receive MAC looks for a frame from the first cycle after eth_rx_rst ends.
+A preamble byte (0x55) in that cycle starts a frame, and any other byte with RX_DV
+belongs to a frame that began during the reset and is skipped to its end. The
+outcomes are listed in the Interface document (section Where requests meet).
 
 Registers
 ---------
@@ -527,21 +559,24 @@ estimates only.
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
 Unit       LUTs   FFs    EBRs  Clock       Check, MHz  Seed 1      Seeds 2 to 4
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
-eth_top    4,636  3,481  7     eth_tx_clk  167         171.6       175.6, 181.8, 179.8
-                               eth_rx_clk  167         185.5       183.7, 188.1, 193.6
-                               fit_clk     120         178.6       168.0, 173.9, 168.6
-                               ctrl_clk    67          437.6       409.0, 405.7, 468.8
-ctrl_top   3,066  1,912  1     ctrl_clk    67          129.9       119.2, 122.1, 121.1
-                               fit_clk     120         205.0       195.7, 202.8, 198.6
-                               mon_clk     200         662.7       662.7, 702.3, 702.3
+eth_top    4,617  3,531  7     eth_tx_clk  167         179.2       176.0, 177.8, 176.1
+                               eth_rx_clk  167         180.5       186.2, 197.2, 197.7
+                               fit_clk     120         166.8       167.9, 178.7, 171.9
+                               ctrl_clk    67          414.1       461.7, 388.2, 426.1
+ctrl_top   3,025  1,912  1     ctrl_clk    67          132.4       132.3, 137.3, 129.9
+                               fit_clk     120         195.7       203.3, 194.1, 202.9
+                               mon_clk     200         702.3       662.7, 662.7, 702.3
 =========  =====  =====  ====  ==========  ==========  ==========  ==========
 
-The eth_top row is the eth_top half of that target, run with the files after the
-logic cuts below, and the ctrl_top row is from the run before them. eth_top also uses
-18 LUT RAM write ports (the spy stream positions and the port counters) and ctrl_top
-16 (the counter totals). Every clock passes on all four seeds. Both lint steps pass,
-and the lint target failed as it should when it was run once with a copy of
-``ctrl_regs.sv`` that declared an unused signal.
+The table is from the files after the fixes of `Faults found by the benches`_, with
+the mon_clk column giving the slowest of the eight. eth_top also uses 18 LUT RAM
+write ports (the spy stream positions and the port counters) and ctrl_top 16 (the
+counter totals). Every clock passes on all four seeds. The table that this one
+replaces gave eth_top 4,636 LUTs and 3,481 FFs on seed 1 (eth_tx_clk 171.6 MHz), and
+ctrl_top 3,066 LUTs (ctrl_clk 129.9 MHz) from an earlier version of its files. The
+bridge's staging register and its discard flag are the 50 new flops of eth_top.
+Both lint steps pass, and the lint target failed as it should when it was run once
+with a copy of ``ctrl_regs.sv`` that declared an unused signal.
 
 Ethernet timing closure
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,22 +746,75 @@ tables loaded with an SCK delay of 0 or 12 ns and tV of 8 ns, and did not load w
 400 µs four-state run in Icarus showed no unknown control output after reset.
 
 That testbench did not cover MDIO, receive FIFO overflow, a lost datagram on the
-wire or the RGMII cells, and the project's own testbenches do not exercise the
-Ethernet port yet.
+wire or the RGMII cells. The project now has two benches of its own for these units,
+``make tb-ctrl`` for ctrl_top with the flash model and ``make tb-eth`` for eth_top
+behind the RGMII cells, with a register bus slave and the spy taps. They were written
+from this document and the Interface document, and their cases are listed in the
+Verification document (section Control and Ethernet benches). The Ethernet bench
+sends and takes every frame on the RGMII pins.
+
+Faults found by the benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases of those benches failed on the files before the changes below, and each
+passes now.
+
+* A host write of FLASH_BUF stored its word one place past FLASH_BUF_PTR, so a page
+  program wrote the host's page four bytes late. ``ctrl_regs`` raised the buffer's
+  write strobe and registered the incremented pointer in the same cycle, and the
+  buffer takes its address from the pointer. The pointer now moves in the cycle
+  after the strobe.
+* An Ethernet reset during an open access dropped the bridge's request, so the
+  bridge took the old access's acknowledge for the next request, whose read never
+  reached the bus, and it loaded the new request's fields over those of the access
+  still open. The bridge now runs an open handshake to its end through the reset
+  (see `Resets`_), and new fields wait in their own register.
+* The receive MAC waited after its reset for a cycle without RX_DV before it looked
+  for a preamble, so a frame whose preamble was already arriving was lost. It now
+  takes a preamble byte in the first cycle.
+* A boot with copy A bad took 7,955 µs against the 7.4 ms of `Boot sequence`_. The
+  derivation counted 18 cycles a byte, which the loader did not meet (19, and two
+  more at every entry). The loader was changed to meet the derivation rather than
+  the figure being raised.
+
+=====================================  =====================  =====================
+Run                                    Before                 After
+=====================================  =====================  =====================
+``make tb-ctrl-page-buffer``           174 passed, 2 failed   176 passed, 0 failed
+``make tb-eth-reset-access``           2 passed, 3 failed     5 passed, 0 failed
+``make tb-eth-reset-first``            1 passed, 1 failed     2 passed, 0 failed
+``make tb-ctrl-load-time``             3 passed, 1 failed,    4 passed, 0 failed,
+                                       7,955 µs               7,381 µs
+``make tb-ctrl``                       174 passed, 0 failed   174 passed, 0 failed
+``make tb-eth``                        97 passed, 0 failed    97 passed, 0 failed
+``make tb-ctrl-fault``                 1 passed, 0 failed     1 passed, 0 failed
+``make tb-eth-fault``                  1 passed, 0 failed     1 passed, 0 failed
+=====================================  =====================  =====================
+
+The "before" column is the run of the Verification document (section Results), and
+the four failing cases gave the same counts again on an export of the files before
+these changes. The "after" runs used the files as they are now and a scratch build
+folder (``TB_CE_BUILD``), which changes no figure. With these files, and the rest of
+the working tree as it stood then, the top-level smoke case (``make tb-top``) gave 13
+passed, 0 failed, the resets case (``make tb-top-resets``) 25 passed, 0 failed, and
+the four-state run (``make tb-x4state``) 2 passed, 0 failed.
+``make tb-ctrl-poll`` gave 4 passed, 0 failed.
 
 Known weaknesses
 ----------------
 
-* eth_top is 55% above its estimate and ctrl_top 23% above its own. The largest
+* eth_top is 54% above its estimate and ctrl_top 21% above its own. The largest
   remaining Ethernet groups are the five spy FIFOs and their taps (about 1,550 LUTs
   together) and the transmitter. The frames-lost totals and the table-write
   timeout added about 290 LUTs to ctrl_top.
 * The SPI budget rests on assumed figures (see `SPI timing`_). The SCK output delay
   through USRMCLK is not given by the flow, and the read path fails if it passes
   16.5 ns.
-* eth_tx_clk passes its check by 2.8% on seed 1, so the margin against the full
-  device taking a third back is thin.
+* eth_tx_clk passes its check by 5.4% on its worst seed (176.0 MHz on seed 2), so
+  the margin against the full device taking a third back is thin.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.
+* After an Ethernet reset, the first request waits for the access that the reset
+  left open. Behind a held table write that can take up to 10.5 ms.
 * An Ethernet reset in the middle of a spy datagram loses the words already taken
   from its FIFO. The positions in the next datagram of that source show how many.

@@ -371,14 +371,14 @@ tb-ctrl                   boot, reset values, register map, settings and table  
                           writes, table loads and reloads, counters, resets, flash
                           commands, golden guard, clock monitors, PLL unlock
 tb-ctrl-poll              status poll giving up after 2^22 bytes                      interface            passes
-tb-ctrl-load-time         a boot that reads both copies, within 7.4 ms                interface            fails
-tb-ctrl-page-buffer       the main case with the page buffer's contents checked       interface            fails
+tb-ctrl-load-time         a boot that reads both copies, within 7.4 ms                interface            passes
+tb-ctrl-page-buffer       the main case with the page buffer's contents checked       interface            passes
 tb-ctrl-fault             the control bench fails on its corrupted table entry        control bench        passes
 tb-eth                    RGMII frames both ways, ARP, the register protocol's        DR-09, interface     passes
                           replies, stops and silent cases, dropped frames, MDIO,
                           FIFO overflow, spy streams and prescales, Ethernet reset
-tb-eth-reset-access       a new request after an Ethernet reset that cut an access    interface            fails
-tb-eth-reset-first        a frame starting in the first cycle after the reset         DR-09                fails
+tb-eth-reset-access       a new request after an Ethernet reset that cut an access    interface            passes
+tb-eth-reset-first        a frame starting in the first cycle after the reset         DR-09                passes
 tb-eth-fault              the Ethernet bench fails on its corrupted example reply     Ethernet bench       passes
 ========================  ==========================================================  ===================  ============
 
@@ -469,12 +469,12 @@ make tb-coverage-selftest                         3 passed, 0 failed    earlier 
 make tb-ctrl                                      174 passed, 0 failed  17 s, and 78 s to build
 make tb-ctrl-poll                                 4 passed, 0 failed    gave up after 4,194,304 status bytes and 1.594 s
                                                                         of simulated time, 5 min 35 s and 7 min 12 s
-make tb-ctrl-load-time                            3 passed, 1 failed    both copies read in 7,955 µs
-make tb-ctrl-page-buffer                          174 passed, 2 failed  see Known misses
+make tb-ctrl-load-time                            4 passed, 0 failed    both copies read in 7,381 µs (7,955 before the fix)
+make tb-ctrl-page-buffer                          176 passed, 0 failed  174 passed, 2 failed before the fix
 make tb-ctrl-fault                                1 passed, 0 failed    entry 1000 reported wrong after each of four loads
 make tb-eth                                       97 passed, 0 failed   6 s, and 56 s to build
-make tb-eth-reset-access                          2 passed, 3 failed    see Known misses
-make tb-eth-reset-first                           1 passed, 1 failed    see Known misses
+make tb-eth-reset-access                          5 passed, 0 failed    2 passed, 3 failed before the fix
+make tb-eth-reset-first                           2 passed, 0 failed    1 passed, 1 failed before the fix
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
 make tb-coverage                                  9 passed, 0 failed    97.5 % of 4,754 lines, table below, 17 min with
                                                                         the builds that were due
@@ -601,35 +601,14 @@ Known misses
   checked at gate level.
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
-* A table load that reads both copies takes 7,955 µs from lock to
-  tables_valid (``make tb-ctrl-load-time``), against the 7.4 ms that the
-  Control and Ethernet document gives for the longest load, and a single copy
-  takes 3,978 µs against about 3.7 ms. The document's figure counts 18
-  ctrl_clk cycles a byte and leaves out the crossing of each entry to
-  fit_clk, which adds about 0.14 µs an entry. A held table write still
-  completes well inside the 10.5 ms bound.
-* A host write of FLASH_BUF stores its word one place beyond FLASH_BUF_PTR.
-  After 64 writes from pointer 0, word 5 reads back what was written as word
-  4, and a page program then writes the host's page four bytes late (251 of
-  256 bytes wrong in ``make tb-ctrl-page-buffer``). Buffer reads and page
-  reads are right. In ``ctrl_regs`` the write strobe and the incremented
-  pointer are registered in the same cycle, and the buffer takes its address
-  from the pointer, so the word lands at the next address. The main case
-  runs the same program but checks only the flash commands, so that it can
-  stay in CI.
-* An Ethernet reset while an access is open on the control side breaks the
-  next request (``make tb-eth-reset-access``). The port is reset while a
-  write waits 1,500 ctrl_clk cycles for its acknowledge, and a read of
-  SCRATCH sent after the reset is answered with the old write's result
-  (0xDEADDEAD from the bench's slave) and never reaches the bus. The bridge
-  also changes the fields of the open access before its acknowledge, which
-  the slave counted in 1,021 cycles.
-* A frame whose preamble reaches the receive MAC in the first cycle after
-  eth_rx_rst ends is not received (``make tb-eth-reset-first``), against
-  the rule that a transfer may start in the first cycle after a reset. In an
-  earlier run of the case the preamble came two cycles later and the
-  request was answered. The MAC waits for a cycle without RX_DV after its
-  reset before it looks for a preamble.
+* The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,
+  ``tb-eth-reset-access`` and ``tb-eth-reset-first`` failed on the RTL as
+  first benched and pass since the fixes that the Control and Ethernet
+  document lists (section Faults found by the benches): the loader took 19
+  ctrl_clk cycles a byte and two more an entry, a FLASH_BUF write landed
+  one word past its pointer, an Ethernet reset during an open access broke
+  the next request, and the receive MAC ignored a preamble in the first
+  cycle after its reset.
 * The specification does not say what the RGMII pins carry when an Ethernet
   reset cuts the frame being sent. In the Ethernet bench that frame ended
   after 62 bytes with a bad FCS. The bench sets such a frame aside and
@@ -641,11 +620,9 @@ Known misses
 ``tb-merger-track257``, ``tb-table``, ``tb-unit-faults``, ``tb-link``,
 ``tb-x4state``, ``tb-engine`` and ``tb-top`` (the smoke case, about 4
 minutes with its build), the review benches ``tb-merger-restart`` and
-``tb-out-link`` with their fault modes, and ``tb-ctrl`` and ``tb-eth`` with
-theirs (about 3 minutes together with their builds). ``MISS_TARGETS`` holds
-``tb-top-long``, ``tb-coverage``, ``tb-engine-lean`` (the engine bench on
-the lean engine), ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,
-``tb-eth-reset-access`` and ``tb-eth-reset-first``. ``tb-coverage`` passes
-now but is still listed there, and it takes about 17 minutes. The throttle,
-resets and farmhold cases and ``tb-ctrl-poll`` pass but stay out of CI for
-time.
+``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
+fault modes and the four cases above (about 3 minutes together with their
+builds). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
+engine bench on the lean engine). ``tb-coverage`` passes and takes about 17
+minutes, so it runs at a release. The throttle, resets and farmhold cases
+and ``tb-ctrl-poll`` pass but stay out of CI for time.

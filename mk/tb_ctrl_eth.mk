@@ -77,5 +77,5 @@ tb-eth-fault: $(TB_CE_BUILD)/eth/sim
 $(eval $(call tb_bench,$(TB_COV_NAME)/ctrl,tb_ctrl,$(TB_CTRL_SRCS),--coverage-line))
 $(eval $(call tb_bench,$(TB_COV_NAME)/eth,tb_eth,$(TB_ETH_SRCS),--coverage-line))
 
-TEST_TARGETS += tb-ctrl tb-ctrl-fault tb-eth tb-eth-fault
-MISS_TARGETS += tb-ctrl-load-time tb-ctrl-page-buffer tb-eth-reset-access tb-eth-reset-first
+TEST_TARGETS += tb-ctrl tb-ctrl-fault tb-eth tb-eth-fault tb-ctrl-load-time tb-ctrl-page-buffer \
+                tb-eth-reset-access tb-eth-reset-first

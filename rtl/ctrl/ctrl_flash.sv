@@ -201,6 +201,8 @@ module ctrl_flash #(
     end else begin
       if (cmd_valid && busy)
         dropped <= 1'b1;
+      if (ld_valid && ld_ready)
+        ld_valid <= 1'b0;
 
       case (state)
         S_IDLE:
@@ -313,17 +315,33 @@ module ctrl_flash #(
                   state     <= S_GAP;
                 end
               end
+              // The next byte of a table copy starts at once, and each entry is handed on
+              // while the bytes of the next one arrive, so a copy costs 18 cycles a byte.
+              // The read waits in S_PUT only if the entry before has not been taken yet.
               default: begin
+                waiting <= 1'b1;
+                spi_go  <= 1'b1;
                 if (count < 14'(TABLE_BYTES)) begin
                   crc         <= crc32_byte(crc, spi_rx);
                   entry       <= {entry[27:0], spi_rx};
                   entry_bytes <= entry_bytes == 3'd4 ? 3'd0 : entry_bytes + 1'b1;
-                  if (entry_bytes == 3'd4)
-                    state <= S_PUT;
+                  if (entry_bytes == 3'd4 && !ld_valid) begin
+                    ld_valid    <= 1'b1;
+                    ld_table    <= 1'b1;
+                    ld_addr     <= entry_index;
+                    ld_data     <= {entry[27:0], spi_rx};
+                    entry_index <= entry_index + 1'b1;
+                  end else if (entry_bytes == 3'd4) begin
+                    waiting <= 1'b0;
+                    spi_go  <= 1'b0;
+                    state   <= S_PUT;
+                  end
                 end else begin
                   crc_stored <= {spi_rx, crc_stored[31:8]};
                 end
                 if (count == 14'(COPY_BYTES - 1)) begin
+                  waiting   <= 1'b0;
+                  spi_go    <= 1'b0;
                   after_gap <= S_CHECK;
                   state     <= S_GAP;
                 end
@@ -333,12 +351,10 @@ module ctrl_flash #(
 
         S_PUT:
           if (!ld_valid) begin
-            ld_valid <= 1'b1;
-            ld_table <= 1'b1;
-            ld_addr  <= entry_index;
-            ld_data  <= entry;
-          end else if (ld_ready) begin
-            ld_valid    <= 1'b0;
+            ld_valid    <= 1'b1;
+            ld_table    <= 1'b1;
+            ld_addr     <= entry_index;
+            ld_data     <= entry;
             entry_index <= entry_index + 1'b1;
             state       <= S_READ;
           end
@@ -396,17 +412,20 @@ module ctrl_flash #(
             end
           end
 
+        // the last entry may still be on its way to fit_clk
         S_CHECK:
-          if (~crc == crc_stored) begin
-            state <= S_VALIDATE;
-          end else if (!second_copy) begin
-            copy_a_bad  <= 1'b1;
-            second_copy <= 1'b1;
-            addr        <= COPY_B;
-            state       <= S_CMD;
-          end else begin
-            copy_b_bad <= 1'b1;
-            state      <= S_IDLE;
+          if (!ld_valid) begin
+            if (~crc == crc_stored) begin
+              state <= S_VALIDATE;
+            end else if (!second_copy) begin
+              copy_a_bad  <= 1'b1;
+              second_copy <= 1'b1;
+              addr        <= COPY_B;
+              state       <= S_CMD;
+            end else begin
+              copy_b_bad <= 1'b1;
+              state      <= S_IDLE;
+            end
           end
 
         S_VALIDATE:

@@ -194,6 +194,11 @@ module ctrl_regs #(
       if (fit_valid && fit_ready && fit_kind == KIND_CLEAR)
         clear_pending <= 1'b0;
 
+      // The buffer takes its address from the pointer, so a write moves the pointer only
+      // after the cycle in which buf_we stores the word.
+      if (buf_we)
+        buf_ptr <= buf_ptr + 1'b1;
+
       case (bus)
         B_IDLE:
           if (reg_req) begin
@@ -244,8 +249,7 @@ module ctrl_regs #(
                 if (flash_busy) begin
                   sticky_dropped <= 1'b1;
                 end else begin
-                  buf_we  <= 1'b1;
-                  buf_ptr <= buf_ptr + 1'b1;
+                  buf_we <= 1'b1;
                 end
               default: ;
             endcase

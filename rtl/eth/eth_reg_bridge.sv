@@ -25,8 +25,12 @@ module eth_reg_bridge (
   side_t       state = IDLE;
   logic        request = 1'b0;
   logic        pending = 1'b0;
+  logic        orphan = 1'b0;
   logic        done = 1'b0;
   logic        done_seen;
+  logic        next_we;
+  logic [15:0] next_addr;
+  logic [31:0] next_wdata;
   logic        hold_we;
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -34,44 +38,56 @@ module eth_reg_bridge (
 
   ctrl_sync u_done_sync (.clk(eth_clk), .d(done), .q(done_seen));
 
-  // A request may arrive while the last handshake is still being closed, so it waits here.
-  // The ctrl side has finished reading the held fields before the next request can arrive.
+  // A request may arrive while the last handshake is still being closed, so it waits in the
+  // next_ fields. The held fields move only between handshakes.
+  //
+  // An eth_rst does not cut an open handshake, because the ctrl side would then see its
+  // fields change under an access it has already started. The handshake runs to its end
+  // through the reset and its result is discarded (orphan), and a request made after the
+  // reset waits for it.
   always_ff @(posedge eth_clk) begin
     ack <= 1'b0;
-    if (eth_rst) begin
-      state   <= IDLE;
-      request <= 1'b0;
-      pending <= 1'b0;
-    end else begin
-      if (req) begin
-        hold_we    <= we;
-        hold_addr  <= addr;
-        hold_wdata <= wdata;
-        pending    <= 1'b1;
-      end
 
-      case (state)
-        IDLE:
-          if (pending && !done_seen) begin
-            pending <= 1'b0;
-            state   <= ARM;
-          end
-        ARM: begin
+    if (req && !eth_rst) begin
+      next_we    <= we;
+      next_addr  <= addr;
+      next_wdata <= wdata;
+      pending    <= 1'b1;
+    end
+
+    case (state)
+      IDLE:
+        if (pending && !done_seen && !eth_rst) begin
+          hold_we    <= next_we;
+          hold_addr  <= next_addr;
+          hold_wdata <= next_wdata;
+          pending    <= 1'b0;
+          state      <= ARM;
+        end
+      ARM:
+        if (eth_rst) begin
+          state <= IDLE;
+        end else begin
           request <= 1'b1;
           state   <= WAIT_ACK;
         end
-        WAIT_ACK:
-          if (done_seen) begin
-            ack     <= 1'b1;
-            rdata   <= result;
-            request <= 1'b0;
-            state   <= WAIT_DROP;
-          end
-        WAIT_DROP:
-          if (!done_seen)
-            state <= IDLE;
-      endcase
-    end
+      WAIT_ACK:
+        if (done_seen) begin
+          ack     <= !orphan && !eth_rst;
+          rdata   <= result;
+          request <= 1'b0;
+          orphan  <= 1'b0;
+          state   <= WAIT_DROP;
+        end else if (eth_rst) begin
+          orphan <= 1'b1;
+        end
+      WAIT_DROP:
+        if (!done_seen)
+          state <= IDLE;
+    endcase
+
+    if (eth_rst)
+      pending <= 1'b0;
   end
 
   // ctrl side

@@ -62,8 +62,10 @@ module eth_rx_mac #(
       state <= IDLE;
     end else begin
       case (state)
+        // A preamble byte in the first cycle after the reset starts a frame. Any other byte
+        // with RX_DV belongs to a frame that began during the reset and is skipped.
         IDLE:
-          if (!rx_dv)
+          if (!rx_dv || (!rx_er && rxd == 8'h55))
             state <= PREAMBLE;
 
         PREAMBLE:

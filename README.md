@@ -78,9 +78,6 @@ Most items have more detail in the document or review row they name.
    incomplete stations (DR-28). A record held in the output FIFO after a
    farm hold of 6 to 12 ms is not flagged late (DR-30). The event being sent
    when a link relocks waits to its deadline (DR-32).
-9. An Ethernet reset during a register access, followed by a new request
-   before the control side has finished the old one, acknowledges the new
-   request with the old result and never executes it.
 10. The candidate buffer drops a stray word of kind 10 or 11 and a hit word
     beyond the sixteenth word of a slot without counting them, and the
     counter bus has no room for the per-link FIFO overflows and the
