@@ -8,7 +8,8 @@ the specification, and the test or run that covers it, with its result on
 the design as it stands. DR-13 to DR-17 came from a second reading of the
 plan. DR-18 to DR-23 were found by the team while building it, and DR-24 to
 DR-34 by a review of the changes made since the plan (architecture changes
-get the same review as the plan).
+get the same review as the plan). DR-35 to DR-40 came from a review of the
+merger's screened eight-wide walk (DR-25).
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +291,57 @@ get the same review as the plan).
      - Text corrected, with the frame planner as the reason for the one-step
        publication.
      - ``make model``
+   * - DR-35
+     - With the screened walk the image with stand-in engines packs 177
+       DP16KD, so twelve engines of three EBRs each would need 213 of 208.
+     - critical
+     - Measured instead of counted: the image with twelve lean engines packs
+       201 of 208 DP16KD (the engines take two each in the image), which
+       fits but leaves 7 against the 15 that the field upgrade adds. The
+       merger's share bits could give about 12 EBRs back as a short list of
+       sharing tracks per record. Open, listed in the known issues.
+     - ``make pack-check ENGINE_DIR=rtl/engine_lean`` (DP16KD 201 of 208)
+   * - DR-36
+     - The walk's rate depends on ``share_frac``. On 200 mixed events the
+       walk takes 12.4 cycles a result at 8, 14.2 at 6, 24.0 at 4 and 64.1 at
+       0, and at 6 M/s a setting of 4 leaves 1,992 results waiting and 328
+       events differing, because a lower threshold lets more pairs through
+       the screen.
+     - major
+     - The interface document states that 6 M/s holds for ``share_frac`` of
+       8 (the default) and above. Four-bit screen codes would widen that at
+       the cost of 4 EBRs, which DR-35 has no room for. Open.
+     - a merger harness against the model with ``share_frac`` as an input,
+       not committed
+   * - DR-37
+     - The rank code puts a track of fewer than five hits with a χ² code of
+       zero last, where the model's wrapped degrees of freedom put it first
+       (2,550 of 16.8 M ordered pairs differ, all below five hits).
+     - minor
+     - No change. An engine never sends a track of fewer than six hits, so
+       the merger never sees one. The specification now says so.
+     - an exhaustive compare of the rank code with the model's order, not
+       committed
+   * - DR-38
+     - The rate section gave n + n²/16 walk cycles for an event of *n*
+       tracks, but the per-task cost 1 + 2⌈k/16⌉ sums to about 2n + n²/16,
+       and a held beat was said to cost four more cycles.
+     - minor
+     - Text corrected (about 210 tracks at 6 M/s before the screen's cost,
+       14.3 cycles a result at 200).
+     - none, arithmetic
+   * - DR-39
+     - The assumed input of at most 170 tracks an event is not what the
+       full-length run uses. The mixed mode has 4.7 % of its events above 170
+       tracks, up to 232.
+     - minor
+     - The assumption is restated as no run of back-to-back events above 170
+       tracks, and the mixed mode is named as the tested mix.
+     - ``make tb-top-long`` (mixed mode)
+   * - DR-40
+     - The merger grew to about 8,300 logic cells against the plan's 3,000,
+       and the image with stand-in engines packs 30,425 logic cells, which
+       leaves about 4,430 an engine against the lean engine's 13,113.
+     - major
+     - Open, part of the engine area miss (DR-22).
+     - ``make pack-check``, ``make pnr-standin``

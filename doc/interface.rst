@@ -376,7 +376,11 @@ Address        Name              Access  Reset        Meaning
 =============  ================  ======  ===========  ================================================================
 
 Settings written to CHI2_CUT, PIVOT_FLOOR, SHARE_FRAC and SPY_PRESCALE
-reach fit_clk together, within a microsecond of the write. A pulse from
+reach fit_clk together, within a microsecond of the write. The ghost stage
+sustains 6 M candidates/s for SHARE_FRAC of 8 and above. A lower value lets
+more track pairs through the merger's screen, and at 4 the merger falls
+behind on the model's mixed events (Candidate buffer, dispatcher and event
+merger document, section Rates). A pulse from
 RESET_PULSE starts 1,024 ctrl_clk cycles (20.5 µs) after the write, so the
 reply leaves first, and lasts as long again. There is no hold bit for the
 Ethernet domains, because the host would lose its access.

@@ -57,10 +57,18 @@ enter the partition. Each link has a one-word holding register toward the
 merger, which stamps the word's arrival time on ``eoe_time``. Words of kind
 10 and 11 outside a candidate are dropped.
 
-``link_ready`` is low only while a header waits for a full partition
-(512 slots committed or committing) or an end-of-event word waits for the
+Each link port has a stage of two words. A word taken from the receiver's
+FIFO is registered before the partition decodes it, and one more word can
+wait behind it, so ``link_ready`` comes from a register and no path runs
+from the FIFO's RAM output through the decode back to its read enable.
+``link_ready`` is low only while the stage holds two words, and that happens
+only while the older of them is a header waiting for a full partition (512
+slots committed or committing) or an end-of-event word waiting for the
 holding register. The receiver's FIFO then holds the words. Each header that
-has to wait for a full partition gives one ``overflow_pulse``.
+has to wait for a full partition gives one ``overflow_pulse``. For example,
+a header that meets a full partition stays in the stage, the word after it
+is taken into the second place on the next cycle, and ``link_ready`` falls
+in the cycle after that.
 
 Dispatch
 ~~~~~~~~
@@ -434,8 +442,9 @@ A beat in which some records passed the screen holds the walk there, and the
 stage compares those records in full, one a cycle, reading the new record and
 the stored one from the identifier store. The comparison takes four cycles
 (identifier bit pairs, layers in common, the share rule, the share bit), so a
-held beat costs one cycle for each screened record and four more. Only this
-comparison sets a share bit. The hold stops every stage before it, the
+held beat costs one cycle for each screened record, and the last beat of a
+task also waits for the comparisons still in flight. Only this comparison
+sets a share bit. The hold stops every stage before it, the
 summary reads included, and it is registered, as is the walk's readiness for
 the next task.
 
@@ -458,8 +467,11 @@ candidate number. Because hits are compared first, the two degrees of
 freedom are equal when χ² is reached, so we compare the χ² codes directly,
 which is the cross-multiplication's order. Below five hits the model's
 unsigned degrees of freedom wrap and reverse the χ² order, and at five they
-are zero and χ² does not count, which the rank code keeps. Flagged and
-timeout records follow, by candidate number.
+are zero and χ² does not count. The rank code keeps the order at five hits
+and above. Below five it differs from the model when one χ² code is zero,
+which the model ranks first and the code ranks last, but an engine never
+sends a track of fewer than six hits, so the merger never sees one. Flagged
+and timeout records follow, by candidate number.
 
 Ghost stage
 ~~~~~~~~~~~
@@ -583,9 +595,11 @@ cycles. A close without a result holds the walk for two cycles. The close
 engine spends four cycles on a kept track (its output words), two on a
 flagged record and on a ghost, and two on a trailer.
 
-At 6 M/s a result arrives every 15 cycles. An event of *n* tracks holds the
-walk for about n + n²/16 cycles plus the screened records, against 15 *n*
-available, which gives about 220 tracks before the screen's cost. In 50
+At 6 M/s a result arrives every 15 cycles. The k-th track of an event holds
+the walk for about 1 + 2⌈k/16⌉ cycles, so an event of *n* tracks takes
+about 2n + n²/16 cycles plus the screened records, against 15 *n*
+available, which gives about 210 tracks before the screen's cost (14.3
+cycles a result at 200 tracks). In 50
 events of 200 results of the model's mixed mode, 0.75 stored tracks a new
 record pass the screen and 0.06 share (3-bit codes). The core is not the
 limit for events of two or more tracks at the assumed 1 MHz of events,
@@ -883,14 +897,6 @@ part of the repository. ``build/merger3/oldrtl`` and ``oldmodel`` hold
 Known issues
 ~~~~~~~~~~~~
 
-* In a routed image with stand-in engines, fit_clk reached 88.21 MHz on a
-  path from a receiver FIFO's unregistered RAM output through the
-  partition's word decode and back into the FIFO's read enable. A register
-  stage on each link port with a ready set a cycle ahead removed the loop
-  and passed ``make tb-buffer``, but 31 events of the top-level smoke case
-  then differed from the model, and the change was taken out again. The
-  cause of those differences was not found. The stage and the fault it
-  missed are the next step for this path.
 * A candidate that commits in the first cycle of a fit_clk reset is missing
   from ``reset_discards``, and one whose slot is popped in that cycle is
   counted twice, so the count can be off by a few candidates.

@@ -115,8 +115,12 @@ checked by the image. They are:
 
 * the farm holds its throttle line for at most 20 µs at a time
 * a source reacts to its throttle line within one frame period (4 µs)
-* events arrive at 1 MHz on average, with six tracks an event on average and
-  at most 170 tracks an event while the rate is 6 M candidates/s
+* events arrive at 1 MHz on average, with six tracks an event on average,
+  and no run of back-to-back events larger than 170 tracks while the rate
+  is 6 M candidates/s. The model's mixed mode, which the full-length run
+  uses, has larger events (4.7 % of its events are above 170 tracks, up to
+  232), and the merger keeps up with it because its cost averages out over
+  the smaller events around them
 * the track-finding boards send an event within the 100 µs skew allowance of
   each other.
 
