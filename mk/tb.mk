@@ -41,7 +41,7 @@ TB_CFLAGS := -O1 -DVL_USER_FINISH
 TB_CFLAGS_merger := -O0 -DVL_USER_FINISH
 
 .PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults \
-        tb-link tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-smoke \
+        tb-link tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-cells tb-gate-smoke \
         tb-x4state tb-x4state-fault tb-coverage tb-coverage-selftest
 
 $(TB_DPI_LIB): $(wildcard model/*.cpp model/*.hpp model/dpi/*)
@@ -131,18 +131,39 @@ tb-checkers: tb-unit-faults $(TB_BUILD)/selftest/sim $(TB_TOP)/sim $(TB_ENGINE)/
 	$(TB_RUN) --expect-fail 600 $(TB_ENGINE)/fault.log $(TB_ENGINE)/sim +fault=scoreboard
 	$(TB_RUN) --expect-fail 900 $(TB_TOP)/fault.log $(TB_TOP)/sim +case=smoke +fault=scoreboard
 
-# Gate level: the smoke case on the synthesized netlist with the cell models of Yosys
-TB_CELLS_SIM := /usr/local/share/yosys/ecp5/cells_sim.v
+# Gate level: the smoke case on the synthesized netlist. Yosys rewrites the
+# LUT, carry, mux, flip-flop and distributed-RAM cells as plain logic, so
+# that Verilator gets no module instance for them, and tb-gate-cells proves
+# that rewrite equal to the cell models of Yosys first. The nets that the
+# bench probes are kept, and every net is split into bits, so that Verilator
+# does not iterate over vectors whose bits feed each other. The netlist is
+# the one of "make synth" for the same ENGINE_DIR.
+TB_GATE := $(TB_BUILD)/gate
+TB_GATE_MAP := tb/top/gate_cells_map.v
+TB_GATE_PROBES := tables_valid link_locked fit_clk
 
-$(TB_BUILD)/gate/netlist.v: build/flow/trkfit.json
-	@mkdir -p $(TB_BUILD)/gate
-	TMPDIR=/tmp yosys -q -p "read_json $<; write_verilog -noattr $@"
+$(TB_GATE)/cells.ok: $(TB_GATE_MAP) tb/top/gate_cells_test.v tb/scripts/gate_cells_check.sh
+	tb/scripts/gate_cells_check.sh $(TB_GATE_MAP) $(TB_GATE)/cells
+	touch $@
 
-$(eval $(call tb_bench,gate,tb_top,$(TB_BUILD)/gate/netlist.v $(TB_PRIMS) $(TB_CELLS_SIM) $(TB_UNIT_DEPS) tb/top/tb_top.sv,$(TB_DPI_LINK) -DTB_GATE -Wno-MULTIDRIVEN))
-$(TB_BUILD)/gate/sim: $(TB_DPI_LIB)
+tb-gate-cells: $(TB_GATE)/cells.ok
 
-tb-gate-smoke: $(TB_BUILD)/gate/sim
-	$(TB_RUN) 7200 $(TB_BUILD)/gate/smoke.log $< +case=smoke
+$(TB_GATE)/netlist.v: build/flow/trkfit.json $(TB_GATE)/cells.ok
+	@mkdir -p $(TB_GATE)
+	TMPDIR=/tmp yosys -q -l $(TB_GATE)/netlist.log -p "read_json $<; techmap -autoproc -map $(TB_GATE_MAP); \
+	  setattr -set keep 1 $(addprefix w:,$(TB_GATE_PROBES)); opt_clean -purge; splitnets; write_verilog -noattr $@" > /dev/null
+
+# g++ takes about an hour over the 480 MB of C++ that Verilator writes
+$(eval $(call tb_bench,gate,tb_top,$(TB_GATE)/netlist.v $(TB_PRIMS) $(TB_UNIT_DEPS) tb/top/tb_top.sv,$(TB_DPI_LINK) -DTB_GATE -Wno-MULTIDRIVEN))
+$(TB_GATE)/sim: $(TB_DPI_LIB)
+
+tb-gate-smoke: $(TB_GATE)/sim
+	$(TB_RUN) 7200 $(TB_GATE)/smoke.log $< +case=smoke +progress
+
+# The netlist holds DP16KD cells in the 36-bit and 1-bit modes, which the
+# model in sim/prims refuses at time zero
+TEST_TARGETS += tb-gate-cells
+MISS_TARGETS += tb-gate-smoke
 
 # Four-state run in Icarus with the cell models of sim/prims. A compile
 # error fails the target with the compiler's own lines. Icarus exits with 0

@@ -71,14 +71,16 @@ module tb_top;
   logic flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
   wire  flash_miso;
 `ifdef TB_GATE
-  // A netlist keeps only the top's own nets. The flash clock is read from
-  // the net that feeds USRMCLK, and the tables count as valid once every
-  // throttle pin has fallen.
-  wire  flash_sck = dut.flash_sck;
-  wire  tables_valid = link_throttle === 4'b0000;
+  // The netlist is flat and split into one net a bit, so the probes are
+  // escaped names, and the gate target keeps these nets when it rewrites
+  // the netlist.
+  wire       flash_sck = dut.\u_ctrl.u_usrmclk .mclk;
+  wire       tables_valid = dut.tables_valid;
+  wire [3:0] link_locked = {dut.\link_locked[3] , dut.\link_locked[2] , dut.\link_locked[1] , dut.\link_locked[0] };
 `else
-  wire  flash_sck = dut.u_ctrl.u_usrmclk.mclk;
-  wire  tables_valid = dut.tables_valid;
+  wire       flash_sck = dut.u_ctrl.u_usrmclk.mclk;
+  wire       tables_valid = dut.tables_valid;
+  wire [3:0] link_locked = dut.link_locked;
 `endif
   tb_spi_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
@@ -164,18 +166,16 @@ module tb_top;
   realtime lock_time [4];
   logic [3:0] locked_prev = '0;
 
-`ifndef TB_GATE
   always @(posedge dut.fit_clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (locked_prev[n] && !dut.link_locked[n]) begin
+      if (locked_prev[n] && !link_locked[n]) begin
         drops[n]++;
         drop_time[n] = $realtime;
       end
-      if (!locked_prev[n] && dut.link_locked[n]) lock_time[n] = $realtime;
+      if (!locked_prev[n] && link_locked[n]) lock_time[n] = $realtime;
     end
-    locked_prev <= dut.link_locked;
+    locked_prev <= link_locked;
   end
-`endif
 
   int tx_excused_codes = 0, tx_excused_formats = 0, tx_excused_crcs = 0;
 
@@ -216,14 +216,9 @@ module tb_top;
   endtask
 
   task automatic wait_locked(input realtime limit);
-`ifdef TB_GATE
-    #(limit);
-    $display("lock is not visible in the netlist: waited %0.1f us without a check", limit / 1000.0);
-`else
     realtime t0 = $realtime;
-    while (dut.link_locked !== 4'hf && $realtime - t0 < limit) #1000;
-    check(dut.link_locked === 4'hf, $sformatf("all four links locked (%b)", dut.link_locked));
-`endif
+    while (link_locked !== 4'hf && $realtime - t0 < limit) #1000;
+    check(link_locked === 4'hf, $sformatf("all four links locked (%b)", link_locked));
   endtask
 
   // A clock stop of 2 us between frames; the link must drop within one frame
@@ -237,17 +232,12 @@ module tb_top;
     #2000;
     clock_stop[n] = 0;
     #2000;
-`ifdef TB_GATE
-    #200000;
-    $display("lock is not visible in the netlist: drop and relock of link %0d not checked", n);
-`else
     check(drops[n] == drops_before + 1 && drop_time[n] - t0 <= 4000.0,
           $sformatf("link %0d dropped within one frame period (%0d drops, %0.2f us)", n, drops[n] - drops_before,
                     (drop_time[n] - t0) / 1000.0));
-    while (dut.link_locked[n] !== 1'b1 && $realtime - t0 < 200.0e3) #500;
-    check(dut.link_locked[n] === 1'b1, $sformatf("link %0d relocked by itself (%0.2f us after the stop)", n,
-                                                 (lock_time[n] - t0) / 1000.0));
-`endif
+    while (link_locked[n] !== 1'b1 && $realtime - t0 < 200.0e3) #500;
+    check(link_locked[n] === 1'b1, $sformatf("link %0d relocked by itself (%0.2f us after the stop)", n,
+                                             (lock_time[n] - t0) / 1000.0));
     disturbed(t0, $realtime);
   endtask
 
