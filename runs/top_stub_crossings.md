@@ -109,7 +109,8 @@ output link had changed by the second run, which met tx_sclk.
 ## Placement
 
 `scripts/placement_png.py` drew the first run's routed placement
-(`runs/top_stub_placement.png`, 508 x 384 pixels, 49,139 cells). It is the
+(508 x 384 pixels, 49,139 cells; the picture was replaced by the one of the
+stand-in run record, `runs/top_standin_placement.png`). It is the
 image with stand-in engines, not the full image, and shows where the other
 units go: the four receivers (green) stretch along the left and right
 edges at their banks, the Ethernet block (magenta) sits under the RGMII

@@ -1,0 +1,89 @@
+# The rest of the image placed and routed, and the whole image packed
+
+Twelve real engines still do not fit, so the whole image cannot be placed.
+We packed it with the lean engine to see how far off it is, and placed and
+routed the rest of the image with the stand-in engine of `flow/standin` on
+four seeds, which times every clock, I/O path and crossing except the
+engines' own paths. `make pnr-standin-seeds` rebuilds the second from
+committed files.
+
+## Pack of the whole image
+
+    make pack-check ENGINE_DIR=rtl/engine_lean          # clone of 79d9087
+
+    utilisation DP16KD            201 /    208
+    utilisation MULT18X18D         96 /    156
+    utilisation TRELLIS_FF      97693 /  83640
+    utilisation TRELLIS_COMB   184792 /  83640
+    ERROR: TRELLIS_FF: 97693 used, the device has 83640
+    ERROR: TRELLIS_COMB: 184792 used, the device has 83640
+
+The logic is 221 % of the device and the flip-flops 117 %. The EBRs fit
+with 7 to spare, because the lean engine takes two EBRs in the image (three
+out of context, where nothing of it is trimmed). The first engine's image
+packed to 274,843 logic cells in the earlier record of the full place and
+route.
+
+## Stand-in image, four seeds
+
+    make -j4 pnr-standin-seeds          # --placer static, seeds 1 to 4 side by side
+
+The first run was a clone of df83674 (the merger's screened walk), the
+second the same tree as 091ef3c plus a two-word stage on the candidate
+buffer's link ports. Both took about 20 minutes for the four seeds.
+
+| clock | target | df83674, seeds 1 / 2 / 3 / 4 | with the port stage, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| fit_clk | 90 | 79.48 / 79.40 / 85.16 / 89.89 | 82.90 / 87.15 / 99.53 / 96.21 |
+| ctrl_clk | 50 | 116.85 / 121.40 / 123.67 / 133.26 | 124.73 / 124.69 / 122.71 / 119.39 |
+| eth_tx_clk | 125 | 152.25 / 148.57 / 154.58 / 154.34 | 149.95 / 154.85 / 151.70 / 135.69 |
+| eth_rxc | 125 | 192.60 / 196.35 / 184.06 / 182.85 | 183.25 / 166.64 / 187.72 / 180.60 |
+| tx_sclk | 150 | 151.13 / 176.87 / 160.54 / 152.53 | 148.08 / 169.98 / 143.41 / 143.93 |
+| rx_sclk[0..3], lowest | 150 | 169.20 / 158.33 / 164.37 / 166.03 | 167.67 / 165.07 / 165.13 / 163.59 |
+
+nextpnr reported no hold violation on any seed. The image packs to 30,527
+logic cells, 20,765 flip-flops and 177 DP16KD with the stand-in engines,
+which leaves about 4,420 logic cells an engine, and the crossing check found
+763 register-to-register paths between clocks, every one a synchronizer or
+a word held under a handshake.
+
+On every seed of the first run fit_clk was limited by a receiver FIFO's
+unregistered RAM output (4.26 ns clock to out) through the partition's word
+decode into its candidate state:
+
+    Info:   clk-to-q  4.26  4.26 Source g_link[3].u_link.u_core.u_fifo.g_out_direct.mem.0.0.DOB17
+    Info:    routing  2.77  7.03 Net link_word[35] (71,82) -> (69,39)
+    ...
+    Info:      setup  0.00  12.58 Source u_buffer.g_part[3].u_part.in_cand_TRELLIS_FF_Q.DI
+    Info: 5.52 ns logic, 7.06 ns routing
+
+The port stage takes that word into a register before the decode and sets
+`link_ready` from a register. With it seeds 3 and 4 meet fit_clk, and seeds
+1 and 2 move to a path from fit_rst through the output FIFO's take into the
+merger's close engine, which crosses the device to its 256-bit kept
+register:
+
+    Info:    routing  4.11  9.14 Net u_merger.u_close.b_ghost_LUT4_C_1_Z[3] (87,50) -> (31,13)
+    Info:      setup  0.00  12.06 Source u_merger.u_close.kept_TRELLIS_FF_Q_18.DI
+    Info: 1.84 ns logic, 10.23 ns routing
+
+tx_sclk, which met on seed 1 of the first run with 1.1 MHz to spare, missed
+on three seeds of the second, on tx_rst's 2.33 ns of routing into the
+output framer's side_ask logic (6.97 ns against 6.67).
+
+The top-level smoke case passes with the port stage (119 of 120 events
+exact), and the buffer alone meets 120 MHz out of context on seeds 1 and 2
+(127.55 and 127.75 MHz, `make datapath-ooc`). The buffer's unit bench
+checks the old port rule and fails two checks until it follows the new one.
+
+## Placement
+
+`runs/top_standin_placement.png` is seed 3 of the second run
+(`scripts/placement_png.py`, 508 × 384 pixels). The receivers (green) sit
+along the left and right edges at their banks, the Ethernet block (magenta)
+under the RGMII pins on the top edge, and the merger (lilac) fills the
+right half, which is why its close engine's paths are long.
+
+## Not checked
+
+No engine path was timed, and no bitstream was packed from these runs.
