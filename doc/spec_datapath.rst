@@ -54,7 +54,8 @@ cycles. When its last word is written the candidate is committed, stamped
 with ``now``, and counted in ``occupancy``. A candidate with neither seeds
 nor hits is committed with its header. End-of-event words (kind 01) do not
 enter the partition. Each link has a one-word holding register toward the
-merger, which stamps the word's arrival time on ``eoe_time``. Words of kind
+merger, which stamps on ``eoe_time`` the cycle in which the partition takes
+the word from its port stage. Words of kind
 10 and 11 outside a candidate are dropped.
 
 Each link port has a stage of two words. A word taken from the receiver's
@@ -151,8 +152,10 @@ Reset
 
 A fit_clk reset discards every candidate in the buffer, the one being
 written on each link, the ones already popped but not fully sent, and the
-timeout record in the builder. On the first cycle of reset the buffer
-latches their number on ``reset_discards`` (at most 4 × 513 + 3 = 2,055),
+timeout record in the builder, and the words in each link port's stage. A
+header still in a port stage has not started a candidate, so its candidate
+is not counted. On the first cycle of reset the buffer latches the number
+of discarded candidates on ``reset_discards`` (at most 4 × 513 + 3 = 2,055),
 which is not itself reset and stays until the next reset. No port accepts
 or offers a transfer while ``rst`` is high, and every port is ready again in
 the first cycle after it. After a reset each receiver must start again at a

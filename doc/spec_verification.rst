@@ -62,23 +62,38 @@ directly and keep their own model of what must come out, so they need no
 DPI. Each one runs in a few seconds and has a fault mode (``+fault=expect``)
 that corrupts one expected value.
 
-The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs five phases on one
+The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs six phases on one
 build. It commits ten candidates on the four links while no engine is free,
 two of them in the same cycle, and requires them to be dispatched in commit
 order with the lower link first on the tie. It fills link 1 above 352 slots
 while the link reads as unlocked, then link 0 to all 512 slots with one more
 header waiting, and drains link 0 one dispatch at a time to check the
-throttle at every step. It lets 24 candidates pass the deadline with every
-engine busy, then lets a second batch meet the deadline while engines free
-up and the merger stalls half the time. It then sends about 4,800 random
-candidates with end-of-event and stray words, random engine availability
-and three fit_clk resets in the middle of the traffic. Finally it holds
-twelve candidates for 2^20 + 240 cycles with no engine free and the timeout
-port stalled, so their ages modulo the wrap look about 250 cycles, and
-requires all twelve to come out as timeouts. Throughout, every dispatch is
-checked beat by beat against the candidate as sent (missing words zero,
-link number in the header, commit stamp), and the engine it went to must be
-the first free one after the last served.
+throttle at every step. It holds link 2's end-of-event port low while three
+end-of-event words and a candidate arrive, so that the second word waits
+behind the full holding register with the third staged behind it. It lets 24
+candidates pass the deadline with every engine busy, then lets a second
+batch meet the deadline while engines free up and the merger stalls half the
+time. It then sends about 4,800 random candidates with end-of-event and
+stray words, random engine availability and three fit_clk resets in the
+middle of the traffic. Finally it holds twelve candidates for 2^20 + 240
+cycles with no engine free and the timeout port stalled, so their ages
+modulo the wrap look about 250 cycles, and requires all twelve to come out
+as timeouts. Throughout, every dispatch is checked beat by beat against the
+candidate as sent (missing words zero, link number in the header, commit
+stamp), and the engine it went to must be the first free one after the last
+served.
+
+The bench keeps its own copy of each link port's two-word stage, the words
+taken from the link and not yet taken by the partition. Every cycle the
+partition takes the older word, unless it is a header while ``occupancy``
+and a commit in progress reach 512 or an end-of-event word while the holding
+register is full. ``link_ready`` must then be low exactly while two words
+are staged, the holding register must show on ``eoe_valid``, a header counts
+as held for ``overflow_pulse`` while it waits in the older place, and an
+end-of-event word's expected ``eoe_time`` is the cycle the partition takes
+it. For example, the header that meets the full partition stays in the
+stage, its first seed word is staged behind it, and ``link_ready`` stays low
+until the cycle in which the partition takes the header.
 
 The merger bench (``tb/unit/tb_event_merger.sv``) runs the model's
 ``short_clone`` and ``three_orders`` cases, then directed events for each
@@ -347,7 +362,9 @@ tb-table                  reads of both ports against broadcast writes on one   
                           address, waits, latency, whole entries, reset
 tb-buffer                 oldest first, dispatch beats, engine choice, timeouts at    DR-10, DR-11         passes
                           the deadline, throttle at 352 and 288, full partition,
-                          end-of-event port, wrap with a long stall, three resets
+                          the two-word link port stage against ``link_ready``,
+                          end-of-event port and a word waiting behind it, wrap
+                          with a long stall, three resets
 tb-merger                 short clone, three orders, unlocked link, deadline with     DR-06, DR-07, DR-13  passes
                           a lost candidate, skew, lone result, store full, window     to DR-15
                           of 512 and eviction, trailers
@@ -432,8 +449,13 @@ is committed now.
 Run                                               Result                Notes
 ================================================  ====================  ====================================================
 make tb-selftest                                  34 passed, 0 failed   both clock phases, about 1 s each (earlier run)
-make tb-buffer                                    43 passed, 0 failed   with the registered link ports, and before them
-                                                                        inside ``make tb-coverage``
+make tb-buffer                                    46 passed, 0 failed   with the two-word link port stage, 2.8 s. Seeds 1
+                                                                        to 11, 22, 33, 44 and 55 (``+verilator+seed+N``)
+                                                                        pass but for seed 4 (see Known misses). A copy
+                                                                        of ``buf_partition.sv`` whose ``port_ready``
+                                                                        ignores the skid register fails ``link stage``
+                                                                        (22 errors), and one whose ready also falls with
+                                                                        one word staged fails ``link_ready low``.
 make tb-merger                                    42 passed, 0 failed   1.4 s
 make tb-merger-track257                           23 passed, 0 failed   256 tracks in the group, the 257th alone
 make tb-table                                     9 passed, 0 failed    earlier run, and again inside ``make tb-coverage``
@@ -557,9 +579,6 @@ Known misses
   and event merger document (section Rates), because mixed events average
   39 candidates and reach about 200. An earlier form of this case offered
   39 M candidates/s (one event a microsecond) and failed the same way.
-* The register stage on the candidate buffer's link ports below was found
-  in the second group and has been taken out of the RTL. It stays listed
-  because fit_clk's timing still needs it.
 * PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
   errors on the output link at 2,084.056 µs in every top-level case. The
   cause was the PLL model, not the RTL. Each output of the model added up
@@ -571,15 +590,25 @@ Known misses
   the RTL ``make tb-top``, ``tb-top-throttle``, ``tb-top-resets``,
   ``tb-top-farmhold`` and ``tb-x4state`` pass (13, 12, 25, 12 and 2
   checks, 0 failed).
-* Since the candidate buffer registers its link ports, events differ from
-  the model: 31 in the smoke run of ``make tb-checkers`` (56 unexpected
-  and 51 missing records, many with the right trailer) and 78 in the
-  throttle case of the second group, which had part of that change. Probe
-  builds of the smoke case with the earlier PLL phase, output link and
-  merger still gave the same 31, and the same build with the buffer as it
-  was before that change gave 13 passed, 0 failed, 119 events exact. The
-  buffer's own bench still passes (``make tb-buffer``, 43 passed), so it
-  misses what the top level meets, and what that is has not been found.
+* The candidate buffer's link ports now have a two-word stage, which takes
+  the receiver FIFO's RAM output into a register before the partition's
+  decode. An earlier stage of this kind, since taken out, made 31 events of
+  the smoke case differ. With the present stage the smoke case passes (13
+  checks, 119 of 120 events exact) and ``make tb-buffer`` checks the new
+  port rule.
+* The buffer bench's ``reset_discards`` check finds the count one high on
+  some seeds other than the default one, which CI runs: seed 4 of the 15
+  tried with the port stage, and seeds 2 and 9 of 10 with the bench and RTL
+  of the last commit. In the probe runs no link was receiving at those
+  resets, so the port stage plays no part. The Candidate buffer, dispatcher
+  and event merger document lists this count as off by a few at the reset
+  edge.
+* The bench's fit_clk resets fall while every link is idle, so it never
+  meets a reset with words in a link port stage. A header staged there is
+  counted by the bench as a candidate being written, but the partition has
+  not taken it, and the Candidate buffer, dispatcher and event merger
+  document (section Reset) does not say whether ``reset_discards`` counts
+  it.
 * The second engine misses the accept rule on its own bench (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,149
   cycles against 900 and 1,080, although every result is bit-exact.

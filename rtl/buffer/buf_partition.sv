@@ -9,9 +9,9 @@ module buf_partition import trkfit_pkg::*; (
   input  logic        rst,
   input  tstamp_t     now,
 
-  input  word_t       link_word,
-  input  logic        link_valid,
-  output logic        link_ready,
+  input  word_t       port_word,
+  input  logic        port_valid,
+  output logic        port_ready,
   input  logic        link_locked,
   output logic        throttle_req,
 
@@ -47,6 +47,29 @@ module buf_partition import trkfit_pkg::*; (
   logic [1:0] seeds;
   logic       commit_pending;
   logic       eoe_hold;
+
+  // Link port stage. The link FIFO's RAM output is not registered, so the
+  // word is taken into a register here, and the FIFO's read enable comes
+  // from a register too. A second word can land in the skid register while
+  // the first one waits, so no word is lost when link_ready falls.
+  word_t link_word, skid_word;
+  logic  link_valid, skid_valid, link_ready;
+
+  assign port_ready = !skid_valid && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!link_valid || link_ready) begin
+      link_valid <= skid_valid || port_valid;
+      link_word  <= skid_valid ? skid_word : port_word;
+      skid_valid <= 1'b0;
+    end else if (port_valid && port_ready) begin
+      skid_valid <= 1'b1;
+      skid_word  <= port_word;
+    end
+  end
 
   // word decode
   logic is_header, is_eoe, slot_free, accept;

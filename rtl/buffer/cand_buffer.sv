@@ -53,7 +53,7 @@ module cand_buffer import trkfit_pkg::*; (
   for (genvar link = 0; link < N_LINKS; link++) begin : g_part
     buf_partition u_part (
       .clk, .rst, .now,
-      .link_word(link_word[link]), .link_valid(link_valid[link]), .link_ready(link_ready[link]),
+      .port_word(link_word[link]), .port_valid(link_valid[link]), .port_ready(link_ready[link]),
       .link_locked(link_locked[link]), .throttle_req(throttle_req[link]),
       .eoe_word(eoe_word[link]), .eoe_time(eoe_time[link]),
       .eoe_valid(eoe_valid[link]), .eoe_ready(eoe_ready[link]),

@@ -137,7 +137,6 @@ module tb_cand_buffer;
   bit     holding [N_LINKS] = '{0, 0, 0, 0};
   int     partial [N_LINKS] = '{-1, -1, -1, -1};   // candidate whose header was taken
   longint partition_count [N_LINKS] = '{0, 0, 0, 0};  // committed, not yet seen leaving
-  int     eoe_held [N_LINKS] = '{0, 0, 0, 0};
   word_t  eoe_expected [N_LINKS][$];
   tstamp_t eoe_expected_time [N_LINKS][$];
   longint committed_total = 0;
@@ -151,8 +150,6 @@ module tb_cand_buffer;
   function automatic void take_word(input int n, input item_t it);
     if (it.kind == 2'd1) begin
       eoe_expected[n].push_back(it.word);
-      eoe_expected_time[n].push_back(now);
-      eoe_held[n]++;
       return;
     end
     if (it.kind == 2'd2) return;
@@ -169,6 +166,65 @@ module tb_cand_buffer;
     end
   endfunction
 
+  // Port stage: the words taken from the link and not yet taken by the
+  // partition. The partition takes the older one every cycle unless it is a
+  // header at a full partition or an end-of-event word behind a full holding
+  // register, and link_ready must be low exactly while two words are staged.
+  item_t stage [N_LINKS][$];
+  int    stage_eoe [N_LINKS] = '{0, 0, 0, 0};     // words in the holding register
+  bit    stage_commit [N_LINKS] = '{0, 0, 0, 0};  // a last word was taken on the cycle before
+
+  function automatic void stage_step(input int n);
+    bit committing = stage_commit[n];
+    stage_commit[n] = 0;
+    if (rst) begin
+      stage[n].delete();
+      stage_eoe[n] = 0;
+      return;
+    end
+
+    // port rule
+    if (link_ready[n] !== 1'b1 && stage[n].size() < 2)
+      error("link_ready low", $sformatf("link %0d, %0d words staged, older %h, %0d slots", n, stage[n].size(),
+                                        stage[n].size() > 0 ? stage[n][0].word : 36'(0), occupancy[n]));
+    if (link_ready[n] === 1'b1 && stage[n].size() >= 2)
+      error("link stage", $sformatf("link %0d ready with two words staged, older %h, %0d slots", n,
+                                    stage[n][0].word, occupancy[n]));
+    if (eoe_valid[n] !== (stage_eoe[n] > 0))
+      error("link stage", $sformatf("link %0d eoe_valid %b with %0d end-of-event words taken", n, eoe_valid[n],
+                                    stage_eoe[n]));
+
+    // older word to the partition
+    if (stage[n].size() > 0) begin
+      item_t older = stage[n][0];
+      bit header = older.kind == 2'd0 && older.first;
+      bit full = int'(occupancy[n]) + int'(committing) >= PART_SLOTS;
+      if (header && full) begin
+        if (held_id[n] != older.id) begin
+          held_id[n] = older.id;
+          held_headers++;
+        end
+      end else if (!(older.kind == 2'd1 && stage_eoe[n] > 0)) begin
+        if (older.kind == 2'd1) begin
+          stage_eoe[n]++;
+          eoe_expected_time[n].push_back(now);
+        end
+        if (older.kind == 2'd0 && older.last) stage_commit[n] = 1;
+        stage[n].delete(0);
+      end
+    end
+    if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && stage_eoe[n] > 0) stage_eoe[n]--;
+
+    // newest word from the port
+    if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
+      stage[n].push_back(current[n]);
+      if (stage[n].size() > 2) begin
+        error("link stage", $sformatf("link %0d took a third word %h", n, current[n].word));
+        stage[n].delete(0);
+      end
+    end
+  endfunction
+
   // Drop the rest of a candidate whose header went in before a reset
   function automatic void restart_link(input int n);
     if (holding[n] && !current[n].first) holding[n] = 0;
@@ -177,6 +233,7 @@ module tb_cand_buffer;
 
   always @(posedge clk) begin
     for (int n = 0; n < N_LINKS; n++) begin
+      stage_step(n);
       if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
         take_word(n, current[n]);
         holding[n] = 0;
@@ -198,25 +255,8 @@ module tb_cand_buffer;
     rst_before = rst;
   end
 
-  // link_ready may only be low for a header at a full partition or an
-  // end-of-event word behind a full holding register
-  always @(posedge clk) begin
-    for (int n = 0; n < N_LINKS; n++)
-      if (!rst && link_valid[n] === 1'b1 && link_ready[n] !== 1'b1) begin
-        bit allowed;
-        allowed = 0;
-        if (current[n].kind == 2'd0 && current[n].first && partition_count[n] >= PART_SLOTS) allowed = 1;
-        if (current[n].kind == 2'd1 && eoe_held[n] > 0) allowed = 1;
-        if (!allowed)
-          error("link_ready low", $sformatf("link %0d, word %h, %0d slots held", n, current[n].word,
-                                            partition_count[n]));
-        if (current[n].kind == 2'd0 && current[n].first && held_id[n] != current[n].id) begin
-          held_id[n] = current[n].id;
-          held_headers++;
-        end
-      end
+  always @(posedge clk)
     if (overflow_pulse === 1'b1 && !rst) overflow_pulses++;
-  end
 
   // End-of-event port
   int eoe_stall = 0;      // chance of eoe_ready low, in 1/100
@@ -225,7 +265,6 @@ module tb_cand_buffer;
     for (int n = 0; n < N_LINKS; n++) begin
       if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && !rst) begin
         eoe_seen++;
-        eoe_held[n]--;
         if (eoe_expected[n].size() == 0) begin
           error("end-of-event", $sformatf("link %0d: unexpected word %h", n, eoe_word[n]));
         end else begin
@@ -539,7 +578,6 @@ module tb_cand_buffer;
       partition_count[n] = 0;
       eoe_expected[n].delete();
       eoe_expected_time[n].delete();
-      eoe_held[n] = 0;
       restart_link(n);
     end
     repeat (length) @(posedge clk);
@@ -670,6 +708,28 @@ module tb_cand_buffer;
     check(throttle_req === 4'b0000, "every throttle released when drained");
   endtask
 
+  // End-of-event words behind a full holding register on link 2
+  task automatic phase_eoe_wait();
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    eoe_stall = 100;
+    link_rate = '{0, 0, 1000, 0};
+    cycles(4);
+    queue_eoe(2, 1, 3);
+    queue_eoe(2, 2, 4);
+    queue_eoe(2, 3, 5);
+    void'(queue_candidate(2, 3, 8));
+    cycles(40);
+    check(link_ready[2] === 1'b0 && eoe_valid[2] === 1'b1 && stage[2].size() == 2 && stage[2][0].kind == 2'd1,
+          "end-of-event word waits behind a full holding register");
+    eoe_stall = 0;
+    wait_links_idle(200);
+    wait_drained(2000);
+    cycles(50);
+    check(eoe_expected[2].size() == 0 && link_ready[2] === 1'b1, "waiting end-of-event words passed on");
+  endtask
+
   // Engines off past the deadline: every candidate times out at 300 us
   task automatic phase_timeout();
     engine_enable = '0;
@@ -761,6 +821,7 @@ module tb_cand_buffer;
 
     phase_order();
     phase_throttle();
+    phase_eoe_wait();
     phase_timeout();
     phase_random();
     if (!$test$plusargs("short")) phase_wrap();
@@ -779,7 +840,7 @@ module tb_cand_buffer;
       string kinds [$] = '{"dispatch data", "dispatch framing", "dispatch stamp", "dispatch deadline", "engine choice",
                            "oldest first", "partition order", "timeout", "timeout record", "timeout framing",
                            "timeout deadline", "timeout delay", "end-of-event", "end-of-event time", "link_ready low",
-                           "port in reset", "first cycle after reset", "dispatch"};
+                           "link stage", "port in reset", "first cycle after reset", "dispatch"};
       foreach (kinds[i]) check(errors_of(kinds[i]) == 0, $sformatf("%s: %0d errors", kinds[i], errors_of(kinds[i])));
       foreach (errors[k]) begin
         bit listed;

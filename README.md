@@ -102,10 +102,6 @@ Most items have more detail in the document or review row they name.
     coverage is 84.8 % against 90 %, because no bench drives register,
     flash or RGMII traffic. The smoke case has not been run on the
     synthesized netlist.
-17. A register stage on the candidate buffer's link ports, which fit_clk
-    needs, was taken out again after 31 events of the top-level bench
-    differed with it. The image with stand-in engines reached fit_clk
-    88.21 MHz against 90 on that path.
 
 ## Building and testing
 
