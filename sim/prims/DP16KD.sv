@@ -1,11 +1,17 @@
 // Behavioural model of the ECP5 DP16KD 18-kbit true dual-port block RAM
 //
 // A port reads into its output latch, and with REGMODE "OUTREG" the latch
-// moves on to the output register one clock later while OCE is high. Only
-// the 18-bit and 9-bit widths are modelled. In 18-bit mode AD13..AD4 pick
-// the word and AD1 and AD0 are the write byte enables, and in 9-bit mode
-// AD13..AD3 pick the half word. Pin inversion is modelled on the clock and
-// control pins only.
+// moves on to the output register one clock later while OCE is high. The
+// 36, 18, 9 and 1-bit widths are modelled. In 18-bit mode AD13..AD4 pick
+// the word and AD1 and AD0 are the write byte enables, in 9-bit mode
+// AD13..AD3 pick the half word, and in 1-bit mode AD13..AD0 pick the bit.
+// Pin inversion is modelled on the clock and control pins only.
+
+// The 36-bit mode is the PDPW16KD that Yosys maps onto this cell. Port A
+// only writes, with DIB17..DIB0 as bits 35..18, ADA13..ADA5 as the word
+// and ADA3..ADA0 as the byte enables, and port B only reads, with
+// DOB17..DOB0 as bits 35..18. WEB is ignored and DOA is driven by port B
+// in this mode.
 
 // The cell library of Yosys declares no DP16KD, so the blackbox attribute
 // lets read_slang take this file as the cell's declaration in synthesis.
@@ -160,8 +166,11 @@ module DP16KD #(
   endfunction
 
   initial begin
-    if (!(DATA_WIDTH_A == 18 || DATA_WIDTH_A == 9) || !(DATA_WIDTH_B == 18 || DATA_WIDTH_B == 9))
-      $fatal(1, "%m: DP16KD widths other than 9 and 18 are not modelled");
+    if (!(DATA_WIDTH_A == 36 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 1) ||
+        !(DATA_WIDTH_B == 36 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 1))
+      $fatal(1, "%m: DP16KD widths other than 1, 9, 18 and 36 are not modelled");
+    if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36)
+      $fatal(1, "%m: a 36-bit read on port B needs port A at 36 bits");
     if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG"))
       $fatal(1, "%m: unknown REGMODE");
     if (!(WRITEMODE_A == "NORMAL" || WRITEMODE_A == "WRITETHROUGH" || WRITEMODE_A == "READBEFOREWRITE") ||
@@ -226,10 +235,12 @@ module DP16KD #(
     for (word = 0; word < 1024; word = word + 1) mem[word] = init_all[20 * word +: 18];
   end
 
-  // Word as seen by a port of the given width
-  function automatic [17:0] view(input integer width, input [17:0] data, input half);
-    if (width == 18) view = data;
-    else             view = {9'b0, half ? data[17:9] : data[8:0]};
+  // Word as seen by a port of the given width. A 1-bit port skips the
+  // parity bits 8 and 17, so AD3 picks the half and AD2..AD0 the bit in it.
+  function automatic [17:0] view(input integer width, input [17:0] data, input [3:0] low);
+    if (width == 18)     view = data;
+    else if (width == 9) view = {9'b0, low[3] ? data[17:9] : data[8:0]};
+    else                 view = {17'b0, data[9 * low[3] + low[2:0]]};
   endfunction
 
   // Word after a write by a port of the given width
@@ -238,6 +249,8 @@ module DP16KD #(
     if (width == 18) begin
       if (addr[0]) merge[8:0] = din[8:0];
       if (addr[1]) merge[17:9] = din[17:9];
+    end else if (width == 1) begin
+      merge[9 * addr[3] + addr[2:0]] = din[0];
     end else if (addr[3]) begin
       merge[17:9] = din[8:0];
     end else begin
@@ -245,31 +258,51 @@ module DP16KD #(
     end
   endfunction
 
+  // Write of the fields that a port of the given width owns, so that the
+  // two ports can write different bytes or bits of one word in one cycle
+  task automatic write(input integer width, input [9:0] row, input [17:0] din, input [13:0] addr);
+    if (width == 18) begin
+      if (addr[0]) mem[row][8:0] <= din[8:0];
+      if (addr[1]) mem[row][17:9] <= din[17:9];
+    end else if (width == 9) begin
+      if (addr[3]) mem[row][17:9] <= din[8:0];
+      else         mem[row][8:0] <= din[8:0];
+    end else begin
+      mem[row][9 * addr[3] + addr[2:0]] <= din[0];
+    end
+  endtask
+
   // Ports. Both ports write the one array, which the simulators accept
   // from two processes, and a write on one port meeting a read of the same
-  // word on the other gives whichever the simulator orders first.
+  // byte on the other gives whichever the simulator orders first.
   reg [17:0] latch_a = 18'b0, out_a = 18'b0;
-  reg [17:0] latch_b = 18'b0, out_b = 18'b0;
+  reg [35:0] latch_b = 36'b0, out_b = 36'b0;
   wire async_a = rst_a && RESETMODE == "ASYNC";
   wire async_b = rst_b && RESETMODE == "ASYNC";
+  wire write_b = we_b && DATA_WIDTH_A != 36;
 
   always @(posedge clk_a or posedge async_a) begin : port_a
     reg [17:0] old;
     if (rst_a) begin
       latch_a <= 18'b0;
       out_a <= 18'b0;
+    end else if (DATA_WIDTH_A == 36) begin
+      if (ce_a && sel_a && we_a) begin
+        write(18, {ad_a[13:5], 1'b0}, di_a, ad_a);
+        write(18, {ad_a[13:5], 1'b1}, di_b, ad_a >> 2);
+      end
     end else begin
       if (oce_a) out_a <= latch_a;
       if (ce_a && sel_a) begin
         old = mem[ad_a[13:4]];
         if (we_a) begin
-          mem[ad_a[13:4]] <= merge(DATA_WIDTH_A, old, di_a, ad_a);
+          write(DATA_WIDTH_A, ad_a[13:4], di_a, ad_a);
           if (WRITEMODE_A == "WRITETHROUGH")
-            latch_a <= view(DATA_WIDTH_A, merge(DATA_WIDTH_A, old, di_a, ad_a), ad_a[3]);
+            latch_a <= view(DATA_WIDTH_A, merge(DATA_WIDTH_A, old, di_a, ad_a), ad_a[3:0]);
           else if (WRITEMODE_A == "READBEFOREWRITE")
-            latch_a <= view(DATA_WIDTH_A, old, ad_a[3]);
+            latch_a <= view(DATA_WIDTH_A, old, ad_a[3:0]);
         end else begin
-          latch_a <= view(DATA_WIDTH_A, old, ad_a[3]);
+          latch_a <= view(DATA_WIDTH_A, old, ad_a[3:0]);
         end
       end
     end
@@ -278,26 +311,31 @@ module DP16KD #(
   always @(posedge clk_b or posedge async_b) begin : port_b
     reg [17:0] old;
     if (rst_b) begin
-      latch_b <= 18'b0;
-      out_b <= 18'b0;
+      latch_b <= 36'b0;
+      out_b <= 36'b0;
     end else begin
       if (oce_b) out_b <= latch_b;
       if (ce_b && sel_b) begin
         old = mem[ad_b[13:4]];
-        if (we_b) begin
-          mem[ad_b[13:4]] <= merge(DATA_WIDTH_B, old, di_b, ad_b);
+        if (DATA_WIDTH_B == 36) begin
+          latch_b <= {mem[{ad_b[13:5], 1'b1}], mem[{ad_b[13:5], 1'b0}]};
+        end else if (write_b) begin
+          write(DATA_WIDTH_B, ad_b[13:4], di_b, ad_b);
           if (WRITEMODE_B == "WRITETHROUGH")
-            latch_b <= view(DATA_WIDTH_B, merge(DATA_WIDTH_B, old, di_b, ad_b), ad_b[3]);
+            latch_b <= view(DATA_WIDTH_B, merge(DATA_WIDTH_B, old, di_b, ad_b), ad_b[3:0]);
           else if (WRITEMODE_B == "READBEFOREWRITE")
-            latch_b <= view(DATA_WIDTH_B, old, ad_b[3]);
+            latch_b <= view(DATA_WIDTH_B, old, ad_b[3:0]);
         end else begin
-          latch_b <= view(DATA_WIDTH_B, old, ad_b[3]);
+          latch_b <= view(DATA_WIDTH_B, old, ad_b[3:0]);
         end
       end
     end
   end
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? out_a : latch_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out_b : latch_b;
+
+  wire [17:0] read_a = REGMODE_A == "OUTREG" ? out_a : latch_a;
+  wire [35:0] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
 
 endmodule
 /* verilator lint_on WIDTHEXPAND */
