@@ -146,6 +146,12 @@ module event_merger import trkfit_pkg::*; (
   logic        lone_valid, lone_ready, lone_short;
   word_t       lone_words [4];
   tstamp_t     lone_commit;
+
+  // lone record waiting behind the one offered to the close engine
+  logic        parked_valid, parked_short;
+  word_t       parked_words [4];
+  tstamp_t     parked_commit;
+
   logic        free_valid;
   logic [9:0]  free_addr;
 
@@ -229,12 +235,13 @@ module event_merger import trkfit_pkg::*; (
   typedef enum logic [1:0] {C_NONE, C_EOE, C_CHECK, C_RESULT} choice_t;
   choice_t    choice;
   logic [1:0] choice_link;
+  logic       lone_busy;
 
   always_ff @(posedge clk) begin
     if (rst) choice <= C_NONE;
     else if (eoe_found) choice <= C_EOE;
     else if (scan_request) choice <= C_CHECK;
-    else if (message_valid) choice <= C_RESULT;
+    else if (message_valid && !lone_busy) choice <= C_RESULT;
     else choice <= C_NONE;
     choice_link <= eoe_pick;
     select_slot <= eoe_found ? eoe_word[eoe_pick][8:0] : scan_request ? scan_slot : message[0][44:36];
@@ -402,6 +409,14 @@ module event_merger import trkfit_pkg::*; (
 
   assign spare_take = !rst && state == APPLY && store && spare_valid;
 
+  // The close engine takes a lone record only between events, which can be a
+  // whole event's emission away. A second lone record is parked, so the core
+  // never waits for it, and further results wait until the park is free while
+  // end-of-event words and checks go on. A core stalled on a lone record would
+  // hold every partition's end-of-event word, and a link at full rate then
+  // overflows its receiver FIFO.
+  assign lone_busy = parked_valid || (result_alone && lone_valid);
+
   // tasks to the walk engine: an evicted event's close first
   assign task_valid = !rst && state == COMMIT && (evict_pending || task_pending);
   assign task_store = !evict_pending && result_store;
@@ -444,11 +459,20 @@ module event_merger import trkfit_pkg::*; (
       held          <= '0;
       eoe_last      <= '0;
       lone_valid    <= 1'b0;
+      parked_valid  <= 1'b0;
+      result_alone  <= 1'b0;
       evict_pending <= 1'b0;
       task_pending  <= 1'b0;
       write_now     <= 1'b0;
     end else begin
       if (lone_valid && lone_ready) lone_valid <= 1'b0;
+      if (parked_valid && (!lone_valid || lone_ready)) begin
+        lone_valid   <= 1'b1;
+        for (int i = 0; i < 4; i++) lone_words[i] <= parked_words[i];
+        lone_short   <= parked_short;
+        lone_commit  <= parked_commit;
+        parked_valid <= 1'b0;
+      end
 
       case (state)
         INIT: begin
@@ -579,7 +603,7 @@ module event_merger import trkfit_pkg::*; (
             if (evict_pending) evict_pending <= 1'b0;
             else               task_pending  <= 1'b0;
           end
-          if (result_alone && !lone_valid) begin
+          if (result_alone && !lone_valid && !parked_valid) begin
             lone_valid     <= 1'b1;
             lone_words[0]  <= op_words[0] | (36'd1 << (28 + FLAG_ALONE));
             lone_words[1]  <= op_words[1];
@@ -588,8 +612,17 @@ module event_merger import trkfit_pkg::*; (
             lone_short     <= !op_track;
             lone_commit    <= op_commit;
             result_alone   <= 1'b0;
+          end else if (result_alone && !parked_valid) begin
+            parked_valid    <= 1'b1;
+            parked_words[0] <= op_words[0] | (36'd1 << (28 + FLAG_ALONE));
+            parked_words[1] <= op_words[1];
+            parked_words[2] <= op_words[2];
+            parked_words[3] <= op_words[3];
+            parked_short    <= !op_track;
+            parked_commit   <= op_commit;
+            result_alone    <= 1'b0;
           end
-          if (!evict_pending && (!task_pending || task_ready) && (!result_alone || !lone_valid))
+          if (!evict_pending && (!task_pending || task_ready) && (!result_alone || !parked_valid))
             state <= SELECT;
         end
 

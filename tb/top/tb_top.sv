@@ -48,6 +48,15 @@ module tb_top;
                      (source.code_q[0][9:0] == 10'b0101111100 || source.code_q[0][9:0] == 10'b1010000011);
     end
 
+    // A stopped forwarded clock leaves the board behind it running. Its
+    // source keeps its schedule, one symbol time at the nominal rate, and
+    // what it sends meanwhile is lost.
+    initial forever begin
+      #(50.0 / 3.0);
+      if (model_started && clock_stop[n])
+        void'(tb_link_next(n, int'(link_throttle[n] === 1'b1 || hold_throttle[n]), longint'($realtime)));
+    end
+
     // Link clocks drift by a few hundred ppm, each its own way
     initial begin
       source.ppm_offset = (n % 2 == 0 ? 1.0 : -1.0) * (80.0 + 60.0 * n);
