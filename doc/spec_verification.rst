@@ -478,7 +478,7 @@ make tb-top-resets, first group                   25 passed, 0 failed   46 exact
                                                                         tx_sclk reset: 7 code errors and a 6.39 µs gap
 make tb-top-farmhold, first group                 12 passed, 0 failed   38 exact, 82 inside the hold, largest latency
                                                                         532.4 µs, records flagged late
-make tb-top-long, first group                     9 passed, 5 failed    see Known misses
+make tb-top-long                                  13 passed, 1 failed   see Known misses
 make tb-top, second group                         12 passed, 1 failed   4 output code errors at 2,084 µs, before any record
 make tb-top-throttle, second group                10 passed, 2 failed   78 events differ, 4 output code errors
 make tb-top, third group                          13 passed, 0 failed   both changes of the second group taken out again
@@ -562,23 +562,24 @@ largest latency                    not known                          342.9 µs
 Known misses
 ------------
 
-* The full-length run fails (``make tb-top-long``, first group). At
-  6.0 M candidates/s of the model's mixed events, with two bursts until
-  throttled and link 3 dropped for 400 µs, 1,578 of 2,000 events differ
-  from the model and 302 more fall inside a disturbance. There were 4,444
-  timeout records, 2,285 records flagged late, 2,048 records sent alone,
-  one overflow, and the largest latency was 1,027.5 µs against 400 µs. The
-  output link also showed 25 code and 11 format errors, with no reset and
-  before the PLL 2 change below, and their cause was not looked into. The
-  limit is the event merger. In a probe run of the same case, the engines held a
-  finished result that the merger had not taken (``res_valid`` high,
-  ``res_ready`` low) on 76 to 80 % of engine cycles between 6.6 and
-  13.2 ms, all twelve engines were busy while candidates waited on 47 to
-  52 % of cycles, and the merger's own output was held on only 802 cycles
-  in all. This fits the 50-track limit of the Candidate buffer, dispatcher
-  and event merger document (section Rates), because mixed events average
-  39 candidates and reach about 200. An earlier form of this case offered
-  39 M candidates/s (one event a microsecond) and failed the same way.
+* The full-length run fails one check (``make tb-top-long``, 13 passed, 1
+  failed). At 6.0 M candidates/s of the model's mixed events, with two
+  bursts until throttled and link 3's clock stopped for 400 µs, 1,898 of
+  2,000 events match the model exactly and the rest fall inside a
+  disturbance but for two, which close at their event deadline during the
+  backlog after a burst. There is no overflow, no timeout record and no
+  late record, the output link is clean, and the largest latency is
+  380.8 µs against 400 µs (398.4 µs in a run of the tree of df83674 with
+  the merger's parked lone record). Which two events differ moves with
+  small timing changes. The mixed mode has runs of events above the
+  specification's assumed 170 tracks (DR-39), and in an earlier run of the
+  same case eight events of 150 to 219 tracks found the 1,024-record track
+  store full. Three causes were found and fixed on the way: the merger's
+  walk (about 3.0 M records/s on mixed events before DR-25), a second lone
+  record that held the merger core so long that a receiver FIFO overflowed,
+  and the bench's model source, which stopped its schedule while link 3's
+  clock was stopped and then ran 400 µs late to the end of the run, so that
+  every later event had link 3 past its skew allowance.
 * PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
   errors on the output link at 2,084.056 µs in every top-level case. The
   cause was the PLL model, not the RTL. Each output of the model added up
