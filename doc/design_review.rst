@@ -60,7 +60,8 @@ merger's screened eight-wide walk (DR-25).
        opens after relock. The merger waits at most 100 µs of skew for a
        link. Window and store are sized in the specification.
      - ``make tb-merger`` passes (lock loss, skew); ``make tb-top-long``
-       not run
+       stops link 3's clock for 400 µs, and link 3 rejoins at the first
+       event after its relock
    * - DR-05
      - The y block of the normal matrix sits about ten bits below the x block
        because y enters only through the stereo layers, so ty misses 0.1σ.
@@ -91,8 +92,8 @@ merger's screened eight-wide walk (DR-25).
        those that pass (DR-25). The largest event sustained at 6 M/s is
        stated.
      - measured in a merger harness against the model (170 tracks at
-       6 M/s); ``make tb-merger`` screen case; ``make tb-top-long`` meets
-       the latency ceiling but fails (see DR-25)
+       6 M/s); ``make tb-merger`` screen case; ``make tb-top-long`` (see
+       DR-25)
    * - DR-09
      - Flushing a FIFO on either side's reset throws away finished results and
        CRC-good words.
@@ -118,7 +119,8 @@ merger's screened eight-wide walk (DR-25).
      - major
      - Assert at 352 slots and release at 288, which bounds the wait at about
        245 µs.
-     - ``make tb-top-long`` not run
+     - ``make tb-top-long``: no overflow and no timeout record under two
+       bursts until throttled
    * - DR-12
      - A table write on one port of an EBR can meet the other engine's read
        of the same address.
@@ -226,9 +228,9 @@ merger's screened eight-wide walk (DR-25).
        before an exact compare. Measured 12.5 cycles a result on the mixed
        sample (7.2 M/s) and 6 M/s up to 170 tracks, for 16 more EBRs.
      - a merger harness against the model, not committed; ``make
-       tb-top-long`` on mixed events: latency 369.8 µs, no timeout or late
-       record, but the trailers of link 3 after its relock differ and two
-       overflows remain
+       tb-top-long`` on mixed events: 1,898 of 2,000 events exact, largest
+       latency 380.8 µs, no overflow, timeout or late record, and two
+       events that close at their deadline
    * - DR-26
      - After a 400 µs farm hold every trailer in the output FIFO gets bit 33,
        which reads as link 3 missing.
