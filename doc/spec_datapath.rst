@@ -520,6 +520,21 @@ timestamp with its words, and the output link sets the flag where a record
 leaves the image 395 µs or more after its commit (Links document, section
 Late records). A trailer carries the time its event closed.
 
+Words leave the close engine through a one-word hold register. The engine
+puts each word on ``out_word`` in the cycle it steps to it, and when
+``out_ready`` is low the register keeps that word at the port while the
+engine goes on. The engine takes no further step while the register is
+full. ``out_ready`` therefore reaches only the hold register, and never the
+ghost decision or the 256-bit ``kept`` and ``blocked`` masks behind it. The
+port sees the same words in the same order as without the register, and no
+word comes later. Under back-pressure the engine can decide the next
+records, and raise their pulses, while the last word of the record before
+waits in the register. For example, when ``out_ready`` is low on the last
+word of a track, that word is held and the next record is decided in the
+same cycle. Its first word follows in the cycle after the held word is
+taken, as it did before, but a ghost or a trailer behind it can now be
+decided during the hold, so a later word can come a cycle or more sooner.
+
 Track store
 ~~~~~~~~~~~
 
@@ -897,9 +912,93 @@ part of the repository. ``build/merger3/oldrtl`` and ``oldmodel`` hold
    ./build.sh obj_regress rtl/merge model regress.cpp
    ./obj_regress/Vevent_merger compare 0 40 200 1
 
+Close engine hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+In the image with stand-in engines (``make pnr-standin-seeds``), fit_clk
+missed 90 MHz on seeds 1 and 2. The worst path ran from ``fit_rst`` through
+the output link's take, which Yosys had put in one LUT with the spy tap's
+logic, into ``emit_done`` and ``update`` and on to the 256-bit ``kept``
+register, from (87,50) to (31,13) on seed 1 (12.06 ns, 10.2 ns of it
+routing). The hold register of Output ends ``out_ready`` at that register,
+and the close engine's worst path now starts at ``b_ghost`` or ``hold_valid``.
+
+The table gives fit_clk of the image before and after, with the candidate
+buffer's two-word link stage in both. The runs after the change were each
+seed's ``pnr.ok`` target with ``ENGINE_DIR=flow/standin`` and ``FLOW`` set
+to a scratch folder, three seeds at a time. These are the
+targets that ``pnr-standin-seeds`` builds. Every other
+clock closes on every seed after the change, with no hold violation and
+758 crossings, each synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit_clk (90 MHz target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - before
+     - 82.90 MHz
+     - 87.15 MHz
+     - 99.53 MHz
+     - 96.21 MHz
+   * - after
+     - 98.31 MHz
+     - 104.95 MHz
+     - 99.42 MHz
+     - 94.85 MHz
+
+On seeds 1, 2 and 4 the worst fit_clk path is still the close engine's,
+from ``b_ghost`` or ``hold_valid`` through ``update`` to ``kept`` (10.17,
+9.53 and 10.54 ns, of which 7.9 to 8.9 ns is routing), because the placer
+puts ``update`` near the output link and the masks near the share-bit store
+on the other side of the device. On seed 3 it runs in the candidate
+buffer's commit stamp (10.06 ns). Seed 4 keeps only 0.57 ns of slack, so
+the ``kept`` and ``blocked`` update is the next thing to register if
+fit_clk grows tighter.
+
+Out of context the merger now misses its 120 MHz, although no critical
+path passes through the close engine. On seed 1 it runs from the walk's
+pending mask to the identifier store's read address (9.34 ns, 7.93 ns of
+it routing), and on seed 2 from the core's ``path`` register into the reset
+of ``result_alone`` (8.61 ns). The committed merger, synthesized and placed
+the same way in the same session, gave 124.07 MHz on seed 1 again, both
+through the make rule and by hand, so the
+loss comes from placement and not from a longer path. The runs were the
+rules of ``mk/datapath.mk`` with ``DATAPATH_BUILD`` set to a scratch
+folder, and ``nextpnr-ecp5`` with the same flags and ``--seed 2`` on the
+same synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merger, out of context
+     - Before
+     - After
+   * - Fmax, seed 1
+     - 124.07 MHz
+     - 107.07 MHz
+   * - Fmax, seed 2
+     - 124.55 MHz
+     - 116.12 MHz
+   * - LUT4 + CCU2C, FF, EBR
+     - 7,034 + 564, 6,939, 68
+     - 7,068 + 564, 6,997, 68
+
+``make tb-merger`` (45 checks, among them a case with ``out_ready`` low a
+fifth of the time), ``make tb-merger-track257`` (26), ``make
+tb-merger-restart`` (45), ``make datapath-lint`` and ``make tb-top`` (13
+checks, 119 of 120 events exact, largest latency 345.2 µs) pass with the
+hold register.
+
 Known issues
 ~~~~~~~~~~~~
 
+* With the close engine's hold register the merger misses 120 MHz out of
+  context (107.07 MHz on seed 1, 116.12 MHz on seed 2, see Close engine
+  hand-off). Neither critical path passes through the close engine.
 * A candidate that commits in the first cycle of a fit_clk reset is missing
   from ``reset_discards``, and one whose slot is popped in that cycle is
   counted twice, so the count can be off by a few candidates.

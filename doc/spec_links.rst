@@ -375,6 +375,13 @@ the sequence number moves on only when /T/ is sent. The farm sees the cut
 frame as a bad frame, without /T/ or CRC, and then the same frame whole, so
 no sequence number is skipped and no word is lost or repeated.
 
+The link's ``tx_sclk`` side (the FIFO's read side, the framer and the
+lanes) runs on a registered copy of ``tx_rst``, so a reset of the output
+link starts and ends one ``tx_sclk`` cycle after ``tx_rst`` does. The
+lanes register their take from ``tx_rst`` itself, which is that copy one
+cycle ahead, so the take is still the gearbox's load flag gated by the
+reset, and no reset route lies in front of the framer's logic.
+
 Late records
 ~~~~~~~~~~~~
 
@@ -382,10 +389,14 @@ A record is late when it is sent 395 µs or more after its candidate's
 commit, because the commit comes at most 5 µs after the candidate's last word
 at the pins. ``now`` reaches ``tx_sclk`` as a Gray-coded copy of its bits
 19..3, and the compare is made in those steps of eight cycles, as the
-record's sideband entry enters the framer's queue, with a ``now`` about 3
+record's sideband entry enters the framer's queue, with a ``now`` about 4
 cycles old. The word then reaches the pins about 5 cycles later. The
 deadline is therefore set at 4,441 steps (35,528 cycles, 394.76 µs), so a
-record is flagged up to about 30 cycles before 395 µs and never after it. The flag is bit 33 (``FLAG_LATE``) of the
+record is flagged up to about 31 cycles before 395 µs and never after it.
+The Gray code is turned back into a count over two ``tx_sclk`` registers,
+the XOR of each group of four bits first and the groups' XORs second,
+because the 17-bit chain in one cycle missed ``tx_sclk`` in the image.
+The flag is bit 33 (``FLAG_LATE``) of the
 record's first word, ORed into the packing buffer one cycle after the word,
 before the CRC. Each flagged record is counted on ``late_pulse``, which
 comes from a Gray-coded count so that no two records merge into one pulse.
@@ -762,6 +773,53 @@ fails where it must, ``make tb-x4state`` passes 2, and the smoke case of
 ``make tb-top`` passes 13 (119 of 120 events exact, the other inside a
 planned disturbance, largest latency 342.7 µs). The other top-level cases
 and the smoke case on the netlist were not run.
+
+Timing in the image
+~~~~~~~~~~~~~~~~~~~
+
+In the image with stand-in engines (``make pnr-standin-seeds``),
+``tx_sclk`` missed 150 MHz on seeds 1, 3 and 4. On seeds 1 and 3 the worst
+path began at ``tx_rst``, which the placer had left 2.3 to 3.1 ns of
+routing away beside the control block, and ran through the lanes' take into
+the framer's planner and sideband request, ending at the clock enable of
+``side_asked`` on seed 3 (6.97 ns). On seed 4 it ran through the 17-bit
+Gray decode of ``now`` (6.95 ns). Two changes closed it: the ``tx_sclk``
+side runs on a registered copy of the reset and the take is a register of
+its own (Framing), and the Gray code is decoded over two registers (Late
+records). A first attempt gave the top's ``tx_rst`` synchronizer a third
+flop instead. The placer left that flop beside the other two, and seed 1
+ended at 138.85 MHz on the same path.
+
+The image runs after the change were each seed's ``pnr.ok`` target with
+``ENGINE_DIR=flow/standin`` and ``FLOW`` set to a scratch folder, three
+seeds at a time. These are the targets that ``pnr-standin-seeds`` builds.
+
+=============================  ========  ========  ========  ========
+``tx_sclk``, 150 MHz target    Seed 1    Seed 2    Seed 3    Seed 4
+=============================  ========  ========  ========  ========
+before                         148.08    169.98    143.41    143.93
+after                          180.93    163.11    173.37    165.62
+=============================  ========  ========  ========  ========
+
+After the change the worst ``tx_sclk`` path on seeds 1, 3 and 4 runs
+through the commit FIFO's Gray decode of the write pointer, and on seed 2
+through its fetch logic (6.13 ns at most).
+
+The output link alone still meets its checks in the timing wrapper (``make
+outlink-timing LINKS_SEED=n``). It places 1,474 LUT4 and 868 FFs on seed 1,
+against 1,435 and 849 before.
+
+=================================  ========  ========  ========
+Clock and its check (MHz)          Seed 1    Seed 2    Seed 3
+=================================  ========  ========  ========
+``tx_sclk``, 200                   208.8     202.8     218.3
+``fit_clk``, output link, 133      200.7     233.5     229.2
+=================================  ========  ========  ========
+
+With these changes ``make links-lint``, ``make lint-links``, ``make
+tb-out-link`` (26 checks) and ``make tb-x4state`` (2) pass, ``make
+tb-out-link-fault`` fails where it must, and the smoke case of ``make
+tb-top`` passes 13. The other top-level cases were not run.
 
 What was run
 ~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 // is decided and sent. A track is kept unless it shares with a track already kept, which we see from its own
 // share bits (tracks that arrived before it) and from the bits that kept tracks left in `blocked` (tracks that
 // arrived after it). Every record is freed as it is decided, and the event ends with its two-word trailer.
+// Words leave through a one-word hold register, so the output FIFO's ready never reaches the decision.
 module merge_close import trkfit_pkg::*; #(
   parameter int TRACK_POSITIONS = 256,
   parameter int POSITION_W = $clog2(TRACK_POSITIONS),
@@ -107,10 +108,22 @@ module merge_close import trkfit_pkg::*; #(
   logic [2:0]  word_count, word_index;
   tstamp_t     emit_tstamp;
   logic        emit_done, emit_free;
+  logic        emit_last, emit_step;
+
+  // word held at the port while out_ready is low
+  logic        hold_valid, hold_end;
+  word_t       hold_word;
+  tstamp_t     hold_tstamp;
 
   logic        decide, update, fetch, finish;
 
-  assign emit_done = emit_busy && out_ready && word_index + 3'd1 == word_count;
+  // A word steps on whenever the hold register is empty. It goes straight to
+  // the port and is held there if out_ready is low, so a word reaches the port
+  // no later than it would without the register, and the engine may decide
+  // the next record while the last word of a record waits.
+  assign emit_last = word_index + 3'd1 == word_count;
+  assign emit_step = emit_busy && !hold_valid;
+  assign emit_done = emit_step && emit_last;
   assign emit_free = !emit_busy || emit_done;
 
   assign decide = a_valid && !b_valid;
@@ -133,9 +146,19 @@ module merge_close import trkfit_pkg::*; #(
       a_valid   <= 1'b0;
       b_valid   <= 1'b0;
       emit_busy <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
-      if (emit_busy && out_ready) word_index <= word_index + 3'd1;
+      if (emit_step) word_index <= word_index + 3'd1;
       if (emit_done) emit_busy <= 1'b0;
+
+      // hold a word the output link did not take
+      if (emit_step && !out_ready) begin
+        hold_valid  <= 1'b1;
+        hold_word   <= words[word_index[1:0]];
+        hold_end    <= emit_end && emit_last;
+        hold_tstamp <= emit_tstamp;
+      end
+      if (hold_valid && out_ready) hold_valid <= 1'b0;
 
       // start an event
       if (job_pop) begin
@@ -225,9 +248,9 @@ module merge_close import trkfit_pkg::*; #(
     end
   end
 
-  assign out_valid  = !rst && emit_busy;
-  assign out_word   = words[word_index[1:0]];
-  assign out_tstamp = emit_tstamp;
-  assign out_end    = out_valid && emit_end && word_index + 3'd1 == word_count;
+  assign out_valid  = !rst && (hold_valid || emit_busy);
+  assign out_word   = hold_valid ? hold_word : words[word_index[1:0]];
+  assign out_tstamp = hold_valid ? hold_tstamp : emit_tstamp;
+  assign out_end    = out_valid && (hold_valid ? hold_end : emit_end && emit_last);
 
 endmodule

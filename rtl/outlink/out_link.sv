@@ -28,6 +28,12 @@ module out_link import trkfit_pkg::*; (
   output logic [10:0] fifo_used
 );
 
+  // The tx_sclk side runs on a registered copy of tx_rst, one cycle later,
+  // so that the serializer can register its take from the reset ahead.
+  logic link_rst = 1'b1;
+
+  always_ff @(posedge tx_sclk) link_rst <= tx_rst;
+
   // Record boundaries on the write side
   logic        take;
   logic [1:0]  word_index;
@@ -43,7 +49,7 @@ module out_link import trkfit_pkg::*; (
   assign take = rec_valid && rec_ready;
   // Deadlines in steps of eight fit_clk cycles. The ceiling runs from the
   // candidate's last word at the pins, up to 5 us before its commit, so a
-  // record sent 395 us after commit is late. The compare sees a now about 3
+  // record sent 395 us after commit is late. The compare sees a now about 4
   // cycles old and the word reaches the pins about 5 cycles after it, so the
   // step count keeps 22 cycles in hand below 35,550.
   localparam logic [16:0] LATE_STEPS = 17'd4441;
@@ -82,7 +88,7 @@ module out_link import trkfit_pkg::*; (
     .wr_clk(fit_clk), .wr_rst(fit_rst), .wr_en(take), .wr_data(rec_word),
     .wr_full(wr_full), .wr_free(wr_free), .wr_commit(take && rec_end), .wr_rollback(1'b0),
     .wr_addr(wr_addr),
-    .rd_clk(tx_sclk), .rd_rst(tx_rst), .rd_en(fifo_read), .rd_data(fifo_data), .rd_valid(fifo_valid),
+    .rd_clk(tx_sclk), .rd_rst(link_rst), .rd_en(fifo_read), .rd_data(fifo_data), .rd_valid(fifo_valid),
     .rd_commit(fifo_commit), .rd_rollback(1'b0), .rd_avail(fifo_avail), .rd_base(fifo_base)
   );
 
@@ -132,10 +138,24 @@ module out_link import trkfit_pkg::*; (
 
   sync_bit u_throttle (.clk(tx_sclk), .d(farm_throttle_pin), .q(throttle));
 
-  // Timestamps are compared in steps of eight fit_clk cycles
-  sync_gray #(.WIDTH(17)) u_now (
-    .src_clk(fit_clk), .src_count(now[19:3]), .dst_clk(tx_sclk), .dst_count(now_tx)
-  );
+  // Timestamps are compared in steps of eight fit_clk cycles. The Gray code
+  // is decoded over two registers, groups of four bits first, because the
+  // 17-bit XOR chain in one cycle missed tx_sclk on the image.
+  logic [16:0] now_gray = '0;
+  logic [16:0] now_gray_tx;
+  logic [16:0] now_groups;
+
+  always_ff @(posedge fit_clk) now_gray <= now[19:3] ^ (now[19:3] >> 1);
+
+  sync_bit #(.WIDTH(17)) u_now (.clk(tx_sclk), .d(now_gray), .q(now_gray_tx));
+
+  always_ff @(posedge tx_sclk) begin
+    logic [16:0] count;
+    for (int i = 0; i < 17; i++) now_groups[i] <= ^((now_gray_tx >> i) & 17'hF);
+    count = now_groups;
+    for (int i = 12; i >= 0; i--) count[i] = count[i] ^ count[i + 4];
+    now_tx <= count;
+  end
 
   // Framer and lanes
   logic [31:0] sym_data;
@@ -146,7 +166,7 @@ module out_link import trkfit_pkg::*; (
   logic        late_record;
 
   outlink_framer u_framer (
-    .clk(tx_sclk), .rst(tx_rst),
+    .clk(tx_sclk), .rst(link_rst),
     .throttle(throttle), .now_coarse(now_tx),
     .fifo_data(fifo_data), .fifo_valid(fifo_valid), .fifo_read(fifo_read), .fifo_commit(fifo_commit),
     .fifo_avail(fifo_avail), .fifo_base(fifo_base),
@@ -156,7 +176,7 @@ module out_link import trkfit_pkg::*; (
   );
 
   outlink_serdes u_serdes (
-    .tx_eclk(tx_eclk), .tx_sclk(tx_sclk), .tx_rst(tx_rst),
+    .tx_eclk(tx_eclk), .tx_sclk(tx_sclk), .tx_rst(link_rst), .tx_rst_ahead(tx_rst),
     .sym_data(sym_data), .sym_k(sym_k), .sym_ready(sym_ready), .sym_take(sym_take),
     .lvds_data(lvds_data), .lvds_clk(lvds_clk)
   );
@@ -182,7 +202,7 @@ module out_link import trkfit_pkg::*; (
     end
   end
 
-  sync_pulse u_frame (.src_clk(tx_sclk), .src_rst(tx_rst), .src_event(frame_sent),
+  sync_pulse u_frame (.src_clk(tx_sclk), .src_rst(link_rst), .src_event(frame_sent),
                       .dst_clk(fit_clk), .dst_rst(fit_rst), .dst_pulse(frame_pulse));
 
 endmodule

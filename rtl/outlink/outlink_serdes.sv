@@ -6,6 +6,7 @@ module outlink_serdes #(
   input  logic        tx_eclk,
   input  logic        tx_sclk,
   input  logic        tx_rst,
+  input  logic        tx_rst_ahead,   // tx_rst of the next cycle
 
   input  logic [31:0] sym_data,       // next symbol time, lane 0 in bits 7..0
   input  logic [3:0]  sym_k,
@@ -113,8 +114,15 @@ module outlink_serdes #(
   logic [3:0]  nibble [4];
 
   // gear_load is gear_count < 4, kept as a register because sym_take
-  // reaches most of the framer
-  assign sym_take = gear_load && !tx_rst;
+  // reaches most of the framer. sym_take is gear_load && !tx_rst, kept as a
+  // register of its own from the reset one cycle ahead, so that the reset's
+  // long route ends at a flop and not in front of the framer's logic.
+  logic take_slot = 1'b0;
+
+  assign sym_take = take_slot;
+
+  always_ff @(posedge tx_sclk)
+    take_slot <= !tx_rst_ahead && (tx_rst || (!gear_load && gear_count < 4'd8));
 
   always_ff @(posedge tx_sclk) begin
     for (int n = 0; n < 4; n++) begin
