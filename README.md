@@ -9,18 +9,19 @@ boot. The device is an LFE5U-85F, speed grade 8, in CABGA381. The design is
 SystemVerilog, checked against a bit-exact C++17 model through DPI-C.
 
 The image is not finished. Every unit is built at full size and the model
-meets all its acceptance bars, but twelve fit engines do not yet fit the
-device, so the whole image has never been placed and routed. The tables
-below say what is met and what is open.
+meets all its acceptance bars, but twelve fit engines do not fit the
+device, so the whole image has never been placed and routed. The rest of
+the image is placed and routed with a stand-in engine. The tables below say
+what is met and what is open.
 
 ## Status
 
-This status describes commit c9fc5ba. Each row names the run record or
-document that gives the figure with its command. Some figures come from
-runs of a unit's working tree just before its commit, and a few from a unit
-that changed afterwards only in ways the record describes. "Unit alone"
-means nextpnr `--out-of-context`, or a wrapper with the unit's pins, at a
-third above the unit's clock.
+This status describes commit f6c2380. Each row names the run record or
+document that gives the figure with its command. "Unit alone" means nextpnr
+`--out-of-context`, or a wrapper with the unit's pins, at a third above the
+unit's clock. Figures of the model, the Murphi models and the first engine
+come from earlier commits whose records name them, and those parts have not
+changed since.
 
 | requirement | status | figure | source |
 |---|---|---|---|
@@ -28,53 +29,66 @@ third above the unit's clock.
 | ≥ 95 % of noise hits removed, ≤ 2 % of good hits lost | met in the model | 95.71 % and 0.84 % on the tuning seed, 95.67 % and 0.82 % on a seed not tuned on | runs/model_acceptance.md |
 | ≥ 90 % of ghosts removed, ≤ 1 % of true tracks lost | met in the model | 99.79 % and 0.26 %, and 99.73 % and 0.24 % | runs/model_acceptance.md |
 | the same bars for the field upgrade | met in the model but for the q/p record field | q/p field within 0.1 σ on 81 % | doc/upgrade.rst |
-| RTL matches the bit-exact model | met in the benches run | tb-engine bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance; the lean engine matched 15,068 of 15,068 messages in its own harness | doc/spec_engine_lean.rst, doc/spec_verification.rst |
-| engine accepts a candidate every 150 cycles, never above 180 (DR-02) | not met | lean engine 173.7 cycles a candidate in its harness, 191.5 in tb-engine; first engine 137 | doc/spec_engine_lean.rst, doc/spec_engine.rst |
-| twelve engines and the rest fit the device | not met | one engine is 13,395 cells (lean) or 20,128 (first) against about 4,500 left for each | runs/top_full_pnr.md |
-| every clock closes on the whole image, four seeds, hold too | not met | the whole image cannot be placed; with stand-in engines every clock met but fit_clk (88.21 MHz, known issue 17) and no hold violation | runs/top_stub_crossings.md |
-| each unit alone a third faster than its clock | met but for two seeds | receiver 216 to 230 MHz of 200; output link 199.8, 213.8, 219.5 of 200; buffer 129.1, 124.3 of 120; merger 122.7, 119.6 of 120; control 119 to 130 of 67; Ethernet 169 to 195 of 167; lean engine 125.8, 121.2 of 120 | runs/links_closure.md, doc/spec_*.rst |
+| RTL matches the bit-exact model | met in the benches run | `make tb-engine` bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
+| engine accepts a candidate every 150 cycles, never above 180 (DR-02) | not met | six accepts span 1,149 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets it (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
+| twelve engines and the rest fit the device | not met | the image with lean engines packs 184,792 logic cells (221 %) and 97,693 flip-flops (117 %); one lean engine is 13,113 cells and 6,516 flip-flops against about 4,390 cells left for each | runs/top_standin_pnr.md, doc/spec_engine_lean.rst |
+| every clock closes on the whole image, four seeds, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine the committed seed and two of three others meet every clock with no hold violation; seed 2 misses fit_clk (80.75 MHz, the close engine's mask update) | runs/top_standin_pnr.md |
+| each unit alone a third faster than its clock | met but for the merger | receiver 214.1 to 224.1 MHz of 200; output link 215.5 to 219.1 of 200; buffer 127.55, 127.75 of 120; merger 107.07, 116.12 of 120 (124.07, 124.55 before the changes that closed the image); control 129.9 to 137.3 of 67; Ethernet 176.0 to 197.7 of 167; lean engine 126.71, 121.48 of 120 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
-| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 758 crossing paths, every one a synchronizer or a word held under a handshake, longest 2.175 ns | runs/top_stub_crossings.md |
-| each external interface has a timing budget, assumed figures marked | met | links, output link hand-off, SPI, RGMII | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not shown | budget 393.7 µs; merger sustains 6 M/s for events up to 50 tracks; the full-length bench has not passed | doc/specification.rst |
+| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 757 crossing paths, every one a synchronizer or a word held under a handshake | runs/top_standin_pnr.md, doc/spec_top.rst |
+| each external interface has a timing budget, assumed figures marked | met | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, RGMII | doc/spec_links.rst, doc/spec_ctrl.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long`: 1,898 of 2,000 mixed events exact, 2 closed at their deadline, the rest inside a disturbance; largest latency 380.8 µs; no overflow, timeout or late record. The merger takes 12.5 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
-| reset of each domain alone, access in the first cycle after | met in unit benches | tb-buffer, tb-link, tb-merger, tb-out-link | doc/spec_verification.rst |
-| self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 342.9 µs); throttle, resets and farm-hold cases pass outside CI | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | not met but the four-state run | coverage 84.8 % (control 64.5 %, Ethernet 41.1 %); the netlist smoke was not run; `make tb-x4state` passes | doc/spec_verification.rst |
+| reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link, tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
+| self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 342.7 µs); throttle, resets and farm-hold cases pass outside CI | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met but the netlist smoke | line coverage 97.0 % on 73e7fcc (control 97.8 %, Ethernet 98.5 %, `make tb-coverage`); the smoke case on the netlist builds but has not passed (known issue 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, four variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
-| design review table | met | 34 rows, DR-01 to DR-34 | doc/design_review.rst |
+| design review table | met | 40 rows, DR-01 to DR-40 | doc/design_review.rst |
 | field upgrade in RTL, image closes again | not started | model only | doc/upgrade.rst |
 
 ## Known issues
 
 Most items have more detail in the document or review row they name.
 
-1. Twelve engines do not fit the device (DR-22). Three engine builds have
-   missed the area: the first engine at 20,128 cells, the lean engine at
-   9,448 cells with one solve lane and at 13,395 with two. What is left of
-   the device after the rest of the image (29,525 cells) is about 4,500 an
-   engine. The lean engine's own document names what would have to go
-   (per-context stores in distributed RAM, context state in registers).
-2. Because of 1, the whole image has never been placed and routed: no
-   fit_clk figure with engines, no hold figure and no placement picture of
-   the full image exist, and `make pack-check` is a listed miss. The
-   committed picture is of the image with stand-in engines.
-3. The engine interval (DR-02, DR-23): the lean engine takes 173.7 cycles a
-   candidate in its harness and six accepted candidates span up to 1,149
-   cycles in `make tb-engine` against 1,080. The first engine meets the
-   interval (137) but reaches 51 MHz against 120.
-4. The lean engine holds a candidate up to 1,378 cycles (15.3 µs) against
-   the 12 µs line of the latency budget.
-5. 6 M candidates/s and the 400 µs ceiling have not been shown in a
-   full-length run. On the model's mixed events (40 records an event) the
-   merger sustains about 3.0 M records/s, so the event size is an assumed
-   input figure (DR-25).
-6. Out of context, the merger misses 120 MHz on seed 2 (119.62 MHz) and the
-   output link misses 200 MHz on seed 1 (199.84 MHz).
-7. The q/p record field of the field upgrade is too coarse for the 0.1 σ
+1. Twelve engines do not fit the device (DR-22, DR-40). Three engines have
+   missed the area: the first engine at 20,128 logic cells, and the lean
+   engine at 13,395 and, after an area pass that kept it bit-exact and no
+   slower, 13,113 cells and 6,516 flip-flops. The rest of the image packs
+   to 30,921 cells, which leaves about 4,390 an engine. Probes of the lean
+   structure's parts put any engine of that structure above 6,000 cells,
+   because the rate needs about three solve lanes of some 1,600 cells each
+   (runs/engine_area_probes.md). A smaller engine needs a new structure.
+2. Because of 1, the whole image has never been placed and routed, and
+   `make pack-check` is a listed miss. The committed placement picture and
+   every timing figure of the image are of the stand-in image.
+3. The engine interval (DR-02, DR-23): on the lean engine six accepted
+   candidates span up to 1,149 cycles in `make tb-engine` against 1,080 and
+   the design point of 900. The first engine meets the interval (822) but
+   reaches 51 MHz against 120. The lean engine holds a candidate up to
+   1,251 cycles (13.9 µs) against the 12 µs line of the latency budget.
+4. The full-length run (`make tb-top-long`) fails one check of 14: two of
+   2,000 events close at their event deadline in the backlog after a burst,
+   and which two moves with small timing changes. Its largest latency,
+   380.8 µs (398.4 µs in a build of an earlier tree), leaves a thin margin
+   to 400 µs. The mixed mode it uses has runs of events above the assumed
+   170 tracks (DR-39).
+5. On the stand-in image seed 2 misses fit_clk (80.75 MHz) on the merger's
+   close engine, whose 256-bit mask update placement spreads across the
+   device, and since the changes that closed the other seeds the merger
+   alone misses 120 MHz out of context (107.07 and 116.12 MHz, on paths in
+   the walk and the core). No engine path has been timed in the image.
+6. The EBR margin is 7 of 208 with lean engines in the image (DR-35),
+   against the 15 that the field upgrade adds. The merger takes 68 EBRs and
+   the candidate buffer 68, against the plan's 20 and 64, and the output
+   link 5 against 2.
+7. The ghost stage sustains 6 M/s only for SHARE_FRAC of 8 (the default)
+   and above (DR-36). Events of 200 tracks back to back are not sustained
+   at 6 M/s (the walk needs 14.3 cycles a result there, and deadline closes
+   take over).
+8. The q/p record field of the field upgrade is too coarse for the 0.1 σ
    bar (81 %), and the upgrade exists in the model only.
-8. The leverage table is off by up to 2.7 times on hit patterns with two
+9. The leverage table is off by up to 2.7 times on hit patterns with two
    incomplete stations (DR-28). A record held in the output FIFO after a
    farm hold of 6 to 12 ms is not flagged late (DR-30). The event being sent
    when a link relocks waits to its deadline (DR-32).
@@ -82,26 +96,28 @@ Most items have more detail in the document or review row they name.
     beyond the sixteenth word of a slot without counting them, and the
     counter bus has no room for the per-link FIFO overflows and the
     merger's dropped end-of-event words (wired, not counted). The count of
-    candidates discarded by a fit_clk reset can be off by a few at the
-    reset edge.
+    candidates discarded by a fit_clk reset can be one off at the reset
+    edge (the buffer bench's count check fails on some seeds other than
+    its own), and no bench resets the buffer while words wait in a link
+    port's stage.
 11. The hand budgets of the output link's ODDRX2F hand-off, the SPI flash
     and RGMII rest on assumed figures. The golden image and the dual-boot
     fallback have never been packed from a routed design or tried.
-12. Every unit is above the requirements' LUT estimate, and the candidate
-    buffer (68) and the merger (52) use more EBRs than the plan's 64 and 20.
+12. Every unit is above the requirements' LUT estimate (merger about 8,300
+    against 3,000).
 13. The accuracy bar is met with a thin margin (99.92 % against 99.9 %), and
     so is the noise bar (95.7 % against 95 %).
 14. The testbenches build in Verilator only. Icarus compiles the RTL but
     refuses the benches' shared package and their DPI imports.
-15. CI takes 23 minutes against its 20-minute aim (see Building and
-    testing), mostly in the planted-fault runs, which rebuild two benches
-    from scratch.
-16. The full-length run (`make tb-top-long`) fails: at 6.0 M candidates/s of
-    mixed events the merger holds the engines back, 1,578 of 2,000 events
-    differ from the model and the largest latency is 1,027.5 µs. Line
-    coverage is 84.8 % against 90 %, because no bench drives register,
-    flash or RGMII traffic. The smoke case has not been run on the
-    synthesized netlist.
+15. The table load that reads both flash copies takes 7,381 µs against the
+    7.4 ms of the control document, 19 µs to spare. After an Ethernet reset
+    the first new request can wait up to 10.5 ms behind a held table write.
+16. The smoke case on the synthesized netlist (`make tb-gate-smoke`) has not
+    passed yet. It now builds (73 minutes for the lean image's netlist with
+    its cells rewritten as plain logic) and simulates at about 2.1 µs a
+    second. Its first run stopped at 0 ns on the DP16KD model, which lacked
+    the 36-bit and 1-bit modes; the model has them now, and a run with it
+    had not finished at this commit.
 
 ## Building and testing
 
@@ -114,7 +130,7 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 
 | command | what it does | in CI |
 |---|---|---|
-| `bash .ci/run` | the CI entry, every target of `make list-tests`, each timed | yes |
+| `bash .ci/run` | the CI entry, every target of `make list-tests` in one `make -k -j6` | yes |
 | `make test` | the same targets, stopping at the first failure | |
 | `make list-tests`, `make list-misses` | targets in CI, and failing targets kept out of it | |
 | `make model-build model-test cases-check` | the C++ model, its unit tests, and the committed cases against their generator | tests |
@@ -124,14 +140,18 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make lint lpf-check flow-selftest` | lint by area, constraints against the device database, flow checks on bad inputs | yes |
 | `make synth pack-check` | synthesis of the whole image, and the packer with a resource check | synth |
 | `make tb-<name>` | testbenches, listed in the verification plan | see the plan |
+| `make tb-coverage`, `make tb-gate-smoke` | line coverage over the benches (17 minutes), and the smoke case on the synthesized netlist (about two hours) | no |
 | `make faults` | planted faults (tests/faults.tsv) that the checks must catch | yes |
 | `make pnr`, `make -j4 pnr-seeds` | place and route on the committed seed, or four seeds side by side | no |
+| `make pnr-standin`, `make -j4 pnr-standin-seeds` | the same for the rest of the image, with the stand-in engine of `flow/standin` | no |
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit c9fc5ba, run from a fresh clone with an empty HOME, passed 25
-targets and failed none in 1,371 s (planted faults 427 s, synthesis 280 s,
-top-level smoke 235 s, merger bench 145 s).
+CI on commit f6c2380, run from a fresh clone with an empty HOME, passed all
+35 targets of `make list-tests` in 687 s with six jobs. The longest are the
+planted faults (about 4 minutes) and the top-level smoke case with its
+build. `make list-misses` gives `pack-check`, `tb-gate-smoke`,
+`tb-top-long` and `tb-engine-lean`.
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`

@@ -76,13 +76,60 @@ exact), and the buffer alone meets 120 MHz out of context on seeds 1 and 2
 (127.55 and 127.75 MHz, `make datapath-ooc`). The buffer's unit bench
 checks the old port rule and fails two checks until it follows the new one.
 
+## The close engine and the output link
+
+With the port stage in place, two more changes went in. Words leave the
+merger's close engine through a one-word hold register with a bypass, so
+the output FIFO's ready no longer reaches the 256-bit kept and blocked
+masks in the same cycle. The output link's tx_sclk side runs on a
+registered copy of tx_rst, and its 17-bit Gray decode of `now` is split over
+two registers. On the tree of 802e3d5 with the port stage and these
+changes every clock closed on all four seeds (fit_clk 98.31 / 104.95 /
+99.42 / 94.85, tx_sclk 180.93 / 163.11 / 173.37 / 165.62 MHz). The final
+run is of commit f6c2380, which also holds the merger's parked lone record:
+
+    make -j4 pnr-standin-seeds          # clone of f6c2380, 20 minutes
+
+      seed  check   tightest clock
+         1  pass    rx_sclk[2] 163.11 / 150.01 MHz (committed)
+         2  FAIL    fit_clk 80.75 / 90.00 MHz
+         3  pass    fit_clk 92.76 / 90.00 MHz
+         4  pass    fit_clk 95.31 / 90.00 MHz
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| fit_clk | 90 | 108.54 | 80.75 | 92.76 | 95.31 |
+| ctrl_clk | 50 | 121.01 | 126.33 | 125.41 | 119.92 |
+| eth_tx_clk | 125 | 160.23 | 159.11 | 154.73 | 158.93 |
+| eth_rxc | 125 | 182.78 | 168.18 | 166.39 | 152.14 |
+| tx_sclk | 150 | 174.89 | 174.40 | 192.09 | 189.39 |
+| rx_sclk[0..3], lowest | 150 | 163.11 | 164.77 | 167.84 | 160.77 |
+
+The committed seed and two others meet every clock, with no hold
+violation on any seed, 30,921 logic cells, 21,348 flip-flops and 177
+DP16KD. The crossing check found 757 register-to-register paths between
+clocks, each a synchronizer or a word held under a handshake. Seed 2 misses
+fit_clk on the close engine's mask update, which placement spreads across
+the device:
+
+    Info:   clk-to-q  0.40  0.40 Source u_merger.u_close.b_ghost_TRELLIS_FF_Q.Q
+    Info:    routing  3.71  4.10 Net u_merger.u_close.b_ghost (35,27) -> (88,50)
+    Info:    routing  3.77  9.13 Net u_merger.u_close.b_ghost_LUT4_C_1_Z[1] (88,37) -> (23,21)
+    Info:      setup  0.00  12.38 Source u_merger.u_close.kept_TRELLIS_FF_Q_136.DI
+    Info: 1.48 ns logic, 10.91 ns routing
+
+Registering the mask update is the next step for this path. The merger
+alone now misses 120 MHz out of context (107.07 and 116.12 MHz on seeds 1
+and 2, paths in the walk and the core), although the image meets fit_clk
+on three seeds.
+
 ## Placement
 
-`runs/top_standin_placement.png` is seed 3 of the second run
-(`scripts/placement_png.py`, 508 × 384 pixels). The receivers (green) sit
-along the left and right edges at their banks, the Ethernet block (magenta)
-under the RGMII pins on the top edge, and the merger (lilac) fills the
-right half, which is why its close engine's paths are long.
+`runs/top_standin_placement.png` is seed 1 of the final run
+(`scripts/placement_png.py`, 508 × 384 pixels). The receivers sit along the
+left and right edges at their banks, the Ethernet block under the RGMII
+pins on the top edge, and the merger (lilac) fills the lower half, which is
+why its close engine's paths are long.
 
 ## Not checked
 
