@@ -41,7 +41,7 @@ changed since.
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link, tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 342.7 µs); throttle, resets and farm-hold cases pass outside CI | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met but the netlist smoke | line coverage 97.0 % on 73e7fcc (control 97.8 %, Ethernet 98.5 %, `make tb-coverage`); the smoke case on the netlist builds but has not passed (known issue 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met but the netlist smoke | line coverage 97.0 % on 73e7fcc (control 97.8 %, Ethernet 98.5 %, `make tb-coverage`); the smoke case on the netlist builds but has not passed (Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, four variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
 | design review table | met | 40 rows, DR-01 to DR-40 | doc/design_review.rst |
