@@ -380,7 +380,7 @@ tb-top-resets             each domain reset alone in mid-traffic                
 tb-top-farmhold           a farm hold of 500 µs, late flags                           DR-10                passes
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
-tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             not passed
+tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passed once
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
@@ -617,18 +617,17 @@ Known misses
   tx_sclk reset. The bench excuses broken codes and one long frame gap in
   the 22 µs after the reset request (7 code errors and 6.39 µs in the
   resets run).
-* ``make tb-gate-smoke`` has not passed. Yosys rewrites the netlist's
-  cells as plain logic (``tb/top/gate_cells_map.v``, proved equal to the
-  Yosys cell models by ``make tb-gate-cells``), and the bench probes the
-  real ``tables_valid``, ``link_locked`` and flash clock nets, so lock, drop
-  and relock are checked at gate level too. On the lean image's netlist
-  (266,244 cells, 202 MB of Verilog after the rewrite) Verilator took 73
-  minutes to build and the case simulates at about 2.1 µs a second, some 40
-  minutes for the whole case. The first run stopped at 0 ns, because the
-  DP16KD model lacked the 36-bit and 1-bit modes of 49 of the netlist's
-  block RAMs. A copy that ran on past that matched the RTL run exactly up to
-  3.2 ms. The model now has those modes (``make tb-prims-dp16kd``), and a
-  run with it had not finished when this was written.
+* ``make tb-gate-smoke`` passed once, on an earlier RTL than the rest of
+  this plan's figures. The run was of the netlist of commit ebdb671's RTL
+  with the lean engine (266,244 cells), rewritten as plain logic by the flow
+  of 802e3d5 (``tb/top/gate_cells_map.v``, proved equal to the Yosys cell
+  models by ``make tb-gate-cells``) and simulated with the DP16KD model of
+  f074309: 13 passed, 0 failed, 119 of 120 events exact, the other inside a
+  disturbance, largest latency 342.8 µs, 1,510 output words as in the RTL
+  run. Verilator took 73 minutes to build it and the case ran about 41
+  minutes. It was not run again on the later RTL. An earlier run stopped at
+  0 ns because the DP16KD model lacked the 36-bit and 1-bit modes of 49 of
+  the netlist's block RAMs.
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 * The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,

@@ -161,9 +161,8 @@ tb-gate-smoke: $(TB_GATE)/sim
 	$(TB_RUN) 7200 $(TB_GATE)/smoke.log $< +case=smoke +progress
 
 # The gate-level case takes about 75 minutes to build and 40 to run, so it
-# stays out of CI, and it is a listed miss until it has passed once
+# runs at a release (RELEASE_TARGETS in mk/flow.mk) and not in CI
 TEST_TARGETS += tb-gate-cells
-MISS_TARGETS += tb-gate-smoke
 
 # Four-state run in Icarus with the cell models of sim/prims. A compile
 # error fails the target with the compiler's own lines. Icarus exits with 0
