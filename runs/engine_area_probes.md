@@ -71,3 +71,39 @@ in its structure.
 
 No probe was placed and routed. The timing-only copies were never meant to
 be correct. The engine's own bench was not changed.
+
+## Two more structures on paper
+
+Two further structures were worked out on paper, each with a cycle-level
+schedule simulation of the bench's three-refit phase and Yosys probes of the
+parts that cost most. Neither simulation nor the probe modules are in the
+repository. The estimate is the same as above.
+
+| structure | multipliers | six accepts (simulated) | longest residence | estimate | of which probed |
+|---|---|---|---|---|---|
+| rotating slots: a layer pipe of four multipliers, and a solve unit of four in which five solve slots issue in fixed turn | 4 + 4 | 1,032 | 1,166 | about 8,300 | 6,100 |
+| shared units: a layer unit of five multipliers with the sums kept per context and downdated, one solve unit of three (a dot pair and a reciprocal and scale multiplier) issuing by local time | 5 + 3 | 942 | 991 | about 6,900 | 6,156 |
+
+The rotating-slot design meets the interval only if its scalar lane fits in
+five pipeline stages at 120 MHz, which no probe showed (its best probe
+reached 118.8 MHz). Its solve files for five slots alone come to 1,416
+cells. The shared-unit design meets the interval with room and is the
+smaller, but the parts it probed already come to 6,156 cells.
+
+Both point at the same floor. Each multiplier brings 220 to 380 cells of
+operand selection, rounding and accumulation (a dot pair of two came to
+476, a layer datapath of five to 1,121), so eight cost about 2,000 before
+any storage. Serving six contexts then needs per-context solve files and
+sums (about 1,500) and two issue blocks (about 1,100), because the solve
+chain of about 126 cycles and four solves a candidate keep three or four
+solves in flight. In the rotating-slot probes the arithmetic without any
+storage, control or intake already came to 4,485. With the arithmetic of
+the Fit arithmetic document we found no structure near 3,600 cells, and the
+area miss stays listed.
+
+The shared-unit design's solve unit does fit the lean engine's layer unit
+if that unit drops from six multipliers to five, and the simulation puts
+its solve at 126 cycles alone against the lean lane's 129 and 170 under
+load. We therefore build that solve unit into the lean engine, for the
+interval (DR-02) and the area of the two lanes (2 × 2,868 cells against
+about 2,400).
