@@ -337,7 +337,7 @@ Address        Name              Access  Reset        Meaning
 0x0011         RESET_PULSE       W / R   0            write 1 to reset a domain once: bits as RESET_HOLD and [6] both
                                                       Ethernet domains. Reads [6:0] pulse in progress.
 0x0012         SPY_PRESCALE      RW      0            [7:0] one candidate in N per link, [15:8] one record in N
-0x0013         COUNTER_CLEAR     W                    write [0] = 1 to clear the 32 counters, FRAMES_LOST and
+0x0013         COUNTER_CLEAR     W                    write [0] = 1 to clear the 48 counters, FRAMES_LOST and
                                                       TABLE_DROPS
 0x0020         CHI2_CUT          RW      144          [15:0] χ² cut per hit, LSB 1/16
 0x0021         PIVOT_FLOOR       RW      2,048        [15:0] smallest pivot accepted, LSB 2^-16
@@ -364,6 +364,7 @@ Address        Name              Access  Reset        Meaning
 0x0100-0x011F  COUNTER[0..31]    R       0            event counters, 32 bits, wrapping (table below)
 0x0120-0x0123  FRAMES_LOST[n]    R       0            frames lost by sequence number, link n = 0 to 3, 32 bits
 0x0124         RESET_DISCARDS    R       0            [11:0] candidates discarded by the last fit_clk reset
+0x0130-0x013F  COUNTER[32..47]   R       0            event counters, as COUNTER[0..31]
 0x0140-0x0147  CLOCK_KHZ[0..7]   R       0            measured frequency in kHz over an 8 ms gate (table below)
 0xE000         IP_ADDR           RW      0xC0A80164   IP address of the image, kept across an Ethernet reset
 0xE001         MAC_HI            R       0x00000254   MAC address bits 47:32
@@ -405,7 +406,31 @@ Counter    Counts
 29         track records sent
 30         spy candidates dropped
 31         spy records dropped
+32 to 35   frames dropped for want of receiver FIFO space, links 0 to 3
+36         end-of-event words dropped by the merger
+37 to 40   words of kind 10 or 11 dropped outside a candidate, links 0 to 3
+41 to 44   hit words past the twelfth of a candidate dropped, links 0 to 3
+45 to 47   not used, read zero
 =========  ================================================================
+
+Counters 21 and 27 count cycles in which any link had the event, so two
+links in the same cycle count once there. Counters 32 to 35 count each
+link's drops exactly. The merger drops an end-of-event word whose event is
+closed or too far ahead, and one from a link that the skew allowance has
+marked missing. Counters 37 to 44 count every such word that the candidate
+buffer takes at a link port, including a word still waiting in the port
+when a fit_clk reset discards it.
+
+RESET_DISCARDS gives the number of candidates that the last fit_clk reset
+discarded and keeps it until the next one. A candidate is counted when the
+buffer had taken its header from the link before the reset, and had not
+yet handed its last beat to an engine or to the merger. The last cycle
+before the reset decides, and the exact rule is given in the Candidate
+buffer, dispatcher and event merger document (section Reset). For example,
+a candidate whose header was taken in the last cycle before the reset is
+counted, and one whose last beat would have gone to an engine in the first
+cycle of the reset is counted too, because no port transfers during a
+reset.
 
 ======  ========================
 Clock   Measured clock
@@ -451,6 +476,8 @@ progress                              uses the old or the new values, or the old
 counter read against an increment     Free. An increment in the same cycle shows in this read or the next.
 counter clear against an increment    Free. An increment that lands before a counter is zeroed is lost, and one
                                       that lands after it is kept.
+RESET_DISCARDS read against a         Free. The read returns the old count or the new one. The new count is
+fit_clk reset                         there two fit_clk cycles after the first cycle of the reset.
 flash command against the loader or   The flash runs one operation at a time. A command that arrives while it
 another flash command                 is busy, a reload included, is dropped and sets FLASH_STATUS[2]. The host
                                       polls FLASH_STATUS[0] before each command.

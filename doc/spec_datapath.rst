@@ -58,6 +58,14 @@ merger, which stamps on ``eoe_time`` the cycle in which the partition takes
 the word from its port stage. Words of kind
 10 and 11 outside a candidate are dropped.
 
+Every word that a partition drops gives a one-cycle pulse on its link's
+bit, in the cycle after the partition takes the word from its port stage.
+``stray_pulse[n]`` counts words of kind 10 or 11 outside a candidate, and
+``overrun_pulse[n]`` counts hit words past the twelfth. A header can
+announce up to 15 hits, so a candidate with 14 hits gives two overrun
+pulses whatever its seed count. Words inside a candidate are never taken
+for stray words, whatever their top bits.
+
 Each link port has a stage of two words. A word taken from the receiver's
 FIFO is registered before the partition decodes it, and one more word can
 wait behind it, so ``link_ready`` comes from a register and no path runs
@@ -150,17 +158,47 @@ candidate that arrives with all four partitions at their peak waits at most
 Reset
 ~~~~~
 
-A fit_clk reset discards every candidate in the buffer, the one being
-written on each link, the ones already popped but not fully sent, and the
-timeout record in the builder, and the words in each link port's stage. A
-header still in a port stage has not started a candidate, so its candidate
-is not counted. On the first cycle of reset the buffer latches the number
-of discarded candidates on ``reset_discards`` (at most 4 × 513 + 3 = 2,055),
-which is not itself reset and stays until the next reset. No port accepts
-or offers a transfer while ``rst`` is high, and every port is ready again in
-the first cycle after it. After a reset each receiver must start again at a
-header or an end-of-event word, because a hit word would be taken for a
-header.
+A fit_clk reset discards every candidate in the buffer (the committed
+ones, the one being written on each link, the ones already popped but not
+fully sent, and the timeout record in the builder) and the words in each
+link port's stage. No port accepts or offers a transfer while ``rst`` is
+high, and every port is ready again in the first cycle after it. After a
+reset each receiver must start again at a header or an end-of-event word,
+because a hit word would be taken for a header.
+
+``reset_discards`` gives the number of candidates that the last reset
+discarded. The count is decided at the ports by the last rising edge of
+``clk`` before ``rst`` is first sampled high, which we call the deciding
+edge. A candidate is counted when its header was taken at its link port
+(``link_valid`` and ``link_ready`` high) after the previous reset and at or
+before the deciding edge, and the candidate had not left whole by then. A
+dispatched candidate leaves whole at the edge that takes its eighth beat,
+and a timed-out one at the edge that takes the last beat of its message
+(``tmo_valid``, ``tmo_ready`` and ``tmo_last`` high). Say ``rst`` rises just after edge 100. A header
+taken at edge 100 is counted although the partition has not opened a slot
+for it, and so is a header that waits in the port stage at a full
+partition. A candidate whose eighth beat is taken at edge 100 is not
+counted. If its eighth beat is on the bus in the cycle after edge 100, the
+reset holds ``disp_valid`` low, the engine never takes the beat, and the
+candidate is counted.
+
+In the first cycle of reset the buffer takes the committed slots not yet
+popped, the candidates popped and not yet sent, the candidate being written
+on each link and the headers in each port stage. A slot popped at the
+deciding edge is counted once, as popped. A port stage can hold two
+headers (a header with neither seeds nor hits waiting at a full partition,
+and the header behind it), so the count is at most 4 × (512 + 2) + 3 =
+2,059. The sum reaches ``reset_discards`` at the second rising edge after
+the deciding edge and stays until the next reset, because the register
+itself is never reset. End-of-event words discarded by a reset are not
+counted, since the merger drops its whole window in the same reset.
+
+A word of kind 10 or 11 outside a candidate, or a hit word past the
+twelfth, that the reset throws out of a port stage still gives its pulse,
+the older word of the stage in the second cycle after the deciding edge
+and the younger in the third. Every such word taken at a port is therefore
+counted exactly once, however the reset falls. The pulses are not held low
+by ``rst``.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +210,16 @@ header.
    * - ``timeout_pulse``
      - one cycle per timeout message sent
    * - ``overflow_pulse``
-     - one cycle per header held back by a full partition
+     - one cycle per header held back by a full partition, any link
+   * - ``stray_pulse[n]``
+     - one cycle per word of kind 10 or 11 dropped outside a candidate on link n
+   * - ``overrun_pulse[n]``
+     - one cycle per hit word past the twelfth dropped on link n
    * - ``reset_discards``
-     - candidates discarded by the last reset
+     - candidates discarded by the last reset, 0 to 2,059
+
+``overflow_pulse`` is the OR of the four partitions, so two partitions that
+start to hold a header in the same cycle give one pulse.
 
 Event merger
 ------------
@@ -1035,8 +1080,12 @@ Known issues
 * A deadline close is seen up to a scanner sweep (about 520 cycles) late, so
   a result that arrives in that time joins the group where the model sends
   it alone.
-* Words of kind 10 and 11 outside a candidate are dropped by the buffer
-  without a count, since the buffer has no port for one.
+* A fit_clk reset does not bring the link FIFOs back to a candidate
+  boundary. The FIFO's read side commits every word, so after a reset in
+  the middle of a candidate the buffer reads the rest of that candidate.
+  Its words of kind 10 and 11 are dropped and counted on ``stray_pulse``,
+  but one of kind 00 or 01 is taken as a header or an end-of-event word,
+  although the receiver should start again at a header (see Reset).
 * A link that loses and regains lock between two visits to an event is still
   excluded, but its EVF_UNLOCKED depends on the returned count at the visit.
   The lock-loss counts per link are four bits, so sixteen losses while one

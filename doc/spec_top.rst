@@ -206,10 +206,9 @@ Counter pulses
 --------------
 
 The top collects the units' one-cycle event pulses, all in fit_clk, into a
-64-bit event vector (``stat_events``), one counter for each bit. The control
-block counts bits 31:0 on its ``stat_pulse`` port today. Bits 36:32 are
-wired and wait for that port to grow to 64 bits, and bits 63:37 are zero.
-The frame-loss counts of the links (``frames_lost_inc``, valid with
+48-bit event vector (``stat_events``), one counter for each bit, and the
+control block counts every bit on its ``stat_pulse`` port. Bits 47:45 are
+zero. The frame-loss counts of the links (``frames_lost_inc``, valid with
 ``frames_lost_pulse``) and the buffer's reset discard count go to the
 control block on their own ports.
 
@@ -233,16 +232,18 @@ Bits    Event
 29      the Ethernet block counted a track record
 30      a spy candidate was dropped
 31      a spy result was dropped
-35:32   link n dropped a frame for want of FIFO space, not counted yet
+35:32   link n dropped a frame for want of FIFO space
 36      the merger dropped an end-of-event word of a closed event
-        (``drop_pulse``), not counted yet
+        (``drop_pulse``)
+40:37   the buffer dropped a word of kind 10 or 11 outside a candidate on
+        link n (``stray_pulse``)
+44:41   the buffer dropped a hit word past the twelfth of a candidate on
+        link n (``overrun_pulse``)
+47:45   zero
 ======  ==========================================================
 
-Bit 27 keeps the OR of bits 35:32 so that the 32-bit map stays valid. Two
-kinds of words are discarded by the candidate buffer without a pulse: a
-word outside a candidate that is neither a header nor an end-of-event word,
-and a hit word beyond the sixteenth word of a slot. They need a pulse from
-the buffer before they can take bits of the upper word.
+Bits 21 and 27 are ORs over the links, so two links in one cycle count
+once there. Bits 35:32 give the exact count per link.
 
 Clock crossings
 ---------------

@@ -32,25 +32,28 @@ module buf_dispatch import trkfit_pkg::*; (
   output logic [1:0]  in_flight
 );
 
-  // oldest ready head
+  // Oldest ready head. Each lower partition's age is compared with each
+  // upper one's beside the pair compares, so no compare waits on another.
   logic       pick_valid;
   logic [1:0] pick_part;
   logic       lower_valid, upper_valid;
   logic [1:0] lower_part, upper_part;
-  tstamp_t    lower_age, upper_age;
+  logic       cross_older [2][2];
 
   always_comb begin
     lower_valid = head_ready[0] || head_ready[1];
     lower_part  = (head_ready[0] && (!head_ready[1] || head_age[0] >= head_age[1])) ? 2'd0 : 2'd1;
-    lower_age   = head_age[lower_part];
     upper_valid = head_ready[2] || head_ready[3];
     upper_part  = (head_ready[2] && (!head_ready[3] || head_age[2] >= head_age[3])) ? 2'd2 : 2'd3;
-    upper_age   = head_age[upper_part];
+    for (int lower = 0; lower < 2; lower++)
+      for (int upper = 0; upper < 2; upper++)
+        cross_older[lower][upper] = head_age[lower] >= head_age[2 + upper];
   end
 
   always_ff @(posedge clk) begin
     pick_valid <= !rst && (lower_valid || upper_valid);
-    pick_part  <= (lower_valid && (!upper_valid || lower_age >= upper_age)) ? lower_part : upper_part;
+    pick_part  <= (lower_valid && (!upper_valid || cross_older[lower_part[0]][upper_part[0]]))
+                  ? lower_part : upper_part;
   end
 
   // expired heads in rotation

@@ -31,8 +31,10 @@ module buf_partition import trkfit_pkg::*; (
   output beat_t       read_data,
 
   output logic [9:0]  occupancy,
-  output logic        receiving,
-  output logic        overflow
+  output logic [2:0]  unqueued,
+  output logic        overflow,
+  output logic        stray,
+  output logic        overrun
 );
 
   localparam logic [1:0] TAG_NONE = 2'd0;
@@ -268,6 +270,34 @@ module buf_partition import trkfit_pkg::*; (
   assign overflow = held && !held_q;
 
   assign occupancy = count;
-  assign receiving = in_cand;
+
+  // Port stage words at a reset. The skid register fills only behind a
+  // waiting header or end-of-event word, so its word starts something new
+  // unless the waiting header announces words of its own.
+  logic rst_q, reset_start, leaving;
+  logic skid_new, staged_header, skid_header, skid_stray, skid_stray_q;
+
+  always_ff @(posedge clk) rst_q <= rst;
+
+  assign reset_start   = rst && !rst_q;
+  assign leaving       = link_valid && (link_ready || reset_start);
+  assign skid_new      = skid_valid
+                      && !(is_header && (hdr_seeds(link_word) != 2'd0 || hdr_hits(link_word) != 4'd0));
+  assign staged_header = link_valid && !in_cand && is_header;
+  assign skid_header   = skid_new && skid_word[35:34] == KIND_CAND;
+  assign skid_stray    = skid_new && skid_word[35];
+
+  // Dropped words, one pulse each on the next cycle. A word that a reset
+  // throws out of the port stage is counted too, in the first two cycles
+  // of the reset, so every word taken at the port is counted once.
+  always_ff @(posedge clk) begin
+    skid_stray_q <= reset_start && skid_stray;
+    stray        <= (leaving && !in_cand && link_word[35]) || skid_stray_q;
+    overrun      <= leaving && in_cand && position[4];
+  end
+
+  // Candidates whose header has passed the port and that are not yet in
+  // count, for the reset count
+  assign unqueued = 3'(commit_pending) + 3'(in_cand) + 3'(staged_header) + 3'(skid_header);
 
 endmodule

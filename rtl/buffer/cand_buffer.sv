@@ -35,6 +35,8 @@ module cand_buffer import trkfit_pkg::*; (
   output logic [9:0]  occupancy [N_LINKS],
   output logic        timeout_pulse,
   output logic        overflow_pulse,      // a word arrived with its partition full
+  output logic [N_LINKS-1:0] stray_pulse,  // a word of kind 10 or 11 dropped outside a candidate
+  output logic [N_LINKS-1:0] overrun_pulse, // a hit word past the twelfth dropped
   output logic [11:0] reset_discards       // candidates dropped by the last reset
 );
 
@@ -45,7 +47,7 @@ module cand_buffer import trkfit_pkg::*; (
   logic [8:0]  head_slot    [N_LINKS];
   logic        pop          [N_LINKS];
   beat_t       read_data    [N_LINKS];
-  logic        receiving    [N_LINKS];
+  logic [2:0]  unqueued     [N_LINKS];
   logic        overflow     [N_LINKS];
   logic [11:0] read_addr;
   logic [1:0]  in_flight;
@@ -61,7 +63,8 @@ module cand_buffer import trkfit_pkg::*; (
       .head_age(head_age[link]), .head_stamp(head_stamp[link]), .head_slot(head_slot[link]),
       .pop(pop[link]),
       .read_addr, .read_data(read_data[link]),
-      .occupancy(occupancy[link]), .receiving(receiving[link]), .overflow(overflow[link])
+      .occupancy(occupancy[link]), .unqueued(unqueued[link]), .overflow(overflow[link]),
+      .stray(stray_pulse[link]), .overrun(overrun_pulse[link])
     );
   end
 
@@ -82,20 +85,39 @@ module cand_buffer import trkfit_pkg::*; (
 
   assign overflow_pulse = overflow[0] || overflow[1] || overflow[2] || overflow[3];
 
-  // Count what the reset throws away on its first cycle. The register
-  // itself is never reset, so the figure stays readable afterwards.
-  logic        rst_q;
-  logic [11:0] held_now;
-
-  always_comb begin
-    held_now = 12'(in_flight);
-    for (int link = 0; link < N_LINKS; link++)
-      held_now = held_now + 12'(occupancy[link]) + 12'(receiving[link]);
-  end
+  // Count what the reset throws away. The state is sampled on the first
+  // cycle of reset and summed on the next, so the sum never shares a cycle
+  // with the partitions' own logic. A slot popped in the cycle before is
+  // still in occupancy and already in in_flight, so its pop is taken off.
+  // These registers are never reset, so the figure stays readable until
+  // the next reset.
+  logic        rst_q, sum_due;
+  logic [9:0]  occupancy_q [N_LINKS];
+  logic [2:0]  unqueued_q  [N_LINKS];
+  logic        pop_q       [N_LINKS];
+  logic [1:0]  in_flight_q;
+  logic [11:0] discard_sum;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
-    if (rst && !rst_q) reset_discards <= held_now;
+    rst_q   <= rst;
+    sum_due <= rst && !rst_q;
+    if (rst && !rst_q) begin
+      for (int link = 0; link < N_LINKS; link++) begin
+        occupancy_q[link] <= occupancy[link];
+        unqueued_q[link]  <= unqueued[link];
+        pop_q[link]       <= pop[link];
+      end
+      in_flight_q <= in_flight;
+    end
   end
+
+  always_comb begin
+    discard_sum = 12'(in_flight_q);
+    for (int link = 0; link < N_LINKS; link++)
+      discard_sum = discard_sum + 12'(occupancy_q[link]) + 12'(unqueued_q[link]) - 12'(pop_q[link]);
+  end
+
+  always_ff @(posedge clk)
+    if (sum_due) reset_discards <= discard_sum;
 
 endmodule

@@ -1,13 +1,14 @@
 // Event counters of the fit_clk pulse bus, read from ctrl_clk.
-// The 32-bit totals sit in a small RAM that a scanner visits one counter per cycle,
-// adding the six-bit pre-count gathered since the last visit. Beside them sit one total of
-// frames lost by sequence number per link and the buffer's count of candidates discarded
-// by the last fit_clk reset. A ctrl_clk read asks for one value over a four-phase handshake.
+// The 32-bit totals sit in two small RAMs, 32 counters and 16 more, that a scanner visits
+// one counter of each per cycle, adding the six-bit pre-count gathered since the last visit.
+// Beside them sit one total of frames lost by sequence number per link and the buffer's
+// count of candidates discarded by the last fit_clk reset. A ctrl_clk read asks for one
+// value over a four-phase handshake.
 module ctrl_counters #(
   parameter int LINKS = 4
 ) (
   input  logic        fit_clk,
-  input  logic [31:0] stat_pulse,
+  input  logic [47:0] stat_pulse,
   input  logic [15:0] frames_lost_inc [LINKS],
   input  logic [LINKS-1:0] frames_lost_valid,
   input  logic [11:0] reset_discards,
@@ -17,7 +18,7 @@ module ctrl_counters #(
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
   input  logic        read_start,
-  input  logic [5:0]  read_index,       // 0 to 31 counters, then the frames lost, then discards
+  input  logic [5:0]  read_index,       // counters 0 to 31, extras from 32, counters 32 on from 48
   output logic        read_ready,
   output logic        read_done,
   output logic [31:0] read_value
@@ -46,6 +47,26 @@ module ctrl_counters #(
 
   always_ff @(posedge fit_clk)
     totals[scan_index] <= total_next;
+
+  // Counters 32 to 47 are visited every 16 cycles, on the low four bits of the same scan.
+  logic [31:0] totals_high [16];
+  logic [15:0][5:0] pre_high = '0;
+  logic [5:0]  pre_high_taken = '0;
+  logic [31:0] total_high_read;
+  logic [31:0] total_high_next;
+
+  always_ff @(posedge fit_clk) begin
+    pre_high_taken  <= pre_high[scan[3:0]];
+    total_high_read <= totals_high[scan[3:0]];
+    for (int i = 0; i < 16; i++)
+      pre_high[i] <= (4'(i) == scan[3:0]) ? 6'(stat_pulse[32 + i])
+                                            : pre_high[i] + 6'(stat_pulse[32 + i]);
+  end
+
+  assign total_high_next = (clear_left != 0) ? '0 : total_high_read + 32'(pre_high_taken);
+
+  always_ff @(posedge fit_clk)
+    totals_high[scan_index[3:0]] <= total_high_next;
 
   always_ff @(posedge fit_clk) begin
     if (clear_start)
@@ -87,6 +108,11 @@ module ctrl_counters #(
   always_ff @(posedge fit_clk) begin
     if (!request_seen) begin
       ack <= 1'b0;
+    end else if (!ack && hold_index[5:4] == 2'b11) begin
+      if (scan_index[3:0] == hold_index[3:0]) begin
+        snapshot <= total_high_next;
+        ack      <= 1'b1;
+      end
     end else if (!ack && hold_index[5]) begin
       snapshot <= extra_value;
       ack      <= 1'b1;

@@ -81,6 +81,7 @@ module ctrl_regs #(
   localparam logic [15:0] A_FLASH_BUF      = 16'h0045;
   localparam logic [15:0] A_COUNTER        = 16'h0100;   // 32 counters
   localparam logic [15:0] A_RESET_DISCARDS = 16'h0124;   // after the four frames-lost totals
+  localparam logic [15:0] A_COUNTER_HIGH   = 16'h0130;   // counters 32 to 47
   localparam logic [15:0] A_CLOCK_KHZ      = 16'h0140;   // 8 clocks
 
   localparam logic [31:0] ID = 32'h5446_4954;
@@ -256,7 +257,8 @@ module ctrl_regs #(
             if (addr == A_SPY_PRESCALE || addr == A_CHI2_CUT || addr == A_PIVOT_FLOOR ||
                 addr == A_SHARE_FRAC)
               settings_dirty <= 1'b1;
-          end else if (addr >= A_COUNTER && addr <= A_RESET_DISCARDS) begin
+          end else if ((addr >= A_COUNTER && addr <= A_RESET_DISCARDS)
+                       || addr[15:4] == A_COUNTER_HIGH[15:4]) begin
             bus <= B_COUNT;
           end else if (addr == A_FLASH_BUF && !flash_busy) begin
             bus <= B_BUF_READ;

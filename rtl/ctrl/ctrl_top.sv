@@ -37,7 +37,7 @@ module ctrl_top import trkfit_pkg::*; #(
   output logic [15:0] pivot_floor,
   output logic [4:0]  share_frac,
   output logic [15:0] spy_prescale,
-  input  logic [31:0] stat_pulse,        // one counter each, see the register map
+  input  logic [47:0] stat_pulse,        // one counter each, see the register map
   input  logic [15:0] frames_lost_inc [N_LINKS],   // link_rx, valid with frames_lost_valid
   input  logic [N_LINKS-1:0] frames_lost_valid,
   input  logic [11:0] reset_discards,    // cand_buffer, held after a fit_clk reset

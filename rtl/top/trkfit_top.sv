@@ -139,6 +139,7 @@ module trkfit_top import trkfit_pkg::*; (
   logic        disp_first;
   logic [9:0]  occupancy [N_LINKS];
   logic        timeout_pulse, overflow_pulse;
+  logic [N_LINKS-1:0] stray_pulse, overrun_pulse;
   logic [11:0] reset_discards;
 
   beat_t       res_data  [N_ENGINES+1];
@@ -171,6 +172,8 @@ module trkfit_top import trkfit_pkg::*; (
     .occupancy      (occupancy),
     .timeout_pulse  (timeout_pulse),
     .overflow_pulse (overflow_pulse),
+    .stray_pulse    (stray_pulse),
+    .overrun_pulse  (overrun_pulse),
     .reset_discards (reset_discards)
   );
 
@@ -290,13 +293,14 @@ module trkfit_top import trkfit_pkg::*; (
     .fifo_used         (out_fifo_used)
   );
 
-  // Counter events, one counter each. The control block counts bits 31:0
-  // today, and the upper word waits for its port to grow to 64 bits.
-  logic [63:0] stat_events;
+  // Counter events, one counter each
+  logic [47:0] stat_events;
   logic        flagged_pulse, track_pulse, cand_drop_pulse, result_drop_pulse;
 
   assign stat_events = {
-    27'd0,
+    3'd0,
+    overrun_pulse,
+    stray_pulse,
     drop_pulse,
     rx_overflow_pulse,
     result_drop_pulse,
@@ -350,7 +354,7 @@ module trkfit_top import trkfit_pkg::*; (
     .pivot_floor       (pivot_floor),
     .share_frac        (share_frac),
     .spy_prescale      (spy_prescale),
-    .stat_pulse        (stat_events[31:0]),
+    .stat_pulse        (stat_events),
     .frames_lost_inc   (frames_lost_inc),
     .frames_lost_valid (frames_lost_pulse),
     .reset_discards    (reset_discards),
@@ -437,7 +441,7 @@ module trkfit_top import trkfit_pkg::*; (
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_status;
   assign unused_status = ^{occupancy[0], occupancy[1], occupancy[2], occupancy[3],
-                           contexts_busy[0], store_used, out_fifo_used, stat_events[63:32]};
+                           contexts_busy[0], store_used, out_fifo_used};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
