@@ -26,29 +26,35 @@ the next symbol starts. When it lies whole in the window the 10 bits are
 cut out, and a K28.5 found anywhere else moves the pointer to the comma,
 which then counts as a misplaced comma if the lane was already aligned.
 
-Decoding takes two more stages. The first keeps the running disparity,
-which follows the received code (a sub-block with more ones than zeros
-leaves it positive, one with fewer leaves it negative), and a realigning
-comma sets it from its own form. The second decodes the symbol and checks
-it by rule. Each sub-block must be a known pattern whose disparity fits the
-running disparity in front of it, D.x.3 and D.7 must take the form for that
-disparity, and the alternate form of .7 must match its x. We checked the
-decoder against an encode-again reference over all 1,024 codes at both
-disparities. Both give the same error flag everywhere and the same data, K
-flag and running disparity wherever the code is valid.
+Decoding takes two more stages. The first registers the symbol with the
+running disparity in front of it, and the second decodes the symbol and
+checks it by rule. The running disparity follows the received code (a
+sub-block with more ones than zeros leaves it positive, one with fewer
+leaves it negative). It is taken from the decoder's output in the cycle
+after the symbol, which is in time for the next one, because two cuts are
+at least two cycles apart unless the second realigns, and a realigning
+comma sets the disparity from its own form. Each sub-block must be a known
+pattern whose disparity fits the running disparity in front of it, D.x.3
+and D.7 must take the form for that disparity, and the alternate form of
+.7 must match its x. We checked the decoder against an encode-again
+reference over all 1,024 codes at both disparities. Both give the same
+error flag everywhere and the same data, K flag and running disparity
+wherever the code is valid.
 
 Deskew
 ~~~~~~
 
 The four lanes are put in step on /A/. Each lane's decoded symbols enter a
 four-deep queue, a ring in LUT RAM with its own read and write pointers,
-and the head is read straight out of the RAM. Until the
-lanes are in step, a lane whose head is not /A/ drops it, and when every
-head is /A/ the four leave together as one symbol time and the lanes are
-in step. From then on the queues move together, and an /A/ that appears
-on some lanes but not all, or a lane whose queue has no room, means a slip.
-The pop decision is registered and the queues shift in the next cycle, so
-a decision comes at most every other cycle. A lane delivers a symbol every
+and the head is read straight out of the RAM. The symbol time goes to the
+frame parser from the heads as well, in the cycle after the pop decision,
+when the popped entries are still at the read pointers. Until the lanes
+are in step, a lane whose head is not /A/ drops it, and when every head is
+/A/ the four leave together as one symbol time and the lanes are in step.
+From then on the queues move together, and an /A/ that appears on some
+lanes but not all, or a lane whose queue has no room, means a slip. The
+pop decision is registered and the queues shift in the next cycle, so a
+decision comes at most every other cycle. A lane delivers a symbol every
 2.5 cycles, so this keeps up. The queues take up to two symbol times of
 skew between lanes on top of the gearboxes' own phase.
 
@@ -90,16 +96,21 @@ The four DELAYFs are trained together on live traffic by one sequence
 (``link_train``). The sweep covers all 128 taps upward from tap 0. At each
 tap the lanes wait 17 cycles and watch 128, and each lane marks the tap
 bad if it lost alignment, saw a code error or found a comma off its
-boundary, including during the wait. Each lane keeps its own longest run of
-good taps. At the top of the sweep every lane steps its own delay back to
-the middle of its run, one tap every other cycle. The sequence's tap
-counter turns at the top and counts down with the steps, and a lane stops
-when the counter meets its middle, so no lane needs a counter of its own
-for the way back. If any lane found no run
-of 8 taps, the sweep starts again for all four, which costs no time,
-because the link locks only when all four lanes are trained. The idles in
-front of every frame give each lane a comma at least once a frame period,
-so the sweep works at any load.
+boundary, including during the wait. The sequence keeps each lane's
+longest run of good taps. The four records form a ring that turns once in
+the four cycles after each judgement, one lane a cycle, so one set of
+adders and compares serves all four lanes, and the sweep goes on
+meanwhile. A record holds the middle of the present run, which moves up
+one tap for every second good tap, and the middle and length of the best
+run. At the top of the sweep the sequence waits for the last turn, and
+then every lane steps its own delay back to the middle of its run, one tap
+every other cycle. The sequence's tap counter turns at the top and counts
+down with the steps, and a lane stops when the counter meets its middle,
+so no lane needs a counter of its own for the way back. If any lane found
+no run of 8 taps, the sweep starts again for all four, which costs no
+time, because the link locks only when all four lanes are trained. The
+idles in front of every frame give each lane a comma at least once a frame
+period, so the sweep works at any load.
 
 Two figures of the DELAYF are assumed, not taken from the device's
 documentation: a tap of 25 ps, and that ``DIRECTION`` low adds delay. With
@@ -137,15 +148,16 @@ the frame watchdog. The code error window is long enough to hold one frame,
 so an isolated error costs one frame and no lock.
 
 Training takes one sweep of 128 × 147 = 18,816 cycles of ``rx_sclk``
-(125.4 µs), plus the way back (at most 254 cycles) and the wait for the
-next /A/. In the bench the link locked 128 µs after its reset was
-released, relocked 130 µs after a burst of garbage, and 140 µs after the
-start of a 10 µs clock stop. The plan asks that a link that loses lock be
-dropped and flagged within one frame period and relock by itself, which
-it does. It sets no relock time. Because the link rejoins only at the first
-event that opens after it has locked again, every event that opens during
-those 125 µs is closed without it and flagged. The project's unit bench
-of the receiver waits up to 200 µs for the first lock and for a relock.
+(125.4 µs), plus four cycles for the last turn of the ring, the way back
+(at most 254 cycles) and the wait for the next /A/. In the bench the link
+locked 128 µs after its reset was released, relocked 130 µs after a burst
+of garbage, and 140 µs after the start of a 10 µs clock stop. The plan
+asks that a link that loses lock be dropped and flagged within one frame
+period and relock by itself, which it does. It sets no relock time.
+Because the link rejoins only at the first event that opens after it has
+locked again, every event that opens during those 125 µs is closed without
+it and flagged. The project's unit bench of the receiver waits up to
+200 µs for the first lock and for a relock.
 
 Clock start-up and monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,15 +324,16 @@ plan requires.
 Output link
 -----------
 
-The output link sends the same frames as the input links, with link
-number 0. Records and event trailers from the merger enter the
-1,024-word commit FIFO in ``fit_clk``, and ``rec_end`` commits the group
-that it ends. A record is four words when its kind is ``REC_TRACK`` and two
-otherwise, and ``rec_end`` closes a record early. Beside each word a
-sideband RAM (one more EBR, a DP16KD with its output register, 1,024 × 18)
-holds a record-end bit and the
-record's deadline, its commit timestamp plus 400 µs in steps of eight
-``fit_clk`` cycles, computed when the first word is written. The sideband
+The output link sends the same frames as the input links, with link number
+0. Records and event trailers from the merger enter the 1,024-word commit
+FIFO in ``fit_clk``, and ``rec_end`` commits the group that it ends. A
+record is four words when its kind is ``REC_TRACK`` and two otherwise, and
+``rec_end`` closes a record early. Beside each word a sideband RAM (one
+more EBR, a DP16KD with its output register, 1,024 × 18) holds a
+record-end bit and the record's deadline, its commit timestamp plus 400 µs
+in steps of eight ``fit_clk`` cycles. The deadline is formed from
+``rec_tstamp`` beside every word, but only the first word's is ever
+compared, because a record is flagged late by its first word. The sideband
 is written at the FIFO's own write address and read only where the FIFO's
 commit pointer already covers, so it needs no crossing of its own.
 
@@ -820,6 +833,124 @@ With these changes ``make links-lint``, ``make lint-links``, ``make
 tb-out-link`` (26 checks) and ``make tb-x4state`` (2) pass, ``make
 tb-out-link-fault`` fails where it must, and the smoke case of ``make
 tb-top`` passes 13. The other top-level cases were not run.
+
+Second logic cuts
+~~~~~~~~~~~~~~~~~
+
+Twelve engines still need every cell that the rest of the image gives back,
+so both units were cut a second time, with no change at their ports. The
+Ethernet port was cut in the same pass (Control and Ethernet, section
+Ethernet logic cuts). Five changes did it:
+
+* The runs of good taps are kept in ``link_train`` for all four lanes, in a
+  ring of four records that turns once in the four cycles after each
+  judgement (Training and lock). One set of adders and compares replaces
+  four, and each record keeps the middle of its runs instead of their
+  start. The only cycles added are the four at the top of the sweep.
+* Each lane takes its running disparity from the decoder's output instead
+  of counting the ones of the code a second time (Lanes).
+* The deskew stores each symbol with its class (data, /A/, /S/, /T/, /I/
+  or another K symbol) and hands the symbol time to the frame parser
+  straight from the rings, so its 40 output flops have gone (Deskew). The
+  class keeps the parser's symbol tests to one LUT level behind the ring.
+  Without it the ring's read and the tests ended rx_sclk at 188.36 MHz on
+  seed 2, on the path into ``sym_filler``.
+* The frame parser writes each unpacked word into the FIFO from its own
+  register, with the link number put into a header on the way, instead of
+  copying it to a second register first.
+* The output link keeps no deadline register for the words after a
+  record's first, whose deadline is never compared (Output link).
+
+Two other changes were tried and dropped, because Yosys mapped them into
+more LUTs than they saved. A CRC that takes the 32-bit step as two 16-bit
+halves, one in the cycle between symbol times, made ``link_frame`` 167
+cells larger in return for the 176 of ``crc32_d32``. Decoding in the same
+stage as the cut saved 48 flops a receiver and cost 71 cells.
+
+Cells are LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4, from the
+Yosys ``stat`` of ``make links-synth``, and the placed figures are
+nextpnr's TRELLIS_COMB and TRELLIS_FF on seed 1. "Before" is commit
+68692da.
+
+==================================  ======  ======  ======  ======
+Unit                                Cells   Cells   FFs     FFs
+                                    before  after   before  after
+==================================  ======  ======  ======  ======
+``link_core``, one of four          1,975   1,863   1,074   1,013
+``link_core`` placed                2,145   1,997   1,074   1,013
+``out_link``                        1,441   1,419   807     790
+``ol_wrap`` placed                  1,596   1,566   868     851
+==================================  ======  ======  ======  ======
+
+The four receivers together give back 448 cells and 244 flip-flops in the
+synthesis count, and 592 logic cells and 244 flip-flops placed. The
+hierarchical synthesis (``read_slang --keep-hierarchy`` and ``synth_ecp5
+-noflatten``, which no make target runs) shows where they went.
+
+===================================  ======  ======  ======  ======
+Module                               Cells   Cells   FFs     FFs
+                                     before  after   before  after
+===================================  ======  ======  ======  ======
+``link_lane``, four                  598     309     388     260
+``link_train``                       52      200     26      170
+``link_deskew``                      129     195     79      39
+``link_frame``                       473     430     267     230
+``link_core`` in all                 2,209   2,091   1,075   1,014
+``out_link`` module                  135     125     102     85
+``out_link`` in all                  1,616   1,616   807     790
+===================================  ======  ======  ======  ======
+
+Each unit was placed and routed alone on seeds 1 and 2 before and after,
+with ``make links-ooc LINKS_SEED=n`` and ``make outlink-timing
+LINKS_SEED=n`` run on a scratch build folder (``LINKS_BUILD``). The
+committed receiver missed rx_sclk on seed 1, on a path from the parser's
+item count into its frame-end decision, although the table of the first
+cuts gives 220.8 MHz there. The one later commit that touches the receiver
+(94dd953, the throttle register's start value) was not examined as the
+cause, because the new files meet the check on both seeds.
+
+=================================  ===========  ===========  ===========  ===========
+Clock and its check (MHz)          Before, s1   Before, s2   After, s1    After, s2
+=================================  ===========  ===========  ===========  ===========
+``rx_sclk``, 200                   194.17       222.37       210.48       218.96
+``fit_clk``, receiver, 120         239.46       236.18       221.48       232.23
+``tx_sclk``, 200                   208.81       202.76       213.04       219.11
+``fit_clk``, output link, 133      200.68       233.48       250.13       224.01
+=================================  ===========  ===========  ===========  ===========
+
+Seed 3 gave rx_sclk 221.19 MHz before and 206.14 MHz after, and tx_sclk
+218.29 MHz and 204.16 MHz, so the worst of three seeds rose from 194.17 to
+206.14 MHz for the receiver and from 202.76 to 204.16 MHz for the output
+link, while single seeds moved both ways by up to 16 MHz. From the
+receiver's seed 1 report after the change::
+
+  Info: Max frequency for clock 'rx_sclk': 210.48 MHz (PASS at 200.00 MHz)
+
+Each change was checked in local benches that are not in the repository.
+A copy of ``tb-link`` drove the committed receiver beside the new one from
+the same pins and compared their outputs every ``fit_clk`` cycle, their
+word streams and event counts, and the delay taps of every lane at the
+end of each training. On the bench's phase of 0.3 and on 0.8, the word
+streams and the taps of all four trainings were equal, and the outputs
+differed in one cycle only, where lock comes four ``rx_sclk`` cycles later.
+The code error pulses differed by one and two, which come from the lanes
+seeing other taps during the way back. A second bench drove ``link_train``
+with random bad-tap patterns (one eye, two equal eyes, an eye up to the top
+tap, scattered errors and no eye at all) and compared each lane's final
+tap with the old per-lane rule. It passed 147 trainings and 153 restarts,
+and failed on a copy of the rule with one planted change.
+
+With these files ``make links-lint`` and ``make lint`` pass, ``make
+tb-link`` passes 20 checks, ``make tb-out-link`` 26 and ``make
+tb-out-link-fault`` fails where it must. On an export of commit 68692da
+with these files and those of the Ethernet port in place, ``make synth``
+passes, ``make tb-x4state`` passes 2, the smoke case of ``make tb-top``
+passes 13 (119 of 120 events exact, the other inside a planned
+disturbance, largest latency 345.2 µs against 342.7 µs before), and ``make
+tb-top-resets``, ``tb-top-throttle`` and ``tb-top-farmhold`` pass 25, 12
+and 12. The full-length run, the smoke case on the netlist and the image's
+place and route were not run, so the units have not been timed in the
+image since these cuts.
 
 What was run
 ~~~~~~~~~~~~

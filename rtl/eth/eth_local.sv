@@ -55,22 +55,18 @@ module eth_local #(
 
   assign phy_rst_n = boot_done && !phy_hold;
 
-  // Requests are registered first, and an MDIO start once more, so the address decode never
-  // reaches the MDIO shifter in the same cycle. The acknowledge follows a cycle later.
+  // The request strobe is registered first, and an MDIO start once more, so the address
+  // decode never reaches the MDIO shifter in the same cycle. The acknowledge follows a cycle
+  // later. The master holds we, addr and wdata until the acknowledge, so they are used as
+  // they come.
   logic        req = 1'b0;
-  logic        we;
-  logic [7:0]  addr;
-  logic [31:0] wdata;
   logic        mdio_start;
   logic        count_read;
 
   always_ff @(posedge clk) begin
     req        <= bus_req && !rst;
-    we         <= bus_we;
-    addr       <= bus_addr;
-    wdata      <= bus_wdata;
     count_read <= bus_addr[7:3] == A_COUNT_BASE[7:3] && bus_addr[2:0] != 3'd7;
-    mdio_start <= req && we && addr == A_MDIO && !rst;
+    mdio_start <= req && bus_we && bus_addr == A_MDIO && !rst;
   end
 
   // Counters. The totals sit in LUT RAM, and each event sets a pending bit.
@@ -151,6 +147,25 @@ module eth_local #(
 
   ctrl_sync u_mdio_sync (.clk(clk), .d(mdio_in), .q(mdio_seen));
 
+  // The edge and bit-count tests are registered a cycle ahead. The count and the divider only
+  // move at an edge or a start, at least 31 cycles before the next edge, so the flags are
+  // always up to date when an edge uses them.
+  logic rise;
+  logic fall;
+  logic last_bit;
+  logic turn_around;
+  logic preamble;
+  logic capture;
+
+  always_ff @(posedge clk) begin
+    rise        <= divider == 6'd30;
+    fall        <= divider == 6'd62;
+    last_bit    <= bit_count == 0;
+    turn_around <= reading && bit_count <= 7'd18;
+    preamble    <= bit_count > 7'd32;
+    capture     <= reading && bit_count < 7'd16;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mdio_busy <= 1'b0;
@@ -160,18 +175,18 @@ module eth_local #(
       divider   <= '0;
     end else if (mdio_busy) begin
       divider <= divider + 1'b1;
-      if (divider == 6'd31) begin
+      if (rise) begin
         mdc <= 1'b1;
-        if (reading && bit_count < 7'd16)
+        if (capture)
           read_data <= {read_data[14:0], mdio_seen};
-      end else if (divider == 6'd63) begin
+      end else if (fall) begin
         mdc <= 1'b0;
-        if (bit_count == 0) begin
+        if (last_bit) begin
           mdio_busy <= 1'b0;
           mdio_oe   <= 1'b0;
         end else begin
-          mdio_oe   <= !(reading && bit_count <= 7'd18);
-          if (bit_count > 7'd32) begin
+          mdio_oe   <= !turn_around;
+          if (preamble) begin
             mdio_out <= 1'b1;
           end else begin
             mdio_out <= shift[31];
@@ -182,8 +197,8 @@ module eth_local #(
       end
     end else if (mdio_start) begin
       mdio_busy <= 1'b1;
-      reading   <= wdata[27:26] == 2'b10;
-      shift     <= {2'b01, wdata[27:16], 2'b10, wdata[15:0]};
+      reading   <= bus_wdata[27:26] == 2'b10;
+      shift     <= {2'b01, bus_wdata[27:16], 2'b10, bus_wdata[15:0]};
       bit_count <= 7'd64;
       divider   <= '0;
     end
@@ -201,10 +216,10 @@ module eth_local #(
     if (rst) begin
       phy_hold <= 1'b0;
     end else if (req) begin
-      if (we) begin
-        case (addr)
-          A_IP:        own_ip <= wdata;
-          A_PHY_RESET: phy_hold <= wdata[0];
+      if (bus_we) begin
+        case (bus_addr)
+          A_IP:        own_ip <= bus_wdata;
+          A_PHY_RESET: phy_hold <= bus_wdata[0];
           default: ;
         endcase
       end
@@ -214,7 +229,7 @@ module eth_local #(
 
   // The counter total comes last, straight from its adder
   always_comb begin
-    case (addr)
+    case (bus_addr)
       A_IP:        reg_data = own_ip;
       A_MAC_HI:    reg_data = {16'd0, MAC_ADDR[47:32]};
       A_MAC_LO:    reg_data = MAC_ADDR[31:0];

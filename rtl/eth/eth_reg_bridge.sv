@@ -2,7 +2,7 @@
 module eth_reg_bridge (
   input  logic        eth_clk,
   input  logic        eth_rst,
-  input  logic        req,              // one cycle, with we, addr and wdata
+  input  logic        req,              // one cycle; we, addr and wdata held until ack
   input  logic        we,
   input  logic [15:0] addr,
   input  logic [31:0] wdata,
@@ -28,9 +28,6 @@ module eth_reg_bridge (
   logic        orphan = 1'b0;
   logic        done = 1'b0;
   logic        done_seen;
-  logic        next_we;
-  logic [15:0] next_addr;
-  logic [31:0] next_wdata;
   logic        hold_we;
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -38,8 +35,9 @@ module eth_reg_bridge (
 
   ctrl_sync u_done_sync (.clk(eth_clk), .d(done), .q(done_seen));
 
-  // A request may arrive while the last handshake is still being closed, so it waits in the
-  // next_ fields. The held fields move only between handshakes.
+  // A request may arrive while the last handshake is still being closed, so it is marked
+  // pending. The master holds we, addr and wdata until its ack, so the held fields are
+  // taken from them only when the handshake starts, and move only between handshakes.
   //
   // An eth_rst does not cut an open handshake, because the ctrl side would then see its
   // fields change under an access it has already started. The handshake runs to its end
@@ -48,19 +46,15 @@ module eth_reg_bridge (
   always_ff @(posedge eth_clk) begin
     ack <= 1'b0;
 
-    if (req && !eth_rst) begin
-      next_we    <= we;
-      next_addr  <= addr;
-      next_wdata <= wdata;
-      pending    <= 1'b1;
-    end
+    if (req && !eth_rst)
+      pending <= 1'b1;
 
     case (state)
       IDLE:
         if (pending && !done_seen && !eth_rst) begin
-          hold_we    <= next_we;
-          hold_addr  <= next_addr;
-          hold_wdata <= next_wdata;
+          hold_we    <= we;
+          hold_addr  <= addr;
+          hold_wdata <= wdata;
           pending    <= 1'b0;
           state      <= ARM;
         end

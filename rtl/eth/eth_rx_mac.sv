@@ -33,6 +33,8 @@ module eth_rx_mac #(
   state_t      state;
   logic [31:0] crc;
   logic [10:0] length;
+  logic        dest_byte;        // length below 6, kept as a flag beside the count
+  logic        dest_last;        // length is 5
   logic [39:0] held;
   logic [2:0]  held_count;
   logic        mine;
@@ -73,6 +75,8 @@ module eth_rx_mac #(
             state      <= FRAME;
             crc        <= CRC32_INIT;
             length     <= '0;
+            dest_byte  <= 1'b1;
+            dest_last  <= 1'b0;
             held_count <= '0;
             mine       <= 1'b1;
             broadcast  <= 1'b1;
@@ -90,9 +94,11 @@ module eth_rx_mac #(
               held_count <= held_count + 1'b1;
             if (length != 11'(MAX_LENGTH + 1))
               length <= length + 1'b1;
+            dest_byte <= length < 11'd5;
+            dest_last <= length == 11'd4;
             if (rx_er)
               error_seen <= 1'b1;
-            if (length < 11'd6) begin
+            if (dest_byte) begin
               if (rxd != own_byte) mine <= 1'b0;
               if (rxd != 8'hFF)    broadcast <= 1'b0;
             end
@@ -106,7 +112,7 @@ module eth_rx_mac #(
               fifo_data <= {1'b0, held[39:32]};
             end
 
-            if (length == 11'd5 && !(mine && rxd == own_byte) && !(broadcast && rxd == 8'hFF)) begin
+            if (dest_last && !(mine && rxd == own_byte) && !(broadcast && rxd == 8'hFF)) begin
               fifo_rollback <= 1'b1;
               state         <= SKIP;
             end

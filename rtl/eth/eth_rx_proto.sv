@@ -1,5 +1,5 @@
 // Received frames in eth_tx_clk: ARP requests for our address and the UDP register protocol.
-// The first 42 bytes of a frame are shifted in and checked as one ARP or IPv4/UDP header.
+// The first 42 bytes of a frame are checked as they arrive as one ARP or IPv4/UDP header.
 // A register request then runs command by command, each word crossing to the register bus,
 // and its reply is written to the reply buffer and handed to the transmitter when complete.
 module eth_rx_proto #(
@@ -47,6 +47,9 @@ module eth_rx_proto #(
   output logic        request_pulse
 );
 
+  assign spy_mac = reply_mac;
+  assign spy_ip  = reply_ip;
+
   localparam logic [15:0] MAGIC = 16'h5446;
 
   typedef enum logic [4:0] {
@@ -56,7 +59,6 @@ module eth_rx_proto #(
 
   state_t       state;
   logic [5:0]   pos;
-  logic [335:0] head;
   logic [19:0]  ip_sum;
   logic         ended;
   logic [10:0]  payload_left;
@@ -65,7 +67,6 @@ module eth_rx_proto #(
   logic [31:0]  command;
   logic [7:0]   remaining;
   logic [1:0]   byte_index;
-  logic [31:0]  data;
   logic         byte_taken;
   logic         answering;
   logic         sum_add;
@@ -75,18 +76,66 @@ module eth_rx_proto #(
   logic         reply_room;
   logic [15:0]  sum_term;
 
-  function automatic logic [7:0] head_byte(logic [335:0] h, int i);
-    return h[8*(41 - i) +: 8];
+  // Header bytes are checked on arrival against what an ARP request for our address and an
+  // IPv4/UDP request to our register port must hold at that position, and only the runs of
+  // bytes that are used later are kept: 6 to 11 (source MAC), 16 and 17 (IPv4 length), 22 to
+  // 31 (ARP sender, or the IPv4 source and destination), 34 and 35 (UDP source port) and 38
+  // and 39 (UDP length).
+  logic [47:0] src_mac;
+  logic [15:0] ip_total;
+  logic [79:0] middle;
+  logic [15:0] src_port;
+  logic [15:0] udp_length;
+  logic        arp_match;
+  logic        udp_match;
+  logic        check_valid = 1'b0;
+  logic [5:0]  check_pos;
+  logic [7:0]  check_byte;
+
+  // {checked, our IPv4 address, mask, value} of header byte n
+  function automatic logic [17:0] header_rule(logic arp, logic [5:0] n);
+    logic [17:0] r;
+    r = '0;
+    if (arp) begin
+      case (n)
+        6'd12: r = {2'b10, 8'hFF, 8'h08};
+        6'd13: r = {2'b10, 8'hFF, 8'h06};
+        6'd14: r = {2'b10, 8'hFF, 8'h00};
+        6'd15: r = {2'b10, 8'hFF, 8'h01};
+        6'd16: r = {2'b10, 8'hFF, 8'h08};
+        6'd17: r = {2'b10, 8'hFF, 8'h00};
+        6'd18: r = {2'b10, 8'hFF, 8'h06};
+        6'd19: r = {2'b10, 8'hFF, 8'h04};
+        6'd20: r = {2'b10, 8'hFF, 8'h00};
+        6'd21: r = {2'b10, 8'hFF, 8'h01};
+        6'd38, 6'd39, 6'd40, 6'd41: r = {2'b11, 8'hFF, 8'h00};
+        default: ;
+      endcase
+    end else begin
+      case (n)
+        6'd12: r = {2'b10, 8'hFF, 8'h08};
+        6'd13: r = {2'b10, 8'hFF, 8'h00};
+        6'd14: r = {2'b10, 8'hFF, 8'h45};
+        6'd20: r = {2'b10, 8'h3F, 8'h00};
+        6'd21: r = {2'b10, 8'hFF, 8'h00};
+        6'd23: r = {2'b10, 8'hFF, 8'd17};
+        6'd30, 6'd31, 6'd32, 6'd33: r = {2'b11, 8'hFF, 8'h00};
+        6'd36: r = {2'b10, 8'hFF, REG_PORT[15:8]};
+        6'd37: r = {2'b10, 8'hFF, REG_PORT[7:0]};
+        default: ;
+      endcase
+    end
+    return r;
   endfunction
 
-  // header fields
-  logic [15:0] eth_type;
-  logic [15:0] ip_total;
-  logic [15:0] udp_length;
-
-  assign eth_type   = {head_byte(head, 12), head_byte(head, 13)};
-  assign ip_total   = {head_byte(head, 16), head_byte(head, 17)};
-  assign udp_length = {head_byte(head, 38), head_byte(head, 39)};
+  // Bytes 30 to 33 and 38 to 41 both hold the address from its high byte down
+  function automatic logic header_ok(logic [17:0] rule, logic [7:0] b, logic [31:0] ip, logic [1:0] n);
+    logic [1:0] index;
+    logic [7:0] want;
+    index = 2'd1 - n;
+    want = rule[16] ? ip[8*index +: 8] : rule[7:0];
+    return !rule[17] || (b & rule[15:8]) == want;
+  endfunction
 
   // The header checks run in two registered steps, each term and then their AND. The
   // checksum fold and the length difference take steps of their own, which settle during
@@ -94,10 +143,7 @@ module eth_rx_proto #(
   logic [16:0] ip_folded;
   logic        sum_ok;
   logic        arp_type;
-  logic        arp_target;
   logic        udp_type;
-  logic        udp_target;
-  logic        udp_port;
   logic [16:0] ip_spare;
   logic [2:0]  length_ok;
   logic        arp_ok;
@@ -107,19 +153,15 @@ module eth_rx_proto #(
     ip_folded  <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
     sum_ok     <= ip_folded[15:0] + 16'(ip_folded[16]) == 16'hFFFF;
 
-    arp_type   <= eth_type == 16'h0806 && head[223:160] == 64'h0001_0800_0604_0001;
-    arp_target <= head[31:0] == ip_addr;
-    udp_type   <= eth_type == 16'h0800 && head_byte(head, 14) == 8'h45 && head[173:160] == 14'd0 &&
-                  head_byte(head, 23) == 8'd17;
-    udp_target <= head[95:64] == ip_addr;
-    udp_port   <= {head_byte(head, 36), head_byte(head, 37)} == REG_PORT;
+    arp_type   <= arp_match;
+    udp_type   <= udp_match;
     length_ok[0] <= udp_length >= 16'd8;
     length_ok[1] <= ip_total >= 16'd28 && ip_total <= 16'd1500;
     ip_spare     <= 17'(ip_total) - 17'(udp_length);
     length_ok[2] <= !ip_spare[16] && ip_spare >= 17'd20;
 
-    arp_ok <= arp_type && arp_target;
-    udp_ok <= udp_type && udp_target && udp_port && &length_ok && sum_ok;
+    arp_ok <= arp_type;
+    udp_ok <= udp_type && &length_ok && sum_ok;
   end
 
   // command word
@@ -190,10 +232,25 @@ module eth_rx_proto #(
   assign byte_taken = in_valid && in_ready && !rst;
 
   // The header flops take their own strobe, because in_ready is always high in P_HEAD.
-  // This keeps 350 flops off byte_taken, which then stays a small net.
+  // This keeps them off byte_taken, which then stays a small net.
   logic head_take;
 
   assign head_take = in_valid && state == P_HEAD && !rst;
+
+  // Each header byte is checked in the cycle after it is taken, so the rule lookup by
+  // position is not in series with the byte's arrival. The last byte's result is ready
+  // in P_SETTLE, a cycle before the checks are combined.
+  always_ff @(posedge clk) begin
+    check_valid <= head_take;
+    check_pos   <= pos;
+    check_byte  <= in_data[7:0];
+    if (check_valid) begin
+      arp_match <= (check_pos == 0 || arp_match) &&
+                   header_ok(header_rule(1'b1, check_pos), check_byte, ip_addr, check_pos[1:0]);
+      udp_match <= (check_pos == 0 || udp_match) &&
+                   header_ok(header_rule(1'b0, check_pos), check_byte, ip_addr, check_pos[1:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     bus_req       <= 1'b0;
@@ -238,7 +295,16 @@ module eth_rx_proto #(
         P_HEAD:
           if (head_take) begin
             pos      <= pos + 1'b1;
-            head     <= {head[327:0], in_data[7:0]};
+            if (pos >= 6'd6 && pos <= 6'd11)
+              src_mac <= {src_mac[39:0], in_data[7:0]};
+            if (pos == 6'd16 || pos == 6'd17)
+              ip_total <= {ip_total[7:0], in_data[7:0]};
+            if (pos >= 6'd22 && pos <= 6'd31)
+              middle <= {middle[71:0], in_data[7:0]};
+            if (pos == 6'd34 || pos == 6'd35)
+              src_port <= {src_port[7:0], in_data[7:0]};
+            if (pos == 6'd38 || pos == 6'd39)
+              udp_length <= {udp_length[7:0], in_data[7:0]};
             sum_add  <= pos >= 6'd14 && pos < 6'd34;
             sum_term <= pos[0] ? {8'd0, in_data[7:0]} : {in_data[7:0], 8'd0};
             if (in_data[8])
@@ -261,12 +327,9 @@ module eth_rx_proto #(
           state <= P_DRAIN;
           if (arp_ok && !arp_valid) begin
             arp_valid <= 1'b1;
-            arp_mac   <= head[159:112];
-            arp_ip    <= head[111:80];
+            arp_mac   <= middle[79:32];
+            arp_ip    <= middle[31:0];
           end else if (udp_ok) begin
-            reply_mac     <= head[287:240];
-            reply_ip      <= head[127:96];
-            reply_port    <= head[63:48];
             payload_left  <= 11'(udp_length - 16'd8);
             payload_empty <= udp_length == 16'd8;
             state         <= P_WAIT_BUFFER;
@@ -296,14 +359,17 @@ module eth_rx_proto #(
               state <= P_START;
           end
 
-        // the magic and sequence number just went into the reply
+        // The magic and sequence number just went into the reply. The kept header bytes
+        // are still this frame's, and the last reply has left, so the reply address is
+        // taken only now and is also the spy stream's destination.
         P_START:
           if (!magic_ok) begin
             state <= P_DRAIN;
           end else begin
             spy_dest_valid <= 1'b1;
-            spy_mac        <= reply_mac;
-            spy_ip         <= reply_ip;
+            reply_mac      <= src_mac;
+            reply_ip       <= middle[47:16];
+            reply_port     <= src_port;
             answering      <= 1'b1;
             state          <= P_CMD;
           end
@@ -371,7 +437,7 @@ module eth_rx_proto #(
 
         P_BUS:
           if (bus_ack) begin
-            data      <= bus_rdata;
+            bus_wdata <= bus_rdata;
             remaining <= remaining - 1'b1;
             if (!op_fixed)
               bus_addr <= bus_addr + 1'b1;
@@ -383,8 +449,8 @@ module eth_rx_proto #(
 
         P_RDATA: begin
           reply_we    <= 1'b1;
-          reply_wdata <= data[31:24];
-          data        <= {data[23:0], 8'd0};
+          reply_wdata <= bus_wdata[31:24];
+          bus_wdata   <= {bus_wdata[23:0], 8'd0};
           byte_index  <= byte_index + 1'b1;
           if (byte_index == 2'd3)
             state <= P_ACCESS;

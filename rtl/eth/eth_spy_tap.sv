@@ -55,7 +55,9 @@ module eth_spy_tap import trkfit_pkg::*; #(
     end
   end
 
-  // The FIFO write is registered, so free space lags by the word still in flight.
+  // The tapped word goes into the FIFO from its register, and the write and
+  // commit are decided in the same cycle. An item is taken only while the free
+  // count exceeds its length, which leaves one word spare.
   assign first  = left == 0;
   assign chosen = wanted && prescale != 0 && skipped >= prescale - 1'b1;
   assign room   = fifo_free > 10'(length);
@@ -77,11 +79,9 @@ module eth_spy_tap import trkfit_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    fifo_write  <= taken && (first ? chosen && room : keep);
-    fifo_data   <= seen;
-    fifo_commit <= taken && (first ? chosen && room && length == 5'd1 : keep && left == 5'd1);
-  end
+  assign fifo_write  = taken && (first ? chosen && room : keep);
+  assign fifo_data   = seen;
+  assign fifo_commit = taken && (first ? chosen && room && length == 5'd1 : keep && left == 5'd1);
 
   assign drop_pulse    = taken && first && chosen && !room;
   assign flagged_pulse = RESULTS && taken && first && seen[35:34] == REC_FLAGGED;

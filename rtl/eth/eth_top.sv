@@ -161,7 +161,9 @@ module eth_top import trkfit_pkg::*; #(
   logic        bridge_ack;
   logic [31:0] bridge_rdata;
 
-  assign local_space = bus_addr[15:8] == 8'hE0;
+  // bus_addr settles at least a cycle before each request, so the decode can be a register
+  always_ff @(posedge eth_tx_clk) local_space <= bus_addr[15:8] == 8'hE0;
+
   assign bus_ack     = local_ack || bridge_ack;
   assign bus_rdata   = local_ack ? local_rdata : bridge_rdata;
 
@@ -253,7 +255,9 @@ module eth_top import trkfit_pkg::*; #(
       .track_pulse   (tracks[source])
     );
 
-    ctrl_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
+    // The tap decides its write in the cycle of the write, so the free count must not
+    // wait on it
+    ctrl_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .EARLY_FREE(1'b1)) u_fifo (
       .wr_clk      (fit_clk),
       .wr_rst      (fit_rst),
       .wr_en       (write),

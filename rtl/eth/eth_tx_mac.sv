@@ -87,11 +87,10 @@ module eth_tx_mac import trkfit_pkg::*; #(
 
   logic [2:0]  turn = '0;
 
-  // Spy choice in three registered steps: waiting sources and their counts, the next one in
-  // turn, and its word count, capped at a datagram. Counts only grow while the transmitter is
-  // idle, so a count taken a few cycles early is still safe to send.
+  // Spy choice in three registered steps: waiting sources, the next one in turn, and its word
+  // count, capped at a datagram. The counts are the FIFOs' own registers. They only grow while
+  // the transmitter is idle, so a count taken a few cycles early is still safe to send.
   logic [SPY_SOURCES-1:0]      spy_waiting;
-  logic [SPY_SOURCES-1:0][9:0] spy_count;
   logic       pick_ready;
   logic [2:0] pick;
   logic       spy_ready;
@@ -100,10 +99,8 @@ module eth_tx_mac import trkfit_pkg::*; #(
 
   always_ff @(posedge clk) begin
     logic found;
-    for (int k = 0; k < SPY_SOURCES; k++) begin
+    for (int k = 0; k < SPY_SOURCES; k++)
       spy_waiting[k] <= spy_avail[k] != 0;
-      spy_count[k]   <= spy_avail[k];
-    end
 
     found = 1'b0;
     for (int k = 0; k < SPY_SOURCES; k++)
@@ -120,24 +117,33 @@ module eth_tx_mac import trkfit_pkg::*; #(
 
     spy_ready <= pick_ready;
     spy_pick  <= pick;
-    spy_take  <= spy_count[pick] > 10'(SPY_MAX_WORDS) ? 9'(SPY_MAX_WORDS) : 9'(spy_count[pick]);
+    spy_take  <= spy_avail[pick] > 10'(SPY_MAX_WORDS) ? 9'(SPY_MAX_WORDS) : 9'(spy_avail[pick]);
   end
 
-  // lengths and IP header checksum, a pipeline that settles during the preamble
+  // Lengths and the IP header checksum. The checksum takes one term a cycle during the
+  // preamble, starting from 0xC52D, the sum of 0x4500, 0x8011 and the 28 header bytes in the
+  // total length, and its fold and complement settle before the header reaches them.
   logic [15:0] total_length;
   logic [15:0] udp_length;
-  logic [17:0] ip_part [3];
   logic [19:0] ip_sum;
   logic [16:0] ip_fold;
   logic [15:0] ip_check;
 
   always_ff @(posedge clk) begin
+    logic [15:0] term;
+    case (pos[2:0])
+      3'd0:    term = 16'(payload_length);
+      3'd1:    term = ip_id;
+      3'd2:    term = ip_addr[31:16];
+      3'd3:    term = ip_addr[15:0];
+      3'd4:    term = dst_ip[31:16];
+      3'd5:    term = dst_ip[15:0];
+      default: term = '0;
+    endcase
     total_length <= 16'd28 + 16'(payload_length);
     udp_length   <= 16'd8 + 16'(payload_length);
-    ip_part[0] <= 18'h4500 + 18'(total_length) + 18'(ip_id);
-    ip_part[1] <= 18'h8011 + 18'(ip_addr[31:16]) + 18'(ip_addr[15:0]);
-    ip_part[2] <= 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
-    ip_sum     <= 20'(ip_part[0]) + 20'(ip_part[1]) + 20'(ip_part[2]);
+    if (state == T_PREAMBLE)
+      ip_sum <= (pos[2:0] == 3'd0 ? 20'h0C52D : ip_sum) + 20'(term);
     ip_fold    <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
     ip_check   <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
   end
@@ -278,9 +284,23 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic in_words;
   logic word_start;
 
+  // The datagram header's bytes are picked a cycle ahead, by a counter of their own that
+  // runs one byte ahead of the payload position, so no adder or compare lies in front of
+  // the output byte
+  logic [3:0] spy_index;
+  logic [7:0] spy_head_byte;
+
+  always_ff @(posedge clk) begin
+    if (state == T_PAYLOAD)
+      spy_index <= spy_index + 1'b1;
+    else
+      spy_index <= 4'(state == T_HEADER && pos == 11'd41);
+    spy_head_byte <= pick_byte(spy_header, spy_index);
+  end
+
   always_comb begin
     if (!in_words)
-      spy_byte = pick_byte(spy_header, pos[3:0]);
+      spy_byte = spy_head_byte;
     else if (word_start)
       spy_byte = {4'd0, word_now[35:32]};
     else

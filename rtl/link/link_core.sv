@@ -59,19 +59,15 @@ module link_core import trkfit_pkg::*; #(
   logic [7:0] lane_data [4];
   logic [3:0] lane_k;
   logic [3:0] lane_err;
-  logic [3:0] eye_found;
-  logic [3:0] back_done;
-  logic       train_clear, train_settle, train_watch, train_judge, train_step, train_top, train_back;
-  logic [6:0] train_tap;
+  logic [3:0] tap_bad;
+  logic       train_settle, train_watch, train_forget;
   logic       train_loadn;
   logic       train_direction;
 
   link_train u_train (
-    .clk(rx_sclk), .retrain(retrain),
-    .eye_found(eye_found), .back_done(back_done),
-    .clear(train_clear), .settle(train_settle), .watch(train_watch), .judge(train_judge),
-    .step(train_step), .top(train_top), .back(train_back), .tap(train_tap),
-    .delay_loadn(train_loadn), .delay_direction(train_direction), .trained(trained)
+    .clk(rx_sclk), .retrain(retrain), .tap_bad(tap_bad),
+    .settle(train_settle), .watch(train_watch), .forget(train_forget),
+    .delay_move(delay_move), .delay_loadn(train_loadn), .delay_direction(train_direction), .trained(trained)
   );
 
   assign delay_loadn = {4{train_loadn}};
@@ -81,10 +77,8 @@ module link_core import trkfit_pkg::*; #(
     link_lane u_lane (
       .clk(rx_sclk), .rst(rx_rst), .retrain(retrain),
       .bits(rx_bits[4*n +: 4]),
-      .train_clear(train_clear), .train_settle(train_settle), .train_watch(train_watch),
-      .train_judge(train_judge), .train_step(train_step), .train_top(train_top),
-      .train_back(train_back), .train_tap(train_tap),
-      .eye_found(eye_found[n]), .back_done(back_done[n]), .delay_move(delay_move[n]),
+      .train_settle(train_settle), .train_watch(train_watch), .train_forget(train_forget),
+      .tap_bad(tap_bad[n]),
       .aligned(aligned[n]), .misalign(misalign[n]),
       .sym_valid(lane_valid[n]), .sym_data(lane_data[n]), .sym_k(lane_k[n]), .sym_err(lane_err[n])
     );
@@ -97,6 +91,7 @@ module link_core import trkfit_pkg::*; #(
   logic [31:0] st_data;
   logic [3:0]  st_k;
   logic [3:0]  st_err;
+  logic [3:0]  st_start, st_term, st_idle, st_align;
 
   logic        deskew_rst;
 
@@ -108,7 +103,8 @@ module link_core import trkfit_pkg::*; #(
     .clk(rx_sclk), .rst(deskew_rst),
     .lane_valid(lane_valid), .lane_data(lane_data), .lane_k(lane_k), .lane_err(lane_err),
     .in_step(in_step), .slip(),
-    .st_valid(st_valid), .st_data(st_data), .st_k(st_k), .st_err(st_err)
+    .st_valid(st_valid), .st_data(st_data), .st_k(st_k), .st_err(st_err),
+    .st_start(st_start), .st_term(st_term), .st_idle(st_idle), .st_align(st_align)
   );
 
   // Frames
@@ -130,6 +126,7 @@ module link_core import trkfit_pkg::*; #(
   link_frame #(.LINK(LINK)) u_frame (
     .clk(rx_sclk), .rst(rx_rst), .enable(rx_locked),
     .st_valid(st_valid), .st_data(st_data), .st_k(st_k), .st_err(st_err),
+    .st_start(st_start), .st_term(st_term), .st_idle(st_idle), .st_align(st_align),
     .wr_en(wr_en), .wr_data(wr_data), .wr_commit(wr_commit), .wr_rollback(wr_rollback),
     .wr_free(wr_free),
     .frame_good(frame_good), .frame_bad(frame_bad), .frame_dropped(frame_dropped),

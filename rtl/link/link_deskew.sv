@@ -22,18 +22,38 @@ module link_deskew (
   output logic        st_valid,       // one symbol time
   output logic [31:0] st_data,
   output logic [3:0]  st_k,
-  output logic [3:0]  st_err
+  output logic [3:0]  st_err,
+  output logic [3:0]  st_start,       // K27.7 on each lane
+  output logic [3:0]  st_term,        // K29.7
+  output logic [3:0]  st_idle,        // K28.5
+  output logic [3:0]  st_align        // K28.3
 );
 
   localparam logic [7:0] K28_3 = 8'h7C;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K29_7 = 8'hFD;
   localparam int DEPTH = 4;
+
+  // Each symbol is stored with its class, so that the frame parser's symbol
+  // classes take one LUT level after the ring
+  typedef enum logic [2:0] {C_DATA, C_OTHER_K, C_ALIGN, C_START, C_TERM, C_IDLE} class_t;
+
+  function automatic class_t classify(logic k, logic [7:0] data);
+    if (!k)              return C_DATA;
+    if (data == K28_3)   return C_ALIGN;
+    if (data == K27_7)   return C_START;
+    if (data == K29_7)   return C_TERM;
+    if (data == K28_5)   return C_IDLE;
+    return C_OTHER_K;
+  endfunction
 
   // Each queue is a ring in LUT RAM with its own pointers, so no entry is
   // ever moved
   logic [3:0][1:0] wr_ptr = '0;
   logic [3:0][1:0] rd_ptr = '0;
   logic [3:0][2:0] count = '0;
-  logic [10:0] head [4];
+  logic [11:0] head [4];
   logic [3:0]  head_ok;
   logic [3:0]  head_align;
   logic [3:0]  pop;
@@ -42,11 +62,11 @@ module link_deskew (
   logic [3:0]  no_room;
 
   for (genvar n = 0; n < 4; n++) begin : g_ring
-    (* ram_style = "distributed" *) logic [10:0] ring [DEPTH];   // {is /A/, err, k, data}
+    (* ram_style = "distributed" *) logic [11:0] ring [DEPTH];   // {class, err, data}
 
     always_ff @(posedge clk)
       if (lane_valid[n] && count[n] - 3'(pop_q[n]) != 3'(DEPTH))
-        ring[wr_ptr[n]] <= {lane_k[n] && lane_data[n] == K28_3, lane_err[n], lane_k[n], lane_data[n]};
+        ring[wr_ptr[n]] <= {classify(lane_k[n], lane_data[n]), lane_err[n], lane_data[n]};
 
     assign head[n] = ring[rd_ptr[n]];
   end
@@ -54,7 +74,7 @@ module link_deskew (
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       head_ok[n] = count[n] != 0;
-      head_align[n] = head_ok[n] && head[n][10];
+      head_align[n] = head_ok[n] && head[n][11:9] == C_ALIGN;
     end
   end
 
@@ -97,14 +117,23 @@ module link_deskew (
     end
   end
 
-  // Sync state and output
-  always_ff @(posedge clk) begin
+  // Output. A popped head is still at the read pointer in the cycle of
+  // st_valid, because the pointers move at the end of that cycle and a write
+  // into its slot only lands then, so the symbol time is read straight out of
+  // the rings.
+  always_comb
     for (int n = 0; n < 4; n++) begin
-      st_data[8*n +: 8] <= head[n][7:0];
-      st_k[n] <= head[n][8];
-      st_err[n] <= head[n][9];
+      st_data[8*n +: 8] = head[n][7:0];
+      st_err[n] = head[n][8];
+      st_k[n] = head[n][11:9] != C_DATA;
+      st_start[n] = head[n][11:9] == C_START;
+      st_term[n] = head[n][11:9] == C_TERM;
+      st_idle[n] = head[n][11:9] == C_IDLE;
+      st_align[n] = head[n][11:9] == C_ALIGN;
     end
 
+  // Sync state
+  always_ff @(posedge clk) begin
     slip <= 1'b0;
     st_valid <= 1'b0;
     if (!busy) begin

@@ -18,6 +18,10 @@ module link_frame import trkfit_pkg::*; #(
   input  logic [31:0] st_data,
   input  logic [3:0]  st_k,
   input  logic [3:0]  st_err,
+  input  logic [3:0]  st_start,       // K27.7 on each lane
+  input  logic [3:0]  st_term,        // K29.7
+  input  logic [3:0]  st_idle,        // K28.5
+  input  logic [3:0]  st_align,       // K28.3
 
   output logic        wr_en,
   output word_t       wr_data,
@@ -33,10 +37,6 @@ module link_frame import trkfit_pkg::*; #(
   output logic        seq_gap_valid
 );
 
-  localparam logic [7:0] K28_5 = 8'hBC;
-  localparam logic [7:0] K28_3 = 8'h7C;
-  localparam logic [7:0] K27_7 = 8'hFB;
-  localparam logic [7:0] K29_7 = 8'hFD;
 
   // The register holds the CRC XOR the last symbol time, and one step of
   // this seed gives the initial 0xFFFFFFFF. After the CRC symbol time has
@@ -53,20 +53,13 @@ module link_frame import trkfit_pkg::*; #(
   logic        sym_filler;
 
   always_ff @(posedge clk) begin
-    logic [3:0] start, term, idle, align;
-    for (int n = 0; n < 4; n++) begin
-      start[n] = st_k[n] && st_data[8*n +: 8] == K27_7;
-      term[n] = st_k[n] && st_data[8*n +: 8] == K29_7;
-      idle[n] = st_k[n] && st_data[8*n +: 8] == K28_5;
-      align[n] = st_k[n] && st_data[8*n +: 8] == K28_3;
-    end
     sym_valid <= st_valid && !rst;
     sym_data <= st_data;
     sym_control <= (st_k != 0);
     sym_error <= (st_err != 0);
-    sym_start <= (start == 4'hF) && st_err == 0;
-    sym_term <= (term == 4'hF) && st_err == 0;
-    sym_filler <= (idle == 4'hF || align == 4'hF) && st_err == 0;
+    sym_start <= (st_start == 4'hF) && st_err == 0;
+    sym_term <= (st_term == 4'hF) && st_err == 0;
+    sym_filler <= (st_idle == 4'hF || st_align == 4'hF) && st_err == 0;
   end
 
   typedef enum logic [2:0] {P_IDLE, P_HEADER, P_PAYLOAD, P_CRC, P_TERM} parse_t;
@@ -250,24 +243,22 @@ module link_frame import trkfit_pkg::*; #(
     end
   end
 
-  // Item bookkeeping and the link number
-  always_ff @(posedge clk) begin
-    word_t word;
+  // Item bookkeeping and the link number. The unpacked word goes into the
+  // FIFO as it is, with the link number put into a header on the way.
+  logic item_first;
 
-    wr_en <= 1'b0;
-    if (unpacked_valid) begin
-      word = unpacked;
-      if (item_left == 0) begin
-        if (word[35:34] == KIND_CAND || word[35:34] == KIND_EOE) word[17:16] = 2'(LINK);
-        item_left <= item_rest(word);
-      end else begin
-        item_left <= item_left - 1'b1;
-      end
-      wr_data <= word;
-      wr_en <= !dropping && !wr_rollback;
-    end
+  assign item_first = (item_left == 0);
+
+  always_comb begin
+    wr_data = unpacked;
+    if (item_first && (unpacked[35:34] == KIND_CAND || unpacked[35:34] == KIND_EOE)) wr_data[17:16] = 2'(LINK);
+  end
+
+  assign wr_en = unpacked_valid && !dropping && !wr_rollback;
+
+  always_ff @(posedge clk) begin
+    if (unpacked_valid) item_left <= item_first ? item_rest(unpacked) : item_left - 1'b1;
     if (sym_valid && state == P_HEADER) item_left <= '0;
-    if (rst) wr_en <= 1'b0;
   end
 
 endmodule

@@ -4,12 +4,10 @@
 // Four bits a cycle come from the IDDRX2F into a 17-bit window, and a
 // symbol is cut from the window wherever the boundary pointer says. A comma
 // search over the four new bit offsets moves the pointer whenever a K28.5
-// turns up off the boundary. During training the lane marks each tap good
-// when a watch window shows no code error and no misplaced comma, and at the
-// end steps its DELAYF back to the middle of its longest good run.
-module link_lane #(
-  parameter int MIN_EYE_TAPS = 8
-) (
+// turns up off the boundary. During training the lane marks a tap bad when
+// its watch window shows a code error or a misplaced comma, and the
+// training sequence keeps the runs of good taps.
+module link_lane (
   input  logic       clk,            // rx_sclk
   input  logic       rst,
   input  logic       retrain,        // level; drops the alignment
@@ -17,17 +15,10 @@ module link_lane #(
   input  logic [3:0] bits,           // bit 0 first on the wire
 
   // shared training sequence
-  input  logic       train_clear,
   input  logic       train_settle,
   input  logic       train_watch,
-  input  logic       train_judge,
-  input  logic       train_step,
-  input  logic       train_top,
-  input  logic       train_back,
-  input  logic [6:0] train_tap,
-  output logic       eye_found,
-  output logic       back_done,
-  output logic       delay_move,
+  input  logic       train_forget,   // next tap, or a new sweep
+  output logic       tap_bad,
 
   output logic       aligned,
   output logic       misalign,       // one cycle, a comma off the symbol boundary
@@ -99,7 +90,10 @@ module link_lane #(
     end
   end
 
-  // Running disparity; a realigning comma sets it from its own form
+  // Running disparity. The decoder's running disparity out is taken one
+  // cycle after the symbol, which is in time, because cuts are at least two
+  // cycles apart unless the second one realigns, and a realigning comma sets
+  // the disparity from its own form.
   logic       disparity;
   logic       rd_in;
   logic       dec_valid;
@@ -109,20 +103,6 @@ module link_lane #(
   assign rd_in = code_realign ? code_rd : disparity;
 
   always_ff @(posedge clk) begin
-    logic [2:0] ones6;
-    logic [2:0] ones4;
-    ones6 = '0;
-    ones4 = '0;
-    for (int i = 0; i < 6; i++) ones6 += 3'(code[i]);
-    for (int i = 6; i < 10; i++) ones4 += 3'(code[i]);
-
-    if (code_valid) begin
-      if (ones4 == 3'd3)      disparity <= 1'b1;
-      else if (ones4 == 3'd1) disparity <= 1'b0;
-      else if (ones6 == 3'd4) disparity <= 1'b1;
-      else if (ones6 == 3'd2) disparity <= 1'b0;
-      else                    disparity <= rd_in;
-    end
     dec_valid <= code_valid && !rst;
     dec_code <= code;
     dec_rd <= rd_in;
@@ -132,11 +112,14 @@ module link_lane #(
   logic [7:0] dec_data;
   logic       dec_k;
   logic       dec_err;
+  logic       dec_rd_out;
 
   dec8b10b u_dec (
     .code(dec_code), .rd_in(dec_rd),
-    .data(dec_data), .k(dec_k), .code_err(dec_err), .rd_out()
+    .data(dec_data), .k(dec_k), .code_err(dec_err), .rd_out(dec_rd_out)
   );
+
+  always_ff @(posedge clk) if (dec_valid) disparity <= dec_rd_out;
 
   always_ff @(posedge clk) begin
     sym_valid <= dec_valid && !rst;
@@ -147,61 +130,12 @@ module link_lane #(
     else if (code_realign) aligned <= 1'b1;
   end
 
-  // Eye search. The sequence is shared (link_train); each lane marks a tap
-  // bad on a code error, a lost or misplaced comma, and keeps its runs of
-  // good taps. On the way back from the top tap the sequence's tap counts
-  // down one step every other cycle, so MOVE has a low phase between
-  // pulses, and the lane stops when the tap meets the middle of its longest
-  // run.
-  logic       tap_bad;
-  logic [6:0] run_start;
-  logic [7:0] run_len;
-  logic [6:0] best_start;
-  logic [7:0] best_len;
-  logic [6:0] middle;
-
-  assign middle = best_start + 7'(best_len >> 1);
-  assign eye_found = (best_len >= 8'(MIN_EYE_TAPS));
-
+  // Bad tap, held until the sequence moves on
   always_ff @(posedge clk) begin
-    delay_move <= 1'b0;
-
     if ((train_settle && misalign) || (train_watch && ((sym_valid && sym_err) || misalign || !aligned)))
       tap_bad <= 1'b1;
-
-    if (train_judge) begin
-      if (tap_bad) begin
-        run_len <= '0;
-      end else begin
-        if (run_len == 0) run_start <= train_tap;
-        run_len <= run_len + 1'b1;
-        if (run_len >= best_len) begin
-          best_len <= run_len + 1'b1;
-          best_start <= (run_len == 0) ? train_tap : run_start;
-        end
-      end
-    end
-
-    if (train_step) begin
+    if (train_forget)
       tap_bad <= 1'b0;
-      if (train_top) begin
-        back_done <= (middle == 7'd127);
-      end else begin
-        delay_move <= 1'b1;
-      end
-    end
-
-    if (train_back && !back_done && !delay_move) begin
-      delay_move <= 1'b1;
-      back_done <= (train_tap == middle);
-    end
-
-    if (train_clear) begin
-      tap_bad <= 1'b0;
-      run_len <= '0;
-      best_len <= '0;
-      back_done <= 1'b0;
-    end
   end
 
 endmodule

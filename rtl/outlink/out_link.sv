@@ -37,7 +37,6 @@ module out_link import trkfit_pkg::*; (
   // Record boundaries on the write side
   logic        take;
   logic [1:0]  word_index;
-  logic [16:0] record_deadline;
   logic [16:0] word_deadline;
   logic        record_last;
   logic [1:0]  record_length;
@@ -54,7 +53,9 @@ module out_link import trkfit_pkg::*; (
   // step count keeps 22 cycles in hand below 35,550.
   localparam logic [16:0] LATE_STEPS = 17'd4441;
 
-  assign word_deadline = (word_index == 0) ? rec_tstamp[19:3] + LATE_STEPS : record_deadline;
+  // Only the first word's deadline is ever compared, so the other words of a
+  // record carry whatever rec_tstamp gives beside them
+  assign word_deadline = rec_tstamp[19:3] + LATE_STEPS;
 
   // Kind REC_TRACK is four words and every other record two; rec_end closes one early
   always_comb begin
@@ -65,10 +66,7 @@ module out_link import trkfit_pkg::*; (
 
   always_ff @(posedge fit_clk) begin
     if (take) begin
-      if (word_index == 0) begin
-        record_deadline <= word_deadline;
-        record_length <= (rec_word[35:34] == REC_TRACK) ? 2'd3 : 2'd1;
-      end
+      if (word_index == 0) record_length <= (rec_word[35:34] == REC_TRACK) ? 2'd3 : 2'd1;
       word_index <= record_last ? 2'd0 : word_index + 1'b1;
     end
     if (fit_rst) word_index <= '0;
