@@ -9,7 +9,8 @@ the design as it stands. DR-13 to DR-17 came from a second reading of the
 plan. DR-18 to DR-23 were found by the team while building it, and DR-24 to
 DR-34 by a review of the changes made since the plan (architecture changes
 get the same review as the plan). DR-35 to DR-40 came from a review of the
-merger's screened eight-wide walk (DR-25).
+merger's screened eight-wide walk (DR-25), and DR-41 to DR-51 from a review
+of the plan for the lean engine's shared solve unit.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +40,9 @@ merger's screened eight-wide walk (DR-25).
      - critical
      - Six candidates in flight per engine, held in its two EBRs, with the
        schedule derived from the model's widths.
-     - ``make tb-engine``: six accepted candidates within 900 cycles with
-       three refits each. The first engine meets it (822 cycles), the lean
-       engine does not (DR-23)
+     - ``make tb-engine``: six accepted candidates within 1,080 cycles with
+       three refits each, and the design point of 900. The first engine
+       meets both (822 cycles), the lean engine the first only (1,052, DR-47)
    * - DR-03
      - A 240-word frame lasts 4.57 µs, longer than the lock period, and a
        throttled source sends no frames, so healthy links drop in bursts.
@@ -199,17 +200,21 @@ merger's screened eight-wide walk (DR-25).
      - ``make pack-check`` and ``flow/check_pnr.py`` check every edge clock
    * - DR-22
      - Twelve engines do not fit the device. The first engine packs to 20,128
-       cells and the lean engine to 9,448 against about 4,700 available to
-       each.
+       cells and the lean engine to 10,634 (with its shared solve unit)
+       against about 4,400 available to each.
      - critical
-     - None yet. Both attempts and their limits are in the engine documents.
+     - None yet. The attempts, two more structures worked out on paper, and
+       their limits are in the engine documents and the run record of what
+       a smaller engine would cost.
      - ``make pack-check`` fails, listed as a miss
    * - DR-23
      - The lean engine's single-multiplier solve lane runs four 76-step
        solves, so it cannot accept a candidate faster than every 304 cycles.
      - critical
-     - A second solve lane on the eighth multiplier (in progress).
-     - ``make tb-engine ENGINE_DIR=rtl/engine_lean``
+     - One solve unit of three multipliers serves all six contexts, and the
+       layer unit works on five (DR-41 to DR-51).
+     - ``make tb-engine ENGINE_DIR=rtl/engine_lean`` (1,052 cycles for six
+       accepts)
    * - DR-24
      - After a reset a result opens event {0, low 12 bits}. With sources at
        event 0x9234 every later end-of-event word is dropped until the next
@@ -347,3 +352,86 @@ merger's screened eight-wide walk (DR-25).
      - major
      - Open, part of the engine area miss (DR-22).
      - ``make pack-check``, ``make pnr-standin``
+   * - DR-41
+     - In the shared solve unit's plan, three files and the δ output each had
+       two writers on one write port (the column-0 port and the dot pair on
+       the pending file, the dot pair and the scale step's z4 on one operand
+       bank, the normaliser and the reciprocal multiplier on the reciprocal
+       state). Under load hundreds of writes a thousand solves collide.
+     - critical
+     - Every file has one writer. Column 0 has files of its own (one copy for
+       each unit that reads it), the normaliser's and the multiplier's
+       results have separate files, and the generator stops on a schedule in
+       which two ops share a unit slot.
+     - ``make tb-shared-solve`` (2,400 solves on six contexts back to back,
+       every δ against the model)
+   * - DR-42
+     - A pivot had nowhere to wait for the normaliser, and A00 of a new solve
+       could reach it in the same cycle as another context's pivot.
+     - critical
+     - Every pivot, A00 included, comes out of the dot pair, which gives at
+       most one a cycle, so the normaliser needs no grant.
+     - ``make tb-shared-solve``
+   * - DR-43
+     - Banking the factor by column parity puts all terms of a back
+       substitution in one bank, so a beat of the dot pair needs two reads
+       of one file.
+     - major
+     - The generator assigns banks so that the two terms of a beat always
+       come from different files, and checks it.
+     - ``make engine-lean-lint`` (generator checks), ``make tb-shared-solve``
+   * - DR-44
+     - The grant rule as written issued an op twice when its context won one
+       unit and lost the other in the same cycle.
+     - major
+     - A granted op issues and its program counter moves on at once, and the
+       context's clock stops, so the lost op issues later at the same local
+       time and every later op of the solve moves with it.
+     - ``make tb-shared-solve``, ``make tb-engine ENGINE_DIR=rtl/engine_lean``
+   * - DR-45
+     - The issue logic of the plan's probe reached only 92.8 and 88.4 MHz
+       (62.8 MHz with the grant rule of DR-44).
+     - major
+     - Wait counters per context and unit, and age order held in registers.
+     - ``make engine-lean-ooc``: 125.69 and 127.50 MHz on seeds 1 and 2
+   * - DR-46
+     - The plan's schedule assumed shorter pipelines than its timed probes,
+       which would make a solve alone 159 cycles.
+     - major
+     - The generator schedules with the latencies of the RTL's own stages
+       and a solve alone takes 113 cycles.
+     - ``make tb-shared-solve`` (a solve alone at most 130 cycles)
+   * - DR-47
+     - The plan's rate (942 cycles for six accepts) was simulated with a
+       different layer unit. With the lean layer unit the rate has little
+       margin, and the 900-cycle design point is out of reach because the
+       layer phases alone take about 420 cycles of a candidate's residence.
+     - major
+     - Measured instead of simulated: 1,052 cycles for six accepts. The
+       design point stays a listed miss.
+     - ``make tb-engine ENGINE_DIR=rtl/engine_lean``
+   * - DR-48
+     - The plan had no reset rule, and its probe issued in the reset cycle.
+     - major
+     - Reset clears every solve's run bits and every stage's valid bit, and
+       nothing is sent for a solve in flight.
+     - ``make tb-shared-solve`` (two resets with six solves in flight)
+   * - DR-49
+     - Forming ε as 2²⁵ minus the rounded product differs from the model's
+       rounded difference on exact ties (1,836 of 65,536 mantissas).
+     - minor
+     - ε is rounded after the subtraction, as the model does.
+     - ``make tb-shared-solve`` (every δ of 6,816 generated sums)
+   * - DR-50
+     - For a pivot exponent of 0 the scale shift of e − 1 wrapped, and the
+       probe narrowed L before saturating it.
+     - minor
+     - A left shift by one for e = 0 and saturation before narrowing.
+     - ``make tb-shared-solve`` (pivots at, just above and below the floor,
+       floor 0 included)
+   * - DR-51
+     - The plan's area left out the drained sums, which the unit holds for
+       six contexts.
+     - minor
+     - Counted: the unit is 3,172 estimated cells with its files.
+     - ``make engine-lean-units``

@@ -5,10 +5,9 @@ The lean fit engine is a second implementation of ``fit_engine``, with the
 ports of the agreed stub, written to spend few logic cells for its rate. It
 holds up to six candidates in flight, one in each context. The per-hit and
 per-layer products run in a layer unit that takes one item a cycle through a
-fixed pipeline. The LDLᵀ solves run in two solve lanes of one multiplier
-each, and every context has a solve slot of its own in one of them. The
-leverage weights of a pass are formed by a small unit while that pass is
-being solved. The arithmetic is the one of the Fit arithmetic document, and
+fixed pipeline. The LDLᵀ solves of all contexts run interleaved in one
+solve unit with three multipliers. The leverage weights of a pass are formed
+by a small unit while that pass is being solved. The arithmetic is the one of the Fit arithmetic document, and
 every field of the result message matches the bit-exact model.
 
 Structure
@@ -33,21 +32,20 @@ Structure
        message
    * - layer unit
      - ``lean_layer``
-     - 6
+     - 5
      - seeds, k, corrections, weights, slot words {layer, r}, h2 and kept
        slot of every layer, all per context in distributed RAM, and the
        sums of the normal equations with a copy of them for the drain
      - seed terms, prediction and hit choice, accumulation, fit residuals
        and the worst hit, swap search, hit identifiers, record fields
-   * - two solve lanes
-     - ``lean_solve``
-     - 1 each
-     - for each of three slots: operand file (32 × 18 bits), base file
-       (20 × 23 bits in two banks), column-0 file (5 × 18 bits), z file
-       (4 × 18 bits), pivot exponents and the reciprocal seed of the current
-       pivot
-     - the LDLᵀ solve with its pivot normaliser, reciprocal seed table and
-       reciprocals
+   * - solve unit
+     - ``shared_solve``
+     - 3
+     - for each context: base (15 entries), column 0 (twice), factor,
+       forward and back-substitution operands, normalised pivots and
+       reciprocals, all in distributed RAM
+     - the LDLᵀ solves of all contexts, with the pivot normaliser, reciprocal
+       seed table and reciprocals
    * - leverage unit
      - ``lean_leverage``
      - 0
@@ -60,9 +58,11 @@ Structure
      - LEV at 0 to 575 and W at 576 to 824, both ports read by the leverage
        unit
 
-Lane 0 solves the even contexts and lane 1 the odd ones, and context c uses
-slot c[2:1] of its lane. The corrections of each lane go to a store of their
-own in the layer unit, so each store has one writer. Every product of the
+The layer unit drains the sums of context c on its port of lane c[0], with
+the slot c[2:1] in the address, and stores the corrections by lane, so
+``fit_engine`` merges the drain ports into the solve unit's {ctx, pair}
+address and sends each correction to the port of its context's lane. Every
+product of the
 engine is a ``lean_mult``, a MULT18X18D instance with its operand and
 product registers set, because an inferred multiplier leaves those 72
 flip-flops in the fabric.
@@ -72,15 +72,14 @@ multiples), the 128 reciprocal seeds and the solve program are generated from
 the model's geometry by ``rtl/engine_lean/lean_gen.cpp`` into
 ``lean_tables.sv``. Run ``make engine-lean-tables`` to write it again.
 ``make engine-lean-lint`` fails if the committed file differs from what the
-generator writes. The generator also schedules the program and stops with
-an error if a step would read a drained entry before the drain has written
-it.
+generator writes. The generator also schedules the solve program and checks
+the schedule (section Solve unit).
 
 Context steps
 -------------
 
 A context moves through the steps below. The intake, the table port and the
-lanes work on their own, and the layer unit serves one phase at a time.
+solve unit work on their own, and the layer unit serves one phase at a time.
 
 ==========  ==================================================================
 Step        Left when
@@ -93,8 +92,8 @@ predict     the layer unit has chosen a hit on every layer. Fewer than six
             layers go straight to the record as FLAG_FEW_HITS.
 accumulate  the last kept layer has been summed, and the solve starts with
             the drain of the sums into the context's slot
-solve       the lane has written δ, or has found a pivot below its floor
-            (FLAG_PIVOT)
+solve       the solve unit has written δ, or has found a pivot below its
+            floor (FLAG_PIVOT)
 residuals   the layer unit has found the worst hit, tested it against the cut
             and searched for a swap. The context then ends, or swaps, or
             drops the hit and goes back to accumulate.
@@ -119,18 +118,19 @@ Layer unit
 
 The layer unit takes one item a cycle from the issuer and passes it through
 fourteen stages. An item names its context, its type and a hit slot or a
-layer. Four products are formed in stage 4 and two more in stage 10. Every
-product is rounded with a fixed shift of its item type, and half an LSB is
-added as a carry.
+layer. Its products are formed in five multipliers, three in stage 4 and
+two in stage 10. An item uses each multiplier once at most, so items never
+compete for one. Every product is rounded with a fixed shift of its item
+type, and half an LSB is added as a carry.
 
 ==========  ===========================================  ==============================
 Item        Products                                     Result
 ==========  ===========================================  ==============================
 SEED        TAN × y0, TAN × ty                           ys0 and tys of the phase
-PRED        tx × DZ, m × SEC1, tys × DZ, k × DZ3,        r of the slot, h2 of its
-            then c × h2                                  layer, the kept slot of the
+PRED        tx × DZ, k × DZ3, tys × DZ, then c × h2      r of the slot, h2 of its
+            and m × SEC1                                 layer, the kept slot of the
                                                          layer
-ACC         DZ × r, DZ × h2, h2 × h2, h2 × r             terms of A and g
+ACC         DZ × r, DZ × h2, h2 × r, then h2 × h2        terms of A and g
 RES         DZ × δb, DZ × δtys, h2 × δc, then ρ × w      t and ρ² of the layer
             and ρ × ρ
 POST        t × t, t × w of the worst hit                outlier test, D, the swap
@@ -138,6 +138,28 @@ POST        t × t, t × w of the worst hit                outlier test, D, the 
 ID          none                                         identifier of the kept hit
 OUT         δys × COT, δtys × COT                        record fields
 ==========  ===========================================  ==============================
+
+The multipliers are assigned as below. ID items use none.
+
+==========  =====  ========  ========  ========  =========  ======  ==========
+Multiplier  Stage  SEED      PRED      ACC       RES        POST    OUT
+==========  =====  ========  ========  ========  =========  ======  ==========
+mult1       4      TAN × y0  tx × DZ   DZ × r    DZ × δb            δys × COT
+mult2       4      TAN × ty  k × DZ3   DZ × h2   DZ × δtys  t × w   δtys × COT
+mult3       4                tys × DZ  h2 × r    h2 × δc    t × t
+mult4       10               c × h2    h2 × h2   ρ × w
+mult5       10               m × SEC1            ρ × ρ
+==========  =====  ========  ========  ========  =========  ======  ==========
+
+The second rank takes the products that need a first one (c × h2 needs h2,
+and ρ × w and ρ × ρ need ρ) and two that can wait. A PRED item has no slot
+word yet, so its hit position m travels down the pipeline in the place of r.
+Stage 8 takes 32 m off the prediction, so the measurement that stage 12
+compares with it is only the stereo term rnd(m × SEC1, 20) of stage 11. An
+x layer multiplies m by zero instead of SEC1, which leaves it without a
+stereo term. Of the ACC products, h2 × h2 moves to the second rank because
+its sum A22 is read late enough in the drain to be taken straight from its
+accumulator (see below).
 
 The phases are issued as follows.
 
@@ -183,71 +205,257 @@ Fit arithmetic document states. The ten-cycle minimum of an accumulation
 phase keeps one drain from overlapping the next. The solve starts with the
 drain.
 
-Solve lanes
------------
+The sums are formed at stage 5, except A22, which is summed at stage 10
+from mult4 and is not copied. Counting the drain's cycles from 0, with pair
+n picked in cycle n, A22 gets its last term in cycle 4, and the drain reads
+it in cycle 5 as the odd entry of pair 5 and clears it in the same cycle.
+The empty cycle that opens every accumulation phase keeps the next phase's
+first A22 term back until cycle 6. A drain order that picks A22 before
+cycle 5 would read it without its last term.
 
-The solve is a fixed program of 66 steps: the load of A00 for the first
-pivot and 65 products. A step forms one product, rounds it with a fixed
-shift or with the pivot exponent, and adds it to the lane's accumulator. The
-last step of a dot product rounds and saturates the sum and writes it. The
-steps of one dot product issue back to back, so the single accumulator can
-hold their sum. Column 0 of the factor needs no product, so its entries come
-from the column-0 file written by the drain, and back substitution takes
-z_i as the base of its dot product from the z file, so neither needs a load
-step. δ4 equals z4 and is written by the step that forms it.
+Solve unit
+----------
 
-Every step carries the distance to its successor, which the generator
-computes from these read-after-write distances:
+One solve unit (``shared_solve``) runs the LDLᵀ solves of all six contexts,
+up to six at a time, on three multipliers. The dot pair forms two terms of
+one dot product a cycle and hands the pivots to a normaliser with the
+reciprocal seed table. The reciprocal and scale multiplier forms ε and X of
+the Newton step and then scales column j of the factor and the forward
+result by X_j (L_ij from u_ij, z_j from Y_j). Every solve runs the same
+generated program of 27 dot-pair beats and 25 scale ops, and a solve alone
+takes 113 cycles from its start to its done pulse.
 
-==================================  =========
-Result read                         Distance
-==================================  =========
-any result, as an operand           5 cycles
-normalised pivot and its exponent   6 cycles
-z_i, as the base of a dot product   8 cycles
-==================================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
 
-The lane pipeline has seven stages after the issue: operand read, multiplier
-operands, product, shift, accumulate, round, and saturate with the
-write-back. A result is passed to the multiplier operands from the saturate
-stage and from the write-back, which gives the distance of five. A
-normalised pivot has no early copy, because its reciprocal seed is looked up
-from the mantissa as it is written, so its distance is six.
+   * - Port
+     - Dir
+     - Bits
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - fit_clk and its synchronous reset. Reset drops every solve in flight,
+       and nothing more is sent for it.
+   * - ``pivot_floor``
+     - in
+     - 16
+     - a pivot d fails when d ≤ 0 or d < ``pivot_floor``
+   * - ``start``, ``start_ctx``
+     - in
+     - 1, 3
+     - a solve of context 0 to 5 begins, in the cycle of its base write of
+       pair 0
+   * - ``base_we``, ``base_addr``, ``base_data``
+     - in
+     - 1, 7, 46
+     - {ctx, pair}, pairs 0 to 9 on ten consecutive cycles from the start.
+       Pair p holds entries 2p (bits 22:0) and 2p + 1.
+   * - ``col0_we``, ``col0_addr``, ``col0_data``
+     - in
+     - 1, 6, 18
+     - {ctx, index}, on the five cycles after the start: u_10 to u_40, then
+       Y_0, rounded and saturated by the drain
+   * - ``done``, ``done_ctx``
+     - out
+     - 1, 3
+     - one-cycle pulse with the last δ write of a solve
+   * - ``pivot``, ``pivot_ctx``
+     - out
+     - 1, 3
+     - one-cycle pulse when a pivot fails. No δ and no done follow for that
+       start.
+   * - ``delta_we``, ``delta_ctx``, ``delta_index``, ``delta_data``
+     - out
+     - 1, 3, 3, 18
+     - one correction, index 0 to 4, the five of a solve in any order
 
-Every lane has its own normaliser and seed table. The round stage finds the
-pivot's leading one and shifts the pivot by whole bytes, so that the leading
-one lands in bits 31 to 24, and the saturate stage shifts it by the rest.
-The seed table is in logic and follows only that short shift, because
-Yosys moves the seed index register behind it.
+The base entries come column by column, A_jj to A_4j and then g_j, so the
+twenty entries run A00, A10, A20, A30, A40, g0, A11 and so on to A44, g4.
+A context is started again only after its done or pivot pulse, and two
+drains start at least ten cycles apart.
 
-One solve alone takes 129 cycles. Slots in one lane interleave freely,
-because a delay can only grow when another slot takes an issue cycle. When
-several slots are ready, the one furthest through its program goes first,
-which shortens the mean solve. That order is registered and may lag by one
-cycle, which changes only the choice.
+Issue
+~~~~~
 
-============  =============================================
-Slot          Operand file content
-============  =============================================
-0 to 9        u_ij, i > j ≥ 1, at i(i − 1)/2 + j
-10 to 19      L_ij in the same order
-20 to 24      X_j, then z_j once every L_ij of column j is formed
-25 to 29      Y_i, then δ_i in the back substitution
-30, 31        mantissa m and ε of the current reciprocal
-============  =============================================
+Each solve runs on a local clock of its own. For each of the two units a
+context keeps a program counter and a wait counter, which counts down to the
+local time of its next op, and the op is due when the counter is zero. Each
+unit grants the due context whose solve started first. A context's clock
+advances in every cycle in which all of its due ops are granted and stops
+otherwise, so a lost grant delays everything after it by the same cycle. The
+distances between the ops of one solve can therefore only grow, and the
+distances that the generator has checked hold without a scoreboard. The
+second beat of a dot product follows its first in the next cycle without
+arbitration, because the dot pair's single accumulator carries the sum from
+one beat to the next.
 
-The base file holds A and g column by column (A_jj to A_4j, then g_j), in
-two banks by entry parity. A pivot below its floor stops the slot's
-program, and steps already issued finish without effect.
+Both units read their program word in the cycle after the grant and their
+operands in the cycle after that. Every result is written to its files at
+the end of the stage that forms it, and the next cycle reads it from the
+file, so no result is passed around a file. The distances below run from the
+operand read of an op to the first operand read that sees its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Op
+     - Stages after the operand read
+     - Distance
+   * - dot product (u, Y, δ)
+     - multiply, rounding shift and pair sum, accumulate, final rounding
+       and saturation
+     - 5 cycles
+   * - pivot
+     - multiply, rounding shift and pair sum, accumulate, pivot test with the
+       leading one and a shift by whole bytes, shift by the rest with the
+       seed table
+     - 6 cycles
+   * - ε and X
+     - multiply, fixed shift and add, saturation
+     - 4 cycles
+   * - L and z
+     - multiply, shift by the pivot exponent, rounding and saturation
+     - 4 cycles
+
+The local clock starts in the cycle after the start, and an op reads two
+cycles after its grant. Base pair p may therefore be read from local time
+p − 2 on, and column-0 entry i from local time i − 1.
+
+Files
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - File
+     - Content of one context
+     - Written by
+     - Read by
+   * - base, even and odd
+     - A00 and pairs 3 to 9, 8 × 23 bits in each bank
+     - drain
+     - dot pair, first beat
+   * - column 0, two copies
+     - u_10 to u_40 and Y_0, 5 × 18 bits
+     - drain
+     - dot pair (terms of k = 0), scale multiplier (L_i0, z_0)
+   * - P0, P1
+     - L_ik in bank (i + k) mod 2, 4 and 6 × 18 bits
+     - scale multiplier
+     - dot pair
+   * - Q0, Q1
+     - u_jk, Y_k and δ_k in bank k mod 2 for k of 1 to 3, 4 and 8 × 18 bits
+     - dot pair
+     - dot pair
+   * - Q2
+     - z_4, which equals δ_4
+     - scale multiplier
+     - dot pair (terms of k = 4, base of δ_4)
+   * - pending
+     - u_ij and Y_j of the column being scaled, in slot i − 1 (j − 1 for
+       Y_j), 4 × 18 bits
+     - dot pair
+     - scale multiplier
+   * - z
+     - z_0 to z_3, 4 × 18 bits
+     - scale multiplier
+     - dot pair, base of δ_i
+   * - norm
+     - −m, x0 and e of a pivot, by column parity, 2 × 40 bits
+     - normaliser
+     - scale multiplier
+   * - recip
+     - ε and then X of a column, by column parity, 2 × 18 bits
+     - scale multiplier
+     - scale multiplier
+
+Pairs 1 and 2 (A10 to A40 and g0) are not stored, because column 0 arrives
+rounded on its own port. A beat puts a term of even k on multiplier 0 and a
+term of odd k on multiplier 1, so its two Q operands always come from
+different banks. L_ik sits in bank (i + k) mod 2, which alternates along a
+row for the factor and the forward substitution and along a column for the
+back substitution, and a swap bit in the program word crosses the two P
+banks over when the row (or, in the back substitution, the column) is odd.
+Each file has one writer and one reader, and the column-0 file is kept
+twice because both units read it.
+
+Arithmetic
+~~~~~~~~~~
+
+The arithmetic is ``solve()`` of the model, bit for bit. A rounded product
+rnd(P, n) is formed as (P >>> n) + P[n − 1]. The dot pair adds the carry of
+its first product into the pair sum and that of the second into the
+accumulator, and the half LSB of the final rnd 4 (u) or rnd 2 (Y) is added
+to the base of the dot product, so the final rounding is a plain shift
+followed by saturation. Sums of u and of the pivots are at most 29 bits wide
+(Fit arithmetic document), and the accumulator has 30 to hold the half LSB
+as well.
+
+The normaliser takes the pivot from the accumulator. A good pivot is below
+2^28, so its leading one is found in bits 27 to 0. It stores −m for the
+Newton step, because 2^25 + rnd(−m x0, 8) equals rnd(2^33 − m x0, 8) (2^33
+is a multiple of 2^8), and the scale multiplier then needs no subtraction.
+L and z take w = 4P >>> n with n = e + 1 for L and n = e for z and round to
+(w >>> 1) + w[0]. This also covers the pivot of 1, whose z takes a shift of
+−1.
+
+δ_4 equals z_4. The scale multiplier writes it to Q2, where the back
+substitution reads it, and a dot-pair beat without terms (D4 in the
+program) puts it on the δ port. Every δ therefore leaves through the dot
+pair's write stage, one a cycle.
+
+Program
+~~~~~~~
+
+``lean_gen.cpp`` lists the 45 ops of one solve and schedules them as if the
+solve were alone. At each local time every free unit takes the ready op with
+the longest chain of distances still ahead of it. A dot product fills its
+beats with the oldest terms first, so its newest operand is read in its last
+beat. A file slot that holds a second value during one solve (the pending
+file by row, the norm and recip files by column parity) may only be written
+at a local time after every read of its previous value, since ops of one
+context issue in the order of their local times. The generator then checks
+the schedule from the op times alone and stops with an error if an op reads
+a result inside its distance, reads a drained entry before the drain has
+written it, or overwrites a slot before its previous value has been read,
+or if two ops of one unit share a local time. Moving single ops one cycle
+earlier (L21, ε2, δ0), 8 cycles (Y2, which also overwrites u21 in the
+pending file too early) or 18 cycles (d1, before its drained A11) in a copy
+of the generator makes it stop with those errors.
+
+The column chain sets the length of a solve. A pivot reaches the norm file
+6 cycles after its last beat, ε and X take 4 each, and L_(j+1)j is ready 4
+cycles later for the last beat of the next pivot, so each column takes 18
+cycles. The back substitution then takes 5 cycles for each of δ3 to δ0.
+
+Failed pivot and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pivot below its floor raises ``pivot`` in the cycle after the normaliser's
+test, and its context is granted nothing from the next cycle on. Ops that
+the context was granted up to then finish and write their results, the
+last of them six cycles after the pulse, and only entries of that context.
+A new solve of the context writes its first result (the normalised A00)
+eight cycles after its start at the earliest, which is itself at least a
+cycle after the pulse, so the old results can never overwrite new ones. No
+δ and no done can follow, because every δ depends on the last pivot.
+
+``rst`` clears the run bits of every context and the valid bits of both
+pipelines, so nothing more is written or sent for the solves in flight.
+The files are not cleared, because a solve reads only what it has written.
 
 Interval
 --------
 
 The engine accepts a candidate whenever a context is idle. With every
-candidate taking three refits, a candidate needs four solves of 66 lane
-steps, 264 issue cycles, so the two lanes allow one candidate every 132
-cycles at full load. The residence of a candidate, and with six contexts the
-interval, is set mostly by those solves.
+candidate taking three refits, a candidate needs four solves, 108 dot-pair
+beats and 100 scale ops, so at one candidate every 160 cycles the dot pair
+is busy about two thirds of the time. The residence of a candidate, and with
+six contexts the interval, is set mostly by the latency of its solves.
 
 The engine testbench (``make tb-engine ENGINE_DIR=rtl/engine_lean``) checks
 DR-02 in its refit phase. It offers its 24 twelve-hit candidates ten times
@@ -262,113 +470,55 @@ the 900-cycle design point.
    :widths: 52 16 16
 
    * - Figure (fit_clk cycles)
-     - Now
-     - With step B
+     - Shared unit
+     - Two lanes
    * - longest six accepts, refit phase
+     - 1,052
      - 1,149
-     - 1,210
    * - longest gap between accepts, refit phase
+     - 892
      - 1,004
-     - 1,011
    * - longest six accepts, mixed cases
+     - 583
      - 606
-     - 612
    * - mean interval from candidate 6, refit phase
+     - 160.5
      - 180.1
-     - 183.2
    * - mean residence, refit phase
+     - 975.2
      - 1,100.4
-     - 1,120.3
    * - longest residence, refit phase
+     - 1,167
      - 1,251
-     - 1,276
+   * - mean solve, start to done, refit phase
+     - 136.5
+     - 169.1
+   * - longest solve, refit phase
+     - 187
+     - 218
 
-The first three rows are printed by the testbench. The last three come from
-a copy of it, kept outside the repository, that also records when each
-candidate was accepted and when its last result beat left, and how long the
-contexts spend in each step. In the refit phase a candidate spends 681 of
-its 1,100 cycles in the solve step, 170 a solve against 129 for a solve
-alone, and the rest of a solve is contention in the lanes. Every figure of
-the Now column equals the one before the area work, because the area steps
-that were kept leave the schedule exactly as it was. Step B of the area
-work (section Area and timing) let the two lanes share one normaliser, with
-lane 0 finishing a pivot only in even cycles and lane 1 only in odd ones.
-A pivot could then wait a cycle for its parity, which cost 3.1 cycles a
-candidate and 61 cycles on the longest six, so the step was taken out
-again. Both states fail the 1,080-cycle check.
+The first three rows are printed by the testbench. The others come from a
+copy of it, kept outside the repository, that also records when each
+candidate was accepted and when its last result beat left, and when each
+solve started and ended. The Two lanes column is the engine before the
+shared unit (two ``lean_solve`` lanes of one multiplier and three slots
+each), measured with the same bench and the same copy. The refit phase now
+meets DR-02 with 28 cycles to spare. A solve takes 136.5 cycles in the
+refit phase against 113 alone, and the rest is contention for the two units
+between the contexts. The 900-cycle design point and the 1,080-cycle
+residence of the latency budget are still missed (Known issues).
 
-The figures below were measured before the area work by the harness
-described under Verification, and it has not been run since.
+A dot pair that adds both products into the accumulator in one stage, by a
+three-to-two reduction ahead of the carry chain, gives a distance of 4 for
+a dot product and 5 for a pivot, and a solve alone of 104 cycles. With it
+the mean residence fell to 953.1 cycles and the longest to 1,135, but the
+longest six accepts rose to 1,060 and the unit grew by 73 cells, so it was
+not kept.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 12 12 12 14
-
-   * - Run (harness arguments)
-     - Count
-     - Mean interval
-     - Longest gap
-     - Longest six
-     - Longest latency
-   * - ``--mode worst --cut 0 --seed 3``
-     - 600
-     - 173.7
-     - 823
-     - 1,049
-     - 1,212
-   * - ``--mode worst --cut 0 --seed 9 --stall 0.5``
-     - 600
-     - 169.4
-     - 835
-     - 1,117
-     - 1,230
-   * - ``--mode mixed --seed 1``
-     - 3,000
-     - 77.2
-     - 360
-     - 841
-     - 1,285
-   * - ``--mode clean --seed 8``
-     - 1,000
-     - 57.1
-     - 129
-     - 451
-     - 670
-
-All figures are fit_clk cycles. The worst mode keeps generated candidates
-with twelve hits on twelve layers, and ``chi2_cut`` 0 makes every pass an
-outlier, so each candidate takes three refits and ends with FLAG_CHI2. In
-that mode the timing does not depend on the data, so other seeds give the
-same figures. The latency runs from beat 0 to the last result beat. The
-second run stalls ``res_ready`` half the time, which the DR-02 rule does not
-do. Its longest six is 1,117 cycles.
-
-The interval started at 452 cycles with one lane of three slots. The steps
-that brought it down, each measured with ``--mode worst --cut 0 --seed 3``
-at 300 or 600 candidates, were:
-
-=================================================================  ==============
-Change                                                             Mean interval
-=================================================================  ==============
-one lane, three slots                                              452.2
-two lanes, a slot per context, leverage on both ROM ports          270.6
-seed in the read stage, write-back passed around the file          250.1
-drain in program order, the solve starting with it                 238.2
-result passed from the write-back to the multiplier operands       226.2
-back substitution reordered, δ4 taken from z4                      223.5
-sums copied for the drain, phases back to back, POST items later   199.4
-result passed from the saturate stage                              193.2
-furthest slot first                                                182.7
-sums cleared in the copy cycle, kept layers only, context freed    184.0
-at hand-over, slot order registered
-direct pick, earlier table read                                    181.7
-column-0 file and z file (66 steps)                                173.7
-=================================================================  ==============
-
-A change that leaves the schedule alone can still move the mean by about
-two cycles, because the contexts then interleave differently. Giving each
-solve to the less busy lane instead of by context parity was also tried and
-gave 183.2 against 182.7, so it was left out.
+The unit's own testbench (``make tb-shared-solve``) runs one solve alone in
+113 cycles, and 2,400 solves on six contexts loaded back to back in 173.4
+cycles on average and 203 at most. That load is heavier than the engine's,
+where a context spends most of its time in the other steps.
 
 Ports and reset
 ---------------
@@ -447,27 +597,27 @@ if the estimate exceeds 3,600 cells.
 
    * - Figure
      - Target
-     - Measured
-     - Before
+     - Shared unit
+     - Two lanes
      - Source
    * - estimated logic cells
      - 3,600
+     - 9,444
      - 11,831
-     - 12,089
      - ``make engine-lean-ooc``
    * - logic cells after packing (TRELLIS_COMB)
      - 3,900
+     - 10,634
      - 13,113
-     - 13,395
      - same, both seeds
    * - flip-flops (TRELLIS_FF)
      - 4,500
+     - 5,494
      - 6,516
-     - 7,746
      - same
    * - distributed-RAM write cells (TRELLIS_RAMW)
      - none set
-     - 432
+     - 358
      - 432
      - same
    * - MULT18X18D
@@ -482,23 +632,24 @@ if the estimate exceeds 3,600 cells.
      - same
    * - maximum frequency, seed 1
      - 120 MHz
+     - 125.69 MHz
      - 126.71 MHz
-     - 125.75 MHz
      - same
    * - maximum frequency, seed 2
      - 120 MHz
+     - 127.50 MHz
      - 121.48 MHz
-     - 121.15 MHz
      - same
 
-The Before column is the state before the area work, measured with the same
-commands. Both seeds meet the frequency, seed 2 with little margin. The
-estimate and the packed logic cells are more than three times their targets
-and the flip-flops 45 % above theirs, so ``make engine-lean-ooc`` exits with
-an error. On seed 1 the limiting path runs from a lane's delay counters
-through the grant into the program counters (7.89 ns), and on seed 2 from
-the leverage unit's rotation register through the choice of the next mask
-into the unit's mask registers (8.23 ns).
+The Two lanes column is the engine before the shared solve unit, measured
+with the same commands, and the Shared unit column has the layer unit on
+five multipliers. Both seeds meet the frequency. The estimate and the packed
+logic cells are still more than two and a half times their targets and the
+flip-flops 22 % above theirs, so ``make engine-lean-ooc`` exits with an
+error. On seed 1 the limiting path runs in the layer unit from the
+magnitude of t into the worst-slot register (7.96 ns), and on seed 2 in the
+solve unit from the normaliser's byte shift through the bit shift and the
+seed table into the norm file (7.84 ns).
 
 The area was cut in the steps below, each taken only after the engine
 testbench found every result bit-exact. The table gives the estimate and
@@ -516,7 +667,7 @@ its estimate moves by up to about 300 cells on changes that cannot grow it.
 
    * - Step
      - ``lean_layer``
-     - ``lean_solve``, each
+     - solve (``lean_solve`` each, ``shared_solve`` in F)
      - rest of the engine
      - whole engine
      - flip-flops
@@ -559,13 +710,20 @@ its estimate moves by up to about 300 cells on changes that cannot grow it.
      - 2,663
      - 11,499
      - 6,393
-   * - now, step B taken out again, with a normaliser and seed table in
-       each lane and no parity rule
+   * - step B taken out again, with a normaliser and seed table in each
+       lane and no parity rule
      - 4,124
      - 2,868
      - 1,971
      - 11,831
      - 6,516
+   * - F. one shared solve unit with three multipliers in place of the two
+       lanes, and the layer unit on five multipliers
+     - 4,147
+     - 3,172
+     - 2,125
+     - 9,444
+     - 5,494
 
 Step A mostly removed flip-flops, about 800 of them, and the carry chains of
 compares that can look at sign bits or at 16 bits. Step D moved about 500
@@ -574,29 +732,26 @@ operand and product flip-flops of the eight multipliers into the cells.
 Step B saved one copy of a normaliser and seed table, which take 383 cells
 alone. It also made a lane's pivot wait for its parity, which lengthened the
 longest six accepts of ``make tb-engine ENGINE_DIR=rtl/engine_lean`` from
-1,149 to 1,210 cycles (section Interval). We took it out again, because 3 %
-of the area does not pay for 5 % of the rate while both the interval and the
-area are missed by far. Taking it out cost 332 cells on the estimate and 123
-flip-flops. A lane alone now takes 2,868 cells, 65 more than after step A.
+1,149 to 1,210 cycles. We took it out again, because 3 % of the area does
+not pay for 5 % of the rate while both the interval and the area are missed
+by far. Taking it out cost 332 cells on the estimate and 123
+flip-flops. A lane alone then took 2,868 cells, 65 more than after step A.
 The step-A lane, kept as a copy outside the repository and synthesized again
 with the commands of ``make engine-lean-units``, still takes 2,803. Moving
 its operand registers into the multiplier (step D) adds 65 LUT4 to a lane
 with its own normaliser, while in the lane of step B it saved 18. We have
 not looked further into the mapping.
 
-The targets are out of reach in this structure, because the two solve lanes
-alone take more than the whole budget. A lane synthesized with one slot
-instead of three, and with a normaliser of its own, still takes about 2,100
-cells. Its rounding shifter (about 230 LUT4), its rounding stage (about
-110), its bypass network (about 190) and the normaliser (about 400) are each
-needed at the engine's rate. The layer unit needs its 16 accumulators with
+The two solve lanes alone took more than the whole budget, so step F
+replaces them by one solve unit (section Solve unit), 2,564 cells smaller
+than the two lanes. The unit's files take 156 TRELLIS_DPR16X4, 624 cells of
+its 3,172. The seed table takes about 220 LUT4, the shift of L and z by the
+pivot exponent about 110 cells and the second copy of the column-0 file
+about 60. The targets remain out of reach, because the layer unit
+alone takes more than the whole budget. It needs its 16 accumulators with
 their copy and the drain (about 960 cells), the swap search (about 290) and
-the record fields (about 280) at the same time. These figures come from
-copies of the units with one part removed, synthesized alone and kept
-outside the repository. Cutting the engine to a third therefore needs fewer
-datapaths, for example one solve datapath with two multipliers in place of
-the two lanes. That is a change of architecture, which would need its own
-review.
+the record fields (about 280). These figures come from copies of the units
+with one part removed, synthesized alone and kept outside the repository.
 
 Several paths were moved during the work because they failed. With the
 saturated result passed straight to the multiplier, Yosys moved the
@@ -612,6 +767,13 @@ route its ground net, so those inputs are left open. The shared normaliser
 of step B needed two fixes of its own, its input select registered from
 stage 5 and the parity rule held in one flip-flop per slot, and both went
 with it.
+
+In the shared solve unit the seed table follows the normaliser's bit shift
+in the same stage, which shortens a pivot's distance from 7 cycles to 6 and
+a solve alone from 118 to 113 cycles. That path limits seed 2 of the engine
+(above). The unit synthesized and placed alone with the same nextpnr
+options reaches 135.63 MHz on seed 1 and 129.07 MHz on seed 2, limited by
+the grant of the issue logic into the wait counters (7.75 ns).
 
 Verification
 ------------
@@ -713,24 +875,39 @@ refit phase's FLAG_CHI2 count fails there, as it should. The rewritten
 saturations, the narrowed χ² and outlier sums and the 16-bit pivot-floor
 compare were also compared with the expressions they replace on 300,000
 random operands each, by a script kept outside the repository, and agreed on
-every one. No netlist simulation, four-state run or coverage measurement has
-been made.
+every one.
+
+The shared solve unit was checked in three ways. The engine testbench
+passes all 12 of its bit-exactness and count checks and fails only the
+900-cycle design point (``make tb-engine ENGINE_DIR=rtl/engine_lean``, 1,052
+cycles). The copy of the bench described under Interval ran the same
+phases with ``pivot_floor`` 0, 1 and 65,535 and, in the mixed phase, with
+``chi2_cut`` 16, 40 and 4,000. Every result matched the model, and with a
+floor of 65,535 only the refit phase's FLAG_CHI2 count failed, as it should.
+The unit's own testbench (``make tb-shared-solve``) drives the unit alone
+with the sums of generated candidates, some with pivots moved below the
+floor, and compares every δ and every pivot outcome with the model's solve.
+It ran 8,350 starts with 6,564 done, 1,774 failed pivots and 12 solves
+dropped by a reset, and all 41,176 of its checks passed. The harness has
+not been run on the shared unit. No netlist simulation, four-state run or coverage
+measurement has been made.
 
 Known issues
 ------------
 
-* Area is not met. The engine takes 11,831 logic cells by the estimate
-  against 3,600 and packs into 13,113 against 3,900, with 6,516 flip-flops
+* Area is not met. The engine takes 9,444 logic cells by the estimate
+  against 3,600 and packs into 10,634 against 3,900, with 5,494 flip-flops
   against 4,500 (``make engine-lean-ooc``). The section Area and timing
-  gives the steps and why this structure cannot reach the targets.
-* DR-02 is not met in the engine testbench
+  gives the steps and why the layer unit alone exceeds the budget.
+* The 900-cycle design point of DR-02 is missed in the engine testbench
   (``make tb-engine ENGINE_DIR=rtl/engine_lean``). Its refit phase accepts
-  six candidates in at most 1,149 cycles against 1,080 (191.5 a candidate),
-  and the 900-cycle design point is missed too. The harness measured 1,049
-  on its own worst-case candidates, which are not those of the testbench.
-* A candidate stays in the engine up to 1,251 cycles in the testbench's refit
-  phase (13.9 µs at 90 MHz), against the 1,080 cycles (12 µs) of the
+  six candidates in at most 1,052 cycles, which meets the 1,080-cycle
+  limit.
+* A candidate stays in the engine up to 1,167 cycles in the testbench's refit
+  phase (13.0 µs at 90 MHz), against the 1,080 cycles (12 µs) of the
   specification's latency budget. The figure comes from the copy of the
   bench described under Interval.
+* The shared solve unit changes the architecture of the engine, and no
+  review of it is recorded in the design review document yet.
 * The q/p field of the field upgrade is not formed. Its record bits are
   zero, as the shipping image requires.

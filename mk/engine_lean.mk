@@ -3,7 +3,7 @@
 
 LEAN_BUILD := build/engine-lean
 LEAN_RTL   := rtl/pkg/trkfit_pkg.sv rtl/engine_lean/lean_tables.sv rtl/engine_lean/lean_mult.sv \
-              rtl/engine_lean/lean_solve.sv rtl/engine_lean/lean_layer.sv rtl/engine_lean/lean_leverage.sv \
+              rtl/engine_lean/shared_solve.sv rtl/engine_lean/lean_layer.sv rtl/engine_lean/lean_leverage.sv \
               rtl/engine_lean/fit_engine.sv
 # The multipliers are MULT18X18D instances. Synthesis takes their
 # declaration from the cell library and lint from the model.
@@ -49,7 +49,7 @@ engine-lean-synth: $(LEAN_BUILD)/fit_engine.json
 
 # Cells per unit: each unit synthesized alone, the engine's top as the rest
 # of the whole netlist, and the estimate as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4
-LEAN_UNITS := lean_layer lean_solve lean_leverage
+LEAN_UNITS := lean_layer shared_solve lean_leverage
 
 $(LEAN_BUILD)/unit_%_stat.txt: $(LEAN_RTL)
 	@mkdir -p $(LEAN_BUILD)
@@ -57,16 +57,15 @@ $(LEAN_BUILD)/unit_%_stat.txt: $(LEAN_RTL)
 	  -p "read_slang --top $* $(LEAN_CELLS) $(LEAN_RTL)" -p "synth_ecp5 -top $*" -p "tee -q -o $@ stat"
 
 engine-lean-units: $(LEAN_UNITS:%=$(LEAN_BUILD)/unit_%_stat.txt) $(LEAN_BUILD)/fit_engine.json
-	@awk 'FNR == 1 {n++; unit[n] = FILENAME; sub(/.*unit_/, "", unit[n]); sub(/_stat.txt$$/, "", unit[n]); \
-	       copies[n] = unit[n] == "lean_solve" ? 2 : 1} \
+	@awk 'FNR == 1 {n++; unit[n] = FILENAME; sub(/.*unit_/, "", unit[n]); sub(/_stat.txt$$/, "", unit[n])} \
 	  $$2 == "LUT4" {v[n, 1] = $$1} $$2 == "CCU2C" {v[n, 2] = $$1} \
 	  $$2 == "TRELLIS_DPR16X4" {v[n, 3] = $$1} $$2 == "TRELLIS_FF" {v[n, 4] = $$1} \
-	  END {unit[n] = "fit_engine (rest)"; copies[n] = 1; unit[n + 1] = "whole engine"; copies[n + 1] = 1; \
+	  END {unit[n] = "fit_engine (rest)"; unit[n + 1] = "whole engine"; \
 	       for (k = 1; k <= 4; k++) v[n + 1, k] = v[n, k]; \
-	       for (i = 1; i < n; i++) for (k = 1; k <= 4; k++) v[n, k] -= copies[i] * v[i, k]; \
+	       for (i = 1; i < n; i++) for (k = 1; k <= 4; k++) v[n, k] -= v[i, k]; \
 	       printf "%-18s %6s %6s %8s %6s %8s\n", "unit", "LUT4", "CCU2C", "DPR16X4", "FF", "estimate"; \
-	       for (i = 1; i <= n + 1; i++) printf "%-18s %6d %6d %8d %6d %8d%s\n", unit[i], v[i, 1], v[i, 2], v[i, 3], \
-	         v[i, 4], v[i, 1] + 2 * v[i, 2] + 4 * v[i, 3], (copies[i] == 2 ? " each, two copies" : "")}' \
+	       for (i = 1; i <= n + 1; i++) printf "%-18s %6d %6d %8d %6d %8d\n", unit[i], v[i, 1], v[i, 2], v[i, 3], \
+	         v[i, 4], v[i, 1] + 2 * v[i, 2] + 4 * v[i, 3]}' \
 	  $(LEAN_UNITS:%=$(LEAN_BUILD)/unit_%_stat.txt) $(LEAN_BUILD)/fit_engine_stat.txt
 
 # Seeds run side by side, one core each. The run fails when nextpnr does not

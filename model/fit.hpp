@@ -2,6 +2,7 @@
 #pragma once
 #include <array>
 #include <cstdint>
+#include <vector>
 
 #include "formats.hpp"
 #include "geometry.hpp"
@@ -52,8 +53,20 @@ struct FixedFit {
   double param(int i) const;  // exact value of seed plus correction, LSB 1/64 mm
 };
 
+// Normal matrix (row-major lower triangle, LSB 2^-16) and right-hand side (LSB 2^-5 U) that one solve takes
+struct SolveSums {
+  std::array<int64_t, 15> a{};
+  std::array<int64_t, kParams> g{};
+};
+
+// With solves set, the sums of every solve the fit runs are appended, pass 0 first
 FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi2_cut = kChi2CutDefault,
-                   unsigned pivot_floor = kPivotFloorDefault);
+                   unsigned pivot_floor = kPivotFloorDefault, std::vector<SolveSums>* solves = nullptr);
+
+// The solve of given sums: -1 with delta set, or the column whose pivot is below the floor. Pivots up to
+// that column are returned. Sums outside the document's widths throw std::logic_error.
+int solve_sums(const SolveSums& sums, unsigned pivot_floor, std::array<int32_t, kParams>& delta,
+               std::array<int64_t, kParams>& pivots);
 
 struct DoubleFit {
   unsigned flags = 0;

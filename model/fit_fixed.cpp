@@ -43,10 +43,7 @@ struct Multiplier {
 constexpr int kEntries = 15;
 int entry(int i, int j) { return i >= j ? i * (i + 1) / 2 + j : j * (j + 1) / 2 + i; }
 
-struct Accumulators {
-  std::array<int64_t, kEntries> a{};  // LSB 2^-16
-  std::array<int64_t, kParams> g{};   // LSB 2^-5 U
-};
+using Accumulators = SolveSums;
 
 struct LayerState {
   int32_t h2 = 0;        // dz'^2 (1 + k dz'), LSB 2^-16
@@ -105,8 +102,9 @@ Reciprocal reciprocal(int64_t pivot, Multiplier& mul) {
   return r;
 }
 
-// LDL^T solve; returns false on a pivot below the floor
-bool solve(const Accumulators& acc, int64_t pivot_floor, std::array<int32_t, kParams>& delta, Multiplier& mul) {
+// LDL^T solve; returns false on a pivot below the floor, whose column goes to failed
+bool solve(const Accumulators& acc, int64_t pivot_floor, std::array<int32_t, kParams>& delta, Multiplier& mul,
+           int* failed = nullptr, int64_t* pivots = nullptr) {
   int64_t u[kParams][kParams] = {};  // u = L d as multiplier operand, LSB 2^-12
   int64_t l[kParams][kParams] = {};  // LSB 2^-13
   Reciprocal inv[kParams];
@@ -116,7 +114,11 @@ bool solve(const Accumulators& acc, int64_t pivot_floor, std::array<int32_t, kPa
     int64_t d = acc.a[entry(j, j)];
     for (int k = 0; k < j; ++k) d -= round_shift(mul(l[j][k], u[j][k]), 9);
     checked(d, 29);
-    if (d <= 0 || d < pivot_floor) return false;
+    if (pivots) pivots[j] = d;
+    if (d <= 0 || d < pivot_floor) {
+      if (failed) *failed = j;
+      return false;
+    }
     inv[j] = reciprocal(d, mul);
     for (int i = j + 1; i < kParams; ++i) {
       int64_t sum = acc.a[entry(i, j)];
@@ -181,12 +183,22 @@ Reciprocal reciprocal(int64_t pivot) {
   return reciprocal(pivot, mul);
 }
 
+int solve_sums(const SolveSums& sums, unsigned pivot_floor, std::array<int32_t, kParams>& delta,
+               std::array<int64_t, kParams>& pivots) {
+  Multiplier mul;
+  int failed = -1;
+  pivots.fill(0);
+  solve(sums, int64_t(pivot_floor), delta, mul, &failed, pivots.data());
+  return failed;
+}
+
 double FixedFit::param(int i) const {
   if (i < 3) return seed[i] + delta[i] / 32.0;
   return seed[i] + double(int64_t(delta[i]) * kCotAlpha) / double(1 << 18);
 }
 
-FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi2_cut, unsigned pivot_floor) {
+FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi2_cut, unsigned pivot_floor,
+                   std::vector<SolveSums>* solves) {
   FixedFit f;
   Multiplier mul;
   const auto& layers = layer_constants();
@@ -253,6 +265,7 @@ FixedFit fit_fixed(const CandidateWords& words, word_t table_entry, unsigned chi
       if (mask >> l & 1) add(acc, contribution(layers[l], state[l], mul), 1);
 
     for (int pass = 0;; ++pass) {
+      if (solves) solves->push_back(acc);
       if (!solve(acc, pivot_floor, f.delta, mul)) {
         f.flags = kFlagPivot;
         break;

@@ -1,12 +1,12 @@
-// Lean fit engine: six contexts sharing a layer unit and two solve lanes
+// Lean fit engine: six contexts sharing a layer unit and a solve unit
 //
 // A candidate is written into an idle context as it arrives, and its context
 // then moves from step to step: table read, prediction and hit choice,
 // accumulation, solve, residuals and the worst hit, then a drop or a swap
 // and another pass, and finally the record. Per-layer work runs in the layer
-// unit one phase at a time, the solves run in two lanes of three contexts
-// each, interleaved, and the leverage weights of a pass are formed while its
-// solve runs.
+// unit one phase at a time, the solves of all contexts run interleaved in
+// the shared solve unit, and the leverage weights of a pass are formed while
+// its solve runs.
 module fit_engine import trkfit_pkg::*; (
   input  logic        clk,               // fit_clk
   input  logic        rst,               // synchronous
@@ -245,8 +245,11 @@ module fit_engine import trkfit_pkg::*; (
   logic        weight_we;
   logic [6:0]  weight_addr;
   logic [16:0] weight_data;
-  logic [1:0]      solve_done, solve_pivot;
-  logic [1:0][2:0] solve_done_ctx, solve_pivot_ctx;
+  logic        solve_start, solve_done, solve_pivot;
+  logic [2:0]  solve_ctx, solve_done_ctx, solve_pivot_ctx;
+  logic        solve_delta_we;
+  logic [2:0]  solve_delta_ctx, solve_delta_index;
+  logic [17:0] solve_delta_data;
   logic        lev_busy, lev_done;
   logic [2:0]  lev_done_ctx;
   logic        lev_start;
@@ -499,23 +502,29 @@ module fit_engine import trkfit_pkg::*; (
     .out_done, .out_a, .out_b, .out_c, .out_y0, .out_ty
   );
 
-  // Solve lanes: lane 0 takes the even contexts and lane 1 the odd ones, and
-  // the slot of a context in its lane is ctx[2:1]
-  lean_solve #(.NSLOT(NCTX / 2)) solve_lane0 (
-    .clk, .rst,
-    .start(acc_done && !acc_ctx[0]), .start_slot(acc_ctx[2:1]), .start_ctx(acc_ctx), .pivot_floor,
-    .base_we(base_we[0]), .base_addr, .base_data, .col0_we(col0_we[0]), .col0_addr, .col0_data,
-    .done(solve_done[0]), .done_ctx(solve_done_ctx[0]), .pivot(solve_pivot[0]), .pivot_ctx(solve_pivot_ctx[0]),
-    .delta_we(delta_we[0]), .delta_ctx(delta_ctx[0]), .delta_index(delta_index[0]), .delta_data(delta_data[0])
+  // Solve unit. The layer unit addresses its drain as {slot, pair} on the
+  // port of lane ctx[0], with the slot ctx[2:1], and writes pair 0 in the
+  // cycle after acc_done. Its corrections are stored by lane, so each
+  // correction goes to the port of its context's lane.
+  always_ff @(posedge clk) begin
+    solve_start <= acc_done;
+    solve_ctx   <= acc_ctx;
+  end
+
+  shared_solve solve_unit (
+    .clk, .rst, .pivot_floor,
+    .start(solve_start), .start_ctx(solve_ctx),
+    .base_we(|base_we), .base_addr({base_addr[5:4], base_we[1], base_addr[3:0]}), .base_data,
+    .col0_we(|col0_we), .col0_addr({col0_addr[4:3], col0_we[1], col0_addr[2:0]}), .col0_data,
+    .done(solve_done), .done_ctx(solve_done_ctx), .pivot(solve_pivot), .pivot_ctx(solve_pivot_ctx),
+    .delta_we(solve_delta_we), .delta_ctx(solve_delta_ctx), .delta_index(solve_delta_index),
+    .delta_data(solve_delta_data)
   );
 
-  lean_solve #(.NSLOT(NCTX / 2)) solve_lane1 (
-    .clk, .rst,
-    .start(acc_done && acc_ctx[0]), .start_slot(acc_ctx[2:1]), .start_ctx(acc_ctx), .pivot_floor,
-    .base_we(base_we[1]), .base_addr, .base_data, .col0_we(col0_we[1]), .col0_addr, .col0_data,
-    .done(solve_done[1]), .done_ctx(solve_done_ctx[1]), .pivot(solve_pivot[1]), .pivot_ctx(solve_pivot_ctx[1]),
-    .delta_we(delta_we[1]), .delta_ctx(delta_ctx[1]), .delta_index(delta_index[1]), .delta_data(delta_data[1])
-  );
+  assign delta_we    = {solve_delta_we && solve_delta_ctx[0], solve_delta_we && !solve_delta_ctx[0]};
+  assign delta_ctx   = {2{solve_delta_ctx}};
+  assign delta_index = {2{solve_delta_index}};
+  assign delta_data  = {2{solve_delta_data}};
 
   logic [2:0] lev_last;
 
@@ -625,13 +634,11 @@ module fit_engine import trkfit_pkg::*; (
 
     if (acc_done)
       state[acc_ctx] <= S_SOLVE;
-    for (int ln = 0; ln < 2; ln++) begin
-      if (solve_done[ln])
-        state[solve_done_ctx[ln]] <= S_RES_WAIT;
-      if (solve_pivot[ln]) begin
-        outcome[solve_pivot_ctx[ln]] <= END_PIVOT;
-        state[solve_pivot_ctx[ln]]   <= S_OUT_WAIT;
-      end
+    if (solve_done)
+      state[solve_done_ctx] <= S_RES_WAIT;
+    if (solve_pivot) begin
+      outcome[solve_pivot_ctx] <= END_PIVOT;
+      state[solve_pivot_ctx]   <= S_OUT_WAIT;
     end
 
     if (post_go) begin

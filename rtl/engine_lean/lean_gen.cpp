@@ -1,5 +1,8 @@
-// Writes lean_tables.sv: the lean engine's constant tables and its solve program
+// Writes lean_tables.sv: the lean engine's constant tables and the shared solve unit's program
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
+#include <initializer_list>
 #include <string>
 #include <vector>
 
@@ -10,209 +13,413 @@ using namespace trkfit;
 
 namespace {
 
-// Register-file slots of one context in the solve lane
-int slot_u(int i, int j) { return i * (i - 1) / 2 + j; }
-int slot_l(int i, int j) { return 10 + slot_u(i, j); }
-int slot_x(int j) { return 20 + j; }  // X_j, then z_j
-int slot_v(int i) { return 25 + i; }  // Y_i, then delta_i
-constexpr int kSlotM = 30;
-constexpr int kSlotEps = 31;
+// Distances from the operand read of an op to the first operand read that
+// can see its result. Every unit writes its files at the end of the stage
+// that forms the result, so a read in the next cycle sees it.
+constexpr int kDotLatency = 5;    // product, pair sum, accumulate, rounding and saturation
+constexpr int kNormLatency = 6;   // last beat of a pivot to its -m, seed and exponent
+constexpr int kRecipLatency = 4;  // epsilon and X: a fixed shift and one adder, then saturation
+constexpr int kScaleLatency = 4;  // L and z: a shift by the exponent, then rounding and saturation
 
-// Column 0 of the factor (u_10 to u_40) and Y_0 need no product, so the layer
-// unit writes them while it drains into a small file of their own, which a Q
-// operand address of 32 and above selects
-constexpr int kColumn0 = 32;
-int ref_u(int i, int j) { return j == 0 ? kColumn0 + i - 1 : slot_u(i, j); }
-int ref_v(int k) { return k == 0 ? kColumn0 + kParams - 1 : slot_v(k); }
-bool in_column0(int ref) { return ref >= kColumn0; }
-// Base entries in the order the program reads them: column j holds A_jj to A_4j, then g_j
-int base_column(int j) { return j * (13 - j) / 2; }
-int base_a(int i, int j) { return i >= j ? base_column(j) + i - j : base_column(i) + j - i; }
-int base_g(int i) { return base_column(i) + kParams - i; }
+// An op due at local time t is granted in cycle start + 1 + t at the
+// earliest and reads in the second cycle after its grant. Base pair p is
+// written at the end of cycle start + p and column-0 entry i at the end of
+// start + 1 + i, so their first reads may be at local times p - 2 and i - 1.
+// A result leaves on the delta port five cycles after its read.
+constexpr int kReadOffset = 3;
+constexpr int kBaseLead = 2;
+constexpr int kColumn0Lead = 1;
+constexpr int kPortOffset = 5;
 
-// kBaseZ takes z_i from the lane's z file, written by the step that forms z_i
-enum Base { kBaseZero = 0, kBaseFile = 1, kBaseP = 2, kBaseSeed = 3, kBaseTwo33 = 4, kBaseZ = 5 };
-enum Shift { kSh0 = 0, kSh9 = 1, kSh11 = 2, kSh13 = 3, kSh25 = 4, kShE = 5, kShE1 = 6 };
-enum Post { kSat = 0, kRnd2 = 1, kRnd4 = 2, kRnd8 = 3, kNorm = 4 };
+constexpr int kGapBits = 5;
+constexpr int kPcBits = 5;
 
-struct Op {
-  bool first = true, last = true, prod = false, neg = false;
-  int pa = 0, qa = 0, ba = 0, bsel = kBaseZero;
-  bool asel = false, bmul = false;
-  int shp = kSh0, ej = 0, post = kSat, dst = 0;
-  bool wd = false;
-  int di = 0;
-  bool zw = false;
-  int dnext = 0;
-  bool fin = false;
+// Files of the solve unit, each with the entries one context may use
+enum File { kBaseEven, kBaseOdd, kColumn0, kP0, kP1, kQ0, kQ1, kQ2, kPending, kZ, kNorm, kRecip, kFileCount };
+const char* const kFileName[kFileCount] = {"base even", "base odd", "column 0", "P0", "P1", "Q0",
+                                           "Q1", "Q2", "pending", "z", "norm", "recip"};
+const int kFileDepth[kFileCount] = {8, 8, 8, 4, 8, 4, 8, 1, 4, 4, 2, 2};
+
+struct Place {
+  File file;
+  int slot;
 };
 
-std::vector<Op> program;
-std::vector<int> schedule_when;
+struct Value {
+  std::string name;
+  std::vector<Place> places;
+  int writer = -1;  // op that forms it, or -1 for a drained entry
+  int latency = 0;
+  int lead = 0;     // drained entry: first local time it may be read
+};
 
-// A dot product: base, then products P x Q, rounded and subtracted one by one
-void dot(int bsel, int ba, const std::vector<std::pair<int, int>>& terms, int shp, int post, int dst, int ej = 0) {
-  const size_t n = terms.empty() ? 1 : terms.size() + (bsel == kBaseP ? 1 : 0);
-  std::vector<Op> ops(n);
-  size_t t = 0;
-  for (size_t i = 0; i < n; ++i) {
-    Op& op = ops[i];
-    op.first = i == 0;
-    op.last = i + 1 == n;
-    op.bsel = bsel;
-    op.ba = ba;
-    op.shp = shp;
-    op.post = post;
-    op.dst = dst;
-    op.ej = ej;
-    if (i == 0 && bsel == kBaseP) {
-      op.pa = ba;
-      continue;
-    }
-    if (t < terms.size()) {
-      op.prod = true;
-      op.neg = true;
-      op.pa = terms[t].first;
-      op.qa = terms[t].second;
-      ++t;
-    }
+std::vector<Value> values;
+
+int drained(const std::string& name, Place place, int lead) {
+  values.push_back({name, {place}, -1, 0, lead});
+  return int(values.size()) - 1;
+}
+
+enum Unit { kDot, kScale };
+enum Post { kRnd4 = 0, kRnd2 = 1, kWhole = 2, kPivot = 3 };
+enum Kind { kEps = 0, kRecipX = 1, kScaleL = 2, kScaleZ = 3 };
+
+// A dot product term, L x q. Even k goes to multiplier 0, odd k to multiplier 1.
+struct Term {
+  int k, l, q;
+};
+
+struct Op {
+  std::string name;
+  Unit unit = kDot;
+  // dot pair
+  int base = -1;
+  int shift = 0;  // 0, 1, 2 for 9, 11, 13
+  Post post = kWhole;
+  std::vector<std::vector<Term>> beats;
+  int delta = -1;  // index on the delta port
+  // reciprocal and scale multiplier
+  Kind kind = kEps;
+  int column = 0;
+  std::vector<int> reads;  // scale operands
+  int operand_b = -1;      // u or Y of an L or z op
+  int result = -1;
+  int time = -1;
+  int priority = 0;
+
+  int length() const { return unit == kDot ? int(beats.size()) : 1; }
+};
+
+std::vector<Op> ops;
+
+int new_value(const std::string& name, std::vector<Place> places, int writer, int latency) {
+  values.push_back({name, std::move(places), writer, latency, 0});
+  return int(values.size()) - 1;
+}
+
+// Slots of the P, Q and z files are handed out in program order, and those
+// of the other files are set where the value is made
+int next_slot[kFileCount];
+Place place(File file) { return {file, next_slot[file]++}; }
+
+// Beats hold one even and one odd term at most, filled in the order given,
+// so the newest operands go last
+std::vector<std::vector<Term>> pack(const std::vector<Term>& terms) {
+  std::vector<std::vector<Term>> beats;
+  for (const Term& t : terms) {
+    const bool taken = !beats.empty() && std::any_of(beats.back().begin(), beats.back().end(),
+                                                     [&](const Term& o) { return o.k % 2 == t.k % 2; });
+    if (beats.empty() || taken)
+      beats.push_back({t});
+    else
+      beats.back().push_back(t);
   }
-  for (const Op& op : ops) program.push_back(op);
+  if (beats.empty()) beats.push_back({});
+  return beats;
 }
 
-void single(int pa, int qa, int bsel, bool asel, bool bmul, bool neg, int shp, int post, int dst, int ej = 0) {
+int add_dot(const std::string& name, int base, const std::vector<Term>& terms, int shift, Post post) {
   Op op;
-  op.prod = true;
-  op.pa = pa;
-  op.qa = qa;
-  op.bsel = bsel;
-  op.asel = asel;
-  op.bmul = bmul;
-  op.neg = neg;
-  op.shp = shp;
+  op.name = name;
+  op.unit = kDot;
+  op.base = base;
+  op.beats = pack(terms);
+  op.shift = shift;
   op.post = post;
-  op.dst = dst;
-  op.ej = ej;
-  program.push_back(op);
+  ops.push_back(op);
+  return int(ops.size()) - 1;
 }
 
-void pivot(int j) {
-  std::vector<std::pair<int, int>> t;
-  for (int k = 0; k < j; ++k) t.push_back({slot_l(j, k), ref_u(j, k)});
-  dot(kBaseFile, base_a(j, j), t, kSh9, kNorm, kSlotM, j);
+int add_scale(const std::string& name, Kind kind, int column, std::vector<int> reads, int operand_b) {
+  Op op;
+  op.name = name;
+  op.unit = kScale;
+  op.kind = kind;
+  op.column = column;
+  op.reads = std::move(reads);
+  op.operand_b = operand_b;
+  if (operand_b >= 0) op.reads.push_back(operand_b);
+  ops.push_back(op);
+  return int(ops.size()) - 1;
 }
 
-void factor_row(int i, int j) {
-  std::vector<std::pair<int, int>> t;
-  for (int k = 0; k < j; ++k) t.push_back({slot_l(i, k), ref_u(j, k)});
-  dot(kBaseFile, base_a(i, j), t, kSh9, kRnd4, slot_u(i, j));
+std::string index_name(const char* what, int i, int j) { return what + std::to_string(i) + std::to_string(j); }
+
+// Base entries column by column: A_jj to A_4j, then g_j
+int base_column(int j) { return j * (13 - j) / 2; }
+int base_slot(int pair) { return pair == 0 ? 0 : pair - 2; }
+
+int base_entry(int n, const std::string& name) {
+  const int pair = n / 2;
+  if (pair == 1 || pair == 2) return -1;
+  return drained(name, {n % 2 ? kBaseOdd : kBaseEven, base_slot(pair)}, pair - kBaseLead);
 }
 
-void forward(int i) {
-  std::vector<std::pair<int, int>> t;
-  for (int k = 0; k < i; ++k) t.push_back({slot_l(i, k), ref_v(k)});
-  dot(kBaseFile, base_g(i), t, kSh11, kRnd2, slot_v(i));
-}
-
-void reciprocal(int j) {
-  single(kSlotM, 0, kBaseTwo33, false, true, true, kSh0, kRnd8, kSlotEps);
-  single(kSlotM, kSlotEps, kBaseSeed, true, false, false, kSh25, kSat, slot_x(j));
-}
-
-// delta_4 equals z_4, so it is read from z_4's slot and has no step of its own
-int slot_delta(int k) { return k == kParams - 1 ? slot_x(k) : slot_v(k); }
-
-// The newest delta is taken last, so the dot product waits least for it
-void backward(int i) {
-  std::vector<std::pair<int, int>> t;
-  for (int k = kParams - 1; k > i; --k) t.push_back({slot_l(k, i), slot_delta(k)});
-  dot(kBaseZ, 0, t, kSh13, kSat, slot_v(i), i);
-  program.back().wd = true;
-  program.back().di = i;
-}
+int a_entry(int i, int j) { return base_entry(base_column(j) + i - j, index_name("A", i, j)); }
+int g_entry(int j) { return base_entry(base_column(j) + kParams - j, "g" + std::to_string(j)); }
 
 void build() {
+  int u[kParams][kParams], l[kParams][kParams], y[kParams], z[kParams], delta[kParams];
+  int norm[kParams], x[kParams];
+
+  for (int i = 1; i < kParams; ++i) u[i][0] = drained(index_name("u", i, 0), {kColumn0, i - 1}, i - 1 - kColumn0Lead);
+  y[0] = drained("Y0", {kColumn0, kParams - 1}, kParams - 1 - kColumn0Lead);
+
   for (int j = 0; j < kParams; ++j) {
-    pivot(j);
+    std::vector<Term> terms;
+    for (int k = 0; k < j; ++k) terms.push_back({k, l[j][k], u[j][k]});
+    const int pivot = add_dot("d" + std::to_string(j), a_entry(j, j), terms, 0, kPivot);
+    ops[size_t(pivot)].column = j;
+    norm[j] = ops[size_t(pivot)].result = new_value("norm" + std::to_string(j), {{kNorm, j % 2}}, pivot, kNormLatency);
+
+    const int eps_op = add_scale("eps" + std::to_string(j), kEps, j, {norm[j]}, -1);
+    const int eps = ops[size_t(eps_op)].result =
+        new_value("eps" + std::to_string(j), {{kRecip, j % 2}}, eps_op, kRecipLatency);
+    const int x_op = add_scale("X" + std::to_string(j), kRecipX, j, {norm[j], eps}, -1);
+    x[j] = ops[size_t(x_op)].result = new_value("X" + std::to_string(j), {{kRecip, j % 2}}, x_op, kRecipLatency);
+
     if (j > 0) {
-      for (int i = j + 1; i < kParams; ++i) factor_row(i, j);
-      forward(j);
+      for (int i = j + 1; i < kParams; ++i) {
+        terms.clear();
+        for (int k = 0; k < j; ++k) terms.push_back({k, l[i][k], u[j][k]});
+        const int op = add_dot(index_name("u", i, j), a_entry(i, j), terms, 0, kRnd4);
+        u[i][j] = ops[size_t(op)].result =
+            new_value(index_name("u", i, j), {place(j % 2 ? kQ1 : kQ0), {kPending, i - 1}}, op, kDotLatency);
+      }
+      terms.clear();
+      for (int k = 0; k < j; ++k) terms.push_back({k, l[j][k], y[k]});
+      const int op = add_dot("Y" + std::to_string(j), g_entry(j), terms, 1, kRnd2);
+      std::vector<Place> places;
+      if (j < kParams - 1) places.push_back(place(j % 2 ? kQ1 : kQ0));
+      places.push_back({kPending, j - 1});
+      y[j] = ops[size_t(op)].result = new_value("Y" + std::to_string(j), places, op, kDotLatency);
     }
-    reciprocal(j);
-    for (int i = j + 1; i < kParams; ++i) single(slot_x(j), ref_u(i, j), kBaseZero, false, false, false, kShE, kSat, slot_l(i, j), j);
-    single(slot_x(j), ref_v(j), kBaseZero, false, false, false, kShE1, kSat, slot_x(j), j);
-    program.back().zw = j < kParams - 1;
+
+    for (int i = j + 1; i < kParams; ++i) {
+      const int op = add_scale(index_name("L", i, j), kScaleL, j, {norm[j], x[j]}, u[i][j]);
+      l[i][j] = ops[size_t(op)].result =
+          new_value(index_name("L", i, j), {place((i + j) % 2 ? kP1 : kP0)}, op, kScaleLatency);
+    }
+    const int op = add_scale("z" + std::to_string(j), kScaleZ, j, {norm[j], x[j]}, y[j]);
+    z[j] = ops[size_t(op)].result =
+        new_value("z" + std::to_string(j), {j < kParams - 1 ? place(kZ) : place(kQ2)}, op, kScaleLatency);
   }
-  program.back().wd = true;
-  program.back().di = kParams - 1;
-  for (int i = kParams - 2; i >= 0; --i) backward(i);
-  program.back().fin = true;
+
+  // delta_4 equals z_4; a dot op without terms puts it on the port
+  const int last = kParams - 1;
+  int op = add_dot("D" + std::to_string(last), z[last], {}, 0, kWhole);
+  ops[size_t(op)].delta = last;
+  ops[size_t(op)].result = new_value("D" + std::to_string(last), {}, op, kDotLatency);
+  delta[last] = z[last];
+
+  // back substitution, the oldest delta first so the newest goes in the last beat
+  for (int i = kParams - 2; i >= 0; --i) {
+    std::vector<Term> terms;
+    for (int k = kParams - 1; k > i; --k) terms.push_back({k, l[k][i], delta[k]});
+    op = add_dot("D" + std::to_string(i), z[i], terms, 2, kWhole);
+    ops[size_t(op)].delta = i;
+    std::vector<Place> places;
+    if (i > 0) places.push_back(place(i % 2 ? kQ1 : kQ0));
+    delta[i] = ops[size_t(op)].result = new_value("D" + std::to_string(i), places, op, kDotLatency);
+  }
 }
 
-// Issue delays: a result is readable 5 cycles after its writer issues, a
-// normalised pivot and its exponent 6 cycles after, and z_i as a base 8
-constexpr int kFileLatency = 5;
-constexpr int kNormLatency = 6;
-constexpr int kExponentLatency = 6;
-constexpr int kZLatency = 8;
-
-int file_latency(const Op& writer) { return writer.post == kNorm ? kNormLatency : kFileLatency; }
-
-int schedule() {
-  std::vector<int> when(program.size(), 0);
-  int file_writer[32], exp_writer[kParams], z_writer[kParams];
-  for (int& w : file_writer) w = -1;
-  for (int& w : exp_writer) w = -1;
-  for (int& w : z_writer) w = -1;
-  size_t k = 0;
-  int now = -1;
-  while (k < program.size()) {
-    size_t end = k;
-    while (!program[end].last) ++end;
-    int start = now + 1;
-    for (size_t i = k; i <= end; ++i) {
-      const Op& op = program[i];
-      auto need = [&](int writer, int latency) {
-        if (writer >= 0) start = std::max(start, when[writer] + latency - int(i - k));
-      };
-      auto need_file = [&](int ref) {
-        if (!in_column0(ref) && file_writer[ref] >= 0)
-          need(file_writer[ref], file_latency(program[size_t(file_writer[ref])]));
-      };
-      const bool reads_p = (op.prod && !op.bmul) || op.asel || op.bmul || op.bsel == kBaseP || op.bsel == kBaseSeed;
-      if (reads_p || op.prod) need_file(op.pa);
-      if (op.prod && !op.bmul) need_file(op.qa);
-      if (op.shp == kShE || op.shp == kShE1) need(exp_writer[op.ej], kExponentLatency);
-      if (op.first && op.bsel == kBaseZ) need(z_writer[op.ej], kZLatency);
-    }
-    for (size_t i = k; i <= end; ++i) when[i] = start + int(i - k);
-    const Op& tail = program[end];
-    file_writer[tail.dst] = int(end);
-    if (tail.post == kNorm) exp_writer[tail.ej] = int(end);
-    if (tail.zw) z_writer[tail.ej] = int(end);
-    now = when[end];
-    k = end + 1;
-  }
-  for (size_t i = 0; i + 1 < program.size(); ++i) program[i].dnext = when[i + 1] - when[i];
-  program.back().dnext = 1;
-  schedule_when = when;
-  return when.back() + kNormLatency + 1;
+// The place each reader takes a value from: the dot pair reads the Q banks,
+// P banks, base and z files, the scale multiplier the pending, norm and
+// recip files, and both read column 0
+const Place& place_in(const Value& v, std::initializer_list<File> files) {
+  for (const Place& p : v.places)
+    for (File f : files)
+      if (p.file == f) return p;
+  std::fprintf(stderr, "lean_gen: %s has no place the reader can use\n", v.name.c_str());
+  std::exit(1);
 }
 
-// The layer unit drains base pair n (entries 2n and 2n + 1) in the n-th cycle
-// after the solve starts, and it can be read two cycles later; column-0 entry
-// n is rounded on the way and can be read one cycle after that. A step issues
-// one cycle after its time in the schedule at the earliest and reads two
-// cycles after it issues.
-bool drain_order_ok() {
-  for (size_t i = 0; i < program.size(); ++i) {
-    const Op& op = program[i];
-    const int read = schedule_when[i] + 3;
-    if (op.first && op.bsel == kBaseFile && read < op.ba / 2 + 2) return false;
-    if (in_column0(op.pa)) return false;
-    if (in_column0(op.qa) && read < op.qa - kColumn0 + 3) return false;
+struct Read {
+  int value;
+  Place place;
+};
+
+// Values read by each beat of an op (a scale op has one beat)
+std::vector<std::vector<Read>> beat_reads(const Op& op) {
+  auto read = [](int v, std::initializer_list<File> files) { return Read{v, place_in(values[size_t(v)], files)}; };
+  if (op.unit == kScale) {
+    std::vector<Read> reads;
+    for (int v : op.reads)
+      reads.push_back(read(v, v == op.operand_b ? std::initializer_list<File>{kPending, kColumn0}
+                                                : std::initializer_list<File>{kNorm, kRecip}));
+    return {reads};
+  }
+  std::vector<std::vector<Read>> reads(op.beats.size());
+  if (op.base >= 0) reads[0].push_back(read(op.base, {kBaseEven, kBaseOdd, kZ, kQ2}));
+  for (size_t b = 0; b < op.beats.size(); ++b)
+    for (const Term& t : op.beats[b]) {
+      reads[b].push_back(read(t.l, {kP0, kP1}));
+      reads[b].push_back(read(t.q, {kQ0, kQ1, kQ2, kColumn0}));
+    }
+  return reads;
+}
+
+// Local time from which op may read value v in beat b
+int ready_time(int v, int b) {
+  const Value& value = values[size_t(v)];
+  if (value.writer < 0) return value.lead - b;
+  const Op& writer = ops[size_t(value.writer)];
+  if (writer.time < 0) return 1000000;
+  return writer.time + writer.length() - 1 + value.latency - b;
+}
+
+// Occupants of every file slot in program order, with their readers
+struct Occupant {
+  int value;
+  std::vector<int> readers;
+};
+std::vector<Occupant> occupants[kFileCount][8];
+
+void collect_occupants() {
+  for (size_t v = 0; v < values.size(); ++v)
+    for (const Place& p : values[v].places) occupants[p.file][p.slot].push_back({int(v), {}});
+  for (size_t o = 0; o < ops.size(); ++o)
+    for (const auto& reads : beat_reads(ops[o]))
+      for (const Read& r : reads)
+        for (Occupant& occ : occupants[r.place.file][r.place.slot])
+          if (occ.value == r.value && std::find(occ.readers.begin(), occ.readers.end(), int(o)) == occ.readers.end())
+            occ.readers.push_back(int(o));
+}
+
+// A result may overwrite a slot once every reader of the slot's previous
+// value has a local time before the writer's. Issue is in local-time order
+// within a context, so the reads have then been made.
+bool slot_free(int op, int time) {
+  const int v = ops[size_t(op)].result;
+  if (v < 0) return true;
+  for (const Place& p : values[size_t(v)].places) {
+    const auto& list = occupants[p.file][p.slot];
+    for (size_t n = 1; n < list.size(); ++n) {
+      if (list[n].value != v) continue;
+      const Occupant& before = list[n - 1];
+      const int before_writer = values[size_t(before.value)].writer;
+      if (before_writer >= 0 && (ops[size_t(before_writer)].time < 0 || ops[size_t(before_writer)].time >= time))
+        return false;
+      for (int r : before.readers)
+        if (r != op && (ops[size_t(r)].time < 0 || ops[size_t(r)].time >= time)) return false;
+    }
   }
   return true;
+}
+
+bool ready(int op, int time) {
+  const auto reads = beat_reads(ops[size_t(op)]);
+  for (size_t b = 0; b < reads.size(); ++b)
+    for (const Read& r : reads[b])
+      if (ready_time(r.value, int(b)) > time) return false;
+  return slot_free(op, time);
+}
+
+// Priority: the longest chain of distances from the op to the end of the solve
+void prioritise() {
+  for (size_t n = ops.size(); n-- > 0;) {
+    Op& op = ops[n];
+    op.priority = op.length() + kPortOffset;
+    const int v = op.result;
+    for (size_t c = n + 1; c < ops.size(); ++c) {
+      const auto reads = beat_reads(ops[c]);
+      for (size_t b = 0; b < reads.size(); ++b)
+        if (std::any_of(reads[b].begin(), reads[b].end(), [&](const Read& r) { return r.value == v; }))
+          op.priority = std::max(op.priority, op.length() - 1 + values[size_t(v)].latency - int(b) + ops[c].priority);
+    }
+  }
+}
+
+// List schedule of one solve alone: in every local time each free unit takes
+// the ready op with the longest chain ahead of it
+void schedule() {
+  size_t left = ops.size();
+  int dot_free = 0;
+  for (int time = 0; left > 0 && time < 1000; ++time)
+    for (Unit unit : {kDot, kScale}) {
+      if (unit == kDot && time < dot_free) continue;
+      int best = -1;
+      for (size_t o = 0; o < ops.size(); ++o)
+        if (ops[o].time < 0 && ops[o].unit == unit && ready(int(o), time) &&
+            (best < 0 || ops[o].priority > ops[size_t(best)].priority))
+          best = int(o);
+      if (best < 0) continue;
+      ops[size_t(best)].time = time;
+      --left;
+      if (unit == kDot) dot_free = time + ops[size_t(best)].length();
+    }
+}
+
+// Checks the schedule from the op times alone, apart from how they were found
+bool verify() {
+  bool ok = true;
+  auto fail = [&](const std::string& what) {
+    std::fprintf(stderr, "lean_gen: %s\n", what.c_str());
+    ok = false;
+  };
+  std::vector<int> dot_use, scale_use;
+  for (const Op& op : ops) {
+    if (op.time < 0) {
+      fail(op.name + " is not scheduled");
+      continue;
+    }
+    for (int b = 0; b < op.length(); ++b) (op.unit == kDot ? dot_use : scale_use).push_back(op.time + b);
+  }
+  for (auto* use : {&dot_use, &scale_use}) {
+    std::sort(use->begin(), use->end());
+    if (std::adjacent_find(use->begin(), use->end()) != use->end()) fail("two ops of one unit share a local time");
+  }
+
+  // every read after its value is written, drained entries included
+  for (const Op& op : ops) {
+    const auto reads = beat_reads(op);
+    for (size_t b = 0; b < reads.size(); ++b)
+      for (const Read& r : reads[b]) {
+        const Value& value = values[size_t(r.value)];
+        const int read = op.time + int(b);
+        if (value.writer < 0 && read < value.lead)
+          fail(op.name + " reads drained entry " + value.name + " at " + std::to_string(read) +
+               " before the drain writes it (" + std::to_string(value.lead) + ")");
+        if (value.writer >= 0) {
+          const Op& writer = ops[size_t(value.writer)];
+          const int written = writer.time + writer.length() - 1 + value.latency;
+          if (read < written)
+            fail(op.name + " reads " + value.name + " at " + std::to_string(read) + ", " +
+                 std::to_string(written - read) + " cycles inside its distance");
+        }
+      }
+  }
+
+  // no slot overwritten before every reader of its previous value has read it
+  for (int f = 0; f < kFileCount; ++f)
+    for (int s = 0; s < 8; ++s) {
+      const auto& list = occupants[f][s];
+      for (size_t n = 1; n < list.size(); ++n) {
+        const int writer = values[size_t(list[n].value)].writer;
+        const int before_writer = values[size_t(list[n - 1].value)].writer;
+        if (writer < 0) continue;
+        if (before_writer >= 0 && ops[size_t(before_writer)].time >= ops[size_t(writer)].time)
+          fail(std::string(kFileName[f]) + " slot " + std::to_string(s) + " written out of order");
+        for (int r : list[n - 1].readers)
+          if (r != writer && ops[size_t(r)].time >= ops[size_t(writer)].time)
+            fail(ops[size_t(writer)].name + " overwrites " + values[size_t(list[n - 1].value)].name + " in " +
+                 kFileName[f] + " before " + ops[size_t(r)].name + " reads it");
+      }
+    }
+
+  for (const Value& v : values)
+    for (const Place& p : v.places)
+      if (p.slot >= kFileDepth[p.file]) fail(v.name + " does not fit the " + kFileName[p.file] + " file");
+  return ok;
+}
+
+std::vector<int> by_time(Unit unit) {
+  std::vector<int> list;
+  for (size_t o = 0; o < ops.size(); ++o)
+    if (ops[o].unit == unit) list.push_back(int(o));
+  std::sort(list.begin(), list.end(), [](int a, int b) { return ops[size_t(a)].time < ops[size_t(b)].time; });
+  return list;
 }
 
 std::string literal(int v) { return (v < 0 ? "-18'sd" : "18'sd") + std::to_string(v < 0 ? -v : v); }
@@ -225,16 +432,34 @@ int main(int argc, char** argv) {
     return 2;
   }
   build();
-  const int length = schedule();
-  if (!drain_order_ok()) {
-    std::fprintf(stderr, "lean_gen: the program reads a drained entry before it is written\n");
+  collect_occupants();
+  prioritise();
+  schedule();
+  if (!verify()) return 1;
+
+  const std::vector<int> dot_ops = by_time(kDot), scale_ops = by_time(kScale);
+  int dot_beats = 0;
+  for (int o : dot_ops) dot_beats += ops[size_t(o)].length();
+  const Op& final_dot = ops[size_t(dot_ops.back())];
+  const Op& final_scale = ops[size_t(scale_ops.back())];
+  if (final_dot.delta != 0 || final_scale.time >= final_dot.time) {
+    std::fprintf(stderr, "lean_gen: delta_0 must be the last op of the solve\n");
     return 1;
   }
-  for (const Op& op : program)
-    if (op.dnext > 31) {
-      std::fprintf(stderr, "lean_gen: issue delay %d does not fit its field\n", op.dnext);
+  if (dot_beats > (1 << kPcBits) || int(scale_ops.size()) > (1 << kPcBits)) {
+    std::fprintf(stderr, "lean_gen: a program does not fit its counter\n");
+    return 1;
+  }
+  for (const auto* list : {&dot_ops, &scale_ops}) {
+    int gap = ops[size_t(list->front())].time;
+    for (size_t n = 0; n + 1 < list->size(); ++n)
+      gap = std::max(gap, ops[size_t((*list)[n + 1])].time - ops[size_t((*list)[n])].time);
+    if (gap >= (1 << kGapBits)) {
+      std::fprintf(stderr, "lean_gen: issue gap %d does not fit its field\n", gap);
       return 1;
     }
+  }
+  const int length = final_dot.time + final_dot.length() - 1 + kReadOffset + kPortOffset;
 
   FILE* f = std::fopen(argv[1], "w");
   if (!f) {
@@ -263,43 +488,153 @@ int main(int argc, char** argv) {
 
   std::fprintf(f, "  localparam int WEIGHT_BASE = %d;\n\n", kLeverageEntries);
 
-  // reciprocal seeds, one copy in each solve lane
+  // reciprocal seeds
   std::fprintf(f, "  function automatic logic [16:0] recip_seed(input logic [6:0] index);\n    case (index)\n");
   for (unsigned i = 0; i < 128; ++i)
     std::fprintf(f, "      7'd%u: recip_seed = 17'd%d;\n", i, reciprocal_seed(i));
   std::fprintf(f, "      default: recip_seed = '0;\n    endcase\n  endfunction\n\n");
 
-  // solve program
+  // solve program, dot pair
+  std::fprintf(f, "  // Solve program: %d dot-pair beats and %zu scale ops, %d cycles from start to done alone\n",
+               dot_beats, scale_ops.size(), length);
+  std::fprintf(f, "  localparam int GAP_BITS = %d;\n", kGapBits);
+  std::fprintf(f, "  localparam logic [%d:0] DOT_FIRST_WAIT = %d'd%d;\n", kGapBits - 1, kGapBits,
+               ops[size_t(dot_ops.front())].time);
+  std::fprintf(f, "  localparam logic [%d:0] SCALE_FIRST_WAIT = %d'd%d;\n\n", kGapBits - 1, kGapBits,
+               ops[size_t(scale_ops.front())].time);
   std::fprintf(f, "  typedef struct packed {\n"
-                  "    logic       first, last, prod, neg;\n"
-                  "    logic       qcol;\n"
-                  "    logic [4:0] pa, qa, ba;\n"
-                  "    logic [2:0] bsel;\n"
-                  "    logic       asel, bmul;\n"
-                  "    logic [2:0] shp, ej, post;\n"
-                  "    logic [4:0] dst;\n"
-                  "    logic       wd;\n"
-                  "    logic [2:0] di;\n"
-                  "    logic       zw;\n"
-                  "    logic [4:0] dnext;\n"
+                  "    logic [%d:0] gap;\n"
+                  "    logic       cont, last_op;\n"
+                  "  } issue_t;\n\n", kGapBits - 1);
+  std::fprintf(f, "  typedef struct packed {\n"
+                  "    logic       first, last, use0, use1, swap;\n"
+                  "    logic [2:0] p0, p1;\n"
+                  "    logic [1:0] q0_from;\n"
+                  "    logic [2:0] q0, q1;\n"
+                  "    logic [1:0] shift, base_from;\n"
+                  "    logic [2:0] base;\n"
+                  "    logic [1:0] post;\n"
+                  "    logic       column;\n"
+                  "    logic       to_q0, to_q1;\n"
+                  "    logic [2:0] q_slot;\n"
+                  "    logic       to_pending;\n"
+                  "    logic [1:0] pending_slot;\n"
+                  "    logic       to_port;\n"
+                  "    logic [2:0] delta;\n"
                   "    logic       fin;\n"
-                  "  } uop_t;\n\n");
-  std::fprintf(f, "  function automatic uop_t solve_op(input logic [6:0] pc);\n    case (pc)\n");
-  for (size_t i = 0; i < program.size(); ++i) {
-    const Op& o = program[i];
-    std::fprintf(f,
-                 "      7'd%zu: solve_op = '{1'b%d, 1'b%d, 1'b%d, 1'b%d, 1'b%d, 5'd%d, 5'd%d, 5'd%d, 3'd%d, 1'b%d, "
-                 "1'b%d, 3'd%d, 3'd%d, 3'd%d, 5'd%d, 1'b%d, 3'd%d, 1'b%d, 5'd%d, 1'b%d};\n",
-                 i, o.first, o.last, o.prod, o.neg, in_column0(o.qa), o.pa % kColumn0,
-                 o.qa % kColumn0, o.ba, o.bsel, o.asel, o.bmul, o.shp, o.ej, o.post, o.dst, o.wd, o.di, o.zw, o.dnext,
-                 o.fin);
+                  "  } dot_op_t;\n\n");
+  std::fprintf(f, "  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z, 3 Q2; shift: 9, 11, 13;\n"
+                  "  // post: rnd 4, rnd 2, none, pivot\n");
+
+  std::vector<std::string> dot_lines, dot_issue_lines;
+  for (size_t n = 0; n < dot_ops.size(); ++n) {
+    const Op& op = ops[size_t(dot_ops[n])];
+    const int gap = n + 1 < dot_ops.size() ? ops[size_t(dot_ops[n + 1])].time - op.time : 0;
+    const Value* result = op.result >= 0 ? &values[size_t(op.result)] : nullptr;
+    for (size_t b = 0; b < op.beats.size(); ++b) {
+      int use0 = 0, use1 = 0, swap = 0, p0 = 0, p1 = 0, q0_from = 0, q0 = 0, q1 = 0, p1_terms = 0;
+      for (const Term& t : op.beats[b]) {
+        const Place& lp = place_in(values[size_t(t.l)], {kP0, kP1});
+        const Place& qp = place_in(values[size_t(t.q)], {kQ0, kQ1, kQ2, kColumn0});
+        if (lp.file == kP0) {
+          p0 = lp.slot;
+        } else {
+          p1 = lp.slot;
+          ++p1_terms;
+        }
+        if (t.k % 2 == 0) {
+          use0 = 1;
+          swap = lp.file == kP1;
+          q0_from = qp.file == kQ0 ? 0 : qp.file == kColumn0 ? 1 : 2;
+          q0 = qp.slot;
+        } else {
+          use1 = 1;
+          q1 = qp.slot;
+          if (qp.file != kQ1) {
+            std::fprintf(stderr, "lean_gen: odd term of %s is not in Q1\n", op.name.c_str());
+            return 1;
+          }
+        }
+      }
+      if (use0 && use1 && p1_terms != 1) {
+        std::fprintf(stderr, "lean_gen: both L operands of a beat of %s are in one bank\n", op.name.c_str());
+        return 1;
+      }
+      int base_from = 0, base = 0;
+      if (op.base >= 0) {
+        const Place& bp = place_in(values[size_t(op.base)], {kBaseEven, kBaseOdd, kZ, kQ2});
+        base_from = bp.file == kBaseEven ? 0 : bp.file == kBaseOdd ? 1 : bp.file == kZ ? 2 : 3;
+        base = bp.slot;
+      }
+      const bool last = b + 1 == op.beats.size();
+      int to_q0 = 0, to_q1 = 0, q_slot = 0, to_pending = 0, pending_slot = 0;
+      if (last && result && op.post != kPivot)
+        for (const Place& p : result->places) {
+          if (p.file == kQ0) to_q0 = 1, q_slot = p.slot;
+          if (p.file == kQ1) to_q1 = 1, q_slot = p.slot;
+          if (p.file == kPending) to_pending = 1, pending_slot = p.slot;
+        }
+      const int to_port = last && op.delta >= 0;
+      const int fin = last && &op == &final_dot;
+      char line[512];
+      std::snprintf(line, sizeof line,
+                    "'{1'b%d, 1'b%d, 1'b%d, 1'b%d, 1'b%d, 3'd%d, 3'd%d, 2'd%d, 3'd%d, 3'd%d, 2'd%d, 2'd%d, 3'd%d, "
+                    "2'd%d, 1'b%d, 1'b%d, 1'b%d, 3'd%d, 1'b%d, 2'd%d, 1'b%d, 3'd%d, 1'b%d}; // %s, local time %d",
+                    b == 0, last, use0, use1, swap, p0, p1, q0_from, q0, q1, op.shift, base_from, base, op.post,
+                    op.column % 2, to_q0, to_q1, q_slot, to_pending, pending_slot, to_port, std::max(op.delta, 0),
+                    fin, op.name.c_str(), op.time + int(b));
+      dot_lines.push_back(line);
+      std::snprintf(line, sizeof line, "'{%d'd%d, 1'b%d, 1'b%d};", kGapBits, b == 0 ? gap : 0, !last,
+                    b == 0 && n + 1 == dot_ops.size());
+      dot_issue_lines.push_back(line);
+    }
   }
-  std::fprintf(f, "      default: solve_op = '0;\n    endcase\n  endfunction\n\n");
-  std::fprintf(f, "  // Issue fields of a step, {dnext, last, fin}, for the per-slot issue registers\n");
-  std::fprintf(f, "  function automatic logic [6:0] solve_step(input logic [6:0] pc);\n    case (pc)\n");
-  for (size_t i = 0; i < program.size(); ++i)
-    std::fprintf(f, "      7'd%zu: solve_step = {5'd%d, 1'b%d, 1'b%d};\n", i, program[i].dnext, program[i].last, program[i].fin);
-  std::fprintf(f, "      default: solve_step = '0;\n    endcase\n  endfunction\n\n");
+  std::fprintf(f, "  function automatic dot_op_t dot_op(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
+  for (size_t n = 0; n < dot_lines.size(); ++n)
+    std::fprintf(f, "      %d'd%zu: dot_op = %s\n", kPcBits, n, dot_lines[n].c_str());
+  std::fprintf(f, "      default: dot_op = '0;\n    endcase\n  endfunction\n\n");
+  std::fprintf(f, "  // Issue fields of a beat: local time to the next op, a beat follows, the last op\n");
+  std::fprintf(f, "  function automatic issue_t dot_issue(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
+  for (size_t n = 0; n < dot_issue_lines.size(); ++n)
+    std::fprintf(f, "      %d'd%zu: dot_issue = %s\n", kPcBits, n, dot_issue_lines[n].c_str());
+  std::fprintf(f, "      default: dot_issue = '0;\n    endcase\n  endfunction\n\n");
+
+  // solve program, reciprocal and scale multiplier
+  std::fprintf(f, "  typedef struct packed {\n"
+                  "    logic [1:0] kind;\n"
+                  "    logic       column;\n"
+                  "    logic       b_column0;\n"
+                  "    logic [2:0] b_slot;\n"
+                  "    logic [1:0] to;\n"
+                  "    logic [2:0] slot;\n"
+                  "  } scale_op_t;\n\n");
+  std::fprintf(f, "  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 Q2\n");
+  std::fprintf(f, "  function automatic scale_op_t scale_op(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
+  for (size_t n = 0; n < scale_ops.size(); ++n) {
+    const Op& op = ops[size_t(scale_ops[n])];
+    int b_column0 = 0, b_slot = 0, to = 0, slot = 0;
+    if (op.operand_b >= 0) {
+      const Place& bp = place_in(values[size_t(op.operand_b)], {kPending, kColumn0});
+      b_column0 = bp.file == kColumn0;
+      b_slot = bp.slot;
+    }
+    if (op.kind == kScaleL || op.kind == kScaleZ) {
+      const Place& rp = values[size_t(op.result)].places[0];
+      to = rp.file == kP0 ? 0 : rp.file == kP1 ? 1 : rp.file == kZ ? 2 : 3;
+      slot = rp.slot;
+    }
+    std::fprintf(f, "      %d'd%zu: scale_op = '{2'd%d, 1'b%d, 1'b%d, 3'd%d, 2'd%d, 3'd%d}; // %s, local time %d\n",
+                 kPcBits, n, op.kind, op.column % 2, b_column0, b_slot, to, slot, op.name.c_str(), op.time);
+  }
+  std::fprintf(f, "      default: scale_op = '0;\n    endcase\n  endfunction\n\n");
+  std::fprintf(f, "  // Issue fields of an op: local time to the next op, the last op\n");
+  std::fprintf(f, "  function automatic logic [%d:0] scale_issue(input logic [%d:0] pc);\n    case (pc)\n", kGapBits,
+               kPcBits - 1);
+  for (size_t n = 0; n < scale_ops.size(); ++n) {
+    const int gap = n + 1 < scale_ops.size() ? ops[size_t(scale_ops[n + 1])].time - ops[size_t(scale_ops[n])].time : 0;
+    std::fprintf(f, "      %d'd%zu: scale_issue = {%d'd%d, 1'b%d};\n", kPcBits, n, kGapBits, gap, n + 1 == scale_ops.size());
+  }
+  std::fprintf(f, "      default: scale_issue = '0;\n    endcase\n  endfunction\n\n");
   std::fprintf(f, "endpackage\n\n");
 
   // leverage and weight ROM, one EBR read on both ports
@@ -319,6 +654,7 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "lean_gen: cannot write %s\n", argv[1]);
     return 1;
   }
-  std::printf("lean_gen: %zu solve ops, %d cycles for one context\n", program.size(), length);
+  std::printf("lean_gen: %d dot-pair beats, %zu scale ops, %d cycles from start to done for one solve alone\n",
+              dot_beats, scale_ops.size(), length);
   return 0;
 }

@@ -201,7 +201,7 @@ module lean_layer import lean_tables_pkg::*; #(
   // Stage 2: layer and measurement. The context and layer stores are read in
   // stage 1, just ahead of the first products, instead of at the issue.
   logic [3:0]         layer_2;
-  logic signed [17:0] pos_2, r_2, h2_2;
+  logic signed [17:0] r_2, h2_2;
   logic signed [17:0] x0_2, tx_2, y0_2, ty_2, c_2, k_2;
   logic signed [17:0] da_2, db_2, dc_2, dy_2, dt_2;
   logic [3:0]         slot_2;
@@ -223,8 +223,9 @@ module lean_layer import lean_tables_pkg::*; #(
       T_POST:  layer_2 <= slotword_1[21:18];
       default: layer_2 <= tag1.index;
     endcase
-    pos_2  <= hit_1[17:0];
-    r_2    <= slotword_1[17:0];
+    // A PRED item has no slot word yet, so r carries its hit position to the
+    // second products instead.
+    r_2    <= tag1.kind == T_PRED ? hit_1[17:0] : slotword_1[17:0];
     slot_2 <= slot_1;
   end
 
@@ -236,10 +237,10 @@ module lean_layer import lean_tables_pkg::*; #(
   logic [3:0]         worst_layer, worst_slot;
   logic [37:0]        chi2_sum;
 
-  // Stage 3: operands of the first four products, registered in the
+  // Stage 3: operands of the first three products, registered in the
   // multipliers
   layer_const_t       lc_2;
-  logic signed [17:0] a1, b1, a2, b2, a3, b3, a4, b4;
+  logic signed [17:0] a1, b1, a2, b2, a3, b3;
 
   assign lc_2 = layer_const(layer_2);
 
@@ -252,29 +253,25 @@ module lean_layer import lean_tables_pkg::*; #(
       default: begin a1 = dy_2; b1 = COT;     end
     endcase
     case (tag2.kind)
-      T_PRED:  begin a2 = pos_2;   b2 = SEC1; end
-      T_ACC:   begin a2 = lc_2.dz; b2 = h2_2; end
-      T_RES:   begin a2 = lc_2.dz; b2 = dt_2; end
-      T_SEED:  begin a2 = TAN;     b2 = ty_2; end
-      default: begin a2 = dt_2;    b2 = COT;  end
+      T_PRED:  begin a2 = lc_2.dz3; b2 = k_2;          end
+      T_ACC:   begin a2 = lc_2.dz;  b2 = h2_2;         end
+      T_RES:   begin a2 = lc_2.dz;  b2 = dt_2;         end
+      T_SEED:  begin a2 = TAN;      b2 = ty_2;         end
+      T_POST:  begin a2 = worst_t;  b2 = 18'(worst_w); end
+      default: begin a2 = dt_2;     b2 = COT;          end
     endcase
     case (tag2.kind)
       T_PRED:  begin a3 = tys_phase; b3 = lc_2.dz; end
-      T_ACC:   begin a3 = h2_2;      b3 = h2_2;    end
+      T_ACC:   begin a3 = h2_2;      b3 = r_2;     end
+      T_RES:   begin a3 = h2_2;      b3 = dc_2;    end
       default: begin a3 = worst_t;   b3 = worst_t; end
-    endcase
-    case (tag2.kind)
-      T_PRED:  begin a4 = k_2;     b4 = lc_2.dz3;     end
-      T_ACC:   begin a4 = h2_2;    b4 = r_2;          end
-      T_RES:   begin a4 = h2_2;    b4 = dc_2;         end
-      default: begin a4 = worst_t; b4 = 18'(worst_w); end
     endcase
   end
 
   // Values carried past the products. The layer constants that only the
   // sums use are looked up again in stage 4 instead of being carried.
   logic [3:0]         layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11;
-  logic signed [17:0] pos_3, pos_4, pos_5, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11, h2_3, h2_4, h2_5;
+  logic signed [17:0] r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11, h2_3, h2_4, h2_5;
   logic signed [17:0] x0_3, x0_4, x0_5, tx_3, tx_4, tx_5, y0_3, y0_4, ty_3, ty_4;
   logic signed [17:0] c_3, c_4, c_5, c_6, c_7, c_8;
   logic signed [17:0] da_3, da_4, da_5, db_3, db_4, db_5, dc_3, dc_4, dc_5, dy_3, dy_4, dy_5;
@@ -291,7 +288,6 @@ module lean_layer import lean_tables_pkg::*; #(
       {layer_2, layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10};
     {slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10, slot_11} <=
       {slot_2, slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10};
-    {pos_3, pos_4, pos_5} <= {pos_2, pos_3, pos_4};
     {r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11} <= {r_2, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10};
     {h2_3, h2_4, h2_5} <= {h2_2, h2_3, h2_4};
     {x0_3, x0_4, x0_5} <= {x0_2, x0_3, x0_4};
@@ -307,20 +303,18 @@ module lean_layer import lean_tables_pkg::*; #(
     {s_5, dz2_5, dz16_5, sdz16_5, sdz2_5} <= {lc_4.stereo, lc_4.dz2, lc_4.dz16, lc_4.sdz16, lc_4.sdz2};
   end
 
-  // Stage 4: products
-  logic signed [35:0] p1, p2, p3, p4;
+  // Stage 4: first products
+  logic signed [35:0] p1, p2, p3;
 
   lean_mult mult1 (.clk, .a(a1), .b(b1), .p(p1));
   lean_mult mult2 (.clk, .a(a2), .b(b2), .p(p2));
   lean_mult mult3 (.clk, .a(a3), .b(b3), .p(p3));
-  lean_mult mult4 (.clk, .a(a4), .b(b4), .p(p4));
 
   // Stage 5: rounding, rnd(P, n) = (P >>> n) + P[n-1]
   logic signed [23:0] q1;
-  logic signed [19:0] q2;
+  logic signed [21:0] q2;
   logic signed [20:0] q3;
-  logic signed [21:0] q4;
-  logic               half1, half2, half3, half4;
+  logic               half1, half2, half3;
 
   always_comb begin
     case (tag4.kind)
@@ -328,34 +322,30 @@ module lean_layer import lean_tables_pkg::*; #(
       T_SEED:  begin q1 = 24'(p1 >>> 15); half1 = p1[14]; end
       default: begin q1 = 24'(p1 >>> 17); half1 = p1[16]; end
     endcase
-    case (tag4.kind)
-      T_PRED:  begin q2 = 20'(p2 >>> 20); half2 = p2[19]; end
-      default: begin q2 = 20'(p2 >>> 17); half2 = p2[16]; end
-    endcase
+    if (tag4.kind == T_POST) begin
+      q2    = 22'(p2 >>> 14);
+      half2 = p2[13];
+    end else begin
+      q2    = 22'(p2 >>> 17);
+      half2 = p2[16];
+    end
     case (tag4.kind)
       T_PRED:  begin q3 = 21'(p3 >>> 15); half3 = p3[14]; end
       default: begin q3 = 21'(p3 >>> 16); half3 = p3[15]; end
     endcase
-    case (tag4.kind)
-      T_PRED:  begin q4 = 22'(p4 >>> 17); half4 = p4[16]; end
-      T_POST:  begin q4 = 22'(p4 >>> 14); half4 = p4[13]; end
-      default: begin q4 = 22'(p4 >>> 16); half4 = p4[15]; end
-    endcase
   end
 
   logic signed [23:0] rnd1_5;
-  logic signed [19:0] rnd2_5;
+  logic signed [21:0] rnd2_5;
   logic signed [20:0] rnd3_5;
-  logic signed [21:0] rnd4_5;
   logic signed [19:0] y0_high_5, ty_high_5;
   logic [27:0]        t_sq_5;
   logic               t_big_5;
 
   always_ff @(posedge clk) begin
     rnd1_5 <= q1 + {23'd0, half1};
-    rnd2_5 <= q2 + {19'd0, half2};
+    rnd2_5 <= q2 + {21'd0, half2};
     rnd3_5 <= q3 + {20'd0, half3};
-    rnd4_5 <= q4 + {21'd0, half4};
     y0_high_5 <= 20'(y0_4) + 20'(p1 >>> 18);
     ty_high_5 <= 20'(ty_4) + 20'(p2 >>> 18);
     t_sq_5    <= p3[27:0];
@@ -368,16 +358,18 @@ module lean_layer import lean_tables_pkg::*; #(
       tys_phase <= 18'(rnd2_5);
     end
 
-  // Stage 5 to 7: sums before the second products, two adders a stage
+  // Stage 5 to 8: sums before the second products, two adders a stage. The
+  // hit position is taken off the prediction in stage 8, so the measurement
+  // is only the stereo term formed by the second products.
   logic signed [1:0]  s5, s6;
   logic               stereo5, minus5, minus6;
-  logic signed [24:0] pa_6, py_6, mx_6, predict_7, measure_7;
+  logic signed [24:0] pa_6, py_6, predict_7;
   logic signed [17:0] h2_6, h2_7, h2_8;
   logic signed [25:0] ua_6, ub_6, uab_7, rho_sum;
   logic signed [19:0] ry_6;
   logic signed [20:0] sry_7;
   logic signed [17:0] rho_8;
-  logic signed [24:0] predict_8, measure_8;
+  logic signed [25:0] predict_8;
 
   assign s5      = $signed(s_5);
   assign stereo5 = s_5 != 2'd0;
@@ -386,17 +378,15 @@ module lean_layer import lean_tables_pkg::*; #(
   always_ff @(posedge clk) begin
     pa_6 <= 25'($signed({x0_5, 5'd0})) + 25'(rnd1_5);
     py_6 <= 25'(ys0_phase) + 25'(rnd3_5);
-    mx_6 <= 25'($signed({pos_5, 5'd0})) + (stereo5 ? 25'(rnd2_5) : 25'sd0);
-    h2_6 <= dz2_5 + 18'(rnd4_5);
+    h2_6 <= tag5.kind == T_PRED ? dz2_5 + 18'(rnd2_5) : h2_5;
     ua_6 <= 26'(r_5) - 26'(da_5);
-    ub_6 <= 26'(rnd1_5) + 26'(rnd4_5);
+    ub_6 <= 26'(rnd1_5) + 26'(rnd3_5);
     ry_6 <= 20'(dy_5) + 20'(rnd2_5);
     {s6, minus6} <= {s5, minus5};
   end
 
   always_ff @(posedge clk) begin
     predict_7 <= pa_6 + (s6 != 2'sd0 ? (py_6 ^ {25{minus6}}) : 25'sd0) + 25'(s6 != 2'sd0 && minus6);
-    measure_7 <= mx_6;
     h2_7      <= h2_6;
     uab_7     <= ua_6 - ub_6;
     sry_7     <= s6 == 2'sd0 ? 21'sd0 : (minus6 ? -21'(ry_6) : 21'(ry_6));
@@ -406,8 +396,7 @@ module lean_layer import lean_tables_pkg::*; #(
 
   always_ff @(posedge clk) begin
     rho_8     <= sat18(28'(rho_sum));
-    predict_8 <= predict_7;
-    measure_8 <= measure_7;
+    predict_8 <= 26'(predict_7) - 26'($signed({r_7, 5'd0}));
     h2_8      <= h2_7;
   end
 
@@ -420,7 +409,8 @@ module lean_layer import lean_tables_pkg::*; #(
   // inverted with a carry, and the sums clear in the cycle their copy is
   // taken for the drain. A00, A30 and A33 are counts of kept, u and v layers.
   // Index: 0 A10, 1 A11, 2 A20, 3 A21, 4 A22, 5 A31 (= A40), 6 A41, 7 A32,
-  // 8 A42, 9 A43, 10 A44, 11 g0 .. 15 g4.
+  // 8 A42, 9 A43, 10 A44, 11 g0 .. 15 g4. Entry 4 (A22) is summed from a
+  // second product at stage 10 instead, see a22_sum.
   logic signed [22:0] acc [16];
   logic [3:0]         count_all, count_u, count_v;
   logic               acc_item, acc_stereo, acc_clear;
@@ -439,12 +429,11 @@ module lean_layer import lean_tables_pkg::*; #(
       acc[1]  <= acc[1]  + 23'(dz2_5);
       acc[2]  <= acc[2]  + 23'(h2_5);
       acc[3]  <= acc[3]  + 23'(rnd2_5);
-      acc[4]  <= acc[4]  + 23'(rnd3_5);
       acc[5]  <= acc[5]  + 23'(sdz16_5);
       acc[6]  <= acc[6]  + 23'(sdz2_5);
       acc[11] <= acc[11] + 23'(r_5);
       acc[12] <= acc[12] + 23'(rnd1_5);
-      acc[13] <= acc[13] + 23'(rnd4_5);
+      acc[13] <= acc[13] + 23'(rnd3_5);
       count_all <= count_all + 4'd1;
     end
     if (acc_stereo) begin
@@ -479,13 +468,17 @@ module lean_layer import lean_tables_pkg::*; #(
   logic signed [22:0] held [1:15];
   logic [3:0]         held_u, held_v;
   logic signed [22:0] count_a00, count_a30, count_a33;
+  logic signed [22:0] a22_sum;
+  logic               a22_clear;
 
   assign acc_clear = draining && drain_count == 4'd0;
+  assign a22_clear = draining && drain_count == 4'd5;
 
   always_ff @(posedge clk)
     if (acc_clear) begin
       for (int e = 1; e < 16; e++)
-        held[e] <= acc[e];
+        if (e != 4)
+          held[e] <= acc[e];
       {held_u, held_v} <= {count_u, count_v};
     end
 
@@ -502,7 +495,7 @@ module lean_layer import lean_tables_pkg::*; #(
       4'd2:    {drain_even, drain_odd} = {held[5],   held[11]};
       4'd3:    {drain_even, drain_odd} = {held[1],   held[3]};
       4'd4:    {drain_even, drain_odd} = {held[5],   held[6]};
-      4'd5:    {drain_even, drain_odd} = {held[12],  held[4]};
+      4'd5:    {drain_even, drain_odd} = {held[12],  a22_sum};
       4'd6:    {drain_even, drain_odd} = {held[7],   held[8]};
       4'd7:    {drain_even, drain_odd} = {held[13],  count_a33};
       4'd8:    {drain_even, drain_odd} = {held[9],   held[14]};
@@ -573,44 +566,60 @@ module lean_layer import lean_tables_pkg::*; #(
   end
 
   // Stage 8 to 10: second products, with the weight of the item's layer read
-  // in stage 7
+  // in stage 7. An x layer multiplies its hit position by zero, which leaves
+  // it without a stereo term.
   always_ff @(posedge clk)
     w_8 <= weight_mem[{tag7.ctx, layer_7}];
 
-  logic signed [17:0] a5, b5, a6, b6;
-  logic signed [24:0] predict_9, measure_9, predict_10, measure_10;
-  logic signed [35:0] p5, p6;
+  layer_const_t       lc_8;
+  logic signed [17:0] a4, b4, a5, b5;
+  logic signed [25:0] predict_9, predict_10;
+  logic signed [35:0] p4, p5;
+
+  assign lc_8 = layer_const(layer_8);
 
   always_comb begin
+    case (tag8.kind)
+      T_PRED:  begin a4 = h2_8;  b4 = c_8;      end
+      T_ACC:   begin a4 = h2_8;  b4 = h2_8;     end
+      default: begin a4 = rho_8; b4 = 18'(w_8); end
+    endcase
     if (tag8.kind == T_PRED) begin
-      a5 = c_8;
-      b5 = h2_8;
+      a5 = r_8;
+      b5 = lc_8.stereo != 2'd0 ? SEC1 : 18'sd0;
     end else begin
       a5 = rho_8;
-      b5 = 18'(w_8);
+      b5 = rho_8;
     end
-    a6 = rho_8;
-    b6 = rho_8;
   end
 
+  lean_mult mult4 (.clk, .a(a4), .b(b4), .p(p4));
   lean_mult mult5 (.clk, .a(a5), .b(b5), .p(p5));
-  lean_mult mult6 (.clk, .a(a6), .b(b6), .p(p6));
 
-  always_ff @(posedge clk) begin
-    {predict_9, measure_9} <= {predict_8, measure_8};
-    {predict_10, measure_10} <= {predict_9, measure_9};
-  end
+  always_ff @(posedge clk)
+    {predict_9, predict_10} <= {predict_8, predict_9};
 
   // Stage 11: prediction complete, studentized residual
-  logic signed [24:0] predict_11, measure_11;
+  logic signed [25:0] predict_11;
+  logic signed [15:0] measure_11;
   logic signed [17:0] t_11;
   logic [35:0]        rho_sq_11;
 
   always_ff @(posedge clk) begin
-    predict_11 <= predict_10 + 25'((p5 >>> 11) + $signed({1'b0, p5[10]}));
-    measure_11 <= measure_10;
-    t_11       <= sat18(28'((p5 >>> 14) + $signed({1'b0, p5[13]})));
-    rho_sq_11  <= p6;
+    predict_11 <= predict_10 + 26'((p4 >>> 11) + $signed({1'b0, p4[10]}));
+    measure_11 <= 16'((p5 >>> 20) + $signed({1'b0, p5[19]}));
+    t_11       <= sat18(28'((p4 >>> 14) + $signed({1'b0, p4[13]})));
+    rho_sq_11  <= p5;
+  end
+
+  // A22 takes its last term in drain cycle 4 and is drained and cleared in
+  // cycle 5. The gap that opens every accumulation phase keeps the next
+  // phase's first term away until cycle 6.
+  always_ff @(posedge clk) begin
+    if (tag10.valid && tag10.kind == T_ACC && tag10.keep)
+      a22_sum <= a22_sum + 23'(p4 >>> 16) + 23'(p4[15]);
+    if (a22_clear || rst)
+      a22_sum <= '0;
   end
 
   // Residual collector at stage 12: worst |t| (lowest layer on a tie) and
@@ -756,7 +765,7 @@ module lean_layer import lean_tables_pkg::*; #(
 
   always_ff @(posedge clk) begin
     e1_6        <= 21'(r_5) - 21'(worst_r);
-    d_6         <= 21'(rnd4_5);
+    d_6         <= 21'(rnd2_5);
     t_sq_6      <= t_sq_5;
     t_big_6     <= t_big_5;
     candidate_6 <= tag5.keep && layer_5 == worst_layer && tag5.index != worst_slot;

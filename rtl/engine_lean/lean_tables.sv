@@ -166,163 +166,173 @@ package lean_tables_pkg;
     endcase
   endfunction
 
-  typedef struct packed {
-    logic       first, last, prod, neg;
-    logic       qcol;
-    logic [4:0] pa, qa, ba;
-    logic [2:0] bsel;
-    logic       asel, bmul;
-    logic [2:0] shp, ej, post;
-    logic [4:0] dst;
-    logic       wd;
-    logic [2:0] di;
-    logic       zw;
-    logic [4:0] dnext;
-    logic       fin;
-  } uop_t;
+  // Solve program: 27 dot-pair beats and 25 scale ops, 113 cycles from start to done alone
+  localparam int GAP_BITS = 5;
+  localparam logic [4:0] DOT_FIRST_WAIT = 5'd0;
+  localparam logic [4:0] SCALE_FIRST_WAIT = 5'd6;
 
-  function automatic uop_t solve_op(input logic [6:0] pc);
+  typedef struct packed {
+    logic [4:0] gap;
+    logic       cont, last_op;
+  } issue_t;
+
+  typedef struct packed {
+    logic       first, last, use0, use1, swap;
+    logic [2:0] p0, p1;
+    logic [1:0] q0_from;
+    logic [2:0] q0, q1;
+    logic [1:0] shift, base_from;
+    logic [2:0] base;
+    logic [1:0] post;
+    logic       column;
+    logic       to_q0, to_q1;
+    logic [2:0] q_slot;
+    logic       to_pending;
+    logic [1:0] pending_slot;
+    logic       to_port;
+    logic [2:0] delta;
+    logic       fin;
+  } dot_op_t;
+
+  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z, 3 Q2; shift: 9, 11, 13;
+  // post: rnd 4, rnd 2, none, pivot
+  function automatic dot_op_t dot_op(input logic [4:0] pc);
     case (pc)
-      7'd0: solve_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 5'd0, 5'd0, 5'd0, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd6, 1'b0};
-      7'd1: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd30, 5'd0, 5'd0, 3'd4, 1'b0, 1'b1, 3'd0, 3'd0, 3'd3, 5'd31, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd2: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd30, 5'd31, 5'd0, 3'd3, 1'b1, 1'b0, 3'd4, 3'd0, 3'd0, 5'd20, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd3: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 5'd20, 5'd0, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd0, 3'd0, 5'd10, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd4: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 5'd20, 5'd1, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd0, 3'd0, 5'd11, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd5: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 5'd20, 5'd2, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd0, 3'd0, 5'd13, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd6: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 5'd20, 5'd3, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd0, 3'd0, 5'd16, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd7: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 5'd20, 5'd4, 5'd0, 3'd0, 1'b0, 1'b0, 3'd6, 3'd0, 3'd0, 5'd20, 1'b0, 3'd0, 1'b1, 5'd1, 1'b0};
-      7'd8: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 5'd10, 5'd0, 5'd6, 3'd1, 1'b0, 1'b0, 3'd1, 3'd1, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd9: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 5'd11, 5'd0, 5'd7, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd2, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd10: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 5'd13, 5'd0, 5'd8, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd4, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd11: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 5'd16, 5'd0, 5'd9, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd7, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd12: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 5'd10, 5'd4, 5'd10, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd26, 1'b0, 3'd0, 1'b0, 5'd2, 1'b0};
-      7'd13: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd30, 5'd0, 5'd0, 3'd4, 1'b0, 1'b1, 3'd0, 3'd0, 3'd3, 5'd31, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd14: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd30, 5'd31, 5'd0, 3'd3, 1'b1, 1'b0, 3'd4, 3'd0, 3'd0, 5'd21, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd15: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd21, 5'd2, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd1, 3'd0, 5'd12, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd16: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd21, 5'd4, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd1, 3'd0, 5'd14, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd17: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd21, 5'd7, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd1, 3'd0, 5'd17, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd18: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd21, 5'd26, 5'd0, 3'd0, 1'b0, 1'b0, 3'd6, 3'd1, 3'd0, 5'd21, 1'b0, 3'd0, 1'b1, 5'd1, 1'b0};
-      7'd19: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd11, 5'd1, 5'd11, 3'd1, 1'b0, 1'b0, 3'd1, 3'd2, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd20: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd12, 5'd2, 5'd11, 3'd1, 1'b0, 1'b0, 3'd1, 3'd2, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd21: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd13, 5'd1, 5'd12, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd5, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd22: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd14, 5'd2, 5'd12, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd5, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd23: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd16, 5'd1, 5'd13, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd8, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd24: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd17, 5'd2, 5'd13, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd8, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd25: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd11, 5'd4, 5'd14, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd27, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd26: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd12, 5'd26, 5'd14, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd27, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd27: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd30, 5'd0, 5'd0, 3'd4, 1'b0, 1'b1, 3'd0, 3'd0, 3'd3, 5'd31, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd28: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd30, 5'd31, 5'd0, 3'd3, 1'b1, 1'b0, 3'd4, 3'd0, 3'd0, 5'd22, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd29: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd22, 5'd5, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd2, 3'd0, 5'd15, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd30: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd22, 5'd8, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd2, 3'd0, 5'd18, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd31: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd22, 5'd27, 5'd0, 3'd0, 1'b0, 1'b0, 3'd6, 3'd2, 3'd0, 5'd22, 1'b0, 3'd0, 1'b1, 5'd1, 1'b0};
-      7'd32: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd13, 5'd2, 5'd15, 3'd1, 1'b0, 1'b0, 3'd1, 3'd3, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd33: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd14, 5'd4, 5'd15, 3'd1, 1'b0, 1'b0, 3'd1, 3'd3, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd34: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd15, 5'd5, 5'd15, 3'd1, 1'b0, 1'b0, 3'd1, 3'd3, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd35: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd16, 5'd2, 5'd16, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd9, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd36: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd17, 5'd4, 5'd16, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd9, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd37: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd18, 5'd5, 5'd16, 3'd1, 1'b0, 1'b0, 3'd1, 3'd0, 3'd2, 5'd9, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd38: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd13, 5'd4, 5'd17, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd28, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd39: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd14, 5'd26, 5'd17, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd28, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd40: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd15, 5'd27, 5'd17, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd28, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd41: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd30, 5'd0, 5'd0, 3'd4, 1'b0, 1'b1, 3'd0, 3'd0, 3'd3, 5'd31, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd42: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd30, 5'd31, 5'd0, 3'd3, 1'b1, 1'b0, 3'd4, 3'd0, 3'd0, 5'd23, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd43: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd23, 5'd9, 5'd0, 3'd0, 1'b0, 1'b0, 3'd5, 3'd3, 3'd0, 5'd19, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd44: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd23, 5'd28, 5'd0, 3'd0, 1'b0, 1'b0, 3'd6, 3'd3, 3'd0, 5'd23, 1'b0, 3'd0, 1'b1, 5'd1, 1'b0};
-      7'd45: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd16, 5'd3, 5'd18, 3'd1, 1'b0, 1'b0, 3'd1, 3'd4, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd46: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd17, 5'd7, 5'd18, 3'd1, 1'b0, 1'b0, 3'd1, 3'd4, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd47: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd18, 5'd8, 5'd18, 3'd1, 1'b0, 1'b0, 3'd1, 3'd4, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd48: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd19, 5'd9, 5'd18, 3'd1, 1'b0, 1'b0, 3'd1, 3'd4, 3'd4, 5'd30, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd49: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 5'd16, 5'd4, 5'd19, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd29, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd50: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd17, 5'd26, 5'd19, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd29, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd51: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd18, 5'd27, 5'd19, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd29, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd52: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd19, 5'd28, 5'd19, 3'd1, 1'b0, 1'b0, 3'd2, 3'd0, 3'd1, 5'd29, 1'b0, 3'd0, 1'b0, 5'd2, 1'b0};
-      7'd53: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd30, 5'd0, 5'd0, 3'd4, 1'b0, 1'b1, 3'd0, 3'd0, 3'd3, 5'd31, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd54: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd30, 5'd31, 5'd0, 3'd3, 1'b1, 1'b0, 3'd4, 3'd0, 3'd0, 5'd24, 1'b0, 3'd0, 1'b0, 5'd5, 1'b0};
-      7'd55: solve_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 5'd24, 5'd29, 5'd0, 3'd0, 1'b0, 1'b0, 3'd6, 3'd4, 3'd0, 5'd24, 1'b1, 3'd4, 1'b0, 5'd5, 1'b0};
-      7'd56: solve_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 5'd19, 5'd24, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd3, 3'd0, 5'd28, 1'b1, 3'd3, 1'b0, 5'd4, 1'b0};
-      7'd57: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 5'd18, 5'd24, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd2, 3'd0, 5'd27, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd58: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd15, 5'd28, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd2, 3'd0, 5'd27, 1'b1, 3'd2, 1'b0, 5'd3, 1'b0};
-      7'd59: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 5'd17, 5'd24, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd1, 3'd0, 5'd26, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd60: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd14, 5'd28, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd1, 3'd0, 5'd26, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd61: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd12, 5'd27, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd1, 3'd0, 5'd26, 1'b1, 3'd1, 1'b0, 5'd2, 1'b0};
-      7'd62: solve_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 5'd16, 5'd24, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd0, 3'd0, 5'd25, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd63: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd13, 5'd28, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd0, 3'd0, 5'd25, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd64: solve_op = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 5'd11, 5'd27, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd0, 3'd0, 5'd25, 1'b0, 3'd0, 1'b0, 5'd1, 1'b0};
-      7'd65: solve_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 5'd10, 5'd26, 5'd0, 3'd5, 1'b0, 1'b0, 3'd3, 3'd0, 3'd0, 5'd25, 1'b1, 3'd0, 1'b0, 5'd1, 1'b1};
-      default: solve_op = '0;
+      5'd0: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd0, 3'd0, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d0, local time 0
+      5'd1: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd0, 3'd1, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d1, local time 18
+      5'd2: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd1, 3'd1, 2'd0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // u21, local time 19
+      5'd3: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd1, 2'd1, 3'd0, 3'd0, 2'd0, 2'd0, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 3'd1, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u31, local time 20
+      5'd4: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd1, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 3'd2, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u41, local time 21
+      5'd5: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd4, 3'd0, 2'd1, 2'd0, 3'd3, 2'd1, 1'b0, 1'b0, 1'b1, 3'd3, 1'b1, 2'd0, 1'b0, 3'd0, 1'b0}; // Y1, local time 22
+      5'd6: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd1, 3'd0, 2'd0, 2'd1, 3'd3, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d2, local time 36
+      5'd7: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd1, 3'd0, 2'd0, 2'd0, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u32, local time 37
+      5'd8: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd1, 3'd0, 2'd0, 2'd1, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 3'd1, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u42, local time 38
+      5'd9: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd4, 3'd3, 2'd1, 2'd0, 3'd5, 2'd1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // Y2, local time 39
+      5'd10: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd2, 3'd1, 2'd0, 2'd1, 3'd5, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 53
+      5'd11: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd4, 2'd0, 3'd0, 3'd0, 2'd0, 2'd1, 3'd5, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 54
+      5'd12: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd2, 3'd1, 2'd0, 2'd0, 3'd6, 2'd0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // u43, local time 55
+      5'd13: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd0, 3'd6, 2'd0, 1'b0, 1'b0, 1'b1, 3'd4, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u43, local time 56
+      5'd14: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd4, 3'd3, 2'd1, 2'd1, 3'd6, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y3, local time 57
+      5'd15: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd4, 2'd0, 3'd2, 3'd0, 2'd1, 2'd1, 3'd6, 2'd1, 1'b0, 1'b0, 1'b1, 3'd5, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // Y3, local time 58
+      5'd16: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd3, 3'd2, 2'd0, 2'd0, 3'd7, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 71
+      5'd17: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd5, 2'd0, 3'd1, 3'd4, 2'd0, 2'd0, 3'd7, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 72
+      5'd18: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd4, 3'd3, 2'd1, 2'd1, 3'd7, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y4, local time 73
+      5'd19: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd5, 2'd0, 3'd2, 3'd5, 2'd1, 2'd1, 3'd7, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // Y4, local time 74
+      5'd20: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd5, 2'd2, 3'd0, 3'd0, 2'd2, 2'd2, 3'd3, 2'd2, 1'b0, 1'b0, 1'b1, 3'd6, 1'b0, 2'd0, 1'b1, 3'd3, 1'b0}; // D3, local time 90
+      5'd21: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd3, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b1, 3'd4, 1'b0}; // D4, local time 91
+      5'd22: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd4, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd2, 2'd2, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 2'd0, 1'b1, 3'd2, 1'b0}; // D2, local time 95
+      5'd23: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd3, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd1, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd1, 1'b0}; // D1, local time 99
+      5'd24: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd2, 2'd0, 3'd3, 3'd0, 2'd2, 2'd2, 3'd1, 2'd2, 1'b0, 1'b0, 1'b1, 3'd7, 1'b0, 2'd0, 1'b1, 3'd1, 1'b0}; // D1, local time 100
+      5'd25: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd1, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // D0, local time 104
+      5'd26: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd0, 2'd0, 3'd3, 3'd7, 2'd2, 2'd2, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b1, 3'd0, 1'b1}; // D0, local time 105
+      default: dot_op = '0;
     endcase
   endfunction
 
-  // Issue fields of a step, {dnext, last, fin}, for the per-slot issue registers
-  function automatic logic [6:0] solve_step(input logic [6:0] pc);
+  // Issue fields of a beat: local time to the next op, a beat follows, the last op
+  function automatic issue_t dot_issue(input logic [4:0] pc);
     case (pc)
-      7'd0: solve_step = {5'd6, 1'b1, 1'b0};
-      7'd1: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd2: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd3: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd4: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd5: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd6: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd7: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd8: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd9: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd10: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd11: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd12: solve_step = {5'd2, 1'b1, 1'b0};
-      7'd13: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd14: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd15: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd16: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd17: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd18: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd19: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd20: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd21: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd22: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd23: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd24: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd25: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd26: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd27: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd28: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd29: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd30: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd31: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd32: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd33: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd34: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd35: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd36: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd37: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd38: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd39: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd40: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd41: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd42: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd43: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd44: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd45: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd46: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd47: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd48: solve_step = {5'd1, 1'b1, 1'b0};
-      7'd49: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd50: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd51: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd52: solve_step = {5'd2, 1'b1, 1'b0};
-      7'd53: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd54: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd55: solve_step = {5'd5, 1'b1, 1'b0};
-      7'd56: solve_step = {5'd4, 1'b1, 1'b0};
-      7'd57: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd58: solve_step = {5'd3, 1'b1, 1'b0};
-      7'd59: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd60: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd61: solve_step = {5'd2, 1'b1, 1'b0};
-      7'd62: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd63: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd64: solve_step = {5'd1, 1'b0, 1'b0};
-      7'd65: solve_step = {5'd1, 1'b1, 1'b1};
-      default: solve_step = '0;
+      5'd0: dot_issue = '{5'd18, 1'b0, 1'b0};
+      5'd1: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd2: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd3: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd4: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd5: dot_issue = '{5'd14, 1'b0, 1'b0};
+      5'd6: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd7: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd8: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd9: dot_issue = '{5'd14, 1'b0, 1'b0};
+      5'd10: dot_issue = '{5'd2, 1'b1, 1'b0};
+      5'd11: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd12: dot_issue = '{5'd2, 1'b1, 1'b0};
+      5'd13: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd14: dot_issue = '{5'd14, 1'b1, 1'b0};
+      5'd15: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd16: dot_issue = '{5'd2, 1'b1, 1'b0};
+      5'd17: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd18: dot_issue = '{5'd17, 1'b1, 1'b0};
+      5'd19: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd20: dot_issue = '{5'd1, 1'b0, 1'b0};
+      5'd21: dot_issue = '{5'd4, 1'b0, 1'b0};
+      5'd22: dot_issue = '{5'd4, 1'b0, 1'b0};
+      5'd23: dot_issue = '{5'd5, 1'b1, 1'b0};
+      5'd24: dot_issue = '{5'd0, 1'b0, 1'b0};
+      5'd25: dot_issue = '{5'd0, 1'b1, 1'b1};
+      5'd26: dot_issue = '{5'd0, 1'b0, 1'b0};
+      default: dot_issue = '0;
+    endcase
+  endfunction
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       column;
+    logic       b_column0;
+    logic [2:0] b_slot;
+    logic [1:0] to;
+    logic [2:0] slot;
+  } scale_op_t;
+
+  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 Q2
+  function automatic scale_op_t scale_op(input logic [4:0] pc);
+    case (pc)
+      5'd0: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps0, local time 6
+      5'd1: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X0, local time 10
+      5'd2: scale_op = '{2'd2, 1'b0, 1'b1, 3'd0, 2'd1, 3'd0}; // L10, local time 14
+      5'd3: scale_op = '{2'd2, 1'b0, 1'b1, 3'd1, 2'd0, 3'd0}; // L20, local time 15
+      5'd4: scale_op = '{2'd2, 1'b0, 1'b1, 3'd2, 2'd1, 3'd1}; // L30, local time 16
+      5'd5: scale_op = '{2'd2, 1'b0, 1'b1, 3'd3, 2'd0, 3'd1}; // L40, local time 17
+      5'd6: scale_op = '{2'd3, 1'b0, 1'b1, 3'd4, 2'd2, 3'd0}; // z0, local time 18
+      5'd7: scale_op = '{2'd0, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // eps1, local time 24
+      5'd8: scale_op = '{2'd1, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // X1, local time 28
+      5'd9: scale_op = '{2'd2, 1'b1, 1'b0, 3'd1, 2'd1, 3'd2}; // L21, local time 32
+      5'd10: scale_op = '{2'd2, 1'b1, 1'b0, 3'd2, 2'd0, 3'd2}; // L31, local time 33
+      5'd11: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd1, 3'd3}; // L41, local time 34
+      5'd12: scale_op = '{2'd3, 1'b1, 1'b0, 3'd0, 2'd2, 3'd1}; // z1, local time 35
+      5'd13: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps2, local time 42
+      5'd14: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X2, local time 46
+      5'd15: scale_op = '{2'd2, 1'b0, 1'b0, 3'd2, 2'd1, 3'd4}; // L32, local time 50
+      5'd16: scale_op = '{2'd2, 1'b0, 1'b0, 3'd3, 2'd0, 3'd3}; // L42, local time 51
+      5'd17: scale_op = '{2'd3, 1'b0, 1'b0, 3'd1, 2'd2, 3'd2}; // z2, local time 52
+      5'd18: scale_op = '{2'd0, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // eps3, local time 60
+      5'd19: scale_op = '{2'd1, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // X3, local time 64
+      5'd20: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd1, 3'd5}; // L43, local time 68
+      5'd21: scale_op = '{2'd3, 1'b1, 1'b0, 3'd2, 2'd2, 3'd3}; // z3, local time 69
+      5'd22: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps4, local time 78
+      5'd23: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X4, local time 82
+      5'd24: scale_op = '{2'd3, 1'b0, 1'b0, 3'd3, 2'd3, 3'd0}; // z4, local time 86
+      default: scale_op = '0;
+    endcase
+  endfunction
+
+  // Issue fields of an op: local time to the next op, the last op
+  function automatic logic [5:0] scale_issue(input logic [4:0] pc);
+    case (pc)
+      5'd0: scale_issue = {5'd4, 1'b0};
+      5'd1: scale_issue = {5'd4, 1'b0};
+      5'd2: scale_issue = {5'd1, 1'b0};
+      5'd3: scale_issue = {5'd1, 1'b0};
+      5'd4: scale_issue = {5'd1, 1'b0};
+      5'd5: scale_issue = {5'd1, 1'b0};
+      5'd6: scale_issue = {5'd6, 1'b0};
+      5'd7: scale_issue = {5'd4, 1'b0};
+      5'd8: scale_issue = {5'd4, 1'b0};
+      5'd9: scale_issue = {5'd1, 1'b0};
+      5'd10: scale_issue = {5'd1, 1'b0};
+      5'd11: scale_issue = {5'd1, 1'b0};
+      5'd12: scale_issue = {5'd7, 1'b0};
+      5'd13: scale_issue = {5'd4, 1'b0};
+      5'd14: scale_issue = {5'd4, 1'b0};
+      5'd15: scale_issue = {5'd1, 1'b0};
+      5'd16: scale_issue = {5'd1, 1'b0};
+      5'd17: scale_issue = {5'd8, 1'b0};
+      5'd18: scale_issue = {5'd4, 1'b0};
+      5'd19: scale_issue = {5'd4, 1'b0};
+      5'd20: scale_issue = {5'd1, 1'b0};
+      5'd21: scale_issue = {5'd9, 1'b0};
+      5'd22: scale_issue = {5'd4, 1'b0};
+      5'd23: scale_issue = {5'd4, 1'b0};
+      5'd24: scale_issue = {5'd0, 1'b1};
+      default: scale_issue = '0;
     endcase
   endfunction
 

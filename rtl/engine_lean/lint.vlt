@@ -8,8 +8,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/fit_engine.sv" -match "*tbl_
 lint_off -rule DECLFILENAME -file "*rtl/engine_lean/lean_tables.sv"
 // Each pipeline stage uses only some fields of the item tag or the solve step
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'tag*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_solve.sv" -match "*'op*"
-// The layer constants are looked up twice, each time for some of the fields
+// The layer constants are looked up three times, each time for some of the fields
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_layer.sv" -match "*'lc_*"
 // Port A of the table ROM reads only leverage entries, which are eight bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine_lean/lean_leverage.sv" -match "*rom_data_a*"
