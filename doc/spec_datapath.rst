@@ -496,6 +496,14 @@ sets a share bit. The hold stops every stage before it, the
 summary reads included, and it is registered, as is the walk's readiness for
 the next task.
 
+The comparison reads the screened record at ``verify_addr``, a register
+that always holds the lowest pending record of the beat in the last stage,
+and reads the new record on the other port in every cycle but a take. The
+core offers each task from registers, and a take writes the summary copies
+only while their read enable is high, which a take always finds. The
+store's EBRs lie far apart, so every enable and address that a take or a
+comparison drives comes from registers through at most two LUTs.
+
 The insert stage then moves the predecessor's rank pointer to the new record
 and points the new record at the old successor, or makes the new record the
 event's rank head when nothing ranks above it. A rank head per window entry
@@ -543,7 +551,10 @@ share bits meet a kept track's position, or if a kept track that arrived
 later left the track's position in its blocked mask. Otherwise it is kept,
 its position is marked kept and its share bits are added to the blocked
 mask. The ghost decision is registered, and the next record is decided in
-the cycle after the update, while the record after it is being fetched.
+the cycle after the update, while the record after it is being fetched. A
+kept track enters the ``kept`` and ``blocked`` masks in the cycle after its
+decision, which is never later than its update, so only registers reach the
+masks' 512 enables.
 Ghosts are freed without output and counted in the trailer. For example, if
 A (12 hits) and its clone B share ten layers, and C and D (8 hits each)
 share six with D the better, the event sends A, D and its flagged records in
@@ -588,7 +599,9 @@ free list and freed by the close engine as it decides them. Until every
 address has been used once, addresses come from a counter. The store is
 counted as full by the records of open events, as in the model, so a result
 can wait in the core for an address that the close engine has not yet
-freed.
+freed. The store reads a record for the close engine only when the engine
+asks, so the record's words and commit time wait at the store's outputs
+until the engine decides it.
 
 .. list-table::
    :header-rows: 1
@@ -738,18 +751,22 @@ which is not part of the repository. The commands, with ``H`` its binary::
    $H size 1 170 300 15           # the same, open loop
    ./screen 200 50 3              # screened and sharing pairs, 50 events of 200 results
 
+Every case of the table was run again after the changes of Out-of-context
+closure, with a copy of the harness in ``build/merge-s3/harness`` and
+``size 1 N 300`` for the sized events, and every figure came out as above.
+
 Results
 -------
 
 The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context`` at 120 MHz). The buffer row is ``make datapath-ooc`` on
-seed 1. The merger row is its route target alone on seeds 1 and 2 from one
-synthesis, for example ``make build/merger3/ooc/s2/event_merger.route.json
-DATAPATH_BUILD=build/merger3/ooc/s2 DATAPATH_SEED=2``, with the start-up
-rules of Event window and the late-word rule of Closing rules in place. The
-LUT and FF counts are Yosys's. LUT and EBR counts of the plan are
-estimates.
+--out-of-context`` at 120 MHz). The buffer row is the ``cand_buffer``
+route target of ``make datapath-ooc`` on seed 1. The merger row is its
+route target alone on seeds 1 and 2 from one synthesis, for example ``make
+build/merge-s3/final/s2/event_merger.route.json
+DATAPATH_BUILD=build/merge-s3/final/s2 DATAPATH_SEED=2``, after the changes
+of Out-of-context closure. The LUT and FF counts are Yosys's. LUT and EBR
+counts of the plan are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -761,25 +778,78 @@ estimates.
      - Fmax (120 MHz target)
      - Plan estimate
    * - cand_buffer
-     - 1,760 + 410
-     - 1,927
+     - 2,010 + 440
+     - 2,294
      - 68
-     - 129.05 MHz
+     - 129.99 MHz
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 7,034 + 564
-     - 6,939
+     - 7,672 + 550
+     - 7,081
      - 68
-     - 124.07 MHz (seed 1), 124.55 MHz (seed 2)
+     - 123.33 MHz (seed 1), 127.23 MHz (seed 2)
      - 3,000 LUTs, 20 EBRs
 
-The merger row is the walk of eight summaries a cycle described under
-Comparison walk. Its runs used the commands of the two rules in a scratch
-folder, ``yosys`` with ``read_slang`` of the package and ``rtl/merge`` and
-``synth_ecp5 -top event_merger``, then ``nextpnr-ecp5`` with the flags above,
-``--threads 1 --freq 120`` and ``--seed 1`` or ``--seed 2``. The merger also
-has 40 TRELLIS_DPR16X4, as before. In estimated logic cells (LUT4, two per
-CCU2C, four per DPR16X4) it grew from 6,230 to 8,322.
+The buffer row includes the word pulses and the exact reset count
+described under Reset, and the dispatcher's choice of the oldest head with every compare
+side by side (each lower partition's age against each upper one's), which
+picks the same partition as before. Yosys ``sat -prove`` showed the old and
+new choice equal for every input on a miter of the two, and the proof
+failed as it should on a copy with the cross compare's indices swapped. The
+table compares the committed buffer with the new one, synthesized by the
+same rule, on six nextpnr seeds with the flags above (``--seed n``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cand_buffer
+     - Before
+     - After
+   * - LUT4 + CCU2C, FF, EBR
+     - 1,925 + 410, 2,223, 68
+     - 2,010 + 440, 2,294, 68
+   * - Fmax, seeds 1 to 3
+     - 127.55, 127.75, 121.55 MHz
+     - 129.99, 126.41, 126.61 MHz
+   * - Fmax, seeds 4 to 6
+     - 131.37, 128.85, 125.80 MHz
+     - 131.18, 126.95, 133.14 MHz
+
+Before the change the worst path on five seeds ran from a partition's
+``head_age`` through the two chained compares to ``pick_part``. After it,
+the worst path runs in the expiry scanner from ``scan_stamp`` to
+``expired`` on seeds 1 to 4 (7.69 ns on seed 1), and on seeds 5 and 6 from
+``count`` or ``commit_pending`` through the partition's port decode to
+``position`` or ``tail``. A first version without the cross compare
+reached 126.41 MHz on seed 1 and lost 1.1 to 3.3 MHz on five of the six
+seeds. Its worst path ran from ``expired`` through ``head_ready`` to
+``pick_part`` on three seeds.
+
+The rules of Reset were checked with a bench that is not part of the
+repository. It drives the four links with random candidates (up to 15
+hits), end-of-event words and stray words, with random engine, merger and
+end-of-event readiness, phases that fill the partitions and phases of
+timeouts, and it resets the buffer 601 times at random points for 1 to 6
+cycles. At each reset it compares ``reset_discards`` with the count of
+headers taken at the ports less the candidates sent whole, and at the end
+it compares the pulse totals with the words sent. Over its resets on seed
+1 it met 361 headers in the older place of a port stage, 109 in the skid
+place, 217 commits in the deciding cycle, 43 pops, 136 full partitions and
+50 last beats on the bus. It passes on seeds 1 to 12. On the committed
+buffer it finds the count wrong at 248, 252 and 221 of 601 resets on seeds
+1 to 3, and it fails on a copy without the skid header in the count (42
+resets) and on a copy without the skid register's stray pulse. ``make
+tb-buffer`` passes on seeds 1 to 30 (``+verilator+seed+n``), where the
+committed buffer failed its count check on seeds 4, 17 and 27, one high
+each time.
+
+The walk of eight summaries a cycle described under Comparison walk was
+measured with the commands of the two rules in a scratch folder, ``yosys``
+with ``read_slang`` of the package and ``rtl/merge`` and ``synth_ecp5 -top
+event_merger``, then ``nextpnr-ecp5`` with the flags above, ``--threads 1
+--freq 120`` and ``--seed 1`` or ``--seed 2``. The merger also has 40
+TRELLIS_DPR16X4, as before. In estimated logic cells (LUT4, two per CCU2C,
+four per DPR16X4) the walk grew it from 6,230 to 8,322.
 
 .. list-table::
    :header-rows: 1
@@ -1000,12 +1070,12 @@ from ``b_ghost`` or ``hold_valid`` through ``update`` to ``kept`` (10.17,
 9.53 and 10.54 ns, of which 7.9 to 8.9 ns is routing), because the placer
 puts ``update`` near the output link and the masks near the share-bit store
 on the other side of the device. On seed 3 it runs in the candidate
-buffer's commit stamp (10.06 ns). Seed 4 keeps only 0.57 ns of slack, so
-the ``kept`` and ``blocked`` update is the next thing to register if
-fit_clk grows tighter.
+buffer's commit stamp (10.06 ns). Seed 4 kept only 0.57 ns of slack. The
+``kept`` and ``blocked`` update is now registered, and seed 2 meets fit_clk
+again (Out-of-context closure).
 
-Out of context the merger now misses its 120 MHz, although no critical
-path passes through the close engine. On seed 1 it runs from the walk's
+Out of context the merger then missed its 120 MHz, although no critical
+path passed through the close engine. On seed 1 it ran from the walk's
 pending mask to the identifier store's read address (9.34 ns, 7.93 ns of
 it routing), and on seed 2 from the core's ``path`` register into the reset
 of ``result_alone`` (8.61 ns). The committed merger, synthesized and placed
@@ -1038,15 +1108,141 @@ tb-merger-restart`` (45), ``make datapath-lint`` and ``make tb-top`` (13
 checks, 119 of 120 events exact, largest latency 345.2 µs) pass with the
 hold register.
 
+Out-of-context closure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before this change the merger missed 120 MHz out of context on both seeds,
+each time in the core (119.53 and 116.06 MHz for the committed
+``rtl/merge`` in the table below, where Close engine hand-off reports 107.07
+and 116.12 MHz for its tree), and seed 2 of the stand-in image missed
+fit_clk on the close engine's mask update. We took the critical path of
+each run in turn, fixed its cause, and ran again. The changes keep every
+cycle count of this document, and in every case that we compared the
+merger gave the same outputs on the same cycles as before.
+
+The paths and their fixes were these:
+
+* The core's apply stage (seed 1, 8.37 ns). The close rule ran from
+  ``path`` through the updated entry's announced, missing and excluded links
+  into ``close`` and on into the reset of ``result``. The rule is now
+  worked out per link from registers, once for an event that stays open
+  and once for a new one. ``path`` is also kept as one-hot flags, and
+  whether a result is stored is decided in classify for both cases.
+* The core's classify stage (seed 2, 8.62 ns). The test for a late
+  end-of-event word ran from ``state`` through ``skew_now`` into ``op``.
+  Classify now only registers the terms of that test, and apply drops the
+  word from them, which also leaves ``op`` alone. Load makes every compare
+  against ``newest``, and one subtraction per link tells whether one or
+  more of its candidates are still out.
+* The walk's take (107.27 and 108.99 MHz on an intermediate tree). The take
+  ran from ``ready`` through four LUTs into the write and clock enables of
+  the summary copies on the far side of the device. The core now offers a
+  task from registers, with its store and close flags low unless a task is
+  offered, and a summary copy writes only while its read enable is high, so
+  its clock enable is ``advance`` alone.
+* The window write (seed 2 of an intermediate tree). ``state == INIT`` or a
+  pending write reached the byte enables of the window and the timing table
+  through three LUTs. ``window_write`` and the select state are registers
+  now.
+* The walk's last beat (98.84 MHz on an intermediate tree that subtracted
+  one from the beat count). ``issue_last`` is now a register, and the beats
+  after the first come from the earlier-record count without an adder.
+* The exact comparison's store address, which ran from the pending mask
+  through a priority encoder. It is now the register ``verify_addr``.
+* Paths of three or more LUTs into registers, found in the synthesized
+  netlist. The scanner compares its three older window writes a stage
+  ahead, the result arbiter keeps its rotation mask in a register, the
+  exact comparison takes the shorter hit count a stage later, and the walk
+  compares the ranks of each pair of reads a stage earlier.
+* The close engine's mask update. A kept track now enters ``kept`` and
+  ``blocked`` from ``mark_kept``, ``b_position`` and ``b_share`` in the cycle
+  after its decision, so no logic drives the 512 enables. The store holds a
+  fetched record's words and commit time at its outputs until the decision,
+  which removes the engine's 164-bit copy of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merger, out of context
+     - Before
+     - After
+   * - Fmax, seed 1
+     - 119.53 MHz
+     - 123.33 MHz
+   * - Fmax, seed 2
+     - 116.06 MHz
+     - 127.23 MHz
+   * - critical path, seed 1
+     - core apply, ``path`` to ``result`` (8.37 ns)
+     - rank pointer store's output through the insert stage's multiplexer to the register in front of its write data (8.11 ns, 4.26 ns of it the EBR's clock to output)
+   * - critical path, seed 2
+     - core classify, ``state`` to ``op`` (8.62 ns)
+     - ghost decision to ``mark_kept`` (7.86 ns)
+   * - LUT4 + CCU2C, FF
+     - 7,417 + 563, 7,163
+     - 7,672 + 550, 7,081
+   * - TRELLIS_COMB after packing
+     - 9,141
+     - 9,354
+
+The second column is the merger's route rule of ``mk/datapath.mk`` on
+seeds 1 and 2 from one synthesis, ``make
+build/merge-s3/final/s1/event_merger.route.json
+DATAPATH_BUILD=build/merge-s3/final/s1 DATAPATH_SEED=1`` and the same with
+``s2`` and seed 2. The first column is the same rule on the committed
+``rtl/merge``. Both have 68 EBRs and 40 TRELLIS_DPR16X4. Seeds 3 and 4 of
+the same synthesis gave 127.31 MHz (``pending`` to ``verify_addr``,
+7.86 ns) and 130.23 MHz (identifier store into ``compare_pairs``,
+7.68 ns).
+
+The merger lost 82 flip-flops and 13 CCU2C, and grew by 255 LUT4 and by 213
+logic cells after packing (2.3 %). Little of the growth is logic that we added. ABC maps every path to
+the depth of the deepest one and spends area to get there, and the changes
+cut that depth from 4,144 to 3,653 ps (``ABC: A: Del`` in the Yosys log).
+On the intermediate tree of the take's fix, leaving one long subtraction in
+the beat count put the depth back at 4,091 ps and the merger at 7,464 LUT4
+instead of 7,632, with no other change.
+
+The copy of the harness named under Rates has two more options, an
+``out_ready`` that is low a fifth of the time at random and a dump of every
+output word, end-of-event take, message take and pulse with its cycle. The
+committed and the new RTL gave identical dumps on 300 mixed events with and
+without the random ``out_ready`` (52,968 lines each), on 100 events of 200
+results at 6 M/s, which fall behind until deadlines close them (95,285
+lines), and on 60 events of 150 results offered every 12 cycles with the
+random ``out_ready`` (42,852 lines). A copy of the core that also worked
+out the close rule as before and stopped on any difference ran through the
+cases of ``make tb-merger``, its ``+track257`` case and the restart bench
+without stopping.
+
+``make tb-merger`` (45 checks), ``make tb-merger-track257`` (26), ``make
+tb-unit-faults``, ``make tb-merger-restart`` (45), ``make
+tb-merger-restart-fault`` and ``make datapath-lint`` pass, built with
+``TB_BUILD=build/merge-s3/tb``, ``TB_REVIEW_BUILD=build/merge-s3/tb4`` and
+``DATAPATH_BUILD=build/merge-s3/lint``. In a copy of the committed tree
+with the new ``rtl/merge``, ``make tb-top`` passes (13 checks, 119 of 120
+events exact, largest latency 345.2 µs) and so does ``make tb-x4state``.
+
+In the same copy ``make pnr-standin SEED=2`` now meets every clock, with
+fit_clk at 114.82 MHz against 80.75 MHz before, no hold violation, 763
+crossing paths each synchronized, and 30,997 logic cells, 21,270
+flip-flops and 177 DP16KD. Its worst fit_clk path runs in the candidate
+buffer, from ``now`` through a partition's age compare to ``expired``
+(8.71 ns). Seeds 1, 3 and 4 of the image were not placed again, and neither
+were ``make tb-top-long``, the other top-level cases, the coverage run and
+the smoke case on the netlist.
+
+The planted fault of the walk in the fault table, whose line is unchanged,
+is still caught by ``make tb-merger`` (``python3 scripts/mutate.py run
+--work build/merge-s3/faults --jobs 1 F004``).
+
 Known issues
 ~~~~~~~~~~~~
 
-* With the close engine's hold register the merger misses 120 MHz out of
-  context (107.07 MHz on seed 1, 116.12 MHz on seed 2, see Close engine
-  hand-off). Neither critical path passes through the close engine.
-* A candidate that commits in the first cycle of a fit_clk reset is missing
-  from ``reset_discards``, and one whose slot is popped in that cycle is
-  counted twice, so the count can be off by a few candidates.
+* The merger meets 120 MHz out of context on seeds 1 to 4, on seed 1 with
+  only 2.8 % to spare (Out-of-context closure). Its slowest paths are now an EBR's
+  4.26 ns clock to output followed by a multiplexer, and the close engine's
+  256-bit ghost decision.
 * After a reset, the results that come before the first end-of-event word
   go alone. Their own event still counts them as announced, so it closes at
   its deadline with EVF_MISSING rather than at once.
@@ -1062,8 +1258,9 @@ Known issues
   for each new one in those events. Codes of 4 bits would pass about 0.1 and
   cost four EBRs more.
 * The merger uses 68 EBRs against the plan's 20, 16 more than the walk of
-  two records a cycle, and 7,034 LUT4 against the plan's 3,000, 1,706 more
-  (see Results). The walk summaries take 16 EBRs and the share bits of 256
+  two records a cycle, and 7,672 LUT4 against the plan's 3,000 (see
+  Results). About 170 LUT4 of it are ABC's answer to the shallower logic of
+  Out-of-context closure. The walk summaries take 16 EBRs and the share bits of 256
   track positions another 16. Replacing the share bits by a short list of
   sharing positions per record, with an exact comparison against the kept
   tracks at close when a list overflows, would save about 12 EBRs and the

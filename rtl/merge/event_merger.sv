@@ -105,7 +105,7 @@ module event_merger import trkfit_pkg::*; (
   typedef enum logic [2:0] {P_NONE, P_DROP, P_ALONE, P_JOIN, P_OPEN, P_EVICT} path_t;
 
   state_t state;
-  logic       selecting;
+  logic       selecting, at_select;
   logic [8:0] slot, select_slot;
 
   // scanner
@@ -139,6 +139,7 @@ module event_merger import trkfit_pkg::*; (
   logic        job_valid, job_space;
   logic [JOB_W-1:0] job;
   logic [9:0]  close_node, close_next;
+  logic        close_read;
   logic [143:0] close_record;
   logic [AUX_W-1:0] close_aux;
 
@@ -159,7 +160,7 @@ module event_merger import trkfit_pkg::*; (
     .clk, .rst, .now,
     .job_valid, .job, .job_space,
     .lone_valid, .lone_words, .lone_short, .lone_commit, .lone_ready,
-    .node(close_node), .record(close_record), .aux(close_aux), .rank_next(close_next),
+    .node(close_node), .read_record(close_read), .record(close_record), .aux(close_aux), .rank_next(close_next),
     .free_valid, .free_addr,
     .out_word, .out_tstamp, .out_valid, .out_end, .out_ready,
     .ghost_pulse, .alone_pulse, .event_pulse
@@ -213,6 +214,7 @@ module event_merger import trkfit_pkg::*; (
   tstamp_t     op_commit;
   logic [15:0] op_number;
   logic        op_track;
+  logic [3:0]  eoe_link;
   logic [15:0] newest;
   logic        has_reference;
   logic [10:0] held;
@@ -247,7 +249,7 @@ module event_merger import trkfit_pkg::*; (
     select_slot <= eoe_found ? eoe_word[eoe_pick][8:0] : scan_request ? scan_slot : message[0][44:36];
   end
 
-  assign selecting     = !rst && state == SELECT;
+  assign selecting     = !rst && at_select;
   assign input_enable  = state != INIT;
   assign scan_taken    = selecting && choice == C_CHECK;
   assign message_taken = selecting && choice == C_RESULT;
@@ -261,28 +263,36 @@ module event_merger import trkfit_pkg::*; (
   event_t      entry;
   logic        entry_expired;
   path_t       path;
-  logic [3:0]  lost_lock, lost_lock_seen, unlocked_old, less_now, less_after, less_fresh;
+  logic [3:0]  lost_lock, unlocked_old, less_now, less_after, less_fresh;
   logic [3:0][3:0] unlock_seen;
   logic [3:0]  locked_seen;
-  logic        skew_due, deadline_old, commit_due, commit_older;
-  logic        store_full, event_full;
-  logic [10:0] held_after;
+  logic        skew_due, deadline_old, result_due, commit_older;
+  logic        store_join, store_fresh;
+  logic [3:0]  excluded_join;
   logic [11:0] entry_total;
 
+  // Compares against `newest` are made in LOAD, because no operation but the
+  // one in flight changes it.
   logic [11:0] event_distance;
-  logic        is_new, is_ahead, joins;
+  logic [15:0] number_gap, result_number, join_number;
+  logic        is_new, is_ahead, join_wide, joins;
+  path_t       path_next;
+  logic        path_join, path_fresh, path_alone;
 
   assign event_distance = op_words[0][11:0] - newest[11:0];
-  // A result carries only 12 bits of its event number, so it opens an event
-  // only relative to a 16-bit number that an end-of-event word has set since
-  // the reset. Until then every result goes alone.
-  assign is_new   = !has_reference || ((op_number - newest) != 16'd0 && (op_number - newest) < 16'h8000);
-  assign is_ahead = has_reference && event_distance != 12'd0 && !event_distance[11];
-  assign joins    = entry.open && (op == OP_EOE ? entry.number == op_number
-                                                : entry.number[11:0] == op_words[0][11:0]);
+  assign number_gap     = op_number - newest;
+  assign joins = entry.open && entry.number[11:0] == join_number[11:0]
+              && (!join_wide || entry.number[15:12] == join_number[15:12]);
 
-  // An evicted event's records leave the store before the new one is counted.
-  assign held_after = (entry.open && !joins) ? held - entry.records : held;
+  always_comb begin
+    if (op == OP_CHECK && !entry.open)     path_next = P_NONE;
+    else if (op == OP_CHECK)               path_next = P_JOIN;
+    else if (joins)                        path_next = P_JOIN;
+    else if (op == OP_EOE && !is_new)      path_next = P_DROP;
+    else if (op == OP_RESULT && !is_ahead) path_next = P_ALONE;
+    else if (entry.open)                   path_next = P_EVICT;
+    else                                   path_next = P_OPEN;
+  end
 
   // Icarus indexes packed arrays by a variable only outside a struct.
   logic [3:0]       entry_excluded, entry_announced, entry_missing;
@@ -297,15 +307,22 @@ module event_merger import trkfit_pkg::*; (
   assign entry_count    = entry.count;
   assign entry_returned = entry.returned;
 
+  // Candidates still out per link, from one subtraction: a gap of -1 is
+  // one out. The returned count saturates far above any announced count.
+  logic [3:0]  out_any, out_several;
+  logic [10:0] returned_next;
+
   always_comb begin
-    for (int link = 0; link < N_LINKS; link++)
-      lost_lock[link] = entry_unlocks[link] != unlock_count[link] && !entry_excluded[link];
+    for (int link = 0; link < N_LINKS; link++) begin
+      logic [11:0] gap;
+      gap = 12'(entry_returned[link]) - 12'(entry_count[link]);
+      lost_lock[link]   = entry_unlocks[link] != unlock_count[link] && !entry_excluded[link];
+      out_any[link]     = gap[11];
+      out_several[link] = gap[11] && gap != '1;
+    end
   end
 
-  // A link that the skew allowance has marked missing, or would mark now,
-  // stays missing. Its late end-of-event word is dropped and the operation
-  // becomes a check, so the event does not wait for the link's candidates.
-  logic skew_now, eoe_ignored;
+  logic skew_now;
 
   assign skew_now = entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
 
@@ -315,18 +332,46 @@ module event_merger import trkfit_pkg::*; (
   logic [3:0][9:0]  count;
   logic [3:0][10:0] returned;
   logic [LANES-1:0][9:0] lane_head, base_heads;
-  logic        fresh_entry, complete, outstanding, deadline, store, alone, close, newly_announced;
+  logic        fresh_entry, outstanding, deadline, store, alone, close, newly_announced;
+  logic        eoe_ignored, eoe_applied, complete_join, complete_fresh;
+  logic [3:0]  link_done_join, link_done_fresh;
   logic [3:0]  lane;
 
+  // A link that the skew allowance has marked missing, or would mark now,
+  // stays missing. Its late end-of-event word is dropped and applied as a
+  // check, so the event does not wait for the link's candidates.
+  assign eoe_ignored = path_join
+                    && (eoe_link & (entry_missing | ({4{skew_due}} & ~entry_announced & ~excluded_join))) != '0;
+  assign eoe_applied = op == OP_EOE && !eoe_ignored;
+
+  // The close rule is worked out per link from registers, once for an event
+  // that stays open and once for a new one, and `path` picks the result. An
+  // ignored word announces nothing, and its link is done because it is or
+  // becomes missing.
   always_comb begin
-    fresh_entry = path == P_OPEN || path == P_EVICT;
+    for (int link = 0; link < N_LINKS; link++) begin
+      link_done_join[link]  = excluded_join[link]
+                           || (entry_announced[link] ? !less_after[link]
+                                                     : entry_missing[link] || skew_due
+                                                       || (eoe_link[link] && !less_after[link]));
+      link_done_fresh[link] = !locked_seen[link] || (eoe_link[link] && !less_fresh[link]);
+    end
+    complete_join  = link_done_join == '1;
+    complete_fresh = link_done_fresh == '1;
+    store = (path_join && store_join) || (path_fresh && store_fresh);
+    close = (path_join && (deadline_old || result_due || complete_join))
+         || (path_fresh && (result_due || complete_fresh));
+  end
+
+  always_comb begin
+    fresh_entry = path_fresh;
 
     // lock losses folded in, or a new event
     base = entry;
-    base.excluded = entry.excluded | lost_lock_seen;
+    base.excluded = excluded_join;
     base.unlocks  = unlock_seen;
     if (unlocked_old != '0) base.flags[EVF_UNLOCKED] = 1'b1;
-    less = less_now;
+    less = less_after;
     if (fresh_entry) begin
       base          = '0;
       base.open     = 1'b1;
@@ -335,8 +380,6 @@ module event_merger import trkfit_pkg::*; (
       base.unlocks  = unlock_seen;
       base.flags[EVF_UNLOCKED] = locked_seen != '1;
       less = less_fresh;
-    end else if (op == OP_EOE || op == OP_RESULT) begin
-      less = less_after;
     end
 
     // the operation itself
@@ -346,11 +389,10 @@ module event_merger import trkfit_pkg::*; (
     returned  = base.returned;
     lane_head = base.lane_head;
     base_heads = base.lane_head;
-    store     = 1'b0;
-    alone     = path == P_ALONE;
+    alone     = path_alone;
     newly_announced = 1'b0;
     lane      = base.records[3:0];
-    if (op == OP_EOE && (path == P_JOIN || fresh_entry)) begin
+    if (eoe_applied && (path_join || fresh_entry)) begin
       if (!announced[op_link]) begin
         newly_announced    = 1'b1;
         announced[op_link] = 1'b1;
@@ -361,15 +403,14 @@ module event_merger import trkfit_pkg::*; (
         updated.first_eoe = op_time;
       end
     end
-    if (op == OP_RESULT && (path == P_JOIN || fresh_entry)) begin
-      if (returned[op_link] != '1) returned[op_link] = returned[op_link] + 11'd1;
+    if (op == OP_RESULT && (path_join || fresh_entry)) begin
+      returned[op_link] = fresh_entry ? 11'd1 : returned_next;
       if (!base.has_oldest || commit_older) updated.oldest = op_commit;
       updated.has_oldest = 1'b1;
-      if (store_full || (event_full && !fresh_entry)) begin
+      if (!store) begin
         updated.flags[EVF_STOREFULL] = 1'b1;
         alone = 1'b1;
       end else begin
-        store = 1'b1;
         updated.records = base.records + 11'd1;
         if (op_track) updated.tracks = base.tracks + 1'b1;
         lane_head[lane] = spare;
@@ -387,20 +428,16 @@ module event_merger import trkfit_pkg::*; (
     updated.missing = missing;
     if (late_links != '0) updated.flags[EVF_SKEW] = 1'b1;
     outstanding = (announced & less) != '0;
-    complete = 1'b1;
-    for (int link = 0; link < N_LINKS; link++)
-      if (!excluded_now[link] && ((!announced[link] && !missing[link]) || (announced[link] && less[link])))
-        complete = 1'b0;
-    deadline = (deadline_old && !fresh_entry) || (op == OP_RESULT && commit_due);
+    deadline = (deadline_old && !fresh_entry) || result_due;
     if (deadline) updated.flags[EVF_DEADLINE] = 1'b1;
-    close = (path == P_JOIN || path == P_OPEN || path == P_EVICT) && (deadline || complete);
     if (close && outstanding) updated.flags[EVF_MISSING] = 1'b1;
   end
 
   // state of the operation being committed
   event_t      result;
   logic        result_store, result_alone, result_close;
-  logic        evict_pending, task_pending, written, write_now;
+  logic        evict_pending, task_pending, written, eoe_dropped;
+  logic        task_offered, task_offered_store, task_offered_close;
   logic [9:0]  new_addr, new_next;
   logic [10:0] new_count;
   logic [LANES-1:0][9:0] new_heads;
@@ -417,10 +454,15 @@ module event_merger import trkfit_pkg::*; (
   // overflows its receiver FIFO.
   assign lone_busy = parked_valid || (result_alone && lone_valid);
 
-  // tasks to the walk engine: an evicted event's close first
-  assign task_valid = !rst && state == COMMIT && (evict_pending || task_pending);
-  assign task_store = !evict_pending && result_store;
-  assign task_close = evict_pending || result_close;
+  // Tasks to the walk engine, an evicted event's close first. The offer and
+  // its store and close flags come straight from registers, and the flags are
+  // low unless a task is offered, because the walk's take reaches the write
+  // enables of every store memory. In the first cycle of a reset the walk
+  // may still write a record, which is harmless, since every address is
+  // written again before it is read.
+  assign task_valid = task_offered;
+  assign task_store = task_offered_store;
+  assign task_close = task_offered_close;
   assign task_job   = evict_pending ? evict_job
                     : {result.number, ~result.announced, result_total, result.flags, result.records};
   assign task_next  = new_next;
@@ -433,17 +475,16 @@ module event_merger import trkfit_pkg::*; (
     .task_words({op_words[0], op_words[1], op_words[2], op_words[3]}),
     .task_commit(op_commit), .task_job,
     .job_valid, .job, .job_space,
-    .close_node, .close_record, .close_aux, .close_next
+    .close_node, .close_read, .close_record, .close_aux, .close_next
   );
 
   // Window and timing table writes. The write of an operation is decided in
   // APPLY and registered, because it fans out to every window and table RAM.
   always_comb begin
-    window_write = state == INIT || write_now;
     window_data  = result;
     if (state == INIT) window_data = '0;
     timing_write = window_write;
-    timing_clear = state == INIT || path == P_OPEN || path == P_EVICT;
+    timing_clear = state == INIT || path_fresh;
     timing_word  = {window_data.open, window_data.excluded, window_data.announced, window_data.missing,
                     window_data.unlocks, window_data.has_eoe, window_data.first_eoe, window_data.has_oldest,
                     window_data.oldest};
@@ -463,7 +504,11 @@ module event_merger import trkfit_pkg::*; (
       result_alone  <= 1'b0;
       evict_pending <= 1'b0;
       task_pending  <= 1'b0;
-      write_now     <= 1'b0;
+      task_offered  <= 1'b0;
+      task_offered_store <= 1'b0;
+      task_offered_close <= 1'b0;
+      window_write  <= 1'b1;
+      at_select     <= 1'b0;
     end else begin
       if (lone_valid && lone_ready) lone_valid <= 1'b0;
       if (parked_valid && (!lone_valid || lone_ready)) begin
@@ -477,22 +522,29 @@ module event_merger import trkfit_pkg::*; (
       case (state)
         INIT: begin
           slot <= slot + 9'd1;
-          if (slot == 9'(EVENT_WINDOW - 1)) state <= SELECT;
+          if (slot == 9'(EVENT_WINDOW - 1)) begin
+            state        <= SELECT;
+            at_select    <= 1'b1;
+            window_write <= 1'b0;
+          end
         end
 
         SELECT: begin
-          slot <= select_slot;
+          slot      <= select_slot;
+          at_select <= choice == C_NONE;
           if (choice == C_EOE) begin
             op        <= OP_EOE;
             op_link   <= choice_link;
             op_eoe    <= eoe_word[choice_link];
             op_time   <= eoe_time[choice_link];
             op_number <= hdr_event(eoe_word[choice_link]);
+            eoe_link  <= 4'(1) << choice_link;
             eoe_last  <= choice_link;
             state     <= LOAD;
           end else if (choice == C_CHECK) begin
-            op    <= OP_CHECK;
-            state <= LOAD;
+            op       <= OP_CHECK;
+            eoe_link <= '0;
+            state    <= LOAD;
           end else if (choice == C_RESULT) begin
             op          <= OP_RESULT;
             op_words[0] <= message[0][71:36];
@@ -502,6 +554,7 @@ module event_merger import trkfit_pkg::*; (
             op_link     <= message[0][59:58];
             op_commit   <= message[4][59:40];
             op_track    <= message[0][71:70] == REC_TRACK;
+            eoe_link    <= '0;
             op_record   <= {message[0][71:70] == REC_TRACK, message[0][63:60], message[1][7:0], message[0][59:48],
                             POSITION_W'(0), message[4][39:28], message[4][27:0], message[3][69:0], message[2][69:0]};
             state       <= LOAD;
@@ -509,36 +562,33 @@ module event_merger import trkfit_pkg::*; (
         end
 
         // The window entry is registered before any decision on it.
+        // A result carries only 12 bits of its event number, so it opens an
+        // event only relative to a 16-bit number that an end-of-event word
+        // has set since the reset. Until then every result goes alone.
         LOAD: begin
           entry         <= window_q;
           entry_expired <= slot_expired;
+          is_new        <= !has_reference || (number_gap != 16'd0 && number_gap < 16'h8000);
+          is_ahead      <= has_reference && event_distance != 12'd0 && !event_distance[11];
+          result_number <= newest + 16'(event_distance);
+          join_number   <= op == OP_EOE ? op_number : {4'd0, op_words[0][11:0]};
+          join_wide     <= op == OP_EOE;
           state         <= CLASSIFY;
         end
 
         CLASSIFY: begin
           unlock_seen    <= unlock_count;
           locked_seen    <= link_locked;
-          lost_lock_seen <= lost_lock;
-          eoe_ignored    <= 1'b0;
-          if (op == OP_EOE && joins
-              && (entry_missing[op_link]
-                  || (skew_now && !entry_announced[op_link] && !entry_excluded[op_link] && !lost_lock[op_link]))) begin
-            op          <= OP_CHECK;
-            eoe_ignored <= 1'b1;
-          end
-          if (op == OP_CHECK && !entry.open)     path <= P_NONE;
-          else if (op == OP_CHECK)               path <= P_JOIN;
-          else if (joins)                        path <= P_JOIN;
-          else if (op == OP_EOE && !is_new)      path <= P_DROP;
-          else if (op == OP_RESULT && !is_ahead) path <= P_ALONE;
-          else if (entry.open)                   path <= P_EVICT;
-          else                                   path <= P_OPEN;
-          if (op == OP_RESULT && !joins) op_number <= newest + 16'(event_distance);
+          excluded_join  <= entry_excluded | lost_lock;
+          path           <= path_next;
+          path_join      <= path_next == P_JOIN;
+          path_fresh     <= path_next == P_OPEN || path_next == P_EVICT;
+          path_alone     <= path_next == P_ALONE;
+          if (op == OP_RESULT && !joins) op_number <= result_number;
           for (int link = 0; link < N_LINKS; link++) begin
-            unlocked_old[link] <= lost_lock[link]
-                               && (!entry_announced[link] || entry_returned[link] < 11'(entry_count[link]));
-            less_now[link]     <= entry_returned[link] < 11'(entry_count[link]);
-            less_after[link]   <= entry_returned[link] < 11'(entry_count[link]);
+            unlocked_old[link] <= lost_lock[link] && (!entry_announced[link] || out_any[link]);
+            less_now[link]     <= out_any[link];
+            less_after[link]   <= out_any[link];
             less_fresh[link]   <= 1'b0;
           end
           if (op == OP_EOE) begin
@@ -546,19 +596,19 @@ module event_merger import trkfit_pkg::*; (
               less_after[op_link] <= entry_returned[op_link] < 11'(eoe_count(op_eoe));
             less_fresh[op_link] <= eoe_count(op_eoe) != '0;
           end
-          if (op == OP_RESULT)
-            less_after[op_link] <= (entry_returned[op_link] == '1 ? entry_returned[op_link]
-                                                                 : entry_returned[op_link] + 11'd1)
-                                 < 11'(entry_count[op_link]);
+          if (op == OP_RESULT) less_after[op_link] <= out_several[op_link];
+          returned_next <= entry_returned[op_link] == '1 ? entry_returned[op_link] : entry_returned[op_link] + 11'd1;
           skew_due     <= skew_now;
           deadline_old <= entry_expired
                        || (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
                        || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE));
-          commit_due   <= (now - op_commit) >= tstamp_t'(EVENT_DEADLINE);
+          result_due   <= op == OP_RESULT && (now - op_commit) >= tstamp_t'(EVENT_DEADLINE);
           commit_older <= (now - op_commit) > (now - entry.oldest);
-          store_full   <= held_after == 11'(TRACK_STORE);
           entry_total  <= announced_total(entry.announced, entry_count);
-          event_full   <= op_track && entry.tracks == (POSITION_W + 1)'(TRACK_POSITIONS);
+          // An evicted event's records leave the store before the new one is counted.
+          store_join   <= op == OP_RESULT && held != 11'(TRACK_STORE)
+                       && !(op_track && entry.tracks == (POSITION_W + 1)'(TRACK_POSITIONS));
+          store_fresh  <= op == OP_RESULT && (entry.open ? held - entry.records : held) != 11'(TRACK_STORE);
           state        <= APPLY;
         end
 
@@ -582,9 +632,13 @@ module event_merger import trkfit_pkg::*; (
           result_total  <= (fresh_entry ? 12'd0 : entry_total)
                          + (newly_announced ? 12'(eoe_count(op_eoe)) : 12'd0);
           task_pending  <= store || close;
+          task_offered  <= path == P_EVICT || store || close;
+          task_offered_store <= path != P_EVICT && store;
+          task_offered_close <= path == P_EVICT || close;
           written       <= 1'b0;
-          write_now     <= path == P_JOIN || path == P_OPEN || path == P_EVICT;
-          if (path == P_OPEN || path == P_EVICT) begin
+          window_write  <= path_join || path_fresh;
+          eoe_dropped   <= path == P_DROP || eoe_ignored;
+          if (path_fresh) begin
             newest        <= op_number;
             has_reference <= 1'b1;
           end
@@ -592,16 +646,25 @@ module event_merger import trkfit_pkg::*; (
         end
 
         COMMIT: begin
-          write_now <= 1'b0;
+          window_write <= 1'b0;
           if (!written) begin
             written <= 1'b1;
             held    <= held + 11'(result_store) - (path == P_EVICT ? entry.records : 11'd0)
                             - (result_close ? result.records : 11'd0);
-            drop_pulse <= path == P_DROP || eoe_ignored;
+            drop_pulse <= eoe_dropped;
           end
-          if (task_ready) begin
-            if (evict_pending) evict_pending <= 1'b0;
-            else               task_pending  <= 1'b0;
+          if (task_offered && task_ready) begin
+            if (evict_pending) begin
+              evict_pending      <= 1'b0;
+              task_offered       <= task_pending;
+              task_offered_store <= result_store;
+              task_offered_close <= result_close;
+            end else begin
+              task_pending       <= 1'b0;
+              task_offered       <= 1'b0;
+              task_offered_store <= 1'b0;
+              task_offered_close <= 1'b0;
+            end
           end
           if (result_alone && !lone_valid && !parked_valid) begin
             lone_valid     <= 1'b1;
@@ -622,11 +685,16 @@ module event_merger import trkfit_pkg::*; (
             parked_commit   <= op_commit;
             result_alone    <= 1'b0;
           end
-          if (!evict_pending && (!task_pending || task_ready) && (!result_alone || !parked_valid))
-            state <= SELECT;
+          if (!evict_pending && (!task_pending || task_ready) && (!result_alone || !parked_valid)) begin
+            state     <= SELECT;
+            at_select <= 1'b1;
+          end
         end
 
-        default: state <= SELECT;
+        default: begin
+          state     <= SELECT;
+          at_select <= 1'b1;
+        end
       endcase
     end
   end

@@ -2,8 +2,9 @@
 // A closed event is walked along its rank list, best first, fetching the next record while the current one
 // is decided and sent. A track is kept unless it shares with a track already kept, which we see from its own
 // share bits (tracks that arrived before it) and from the bits that kept tracks left in `blocked` (tracks that
-// arrived after it). Every record is freed as it is decided, and the event ends with its two-word trailer.
-// Words leave through a one-word hold register, so the output FIFO's ready never reaches the decision.
+// arrived after it). A kept track is added to the masks in the cycle after its decision, before its words
+// leave, and every record is freed as it is decided. The event ends with its two-word trailer. Words leave
+// through a one-word hold register, so the output FIFO's ready never reaches the decision.
 module merge_close import trkfit_pkg::*; #(
   parameter int TRACK_POSITIONS = 256,
   parameter int POSITION_W = $clog2(TRACK_POSITIONS),
@@ -27,6 +28,7 @@ module merge_close import trkfit_pkg::*; #(
   output logic        lone_ready,
 
   output logic [9:0]  node,
+  output logic        read_record,
   input  logic [143:0] record,
   input  logic [AUX_W-1:0] aux,
   input  logic [9:0]  rank_next,
@@ -89,10 +91,8 @@ module merge_close import trkfit_pkg::*; #(
   // fetched record
   logic        a_valid, a_track;
   logic [9:0]  a_node;
-  logic [143:0] a_record;
   logic [TRACK_POSITIONS-1:0] a_share;
   logic [POSITION_W-1:0] a_position;
-  tstamp_t     a_commit;
 
   // decided record
   logic        b_valid, b_track, b_ghost;
@@ -116,6 +116,7 @@ module merge_close import trkfit_pkg::*; #(
   tstamp_t     hold_tstamp;
 
   logic        decide, update, fetch, finish;
+  logic        ghost, mark_kept;
 
   // A word steps on whenever the hold register is empty. It goes straight to
   // the port and is held there if out_ready is low, so a word reaches the port
@@ -127,9 +128,14 @@ module merge_close import trkfit_pkg::*; #(
   assign emit_free = !emit_busy || emit_done;
 
   assign decide = a_valid && !b_valid;
+  assign ghost  = a_track && (((a_share & kept) != '0) || blocked[a_position]);
   assign update = b_valid && (b_ghost || emit_free);
   assign fetch  = active && left != '0 && !fetching && (!a_valid || decide);
   assign finish = active && undecided == '0 && emit_free;
+
+  // The store holds a fetched record's words and commit time at its outputs
+  // until the decision takes them.
+  assign read_record = !a_valid || decide;
 
   assign lone_ready = !rst && !active && emit_free && lone_valid;
   assign job_pop    = !rst && !active && !lone_valid && queue_count != '0;
@@ -139,6 +145,7 @@ module merge_close import trkfit_pkg::*; #(
     event_pulse <= 1'b0;
     alone_pulse <= 1'b0;
     free_valid  <= 1'b0;
+    mark_kept   <= 1'b0;
 
     if (rst) begin
       active    <= 1'b0;
@@ -160,6 +167,12 @@ module merge_close import trkfit_pkg::*; #(
       end
       if (hold_valid && out_ready) hold_valid <= 1'b0;
 
+      // masks of the track that the last decision kept
+      if (mark_kept) begin
+        kept[b_position] <= 1'b1;
+        blocked          <= blocked | b_share;
+      end
+
       // start an event
       if (job_pop) begin
         {number, links_missing, announced, event_flags, node, left} <= job_q;
@@ -177,22 +190,25 @@ module merge_close import trkfit_pkg::*; #(
       if (fetching) begin
         a_valid    <= 1'b1;
         a_node     <= node;
-        a_record   <= record;
-        {a_share, a_position, a_commit} <= aux;
+        {a_share, a_position} <= aux[AUX_W-1:TSTAMP_W];
         a_track    <= record[143:142] == REC_TRACK;
         node       <= rank_next;
       end
 
-      // The ghost decision is registered, and the next one waits for its update.
+      // The ghost decision is registered, and the next one waits for its
+      // update. A kept track reaches the masks in the cycle after its
+      // decision, so that only registers drive their 512 enables, and that is
+      // never later than its update.
+      mark_kept <= decide && a_track && !ghost;
       if (decide) begin
         b_valid    <= 1'b1;
-        b_ghost    <= a_track && (((a_share & kept) != '0) || blocked[a_position]);
+        b_ghost    <= ghost;
         b_track    <= a_track;
         b_node     <= a_node;
-        b_record   <= a_record;
+        b_record   <= record;
         b_share    <= a_share;
         b_position <= a_position;
-        b_commit   <= a_commit;
+        b_commit   <= aux[TSTAMP_W-1:0];
         if (!fetching) a_valid <= 1'b0;
       end
 
@@ -205,10 +221,6 @@ module merge_close import trkfit_pkg::*; #(
           ghosts      <= ghosts + 12'd1;
           ghost_pulse <= 1'b1;
         end else begin
-          if (b_track) begin
-            kept[b_position] <= 1'b1;
-            blocked          <= blocked | b_share;
-          end
           sent        <= sent + 12'd1;
           emit_busy   <= 1'b1;
           emit_end    <= 1'b0;

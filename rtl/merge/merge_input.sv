@@ -17,16 +17,16 @@ module merge_input import trkfit_pkg::*; (
   localparam int PORTS = N_ENGINES + 1;
 
   logic       granted;
-  logic [3:0] grant, last_grant;
+  logic [3:0] grant;
   logic [2:0] beat;
   logic       found, next_found;
   logic [3:0] pick, next_pick;
-  logic [PORTS-1:0] waiting, above;
+  logic [PORTS-1:0] waiting, above, above_mask;
 
   // lowest waiting port above the last grant, else the lowest waiting port
   always_comb begin
     for (int port = 0; port < PORTS; port++) waiting[port] = res_valid[port];
-    above      = waiting & ~((PORTS'(2) << last_grant) - PORTS'(1));
+    above      = waiting & above_mask;
     next_found = waiting != '0;
     next_pick  = '0;
     for (int port = PORTS - 1; port >= 0; port--)
@@ -51,13 +51,13 @@ module merge_input import trkfit_pkg::*; (
       granted       <= 1'b0;
       message_valid <= 1'b0;
       beat          <= '0;
-      last_grant    <= 4'(PORTS - 1);
+      above_mask    <= '0;
     end else begin
       if (message_taken) message_valid <= 1'b0;
       if (!granted && !message_valid && enable && found) begin
         granted    <= 1'b1;
         grant      <= pick;
-        last_grant <= pick;
+        above_mask <= ~((PORTS'(2) << pick) - PORTS'(1));
         beat       <= '0;
       end
       if (granted && !message_valid && res_valid[grant]) begin

@@ -1,7 +1,8 @@
 // Dual-port RAM: port A reads or writes, port B reads, both reads held while enable is low
 module merge_ram #(
   parameter int WIDTH = 18,
-  parameter int DEPTH = 1024
+  parameter int DEPTH = 1024,
+  parameter bit WRITE_ENABLED = 1'b0     // port A writes only while enable is high
 ) (
   input  logic                     clk,
   input  logic                     enable,
@@ -18,7 +19,7 @@ module merge_ram #(
   (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk) begin
-    if (write_a) mem[addr_a] <= data_a;
+    if (write_a && (enable || !WRITE_ENABLED)) mem[addr_a] <= data_a;
     if (enable) q_a <= mem[addr_a];
   end
 

@@ -54,15 +54,15 @@ module merge_scan import trkfit_pkg::*; (
   logic       expired, due, stale;
   logic       check_valid, check_due, check_expired, check_mark;
   logic [8:0] check_slot;
-  logic       written_1, written_2, written_3;
+  logic       written_1, written_2, stale_before;
   logic [6:0] request_age;
-  logic [8:0] written_slot_1, written_slot_2, written_slot_3;
+  logic [8:0] written_slot_1, written_slot_2;
 
   assign {open, excluded, announced, missing, unlocks, has_eoe, first_eoe, has_oldest, oldest} = entry;
 
-  // An entry read in the last four cycles may since have been rewritten by the core.
-  assign stale = (write && write_slot == check_slot) || (written_1 && written_slot_1 == check_slot)
-              || (written_2 && written_slot_2 == check_slot) || (written_3 && written_slot_3 == check_slot);
+  // An entry read in the last four cycles may since have been rewritten by
+  // the core. The three older writes are compared a stage ahead.
+  assign stale = (write && write_slot == check_slot) || stale_before;
 
   // The core makes the decision itself, so a request is only a hint.
   always_comb begin
@@ -85,8 +85,6 @@ module merge_scan import trkfit_pkg::*; (
     written_slot_1 <= write_slot;
     written_2      <= written_1;
     written_slot_2 <= written_slot_1;
-    written_3      <= written_2;
-    written_slot_3 <= written_slot_2;
     if (rst) begin
       scan_slot   <= '0;
       read_valid  <= 1'b0;
@@ -111,6 +109,8 @@ module merge_scan import trkfit_pkg::*; (
       check_expired <= expired;
       check_mark    <= entry_mark;
       check_slot    <= entry_slot;
+      stale_before  <= (write && write_slot == entry_slot) || (written_1 && written_slot_1 == entry_slot)
+                    || (written_2 && written_slot_2 == entry_slot);
       if (check_valid && check_due && !stale) begin
         if (!request || request_taken) begin
           request      <= 1'b1;

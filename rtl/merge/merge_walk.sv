@@ -35,6 +35,7 @@ module merge_walk import trkfit_pkg::*; #(
   input  logic        job_space,
 
   input  logic [9:0]  close_node,
+  input  logic        close_read,
   output logic [143:0] close_record,
   output logic [AUX_W-1:0] close_aux,
   output logic [9:0]  close_next
@@ -95,10 +96,14 @@ module merge_walk import trkfit_pkg::*; #(
     return key.track ? {1'b1, key.hits, chi2, ~key.candidate} : {13'd0, ~key.candidate};
   endfunction
 
-  function automatic node_t worse(node_t a, node_t b);
+  function automatic node_t worse_by(node_t a, node_t b, logic a_greater);
     if (!a.valid) return b;
     if (!b.valid) return a;
-    return a.rank > b.rank ? b : a;
+    return a_greater ? b : a;
+  endfunction
+
+  function automatic node_t worse(node_t a, node_t b);
+    return worse_by(a, b, a.rank > b.rank);
   endfunction
 
   // Equal hit identifiers always give equal codes, and an unused layer
@@ -179,11 +184,11 @@ module merge_walk import trkfit_pkg::*; #(
     .q_a(hit_q_a), .addr_b(hit_addr_b), .q_b(hit_q_b)
   );
   merge_ram #(.WIDTH(144), .DEPTH(TRACK_STORE)) u_records (
-    .clk, .enable(1'b1), .addr_a(task_addr), .write_a(hit_write), .data_a(task_words), .q_a(unused_record_q),
+    .clk, .enable(close_read), .addr_a(task_addr), .write_a(hit_write), .data_a(task_words), .q_a(unused_record_q),
     .addr_b(close_node), .q_b(close_record)
   );
   merge_ram #(.WIDTH(AUX_W), .DEPTH(TRACK_STORE)) u_aux (
-    .clk, .enable(1'b1), .addr_a(aux_addr), .write_a(aux_write), .data_a(aux_data), .q_a(unused_aux_q),
+    .clk, .enable(close_read), .addr_a(aux_addr), .write_a(aux_write), .data_a(aux_data), .q_a(unused_aux_q),
     .addr_b(close_node), .q_b(close_aux)
   );
 
@@ -226,7 +231,7 @@ module merge_walk import trkfit_pkg::*; #(
 
   // issue
   logic        take, busy, busy_next, ready, phase;
-  logic [9:0]  issue, beats;
+  logic [9:0]  beats_left;
   logic [10:0] rest;
   logic [LANES-1:0][9:0] lane_ptr;
   stored_t     task_new;
@@ -246,14 +251,11 @@ module merge_walk import trkfit_pkg::*; #(
     return {2'(read / 2), beat_phase, 1'(read % 2)};
   endfunction
 
-  // Beats to read the k earlier records, k - 1 at most in lanes 0 and 1
-  function automatic logic [9:0] beat_count(logic [10:0] k);
-    logic [6:0]  rows;
-    logic [10:0] last_row;
-    rows = 7'((k + 11'd15) >> 4);
-    last_row = k - {rows - 7'd1, 4'd0};
-    if (k == '0) return 10'd1;
-    return last_row <= 11'd2 ? {2'b00, rows, 1'b0} - 10'd1 : {2'b00, rows, 1'b0};
+  // Beats after the first to read the k earlier records. A row of lanes
+  // takes two beats, and one when its last records sit in lanes 0 and 1.
+  function automatic logic [9:0] more_beats(logic [10:0] k);
+    if (k[3:0] == 4'd0) return k == '0 ? 10'd0 : {2'b00, k[10:4] - 7'd1, 1'b1};
+    return {2'b00, k[10:4], k[3:0] > 4'd2};
   endfunction
 
   assign task_new     = task_record;
@@ -262,9 +264,6 @@ module merge_walk import trkfit_pkg::*; #(
   assign task_ready   = ready && (!task_close || job_space);
   assign busy_next    = take || (busy && !(advance && issue_last));
   assign take         = task_valid && task_ready;
-  assign phase        = issue[0];
-  assign issue_first  = issue == '0;
-  assign issue_last   = issue == beats - 10'd1;
 
   // the next pointer is the low ten bits of a summary
   always_comb
@@ -275,10 +274,12 @@ module merge_walk import trkfit_pkg::*; #(
     for (int read = 0; read < READS; read++)
       issue_lanes[read] = busy && (rest[10:4] != '0 || rest[3:0] > lane_of(read, phase));
 
+  // A take needs `ready`, which implies `advance`, so gating the write by
+  // the enable changes nothing and keeps the take off the clock enables.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    merge_ram #(.WIDTH($bits(summary_t)), .DEPTH(TRACK_STORE)) u_summary (
+    merge_ram #(.WIDTH($bits(summary_t)), .DEPTH(TRACK_STORE), .WRITE_ENABLED(1'b1)) u_summary (
       .clk, .enable(advance),
-      .addr_a(busy ? lane_ptr[lane_of(2 * copy, phase)] : task_addr), .write_a(take && task_store),
+      .addr_a(busy ? lane_ptr[lane_of(2 * copy, phase)] : task_addr), .write_a(hit_write),
       .data_a(task_summary), .q_a(summary_q[2 * copy]),
       .addr_b(lane_ptr[lane_of(2 * copy + 1, phase)]), .q_b(summary_q[2 * copy + 1])
     );
@@ -312,6 +313,7 @@ module merge_walk import trkfit_pkg::*; #(
   logic [READS-1:0][4:0] s3_need;
   logic [READS-1:0][9:0] s3_addr;
   rank_t       s3_rank [READS];
+  logic [READS/2-1:0] s3_pair_greater;
 
   logic        s4_valid, s4_first, s4_last;
   node_t       s4_node [4];
@@ -330,15 +332,20 @@ module merge_walk import trkfit_pkg::*; #(
 
   // exact comparison of one screened record a cycle
   logic        verify_issue, verify_valid;
-  logic [2:0]  verify_pick;
+  logic [READS-1:0] pending_rest;
+  logic [9:0]  verify_addr, s5_verify_addr;
   logic        compare_valid, same_valid, count_valid, share_valid;
   logic [READS-1:0] pending_next;
   logic        s6_valid_next, s6_last_next, hold_next;
 
-  always_comb begin
-    verify_pick = '0;
-    for (int read = READS - 1; read >= 0; read--) if (pending[read]) verify_pick = 3'(read);
-  end
+  function automatic logic [2:0] lowest(logic [READS-1:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int read = READS - 1; read >= 0; read--) if (bits[read]) index = 3'(read);
+    return index;
+  endfunction
+
+  assign pending_rest = pending & (pending - 1'b1);
 
   assign verify_issue = s6_valid && pending != '0;
   assign advance      = !hold;
@@ -354,7 +361,7 @@ module merge_walk import trkfit_pkg::*; #(
       s6_valid_next = s5_valid;
       s6_last_next  = s5_last;
     end else if (verify_issue) begin
-      pending_next[verify_pick] = 1'b0;
+      pending_next = pending_rest;
     end
     hold_next = s6_valid_next && (pending_next != '0
                                   || (s6_last_next && (verify_issue || verify_valid || compare_valid || same_valid
@@ -362,9 +369,12 @@ module merge_walk import trkfit_pkg::*; #(
   end
 
   assign info_out   = info[info_head];
-  assign hit_addr_a = verify_issue ? info_out.addr : task_addr;
-  assign hit_addr_b = s6_addr[verify_pick];
-  assign hit_write  = take && task_store;
+  // Both read addresses come from registers. Port A writes only in a take,
+  // which needs `ready` and so never meets a comparison, and `verify_addr` is
+  // always the lowest pending record of the beat at the last stage.
+  assign hit_addr_a = ready ? task_addr : info_out.addr;
+  assign hit_addr_b = verify_addr;
+  assign hit_write  = task_store && task_ready;
 
   // The store's outputs are slow, so the exact comparison takes five
   // cycles: pairs of identifier bits, equal layers, their count, the share
@@ -376,7 +386,7 @@ module merge_walk import trkfit_pkg::*; #(
   logic [POSITION_W-1:0] count_position;
   logic [N_LAYERS-1:0][HITID_W/2-1:0] compare_pairs;
   logic [N_LAYERS-1:0] compare_both;
-  logic [3:0]  compare_hits;
+  logic [3:0]  compare_hits_a, compare_hits_b;
   logic [POSITION_W-1:0] compare_position, share_position;
   logic [N_LAYERS-1:0] same_layers;
   logic        same_tracks;
@@ -475,13 +485,18 @@ module merge_walk import trkfit_pkg::*; #(
       hold         <= hold_next;
       ready        <= !busy_next && !hold_next;
       pending      <= pending_next;
+      if (advance)           verify_addr <= s5_verify_addr;
+      else if (verify_issue) verify_addr <= s6_addr[lowest(pending_rest)];
       ins_read     <= advance && s6_valid && s6_last;
       ins_link     <= ins_read;
 
       if (advance) begin
         // issue
         if (busy) begin
-          issue <= issue + 10'd1;
+          phase       <= !phase;
+          issue_first <= 1'b0;
+          issue_last  <= beats_left == 10'd1;
+          beats_left  <= beats_left - 10'd1;
           if (phase && rest[10:4] != '0) rest <= rest - 11'd16;
           if (issue_last) busy <= 1'b0;
         end
@@ -518,6 +533,7 @@ module merge_walk import trkfit_pkg::*; #(
         s3_common <= s2_common;
         s3_need   <= s2_need;
         for (int read = 0; read < READS; read++) s3_rank[read] <= s2_other[read];
+        for (int node = 0; node < READS / 2; node++) s3_pair_greater[node] <= s2_other[2 * node] > s2_other[2 * node + 1];
 
         // worst of the records above the new one, over three stages
         s4_valid  <= s3_valid;
@@ -527,13 +543,15 @@ module merge_walk import trkfit_pkg::*; #(
           s4_screen[read] <= s3_tracks[read] && 5'(s3_common[read]) >= s3_need[read];
         s4_addr   <= s3_addr;
         for (int node = 0; node < 4; node++)
-          s4_node[node] <= worse({s3_above[2 * node], s3_rank[2 * node], s3_addr[2 * node]},
-                                 {s3_above[2 * node + 1], s3_rank[2 * node + 1], s3_addr[2 * node + 1]});
+          s4_node[node] <= worse_by({s3_above[2 * node], s3_rank[2 * node], s3_addr[2 * node]},
+                                    {s3_above[2 * node + 1], s3_rank[2 * node + 1], s3_addr[2 * node + 1]},
+                                    s3_pair_greater[node]);
         s5_valid  <= s4_valid;
         s5_first  <= s4_first;
         s5_last   <= s4_last;
         s5_screen <= s4_screen;
         s5_addr   <= s4_addr;
+        s5_verify_addr <= s4_addr[lowest(s4_screen)];
         for (int node = 0; node < 2; node++) s5_node[node] <= worse(s4_node[2 * node], s4_node[2 * node + 1]);
         s6_valid <= s5_valid;
         s6_first <= s5_first;
@@ -553,12 +571,13 @@ module merge_walk import trkfit_pkg::*; #(
       compare_tracks   <= hit_q_a.track && hit_q_b.track;
       compare_both     <= hit_q_a.layers & hit_q_b.layers;
       compare_pairs    <= pairs_equal(hit_q_a.ids, hit_q_b.ids);
-      compare_hits     <= shorter(hit_q_a.hits, hit_q_b.hits);
+      compare_hits_a   <= hit_q_a.hits;
+      compare_hits_b   <= hit_q_b.hits;
       compare_position <= hit_q_b.position;
       for (int layer = 0; layer < N_LAYERS; layer++)
         same_layers[layer] <= compare_both[layer] && &compare_pairs[layer];
       same_tracks      <= compare_tracks;
-      same_hits        <= compare_hits;
+      same_hits        <= shorter(compare_hits_a, compare_hits_b);
       same_position    <= compare_position;
       count_tracks     <= same_tracks;
       count_same       <= ones(same_layers);
@@ -570,9 +589,11 @@ module merge_walk import trkfit_pkg::*; #(
 
       if (take) begin
         busy        <= 1'b1;
-        issue       <= '0;
+        phase       <= 1'b0;
+        issue_first <= 1'b1;
+        issue_last  <= !task_store || task_count <= 11'd2;
         rest        <= task_store ? task_count : 11'd0;
-        beats       <= beat_count(task_store ? task_count : 11'd0);
+        beats_left  <= task_store ? more_beats(task_count) : 10'd0;
         lane_ptr    <= task_heads;
         issue_rank  <= rank_of(task_new.key);
         issue_hits  <= task_new.key.hits;
