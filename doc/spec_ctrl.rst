@@ -307,7 +307,8 @@ Bits    Event                                   Source
         a candidate, links 0 to 3
 44:41   Hit word past the twelfth dropped,      cand_buffer overrun_pulse
         links 0 to 3
-47:45   Zero
+47:45   Tied to zero by the top, so these
+        counters read zero
 ======  ======================================  ============================
 
 Counters 8 to 11 count sequence gaps, and a gap of several frames counts once. The

@@ -838,10 +838,12 @@ place, 217 commits in the deciding cycle, 43 pops, 136 full partitions and
 50 last beats on the bus. It passes on seeds 1 to 12. On the committed
 buffer it finds the count wrong at 248, 252 and 221 of 601 resets on seeds
 1 to 3, and it fails on a copy without the skid header in the count (42
-resets) and on a copy without the skid register's stray pulse. ``make
-tb-buffer`` passes on seeds 1 to 30 (``+verilator+seed+n``), where the
-committed buffer failed its count check on seeds 4, 17 and 27, one high
-each time.
+resets) and on a copy without the skid register's stray pulse. That check
+is not in the repository. The committed bench now has reset phases of its
+own for the same rules (the verification plan), and ``make tb-buffer``
+passes on seeds 1 to 40 (``+verilator+seed+n``), where the buffer before
+the change failed its count check on seeds 4, 17 and 27, one high each
+time.
 
 The walk of eight summaries a cycle described under Comparison walk was
 measured with the commands of the two rules in a scratch folder, ``yosys``

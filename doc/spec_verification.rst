@@ -62,7 +62,7 @@ directly and keep their own model of what must come out, so they need no
 DPI. Each one runs in a few seconds and has a fault mode (``+fault=expect``)
 that corrupts one expected value.
 
-The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs six phases on one
+The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs nine phases on one
 build. It commits ten candidates on the four links while no engine is free,
 two of them in the same cycle, and requires them to be dispatched in commit
 order with the lower link first on the tie. It fills link 1 above 352 slots
@@ -75,7 +75,8 @@ candidates pass the deadline with every engine busy, then lets a second
 batch meet the deadline while engines free up and the merger stalls half the
 time. It then sends about 4,800 random candidates with end-of-event and
 stray words, random engine availability and three fit_clk resets in the
-middle of the traffic. Finally it holds twelve candidates for 2^20 + 240
+middle of the traffic. Three phases of dropped words and resets follow,
+described below. Finally it holds twelve candidates for 2^20 + 240
 cycles with no engine free and the timeout port stalled, so their ages
 modulo the wrap look about 250 cycles, and requires all twelve to come out
 as timeouts. Throughout, every dispatch is checked beat by beat against the
@@ -94,6 +95,64 @@ end-of-event word's expected ``eoe_time`` is the cycle the partition takes
 it. For example, the header that meets the full partition stays in the
 stage, its first seed word is staged behind it, and ``link_ready`` stays low
 until the cycle in which the partition takes the header.
+
+The same model gives the drop pulses and the reset count. Every word of kind
+10 or 11 between candidates and every hit word past the twelfth that a port
+takes must pulse once on its own link's bit of ``stray_pulse`` or
+``overrun_pulse``, in the cycle after the stage model passes it to the
+partition. When a reset throws it out of the stage instead, the pulse is
+due in the second cycle after the deciding edge from the older place and in
+the third from the younger. Any other pulse is an error, whether ``rst`` is
+high or not, and at the end each link's totals must equal the words taken.
+At the falling edge after the first rising edge that samples ``rst`` high,
+the bench counts the candidates whose header a port has taken since the
+last reset and which have not left whole, and ``reset_discards`` must show
+that count from the next falling edge until the next reset.
+
+The drop phase sends one to four stray words on links 0 to 3, candidates
+whose seed and hit words all start with 10 or 11, which must not pulse,
+and candidates of 13 to 15 hits with 0 to 3 seeds on link 1, which must
+give 24 overrun pulses and go out with the header and hits 0 to 11. The
+directed resets then start each from an empty buffer and expect these
+counts.
+
+==================================================================  ==========
+Reset case                                                          Count
+==================================================================  ==========
+a header taken at the deciding edge                                 1
+a header waiting at the full partition of link 0                    513
+a header with neither seeds nor hits waiting at a full partition,   514
+and a header staged behind it
+all four partitions full, two headers staged on links 0, 2 and 3,   2,055
+a header and a stray word on link 1, reset of six cycles
+a header, and on link 1 a stray word, behind end-of-event words     1
+that wait for the holding register
+a stray word, or the last of two overrun words, taken at the        0 and 1
+deciding edge, reset of four cycles
+the eighth beat of a dispatch taken at the deciding edge, or on     2 and 3
+the bus in the first cycle of the reset
+the last beat of a timeout record taken at the deciding edge, or    0 and 1
+held by a low ``tmo_ready`` across the reset
+two one-cycle resets with one cycle between them, in which a        5, then 1
+header is taken
+a reset of 40 cycles followed by traffic                            7, held
+==================================================================  ==========
+
+In the back-to-back case the value is also read after each of the first
+five edges, and it must change exactly at the second rising edge after each
+deciding edge. The sweep phase puts the deciding edge on each of 25 edges
+from an engine's release over one dispatch, which include the start five
+cycles before the first beat and all eight beats, and on each of 41 edges
+from four cycles before a candidate's deadline to past the last beat of its
+timeout record. It ends with 64 resets of one to six cycles at random
+points while all four links stream candidates of 10 to 15 hits with stray
+and end-of-event words. The start of a slot is not seen at the ports, so
+the bench does not know which swept edge it is.
+
+These phases raise and lower ``rst`` at falling edges. Under Verilator a
+task woken by a rising edge runs before the other processes of that edge,
+so a value it assigns is sampled at the same edge, and the deciding edge of
+a reset raised that way is the edge before.
 
 The merger bench (``tb/unit/tb_event_merger.sv``) runs the model's
 ``short_clone`` and ``three_orders`` cases, then directed events for each
@@ -184,15 +243,19 @@ case checks these in order:
 * each change of the four settings on the fit side is one whole register
   state and arrives within 1 µs, and host table writes land at TABLE_ADDR
   with {HI, LO} while the address wraps
-* the 32 counters and four frames-lost totals against the pulses driven,
-  including pulses before boot, which the boot clear must remove, a counter
-  read during increments, which must return a total from inside the read,
-  and COUNTER_CLEAR followed at once by a read
+* the 48 counters and four frames-lost totals against the pulses driven,
+  with bits 45 to 47 held low as the top level holds them, including pulses
+  before boot, which the boot clear must remove, a counter read of each bank
+  during increments, which must return a total from inside the read, and
+  COUNTER_CLEAR followed at once by a read of each bank
+* RESET_DISCARDS at 2,059 before and after COUNTER_CLEAR, and 0x0125 to
+  0x012F reading zero
 * RESET_HOLD, and RESET_PULSE on all seven domains (start after 1,024
   cycles, length 1,024, bits readable while in progress)
 * with the fit_clk reset requested, a table write dropped and counted at
-  once with TABLE_ADDR unmoved, a setting held until the reset ends, and a
-  counter pulse in the first fit_clk cycle after it counted
+  once with TABLE_ADDR unmoved, a setting held until the reset ends, pulses
+  of both banks during the reset, and a pulse of each bank in the first
+  fit_clk cycle after it counted
 * page read, program and sector erase on the flash model, status read,
   refusal of program and erase below 0x400000 with no chip select at all,
   commands and page buffer accesses while busy, and the sticky bits
@@ -360,11 +423,12 @@ tb-engine                 every candidate of the committed mixed cases against  
 tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``          second engine        fails
 tb-table                  reads of both ports against broadcast writes on one         DR-12                passes
                           address, waits, latency, whole entries, reset
-tb-buffer                 oldest first, dispatch beats, engine choice, timeouts at    DR-10, DR-11         passes
-                          the deadline, throttle at 352 and 288, full partition,
+tb-buffer                 oldest first, dispatch beats, engine choice, timeouts at    DR-10, DR-11,        passes
+                          the deadline, throttle at 352 and 288, full partition,      interface
                           the two-word link port stage against ``link_ready``,
                           end-of-event port and a word waiting behind it, wrap
-                          with a long stall, three resets
+                          with a long stall, stray and overrun pulses, the reset
+                          count in directed cases and sweeps (291 resets)
 tb-merger                 short clone, three orders, unlocked link, deadline with     DR-06, DR-07, DR-13  passes
                           a lost candidate, skew, lone result, store full, window     to DR-15
                           of 512 and eviction, trailers
@@ -385,8 +449,8 @@ tb-x4state                no unknown pin or unit control after reset, in Icarus 
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
 tb-ctrl                   boot, reset values, register map, settings and table        DR-09, interface     passes
-                          writes, table loads and reloads, counters, resets, flash
-                          commands, golden guard, clock monitors, PLL unlock
+                          writes, table loads and reloads, 48 counters, resets,
+                          flash commands, golden guard, clock monitors, PLL unlock
 tb-ctrl-poll              status poll giving up after 2^22 bytes                      interface            passes
 tb-ctrl-load-time         a boot that reads both copies, within 7.4 ms                interface            passes
 tb-ctrl-page-buffer       the main case with the page buffer's contents checked       interface            passes
@@ -449,13 +513,22 @@ is committed now.
 Run                                               Result                Notes
 ================================================  ====================  ====================================================
 make tb-selftest                                  34 passed, 0 failed   both clock phases, about 1 s each (earlier run)
-make tb-buffer                                    46 passed, 0 failed   with the two-word link port stage, 2.8 s. Seeds 1
-                                                                        to 11, 22, 33, 44 and 55 (``+verilator+seed+N``)
-                                                                        pass but for seed 4 (see Known misses). A copy
-                                                                        of ``buf_partition.sv`` whose ``port_ready``
-                                                                        ignores the skid register fails ``link stage``
-                                                                        (22 errors), and one whose ready also falls with
-                                                                        one word staged fails ``link_ready low``.
+make tb-buffer                                    81 passed, 0 failed   with the drop and reset phases, 8 s. Seeds 1 to
+                                                                        40 (``+verilator+seed+N``) pass. The buffer of
+                                                                        d7ca128, with its missing pulses tied low, fails
+                                                                        30 checks: headers taken at the deciding edge or
+                                                                        staged at a port are not counted, the count shows
+                                                                        a cycle early and no word pulses. Wrappers around
+                                                                        the present buffer that add one to the count,
+                                                                        delay it a cycle, zero it during ``rst``, drop
+                                                                        its bit 11, mask the stray pulses with ``rst``,
+                                                                        delay them, swap two links' pulses or keep one
+                                                                        overrun pulse of a run fail 3 to 21 checks each.
+                                                                        In an earlier run a copy of ``buf_partition.sv``
+                                                                        whose ``port_ready`` ignored the skid register
+                                                                        failed ``link stage``, and one whose ready also
+                                                                        fell with one word staged failed ``link_ready
+                                                                        low``.
 make tb-merger                                    42 passed, 0 failed   1.4 s
 make tb-merger-track257                           23 passed, 0 failed   256 tracks in the group, the 257th alone
 make tb-table                                     9 passed, 0 failed    earlier run, and again inside ``make tb-coverage``
@@ -488,7 +561,12 @@ make tb-top-farmhold, third group                 12 passed, 0 failed
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
 make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
 make tb-coverage-selftest                         3 passed, 0 failed    earlier run
-make tb-ctrl                                      174 passed, 0 failed  17 s, and 78 s to build
+make tb-ctrl                                      204 passed, 0 failed  30 s, and 100 s to build. Bench copies that lose
+                                                                        ``stat_pulse`` bit 44, count bit 45, drop bit 11
+                                                                        of ``reset_discards``, swap neighbouring
+                                                                        second-bank addresses, read 0x0129 as 1 or
+                                                                        expect COUNTER_CLEAR to keep the second bank
+                                                                        fail 1 to 4 checks each.
 make tb-ctrl-poll                                 4 passed, 0 failed    gave up after 4,194,304 status bytes and 1.594 s
                                                                         of simulated time, 5 min 35 s and 7 min 12 s
 make tb-ctrl-load-time                            4 passed, 0 failed    both copies read in 7,381 µs (7,955 before the fix)
@@ -597,19 +675,16 @@ Known misses
   the smoke case differ. With the present stage the smoke case passes (13
   checks, 119 of 120 events exact) and ``make tb-buffer`` checks the new
   port rule.
-* The buffer bench's ``reset_discards`` check finds the count one high on
-  some seeds other than the default one, which CI runs: seed 4 of the 15
-  tried with the port stage, and seeds 2 and 9 of 10 with the bench and RTL
-  of the last commit. In the probe runs no link was receiving at those
-  resets, so the port stage plays no part. The Candidate buffer, dispatcher
-  and event merger document lists this count as off by a few at the reset
-  edge.
-* The bench's fit_clk resets fall while every link is idle, so it never
-  meets a reset with words in a link port stage. A header staged there is
-  counted by the bench as a candidate being written, but the partition has
-  not taken it, and the Candidate buffer, dispatcher and event merger
-  document (section Reset) does not say whether ``reset_discards`` counts
-  it.
+* The buffer bench does not reach the largest reset count of 2,059, which
+  needs three candidates popped and not yet sent on top of four full
+  partitions with two headers staged at each. Its largest directed count is
+  2,055. The start of a slot is not visible at the ports, so a pop at the
+  deciding edge is met only somewhere inside the sweeps over a dispatch and
+  a timeout, and the bench does not know at which edge.
+* The control bench keeps ``stat_pulse`` bits 45 to 47 low, as the top
+  level does. The Control and Ethernet document says that every bit counts,
+  and the Interface document says that counters 45 to 47 read zero, so a
+  pulse on those bits is not tried.
 * The second engine misses the accept rule on its own bench (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,149
   cycles against 900 and 1,080, although every result is bit-exact.

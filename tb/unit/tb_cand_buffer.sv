@@ -38,6 +38,7 @@ module tb_cand_buffer;
   logic        tmo_ready = 1'b1;
   logic [9:0]  occupancy [N_LINKS];
   logic        timeout_pulse, overflow_pulse;
+  logic [N_LINKS-1:0] stray_pulse, overrun_pulse;
   logic [11:0] reset_discards;
 
   cand_buffer dut (
@@ -46,7 +47,7 @@ module tb_cand_buffer;
     .eoe_word, .eoe_time, .eoe_valid, .eoe_ready,
     .engine_free, .disp_data, .disp_tstamp, .disp_first, .disp_valid,
     .tmo_data, .tmo_valid, .tmo_last, .tmo_ready,
-    .occupancy, .timeout_pulse, .overflow_pulse, .reset_discards
+    .occupancy, .timeout_pulse, .overflow_pulse, .stray_pulse, .overrun_pulse, .reset_discards
   );
 
   // Error tally by kind, a few printed each
@@ -79,12 +80,14 @@ module tb_cand_buffer;
     logic        first;
     logic        last;
     logic [1:0]  kind;     // 0 candidate word, 1 end-of-event, 2 junk
+    logic        overrun;  // hit word past the twelfth
   } item_t;
 
   item_t link_queue [N_LINKS][$];
   int    link_rate [N_LINKS] = '{0, 0, 0, 0};   // chance of a word each cycle, in 1/1000
 
-  function automatic int queue_candidate(input int link, input int seeds, input int hits);
+  // A top of 2 or 3 forces bits [35:34] of every seed and hit word to it
+  function automatic int queue_candidate(input int link, input int seeds, input int hits, input int top = -1);
     int id = next_id++;
     word_t header;
     word_t words [$];
@@ -94,18 +97,20 @@ module tb_cand_buffer;
     slot[15*36 +: 36] = header;
     for (int s = 0; s < seeds; s++) begin
       word_t w = {$urandom(), 4'($urandom())};
+      if (top >= 0) w[35:34] = 2'(top);
       words.push_back(w);
       slot[(14 - s) * 36 +: 36] = w;
     end
     for (int h = 0; h < hits; h++) begin
       word_t w = {4'($urandom_range(15)), 14'($urandom()), 18'($urandom())};
       if ($urandom_range(3) != 0) w[35:32] = 4'($urandom_range(11));
+      if (top >= 0) w[35:34] = 2'(top);
       words.push_back(w);
       if (h < MAX_HITS) slot[(11 - h) * 36 +: 36] = w;
     end
     foreach (words[i])
       link_queue[link].push_back('{word: words[i], id: 32'(id), first: i == 0, last: i == words.size() - 1,
-                                   kind: 2'd0});
+                                   kind: 2'd0, overrun: i >= 1 + seeds + MAX_HITS});
     slot_words[id] = slot;
     cand_link[id] = link;
     cand_state[id] = ST_QUEUED;
@@ -114,12 +119,12 @@ module tb_cand_buffer;
 
   function automatic void queue_eoe(input int link, input int event_number, input int count);
     word_t w = {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(event_number)};
-    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1});
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1, overrun: 1'b0});
   endfunction
 
   function automatic void queue_junk(input int link);
     word_t w = {2'($urandom_range(2, 3)), 34'($urandom())};
-    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd2});
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd2, overrun: 1'b0});
   endfunction
 
   function automatic void queue_random(input int link);
@@ -147,12 +152,32 @@ module tb_cand_buffer;
   logic   rst_before = 1'b1;
   bit     reset_test = 0;
 
+  // Dropped words: taken at each port, and the pulses due, keyed by
+  // {cycle, kind, link} with kind 0 stray and 1 overrun
+  int stray_taken [N_LINKS] = '{0, 0, 0, 0};
+  int overrun_taken [N_LINKS] = '{0, 0, 0, 0};
+  int stray_seen [N_LINKS] = '{0, 0, 0, 0};
+  int overrun_seen [N_LINKS] = '{0, 0, 0, 0};
+  int pulse_due [longint];
+
+  function automatic void expect_drop_pulse(input int n, input item_t it, input longint at);
+    longint key;
+    if (it.kind != 2'd2 && !it.overrun) return;
+    key = at * 8 + (it.overrun ? 4 : 0) + n;
+    if (!pulse_due.exists(key)) pulse_due[key] = 0;
+    pulse_due[key]++;
+  endfunction
+
   function automatic void take_word(input int n, input item_t it);
     if (it.kind == 2'd1) begin
       eoe_expected[n].push_back(it.word);
       return;
     end
-    if (it.kind == 2'd2) return;
+    if (it.kind == 2'd2) begin
+      stray_taken[n]++;
+      return;
+    end
+    if (it.overrun) overrun_taken[n]++;
     if (it.first) partial[n] = int'(it.id);
     if (it.last) begin
       int id = int'(it.id);
@@ -177,7 +202,10 @@ module tb_cand_buffer;
   function automatic void stage_step(input int n);
     bit committing = stage_commit[n];
     stage_commit[n] = 0;
+    // a reset throws the stage out, and its dropped words still pulse in
+    // the second and third cycles after the deciding edge
     if (rst) begin
+      for (int i = 0; i < stage[n].size(); i++) expect_drop_pulse(n, stage[n][i], cycle + 1 + i);
       stage[n].delete();
       stage_eoe[n] = 0;
       return;
@@ -210,6 +238,7 @@ module tb_cand_buffer;
           eoe_expected_time[n].push_back(now);
         end
         if (older.kind == 2'd0 && older.last) stage_commit[n] = 1;
+        expect_drop_pulse(n, older, cycle + 1);
         stage[n].delete(0);
       end
     end
@@ -243,6 +272,7 @@ module tb_cand_buffer;
         if (link_valid[n] !== 1'b1 || link_ready[n] !== 1'b1)
           error("first cycle after reset", $sformatf("link %0d valid %b ready %b", n, link_valid[n], link_ready[n]));
       end
+      if (rst) restart_link(n);
       if (!holding[n] && link_queue[n].size() > 0 &&
           (partial[n] >= 0 || $urandom_range(999) < link_rate[n])) begin
         current[n] = link_queue[n][0];
@@ -257,6 +287,25 @@ module tb_cand_buffer;
 
   always @(posedge clk)
     if (overflow_pulse === 1'b1 && !rst) overflow_pulses++;
+
+  // Drop pulses against the words due, whatever rst does
+  always @(posedge clk) begin
+    longint key;
+    bit     seen;
+    int     due;
+    for (int n = 0; n < N_LINKS; n++)
+      for (int k = 0; k < 2; k++) begin
+        key = cycle * 8 + k * 4 + n;
+        seen = (k == 0 ? stray_pulse[n] : overrun_pulse[n]) === 1'b1;
+        due = pulse_due.exists(key) ? pulse_due[key] : 0;
+        if (seen && k == 0) stray_seen[n]++;
+        if (seen && k == 1) overrun_seen[n]++;
+        if (seen != (due > 0) || due > 1)
+          error(k == 0 ? "stray pulse" : "overrun pulse",
+                $sformatf("link %0d: pulse %b with %0d words due, rst %b", n, seen, due, rst));
+        pulse_due.delete(key);
+      end
+  end
 
   // End-of-event port
   int eoe_stall = 0;      // chance of eoe_ready low, in 1/100
@@ -430,6 +479,7 @@ module tb_cand_buffer;
   int     tmo_stall = 0;     // chance of tmo_ready low, in 1/100
   bit     tmo_hold = 0;      // tmo_ready held low
   bit     tmo_prompt = 0;    // tmo_ready always high and no dispatch competes
+  int     tmo_limit = RESULT_BEATS;   // tmo_ready falls once this many beats of a record are taken
   beat_t  tmo_beats [$];
   longint tmo_first_cycle = 0;
   longint tmo_last_end = 0;
@@ -515,7 +565,7 @@ module tb_cand_buffer;
         end
       end
     end
-    tmo_ready <= !tmo_hold && $urandom_range(99) >= tmo_stall;
+    tmo_ready <= !tmo_hold && $urandom_range(99) >= tmo_stall && tmo_beats.size() < tmo_limit;
   end
 
   // Waits
@@ -556,7 +606,10 @@ module tb_cand_buffer;
     cycles(32);
   endtask
 
-  // Reset of fit_clk: returns the discards the buffer should count
+  // Reset count. Nothing is taken at the first edge that samples rst high,
+  // so the state at the falling edge after it is the state after the
+  // deciding edge, and the count must show from the falling edge after the
+  // next rising edge until the next reset.
   function automatic int expected_discards();
     int c = 0;
     foreach (cand_state[id]) if (cand_state[id] == ST_COMMITTED) c++;
@@ -564,12 +617,7 @@ module tb_cand_buffer;
     return c;
   endfunction
 
-  task automatic fit_reset(input int length);
-    int want;
-    rst <= 1'b1;
-    @(posedge clk);
-    // the first cycle of reset: the count is taken from the state before it
-    want = expected_discards();
+  function automatic void discard_all();
     foreach (cand_state[id]) if (cand_state[id] == ST_COMMITTED) cand_state[id] = ST_DISCARDED;
     for (int n = 0; n < N_LINKS; n++) begin
       if (partial[n] >= 0) cand_state[partial[n]] = ST_DISCARDED;
@@ -580,7 +628,46 @@ module tb_cand_buffer;
       eoe_expected_time[n].delete();
       restart_link(n);
     end
-    repeat (length) @(posedge clk);
+  endfunction
+
+  int          resets = 0;
+  int          last_discards = 0;
+  logic        rst_sampled = 1'b1;
+  bit          rst_rose = 0;
+  bit          discards_known = 0;
+  logic [11:0] discards_now = '0;
+  logic [11:0] discards_next = '0;
+  longint      falls = 0;
+  longint      discards_from = -1;
+
+  always @(posedge clk) begin
+    if (rst && !rst_sampled) rst_rose = 1;
+    rst_sampled = rst;
+  end
+
+  always @(negedge clk) begin
+    falls++;
+    if (falls == discards_from) begin
+      discards_now = discards_next;
+      discards_known = 1;
+    end
+    if (discards_known && reset_discards !== discards_now)
+      error("reset count", $sformatf("reset %0d: reset_discards %0d, expected %0d", resets, reset_discards,
+                                     discards_now));
+    if (rst_rose) begin
+      rst_rose = 0;
+      last_discards = expected_discards();
+      discard_all();
+      discards_next = 12'(last_discards);
+      discards_from = falls + 1;
+      resets++;
+    end
+  end
+
+  // A reset with ports checked in its first cycle after
+  task automatic fit_reset(input int length);
+    rst <= 1'b1;
+    repeat (length + 1) @(posedge clk);
     // an end-of-event word and a header wait at the ports as the reset ends
     for (int n = 0; n < N_LINKS; n++) begin
       if (n == 3) begin
@@ -603,7 +690,21 @@ module tb_cand_buffer;
     rst <= 1'b0;
     cycles(100);
     reset_test = 0;
-    check(reset_discards == 12'(want), $sformatf("reset_discards %0d, expected %0d", reset_discards, want));
+    check(reset_discards == 12'(last_discards) && errors_of("reset count") == 0,
+          $sformatf("reset_discards %0d, expected %0d, %0d count errors so far", reset_discards, last_discards,
+                    errors_of("reset count")));
+  endtask
+
+  // A reset raised and lowered at falling edges, so the last rising edge
+  // before the call decides, and rst is sampled high at length rising edges.
+  // Rising edges are avoided here because under Verilator the processes of
+  // an edge see what a task assigns after waking on that same edge.
+  task automatic cut_reset(input int length);
+    @(negedge clk);
+    rst <= 1'b1;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst <= 1'b0;
   endtask
 
   // Phases
@@ -785,6 +886,322 @@ module tb_cand_buffer;
     cycles(500);
   endtask
 
+  // Dropped words: stray words between candidates on each link, words of a
+  // candidate whose top bits look like kind 10 or 11, and hit words past the twelfth
+  task automatic phase_drop_words();
+    int stray_start [N_LINKS], overrun_start [N_LINKS];
+    int ids [$];
+    int data_errors = errors_of("dispatch data");
+    bit whole;
+    foreach (stray_start[n]) begin
+      stray_start[n] = stray_seen[n];
+      overrun_start[n] = overrun_seen[n];
+    end
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    link_rate = '{1000, 1000, 1000, 1000};
+    for (int n = 0; n < N_LINKS; n++)
+      for (int k = 0; k <= n; k++) begin
+        void'(queue_candidate(n, 3, 12, 2 + k % 2));
+        queue_junk(n);
+      end
+    for (int seeds = 0; seeds <= MAX_SEEDS; seeds++)
+      for (int hits = MAX_HITS + 1; hits <= 15; hits++) ids.push_back(queue_candidate(1, seeds, hits));
+    wait_links_idle(2000);
+    wait_drained(2000);
+    cycles(50);
+    for (int n = 0; n < N_LINKS; n++)
+      check(stray_seen[n] - stray_start[n] == n + 1,
+            $sformatf("link %0d: one stray_pulse per stray word (%0d for %0d)", n, stray_seen[n] - stray_start[n],
+                      n + 1));
+    check(overrun_seen[1] - overrun_start[1] == 24 && overrun_seen[0] == overrun_start[0] &&
+          overrun_seen[2] == overrun_start[2] && overrun_seen[3] == overrun_start[3],
+          $sformatf("13 to 15 hits with 0 to 3 seeds give 24 overrun pulses on link 1 (%0d)",
+                    overrun_seen[1] - overrun_start[1]));
+    whole = 1;
+    foreach (ids[i]) if (cand_state[ids[i]] != ST_DISPATCHED) whole = 0;
+    check(whole && errors_of("dispatch data") == data_errors,
+          "candidates with 13 to 15 hits dispatched with hits 0 to 11");
+  endtask
+
+  // Directed resets. Each case starts from an empty buffer and calls
+  // reset_case in the active region of its deciding edge.
+  function automatic int monitor_errors();
+    return errors_of("reset count") + errors_of("stray pulse") + errors_of("overrun pulse");
+  endfunction
+
+  task automatic reset_case(input string what, input int want, input int length = 3);
+    int errors_before = monitor_errors();
+    cut_reset(length);
+    cycles(6);
+    check(last_discards == want && reset_discards == 12'(want) && monitor_errors() == errors_before,
+          $sformatf("%s: reset_discards %0d, %0d by the bench's count, %0d expected, %0d count or pulse errors",
+                    what, reset_discards, last_discards, want, monitor_errors() - errors_before));
+  endtask
+
+  task automatic empty_buffer();
+    engine_enable = '0;
+    link_rate = '{1000, 1000, 1000, 1000};
+    eoe_stall = 0;
+    tmo_stall = 0;
+    tmo_limit = RESULT_BEATS;
+    cycles(2);
+    cut_reset(2);
+    cycles(10);
+  endtask
+
+  task automatic fill_partitions(input logic [N_LINKS-1:0] links);
+    for (int n = 0; n < N_LINKS; n++) if (links[n]) repeat (PART_SLOTS) void'(queue_candidate(n, 0, 0));
+    wait_links_idle(2000);
+    cycles(20);
+  endtask
+
+  task automatic phase_reset_edges();
+    int id, waited;
+    word_t header;
+    logic [11:0] old_value, seen [5];
+
+    // a header taken at the deciding edge, before its partition opens a slot
+    empty_buffer();
+    id = queue_candidate(2, 3, 8);
+    header = slot_words[id][15*36 +: 36];
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(link_valid[2] === 1'b1 && link_ready[2] === 1'b1 && link_word[2] === header) && waited < 100);
+    @(posedge clk);
+    reset_case("header taken at the deciding edge", 1);
+
+    // a header waiting at a full partition
+    empty_buffer();
+    fill_partitions(4'b0001);
+    id = queue_candidate(0, 3, 8);
+    cycles(10);
+    check(occupancy[0] == 10'(PART_SLOTS) && link_ready[0] === 1'b0 && stage[0].size() == 2 &&
+          stage[0][0].id == id && stage[0][0].first, "a header waits at the full partition of link 0");
+    reset_case("header waiting at a full partition", PART_SLOTS + 1);
+
+    // a header with neither seeds nor hits waiting, and a header behind it
+    empty_buffer();
+    fill_partitions(4'b1000);
+    id = queue_candidate(3, 0, 0);
+    void'(queue_candidate(3, 2, 6));
+    cycles(10);
+    check(link_ready[3] === 1'b0 && stage[3].size() == 2 && stage[3][0].id == id && stage[3][1].first,
+          "two headers staged at the full partition of link 3");
+    reset_case("zero-word header waiting with a header behind it", PART_SLOTS + 2);
+
+    // every partition full: two headers staged on links 0, 2 and 3, and on
+    // link 1 a stray word behind the waiting header, which pulses in the
+    // third cycle of the reset
+    empty_buffer();
+    fill_partitions(4'b1111);
+    for (int n = 0; n < N_LINKS; n++) begin
+      void'(queue_candidate(n, 0, 0));
+      if (n == 1) queue_junk(1);
+      else void'(queue_candidate(n, 3, 12));
+    end
+    cycles(10);
+    check(stage[0].size() + stage[1].size() + stage[2].size() + stage[3].size() == 8 && stage[1][1].kind == 2'd2,
+          "four full partitions with two words staged at each");
+    reset_case("four full partitions, the largest count", 4 * (PART_SLOTS + 2) - 1, 6);
+
+    // a header behind an end-of-event word that waits for the holding
+    // register, and on link 1 a stray word in the same place
+    empty_buffer();
+    eoe_stall = 100;
+    cycles(2);
+    queue_eoe(2, 10, 1);
+    queue_eoe(2, 11, 1);
+    id = queue_candidate(2, 3, 8);
+    queue_eoe(1, 10, 0);
+    queue_eoe(1, 11, 0);
+    queue_junk(1);
+    cycles(12);
+    check(stage[2].size() == 2 && stage[2][0].kind == 2'd1 && stage[2][1].id == id && stage[1].size() == 2 &&
+          stage[1][1].kind == 2'd2 && eoe_valid[2] === 1'b1,
+          "a header and a stray word behind waiting end-of-event words");
+    reset_case("header behind a waiting end-of-event word", 1, 4);
+    eoe_stall = 0;
+
+    // a stray word and an overrun word in the older place at the deciding
+    // edge, with rst still high when they pulse
+    empty_buffer();
+    queue_junk(1);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(link_valid[1] === 1'b1 && link_ready[1] === 1'b1 && link_word[1][35] === 1'b1) && waited < 100);
+    @(posedge clk);
+    reset_case("stray word taken at the deciding edge", 0, 4);
+    empty_buffer();
+    id = queue_candidate(0, 1, 14);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(link_valid[0] === 1'b1 && link_ready[0] === 1'b1 && current[0].id == id && current[0].last) &&
+           waited < 100);
+    @(posedge clk);
+    reset_case("last of two overrun words taken at the deciding edge", 1, 4);
+
+    // the eighth beat of a dispatch taken at the deciding edge, and on the
+    // bus in the first cycle of the reset
+    for (int on_bus = 0; on_bus < 2; on_bus++) begin
+      empty_buffer();
+      repeat (3) void'(queue_candidate(0, 3, 12));
+      wait_links_idle(200);
+      cycles(20);
+      fit_min = 100000;
+      fit_max = 100000;
+      engine_enable = 12'h001;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (!(disp_valid[0] === 1'b1 && engine_state[0] == 1 && engine_beat[0] == 7 - on_bus) && waited < 200);
+      @(posedge clk);
+      reset_case(on_bus ? "eighth beat on the bus in the first cycle of the reset" :
+                          "eighth beat taken at the deciding edge", on_bus ? 3 : 2);
+    end
+
+    // the last beat of a timeout record taken at the deciding edge, and
+    // waiting with tmo_ready low across the reset
+    for (int held = 0; held < 2; held++) begin
+      empty_buffer();
+      id = queue_candidate(3, 2, 7);
+      wait_links_idle(200);
+      tmo_limit = held ? RESULT_BEATS - 1 : RESULT_BEATS;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (!(tmo_valid === 1'b1 && tmo_last === 1'b1 && tmo_ready === !held) && waited < DISPATCH_DEADLINE + 200);
+      if (held) cycles(3);
+      else @(posedge clk);
+      reset_case(held ? "timeout record's last beat held across the reset" :
+                        "timeout record's last beat taken at the deciding edge", held);
+    end
+    tmo_limit = RESULT_BEATS;
+
+    // a one-cycle reset, and back-to-back one-cycle resets with a header
+    // taken in the one cycle between them
+    empty_buffer();
+    repeat (5) void'(queue_candidate(0, 1, 6));
+    wait_links_idle(200);
+    cycles(20);
+    old_value = reset_discards;
+    @(negedge clk);
+    rst <= 1'b1;
+    void'(queue_candidate(2, 1, 6));
+    current[2] = link_queue[2][0];
+    link_queue[2].delete(0);
+    holding[2] = 1;
+    for (int k = 0; k < 5; k++) begin
+      @(negedge clk);
+      seen[k] = reset_discards;
+      rst <= (k == 1);
+    end
+    cycles(5);
+    check(old_value != 12'd5 && seen[0] == old_value && seen[1] == 12'd5 && seen[2] == 12'd5 &&
+          seen[3] == 12'd1 && seen[4] == 12'd1 && reset_discards == 12'd1,
+          $sformatf("one-cycle resets back to back: reset_discards %0d, %0d, %0d, %0d, %0d after the first five edges",
+                    seen[0], seen[1], seen[2], seen[3], seen[4]));
+
+    // the count is held through a long reset and the traffic after it
+    empty_buffer();
+    repeat (7) void'(queue_candidate(1, 3, 3));
+    wait_links_idle(200);
+    cycles(5);
+    reset_case("count held through a reset of 40 cycles", 7, 40);
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    repeat (20) void'(queue_candidate(1, 3, 3));
+    wait_links_idle(2000);
+    wait_drained(2000);
+    cycles(1000);
+    check(reset_discards == 12'd7 && errors_of("reset count") == 0, "count held while traffic runs after the reset");
+    engine_enable = '0;
+  endtask
+
+  // Sweeps of the deciding edge over a dispatch, a timeout and streaming links
+  task automatic phase_reset_sweeps();
+    int first_beat = -1, first_tmo = -1;
+    int errors_before;
+
+    // over the start and the eight beats of one dispatch
+    errors_before = errors_of("reset count");
+    for (int d = 0; d <= 24; d++) begin
+      longint start;
+      empty_buffer();
+      void'(queue_candidate(1, 3, 12));
+      void'(queue_candidate(1, 2, 9));
+      wait_links_idle(200);
+      cycles(20);
+      fit_min = 100000;
+      fit_max = 100000;
+      engine_enable = 12'h001;
+      start = cycle;
+      for (int k = 0; k < d; k++) begin
+        @(posedge clk);
+        if (first_beat < 0 && disp_valid[0] === 1'b1 && disp_first === 1'b1) first_beat = int'(cycle - start);
+      end
+      cut_reset(1 + d % 3);
+    end
+    check(first_beat >= 5 && first_beat + 7 <= 24 && errors_of("reset count") == errors_before,
+          $sformatf("reset count with the deciding edge on each of 25 edges over a dispatch (first beat at %0d)",
+                    first_beat));
+
+    // over the expiry, the read and the five beats of one timeout record
+    errors_before = errors_of("reset count");
+    for (int d = 0; d <= 40; d++) begin
+      int id;
+      empty_buffer();
+      id = queue_candidate(2, 3, 10);
+      wait_links_idle(200);
+      while (cand_state[id] != ST_COMMITTED) @(posedge clk);
+      while (cycle < commit_cycle[id] + DISPATCH_DEADLINE - 4 + d) begin
+        @(posedge clk);
+        if (first_tmo < 0 && tmo_valid === 1'b1) first_tmo = int'(cycle - 1 - commit_cycle[id] - DISPATCH_DEADLINE);
+      end
+      cut_reset(1 + d % 4);
+    end
+    check(first_tmo >= 0 && first_tmo + RESULT_BEATS - 1 <= 36 && errors_of("reset count") == errors_before,
+          $sformatf("reset count with the deciding edge on each of 41 edges over a timeout (first beat at %0d)",
+                    first_tmo));
+
+    // links streaming candidates with overrun words, stray and end-of-event
+    // words, so that resets meet words in every place of the port stages
+    errors_before = monitor_errors();
+    for (int d = 0; d < 64; d++) begin
+      empty_buffer();
+      engine_enable = '1;
+      fit_min = 20;
+      fit_max = 60;
+      eoe_stall = d % 4 == 3 ? 60 : 0;
+      for (int n = 0; n < N_LINKS; n++)
+        repeat (3) begin
+          int r = $urandom_range(9);
+          void'(queue_candidate(n, $urandom_range(3), $urandom_range(10, 15)));
+          if (r < 3) queue_junk(n);
+          else if (r < 5) queue_eoe(n, $urandom_range(65535), 3);
+        end
+      cycles(d % 32);
+      cut_reset($urandom_range(1, 6));
+      wait_links_idle(2000);
+      wait_drained(2000);
+      cycles(30);
+    end
+    eoe_stall = 0;
+    check(monitor_errors() == errors_before,
+          "reset count and drop pulses over 64 resets of streaming links");
+    empty_buffer();
+  endtask
+
   // DR-10: a stall longer than the timestamp wrap
   task automatic phase_wrap();
     int timeouts_start = timeouts, dispatched_start = dispatched;
@@ -809,6 +1226,7 @@ module tb_cand_buffer;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("verbose=%d", verbose));
     for (int n = 0; n < N_LINKS; n++) begin
       link_valid[n] = 1'b0;
       link_word[n] = '0;
@@ -824,6 +1242,9 @@ module tb_cand_buffer;
     phase_eoe_wait();
     phase_timeout();
     phase_random();
+    phase_drop_words();
+    phase_reset_edges();
+    phase_reset_sweeps();
     if (!$test$plusargs("short")) phase_wrap();
 
     cycles(100);
@@ -836,11 +1257,17 @@ module tb_cand_buffer;
                                                        post_reset_checks / N_LINKS));
     foreach (eoe_expected[n])
       check(eoe_expected[n].size() == 0, $sformatf("link %0d: every end-of-event word passed on", n));
+    for (int n = 0; n < N_LINKS; n++)
+      check(stray_seen[n] == stray_taken[n] && overrun_seen[n] == overrun_taken[n] && stray_taken[n] > 0 &&
+            overrun_taken[n] > 0, $sformatf("link %0d: %0d stray and %0d overrun pulses for %0d and %0d words taken",
+                                            n, stray_seen[n], overrun_seen[n], stray_taken[n], overrun_taken[n]));
+    check(resets > 150, $sformatf("%0d resets, each count checked", resets));
     begin
       string kinds [$] = '{"dispatch data", "dispatch framing", "dispatch stamp", "dispatch deadline", "engine choice",
                            "oldest first", "partition order", "timeout", "timeout record", "timeout framing",
                            "timeout deadline", "timeout delay", "end-of-event", "end-of-event time", "link_ready low",
-                           "link stage", "port in reset", "first cycle after reset", "dispatch"};
+                           "link stage", "port in reset", "first cycle after reset", "dispatch", "reset count",
+                           "stray pulse", "overrun pulse"};
       foreach (kinds[i]) check(errors_of(kinds[i]) == 0, $sformatf("%s: %0d errors", kinds[i], errors_of(kinds[i])));
       foreach (errors[k]) begin
         bit listed;

@@ -63,7 +63,7 @@ module tb_ctrl;
   logic        tables_valid;
   logic [15:0] chi2_cut, pivot_floor, spy_prescale;
   logic [4:0]  share_frac;
-  logic [31:0] stat_pulse = '0;
+  logic [47:0] stat_pulse = '0;
   logic [15:0] frames_lost_inc [4] = '{default: '0};
   logic [3:0]  frames_lost_valid = '0;
   logic [11:0] reset_discards = '0;
@@ -257,17 +257,19 @@ module tb_ctrl;
     end
   end
 
-  // Counter pulses in fit_clk, counted as they are driven
-  longint unsigned pulses [32];
+  // Counter pulses in fit_clk, counted as they are driven. Bits 45 to 47 stay
+  // low, as the top level drives them.
+  localparam int N_COUNTERS = 48;
+  longint unsigned pulses [N_COUNTERS];
   longint unsigned lost [4];
   initial foreach (pulses[i]) pulses[i] = 0;
   initial foreach (lost[i]) lost[i] = 0;
 
-  task automatic pulse_bits(input logic [31:0] bits);
+  task automatic pulse_bits(input logic [N_COUNTERS-1:0] bits);
     @(posedge fit_clk);
     #1;
     stat_pulse = bits;
-    for (int i = 0; i < 32; i++) if (bits[i]) pulses[i]++;
+    for (int i = 0; i < N_COUNTERS; i++) if (bits[i]) pulses[i]++;
     @(posedge fit_clk);
     #1;
     stat_pulse = '0;
@@ -413,19 +415,24 @@ module tb_ctrl;
   logic [6:0] requests;
   assign requests = {eth_rst_req, tx_rst_req, rx_rst_req, fit_rst_req};
 
+  function automatic logic [15:0] counter_addr(input int i);
+    return i < 32 ? 16'h0100 + 16'(i) : 16'h0130 + 16'(i - 32);
+  endfunction
+
   // Counters against the pulses driven, read after the pulses have settled
   task automatic check_counters(input string what);
     logic [31:0] value;
     int wrong = 0;
     wait_ctrl(20);
-    for (int i = 0; i < 32; i++) begin
-      reg_read(16'h0100 + 16'(i), value);
+    for (int i = 0; i < N_COUNTERS; i++) begin
+      reg_read(counter_addr(i), value);
       if (value !== 32'(pulses[i])) begin
         wrong++;
-        if (wrong <= 3) $display("[%0t] counter %0d reads %0d, %0d pulses", $realtime, i, value, pulses[i]);
+        if (wrong <= 3) $display("[%0t] counter %0d at %h reads %0d, %0d pulses", $realtime, i, counter_addr(i), value,
+                                 pulses[i]);
       end
     end
-    check(wrong == 0, $sformatf("%s: %0d of 32 counters differ from the pulses", what, wrong));
+    check(wrong == 0, $sformatf("%s: %0d of 48 counters differ from the pulses", what, wrong));
     wrong = 0;
     for (int n = 0; n < 4; n++) begin
       reg_read(16'h0120 + 16'(n), value);
@@ -511,7 +518,7 @@ module tb_ctrl;
     // power-up: everything held, counters counting
     #500;
     check(ctrl_rst === 1'b1 && requests === 7'h7F, "power-up: ctrl_rst and every request asserted");
-    repeat (20) pulse_bits(32'h0000_0020);
+    repeat (20) pulse_bits(48'h1000_0000_0020);
     lost_frames(2, 9);
     #500;
 
@@ -564,6 +571,8 @@ module tb_ctrl;
     expect_reg(16'h0043, 32'h0, "reset value FLASH_REFUSALS");
     expect_reg(16'h0044, 32'h0, "reset value FLASH_BUF_PTR");
     expect_reg(16'h0124, 32'h0, "reset value RESET_DISCARDS");
+    for (int a = 16'h0125; a <= 16'h012F; a++) expect_reg(16'(a), 32'h0, "unmapped address below the second bank");
+    for (int i = 32; i < N_COUNTERS; i++) expect_reg(counter_addr(i), 32'h0, "reset value of a second-bank counter");
     expect_reg(16'h0140, 32'h0, "CLOCK_KHZ 0 before the first gate");
     for (int a = 0; a < 6; a++) begin
       logic [15:0] unmapped [6] = '{16'h0004, 16'h000F, 16'h0046, 16'h0125, 16'h0148, 16'hD000};
@@ -583,8 +592,9 @@ module tb_ctrl;
           $sformatf("boot: tables_valid set after all 2,048 entries (%0d written)", writes_at_valid_rise));
     expect_reg(16'h0002, 32'h0000_001A, "STATUS after the boot load");
     expect_reg(16'h0042, 32'h0, "FLASH_STATUS after the boot load");
-    check(pulses[5] == 20 && lost[2] == 9, "power-up pulses driven");
+    check(pulses[5] == 20 && pulses[44] == 20 && lost[2] == 9, "power-up pulses driven");
     pulses[5] = 0;
+    pulses[44] = 0;
     lost[2] = 0;
     check_counters("boot: counters cleared");
 
@@ -609,6 +619,8 @@ module tb_ctrl;
     expect_reg(16'h0044, 32'h0000_003F, "FLASH_BUF_PTR unused bits");
     reg_write(16'h0124, 32'hFFFF_FFFF);
     expect_reg(16'h0124, 32'h0, "write to RESET_DISCARDS ignored");
+    reg_write(16'h0135, 32'hFFFF_FFFF);
+    expect_reg(16'h0135, 32'h0, "write to COUNTER 37 ignored");
     expect_reg(16'h0041, 32'h0, "FLASH_CMD still zero");
 
     // fit settings, each change whole and within a microsecond
@@ -648,26 +660,29 @@ module tb_ctrl;
     copy_entry[0][2047] = 36'hA_0246_8ACE;
     copy_entry[0][0] = 36'hA_FEDC_BA98;
 
-    // counters
-    reset_discards = 12'd37;
-    for (int i = 0; i < 32; i++)
-      repeat (i % 7 + 1) pulse_bits(32'(1) << i);
-    repeat (3) pulse_bits(32'hFFFF_FFFF);
+    // counters, the largest reset count using bit 11
+    reset_discards = 12'd2059;
+    for (int i = 0; i < 45; i++)
+      repeat (i % 7 + 1) pulse_bits(48'(1) << i);
+    repeat (3) pulse_bits(48'h1FFF_FFFF_FFFF);
     @(posedge fit_clk);
     #1;
     stat_pulse[9] = 1'b1;
+    stat_pulse[40] = 1'b1;
     repeat (70) begin
       pulses[9]++;
+      pulses[40]++;
       @(posedge fit_clk);
       #1;
     end
     stat_pulse[9] = 1'b0;
+    stat_pulse[40] = 1'b0;
     lost_frames(0, 1);
     lost_frames(2, 5);
     lost_frames(2, 5);
     lost_frames(3, 65535);
     check_counters("counters and frames lost");
-    expect_reg(16'h0124, 32'd37, "RESET_DISCARDS reads reset_discards");
+    expect_reg(16'h0124, 32'd2059, "RESET_DISCARDS reads reset_discards");
 
     // a counter read returns its total at one instant during the read
     begin
@@ -691,16 +706,36 @@ module tb_ctrl;
       join
       check(value >= low && value <= high,
             $sformatf("counter read during increments: %0d within %0d to %0d", value, low, high));
+      fork
+        begin
+          stat_pulse[43] = 1'b1;
+          repeat (400) begin
+            @(posedge fit_clk);
+            #1;
+            pulses[43]++;
+          end
+          stat_pulse[43] = 1'b0;
+        end
+        begin
+          wait_ctrl(30);
+          low = pulses[43] - 2;
+          reg_read(16'h013B, value);
+          high = pulses[43];
+        end
+      join
+      check(value >= low && value <= high,
+            $sformatf("second-bank counter read during increments: %0d within %0d to %0d", value, low, high));
     end
 
     // clear, and a read right after it
     wait_ctrl(10);
     reg_write(16'h0013, 32'h0000_0001);
-    for (int i = 0; i < 32; i++) pulses[i] = 0;
+    for (int i = 0; i < N_COUNTERS; i++) pulses[i] = 0;
     for (int n = 0; n < 4; n++) lost[n] = 0;
     expect_reg(16'h0100, 32'h0, "counter read right after COUNTER_CLEAR");
+    expect_reg(16'h013B, 32'h0, "second-bank counter read right after COUNTER_CLEAR");
     check_counters("after COUNTER_CLEAR");
-    expect_reg(16'h0124, 32'd37, "COUNTER_CLEAR leaves RESET_DISCARDS");
+    expect_reg(16'h0124, 32'd2059, "COUNTER_CLEAR leaves RESET_DISCARDS");
     reg_write(16'h0013, 32'h0000_0000);
 
     // hold requests
@@ -725,7 +760,8 @@ module tb_ctrl;
     expect_reg(16'h0030, 32'd7, "TABLE_ADDR stays at the dropped entry");
     write_setting(16'h0020, 32'h0000_00AA);
     expect_reg(16'h0020, 32'h0000_00AA, "CHI2_CUT written during a fit_clk reset");
-    repeat (5) pulse_bits(32'h0000_0400);
+    repeat (5) pulse_bits(48'h0000_0000_0400);
+    repeat (3) pulse_bits(48'h0020_0000_0000);
     check_counters("counters read and counting during a fit_clk reset");
     #2000;
     check(chi2_cut === 16'd144, "settings wait while fit_rst is asserted");
@@ -733,8 +769,9 @@ module tb_ctrl;
     reg_write(16'h0010, 32'h0000_0000);
     while (fit_rst !== 1'b0) @(negedge fit_clk);
     #1;
-    stat_pulse = 32'h0000_0800;
+    stat_pulse = 48'h0200_0000_0800;
     pulses[11]++;
+    pulses[41]++;
     @(posedge fit_clk);
     #1;
     stat_pulse = '0;
@@ -927,10 +964,10 @@ module tb_ctrl;
     check(value[2] === 1'b1, "reload: a second load while busy is dropped");
     reg_write(16'h0042, 32'h0000_0004);
     #500_000;
-    repeat (10) pulse_bits(32'h0001_0000);
+    repeat (10) pulse_bits(48'h0001_0001_0000);
     reg_write(16'h0013, 32'h1);
     check(last_latency < 2000, $sformatf("reload: COUNTER_CLEAR acknowledged between entries (%0d cycles)", last_latency));
-    for (int i = 0; i < 32; i++) pulses[i] = 0;
+    for (int i = 0; i < N_COUNTERS; i++) pulses[i] = 0;
     write_setting(16'h0021, 32'h0000_0400);
     check(last_latency < 200, $sformatf("reload: setting acknowledged at once (%0d cycles)", last_latency));
     #1000;
