@@ -420,7 +420,13 @@ tb-engine                 every candidate of the committed mixed cases against  
                           ``fit_dpi_candidate``, twice, with table waits and output
                           stalls, then 240 candidates with three refits each, the
                           six-candidate accept rule at 900 and at 1,080 cycles
-tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``          second engine        fails
+tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``          second engine        fails at 900
+tb-shared-solve           the lean engine's solve unit against the model's solve,     DR-41 to DR-51       passes
+                          from its port contract: drain timing, 8,350 solves of
+                          generated and pivot-edge sums at five floors, six
+                          contexts loaded back to back, a solve alone within 130
+                          cycles, two resets with solves in flight
+tb-shared-solve-fault     the same bench with one planted wrong expectation           the checker          passes
 tb-table                  reads of both ports against broadcast writes on one         DR-12                passes
                           address, waits, latency, whole entries, reset
 tb-buffer                 oldest first, dispatch beats, engine choice, timeouts at    DR-10, DR-11,        passes
@@ -537,10 +543,12 @@ make tb-engine                                    13 passed, 0 failed   every re
                                                                         flagged FLAG_CHI2. Six accepts at most 822 cycles
                                                                         (137.0 a candidate), single gap at most 784. Mixed
                                                                         cases: single gap 334, six 565.
-make tb-engine ENGINE_DIR=rtl/engine_lean         11 passed, 2 failed   every result bit-exact, 240 of 240 flagged. Six
-                                                                        accepts at most 1,149 cycles (191.5 a candidate),
-                                                                        single gap at most 1,004, both six-accept checks
-                                                                        fail. The engine was still being changed.
+make tb-engine ENGINE_DIR=rtl/engine_lean         12 passed, 1 failed   every result bit-exact, 240 of 240 flagged. Six
+                                                                        accepts at most 1,052 cycles (175.3 a candidate),
+                                                                        single gap at most 892; the 900-cycle design
+                                                                        point fails (commit e5178a9)
+make tb-shared-solve                              41,176 passed,        one solve alone 113 cycles; 2,400 loaded solves
+                                                  0 failed              mean 173.4 and at most 203 cycles
 make tb-link                                      20 passed, 0 failed
 make tb-x4state                                   2 passed, 0 failed
 make tb-top, first group                          13 passed, 0 failed   119 events exact, 1 inside a disturbance, 326
@@ -685,9 +693,12 @@ Known misses
   level does. The Control and Ethernet document says that every bit counts,
   and the Interface document says that counters 45 to 47 read zero, so a
   pulse on those bits is not tried.
-* The second engine misses the accept rule on its own bench (``make
-  tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,149
-  cycles against 900 and 1,080, although every result is bit-exact.
+* The second engine misses the design point of its accept rule (``make
+  tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
+  cycles, inside the 1,080 limit but above 900.
+* The solve unit's bench takes its expected values from the model's own
+  solve, so a misreading shared by the model and the unit would not show.
+  It never changes ``pivot_floor`` while a solve is in flight.
 * The specification does not state what the output lanes carry during a
   tx_sclk reset. The bench excuses broken codes and one long frame gap in
   the 22 µs after the reset request (7 code errors and 6.39 µs in the

@@ -107,3 +107,28 @@ its solve at 126 cycles alone against the lean lane's 129 and 170 under
 load. We therefore build that solve unit into the lean engine, for the
 interval (DR-02) and the area of the two lanes (2 × 2,868 cells against
 about 2,400).
+
+## Outcome of the shared solve unit
+
+The shared solve unit went into the lean engine at commit e5178a9, with the
+layer unit on five multipliers. The figures come from `make tb-engine
+ENGINE_DIR=rtl/engine_lean`, `make engine-lean-units`, `make
+engine-lean-ooc` on seeds 1 and 2, and `make pack-check
+ENGINE_DIR=rtl/engine_lean` on clones of 68692da (two lanes) and 37a449e
+(shared unit). The rest of the image differs by a few hundred cells
+between those two commits (smaller receivers, larger counters).
+
+| figure | two lanes | shared unit |
+|---|---|---|
+| six accepts, three-refit phase (limit 1,080) | 1,149 | 1,052 |
+| solve alone, cycles | 129 | 113 |
+| engine, estimated cells | 11,831 | 9,444 |
+| engine, flip-flops | 6,516 | 5,494 |
+| engine, packed logic cells | 13,113 | 10,634 |
+| out of context, seeds 1 and 2 (MHz) | 126.71, 121.48 | 125.69, 127.50 |
+| image with twelve engines, packed logic cells | 185,469 | 159,080 |
+| image with twelve engines, flip-flops | 98,276 | 85,291 |
+
+The unit came out at 3,172 estimated cells against the plan's 2,422, mostly
+because it holds the drained sums of six contexts and two copies of the
+column-0 file. The image still needs 190 % of the device's logic cells.
