@@ -123,13 +123,48 @@ alone now misses 120 MHz out of context (107.07 and 116.12 MHz on seeds 1
 and 2, paths in the walk and the core), although the image meets fit_clk
 on three seeds.
 
+## Run of 37a449e
+
+The merger's close engine now takes a kept track into its masks from
+registers, and the merger meets 120 MHz out of context (spec of the
+datapath, Out-of-context closure). The receivers, output link and Ethernet
+lost 703 logic cells, and the control block gained a second counter bank.
+
+    make -j4 pnr-standin-seeds          # clone of 37a449e, about 25 minutes
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| fit_clk | 90 | 91.96 | 97.63 | 101.34 | 94.58 |
+| ctrl_clk | 50 | 121.20 | 113.75 | 130.77 | 125.39 |
+| eth_tx_clk | 125 | 163.40 | 151.58 | 166.00 | 166.31 |
+| eth_rxc | 125 | 177.59 | 176.71 | 183.15 | 180.93 |
+| tx_sclk | 150 | 182.95 | 186.22 | 186.29 | 177.59 |
+| rx_sclk[0..3], lowest | 150 | 158.48 | 156.64 | 164.18 | 168.98 |
+
+Every seed meets every clock with no hold violation, on 30,941 logic cells,
+20,627 flip-flops and 177 DP16KD. The crossing check found 865
+register-to-register paths between clocks, each a synchronizer or a word
+held under a handshake (more than before because the counter pulses and the
+Ethernet changes moved some registers). Seed 1 is the tightest, at 2 %
+above fit_clk, on a path from the fit_clk reset register through the
+merger walk's hold logic to a clock enable:
+
+    Info:   clk-to-q  0.40  0.40 Source fit_rst_TRELLIS_FF_Q.Q
+    Info:    routing  3.51  3.91 Net fit_rst (44,56) -> (103,75)
+    Info:    routing  3.42  7.92 Net u_merger.u_walk.s6_valid_LUT4_C_Z[0] (103,75) -> (33,71)
+    Info:      setup  0.00  10.87 Source u_merger.u_walk.ins_pred_TRELLIS_FF_Q_9.CE
+
+The walk is placed across most of the device width, so a registered local
+copy of the reset in the walk is the next step for this path.
+
 ## Placement
 
-`runs/top_standin_placement.png` is seed 1 of the final run
-(`scripts/placement_png.py`, 508 × 384 pixels). The receivers sit along the
-left and right edges at their banks, the Ethernet block under the RGMII
-pins on the top edge, and the merger (lilac) fills the lower half, which is
-why its close engine's paths are long.
+`runs/top_standin_placement.png` is seed 1 of the run of 37a449e
+(`scripts/placement_png.py`, 508 × 384 pixels). The receivers (green) sit
+along the left and right edges at their banks and reach into the middle,
+the Ethernet block (magenta) under the RGMII pins on the top edge, and the
+merger (lilac) fills the lower half with the buffer (orange) and the
+control block (cyan) between them.
 
 ## Not checked
 
