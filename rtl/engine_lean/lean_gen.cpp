@@ -31,14 +31,14 @@ constexpr int kBaseLead = 2;
 constexpr int kColumn0Lead = 1;
 constexpr int kPortOffset = 5;
 
-constexpr int kGapBits = 5;
-constexpr int kPcBits = 5;
+constexpr int kTimeBits = 7;
+constexpr int kIndexBits = 5;
 
 // Files of the solve unit, each with the entries one context may use
 enum File { kBaseEven, kBaseOdd, kColumn0, kP0, kP1, kQ0, kQ1, kQ2, kPending, kZ, kNorm, kRecip, kFileCount };
 const char* const kFileName[kFileCount] = {"base even", "base odd", "column 0", "P0", "P1", "Q0",
                                            "Q1", "Q2", "pending", "z", "norm", "recip"};
-const int kFileDepth[kFileCount] = {8, 8, 8, 4, 8, 4, 8, 1, 4, 4, 2, 2};
+const int kFileDepth[kFileCount] = {8, 8, 5, 5, 5, 4, 4, 1, 4, 5, 2, 2};
 
 struct Place {
   File file;
@@ -97,10 +97,12 @@ int new_value(const std::string& name, std::vector<Place> places, int writer, in
   return int(values.size()) - 1;
 }
 
-// Slots of the P, Q and z files are handed out in program order, and those
-// of the other files are set where the value is made
+// Slots of the z file are handed out in program order, those of the P and Q
+// files once the program is complete (assign_banks, assign_slots), and those
+// of the other files where the value is made
 int next_slot[kFileCount];
 Place place(File file) { return {file, next_slot[file]++}; }
+Place later(File file) { return {file, -1}; }
 
 // Beats hold one even and one odd term at most, filled in the order given,
 // so the newest operands go last
@@ -184,13 +186,13 @@ void build() {
         for (int k = 0; k < j; ++k) terms.push_back({k, l[i][k], u[j][k]});
         const int op = add_dot(index_name("u", i, j), a_entry(i, j), terms, 0, kRnd4);
         u[i][j] = ops[size_t(op)].result =
-            new_value(index_name("u", i, j), {place(j % 2 ? kQ1 : kQ0), {kPending, i - 1}}, op, kDotLatency);
+            new_value(index_name("u", i, j), {later(j % 2 ? kQ1 : kQ0), {kPending, i - 1}}, op, kDotLatency);
       }
       terms.clear();
       for (int k = 0; k < j; ++k) terms.push_back({k, l[j][k], y[k]});
       const int op = add_dot("Y" + std::to_string(j), g_entry(j), terms, 1, kRnd2);
       std::vector<Place> places;
-      if (j < kParams - 1) places.push_back(place(j % 2 ? kQ1 : kQ0));
+      if (j < kParams - 1) places.push_back(later(j % 2 ? kQ1 : kQ0));
       places.push_back({kPending, j - 1});
       y[j] = ops[size_t(op)].result = new_value("Y" + std::to_string(j), places, op, kDotLatency);
     }
@@ -198,11 +200,12 @@ void build() {
     for (int i = j + 1; i < kParams; ++i) {
       const int op = add_scale(index_name("L", i, j), kScaleL, j, {norm[j], x[j]}, u[i][j]);
       l[i][j] = ops[size_t(op)].result =
-          new_value(index_name("L", i, j), {place((i + j) % 2 ? kP1 : kP0)}, op, kScaleLatency);
+          new_value(index_name("L", i, j), {later(kP0)}, op, kScaleLatency);
     }
     const int op = add_scale("z" + std::to_string(j), kScaleZ, j, {norm[j], x[j]}, y[j]);
     z[j] = ops[size_t(op)].result =
-        new_value("z" + std::to_string(j), {j < kParams - 1 ? place(kZ) : place(kQ2)}, op, kScaleLatency);
+        new_value("z" + std::to_string(j), {place(kZ)}, op, kScaleLatency);
+    if (j == kParams - 1) values[size_t(z[j])].places.push_back(place(kQ2));
   }
 
   // delta_4 equals z_4; a dot op without terms puts it on the port
@@ -219,8 +222,100 @@ void build() {
     op = add_dot("D" + std::to_string(i), z[i], terms, 2, kWhole);
     ops[size_t(op)].delta = i;
     std::vector<Place> places;
-    if (i > 0) places.push_back(place(i % 2 ? kQ1 : kQ0));
+    if (i > 0) places.push_back(later(i % 2 ? kQ1 : kQ0));
     delta[i] = ops[size_t(op)].result = new_value("D" + std::to_string(i), places, op, kDotLatency);
+  }
+}
+
+// Values an op reads, in any file
+std::vector<int> read_values(const Op& op) {
+  if (op.unit == kScale) return op.reads;
+  std::vector<int> list;
+  if (op.base >= 0) list.push_back(op.base);
+  for (const auto& beat : op.beats)
+    for (const Term& t : beat) {
+      list.push_back(t.l);
+      list.push_back(t.q);
+    }
+  return list;
+}
+
+// The two L operands of a beat must come from different banks. The factor's
+// L values, made with a P0 place of no slot yet, are split between P0 and P1
+// by a two-colouring of the beats that pair them, each connected group
+// turned whichever way evens out the banks.
+bool assign_banks() {
+  std::vector<int> factor;
+  for (size_t v = 0; v < values.size(); ++v)
+    if (values[v].places.size() == 1 && values[v].places[0].file == kP0 && values[v].places[0].slot < 0)
+      factor.push_back(int(v));
+  const size_t n = factor.size();
+  auto index = [&](int v) { return int(std::find(factor.begin(), factor.end(), v) - factor.begin()); };
+  std::vector<std::vector<int>> pairs(n);
+  for (const Op& op : ops)
+    for (const auto& beat : op.beats)
+      if (beat.size() == 2) {
+        const int a = index(beat[0].l), b = index(beat[1].l);
+        pairs[size_t(a)].push_back(b);
+        pairs[size_t(b)].push_back(a);
+      }
+
+  std::vector<int> colour(n, -1), group(n, -1);
+  int groups = 0;
+  for (size_t start = 0; start < n; ++start) {
+    if (colour[start] >= 0) continue;
+    std::vector<int> stack = {int(start)};
+    colour[start] = 0;
+    group[start] = groups;
+    while (!stack.empty()) {
+      const int a = stack.back();
+      stack.pop_back();
+      for (int b : pairs[size_t(a)]) {
+        if (colour[size_t(b)] < 0) {
+          colour[size_t(b)] = 1 - colour[size_t(a)];
+          group[size_t(b)] = groups;
+          stack.push_back(b);
+        } else if (colour[size_t(b)] == colour[size_t(a)]) {
+          std::fprintf(stderr, "lean_gen: the L operands cannot be split between two banks\n");
+          return false;
+        }
+      }
+    }
+    ++groups;
+  }
+
+  int best = -1, best_size = 1 << 30;
+  for (int flip = 0; flip < (1 << groups); ++flip) {
+    int in_p1 = 0;
+    for (size_t a = 0; a < n; ++a) in_p1 += colour[a] ^ (flip >> group[a] & 1);
+    const int size = std::max(in_p1, int(n) - in_p1);
+    if (size < best_size) best = flip, best_size = size;
+  }
+  for (size_t a = 0; a < n; ++a)
+    values[size_t(factor[a])].places[0] = place((colour[a] ^ (best >> group[a] & 1)) ? kP1 : kP0);
+  return true;
+}
+
+// A Q slot is given again once every reader of its value comes before the
+// new value's writer in program order. The schedule's own check then makes
+// sure that this order also holds in time.
+void assign_slots() {
+  std::vector<std::vector<int>> readers(values.size());
+  for (size_t o = 0; o < ops.size(); ++o)
+    for (int v : read_values(ops[o])) readers[size_t(v)].push_back(int(o));
+  for (File file : {kQ0, kQ1}) {
+    std::vector<int> last_reader;
+    for (Value& v : values)
+      for (Place& p : v.places) {
+        if (p.file != file || p.slot >= 0) continue;
+        int slot = 0;
+        while (slot < int(last_reader.size()) && last_reader[size_t(slot)] >= v.writer) ++slot;
+        if (slot == int(last_reader.size())) last_reader.push_back(0);
+        int last = v.writer;
+        for (int r : readers[size_t(&v - &values[0])]) last = std::max(last, r);
+        last_reader[size_t(slot)] = last;
+        p.slot = slot;
+      }
   }
 }
 
@@ -251,7 +346,7 @@ std::vector<std::vector<Read>> beat_reads(const Op& op) {
     return {reads};
   }
   std::vector<std::vector<Read>> reads(op.beats.size());
-  if (op.base >= 0) reads[0].push_back(read(op.base, {kBaseEven, kBaseOdd, kZ, kQ2}));
+  if (op.base >= 0) reads[0].push_back(read(op.base, {kBaseEven, kBaseOdd, kZ}));
   for (size_t b = 0; b < op.beats.size(); ++b)
     for (const Term& t : op.beats[b]) {
       reads[b].push_back(read(t.l, {kP0, kP1}));
@@ -432,6 +527,8 @@ int main(int argc, char** argv) {
     return 2;
   }
   build();
+  if (!assign_banks()) return 1;
+  assign_slots();
   collect_occupants();
   prioritise();
   schedule();
@@ -446,20 +543,33 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "lean_gen: delta_0 must be the last op of the solve\n");
     return 1;
   }
-  if (dot_beats > (1 << kPcBits) || int(scale_ops.size()) > (1 << kPcBits)) {
-    std::fprintf(stderr, "lean_gen: a program does not fit its counter\n");
+  const int length = final_dot.time + final_dot.length() - 1 + kReadOffset + kPortOffset;
+
+  // The local clock runs on after the last op until the done pulse stops
+  // the solve, and must not come round to time 0 before that
+  if (length >= (1 << kTimeBits)) {
+    std::fprintf(stderr, "lean_gen: a solve of %d cycles does not fit the local clock\n", length);
     return 1;
   }
-  for (const auto* list : {&dot_ops, &scale_ops}) {
-    int gap = ops[size_t(list->front())].time;
-    for (size_t n = 0; n + 1 < list->size(); ++n)
-      gap = std::max(gap, ops[size_t((*list)[n + 1])].time - ops[size_t((*list)[n])].time);
-    if (gap >= (1 << kGapBits)) {
-      std::fprintf(stderr, "lean_gen: issue gap %d does not fit its field\n", gap);
+
+  std::vector<int> dot_place;
+  int dot_places = 0;
+  for (int o : dot_ops) {
+    if (ops[size_t(o)].length() > 1) dot_places += dot_places % 2;
+    dot_place.push_back(dot_places);
+    dot_places += ops[size_t(o)].length();
+  }
+  if (dot_places > (1 << kIndexBits) || int(scale_ops.size()) > (1 << kIndexBits)) {
+    std::fprintf(stderr, "lean_gen: a program does not fit its index\n");
+    return 1;
+  }
+
+  // The hold of the dot pair lasts one cycle
+  for (int o : dot_ops)
+    if (ops[size_t(o)].length() > 2) {
+      std::fprintf(stderr, "lean_gen: %s takes more than two beats\n", ops[size_t(o)].name.c_str());
       return 1;
     }
-  }
-  const int length = final_dot.time + final_dot.length() - 1 + kReadOffset + kPortOffset;
 
   FILE* f = std::fopen(argv[1], "w");
   if (!f) {
@@ -494,54 +604,82 @@ int main(int argc, char** argv) {
     std::fprintf(f, "      7'd%u: recip_seed = 17'd%d;\n", i, reciprocal_seed(i));
   std::fprintf(f, "      default: recip_seed = '0;\n    endcase\n  endfunction\n\n");
 
-  // solve program, dot pair
+  // solve program, issue by local time
   std::fprintf(f, "  // Solve program: %d dot-pair beats and %zu scale ops, %d cycles from start to done alone\n",
                dot_beats, scale_ops.size(), length);
-  std::fprintf(f, "  localparam int GAP_BITS = %d;\n", kGapBits);
-  std::fprintf(f, "  localparam logic [%d:0] DOT_FIRST_WAIT = %d'd%d;\n", kGapBits - 1, kGapBits,
-               ops[size_t(dot_ops.front())].time);
-  std::fprintf(f, "  localparam logic [%d:0] SCALE_FIRST_WAIT = %d'd%d;\n\n", kGapBits - 1, kGapBits,
-               ops[size_t(scale_ops.front())].time);
+  std::fprintf(f, "  localparam int TIME_BITS = %d;\n\n", kTimeBits);
   std::fprintf(f, "  typedef struct packed {\n"
-                  "    logic [%d:0] gap;\n"
-                  "    logic       cont, last_op;\n"
-                  "  } issue_t;\n\n", kGapBits - 1);
+                  "    logic dot, cont, scale;\n"
+                  "  } issue_t;\n\n");
+
+  // dot: a dot product starts, cont: it takes a second beat, scale: a scale op
+  std::vector<int> starts_dot(size_t(length) + 1, 0), cont(size_t(length) + 1, 0), starts_scale(size_t(length) + 1, 0);
+  for (int o : dot_ops) {
+    const Op& op = ops[size_t(o)];
+    starts_dot[size_t(op.time)] = 1;
+    cont[size_t(op.time)] = op.length() > 1;
+  }
+  for (int o : scale_ops) starts_scale[size_t(ops[size_t(o)].time)] = 1;
+  std::fprintf(f, "  // Ops due at local time 0, and at the time after the one given\n");
+  std::fprintf(f, "  localparam issue_t ISSUE_FIRST = '{1'b%d, 1'b%d, 1'b%d};\n\n", starts_dot[0], cont[0],
+               starts_scale[0]);
+  std::fprintf(f, "  function automatic issue_t issue_next(input logic [%d:0] at);\n    case (at)\n", kTimeBits - 1);
+  for (int t = 0; t < length; ++t)
+    if (starts_dot[size_t(t + 1)] || cont[size_t(t + 1)] || starts_scale[size_t(t + 1)])
+      std::fprintf(f, "      %d'd%d: issue_next = '{1'b%d, 1'b%d, 1'b%d};\n", kTimeBits, t,
+                   starts_dot[size_t(t + 1)], cont[size_t(t + 1)], starts_scale[size_t(t + 1)]);
+  std::fprintf(f, "      default: issue_next = '0;\n    endcase\n  endfunction\n\n");
+
+  std::fprintf(f, "  // Place in the program of the op at each local time. A dot product of two\n"
+                  "  // beats starts at an even place, and its second beat takes the odd one.\n");
+  std::fprintf(f, "  function automatic logic [%d:0] dot_index(input logic [%d:0] at);\n    case (at)\n",
+               kIndexBits - 1, kTimeBits - 1);
+  for (size_t n = 0; n < dot_ops.size(); ++n)
+    std::fprintf(f, "      %d'd%d: dot_index = %d'd%d;\n", kTimeBits, ops[size_t(dot_ops[n])].time, kIndexBits,
+                 dot_place[n]);
+  std::fprintf(f, "      default: dot_index = '0;\n    endcase\n  endfunction\n\n");
+  std::fprintf(f, "  function automatic logic [%d:0] scale_index(input logic [%d:0] at);\n    case (at)\n",
+               kIndexBits - 1, kTimeBits - 1);
+  for (size_t n = 0; n < scale_ops.size(); ++n)
+    std::fprintf(f, "      %d'd%d: scale_index = %d'd%zu;\n", kTimeBits, ops[size_t(scale_ops[n])].time, kIndexBits, n);
+  std::fprintf(f, "      default: scale_index = '0;\n    endcase\n  endfunction\n\n");
+
+  // solve program, dot pair
   std::fprintf(f, "  typedef struct packed {\n"
                   "    logic       first, last, use0, use1, swap;\n"
                   "    logic [2:0] p0, p1;\n"
                   "    logic [1:0] q0_from;\n"
-                  "    logic [2:0] q0, q1;\n"
+                  "    logic [2:0] q0;\n"
+                  "    logic [1:0] q1;\n"
                   "    logic [1:0] shift, base_from;\n"
                   "    logic [2:0] base;\n"
                   "    logic [1:0] post;\n"
                   "    logic       column;\n"
                   "    logic       to_q0, to_q1;\n"
-                  "    logic [2:0] q_slot;\n"
+                  "    logic [1:0] q_slot;\n"
                   "    logic       to_pending;\n"
                   "    logic [1:0] pending_slot;\n"
                   "    logic       to_port;\n"
                   "    logic [2:0] delta;\n"
                   "    logic       fin;\n"
                   "  } dot_op_t;\n\n");
-  std::fprintf(f, "  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z, 3 Q2; shift: 9, 11, 13;\n"
+  std::fprintf(f, "  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z; shift: 9, 11, 13;\n"
                   "  // post: rnd 4, rnd 2, none, pivot\n");
-
-  std::vector<std::string> dot_lines, dot_issue_lines;
+  std::fprintf(f, "  function automatic dot_op_t dot_op(input logic [%d:0] index);\n    case (index)\n",
+               kIndexBits - 1);
   for (size_t n = 0; n < dot_ops.size(); ++n) {
     const Op& op = ops[size_t(dot_ops[n])];
-    const int gap = n + 1 < dot_ops.size() ? ops[size_t(dot_ops[n + 1])].time - op.time : 0;
     const Value* result = op.result >= 0 ? &values[size_t(op.result)] : nullptr;
     for (size_t b = 0; b < op.beats.size(); ++b) {
       int use0 = 0, use1 = 0, swap = 0, p0 = 0, p1 = 0, q0_from = 0, q0 = 0, q1 = 0, p1_terms = 0;
       for (const Term& t : op.beats[b]) {
         const Place& lp = place_in(values[size_t(t.l)], {kP0, kP1});
         const Place& qp = place_in(values[size_t(t.q)], {kQ0, kQ1, kQ2, kColumn0});
-        if (lp.file == kP0) {
+        if (lp.file == kP0)
           p0 = lp.slot;
-        } else {
-          p1 = lp.slot;
-          ++p1_terms;
-        }
+        else
+          p1 = lp.slot, ++p1_terms;
+        // multiplier 0 takes its L from P1 and multiplier 1 from P0 when crossed
         if (t.k % 2 == 0) {
           use0 = 1;
           swap = lp.file == kP1;
@@ -549,6 +687,7 @@ int main(int argc, char** argv) {
           q0 = qp.slot;
         } else {
           use1 = 1;
+          if (op.beats[b].size() == 1) swap = lp.file == kP0;
           q1 = qp.slot;
           if (qp.file != kQ1) {
             std::fprintf(stderr, "lean_gen: odd term of %s is not in Q1\n", op.name.c_str());
@@ -561,9 +700,9 @@ int main(int argc, char** argv) {
         return 1;
       }
       int base_from = 0, base = 0;
-      if (op.base >= 0) {
-        const Place& bp = place_in(values[size_t(op.base)], {kBaseEven, kBaseOdd, kZ, kQ2});
-        base_from = bp.file == kBaseEven ? 0 : bp.file == kBaseOdd ? 1 : bp.file == kZ ? 2 : 3;
+      if (op.base >= 0 && b == 0) {
+        const Place& bp = place_in(values[size_t(op.base)], {kBaseEven, kBaseOdd, kZ});
+        base_from = bp.file == kBaseEven ? 0 : bp.file == kBaseOdd ? 1 : 2;
         base = bp.slot;
       }
       const bool last = b + 1 == op.beats.size();
@@ -576,28 +715,16 @@ int main(int argc, char** argv) {
         }
       const int to_port = last && op.delta >= 0;
       const int fin = last && &op == &final_dot;
-      char line[512];
-      std::snprintf(line, sizeof line,
-                    "'{1'b%d, 1'b%d, 1'b%d, 1'b%d, 1'b%d, 3'd%d, 3'd%d, 2'd%d, 3'd%d, 3'd%d, 2'd%d, 2'd%d, 3'd%d, "
-                    "2'd%d, 1'b%d, 1'b%d, 1'b%d, 3'd%d, 1'b%d, 2'd%d, 1'b%d, 3'd%d, 1'b%d}; // %s, local time %d",
-                    b == 0, last, use0, use1, swap, p0, p1, q0_from, q0, q1, op.shift, base_from, base, op.post,
-                    op.column % 2, to_q0, to_q1, q_slot, to_pending, pending_slot, to_port, std::max(op.delta, 0),
-                    fin, op.name.c_str(), op.time + int(b));
-      dot_lines.push_back(line);
-      std::snprintf(line, sizeof line, "'{%d'd%d, 1'b%d, 1'b%d};", kGapBits, b == 0 ? gap : 0, !last,
-                    b == 0 && n + 1 == dot_ops.size());
-      dot_issue_lines.push_back(line);
+      std::fprintf(f,
+                   "      %d'd%d: dot_op = '{1'b%d, 1'b%d, 1'b%d, 1'b%d, 1'b%d, 3'd%d, 3'd%d, 2'd%d, 3'd%d, 2'd%d, "
+                   "2'd%d, 2'd%d, 3'd%d, 2'd%d, 1'b%d, 1'b%d, 1'b%d, 2'd%d, 1'b%d, 2'd%d, 1'b%d, 3'd%d, 1'b%d}; "
+                   "// %s, local time %d\n",
+                   kIndexBits, dot_place[n] + int(b), b == 0, last, use0, use1, swap, p0, p1, q0_from, q0, q1, op.shift,
+                   base_from, base, op.post, op.column % 2, to_q0, to_q1, q_slot, to_pending, pending_slot, to_port,
+                   std::max(op.delta, 0), fin, op.name.c_str(), op.time + int(b));
     }
   }
-  std::fprintf(f, "  function automatic dot_op_t dot_op(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
-  for (size_t n = 0; n < dot_lines.size(); ++n)
-    std::fprintf(f, "      %d'd%zu: dot_op = %s\n", kPcBits, n, dot_lines[n].c_str());
   std::fprintf(f, "      default: dot_op = '0;\n    endcase\n  endfunction\n\n");
-  std::fprintf(f, "  // Issue fields of a beat: local time to the next op, a beat follows, the last op\n");
-  std::fprintf(f, "  function automatic issue_t dot_issue(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
-  for (size_t n = 0; n < dot_issue_lines.size(); ++n)
-    std::fprintf(f, "      %d'd%zu: dot_issue = %s\n", kPcBits, n, dot_issue_lines[n].c_str());
-  std::fprintf(f, "      default: dot_issue = '0;\n    endcase\n  endfunction\n\n");
 
   // solve program, reciprocal and scale multiplier
   std::fprintf(f, "  typedef struct packed {\n"
@@ -608,10 +735,12 @@ int main(int argc, char** argv) {
                   "    logic [1:0] to;\n"
                   "    logic [2:0] slot;\n"
                   "  } scale_op_t;\n\n");
-  std::fprintf(f, "  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 Q2\n");
-  std::fprintf(f, "  function automatic scale_op_t scale_op(input logic [%d:0] pc);\n    case (pc)\n", kPcBits - 1);
-  for (size_t n = 0; n < scale_ops.size(); ++n) {
-    const Op& op = ops[size_t(scale_ops[n])];
+  std::fprintf(f, "  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 z and Q2\n");
+  std::fprintf(f, "  function automatic scale_op_t scale_op(input logic [%d:0] index);\n    case (index)\n",
+               kIndexBits - 1);
+  int scale_index = 0;
+  for (int o : scale_ops) {
+    const Op& op = ops[size_t(o)];
     int b_column0 = 0, b_slot = 0, to = 0, slot = 0;
     if (op.operand_b >= 0) {
       const Place& bp = place_in(values[size_t(op.operand_b)], {kPending, kColumn0});
@@ -620,21 +749,14 @@ int main(int argc, char** argv) {
     }
     if (op.kind == kScaleL || op.kind == kScaleZ) {
       const Place& rp = values[size_t(op.result)].places[0];
-      to = rp.file == kP0 ? 0 : rp.file == kP1 ? 1 : rp.file == kZ ? 2 : 3;
+      to = rp.file == kP0 ? 0 : rp.file == kP1 ? 1 : values[size_t(op.result)].places.size() == 1 ? 2 : 3;
       slot = rp.slot;
     }
-    std::fprintf(f, "      %d'd%zu: scale_op = '{2'd%d, 1'b%d, 1'b%d, 3'd%d, 2'd%d, 3'd%d}; // %s, local time %d\n",
-                 kPcBits, n, op.kind, op.column % 2, b_column0, b_slot, to, slot, op.name.c_str(), op.time);
+    std::fprintf(f, "      %d'd%d: scale_op = '{2'd%d, 1'b%d, 1'b%d, 3'd%d, 2'd%d, 3'd%d}; // %s, local time %d\n",
+                 kIndexBits, scale_index++, op.kind, op.column % 2, b_column0, b_slot, to, slot, op.name.c_str(),
+                 op.time);
   }
   std::fprintf(f, "      default: scale_op = '0;\n    endcase\n  endfunction\n\n");
-  std::fprintf(f, "  // Issue fields of an op: local time to the next op, the last op\n");
-  std::fprintf(f, "  function automatic logic [%d:0] scale_issue(input logic [%d:0] pc);\n    case (pc)\n", kGapBits,
-               kPcBits - 1);
-  for (size_t n = 0; n < scale_ops.size(); ++n) {
-    const int gap = n + 1 < scale_ops.size() ? ops[size_t(scale_ops[n + 1])].time - ops[size_t(scale_ops[n])].time : 0;
-    std::fprintf(f, "      %d'd%zu: scale_issue = {%d'd%d, 1'b%d};\n", kPcBits, n, kGapBits, gap, n + 1 == scale_ops.size());
-  }
-  std::fprintf(f, "      default: scale_issue = '0;\n    endcase\n  endfunction\n\n");
   std::fprintf(f, "endpackage\n\n");
 
   // leverage and weight ROM, one EBR read on both ports

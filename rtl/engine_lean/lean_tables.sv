@@ -167,26 +167,135 @@ package lean_tables_pkg;
   endfunction
 
   // Solve program: 27 dot-pair beats and 25 scale ops, 113 cycles from start to done alone
-  localparam int GAP_BITS = 5;
-  localparam logic [4:0] DOT_FIRST_WAIT = 5'd0;
-  localparam logic [4:0] SCALE_FIRST_WAIT = 5'd6;
+  localparam int TIME_BITS = 7;
 
   typedef struct packed {
-    logic [4:0] gap;
-    logic       cont, last_op;
+    logic dot, cont, scale;
   } issue_t;
+
+  // Ops due at local time 0, and at the time after the one given
+  localparam issue_t ISSUE_FIRST = '{1'b1, 1'b0, 1'b0};
+
+  function automatic issue_t issue_next(input logic [6:0] at);
+    case (at)
+      7'd5: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd9: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd13: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd14: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd15: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd16: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd17: issue_next = '{1'b1, 1'b0, 1'b1};
+      7'd18: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd19: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd20: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd21: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd23: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd27: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd31: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd32: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd33: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd34: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd35: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd36: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd37: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd38: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd41: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd45: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd49: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd50: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd51: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd52: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd54: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd56: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd59: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd63: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd67: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd68: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd70: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd72: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd77: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd81: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd85: issue_next = '{1'b0, 1'b0, 1'b1};
+      7'd89: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd90: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd94: issue_next = '{1'b1, 1'b0, 1'b0};
+      7'd98: issue_next = '{1'b1, 1'b1, 1'b0};
+      7'd103: issue_next = '{1'b1, 1'b1, 1'b0};
+      default: issue_next = '0;
+    endcase
+  endfunction
+
+  // Place in the program of the op at each local time. A dot product of two
+  // beats starts at an even place, and its second beat takes the odd one.
+  function automatic logic [4:0] dot_index(input logic [6:0] at);
+    case (at)
+      7'd0: dot_index = 5'd0;
+      7'd18: dot_index = 5'd1;
+      7'd19: dot_index = 5'd2;
+      7'd20: dot_index = 5'd3;
+      7'd21: dot_index = 5'd4;
+      7'd22: dot_index = 5'd5;
+      7'd36: dot_index = 5'd6;
+      7'd37: dot_index = 5'd7;
+      7'd38: dot_index = 5'd8;
+      7'd39: dot_index = 5'd9;
+      7'd53: dot_index = 5'd10;
+      7'd55: dot_index = 5'd12;
+      7'd57: dot_index = 5'd14;
+      7'd71: dot_index = 5'd16;
+      7'd73: dot_index = 5'd18;
+      7'd90: dot_index = 5'd20;
+      7'd91: dot_index = 5'd21;
+      7'd95: dot_index = 5'd22;
+      7'd99: dot_index = 5'd24;
+      7'd104: dot_index = 5'd26;
+      default: dot_index = '0;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] scale_index(input logic [6:0] at);
+    case (at)
+      7'd6: scale_index = 5'd0;
+      7'd10: scale_index = 5'd1;
+      7'd14: scale_index = 5'd2;
+      7'd15: scale_index = 5'd3;
+      7'd16: scale_index = 5'd4;
+      7'd17: scale_index = 5'd5;
+      7'd18: scale_index = 5'd6;
+      7'd24: scale_index = 5'd7;
+      7'd28: scale_index = 5'd8;
+      7'd32: scale_index = 5'd9;
+      7'd33: scale_index = 5'd10;
+      7'd34: scale_index = 5'd11;
+      7'd35: scale_index = 5'd12;
+      7'd42: scale_index = 5'd13;
+      7'd46: scale_index = 5'd14;
+      7'd50: scale_index = 5'd15;
+      7'd51: scale_index = 5'd16;
+      7'd52: scale_index = 5'd17;
+      7'd60: scale_index = 5'd18;
+      7'd64: scale_index = 5'd19;
+      7'd68: scale_index = 5'd20;
+      7'd69: scale_index = 5'd21;
+      7'd78: scale_index = 5'd22;
+      7'd82: scale_index = 5'd23;
+      7'd86: scale_index = 5'd24;
+      default: scale_index = '0;
+    endcase
+  endfunction
 
   typedef struct packed {
     logic       first, last, use0, use1, swap;
     logic [2:0] p0, p1;
     logic [1:0] q0_from;
-    logic [2:0] q0, q1;
+    logic [2:0] q0;
+    logic [1:0] q1;
     logic [1:0] shift, base_from;
     logic [2:0] base;
     logic [1:0] post;
     logic       column;
     logic       to_q0, to_q1;
-    logic [2:0] q_slot;
+    logic [1:0] q_slot;
     logic       to_pending;
     logic [1:0] pending_slot;
     logic       to_port;
@@ -194,72 +303,38 @@ package lean_tables_pkg;
     logic       fin;
   } dot_op_t;
 
-  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z, 3 Q2; shift: 9, 11, 13;
+  // q0_from: 0 Q0, 1 column 0, 2 Q2; base_from: 0 even, 1 odd, 2 z; shift: 9, 11, 13;
   // post: rnd 4, rnd 2, none, pivot
-  function automatic dot_op_t dot_op(input logic [4:0] pc);
-    case (pc)
-      5'd0: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd0, 3'd0, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d0, local time 0
-      5'd1: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd0, 3'd1, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d1, local time 18
-      5'd2: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd1, 3'd1, 2'd0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // u21, local time 19
-      5'd3: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd1, 2'd1, 3'd0, 3'd0, 2'd0, 2'd0, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 3'd1, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u31, local time 20
-      5'd4: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 3'd0, 2'd1, 3'd0, 3'd0, 2'd0, 2'd1, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 3'd2, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u41, local time 21
-      5'd5: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd4, 3'd0, 2'd1, 2'd0, 3'd3, 2'd1, 1'b0, 1'b0, 1'b1, 3'd3, 1'b1, 2'd0, 1'b0, 3'd0, 1'b0}; // Y1, local time 22
-      5'd6: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd1, 3'd0, 2'd0, 2'd1, 3'd3, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d2, local time 36
-      5'd7: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd1, 3'd0, 2'd0, 2'd0, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u32, local time 37
-      5'd8: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd1, 3'd0, 2'd0, 2'd1, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 3'd1, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u42, local time 38
-      5'd9: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd4, 3'd3, 2'd1, 2'd0, 3'd5, 2'd1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // Y2, local time 39
-      5'd10: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd2, 3'd1, 2'd0, 2'd1, 3'd5, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 53
-      5'd11: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd4, 2'd0, 3'd0, 3'd0, 2'd0, 2'd1, 3'd5, 2'd3, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 54
-      5'd12: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd2, 3'd1, 2'd0, 2'd0, 3'd6, 2'd0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // u43, local time 55
-      5'd13: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd0, 3'd6, 2'd0, 1'b0, 1'b0, 1'b1, 3'd4, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u43, local time 56
-      5'd14: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd4, 3'd3, 2'd1, 2'd1, 3'd6, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y3, local time 57
-      5'd15: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd4, 2'd0, 3'd2, 3'd0, 2'd1, 2'd1, 3'd6, 2'd1, 1'b0, 1'b0, 1'b1, 3'd5, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // Y3, local time 58
-      5'd16: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd3, 3'd2, 2'd0, 2'd0, 3'd7, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 71
-      5'd17: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd5, 2'd0, 3'd1, 3'd4, 2'd0, 2'd0, 3'd7, 2'd3, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 72
-      5'd18: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd4, 3'd3, 2'd1, 2'd1, 3'd7, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y4, local time 73
-      5'd19: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd5, 2'd0, 3'd2, 3'd5, 2'd1, 2'd1, 3'd7, 2'd1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // Y4, local time 74
-      5'd20: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd5, 2'd2, 3'd0, 3'd0, 2'd2, 2'd2, 3'd3, 2'd2, 1'b0, 1'b0, 1'b1, 3'd6, 1'b0, 2'd0, 1'b1, 3'd3, 1'b0}; // D3, local time 90
-      5'd21: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 3'd0, 2'd0, 2'd3, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b1, 3'd4, 1'b0}; // D4, local time 91
-      5'd22: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd3, 3'd4, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd2, 2'd2, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 2'd0, 1'b1, 3'd2, 1'b0}; // D2, local time 95
-      5'd23: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd3, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd1, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd1, 1'b0}; // D1, local time 99
-      5'd24: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd2, 2'd0, 3'd3, 3'd0, 2'd2, 2'd2, 3'd1, 2'd2, 1'b0, 1'b0, 1'b1, 3'd7, 1'b0, 2'd0, 1'b1, 3'd1, 1'b0}; // D1, local time 100
-      5'd25: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd1, 2'd2, 3'd0, 3'd6, 2'd2, 2'd2, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // D0, local time 104
-      5'd26: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd0, 2'd0, 3'd3, 3'd7, 2'd2, 2'd2, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 2'd0, 1'b1, 3'd0, 1'b1}; // D0, local time 105
+  function automatic dot_op_t dot_op(input logic [4:0] index);
+    case (index)
+      5'd0: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 2'd0, 2'd0, 2'd0, 3'd0, 2'd3, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d0, local time 0
+      5'd1: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd0, 2'd0, 2'd0, 2'd0, 3'd1, 2'd3, 1'b1, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d1, local time 18
+      5'd2: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, 3'd0, 2'd1, 3'd0, 2'd0, 2'd0, 2'd1, 3'd1, 2'd0, 1'b0, 1'b0, 1'b1, 2'd0, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // u21, local time 19
+      5'd3: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 3'd0, 2'd1, 3'd0, 2'd0, 2'd0, 2'd0, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 2'd1, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u31, local time 20
+      5'd4: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd1, 2'd1, 3'd0, 2'd0, 2'd0, 2'd1, 3'd2, 2'd0, 1'b0, 1'b0, 1'b1, 2'd2, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u41, local time 21
+      5'd5: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd0, 2'd1, 3'd4, 2'd0, 2'd1, 2'd0, 3'd3, 2'd1, 1'b0, 1'b0, 1'b1, 2'd3, 1'b1, 2'd0, 1'b0, 3'd0, 1'b0}; // Y1, local time 22
+      5'd6: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd1, 2'd0, 2'd0, 2'd1, 3'd3, 2'd3, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d2, local time 36
+      5'd7: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd1, 2'd0, 2'd0, 2'd0, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 2'd0, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // u32, local time 37
+      5'd8: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd1, 2'd0, 2'd0, 2'd1, 3'd4, 2'd0, 1'b0, 1'b1, 1'b0, 2'd1, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u42, local time 38
+      5'd9: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd2, 2'd1, 3'd4, 2'd3, 2'd1, 2'd0, 3'd5, 2'd1, 1'b0, 1'b1, 1'b0, 2'd2, 1'b1, 2'd1, 1'b0, 3'd0, 1'b0}; // Y2, local time 39
+      5'd10: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd2, 2'd1, 2'd0, 2'd1, 3'd5, 2'd3, 1'b1, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 53
+      5'd11: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 3'd0, 2'd0, 3'd0, 2'd0, 2'd0, 2'd0, 3'd0, 2'd3, 1'b1, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d3, local time 54
+      5'd12: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd2, 2'd1, 2'd0, 2'd0, 3'd6, 2'd0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // u43, local time 55
+      5'd13: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd4, 2'd0, 3'd0, 2'd0, 2'd0, 2'd0, 3'd0, 2'd0, 1'b0, 1'b0, 1'b1, 2'd0, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // u43, local time 56
+      5'd14: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd1, 3'd3, 2'd1, 3'd4, 2'd3, 2'd1, 2'd1, 3'd6, 2'd1, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y3, local time 57
+      5'd15: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 3'd0, 2'd0, 3'd2, 2'd0, 2'd1, 2'd0, 3'd0, 2'd1, 1'b0, 1'b0, 1'b1, 2'd1, 1'b1, 2'd2, 1'b0, 3'd0, 1'b0}; // Y3, local time 58
+      5'd16: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd3, 2'd2, 2'd0, 2'd0, 3'd7, 2'd3, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 71
+      5'd17: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 3'd4, 3'd4, 2'd0, 3'd1, 2'd0, 2'd0, 2'd0, 3'd0, 2'd3, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // d4, local time 72
+      5'd18: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd2, 3'd1, 2'd1, 3'd4, 2'd3, 2'd1, 2'd1, 3'd7, 2'd1, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // Y4, local time 73
+      5'd19: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 3'd4, 3'd4, 2'd0, 3'd2, 2'd1, 2'd1, 2'd0, 3'd0, 2'd1, 1'b0, 1'b0, 1'b0, 2'd0, 1'b1, 2'd3, 1'b0, 3'd0, 1'b0}; // Y4, local time 74
+      5'd20: dot_op = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, 3'd0, 2'd2, 3'd0, 2'd0, 2'd2, 2'd2, 3'd3, 2'd2, 1'b0, 1'b0, 1'b1, 2'd0, 1'b0, 2'd0, 1'b1, 3'd3, 1'b0}; // D3, local time 90
+      5'd21: dot_op = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 2'd0, 2'd0, 2'd2, 3'd4, 2'd2, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b1, 3'd4, 1'b0}; // D4, local time 91
+      5'd22: dot_op = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 3'd3, 3'd4, 2'd2, 3'd0, 2'd0, 2'd2, 2'd2, 3'd2, 2'd2, 1'b0, 1'b1, 1'b0, 2'd0, 1'b0, 2'd0, 1'b1, 3'd2, 1'b0}; // D2, local time 95
+      5'd24: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 3'd2, 3'd3, 2'd2, 3'd0, 2'd0, 2'd2, 2'd2, 3'd1, 2'd2, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd1, 1'b0}; // D1, local time 99
+      5'd25: dot_op = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 3'd0, 3'd2, 2'd0, 3'd0, 2'd0, 2'd2, 2'd0, 3'd0, 2'd2, 1'b0, 1'b0, 1'b1, 2'd1, 1'b0, 2'd0, 1'b1, 3'd1, 1'b0}; // D1, local time 100
+      5'd26: dot_op = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 3'd1, 3'd1, 2'd2, 3'd0, 2'd0, 2'd2, 2'd2, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 3'd0, 1'b0}; // D0, local time 104
+      5'd27: dot_op = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 3'd0, 3'd0, 2'd0, 3'd0, 2'd1, 2'd2, 2'd0, 3'd0, 2'd2, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b1, 3'd0, 1'b1}; // D0, local time 105
       default: dot_op = '0;
-    endcase
-  endfunction
-
-  // Issue fields of a beat: local time to the next op, a beat follows, the last op
-  function automatic issue_t dot_issue(input logic [4:0] pc);
-    case (pc)
-      5'd0: dot_issue = '{5'd18, 1'b0, 1'b0};
-      5'd1: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd2: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd3: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd4: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd5: dot_issue = '{5'd14, 1'b0, 1'b0};
-      5'd6: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd7: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd8: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd9: dot_issue = '{5'd14, 1'b0, 1'b0};
-      5'd10: dot_issue = '{5'd2, 1'b1, 1'b0};
-      5'd11: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd12: dot_issue = '{5'd2, 1'b1, 1'b0};
-      5'd13: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd14: dot_issue = '{5'd14, 1'b1, 1'b0};
-      5'd15: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd16: dot_issue = '{5'd2, 1'b1, 1'b0};
-      5'd17: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd18: dot_issue = '{5'd17, 1'b1, 1'b0};
-      5'd19: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd20: dot_issue = '{5'd1, 1'b0, 1'b0};
-      5'd21: dot_issue = '{5'd4, 1'b0, 1'b0};
-      5'd22: dot_issue = '{5'd4, 1'b0, 1'b0};
-      5'd23: dot_issue = '{5'd5, 1'b1, 1'b0};
-      5'd24: dot_issue = '{5'd0, 1'b0, 1'b0};
-      5'd25: dot_issue = '{5'd0, 1'b1, 1'b1};
-      5'd26: dot_issue = '{5'd0, 1'b0, 1'b0};
-      default: dot_issue = '0;
     endcase
   endfunction
 
@@ -272,67 +347,35 @@ package lean_tables_pkg;
     logic [2:0] slot;
   } scale_op_t;
 
-  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 Q2
-  function automatic scale_op_t scale_op(input logic [4:0] pc);
-    case (pc)
+  // kind: epsilon, X, L, z; to: 0 P0, 1 P1, 2 z, 3 z and Q2
+  function automatic scale_op_t scale_op(input logic [4:0] index);
+    case (index)
       5'd0: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps0, local time 6
       5'd1: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X0, local time 10
       5'd2: scale_op = '{2'd2, 1'b0, 1'b1, 3'd0, 2'd1, 3'd0}; // L10, local time 14
       5'd3: scale_op = '{2'd2, 1'b0, 1'b1, 3'd1, 2'd0, 3'd0}; // L20, local time 15
-      5'd4: scale_op = '{2'd2, 1'b0, 1'b1, 3'd2, 2'd1, 3'd1}; // L30, local time 16
-      5'd5: scale_op = '{2'd2, 1'b0, 1'b1, 3'd3, 2'd0, 3'd1}; // L40, local time 17
+      5'd4: scale_op = '{2'd2, 1'b0, 1'b1, 3'd2, 2'd0, 3'd1}; // L30, local time 16
+      5'd5: scale_op = '{2'd2, 1'b0, 1'b1, 3'd3, 2'd1, 3'd1}; // L40, local time 17
       5'd6: scale_op = '{2'd3, 1'b0, 1'b1, 3'd4, 2'd2, 3'd0}; // z0, local time 18
       5'd7: scale_op = '{2'd0, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // eps1, local time 24
       5'd8: scale_op = '{2'd1, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // X1, local time 28
       5'd9: scale_op = '{2'd2, 1'b1, 1'b0, 3'd1, 2'd1, 3'd2}; // L21, local time 32
-      5'd10: scale_op = '{2'd2, 1'b1, 1'b0, 3'd2, 2'd0, 3'd2}; // L31, local time 33
-      5'd11: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd1, 3'd3}; // L41, local time 34
+      5'd10: scale_op = '{2'd2, 1'b1, 1'b0, 3'd2, 2'd1, 3'd3}; // L31, local time 33
+      5'd11: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd0, 3'd2}; // L41, local time 34
       5'd12: scale_op = '{2'd3, 1'b1, 1'b0, 3'd0, 2'd2, 3'd1}; // z1, local time 35
       5'd13: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps2, local time 42
       5'd14: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X2, local time 46
-      5'd15: scale_op = '{2'd2, 1'b0, 1'b0, 3'd2, 2'd1, 3'd4}; // L32, local time 50
-      5'd16: scale_op = '{2'd2, 1'b0, 1'b0, 3'd3, 2'd0, 3'd3}; // L42, local time 51
+      5'd15: scale_op = '{2'd2, 1'b0, 1'b0, 3'd2, 2'd0, 3'd3}; // L32, local time 50
+      5'd16: scale_op = '{2'd2, 1'b0, 1'b0, 3'd3, 2'd1, 3'd4}; // L42, local time 51
       5'd17: scale_op = '{2'd3, 1'b0, 1'b0, 3'd1, 2'd2, 3'd2}; // z2, local time 52
       5'd18: scale_op = '{2'd0, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // eps3, local time 60
       5'd19: scale_op = '{2'd1, 1'b1, 1'b0, 3'd0, 2'd0, 3'd0}; // X3, local time 64
-      5'd20: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd1, 3'd5}; // L43, local time 68
+      5'd20: scale_op = '{2'd2, 1'b1, 1'b0, 3'd3, 2'd0, 3'd4}; // L43, local time 68
       5'd21: scale_op = '{2'd3, 1'b1, 1'b0, 3'd2, 2'd2, 3'd3}; // z3, local time 69
       5'd22: scale_op = '{2'd0, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // eps4, local time 78
       5'd23: scale_op = '{2'd1, 1'b0, 1'b0, 3'd0, 2'd0, 3'd0}; // X4, local time 82
-      5'd24: scale_op = '{2'd3, 1'b0, 1'b0, 3'd3, 2'd3, 3'd0}; // z4, local time 86
+      5'd24: scale_op = '{2'd3, 1'b0, 1'b0, 3'd3, 2'd3, 3'd4}; // z4, local time 86
       default: scale_op = '0;
-    endcase
-  endfunction
-
-  // Issue fields of an op: local time to the next op, the last op
-  function automatic logic [5:0] scale_issue(input logic [4:0] pc);
-    case (pc)
-      5'd0: scale_issue = {5'd4, 1'b0};
-      5'd1: scale_issue = {5'd4, 1'b0};
-      5'd2: scale_issue = {5'd1, 1'b0};
-      5'd3: scale_issue = {5'd1, 1'b0};
-      5'd4: scale_issue = {5'd1, 1'b0};
-      5'd5: scale_issue = {5'd1, 1'b0};
-      5'd6: scale_issue = {5'd6, 1'b0};
-      5'd7: scale_issue = {5'd4, 1'b0};
-      5'd8: scale_issue = {5'd4, 1'b0};
-      5'd9: scale_issue = {5'd1, 1'b0};
-      5'd10: scale_issue = {5'd1, 1'b0};
-      5'd11: scale_issue = {5'd1, 1'b0};
-      5'd12: scale_issue = {5'd7, 1'b0};
-      5'd13: scale_issue = {5'd4, 1'b0};
-      5'd14: scale_issue = {5'd4, 1'b0};
-      5'd15: scale_issue = {5'd1, 1'b0};
-      5'd16: scale_issue = {5'd1, 1'b0};
-      5'd17: scale_issue = {5'd8, 1'b0};
-      5'd18: scale_issue = {5'd4, 1'b0};
-      5'd19: scale_issue = {5'd4, 1'b0};
-      5'd20: scale_issue = {5'd1, 1'b0};
-      5'd21: scale_issue = {5'd9, 1'b0};
-      5'd22: scale_issue = {5'd4, 1'b0};
-      5'd23: scale_issue = {5'd4, 1'b0};
-      5'd24: scale_issue = {5'd0, 1'b1};
-      default: scale_issue = '0;
     endcase
   endfunction
 

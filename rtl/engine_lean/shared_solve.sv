@@ -3,10 +3,11 @@
 // Every solve runs the same generated program against a local clock of its
 // own. A dot pair forms two terms of a dot product a cycle and feeds the
 // pivots to a normaliser, and a third multiplier forms the reciprocals and
-// scales the factor. An op is due when its local time comes up, each unit
-// grants the due context whose solve started first, and a context's clock
-// stops in any cycle in which one of its due ops is not granted. Distances in
-// the program can therefore only grow, and no scoreboard is needed.
+// scales the factor. An op is due when its context's clock reaches its local
+// time, each unit grants the due context whose solve started first, and a
+// context's clock stops in any cycle in which one of its due ops is not
+// granted. Distances in the program can therefore only grow, and no
+// scoreboard is needed.
 module shared_solve import lean_tables_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -41,20 +42,26 @@ module shared_solve import lean_tables_pkg::*; (
   localparam logic signed [17:0] MAX18 = 18'sd131071, MIN18 = -18'sd131072;
 
   // Files. Every result is written at the end of the stage that forms it,
-  // and the next cycle reads it without a bypass.
+  // and the next cycle reads it without a bypass. A file of five slots a
+  // context keeps slot 4 of every context in words 24 to 29, so that it
+  // fits two RAM blocks.
   (* ram_style = "distributed" *) logic signed [22:0] base_even [0:47];
   (* ram_style = "distributed" *) logic signed [22:0] base_odd  [0:47];
-  (* ram_style = "distributed" *) logic signed [17:0] column0_dot   [0:47];
-  (* ram_style = "distributed" *) logic signed [17:0] column0_scale [0:47];
-  (* ram_style = "distributed" *) logic signed [17:0] p0_file [0:23];
-  (* ram_style = "distributed" *) logic signed [17:0] p1_file [0:47];
+  (* ram_style = "distributed" *) logic signed [17:0] column0_dot   [0:31];
+  (* ram_style = "distributed" *) logic signed [17:0] column0_scale [0:31];
+  (* ram_style = "distributed" *) logic signed [17:0] p0_file [0:31];
+  (* ram_style = "distributed" *) logic signed [17:0] p1_file [0:31];
   (* ram_style = "distributed" *) logic signed [17:0] q0_file [0:23];
-  (* ram_style = "distributed" *) logic signed [17:0] q1_file [0:47];
+  (* ram_style = "distributed" *) logic signed [17:0] q1_file [0:23];
   (* ram_style = "distributed" *) logic signed [17:0] q2_file [0:NCTX-1];
   (* ram_style = "distributed" *) logic signed [17:0] pending_file [0:23];
-  (* ram_style = "distributed" *) logic signed [17:0] z_file [0:23];
-  (* ram_style = "distributed" *) logic [39:0]        norm_file [0:11];
+  (* ram_style = "distributed" *) logic signed [17:0] z_file [0:31];
+  (* ram_style = "distributed" *) logic [20:0]        norm_file [0:11];
   (* ram_style = "distributed" *) logic signed [17:0] recip_file [0:11];
+
+  function automatic logic [4:0] five(input logic [2:0] ctx, input logic [2:0] slot);
+    five = slot[2] ? {2'b11, ctx} : {ctx, slot[1:0]};
+  endfunction
 
   // Drain. Pairs 1 and 2 hold A10 to A40 and g0, which arrive rounded on the
   // column-0 port instead, so pair p >= 3 goes to slot p - 2.
@@ -70,36 +77,34 @@ module shared_solve import lean_tables_pkg::*; (
       base_odd[{base_addr[6:4], drain_slot}]  <= base_data[45:23];
     end
     if (col0_we) begin
-      column0_dot[col0_addr]   <= col0_data;
-      column0_scale[col0_addr] <= col0_data;
+      column0_dot[five(col0_addr[5:3], col0_addr[2:0])]   <= col0_data;
+      column0_scale[five(col0_addr[5:3], col0_addr[2:0])] <= col0_data;
     end
   end
 
-  // Issue by local time
-  logic [NCTX-1:0] dot_run, scale_run;
-  logic [4:0]      dot_pc [NCTX];
-  logic [4:0]      scale_pc [NCTX];
-  logic [GAP_BITS-1:0] dot_wait [NCTX];
-  logic [GAP_BITS-1:0] scale_wait [NCTX];
-  logic [NCTX-1:0] older [NCTX];      // older[c][k]: c started before k
-  logic            hold;
-  logic [2:0]      hold_ctx;
-  logic [GAP_BITS-1:0] dot_gap [NCTX];
-  logic [GAP_BITS-1:0] scale_gap [NCTX];
-  logic [NCTX-1:0] dot_cont, dot_end, scale_end;
-  logic [NCTX-1:0] dot_due, scale_due, dot_win, scale_win, advance;
-  logic [2:0]      dot_pick, scale_pick;
+  // Issue by local time. The flags of the ops due at a context's time are
+  // looked up a cycle ahead, when its clock advances.
+  logic [NCTX-1:0]      run, dot_next, cont_next, scale_next;
+  logic [TIME_BITS-1:0] local_time [NCTX];
+  logic [NCTX-1:0]      older [NCTX];      // older[c][k]: c started before k
+  logic                 hold;
+  logic [2:0]           hold_ctx;
+  logic [NCTX-1:0]      dot_due, scale_due, dot_win, scale_win, advance;
+  logic [2:0]           dot_pick, scale_pick;
+  logic                 dot_valid_i, scale_valid_i, dot_second_i;
+  logic [2:0]           dot_ctx_i, scale_ctx_i;
 
-  always_comb
-    for (int c = 0; c < NCTX; c++) begin
-      {dot_gap[c], dot_cont[c], dot_end[c]}       = dot_issue(dot_pc[c]);
-      {scale_gap[c], scale_end[c]}             = scale_issue(scale_pc[c]);
-      dot_due[c]    = dot_run[c] && dot_wait[c] == '0;
-      scale_due[c]  = scale_run[c] && scale_wait[c] == '0;
-    end
+  // The initial values keep Yosys from merging these registers into the
+  // tables that they address, which would put the tables on the grant path
+  /* verilator lint_off PROCASSINIT */
+  logic [TIME_BITS-1:0] dot_time_i = '0, scale_time_i = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  // The second beat of a dot product holds the pair, because the
-  // accumulator carries the sum from one beat to the next
+  assign dot_due   = run & dot_next;
+  assign scale_due = run & scale_next;
+
+  // The second beat of a dot product holds the pair in the next cycle,
+  // because the accumulator carries the sum from one beat to the next
   always_comb
     for (int c = 0; c < NCTX; c++) begin
       dot_win[c]   = dot_due[c] && !hold;
@@ -111,7 +116,7 @@ module shared_solve import lean_tables_pkg::*; (
           if (scale_due[k])
             scale_win[c] = 1'b0;
         end
-      advance[c] = !(dot_due[c] && !dot_win[c]) && !(scale_due[c] && !scale_win[c]);
+      advance[c] = (dot_win[c] || !dot_due[c]) && (scale_win[c] || !scale_due[c]);
     end
 
   always_comb begin
@@ -125,56 +130,48 @@ module shared_solve import lean_tables_pkg::*; (
     end
   end
 
+  // An op granted while its clock stands still is struck off, so that it
+  // is not issued again
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NCTX; c++)
+      if (advance[c]) begin
+        local_time[c] <= local_time[c] + 1'b1;
+        {dot_next[c], cont_next[c], scale_next[c]} <= issue_next(local_time[c]);
+      end else begin
+        if (dot_win[c])
+          dot_next[c] <= 1'b0;
+        if (scale_win[c])
+          scale_next[c] <= 1'b0;
+      end
+
+    if (start) begin
+      local_time[start_ctx] <= '0;
+      {dot_next[start_ctx], cont_next[start_ctx], scale_next[start_ctx]} <= ISSUE_FIRST;
+    end
+  end
+
+  // A failed pivot stops its solve. Ops it has already issued finish and
+  // write only entries of its own context, all before the context can start
+  // again. The done pulse stops a finished solve before its local clock can
+  // come round to 0.
   always_ff @(posedge clk) begin
     if (rst) begin
-      dot_run   <= '0;
-      scale_run <= '0;
-      hold      <= 1'b0;
+      run  <= '0;
+      hold <= 1'b0;
       for (int c = 0; c < NCTX; c++)
         for (int k = 0; k < NCTX; k++)
           older[c][k] <= c < k;
     end else begin
-      for (int c = 0; c < NCTX; c++) begin
-        if (dot_win[c]) begin
-          dot_pc[c]   <= dot_pc[c] + 5'd1;
-          dot_wait[c] <= advance[c] ? dot_gap[c] - 1'b1 : dot_gap[c];
-          if (dot_end[c])
-            dot_run[c] <= 1'b0;
-        end else begin
-          if (hold && hold_ctx == 3'(c))
-            dot_pc[c] <= dot_pc[c] + 5'd1;
-          if (advance[c] && dot_wait[c] != '0)
-            dot_wait[c] <= dot_wait[c] - 1'b1;
-        end
-
-        if (scale_win[c]) begin
-          scale_pc[c]   <= scale_pc[c] + 5'd1;
-          scale_wait[c] <= advance[c] ? scale_gap[c] - 1'b1 : scale_gap[c];
-          if (scale_end[c])
-            scale_run[c] <= 1'b0;
-        end else if (advance[c] && scale_wait[c] != '0) begin
-          scale_wait[c] <= scale_wait[c] - 1'b1;
-        end
-      end
-
-      hold     <= (hold || |dot_win) && dot_cont[dot_pick];
+      hold     <= |(dot_win & cont_next);
       hold_ctx <= dot_pick;
 
-      // A failed pivot stops its solve. Ops it has already issued finish
-      // and write only entries of its own context, all before the context
-      // can start again.
-      if (pivot) begin
-        dot_run[pivot_ctx]   <= 1'b0;
-        scale_run[pivot_ctx] <= 1'b0;
-      end
+      if (pivot)
+        run[pivot_ctx] <= 1'b0;
+      if (done)
+        run[done_ctx] <= 1'b0;
 
       if (start) begin
-        dot_run[start_ctx]    <= 1'b1;
-        dot_pc[start_ctx]     <= '0;
-        dot_wait[start_ctx]   <= DOT_FIRST_WAIT;
-        scale_run[start_ctx]  <= 1'b1;
-        scale_pc[start_ctx]   <= '0;
-        scale_wait[start_ctx] <= SCALE_FIRST_WAIT;
+        run[start_ctx] <= 1'b1;
         for (int k = 0; k < NCTX; k++) begin
           older[start_ctx][k] <= 1'b0;
           older[k][start_ctx] <= k != int'(start_ctx);
@@ -183,11 +180,8 @@ module shared_solve import lean_tables_pkg::*; (
     end
   end
 
-  // Program words are read in the cycle after the grant
-  logic       dot_valid_i, scale_valid_i;
-  logic [2:0] dot_ctx_i, scale_ctx_i;
-  logic [4:0] dot_pc_i, scale_pc_i;
-
+  // Program words are read in the cycle after the grant. The time of a dot
+  // product stays for its second beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       dot_valid_i   <= 1'b0;
@@ -196,10 +190,12 @@ module shared_solve import lean_tables_pkg::*; (
       dot_valid_i   <= hold || |dot_win;
       scale_valid_i <= |scale_win;
     end
-    dot_ctx_i   <= dot_pick;
-    dot_pc_i    <= dot_pc[dot_pick];
-    scale_ctx_i <= scale_pick;
-    scale_pc_i  <= scale_pc[scale_pick];
+    dot_ctx_i    <= dot_pick;
+    dot_second_i <= hold;
+    if (!hold)
+      dot_time_i <= local_time[dot_pick];
+    scale_ctx_i  <= scale_pick;
+    scale_time_i <= local_time[scale_pick];
   end
 
   // Dot pair stages: operand read, multiply, rounding and pair sum,
@@ -217,22 +213,22 @@ module shared_solve import lean_tables_pkg::*; (
     else
       {dot_valid_r, dot_valid_m, dot_valid_s, dot_valid_a, dot_valid_w} <=
           {dot_valid_i, dot_valid_r, dot_valid_m, dot_valid_s, dot_valid_a};
-    {dot_r, dot_m, dot_s, dot_a, dot_w} <= {dot_op(dot_pc_i), dot_r, dot_m, dot_s, dot_a};
+    {dot_r, dot_m, dot_s, dot_a, dot_w} <= {dot_op(dot_index(dot_time_i) | 5'(dot_second_i)), dot_r, dot_m, dot_s, dot_a};
     {dot_ctx_r, dot_ctx_m, dot_ctx_s, dot_ctx_a, dot_ctx_w} <= {dot_ctx_i, dot_ctx_r, dot_ctx_m, dot_ctx_s, dot_ctx_a};
   end
 
-  // Operands. The L of an even term sits in bank P0 when its row is even,
-  // so the swap bit follows the row of the dot product.
+  // Operands. The swap bit crosses the P banks over when the L of the even
+  // term sits in P1, or the L of a lone odd term in P0.
   logic signed [17:0] p0_read, p1_read, q0_read, q1_read, q2_read, column0_read;
   logic signed [17:0] a0, b0, a1, b1;
   logic signed [35:0] product0, product1;
 
-  assign p0_read      = p0_file[{dot_ctx_r, dot_r.p0[1:0]}];
-  assign p1_read      = p1_file[{dot_ctx_r, dot_r.p1}];
+  assign p0_read      = p0_file[five(dot_ctx_r, dot_r.p0)];
+  assign p1_read      = p1_file[five(dot_ctx_r, dot_r.p1)];
   assign q0_read      = q0_file[{dot_ctx_r, dot_r.q0[1:0]}];
   assign q1_read      = q1_file[{dot_ctx_r, dot_r.q1}];
   assign q2_read      = q2_file[dot_ctx_r];
-  assign column0_read = column0_dot[{dot_ctx_r, dot_r.q0}];
+  assign column0_read = column0_dot[five(dot_ctx_r, dot_r.q0)];
 
   always_comb begin
     a0 = dot_r.swap ? p1_read : p0_read;
@@ -248,26 +244,25 @@ module shared_solve import lean_tables_pkg::*; (
   lean_mult pair0 (.clk, .a(a0), .b(b0), .p(product0));
   lean_mult pair1 (.clk, .a(a1), .b(b1), .p(product1));
 
-  // Base of the dot product, with the half LSB of its final rounding added
-  logic signed [22:0] base_read, base_m;
-  logic signed [29:0] base_s, base_a;
+  // Base of the dot product, with the half LSB of its final rounding added.
+  // It is read a cycle after the operands, in step with the products.
+  logic signed [22:0] base_read, base_s;
+  logic signed [29:0] base_a;
 
   always_comb
-    case (dot_r.base_from)
-      2'd0:    base_read = base_even[{dot_ctx_r, dot_r.base}];
-      2'd1:    base_read = base_odd[{dot_ctx_r, dot_r.base}];
-      2'd2:    base_read = 23'(z_file[{dot_ctx_r, dot_r.base[1:0]}]);
-      default: base_read = 23'(q2_read);
+    case (dot_m.base_from)
+      2'd0:    base_read = base_even[{dot_ctx_m, dot_m.base}];
+      2'd1:    base_read = base_odd[{dot_ctx_m, dot_m.base}];
+      default: base_read = 23'(z_file[five(dot_ctx_m, dot_m.base)]);
     endcase
 
   always_ff @(posedge clk) begin
-    base_m <= base_read;
-    case (dot_m.post)
-      POST_RND4: base_s <= 30'(base_m) + 30'sd8;
-      POST_RND2: base_s <= 30'(base_m) + 30'sd2;
-      default:   base_s <= 30'(base_m);
+    base_s <= base_read;
+    case (dot_s.post)
+      POST_RND4: base_a <= 30'(base_s) + 30'sd8;
+      POST_RND2: base_a <= 30'(base_s) + 30'sd2;
+      default:   base_a <= 30'(base_s);
     endcase
-    base_a <= base_s;
   end
 
   // rnd(P, n) = (P >>> n) + P[n - 1]: the first carry goes into the pair sum
@@ -331,7 +326,7 @@ module shared_solve import lean_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (dot_write && dot_w.to_q0)
-      q0_file[{dot_ctx_w, dot_w.q_slot[1:0]}] <= dot_result;
+      q0_file[{dot_ctx_w, dot_w.q_slot}] <= dot_result;
     if (dot_write && dot_w.to_q1)
       q1_file[{dot_ctx_w, dot_w.q_slot}] <= dot_result;
     if (dot_write && dot_w.to_pending)
@@ -353,15 +348,15 @@ module shared_solve import lean_tables_pkg::*; (
   end
 
   // Normaliser: pivot test, leading one and a shift by whole bytes, then the
-  // shift by the rest with the seed table behind it. The model keeps a pivot
-  // inside 29 bits, so a good one is below 2^28.
+  // shift by the rest. The model keeps a pivot inside 29 bits, so a good one
+  // is below 2^28.
   logic        pivot_step, pivot_bad;
   logic        norm_valid1;
   logic [2:0]  norm_ctx1;
   logic        norm_column1;
   logic [4:0]  lead1;
   logic [31:0] coarse1;
-  logic [16:0] mantissa;
+  logic [15:0] mantissa;
 
   assign pivot_step = dot_valid_w && dot_w.last && dot_w.post == POST_PIVOT;
   assign pivot_bad  = accumulator[29] || accumulator == '0 ||
@@ -391,15 +386,16 @@ module shared_solve import lean_tables_pkg::*; (
       coarse1 <= {accumulator[7:0], 24'd0};
   end
 
-  assign mantissa = 17'((coarse1 << (3'd7 - lead1[2:0])) >> 15);
+  assign mantissa = 16'((coarse1 << (3'd7 - lead1[2:0])) >> 15);
 
   always_ff @(posedge clk)
     if (norm_valid1)
-      norm_file[{norm_ctx1, norm_column1}] <= {-$signed({1'b0, mantissa}), recip_seed(mantissa[15:9]), lead1};
+      norm_file[{norm_ctx1, norm_column1}] <= {mantissa, lead1};
 
-  // Reciprocal and scale multiplier: epsilon = 2^25 + rnd(-m x0, 8),
+  // Reciprocal and scale multiplier: epsilon = rnd(2^33 - m x0, 8),
   // X = x0 + rnd(x0 epsilon, 25), and L and z rounded by the pivot exponent,
-  // each in two stages after the product
+  // each in two stages after the product. The seed table follows the norm
+  // file, which keeps only the mantissa below its leading one.
   /* verilator lint_off UNUSEDSIGNAL */
   scale_op_t  scale_r, scale_m, scale_x1, scale_x2;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -412,22 +408,24 @@ module shared_solve import lean_tables_pkg::*; (
     else
       {scale_valid_r, scale_valid_m, scale_valid_x1, scale_valid_x2} <=
           {scale_valid_i, scale_valid_r, scale_valid_m, scale_valid_x1};
-    {scale_r, scale_m, scale_x1, scale_x2} <= {scale_op(scale_pc_i), scale_r, scale_m, scale_x1};
+    {scale_r, scale_m, scale_x1, scale_x2} <= {scale_op(scale_index(scale_time_i)), scale_r, scale_m, scale_x1};
     {scale_ctx_r, scale_ctx_m, scale_ctx_x1, scale_ctx_x2} <= {scale_ctx_i, scale_ctx_r, scale_ctx_m, scale_ctx_x1};
   end
 
-  logic signed [17:0] minus_m, recip_read, b_read, scale_a, scale_b;
+  logic signed [17:0] recip_read, b_read, scale_a, scale_b;
+  logic [15:0]        mantissa_read;
   logic [16:0]        x0_read;
   logic [4:0]         exponent_read;
   logic signed [35:0] scale_product;
 
-  assign {minus_m, x0_read, exponent_read} = norm_file[{scale_ctx_r, scale_r.column}];
+  assign {mantissa_read, exponent_read} = norm_file[{scale_ctx_r, scale_r.column}];
+  assign x0_read    = recip_seed(mantissa_read[15:9]);
   assign recip_read = recip_file[{scale_ctx_r, scale_r.column}];
-  assign b_read     = scale_r.b_column0 ? column0_scale[{scale_ctx_r, scale_r.b_slot}]
+  assign b_read     = scale_r.b_column0 ? column0_scale[five(scale_ctx_r, scale_r.b_slot)]
                                         : pending_file[{scale_ctx_r, scale_r.b_slot[1:0]}];
 
   always_comb begin
-    scale_a = scale_r.kind == KIND_EPS ? minus_m : recip_read;
+    scale_a = scale_r.kind == KIND_EPS ? {2'b01, mantissa_read} : recip_read;
     scale_b = scale_r.kind[1] ? b_read : $signed({1'b0, x0_read});
   end
 
@@ -448,9 +446,11 @@ module shared_solve import lean_tables_pkg::*; (
   logic signed [27:0] recip_sum;
   logic signed [17:0] recip_result;
 
+  // rnd(2^33 - P, 8) = 2^25 - (P >> 8) - 1 when P[7:0] > 128, so the sum
+  // takes the inverse of P >> 8 and a carry when P[7:0] <= 128
   always_ff @(posedge clk)
     if (scale_x1.kind == KIND_EPS)
-      recip_sum <= 28'sh200_0000 + 28'(scale_product >>> 8) + 28'(scale_product[7]);
+      recip_sum <= 28'sh200_0000 + ~28'(scale_product >>> 8) + 28'(!(scale_product[7] && |scale_product[6:0]));
     else
       recip_sum <= 28'({1'b0, x0_x1}) + 28'(scale_product >>> 25) + 28'(scale_product[24]);
 
@@ -513,10 +513,13 @@ module shared_solve import lean_tables_pkg::*; (
   always_ff @(posedge clk)
     if (scale_valid_x2 && scale_x2.kind[1])
       case (scale_x2.to)
-        2'd0:    p0_file[{scale_ctx_x2, scale_x2.slot[1:0]}] <= scale_result;
-        2'd1:    p1_file[{scale_ctx_x2, scale_x2.slot}] <= scale_result;
-        2'd2:    z_file[{scale_ctx_x2, scale_x2.slot[1:0]}] <= scale_result;
-        default: q2_file[scale_ctx_x2] <= scale_result;
+        2'd0:    p0_file[five(scale_ctx_x2, scale_x2.slot)] <= scale_result;
+        2'd1:    p1_file[five(scale_ctx_x2, scale_x2.slot)] <= scale_result;
+        2'd2:    z_file[five(scale_ctx_x2, scale_x2.slot)] <= scale_result;
+        default: begin
+          z_file[five(scale_ctx_x2, scale_x2.slot)] <= scale_result;
+          q2_file[scale_ctx_x2] <= scale_result;
+        end
       endcase
 
 endmodule
