@@ -384,15 +384,17 @@ of the plan for the lean engine's shared solve unit.
      - The grant rule as written issued an op twice when its context won one
        unit and lost the other in the same cycle.
      - major
-     - A granted op issues and its program counter moves on at once, and the
-       context's clock stops, so the lost op issues later at the same local
-       time and every later op of the solve moves with it.
+     - A granted op issues at once and the context's local clock stops, so
+       the lost op issues later at the same local time and every later op
+       of the solve moves with it.
      - ``make tb-shared-solve``, ``make tb-engine ENGINE_DIR=rtl/engine_lean``
    * - DR-45
      - The issue logic of the plan's probe reached only 92.8 and 88.4 MHz
        (62.8 MHz with the grant rule of DR-44).
      - major
-     - Wait counters per context and unit, and age order held in registers.
+     - A local clock per context, with the next cycle's due flags looked up
+       from a generated table one cycle ahead, and age order held in
+       registers.
      - ``make engine-lean-ooc``: 125.69 and 127.50 MHz on seeds 1 and 2
    * - DR-46
      - The plan's schedule assumed shorter pipelines than its timed probes,
@@ -433,5 +435,6 @@ of the plan for the lean engine's shared solve unit.
      - The plan's area left out the drained sums, which the unit holds for
        six contexts.
      - minor
-     - Counted: the unit is 3,172 estimated cells with its files.
+     - Counted: the unit is 2,726 estimated cells with its files (3,172 in
+       its first version).
      - ``make engine-lean-units``
