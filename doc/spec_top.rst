@@ -107,16 +107,16 @@ rx_sclk[n]      150      CLKDIVF of link n, primary clock                own
 
 The PLL settings are these. The reference of every PLL is ref_clk.
 
-=====  ========  =========  =========  ========  ========  ==========
-PLL    CLKI_DIV  CLKFB_DIV  VCO (MHz)  CLKOP     CLKOS     Corner
-=====  ========  =========  =========  ========  ========  ==========
-0      5         18         450        /5, 90    /9, 50    LL
-1      1         5          500        /4, 125   /4, 125,  UL
+=====  ========  =========  =========  ========  ==========  ==========
+PLL    CLKI_DIV  CLKFB_DIV  VCO (MHz)  CLKOP     CLKOS       Corner
+=====  ========  =========  =========  ========  ==========  ==========
+0      5         18         450        /5, 90    /9, 50      LL
+1      1         5          500        /4, 125   /4, 125,    UL
                                                  +1 VCO
                                                  step
-2      1         12         600        /2, 300   /4, 150,  UR
+2      1         12         600        /2, 300   /4, 150,    UR
                                                  +27 steps
-=====  ========  =========  =========  ========  ========  ==========
+=====  ========  =========  =========  ========  ==========  ==========
 
 Each PLL feeds back from CLKOP, so CLKOP runs at 25 MHz × CLKFB_DIV /
 CLKI_DIV and the VCO at CLKOP times its divider. A CPHASE of the divider
@@ -190,7 +190,8 @@ A stopped clock holds its synchronizer where it is.
 ==============  =============================================  ===============
 Reset           Request                                        Synchronized in
 ==============  =============================================  ===============
-fit_rst         fit_rst_req or PLL 0 unlocked                  top, fit_clk
+fit_rst         fit_rst_req or PLL 0 unlocked                  top, fit_clk, then
+                                                               one copy a unit
 eth_tx_rst      eth_rst_req or PLL 0 or PLL 1 unlocked         top, eth_tx_clk
 eth_rx_rst      eth_rst_req or PLL 0 unlocked                  top, eth_rx_clk
 tx_rst          tx_rst_req or PLL 0 or PLL 2 unlocked          top, tx_sclk
@@ -201,6 +202,71 @@ ctrl_rst        made by the control block from all PLL locks   ctrl_top
 PLL 0 is part of every request because the control block runs on its
 ctrl_clk, so its requests mean nothing before that PLL locks. The PHY reset
 pin is driven by the Ethernet block.
+
+fit_clk reset copies
+~~~~~~~~~~~~~~~~~~~~
+
+fit_rst resets most of the image, spread over the whole device, so its
+synchronizer does not drive the units directly. Its output
+(``fit_rst_sync``) loads one register (``top_reset_copy``) for each fit_clk
+unit instance, and each such copy drives its own unit and nothing else, so
+the placer puts it beside that unit. With a single net, the stand-in
+image's committed seed had 2 % of margin left on fit_clk, on a path that
+took 3.51 ns to get from the reset register across the device into the
+merger's walk (run record of the stand-in image, run of 37a449e), and
+twelve real engines would add many more loads to that net.
+
+==========================  =====================================================
+Copy                        Resets
+==========================  =====================================================
+``fit_rst``                 the timestamp ``now`` in the top
+``g_link[n].fit_rst_link``  the fit_clk side of link n (FIFO read side, lock
+                            level, event pulses)
+``fit_rst_buffer``          candidate buffer and dispatcher
+``g_engine[e].rst``         engine e
+``g_table[t].rst``          table port t
+``fit_rst_merger``          event merger
+``fit_rst_out``             the output link's fit_clk side
+``fit_rst_ctrl``            the control block's fit_clk side (command port)
+``fit_rst_eth``             the Ethernet block's spy taps and their FIFO write
+                            sides
+==========================  =====================================================
+
+The copies power up set and load the synchronizer's output on the same
+edge, so they hold the same value in every cycle. All units therefore enter
+and leave reset in the same cycle, as they did on a single net, and a port
+between two fit_clk units sees both of its sides in reset in exactly the
+same cycles. The rule that no port accepts a transfer while the logic
+behind it is in reset holds for these ports just as before. A copy carries
+``keep``, because synthesis would otherwise merge the identical registers
+back into one.
+
+The copies add one fit_clk cycle after the synchronizer, so a unit's
+``rst`` now follows a change of the request three fit_clk edges later
+instead of two. The reset rules and figures of the units, such as the
+deciding edge of ``reset_discards``, count from the unit's own ``rst``, so
+none of them moves. The testbenches watch ``fit_rst``, the top's own copy,
+which changes in the same cycle as the reset of each unit.
+
+The stand-in image was placed and routed with the copies on four seeds (the
+seed targets of ``make pnr-standin-seeds``), and every clock met its target
+with no hold violation. The single net is the run of 37a449e in the run
+record of the stand-in image, whose RTL differs only by the copies.
+
+=============================  ========  ========  ========  ========
+fit_clk (MHz), 90 MHz target   Seed 1    Seed 2    Seed 3    Seed 4
+=============================  ========  ========  ========  ========
+single fit_rst net             91.96     97.63     101.34    94.58
+one copy a unit                108.80    117.33    118.93    101.21
+=============================  ========  ========  ========  ========
+
+No fit_clk critical path of the four starts at a reset now. On seed 1 it
+lies in the merger's walk (9.19 ns, of which 3.63 ns is one route from
+``fraction`` across the device to the carry chain of ``need``), on seeds 2
+and 3 inside a partition of the candidate buffer, and on seed 4 in the
+merger's close engine (9.88 ns from ``queue_count`` to ``job_space``). The
+merger takes its reset on one port, so one copy serves its core, walk and
+close engine together, and its loads are spread as widely as the merger.
 
 Counter pulses
 --------------
@@ -440,15 +506,15 @@ Known misses
 
 * The image does not fit. Packed with ``rtl/engine`` it needs 274,843 logic
   sites against 83,640 (each engine takes about eight times its share), and
-  with ``rtl/engine_lean`` 142,241 logic sites and 97,047 registers against
-  83,640 each. ``make pack-check`` therefore fails and stays out of CI, and
-  ``make pnr`` cannot place the image (run record of the first place and
-  route of the full image).
+  with ``rtl/engine_lean`` of commit 37a449e 159,080 logic sites and 85,291
+  registers against 83,640 each (run record of what a smaller engine would
+  cost). ``make pack-check`` therefore fails and stays out of CI, and ``make
+  pnr`` cannot place the image.
 * No routed full image exists, so no figure of fit_clk with the engines, no
   hold result of the full image and no placement picture of it exist. The
-  crossing delays above come from the run with stand-in engines, in which
-  fit_clk reached 88.21 MHz, short of its target, and every other clock
-  met its target.
+  crossing delays above come from an earlier run with stand-in engines.
+  The latest stand-in runs meet every clock on four seeds (run record of
+  the stand-in image).
 * Crossings are traced through at most two LUTs. A held word decoded
   through deeper logic before its capture register would not be seen.
 

@@ -59,12 +59,12 @@ module trkfit_top import trkfit_pkg::*; (
   // Resets
   logic fit_rst_req, eth_rst_req, tx_rst_req, ctrl_rst;
   logic [3:0] rx_rst_req;
-  logic fit_rst, eth_tx_rst, eth_rx_rst, tx_rst;
+  logic fit_rst_sync, eth_tx_rst, eth_rx_rst, tx_rst;
 
   // ctrl_clk comes from PLL 0, so nothing from the control block counts
   // until that PLL has locked.
   top_reset_sync u_fit_rst (
-    .clk(fit_clk), .request(fit_rst_req | ~pll_fit_locked), .rst(fit_rst)
+    .clk(fit_clk), .request(fit_rst_req | ~pll_fit_locked), .rst(fit_rst_sync)
   );
 
   top_reset_sync u_eth_tx_rst (
@@ -78,6 +78,20 @@ module trkfit_top import trkfit_pkg::*; (
   top_reset_sync u_tx_rst (
     .clk(tx_sclk), .request(tx_rst_req | ~pll_fit_locked | ~pll_tx_locked), .rst(tx_rst)
   );
+
+  // fit_clk reset copies
+  // Each fit_clk unit is reset from a register of its own, which the placer
+  // puts beside the unit, so no reset net has to cross the device in one
+  // cycle. Every copy loads the synchronizer's output on the same edge, and
+  // all units still enter and leave reset together. fit_rst is the top's copy.
+  logic fit_rst, fit_rst_buffer, fit_rst_merger, fit_rst_out, fit_rst_ctrl, fit_rst_eth;
+
+  top_reset_copy u_fit_rst_top    (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst));
+  top_reset_copy u_fit_rst_buffer (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_buffer));
+  top_reset_copy u_fit_rst_merger (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_merger));
+  top_reset_copy u_fit_rst_out    (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_out));
+  top_reset_copy u_fit_rst_ctrl   (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_ctrl));
+  top_reset_copy u_fit_rst_eth    (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_eth));
 
   // Timestamp
   tstamp_t now;
@@ -104,6 +118,10 @@ module trkfit_top import trkfit_pkg::*; (
   logic [15:0] frames_lost_inc [N_LINKS];
 
   for (genvar n = 0; n < N_LINKS; n++) begin : g_link
+    logic fit_rst_link;
+
+    top_reset_copy u_fit_rst (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(fit_rst_link));
+
     link_rx #(.LINK(n)) u_link (
       .lvds_clk          (link_clk[n]),
       .lvds_data         (link_data[4*n +: 4]),
@@ -111,7 +129,7 @@ module trkfit_top import trkfit_pkg::*; (
       .rx_sclk           (rx_sclk[n]),
       .rx_rst_req        (rx_rst_req[n] | ~pll_fit_locked),
       .fit_clk           (fit_clk),
-      .fit_rst           (fit_rst),
+      .fit_rst           (fit_rst_link),
       .word_data         (link_word[n]),
       .word_valid        (link_valid[n]),
       .word_ready        (link_ready[n]),
@@ -149,7 +167,7 @@ module trkfit_top import trkfit_pkg::*; (
 
   cand_buffer u_buffer (
     .clk            (fit_clk),
-    .rst            (fit_rst),
+    .rst            (fit_rst_buffer),
     .now            (now),
     .link_word      (link_word),
     .link_valid     (link_valid),
@@ -186,9 +204,13 @@ module trkfit_top import trkfit_pkg::*; (
   logic [2:0]  contexts_busy [N_ENGINES];
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
+    logic rst;
+
+    top_reset_copy u_rst (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(rst));
+
     fit_engine u_engine (
       .clk           (fit_clk),
-      .rst           (fit_rst),
+      .rst           (rst),
       .free          (engine_free[e]),
       .disp_data     (disp_data),
       .disp_tstamp   (disp_tstamp),
@@ -213,6 +235,9 @@ module trkfit_top import trkfit_pkg::*; (
     logic [1:0]  rd_en, rd_wait, rd_valid;
     logic [10:0] rd_addr [2];
     logic [35:0] rd_data [2];
+    logic        rst;
+
+    top_reset_copy u_rst (.clk(fit_clk), .rst_in(fit_rst_sync), .rst(rst));
 
     for (genvar s = 0; s < 2; s++) begin : g_side
       assign rd_en[s]   = tbl_rd_en[2*t + s];
@@ -224,7 +249,7 @@ module trkfit_top import trkfit_pkg::*; (
 
     table_port u_table (
       .clk      (fit_clk),
-      .rst      (fit_rst),
+      .rst      (rst),
       .wr_en    (tbl_wr_en),
       .wr_addr  (tbl_wr_addr),
       .wr_data  (tbl_wr_data),
@@ -245,7 +270,7 @@ module trkfit_top import trkfit_pkg::*; (
 
   event_merger u_merger (
     .clk         (fit_clk),
-    .rst         (fit_rst),
+    .rst         (fit_rst_merger),
     .now         (now),
     .link_locked (link_locked),
     .eoe_word    (eoe_word),
@@ -275,7 +300,7 @@ module trkfit_top import trkfit_pkg::*; (
 
   out_link u_out (
     .fit_clk           (fit_clk),
-    .fit_rst           (fit_rst),
+    .fit_rst           (fit_rst_out),
     .rec_word          (rec_word),
     .rec_valid         (rec_valid),
     .rec_end           (rec_end),
@@ -345,7 +370,7 @@ module trkfit_top import trkfit_pkg::*; (
     .tx_rst_req        (tx_rst_req),
     .ctrl_rst          (ctrl_rst),
     .fit_clk           (fit_clk),
-    .fit_rst           (fit_rst),
+    .fit_rst           (fit_rst_ctrl),
     .tbl_wr_en         (tbl_wr_en),
     .tbl_wr_addr       (tbl_wr_addr),
     .tbl_wr_data       (tbl_wr_data),
@@ -416,7 +441,7 @@ module trkfit_top import trkfit_pkg::*; (
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .fit_clk           (fit_clk),
-    .fit_rst           (fit_rst),
+    .fit_rst           (fit_rst_eth),
     .spy_prescale      (spy_prescale),
     .link_word         (link_word),
     .link_valid        (link_valid),

@@ -157,6 +157,27 @@ merger walk's hold logic to a clock enable:
 The walk is placed across most of the device width, so a registered local
 copy of the reset in the walk is the next step for this path.
 
+## One reset copy for each unit
+
+Each fit_clk unit now takes its own registered copy of the synchronized
+reset (`top_reset_copy`, 28 copies of equal latency, spec of the top
+level, fit_clk reset copies), so no unit's paths start at one register in
+the middle of the device. The same four seeds on the tree of 62a0943 with
+this change, synthesized once:
+
+| seed | fit_clk before (37a449e) | after | limiting path after |
+|---|---|---|---|
+| 1 (committed) | 91.96 | 108.80 | merger walk, `fraction` into the carry chain of `need`, 9.19 ns with a 3.63 ns route across the device |
+| 2 | 97.63 | 117.33 | buffer partition 0, `commit_pending` into `in_cand`, 8.52 ns |
+| 3 | 101.34 | 118.93 | buffer partition 1, `now[0]` into `expired`, 8.41 ns |
+| 4 | 94.58 | 101.21 | merger close engine, `queue_count` into `job_space`, 9.88 ns, 7.86 ns of it routing |
+
+Every clock passes on every seed with no hold violation, on 30,802 logic
+cells and 20,655 flip-flops, and the crossing check passes 868 paths. The
+merger's core, walk and close engine still share one copy, whose longest
+route reaches 4.28 ns on seed 4. The placement picture is of the run
+before this change.
+
 ## Placement
 
 `runs/top_standin_placement.png` is seed 1 of the run of 37a449e
