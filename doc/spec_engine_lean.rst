@@ -25,17 +25,19 @@ Structure
    * - intake, context steps, result builder
      - ``fit_engine``
      - 0
-     - hit words in two EBRs (even and odd slots), header fields in
-       distributed RAM, context state in registers
+     - hit words and beats 0 and 1 in two EBRs (even and odd slots), the
+       fit fields, hit counts, regions and timestamps of the contexts and a
+       queue of leverage requests in distributed RAM, steps and outcomes in
+       registers
      - takes the dispatch beats, reads the field table, moves each context
        from step to step, issues the layer unit's items, sends the result
        message
    * - layer unit
      - ``lean_layer``
      - 5
-     - seeds, k, corrections, weights, slot words {layer, r}, h2 and kept
-       slot of every layer, all per context in distributed RAM, and the
-       sums of the normal equations with a copy of them for the drain
+     - y0, ty and c, k, corrections, r of every slot, and weight, h2 and
+       kept slot of every layer, all per context in distributed RAM, and
+       the sums of the normal equations with a copy of them for the drain
      - seed terms, prediction and hit choice, accumulation, fit residuals
        and the worst hit, swap search, hit identifiers, record fields
    * - solve unit
@@ -58,12 +60,10 @@ Structure
      - LEV at 0 to 575 and W at 576 to 824, both ports read by the leverage
        unit
 
-The layer unit drains the sums of context c on its port of lane c[0], with
-the slot c[2:1] in the address, and stores the corrections by lane, so
-``fit_engine`` merges the drain ports into the solve unit's {ctx, pair}
-address and sends each correction to the port of its context's lane. Every
-product of the
-engine is a ``lean_mult``, a MULT18X18D instance with its operand and
+The layer unit drains the sums straight into the solve unit's base and
+column-0 ports, addressed {ctx, pair} and {ctx, index}, and takes every
+correction from the solve unit's δ port. Every product of the engine is a
+``lean_mult``, a MULT18X18D instance with its operand and
 product registers set, because an inferred multiplier leaves those 72
 flip-flops in the fabric.
 
@@ -113,6 +113,34 @@ changes state only when its phase starts, and only the issuer takes the
 exclusive resources (the result builder, the residual collector), so a held
 choice stays valid.
 
+The step and the outcome of each context stay in registers, because the
+step of every context is looked at in every cycle and the outcome has three
+writers. The fit fields are held in distributed RAM:
+
+=============  ==================================================  ==============================
+Copy           Fields of a context                                 Read by
+=============  ==================================================  ==============================
+issue          kept layers, kept count, χ²                         issuer and result builder
+first          layers chosen by the prediction, multi-hit flag     issuer and result builder
+outlier        kept layers, kept count, pass, swapped layers       outlier decision
+hits           hit count of the candidate                          issuer and result builder
+=============  ==================================================  ==============================
+
+The first three are written through one event port, which takes a
+prediction result or an outlier result in a cycle. Each kind comes at least
+five cycles after the one before, so a prediction result that meets an
+outlier result waits a cycle in its register. The dropped layers of
+a flagged record are the chosen layers that are no longer kept. A new mask
+goes into the leverage queue with its context, and the leverage unit takes
+the requests in order of arrival. A context has one request at most,
+because its residuals wait for the weights, so the queue of eight entries
+never overflows.
+
+The result builder forms the record words when the record phase starts,
+from the issue and first copies. It takes the fitted fields from the layer
+unit, which holds them until its next OUT item, and the header fields of
+beat 0 from the OUT item's read of the hit words (section Layer unit).
+
 Layer unit
 ----------
 
@@ -126,14 +154,15 @@ type, and half an LSB is added as a carry.
 ==========  ===========================================  ==============================
 Item        Products                                     Result
 ==========  ===========================================  ==============================
-SEED        TAN × y0, TAN × ty                           ys0 and tys of the phase
+SEED        TAN × y0, TAN × ty                           ys0 and tys of the phase, x0
+                                                         and tx held for its PRED items
 PRED        tx × DZ, k × DZ3, tys × DZ, then c × h2      r of the slot, h2 of its
             and m × SEC1                                 layer, the kept slot of the
                                                          layer
 ACC         DZ × r, DZ × h2, h2 × r, then h2 × h2        terms of A and g
-RES         DZ × δb, DZ × δtys, h2 × δc, then ρ × w      t and ρ² of the layer
-            and ρ × ρ
-POST        t × t, t × w of the worst hit                outlier test, D, the swap
+RES         DZ × δb, DZ × δtys, h2 × δc, then ρ × w      t and 25 ρ² of the layer
+            and 5ρ × 5ρ
+POST        5t × 5t, t × w of the worst hit              outlier test, D, the swap
                                                          candidate of the slot
 ID          none                                         identifier of the kept hit
 OUT         δys × COT, δtys × COT                        record fields
@@ -141,18 +170,18 @@ OUT         δys × COT, δtys × COT                        record fields
 
 The multipliers are assigned as below. ID items use none.
 
-==========  =====  ========  ========  ========  =========  ======  ==========
-Multiplier  Stage  SEED      PRED      ACC       RES        POST    OUT
-==========  =====  ========  ========  ========  =========  ======  ==========
-mult1       4      TAN × y0  tx × DZ   DZ × r    DZ × δb            δys × COT
-mult2       4      TAN × ty  k × DZ3   DZ × h2   DZ × δtys  t × w   δtys × COT
-mult3       4                tys × DZ  h2 × r    h2 × δc    t × t
+==========  =====  ========  ========  ========  =========  ========  ==========
+Multiplier  Stage  SEED      PRED      ACC       RES        POST      OUT
+==========  =====  ========  ========  ========  =========  ========  ==========
+mult1       4      TAN × y0  tx × DZ   DZ × r    DZ × δb              δys × COT
+mult2       4      TAN × ty  k × DZ3   DZ × h2   DZ × δtys  t × w     δtys × COT
+mult3       4                tys × DZ  h2 × r    h2 × δc    5t × 5t
 mult4       10               c × h2    h2 × h2   ρ × w
-mult5       10               m × SEC1            ρ × ρ
-==========  =====  ========  ========  ========  =========  ======  ==========
+mult5       10               m × SEC1            5ρ × 5ρ
+==========  =====  ========  ========  ========  =========  ========  ==========
 
 The second rank takes the products that need a first one (c × h2 needs h2,
-and ρ × w and ρ × ρ need ρ) and two that can wait. A PRED item has no slot
+and ρ × w and 5ρ × 5ρ need ρ) and two that can wait. A PRED item has no slot
 word yet, so its hit position m travels down the pipeline in the place of r.
 Stage 8 takes 32 m off the prediction, so the measurement that stage 12
 compares with it is only the stereo term rnd(m × SEC1, 20) of stage 11. An
@@ -160,6 +189,15 @@ x layer multiplies m by zero instead of SEC1, which leaves it without a
 stereo term. Of the ACC products, h2 × h2 moves to the second rank because
 its sum A22 is read late enough in the drain to be taken straight from its
 accumulator (see below).
+
+The two squares are taken of five times their value. A t of magnitude
+2^14 or more is an outlier at every cut, and below that 5t fits an operand,
+so mult3 forms 25 t² and stage 5 compares it with the cut without scaling.
+In the same way a ρ of magnitude 2^14 or more saturates χ², and mult5 forms
+25 ρ².
+The collector sums these in 31 bits with a flag for a term or a carry
+beyond them, and χ² = rnd(25 S, 19) is a plain rounding of the sum. An
+operand of 2^14 or more is replaced by zero and only its flag is kept.
 
 The phases are issued as follows.
 
@@ -180,11 +218,23 @@ phase first writes the collector fourteen cycles after its first item, which
 comes three cycles before the POST item at the earliest.
 
 The per-context stores are read just ahead of the products that need them,
-not at the issue. Seeds, k, h2 and the corrections are read in stage 1 and
-the weight in stage 7, so only the values that later stages use are carried
-down the pipeline. The layer constants that only the sums use are looked up
-again in stage 4. A store is written only while its context has no item in
-flight that reads it, so the later read returns the value of the issue.
+not at the issue. y0, ty, c, k, h2 and the corrections are read in stage 1
+and the weight in stage 7, so only the values that later stages use are
+carried down the pipeline. The record fields b and c need no product, so
+they are formed from the stage-2 values and tx, δb and δc go no further.
+The layer constants that only the sums use are looked up again in stage 4.
+A store is written only while its context has no item in flight that reads
+it, so the later read returns the value of the issue.
+
+The intake writes beats 0 and 1 of a candidate into pairs 6 and 7 of its
+context in the hit-word EBRs, which no hit slot uses, so the write needs no
+select. The SEED and OUT items have slot 12 and read pair 6. The SEED item
+takes x0 and tx from its odd word, and the stage-2 registers hold them for
+the PRED items of the phase, since only empty cycles and POST items come in
+between. The OUT item takes them for the record, and ``fit_engine`` takes
+the header fields of beat 0 from the even word of the same read. A POST
+item reads the layer of its slot from its hit word, so the slot store keeps
+only r.
 
 We accumulate the normal equations afresh from the kept layers at every pass
 instead of subtracting a dropped or swapped hit. Integer sums do not depend
@@ -218,9 +268,9 @@ Solve unit
 
 One solve unit (``shared_solve``) runs the LDLᵀ solves of all six contexts,
 up to six at a time, on three multipliers. The dot pair forms two terms of
-one dot product a cycle and hands the pivots to a normaliser with the
-reciprocal seed table. The reciprocal and scale multiplier forms ε and X of
-the Newton step and then scales column j of the factor and the forward
+one dot product a cycle and hands the pivots to a normaliser. The
+reciprocal and scale multiplier looks up the reciprocal seed, forms ε and X
+of the Newton step and then scales column j of the factor and the forward
 result by X_j (L_ij from u_ij, z_j from Y_j). Every solve runs the same
 generated program of 27 dot-pair beats and 25 scale ops, and a solve alone
 takes 113 cycles from its start to its done pulse.
@@ -279,23 +329,48 @@ drains start at least ten cycles apart.
 Issue
 ~~~~~
 
-Each solve runs on a local clock of its own. For each of the two units a
-context keeps a program counter and a wait counter, which counts down to the
-local time of its next op, and the op is due when the counter is zero. Each
-unit grants the due context whose solve started first. A context's clock
+Each solve runs on a local clock of its own, a 7-bit counter per context
+that starts at 0 in the cycle after the start. Three flags per context say
+whether a dot product is due at the context's present local time, whether
+it takes a second beat, and whether a scale op is due. They are looked up from the generated table
+``issue_next`` a cycle ahead, whenever the clock advances, so the grant
+logic only reads registers. Each unit grants the due context whose solve
+started first, by an age matrix that a start updates. A context's clock
 advances in every cycle in which all of its due ops are granted and stops
-otherwise, so a lost grant delays everything after it by the same cycle. The
-distances between the ops of one solve can therefore only grow, and the
-distances that the generator has checked hold without a scoreboard. The
-second beat of a dot product follows its first in the next cycle without
-arbitration, because the dot pair's single accumulator carries the sum from
-one beat to the next.
+otherwise, so a lost grant delays everything after it by the same cycle. An
+op that is granted while its clock stands still has its flag cleared, so it
+is not issued a second time. The distances between the ops of one solve can
+therefore only grow, and the distances that the generator has checked hold
+without a scoreboard. The second beat of a dot product follows its first in
+the next cycle without arbitration, because the dot pair's single
+accumulator carries the sum from one beat to the next. A dot product has
+two beats at most.
 
-Both units read their program word in the cycle after the grant and their
-operands in the cycle after that. Every result is written to its files at
-the end of the stage that forms it, and the next cycle reads it from the
-file, so no result is passed around a file. The distances below run from the
-operand read of an op to the first operand read that sees its result.
+The unit registers the local time of each granted op. In the next cycle the
+tables ``dot_index`` and ``scale_index`` turn it into the op's place in the
+program and ``dot_op`` or ``scale_op`` into its program word, and the
+operands are read in the cycle after that. A dot product of two beats
+starts at an even place. For its second beat the time register holds, and
+a flag turns the place into the odd one after it, so no adder sits on the
+grant path. The two time registers carry an initial value, which keeps
+Yosys from merging them into a table that it has made a ROM of and moving
+them behind it, onto the grant path. That happened to an earlier form of the
+tables, and the engine then reached 105.21 and 99.20 MHz out of context on
+seeds 1 and 2.
+
+The local clocks make the same grants as the wait counters and program
+counters they replace. A copy of the unit's testbench, kept outside the
+repository, ran the unit with wait counters beside this one on the same
+stimulus and compared the grants of both units, every δ write and every done
+and pivot pulse in every cycle. They agreed in all 227,095 cycles of the
+bench's own run and all 231,715 cycles of a run with another random seed.
+An earlier form of the local clocks, with a wrong order of evaluation in the
+grant, was caught by this comparison at its first difference.
+
+Every result is written to its files at the end of the stage that forms it,
+and the next cycle reads it from the file, so no result is passed around a
+file. The distances below run from the operand read of an op to the first
+operand read that sees its result.
 
 .. list-table::
    :header-rows: 1
@@ -310,22 +385,27 @@ operand read of an op to the first operand read that sees its result.
      - 5 cycles
    * - pivot
      - multiply, rounding shift and pair sum, accumulate, pivot test with the
-       leading one and a shift by whole bytes, shift by the rest with the
-       seed table
+       leading one and a shift by whole bytes, shift by the rest
      - 6 cycles
    * - ε and X
-     - multiply, fixed shift and add, saturation
+     - multiply (the seed table is read with the operands), fixed shift and
+       add, saturation
      - 4 cycles
    * - L and z
      - multiply, shift by the pivot exponent, rounding and saturation
      - 4 cycles
 
-The local clock starts in the cycle after the start, and an op reads two
-cycles after its grant. Base pair p may therefore be read from local time
-p − 2 on, and column-0 entry i from local time i − 1.
+An op reads two cycles after its grant, so base pair p may be read from
+local time p − 2 on, and column-0 entry i from local time i − 1. The base of
+a dot product is read one cycle after its operands, in step with the
+multipliers, which only adds to these margins.
 
 Files
 ~~~~~
+
+Every file has one writer and one reader and is a distributed RAM indexed by
+context and slot. A file of five slots keeps slot 4 of context c in word
+24 + c, so that 30 words fit two RAM blocks of 16 instead of three.
 
 .. list-table::
    :header-rows: 1
@@ -338,34 +418,35 @@ Files
    * - base, even and odd
      - A00 and pairs 3 to 9, 8 × 23 bits in each bank
      - drain
-     - dot pair, first beat
+     - dot pair, base
    * - column 0, two copies
      - u_10 to u_40 and Y_0, 5 × 18 bits
      - drain
      - dot pair (terms of k = 0), scale multiplier (L_i0, z_0)
    * - P0, P1
-     - L_ik in bank (i + k) mod 2, 4 and 6 × 18 bits
+     - the ten L_ik, 5 × 18 bits in each bank
      - scale multiplier
      - dot pair
    * - Q0, Q1
-     - u_jk, Y_k and δ_k in bank k mod 2 for k of 1 to 3, 4 and 8 × 18 bits
+     - u_jk, Y_k and δ_k in bank k mod 2 for k of 1 to 3, 4 × 18 bits each
      - dot pair
      - dot pair
    * - Q2
      - z_4, which equals δ_4
      - scale multiplier
-     - dot pair (terms of k = 4, base of δ_4)
+     - dot pair (terms of k = 4)
    * - pending
      - u_ij and Y_j of the column being scaled, in slot i − 1 (j − 1 for
        Y_j), 4 × 18 bits
      - dot pair
      - scale multiplier
    * - z
-     - z_0 to z_3, 4 × 18 bits
+     - z_0 to z_4, 5 × 18 bits
      - scale multiplier
      - dot pair, base of δ_i
    * - norm
-     - −m, x0 and e of a pivot, by column parity, 2 × 40 bits
+     - mantissa below the leading one and exponent of a pivot, by column
+       parity, 2 × 21 bits
      - normaliser
      - scale multiplier
    * - recip
@@ -376,12 +457,15 @@ Files
 Pairs 1 and 2 (A10 to A40 and g0) are not stored, because column 0 arrives
 rounded on its own port. A beat puts a term of even k on multiplier 0 and a
 term of odd k on multiplier 1, so its two Q operands always come from
-different banks. L_ik sits in bank (i + k) mod 2, which alternates along a
-row for the factor and the forward substitution and along a column for the
-back substitution, and a swap bit in the program word crosses the two P
-banks over when the row (or, in the back substitution, the column) is odd.
-Each file has one writer and one reader, and the column-0 file is kept
-twice because both units read it.
+different banks. The two L operands of a beat must also come from different
+P banks. The generator pairs the L values that share a beat, which gives
+three connected groups of L values, splits each group between the banks
+and turns the groups so that each bank gets five. A swap bit in the program
+word crosses the P banks over for a beat whose even term takes its L from
+P1, or whose only term is odd and takes its L from P0. z_4 is written to the
+z file as the base of δ_4 and to Q2 as an operand of the back substitution,
+because the base of one beat is read in the same cycle as the operands of
+the next. The column-0 file is kept twice because both units read it.
 
 Arithmetic
 ~~~~~~~~~~
@@ -396,17 +480,19 @@ followed by saturation. Sums of u and of the pivots are at most 29 bits wide
 as well.
 
 The normaliser takes the pivot from the accumulator. A good pivot is below
-2^28, so its leading one is found in bits 27 to 0. It stores −m for the
-Newton step, because 2^25 + rnd(−m x0, 8) equals rnd(2^33 − m x0, 8) (2^33
-is a multiple of 2^8), and the scale multiplier then needs no subtraction.
-L and z take w = 4P >>> n with n = e + 1 for L and n = e for z and round to
+2^28, so its leading one is found in bits 27 to 0. The norm file keeps the
+16 bits of the mantissa m below its leading one and the exponent e. The seed
+table follows the norm file on the scale side, where it is read for ε and X.
+For ε = rnd(2^33 − P, 8) with P = m x0 the scale multiplier forms
+2^25 + ~(P >> 8) + 1 − c, where c is 1 when P[7:0] is above 128, which is
+the model's rounding of the difference and not of the product. L and z take
+w = 4P >>> n with n = e + 1 for L and n = e for z and round to
 (w >>> 1) + w[0]. This also covers the pivot of 1, whose z takes a shift of
 −1.
 
-δ_4 equals z_4. The scale multiplier writes it to Q2, where the back
-substitution reads it, and a dot-pair beat without terms (D4 in the
-program) puts it on the δ port. Every δ therefore leaves through the dot
-pair's write stage, one a cycle.
+δ_4 equals z_4. The scale multiplier writes it to the z file and Q2, and a
+dot-pair beat without terms (D4 in the program) puts it on the δ port. Every
+δ therefore leaves through the dot pair's write stage, one a cycle.
 
 Program
 ~~~~~~~
@@ -415,17 +501,29 @@ Program
 solve were alone. At each local time every free unit takes the ready op with
 the longest chain of distances still ahead of it. A dot product fills its
 beats with the oldest terms first, so its newest operand is read in its last
-beat. A file slot that holds a second value during one solve (the pending
-file by row, the norm and recip files by column parity) may only be written
-at a local time after every read of its previous value, since ops of one
-context issue in the order of their local times. The generator then checks
-the schedule from the op times alone and stops with an error if an op reads
-a result inside its distance, reads a drained entry before the drain has
-written it, or overwrites a slot before its previous value has been read,
-or if two ops of one unit share a local time. Moving single ops one cycle
-earlier (L21, ε2, δ0), 8 cycles (Y2, which also overwrites u21 in the
-pending file too early) or 18 cycles (d1, before its drained A11) in a copy
-of the generator makes it stop with those errors.
+beat. The generator then places the values. The Q files give a slot again
+once every reader of its value comes before the new value's writer in
+program order, which keeps Q1 at four slots (u_21, u_43 and δ_3 share one,
+and u_31, Y_3 and δ_1 another) and Q0 at three. The pending file reuses its
+slots by row and the norm and recip files by column parity. A slot that
+holds a second value during one solve may only be written at a local time
+after every read of its previous value, since ops of one context issue in
+the order of their local times.
+
+The generator checks the schedule from the op times alone and stops with an
+error if an op reads a result inside its distance, reads a drained entry
+before the drain has written it, or overwrites a slot before its previous
+value has been read, or if two ops of one unit share a local time. It also
+stops if the L values cannot be split between the two banks, if a dot
+product takes more than two beats, if a program does not fit its 5-bit
+index, or if a solve does not finish before its 7-bit local clock comes
+round to 0. Moving single ops one cycle earlier (L21, ε2, δ0), 3 cycles (Y3,
+which also overwrites u_31 in Q1 before u_43 reads it), 8 cycles (Y2, which
+also overwrites u_21 in the pending file too early) or 18 cycles (d1, before
+its drained A11) in a copy of the generator makes it stop with those errors.
+So does a copy with a 6-bit local clock, and one that gives δ_0 a beat for
+each of its four terms. The check that the L values can be split was not
+tried on a bad input.
 
 The column chain sets the length of a solve. A pivot reaches the norm file
 6 cycles after its last beat, ε and X take 4 each, and L_(j+1)j is ready 4
@@ -442,11 +540,56 @@ last of them six cycles after the pulse, and only entries of that context.
 A new solve of the context writes its first result (the normalised A00)
 eight cycles after its start at the earliest, which is itself at least a
 cycle after the pulse, so the old results can never overwrite new ones. No
-δ and no done can follow, because every δ depends on the last pivot.
+δ and no done can follow, because every δ depends on the last pivot. The
+done pulse of a solve also stops its context, before the local clock can
+come round to the first op again.
 
-``rst`` clears the run bits of every context and the valid bits of both
-pipelines, so nothing more is written or sent for the solves in flight.
-The files are not cleared, because a solve reads only what it has written.
+``rst`` clears the run bits of every context, the hold of the dot pair and
+the valid bits of both pipelines, so nothing more is written or sent for
+the solves in flight. The files are not cleared, because a solve reads only
+what it has written.
+
+Area and timing of the unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit alone takes the cells below, synthesized with the commands of
+``make engine-lean-units`` (Yosys 0.69, ``synth_ecp5``). With wait counters
+and program counters the issue logic was the largest part of the unit, 942
+cells by itself. With the local clocks it takes 532. The files take 132
+TRELLIS_DPR16X4 (528 cells), the seed table about 180 LUT4, and the program
+words with their index tables about 250. These parts were measured on
+copies of the unit with one part removed or alone, synthesized with the
+same commands and kept outside the repository. ABC maps each copy a little
+differently, so these parts are good to some tens of LUT4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - ``shared_solve``
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - estimate
+   * - wait and program counters, seed table behind the normaliser
+     - 2,144
+     - 202
+     - 156
+     - 668
+     - 3,172
+   * - local clocks, dense and shared file slots, seed table behind the
+       norm file
+     - 1,982
+     - 108
+     - 132
+     - 579
+     - 2,726
+
+Its netlist from the same commands, placed and routed alone with the
+nextpnr-ecp5 options of ``make engine-lean-ooc``, reaches 131.29 MHz on
+seed 1 and 137.89 MHz on seed 2, limited by the read of the norm file through the seed table into
+the scale multiplier's operand register (7.62 and 7.25 ns).
 
 Interval
 --------
@@ -593,34 +736,40 @@ if the estimate exceeds 3,600 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 14 22
+   :widths: 30 12 14 14 12 18
 
    * - Figure
      - Target
-     - Shared unit
+     - After step G
+     - After step F
      - Two lanes
      - Source
    * - estimated logic cells
      - 3,600
+     - 8,511
      - 9,444
      - 11,831
      - ``make engine-lean-ooc``
    * - logic cells after packing (TRELLIS_COMB)
      - 3,900
+     - 9,643
      - 10,634
      - 13,113
      - same, both seeds
    * - flip-flops (TRELLIS_FF)
      - 4,500
+     - 4,857
      - 5,494
      - 6,516
      - same
    * - distributed-RAM write cells (TRELLIS_RAMW)
      - none set
+     - 333
      - 358
      - 432
      - same
    * - MULT18X18D
+     - 8
      - 8
      - 8
      - 8
@@ -629,27 +778,40 @@ if the estimate exceeds 3,600 cells.
      - 3
      - 3
      - 3
+     - 3
      - same
    * - maximum frequency, seed 1
      - 120 MHz
+     - 124.12 MHz
      - 125.69 MHz
      - 126.71 MHz
      - same
    * - maximum frequency, seed 2
      - 120 MHz
+     - 120.21 MHz
      - 127.50 MHz
      - 121.48 MHz
      - same
 
 The Two lanes column is the engine before the shared solve unit, measured
-with the same commands, and the Shared unit column has the layer unit on
-five multipliers. Both seeds meet the frequency. The estimate and the packed
-logic cells are still more than two and a half times their targets and the
-flip-flops 22 % above theirs, so ``make engine-lean-ooc`` exits with an
-error. On seed 1 the limiting path runs in the layer unit from the
-magnitude of t into the worst-slot register (7.96 ns), and on seed 2 in the
+with the same commands, and the other columns are the steps of the table
+below. Step G was measured with the shared solve unit of step F. Both seeds
+meet the frequency, seed 2 by 0.2 MHz. The estimate and the packed logic
+cells are still more than twice their targets and the flip-flops 8 % above
+theirs, so ``make engine-lean-ooc`` exits with an error. On both seeds the
+limiting path runs in the solve unit from the dot pair's accumulator
+through the normaliser's leading-one search into the Q0 file (8.06 and
+8.32 ns). Before step G, seed 1 was limited in the layer unit from the
+magnitude of t into the worst-slot register (7.96 ns), and seed 2 in the
 solve unit from the normaliser's byte shift through the bit shift and the
 seed table into the norm file (7.84 ns).
+
+With the solve unit of the section Solve unit in place of that of step F,
+the same command gives 7,785 estimated cells, 8,745 TRELLIS_COMB, 4,768
+flip-flops, 309 TRELLIS_RAMW and 131.87 and 131.98 MHz, both seeds limited
+in the solve unit (7.58 ns). ``make engine-lean-units`` then gives 3,761
+cells for ``lean_layer``, 2,726 for ``shared_solve``, 83 for
+``lean_leverage`` and 1,215 for the rest of the whole netlist.
 
 The area was cut in the steps below, each taken only after the engine
 testbench found every result bit-exact. The table gives the estimate and
@@ -724,6 +886,14 @@ its estimate moves by up to about 300 cells on changes that cannot grow it.
      - 2,125
      - 9,444
      - 5,494
+   * - G. fit fields of the contexts in distributed RAM, leverage queue,
+       record words at the record start, beats 0 and 1 in the hit-word
+       EBRs, one correction store, squares of 5t and 5ρ
+     - 3,761
+     - 3,172
+     - 1,578
+     - 8,511
+     - 4,857
 
 Step A mostly removed flip-flops, about 800 of them, and the carry chains of
 compares that can look at sign bits or at 16 bits. Step D moved about 500
@@ -753,6 +923,68 @@ their copy and the drain (about 960 cells), the swap search (about 290) and
 the record fields (about 280). These figures come from copies of the units
 with one part removed, synthesized alone and kept outside the repository.
 
+Step G cut the top and the layer unit. The fit fields of the contexts
+(section Context steps) were registers with a multiplexer for each of six
+readers, and a copy with every reader tied to context 0 was about 850 LUT4
+smaller. With the fields in distributed RAM behind one event port, the
+record words formed at the start of the record phase and the leverage
+requests in a queue instead of a rotating search, the rest of the engine
+fell from 2,125 cells to 1,578. Synthesized alone, with the other units as
+black boxes, the top takes 1,425 cells. In the layer unit the
+correction store lost its split by solve lane, which saved 25
+TRELLIS_DPR16X4. The slot store keeps only r (6 fewer), x0 and tx come from
+the hit-word EBRs (9 fewer), and the record fields b and c are formed in
+stage 2, so tx, δb and δc are no longer carried (162 flip-flops). Taking
+the squares of 5t and 5ρ removed the four 33-bit adders that scaled t² and
+S by 25. The layer unit went from 4,147 cells to 3,761 and from 3,635
+flip-flops to 3,303.
+
+The hit-word EBRs use 48 of their 512 words, but the rest can serve only
+stores that are written while a candidate loads. The intake writes every
+beat through the EBR's one write port and cannot be held, so any other
+writer would need a queue in front of the port. That rules out the weights
+(written by the leverage unit at any time), h2 and r (written by the PRED
+items), the corrections (written by the solve unit), k (from the table
+port, usually while the candidate loads) and the kept slots, which are read
+before the EBR address is formed. Beats 0 and 1 land in the EBRs for
+nothing, and the SEED and OUT items read pair 6 in cycles that left the
+port idle. y0, ty and c in pair 7 would need a second read in the record
+phase. One more record item made the longest six accepts 1,061 cycles,
+above 1,060, so they stay in distributed RAM.
+
+Two more cuts were measured and not kept. Without the copy of the sums
+(345 flip-flops) an accumulation phase has to wait for the drain of the one
+before, and the longest six accepts rose to 1,123 cycles. Hit identifiers
+in distributed RAM, in five banks that a beat reads at one row, saved 168
+flip-flops but cost 51 cells.
+
+The layer unit alone still exceeds the 3,600 cells of the whole engine. In
+copies with one part removed, the operand selects of the first three
+multipliers take about 200 LUT4, the swap search about 210 cells and the
+drain selects about 120 LUT4. The stores of weights, h2 and r take 90
+TRELLIS_DPR16X4 (360 cells), and the accumulators with their copy about
+400 cells of carry chains. None of these shrinks without a new structure
+of the pipeline. These figures come from copies of the unit synthesized
+alone and kept outside the repository.
+
+Every part of step G was checked with the engine testbench, run on a copy
+of the engine folder with the solve unit of step F, because that unit was
+being changed at the same time. All 12 bit-exactness and count checks
+passed, the 900-cycle design point failed as listed, and the longest six
+accepts stayed at 1,052 cycles in the refit phase and 583 in the mixed
+cases. The final state also ran in a copy of the bench, kept outside the
+repository, with ``pivot_floor`` 0, 1, 2,048 and 65,535, ``chi2_cut`` 16,
+40, 144 and 4,000, random pauses inside the dispatch, and candidates with
+some hits moved to layer 15, which end with FLAG_FEW_HITS after the
+prediction or after drops. Every message matched the model. That copy also
+sends a different timestamp with every candidate and checks it in beat 4,
+which the project's bench cannot, because it sends zero. A build that read
+the timestamp of context 0 failed that check. The rewritten outlier test
+was compared with the one it replaces for every 18-bit t at 52 cuts, and
+the sum of 25 ρ² with S and its saturation on 400,000 random passes, by a
+script kept outside the repository. Both agreed on every case, and each
+comparison failed with the range flag or the carry left out.
+
 Several paths were moved during the work because they failed. With the
 saturated result passed straight to the multiplier, Yosys moved the
 write-back register behind the seed ROM, and the path through the
@@ -767,6 +999,15 @@ route its ground net, so those inputs are left open. The shared normaliser
 of step B needed two fixes of its own, its input select registered from
 stage 5 and the parity rule held in one flip-flop per slot, and both went
 with it.
+
+In step G the event port at first left the path from the issuer's
+end-of-phase compare through ``start_phase`` into the steps of the
+contexts at 117.11 and 117.90 MHz. The issuer now keeps ``post_now``, the
+end-of-phase compare and the block of residual phases in flip-flops, formed
+a cycle ahead from the same terms. A copy of the engine with assertions that
+compare each of them with its original expression in every cycle ran three
+of the bench copy's settings without a difference, and an assertion fired
+at once when the block's timer threshold was moved by one.
 
 In the shared solve unit the seed table follows the normaliser's bit shift
 in the same stage, which shortens a pivot's distance from 7 cycles to 6 and
@@ -895,8 +1136,8 @@ measurement has been made.
 Known issues
 ------------
 
-* Area is not met. The engine takes 9,444 logic cells by the estimate
-  against 3,600 and packs into 10,634 against 3,900, with 5,494 flip-flops
+* Area is not met. The engine takes 7,785 logic cells by the estimate
+  against 3,600 and packs into 8,745 against 3,900, with 4,768 flip-flops
   against 4,500 (``make engine-lean-ooc``). The section Area and timing
   gives the steps and why the layer unit alone exceeds the budget.
 * The 900-cycle design point of DR-02 is missed in the engine testbench

@@ -50,19 +50,17 @@ module fit_engine import trkfit_pkg::*; (
 
   localparam logic [1:0] END_FIT = 2'd0, END_CHI2 = 2'd1, END_FEW = 2'd2, END_PIVOT = 2'd3;
 
-  // Context state
+  // Context state. The fit fields of a context are held in distributed RAM,
+  // one copy for each reader, and every copy is written by the same event
+  // port, which serves one prediction or outlier result a cycle.
   state_t      state    [NCTX];
-  logic [3:0]  hits     [NCTX];
-  logic [10:0] region   [NCTX];
-  logic [11:0] kept     [NCTX];
-  logic [3:0]  kept_num [NCTX];
-  logic [11:0] dropped  [NCTX];
-  logic [11:0] swapped  [NCTX];
-  logic [1:0]  pass     [NCTX];
   logic [1:0]  outcome  [NCTX];
-  logic [11:0] chi2     [NCTX];
-  logic        multi    [NCTX];
-  logic [NCTX-1:0] lev_pending, lev_ready;
+  (* ram_style = "distributed" *) logic [10:0] region     [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [3:0]  hits_mem   [0:NCTX-1];
+  (* ram_style = "distributed" *) logic [12:0] first_mem  [0:NCTX-1];   // {layers chosen, multi}
+  (* ram_style = "distributed" *) logic [27:0] issue_mem  [0:NCTX-1];   // {kept, kept count, chi2}
+  (* ram_style = "distributed" *) logic [29:0] post_mem   [0:NCTX-1];   // {kept, kept count, pass, swapped}
+  logic [NCTX-1:0] lev_ready;
 
   function automatic logic [3:0] count_ones(input logic [11:0] v);
     logic [3:0] n;
@@ -138,7 +136,9 @@ module fit_engine import trkfit_pkg::*; (
   logic [35:0] even_read, odd_read, even_b, odd_b;
   logic [5:0]  layer_hit_addr;
 
-  assign hit_we    = beat_accept && write_beat >= 3'd2;
+  // Beats 0 and 1 land in pairs 6 and 7, which no hit slot uses. The SEED
+  // and OUT items read pair 6 for x0, tx and the header fields of beat 0.
+  assign hit_we    = beat_accept;
   assign hit_waddr = {write_ctx, write_beat - 3'd2};
 
   always_ff @(posedge clk) begin
@@ -233,15 +233,12 @@ module fit_engine import trkfit_pkg::*; (
   logic [19:0] out_a, out_b;
   logic [17:0] out_c;
   logic [15:0] out_y0, out_ty;
-  logic [1:0]  base_we;
-  logic [5:0]  base_addr;
+  logic        base_we;
+  logic [6:0]  base_addr;
   logic [45:0] base_data;
-  logic [1:0]  col0_we;
-  logic [4:0]  col0_addr;
+  logic        col0_we;
+  logic [5:0]  col0_addr;
   logic [17:0] col0_data;
-  logic [1:0]        delta_we;
-  logic [1:0][2:0]   delta_ctx, delta_index;
-  logic [1:0][17:0]  delta_data;
   logic        weight_we;
   logic [6:0]  weight_addr;
   logic [16:0] weight_data;
@@ -262,6 +259,11 @@ module fit_engine import trkfit_pkg::*; (
   logic        post_final, post_swapped, post_few;
   logic [3:0]  post_num;
   logic [11:0] post_kept;
+  logic        event_we, post_drop;
+  logic [2:0]  event_ctx;
+  logic [11:0] event_kept, event_swapped, event_chi2;
+  logic [3:0]  event_num;
+  logic [1:0]  event_pass;
 
 
   // Layer unit issue
@@ -294,7 +296,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [3:0]  post_timer;
   logic [2:0]  post_item_ctx;
   logic [3:0]  post_index, post_end, post_slots;
-  logic        res_block;
+  logic        res_block, post_hold;
 
   // Requests are served in rotation from the context after the last one
   // served, so a context that keeps asking cannot starve the others. The
@@ -307,14 +309,16 @@ module fit_engine import trkfit_pkg::*; (
   logic            pick_take, go_pending;
   logic [2:0]      go_ctx;
   state_t          go_state;
-  logic            phase_last, start_phase;
+  logic            phase_last, start_phase, issue_at_end;
 
   // The results of a single outlier item are taken eleven cycles after it is
   // issued, and a residual phase first writes the collector fourteen cycles
   // after its first item, so the next phase is chosen when the outlier item is
   // at most four cycles away and issues its first item three cycles before it
   // at the earliest.
-  assign res_block = (post_wait && (post_end != 4'd0 || post_timer > 4'd4)) || (issue_busy && issue_kind == T_RES);
+  // post_hold (post_wait with post_end above zero or post_timer above four)
+  // is kept in a flip-flop, because it gates the choice of every phase.
+  assign res_block = post_hold || (issue_busy && issue_kind == T_RES);
 
   always_comb
     for (int c = 0; c < NCTX; c++)
@@ -333,8 +337,10 @@ module fit_engine import trkfit_pkg::*; (
 
   assign pick_take = pick_any && !go_pending && !swap_busy;
 
-  assign post_now    = post_wait && post_timer == 4'd0;
-  assign phase_last  = issue_busy && !post_now && issue_count == issue_end;
+  // post_now (post_wait with a zero timer) and issue_at_end (issue_count
+  // equal to issue_end) are kept in flip-flops, because start_phase drives
+  // the state of every context.
+  assign phase_last  = issue_busy && !post_now && issue_at_end;
   assign start_phase = go_pending && (!issue_busy || phase_last);
 
   always_ff @(posedge clk) begin
@@ -362,10 +368,18 @@ module fit_engine import trkfit_pkg::*; (
   // is the kept layers, followed later by the outlier items: one for each hit
   // slot, or a single one when no layer has a second hit. A record phase is
   // twelve identifiers and the record fields.
-  assign kept_count = kept_num[go_ctx];
 
-  logic [3:0] n_slots;
-  assign n_slots = slot_count(hits[issue_ctx]);
+  // Fields of the chosen context, read as its phase starts
+  logic [11:0] go_kept, go_first, go_chi2;
+  logic [3:0]  go_num, go_hits;
+  logic        go_multi;
+  logic [3:0]  n_slots;
+  logic        issue_multi;
+
+  assign {go_kept, go_num, go_chi2} = issue_mem[go_ctx];
+  assign {go_first, go_multi}       = first_mem[go_ctx];
+  assign go_hits                    = hits_mem[go_ctx];
+  assign kept_count                 = go_num;
 
   always_comb begin
     issue_layer = '0;
@@ -380,12 +394,19 @@ module fit_engine import trkfit_pkg::*; (
       item_valid   <= 1'b0;
       out_reserved <= 1'b0;
       post_wait    <= 1'b0;
+      post_now     <= 1'b0;
+      post_hold    <= 1'b0;
+      issue_at_end <= 1'b0;
     end else begin
       item_valid <= 1'b0;
 
       // Outlier items take precedence, the phase holds its place
       if (post_wait && post_timer != 4'd0)
         post_timer <= post_timer - 4'd1;
+      post_now  <= post_now ? post_index != post_end : post_wait && post_timer == 4'd1;
+      post_hold <= post_now ? post_index != post_end : post_wait && (post_end != 4'd0 || post_timer > 4'd5);
+      if (issue_busy && !post_now)
+        issue_at_end <= issue_count + 6'd1 == issue_end;
       if (post_now) begin
         post_index <= post_index + 4'd1;
         if (post_index == post_end)
@@ -431,41 +452,46 @@ module fit_engine import trkfit_pkg::*; (
             item_last  <= 1'b0;
             if (issue_count == issue_end) begin
               post_wait     <= 1'b1;
+              post_now      <= 1'b0;
+              post_hold     <= 1'b1;
               post_timer    <= 4'd10;
               post_item_ctx <= issue_ctx;
               post_index    <= '0;
               post_slots    <= n_slots;
-              post_end      <= n_slots == 4'd0 || !multi[issue_ctx] ? 4'd0 : n_slots - 4'd1;
+              post_end      <= n_slots == 4'd0 || !issue_multi ? 4'd0 : n_slots - 4'd1;
             end
           end
           default: begin
             item_type  <= issue_count == 6'd12 ? T_OUT : T_ID;
             item_index <= issue_count[3:0];
-            item_keep  <= kept[issue_ctx][issue_count[3:0]];
+            item_keep  <= issue_mask[0];
+            issue_mask <= issue_mask >> 1;
             item_first <= issue_count == 6'd0;
           end
         endcase
       end
 
       if (start_phase) begin
-        issue_busy  <= 1'b1;
+        issue_busy   <= 1'b1;
+        issue_at_end <= 1'b0;
         issue_ctx   <= go_ctx;
         issue_count <= '0;
+        issue_mask  <= go_kept;
+        n_slots     <= slot_count(go_hits);
+        issue_multi <= go_multi;
         case (go_state)
           S_PRED_WAIT: begin
             issue_kind <= T_PRED;
-            issue_end  <= 6'd3 + 6'(slot_count(hits[go_ctx]) == 4'd0 ? 4'd1 : slot_count(hits[go_ctx]));
+            issue_end  <= 6'd3 + 6'(slot_count(go_hits) == 4'd0 ? 4'd1 : slot_count(go_hits));
           end
           S_ACC_WAIT: begin
             issue_kind <= T_ACC;
             issue_end  <= kept_count < 4'd9 ? 6'd9 : 6'(kept_count);
             issue_gaps <= kept_count < 4'd9 ? 4'd10 - kept_count : 4'd1;
-            issue_mask <= kept[go_ctx];
           end
           S_RES_WAIT: begin
             issue_kind <= T_RES;
             issue_end  <= 6'(kept_count) - 6'd1;
-            issue_mask <= kept[go_ctx];
           end
           default: begin
             issue_kind   <= T_OUT;
@@ -486,13 +512,13 @@ module fit_engine import trkfit_pkg::*; (
     .in_valid(item_valid), .in_ctx(item_ctx), .in_type(item_type), .in_index(item_index),
     .in_keep(item_keep), .in_first(item_first), .in_last(item_last),
     .chi2_cut,
-    .seed0_we(beat_accept && write_beat == 3'd0), .seed1_we(beat_accept && write_beat == 3'd1),
-    .store_ctx(write_ctx), .store_data0(write_beat == 3'd0 ? disp_data[35:0] : disp_data[71:36]),
+    .seed1_we(beat_accept && write_beat == 3'd1), .store_ctx(write_ctx), .store_data0(disp_data[71:36]),
     .store_data1(disp_data[35:18]),
     .k_we(table_done), .k_ctx(table_ctx), .k_data(tbl_rd_data[35:18]),
     .hit_addr(layer_hit_addr), .hit_even_data(even_b), .hit_odd_data(odd_b),
     .swap_we, .swap_ctx(post_ctx_q), .swap_layer(post_layer_q), .swap_slot(post_slot_q), .swap_busy,
-    .delta_we, .delta_ctx, .delta_index, .delta_data,
+    .delta_we(solve_delta_we), .delta_ctx(solve_delta_ctx), .delta_index(solve_delta_index),
+    .delta_data(solve_delta_data),
     .weight_we, .weight_addr, .weight_data,
     .base_we, .base_addr, .base_data, .col0_we, .col0_addr, .col0_data,
     .pred_done, .pred_ctx, .pred_layers, .pred_multi,
@@ -502,10 +528,7 @@ module fit_engine import trkfit_pkg::*; (
     .out_done, .out_a, .out_b, .out_c, .out_y0, .out_ty
   );
 
-  // Solve unit. The layer unit addresses its drain as {slot, pair} on the
-  // port of lane ctx[0], with the slot ctx[2:1], and writes pair 0 in the
-  // cycle after acc_done. Its corrections are stored by lane, so each
-  // correction goes to the port of its context's lane.
+  // Solve unit, started with the drain's first pair in the cycle after acc_done
   always_ff @(posedge clk) begin
     solve_start <= acc_done;
     solve_ctx   <= acc_ctx;
@@ -514,44 +537,40 @@ module fit_engine import trkfit_pkg::*; (
   shared_solve solve_unit (
     .clk, .rst, .pivot_floor,
     .start(solve_start), .start_ctx(solve_ctx),
-    .base_we(|base_we), .base_addr({base_addr[5:4], base_we[1], base_addr[3:0]}), .base_data,
-    .col0_we(|col0_we), .col0_addr({col0_addr[4:3], col0_we[1], col0_addr[2:0]}), .col0_data,
+    .base_we, .base_addr, .base_data, .col0_we, .col0_addr, .col0_data,
     .done(solve_done), .done_ctx(solve_done_ctx), .pivot(solve_pivot), .pivot_ctx(solve_pivot_ctx),
     .delta_we(solve_delta_we), .delta_ctx(solve_delta_ctx), .delta_index(solve_delta_index),
     .delta_data(solve_delta_data)
   );
 
-  assign delta_we    = {solve_delta_we && solve_delta_ctx[0], solve_delta_we && !solve_delta_ctx[0]};
-  assign delta_ctx   = {2{solve_delta_ctx}};
-  assign delta_index = {2{solve_delta_index}};
-  assign delta_data  = {2{solve_delta_data}};
+  // Leverage requests wait in order of arrival, each with its context and
+  // kept mask. A context has one request at most, because its residuals
+  // wait for the weights, so eight entries never overflow.
+  (* ram_style = "distributed" *) logic [14:0] lev_queue [0:7];
+  logic [2:0]  lev_write, lev_read;
+  logic [11:0] lev_mask;
+  logic        lev_request;
 
-  logic [2:0] lev_last;
+  assign {lev_start_ctx, lev_mask} = lev_queue[lev_read];
+  assign lev_start = lev_read != lev_write && !lev_busy;
 
-  always_comb begin
-    lev_start     = 1'b0;
-    lev_start_ctx = '0;
-    for (int i = NCTX; i >= 1; i--) begin
-      logic [3:0] c;
-      c = 4'(lev_last) + 4'(i);
-      if (c >= 4'(NCTX))
-        c = c - 4'(NCTX);
-      if (lev_pending[c[2:0]]) begin
-        lev_start     = !lev_busy;
-        lev_start_ctx = c[2:0];
-      end
+  always_ff @(posedge clk) begin
+    if (lev_request)
+      lev_queue[lev_write] <= {event_ctx, event_kept};
+    if (rst) begin
+      lev_write <= '0;
+      lev_read  <= '0;
+    end else begin
+      if (lev_request)
+        lev_write <= lev_write + 3'd1;
+      if (lev_start)
+        lev_read <= lev_read + 3'd1;
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst)
-      lev_last <= 3'(NCTX - 1);
-    else if (lev_start)
-      lev_last <= lev_start_ctx;
-
   lean_leverage leverage_unit (
     .clk, .rst,
-    .start(lev_start), .start_ctx(lev_start_ctx), .start_mask(kept[lev_start_ctx]),
+    .start(lev_start), .start_ctx(lev_start_ctx), .start_mask(lev_mask),
     .busy(lev_busy), .done(lev_done), .done_ctx(lev_done_ctx),
     .rom_addr_a, .rom_data_a, .rom_addr_b, .rom_data_b,
     .weight_we, .weight_addr, .weight_data
@@ -560,46 +579,101 @@ module fit_engine import trkfit_pkg::*; (
   // Context steps. Every event names its context, and each event's new
   // values are formed once and written to that context only.
 
-  // A decision is formed in the cycle after the layer unit reports and
-  // applied in the next, which keeps the context muxes off the write paths.
+  // An outlier result is decided in the cycle after the layer unit reports
+  // and applied in the next, which keeps the context reads off the write paths.
+  logic [11:0] post_read_kept, post_read_swapped, post_bit;
+  logic [3:0]  post_read_num;
+  logic [1:0]  post_read_pass;
+  logic [11:0] post_kept_old, post_swapped_old, post_swapped_new;
+  logic [3:0]  post_num_old;
+  logic [1:0]  post_pass;
+
+  assign {post_read_kept, post_read_num, post_read_pass, post_read_swapped} = post_mem[post_ctx];
+  assign post_bit = 12'd1 << post_layer;
 
   always_ff @(posedge clk) begin
-    post_go        <= post_done && !rst;
-    post_ctx_q     <= post_ctx;
-    post_layer_q   <= post_layer;
-    post_slot_q    <= post_slot;
-    post_chi2_q    <= post_chi2;
-    post_outlier_q <= post_outlier;
-    post_final     <= !post_outlier || pass[post_ctx] == 2'd3;
-    post_swapped   <= post_swap && !swapped[post_ctx][post_layer];
-    post_kept      <= kept[post_ctx] & ~(12'd1 << post_layer);
-    post_few       <= kept_num[post_ctx] < 4'd7;
-    post_num       <= kept_num[post_ctx] - 4'd1;
+    post_go          <= post_done && !rst;
+    post_ctx_q       <= post_ctx;
+    post_layer_q     <= post_layer;
+    post_slot_q      <= post_slot;
+    post_chi2_q      <= post_chi2;
+    post_outlier_q   <= post_outlier;
+    post_final       <= !post_outlier || post_read_pass == 2'd3;
+    post_swapped     <= post_swap && (post_read_swapped & post_bit) == '0;
+    post_kept_old    <= post_read_kept;
+    post_kept        <= post_read_kept & ~post_bit;
+    post_num_old     <= post_read_num;
+    post_num         <= post_read_num - 4'd1;
+    post_few         <= post_read_num < 4'd7;
+    post_pass        <= post_read_pass + 2'd1;
+    post_swapped_old <= post_read_swapped;
+    post_swapped_new <= post_read_swapped | post_bit;
   end
 
   assign swap_we = post_go && !post_final && post_swapped;
 
-  logic        pred_go, pred_few, pred_multi_q;
+  // A prediction result waits a cycle when an outlier result takes the
+  // event port. Each kind comes at least five cycles after the one before.
+  logic        pred_go, pred_fire, pred_few, pred_multi_q;
   logic [3:0]  pred_num;
   logic [2:0]  pred_ctx_q;
   logic [11:0] pred_layers_q;
 
+  assign pred_fire = pred_go && !post_go;
+
   always_ff @(posedge clk) begin
-    pred_go       <= pred_done && !rst;
-    pred_ctx_q    <= pred_ctx;
-    pred_layers_q <= pred_layers;
-    pred_multi_q  <= pred_multi;
-    pred_few      <= count_ones(pred_layers) < 4'd6;
-    pred_num      <= count_ones(pred_layers);
+    if (rst)
+      pred_go <= 1'b0;
+    else if (pred_done)
+      pred_go <= 1'b1;
+    else if (pred_fire)
+      pred_go <= 1'b0;
+    if (pred_done) begin
+      pred_ctx_q    <= pred_ctx;
+      pred_layers_q <= pred_layers;
+      pred_multi_q  <= pred_multi;
+      pred_few      <= count_ones(pred_layers) < 4'd6;
+      pred_num      <= count_ones(pred_layers);
+    end
+  end
+
+  // Event port of the fit fields
+  assign post_drop = !post_final && !post_swapped;
+  assign event_we  = post_go || pred_go;
+
+  always_comb
+    if (post_go) begin
+      event_ctx     = post_ctx_q;
+      event_kept    = post_drop ? post_kept : post_kept_old;
+      event_num     = post_drop ? post_num : post_num_old;
+      event_pass    = post_pass;
+      event_swapped = !post_final && post_swapped ? post_swapped_new : post_swapped_old;
+      event_chi2    = post_chi2_q;
+    end else begin
+      event_ctx     = pred_ctx_q;
+      event_kept    = pred_layers_q;
+      event_num     = pred_num;
+      event_pass    = '0;
+      event_swapped = '0;
+      event_chi2    = '0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (event_we) begin
+      issue_mem[event_ctx] <= {event_kept, event_num, event_chi2};
+      post_mem[event_ctx]  <= {event_kept, event_num, event_pass, event_swapped};
+    end
+    if (pred_fire)
+      first_mem[pred_ctx_q] <= {pred_layers_q, pred_multi_q};
+    if (beat_accept && write_beat == 3'd0)
+      hits_mem[write_ctx] <= disp_data[69:66];
+    if (beat_accept && write_beat == 3'd1)
+      region[write_ctx] <= region_index(load_tx, disp_data[53:36]);
   end
 
   always_ff @(posedge clk) begin
-    if (beat_accept && write_beat == 3'd0) begin
+    if (beat_accept && write_beat == 3'd0)
       state[write_ctx] <= S_LOAD;
-      hits[write_ctx]  <= disp_data[69:66];
-    end
-    if (beat_accept && write_beat == 3'd1)
-      region[write_ctx] <= region_index(load_tx, disp_data[53:36]);
     if (beat_accept && write_beat == 3'd7) begin
       if (table_ready[write_ctx] || (table_done && table_ctx == write_ctx))
         state[write_ctx] <= S_PRED_WAIT;
@@ -618,13 +692,7 @@ module fit_engine import trkfit_pkg::*; (
         default:     state[go_ctx] <= S_OUT;
       endcase
 
-    if (pred_go) begin
-      kept[pred_ctx_q]    <= pred_layers_q;
-      kept_num[pred_ctx_q] <= pred_num;
-      dropped[pred_ctx_q] <= '0;
-      swapped[pred_ctx_q] <= '0;
-      pass[pred_ctx_q]    <= '0;
-      multi[pred_ctx_q]   <= pred_multi_q;
+    if (pred_fire) begin
       outcome[pred_ctx_q] <= END_FEW;
       if (pred_few)
         state[pred_ctx_q] <= S_OUT_WAIT;
@@ -642,19 +710,13 @@ module fit_engine import trkfit_pkg::*; (
     end
 
     if (post_go) begin
-      pass[post_ctx_q] <= pass[post_ctx_q] + 2'd1;
-      chi2[post_ctx_q] <= post_chi2_q;
       if (post_final) begin
         outcome[post_ctx_q] <= post_outlier_q ? END_CHI2 : END_FIT;
         state[post_ctx_q]   <= S_OUT_WAIT;
       end else if (post_swapped) begin
-        swapped[post_ctx_q][post_layer_q] <= 1'b1;
-        state[post_ctx_q]               <= S_ACC_WAIT;
+        state[post_ctx_q] <= S_ACC_WAIT;
       end else begin
-        kept[post_ctx_q]                <= post_kept;
-        kept_num[post_ctx_q]            <= post_num;
-        dropped[post_ctx_q][post_layer_q] <= 1'b1;
-        outcome[post_ctx_q]             <= END_FEW;
+        outcome[post_ctx_q] <= END_FEW;
         if (post_few)
           state[post_ctx_q] <= S_OUT_WAIT;
         else
@@ -672,80 +734,75 @@ module fit_engine import trkfit_pkg::*; (
   end
 
   // Leverage requests: a new kept mask needs new weights before its residuals
-  logic pred_request, post_request;
+  assign lev_request = (pred_fire && !pred_few) || (post_go && post_drop && !post_few);
 
-  assign pred_request = pred_go && !pred_few;
-  assign post_request = post_go && !post_final && !post_swapped && !post_few;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lev_pending <= '0;
-      lev_ready   <= '0;
-    end else begin
-      if (lev_start)
-        lev_pending[lev_start_ctx] <= 1'b0;
+  always_ff @(posedge clk)
+    if (rst)
+      lev_ready <= '0;
+    else begin
       if (lev_done)
         lev_ready[lev_done_ctx] <= 1'b1;
-      if (pred_request) begin
-        lev_pending[pred_ctx_q] <= 1'b1;
-        lev_ready[pred_ctx_q]   <= 1'b0;
-      end
-      if (post_request) begin
-        lev_pending[post_ctx_q] <= 1'b1;
-        lev_ready[post_ctx_q]   <= 1'b0;
-      end
+      if (lev_request)
+        lev_ready[event_ctx] <= 1'b0;
     end
-  end
 
-  // Header fields for the record, read by the result builder
-  (* ram_style = "distributed" *) logic [43:0] header_mem [0:NCTX-1];
-  logic [43:0] header_word;
+  // Timestamp for the record
+  (* ram_style = "distributed" *) tstamp_t tstamp_mem [0:NCTX-1];
 
   always_ff @(posedge clk)
     if (beat_accept && write_beat == 3'd0)
-      header_mem[write_ctx] <= {disp_tstamp, disp_data[53:52], disp_data[63:54], disp_data[47:36]};
+      tstamp_mem[write_ctx] <= disp_tstamp;
 
-  assign header_word = header_mem[builder_ctx];
+  // Header fields of beat 0, from the hit-word EBR two cycles after the OUT
+  // item is issued
+  logic header_read_1, header_read_2;
 
-  // Result builder
-  logic           sending;
+  always_ff @(posedge clk) begin
+    header_read_1 <= item_valid && item_type == T_OUT;
+    header_read_2 <= header_read_1;
+  end
+
+  // Result builder. The context's words are formed as its record phase
+  // starts, and the fit fields are taken from the layer unit, which holds
+  // them until the next record phase.
+  logic           sending, record_start, track;
   logic [13:0]    ids [12];
-  logic [35:0]    w0, w1, w2, w3;
+  logic [35:0]    w0, w1;
+  logic [7:0]     chi2_byte;
   logic [2:0]     beat;
   logic [19:0]    stamp;
   logic [11:0]    layers_used;
+  logic [1:0]     go_outcome;
 
   assign builder_take = out_done;
+  assign record_start = start_phase && go_state == S_OUT_WAIT;
+  assign go_outcome   = outcome[go_ctx];
 
   always_ff @(posedge clk) begin
     if (id_valid)
       ids[id_layer] <= id_value;
+    if (header_read_2)
+      w0[23:0] <= {even_b[17:16], even_b[27:18], even_b[11:0]};
+    if (record_start) begin
+      track       <= go_outcome == END_FIT;
+      stamp       <= tstamp_mem[go_ctx];
+      layers_used <= go_kept;
+      chi2_byte   <= go_chi2 > 12'd255 ? 8'd255 : go_chi2[7:0];
+      if (go_outcome == END_FIT)
+        w0[35:24] <= {REC_TRACK, 6'd0, go_num};
+      else
+        w0[35:24] <= {REC_FLAGGED, go_outcome == END_CHI2 ? 6'b000001 : go_outcome == END_FEW ? 6'b000010 : 6'b000100,
+                      go_hits};
+      w1 <= {go_kept, go_first & ~go_kept, go_outcome == END_CHI2 ? go_chi2 : 12'd0};
+    end
     if (rst) begin
       sending         <= 1'b0;
       builder_release <= 1'b0;
     end else begin
       builder_release <= 1'b0;
       if (out_done) begin
-        sending     <= 1'b1;
-        beat        <= '0;
-        stamp       <= header_word[43:24];
-        layers_used <= kept[builder_ctx];
-        case (outcome[builder_ctx])
-          END_FIT: begin
-            w0 <= {REC_TRACK, 6'd0, kept_num[builder_ctx], header_word[23:0]};
-            w1 <= {out_a, out_y0};
-            w2 <= {out_b, out_ty};
-            w3 <= {out_c, 10'd0, chi2[builder_ctx] > 12'd255 ? 8'd255 : chi2[builder_ctx][7:0]};
-          end
-          default: begin
-            w0 <= {REC_FLAGGED,
-                   outcome[builder_ctx] == END_CHI2 ? 6'b000001 : outcome[builder_ctx] == END_FEW ? 6'b000010 : 6'b000100,
-                   hits[builder_ctx], header_word[23:0]};
-            w1 <= {kept[builder_ctx], dropped[builder_ctx], outcome[builder_ctx] == END_CHI2 ? chi2[builder_ctx] : 12'd0};
-            w2 <= '0;
-            w3 <= '0;
-          end
-        endcase
+        sending <= 1'b1;
+        beat    <= '0;
       end else if (sending && res_ready) begin
         beat <= beat + 3'd1;
         if (beat == 3'd4) begin
@@ -761,8 +818,8 @@ module fit_engine import trkfit_pkg::*; (
 
   always_comb
     case (beat)
-      3'd0:    res_data = {w0, w1};
-      3'd1:    res_data = {w2, w3};
+      3'd0:    res_data = {w0, track ? {out_a, out_y0} : w1};
+      3'd1:    res_data = track ? {out_b, out_ty, out_c, 10'd0, chi2_byte} : '0;
       3'd2:    res_data = {2'd0, ids[4], ids[3], ids[2], ids[1], ids[0]};
       3'd3:    res_data = {2'd0, ids[9], ids[8], ids[7], ids[6], ids[5]};
       default: res_data = {12'd0, stamp, layers_used, ids[11], ids[10]};

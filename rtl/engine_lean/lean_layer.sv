@@ -24,7 +24,6 @@ module lean_layer import lean_tables_pkg::*; #(
   input  logic [15:0] chi2_cut,
 
   // seed and table stores
-  input  logic        seed0_we,
   input  logic        seed1_we,
   input  logic [2:0]  store_ctx,
   input  logic [35:0] store_data0,
@@ -33,7 +32,8 @@ module lean_layer import lean_tables_pkg::*; #(
   input  logic [2:0]  k_ctx,
   input  logic [17:0] k_data,
 
-  // hit words, read one cycle after the address
+  // hit words, read one cycle after the address. Pair 6 of a context holds
+  // beat 0 of its candidate, with x0 and tx in the odd word.
   output logic [5:0]  hit_addr,
   input  logic [35:0] hit_even_data,
   input  logic [35:0] hit_odd_data,
@@ -45,21 +45,21 @@ module lean_layer import lean_tables_pkg::*; #(
   input  logic [3:0]  swap_slot,
   output logic        swap_busy,
 
-  // corrections from the solve lane, weights from the leverage unit
-  input  logic [1:0]        delta_we,
-  input  logic [1:0][2:0]  delta_ctx,
-  input  logic [1:0][2:0]  delta_index,
-  input  logic [1:0][17:0] delta_data,
+  // corrections from the solve unit, weights from the leverage unit
+  input  logic        delta_we,
+  input  logic [2:0]  delta_ctx,
+  input  logic [2:0]  delta_index,
+  input  logic [17:0] delta_data,
   input  logic        weight_we,
   input  logic [6:0]  weight_addr,
   input  logic [16:0] weight_data,
 
-  // normal equations to the solve lane of the context
-  output logic [1:0]  base_we,
-  output logic [5:0]  base_addr,      // {slot, entry pair}
+  // normal equations to the solve unit
+  output logic        base_we,
+  output logic [6:0]  base_addr,      // {ctx, entry pair}
   output logic [45:0] base_data,      // {odd entry, even entry}
-  output logic [1:0]  col0_we,
-  output logic [4:0]  col0_addr,      // {slot, entry}
+  output logic        col0_we,
+  output logic [5:0]  col0_addr,      // {ctx, entry}
   output logic [17:0] col0_data,
 
   // phase results
@@ -83,7 +83,7 @@ module lean_layer import lean_tables_pkg::*; #(
   output logic [3:0]  id_layer,
   output logic [13:0] id_value,
 
-  output logic        out_done,
+  output logic        out_done,       // record fields held until the next OUT item
   output logic [19:0] out_a,
   output logic [19:0] out_b,
   output logic [17:0] out_c,
@@ -134,41 +134,36 @@ module lean_layer import lean_tables_pkg::*; #(
   endfunction
 
   // Per-context stores
-  (* ram_style = "distributed" *) logic [35:0] seed0_mem  [0:NCTX-1];
   (* ram_style = "distributed" *) logic [53:0] seed1_mem  [0:NCTX-1];
   (* ram_style = "distributed" *) logic [17:0] k_mem      [0:NCTX-1];
   (* ram_style = "distributed" *) logic [16:0] weight_mem [0:NCTX*16-1];
-  (* ram_style = "distributed" *) logic [21:0] slot_mem   [0:NCTX*16-1];   // {layer, r}
+  (* ram_style = "distributed" *) logic [17:0] slot_mem   [0:NCTX*16-1];   // r of a slot
   (* ram_style = "distributed" *) logic [17:0] h2_mem     [0:NCTX*16-1];
   (* ram_style = "distributed" *) logic [3:0]  chosen_mem [0:NCTX*16-1];   // kept slot of a layer
 
   always_ff @(posedge clk) begin
-    if (seed0_we) seed0_mem[store_ctx] <= store_data0;
     if (seed1_we) seed1_mem[store_ctx] <= {store_data0, store_data1};
     if (k_we)     k_mem[k_ctx]         <= k_data;
     if (weight_we)
       weight_mem[weight_addr] <= weight_data;
   end
 
-  // Corrections, one store for each solve lane. Lane 0 solves the even
-  // contexts and lane 1 the odd ones, so each store has one writer.
-  logic [17:0] delta_read [2][5];
+  // Corrections, one store for each index
+  logic [17:0] delta_read [5];
 
-  for (genvar ln = 0; ln < 2; ln++) begin : lane_delta
-    for (genvar i = 0; i < 5; i++) begin : index
-      (* ram_style = "distributed" *) logic [17:0] delta_mem [0:NCTX/2-1];
+  for (genvar i = 0; i < 5; i++) begin : index
+    (* ram_style = "distributed" *) logic [17:0] delta_mem [0:NCTX-1];
 
-      always_ff @(posedge clk)
-        if (delta_we[ln] && delta_index[ln] == 3'(i))
-          delta_mem[delta_ctx[ln][2:1]] <= delta_data[ln];
+    always_ff @(posedge clk)
+      if (delta_we && delta_index == 3'(i))
+        delta_mem[delta_ctx] <= delta_data;
 
-      assign delta_read[ln][i] = delta_mem[tag1.ctx[2:1]];
-    end
+    assign delta_read[i] = delta_mem[tag1.ctx];
   end
 
   // Stage 1: the slot of the item, its slot word and its hit word
   logic [3:0]         slot_0;
-  logic [21:0]        slotword_1;
+  logic signed [17:0] slot_r_1;
   logic [3:0]         slot_1;
   logic               odd_1;
 
@@ -183,7 +178,7 @@ module lean_layer import lean_tables_pkg::*; #(
     slot_0 <= slot_in;
 
   always_ff @(posedge clk) begin
-    slotword_1 <= slot_mem[{tag0.ctx, slot_0}];
+    slot_r_1   <= slot_mem[{tag0.ctx, slot_0}];
     slot_1     <= slot_0;
     odd_1      <= slot_0[0];
   end
@@ -206,36 +201,37 @@ module lean_layer import lean_tables_pkg::*; #(
   logic signed [17:0] da_2, db_2, dc_2, dy_2, dt_2;
   logic [3:0]         slot_2;
 
+  // The SEED and OUT items read pair 6, and x0 and tx are held from the SEED
+  // item for the PRED items that follow it.
   always_ff @(posedge clk) begin
-    {x0_2, tx_2}      <= seed0_mem[tag1.ctx];
+    if (tag1.valid && (tag1.kind == T_SEED || tag1.kind == T_OUT))
+      {x0_2, tx_2} <= hit_odd_data;
     {y0_2, ty_2, c_2} <= seed1_mem[tag1.ctx];
     k_2               <= k_mem[tag1.ctx];
     h2_2              <= h2_mem[{tag1.ctx, tag1.index}];
-    {da_2, db_2, dc_2, dy_2, dt_2} <= tag1.ctx[0] ? {delta_read[1][0], delta_read[1][1], delta_read[1][2],
-                                                     delta_read[1][3], delta_read[1][4]}
-                                                  : {delta_read[0][0], delta_read[0][1], delta_read[0][2],
-                                                     delta_read[0][3], delta_read[0][4]};
+    {da_2, db_2, dc_2, dy_2, dt_2} <= {delta_read[0], delta_read[1], delta_read[2], delta_read[3], delta_read[4]};
   end
 
   always_ff @(posedge clk) begin
-    case (tag1.kind)
-      T_PRED:  layer_2 <= hit_1[35:32];
-      T_POST:  layer_2 <= slotword_1[21:18];
-      default: layer_2 <= tag1.index;
-    endcase
+    if (tag1.kind == T_PRED || tag1.kind == T_POST)
+      layer_2 <= hit_1[35:32];
+    else
+      layer_2 <= tag1.index;
     // A PRED item has no slot word yet, so r carries its hit position to the
     // second products instead.
-    r_2    <= tag1.kind == T_PRED ? hit_1[17:0] : slotword_1[17:0];
+    r_2    <= tag1.kind == T_PRED ? hit_1[17:0] : slot_r_1;
     slot_2 <= slot_1;
   end
 
   // Phase registers of the seed item and of the residual collector
   logic signed [19:0] ys0_phase;
   logic signed [17:0] tys_phase;
-  logic signed [17:0] worst_t, worst_r;
+  logic signed [17:0] worst_t, worst_t5, worst_r;
+  logic               worst_big;
   logic [16:0]        worst_w;
   logic [3:0]         worst_layer, worst_slot;
-  logic [37:0]        chi2_sum;
+  logic [30:0]        chi2_sum;
+  logic               chi2_over;
 
   // Stage 3: operands of the first three products, registered in the
   // multipliers
@@ -258,13 +254,13 @@ module lean_layer import lean_tables_pkg::*; #(
       T_RES:   begin a2 = lc_2.dz;  b2 = dt_2;         end
       T_SEED:  begin a2 = TAN;      b2 = ty_2;         end
       T_POST:  begin a2 = worst_t;  b2 = 18'(worst_w); end
-      default: begin a2 = dt_2;     b2 = COT;          end
+      default: begin a2 = COT;      b2 = dt_2;         end
     endcase
     case (tag2.kind)
       T_PRED:  begin a3 = tys_phase; b3 = lc_2.dz; end
       T_ACC:   begin a3 = h2_2;      b3 = r_2;     end
       T_RES:   begin a3 = h2_2;      b3 = dc_2;    end
-      default: begin a3 = worst_t;   b3 = worst_t; end
+      default: begin a3 = worst_t5;  b3 = worst_t5; end
     endcase
   end
 
@@ -272,9 +268,9 @@ module lean_layer import lean_tables_pkg::*; #(
   // sums use are looked up again in stage 4 instead of being carried.
   logic [3:0]         layer_3, layer_4, layer_5, layer_6, layer_7, layer_8, layer_9, layer_10, layer_11;
   logic signed [17:0] r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11, h2_3, h2_4, h2_5;
-  logic signed [17:0] x0_3, x0_4, x0_5, tx_3, tx_4, tx_5, y0_3, y0_4, ty_3, ty_4;
+  logic signed [17:0] x0_3, x0_4, x0_5, y0_3, y0_4, ty_3, ty_4;
   logic signed [17:0] c_3, c_4, c_5, c_6, c_7, c_8;
-  logic signed [17:0] da_3, da_4, da_5, db_3, db_4, db_5, dc_3, dc_4, dc_5, dy_3, dy_4, dy_5;
+  logic signed [17:0] da_3, da_4, da_5, dy_3, dy_4, dy_5;
   logic [16:0]        w_8, w_9, w_10, w_11;
   logic [3:0]         slot_3, slot_4, slot_5, slot_6, slot_7, slot_8, slot_9, slot_10, slot_11;
   layer_const_t       lc_4;
@@ -291,13 +287,10 @@ module lean_layer import lean_tables_pkg::*; #(
     {r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10, r_11} <= {r_2, r_3, r_4, r_5, r_6, r_7, r_8, r_9, r_10};
     {h2_3, h2_4, h2_5} <= {h2_2, h2_3, h2_4};
     {x0_3, x0_4, x0_5} <= {x0_2, x0_3, x0_4};
-    {tx_3, tx_4, tx_5} <= {tx_2, tx_3, tx_4};
     {y0_3, y0_4} <= {y0_2, y0_3};
     {ty_3, ty_4} <= {ty_2, ty_3};
     {c_3, c_4, c_5, c_6, c_7, c_8} <= {c_2, c_3, c_4, c_5, c_6, c_7};
     {da_3, da_4, da_5} <= {da_2, da_3, da_4};
-    {db_3, db_4, db_5} <= {db_2, db_3, db_4};
-    {dc_3, dc_4, dc_5} <= {dc_2, dc_3, dc_4};
     {dy_3, dy_4, dy_5} <= {dy_2, dy_3, dy_4};
     {w_9, w_10, w_11} <= {w_8, w_9, w_10};
     {s_5, dz2_5, dz16_5, sdz16_5, sdz2_5} <= {lc_4.stereo, lc_4.dz2, lc_4.dz16, lc_4.sdz16, lc_4.sdz2};
@@ -339,8 +332,7 @@ module lean_layer import lean_tables_pkg::*; #(
   logic signed [21:0] rnd2_5;
   logic signed [20:0] rnd3_5;
   logic signed [19:0] y0_high_5, ty_high_5;
-  logic [27:0]        t_sq_5;
-  logic               t_big_5;
+  logic               outlier_5;
 
   always_ff @(posedge clk) begin
     rnd1_5 <= q1 + {23'd0, half1};
@@ -348,8 +340,7 @@ module lean_layer import lean_tables_pkg::*; #(
     rnd3_5 <= q3 + {20'd0, half3};
     y0_high_5 <= 20'(y0_4) + 20'(p1 >>> 18);
     ty_high_5 <= 20'(ty_4) + 20'(p2 >>> 18);
-    t_sq_5    <= p3[27:0];
-    t_big_5   <= |p3[35:28];
+    outlier_5 <= worst_big || p3[32] || p3[31:16] > chi2_cut || (p3[31:16] == chi2_cut && |p3[15:0]);
   end
 
   always_ff @(posedge clk)
@@ -532,10 +523,10 @@ module lean_layer import lean_tables_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      col0_we <= '0;
+      col0_we <= 1'b0;
     else
-      col0_we <= {col0_pick && col0_at[2], col0_pick && !col0_at[2]};
-    col0_addr <= {col0_at[4:3], col0_y, col0_at[1:0]};
+      col0_we <= col0_pick;
+    col0_addr <= {col0_at[4:2], col0_y, col0_at[1:0]};
     if (&col0_round[20:17] || ~|col0_round[20:17])
       col0_data <= col0_round[17:0];
     else
@@ -546,10 +537,10 @@ module lean_layer import lean_tables_pkg::*; #(
     if (rst) begin
       draining <= 1'b0;
       acc_done <= 1'b0;
-      base_we  <= '0;
+      base_we  <= 1'b0;
     end else begin
       acc_done <= 1'b0;
-      base_we  <= {draining && drain_ctx[0], draining && !drain_ctx[0]};
+      base_we  <= draining;
       if (tag5.valid && tag5.kind == T_ACC && tag5.last) begin
         draining    <= 1'b1;
         drain_count <= '0;
@@ -561,7 +552,7 @@ module lean_layer import lean_tables_pkg::*; #(
           draining <= 1'b0;
       end
     end
-    base_addr <= {drain_ctx[2:1], drain_count};
+    base_addr <= {drain_ctx, drain_count};
     base_data <= {drain_odd, drain_even};
   end
 
@@ -571,12 +562,17 @@ module lean_layer import lean_tables_pkg::*; #(
   always_ff @(posedge clk)
     w_8 <= weight_mem[{tag7.ctx, layer_7}];
 
+  // The residual item squares 5 rho instead of rho, so that the sum is 25 S
+  // and chi2 needs no scaling. Any |rho| of 2^14 or more saturates chi2.
   layer_const_t       lc_8;
-  logic signed [17:0] a4, b4, a5, b5;
+  logic signed [17:0] a4, b4, a5, b5, rho5_8;
+  logic               rho_small_8, rho_big_9, rho_big_10;
   logic signed [25:0] predict_9, predict_10;
   logic signed [35:0] p4, p5;
 
-  assign lc_8 = layer_const(layer_8);
+  assign lc_8        = layer_const(layer_8);
+  assign rho_small_8 = &rho_8[17:14] || ~|rho_8[17:14];
+  assign rho5_8      = rho_small_8 ? 18'({rho_8, 2'd0}) + rho_8 : '0;
 
   always_comb begin
     case (tag8.kind)
@@ -588,28 +584,32 @@ module lean_layer import lean_tables_pkg::*; #(
       a5 = r_8;
       b5 = lc_8.stereo != 2'd0 ? SEC1 : 18'sd0;
     end else begin
-      a5 = rho_8;
-      b5 = rho_8;
+      a5 = rho5_8;
+      b5 = rho5_8;
     end
   end
 
   lean_mult mult4 (.clk, .a(a4), .b(b4), .p(p4));
   lean_mult mult5 (.clk, .a(a5), .b(b5), .p(p5));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     {predict_9, predict_10} <= {predict_8, predict_9};
+    {rho_big_9, rho_big_10} <= {!rho_small_8, rho_big_9};
+  end
 
   // Stage 11: prediction complete, studentized residual
   logic signed [25:0] predict_11;
   logic signed [15:0] measure_11;
   logic signed [17:0] t_11;
-  logic [35:0]        rho_sq_11;
+  logic [30:0]        rho_sq_11;
+  logic               rho_big_11;
 
   always_ff @(posedge clk) begin
     predict_11 <= predict_10 + 26'((p4 >>> 11) + $signed({1'b0, p4[10]}));
     measure_11 <= 16'((p5 >>> 20) + $signed({1'b0, p5[19]}));
     t_11       <= sat18(28'((p4 >>> 14) + $signed({1'b0, p4[13]})));
-    rho_sq_11  <= p5;
+    rho_sq_11  <= p5[30:0];
+    rho_big_11 <= rho_big_10 || |p5[35:31];
   end
 
   // A22 takes its last term in drain cycle 4 and is drained and cleared in
@@ -623,37 +623,44 @@ module lean_layer import lean_tables_pkg::*; #(
   end
 
   // Residual collector at stage 12: worst |t| (lowest layer on a tie) and
-  // the sum of rho^2
+  // the sum of 25 rho^2. Any sum of 2^31 or more saturates chi2, so the sum
+  // keeps 31 bits and a flag for a term or a carry beyond them.
   logic signed [17:0] t_12, r_12c;
   logic [17:0]        t_mag_12;
-  logic [35:0]        rho_sq_12;
+  logic [30:0]        rho_sq_12;
+  logic               rho_big_12;
   logic [16:0]        w_12;
   logic [3:0]         layer_12c, slot_12;
   logic [17:0]        worst_mag;
   logic               worst_any;
-  logic               res_item, res_new;
+  logic               res_item, res_new, chi2_carry, t_small_12;
 
   always_ff @(posedge clk) begin
     t_12      <= t_11;
     t_mag_12  <= t_11[17] ? 18'(-t_11) : 18'(t_11);
     rho_sq_12 <= rho_sq_11;
+    rho_big_12 <= rho_big_11;
     w_12      <= w_11;
     r_12c     <= r_11;
     layer_12c <= layer_11;
     slot_12   <= slot_11;
   end
 
-  assign res_item = tag12.valid && tag12.kind == T_RES;
+  assign res_item   = tag12.valid && tag12.kind == T_RES;
+  assign t_small_12 = &t_12[17:14] || ~|t_12[17:14];
   assign res_new  = tag12.keep && (tag12.first || !worst_any || t_mag_12 > worst_mag);
 
   always_ff @(posedge clk) begin
     if (res_item) begin
-      chi2_sum  <= (tag12.first ? 38'd0 : chi2_sum) + (tag12.keep ? 38'(rho_sq_12) : 38'd0);
+      {chi2_carry, chi2_sum} <= {1'b0, tag12.first ? 31'd0 : chi2_sum} + {1'b0, tag12.keep ? rho_sq_12 : 31'd0};
+      chi2_over <= ((chi2_over || chi2_carry) && !tag12.first) || (tag12.keep && rho_big_12);
       worst_any <= (worst_any && !tag12.first) || tag12.keep;
     end
     if (res_item && res_new) begin
       worst_mag   <= t_mag_12;
       worst_t     <= t_12;
+      worst_t5    <= t_small_12 ? 18'({t_12, 2'd0}) + t_12 : '0;
+      worst_big   <= !t_small_12;
       worst_w     <= w_12;
       worst_r     <= r_12c;
       worst_layer <= layer_12c;
@@ -688,7 +695,7 @@ module lean_layer import lean_tables_pkg::*; #(
 
   always_ff @(posedge clk)
     if (pred_item)
-      slot_mem[{tag12.ctx, tag12.index}] <= {layer_12, r_12};
+      slot_mem[{tag12.ctx, tag12.index}] <= r_12;
 
   always_ff @(posedge clk) begin
     if (pred_best)
@@ -751,13 +758,12 @@ module lean_layer import lean_tables_pkg::*; #(
   assign pred_layers = seen;
   assign pred_multi  = multi;
 
-  // Swap search and outlier test, stages 5 to 8. Any t^2 of 2^28 or more is
-  // an outlier at every cut, so only its low 28 bits are scaled by 25.
+  // Swap search, stages 5 to 8, and the outlier test of stage 5. Any t^2
+  // of 2^28 or more is an outlier at every cut. Below that |5t| fits the
+  // multiplier, which forms 25 t^2 as (5t)^2.
   logic signed [20:0] e1_6, d_6, e_7;
   logic [20:0]        d_mag_7, e_mag_8, d_mag_8;
-  logic [27:0]        t_sq_6, t_sq_7;
-  logic [32:0]        t_24_7, t_sq_25_8;
-  logic               t_big_6, t_big_7, t_big_8;
+  logic               outlier_6, outlier_7, outlier_8;
   logic               candidate_6, candidate_7, candidate_8;
   logic [20:0]        nearest, near;
   logic [3:0]         pick;
@@ -766,19 +772,15 @@ module lean_layer import lean_tables_pkg::*; #(
   always_ff @(posedge clk) begin
     e1_6        <= 21'(r_5) - 21'(worst_r);
     d_6         <= 21'(rnd2_5);
-    t_sq_6      <= t_sq_5;
-    t_big_6     <= t_big_5;
+    outlier_6   <= outlier_5;
     candidate_6 <= tag5.keep && layer_5 == worst_layer && tag5.index != worst_slot;
     e_7         <= e1_6 + d_6;
     d_mag_7     <= d_6[20] ? 21'(-d_6) : 21'(d_6);
-    t_24_7      <= {2'd0, t_sq_6, 3'd0} + {1'b0, t_sq_6, 4'd0};
-    t_sq_7      <= t_sq_6;
-    t_big_7     <= t_big_6;
+    outlier_7   <= outlier_6;
     candidate_7 <= candidate_6;
     e_mag_8     <= e_7[20] ? 21'(-e_7) : 21'(e_7);
     d_mag_8     <= d_mag_7;
-    t_sq_25_8   <= t_24_7 + {5'd0, t_sq_7};
-    t_big_8     <= t_big_7;
+    outlier_8   <= outlier_7;
     candidate_8 <= candidate_7;
   end
 
@@ -798,25 +800,19 @@ module lean_layer import lean_tables_pkg::*; #(
       picked  <= take || (picked && !tag8.first);
       if (take)
         pick <= tag8.index;
-      outlier <= t_big_8 || t_sq_25_8[32] || t_sq_25_8[31:16] > chi2_cut ||
-                 (t_sq_25_8[31:16] == chi2_cut && |t_sq_25_8[15:0]);
+      outlier <= outlier_8;
     end
   end
 
-  // chi2 = rnd(S x 25, 19), limited to 12 bits, formed in the background.
-  // Any S of 2^27 or more saturates, so only its low 27 bits are scaled.
-  logic [31:0] chi2_24, chi2_wide;
-  logic [13:0] chi2_round;
-  logic        chi2_big_b, chi2_big_c;
+  // chi2 = rnd(25 S, 19), limited to 12 bits, formed in the background
+  logic [12:0] chi2_round;
+  logic        chi2_big;
   logic [11:0] chi2_code;
 
   always_ff @(posedge clk) begin
-    chi2_24    <= {1'b0, chi2_sum[26:0], 4'd0} + {2'd0, chi2_sum[26:0], 3'd0};
-    chi2_wide  <= chi2_24 + 32'(chi2_sum[26:0]);
-    chi2_big_b <= |chi2_sum[37:27];
-    chi2_round <= 14'(chi2_wide >> 19) + 14'(chi2_wide[18]);
-    chi2_big_c <= chi2_big_b;
-    chi2_code  <= chi2_big_c || chi2_round[13:12] != 2'd0 ? 12'd4095 : chi2_round[11:0];
+    chi2_round <= 13'(chi2_sum[30:19]) + 13'(chi2_sum[18]);
+    chi2_big   <= chi2_over || chi2_carry;
+    chi2_code  <= chi2_big || chi2_round[12] ? 12'd4095 : chi2_round[11:0];
   end
 
   assign post_outlier = outlier;
@@ -825,18 +821,29 @@ module lean_layer import lean_tables_pkg::*; #(
   assign post_layer   = worst_layer;
   assign post_chi2    = chi2_code;
 
-  // Record fields of the OUT item, stages 5 to 7
-  logic signed [20:0] a_out_6, b_out_6;
-  logic signed [18:0] c_out_6;
+  // Record fields of the OUT item. The fields without a product are formed
+  // from the stage-2 reads and set in stage 4, so that tx, δb and δc are not
+  // carried down the pipeline.
+  logic signed [20:0] a_out_6, b_out_3;
+  logic signed [18:0] c_out_3;
   logic signed [18:0] y0_out_6, ty_out_6;
+
+  always_ff @(posedge clk) begin
+    b_out_3 <= 21'($signed({tx_2, 2'd0})) + 21'(db_2 >>> 3) + 21'(db_2[2]);
+    c_out_3 <= 19'(c_2) + 19'(dc_2 >>> 5) + 19'(dc_2[4]);
+  end
+
+  always_ff @(posedge clk)
+    if (tag3.valid && tag3.kind == T_OUT) begin
+      out_b <= b_out_3[20] == b_out_3[19] ? b_out_3[19:0] : {b_out_3[20], {19{!b_out_3[20]}}};
+      out_c <= c_out_3[18] == c_out_3[17] ? c_out_3[17:0] : {c_out_3[18], {17{!c_out_3[18]}}};
+    end
 
   // rnd(y0 2^18 + P, 20) is rounded from the high part y0 + P[35:18] formed
   // in stage 5, since the low 18 bits of the sum are those of P and carry
   // nothing. The same holds for ty.
   always_ff @(posedge clk) begin
     a_out_6  <= 21'($signed({x0_5, 2'd0})) + 21'(da_5 >>> 3) + 21'(da_5[2]);
-    b_out_6  <= 21'($signed({tx_5, 2'd0})) + 21'(db_5 >>> 3) + 21'(db_5[2]);
-    c_out_6  <= 19'(c_5) + 19'(dc_5 >>> 5) + 19'(dc_5[4]);
     y0_out_6 <= 19'(y0_high_5 >>> 2) + 19'(y0_high_5[1]);
     ty_out_6 <= 19'(ty_high_5 >>> 2) + 19'(ty_high_5[1]);
   end
@@ -846,11 +853,11 @@ module lean_layer import lean_tables_pkg::*; #(
       out_done <= 1'b0;
     else
       out_done <= tag6.valid && tag6.kind == T_OUT;
-    out_a  <= a_out_6[20] == a_out_6[19] ? a_out_6[19:0] : {a_out_6[20], {19{!a_out_6[20]}}};
-    out_b  <= b_out_6[20] == b_out_6[19] ? b_out_6[19:0] : {b_out_6[20], {19{!b_out_6[20]}}};
-    out_c  <= c_out_6[18] == c_out_6[17] ? c_out_6[17:0] : {c_out_6[18], {17{!c_out_6[18]}}};
-    out_y0 <= &y0_out_6[18:15] || ~|y0_out_6[18:15] ? y0_out_6[15:0] : {y0_out_6[18], {15{!y0_out_6[18]}}};
-    out_ty <= &ty_out_6[18:15] || ~|ty_out_6[18:15] ? ty_out_6[15:0] : {ty_out_6[18], {15{!ty_out_6[18]}}};
+    if (tag6.valid && tag6.kind == T_OUT) begin
+      out_a  <= a_out_6[20] == a_out_6[19] ? a_out_6[19:0] : {a_out_6[20], {19{!a_out_6[20]}}};
+      out_y0 <= &y0_out_6[18:15] || ~|y0_out_6[18:15] ? y0_out_6[15:0] : {y0_out_6[18], {15{!y0_out_6[18]}}};
+      out_ty <= &ty_out_6[18:15] || ~|ty_out_6[18:15] ? ty_out_6[15:0] : {ty_out_6[18], {15{!ty_out_6[18]}}};
+    end
   end
 
 endmodule
