@@ -116,12 +116,23 @@ module tb_fit_engine;
                         {36'(rec[0]), 36'(rec[1])}};
   endtask
 
-  // Dispatch one candidate, eight beats with a header and seed 0 first
+  // Commit timestamp of a candidate, a fixed scramble of its candidate and
+  // event number, so that a result carrying another candidate's stamp shows
+  function automatic tstamp_t stamp_of(int number);
+    return tstamp_t'((number * 40503 + 12345) ^ (number >> 7));
+  endfunction
+
+  function automatic int number_of(longint unsigned header);
+    return int'({header[17:16], header[27:18], header[11:0]});
+  endfunction
+
+  // Dispatch one candidate, eight beats with a header and seed 0 first. The
+  // timestamp is sampled with beat 0, so the other beats carry noise there.
   task automatic dispatch(input longint unsigned c [16]);
     for (int b = 0; b < DISPATCH_BEATS; b++) begin
       disp_data <= {36'(c[2 * b]), 36'(c[2 * b + 1])};
       disp_first <= (b == 0);
-      disp_tstamp <= '0;
+      disp_tstamp <= (b == 0) ? stamp_of(number_of(c[0])) : tstamp_t'($urandom);
       disp_valid <= 1'b1;
       @(posedge clk);
     end
@@ -148,8 +159,15 @@ module tb_fit_engine;
         if (ok) begin
           want = expected[number];
           for (int b = 0; b < RESULT_BEATS; b++) begin
-            beat_t mask = (b == 4) ? {12'hfff, 20'h0, 40'hff_ffff_ffff} : '1;
+            beat_t mask;
+            mask = (b == 4) ? {12'hfff, 20'h0, 40'hff_ffff_ffff} : '1;
             if (((got[b] ^ want[72*b +: 72]) & mask) != 0) ok = 0;
+          end
+          if (got[4][59:40] != stamp_of(number)) begin
+            if (n_bad < 5)
+              $display("candidate and event %06h: timestamp %05h, sent %05h", number, got[4][59:40],
+                       stamp_of(number));
+            ok = 0;
           end
         end
         if (!ok && n_bad < 5)
