@@ -592,7 +592,8 @@ The ctrl_top rows are from the files with the second counter bank (48
 counters) on seed 1 only. Before that bank the same files gave 3,025 LUTs and
 1,912 FFs, with ctrl_clk at 132.4 MHz on seed 1 (132.3, 137.3 and 129.9 on
 seeds 2 to 4), fit_clk at 195.7 MHz and the slowest mon_clk at 662.7 MHz. The eth_top rows
-are from the files after the second cuts of `Ethernet logic cuts`_, on seeds 1 to 3,
+are from the files after the second cuts of `Ethernet logic cuts`_, on seeds 1 to 3
+(the FIFO cuts at the end of that section were placed on seeds 1 and 2 only),
 and before those cuts eth_top gave 4,617 LUTs, 3,531 FFs and eth_tx_clk 179.2 MHz on
 seed 1 (176.0, 177.8 and 176.1 on seeds 2 to 4). eth_top also uses 18 LUT RAM
 write ports (the spy stream positions and the port counters) and ctrl_top 16 (the
@@ -822,6 +823,16 @@ failed ``tb-eth`` on the first-fragment case, so the bench reaches the byte-wise
 checks. The top-level runs are those listed in the Links document, section Second
 logic cuts.
 
+A third pass cut the six FIFOs, again with no change at their ports and none in the
+cycle of any output. ``ctrl_async_fifo`` forms each free count in one subtraction,
+adding the depth by flipping the top bit of the reader's count, and its empty test
+compares the synchronized Gray code with the Gray codes of the read pointer and of
+the incremented pointer, because two Gray codes are equal exactly when their counts
+are. The decode of the write pointer then feeds only ``wr_seen`` for ``rd_avail``,
+and in the receive FIFO, whose ``rd_avail`` is left open, it goes. The figures, the
+place and route runs and the benches that compared the FIFO with its old file are in
+the Links document, section Shared module cuts.
+
 
 Testbench
 ~~~~~~~~~
@@ -913,15 +924,15 @@ Known weaknesses
 ----------------
 
 * eth_top is 51% above its estimate and ctrl_top 21% above its own. The largest
-  remaining Ethernet groups are the six FIFOs (1,509 cells in the hierarchical
+  remaining Ethernet groups are the six FIFOs (1,410 cells in the hierarchical
   count), the transmitter and the five spy taps. The frames-lost totals and the table-write
   timeout added about 290 LUTs to ctrl_top.
 * The SPI budget rests on assumed figures (see `SPI timing`_). The SCK output delay
   through USRMCLK is not given by the flow, and the read path fails if it passes
   16.5 ns.
-* eth_tx_clk passes its check by 0.6% on its worst seed (168.0 MHz on seed 2), and
-  by 5.4% before the second cuts, so the margin against the full device taking a
-  third back is thin.
+* eth_tx_clk passes its check by 0.7% on its worst seed (168.2 MHz on seed 2 with
+  the FIFO cuts, 168.0 MHz before them), and by 5.4% before the second cuts, so the
+  margin against the full device taking a third back is thin.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.
 * After an Ethernet reset, the first request waits for the access that the reset

@@ -952,6 +952,134 @@ and 12. The full-length run, the smoke case on the netlist and the image's
 place and route were not run, so the units have not been timed in the
 image since these cuts.
 
+Shared module cuts
+~~~~~~~~~~~~~~~~~~
+
+Most of what was left in the link units sat in the shared modules, so these
+were cut next, with no change at any port and none in any output's cycle
+timing. The Ethernet port's FIFO got the same treatment (Control and
+Ethernet, section Ethernet logic cuts). Two modules here changed:
+
+* ``crc32_d32`` builds its step from a fixed network of four-input XORs
+  instead of the matrix. Each output is the XOR of 12 to 17 bits, and from
+  the matrix abc9 picks five- and six-input LUTs for depth, 176 LUTs in
+  all. The network shares 25 of its 98 nodes between outputs. Its node
+  table comes from a greedy search (``scripts/crc32_xor_net.py``) that
+  takes the four-input XOR shared by the most outputs until none is
+  shared. The module checks at elaboration that the table gives every
+  column of the matrix, and Verilator, Icarus and ``read_slang`` each stop
+  on a copy with one operand changed.
+* ``async_fifo_commit`` forms ``wr_free`` in one subtraction, adding the
+  depth by flipping the top bit of the reader's count, and steps
+  ``wr_ptr_plus`` by one instead of forming ``wr_ptr + 2`` beside
+  ``wr_ptr + 1``. Gray pointers, publication and synchronizers are as
+  before.
+
+Cells are LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4 from the
+Yosys ``stat`` of the commands of ``make links-synth`` and ``make
+ctrl-synth``, and the placed figures are nextpnr's TRELLIS_COMB and
+TRELLIS_FF on seed 1. "Before" is commit e1cbf32.
+
+==================================  ======  ======  ======  ======
+Unit                                Cells   Cells   FFs     FFs
+                                    before  after   before  after
+==================================  ======  ======  ======  ======
+``link_core``, one of four          1,863   1,795   1,013   1,013
+``link_core`` placed                1,997   1,925   1,013   1,013
+``out_link``                        1,419   1,375   790     790
+``ol_wrap`` placed                  1,566   1,497   851     851
+``eth_top``                         4,018   3,964   2,960   2,960
+``eth_top`` placed                  4,536   4,482   2,960   2,960
+==================================  ======  ======  ======  ======
+
+Together the six units give back 370 cells in the synthesis count. No
+flip-flop went. The modules below come from the hierarchical synthesis
+(``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten``, which no
+make target runs). The decoder and ``sync_gray`` did not change and are
+listed for their share.
+
+======================================  =====  ======  ======  ======
+Module                                  Count  Cells   Cells   FFs
+                                               before  after
+======================================  =====  ======  ======  ======
+``crc32_d32``                           5      176     131     0
+``async_fifo_commit``, input links      4      197     178     72
+``async_fifo_commit``, output link      1      284     268     129
+``ctrl_async_fifo``, spy FIFOs          5      240     230     110
+``ctrl_async_fifo``, receive FIFO       1      309     260     132
+``dec8b10b``                            16     82      82      0
+``sync_gray``, FIFO pointers            10     35, 38  35, 38  20, 22
+======================================  =====  ======  ======  ======
+
+Other changes were tried and dropped. Two rewrites of ``dec8b10b``
+that form the validity of each sub-block for both disparities first, or
+take the .7 classes from the 5b/6b table, made ``link_core`` 32 and 5
+cells larger. With ``RD_EVERY`` the read pointer itself could cross in
+place of its published copy, one register later, which saved 10 flops a
+receiver but cost 38 cells in the flat count, so it was reverted. The Gray
+decode in ``sync_gray`` takes 35 LUTs where nine four-input XORs would do,
+because abc9 maps it for depth, and neither a ripple form nor one written
+as four-input steps mapped smaller. That last trial left the module count
+as it was and made ``link_core`` 46 cells larger in the flat count, and two
+other CRC node tables (other ties broken in the search), which map into 113
+and 119 LUTs alone, made it 15 and 86 cells larger. A single flat count
+therefore moves by up to about 90 cells with rewording elsewhere, and the
+module counts are the firmer measure of these changes.
+
+Each change was compared with the file it replaced in local benches that
+are not in the repository. The CRC step gave the same result on all 32
+unit vectors, which settles it because both forms are XOR networks, and
+on 3,000 random words. Both FIFOs ran beside their old files in Icarus
+for 150,000 write-clock cycles in five configurations (8, 512 and 1,024
+words, with and without ``EARLY_FREE``, ``OUT_REG`` and ``RD_EVERY``),
+with random resets, commits, rollbacks, reads and clock ratios, and every
+output was compared each cycle. No difference was found, and the bench
+found 274,174 on a copy whose empty flag was held high.
+
+The units were placed and routed alone with the commands and seeds of the
+earlier runs (``make links-ooc``, ``make outlink-timing`` and the Ethernet
+half of ``make ctrl-ooc``, each on a scratch build folder). The "before"
+figures are those of `Second logic cuts`_ and of the Control and
+Ethernet document, and were not run again.
+
+=================================  ===========  ===========  ===========  ===========
+Clock and its check (MHz)          Before, s1   Before, s2   After, s1    After, s2
+=================================  ===========  ===========  ===========  ===========
+``rx_sclk``, 200                   210.48       218.96       223.36       225.02
+``fit_clk``, receiver, 120         221.48       232.23       220.17       196.54
+``tx_sclk``, 200                   213.04       219.11       227.95       209.25
+``fit_clk``, output link, 133      250.13       224.01       250.63       249.88
+``eth_tx_clk``, 167                176.34       168.04       173.94       168.21
+``eth_rx_clk``, 167                174.25       179.31       190.99       201.61
+``fit_clk``, Ethernet, 120         143.41       149.37       143.27       146.11
+=================================  ===========  ===========  ===========  ===========
+
+On seed 3 the receiver gives 211.28 MHz on ``rx_sclk``, against 206.14 MHz
+before, and 202.72 MHz on ``fit_clk``. Over the seeds run, the worst
+figure rose for ``rx_sclk``, ``eth_rx_clk`` and the output link's
+``fit_clk``, moved by less than 0.2 MHz for ``eth_tx_clk`` and the
+Ethernet ``fit_clk``, and fell for ``tx_sclk`` (213.04 to 209.25 MHz) and
+the receiver's ``fit_clk`` (221.48 to 196.54 MHz). Both of those worst
+paths start at ``rd_fetch`` and run through read-side FIFO logic that did
+not change (in the receiver through the caller's ``word_ready`` into the
+RAM enable, with 3.59 ns of its 5.09 ns in routing).
+
+With these files ``make lint``, ``make links-lint`` and ``make ctrl-lint``
+pass, ``make tb-link`` passes 20 checks, ``make tb-out-link`` 26, ``make
+tb-out-link-fault`` fails where it must, ``make tb-eth`` passes 97, ``make
+tb-eth-reset-access`` 5, ``make tb-eth-reset-first`` 2, ``make tb-ctrl``
+204 and ``make tb-x4state`` 2, and the smoke case of ``make tb-top`` passes
+13 (119 of 120 events exact, the other inside a planned disturbance,
+largest latency 345.1 µs), and ``make tb-top-resets`` passes 25. The
+receiver and the Ethernet port were also placed alone on seed 1 with
+``flow/crossings.py`` after routing, and ``flow/check_pnr.py`` read the
+crossings against the synchronizer list. Of 50 and 161 crossing paths,
+every FIFO pointer bit ends at a synchronizer's first stage (0.76 ns at
+most). The only misses are the 32 bits of the bridge's read data, whose
+entry in the list carries the image's ``u_eth`` prefix. The throttle and
+farm-hold cases, the full-length run, the smoke case on the netlist and the
+image's place and route were not run.
+
 What was run
 ~~~~~~~~~~~~
 

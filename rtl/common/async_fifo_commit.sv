@@ -59,11 +59,16 @@ module async_fifo_commit #(
   assign full_now = (wr_ptr ^ rd_seen) == DEPTH;
   assign one_left = (wr_ptr_plus ^ rd_seen) == DEPTH;
 
-  assign wr_free = PW'(DEPTH - (wr_ptr - rd_seen));
-  assign wr_full = wr_rst || wr_stop;
-  assign wr_take = wr_en && !wr_full;
-  assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
-  assign wr_after = wr_take ? wr_ptr + 1'b1 : wr_ptr;
+  // DEPTH - (wr_ptr - rd_seen) in one subtraction, with DEPTH added by
+  // flipping the top bit of rd_seen
+  logic [PW-1:0] rd_limit;
+
+  assign rd_limit = {~rd_seen[PW-1], rd_seen[PW-2:0]};
+  assign wr_free  = rd_limit - wr_ptr;
+  assign wr_full  = wr_rst || wr_stop;
+  assign wr_take  = wr_en && !wr_full;
+  assign wr_addr  = wr_ptr[DEPTH_LOG2-1:0];
+  assign wr_after = wr_take ? wr_ptr_plus : wr_ptr;
 
   always_ff @(posedge wr_clk) begin
     wr_stop <= full_now || (one_left && wr_take);
@@ -73,7 +78,7 @@ module async_fifo_commit #(
       wr_ptr_plus <= wr_cmt + 1'b1;
     end else begin
       wr_ptr <= wr_after;
-      wr_ptr_plus <= wr_take ? wr_ptr + PW'(2) : wr_ptr_plus;
+      if (wr_take) wr_ptr_plus <= wr_ptr_plus + 1'b1;
       if (wr_commit) wr_cmt <= wr_after;
     end
 

@@ -62,12 +62,16 @@ module ctrl_async_fifo #(
   // exact for our own writes and at most two cycles pessimistic about the reader's.
   // With EARLY_FREE both outcomes of a write are formed from flops and the write enable
   // only selects. Otherwise it borrows into the last subtraction, which costs less.
+  // DEPTH is added by flipping the top bit of rd_seen, so each count is one
+  // subtraction, and DEPTH - 1 - wr_ptr + rd_seen is rd_limit + ~wr_ptr.
   logic [P-1:0] free_less;
+  logic [P-1:0] rd_limit;
 
   assign write     = wr_en && !wr_rst;
-  assign free_keep = P'(DEPTH) - (wr_ptr - rd_seen);
-  assign free_less = P'(DEPTH - 1) - (wr_ptr - rd_seen);
-  assign free_back = P'(DEPTH) - (wr_done - rd_seen);
+  assign rd_limit  = {~rd_seen[P-1], rd_seen[P-2:0]};
+  assign free_keep = rd_limit - wr_ptr;
+  assign free_less = rd_limit + ~wr_ptr;
+  assign free_back = rd_limit - wr_done;
   assign wr_free   = free;
 
   always_ff @(posedge wr_clk)
@@ -102,18 +106,18 @@ module ctrl_async_fifo #(
 
   // The incremented pointer and both outcomes of the empty test are kept ready, so a read
   // only selects them and no carry chain or compare sits in front of the block RAM address.
-  logic [P-1:0] wr_seen_next;
+  // The empty test compares Gray codes, which are equal exactly when the counts are, so the
+  // decode of the write pointer only feeds wr_seen.
   logic         filled = 1'b0;
   logic         pop;
 
-  assign wr_seen_next = from_gray(wr_gray_sync);
-  assign rd_valid     = filled && !rd_rst;
-  assign pop          = rd_valid && rd_ready;
-  assign rd_next      = pop ? rd_ptr_plus : rd_ptr;
+  assign rd_valid = filled && !rd_rst;
+  assign pop      = rd_valid && rd_ready;
+  assign rd_next  = pop ? rd_ptr_plus : rd_ptr;
 
   always_ff @(posedge rd_clk) begin
-    wr_seen <= wr_seen_next;
-    filled  <= pop ? wr_seen_next != rd_ptr_plus : wr_seen_next != rd_ptr;
+    wr_seen <= from_gray(wr_gray_sync);
+    filled  <= pop ? wr_gray_sync != to_gray(rd_ptr_plus) : wr_gray_sync != rd_ptr_gray;
   end
 
   // Read at the next pointer every cycle, so rd_data always holds the word at rd_ptr.
