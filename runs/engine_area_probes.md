@@ -132,3 +132,22 @@ between those two commits (smaller receivers, larger counters).
 The unit came out at 3,172 estimated cells against the plan's 2,422, mostly
 because it holds the drained sums of six contexts and two copies of the
 column-0 file. The image still needs 190 % of the device's logic cells.
+
+Two area passes followed. The solve unit's issue logic became a local
+clock per context with a generated table of due flags (2988453), and the
+engine top moved its per-context fit fields into distributed RAM and the
+layer unit stopped carrying three values down its pipeline (2e34d5e). The
+schedule did not change (six accepts 1,052 cycles, bit-exact).
+
+| figure | shared unit (e5178a9) | after the area passes |
+|---|---|---|
+| engine, estimated cells | 9,444 | 7,785 |
+| engine, flip-flops | 5,494 | 4,768 |
+| engine, packed logic cells | 10,634 | 8,745 |
+| out of context, seeds 1 and 2 (MHz) | 125.69, 127.50 | 131.87, 131.98 |
+| image with twelve engines, packed logic cells | 159,080 | 136,304 (af3e9bf) |
+| image with twelve engines, flip-flops | 85,291 | 76,607 |
+
+The flip-flops of the image now fit the device (92 %), and the logic cells
+need 163 %. Of the engine's 7,785 estimated cells the layer unit takes
+3,761, the solve unit 2,726 and the top 1,215.
