@@ -132,7 +132,26 @@ def check_timing(text, report, clocks, errors):
             print(f"utilisation {name:14s} {util[name]['used']:6d} / {util[name]['available']:6d}")
 
 
-def check_crossings(crossings, clocks, synchronizers, errors):
+def read_aliases(path):
+    """Every name of each net bit of the synthesized netlist, keyed by each of
+    those names. nextpnr reports one of them, and Yosys's automatic names can
+    win over the register's own, so a register is matched by all of them."""
+    design = json.load(open(path))
+    module = next(m for m in design["modules"].values() if int(m.get("attributes", {}).get("top", "0"), 2))
+    names_of_bit, bit_of = {}, {}
+    for name, net in module["netnames"].items():
+        bits = net["bits"]
+        offset = net.get("offset", 0)
+        for index, bit in enumerate(bits):
+            if not isinstance(bit, int):
+                continue
+            label = name if len(bits) == 1 and offset == 0 else f"{name}[{offset + index}]"
+            names_of_bit.setdefault(bit, []).append(label)
+            bit_of[label] = bit
+    return lambda label: names_of_bit.get(bit_of[label], [label]) if label in bit_of else [label]
+
+
+def check_crossings(crossings, clocks, synchronizers, errors, aliases=lambda name: [name]):
     sinks, sources = synchronizers
     periods = {name: 1000.0 / mhz for name, (mhz, _) in clocks.items()}
     print(f"crossings: {len(crossings)} register-to-register paths between clocks")
@@ -140,8 +159,9 @@ def check_crossings(crossings, clocks, synchronizers, errors):
         source_clock = clock_name(crossing["from_clock"])
         sink_clock = clock_name(crossing["to_clock"])
         bound = periods.get(sink_clock)
-        synchronizer = (any(fnmatch.fnmatchcase(crossing["sink"], p) for p in sinks)
-                        or any(fnmatch.fnmatchcase(crossing["source"], p) for p in sources))
+        synchronizer = (any(fnmatch.fnmatchcase(name, p) for name in aliases(crossing["sink"]) for p in sinks)
+                        or any(fnmatch.fnmatchcase(name, p) for name in aliases(crossing["source"])
+                               for p in sources))
         state = "ok"
         if bound is None:
             state = "UNKNOWN CLOCK"
@@ -163,6 +183,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--crossings")
     parser.add_argument("--synchronizers", default=os.path.join(os.path.dirname(__file__), "synchronizers.txt"))
+    parser.add_argument("--netlist", help="synthesized JSON netlist, for the other names of each net")
     parser.add_argument("--pack-only", action="store_true")
     args = parser.parse_args()
     full = not args.pack_only
@@ -175,7 +196,8 @@ def main():
     check_log(text, clocks, full, errors)
     if full:
         check_timing(text, json.load(open(args.report)), clocks, errors)
-        check_crossings(json.load(open(args.crossings)), clocks, read_patterns(args.synchronizers), errors)
+        aliases = read_aliases(args.netlist) if args.netlist else (lambda name: [name])
+        check_crossings(json.load(open(args.crossings)), clocks, read_patterns(args.synchronizers), errors, aliases)
 
     for error in errors:
         print(f"ERROR: {error}")

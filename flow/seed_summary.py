@@ -20,7 +20,8 @@ def main():
         seed = re.sub(r".*seed", "", run.rstrip("/"))
         result = subprocess.run(
             [os.path.join(here, "check_pnr.py"), "--log", f"{run}/pnr.log", "--report", f"{run}/report.json",
-             "--crossings", f"{run}/crossings.json", "--clocks", os.path.join(here, "clocks.txt")],
+             "--crossings", f"{run}/crossings.json", "--clocks", os.path.join(here, "clocks.txt"),
+             "--netlist", os.path.join(os.path.dirname(os.path.abspath(run)), "trkfit.json")],
             capture_output=True, text=True)
         with open(f"{run}/check.txt", "w") as handle:
             handle.write(result.stdout + result.stderr)

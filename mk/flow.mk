@@ -137,7 +137,7 @@ $(FLOW)/seed%/pnr.log: $(FLOW)/seed%/pnr.stamp
 
 $(FLOW)/seed%/pnr.ok: $(FLOW)/seed%/pnr.log
 	flow/check_pnr.py --log $< --report $(FLOW)/seed$*/report.json \
-	  --crossings $(FLOW)/seed$*/crossings.json --clocks $(CLOCKS) \
+	  --crossings $(FLOW)/seed$*/crossings.json --clocks $(CLOCKS) --netlist $(FLOW)/trkfit.json \
 	  > $(FLOW)/seed$*/check.txt; status=$$?; cat $(FLOW)/seed$*/check.txt; exit $$status
 	test "$$(cat $(FLOW)/seed$*/nextpnr.status)" = 0
 	touch $@

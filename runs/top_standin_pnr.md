@@ -178,6 +178,37 @@ merger's core, walk and close engine still share one copy, whose longest
 route reaches 4.28 ns on seed 4. The placement picture is of the run
 before this change.
 
+## Run of af3e9bf, and crossings matched by every net name
+
+The same four seeds on a clone of af3e9bf, which adds the cuts in the
+shared FIFOs and the CRC:
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| fit_clk | 90 | 113.60 | 116.85 | 119.03 | 108.45 |
+| ctrl_clk | 50 | 116.18 | 112.80 | 129.60 | 120.79 |
+| eth_tx_clk | 125 | 157.65 | 166.92 | 158.81 | 160.59 |
+| eth_rxc | 125 | 159.21 | 160.85 | 178.92 | 174.98 |
+| tx_sclk | 150 | 180.70 | 181.00 | 173.10 | 177.75 |
+| rx_sclk[0..3], lowest | 150 | 159.52 | 165.84 | 164.47 | 154.27 |
+
+Every clock met its target with no hold violation, on 30,521 logic cells
+and 20,655 flip-flops, but the crossing check failed on every seed with one
+error:
+
+    crossing ctrl_clk -> fit_clk: u_fit_rst_ctrl.copy_LUT4_B_Z[0] -> u_fit_rst_ctrl.copy_LUT4_B_Z_LUT4_D_Z[0]  2.654 ns via 2 LUT  NOT A SYNCHRONIZER
+
+The sink is the control block's `ack_r`, a capture register of the
+command handshake that `flow/synchronizers.txt` lists as
+`u_ctrl.u_fit_port.ack`. In the synthesized netlist its output bit has four
+names, the two of the RTL and an element of a bus that Yosys named after a
+LUT of the reset copy, and nextpnr reported the last one. The circuit had
+not changed. `flow/check_pnr.py` now takes the synthesized netlist
+(`--netlist`) and matches a register by every name of its output bit. With
+it the same four runs pass with 0 errors and 866 crossing paths, and a copy
+of the synchronizer list without `u_ctrl.u_fit_port.ack` fails on exactly
+that path again.
+
 ## Placement
 
 `runs/top_standin_placement.png` is seed 1 of the run of 37a449e
