@@ -162,9 +162,7 @@ A fit_clk reset discards every candidate in the buffer (the committed
 ones, the one being written on each link, the ones already popped but not
 fully sent, and the timeout record in the builder) and the words in each
 link port's stage. No port accepts or offers a transfer while ``rst`` is
-high, and every port is ready again in the first cycle after it. After a
-reset each receiver must start again at a header or an end-of-event word,
-because a hit word would be taken for a header.
+high, and every port is ready again in the first cycle after it.
 
 ``reset_discards`` gives the number of candidates that the last reset
 discarded. The count is decided at the ports by the last rising edge of
@@ -199,6 +197,43 @@ the older word of the stage in the second cycle after the deciding edge
 and the younger in the third. Every such word taken at a port is therefore
 counted exactly once, however the reset falls. The pulses are not held low
 by ``rst``.
+
+The receiver's FIFO keeps its place through a fit_clk reset, so the words of
+a cut candidate that the port had not yet taken are still in it, and its
+seed and hit words would pass for headers and end-of-event words. Each port
+therefore follows the items it takes, in registers that no reset touches
+and that start at zero from the configuration, as the FIFO starts empty. A
+word taken while no candidate is open starts an item, and a header opens a
+candidate of as many further words as its seed and hit counts add up to
+(18 at most, with a hit count of 15). After a reset the port drops the
+words still due for the open candidate, and the next word it takes starts
+an item again.
+
+Put exactly, say the last header taken at the port at or before the deciding
+edge announces s seed words and h hits, and k words were taken after it by
+then. If k is less than s + h, the first s + h − k words taken at the port
+after the reset are dropped. The count k includes the words that the reset
+throws out of the port stage, so a header waiting at a full partition with
+its first word in the skid place has k = 1. ``link_ready`` stays high while
+words are dropped. A dropped word never enters the port stage, is never
+taken for a header, an end-of-event word or a stray word whatever its top
+bits, gives no ``stray_pulse``, and adds nothing to ``reset_discards``,
+because its candidate was counted by its header. A dropped hit word past the
+twelfth (one of the last h − 12 words when h exceeds 12) gives
+``overrun_pulse`` in the cycle after the edge that takes it, so every such
+word taken at a port is still counted once. A reset that falls while words
+are still due leaves the rest of them due. For example, a header with three
+seed words and eight hits is taken at edge 100, two of its seed words at
+edges 101 and 102, and ``rst`` is sampled high at edge 103. The candidate is
+counted, the port drops the next nine words it takes after the reset, and
+the tenth starts an item.
+
+A loss of lock changes none of this. The receiver commits a frame only
+when it ends on a candidate boundary, it rolls back the unfinished frame of
+a lost link, and an rx_sclk reset discards only uncommitted words. The rest
+of a candidate is therefore committed in the FIFO together with its header,
+and every word due after a fit_clk reset is there, whatever the link does
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +796,8 @@ Results
 The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context`` at 120 MHz). The buffer row is the ``cand_buffer``
-route target of ``make datapath-ooc`` on seed 1. The merger row is its
+route target of the same rule on seeds 1 and 2 (``DATAPATH_SEED=1`` and
+``2``), with the realignment of Reset. The merger row is its
 route target alone on seeds 1 and 2 from one synthesis, for example ``make
 build/merge-s3/final/s2/event_merger.route.json
 DATAPATH_BUILD=build/merge-s3/final/s2 DATAPATH_SEED=2``, after the changes
@@ -778,10 +814,10 @@ counts of the plan are estimates.
      - Fmax (120 MHz target)
      - Plan estimate
    * - cand_buffer
-     - 2,010 + 440
-     - 2,294
+     - 2,051 + 464
+     - 2,326
      - 68
-     - 129.99 MHz
+     - 128.73 MHz (seed 1), 122.67 MHz (seed 2)
      - 1,500 LUTs, 64 EBRs
    * - event_merger
      - 7,672 + 550
@@ -844,6 +880,49 @@ own for the same rules (the verification plan), and ``make tb-buffer``
 passes on seeds 1 to 40 (``+verilator+seed+n``), where the buffer before
 the change failed its count check on seeds 4, 17 and 27, one high each
 time.
+
+The realignment after a reset was checked with a copy of the unit bench
+that is not part of the repository. Its link drivers keep the rest of a cut
+candidate, as the receiver's FIFO does, and expect the port to take it and
+drop it, with the overrun pulses of Reset. It adds 300 resets of 1 to 6
+cycles at random points of four streaming links, whose seed and hit words
+carry 00 or 01 on top and whose candidates have up to 15 hits, with stalls
+of the engines, the merger and the links. A probe on each partition counts
+the words taken as a header or an end-of-event word that were not sent as
+one. On seeds 1 to 20 (``+verilator+seed+n``) every check passes and the
+probes count none, with 6,850 to 7,733 cut words dropped a run. The buffer
+before the change takes 1,232 to 1,370 such headers and 4,555 to 4,624 such
+end-of-event words on seeds 1 to 3 and fails 29 to 31 checks. The bench
+also fails on a copy that drops an overrun word without its pulse, and on
+one that counts a candidate word of kind 00 twice. ``make tb-top-resets``
+and ``make tb-top`` pass with the change, and the first gives the same
+event and record counts with the buffer before it, so its fit_clk reset
+does not show the difference. The unit bench now models the
+receiver FIFO keeping the cut words and checks the rule from this
+document, and ``make tb-buffer`` passes (198 checks, seeds 1 to 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cand_buffer
+     - Before
+     - With realignment
+   * - LUT4 + CCU2C, FF, EBR
+     - 2,010 + 440, 2,294, 68
+     - 2,051 + 464, 2,326, 68
+   * - Fmax, seeds 1 to 3
+     - 129.99, 126.41, 126.61 MHz
+     - 128.73, 122.67, 133.98 MHz
+   * - Fmax, seeds 4 to 6
+     - 131.18, 126.95, 133.14 MHz
+     - 121.86, 125.14, 133.80 MHz
+
+No worst path of the six runs passes through the new registers. On seed 2
+it is an EBR read into ``read_data`` (4.26 ns clock to output and 3.71 ns of
+routing), on seed 4 the port decode from ``commit_pending`` to ``in_cand``
+with 5.86 ns of routing, and on the other seeds the expiry scanner. The
+before column is the after column of the table above, and its seeds 1 and 2
+were run again on the files before the change with the same figures.
 
 The walk of eight summaries a cycle described under Comparison walk was
 measured with the commands of the two rules in a scratch folder, ``yosys``
@@ -1279,12 +1358,6 @@ Known issues
 * A deadline close is seen up to a scanner sweep (about 520 cycles) late, so
   a result that arrives in that time joins the group where the model sends
   it alone.
-* A fit_clk reset does not bring the link FIFOs back to a candidate
-  boundary. The FIFO's read side commits every word, so after a reset in
-  the middle of a candidate the buffer reads the rest of that candidate.
-  Its words of kind 10 and 11 are dropped and counted on ``stray_pulse``,
-  but one of kind 00 or 01 is taken as a header or an end-of-event word,
-  although the receiver should start again at a header (see Reset).
 * A link that loses and regains lock between two visits to an event is still
   excluded, but its EVF_UNLOCKED depends on the returned count at the visit.
   The lock-loss counts per link are four bits, so sixteen losses while one

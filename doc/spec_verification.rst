@@ -62,27 +62,29 @@ directly and keep their own model of what must come out, so they need no
 DPI. Each one runs in a few seconds and has a fault mode (``+fault=expect``)
 that corrupts one expected value.
 
-The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs nine phases on one
-build. It commits ten candidates on the four links while no engine is free,
-two of them in the same cycle, and requires them to be dispatched in commit
-order with the lower link first on the tie. It fills link 1 above 352 slots
-while the link reads as unlocked, then link 0 to all 512 slots with one more
-header waiting, and drains link 0 one dispatch at a time to check the
-throttle at every step. It holds link 2's end-of-event port low while three
-end-of-event words and a candidate arrive, so that the second word waits
-behind the full holding register with the third staged behind it. It lets 24
-candidates pass the deadline with every engine busy, then lets a second
-batch meet the deadline while engines free up and the merger stalls half the
-time. It then sends about 4,800 random candidates with end-of-event and
-stray words, random engine availability and three fit_clk resets in the
-middle of the traffic. Three phases of dropped words and resets follow,
-described below. Finally it holds twelve candidates for 2^20 + 240
-cycles with no engine free and the timeout port stalled, so their ages
-modulo the wrap look about 250 cycles, and requires all twelve to come out
-as timeouts. Throughout, every dispatch is checked beat by beat against the
-candidate as sent (missing words zero, link number in the header, commit
-stamp), and the engine it went to must be the first free one after the last
-served.
+The buffer bench (``tb/unit/tb_cand_buffer.sv``) runs eleven phases on one
+build. A candidate waits at every port as the power-up reset ends, and each
+must be taken in the first cycle after it and dispatched whole, because
+nothing is due at power-up. The bench then commits ten candidates on the
+four links while no engine is free, two of them in the same cycle, and
+requires them to be dispatched in commit order with the lower link first on
+the tie. It fills link 1 above 352 slots while the link reads as unlocked,
+then link 0 to all 512 slots with one more header waiting, and drains link 0
+one dispatch at a time to check the throttle at every step. It holds link
+2's end-of-event port low while three end-of-event words and a candidate
+arrive, so that the second word waits behind the full holding register with
+the third staged behind it. It lets 24 candidates pass the deadline with
+every engine busy, then lets a second batch meet the deadline while engines
+free up and the merger stalls half the time. It then sends about 4,800
+random candidates with end-of-event and stray words, random engine
+availability and three fit_clk resets in the middle of the traffic. Four
+phases of dropped words, resets and realignment follow, described below.
+Finally it holds twelve candidates for 2^20 + 240 cycles with no engine free
+and the timeout port stalled, so their ages modulo the wrap look about 250
+cycles, and requires all twelve to come out as timeouts. Throughout, every
+dispatch is checked beat by beat against the candidate as sent (missing
+words zero, link number in the header, commit stamp), and the engine it went
+to must be the first free one after the last served.
 
 The bench keeps its own copy of each link port's two-word stage, the words
 taken from the link and not yet taken by the partition. Every cycle the
@@ -108,6 +110,21 @@ At the falling edge after the first rising edge that samples ``rst`` high,
 the bench counts the candidates whose header a port has taken since the
 last reset and which have not left whole, and ``reset_discards`` must show
 that count from the next falling edge until the next reset.
+
+The link drivers stand for the receivers' FIFOs, so the rest of a candidate
+that a reset cuts is still sent after it. The bench follows each port's
+items as section Reset of the Candidate buffer, dispatcher and event merger
+document describes. It counts the words still due from each header, turns
+them into words to drop at each reset, and requires the source to hold
+exactly that many words of the cut candidate (``item boundary``). A dropped
+word must not enter the stage model, an overrun word among them must pulse
+in the cycle after it is taken, and any other pulse is an error as before.
+``link_ready`` must be high in every cycle out of reset in which words are
+still to be dropped (``ready while dropping``), and every word that is not
+dropped must start an item exactly when no candidate is open. What comes out
+after the drops shows any miscount. If the buffer drops one word too few,
+that word is taken as a header, an end-of-event word or a stray word, and if
+it drops one too many, the next item loses its first word.
 
 The drop phase sends one to four stray words on links 0 to 3, candidates
 whose seed and hit words all start with 10 or 11, which must not pulse,
@@ -137,6 +154,44 @@ two one-cycle resets with one cycle between them, in which a        5, then 1
 header is taken
 a reset of 40 cycles followed by traffic                            7, held
 ==================================================================  ==========
+
+The realignment phase cuts one candidate in each case, with an end-of-event
+word, a candidate and a stray word queued behind it. The deciding edge
+takes word k of the candidate (the header is word 0), and unless stated the
+seed and hit words carry 00 or 01 in bits [35:34], so a word that is not
+dropped would pass for a header or an end-of-event word. Each case requires
+s + h − k words dropped, the count of the reset, one slot and one stray
+pulse afterwards, the end-of-event word passed on, one overrun pulse for
+every hit word past the twelfth of the cut candidate, and the candidate
+behind dispatched whole.
+
+=====================================================================  ====================  ==========
+Cut case                                                               s, h, k               Dropped
+=====================================================================  ====================  ==========
+header in the older stage place at the deciding edge                   3, 8, 0               11
+after one and after five body words, and before the last one           3, 8, 1; 2, 10, 5;    10, 7, 1
+                                                                       3, 12, 14
+last word taken at the deciding edge, and a zero-word candidate        3, 8, 11; 0, 0, 0     0
+seed and hit words of kind 10, and of kind 11                          3, 10, 2; 2, 14, 7    11, 9
+full partition, header in the older place (count 513)                  3, 8, 0               11
+full partition, header waiting with its first word in the skid         3, 8, 1               10
+place (count 513)
+full partition, zero-word header waiting with a header of 2 seeds      2, 6, 0; 0, 0, 0      8, 0
+and 6 hits, or a zero-word header, behind it (count 514)
+a second reset (count 0) before any word is dropped, after one and     3, 12, 2; 1, 13, 0;   13, 14, 13
+after four                                                             3, 12, 2
+0 to 3 seeds and 13 to 15 hits, k drawn before the overrun words,      s + 12 at most, then  s + h − k
+and for 14 and 15 hits among them                                      s + 13 or more
+=====================================================================  ====================  ==========
+
+The phase ends with 150 runs in which four links stream three candidates
+each at random rates, with such seed and hit words, 13 to 15 hits on three
+in ten, stray and end-of-event words, engine and end-of-event stalls. A
+reset of 1 to 6 cycles falls at a random point of each run, and in every
+third run a second one follows within eight cycles. At the end each link
+must have dropped words, overrun words among them, and at least one word
+of kind 10 or 11 and one in the first cycle after a reset must have been
+dropped.
 
 In the back-to-back case the value is also read after each of the first
 five edges, and it must change exactly at the second rising edge after each
@@ -434,7 +489,9 @@ tb-buffer                 oldest first, dispatch beats, engine choice, timeouts 
                           the two-word link port stage against ``link_ready``,
                           end-of-event port and a word waiting behind it, wrap
                           with a long stall, stray and overrun pulses, the reset
-                          count in directed cases and sweeps (291 resets)
+                          count in directed cases and sweeps, realignment after a
+                          reset in 35 cut cases and 150 streaming runs (715
+                          resets in all)
 tb-merger                 short clone, three orders, unlocked link, deadline with     DR-06, DR-07, DR-13  passes
                           a lost candidate, skew, lone result, store full, window     to DR-15
                           of 512 and eviction, trailers
@@ -450,7 +507,7 @@ tb-top-resets             each domain reset alone in mid-traffic                
 tb-top-farmhold           a farm hold of 500 µs, late flags                           DR-10                passes
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
-tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passed once
+tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (257e886)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
@@ -519,22 +576,46 @@ is committed now.
 Run                                               Result                Notes
 ================================================  ====================  ====================================================
 make tb-selftest                                  34 passed, 0 failed   both clock phases, about 1 s each (earlier run)
-make tb-buffer                                    81 passed, 0 failed   with the drop and reset phases, 8 s. Seeds 1 to
-                                                                        40 (``+verilator+seed+N``) pass. The buffer of
-                                                                        d7ca128, with its missing pulses tied low, fails
-                                                                        30 checks: headers taken at the deciding edge or
-                                                                        staged at a port are not counted, the count shows
-                                                                        a cycle early and no word pulses. Wrappers around
-                                                                        the present buffer that add one to the count,
-                                                                        delay it a cycle, zero it during ``rst``, drop
-                                                                        its bit 11, mask the stray pulses with ``rst``,
-                                                                        delay them, swap two links' pulses or keep one
-                                                                        overrun pulse of a run fail 3 to 21 checks each.
-                                                                        In an earlier run a copy of ``buf_partition.sv``
-                                                                        whose ``port_ready`` ignored the skid register
-                                                                        failed ``link stage``, and one whose ready also
-                                                                        fell with one word staged failed ``link_ready
-                                                                        low``.
+make tb-buffer                                    198 passed, 0 failed  On the buffer that realigns after a reset (Candidate
+                                                                        buffer, dispatcher and event merger, section Reset),
+                                                                        8 s. Seeds 1 to 20 (``+verilator+seed+N``) pass. The
+                                                                        bench before its realignment phase, whose link
+                                                                        drivers dropped the rest of a cut candidate
+                                                                        themselves, failed 28 of 81 checks on this buffer. A
+                                                                        wrapper around the buffer, kept out of the
+                                                                        repository, follows the rule itself and makes it
+                                                                        drop one word too many after a reset (99 checks
+                                                                        fail), one too few by feeding it an extra word in a
+                                                                        gap of the link (21), one more when a word was taken
+                                                                        at the deciding edge (89), hold ``link_ready`` low
+                                                                        in the first cycle after a reset (108), pulse
+                                                                        ``stray_pulse`` for dropped words of kind 10 or 11
+                                                                        (17), drop or delay the overrun pulses of dropped
+                                                                        words (63, 59), add one to the count once a word is
+                                                                        dropped (105) or at a reset that falls while words
+                                                                        are due (73), or lose the first word after power-up
+                                                                        (21). Passed through unchanged it passes. Copies of
+                                                                        the bench fail as well when they expect one word
+                                                                        fewer dropped (109 checks), one more in the cut
+                                                                        cases (32), when their headers announce one hit
+                                                                        fewer than is sent (136, with ``item boundary``), or
+                                                                        when their link drivers drop the cut words
+                                                                        themselves (125, with the totals of dropped words).
+                                                                        Before the realignment the bench had 81 checks and
+                                                                        passed on seeds 1 to 40. On that bench the buffer of
+                                                                        d7ca128, with its missing pulses tied low, failed 30
+                                                                        checks: headers taken at the deciding edge or staged
+                                                                        at a port are not counted, the count shows a cycle
+                                                                        early and no word pulses. Wrappers around the buffer
+                                                                        of the time that add one to the count, delay it a
+                                                                        cycle, zero it during ``rst``, drop its bit 11, mask
+                                                                        the stray pulses with ``rst``, delay them, swap two
+                                                                        links' pulses or keep one overrun pulse of a run
+                                                                        failed 3 to 21 checks each. In an earlier run a copy
+                                                                        of ``buf_partition.sv`` whose ``port_ready`` ignored
+                                                                        the skid register failed ``link stage``, and one
+                                                                        whose ready also fell with one word staged failed
+                                                                        ``link_ready low``.
 make tb-merger                                    42 passed, 0 failed   1.4 s
 make tb-merger-track257                           23 passed, 0 failed   256 tracks in the group, the 257th alone
 make tb-table                                     9 passed, 0 failed    earlier run, and again inside ``make tb-coverage``
@@ -711,9 +792,13 @@ Known misses
   f074309: 13 passed, 0 failed, 119 of 120 events exact, the other inside a
   disturbance, largest latency 342.8 µs, 1,510 output words as in the RTL
   run. Verilator took 73 minutes to build it and the case ran about 41
-  minutes. It was not run again on the later RTL. An earlier run stopped at
-  0 ns because the DP16KD model lacked the 36-bit and 1-bit modes of 49 of
-  the netlist's block RAMs.
+  minutes. An earlier run stopped at 0 ns because the DP16KD model lacked
+  the 36-bit and 1-bit modes of 49 of the netlist's block RAMs. The case
+  has since passed again, with the same flow, on the netlists of 68692da
+  and of 257e886 (the lean engine with its shared solve unit): 13 passed, 0
+  failed, 119 of 120 events exact, largest latency 345.2 and 345.1 µs. The
+  later area passes, the reset copies and the buffer's realignment were not
+  run on a netlist.
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 * The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,

@@ -4,6 +4,7 @@
 // word is written. End-of-event words bypass the queue through a one-word
 // holding register. An expiry scanner walks the committed slots in order and
 // marks each one expired once its age reaches the dispatch deadline.
+// After a reset the port drops the rest of a candidate that the reset cut.
 module buf_partition import trkfit_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -59,12 +60,41 @@ module buf_partition import trkfit_pkg::*; (
 
   assign port_ready = !skid_valid && !rst;
 
+  // Realignment. The receiver's FIFO keeps its place through a fit_clk
+  // reset, so the rest of a candidate cut by a reset is still to be read,
+  // and its seed and hit words would pass for headers. These registers
+  // follow the candidate at the port by the words taken there and are left
+  // out of the reset, so that the words still due can be dropped after it.
+  // They start at zero because the FIFO starts empty.
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] port_left    = '0;
+  logic [1:0] port_overrun = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       realign, port_take, drop;
+
+  assign port_take = port_valid && port_ready;
+  assign drop      = realign && port_left != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      if (port_left != 5'd0) begin
+        port_left <= port_left - 5'd1;
+      end else if (port_word[35:34] == KIND_CAND) begin
+        port_left    <= 5'(hdr_seeds(port_word)) + 5'(hdr_hits(port_word));
+        port_overrun <= hdr_hits(port_word) > 4'(MAX_HITS) ? 2'(hdr_hits(port_word) - 4'(MAX_HITS)) : 2'd0;
+      end
+    end
+
+    if (rst)                    realign <= 1'b1;
+    else if (port_left == 5'd0) realign <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       link_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!link_valid || link_ready) begin
-      link_valid <= skid_valid || port_valid;
+      link_valid <= skid_valid || (port_valid && !drop);
       link_word  <= skid_valid ? skid_word : port_word;
       skid_valid <= 1'b0;
     end else if (port_valid && port_ready) begin
@@ -289,11 +319,13 @@ module buf_partition import trkfit_pkg::*; (
 
   // Dropped words, one pulse each on the next cycle. A word that a reset
   // throws out of the port stage is counted too, in the first two cycles
-  // of the reset, so every word taken at the port is counted once.
+  // of the reset, and so is an overrun word dropped while realigning, so
+  // every word taken at the port is counted once.
   always_ff @(posedge clk) begin
     skid_stray_q <= reset_start && skid_stray;
     stray        <= (leaving && !in_cand && link_word[35]) || skid_stray_q;
-    overrun      <= leaving && in_cand && position[4];
+    overrun      <= (leaving && in_cand && position[4])
+                 || (port_take && drop && port_left[4:2] == 3'd0 && port_left[1:0] <= port_overrun);
   end
 
   // Candidates whose header has passed the port and that are not yet in

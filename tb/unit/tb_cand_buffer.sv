@@ -81,12 +81,14 @@ module tb_cand_buffer;
     logic        last;
     logic [1:0]  kind;     // 0 candidate word, 1 end-of-event, 2 junk
     logic        overrun;  // hit word past the twelfth
+    logic [4:0]  place;    // word number within its candidate
   } item_t;
 
   item_t link_queue [N_LINKS][$];
   int    link_rate [N_LINKS] = '{0, 0, 0, 0};   // chance of a word each cycle, in 1/1000
 
-  // A top of 2 or 3 forces bits [35:34] of every seed and hit word to it
+  // A top of 0 to 3 forces bits [35:34] of every seed and hit word to it,
+  // and a top of 4 gives each of them 00 or 01 at random
   function automatic int queue_candidate(input int link, input int seeds, input int hits, input int top = -1);
     int id = next_id++;
     word_t header;
@@ -97,20 +99,20 @@ module tb_cand_buffer;
     slot[15*36 +: 36] = header;
     for (int s = 0; s < seeds; s++) begin
       word_t w = {$urandom(), 4'($urandom())};
-      if (top >= 0) w[35:34] = 2'(top);
+      if (top >= 0) w[35:34] = top == 4 ? 2'($urandom_range(1)) : 2'(top);
       words.push_back(w);
       slot[(14 - s) * 36 +: 36] = w;
     end
     for (int h = 0; h < hits; h++) begin
       word_t w = {4'($urandom_range(15)), 14'($urandom()), 18'($urandom())};
       if ($urandom_range(3) != 0) w[35:32] = 4'($urandom_range(11));
-      if (top >= 0) w[35:34] = 2'(top);
+      if (top >= 0) w[35:34] = top == 4 ? 2'($urandom_range(1)) : 2'(top);
       words.push_back(w);
       if (h < MAX_HITS) slot[(11 - h) * 36 +: 36] = w;
     end
     foreach (words[i])
       link_queue[link].push_back('{word: words[i], id: 32'(id), first: i == 0, last: i == words.size() - 1,
-                                   kind: 2'd0, overrun: i >= 1 + seeds + MAX_HITS});
+                                   kind: 2'd0, overrun: i >= 1 + seeds + MAX_HITS, place: 5'(i)});
     slot_words[id] = slot;
     cand_link[id] = link;
     cand_state[id] = ST_QUEUED;
@@ -119,12 +121,14 @@ module tb_cand_buffer;
 
   function automatic void queue_eoe(input int link, input int event_number, input int count);
     word_t w = {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(event_number)};
-    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1, overrun: 1'b0});
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1, overrun: 1'b0,
+                                 place: 5'd0});
   endfunction
 
   function automatic void queue_junk(input int link);
     word_t w = {2'($urandom_range(2, 3)), 34'($urandom())};
-    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd2, overrun: 1'b0});
+    link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd2, overrun: 1'b0,
+                                 place: 5'd0});
   endfunction
 
   function automatic void queue_random(input int link);
@@ -136,10 +140,12 @@ module tb_cand_buffer;
     else if (r < 17) queue_junk(link);
   endfunction
 
-  // Link drivers. Queues in arrays are read with [0] and delete(0), because
-  // pop_front() on them returns zero in Verilator 5.046.
+  // Link drivers. Each queue stands for the receiver's FIFO, which keeps
+  // its words through a fit_clk reset. Queues in arrays are read with [0]
+  // and delete(0), because pop_front() on them returns zero in Verilator 5.046.
   item_t  current [N_LINKS];
   bit     holding [N_LINKS] = '{0, 0, 0, 0};
+  bit     link_pause [N_LINKS] = '{0, 0, 0, 0};
   int     partial [N_LINKS] = '{-1, -1, -1, -1};   // candidate whose header was taken
   longint partition_count [N_LINKS] = '{0, 0, 0, 0};  // committed, not yet seen leaving
   word_t  eoe_expected [N_LINKS][$];
@@ -168,7 +174,44 @@ module tb_cand_buffer;
     pulse_due[key]++;
   endfunction
 
+  // Realignment at the ports. port_due follows the words still due for the
+  // candidate open at each port, counted from its header, and a reset turns
+  // them into words to drop.
+  int          port_due [N_LINKS] = '{0, 0, 0, 0};
+  int          drop_left [N_LINKS] = '{0, 0, 0, 0};
+  logic [31:0] drop_id [N_LINKS] = '{-1, -1, -1, -1};
+  int          drop_at_reset [N_LINKS] = '{0, 0, 0, 0};   // s + h - k at the last reset
+  int          dropped_words [N_LINKS] = '{0, 0, 0, 0};
+  int          dropped_overruns [N_LINKS] = '{0, 0, 0, 0};
+  int          dropped_high = 0;    // dropped words of kind 10 or 11
+  int          first_cycle_drops = 0;
+
+  function automatic void drop_word(input int n, input item_t it);
+    if (it.kind != 2'd0 || it.first || it.id != drop_id[n])
+      error("item boundary", $sformatf("link %0d: word %h dropped, not of candidate %0d", n, it.word, drop_id[n]));
+    drop_left[n]--;
+    port_due[n]--;
+    dropped_words[n]++;
+    if (it.word[35]) dropped_high++;
+    if (it.overrun) begin
+      overrun_taken[n]++;
+      dropped_overruns[n]++;
+      expect_drop_pulse(n, it, cycle + 1);
+    end
+  endfunction
+
   function automatic void take_word(input int n, input item_t it);
+    if (drop_left[n] > 0) begin
+      drop_word(n, it);
+      return;
+    end
+
+    // a word starts an item exactly when no candidate is open
+    if ((port_due[n] == 0) != (it.kind != 2'd0 || it.first))
+      error("item boundary", $sformatf("link %0d: word %h taken with %0d words due", n, it.word, port_due[n]));
+    if (it.kind == 2'd0)
+      port_due[n] = it.first ? int'(hdr_seeds(it.word)) + int'(hdr_hits(it.word)) : port_due[n] - 1;
+
     if (it.kind == 2'd1) begin
       eoe_expected[n].push_back(it.word);
       return;
@@ -199,7 +242,7 @@ module tb_cand_buffer;
   int    stage_eoe [N_LINKS] = '{0, 0, 0, 0};     // words in the holding register
   bit    stage_commit [N_LINKS] = '{0, 0, 0, 0};  // a last word was taken on the cycle before
 
-  function automatic void stage_step(input int n);
+  function automatic void stage_step(input int n, input bit dropping);
     bit committing = stage_commit[n];
     stage_commit[n] = 0;
     // a reset throws the stage out, and its dropped words still pulse in
@@ -244,8 +287,8 @@ module tb_cand_buffer;
     end
     if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && stage_eoe[n] > 0) stage_eoe[n]--;
 
-    // newest word from the port
-    if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
+    // newest word from the port, unless it is dropped
+    if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1 && !dropping) begin
       stage[n].push_back(current[n]);
       if (stage[n].size() > 2) begin
         error("link stage", $sformatf("link %0d took a third word %h", n, current[n].word));
@@ -254,15 +297,15 @@ module tb_cand_buffer;
     end
   endfunction
 
-  // Drop the rest of a candidate whose header went in before a reset
-  function automatic void restart_link(input int n);
-    if (holding[n] && !current[n].first) holding[n] = 0;
-    while (!holding[n] && link_queue[n].size() > 0 && !link_queue[n][0].first) link_queue[n].delete(0);
-  endfunction
-
   always @(posedge clk) begin
     for (int n = 0; n < N_LINKS; n++) begin
-      stage_step(n);
+      bit dropping;
+      dropping = drop_left[n] > 0 && !rst;
+      if (dropping && link_ready[n] !== 1'b1)
+        error("ready while dropping", $sformatf("link %0d: link_ready %b with %0d words to drop", n, link_ready[n],
+                                                drop_left[n]));
+      if (dropping && rst_before && link_valid[n] === 1'b1) first_cycle_drops++;
+      stage_step(n, dropping);
       if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
         take_word(n, current[n]);
         holding[n] = 0;
@@ -272,8 +315,7 @@ module tb_cand_buffer;
         if (link_valid[n] !== 1'b1 || link_ready[n] !== 1'b1)
           error("first cycle after reset", $sformatf("link %0d valid %b ready %b", n, link_valid[n], link_ready[n]));
       end
-      if (rst) restart_link(n);
-      if (!holding[n] && link_queue[n].size() > 0 &&
+      if (!holding[n] && link_queue[n].size() > 0 && !link_pause[n] &&
           (partial[n] >= 0 || $urandom_range(999) < link_rate[n])) begin
         current[n] = link_queue[n][0];
         link_queue[n].delete(0);
@@ -617,16 +659,30 @@ module tb_cand_buffer;
     return c;
   endfunction
 
+  // The words still due at a reset are dropped after it. The source must
+  // still hold exactly that many words of the open candidate, or the rule
+  // and the bench disagree.
+  function automatic void cut_words(input int n);
+    int left = 0;
+    if (partial[n] >= 0) drop_id[n] = 32'(partial[n]);
+    drop_left[n] = port_due[n];
+    drop_at_reset[n] = port_due[n];
+    if (holding[n] && current[n].id == drop_id[n] && current[n].kind == 2'd0) left++;
+    foreach (link_queue[n][i]) if (link_queue[n][i].id == drop_id[n] && link_queue[n][i].kind == 2'd0) left++;
+    if (port_due[n] > 0 && left != port_due[n])
+      error("item boundary", $sformatf("link %0d: %0d words due, %0d left in the source", n, port_due[n], left));
+  endfunction
+
   function automatic void discard_all();
     foreach (cand_state[id]) if (cand_state[id] == ST_COMMITTED) cand_state[id] = ST_DISCARDED;
     for (int n = 0; n < N_LINKS; n++) begin
+      cut_words(n);
       if (partial[n] >= 0) cand_state[partial[n]] = ST_DISCARDED;
       partial[n] = -1;
       part_queue[n].delete();
       partition_count[n] = 0;
       eoe_expected[n].delete();
       eoe_expected_time[n].delete();
-      restart_link(n);
     end
   endfunction
 
@@ -668,9 +724,10 @@ module tb_cand_buffer;
   task automatic fit_reset(input int length);
     rst <= 1'b1;
     repeat (length + 1) @(posedge clk);
-    // an end-of-event word and a header wait at the ports as the reset ends
+    // an end-of-event word and a header wait at the ports as the reset ends,
+    // or the first word to drop where a candidate was cut
     for (int n = 0; n < N_LINKS; n++) begin
-      if (n == 3) begin
+      if (n == 3 && drop_left[3] == 0) begin
         item_t it;
         queue_eoe(3, 7, 1);
         it = link_queue[3][link_queue[3].size() - 1];
@@ -708,10 +765,41 @@ module tb_cand_buffer;
   endtask
 
   // Phases
+
+  // Nothing is due after the power-up reset, so a candidate whose header
+  // waits at each port as it ends must come through whole
+  task automatic phase_power_up();
+    int ids [N_LINKS];
+    bit ready = 1;
+    bit whole = 1;
+    link_rate = '{1000, 1000, 1000, 1000};
+    for (int n = 0; n < N_LINKS; n++) ids[n] = queue_candidate(n, n, 9 + n, 4);
+    cycles(10);
+    @(negedge clk);
+    rst <= 1'b0;
+    #1;
+    for (int n = 0; n < N_LINKS; n++)
+      if (link_valid[n] !== 1'b1 || link_ready[n] !== 1'b1 || !current[n].first) ready = 0;
+    wait_links_idle(200);
+    cycles(20);
+    for (int n = 0; n < N_LINKS; n++)
+      if (occupancy[n] != 10'd1 || cand_state[ids[n]] != ST_COMMITTED) whole = 0;
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    wait_drained(500);
+    engine_enable = '0;
+    cycles(100);
+    foreach (ids[n]) if (cand_state[ids[n]] != ST_DISPATCHED) whole = 0;
+    check(ready && whole && dispatched == N_LINKS && realign_errors() == 0 && errors_of("partition order") == 0,
+          "a header at every port in the first cycle after the power-up reset, each candidate dispatched whole");
+  endtask
+
   task automatic phase_order();
     int ids [$];
     int sorted [$];
     int start_count = dispatch_order.size();
+    int dispatched_start = dispatched;
     // engines off while four links commit in a fixed interleave, two of them
     // in the same cycle
     engine_enable = '0;
@@ -728,7 +816,7 @@ module tb_cand_buffer;
       cycles(20);
     end
     cycles(50);
-    check(dispatched == 0 && timeouts == 0, "nothing leaves while no engine is free");
+    check(dispatched == dispatched_start && timeouts == 0, "nothing leaves while no engine is free");
     sorted = ids;
     sorted.sort() with (commit_cycle[item] * 4 + cand_link[item]);
     engine_enable = '1;
@@ -928,7 +1016,8 @@ module tb_cand_buffer;
   // Directed resets. Each case starts from an empty buffer and calls
   // reset_case in the active region of its deciding edge.
   function automatic int monitor_errors();
-    return errors_of("reset count") + errors_of("stray pulse") + errors_of("overrun pulse");
+    return errors_of("reset count") + errors_of("stray pulse") + errors_of("overrun pulse") +
+           errors_of("item boundary") + errors_of("ready while dropping");
   endfunction
 
   task automatic reset_case(input string what, input int want, input int length = 3);
@@ -943,6 +1032,8 @@ module tb_cand_buffer;
   task automatic empty_buffer();
     engine_enable = '0;
     link_rate = '{1000, 1000, 1000, 1000};
+    link_pause = '{0, 0, 0, 0};
+    wait_links_idle(2000);
     eoe_stall = 0;
     tmo_stall = 0;
     tmo_limit = RESULT_BEATS;
@@ -1202,6 +1293,160 @@ module tb_cand_buffer;
     empty_buffer();
   endtask
 
+  // Realignment after a reset. Each cut case takes word k of a candidate
+  // (the header is word 0) at the deciding edge, with an end-of-event word,
+  // a candidate and a stray word behind it, and these must come through
+  // whole once the s + h - k words still due are dropped. With full set the
+  // partition holds 512 slots, with zero_before a header with neither seeds
+  // nor hits goes ahead of the candidate, and a second reset falls after
+  // 'again' more words are dropped. The top of the seed and hit words is
+  // that of queue_candidate.
+  function automatic int realign_errors();
+    return monitor_errors() + errors_of("link_ready low") + errors_of("link stage") + errors_of("end-of-event") +
+           errors_of("dispatch") + errors_of("dispatch data") + errors_of("first cycle after reset");
+  endfunction
+
+  task automatic cut_case(input string what, input int link, input int seeds, input int hits, input int k,
+                          input bit full = 0, input bit zero_before = 0, input int again = -1, input int top = 4);
+    int id, behind, waited, due;
+    int dropped_start, overrun_start, stray_start, errors_before;
+    bit cut = 1;
+    empty_buffer();
+    if (full) fill_partitions(4'(1 << link));
+    if (zero_before) void'(queue_candidate(link, 0, 0));
+    id = queue_candidate(link, seeds, hits, top);
+    queue_eoe(link, 21, 2);
+    behind = queue_candidate(link, 3, 7, 4);
+    queue_junk(link);
+    due = k < seeds + hits ? seeds + hits - k : 0;
+    dropped_start = dropped_words[link];
+    overrun_start = overrun_seen[link];
+    stray_start = stray_seen[link];
+    errors_before = realign_errors();
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(link_valid[link] === 1'b1 && link_ready[link] === 1'b1 && current[link].id == id &&
+                 current[link].place == k) && waited < 2000);
+    if (waited >= 2000) cut = 0;
+    link_pause[link] = again >= 0;
+    @(posedge clk);
+    reset_case(what, 1 + (full ? PART_SLOTS : 0) + (zero_before ? 1 : 0));
+
+    // a second reset while words are still due
+    if (again == 0) begin
+      reset_case({what, ", second reset"}, 0);
+      link_pause[link] = 0;
+    end else if (again > 0) begin
+      link_pause[link] = 0;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (!(dropped_words[link] - dropped_start == again - 1 && drop_left[link] > 0 &&
+                   link_valid[link] === 1'b1 && link_ready[link] === 1'b1) && waited < 100);
+      if (waited >= 100) cut = 0;
+      @(posedge clk);
+      reset_case({what, ", second reset"}, 0);
+    end
+
+    wait_links_idle(2000);
+    cycles(20);
+    check(cut && drop_at_reset[link] == (again > 0 ? due - again : due) &&
+          dropped_words[link] - dropped_start == due && occupancy[link] == 10'd1 && partition_count[link] == 1 &&
+          cand_state[behind] == ST_COMMITTED && eoe_expected[link].size() == 0 &&
+          stray_seen[link] - stray_start == 1 &&
+          overrun_seen[link] - overrun_start == (hits > MAX_HITS ? hits - MAX_HITS : 0) &&
+          realign_errors() == errors_before,
+          {$sformatf("%s: %0d words dropped, s + h - k = %0d, %0d due at the last reset, ", what,
+                     dropped_words[link] - dropped_start, due, drop_at_reset[link]),
+           $sformatf("%0d slot after, %0d overrun and %0d stray pulses, %0d errors", occupancy[link],
+                     overrun_seen[link] - overrun_start, stray_seen[link] - stray_start,
+                     realign_errors() - errors_before)});
+    engine_enable = '1;
+    fit_min = 20;
+    fit_max = 40;
+    wait_drained(2000);
+    cycles(20);
+    check(cand_state[behind] == ST_DISPATCHED && realign_errors() == errors_before,
+          $sformatf("%s: the candidate behind dispatched whole", what));
+  endtask
+
+  task automatic phase_realign();
+    int dropped_start, errors_before, resets_start;
+
+    // cuts after 0, 1 and several body words, and none due
+    cut_case("header in the older place at the deciding edge", 2, 3, 8, 0);
+    cut_case("cut after one body word", 1, 3, 8, 1);
+    cut_case("cut after five body words", 0, 2, 10, 5);
+    cut_case("cut before the last body word", 3, 3, 12, 14);
+    cut_case("last word taken at the deciding edge", 2, 3, 8, 11);
+    cut_case("zero-word candidate taken at the deciding edge", 1, 0, 0, 0);
+    cut_case("seed and hit words of kind 10 cut after two", 0, 3, 10, 2, 0, 0, -1, 2);
+    cut_case("seed and hit words of kind 11 cut after seven", 3, 2, 14, 7, 0, 0, -1, 3);
+
+    // at a full partition
+    cut_case("header in the older place at a full partition", 0, 3, 8, 0, 1);
+    cut_case("header waiting at a full partition, its first word in the skid place", 0, 3, 8, 1, 1);
+    cut_case("zero-word header waiting at a full partition, a header behind it", 3, 2, 6, 0, 1, 1);
+    cut_case("zero-word header waiting at a full partition, a zero-word header behind it", 3, 0, 0, 0, 1, 1);
+
+    // a second reset with words still due
+    cut_case("reset twice before a word is dropped", 1, 3, 12, 2, 0, 0, 0);
+    cut_case("reset again after one word is dropped", 2, 1, 13, 0, 0, 0, 1);
+    cut_case("reset again after four words are dropped", 1, 3, 12, 2, 0, 0, 4);
+
+    // 13 to 15 hits, cut before the overrun words or among them
+    for (int seeds = 0; seeds <= MAX_SEEDS; seeds++)
+      for (int hits = MAX_HITS + 1; hits <= 15; hits++) begin
+        cut_case($sformatf("%0d seeds and %0d hits, cut before the overrun words", seeds, hits), seeds, seeds, hits,
+                 $urandom_range(seeds + MAX_HITS));
+        if (hits > MAX_HITS + 1)
+          cut_case($sformatf("%0d seeds and %0d hits, cut among the overrun words", seeds, hits), 3 - seeds, seeds,
+                   hits, $urandom_range(seeds + MAX_HITS + 1, seeds + hits - 1));
+      end
+
+    // resets at random points of four streaming links whose seed and hit
+    // words carry 00 or 01 on top, a third of them followed by a second
+    dropped_start = dropped_words[0] + dropped_words[1] + dropped_words[2] + dropped_words[3];
+    resets_start = resets;
+    errors_before = realign_errors();
+    for (int d = 0; d < 150; d++) begin
+      empty_buffer();
+      engine_enable = '1;
+      fit_min = 20;
+      fit_max = 60;
+      eoe_stall = d % 4 == 3 ? 60 : 0;
+      for (int n = 0; n < N_LINKS; n++) begin
+        link_rate[n] = $urandom_range(300, 1000);
+        repeat (3) begin
+          int r = $urandom_range(9);
+          void'(queue_candidate(n, $urandom_range(3), r < 3 ? $urandom_range(13, 15) : $urandom_range(12), 4));
+          if (r < 2) queue_junk(n);
+          else if (r < 5) queue_eoe(n, $urandom_range(65535), 3);
+        end
+      end
+      cycles($urandom_range(70));
+      cut_reset($urandom_range(1, 6));
+      if (d % 3 == 0) begin
+        cycles($urandom_range(8));
+        cut_reset($urandom_range(1, 3));
+      end
+      wait_links_idle(3000);
+      wait_drained(3000);
+      cycles(30);
+    end
+    eoe_stall = 0;
+    check(realign_errors() == errors_before &&
+          dropped_words[0] + dropped_words[1] + dropped_words[2] + dropped_words[3] - dropped_start > 500,
+          $sformatf("%0d resets over 150 runs of streaming links, %0d words dropped, %0d errors", resets - resets_start,
+                    dropped_words[0] + dropped_words[1] + dropped_words[2] + dropped_words[3] - dropped_start,
+                    realign_errors() - errors_before));
+    empty_buffer();
+  endtask
+
   // DR-10: a stall longer than the timestamp wrap
   task automatic phase_wrap();
     int timeouts_start = timeouts, dispatched_start = dispatched;
@@ -1233,10 +1478,7 @@ module tb_cand_buffer;
       eoe_ready[n] = 1'b1;
     end
     for (int e = 0; e < N_ENGINES; e++) engine_state[e] = 0;
-    cycles(10);
-    rst <= 1'b0;
-    cycles(5);
-
+    phase_power_up();
     phase_order();
     phase_throttle();
     phase_eoe_wait();
@@ -1245,6 +1487,7 @@ module tb_cand_buffer;
     phase_drop_words();
     phase_reset_edges();
     phase_reset_sweeps();
+    phase_realign();
     if (!$test$plusargs("short")) phase_wrap();
 
     cycles(100);
@@ -1262,12 +1505,19 @@ module tb_cand_buffer;
             overrun_taken[n] > 0, $sformatf("link %0d: %0d stray and %0d overrun pulses for %0d and %0d words taken",
                                             n, stray_seen[n], overrun_seen[n], stray_taken[n], overrun_taken[n]));
     check(resets > 150, $sformatf("%0d resets, each count checked", resets));
+    for (int n = 0; n < N_LINKS; n++)
+      check(dropped_words[n] > 0 && dropped_overruns[n] > 0,
+            $sformatf("link %0d: %0d words dropped after resets, %0d of them overrun words", n, dropped_words[n],
+                      dropped_overruns[n]));
+    check(first_cycle_drops > 0 && dropped_high > 0,
+          $sformatf("a word dropped in the first cycle after %0d resets, %0d dropped words of kind 10 or 11",
+                    first_cycle_drops, dropped_high));
     begin
       string kinds [$] = '{"dispatch data", "dispatch framing", "dispatch stamp", "dispatch deadline", "engine choice",
                            "oldest first", "partition order", "timeout", "timeout record", "timeout framing",
                            "timeout deadline", "timeout delay", "end-of-event", "end-of-event time", "link_ready low",
                            "link stage", "port in reset", "first cycle after reset", "dispatch", "reset count",
-                           "stray pulse", "overrun pulse"};
+                           "stray pulse", "overrun pulse", "item boundary", "ready while dropping"};
       foreach (kinds[i]) check(errors_of(kinds[i]) == 0, $sformatf("%s: %0d errors", kinds[i], errors_of(kinds[i])));
       foreach (errors[k]) begin
         bit listed;
