@@ -30,7 +30,10 @@ $(TB_DP16KD)/shape_%.v: tb/prims/dp16kd_shapes.sv $(TB_GATE_MAP)
 	  if [ "$$widths" != "$$expected" ]; then echo "shape_$*: cells with $$widths, expected $$expected"; exit 1; fi
 	mv $@.tmp $@
 
-$(eval $(call tb_bench,prims_dp16kd,tb_dp16kd,sim/prims/DP16KD.sv $(TB_DP16KD_SRCS),))
+# Each simulator is built in a folder of its own beside the others, never
+# inside another one's, because Verilator's makefile also searches the
+# parent folder and would link a neighbour's model into a fault bench.
+$(eval $(call tb_bench,prims_dp16kd/main,tb_dp16kd,sim/prims/DP16KD.sv $(TB_DP16KD_SRCS),))
 
 # Planted faults, each in a copy of the model: the halves of a 36-bit read
 # swapped, a 1-bit port counting the parity bits, and a write that stores
@@ -48,9 +51,9 @@ $(TB_DP16KD)/fault-%/DP16KD.sv: sim/prims/DP16KD.sv
 
 $(foreach fault,$(TB_DP16KD_FAULTS),$(eval $(call tb_bench,prims_dp16kd/fault-$(fault),tb_dp16kd,$(TB_DP16KD)/fault-$(fault)/DP16KD.sv $(TB_DP16KD_SRCS),)))
 
-tb-prims-dp16kd: $(TB_DP16KD)/sim $(foreach fault,$(TB_DP16KD_FAULTS),$(TB_DP16KD)/fault-$(fault)/sim)
-	$(TB_RUN) 300 $(TB_DP16KD)/run.log $(TB_DP16KD)/sim +seed=1 +cycles=200000
-	$(TB_RUN) 300 $(TB_DP16KD)/run-seed2.log $(TB_DP16KD)/sim +seed=2 +cycles=200000
+tb-prims-dp16kd: $(TB_DP16KD)/main/sim $(foreach fault,$(TB_DP16KD_FAULTS),$(TB_DP16KD)/fault-$(fault)/sim)
+	$(TB_RUN) 300 $(TB_DP16KD)/main/run.log $(TB_DP16KD)/main/sim +seed=1 +cycles=200000
+	$(TB_RUN) 300 $(TB_DP16KD)/main/run-seed2.log $(TB_DP16KD)/main/sim +seed=2 +cycles=200000
 	for fault in $(TB_DP16KD_FAULTS); do \
 	  $(TB_RUN) --expect-fail 300 $(TB_DP16KD)/fault-$$fault/run.log $(TB_DP16KD)/fault-$$fault/sim +seed=1 +cycles=200000 || exit 1; \
 	done
