@@ -10,14 +10,17 @@ SystemVerilog, checked against a bit-exact C++17 model through DPI-C.
 
 The image is not finished. Every unit is built at full size and the model
 meets all its acceptance bars, but twelve fit engines do not fit the
-device, so the whole image has never been placed and routed. The rest of
-the image is placed and routed with a stand-in engine. The tables below say
-what is met and what is open.
+device: with the smaller of the two engines the image needs 163 % of the
+device's logic cells. The whole image has therefore never been placed and
+routed. The rest of the image is placed and routed with a stand-in engine
+and meets every clock on four seeds. The tables below say what is met and
+what is open.
 
 ## Status
 
-This status describes commit f6c2380. Each row names the run record or
-document that gives the figure with its command. "Unit alone" means nextpnr
+This status describes commit c8b5b59. A figure taken on an earlier
+commit names it. Each row names the run record or document that gives the
+figure with its command. "Unit alone" means nextpnr
 `--out-of-context`, or a wrapper with the unit's pins, at a third above the
 unit's clock. Figures of the model, the Murphi models and the first engine
 come from earlier commits whose records name them, and those parts have not
@@ -30,21 +33,21 @@ changed since.
 | ≥ 90 % of ghosts removed, ≤ 1 % of true tracks lost | met in the model | 99.79 % and 0.26 %, and 99.73 % and 0.24 % | runs/model_acceptance.md |
 | the same bars for the field upgrade | met in the model but for the q/p record field | q/p field within 0.1 σ on 81 % | doc/upgrade.rst |
 | RTL matches the bit-exact model | met in the benches run | `make tb-engine` bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
-| engine accepts a candidate every 150 cycles, never above 180 (DR-02) | not met | six accepts span 1,149 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets it (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
-| twelve engines and the rest fit the device | not met | the image with lean engines packs 184,792 logic cells (221 %) and 97,693 flip-flops (117 %); one lean engine is 13,113 cells and 6,516 flip-flops against about 4,390 cells left for each | runs/top_standin_pnr.md, doc/spec_engine_lean.rst |
-| every clock closes on the whole image, four seeds, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine the committed seed and two of three others meet every clock with no hold violation; seed 2 misses fit_clk (80.75 MHz, the close engine's mask update) | runs/top_standin_pnr.md |
-| each unit alone a third faster than its clock | met but for the merger | receiver 214.1 to 224.1 MHz of 200; output link 215.5 to 219.1 of 200; buffer 127.55, 127.75 of 120; merger 107.07, 116.12 of 120 (124.07, 124.55 before the changes that closed the image); control 129.9 to 137.3 of 67; Ethernet 176.0 to 197.7 of 167; lean engine 126.71, 121.48 of 120 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
+| engine accepts a candidate every 150 cycles, never above 180 (DR-02) | limit met, design point not met | six accepts span 1,052 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets both (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
+| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,304 logic cells (163 %) and 76,607 flip-flops (92 %) on af3e9bf (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,745 cells and 4,768 flip-flops against about 4,420 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
+| every clock closes on the whole image, four seeds, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine all four seeds of af3e9bf meet every clock with no hold violation (fit_clk 113.60, 116.85, 119.03 and 108.45 MHz against 90) | runs/top_standin_pnr.md |
+| each unit alone a third faster than its clock | met | receiver 211.28 to 225.02 MHz of 200; output link 209.25 to 227.95 of 200; buffer 128.73, 122.67 of 120; merger 123.33, 127.23 of 120; control 129.5 of 67 (seed 1); Ethernet 168.21, 173.94 of 167; lean engine 131.87, 131.98 of 120 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
-| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 757 crossing paths, every one a synchronizer or a word held under a handshake | runs/top_standin_pnr.md, doc/spec_top.rst |
+| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 866 crossing paths on af3e9bf, every one a synchronizer or a word held under a handshake | runs/top_standin_pnr.md, doc/spec_top.rst |
 | each external interface has a timing budget, assumed figures marked | met | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, RGMII | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long`: 1,898 of 2,000 mixed events exact, 2 closed at their deadline, the rest inside a disturbance; largest latency 380.8 µs; no overflow, timeout or late record. The merger takes 12.5 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on 37a449e: 1,898 of 2,000 mixed events exact, 2 closed at their deadline, the rest inside a disturbance; largest latency 380.8 µs; no overflow, timeout or late record. The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link, tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
-| self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 342.7 µs); throttle, resets and farm-hold cases pass outside CI | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.0 % on 73e7fcc (control 97.8 %, Ethernet 98.5 %, `make tb-coverage`); `make tb-gate-smoke` passed on the lean image's netlist of an earlier RTL (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 345.1 µs); throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 62a0943) | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.2 % on 62a0943 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of 257e886 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, four variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
-| design review table | met | 40 rows, DR-01 to DR-40 | doc/design_review.rst |
+| design review table | met | 51 rows, DR-01 to DR-51 | doc/design_review.rst |
 | field upgrade in RTL, image closes again | not started | model only | doc/upgrade.rst |
 
 ## Known issues
@@ -52,32 +55,40 @@ changed since.
 Most items have more detail in the document or review row they name.
 
 1. Twelve engines do not fit the device (DR-22, DR-40). Three engines have
-   missed the area: the first engine at 20,128 logic cells, and the lean
-   engine at 13,395 and, after an area pass that kept it bit-exact and no
-   slower, 13,113 cells and 6,516 flip-flops. The rest of the image packs
-   to 30,921 cells, which leaves about 4,390 an engine. Probes of the lean
-   structure's parts put any engine of that structure above 6,000 cells,
-   because the rate needs about three solve lanes of some 1,600 cells each
-   (runs/engine_area_probes.md). A smaller engine needs a new structure.
+   missed the area: the first engine at 20,128 logic cells, the lean engine
+   with two solve lanes at 13,113, and the lean engine with one shared
+   solve unit, which after two area passes is 8,745 packed cells and 4,768
+   flip-flops (7,785 estimated). The rest of the image packs to 30,521
+   cells, which leaves about 4,420 an engine at full fill. Two more
+   structures worked out on paper with Yosys probes came to about 8,300
+   and 6,900 estimated cells. Each multiplier brings 220 to 380 cells of
+   operand selection, rounding and accumulation, and six contexts need
+   about 1,500 cells of solve files and sums, so no structure near 3,600
+   estimated cells was found for the arithmetic of the Fit arithmetic
+   document (runs/engine_area_probes.md). The lean layer unit alone is
+   3,761 estimated cells.
 2. Because of 1, the whole image has never been placed and routed, and
    `make pack-check` is a listed miss. The committed placement picture and
-   every timing figure of the image are of the stand-in image.
-3. The engine interval (DR-02, DR-23): on the lean engine six accepted
-   candidates span up to 1,149 cycles in `make tb-engine` against 1,080 and
-   the design point of 900. The first engine meets the interval (822) but
-   reaches 51 MHz against 120. The lean engine holds a candidate up to
-   1,251 cycles (13.9 µs) against the 12 µs line of the latency budget.
+   every timing figure of the image are of the stand-in image, and no
+   engine path has been timed in the image.
+3. The engine interval (DR-02, DR-47): the lean engine meets the limit of
+   1,080 cycles for six accepts (1,052) but not the design point of 900,
+   which its layer phases alone put out of reach. It holds a candidate up
+   to 1,167 cycles (13.0 µs, measured at e5178a9) against the 12 µs line of
+   the latency budget. The first engine meets both (822) but reaches 51 MHz
+   against 120.
 4. The full-length run (`make tb-top-long`) fails one check of 14: two of
    2,000 events close at their event deadline in the backlog after a burst,
    and which two moves with small timing changes. Its largest latency,
    380.8 µs (398.4 µs in a build of an earlier tree), leaves a thin margin
    to 400 µs. The mixed mode it uses has runs of events above the assumed
    170 tracks (DR-39).
-5. On the stand-in image seed 2 misses fit_clk (80.75 MHz) on the merger's
-   close engine, whose 256-bit mask update placement spreads across the
-   device, and since the changes that closed the other seeds the merger
-   alone misses 120 MHz out of context (107.07 and 116.12 MHz, on paths in
-   the walk and the core). No engine path has been timed in the image.
+5. On the stand-in image the merger's core, walk and close engine share one
+   copy of the fit_clk reset, whose longest route reached 4.28 ns on seed 4
+   of the run with the reset copies. Ethernet's eth_tx_clk clears its
+   out-of-context check by 0.7 % on seed 2 (168.21 MHz against 167). The
+   crossing check names registers through the synthesized netlist, because
+   nextpnr can report a register under a name that Yosys made up.
 6. The EBR margin is 7 of 208 with lean engines in the image (DR-35),
    against the 15 that the field upgrade adds. The merger takes 68 EBRs and
    the candidate buffer 68, against the plan's 20 and 64, and the output
@@ -92,19 +103,21 @@ Most items have more detail in the document or review row they name.
    incomplete stations (DR-28). A record held in the output FIFO after a
    farm hold of 6 to 12 ms is not flagged late (DR-30). The event being sent
    when a link relocks waits to its deadline (DR-32).
-10. The candidate buffer drops a stray word of kind 10 or 11 and a hit word
-    beyond the sixteenth word of a slot without counting them, and the
-    counter bus has no room for the per-link FIFO overflows and the
-    merger's dropped end-of-event words (wired, not counted). The count of
-    candidates discarded by a fit_clk reset can be one off at the reset
-    edge (the buffer bench's count check fails on some seeds other than
-    its own), and no bench resets the buffer while words wait in a link
-    port's stage.
+10. Counters 21 and 27 are ORs over the links, so two links in one cycle
+    count once there (counters 32 to 35 count each link exactly). The
+    buffer bench's largest directed reset count is 2,055 of 2,059, it meets
+    a pop at the deciding edge only inside its sweeps, and it sees a word
+    dropped after a fit_clk reset only through the words that follow. The
+    top-level resets case never puts its fit_clk reset in the middle of a
+    candidate at a port.
 11. The hand budgets of the output link's ODDRX2F hand-off, the SPI flash
     and RGMII rest on assumed figures. The golden image and the dual-boot
     fallback have never been packed from a routed design or tried.
-12. Every unit is above the requirements' LUT estimate (merger about 8,300
-    against 3,000).
+12. Every unit is above the requirements' LUT estimate: the merger about
+    9,350 packed cells against 3,000, a receiver 1,925 against 1,200,
+    Ethernet 4,482 against 3,000 (with register bus and spy), the control
+    block 3,619 against 2,500 and the output link 1,497 against 1,000, each
+    placed alone. The fit engines are item 1.
 13. The accuracy bar is met with a thin margin (99.92 % against 99.9 %), and
     so is the noise bar (95.7 % against 95 %).
 14. The testbenches build in Verilator only. Icarus compiles the RTL but
@@ -112,10 +125,13 @@ Most items have more detail in the document or review row they name.
 15. The table load that reads both flash copies takes 7,381 µs against the
     7.4 ms of the control document, 19 µs to spare. After an Ethernet reset
     the first new request can wait up to 10.5 ms behind a held table write.
-16. The smoke case on the synthesized netlist (`make tb-gate-smoke`) passed
-    once, on the netlist of commit ebdb671's RTL with the lean engine, and
-    was not run again on the later RTL. It takes about 75 minutes to build
-    and 41 to run, so it is not in CI.
+16. The smoke case on the synthesized netlist (`make tb-gate-smoke
+    ENGINE_DIR=rtl/engine_lean`) passed on the netlists of 68692da and of
+    257e886, the second with the shared solve unit (13 checks, 119 of 120
+    events exact, largest latency 345.1 µs). The later area passes, the
+    reset copies and the buffer's realignment have not been run on a
+    netlist. The case takes about 75 minutes to build and 41 to run, so it
+    is not in CI.
 
 ## Building and testing
 
@@ -145,11 +161,13 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit f6c2380, run from a fresh clone with an empty HOME, passed all
-35 targets of `make list-tests` in 687 s with six jobs. The longest are the
-planted faults (about 4 minutes) and the top-level smoke case with its
-build. `make list-misses` gives `pack-check`, `tb-top-long` and
-`tb-engine-lean`.
+CI on commit c8b5b59, run from a fresh clone with an empty HOME, passed all
+37 targets of `make list-tests` in 652 s with six jobs. The run before it,
+on 239d4cf, failed `tb-prims-dp16kd` because a fault bench was built inside
+the main bench's folder and linked its unfaulted model, which c8b5b59
+fixes. The longest targets are the planted faults (about 4 minutes) and
+the top-level smoke case with its build. `make list-misses` gives
+`pack-check`, `tb-top-long` and `tb-engine-lean`.
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`
