@@ -730,9 +730,12 @@ Known misses
 ------------
 
 * The full-length run fails one check (``make tb-top-long``, 13 passed, 1
-  failed). At 6.0 M candidates/s of the model's mixed events, with two
-  bursts until throttled and link 3's clock stopped for 400 µs, 1,898 of
-  2,000 events match the model exactly and the rest fall inside a
+  failed). On c8b5b59, 1,892 of 2,000 events match the model exactly and 8
+  differ, all in events 1011 to 1031, a run that holds several events of
+  about 200 tracks; the largest latency is 373.7 µs. The figures below are
+  of the run on 37a449e. At 6.0 M candidates/s of the model's mixed events,
+  with two bursts until throttled and link 3's clock stopped for 400 µs,
+  1,898 of 2,000 events match the model exactly and the rest fall inside a
   disturbance but for two, which close at their event deadline during the
   backlog after a burst. There is no overflow, no timeout record and no
   late record, the output link is clean, and the largest latency is

@@ -40,7 +40,7 @@ changed since.
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
 | every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 866 crossing paths on af3e9bf, every one a synchronizer or a word held under a handshake | runs/top_standin_pnr.md, doc/spec_top.rst |
 | each external interface has a timing budget, assumed figures marked | met | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, RGMII | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on 37a449e: 1,898 of 2,000 mixed events exact, 2 closed at their deadline, the rest inside a disturbance; largest latency 380.8 µs; no overflow, timeout or late record. The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on c8b5b59: 1,892 of 2,000 mixed events exact, 8 differ, the rest inside a disturbance; largest latency 373.7 µs; no overflow, timeout or late record (on 37a449e 2 differed, largest latency 380.8 µs). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link, tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI case | `make tb-top` smoke passes (13 checks, 119 of 120 events exact, largest latency 345.1 µs); throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 62a0943) | doc/spec_verification.rst |
@@ -77,12 +77,15 @@ Most items have more detail in the document or review row they name.
    to 1,167 cycles (13.0 µs, measured at e5178a9) against the 12 µs line of
    the latency budget. The first engine meets both (822) but reaches 51 MHz
    against 120.
-4. The full-length run (`make tb-top-long`) fails one check of 14: two of
-   2,000 events close at their event deadline in the backlog after a burst,
-   and which two moves with small timing changes. Its largest latency,
-   380.8 µs (398.4 µs in a build of an earlier tree), leaves a thin margin
-   to 400 µs. The mixed mode it uses has runs of events above the assumed
-   170 tracks (DR-39).
+4. The full-length run (`make tb-top-long`) fails one check of 14. On
+   c8b5b59, 8 of 2,000 events differ from the model, all in a run of
+   events 1011 to 1031 that holds several events of about 200 tracks; on
+   37a449e two events differed, which had closed at their deadline in the
+   backlog after a burst. Which events differ moves with small timing
+   changes, and the change from 37a449e to c8b5b59 has not been traced.
+   The largest latency, 373.7 µs (398.4 µs in a build of an earlier tree),
+   leaves a thin margin to 400 µs. The mixed mode it uses has runs of
+   events above the assumed 170 tracks (DR-39).
 5. On the stand-in image the merger's core, walk and close engine share one
    copy of the fit_clk reset, whose longest route reached 4.28 ns on seed 4
    of the run with the reset copies. Ethernet's eth_tx_clk clears its
