@@ -732,8 +732,11 @@ Known misses
 * The full-length run fails one check (``make tb-top-long``, 13 passed, 1
   failed). On c8b5b59, 1,892 of 2,000 events match the model exactly and 8
   differ, all in events 1011 to 1031, a run that holds several events of
-  about 200 tracks; the largest latency is 373.7 µs. The figures below are
-  of the run on 37a449e. At 6.0 M candidates/s of the model's mixed events,
+  about 200 tracks; the largest latency is 373.7 µs. The same 8 differ on
+  4aa2758, af3e9bf and 239d4cf. Between 37a449e and 4aa2758 the only change
+  to the image's RTL is the per-unit reset copy, which holds every fit_clk
+  unit in reset one cycle longer, so the case is this sensitive to timing.
+  The figures below are of the run on 37a449e. At 6.0 M candidates/s of the model's mixed events,
   with two bursts until throttled and link 3's clock stopped for 400 µs,
   1,898 of 2,000 events match the model exactly and the rest fall inside a
   disturbance but for two, which close at their event deadline during the

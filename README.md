@@ -82,7 +82,10 @@ Most items have more detail in the document or review row they name.
    events 1011 to 1031 that holds several events of about 200 tracks; on
    37a449e two events differed, which had closed at their deadline in the
    backlog after a burst. Which events differ moves with small timing
-   changes, and the change from 37a449e to c8b5b59 has not been traced.
+   changes. The same 8 differ on 4aa2758, af3e9bf and 239d4cf, and the
+   only change to the image's RTL between 37a449e and 4aa2758 is the reset
+   copy of 4aa2758, which holds every fit_clk unit in reset one cycle
+   longer. The events themselves were not traced.
    The largest latency, 373.7 µs (398.4 µs in a build of an earlier tree),
    leaves a thin margin to 400 µs. The mixed mode it uses has runs of
    events above the assumed 170 tracks (DR-39).
