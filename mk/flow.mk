@@ -33,7 +33,7 @@ PNR_OPTS := $(DEVICE) --placer static --threads 1
 TEST_TARGETS += lint lpf-check flow-selftest synth
 MISS_TARGETS += pack-check
 
-.PHONY: lint lint-prims lint-icarus lpf-check flow-selftest synth pack-check pnr pnr-seeds pnr-standin \
+.PHONY: lint lint-prims lint-icarus lpf-check flow-selftest synth clock-controls pack-check pnr pnr-seeds pnr-standin \
         pnr-standin-seeds bitstream \
         golden-bitstream placement-png release FORCE
 
@@ -102,6 +102,12 @@ $(FLOW)/trkfit.json: $(FLOW)/synth.stamp
 
 synth: $(FLOW)/trkfit.json
 	@scripts/synth_report.py $(FLOW)/synth_stat.txt
+
+# Pins that act without a clock edge, over the whole image
+clock-controls: $(FLOW)/trkfit.json
+	flow/clock_controls.py $< --require CLKDIVF.RST --require ECLKSYNCB.STOP --require IDDRX2F.RST
+
+MISS_TARGETS += clock-controls
 
 # Packing without placement
 $(FLOW)/pack.stamp: $(FLOW)/trkfit.json FORCE

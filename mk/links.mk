@@ -11,7 +11,7 @@ LINKS_TX_PRIMS := $(addprefix sim/prims/,DELAYF.sv ODDRX2F.sv DP16KD.sv)
 LINKS_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
 LINKS_VERILATOR := verilator --lint-only -Wall --timing --timescale 1ns/1ps rtl/link/link_lint.vlt
 
-.PHONY: links-lint links-synth links-ooc outlink-timing
+.PHONY: links-lint links-synth links-clock-controls links-ooc outlink-timing
 
 links-lint:
 	@mkdir -p $(LINKS_BUILD)
@@ -36,6 +36,20 @@ $(LINKS_BUILD)/out_link.json: $(LINKS_TX) sim/prims/DP16KD.sv
 	  -p "read_slang $(LINKS_CELLS) sim/prims/DP16KD.sv $(LINKS_TX) --top out_link; synth_ecp5 -top out_link -json $@; tee -q -o $(LINKS_BUILD)/out_link_stat.txt stat"
 
 links-synth: $(LINKS_BUILD)/link_core.json $(LINKS_BUILD)/out_link.json
+
+# The receiver with its I/O cells, synthesized only for the check of the
+# pins that act without a clock edge. Its divider, edge clock stop and
+# gearbox resets must each come straight from a flip-flop, because a LUT
+# decode can glitch while its inputs change.
+$(LINKS_BUILD)/link_rx.json: $(LINKS_RX)
+	@mkdir -p $(LINKS_BUILD)
+	TMPDIR=/tmp yosys -q -l $(LINKS_BUILD)/link_rx_yosys.log \
+	  -p "read_slang $(LINKS_CELLS) $(LINKS_RX) --top link_rx; synth_ecp5 -top link_rx -json $@"
+
+links-clock-controls: $(LINKS_BUILD)/link_rx.json
+	flow/clock_controls.py $< --require CLKDIVF.RST --require ECLKSYNCB.STOP --require IDDRX2F.RST
+
+MISS_TARGETS += links-clock-controls
 
 # rx_sclk 150 MHz and fit_clk 90 MHz, each with a third of margin. nextpnr
 # fails when a clock misses, and the figures are printed either way.

@@ -219,6 +219,19 @@ tb-coverage-selftest:
 tb-engine-lean:
 	$(MAKE) tb-engine ENGINE_DIR=rtl/engine_lean
 
+# The engine bench's port case, a beat with disp_first high inside a
+# candidate, on each engine. The lean run must not share one make with
+# tb-engine-lean, because both build the same simulator from a make of
+# their own.
+.PHONY: tb-engine-port tb-engine-port-lean
+tb-engine-port: $(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim
+	$(TB_RUN) 600 $(TB_BUILD)/engine$(TB_ENGINE_TAG)/port.log $< +case=port
+
+tb-engine-port-lean:
+	$(MAKE) tb-engine-port ENGINE_DIR=rtl/engine_lean
+
+MISS_TARGETS += tb-engine-port tb-engine-port-lean
+
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.
 TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \

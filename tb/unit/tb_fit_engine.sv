@@ -1,4 +1,4 @@
-// Unit testbench of fit_engine: bit-exact results against the model and the accept rate
+// Unit testbench of fit_engine: bit-exact results against the model, the accept rate and the dispatch port rule
 `timescale 1ns/1fs
 module tb_fit_engine;
   import tb_pkg::*;
@@ -19,6 +19,7 @@ module tb_fit_engine;
   localparam int REFIT_ROUNDS = 10;
 
   string fault = "";
+  string test_case = "mixed";
 
   logic clk = 1'b0;
   always #(1.0e3 / 90.0 / 2.0) clk = ~clk;
@@ -128,20 +129,27 @@ module tb_fit_engine;
 
   // Dispatch one candidate, eight beats with a header and seed 0 first. The
   // timestamp is sampled with beat 0, so the other beats carry noise there.
-  task automatic dispatch(input longint unsigned c [16]);
+  // A nonzero flagged raises disp_first on that beat too, which the engine
+  // must ignore.
+  logic disp_flagged = 1'b0;
+
+  task automatic dispatch(input longint unsigned c [16], input int flagged = 0);
     for (int b = 0; b < DISPATCH_BEATS; b++) begin
       disp_data <= {36'(c[2 * b]), 36'(c[2 * b + 1])};
-      disp_first <= (b == 0);
+      disp_first <= (b == 0) || (flagged != 0 && b == flagged);
+      disp_flagged <= flagged != 0 && b == flagged;
       disp_tstamp <= (b == 0) ? stamp_of(number_of(c[0])) : tstamp_t'($urandom);
       disp_valid <= 1'b1;
       @(posedge clk);
     end
     disp_valid <= 1'b0;
     disp_first <= 1'b0;
+    disp_flagged <= 1'b0;
   endtask
 
   // Results
   int n_results = 0, n_bad = 0, n_chi2 = 0;
+  int returned [int];
   beat_t got [$];
   always @(posedge clk) begin
     res_ready <= steady || ($urandom_range(7) != 0);
@@ -175,6 +183,7 @@ module tb_fit_engine;
                    expected.exists(number) ? expected[number][143:0] : 144'h0);
         if (!ok) n_bad++;
         if (w0[35:34] == REC_FLAGGED && w0[28 + FLAG_CHI2]) n_chi2++;
+        returned[number] = returned.exists(number) ? returned[number] + 1 : 1;
         n_results++;
         got.delete();
       end
@@ -186,7 +195,7 @@ module tb_fit_engine;
   int accepts [$];
   always @(posedge clk) cycle++;
 
-  task automatic offer(input longint unsigned c [16]);
+  task automatic offer(input longint unsigned c [16], input int flagged = 0);
     int waited = 0;
     while (free !== 1'b1 && waited < 20000) begin
       @(posedge clk);
@@ -194,7 +203,7 @@ module tb_fit_engine;
     end
     if (free !== 1'b1) return;
     accepts.push_back(cycle);
-    dispatch(c);
+    dispatch(c, flagged);
   endtask
 
   task automatic wait_results(input int count);
@@ -218,11 +227,59 @@ module tb_fit_engine;
     return worst;
   endfunction
 
+  // Flagged beats as the engine samples them, with free high or low
+  int flagged_free = 0, flagged_full = 0;
+  always @(posedge clk)
+    if (disp_valid && disp_flagged) begin
+      if (free) flagged_free++;
+      else flagged_full++;
+    end
+
+  // Port rule: beat k of a candidate also has disp_first high, and further
+  // candidates follow at once. First with idle contexts and the results
+  // drained after each k, then in one stream that keeps every context busy,
+  // so that flagged beats also meet a low free.
+  task automatic port_case();
+    int sent [int];
+    int next = 0, total = 0, missing = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 1; k < DISPATCH_BEATS; k++) begin
+        for (int j = 0; j < 3; j++) begin
+          longint unsigned c [16] = cands[next % cands.size()];
+          int number = number_of(c[0]);
+          offer(c, (j == 0) ? k : 0);
+          sent[number] = sent.exists(number) ? sent[number] + 1 : 1;
+          next++;
+          total++;
+        end
+        for (int waited = 0; phase == 0 && waited < 5000 && n_results < total; waited++) @(posedge clk);
+      end
+      wait_results(total);
+    end
+
+    foreach (sent[number])
+      if (!returned.exists(number) || returned[number] != sent[number]) begin
+        if (missing < 5)
+          $display("candidate and event %06h: sent %0d times, returned %0d", number, sent[number],
+                   returned.exists(number) ? returned[number] : 0);
+        missing++;
+      end
+    $display("port rule: %0d candidates, %0d flagged beats with free high, %0d with free low", total, flagged_free,
+             flagged_full);
+    check(accepts.size() == total, $sformatf("port rule: %0d of %0d candidates offered", accepts.size(), total));
+    check(n_results == total, $sformatf("port rule: %0d results for %0d candidates", n_results, total));
+    check(missing == 0, $sformatf("port rule: every candidate returned once for each dispatch (%0d differ)", missing));
+    check(n_bad == 0, $sformatf("port rule: results bit-exact against the model (%0d differ)", n_bad));
+    check(flagged_free > 0 && flagged_full > 0,
+          $sformatf("port rule: flagged beats with free high (%0d) and low (%0d)", flagged_free, flagged_full));
+  endtask
+
   initial begin
     longint unsigned twelve [$][16];
     int sent, six;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("case=%s", test_case));
     load_candidates();
     check(cands.size() > 0, $sformatf("%0d candidates from the cases", cands.size()));
     foreach (cands[i]) expect_result(cands[i]);
@@ -231,44 +288,48 @@ module tb_fit_engine;
     rst <= 1'b0;
     @(posedge clk);
 
-    // Every case candidate, back to back, then the whole set again, with
-    // output stalls and table waits
-    for (int pass = 0; pass < 2; pass++)
-      foreach (cands[i]) offer(cands[i]);
-    wait_results(2 * cands.size());
-    check(n_results == 2 * cands.size(), $sformatf("%0d results for %0d candidates", n_results, 2 * cands.size()));
-    check(n_bad == 0, $sformatf("results bit-exact against the model (%0d differ)", n_bad));
-    $display("mixed cases: worst single gap between accepts %0d cycles, worst six %0d cycles", worst_gap(),
-             worst_six());
+    if (test_case == "port") begin
+      port_case();
+    end else begin
+      // Every case candidate, back to back, then the whole set again, with
+      // output stalls and table waits
+      for (int pass = 0; pass < 2; pass++)
+        foreach (cands[i]) offer(cands[i]);
+      wait_results(2 * cands.size());
+      check(n_results == 2 * cands.size(), $sformatf("%0d results for %0d candidates", n_results, 2 * cands.size()));
+      check(n_bad == 0, $sformatf("results bit-exact against the model (%0d differ)", n_bad));
+      $display("mixed cases: worst single gap between accepts %0d cycles, worst six %0d cycles", worst_gap(),
+               worst_six());
 
-    // Twelve-hit candidates with a cut of zero, so that every one takes
-    // three refits and ends flagged FLAG_CHI2
-    foreach (cands[i]) if (hdr_hits(36'(cands[i][0])) == 4'd12) twelve.push_back(cands[i]);
-    check(twelve.size() >= 6, $sformatf("%0d twelve-hit candidates for the refit phase", twelve.size()));
-    while (contexts_busy != 0) @(posedge clk);
-    chi2_cut = 16'd0;
-    steady = 1;
-    expected.delete();
-    foreach (twelve[i]) expect_result(twelve[i]);
-    n_results = 0;
-    n_bad = 0;
-    n_chi2 = 0;
-    accepts.delete();
-    repeat (5) @(posedge clk);
-    for (int round = 0; round < REFIT_ROUNDS; round++)
-      foreach (twelve[i]) offer(twelve[i]);
-    sent = REFIT_ROUNDS * twelve.size();
-    wait_results(sent);
-    check(n_results == sent, $sformatf("three refits: %0d results for %0d candidates", n_results, sent));
-    check(n_bad == 0, $sformatf("three refits: results bit-exact against the model (%0d differ)", n_bad));
-    check(n_chi2 == sent, $sformatf("three refits: every result flagged FLAG_CHI2 (%0d of %0d)", n_chi2, sent));
-    six = worst_six();
-    $display("three refits: %0d accepts, worst single gap %0d cycles, worst six %0d cycles (%0.1f a candidate)",
-             accepts.size(), worst_gap(), six, six / 6.0);
-    check(accepts.size() == sent && six > 0 && six <= SIX_LIMIT,
-          $sformatf("six accepts within the limit of %0d cycles (%0d)", SIX_LIMIT, six));
-    check(six > 0 && six <= SIX_DESIGN, $sformatf("six accepts within the design point of %0d cycles (%0d)", SIX_DESIGN,
-                                                  six));
+      // Twelve-hit candidates with a cut of zero, so that every one takes
+      // three refits and ends flagged FLAG_CHI2
+      foreach (cands[i]) if (hdr_hits(36'(cands[i][0])) == 4'd12) twelve.push_back(cands[i]);
+      check(twelve.size() >= 6, $sformatf("%0d twelve-hit candidates for the refit phase", twelve.size()));
+      while (contexts_busy != 0) @(posedge clk);
+      chi2_cut = 16'd0;
+      steady = 1;
+      expected.delete();
+      foreach (twelve[i]) expect_result(twelve[i]);
+      n_results = 0;
+      n_bad = 0;
+      n_chi2 = 0;
+      accepts.delete();
+      repeat (5) @(posedge clk);
+      for (int round = 0; round < REFIT_ROUNDS; round++)
+        foreach (twelve[i]) offer(twelve[i]);
+      sent = REFIT_ROUNDS * twelve.size();
+      wait_results(sent);
+      check(n_results == sent, $sformatf("three refits: %0d results for %0d candidates", n_results, sent));
+      check(n_bad == 0, $sformatf("three refits: results bit-exact against the model (%0d differ)", n_bad));
+      check(n_chi2 == sent, $sformatf("three refits: every result flagged FLAG_CHI2 (%0d of %0d)", n_chi2, sent));
+      six = worst_six();
+      $display("three refits: %0d accepts, worst single gap %0d cycles, worst six %0d cycles (%0.1f a candidate)",
+               accepts.size(), worst_gap(), six, six / 6.0);
+      check(accepts.size() == sent && six > 0 && six <= SIX_LIMIT,
+            $sformatf("six accepts within the limit of %0d cycles (%0d)", SIX_LIMIT, six));
+      check(six > 0 && six <= SIX_DESIGN, $sformatf("six accepts within the design point of %0d cycles (%0d)", SIX_DESIGN,
+                                                    six));
+    end
     finish_test();
   end
 

@@ -61,6 +61,31 @@ expect_fail pnr_unheld_source "NOT A SYNCHRONIZER" flow/check_pnr.py \
 expect_fail pack_over_full "TRELLIS_COMB: 90000 used, the device has 83640" flow/check_pnr.py \
   --pack-only --log $cases/pack_over_full.log --clocks $cases/clocks.txt
 
+# Clock-start controls in a netlist
+clock_require="--require CLKDIVF.RST --require ECLKSYNCB.STOP --require IDDRX2F.RST"
+
+clock_case() {
+  local name=$1 pattern=$2 expression=$3
+  sed -E "$expression" $cases/clock_controls_good.json > "$out/$name.json"
+  if cmp -s $cases/clock_controls_good.json "$out/$name.json"; then
+    echo "selftest $name: edit not applied"
+    failures=$((failures + 1))
+    return
+  fi
+  expect_fail "$name" "$pattern" flow/clock_controls.py "$out/$name.json" $clock_require
+}
+
+clock_case clock_stop_from_lut "ECLKSYNCB.STOP of u_eclksync: net stop_decode is driven by LUT4 stop_lut" \
+  's/"STOP": \[ 7 \]/"STOP": [ 14 ]/'
+clock_case clock_reset_from_port "CLKDIVF.RST of u_clkdiv: net next_reset comes from port next_reset" \
+  's/"RST": \[ 6 \]/"RST": [ 4 ]/'
+clock_case clock_reset_tied "IDDRX2F.RST: not found driven by a signal" 's/"RST": \[ 6 \]/"RST": [ "0" ]/g'
+clock_case clock_reset_undriven "IDDRX2F.RST of u_iddr: undriven" 's/"RST": \[ 6 \], "ALIGNWD"/"RST": [ "x" ], "ALIGNWD"/'
+expect_fail clock_no_pin "no pin that acts without a clock edge was found" \
+  flow/clock_controls.py $cases/clock_controls_none.json
+expect_fail clock_not_json "cannot read" flow/clock_controls.py $cases/pnr_good.log $clock_require
+expect_fail clock_no_netlist "cannot read" flow/clock_controls.py "$out/no_such_netlist.json" $clock_require
+
 # Lint of one area
 lint_case="verilator --lint-only -Wall -Wno-fatal --top-module lint_warn $cases/lint_warn.sv"
 expect_fail lint_own_warning "UNUSEDSIGNAL" flow/lint_area.py --area case --owns $cases -- $lint_case
@@ -84,6 +109,7 @@ expect_pass pnr_good flow/check_pnr.py --log $cases/pnr_good.log --report $cases
   --crossings $cases/crossings_good.json --clocks $cases/clocks.txt
 expect_pass pnr_held_source flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
   --crossings $cases/crossings_held.json --clocks $cases/clocks.txt
+expect_pass clock_from_flip_flops flow/clock_controls.py $cases/clock_controls_good.json $clock_require
 expect_pass lint_other_area flow/lint_area.py --area case --owns $cases/other --others $cases -- $lint_case
 
 # Content stamps
