@@ -27,9 +27,10 @@ out_data[l]         out    4      600 Mb/s DDR                                  
 out_clk             out    1      300 MHz, centred in the data eye †            forwarded clock of the output link
 farm_throttle       in     1      asynchronous, synchronized to tx_sclk †       farm's throttle, high to stop
 eth_rxc             in     1      125 MHz from the PHY                          RGMII receive clock
-eth_rxd[3:0]        in     4      DDR on eth_rxc, PHY delays RXC (assumed) †    RGMII receive data
+eth_rxd[3:0]        in     4      DDR on eth_rxc, PHY RX clock delay off        RGMII receive data
 eth_rx_ctl          in     1      DDR on eth_rxc                                RX_DV, then RX_DV xor RX_ER
-eth_txc             out    1      125 MHz, 2 ns after the data                  RGMII transmit clock
+eth_txc             out    1      125 MHz, 2 ns after the data, PHY TX clock    RGMII transmit clock
+                                  delay off
 eth_txd[3:0]        out    4      DDR on eth_tx_clk                             RGMII transmit data
 eth_tx_ctl          out    1      DDR on eth_tx_clk                             TX_EN, then TX_EN xor TX_ER
 eth_mdc             out    1      eth_tx_clk / 64, about 1.95 MHz               MDIO clock
@@ -43,7 +44,9 @@ flash_hold_n        out    1      constant high                                 
 ==================  =====  =====  ============================================  ==========================================
 
 The flash clock leaves on the configuration MCLK pin through ``USRMCLK`` and
-has no port of its own.
+has no port of its own. The RGMII budget, from which the PHY modes follow, is in
+the Control and Ethernet document (section RGMII timing). Its receive side is
+not met.
 
 Input links
 -----------

@@ -471,6 +471,91 @@ Offset  Bytes  Field
 The position and the first-item index let the host find item boundaries again after
 a lost datagram.
 
+RGMII timing
+~~~~~~~~~~~~
+
+RXD and RX_CTL go from their pins straight into IDDRX1F cells, with no delay cell,
+and eth_rxc clocks those cells from its PCLKT1_0 pin through a DCC and the primary
+clock network. TXD and TX_CTL leave from ODDRX1F cells on eth_tx_clk (PLL 1 CLKOP),
+and eth_txc from a sixth ODDRX1F on eth_txc_clk (CLKOS), which is set one 2 ns step
+of the 500 MHz VCO after CLKOP. The image therefore puts TXC in the middle of each
+transmit bit by itself. On receive, the sample point follows from the insertion of
+the primary clock, which lies in the clock's path to the IDDRX1F cells but not in
+the data path.
+
+In the stand-in image on 5ff73aa (``make -j4 pnr-standin-seeds``, seeds 1 to 4)
+every RGMII cell sits in the IOLOGIC of its pin, and eth_rxc, eth_tx_clk and
+eth_txc_clk reach them through DCCs TDCC1, TDCC0 and TDCC3 on the top edge and the
+primary clock network. nextpnr times nothing at these pins, and the Trellis timing
+data that it reads has no delay class for the switches of the clock network, so the
+insertion is assumed here at the figure of the output link budget (Links document,
+section Lanes and clocking). Figures marked *assumed* must be checked against the
+device datasheet, the PHY and the board. The RGMII figures are those of the Reduced
+Gigabit Media Independent Interface (RGMII) specification, version 2.0, section
+Timing Specifics.
+
+=================================================  ================  ============================
+Figure                                             Value             Source
+=================================================  ================  ============================
+RXC and TXC period                                 8 ns              125 MHz
+Shortest half period of RXC (45 % duty cycle)      3.6 ns            RGMII, assumed
+PHY data to RXC skew, RX clock delay off           ±0.5 ns           RGMII TskewT, assumed
+PHY data valid around RXC, RX clock delay on       1.0 ns before     RGMII TsetupR and TholdR,
+                                                   and after         assumed
+PHY input setup and hold, TX clock delay off       1.0 ns each       RGMII TsetupR and TholdR,
+                                                                     assumed
+PHY internal clock delay, when on                  1.5 to 2.0 ns     RGMII, assumed
+Board mismatch, clock to data                      ±0.1 ns           assumed
+Pin mismatch, clock to data, each direction        ±0.1 ns           assumed
+LVCMOS33 input buffer, PAD to PADDI                0.92 to 0.97 ns   Trellis timing data, speed 8
+Primary clock insertion to the IOLOGIC, d_ins      2.5 ns ±0.3 ns    assumed
+IDDRX1F setup and hold                             0.31, 0.20 ns     Trellis timing data, speed 8
+ODDRX1F clock to output                            0.74 ns           Trellis timing data, speed 8
+LVCMOS33 output buffer, PADDO to PAD               1.82 to 2.19 ns   Trellis timing data, speed 8
+CLKOS after CLKOP                                  2.0 ns            design
+PLL 1 output skew, CLKOP to CLKOS                  ±0.1 ns           assumed
+Insertion of eth_txc_clk against eth_tx_clk        ±0.3 ns           assumed
+CLKOP duty cycle error                             ±0.1 ns           assumed
+=================================================  ================  ============================
+
+The buffers and the ODDRX1F are the same cells on clock and data, so they cancel but
+for the pin mismatch. On receive the IDDRX1F cells therefore sample d_ins ±0.1 ns
+(2.1 to 2.9 ns) after the RXC edge at the pins. Receive times below run from that
+edge, and transmit times from a data change at the PHY pins.
+
+==============================  ========================================================  ========
+Check                           Arithmetic                                                Margin
+==============================  ========================================================  ========
+Receive setup, RX delay off     data settled by 0.5 + 0.1 = 0.6 ns, sampled from          1.2 ns
+                                2.1 − 0.31 = 1.79 ns
+Receive hold, RX delay off      next change at 3.6 − 0.6 = 3.0 ns, sample held to         −0.1 ns
+                                2.9 + 0.20 = 3.1 ns
+Receive hold, RX delay on       data valid to 1.0 ns, sample held to 3.1 ns               −2.1 ns
+Transmit setup, TX delay off    TXC from 2.0 − (0.1 + 0.3 + 0.1 + 0.1) = 1.4 ns,          0.4 ns
+                                against 1.0 ns
+Transmit hold, TX delay off     next change at 4.0 − 0.1 = 3.9 ns, TXC by 2.6 ns,         0.3 ns
+                                so 1.3 ns against 1.0 ns
+Transmit, TX delay on           the PHY samples 1.5 to 2.0 ns after TXC, by 4.6 ns,       −0.7 ns
+                                against the next change at 3.9 ns
+==============================  ========================================================  ========
+
+The transmit side closes with the PHY's TX clock delay off, and must run that way.
+The receive side does not close in either mode. With the RX clock delay on, the
+sample lands about 2 ns past the data, and the next bit is not yet valid either
+(from 3.6 − 1.0 = 2.6 ns). With it off, the checks close for an insertion from 1.0 to
+2.7 ns, and the assumed 2.2 to 2.8 ns misses by 0.1 ns. The PHY's RX clock delay must
+therefore be off, and the receive budget is not met until the insertion is known. A
+fixed delay of about 0.65 ns on RXD and RX_CTL, which the RTL does not have, would
+leave about 0.55 ns on each side. If the insertion proves to be below 0.7 ns, the RX
+clock delay must be on instead.
+
+MDC is eth_tx_clk divided by 64 (512 ns), and our MDIO bits change with the falling
+MDC edge, so they have about 256 ns of setup and hold at the PHY against the 10 ns of
+IEEE 802.3 (clause 22.3.4). A read bit is taken at our rising MDC edge from the
+two-flop synchronizer, so it is the pin's value 16 ns before that edge. The PHY
+drives it 0 to 300 ns after the previous rising edge, which leaves about 190 ns
+before the sample and 16 ns after it.
+
 Ports of eth_top
 ~~~~~~~~~~~~~~~~
 
@@ -930,6 +1015,8 @@ Known weaknesses
 * The SPI budget rests on assumed figures (see `SPI timing`_). The SCK output delay
   through USRMCLK is not given by the flow, and the read path fails if it passes
   16.5 ns.
+* The RGMII receive budget is not met, and it rests on an assumed insertion of the
+  primary clock (see `RGMII timing`_).
 * eth_tx_clk passes its check by 0.7% on its worst seed (168.2 MHz on seed 2 with
   the FIFO cuts, 168.0 MHz before them), and by 5.4% before the second cuts, so the
   margin against the full device taking a third back is thin.

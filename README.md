@@ -39,7 +39,7 @@ changed since.
 | each unit alone a third faster than its clock | met | receiver 211.28 to 225.02 MHz of 200; output link 209.25 to 227.95 of 200; buffer 128.73, 122.67 of 120; merger 123.33, 127.23 of 120; control 129.5 of 67 (seed 1); Ethernet 168.21, 173.94 of 167; lean engine 131.87, 131.98 of 120 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
 | every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | 866 crossing paths on af3e9bf, every one a synchronizer or a word held under a handshake | runs/top_standin_pnr.md, doc/spec_top.rst |
-| each external interface has a timing budget, assumed figures marked | met | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, RGMII | doc/spec_links.rst, doc/spec_ctrl.rst |
+| each external interface has a timing budget, assumed figures marked | not met for RGMII receive | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, MDIO and RGMII transmit close on their assumed figures (RGMII transmit by 0.4 ns setup and 0.3 ns hold, PHY TX clock delay off). RGMII receive misses its hold check by 0.1 ns with the PHY's RX clock delay off and by 2.1 ns with it on, on an assumed primary clock insertion of 2.5 ns ±0.3 ns | doc/spec_links.rst, doc/spec_ctrl.rst |
 | 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on c8b5b59: 1,892 of 2,000 mixed events exact, 8 differ, the rest inside a disturbance; largest latency 373.7 µs; no overflow, timeout or late record (on 37a449e 2 differed, largest latency 380.8 µs). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link, tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
@@ -117,7 +117,12 @@ Most items have more detail in the document or review row they name.
     top-level resets case never puts its fit_clk reset in the middle of a
     candidate at a port.
 11. The hand budgets of the output link's ODDRX2F hand-off, the SPI flash
-    and RGMII rest on assumed figures. The golden image and the dual-boot
+    and RGMII rest on assumed figures. The RGMII receive budget is not met.
+    Its IDDRX1F cells take the data straight from the pins and are clocked
+    through the primary clock network, whose insertion no tool of the flow
+    gives. At the assumed 2.5 ns ±0.3 ns the hold check misses by 0.1 ns
+    with the PHY's RX clock delay off and by 2.1 ns with it on, so the PHY
+    must run with that delay off. The golden image and the dual-boot
     fallback have never been packed from a routed design or tried.
 12. Every unit is above the requirements' LUT estimate: the merger about
     9,350 packed cells against 3,000, a receiver 1,925 against 1,200,
