@@ -158,8 +158,15 @@ words are zero on the dispatch bus and are fitted as zero.
 Region and table
 ~~~~~~~~~~~~~~~~
 
-The table address is ``region_index(tx, ty)`` as defined in the package, and
-k is bits [35:18] of the entry read there.
+The table address is the 11-bit ``{bx, by}``, with tx and ty in bins of
+2,048 U::
+
+    bx = min(max((tx >>> 11) + 32, 0), 63)
+    by = min(|ty| >> 11, 31)
+
+Slopes outside the bins fall into the edge bins. For example, tx = −5,000
+and ty = −70,000 give bx = 29 and by = 31. ``region_index`` in the package
+computes the address, and k is bits [35:18] of the entry read there.
 
 Seed prediction
 ~~~~~~~~~~~~~~~

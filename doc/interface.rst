@@ -299,8 +299,9 @@ Spy stream
 
 The spy stream copies every Nth candidate of each input link and every Nth
 track or flagged record, with N set in SPY_PRESCALE (0 turns a source off).
-A sampled item is copied whole, or dropped and counted when its spy FIFO has
-no room, and the fit path never waits for the spy stream. Every packet
+Which of every N is copied, the phase of the count, is free. A sampled item
+is copied whole, or dropped and counted (counter 30 or 31) when its spy FIFO
+has no room, and the fit path never waits for the spy stream. Every packet
 carries up to 256 words of one source, and the sources take turns.
 
 =======  ==================================================================
@@ -318,8 +319,9 @@ Bits     Packet header, twelve bytes, most significant byte first
 
 Each word follows in five bytes: bits 35..32 in the low half of the first
 byte, then bits 31..0 most significant byte first. Stream positions count
-words from configuration and are not cleared by any reset, so a gap in
-positions shows how many words were lost.
+words from configuration and are not cleared by any reset. A dropped item
+takes no positions, so a gap in positions shows only words lost after they
+entered the stream, and how many.
 
 Register map
 ~~~~~~~~~~~~

@@ -228,12 +228,30 @@ Ports
      - the five-beat result message, valid/ready, ``res_last`` with beat 4
    * - ``contexts_busy``
      - out
-     - the number of contexts that are not idle, registered
+     - the number of contexts that are not idle, registered from the
+       contexts' states. It counts a context taken by beat 0 from the
+       second cycle after that beat, one cycle later than ``free`` shows it
 
-The result message follows the package. The hit identifier of a layer is
-that of its kept hit, and zero on a layer outside the kept mask. The layers
-used field is the kept mask, for tracks and flagged records alike. The
-commit timestamp is the one sampled with beat 0.
+The result message has five beats. Bits not listed are zero.
+
+=====  =======  ==============================================================
+Beat   Bits     Content
+=====  =======  ==============================================================
+0      [71:36]  record word w0
+0      [35:0]   record word w1
+1      [71:36]  w2 of a track, zero for a flagged record
+1      [35:0]   w3 of a track, zero for a flagged record
+2      [69:0]   hit identifiers of layers 0 to 4, layer i at [14i+13:14i]
+3      [69:0]   hit identifiers of layers 5 to 9, layer 5 + i at [14i+13:14i]
+4      [27:0]   hit identifiers of layers 10 (low) and 11
+4      [39:28]  layers used
+4      [59:40]  commit timestamp
+=====  =======  ==============================================================
+
+The hit identifier of a layer is that of its kept hit, and zero on a layer
+outside the kept mask. The layers used field is the kept mask, for tracks
+and flagged records alike. The commit timestamp is the one sampled with
+beat 0.
 
 ``table_port``
 ~~~~~~~~~~~~~~

@@ -700,10 +700,13 @@ The ports are those of the agreed stub (package ``trkfit_pkg``).
        ``contexts_busy`` is zero.
    * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
      - out, out, out, in
-     - five beats, valid/ready, ``res_last`` with beat 4
+     - five beats as in the Fit engine document (section Ports),
+       valid/ready, ``res_last`` with beat 4
    * - ``contexts_busy``
      - out
-     - registered count of contexts that are not idle
+     - count of contexts that are not idle, registered from the contexts'
+       states. It counts a context taken by beat 0 from the second cycle
+       after that beat, one cycle later than ``free`` shows it
 
 A context is idle again as soon as the result builder has taken its
 message, so a new candidate can load while the previous message is still
