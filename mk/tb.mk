@@ -103,7 +103,8 @@ tb-link: $(TB_BUILD)/link/sim
 	$(TB_RUN) 300 $(TB_BUILD)/link/run.log $<
 
 # Top level: the CI case is the smoke case; the others run with tb-top-cases
-TB_TOP_SRCS := $(TB_RTL) $(TB_PRIMS) $(TB_UNIT_DEPS) tb/top/tb_top.sv
+TB_TOP_BENCH := tb/common/tb_eth_host.sv tb/top/tb_top.sv
+TB_TOP_SRCS := $(TB_RTL) $(TB_PRIMS) $(TB_UNIT_DEPS) $(TB_TOP_BENCH)
 TB_TOP := $(TB_BUILD)/top$(TB_ENGINE_TAG)
 $(eval $(call tb_bench,top$(TB_ENGINE_TAG),tb_top,$(TB_TOP_SRCS),$(TB_DPI_LINK)))
 $(TB_TOP)/sim: $(TB_DPI_LIB)
@@ -117,6 +118,15 @@ TB_TOP_CASES := throttle resets farmhold
 tb-top-cases: $(addprefix tb-top-,$(TB_TOP_CASES))
 
 $(addprefix tb-top-,$(TB_TOP_CASES)): tb-top-%: $(TB_TOP)/sim
+	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
+
+# Cases for the output link's long groups, the merger's stall behind the farm
+# throttle and the spy drop counter. They fail on the current image and are
+# listed as misses until it is fixed.
+TB_TOP_FAULT_CASES := bigevent storefull farmstall farmpulse spycount
+.PHONY: $(addprefix tb-top-,$(TB_TOP_FAULT_CASES))
+
+$(addprefix tb-top-,$(TB_TOP_FAULT_CASES)): tb-top-%: $(TB_TOP)/sim
 	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
 
 tb-top-long: $(TB_TOP)/sim
@@ -154,7 +164,7 @@ $(TB_GATE)/netlist.v: build/flow/trkfit.json $(TB_GATE)/cells.ok
 	  setattr -set keep 1 $(addprefix w:,$(TB_GATE_PROBES)); opt_clean -purge; splitnets; write_verilog -noattr $@" > /dev/null
 
 # g++ takes about an hour over the 480 MB of C++ that Verilator writes
-$(eval $(call tb_bench,gate,tb_top,$(TB_GATE)/netlist.v $(TB_PRIMS) $(TB_UNIT_DEPS) tb/top/tb_top.sv,$(TB_DPI_LINK) -DTB_GATE -Wno-MULTIDRIVEN))
+$(eval $(call tb_bench,gate,tb_top,$(TB_GATE)/netlist.v $(TB_PRIMS) $(TB_UNIT_DEPS) $(TB_TOP_BENCH),$(TB_DPI_LINK) -DTB_GATE -Wno-MULTIDRIVEN))
 $(TB_GATE)/sim: $(TB_DPI_LIB)
 
 tb-gate-smoke: $(TB_GATE)/sim
@@ -236,7 +246,7 @@ MISS_TARGETS += tb-engine-port tb-engine-port-lean
 # verification plan; each goes in here once it passes.
 TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \
                 tb-engine tb-top
-MISS_TARGETS += tb-top-long tb-engine-lean
+MISS_TARGETS += tb-top-long tb-engine-lean $(addprefix tb-top-,$(TB_TOP_FAULT_CASES))
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

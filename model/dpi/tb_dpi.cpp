@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <map>
 #include <memory>
 #include <vector>
@@ -29,7 +30,9 @@ struct EventState {
   std::map<unsigned, long long> sent_ns;
   std::vector<unsigned> lost;
   std::vector<std::vector<word_t>> received;
+  std::vector<long long> received_ns;
   bool trailer_seen = false;
+  long long trailer_ns = 0;
   std::array<word_t, 2> trailer{};
 };
 
@@ -43,6 +46,8 @@ struct Bench {
   size_t cursor = 0;  // event of the newest trailer
   int garbage = 0;
   long long latency_max = 0;
+  std::unique_ptr<Generator> directed;
+  std::deque<Candidate> pool;
 };
 
 std::unique_ptr<Bench> bench;
@@ -81,6 +86,7 @@ void take_record(Bench& b, const std::vector<word_t>& rec, long long now) {
       if (b.events[i].trailer_seen) continue;
       b.events[i].trailer_seen = true;
       b.events[i].trailer = {rec[0], rec[1]};
+      b.events[i].trailer_ns = now;
       b.cursor = i;
       return;
     }
@@ -94,6 +100,7 @@ void take_record(Bench& b, const std::vector<word_t>& rec, long long now) {
     return;
   }
   e->received.push_back(rec);
+  e->received_ns.push_back(now);
   auto sent = e->sent_ns.find(unsigned(bits(rec[0], 23, 12)));
   if (sent != e->sent_ns.end()) b.latency_max = std::max(b.latency_max, now - sent->second);
 }
@@ -282,6 +289,131 @@ int tb_totals(int* matched, int* missing, int* unexpected, int* lost, int* alone
 }
 
 long long tb_latency_max_ns(void) { return state().latency_max; }
+
+int tb_gen_directed(int seed) {
+  bench = std::make_unique<Bench>();
+  Bench& b = *bench;
+  b.settings = pending_settings;
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) b.sources[l] = LinkSource(l, kFrameMaxWords);
+  b.directed = std::make_unique<Generator>(uint64_t(unsigned(seed)), Mode::kClean);
+  return 0;
+}
+
+int tb_gen_event(int clean, int few) {
+  Bench& b = state();
+  if (!b.directed || clean < 0 || few < 0) {
+    std::fprintf(stderr, "tb_dpi: tb_gen_event needs tb_gen_directed first and counts of zero or more\n");
+    std::abort();
+  }
+  const size_t i = b.events.size();
+  EventState s;
+  s.number = unsigned(i) & 0xFFFF;
+
+  // Clean candidates of the generator's clean mode have a hit on every layer
+  auto take = [&b]() {
+    while (b.pool.empty()) {
+      Event ev = b.directed->next();
+      for (const auto& link : ev.candidates)
+        for (const Candidate& c : link) b.pool.push_back(c);
+    }
+    Candidate c = b.pool.front();
+    b.pool.pop_front();
+    return c;
+  };
+
+  // Links take the candidates in turn, and a few-hit candidate keeps layers 0 to 4 only
+  std::array<std::vector<Candidate>, kLinks> links;
+  for (int n = 0; n < clean + few; ++n) {
+    Candidate c = take();
+    const int k = n < clean ? n : n - clean;
+    if (n >= clean) {
+      std::vector<Hit> kept;
+      for (const Hit& h : c.hits)
+        if (h.layer < 5) kept.push_back(h);
+      c.hits = kept;
+    }
+    unsigned l = unsigned(k % kLinks);
+    c.event = s.number;
+    c.link = l;
+    c.index = unsigned(links[l].size());
+    c.n_seeds = 3;
+    links[l].push_back(c);
+  }
+
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    for (const Candidate& c : links[l]) {
+      unsigned number = l << 10 | c.index;
+      s.by_candidate[number] = s.candidates.size();
+      s.candidates.push_back(c);
+      s.results.push_back(fit_result(c, b.settings));
+      b.sources[l].push_group(c.words(), 0, uint64_t(i) << 12 | number);
+    }
+    s.announced += unsigned(links[l].size());
+    b.sources[l].push_group({eoe_word(s.number, unsigned(links[l].size()))}, 0, kEoeTag | uint64_t(i) << 12 | l);
+  }
+  b.events.push_back(std::move(s));
+  return int(i);
+}
+
+int tb_link_idle(void) {
+  Bench& b = state();
+  for (const LinkSource& src : b.sources)
+    if (!src.idle()) return 0;
+  return 1;
+}
+
+int tb_event_account(int number, int* counts) {
+  Bench& b = state();
+  for (int k = 0; k < kAccountFields; ++k) counts[k] = 0;
+  EventState* found = nullptr;
+  for (EventState& e : b.events)
+    if (e.number == unsigned(number)) found = &e;
+  if (!found) return -1;
+  const EventState& e = *found;
+
+  long long last_ns = 0;
+  for (const auto& sent : e.sent_ns) last_ns = std::max(last_ns, sent.second);
+  counts[kAccCandidates] = int(e.candidates.size());
+  counts[kAccSent] = int(e.sent_ns.size());
+  for (const Result& r : e.results) counts[kAccModelTracks] += r.is_track() ? 1 : 0;
+
+  std::map<unsigned, int> seen;
+  for (size_t r = 0; r < e.received.size(); ++r) {
+    const std::vector<word_t>& rec = e.received[r];
+    const unsigned number_field = unsigned(bits(rec[0], 23, 12));
+    const unsigned flags = unsigned(bits(rec[0], 33, 28));
+    const bool timeout = bits(rec[0], 35, 34) == kRecFlagged && (flags & kFlagTimeout);
+    ++counts[(flags & kFlagAlone) ? kAccAlone : kAccGroup];
+    if (timeout) ++counts[kAccTimeouts];
+    if (flags & kFlagLate) ++counts[kAccLate];
+    auto it = e.by_candidate.find(number_field);
+    if (it == e.by_candidate.end() || (!timeout && !same_masked(e.results[it->second].record_words(), rec))) {
+      ++counts[kAccWrong];
+      continue;
+    }
+    if (seen[number_field]++ > 0) ++counts[kAccDuplicates];
+
+    // Late flag against the time since the candidate's last word. The commit follows the last word by at most
+    // 5 us, and the record is timed at the end of its output frame, up to 4 us after it left the pins.
+    auto sent = e.sent_ns.find(number_field);
+    if (sent == e.sent_ns.end()) continue;
+    const long long age = e.received_ns[r] - sent->second;
+    counts[kAccLatencyMaxUs] = std::max(counts[kAccLatencyMaxUs], int((age + 999) / 1000));
+    if (!(flags & kFlagLate) && age > 405000) ++counts[kAccLateMissing];
+    if ((flags & kFlagLate) && age < 394000) ++counts[kAccLateEarly];
+  }
+  counts[kAccUnrecorded] = int(e.candidates.size()) - int(seen.size());
+  counts[kAccTrailer] = e.trailer_seen ? 1 : 0;
+  if (e.trailer_seen) {
+    counts[kAccTrailerRecords] = int(bits(e.trailer[0], 27, 16));
+    counts[kAccGhosts] = int(bits(e.trailer[1], 23, 12));
+    counts[kAccEventFlags] = int(bits(e.trailer[1], 11, 0));
+    counts[kAccLinkMask] = int(bits(e.trailer[0], 33, 30));
+    counts[kAccAnnounced] = int(bits(e.trailer[1], 35, 24));
+    counts[kAccTrailerUs] = e.sent_ns.empty() ? 0 : int((e.trailer_ns - last_ns + 999) / 1000);
+  }
+  return e.trailer_seen ? 1 : 0;
+}
 
 unsigned long long tb_table_entry(int region) { return field_entry(unsigned(region) & 0x7FF); }
 

@@ -32,6 +32,25 @@ int tb_totals(int* matched, int* missing, int* unexpected, int* lost, int* alone
 // Largest time from a candidate's last word at the input pins to its record at the output
 long long tb_latency_max_ns(void);
 
+// Directed events: an empty bench whose events come from tb_gen_event, built from the clean mode's candidates
+int tb_gen_directed(int seed);
+
+// Queue one event now on the four links: `clean` candidates with a hit on every layer and `few` with hits on
+// layers 0 to 4 only, dealt to the links in turn; returns the event's number
+int tb_gen_event(int clean, int few);
+
+// 1 once every link's source has sent everything queued
+int tb_link_idle(void);
+
+// Per-event account for cases that cannot be compared with the model record for record; fills counts
+// (indices below) and returns 1 with the trailer seen, 0 without, -1 for no such event
+enum {
+  kAccCandidates, kAccSent, kAccGroup, kAccAlone, kAccTimeouts, kAccLate, kAccWrong, kAccDuplicates,
+  kAccUnrecorded, kAccLateMissing, kAccLateEarly, kAccLatencyMaxUs, kAccTrailer, kAccTrailerRecords, kAccGhosts,
+  kAccEventFlags, kAccLinkMask, kAccAnnounced, kAccTrailerUs, kAccModelTracks, kAccountFields
+};
+int tb_event_account(int number, int* counts);
+
 // Field-table entry of a region, as the flash holds it
 unsigned long long tb_table_entry(int region);
 

@@ -18,6 +18,11 @@ package trkfit_dpi_pkg;
   import "DPI-C" function void tb_gen_pace(input int symbols);
   import "DPI-C" function int  tb_gen_start(input int seed, input int mode, input int events);
 
+  // Directed events
+  import "DPI-C" function int  tb_gen_directed(input int seed);
+  import "DPI-C" function int  tb_gen_event(input int clean, input int few);
+  import "DPI-C" function int  tb_link_idle();
+
   // Input links
   import "DPI-C" function longint unsigned tb_link_next(input int link, input int throttle, input longint now_ns);
   import "DPI-C" function void tb_link_corrupt(input int link);
@@ -29,6 +34,14 @@ package trkfit_dpi_pkg;
   import "DPI-C" function int  tb_totals(output int matched, output int missing, output int unexpected,
                                          output int lost, output int alone);
   import "DPI-C" function longint tb_latency_max_ns();
+
+  // Event account, fields in the order of tb_dpi.h
+  localparam int ACC_CANDIDATES = 0, ACC_SENT = 1, ACC_GROUP = 2, ACC_ALONE = 3, ACC_TIMEOUTS = 4, ACC_LATE = 5,
+                 ACC_WRONG = 6, ACC_DUPLICATES = 7, ACC_UNRECORDED = 8, ACC_LATE_MISSING = 9, ACC_LATE_EARLY = 10,
+                 ACC_LATENCY_MAX_US = 11, ACC_TRAILER = 12, ACC_TRAILER_RECORDS = 13, ACC_GHOSTS = 14,
+                 ACC_EVENT_FLAGS = 15, ACC_LINK_MASK = 16, ACC_ANNOUNCED = 17, ACC_TRAILER_US = 18, ACC_MODEL_TRACKS = 19,
+                 ACC_FIELDS = 20;
+  import "DPI-C" function int  tb_event_account(input int number, output int counts[ACC_FIELDS]);
 
   // Field tables
   import "DPI-C" function longint unsigned tb_table_entry(input int region);

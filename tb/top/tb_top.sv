@@ -93,11 +93,14 @@ module tb_top;
 `endif
   tb_spi_flash flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
-  // Ethernet, idle
-  logic       eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n;
-  logic [3:0] eth_txd;
+  // Ethernet, idle unless a case sends a register request
+  logic       eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n, eth_rx_ctl;
+  logic [3:0] eth_txd, eth_rxd;
   wire        eth_mdio;
   pullup (eth_mdio);
+  tb_eth_host host (
+    .rxc(eth_rxc), .rxd(eth_rxd), .rx_ctl(eth_rx_ctl), .txc(eth_txc), .txd(eth_txd), .tx_ctl(eth_tx_ctl)
+  );
 
   trkfit_top dut (
     .ref_clk       (ref_clk),
@@ -111,8 +114,8 @@ module tb_top;
     .eth_txd       (eth_txd),
     .eth_tx_ctl    (eth_tx_ctl),
     .eth_rxc       (eth_rxc),
-    .eth_rxd       (4'h0),
-    .eth_rx_ctl    (1'b0),
+    .eth_rxd       (eth_rxd),
+    .eth_rx_ctl    (eth_rx_ctl),
     .eth_mdc       (eth_mdc),
     .eth_mdio      (eth_mdio),
     .eth_rst_n     (eth_rst_n),
@@ -351,6 +354,155 @@ module tb_top;
                     flash.protect_errors));
   endtask
 
+  // Directed events
+  bit directed = 0;
+  int spy_first = 0;
+
+  function automatic int send_event(input int clean, input int few);
+    int number = tb_gen_event(clean, few);
+    n_events = number + 1;
+    return number;
+  endfunction
+
+  task automatic wait_links_idle();
+    while (!tb_link_idle()) #1000;
+  endtask
+
+  task automatic wait_trailer(input int number, input realtime limit);
+    realtime t0 = $realtime;
+    while (!trailer_time.exists(number) && $realtime - t0 < limit) #1000;
+  endtask
+
+  // An event that must close normally within the latency ceiling and match the model exactly
+  task automatic check_exact(input int number, input string what);
+    int matched, missing, unexpected, status;
+    int counts [ACC_FIELDS];
+    status = tb_event_result(number, matched, missing, unexpected);
+    void'(tb_event_account(number, counts));
+    $display("%s (event %0d): status %0d, %0d matched, %0d missing, %0d unexpected, %0d alone, trailer %0d us after the last word, largest latency %0d us",
+             what, number, status, matched, missing, unexpected, counts[ACC_ALONE], counts[ACC_TRAILER_US],
+             counts[ACC_LATENCY_MAX_US]);
+    check(counts[ACC_TRAILER] == 1, $sformatf("%s: trailer received", what));
+    check(status == EVENT_NORMAL && missing == 0 && unexpected == 0 && counts[ACC_ALONE] == 0,
+          $sformatf("%s: one group as the model gives it", what));
+    check(counts[ACC_TRAILER] == 1 && counts[ACC_TRAILER_US] <= 400,
+          $sformatf("%s: trailer within 400 us of the last candidate word (%s)", what,
+                    counts[ACC_TRAILER] == 1 ? $sformatf("%0d us", counts[ACC_TRAILER_US]) : "none"));
+    check(counts[ACC_LATENCY_MAX_US] <= 400,
+          $sformatf("%s: every record within 400 us (largest %0d us)", what, counts[ACC_LATENCY_MAX_US]));
+  endtask
+
+  // A small event that opens the run, so that the cases start from a known event
+  task automatic opening_event();
+    int number = send_event(16, 0);
+    wait_links_idle();
+    wait_trailer(number, 450.0e3);
+    check_exact(number, "opening event");
+  endtask
+
+  // Invariants of a disturbed run, checked on every event instead of the
+  // model's exact groups: a trailer for each event, one record for each
+  // candidate unless the ghost stage removed its track, every record equal
+  // to the model's apart from FLAG_ALONE and FLAG_LATE (a timeout record
+  // carries no fit), the group's count in its trailer, and FLAG_LATE on
+  // every record past the ceiling and on none well inside it. The output
+  // frame's own length is the slack on the late flag.
+  task automatic check_accounts();
+    int counts [ACC_FIELDS];
+    int no_trailer = 0, unrecorded = 0, duplicates = 0, wrong = 0, group_count = 0, announced = 0;
+    int late_missing = 0, late_early = 0, late = 0, timeouts = 0, alone = 0, candidates = 0, printed = 0;
+    for (int e = 0; e < n_events; e++) begin
+      bit bad;
+      void'(tb_event_account(e, counts));
+      candidates += counts[ACC_CANDIDATES];
+      late += counts[ACC_LATE];
+      timeouts += counts[ACC_TIMEOUTS];
+      alone += counts[ACC_ALONE];
+      wrong += counts[ACC_WRONG];
+      duplicates += counts[ACC_DUPLICATES];
+      late_missing += counts[ACC_LATE_MISSING];
+      late_early += counts[ACC_LATE_EARLY];
+      if (counts[ACC_TRAILER] == 1) begin
+        unrecorded += counts[ACC_UNRECORDED] - counts[ACC_GHOSTS];
+        group_count += int'(counts[ACC_GROUP] != counts[ACC_TRAILER_RECORDS]);
+        announced += int'(counts[ACC_ANNOUNCED] != counts[ACC_CANDIDATES]);
+      end else begin
+        no_trailer++;
+        unrecorded += counts[ACC_UNRECORDED];
+      end
+      bad = counts[ACC_TRAILER] != 1 || counts[ACC_WRONG] != 0 || counts[ACC_DUPLICATES] != 0 ||
+            counts[ACC_UNRECORDED] != counts[ACC_GHOSTS] || counts[ACC_GROUP] != counts[ACC_TRAILER_RECORDS] ||
+            counts[ACC_LATE_MISSING] != 0 || counts[ACC_LATE_EARLY] != 0;
+      if (bad) printed++;
+      if (bad && printed <= 10)
+        $display("event %0d: trailer %0d, %0d candidates, %0d in the group (trailer says %0d), %0d alone, %0d without a record, %0d removed as ghosts, %0d wrong, %0d repeated, %0d late unflagged, %0d flagged early, flags %h",
+                 e, counts[ACC_TRAILER], counts[ACC_CANDIDATES], counts[ACC_GROUP], counts[ACC_TRAILER_RECORDS],
+                 counts[ACC_ALONE], counts[ACC_UNRECORDED], counts[ACC_GHOSTS], counts[ACC_WRONG],
+                 counts[ACC_DUPLICATES], counts[ACC_LATE_MISSING], counts[ACC_LATE_EARLY], counts[ACC_EVENT_FLAGS]);
+    end
+    $display("accounts: %0d events, %0d candidates, %0d without a record, %0d events without a trailer, %0d alone, %0d late, %0d timeout records",
+             n_events, candidates, unrecorded, no_trailer, alone, late, timeouts);
+    check(no_trailer == 0, $sformatf("every event got its trailer (%0d without)", no_trailer));
+    check(unrecorded == 0, $sformatf("every candidate left as a record or was removed as a ghost (%0d without)",
+                                     unrecorded));
+    check(duplicates == 0 && wrong == 0, $sformatf("every record is the model's for its candidate, once (%0d wrong, %0d repeated)",
+                                                   wrong, duplicates));
+    check(group_count == 0 && announced == 0,
+          $sformatf("trailers count their groups and candidates (%0d and %0d differ)", group_count, announced));
+    check(late_missing == 0 && late_early == 0,
+          $sformatf("FLAG_LATE on every record past 405 us and none before 394 us (%0d unflagged, %0d early)", late_missing,
+                    late_early));
+  endtask
+
+  // Receiver FIFO drops must read zero: counter 27 for any link, 32 to 35 by link
+  task automatic check_frame_drops();
+    logic [31:0] any_link [$];
+    logic [31:0] by_link [$];
+    host.read_registers(16'h011B, 1, any_link);
+    host.read_registers(16'h0130, 4, by_link);
+    if (any_link.size() == 1 && by_link.size() == 4) begin
+      $display("frames dropped for want of receiver FIFO space: counter 27 %0d, counters 32 to 35 %0d %0d %0d %0d",
+               any_link[0], by_link[0], by_link[1], by_link[2], by_link[3]);
+      check(any_link[0] == 0, $sformatf("counter 27 reads no dropped frame (%0d)", any_link[0]));
+      check(by_link[0] == 0 && by_link[1] == 0 && by_link[2] == 0 && by_link[3] == 0,
+            $sformatf("counters 32 to 35 read no dropped frame (%0d %0d %0d %0d)", by_link[0], by_link[1],
+                      by_link[2], by_link[3]));
+    end
+  endtask
+
+  // Spy candidates: with SPY_PRESCALE 1 every candidate that a link receives
+  // is sampled, so counter 30 and the items that reached the host must add
+  // up to the candidates sent, once the frame drop counters read zero.
+  task automatic check_spy();
+    logic [31:0] spy_drops [$];
+    int counts [ACC_FIELDS];
+    int sampled = 0, received = 0;
+    realtime t0 = $realtime;
+    while ($realtime - host.spy_last_time < 100.0e3 && $realtime - t0 < 2.0e6) #10000;
+    for (int e = spy_first; e < n_events; e++) begin
+      void'(tb_event_account(e, counts));
+      sampled += counts[ACC_SENT];
+    end
+    for (int n = 0; n < 4; n++) received += host.items[n];
+    check_frame_drops();
+    host.read_registers(16'h011E, 1, spy_drops);
+    $display("spy: %0d packets, candidates by link %0d %0d %0d %0d, %0d cut by a gap, gaps of %0d %0d %0d %0d words",
+             host.spy_packets, host.items[0], host.items[1], host.items[2], host.items[3],
+             host.items_cut[0] + host.items_cut[1] + host.items_cut[2] + host.items_cut[3],
+             host.spy_gap_words[0], host.spy_gap_words[1], host.spy_gap_words[2], host.spy_gap_words[3]);
+    check(host.spy_errors == 0 && host.frame_errors == 0,
+          $sformatf("spy packets and Ethernet frames well formed (%0d and %0d errors)", host.spy_errors,
+                    host.frame_errors));
+    check(received > 0, $sformatf("spy candidates received (%0d)", received));
+    if (spy_drops.size() == 1) begin
+      $display("spy: %0d candidates sampled, %0d received, counter 30 reads %0d, so %0d drops went uncounted",
+               sampled, received, spy_drops[0], sampled - received - int'(spy_drops[0]));
+      check(int'(spy_drops[0]) + received == sampled,
+            $sformatf("counter 30 (%0d) and spy candidates received (%0d) add up to those sampled (%0d)",
+                      spy_drops[0], received, sampled));
+    end
+  endtask
+
   // Wait until the model has sent everything and the image has drained
   task automatic drain(input realtime quiet);
     realtime last_change = $realtime;
@@ -387,9 +539,16 @@ module tb_top;
     write_table_copy(32'h800000, fault == "flash");
     write_table_copy(32'h810000, 1'b0);
 
+    directed = test_case inside {"bigevent", "storefull", "farmstall", "farmpulse", "spycount"};
     tb_gen_pace(pace);
-    $display("case %s: %0d candidates in %0d events, seed %0d, pace %0d", test_case,
-             tb_gen_start(seed, gen_mode, n_events), n_events, seed, pace);
+    if (directed) begin
+      void'(tb_gen_directed(seed));
+      n_events = 0;
+      $display("case %s: directed events, seed %0d", test_case, seed);
+    end else begin
+      $display("case %s: %0d candidates in %0d events, seed %0d, pace %0d", test_case,
+               tb_gen_start(seed, gen_mode, n_events), n_events, seed, pace);
+    end
 
     // The model's sources start once the image drives its throttle pins, as
     // boards would after the image has configured. Until then the sources
@@ -452,12 +611,89 @@ module tb_top;
         #400000 hold_throttle = 4'b0000;
         disturbed($realtime - 400000.0, $realtime);
       end
+
+      // A group longer than the output link's commit FIFO
+      "bigevent", "storefull": begin
+        int big, later;
+        int counts [ACC_FIELDS];
+        opening_event();
+        big = test_case == "bigevent" ? send_event(250, 20) : send_event(280, 0);
+        wait_links_idle();
+        wait_trailer(big, 600.0e3);
+        void'(tb_event_account(big, counts));
+        $display("big event %0d: %0d candidates, %0d records in the group, %0d alone, trailer %0d, %0d us after the last word, flags %h, %0d model tracks",
+                 big, counts[ACC_CANDIDATES], counts[ACC_GROUP], counts[ACC_ALONE], counts[ACC_TRAILER],
+                 counts[ACC_TRAILER_US], counts[ACC_EVENT_FLAGS], counts[ACC_MODEL_TRACKS]);
+        if (test_case == "bigevent") begin
+          check_exact(big, "event of 250 tracks and 20 flagged records");
+        end else begin
+          int over = counts[ACC_MODEL_TRACKS] > 256 ? counts[ACC_MODEL_TRACKS] - 256 : 0;
+          check(counts[ACC_TRAILER] == 1 && counts[ACC_TRAILER_US] <= 400,
+                $sformatf("event of 280 tracks: trailer within 400 us of the last candidate word (%s)",
+                          counts[ACC_TRAILER] == 1 ? $sformatf("%0d us", counts[ACC_TRAILER_US]) : "none"));
+          check(counts[ACC_EVENT_FLAGS] == 16, $sformatf("event of 280 tracks: trailer flags EVF_STOREFULL only (%h)",
+                                                         counts[ACC_EVENT_FLAGS]));
+          check(counts[ACC_ALONE] == over && counts[ACC_GROUP] == counts[ACC_TRAILER_RECORDS] &&
+                counts[ACC_GROUP] + counts[ACC_ALONE] + counts[ACC_GHOSTS] == counts[ACC_CANDIDATES],
+                $sformatf("event of 280 tracks: %0d alone past the 256th track, %0d in the group as its trailer says (%0d), %0d ghosts",
+                          counts[ACC_ALONE], counts[ACC_GROUP], counts[ACC_TRAILER_RECORDS], counts[ACC_GHOSTS]));
+          check(counts[ACC_WRONG] == 0 && counts[ACC_DUPLICATES] == 0 && counts[ACC_UNRECORDED] == counts[ACC_GHOSTS],
+                $sformatf("event of 280 tracks: every candidate's record as the model gives it, once (%0d wrong, %0d repeated, %0d without)",
+                          counts[ACC_WRONG], counts[ACC_DUPLICATES], counts[ACC_UNRECORDED] - counts[ACC_GHOSTS]));
+          check(counts[ACC_LATENCY_MAX_US] <= 400,
+                $sformatf("event of 280 tracks: every record within 400 us (largest %0d us)",
+                          counts[ACC_LATENCY_MAX_US]));
+        end
+        later = send_event(16, 0);
+        wait_links_idle();
+        wait_trailer(later, 450.0e3);
+        check_exact(later, "small event after the big one");
+      end
+
+      // The farm holds the output link while full-rate traffic arrives
+      "farmstall", "farmpulse": begin
+        realtime t0;
+        opening_event();
+        t0 = $realtime;
+        farm_throttle = 1;
+        for (int e = 0; e < 110; e++) void'(send_event(16, 0));
+        if (test_case == "farmstall") begin
+          #480000 farm_throttle = 0;
+        end else begin
+          #20000 farm_throttle = 0;
+          repeat (23) begin
+            #2000 farm_throttle = 1;
+            #20000 farm_throttle = 0;
+          end
+        end
+        disturbed(t0, $realtime);
+        wait_links_idle();
+      end
+
+      // Every candidate of every link sampled by the spy stream
+      "spycount": begin
+        opening_event();
+        host.write_register(16'h0012, 32'h0000_0001);
+        #10000;
+        spy_first = n_events;
+        for (int e = 0; e < 40; e++) void'(send_event(16, 0));
+        wait_links_idle();
+      end
+
       default: fail($sformatf("unknown case %s", test_case));
     endcase
 
     drain(test_case == "farmhold" || test_case == "long" ? 420.0e3 : 380.0e3);
     check($realtime < time_limit, "finished inside the time limit");
-    check_events();
+    if (test_case == "farmstall" || test_case == "farmpulse") begin
+      check_accounts();
+      check_frame_drops();
+    end else if (test_case == "spycount") begin
+      check_events();
+      check_spy();
+    end else if (!directed) begin
+      check_events();
+    end
     check_output_link();
     if (test_case == "farmhold")
       check(late_records > 0, $sformatf("records held past the ceiling are flagged late (%0d)", late_records));
