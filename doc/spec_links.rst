@@ -165,9 +165,35 @@ Clock start-up and monitor
 ``link_clock_mon`` runs in ``fit_clk`` and starts the divider in the order
 the device asks for. CLKDIVF and the IDDRX2F gearing are held in reset,
 the edge clock is stopped, the reset is released and the edge clock runs
-again, with 8 ``fit_clk`` cycles between steps. It then watches a
-heartbeat that toggles every fourth ``rx_sclk`` cycle. No edge for 1 µs
-raises ``clock_fault`` and runs the start sequence again. The fault stays
+again. Each step lasts 9 ``fit_clk`` cycles (100 ns).
+
+=============  ===============  ============
+State          ``clk_div_rst``  ``clk_stop``
+=============  ===============  ============
+``S_HOLD``     1                0
+``S_STOP``     1                1
+``S_RELEASE``  0                1
+``S_START``    0                0
+``S_RUN``      0                0
+=============  ===============  ============
+
+CLKDIVF.RST, the four IDDRX2F resets and ECLKSYNCB.STOP act without a
+clock edge, so ``clk_div_rst`` and ``clk_stop`` are flip-flops of their
+own, loaded from the state and one cycle behind it, and nothing lies
+between them and the pins. A decode of the state after its flops would not
+be safe. On the step from ``S_START`` (011) to ``S_RUN`` (100) all three
+bits change, and if bit 1 falls before bit 2 rises the decode passes
+through 000 or 001 and pulses the reset of the divider and the gearboxes
+while the edge clock runs. Such a runt pulse can reset some of the five
+cells and not others. The DELAYF controls (``delay_move``, ``delay_loadn``
+and ``delay_direction``) act without a clock edge as well, and they come
+straight from ``link_train`` flip-flops in ``rx_sclk``. The crossing check
+of the routed image requires each of these flip-flops to reach its pins
+with no LUT on the way (Top level document, section Clock crossings).
+
+After the start the monitor watches a heartbeat that toggles every fourth
+``rx_sclk`` cycle. No edge for 1 µs raises ``clock_fault`` and runs the
+start sequence again. The fault stays
 up until three heartbeat edges have been seen and the link domain has
 acknowledged it through a synchronizer, so the link domain always sees it,
 even when the clock stops again at once. The start sequence is not

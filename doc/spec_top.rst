@@ -323,85 +323,142 @@ only while the synchronized request is high. The register that takes the
 word is its capture register, and it is listed in
 ``flow/synchronizers.txt`` next to the first stages of the synchronizers.
 
+Some pins of the hard cells act without a clock edge: the reset of each
+receiver's CLKDIVF and IDDRX2F, the stop of its ECLKSYNCB, the DELAYF
+controls and the flash clock into USRMCLK. A glitch on one of them acts at
+once, so each is driven straight from a flip-flop with no LUT after it.
+Those flip-flops are declared in ``flow/synchronizers.txt`` with a
+``control`` line. Every other such pin (PLL resets and standby, DDR resets
+of the output link and RGMII, DP16KD resets) is tied to a constant.
+
 The table lists every crossing that the routed design contains, with the
-longest routed delay of its register-to-register paths. The delays come
-from the second routed run with stand-in engines (the run record of the
-crossing check, seed 1, 758 paths). That run has no real engine, so paths inside the engines
-are absent, but every crossing of the image is outside them.
+longest routed delay of its paths. The delays come from ``make
+pnr-standin SEED=1`` on 5ff73aa with the receivers' registered clock
+controls (run record of the receivers' clock controls), which found 867
+paths between clocks and 73 into pins without a clock edge. That run has
+no real engine, so paths inside the engines are absent, but every crossing
+of the image is outside them.
 
 ==============  ==============  ===========================================  ========  ==========
 From            To              Path, synchronizer or capture register       Unit      Routed max
 ==============  ==============  ===========================================  ========  ==========
-ctrl_clk        every domain    reset request level, two flops in the        top,      1.28 ns
+ctrl_clk        every domain    reset request level, two flops in the        top,      0.87 ns
                                 domain (``top_reset_sync``,                  link_rx
                                 ``u_rx_rst``), one OR gate with the PLL
                                 locks on the way
-rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.73 ns
-rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   1.04 ns
+rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.62 ns
+rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   0.55 ns
                                 (``u_clock_mon``), two flops
-rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.71 ns
+rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.73 ns
                                 (``u_good``, ``u_bad``, ``u_code``,
                                 ``u_drop``, ``u_lost``)
-rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.80 ns
+rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.74 ns
                                 (``u_lost`` word), captured in
                                 ``frames_lost_inc``
-fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   1.03 ns
+fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   0.84 ns
                                 clock fault level, event acknowledges
-fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.87 ns
+fit_clk         no clock        CLKDIVF and IDDRX2F resets, straight from    link_rx   0.99 ns
+                                the flop ``u_clock_mon.div_rst``
+fit_clk         no clock        ECLKSYNCB stop, straight from the flop       link_rx   1.45 ns
+                                ``u_clock_mon.stop``
+rx_sclk[n]      no clock        DELAYF controls, straight from the flops     link_rx   1.44 ns
+                                ``u_train.delay_move``, ``delay_loadn``
+                                and ``delay_direction``
+fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.76 ns
                                 and the time base (``u_now``), frame
                                 acknowledge
-tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.73 ns
+tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.74 ns
                                 count (``u_late``), frame request
 tx_sclk         tx_eclk         ODDRX2F hand-off, 1.04 ns ahead at PLL 2,    out_link  not timed
                                 budgeted by hand
-ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  2.18 ns
+ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  2.91 ns
                                 request in ``u_request_sync``, captured in
                                 ``tbl_wr_*``, ``chi2_cut``,
                                 ``pivot_floor``, ``share_frac``,
                                 ``spy_prescale``, ``tables_valid``,
                                 ``clear_start``, ``clearing``, ``ack``
-fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.82 ns
-ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  1.97 ns
+fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.72 ns
+ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  3.11 ns
                                 captured in ``u_counters.ack`` and
                                 ``u_counters.snapshot``
-fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.02 ns
+fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.13 ns
                                 acknowledge in two flops
-fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.09 ns
+fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.28 ns
                                 flops (``u_status_sync``)
-every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.72 ns
-eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   0.80 ns
+every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.58 ns
+ctrl_clk        no clock        flash clock into USRMCLK, straight from      ctrl_top  4.80 ns
+                                the flop ``u_flash.sck``
+eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   1.05 ns
                                 in two flops, captured in ``u_regs.we``,
                                 ``u_regs.addr`` and ``buf_wdata``
-ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   1.00 ns
+ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   0.92 ns
                                 captured in ``bridge_rdata``
-eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.55 ns
+eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.74 ns
                                 frame status toggles in two flops
-eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.55 ns
-fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.74 ns
-eth_tx_clk      fit_clk         spy FIFO read pointers, Gray                 eth_top   0.62 ns
+eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.74 ns
+fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.73 ns
+eth_tx_clk      fit_clk         spy FIFO read pointers, Gray                 eth_top   0.73 ns
 ==============  ==============  ===========================================  ========  ==========
+
+The check found no path from a register of one clock to a clocked pin of
+a hard cell in another clock, so every dual-clock DP16KD takes the pins of
+each port from that port's own clock.
 
 nextpnr times each clock alone, so the routed delay of every crossing is
 read from the routed design instead. ``flow/crossings.py`` runs inside
 nextpnr after routing and lists every path from a register to the data,
-enable or local reset pin of a register of another clock, through at most
-two LUTs, with its routed delay. ``flow/check_pnr.py`` then requires each
-such path to end in a register named in ``flow/synchronizers.txt`` and its
-delay to stay below one period of the receiving clock, and it prints every
-path with its delay. The check cannot tell a held word from a missing
-synchronizer, so each capture register is declared by hand after reading
-the RTL. Some capture registers lose their net name in synthesis (the
-register bus's ``we`` came out as a net named after ``buf_we``), so the
-register bus words are also declared by their source with a ``from`` line,
-which accepts any register that takes them. A path through a LUT passes
-when it ends in a named register. The reset requests are such paths (one
-OR gate of two slow levels).
+enable or local reset pin of a register of another clock, or to a clocked
+input pin of a hard cell of another clock, through at most two LUTs, with
+its routed delay. The registered outputs of a DP16KD and the words out of
+an IDDR count as registers. ``flow/check_pnr.py`` then requires each such
+path to end in a register named in ``flow/synchronizers.txt`` (a hard-cell
+pin is named as ``cell.PIN``) and its delay to stay below one period of
+the receiving clock, and it prints every path with its delay. The check
+cannot tell a held word from a missing synchronizer, so each capture
+register is declared by hand after reading the RTL. Some capture registers
+lose their net name in synthesis (the register bus's ``we`` came out as a
+net named after ``buf_we``), so the register bus words are also declared
+by their source with a ``from`` line, which accepts any register that
+takes them. A path through a LUT passes when it ends in a named register.
+The reset requests are such paths (one OR gate of two slow levels).
+
+The clock of a hard cell's input pin is taken from the cell itself. Note
+that nextpnr packs each IDDRX2F, ODDRX2F and DELAYF with its pad into one
+IOLOGIC cell, where the DDR reset is called LSR.
+
+=========================  ====================================  =====================================
+Cell                       Pins                                  Clock
+=========================  ====================================  =====================================
+DP16KD                     port A (DIA, ADA, CEA, OCEA, WEA,     CLKA
+                           CSA, RSTA)
+DP16KD                     port B                                CLKB, but DIB on CLKA in the 36-bit
+                                                                 mode, where port A writes all 36 bits
+DP16KD                     RSTA, RSTB with RESETMODE ASYNC       none
+MULT18X18D                 operands A, B, C and their SIGNED     first register stage set for them
+                           and SOURCE pins                       (input, pipeline, output)
+MULT18X18D                 CEn, RSTn                             CLKn (RSTn none with RESETMODE ASYNC)
+IOLOGIC, SIOLOGIC          TXDATA, TSDATA, SLIP, CE              CLK (the DDR cell's SCLK)
+IOLOGIC, SIOLOGIC          LSR, LOADN, MOVE, DIRECTION           none
+LUT RAM (DPRAM, RAMW)      write address, data and enable        WCK
+CLKDIVF, ECLKSYNCB,        RST, ALIGNWD, STOP, SEL, CE, the      none
+ECLKBRIDGECS, DCCA,        PLL's RST, STDBY, PHASE and ENCLK
+DCSC, EHXPLLL, USRMCLK     pins, the flash clock
+=========================  ====================================  =====================================
+
+For every pin with no clock, the script walks back from the pin through at
+most two LUTs to the registers behind it. The check requires the driver to
+be a flip-flop with a ``control`` line and no LUT between, and the route to
+stay below one period of that flip-flop's clock. Each step of the
+receivers' clock start lasts nine periods, so the pins then change in the
+order of the steps. A cell or pin that the script does not know fails the
+check as an unclassified pin, so a new kind of hard cell cannot slip
+through unlisted.
 
 A handshake's word must settle before the receiver samples it. The sender
 holds it for at least one cycle of its own clock before the request rises,
 and the request then passes two flops of the receiving clock, so a routed
 delay below one receiving period leaves at least a period of margin. The
-longest such delay above is 2.18 ns against 11.1 ns of fit_clk.
+longest such delay above is 3.11 ns against 11.1 ns of fit_clk.
 
 Floorplan
 ---------
@@ -512,11 +569,17 @@ Known misses
   pnr`` cannot place the image.
 * No routed full image exists, so no figure of fit_clk with the engines, no
   hold result of the full image and no placement picture of it exist. The
-  crossing delays above come from an earlier run with stand-in engines.
+  crossing delays above come from a run with stand-in engines.
   The latest stand-in runs meet every clock on four seeds (run record of
   the stand-in image).
 * Crossings are traced through at most two LUTs. A held word decoded
-  through deeper logic before its capture register would not be seen.
+  through deeper logic before its capture register would not be seen. A
+  pin without a clock that sits behind deeper logic is still caught,
+  because the walk back from it ends at a LUT and fails the check.
+* Outputs of a multiplier and of a PLL are not traced as sources of a
+  crossing. No multiplier is in the stand-in image, and the PLL lock
+  levels reach two-flop synchronizers only (the reset synchronizers and
+  the control block's lock synchronizer), as the RTL shows.
 
 Cell models
 -----------

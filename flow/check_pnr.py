@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Check a nextpnr run of the image: clock constraints applied, edge clocks
 where the clock plan puts them, every timed clock at or above its target,
-no hold violation in the log, and every clock crossing synchronized and
-within its bound."""
+no hold violation in the log, every clock crossing synchronized and within
+its bound, and every pin that acts without a clock edge driven straight
+from a declared register."""
 
 import argparse
 import fnmatch
@@ -41,17 +42,21 @@ def read_clocks(path):
 
 
 def read_patterns(path):
-    """Sink patterns, and source patterns of words held under a handshake ("from PATTERN")."""
-    sinks, sources = [], []
+    """Sink patterns, source patterns of words held under a handshake ("from
+    PATTERN"), and registers that may drive a pin without a clock edge
+    ("control PATTERN")."""
+    sinks, sources, controls = [], [], []
     for line in open(path):
         fields = line.split("#")[0].split()
         if len(fields) == 2 and fields[0] == "from":
             sources.append(fields[1])
+        elif len(fields) == 2 and fields[0] == "control":
+            controls.append(fields[1])
         elif len(fields) == 1:
             sinks.append(fields[0])
         elif fields:
             raise SystemExit(f"{path}: bad line '{line.strip()}'")
-    return sinks, sources
+    return sinks, sources, controls
 
 
 def check_log(text, clocks, full, errors):
@@ -151,26 +156,54 @@ def read_aliases(path):
     return lambda label: names_of_bit.get(bit_of[label], [label]) if label in bit_of else [label]
 
 
+def matches(names, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for name in names for pattern in patterns)
+
+
+def check_control(crossing, periods, controls, aliases):
+    """A pin that acts without a clock edge must hang straight off a
+    declared register, and see its changes within a period of that clock."""
+    if crossing["from_clock"] is None:
+        return "NOT FROM A REGISTER"
+    if crossing["logic"]:
+        return "LOGIC BEFORE THE PIN"
+    if not matches(aliases(crossing["source"]), controls):
+        return "UNDECLARED CONTROL"
+    bound = periods.get(clock_name(crossing["from_clock"]))
+    if bound is None:
+        return "UNKNOWN CLOCK"
+    return "OVER BOUND" if crossing["delay_ns"] > bound else "ok"
+
+
+def check_crossing(crossing, periods, sinks, sources, aliases):
+    if "unclassified" in crossing:
+        return f"UNCLASSIFIED PIN ({crossing['unclassified']})"
+    bound = periods.get(clock_name(crossing["to_clock"]))
+    if not (matches(aliases(crossing["sink"]), sinks) or matches(aliases(crossing["source"]), sources)):
+        return "NOT A SYNCHRONIZER"
+    if bound is None:
+        return "UNKNOWN CLOCK"
+    return "OVER BOUND" if crossing["delay_ns"] > bound else "ok"
+
+
 def check_crossings(crossings, clocks, synchronizers, errors, aliases=lambda name: [name]):
-    sinks, sources = synchronizers
+    sinks, sources, controls = synchronizers
     periods = {name: 1000.0 / mhz for name, (mhz, _) in clocks.items()}
-    print(f"crossings: {len(crossings)} register-to-register paths between clocks")
-    for crossing in sorted(crossings, key=lambda c: (c["to_clock"], c["sink"], c["source"])):
-        source_clock = clock_name(crossing["from_clock"])
-        sink_clock = clock_name(crossing["to_clock"])
-        bound = periods.get(sink_clock)
-        synchronizer = (any(fnmatch.fnmatchcase(name, p) for name in aliases(crossing["sink"]) for p in sinks)
-                        or any(fnmatch.fnmatchcase(name, p) for name in aliases(crossing["source"])
-                               for p in sources))
-        state = "ok"
-        if bound is None:
-            state = "UNKNOWN CLOCK"
-        elif crossing["delay_ns"] > bound:
-            state = "OVER BOUND"
-        if not synchronizer:
-            state = "NOT A SYNCHRONIZER"
+    controlled = [c for c in crossings if c.get("asynchronous")]
+    clocked = [c for c in crossings if not c.get("asynchronous")]
+    hard = [c for c in clocked if "cell" in c]
+    print(f"crossings: {len(clocked)} paths between clocks, {len(hard)} of them into hard cells; "
+          f"{len(controlled)} paths into pins without a clock edge")
+    for crossing in sorted(crossings, key=lambda c: (c["to_clock"] or "", c["sink"], c["source"])):
+        source_clock = clock_name(crossing["from_clock"] or "no clock")
+        sink_clock = clock_name(crossing["to_clock"] or "no clock")
+        if crossing.get("asynchronous"):
+            state = check_control(crossing, periods, controls, aliases)
+        else:
+            state = check_crossing(crossing, periods, sinks, sources, aliases)
         via = " via " + str(len(crossing["logic"])) + " LUT" if crossing["logic"] else ""
-        print(f"crossing {source_clock} -> {sink_clock}: {crossing['source']} -> {crossing['sink']}"
+        cell = f" [{crossing['cell']}]" if "cell" in crossing else ""
+        print(f"crossing {source_clock} -> {sink_clock}: {crossing['source']} -> {crossing['sink']}{cell}"
               f"  {crossing['delay_ns']:.3f} ns{via}  {state}")
         if state != "ok":
             errors.append(f"crossing {crossing['source']} -> {crossing['sink']}: {state}")
@@ -178,24 +211,31 @@ def check_crossings(crossings, clocks, synchronizers, errors, aliases=lambda nam
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--log", required=True)
+    parser.add_argument("--log")
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--report")
     parser.add_argument("--crossings")
     parser.add_argument("--synchronizers", default=os.path.join(os.path.dirname(__file__), "synchronizers.txt"))
     parser.add_argument("--netlist", help="synthesized JSON netlist, for the other names of each net")
     parser.add_argument("--pack-only", action="store_true")
+    parser.add_argument("--crossings-only", action="store_true", help="check the crossings of a small test design")
     args = parser.parse_args()
     full = not args.pack_only
-    if full and not (args.report and args.crossings):
+    if args.crossings_only and not args.crossings:
+        parser.error("--crossings-only needs --crossings")
+    if not args.crossings_only and not args.log:
+        parser.error("the check needs --log")
+    if full and not args.crossings_only and not (args.report and args.crossings):
         parser.error("a full run needs --report and --crossings")
 
     errors = []
-    text = open(args.log).read()
     clocks = read_clocks(args.clocks)
-    check_log(text, clocks, full, errors)
+    if not args.crossings_only:
+        text = open(args.log).read()
+        check_log(text, clocks, full, errors)
+        if full:
+            check_timing(text, json.load(open(args.report)), clocks, errors)
     if full:
-        check_timing(text, json.load(open(args.report)), clocks, errors)
         aliases = read_aliases(args.netlist) if args.netlist else (lambda name: [name])
         check_crossings(json.load(open(args.crossings)), clocks, read_patterns(args.synchronizers), errors, aliases)
 

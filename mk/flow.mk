@@ -107,7 +107,7 @@ synth: $(FLOW)/trkfit.json
 clock-controls: $(FLOW)/trkfit.json
 	flow/clock_controls.py $< --require CLKDIVF.RST --require ECLKSYNCB.STOP --require IDDRX2F.RST
 
-MISS_TARGETS += clock-controls
+TEST_TARGETS += clock-controls
 
 # Packing without placement
 $(FLOW)/pack.stamp: $(FLOW)/trkfit.json FORCE

@@ -49,7 +49,7 @@ $(LINKS_BUILD)/link_rx.json: $(LINKS_RX)
 links-clock-controls: $(LINKS_BUILD)/link_rx.json
 	flow/clock_controls.py $< --require CLKDIVF.RST --require ECLKSYNCB.STOP --require IDDRX2F.RST
 
-MISS_TARGETS += links-clock-controls
+TEST_TARGETS += links-clock-controls
 
 # rx_sclk 150 MHz and fit_clk 90 MHz, each with a third of margin. nextpnr
 # fails when a clock misses, and the figures are printed either way.

@@ -32,6 +32,8 @@ module link_clock_mon #(
   logic       beat_edge;
   logic [1:0] beats_seen = '0;
   logic       ack_sync;
+  logic       div_rst = 1'b1;
+  logic       stop = 1'b0;
 
   sync_bit #(.WIDTH(2)) u_sync (.clk(clk), .d({heartbeat, fault_ack}), .q({beat_sync, ack_sync}));
 
@@ -59,10 +61,15 @@ module link_clock_mon #(
       end
     endcase
 
+    // CLKDIVF.RST, IDDRX2F.RST and ECLKSYNCB.STOP act without a clock edge,
+    // so each comes straight from a flop. A decode of the state after the
+    // flops could pulse on S_START to S_RUN, where all three bits change.
+    div_rst <= (state == S_HOLD) || (state == S_STOP);
+    stop <= (state == S_STOP) || (state == S_RELEASE);
   end
 
-  assign clk_div_rst = (state == S_HOLD) || (state == S_STOP);
-  assign clk_stop = (state == S_STOP) || (state == S_RELEASE);
+  assign clk_div_rst = div_rst;
+  assign clk_stop = stop;
   assign clock_fault = fault;
 
 endmodule

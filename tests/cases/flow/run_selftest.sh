@@ -58,6 +58,33 @@ expect_fail pnr_wrong_eclk "plan says bank 6 ECLK0" flow/check_pnr.py \
 expect_fail pnr_unheld_source "NOT A SYNCHRONIZER" flow/check_pnr.py \
   --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_unheld.json --clocks $cases/clocks.txt
 
+expect_fail pnr_lut_control "LOGIC BEFORE THE PIN" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_lut_control.json --clocks $cases/clocks.txt
+expect_fail pnr_undeclared_control "UNDECLARED CONTROL" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_undeclared_control.json --clocks $cases/clocks.txt
+expect_fail pnr_hard_undeclared "NOT A SYNCHRONIZER" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_hard_undeclared.json --clocks $cases/clocks.txt
+expect_fail pnr_unclassified_pin "UNCLASSIFIED PIN" flow/check_pnr.py \
+  --log $cases/pnr_good.log --report $cases/report_good.json --crossings $cases/crossings_unclassified.json --clocks $cases/clocks.txt
+
+# The crossing trace itself, on a small routed design whose divider reset is
+# a LUT decode and whose ECLKSYNCB stop is a register
+rm -f "$out/lut_control.json" "$out/lut_control_crossings.json"
+yosys -q -p "read_verilog -sv $cases/lut_control.sv; synth_ecp5 -top lut_control -json $out/lut_control.json" \
+  > "$out/lut_control_synth.txt" 2>&1
+CROSSINGS_OUT=$out/lut_control_crossings.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --seed 1 \
+  --json $out/lut_control.json --lpf $cases/lut_control.lpf --post-route flow/crossings.py \
+  -l $out/lut_control_pnr.log > /dev/null 2>&1
+expect_fail pnr_traced_lut_control "u_clkdiv.RST \[CLKDIVF\].*via 1 LUT  LOGIC BEFORE THE PIN" flow/check_pnr.py \
+  --crossings-only --crossings $out/lut_control_crossings.json --clocks $cases/lut_control_clocks.txt \
+  --synchronizers $cases/lut_control_sync.txt
+if grep -q "stop -> u_eclksync.STOP \[ECLKSYNCB\].*ns  ok" "$out/pnr_traced_lut_control.txt"; then
+  echo "selftest pnr_traced_register_control: passed"
+else
+  echo "selftest pnr_traced_register_control: the register-driven STOP was not traced as direct"
+  failures=$((failures + 1))
+fi
+
 expect_fail pack_over_full "TRELLIS_COMB: 90000 used, the device has 83640" flow/check_pnr.py \
   --pack-only --log $cases/pack_over_full.log --clocks $cases/clocks.txt
 
@@ -110,6 +137,8 @@ expect_pass pnr_good flow/check_pnr.py --log $cases/pnr_good.log --report $cases
 expect_pass pnr_held_source flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
   --crossings $cases/crossings_held.json --clocks $cases/clocks.txt
 expect_pass clock_from_flip_flops flow/clock_controls.py $cases/clock_controls_good.json $clock_require
+expect_pass pnr_control_and_hard_cell flow/check_pnr.py --log $cases/pnr_good.log --report $cases/report_good.json \
+  --crossings $cases/crossings_control_good.json --clocks $cases/clocks.txt
 expect_pass lint_other_area flow/lint_area.py --area case --owns $cases/other --others $cases -- $lint_case
 
 # Content stamps
