@@ -206,9 +206,9 @@ Ports
      - in
      - dispatch beats. Beat 0 (``disp_first`` high) is taken only while
        ``free`` is high, and the next seven beats with ``disp_valid`` high
-       complete the candidate, with no back-pressure. A beat with
-       ``disp_first`` high inside a candidate is ignored. The timestamp is
-       sampled with beat 0.
+       complete the candidate, with no back-pressure. Inside a candidate
+       ``disp_first`` is ignored, and a beat that has it high is still one
+       of the seven. The timestamp is sampled with beat 0.
    * - ``tbl_rd_en``, ``tbl_rd_addr``
      - out
      - a table request, held until accepted

@@ -685,8 +685,9 @@ The ports are those of the agreed stub (package ``trkfit_pkg``).
    * - ``disp_data``, ``disp_tstamp``, ``disp_first``, ``disp_valid``
      - in
      - beat 0 is taken only while ``free`` is high, and the next seven beats
-       complete the candidate without back-pressure. A beat with
-       ``disp_first`` high inside a candidate is ignored.
+       complete the candidate without back-pressure. Inside a candidate
+       ``disp_first`` is ignored, and a beat that has it high is still one
+       of the seven.
    * - ``tbl_rd_en``, ``tbl_rd_addr``, ``tbl_rd_wait``
      - out, out, in
      - one request at a time, held while ``tbl_rd_wait`` is high

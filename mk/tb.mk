@@ -240,7 +240,7 @@ tb-engine-port: $(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim
 tb-engine-port-lean:
 	$(MAKE) tb-engine-port ENGINE_DIR=rtl/engine_lean
 
-MISS_TARGETS += tb-engine-port tb-engine-port-lean
+TEST_TARGETS += tb-engine-port tb-engine-port-lean
 
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.

@@ -68,7 +68,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [2:0] write_ctx, write_beat;
 
   assign first_accept = disp_valid & disp_first & free & ~loading;
-  assign beat_accept  = first_accept | (disp_valid & loading & ~disp_first);
+  assign beat_accept  = first_accept | (disp_valid & loading);
   assign write_ctx    = first_accept ? alloc_ctx : load_ctx;
   assign write_beat   = first_accept ? 3'd0 : load_beat;
 
