@@ -143,7 +143,9 @@ result record or an event trailer. When an event closes, its kept tracks and
 its flagged and timeout records go out as one group that ends with the
 event's trailer. The merger sends them in rank order (Candidate buffer,
 dispatcher and event merger document, section Output), but a checker must
-treat the records inside a group as a set. A record that is sent alone
+treat the records inside a group as a set. A group cut by a fit_clk reset
+goes out without its trailer, with the whole records that reached the
+output link before the reset. A record that is sent alone
 carries FLAG_ALONE and belongs to no group. A record never spans two frames
 (†). While farm_throttle is high the link finishes the frame in progress and
 then sends only empty frames (†).

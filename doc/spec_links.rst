@@ -337,8 +337,8 @@ Sizes
 User           Words        EBR    Commit
 =============  ===========  =====  ==================================
 input link     512 × 36     1      write at /T/, read every word
-output link    1,024 × 36   2      write at ``rec_end``, read at the
-                                   end of each frame sent whole
+output link    1,024 × 36   2      write at each record's end, read at
+                                   the end of each frame sent whole
 =============  ===========  =====  ==================================
 
 The output link also takes one EBR for its sideband and two for its
@@ -352,11 +352,15 @@ Output link
 
 The output link sends the same frames as the input links, with link number
 0. Records and event trailers from the merger enter the 1,024-word commit
-FIFO in ``fit_clk``, and ``rec_end`` commits the group that it ends. A
-record is four words when its kind is ``REC_TRACK`` and two otherwise, and
-``rec_end`` closes a record early. Beside each word a sideband RAM (one
-more EBR, a DP16KD with its output register, 1,024 × 18) holds a
-record-end bit and the record's deadline, its commit timestamp plus 400 µs
+FIFO in ``fit_clk``, and the last word of each record commits it. A group
+is not committed whole, because it can be longer than the FIFO (an event of
+256 tracks and its trailer make 1,026 words). A ``fit_clk`` reset therefore
+discards only a record that it cuts, and a group that it cuts goes out
+without its trailer. A record is four words when its kind is ``REC_TRACK``
+and two otherwise, and ``rec_end`` closes a record early. Beside each word
+a sideband RAM (one more EBR, a DP16KD with its output register,
+1,024 × 18) holds a record-end bit and the record's deadline, its
+commit timestamp plus 400 µs
 in steps of eight ``fit_clk`` cycles. The deadline is formed from
 ``rec_tstamp`` beside every word, but only the first word's is ever
 compared, because a record is flagged late by its first word. The sideband

@@ -121,8 +121,7 @@ $(addprefix tb-top-,$(TB_TOP_CASES)): tb-top-%: $(TB_TOP)/sim
 	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
 
 # Cases for the output link's long groups, the merger's stall behind the farm
-# throttle and the spy drop counter. They fail on the current image and are
-# listed as misses until it is fixed.
+# throttle and the spy drop counter
 TB_TOP_FAULT_CASES := bigevent storefull farmstall farmpulse spycount
 .PHONY: $(addprefix tb-top-,$(TB_TOP_FAULT_CASES))
 
@@ -246,7 +245,8 @@ TEST_TARGETS += tb-engine-port tb-engine-port-lean
 # verification plan; each goes in here once it passes.
 TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \
                 tb-engine tb-top
-MISS_TARGETS += tb-top-long tb-engine-lean $(addprefix tb-top-,$(TB_TOP_FAULT_CASES))
+TEST_TARGETS += tb-top-bigevent tb-top-storefull
+MISS_TARGETS += tb-top-long tb-engine-lean tb-top-farmstall tb-top-farmpulse tb-top-spycount
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

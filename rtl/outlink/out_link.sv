@@ -1,7 +1,7 @@
 // Output link: record FIFO, frames, CRC, 8b/10b, DDR lanes and forwarded clock
 //
-// Records from the merger enter a 1,024-word commit FIFO in fit_clk, and a
-// group becomes visible to tx_sclk at rec_end. Beside each word a sideband
+// Records from the merger enter a 1,024-word commit FIFO in fit_clk, and each
+// record becomes visible to tx_sclk at its last word. Beside each word a sideband
 // RAM keeps a record-end bit and the record's deadline, which the
 // framer uses to cut frames on record boundaries and to flag records that
 // leave after the latency ceiling. A tx_sclk reset rolls the read side back
@@ -82,9 +82,11 @@ module out_link import trkfit_pkg::*; (
   logic [9:0]  side_addr;
   logic [17:0] side_q;
 
+  // Commit at every record end, not at the group's end, because one event's
+  // group can be longer than the FIFO and would then never be committed
   async_fifo_commit #(.WIDTH(WORD_W), .DEPTH_LOG2(10), .OUT_REG(1'b1)) u_fifo (
     .wr_clk(fit_clk), .wr_rst(fit_rst), .wr_en(take), .wr_data(rec_word),
-    .wr_full(wr_full), .wr_free(wr_free), .wr_commit(take && rec_end), .wr_rollback(1'b0),
+    .wr_full(wr_full), .wr_free(wr_free), .wr_commit(take && record_last), .wr_rollback(1'b0),
     .wr_addr(wr_addr),
     .rd_clk(tx_sclk), .rd_rst(link_rst), .rd_en(fifo_read), .rd_data(fifo_data), .rd_valid(fifo_valid),
     .rd_commit(fifo_commit), .rd_rollback(1'b0), .rd_avail(fifo_avail), .rd_base(fifo_base)

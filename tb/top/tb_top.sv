@@ -627,7 +627,8 @@ module tb_top;
         if (test_case == "bigevent") begin
           check_exact(big, "event of 250 tracks and 20 flagged records");
         end else begin
-          int over = counts[ACC_MODEL_TRACKS] > 256 ? counts[ACC_MODEL_TRACKS] - 256 : 0;
+          int over;
+          over = counts[ACC_MODEL_TRACKS] > 256 ? counts[ACC_MODEL_TRACKS] - 256 : 0;
           check(counts[ACC_TRAILER] == 1 && counts[ACC_TRAILER_US] <= 400,
                 $sformatf("event of 280 tracks: trailer within 400 us of the last candidate word (%s)",
                           counts[ACC_TRAILER] == 1 ? $sformatf("%0d us", counts[ACC_TRAILER_US]) : "none"));

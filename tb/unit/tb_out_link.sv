@@ -75,6 +75,8 @@ module tb_out_link;
   longint  sent_commit [$];
   realtime sent_time [$];
   int      committed = 0;
+  word_t   record_head = '0;
+  int      record_taken = 0;
 
   // Free-running timestamp. `now` shows now_count between fit_clk edges,
   // and now_since is the time it took that value.
@@ -99,11 +101,16 @@ module tb_out_link;
     if (fit_rst) begin
       if (rec_valid === 1'b1 && rec_ready !== 1'b0) reset_takes++;
     end else if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      if (queued_first[0]) begin
+        record_head = rec_word;
+        record_taken = 0;
+      end
+      record_taken++;
       sent_word.push_back(rec_word);
       sent_first.push_back(queued_first[0]);
       sent_commit.push_back(head_commit);
       sent_time.push_back($realtime);
-      if (rec_end) committed = sent_word.size();
+      if (rec_end || record_taken == record_words(record_head)) committed = sent_word.size();
       void'(queued_word.pop_front());
       void'(queued_end.pop_front());
       void'(queued_first.pop_front());
@@ -459,7 +466,7 @@ module tb_out_link;
     check(sink.crc_errors == crcs_before, "tx reset: every frame after the resent one is good");
   endtask
 
-  // fit_clk reset in the middle of a group, whose uncommitted words are lost
+  // fit_clk reset in the middle of a group, whose whole records are kept
   task automatic case_fit_reset();
     int kept;
     queue_group(3, 0, 100, 100);
@@ -482,7 +489,7 @@ module tb_out_link;
     check(first_after_reset == 1, "fit reset: the word offered in the first cycle after the reset is taken");
     wait_sent(100);
     check(reset_takes == 0, $sformatf("fit reset: no word accepted in reset (%0d)", reset_takes));
-    check(received == committed, $sformatf("fit reset: %0d of %0d words received, the unfinished group dropped",
+    check(received == committed, $sformatf("fit reset: %0d of %0d words received, the unfinished group's records kept",
                                            received, committed));
   endtask
 
