@@ -422,7 +422,10 @@ Counter    Counts
 
 Counters 21 and 27 count cycles in which any link had the event, so two
 links in the same cycle count once there. Counters 32 to 35 count each
-link's drops exactly. The merger drops an end-of-event word whose event is
+link's drops exactly. Counter 30 counts the spy drops of all four links
+exactly. Drops of several links in one cycle reach it one a cycle, at most
+three cycles late while every candidate is four words or longer.
+The merger drops an end-of-event word whose event is
 closed or too far ahead, and one from a link that the skew allowance has
 marked missing. Counters 37 to 44 count every such word that the candidate
 buffer takes at a link port, including a word still waiting in the port

@@ -275,10 +275,28 @@ module eth_top import trkfit_pkg::*; #(
   end
 
   always_ff @(posedge fit_clk) begin
-    cand_drop_pulse   <= |drops[N_LINKS-1:0];
     result_drop_pulse <= drops[N_LINKS];
     flagged_pulse     <= flagged[N_LINKS];
     track_pulse       <= tracks[N_LINKS];
+  end
+
+  // Spy candidate drops. The counter takes one pulse a cycle, so links that
+  // drop in the same cycle wait in a count and go out one a cycle. The count
+  // is as wide as the counter and never reset, so a backlog loses nothing.
+  logic [N_LINKS-1:0] link_drops = '0;
+  logic [31:0]        drops_waiting = '0;
+
+  always_ff @(posedge fit_clk) begin
+    logic [2:0] arriving;
+    logic       sending;
+
+    arriving = '0;
+    for (int link = 0; link < N_LINKS; link++) arriving += 3'(link_drops[link]);
+    sending = drops_waiting != 0 || arriving != 0;
+
+    link_drops      <= drops[N_LINKS-1:0];
+    drops_waiting   <= drops_waiting + 32'(arriving) - 32'(sending);
+    cand_drop_pulse <= sending;
   end
 
   // transmit MAC
