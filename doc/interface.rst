@@ -131,9 +131,15 @@ A throttle line is high while any of these holds:
   has passed, and during a reload)
 * fit_clk is in reset
 * the link is locked and its buffer partition has passed 352 slots and not
-  yet fallen below 288.
+  yet fallen below 288
+* the link is locked and its end-of-event queue, which holds the link's
+  end-of-event words until the merger takes them, has passed 8 words and not
+  yet fallen below 4.
 
-A link that is not locked is never throttled for its occupancy.
+A link that is not locked is never throttled for its occupancy or its
+end-of-event queue. The queue holds 64 words. Which event sizes it covers
+while the merger takes none is given in the specification (section
+Candidate buffer and throttle).
 
 Output link
 -----------

@@ -53,10 +53,10 @@ A header opens the tail slot, and the candidate's words follow on later
 cycles. When its last word is written the candidate is committed, stamped
 with ``now``, and counted in ``occupancy``. A candidate with neither seeds
 nor hits is committed with its header. End-of-event words (kind 01) do not
-enter the partition. Each link has a one-word holding register toward the
-merger, which stamps on ``eoe_time`` the cycle in which the partition takes
-the word from its port stage. Words of kind
-10 and 11 outside a candidate are dropped.
+enter the partition. They wait for the merger in the link's end-of-event
+queue (see End-of-event queue), and ``eoe_time`` carries the cycle in which
+the partition took the word from its port stage. Words of kind 10 and 11
+outside a candidate are dropped.
 
 Every word that a partition drops gives a one-cycle pulse on its link's
 bit, in the cycle after the partition takes the word from its port stage.
@@ -72,12 +72,12 @@ wait behind it, so ``link_ready`` comes from a register and no path runs
 from the FIFO's RAM output through the decode back to its read enable.
 ``link_ready`` is low only while the stage holds two words, and that happens
 only while the older of them is a header waiting for a full partition (512
-slots committed or committing) or an end-of-event word waiting for the
-holding register. The receiver's FIFO then holds the words. Each header that
-has to wait for a full partition gives one ``overflow_pulse``. For example,
-a header that meets a full partition stays in the stage, the word after it
-is taken into the second place on the next cycle, and ``link_ready`` falls
-in the cycle after that.
+slots committed or committing) or an end-of-event word waiting for a full
+end-of-event queue (64 words). The receiver's FIFO then holds the words.
+Each header that has to wait for a full partition gives one
+``overflow_pulse``. For example, a header that meets a full partition stays
+in the stage, the word after it is taken into the second place on the next
+cycle, and ``link_ready`` falls in the cycle after that.
 
 Dispatch
 ~~~~~~~~
@@ -142,8 +142,10 @@ Throttle and buffer wait
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``throttle_req`` of a link is asserted when its partition holds more than
-352 slots and released when it holds fewer than 288. It is never asserted
-for a link that is not locked.
+352 slots or its end-of-event queue holds more than 8 words. The slots
+release their part when they fall below 288 and the queue when it falls
+below 4, and the line falls once neither holds it. It is never asserted for
+a link that is not locked.
 
 After the throttle rises, a source finishes its frame (3.9 µs) and reacts
 within one frame period (4 µs, the input interface's assumed figure). At the
@@ -154,6 +156,54 @@ leaves 101 slots before ``link_ready`` falls. The dispatcher drains the
 partitions as one queue in age order, at no less than the engines' 6 M/s. A
 candidate that arrives with all four partitions at their peak waits at most
 4 × 411 / 6 M/s = 274 µs, inside the 300 µs dispatch deadline.
+
+A port stalls only at a full partition or a full end-of-event queue, and
+both lie well above their throttle marks. Out of reset, a locked link whose
+``link_ready`` is low therefore always has ``throttle_req`` high.
+
+End-of-event queue
+~~~~~~~~~~~~~~~~~~
+
+The merger takes an end-of-event word only in the select step of its core,
+and the core does not return to select while its task waits for the walk
+engine. The walk engine in turn waits for the close engine, and the close
+engine for the output link, so a farm that holds its throttle long enough to
+fill the output FIFO stops the core from taking end-of-event words. Each
+link therefore has a queue of 64 end-of-event words in front of the merger.
+Candidates behind a waiting word still reach the partition, the engines'
+results back up, the dispatcher stops, and the slots fill toward their
+throttle as for any other stall of the merger.
+
+The queue is a 64-entry distributed RAM (48 TRELLIS_DPR16X4 a link, no EBR)
+behind a head register that offers the oldest word on ``eoe_word`` and
+``eoe_time``. An entry keeps bits [27:0] of the word and its time. The word
+leaves with kind 01 and bits [33:28] zero, which is what the interface
+requires of a source. A word that finds the queue empty is offered in the
+cycle after the partition takes it, and a link's words leave in the order
+they were taken. A word keeps its ``eoe_time`` while it waits, so the wait
+counts against the merger's skew allowance and event deadline, which compare
+that time with ``now``. A fit_clk reset empties the queue.
+
+Queued words take no slot, so the queue raises the throttle itself above 8
+words. After that the source can still deliver the 421 + 512 = 933 words of
+the previous section. Say an event brings *E* words on the link, its
+candidates and its end-of-event word. If the merger takes none, those 933
+words bring at most ⌈933 / *E*⌉ end-of-event words on top of the 9 already
+queued, and the queue holds them all when 9 + ⌈933 / *E*⌉ ≤ 64, which is
+*E* ≥ 17, one candidate of sixteen words and its end-of-event word. The
+specification (section Candidate buffer and throttle) gives the figures for
+other event sizes and what happens below 17 words.
+
+For example, take four candidates of sixteen words an event on every link
+at full rate (*E* = 65) while a long farm hold stops the core. Each queue
+passes 8 words 9 events after the stop, the throttles rise, and at most 15
+more events follow, so a queue peaks at 24 words and a partition gains at
+most 24 × 4 = 96 slots. When the farm lets go, the core takes the queued
+words before any result, because it serves end-of-event words first.
+
+The mark of 8 words is about 8 µs of end-of-event words at the assumed
+1 MHz of events. A running core takes them before any other request, one
+every five cycles while the walk engine does not hold it.
 
 Reset
 ~~~~~
@@ -300,7 +350,7 @@ Ports
      - lock state of each receiver
    * - ``eoe_word``, ``eoe_time``, ``eoe_valid``, ``eoe_ready`` (four each)
      - in, out
-     - end-of-event words with their arrival time, from the buffer's holding registers
+     - end-of-event words with their arrival time, from the buffer's end-of-event queues
    * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready`` (thirteen each)
      - in, out
      - five-beat result messages from the engines (ports 0 to 11) and the timeout path (port 12)
@@ -797,9 +847,9 @@ The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context`` at 120 MHz). The buffer row is the ``cand_buffer``
 route target of the same rule on seeds 1 and 2 (``DATAPATH_SEED=1`` and
-``2``), with the realignment of Reset. The merger row is its
-route target alone on seeds 1 and 2 from one synthesis, for example ``make
-build/merge-s3/final/s2/event_merger.route.json
+``2``), with the realignment of Reset and the end-of-event queues. The
+merger row is its route target alone on seeds 1 and 2 from one synthesis,
+for example ``make build/merge-s3/final/s2/event_merger.route.json
 DATAPATH_BUILD=build/merge-s3/final/s2 DATAPATH_SEED=2``, after the changes
 of Out-of-context closure. The LUT and FF counts are Yosys's. LUT and EBR
 counts of the plan are estimates.
@@ -814,10 +864,10 @@ counts of the plan are estimates.
      - Fmax (120 MHz target)
      - Plan estimate
    * - cand_buffer
-     - 2,051 + 464
-     - 2,326
+     - 2,837 + 512, and 192 TRELLIS_DPR16X4
+     - 2,442
      - 68
-     - 128.73 MHz (seed 1), 122.67 MHz (seed 2)
+     - 134.03 MHz (seed 1), 135.91 MHz (seed 2)
      - 1,500 LUTs, 64 EBRs
    * - event_merger
      - 7,672 + 550

@@ -215,6 +215,34 @@ below about 281 slots during a throttle cycle. Four partitions at that level
 hold 4 × 281 / 6 M/s = 187 µs of work, so the engines never run dry while
 the sources are throttled.
 
+End-of-event words take no slot. Each link keeps them in a queue of 64 words
+in front of the merger, so that candidates behind them still reach the
+partition while the merger cannot take them, for example while the farm
+holds its throttle longer than the output FIFO covers. The queue raises the
+link's throttle above 8 words and releases it below 4 (Candidate buffer,
+dispatcher and event merger document, section End-of-event queue). If the
+merger takes none, the 933 words that can still arrive bring at most
+⌈933 / *E*⌉ end-of-event words, where *E* is the number of words an event
+brings on the link with its end-of-event word. The 55 places above the mark
+hold them for *E* of 17 or more.
+
+=========  ==================  ======  ======================================
+*E*        After the throttle  Peak    Result
+=========  ==================  ======  ======================================
+65         15                  24      held (four candidates of 16 words)
+25         38                  47      held (the assumed average)
+17         55                  64      held (one candidate of 16 words)
+11         85                  64      queue full, frames can be dropped
+1          933                 64      queue full, frames can be dropped
+=========  ==================  ======  ======================================
+
+The assumed average is six candidates an event over four links, 1.5
+candidates of sixteen words and the end-of-event word on each. A link with
+shorter events can fill the queue when it runs at full rate while the merger
+is stopped, or while it brings end-of-event words faster than the merger
+takes them. Its port then stalls, the receiver's FIFO fills, and whole
+frames are dropped and counted.
+
 Ghost stage
 ~~~~~~~~~~~
 

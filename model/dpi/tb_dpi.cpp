@@ -410,6 +410,9 @@ int tb_event_account(int number, int* counts) {
     counts[kAccEventFlags] = int(bits(e.trailer[1], 11, 0));
     counts[kAccLinkMask] = int(bits(e.trailer[0], 33, 30));
     counts[kAccAnnounced] = int(bits(e.trailer[1], 35, 24));
+    // Candidates of the links that announced the event, which the trailer's count covers
+    for (const auto& entry : e.by_candidate)
+      if (!((counts[kAccLinkMask] >> (entry.first >> 10)) & 1)) ++counts[kAccUnmasked];
     counts[kAccTrailerUs] = e.sent_ns.empty() ? 0 : int((e.trailer_ns - last_ns + 999) / 1000);
   }
   return e.trailer_seen ? 1 : 0;

@@ -47,7 +47,7 @@ int tb_link_idle(void);
 enum {
   kAccCandidates, kAccSent, kAccGroup, kAccAlone, kAccTimeouts, kAccLate, kAccWrong, kAccDuplicates,
   kAccUnrecorded, kAccLateMissing, kAccLateEarly, kAccLatencyMaxUs, kAccTrailer, kAccTrailerRecords, kAccGhosts,
-  kAccEventFlags, kAccLinkMask, kAccAnnounced, kAccTrailerUs, kAccModelTracks, kAccountFields
+  kAccEventFlags, kAccLinkMask, kAccAnnounced, kAccTrailerUs, kAccModelTracks, kAccUnmasked, kAccountFields
 };
 int tb_event_account(int number, int* counts);
 

@@ -1,10 +1,12 @@
 // One link's partition of the candidate buffer.
 // Candidates are written word by word into the tail slot of a 512-slot
 // circular queue and become visible, stamped with `now`, when their last
-// word is written. End-of-event words bypass the queue through a one-word
-// holding register. An expiry scanner walks the committed slots in order and
-// marks each one expired once its age reaches the dispatch deadline.
-// After a reset the port drops the rest of a candidate that the reset cut.
+// word is written. End-of-event words skip the slots and wait for the merger
+// in a queue of their own, so that a merger that cannot take them does not
+// hold up the candidates behind them. An expiry scanner walks the committed
+// slots in order and marks each one expired once its age reaches the
+// dispatch deadline. After a reset the port drops the rest of a candidate
+// that the reset cut.
 module buf_partition import trkfit_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -42,14 +44,14 @@ module buf_partition import trkfit_pkg::*; (
   localparam logic [1:0] TAG_HEAD = 2'd1;
   localparam logic [1:0] TAG_SCAN = 2'd2;
 
-  logic [9:0] count;
+  logic [9:0] count, filled;
   logic [8:0] tail;
   logic       in_cand;
   logic [4:0] words_left;
   logic [4:0] position;
   logic [1:0] seeds;
   logic       commit_pending;
-  logic       eoe_hold;
+  logic       eoe_full;
 
   // Link port stage. The link FIFO's RAM output is not registered, so the
   // word is taken into a register here, and the FIFO's read enable comes
@@ -109,13 +111,13 @@ module buf_partition import trkfit_pkg::*; (
 
   assign is_header = link_word[35:34] == KIND_CAND;
   assign is_eoe    = link_word[35:34] == KIND_EOE;
-  assign slot_free = (count + 10'(commit_pending)) < 10'(PART_SLOTS);
+  assign slot_free = filled < 10'(PART_SLOTS);
 
   always_comb begin
     link_ready = 1'b0;
     if (!rst) begin
       if (in_cand)        link_ready = 1'b1;
-      else if (is_eoe)    link_ready = !eoe_hold;
+      else if (is_eoe)    link_ready = !eoe_full;
       else if (is_header) link_ready = slot_free;
       else                link_ready = 1'b1;
     end
@@ -224,6 +226,7 @@ module buf_partition import trkfit_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       count     <= '0;
+      filled    <= '0;
       head_slot <= '0;
       head_ok   <= 1'b0;
       head_ok_q <= 1'b0;
@@ -232,6 +235,11 @@ module buf_partition import trkfit_pkg::*; (
       stamp_tag <= TAG_NONE;
     end else begin
       count <= count + 10'(commit_pending) - 10'(pop);
+
+      // Slots committed or committing. This always equals count +
+      // commit_pending, and keeping it in its own register lets the port
+      // decode test one bit rather than an adder.
+      filled <= filled + 10'(last_word) - 10'(pop);
 
       if (pop) stamp_tag <= TAG_NONE;
       else if (want_head) stamp_tag <= TAG_HEAD;
@@ -269,29 +277,84 @@ module buf_partition import trkfit_pkg::*; (
                      && head_age < tstamp_t'(DISPATCH_DEADLINE);
   assign head_expired = head_ok && expired != 10'd0;
 
-  // end-of-event bypass
+  // End-of-event queue. The merger takes these words only between its
+  // operations, and its core can wait on the walk and close engines for as
+  // long as the farm holds the output link. The slot count does not see
+  // queued words, so the queue raises the throttle itself above 8 words and
+  // keeps the rest for what the source sends after that.
+  localparam int EOE_WORDS        = 64;
+  localparam int EOE_THROTTLE_ON  = 8;
+  localparam int EOE_THROTTLE_OFF = 4;
+
+  // Only bits [27:0] of a word are kept. Its kind is known and the
+  // interface requires [33:28] to be zero, and an entry then fits in twelve
+  // 4-bit RAM columns.
+  typedef struct packed {
+    logic [27:0] body;
+    tstamp_t     stamp;
+  } eoe_entry_t;
+
+  (* ram_style = "distributed" *) eoe_entry_t eoe_ram [EOE_WORDS];
+  eoe_entry_t eoe_head;
+  logic [5:0] eoe_write_addr, eoe_read_addr;
+  logic [6:0] eoe_queued, eoe_queued_next;
+  logic       eoe_head_valid, eoe_pop, eoe_load, eoe_ram_empty, eoe_bypass;
+
+  // The head register holds the word offered to the merger and the RAM the
+  // words behind it. The RAM never fills, so equal addresses mean empty.
+  assign eoe_pop         = eoe_head_valid && eoe_ready;
+  assign eoe_load        = !eoe_head_valid || eoe_pop;
+  assign eoe_ram_empty   = eoe_write_addr == eoe_read_addr;
+  assign eoe_bypass      = eoe_load && eoe_ram_empty;
+  assign eoe_queued_next = eoe_queued + 7'(take_eoe) - 7'(eoe_pop);
+
+  always_ff @(posedge clk)
+    if (take_eoe && !eoe_bypass) eoe_ram[eoe_write_addr] <= {link_word[27:0], now};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      eoe_hold <= 1'b0;
+      eoe_head_valid <= 1'b0;
+      eoe_write_addr <= '0;
+      eoe_read_addr  <= '0;
+      eoe_queued     <= '0;
+      eoe_full       <= 1'b0;
     end else begin
-      if (eoe_hold && eoe_ready) eoe_hold <= 1'b0;
-      if (take_eoe) begin
-        eoe_hold <= 1'b1;
-        eoe_word <= link_word;
-        eoe_time <= now;
+      if (take_eoe && !eoe_bypass) eoe_write_addr <= eoe_write_addr + 6'd1;
+
+      if (eoe_load && !eoe_ram_empty) begin
+        eoe_head       <= eoe_ram[eoe_read_addr];
+        eoe_read_addr  <= eoe_read_addr + 6'd1;
+        eoe_head_valid <= 1'b1;
+      end else if (eoe_load) begin
+        if (take_eoe) eoe_head <= {link_word[27:0], now};
+        eoe_head_valid <= take_eoe;
       end
+
+      eoe_queued <= eoe_queued_next;
+      eoe_full   <= eoe_queued_next == 7'(EOE_WORDS);
     end
   end
-  assign eoe_valid = eoe_hold && !rst;
 
-  // throttle with hysteresis
-  logic throttle;
+  assign eoe_word  = {KIND_EOE, 6'd0, eoe_head.body};
+  assign eoe_time  = eoe_head.stamp;
+  assign eoe_valid = eoe_head_valid && !rst;
+
+  // Throttle on slots and on queued end-of-event words, each with
+  // hysteresis. The port stalls only at a full partition or a full queue,
+  // each far above its mark, so a stalled port is already throttled.
+  logic throttle, eoe_throttle;
   always_ff @(posedge clk) begin
-    if (rst) throttle <= 1'b0;
-    else if (count > 10'(THROTTLE_ON)) throttle <= 1'b1;
-    else if (count < 10'(THROTTLE_OFF)) throttle <= 1'b0;
+    if (rst) begin
+      throttle     <= 1'b0;
+      eoe_throttle <= 1'b0;
+    end else begin
+      if (count > 10'(THROTTLE_ON)) throttle <= 1'b1;
+      else if (count < 10'(THROTTLE_OFF)) throttle <= 1'b0;
+      if (eoe_queued > 7'(EOE_THROTTLE_ON)) eoe_throttle <= 1'b1;
+      else if (eoe_queued < 7'(EOE_THROTTLE_OFF)) eoe_throttle <= 1'b0;
+    end
   end
-  assign throttle_req = throttle && link_locked;
+  assign throttle_req = (throttle || eoe_throttle) && link_locked;
 
   // one overflow per word held back
   logic held, held_q;

@@ -40,7 +40,7 @@ package trkfit_dpi_pkg;
                  ACC_WRONG = 6, ACC_DUPLICATES = 7, ACC_UNRECORDED = 8, ACC_LATE_MISSING = 9, ACC_LATE_EARLY = 10,
                  ACC_LATENCY_MAX_US = 11, ACC_TRAILER = 12, ACC_TRAILER_RECORDS = 13, ACC_GHOSTS = 14,
                  ACC_EVENT_FLAGS = 15, ACC_LINK_MASK = 16, ACC_ANNOUNCED = 17, ACC_TRAILER_US = 18, ACC_MODEL_TRACKS = 19,
-                 ACC_FIELDS = 20;
+                 ACC_UNMASKED = 20, ACC_FIELDS = 21;
   import "DPI-C" function int  tb_event_account(input int number, output int counts[ACC_FIELDS]);
 
   // Field tables

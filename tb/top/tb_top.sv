@@ -410,7 +410,7 @@ module tb_top;
   task automatic check_accounts();
     int counts [ACC_FIELDS];
     int no_trailer = 0, unrecorded = 0, duplicates = 0, wrong = 0, group_count = 0, announced = 0;
-    int late_missing = 0, late_early = 0, late = 0, timeouts = 0, alone = 0, candidates = 0, printed = 0;
+    int late_missing = 0, late_early = 0, late = 0, timeouts = 0, alone = 0, candidates = 0, printed = 0, masked = 0;
     for (int e = 0; e < n_events; e++) begin
       bit bad;
       void'(tb_event_account(e, counts));
@@ -425,30 +425,34 @@ module tb_top;
       if (counts[ACC_TRAILER] == 1) begin
         unrecorded += counts[ACC_UNRECORDED] - counts[ACC_GHOSTS];
         group_count += int'(counts[ACC_GROUP] != counts[ACC_TRAILER_RECORDS]);
-        announced += int'(counts[ACC_ANNOUNCED] != counts[ACC_CANDIDATES]);
+        announced += int'(counts[ACC_ANNOUNCED] != counts[ACC_UNMASKED]);
+        if (counts[ACC_LINK_MASK] != 0) masked++;
       end else begin
         no_trailer++;
         unrecorded += counts[ACC_UNRECORDED];
       end
       bad = counts[ACC_TRAILER] != 1 || counts[ACC_WRONG] != 0 || counts[ACC_DUPLICATES] != 0 ||
             counts[ACC_UNRECORDED] != counts[ACC_GHOSTS] || counts[ACC_GROUP] != counts[ACC_TRAILER_RECORDS] ||
-            counts[ACC_LATE_MISSING] != 0 || counts[ACC_LATE_EARLY] != 0;
+            counts[ACC_LATE_MISSING] != 0 || counts[ACC_LATE_EARLY] != 0 ||
+            (counts[ACC_TRAILER] == 1 && counts[ACC_ANNOUNCED] != counts[ACC_UNMASKED]);
       if (bad) printed++;
       if (bad && printed <= 10)
-        $display("event %0d: trailer %0d, %0d candidates, %0d in the group (trailer says %0d), %0d alone, %0d without a record, %0d removed as ghosts, %0d wrong, %0d repeated, %0d late unflagged, %0d flagged early, flags %h",
+        $display("event %0d: trailer %0d, %0d candidates, %0d in the group (trailer says %0d), %0d alone, %0d without a record, %0d removed as ghosts, %0d wrong, %0d repeated, %0d late unflagged, %0d flagged early, flags %h, link mask %h, %0d announced (%0d on the links that announced)",
                  e, counts[ACC_TRAILER], counts[ACC_CANDIDATES], counts[ACC_GROUP], counts[ACC_TRAILER_RECORDS],
                  counts[ACC_ALONE], counts[ACC_UNRECORDED], counts[ACC_GHOSTS], counts[ACC_WRONG],
-                 counts[ACC_DUPLICATES], counts[ACC_LATE_MISSING], counts[ACC_LATE_EARLY], counts[ACC_EVENT_FLAGS]);
+                 counts[ACC_DUPLICATES], counts[ACC_LATE_MISSING], counts[ACC_LATE_EARLY], counts[ACC_EVENT_FLAGS],
+                 counts[ACC_LINK_MASK], counts[ACC_ANNOUNCED], counts[ACC_UNMASKED]);
     end
-    $display("accounts: %0d events, %0d candidates, %0d without a record, %0d events without a trailer, %0d alone, %0d late, %0d timeout records",
-             n_events, candidates, unrecorded, no_trailer, alone, late, timeouts);
+    $display("accounts: %0d events, %0d candidates, %0d without a record, %0d events without a trailer, %0d alone, %0d late, %0d timeout records, %0d trailers with links that had not announced",
+             n_events, candidates, unrecorded, no_trailer, alone, late, timeouts, masked);
     check(no_trailer == 0, $sformatf("every event got its trailer (%0d without)", no_trailer));
     check(unrecorded == 0, $sformatf("every candidate left as a record or was removed as a ghost (%0d without)",
                                      unrecorded));
     check(duplicates == 0 && wrong == 0, $sformatf("every record is the model's for its candidate, once (%0d wrong, %0d repeated)",
                                                    wrong, duplicates));
     check(group_count == 0 && announced == 0,
-          $sformatf("trailers count their groups and candidates (%0d and %0d differ)", group_count, announced));
+          $sformatf("trailers count their groups and the candidates of the links that announced (%0d and %0d differ)",
+                    group_count, announced));
     check(late_missing == 0 && late_early == 0,
           $sformatf("FLAG_LATE on every record past 405 us and none before 394 us (%0d unflagged, %0d early)", late_missing,
                     late_early));

@@ -6,6 +6,11 @@ module tb_cand_buffer;
 
   localparam longint WRAP = longint'(1) << TSTAMP_W;
 
+  // end-of-event queue of each partition, and its throttle marks
+  localparam int EOE_WORDS = 64;
+  localparam int EOE_THROTTLE_ON = 8;
+  localparam int EOE_THROTTLE_OFF = 4;
+
   string fault = "";
 
   logic clk = 1'b0;
@@ -236,10 +241,11 @@ module tb_cand_buffer;
 
   // Port stage: the words taken from the link and not yet taken by the
   // partition. The partition takes the older one every cycle unless it is a
-  // header at a full partition or an end-of-event word behind a full holding
-  // register, and link_ready must be low exactly while two words are staged.
+  // header at a full partition or an end-of-event word at a full queue, and
+  // link_ready must be low exactly while two words are staged. A locked
+  // link whose port is stalled must be throttled.
   item_t stage [N_LINKS][$];
-  int    stage_eoe [N_LINKS] = '{0, 0, 0, 0};     // words in the holding register
+  int    stage_eoe [N_LINKS] = '{0, 0, 0, 0};     // words in the end-of-event queue
   bit    stage_commit [N_LINKS] = '{0, 0, 0, 0};  // a last word was taken on the cycle before
 
   function automatic void stage_step(input int n, input bit dropping);
@@ -264,6 +270,9 @@ module tb_cand_buffer;
     if (eoe_valid[n] !== (stage_eoe[n] > 0))
       error("link stage", $sformatf("link %0d eoe_valid %b with %0d end-of-event words taken", n, eoe_valid[n],
                                     stage_eoe[n]));
+    if (link_ready[n] !== 1'b1 && link_locked[n] && throttle_req[n] !== 1'b1)
+      error("throttle while stalled", $sformatf("link %0d stalled with throttle_req %b, %0d slots, %0d queued", n,
+                                                throttle_req[n], occupancy[n], stage_eoe[n]));
 
     // older word to the partition
     if (stage[n].size() > 0) begin
@@ -275,7 +284,7 @@ module tb_cand_buffer;
           held_id[n] = older.id;
           held_headers++;
         end
-      end else if (!(older.kind == 2'd1 && stage_eoe[n] > 0)) begin
+      end else if (!(older.kind == 2'd1 && stage_eoe[n] >= EOE_WORDS)) begin
         if (older.kind == 2'd1) begin
           stage_eoe[n]++;
           eoe_expected_time[n].push_back(now);
@@ -352,6 +361,7 @@ module tb_cand_buffer;
   // End-of-event port
   int eoe_stall = 0;      // chance of eoe_ready low, in 1/100
   int eoe_seen = 0;
+  bit eoe_once [N_LINKS] = '{0, 0, 0, 0};   // eoe_ready high for the next cycle whatever the stall
   always @(posedge clk) begin
     for (int n = 0; n < N_LINKS; n++) begin
       if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && !rst) begin
@@ -371,7 +381,8 @@ module tb_cand_buffer;
             error("end-of-event time", $sformatf("link %0d: time %0d, arrived %0d", n, eoe_time[n], t));
         end
       end
-      eoe_ready[n] <= $urandom_range(99) >= eoe_stall;
+      eoe_ready[n] <= $urandom_range(99) >= eoe_stall || eoe_once[n];
+      eoe_once[n] = 0;
     end
   end
 
@@ -897,26 +908,77 @@ module tb_cand_buffer;
     check(throttle_req === 4'b0000, "every throttle released when drained");
   endtask
 
-  // End-of-event words behind a full holding register on link 2
+  // End-of-event words on link 2 while the merger takes none: the queue's
+  // throttle marks, then words waiting behind a full queue
+  task automatic take_one_eoe(input int n);
+    int queued = stage_eoe[n];
+    eoe_once[n] = 1;
+    cycles(4);
+    if (stage_eoe[n] != queued - 1) error("end-of-event", $sformatf("link %0d: one take left %0d of %0d queued", n,
+                                                                    stage_eoe[n], queued));
+  endtask
+
   task automatic phase_eoe_wait();
     engine_enable = '1;
     fit_min = 20;
     fit_max = 40;
     eoe_stall = 100;
-    link_rate = '{0, 0, 1000, 0};
+    link_rate = '{0, 1000, 1000, 0};
     cycles(4);
-    queue_eoe(2, 1, 3);
+
+    // no throttle for an unlocked link
+    link_locked = 4'b1101;
+    repeat (EOE_THROTTLE_ON + 4) queue_eoe(1, 1, 0);
+    wait_links_idle(200);
+    cycles(20);
+    check(throttle_req[1] === 1'b0 && stage_eoe[1] == EOE_THROTTLE_ON + 4,
+          $sformatf("no throttle for an unlocked link with %0d end-of-event words queued", stage_eoe[1]));
+    link_locked = 4'b1111;
+    cycles(10);
+    check(throttle_req[1] === 1'b1, "throttle high once the link is locked");
+    eoe_stall = 0;
+    wait_drained(2000);
+    cycles(20);
+    check(throttle_req[1] === 1'b0 && stage_eoe[1] == 0, "throttle released when the queue drains");
+    eoe_stall = 100;
+
+    // marks on link 2
+    repeat (EOE_THROTTLE_ON) queue_eoe(2, 1, 3);
+    wait_links_idle(200);
+    cycles(20);
+    check(throttle_req === 4'b0000 && stage_eoe[2] == EOE_THROTTLE_ON,
+          $sformatf("throttle low with %0d end-of-event words queued", stage_eoe[2]));
     queue_eoe(2, 2, 4);
-    queue_eoe(2, 3, 5);
+    wait_links_idle(200);
+    cycles(20);
+    check(throttle_req === 4'b0100, $sformatf("throttle high with %0d end-of-event words queued", stage_eoe[2]));
+    begin
+      int bad = 0;
+      while (stage_eoe[2] > EOE_THROTTLE_OFF - 2) begin
+        take_one_eoe(2);
+        cycles(4);
+        if (throttle_req[2] !== (stage_eoe[2] >= EOE_THROTTLE_OFF)) begin
+          bad++;
+          if (bad < 4) $display("throttle %b with %0d queued", throttle_req[2], stage_eoe[2]);
+        end
+      end
+      check(bad == 0, $sformatf("throttle held to %0d queued words and released below (%0d bad)", EOE_THROTTLE_OFF,
+                                bad));
+    end
+
+    // a full queue stalls the port, and the candidate behind waits
+    repeat (EOE_WORDS + 1) queue_eoe(2, 3, 5);
     void'(queue_candidate(2, 3, 8));
-    cycles(40);
-    check(link_ready[2] === 1'b0 && eoe_valid[2] === 1'b1 && stage[2].size() == 2 && stage[2][0].kind == 2'd1,
-          "end-of-event word waits behind a full holding register");
+    cycles(EOE_WORDS + 40);
+    check(link_ready[2] === 1'b0 && eoe_valid[2] === 1'b1 && stage_eoe[2] == EOE_WORDS && stage[2].size() == 2 &&
+          stage[2][0].kind == 2'd1 && throttle_req[2] === 1'b1,
+          $sformatf("end-of-event word waits behind a full queue (%0d queued)", stage_eoe[2]));
     eoe_stall = 0;
     wait_links_idle(200);
     wait_drained(2000);
     cycles(50);
-    check(eoe_expected[2].size() == 0 && link_ready[2] === 1'b1, "waiting end-of-event words passed on");
+    check(eoe_expected[2].size() == 0 && link_ready[2] === 1'b1 && throttle_req === 4'b0000,
+          "waiting end-of-event words passed on in order");
   endtask
 
   // Engines off past the deadline: every candidate times out at 300 us
@@ -1099,18 +1161,16 @@ module tb_cand_buffer;
           "four full partitions with two words staged at each");
     reset_case("four full partitions, the largest count", 4 * (PART_SLOTS + 2) - 1, 6);
 
-    // a header behind an end-of-event word that waits for the holding
-    // register, and on link 1 a stray word in the same place
+    // a header behind an end-of-event word that waits at a full queue, and
+    // on link 1 a stray word in the same place
     empty_buffer();
     eoe_stall = 100;
     cycles(2);
-    queue_eoe(2, 10, 1);
-    queue_eoe(2, 11, 1);
+    repeat (EOE_WORDS + 1) queue_eoe(2, 10, 1);
     id = queue_candidate(2, 3, 8);
-    queue_eoe(1, 10, 0);
-    queue_eoe(1, 11, 0);
+    repeat (EOE_WORDS + 1) queue_eoe(1, 10, 0);
     queue_junk(1);
-    cycles(12);
+    cycles(EOE_WORDS + 12);
     check(stage[2].size() == 2 && stage[2][0].kind == 2'd1 && stage[2][1].id == id && stage[1].size() == 2 &&
           stage[1][1].kind == 2'd2 && eoe_valid[2] === 1'b1,
           "a header and a stray word behind waiting end-of-event words");
@@ -1517,7 +1577,8 @@ module tb_cand_buffer;
                            "oldest first", "partition order", "timeout", "timeout record", "timeout framing",
                            "timeout deadline", "timeout delay", "end-of-event", "end-of-event time", "link_ready low",
                            "link stage", "port in reset", "first cycle after reset", "dispatch", "reset count",
-                           "stray pulse", "overrun pulse", "item boundary", "ready while dropping"};
+                           "stray pulse", "overrun pulse", "item boundary", "ready while dropping",
+                           "throttle while stalled"};
       foreach (kinds[i]) check(errors_of(kinds[i]) == 0, $sformatf("%s: %0d errors", kinds[i], errors_of(kinds[i])));
       foreach (errors[k]) begin
         bit listed;
