@@ -85,6 +85,8 @@ module tb_out_link;
   longint  head_commit = 0;
   bit      offering = 0;
   int      reset_takes = 0;
+  int      reset_edges = 0;
+  int      reset_offers = 0;
   int      late_pulses = 0;
   bit      in_reset = 0;
   int      first_after_reset = -1;
@@ -99,6 +101,8 @@ module tb_out_link;
     if (!fit_rst && in_reset) first_after_reset = int'(rec_valid === 1'b1 && rec_ready === 1'b1);
     in_reset = fit_rst;
     if (fit_rst) begin
+      reset_edges++;
+      reset_offers += int'(rec_valid === 1'b1);
       if (rec_valid === 1'b1 && rec_ready !== 1'b0) reset_takes++;
     end else if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
       if (queued_first[0]) begin
@@ -231,6 +235,12 @@ module tb_out_link;
   int      resent_words = 0;
   int      resent_sequence = 0;
 
+  // Words of records cut by a fit_clk reset, which must never reach the pins
+  bit      cut_word [word_t];
+  int      cut_words_seen = 0;
+  int      watch_index = -1;
+  int      errors_at_watch = -1;
+
   function automatic int record_words(input word_t w0);
     return (w0[35:34] == REC_TRACK) ? 4 : 2;
   endfunction
@@ -267,9 +277,15 @@ module tb_out_link;
     end
 
     for (int i = 0; i < n; i++) begin
-      word_t got, want;
+      word_t got, want, unflagged;
       got = sink.word_q.pop_front();
       void'(sink.word_time.pop_front());
+      unflagged = got;
+      unflagged[28 + FLAG_LATE] = 1'b0;
+      if (cut_word.exists(got) || cut_word.exists(unflagged)) begin
+        cut_words_seen++;
+        stream_error($sformatf("word %h of a cut record arrived as word %0d", got, received));
+      end
       if (received >= sent_word.size()) begin
         stream_error($sformatf("word %h arrived beyond the %0d words written", got, sent_word.size()));
         continue;
@@ -322,6 +338,7 @@ module tb_out_link;
       end
       received++;
       record_left--;
+      if (received == watch_index) errors_at_watch = stream_errors;
     end
     if (record_left != 0) begin
       split_records++;
@@ -493,6 +510,102 @@ module tb_out_link;
                                            received, committed));
   endtask
 
+  // fit_clk reset inside a record of an open group. Either the reset comes
+  // in the cycle after the record's last word taken, with its next word on
+  // offer, or the record pauses for a few cycles first.
+  localparam int RESET_CYCLES = 6;
+
+  task automatic case_fit_reset_cut(input bit track, input int cut_after, input bit pause, input int leading);
+    word_t words [$];
+    logic [FLAG_W-1:0] flags = '0;
+    string name;
+    int kept, after, unsent;
+    int errors_before, splits_before, takes_before, edges_before, offers_before;
+
+    name = $sformatf("fit reset after word %0d of %0d", cut_after, track ? 4 : 2);
+    if (pause) name = {name, " and a pause"};
+    wait_sent(100);
+    @(negedge fit_clk);
+    errors_before = stream_errors;
+    splits_before = split_records;
+    takes_before = reset_takes;
+    edges_before = reset_edges;
+    offers_before = reset_offers;
+
+    // whole records of the open group
+    for (int r = 0; r < leading; r++) begin
+      if (r % 2 == 1) queue_flagged(event_number, 1'b0, 50);
+      else            queue_track(event_number, 1'b0, 50);
+    end
+    kept = sent_word.size() + queued_word.size();
+    watch_index = kept;
+    errors_at_watch = -1;
+
+    // the record to be cut
+    candidate++;
+    if (track) begin
+      words.push_back({REC_TRACK, flags, 4'd9, 12'(candidate), 12'(event_number)});
+      repeat (3) words.push_back(random_word());
+    end else begin
+      flags[FLAG_CHI2] = 1'b1;
+      words.push_back({REC_FLAGGED, flags, 4'd11, 12'(candidate), 12'(event_number)});
+      words.push_back(random_word());
+    end
+    foreach (words[i]) cut_word[words[i]] = 1'b1;
+    if (pause) begin
+      words = words[0:cut_after - 1];
+      queue_record(words, 1'b0, 50);
+      while (offering || queued_word.size() > 0) @(negedge fit_clk);
+      repeat (3) @(negedge fit_clk);
+    end else begin
+      queue_record(words, 1'b0, 50);
+      while (!(offering && rec_ready === 1'b1 && queued_word.size() == words.size() - cut_after + 1))
+        @(negedge fit_clk);
+    end
+
+    // reset, with the merger restarting empty
+    fit_rst_request = 1;
+    @(negedge fit_clk);
+    check(fit_rst === 1'b1 && sent_word.size() == kept + cut_after,
+          $sformatf("%s: the reset cuts the record with %0d of its words taken", name, sent_word.size() - kept));
+    unsent = kept - received;
+    queued_word.delete();
+    queued_end.delete();
+    queued_first.delete();
+    queued_age.delete();
+    offering = 0;
+    while (sent_word.size() > kept) begin
+      void'(sent_word.pop_back());
+      void'(sent_first.pop_back());
+      void'(sent_commit.pop_back());
+      void'(sent_time.pop_back());
+    end
+    event_number++;
+
+    queue_group(3, 0, 100, 100);
+    queue_lone(50);
+    after = queued_word.size();
+    first_after_reset = -1;
+    repeat (RESET_CYCLES - 1) @(negedge fit_clk);
+    fit_rst_request = 0;
+    repeat (2) @(negedge fit_clk);
+    check(reset_takes == takes_before && reset_offers - offers_before >= reset_edges - edges_before - 1,
+          $sformatf("%s: no word accepted in reset (%0d taken, %0d offered in %0d cycles)", name,
+                    reset_takes - takes_before, reset_offers - offers_before, reset_edges - edges_before));
+    check(first_after_reset == 1, $sformatf("%s: the word offered in the first cycle after the reset is taken", name));
+
+    wait_sent(100);
+    check(cut_words_seen == 0, $sformatf("%s: no word of a cut record at the pins (%0d)", name, cut_words_seen));
+    check(errors_at_watch == errors_before,
+          $sformatf("%s: every record before the cut leaves whole and once (%0d words unsent at the reset, %s)",
+                    name, unsent, errors_at_watch < 0 ? "the stream ends short of them" :
+                                  $sformatf("%0d errors", errors_at_watch - errors_before)));
+    check(received == committed && committed == kept + after && stream_errors == errors_before &&
+          split_records == splits_before,
+          $sformatf("%s: the %0d words after the reset leave (%0d of %0d words received, %0d errors)", name, after,
+                    received, committed, stream_errors - errors_before));
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
@@ -511,6 +624,12 @@ module tb_out_link;
     check(late_pulses == late_flagged, $sformatf("late_pulse counts every flagged record (%0d pulses, %0d records)",
                                                  late_pulses, late_flagged));
     case_fit_reset();
+    for (int pause = 0; pause < 2; pause++) begin
+      case_fit_reset_cut(1'b1, 1, pause, 2);
+      case_fit_reset_cut(1'b1, 2, pause, 3);
+      case_fit_reset_cut(1'b1, 3, pause, 4);
+      case_fit_reset_cut(1'b0, 1, pause, 3);
+    end
 
     check(stream_errors == 0, $sformatf("every word arrives once, in order and unchanged (%0d errors)", stream_errors));
     check(split_records == 0, $sformatf("every frame holds whole records (%0d split)", split_records));
