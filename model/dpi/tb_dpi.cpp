@@ -28,6 +28,8 @@ struct EventState {
   unsigned announced = 0;
   std::map<unsigned, size_t> by_candidate;  // {link, index} to position
   std::map<unsigned, long long> sent_ns;
+  std::array<long long, kLinks> eoe_ns{-1, -1, -1, -1};
+  std::array<bool, kLinks> eoe_lost{};
   std::vector<unsigned> lost;
   std::vector<std::vector<word_t>> received;
   std::vector<long long> received_ns;
@@ -229,10 +231,16 @@ unsigned long long tb_link_next(int link, int throttle, long long now_ns) {
   Bench& b = state();
   LinkSource& src = b.sources.at(size_t(link));
   SymbolTime s = src.next(throttle != 0);
-  for (uint64_t tag : src.completed)
-    if (!(tag & kEoeTag)) b.events[tag >> 12].sent_ns[unsigned(tag & 0xFFF)] = now_ns;
-  for (uint64_t tag : src.lost)
-    if (!(tag & kEoeTag)) b.events[tag >> 12].lost.push_back(unsigned(tag & 0xFFF));
+  for (uint64_t tag : src.completed) {
+    EventState& e = b.events[(tag & ~kEoeTag) >> 12];
+    if (tag & kEoeTag) e.eoe_ns[tag & 3] = now_ns;
+    else e.sent_ns[unsigned(tag & 0xFFF)] = now_ns;
+  }
+  for (uint64_t tag : src.lost) {
+    EventState& e = b.events[(tag & ~kEoeTag) >> 12];
+    if (tag & kEoeTag) e.eoe_lost[tag & 3] = true;
+    else e.lost.push_back(unsigned(tag & 0xFFF));
+  }
   src.lost.clear();
   return b.encoders[size_t(link)].encode(s);
 }
@@ -416,6 +424,16 @@ int tb_event_account(int number, int* counts) {
     counts[kAccTrailerUs] = e.sent_ns.empty() ? 0 : int((e.trailer_ns - last_ns + 999) / 1000);
   }
   return e.trailer_seen ? 1 : 0;
+}
+
+long long tb_eoe_sent_ns(int number, int link) {
+  Bench& b = state();
+  if (link < 0 || link >= kLinks) return -1;
+  const EventState* found = nullptr;
+  for (const EventState& e : b.events)
+    if (e.number == unsigned(number)) found = &e;
+  if (!found || found->eoe_lost[size_t(link)]) return -1;
+  return found->eoe_ns[size_t(link)];
 }
 
 unsigned long long tb_table_entry(int region) { return field_entry(unsigned(region) & 0x7FF); }

@@ -51,6 +51,10 @@ enum {
 };
 int tb_event_account(int number, int* counts);
 
+// Time at which a link's source sent the last symbol of an event's end-of-event word; -1 before that, for a word
+// sent in a corrupted frame, or for no such event
+long long tb_eoe_sent_ns(int number, int link);
+
 // Field-table entry of a region, as the flash holds it
 unsigned long long tb_table_entry(int region);
 

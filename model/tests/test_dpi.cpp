@@ -15,6 +15,7 @@ struct Loop {
   std::mt19937 rng{17};
   size_t sent_groups = 0;
   long long now_ns = 0;
+  std::map<std::pair<unsigned, unsigned>, long long> eoe_arrival_ns;  // {event, link}
 
   // One symbol time on every link; fit_clk runs 1.5 cycles a symbol time
   void step(uint64_t symbol, bool throttle_link2) {
@@ -44,6 +45,7 @@ struct Loop {
   void take(unsigned link, word_t w, uint64_t cycle) {
     std::vector<word_t>& p = pending[link];
     if (p.empty() && bits(w, 35, 34) == kKindEoe) {
+      eoe_arrival_ns[{unsigned(bits(w, 15, 0)), link}] = now_ns;
       merger.end_of_event(link, w, cycle);
       return;
     }
@@ -88,6 +90,17 @@ void clean_loop() {
   CHECK(matched > 0 && lost == 0 && alone == 0);
   CHECK(tb_latency_max_ns() > 0 && tb_latency_max_ns() < 400000);
   CHECK(tb_event_result(41, &matched, &missing, &unexpected) == -1);
+
+  // An end-of-event word leaves its parser at most one frame period after its source sent it
+  int timed = 0, early = 0, slow = 0;
+  for (const auto& arrival : loop.eoe_arrival_ns) {
+    long long sent = tb_eoe_sent_ns(int(arrival.first.first), int(arrival.first.second));
+    ++timed;
+    early += sent < 0 || arrival.second < sent;
+    slow += arrival.second - sent > kFramePeriod * 50 / 3;
+  }
+  CHECK(timed == 4 * 40 && early == 0 && slow == 0);
+  CHECK(tb_eoe_sent_ns(0, 4) == -1 && tb_eoe_sent_ns(41, 0) == -1);
 
   // One corrupted output word must show up as a failure
   const std::vector<word_t>& first = loop.merger.out[1].words;

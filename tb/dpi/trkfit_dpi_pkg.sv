@@ -42,6 +42,7 @@ package trkfit_dpi_pkg;
                  ACC_EVENT_FLAGS = 15, ACC_LINK_MASK = 16, ACC_ANNOUNCED = 17, ACC_TRAILER_US = 18, ACC_MODEL_TRACKS = 19,
                  ACC_UNMASKED = 20, ACC_FIELDS = 21;
   import "DPI-C" function int  tb_event_account(input int number, output int counts[ACC_FIELDS]);
+  import "DPI-C" function longint tb_eoe_sent_ns(input int number, input int link);
 
   // Field tables
   import "DPI-C" function longint unsigned tb_table_entry(input int region);

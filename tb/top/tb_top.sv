@@ -458,6 +458,51 @@ module tb_top;
                     late_early));
   endtask
 
+  // A trailer's link mask may hold a link only if that link's end-of-event
+  // word reached the image the skew allowance or more after the event's first
+  // one. Arrival is taken from the sources' send times, and a word reaches
+  // the partition between its last symbol and the end of its frame, one 4 us
+  // frame period later, plus the receiver's FIFO and crossing. We allow 10 us
+  // for that, so a masked link must have sent its word at least 90 us after
+  // the first. A word that was never sent, or went in a corrupted frame, may
+  // be masked, but these cases corrupt no frame, so every word must have
+  // its send time.
+  task automatic check_skew_masks();
+    localparam longint MARGIN_NS = 10000;
+    longint allowance_ns = longint'(trkfit_pkg::SKEW_ALLOWANCE) * 1000 / trkfit_pkg::FIT_MHZ;
+    int counts [ACC_FIELDS];
+    int masked = 0, early = 0, untimed = 0;
+    for (int e = 0; e < n_events; e++) begin
+      longint sent [4];
+      longint first = -1;
+      logic [3:0] mask, wrong;
+      void'(tb_event_account(e, counts));
+      if (counts[ACC_TRAILER] != 1) continue;
+      for (int n = 0; n < 4; n++) begin
+        sent[n] = tb_eoe_sent_ns(e, n);
+        if (sent[n] < 0) untimed++;
+        else if (first < 0 || sent[n] < first) first = sent[n];
+      end
+      if (counts[ACC_LINK_MASK] == 0) continue;
+      mask = 4'(counts[ACC_LINK_MASK]);
+      masked++;
+      wrong = '0;
+      for (int n = 0; n < 4; n++)
+        if (mask[n] && sent[n] >= 0 && sent[n] - first < allowance_ns - MARGIN_NS) wrong[n] = 1'b1;
+      if (wrong != '0) begin
+        early++;
+        if (early <= 10)
+          $display("event %0d: link mask %b, flags %h, end-of-event words sent %0.1f %0.1f %0.1f %0.1f us after the first",
+                   e, mask, counts[ACC_EVENT_FLAGS], (sent[0] - first) / 1000.0, (sent[1] - first) / 1000.0,
+                   (sent[2] - first) / 1000.0, (sent[3] - first) / 1000.0);
+      end
+    end
+    check(untimed == 0, $sformatf("every end-of-event word of an event with a trailer has its send time (%0d without)",
+                                  untimed));
+    check(early == 0, $sformatf("a masked link sent its end-of-event word %0d us or more after the first (%0d of %0d masked trailers do not)",
+                                (allowance_ns - MARGIN_NS) / 1000, early, masked));
+  endtask
+
   // Receiver FIFO drops must read zero: counter 27 for any link, 32 to 35 by link
   task automatic check_frame_drops();
     logic [31:0] any_link [$];
@@ -692,6 +737,7 @@ module tb_top;
     check($realtime < time_limit, "finished inside the time limit");
     if (test_case == "farmstall" || test_case == "farmpulse") begin
       check_accounts();
+      check_skew_masks();
       check_frame_drops();
     end else if (test_case == "spycount") begin
       check_events();

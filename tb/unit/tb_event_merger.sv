@@ -52,8 +52,10 @@ module tb_event_merger;
     .ghost_pulse, .alone_pulse, .drop_pulse, .event_pulse, .store_used
   );
 
-  // End-of-event drivers, stamped when offered
+  // End-of-event drivers, stamped when offered unless a word brings its own
+  // arrival time from a queue that held it
   word_t eoe_store [int];              // key link * 65536 + sequence number
+  tstamp_t eoe_stamp [int];
   int    eoe_queued [N_LINKS] = '{0, 0, 0, 0};
   int    eoe_taken [N_LINKS] = '{0, 0, 0, 0};
   bit    eoe_busy [N_LINKS] = '{0, 0, 0, 0};
@@ -62,9 +64,11 @@ module tb_event_merger;
     for (int n = 0; n < N_LINKS; n++) begin
       if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1) eoe_busy[n] = 0;
       if (!eoe_busy[n] && eoe_taken[n] < eoe_queued[n]) begin
-        eoe_word[n] <= eoe_store[n * 65536 + eoe_taken[n]];
+        int key;
+        key = n * 65536 + eoe_taken[n];
+        eoe_word[n] <= eoe_store[key];
+        eoe_time[n] <= eoe_stamp.exists(key) ? eoe_stamp[key] : now + 1'b1;
         eoe_taken[n]++;
-        eoe_time[n] <= now + 1'b1;
         eoe_busy[n] = 1;
       end
       eoe_valid[n] <= eoe_busy[n];
@@ -268,9 +272,19 @@ module tb_event_merger;
     push_eoe(link, {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(ev)});
   endfunction
 
+  function automatic void queue_eoe_at(input int link, input int ev, input int count, input tstamp_t arrival);
+    eoe_stamp[link * 65536 + eoe_queued[link]] = arrival;
+    queue_eoe(link, ev, count);
+  endfunction
+
   // Waits
   task automatic cycles(input int n);
     repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_eoe_taken(input int link, input int limit);
+    for (int waited = 0; waited < limit && (eoe_busy[link] || eoe_taken[link] < eoe_queued[link]); waited++)
+      @(posedge clk);
   endtask
 
   task automatic wait_trailer(input int ev, input int limit);
@@ -677,6 +691,121 @@ module tb_event_merger;
     end
   endtask
 
+  // Skew allowance on arrival times. A word that waited in its queue keeps
+  // the time it arrived, so a hold longer than the allowance or the deadline
+  // must not mark a link missing, and only a word that arrived the allowance
+  // or more after the event's earliest word is late. One link's word is taken
+  // before the others are offered, so the rotation does not choose it.
+  task automatic offer_held(input int ev, input int first, input int counts [N_LINKS],
+                            input tstamp_t arrivals [N_LINKS]);
+    queue_eoe_at(first, ev, counts[first], arrivals[first]);
+    wait_eoe_taken(first, 200);
+    for (int n = 0; n < N_LINKS; n++) if (n != first) queue_eoe_at(n, ev, counts[n], arrivals[n]);
+    for (int n = 0; n < N_LINKS; n++) wait_eoe_taken(n, 200);
+  endtask
+
+  task automatic check_drops(input int previous, input int want, input string what);
+    check(drop_pulses - previous == want, $sformatf("%s: %0d dropped end-of-event words (%0d)", what, want,
+                                                    drop_pulses - previous));
+  endtask
+
+  task automatic case_skew_hold();
+    tstamp_t arrivals [N_LINKS];
+    message_t m [$];
+    record_t want [$];
+    longint first_cycle, taken_cycle;
+    int drops_before;
+    reset_merger();
+    trailers.delete();
+    groups.delete();
+
+    // Arrived together, taken 12,000 cycles later with link 3 first
+    drops_before = drop_pulses;
+    foreach (arrivals[n]) arrivals[n] = now;
+    cycles(SKEW_ALLOWANCE + 3000);
+    offer_held(2000, 3, '{1, 2, 0, 0}, arrivals);
+    m = '{flagged_message(0, 0, 2000, FLAG_CHI2, 9, now - 20'd50), flagged_message(1, 0, 2000, FLAG_CHI2, 8, now - 20'd50),
+          flagged_message(1, 1, 2000, FLAG_PIVOT, 7, now - 20'd50)};
+    want.delete();
+    foreach (m[i]) begin
+      want.push_back(message_record(m[i]));
+      send(i + 2, m[i]);
+    end
+    wait_trailer(2000, 2000);
+    check_trailer(2000, trailer(2000, 0, 3, 3, 0, 0), "held past the skew allowance");
+    check_group(2000, want, "held past the skew allowance");
+    check_drops(drops_before, 0, "held past the skew allowance");
+
+    // Arrivals 0, 6,000 and 8,000 cycles apart, taken 18,000 cycles after
+    // the first with the latest arrival first. Its time is later than the
+    // others', so a difference taken the wrong way round wraps.
+    drops_before = drop_pulses;
+    foreach (arrivals[n]) arrivals[n] = now;
+    arrivals[1] = now + 20'd6000;
+    arrivals[2] = now + 20'd8000;
+    cycles(SKEW_ALLOWANCE + 9000);
+    offer_held(2001, 2, '{0, 0, 1, 0}, arrivals);
+    m = '{flagged_message(2, 0, 2001, FLAG_CHI2, 10, now - 20'd50)};
+    send(5, m[0]);
+    wait_trailer(2001, 2000);
+    check_trailer(2001, trailer(2001, 0, 1, 1, 0, 0), "spread arrivals, latest taken first");
+    check_group(2001, '{message_record(m[0])}, "spread arrivals, latest taken first");
+    check_drops(drops_before, 0, "spread arrivals, latest taken first");
+
+    // Arrived together, taken 2,000 cycles past the deadline with link 1
+    // first. The deadline runs from arrival, so the event closes at the
+    // scanner's next visit, with no link missing.
+    drops_before = drop_pulses;
+    foreach (arrivals[n]) arrivals[n] = now;
+    cycles(EVENT_DEADLINE + 2000);
+    offer_held(2002, 1, '{1, 0, 0, 0}, arrivals);
+    taken_cycle = cycle;
+    wait_trailer(2002, SCAN_DELAY + 100);
+    check(trailers.exists(2002) && trailer_cycle[2002] - taken_cycle <= SCAN_DELAY,
+          $sformatf("held past the deadline: closed %0d cycles after its words were taken",
+                    trailers.exists(2002) ? trailer_cycle[2002] - taken_cycle : -1));
+    check_trailer(2002, trailer(2002, 0, 0, 1, 0, (1 << EVF_DEADLINE) | (1 << EVF_MISSING)),
+                  "held past the deadline");
+    check_drops(drops_before, 0, "held past the deadline");
+
+    // Control: link 3 arrives 9,500 cycles after the others, which were
+    // taken at once. It is missing and its word is dropped.
+    drops_before = drop_pulses;
+    first_cycle = cycle;
+    queue_eoe(0, 2003, 1);
+    for (int n = 1; n < 3; n++) queue_eoe(n, 2003, 0);
+    cycles(SKEW_ALLOWANCE + 500);
+    queue_eoe(3, 2003, 0);
+    wait_eoe_taken(3, 200);
+    m = '{flagged_message(0, 0, 2003, FLAG_CHI2, 9, now - 20'd50)};
+    send(1, m[0]);
+    wait_trailer(2003, 2000);
+    check(trailers.exists(2003) && trailer_cycle[2003] - first_cycle >= SKEW_ALLOWANCE,
+          $sformatf("late link: closed %0d cycles after the first end-of-event word",
+                    trailers.exists(2003) ? trailer_cycle[2003] - first_cycle : -1));
+    check_trailer(2003, trailer(2003, 4'b1000, 1, 1, 0, 1 << EVF_SKEW), "late link");
+    check_group(2003, '{message_record(m[0])}, "late link");
+    check_drops(drops_before, 1, "late link");
+
+    // Control under a hold: link 3 arrived 9,500 cycles after the others,
+    // and all four are taken 12,000 cycles after the first arrival, link 3
+    // last. Link 3 alone is missing.
+    drops_before = drop_pulses;
+    foreach (arrivals[n]) arrivals[n] = now;
+    arrivals[3] = now + tstamp_t'(SKEW_ALLOWANCE + 500);
+    cycles(SKEW_ALLOWANCE + 3000);
+    for (int n = 0; n < 3; n++) queue_eoe_at(n, 2004, n == 0 ? 1 : 0, arrivals[n]);
+    for (int n = 0; n < 3; n++) wait_eoe_taken(n, 200);
+    queue_eoe_at(3, 2004, 0, arrivals[3]);
+    wait_eoe_taken(3, 200);
+    m = '{flagged_message(0, 0, 2004, FLAG_CHI2, 9, now - 20'd50)};
+    send(4, m[0]);
+    wait_trailer(2004, 2000);
+    check_trailer(2004, trailer(2004, 4'b1000, 1, 1, 0, 1 << EVF_SKEW), "late link under a hold");
+    check_group(2004, '{message_record(m[0])}, "late link under a hold");
+    check_drops(drops_before, 1, "late link under a hold");
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
@@ -705,6 +834,8 @@ module tb_event_merger;
     lone.delete();
     if ($test$plusargs("track257")) begin
       case_track257();
+    end else if ($test$plusargs("skewhold")) begin
+      case_skew_hold();
     end else begin
       case_closing();
       case_store();
