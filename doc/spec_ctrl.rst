@@ -1017,9 +1017,15 @@ Known weaknesses
   16.5 ns.
 * The RGMII receive budget is not met, and it rests on an assumed insertion of the
   primary clock (see `RGMII timing`_).
-* eth_tx_clk passes its check by 0.7% on its worst seed (168.2 MHz on seed 2 with
-  the FIFO cuts, 168.0 MHz before them), and by 5.4% before the second cuts, so the
-  margin against the full device taking a third back is thin.
+* eth_tx_clk misses its check of 167 MHz out of context on two of four seeds
+  (``make ctrl-ooc`` with ``CTRL_SEED`` 1 to 4 on the tree of the receive FIFO's
+  registered output: 165.67, 171.20, 150.42 and 171.17 MHz). The limiting paths
+  are in the transmitter, the spy ready decode into its carry chain on seed 1 and
+  six LUT levels of the header field choice on seed 3. The receive FIFO's RAM
+  output (4.26 ns clock to out) now goes straight into flops, and the choice
+  between it and the skid register is made after them, because through a LUT it
+  limited seeds 2 and 3 (161.68 and 163.99 MHz). In the image on its own clock of
+  125 MHz the unit meets timing on every seed.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.
 * After an Ethernet reset, the first request waits for the access that the reset

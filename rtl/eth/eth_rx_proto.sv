@@ -202,19 +202,31 @@ module eth_rx_proto #(
   logic       skid_valid = 1'b0;
   logic [8:0] skid_data;
   logic       in_ready;
+  logic       in_from_skid = 1'b0;
+  logic [8:0] in_fifo_data, in_skid_data;
 
   assign rx_ready = !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!in_valid || byte_taken) begin
-      in_valid   <= skid_valid || rx_valid;
-      in_data    <= skid_valid ? skid_data : rx_data;
-      skid_valid <= 1'b0;
+      in_valid     <= skid_valid || rx_valid;
+      in_from_skid <= skid_valid;
+      in_fifo_data <= rx_data;
+      in_skid_data <= skid_data;
+      skid_valid   <= 1'b0;
     end else if (rx_valid && !skid_valid) begin
       skid_valid <= 1'b1;
-      skid_data  <= rx_data;
     end
   end
+
+  // The RAM's output has 4.3 ns of clock to out, so it goes straight into
+  // flops and the choice between the FIFO and the skid register is made
+  // after them. The skid register loads whenever it is empty, so that its
+  // enable does not run through the FIFO's pop and back.
+  assign in_data = in_from_skid ? in_skid_data : in_fifo_data;
+
+  always_ff @(posedge clk)
+    if (!skid_valid) skid_data <= rx_data;
 
   // byte consumption
   always_comb begin
