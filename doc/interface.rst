@@ -503,6 +503,9 @@ program or erase below 0x400000       Refused before a byte is sent. Sets FLASH_
                                       FLASH_REFUSALS.
 two links' end-of-event words for     Taken one at a time in rotation. Both are applied and the order is free,
 one event in one cycle                because the event closes only after both.
+end-of-event words for one event      Taken in rotation, not in arrival order. Each word is judged against the
+waiting in several queues             skew allowance on its own arrival time, so its wait in the queue is not
+                                      taken for skew.
 end-of-event word and result for one  The end-of-event word is taken first. The outcome does not depend on the
 event in one cycle                    order.
 result for an event that is closing   The merger runs one operation at a time. A result taken before the close

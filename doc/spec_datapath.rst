@@ -180,9 +180,11 @@ behind a head register that offers the oldest word on ``eoe_word`` and
 leaves with kind 01 and bits [33:28] zero, which is what the interface
 requires of a source. A word that finds the queue empty is offered in the
 cycle after the partition takes it, and a link's words leave in the order
-they were taken. A word keeps its ``eoe_time`` while it waits, so the wait
-counts against the merger's skew allowance and event deadline, which compare
-that time with ``now``. A fit_clk reset empties the queue.
+they were taken. A word keeps its ``eoe_time`` while it waits. The merger
+judges the skew allowance on these arrival times, so the wait is not taken
+for skew between links, but the event deadline runs from the earliest
+arrival to ``now``, so the wait counts against it (see Closing rules). A
+fit_clk reset empties the queue.
 
 Queued words take no slot, so the queue raises the throttle itself above 8
 words. After that the source can still deliver the 421 + 512 = 933 words of
@@ -408,7 +410,7 @@ entry holds the fields below.
    * - announced count, returned count
      - 4 × (10 + 11)
      - per link, returned saturates at 2,047
-   * - first end-of-event time, oldest commit time
+   * - earliest end-of-event arrival, oldest commit time
      - 2 × (1 + 20)
      - each with a valid bit
    * - event flags
@@ -459,11 +461,11 @@ has been applied.
      - Effect
    * - every link that is not excluded has announced or is missing, and every announced link that is not excluded has returned all its candidates
      - normal close
-   * - 9,000 cycles after the first end-of-event word
+   * - a check or a result 9,003 cycles or more after the earliest end-of-event arrival
      - links that are neither excluded nor announced nor missing are marked missing (EVF_SKEW), and the event then closes as above
-   * - an end-of-event word from a link that is missing, or would be marked missing now
-     - the word is dropped and counted on ``drop_pulse``, the link stays missing, and the operation is applied as a check
-   * - 30,600 cycles after the earlier of the first end-of-event word and the oldest commit timestamp of its results
+   * - an end-of-event word from a link that is missing, or that arrived 9,000 cycles or more after the earliest end-of-event arrival
+     - the word is dropped and counted on ``drop_pulse``, the link is marked missing (EVF_SKEW) or stays so, and the operation is applied as a check
+   * - a check or a result 30,600 cycles or more after the earlier of the earliest end-of-event arrival and the oldest commit timestamp of its results
      - close with EVF_DEADLINE
    * - a link loses lock while the event is open
      - the link is excluded for good, and EVF_UNLOCKED is set if it had not announced or had candidates out
@@ -481,6 +483,28 @@ evicted event is then the oldest. An event that has been open for 340 µs
 closes at its deadline, so at 1 MHz (assumed) about 349 events are open and
 no event is evicted.
 
+The skew allowance is judged on arrival times, the ``eoe_time`` that each
+word brings from its queue. The entry keeps the earliest arrival of the
+event's words, and an end-of-event operation compares the word's own arrival
+with it. The rotation over the links can take a later word of an event before
+an earlier one, so the difference is read as a signed 20-bit number, and a
+word that arrived before the kept time replaces it. This holds while the
+words of one event arrive less than 2^19 cycles (5.8 ms) apart. An
+end-of-event operation marks only its own link, and it never closes an event
+on the deadline, because words of the event that arrived earlier may still
+wait in the other queues. Checks and results compare ``now`` with the
+earliest arrival. The core takes end-of-event words before either, so when a
+check or a result is classified every word stamped more than three cycles
+earlier has been applied. They therefore mark late links only from 9,003
+cycles on, and only they close an event on its deadline.
+
+Say a farm hold stops the core while all four links send their end-of-event
+words for an event in the same cycle, and the core takes them 5 cycles apart
+some 12,000 cycles later. Each word arrived 0 cycles after the earliest, so
+all four are applied and the event closes normally. If the core compared
+``now`` with the earliest arrival here, the second word would find the
+allowance run out, and three links would be marked missing with EVF_SKEW.
+
 A missing link is not taken back by its late end-of-event word, because
 its candidates come at least as late and the event would wait for them
 again. Take link 3 running 150 µs behind the others with a buffer wait of
@@ -489,8 +513,9 @@ again. Take link 3 running 150 µs behind the others with a buffer wait of
 have returned, and link 3's candidates go alone at about 362 µs. If the word
 were taken, the event would wait for those candidates and close at its
 340 µs deadline with EVF_DEADLINE and EVF_MISSING. The core checks the
-allowance itself when the word comes, so the scanner's sweep does not decide
-whether a word just past the allowance is dropped.
+word's own arrival against the allowance, so neither the scanner's sweep nor
+the word's wait in its queue decides whether a word just past the allowance
+is dropped.
 
 A flagged record counts against the 1,024 records of the store but not
 against the 256 track positions of its event. The share bits cover 256
@@ -505,8 +530,9 @@ makes the scanner wait on it, so due entries are taken one per core
 operation. The check then waits for the rest of the core's current
 operation, which is five cycles unless the walk engine holds the core. A
 deadline is therefore seen at most 512 + 4 cycles after it falls due, plus
-about 6 cycles for each check ahead of it, and the close reaches the close
-engine about 10 cycles later. That is the 6 µs of the merger's line in the
+about 6 cycles for each check ahead of it and 5 cycles for each end-of-event
+word waiting in the queues, and the close reaches the close engine about 10
+cycles later. That is the 6 µs of the merger's line in the
 latency budget. In the measurement under Rates the trailer left at
 most 557 cycles (6.2 µs) after the model's exact deadline, with the close
 and the output of the event included.
@@ -1377,11 +1403,15 @@ Known issues
 * After a reset, the results that come before the first end-of-event word
   go alone. Their own event still counts them as announced, so it closes at
   its deadline with EVF_MISSING rather than at once.
-* The core checks the skew allowance for a late end-of-event word in its
-  classify stage, two cycles after it takes the word, while the model uses
-  the cycle the word is taken. A word taken one or two cycles before the
-  allowance runs out is dropped by the RTL and kept by the model. The
-  harness cases keep their words clear of that boundary.
+* A later end-of-event word that the rotation takes before an earlier one
+  of the same event is applied even when the earlier one turns out to have
+  arrived 9,000 cycles or more before it. The model, which takes the words
+  in arrival order, drops it. That needs a core stall of at least 9,000
+  cycles and a link skew beyond the allowance together.
+* The end-of-event queue does not saturate the age of a waiting word. A
+  word that waits 2^20 cycles (11.65 ms) or more behind a farm hold and then
+  opens its event gives it an arrival whose age has wrapped, so the event
+  can stay open up to another 11.65 ms before its deadline is seen.
 * The largest event sustained at 6 M/s is 170 tracks (see Rates). Events of
   200 tracks, which the mixed mode reaches, take 16.4 cycles a result, and
   the mixed mode keeps up only because such events are rare. Most of the

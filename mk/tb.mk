@@ -247,10 +247,10 @@ TEST_TARGETS += tb-engine-port tb-engine-port-lean
 
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.
-TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-table tb-unit-faults tb-link tb-x4state \
+TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-merger-skew tb-table tb-unit-faults tb-link tb-x4state \
                 tb-engine tb-top
-TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpulse
-MISS_TARGETS += tb-top-long tb-engine-lean tb-merger-skew tb-top-farmstall
+TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpulse tb-top-farmstall
+MISS_TARGETS += tb-top-long tb-engine-lean
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

@@ -266,7 +266,7 @@ module event_merger import trkfit_pkg::*; (
   logic [3:0]  lost_lock, unlocked_old, less_now, less_after, less_fresh;
   logic [3:0][3:0] unlock_seen;
   logic [3:0]  locked_seen;
-  logic        skew_due, deadline_old, result_due, commit_older;
+  logic        skew_due, eoe_late, eoe_older, deadline_old, result_due, commit_older;
   logic        store_join, store_fresh;
   logic [3:0]  excluded_join;
   logic [11:0] entry_total;
@@ -322,13 +322,23 @@ module event_merger import trkfit_pkg::*; (
     end
   end
 
-  logic skew_now;
+  // An end-of-event word is judged on its own arrival time against the
+  // event's earliest arrival, so its wait in the queue is not taken for skew.
+  // The gap is read as signed, because the rotation can take a later word of
+  // the event before an earlier one.
+  tstamp_t eoe_gap;
+  logic    skew_now;
 
-  assign skew_now = entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE);
+  assign eoe_gap = op_time - entry.first_eoe;
+
+  // A check or a result marks late links on now, three cycles after the
+  // allowance. Words stamped in the last three cycles before CLASSIFY may
+  // not have reached the core yet, and every older word has been applied.
+  assign skew_now = entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(SKEW_ALLOWANCE + 3);
 
   // the updated entry and what the operation does
   event_t      base, updated;
-  logic [3:0]  less, excluded_now, late_links, announced, missing;
+  logic [3:0]  less, excluded_now, late_links, late_mask, announced, missing;
   logic [3:0][9:0]  count;
   logic [3:0][10:0] returned;
   logic [LANES-1:0][9:0] lane_head, base_heads;
@@ -337,11 +347,15 @@ module event_merger import trkfit_pkg::*; (
   logic [3:0]  link_done_join, link_done_fresh;
   logic [3:0]  lane;
 
-  // A link that the skew allowance has marked missing, or would mark now,
-  // stays missing. Its late end-of-event word is dropped and applied as a
-  // check, so the event does not wait for the link's candidates.
+  // An end-of-event operation can find only its own link late, and a check
+  // or a result can find every link late.
+  assign late_mask = op == OP_EOE ? eoe_link & {4{eoe_late}} : {4{skew_due}};
+
+  // A link that the skew allowance has marked missing, or finds late in this
+  // operation, stays missing. Its late end-of-event word is dropped and
+  // applied as a check, so the event does not wait for the link's candidates.
   assign eoe_ignored = path_join
-                    && (eoe_link & (entry_missing | ({4{skew_due}} & ~entry_announced & ~excluded_join))) != '0;
+                    && (eoe_link & (entry_missing | (late_mask & ~entry_announced & ~excluded_join))) != '0;
   assign eoe_applied = op == OP_EOE && !eoe_ignored;
 
   // The close rule is worked out per link from registers, once for an event
@@ -352,7 +366,7 @@ module event_merger import trkfit_pkg::*; (
     for (int link = 0; link < N_LINKS; link++) begin
       link_done_join[link]  = excluded_join[link]
                            || (entry_announced[link] ? !less_after[link]
-                                                     : entry_missing[link] || skew_due
+                                                     : entry_missing[link] || late_mask[link]
                                                        || (eoe_link[link] && !less_after[link]));
       link_done_fresh[link] = !locked_seen[link] || (eoe_link[link] && !less_fresh[link]);
     end
@@ -398,7 +412,7 @@ module event_merger import trkfit_pkg::*; (
         announced[op_link] = 1'b1;
         count[op_link]     = eoe_count(op_eoe);
       end
-      if (!base.has_eoe) begin
+      if (!base.has_eoe || eoe_older) begin
         updated.has_eoe   = 1'b1;
         updated.first_eoe = op_time;
       end
@@ -423,7 +437,7 @@ module event_merger import trkfit_pkg::*; (
 
     // closing rules on the updated entry
     excluded_now = updated.excluded;
-    late_links   = (skew_due && !fresh_entry) ? (~excluded_now & ~announced & ~base.missing) : 4'd0;
+    late_links   = fresh_entry ? 4'd0 : late_mask & ~excluded_now & ~announced & ~base.missing;
     missing      = base.missing | late_links;
     updated.missing = missing;
     if (late_links != '0) updated.flags[EVF_SKEW] = 1'b1;
@@ -599,9 +613,15 @@ module event_merger import trkfit_pkg::*; (
           if (op == OP_RESULT) less_after[op_link] <= out_several[op_link];
           returned_next <= entry_returned[op_link] == '1 ? entry_returned[op_link] : entry_returned[op_link] + 11'd1;
           skew_due     <= skew_now;
-          deadline_old <= entry_expired
-                       || (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
-                       || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE));
+          eoe_late     <= entry.has_eoe && !eoe_gap[TSTAMP_W-1] && eoe_gap >= tstamp_t'(SKEW_ALLOWANCE);
+          eoe_older    <= eoe_gap[TSTAMP_W-1];
+          // An end-of-event operation does not close on the deadline, because
+          // words of the event that came before it may still wait in the
+          // other queues. The check that the scanner asks for closes it.
+          deadline_old <= op != OP_EOE
+                       && (entry_expired
+                           || (entry.has_eoe && (now - entry.first_eoe) >= tstamp_t'(EVENT_DEADLINE))
+                           || (entry.has_oldest && (now - entry.oldest) >= tstamp_t'(EVENT_DEADLINE)));
           result_due   <= op == OP_RESULT && (now - op_commit) >= tstamp_t'(EVENT_DEADLINE);
           commit_older <= (now - op_commit) > (now - entry.oldest);
           entry_total  <= announced_total(entry.announced, entry_count);
