@@ -10,7 +10,10 @@ plan. DR-18 to DR-23 were found by the team while building it, and DR-24 to
 DR-34 by a review of the changes made since the plan (architecture changes
 get the same review as the plan). DR-35 to DR-40 came from a review of the
 merger's screened eight-wide walk (DR-25), and DR-41 to DR-51 from a review
-of the plan for the lean engine's shared solve unit.
+of the plan for the lean engine's shared solve unit. DR-52 to DR-56 are
+faults found in the built design, each with the test that failed on the
+design before its fix, and DR-57 to DR-59 came from a review of the
+end-of-event queue of DR-53.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +441,88 @@ of the plan for the lean engine's shared solve unit.
      - Counted: the unit is 2,726 estimated cells with its files (3,172 in
        its first version).
      - ``make engine-lean-units``
+   * - DR-52
+     - An event of 250 tracks and 20 flagged records is one group of 1,042
+       words, and 256 tracks with the trailer make 1,026. The output link
+       committed its 1,024-word FIFO only at a group's last word, so such a
+       group never became visible, the merger waited for room for good, and
+       no later event closed.
+     - critical
+     - Each record is committed at its last word. A fit_clk reset discards
+       only the record it cuts, and a group it cuts leaves without its
+       trailer.
+     - ``make tb-top-bigevent tb-top-storefull tb-out-link``
+   * - DR-53
+     - The farm holds its throttle for 480 µs while 110 events come at the
+       full link rate. The output FIFO fills, the merger's core stops taking
+       end-of-event words, each link port stalls on one, the receivers'
+       FIFOs fill and drop whole frames (13 a link), and 38 events get no
+       record or trailer, while no throttle rises because the partitions
+       have room. Holds of 20 µs with 2 µs between drop 2 to 7 frames a
+       link.
+     - critical
+     - Each link has a 64-word end-of-event queue in front of the merger,
+       so candidates still reach the partition and the slot throttle holds
+       the source off. The queue throttles its link above 8 words. It holds
+       every word while an event brings at least 17 words on the link, and
+       frames can be dropped only below 8 (Specification, Candidate buffer
+       and throttle).
+     - ``make tb-top-farmstall tb-top-farmpulse tb-buffer``
+   * - DR-54
+     - With SPY_PRESCALE 1 and four links dropping spy candidates in the same
+       cycle, counter 30 counted once (325 counted of 445 dropped).
+     - minor
+     - The drops add into a count that gives the counter one pulse a cycle.
+     - ``make tb-top-spycount``
+   * - DR-55
+     - The receivers' CLKDIVF.RST, IDDRX2F.RST and ECLKSYNCB.STOP were LUT
+       decodes of a binary state. On S_START to S_RUN all three bits change,
+       so the reset could pulse after the edge clock had started. The
+       crossing check followed only paths into flip-flops and listed no path
+       into a hard cell.
+     - major
+     - Both controls are flip-flops of their own. The crossing check follows
+       paths into hard cells and requires every pin that acts without a
+       clock edge to hang straight off a declared flip-flop.
+     - ``make links-clock-controls clock-controls flow-selftest``, stand-in
+       place and route (runs/link_clock_controls.md)
+   * - DR-56
+     - A beat with ``disp_first`` high inside a candidate was dropped by both
+       engines, so the candidate took the next candidate's first beat.
+     - minor
+     - The flag is ignored inside a candidate and the beat is taken.
+     - ``make tb-engine-port tb-engine-port-lean``
+   * - DR-57
+     - The farm holds for 150 µs while every link sends its end-of-event
+       words for each event in the same cycle. When the core takes the
+       queued words again, it compares the skew allowance with ``now``, so
+       the links after the first are marked missing (9 events with EVF_SKEW,
+       27 words dropped).
+     - major
+     - An end-of-event word is judged on its own arrival time against the
+       event's earliest arrival, and marks only its own link late. Checks
+       and results still compare ``now`` with the earliest arrival, which is
+       safe because the core serves end-of-event words first.
+     - ``make tb-merger-skew tb-top-farmstall``
+   * - DR-58
+     - The farm holds for 50 µs and link 3 is unlocked for 10,000 cycles, so
+       its source is not throttled. Its end-of-event word for event 578
+       opens that event ahead of the others, and the queued words of events
+       549 to 577 are then behind the newest event and dropped, so 29 events
+       get no trailer. The merger rule is older than the queue: a link that
+       leads by 20 µs and is unlocked for 131 µs loses 19 events without any
+       farm hold.
+     - major
+     - None yet. An end-of-event word for an event that the window has never
+       held, less than 512 numbers behind the newest, would have to open it.
+       That changes the merger's and the model's window rules, and is listed
+       in the README's known issues.
+     - the review bench of the queue, kept out of the repository
+   * - DR-59
+     - The specification's table said that events of 11 words a link at full
+       rate, with the merger stopped, drop frames. The words behind a full
+       queue wait in the receiver's FIFO, so frames are dropped only below 8
+       words.
+     - minor
+     - The table and its text were corrected.
+     - arithmetic only

@@ -70,10 +70,12 @@ four links while no engine is free, two of them in the same cycle, and
 requires them to be dispatched in commit order with the lower link first on
 the tie. It fills link 1 above 352 slots while the link reads as unlocked,
 then link 0 to all 512 slots with one more header waiting, and drains link 0
-one dispatch at a time to check the throttle at every step. It holds link
-2's end-of-event port low while three end-of-event words and a candidate
-arrive, so that the second word waits behind the full holding register with
-the third staged behind it. It lets 24 candidates pass the deadline with
+one dispatch at a time to check the throttle at every step. It holds the
+merger's end-of-event ports low while end-of-event words arrive, and checks
+that an unlocked link is never throttled for its queue, that the throttle
+is low at 8 queued words, high at 9 and held until fewer than 4, and that a
+full queue of 64 words stalls the port with the next word and a candidate
+staged behind it. It lets 24 candidates pass the deadline with
 every engine busy, then lets a second batch meet the deadline while engines
 free up and the merger stalls half the time. It then sends about 4,800
 random candidates with end-of-event and stray words, random engine
@@ -89,9 +91,10 @@ to must be the first free one after the last served.
 The bench keeps its own copy of each link port's two-word stage, the words
 taken from the link and not yet taken by the partition. Every cycle the
 partition takes the older word, unless it is a header while ``occupancy``
-and a commit in progress reach 512 or an end-of-event word while the holding
-register is full. ``link_ready`` must then be low exactly while two words
-are staged, the holding register must show on ``eoe_valid``, a header counts
+and a commit in progress reach 512 or an end-of-event word while the link's
+end-of-event queue holds 64 words. ``link_ready`` must then be low exactly
+while two words are staged, and a locked link must then be throttled. The
+oldest queued word must show on ``eoe_valid``, a header counts
 as held for ``overflow_pulse`` while it waits in the older place, and an
 end-of-event word's expected ``eoe_time`` is the cycle the partition takes
 it. For example, the header that meets the full partition stays in the
@@ -143,7 +146,7 @@ and a header staged behind it
 all four partitions full, two headers staged on links 0, 2 and 3,   2,055
 a header and a stray word on link 1, reset of six cycles
 a header, and on link 1 a stray word, behind end-of-event words     1
-that wait for the holding register
+that wait for a full end-of-event queue
 a stray word, or the last of two overrun words, taken at the        0 and 1
 deciding edge, reset of four cycles
 the eighth beat of a dispatch taken at the deciding edge, or on     2 and 3
@@ -402,6 +405,17 @@ resets      the smoke traffic, with each domain's reset request (rx_sclk of each
             Ethernet, fit_clk) held alone for 2 µs in mid-traffic, 20 µs apart
 farmhold    the smoke traffic with a farm throttle held for 500 µs, so records must come out
             flagged late
+bigevent    one event of 250 clean candidates of twelve hits and 20 that end flagged, a group of
+            1,042 words, then a small event. The group must match the model and leave whole with
+            its trailer, and both events must close within 400 µs.
+storefull   one event of 280 clean candidates, then a small event. 256 tracks go in the group and
+            24 alone, the trailer carries EVF_STOREFULL only, and both events close within 400 µs.
+farmstall   110 events of sixteen clean candidates at the full link rate while the farm holds its
+            throttle for 480 µs
+farmpulse   the farmstall traffic while the farm holds for 20 µs at a time, 24 times, with 2 µs
+            between holds
+spycount    SPY_PRESCALE 1 (every candidate of each link, no records), then 40 events of sixteen
+            candidates at the full link rate
 long        2,000 events of the model's mixed mode (78,299 candidates), paced at 391 symbol
             times an event, which is 6.0 M candidates/s. All four sources are held for 400 µs
             twice, so that their backlog goes out at full link rate until the image throttles
@@ -410,7 +424,20 @@ long        2,000 events of the model's mixed mode (78,299 candidates), paced at
 
 Every case requires every event outside a disturbance to match the model
 exactly, every event to get its trailer, a clean output link with frames at
-most 4 µs apart, and no bad flash command. The long case also requires
+most 4 µs apart, and no bad flash command. The farm cases cannot be compared
+with the model record for record, so each of their events is checked for
+the rules that hold under any stall: a trailer, exactly one record for each
+candidate that the ghost stage did not remove (a track, flagged or timeout
+record, in the group or alone), every record equal to the model's but for
+FLAG_ALONE and FLAG_LATE, the trailer's counts, and FLAG_LATE on every
+record that leaves more than 405 µs after its candidate's last word and on
+none before 394 µs. Counters 27 and 32 to 35, read over UDP at the end,
+must show no dropped frame. A trailer's link mask may hold only links whose
+end-of-event word left its source at least 90 µs after the event's first,
+the skew allowance less a frame period and the receiver's delay. The spycount case requires counter 30 plus the
+spy candidates received to equal the candidates sent, with no frame
+dropped. The bench's Ethernet host (``tb/common/tb_eth_host.sv``) sends the
+register reads and writes and takes the spy stream apart by position. The long case also requires
 every record within 400 µs of its candidate's last word, no overflow of the
 buffer or of a receiver's FIFO, and no timeout record.
 
@@ -476,6 +503,9 @@ tb-engine                 every candidate of the committed mixed cases against  
                           stalls, then 240 candidates with three refits each, the
                           six-candidate accept rule at 900 and at 1,080 cycles
 tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``          second engine        fails at 900
+tb-engine-port,           beat k of a candidate, k from 1 to 7, also has                interface            passes
+tb-engine-port-lean       ``disp_first`` high, with free high and low; 42
+                          candidates back whole and bit-exact, on each engine
 tb-shared-solve           the lean engine's solve unit against the model's solve,     DR-41 to DR-51       passes
                           from its port contract: drain timing, 8,350 solves of
                           generated and pivot-edge sums at five floors, six
@@ -497,6 +527,10 @@ tb-merger                 short clone, three orders, unlocked link, deadline wit
                           of 512 and eviction, trailers
 tb-merger-track257        the 257th track of an event goes alone, and its event       interface            passes
                           gets EVF_STOREFULL
+tb-merger-skew            end-of-event words that arrived together but are taken      DR-57                passes
+                          12,000 cycles later, past the deadline or out of arrival
+                          order are not marked late; a word that arrived 9,500
+                          cycles after the first is
 tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  passes
                           CRCs, lock loss on a stopped clock and on a slipped lane
                           within one frame period, relock, reset of each side alone
@@ -505,6 +539,11 @@ tb-top                    smoke case (see Top-level bench)                      
 tb-top-throttle           full frames with long source throttles, no drop             DR-03                passes
 tb-top-resets             each domain reset alone in mid-traffic                      DR-09                passes
 tb-top-farmhold           a farm hold of 500 µs, late flags                           DR-10                passes
+tb-top-bigevent           a group of 1,042 words leaves whole                         DR-52                passes
+tb-top-storefull          280 tracks, 256 in the group and EVF_STOREFULL              DR-52                passes
+tb-top-farmstall          a farm hold of 480 µs at full link rate, no frame dropped   DR-53, DR-57         passes
+tb-top-farmpulse          24 farm holds of 20 µs, no frame dropped                    DR-53                passes
+tb-top-spycount           counter 30 counts every spy candidate dropped               DR-54                passes
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
 tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (257e886)

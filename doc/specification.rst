@@ -232,16 +232,20 @@ hold them for *E* of 17 or more.
 65         15                  24      held (four candidates of 16 words)
 25         38                  47      held (the assumed average)
 17         55                  64      held (one candidate of 16 words)
-11         85                  64      queue full, frames can be dropped
+11         85                  64      queue full, port stalls, nothing lost
+7          134                 64      queue full, frames can be dropped
 1          933                 64      queue full, frames can be dropped
 =========  ==================  ======  ======================================
 
 The assumed average is six candidates an event over four links, 1.5
 candidates of sixteen words and the end-of-event word on each. A link with
 shorter events can fill the queue when it runs at full rate while the merger
-is stopped, or while it brings end-of-event words faster than the merger
-takes them. Its port then stalls, the receiver's FIFO fills, and whole
-frames are dropped and counted.
+is stopped. Its port then stalls and the words behind the queue wait in the
+receiver's FIFO. Of the 933 words, 512 were in that FIFO already, so frames
+are dropped only if the port stalls before it has taken 421 words after the
+throttle. It takes at least 55 × *E* words before the queue fills, which is
+421 or more for *E* of 8 and above. Below that, whole frames can be dropped
+and counted.
 
 Ghost stage
 ~~~~~~~~~~~
@@ -268,9 +272,11 @@ open events. The window holds 512, indexed by the event number modulo 512,
 which leaves a third spare. An event whose number is 512 above an open one
 evicts it, and the evicted event closes flagged EVF_EVICTED.
 
-An event waits at most 100 µs after its first end-of-event word for a link
-that has not announced it. The boards are assumed to send each event within
-that allowance of each other.
+An event waits at most 100 µs after its earliest end-of-event word reached
+the candidate buffer for a link that has not announced it. Every word is
+judged on the time it reached the buffer, so its wait in the end-of-event
+queue does not count. The boards are assumed to send each event within that
+allowance of each other.
 
 Track store
 ~~~~~~~~~~~
