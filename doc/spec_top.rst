@@ -332,71 +332,70 @@ Those flip-flops are declared in ``flow/synchronizers.txt`` with a
 of the output link and RGMII, DP16KD resets) is tied to a constant.
 
 The table lists every crossing that the routed design contains, with the
-longest routed delay of its paths. The delays come from ``make
-pnr-standin SEED=1`` on 5ff73aa with the receivers' registered clock
-controls (run record of the receivers' clock controls), which found 867
-paths between clocks and 73 into pins without a clock edge. That run has
-no real engine, so paths inside the engines are absent, but every crossing
-of the image is outside them.
+longest routed delay of its paths. The delays come from seed 1 of
+``make -j4 pnr-standin-seeds`` on 7e68605, which found 866 paths between
+clocks and 73 into pins without a clock edge. That run has no real
+engine, so paths inside the engines are absent, but every crossing of the
+image is outside them.
 
 ==============  ==============  ===========================================  ========  ==========
 From            To              Path, synchronizer or capture register       Unit      Routed max
 ==============  ==============  ===========================================  ========  ==========
-ctrl_clk        every domain    reset request level, two flops in the        top,      0.87 ns
+ctrl_clk        every domain    reset request level, two flops in the        top,      1.00 ns
                                 domain (``top_reset_sync``,                  link_rx
-                                ``u_rx_rst``), one OR gate with the PLL
-                                locks on the way
-rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.62 ns
-rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   0.55 ns
+                                ``u_rx_rst``), one or two LUTs with the
+                                PLL locks on the way
+rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.73 ns
+rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   1.06 ns
                                 (``u_clock_mon``), two flops
-rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.73 ns
+rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.76 ns
                                 (``u_good``, ``u_bad``, ``u_code``,
                                 ``u_drop``, ``u_lost``)
-rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.74 ns
+rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.78 ns
                                 (``u_lost`` word), captured in
                                 ``frames_lost_inc``
-fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   0.84 ns
+fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   0.73 ns
                                 clock fault level, event acknowledges
-fit_clk         no clock        CLKDIVF and IDDRX2F resets, straight from    link_rx   0.99 ns
+fit_clk         no clock        CLKDIVF and IDDRX2F resets, straight from    link_rx   0.88 ns
                                 the flop ``u_clock_mon.div_rst``
-fit_clk         no clock        ECLKSYNCB stop, straight from the flop       link_rx   1.45 ns
+fit_clk         no clock        ECLKSYNCB stop, straight from the flop       link_rx   1.46 ns
                                 ``u_clock_mon.stop``
-rx_sclk[n]      no clock        DELAYF controls, straight from the flops     link_rx   1.44 ns
+rx_sclk[n]      no clock        DELAYF controls, straight from the flops     link_rx   1.38 ns
                                 ``u_train.delay_move``, ``delay_loadn``
                                 and ``delay_direction``
-fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.76 ns
+fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.73 ns
                                 and the time base (``u_now``), frame
                                 acknowledge
-tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.74 ns
+tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.55 ns
                                 count (``u_late``), frame request
 tx_sclk         tx_eclk         ODDRX2F hand-off, 1.04 ns ahead at PLL 2,    out_link  not timed
                                 budgeted by hand
-ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  2.91 ns
+ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  3.72 ns
                                 request in ``u_request_sync``, captured in
                                 ``tbl_wr_*``, ``chi2_cut``,
                                 ``pivot_floor``, ``share_frac``,
                                 ``spy_prescale``, ``tables_valid``,
                                 ``clear_start``, ``clearing``, ``ack``
-fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.72 ns
-ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  3.11 ns
+fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.97 ns
+ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  3.03 ns
                                 captured in ``u_counters.ack`` and
                                 ``u_counters.snapshot``
-fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.13 ns
+fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.01 ns
                                 acknowledge in two flops
-fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.28 ns
+fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.04 ns
                                 flops (``u_status_sync``)
-every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.58 ns
-ctrl_clk        no clock        flash clock into USRMCLK, straight from      ctrl_top  4.80 ns
+every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.55 ns
+ctrl_clk        no clock        flash clock into USRMCLK, straight from      ctrl_top  4.58 ns
                                 the flop ``u_flash.sck``
-eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   1.05 ns
+eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   0.79 ns
                                 in two flops, captured in ``u_regs.we``,
                                 ``u_regs.addr`` and ``buf_wdata``
-ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   0.92 ns
+ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   0.81 ns
                                 captured in ``bridge_rdata``
 eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.74 ns
                                 frame status toggles in two flops
-eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.74 ns
-fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.73 ns
+eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.73 ns
+fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.75 ns
 eth_tx_clk      fit_clk         spy FIFO read pointers, Gray                 eth_top   0.73 ns
 ==============  ==============  ===========================================  ========  ==========
 
@@ -420,7 +419,10 @@ lose their net name in synthesis (the register bus's ``we`` came out as a
 net named after ``buf_we``), so the register bus words are also declared
 by their source with a ``from`` line, which accepts any register that
 takes them. A path through a LUT passes when it ends in a named register.
-The reset requests are such paths (one OR gate of two slow levels).
+The reset requests are such paths (the OR of slow levels, which synthesis
+can split over two LUTs, as it did for ``eth_rst_req`` on seed 1). The
+routed delay that the script adds up is the wire delay of the path, without
+the LUTs' own delay or the clock to out.
 
 The clock of a hard cell's input pin is taken from the cell itself. Note
 that nextpnr packs each IDDRX2F, ODDRX2F and DELAYF with its pad into one

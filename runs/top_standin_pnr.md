@@ -209,15 +209,69 @@ it the same four runs pass with 0 errors and 866 crossing paths, and a copy
 of the synchronizer list without `u_ctrl.u_fit_port.ack` fails on exactly
 that path again.
 
+## Run after the fixes of the output link, the throttle and the clock controls
+
+The image changed in five places: the output link commits each record, each
+link has an end-of-event queue that can raise its throttle, counter 30
+counts every spy drop, the receivers' clock-start controls come from
+flip-flops, and the engines take a beat with `disp_first` inside a
+candidate. The crossing check now also follows paths into hard cells. The
+first run below is of the tree before them, on this machine.
+
+    make -j4 pnr-standin-seeds          # clones of 5ff73aa, 5043f63 and 7e68605, 11 to 18 minutes each
+
+      seed  check   tightest clock        (5043f63)
+         1  FAIL    eth_tx_clk 117.83 / 125.00 MHz (committed)
+
+On 5043f63 the committed seed missed eth_tx_clk. The enable of the Ethernet
+protocol engine's skid register ran from `skid_valid` through the receive
+FIFO's pop, which placement had put across the device, and back:
+
+    Info:   clk-to-q  0.40  0.40 Source u_eth.u_proto.skid_valid_TRELLIS_FF_Q.Q
+    Info:    routing  2.51  2.91 Net u_eth.u_proto.skid_valid (39,12) -> (79,16)
+    Info:    routing  4.33  7.42 Net u_eth.u_proto.in_valid_LUT4_C_Z[0] (79,16) -> (20,50)
+    Info:      setup  0.00  8.49 Source u_eth.u_proto.skid_data_TRELLIS_FF_Q_6.CE
+    Info: 0.75 ns logic, 7.73 ns routing
+
+In 2ff63cb the skid register loads whenever it is empty, and the FIFO's RAM
+output goes straight into flops. The final run is of 7e68605:
+
+| clock | target | 5ff73aa, seeds 1 / 2 / 3 / 4 | 7e68605, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| fit_clk | 90 | 109.84 / 110.91 / 108.72 / 106.16 | 109.03 / 107.84 / 105.43 / 98.57 |
+| ctrl_clk | 50 | 127.96 / 128.11 / 121.21 / 121.29 | 115.17 / 128.32 / 114.09 / 122.79 |
+| eth_tx_clk | 125 | 155.09 / 142.84 / 161.42 / 139.12 | 171.09 / 160.44 / 167.95 / 156.86 |
+| eth_rxc | 125 | 164.83 / 179.69 / 175.81 / 189.83 | 188.43 / 169.03 / 162.21 / 175.04 |
+| tx_sclk | 150 | 183.05 / 182.32 / 180.83 / 168.80 | 182.18 / 181.36 / 190.66 / 174.40 |
+| rx_sclk[0..3], lowest | 150 | 160.75 / 152.60 / 163.85 / 150.60 | 160.49 / 158.40 / 164.20 / **148.28** |
+
+The committed seed and seeds 2 and 3 meet every clock, and no seed has a
+hold violation. Seed 4 misses rx_sclk[1] by 1.2 % on a path inside
+receiver 1's frame logic that placement spread over the device (5.68 ns of
+its 6.74 ns is routing); the receivers are unchanged but for their clock
+controls, and the same seed reached 150.60 MHz on 5ff73aa:
+
+    Info:   clk-to-q  0.40  0.40 Source g_link[1].u_link.u_core.u_frame.item_left_TRELLIS_FF_Q_4.Q
+    Info:    routing  2.60  4.57 Net g_link[1].u_link.u_core.u_frame.bad_LUT4_C_Z[2] (57,19) -> (78,43)
+    Info:    routing  1.99  6.74 Net g_link[1].u_link.u_core.u_frame.bad_LUT4_C_Z_LUT4_D_2_Z (78,43) -> (61,26)
+    Info:      setup  0.00  6.74 Source g_link[1].u_link.u_core.u_frame.last_seq_valid_TRELLIS_FF_Q.CE
+    Info: 1.06 ns logic, 5.68 ns routing
+
+The image packs to 32,921 logic cells, 20,891 flip-flops and 177 DP16KD
+(30,562, 20,687 and 177 on 5ff73aa), most of the growth being the 192
+TRELLIS_DPR16X4 of the end-of-event queues. That leaves about 4,230 logic
+cells an engine. The crossing check passes on every seed with 866 paths
+between clocks, none of them into a clocked hard-cell pin, and 73 paths
+into pins without a clock edge, each straight from a declared flip-flop.
+No ECO or netlist change was used. The rx_sclk path of seed 4 was not
+worked on.
+
 ## Placement
 
-`runs/top_standin_placement.png` is seed 1 of the run of 37a449e
+`runs/top_standin_placement.png` is seed 1 of the run of 7e68605
 (`scripts/placement_png.py`, 508 × 384 pixels). The receivers (green) sit
 along the left and right edges at their banks and reach into the middle,
-the Ethernet block (magenta) under the RGMII pins on the top edge, and the
-merger (lilac) fills the lower half with the buffer (orange) and the
-control block (cyan) between them.
-
-## Not checked
-
-No engine path was timed, and no bitstream was packed from these runs.
+the Ethernet block (magenta) under the RGMII pins on the top edge with the
+output link (navy) beside it, the buffer (orange) and the control block
+(cyan) in the middle, the merger (apricot) in the lower right and the
+stand-in engines (red) with their table ports (yellow) in the lower left.
