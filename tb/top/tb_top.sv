@@ -468,8 +468,10 @@ module tb_top;
   // be masked, but these cases corrupt no frame, so every word must have
   // its send time.
   task automatic check_skew_masks();
+    // The Specification's 100 us, typed in because the netlist build has no package
     localparam longint MARGIN_NS = 10000;
-    longint allowance_ns = longint'(trkfit_pkg::SKEW_ALLOWANCE) * 1000 / trkfit_pkg::FIT_MHZ;
+    localparam longint ALLOWANCE_NS = 100000;
+    longint allowance_ns = ALLOWANCE_NS;
     int counts [ACC_FIELDS];
     int masked = 0, early = 0, untimed = 0;
     for (int e = 0; e < n_events; e++) begin
