@@ -608,8 +608,12 @@ stood during each run, and every run used a scratch build folder
 merger, the candidate buffer and PLL 2 changed between the first and the
 second group of top-level runs, so the table gives both. The third group
 ran after the second group's two faulty changes (PLL 2's new phase and the
-buffer's registered link ports) had been taken out again, on the RTL that
-is committed now.
+buffer's registered link ports) had been taken out again. The fourth group
+ran on the RTL that is committed now, after the output link's per-record
+commit, the end-of-event queues, the merger's skew allowance on arrival
+times, counter 30, the receivers' registered clock controls and the
+engines' port rule (f608c58 to f9383b9, and 7e68605 for the full-length
+run).
 
 ================================================  ====================  ====================================================
 Run                                               Result                Notes
@@ -686,6 +690,20 @@ make tb-top, third group                          13 passed, 0 failed   both cha
 make tb-top-throttle, third group                 12 passed, 0 failed
 make tb-top-resets, third group                   25 passed, 0 failed
 make tb-top-farmhold, third group                 12 passed, 0 failed
+make tb-buffer, fourth group                      205 passed, 0 failed  end-of-event queue marks and full queue
+make tb-merger, fourth group                      45 passed, 0 failed
+make tb-merger-skew                               39 passed, 0 failed   30 passed, 9 failed before the fix
+make tb-engine-port, both engines                 10 passed, 0 failed   7 passed, 3 failed before the fix (28 results for
+                                                                        42 candidates)
+make tb-out-link, fourth group                    74 passed, 0 failed   with the eight runs of a cut record
+make tb-top, fourth group                         13 passed, 0 failed   119 events exact, 1 inside a disturbance
+make tb-top-bigevent                              20 passed, 0 failed   no group and no trailer before the fix
+make tb-top-storefull                             21 passed, 0 failed   24 alone, EVF_STOREFULL; no trailer before the fix
+make tb-top-farmstall                             25 passed, 0 failed   555 alone, 1,152 late, 485 timeouts, no frame
+                                                                        dropped; 14 frames a link dropped before the fix
+make tb-top-farmpulse                             25 passed, 0 failed   no frame dropped; 3 a link before the fix
+make tb-top-spycount                              27 passed, 0 failed   325 counted of 445 dropped before the fix
+make tb-top-long, fourth group                    13 passed, 1 failed   see Known misses
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
 make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
 make tb-coverage-selftest                         3 passed, 0 failed    earlier run
@@ -769,14 +787,18 @@ Known misses
 ------------
 
 * The full-length run fails one check (``make tb-top-long``, 13 passed, 1
-  failed). On c8b5b59, 1,892 of 2,000 events match the model exactly and 8
-  differ, all in events 1011 to 1031, a run that holds several events of
-  about 200 tracks; the largest latency is 373.7 µs. The same 8 differ on
-  4aa2758, af3e9bf and 239d4cf. Between 37a449e and 4aa2758 the only change
-  to the image's RTL is the per-unit reset copy, which holds every fit_clk
-  unit in reset one cycle longer, so the case is this sensitive to timing.
-  The figures below are of the run on 37a449e. At 6.0 M candidates/s of the model's mixed events,
-  with two bursts until throttled and link 3's clock stopped for 400 µs,
+  failed). On 7e68605, 1,874 of 2,000 events match the model exactly, 101
+  fall inside a disturbance and 25 differ, all in their trailer only. 24
+  carry EVF_STOREFULL, because the 1,024-record track store was full and one
+  to nine of their records went alone: events 145 to 170, in the backlog
+  after the first burst, and 1020 to 1031, a run of events of about 200
+  tracks. Event 171 closed at its deadline with EVF_MISSING. There is no
+  overflow, timeout or late record, and the largest latency is 377.2 µs. On
+  c8b5b59 only the run at 1011 to 1031 differed (8 events). The end-of-event
+  queues let the candidates behind an end-of-event word into the
+  partitions, where they used to wait at the port, which bears on how many
+  events are open in the merger at once; that link was not traced. On
+  37a449e, at 6.0 M candidates/s of the model's mixed events, with two bursts until throttled and link 3's clock stopped for 400 µs,
   1,898 of 2,000 events match the model exactly and the rest fall inside a
   disturbance but for two, which close at their event deadline during the
   backlog after a burst. There is no overflow, no timeout record and no
