@@ -877,7 +877,8 @@ route target of the same rule on seeds 1 and 2 (``DATAPATH_SEED=1`` and
 merger row is its route target alone on seeds 1 and 2 from one synthesis,
 for example ``make build/merge-s3/final/s2/event_merger.route.json
 DATAPATH_BUILD=build/merge-s3/final/s2 DATAPATH_SEED=2``, after the changes
-of Out-of-context closure. The LUT and FF counts are Yosys's. LUT and EBR
+of Out-of-context closure and with the skew allowance judged on arrival
+times. The LUT and FF counts are Yosys's. LUT and EBR
 counts of the plan are estimates.
 
 .. list-table::
@@ -896,10 +897,10 @@ counts of the plan are estimates.
      - 134.03 MHz (seed 1), 135.91 MHz (seed 2)
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 7,672 + 550
-     - 7,081
+     - 7,662 + 575
+     - 7,083
      - 68
-     - 123.33 MHz (seed 1), 127.23 MHz (seed 2)
+     - 128.53 MHz (seed 1), 123.85 MHz (seed 2)
      - 3,000 LUTs, 20 EBRs
 
 The buffer row includes the word pulses and the exact reset count

@@ -813,7 +813,9 @@ seed table into the norm file (7.84 ns).
 With the solve unit of the section Solve unit in place of that of step F,
 the same command gives 7,785 estimated cells, 8,745 TRELLIS_COMB, 4,768
 flip-flops, 309 TRELLIS_RAMW and 131.87 and 131.98 MHz, both seeds limited
-in the solve unit (7.58 ns). ``make engine-lean-units`` then gives 3,761
+in the solve unit (7.58 ns). With the port rule of the Ports section the
+same command gives 7,797 estimated cells, 8,757 TRELLIS_COMB, 4,768
+flip-flops and 128.98 and 133.96 MHz. ``make engine-lean-units`` gives 3,761
 cells for ``lean_layer``, 2,726 for ``shared_solve``, 83 for
 ``lean_leverage`` and 1,215 for the rest of the whole netlist.
 

@@ -1094,6 +1094,16 @@ paths start at ``rd_fetch`` and run through read-side FIFO logic that did
 not change (in the receiver through the caller's ``word_ready`` into the
 RAM enable, with 3.59 ns of its 5.09 ns in routing).
 
+With the output link's per-record commit, the receivers' registered clock
+controls and the Ethernet receive input of a later change (the RTL of
+f9383b9), the same commands gave on seeds 1 and 2: ``rx_sclk`` 213.77 and
+213.36, the receiver's ``fit_clk`` 259.81 and 225.63, ``tx_sclk`` 218.29
+and 217.68, the output link's ``fit_clk`` 268.24 and 277.32,
+``eth_tx_clk`` 165.67 and 171.20 (150.42 and 171.17 on seeds 3 and 4),
+``eth_rx_clk`` 189.25 and 176.15, and Ethernet's ``fit_clk`` 147.73 on
+both. ``eth_tx_clk`` misses on seeds 1 and 3 on two transmitter paths (the
+Control and Ethernet document, Known weaknesses).
+
 With these files ``make lint``, ``make links-lint`` and ``make ctrl-lint``
 pass, ``make tb-link`` passes 20 checks, ``make tb-out-link`` 26, ``make
 tb-out-link-fault`` fails where it must, ``make tb-eth`` passes 97, ``make
