@@ -10,7 +10,7 @@ SystemVerilog, checked against a bit-exact C++17 model through DPI-C.
 
 The image is not finished. Every unit is built at full size and the model
 meets all its acceptance bars, but twelve fit engines do not fit the
-device: with the smaller of the two engines the image needs 163 % of the
+device: with the smaller of the two engines the image needs 164 % of the
 device's logic cells. The whole image has therefore never been placed and
 routed. The rest of the image is placed and routed with a stand-in engine
 and meets every clock on the committed seed and two of three others. The tables below say what is met and
@@ -35,7 +35,7 @@ changed since.
 | the same bars for the field upgrade | met in the model but for the q/p record field | q/p field within 0.1 σ on 81 % | doc/upgrade.rst |
 | RTL matches the bit-exact model | met in the benches run | `make tb-engine` and `make tb-engine-port` (a beat with `disp_first` inside a candidate) bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
 | engine accepts a candidate every 150 cycles, never above 180 (DR-02) | limit met, design point not met | six accepts span 1,052 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets both (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
-| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,304 logic cells (163 %) and 76,607 flip-flops (92 %) on af3e9bf (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,745 cells and 4,768 flip-flops against about 4,420 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
+| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,990 logic cells (164 %) and 76,843 flip-flops (92 %) on f9383b9 (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,757 cells and 4,768 flip-flops against about 4,230 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
 | every clock closes on the whole image, committed seed and one of three others, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine the committed seed and seeds 2 and 3 of 7e68605 meet every clock, seed 4 misses rx_sclk[1] (148.28 MHz against 150), and no seed has a hold violation (fit_clk 109.03, 107.84, 105.43 and 98.57 MHz against 90) | runs/top_standin_pnr.md |
 | each unit alone a third faster than its clock | not met for Ethernet | seeds 1 and 2: receiver 213.77, 213.36 MHz of 200; output link 218.29, 217.68 of 200; buffer 134.03, 135.91 of 120; merger 128.53, 123.85 of 120; lean engine 128.98, 133.96 of 120; control 129.5 of 67 (seed 1, unchanged); Ethernet's eth_tx_clk 165.67, 171.20, 150.42 and 171.17 of 167 on seeds 1 to 4 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
@@ -58,9 +58,10 @@ Most items have more detail in the document or review row they name.
 1. Twelve engines do not fit the device (DR-22, DR-40). Three engines have
    missed the area: the first engine at 20,128 logic cells, the lean engine
    with two solve lanes at 13,113, and the lean engine with one shared
-   solve unit, which after two area passes is 8,745 packed cells and 4,768
-   flip-flops (7,785 estimated). The rest of the image packs to 32,921
-   cells on 7e68605, which leaves about 4,230 an engine at full fill. Two more
+   solve unit, which after two area passes and the port rule is 8,757
+   packed cells and 4,768 flip-flops (7,797 estimated). The rest of the
+   image packs to 32,921 cells on 7e68605, which leaves about 4,230 an
+   engine at full fill. Two more
    structures worked out on paper with Yosys probes came to about 8,300
    and 6,900 estimated cells. Each multiplier brings 220 to 380 cells of
    operand selection, rounding and accumulation, and six contexts need
