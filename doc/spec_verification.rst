@@ -794,10 +794,10 @@ Known misses
   after the first burst, and 1020 to 1031, a run of events of about 200
   tracks. Event 171 closed at its deadline with EVF_MISSING. There is no
   overflow, timeout or late record, and the largest latency is 377.2 µs. On
-  c8b5b59 only the run at 1011 to 1031 differed (8 events). The end-of-event
-  queues let the candidates behind an end-of-event word into the
-  partitions, where they used to wait at the port, which bears on how many
-  events are open in the merger at once; that link was not traced. On
+  c8b5b59 only the run at 1011 to 1031 differed (8 events). The same tree
+  with the candidate buffer of 5ff73aa, which has no end-of-event queue,
+  gives 10 differing events, all in 144 to 170, so which events fill the
+  store moves with the timing of the backlog; why was not traced. On
   37a449e, at 6.0 M candidates/s of the model's mixed events, with two bursts until throttled and link 3's clock stopped for 400 µs,
   1,898 of 2,000 events match the model exactly and the rest fall inside a
   disturbance but for two, which close at their event deadline during the

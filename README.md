@@ -85,12 +85,12 @@ Most items have more detail in the document or review row they name.
    full and one to nine of their records went alone (events 145 to 170, in
    the backlog after the first burst, and 1020 to 1031, a run of events of
    about 200 tracks), and event 171 closed at its deadline with EVF_MISSING.
-   On c8b5b59 only the run at 1011 to 1031 differed (8 events). The change
-   between the two that bears on this is the end-of-event queue, which lets
-   the candidates behind an end-of-event word into the partitions where
-   they used to wait at the port; that more events are then open at once in
-   the merger was not traced. There is no overflow, timeout or late record,
-   and the largest latency is 377.2 µs against 400 µs. The mixed mode has
+   On c8b5b59 only the run at 1011 to 1031 differed (8 events). The same
+   tree with the candidate buffer of 5ff73aa, which has no end-of-event
+   queue, gives 10 differing events, all in 144 to 170 (largest latency
+   361.1 µs), so which events fill the store moves with the timing of the
+   backlog; why was not traced. There is no overflow, timeout or late
+   record, and the largest latency is 377.2 µs against 400 µs. The mixed mode has
    runs of events above the assumed 170 tracks (DR-39).
 5. On the stand-in image of 7e68605 seed 4 misses rx_sclk[1] by 1.2 %
    (148.28 MHz) on receiver 1's frame logic, which placement spread over
