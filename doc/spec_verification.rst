@@ -546,7 +546,7 @@ tb-top-farmpulse          24 farm holds of 20 µs, no frame dropped             
 tb-top-spycount           counter 30 counts every spy candidate dropped               DR-54                passes
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
-tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (257e886)
+tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (f9383b9)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
@@ -863,9 +863,10 @@ Known misses
   the 36-bit and 1-bit modes of 49 of the netlist's block RAMs. The case
   has since passed again, with the same flow, on the netlists of 68692da
   and of 257e886 (the lean engine with its shared solve unit): 13 passed, 0
-  failed, 119 of 120 events exact, largest latency 345.2 and 345.1 µs. The
-  later area passes, the reset copies and the buffer's realignment were not
-  run on a netlist.
+  failed, 119 of 120 events exact, largest latency 345.2 and 345.1 µs, and
+  on the netlist of f9383b9 with the lean engine (13 passed, 0 failed, 119
+  of 120 events exact, largest latency 344.7 µs, 38 minutes with its
+  build).
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 * The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,
