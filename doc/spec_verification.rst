@@ -722,37 +722,35 @@ make tb-eth                                       97 passed, 0 failed   6 s, and
 make tb-eth-reset-access                          5 passed, 0 failed    2 passed, 3 failed before the fix
 make tb-eth-reset-first                           2 passed, 0 failed    1 passed, 1 failed before the fix
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
-make tb-coverage                                  9 passed, 0 failed    97.5 % of 4,754 lines, table below, 17 min with
-                                                                        the builds that were due
+make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,027 lines on d86b191, table below,
+                                                                        10 min with the builds
 ================================================  ====================  ====================================================
 
-Line coverage from ``make tb-coverage``, which runs every bench once: the
-unit benches, the smoke case of the top-level bench, and the main cases of
-the control and Ethernet benches. Every bench passed, and so did the
-summary. The RTL of the buffer, the merger, the links, the output link, the
-Ethernet registers and the common cells was being changed in the working
-tree around this run, so their line counts differ from those of the
-earlier run, whose coverage is in the last column. The earlier run's RTL had the PLL 2 change, and its
-smoke run ended with 12 passed and 1 failed on the 4 output code errors.
+Line coverage from ``make tb-coverage`` on a clone of d86b191, which runs
+every bench once: the unit benches, the smoke case of the top-level bench,
+and the main cases of the control and Ethernet benches. Every bench passed,
+and so did the summary. The last column is this plan's earlier run
+(97.5 % of 4,754 lines). The common cells lost coverage as their line count
+grew, and which of their lines are no longer hit was not traced.
 
 =========  =====  =====  =======  =======
 Unit       Lines  Hit    Covered  Earlier
 =========  =====  =====  =======  =======
-buffer     247    247    100.0 %  99.1 %
-common     159    151    95.0 %   93.8 %
-ctrl       636    633    99.5 %   64.5 %
+buffer     303    303    100.0 %  100.0 %
+common     169    146    86.4 %   95.0 %
+ctrl       666    652    97.9 %   99.5 %
 engine     1,694  1,635  96.5 %   96.5 %
-eth        709    700    98.7 %   41.1 %
-link       364    345    94.8 %   94.7 %
-merge      685    680    99.3 %   98.4 %
-outlink    249    235    94.4 %   97.5 %
-top        11     11     100.0 %  100.0 %
-all        4,754  4,637  97.5 %   84.8 %
+eth        790    779    98.6 %   98.7 %
+link       373    354    94.9 %   94.8 %
+merge      759    743    97.9 %   99.3 %
+outlink    259    245    94.6 %   94.4 %
+top        14     14     100.0 %  100.0 %
+all        5,027  4,871  96.9 %   97.5 %
 =========  =====  =====  =======  =======
 
-The control and Ethernet benches lifted the control block from 64.5 % to
-99.5 % and the Ethernet port from 41.1 % to 98.7 %. Five of the 12 lines
-they still miss are default branches of state machines. The others are the
+In the earlier run the control and Ethernet benches had lifted the control
+block from 64.5 % to 99.5 % and the Ethernet port from 41.1 % to 98.7 %.
+The lines they missed then were default branches of state machines, the
 poll timeout's sticky bit, which only ``make tb-ctrl-poll`` sets (the
 coverage run leaves it out for time), a preamble byte other than 0x55, a
 frame that ends inside its own header, which the 64-byte minimum rules
@@ -885,12 +883,15 @@ Known misses
   up only after 1.6 s of simulated time, so it stays out of CI.
 
 ``TEST_TARGETS`` holds ``tb-selftest``, ``tb-buffer``, ``tb-merger``,
-``tb-merger-track257``, ``tb-table``, ``tb-unit-faults``, ``tb-link``,
-``tb-x4state``, ``tb-engine`` and ``tb-top`` (the smoke case, about 4
-minutes with its build), the review benches ``tb-merger-restart`` and
+``tb-merger-track257``, ``tb-merger-skew``, ``tb-table``,
+``tb-unit-faults``, ``tb-link``, ``tb-x4state``, ``tb-engine``,
+``tb-engine-port``, ``tb-engine-port-lean``, ``tb-top`` (the smoke case,
+about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
+``tb-top-storefull``, ``tb-top-farmstall``, ``tb-top-farmpulse`` and
+``tb-top-spycount`` (about 2 minutes each), the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
 builds). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
-engine bench on the lean engine). ``tb-coverage`` passes and takes about 17
+engine bench on the lean engine). ``tb-coverage`` passes and takes about 10
 minutes, so it runs at a release. The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

@@ -45,7 +45,7 @@ changed since.
 | link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, and the spy drop count; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks with the RTL of f608c58) | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.2 % on 62a0943 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of f9383b9 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 96.9 % of 5,027 lines on d86b191 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of f9383b9 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, four variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
 | design review table | met | 59 rows, DR-01 to DR-59 (DR-58 has no fix yet) | doc/design_review.rst |
@@ -195,7 +195,7 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make lint lpf-check flow-selftest` | lint by area, constraints against the device database, flow checks on bad inputs | yes |
 | `make synth pack-check` | synthesis of the whole image, and the packer with a resource check | synth |
 | `make tb-<name>` | testbenches, listed in the verification plan | see the plan |
-| `make tb-coverage`, `make tb-gate-smoke` | line coverage over the benches (17 minutes), and the smoke case on the synthesized netlist (about 40 minutes) | no |
+| `make tb-coverage`, `make tb-gate-smoke` | line coverage over the benches (10 minutes), and the smoke case on the synthesized netlist (about 40 minutes) | no |
 | `make faults` | planted faults (tests/faults.tsv) that the checks must catch | yes |
 | `make pnr`, `make -j4 pnr-seeds` | place and route on the committed seed, or four seeds side by side | no |
 | `make pnr-standin`, `make -j4 pnr-standin-seeds` | the same for the rest of the image, with the stand-in engine of `flow/standin` | no |
