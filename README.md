@@ -202,9 +202,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit d3c9c2c, run from a fresh clone with an empty HOME, passed all
-47 targets of `make list-tests` in 457 s with six jobs. The commit after
-it changes only the top-level bench's netlist build. The longest targets
+CI on commit d86b191, run from a fresh clone with an empty HOME, passed all
+47 targets of `make list-tests` in 482 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
 build. `make list-misses` gives `pack-check`, `tb-top-long` and
 `tb-engine-lean`.
