@@ -1,8 +1,8 @@
 # Five faults of the built design, each with its test before and after
 
-Each test was written from the documents by someone who had not written the
-fix, run on the design as it stood (5ff73aa, or 90f4203 for the skew
-check) and then on the fix. Rows DR-52 to DR-57 of the design review give
+Each test was written from the documents, apart from its fix, and run on
+the design as it stood (5ff73aa, or 90f4203 for the skew check) and then on
+the fix. Rows DR-52 to DR-57 of the design review give
 the rules; the commit of each fix tells its story.
 
 | fault | test | before | after (commit of the fix) |
