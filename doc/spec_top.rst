@@ -460,7 +460,8 @@ A handshake's word must settle before the receiver samples it. The sender
 holds it for at least one cycle of its own clock before the request rises,
 and the request then passes two flops of the receiving clock, so a routed
 delay below one receiving period leaves at least a period of margin. The
-longest such delay above is 3.11 ns against 11.1 ns of fit_clk.
+longest such delay above is 3.72 ns, the command channel into fit_clk,
+against 11.1 ns of fit_clk.
 
 Floorplan
 ---------
@@ -572,8 +573,9 @@ Known misses
 * No routed full image exists, so no figure of fit_clk with the engines, no
   hold result of the full image and no placement picture of it exist. The
   crossing delays above come from a run with stand-in engines.
-  The latest stand-in runs meet every clock on four seeds (run record of
-  the stand-in image).
+  The stand-in runs of 7e68605 meet every clock on the committed seed and
+  seeds 2 and 3, and seed 4 misses rx_sclk[1] at 148.28 MHz against 150
+  (run record of the stand-in image).
 * Crossings are traced through at most two LUTs. A held word decoded
   through deeper logic before its capture register would not be seen. A
   pin without a clock that sits behind deeper logic is still caught,
