@@ -534,6 +534,12 @@ tb-merger-skew            end-of-event words that arrived together but are taken
 tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  passes
                           CRCs, lock loss on a stopped clock and on a slipped lane
                           within one frame period, relock, reset of each side alone
+tb-link-stray             a lone /A/ on lanes 1 and 2 followed by code errors, and    DR-03, DR-17         fails
+                          lane 0's /A/ five symbol times early, each right after a
+                          relock under full frames and in steady operation. Each
+                          must give a good frame within one frame period plus the
+                          relock time, lose lock at most once and never after that
+                          frame, and then deliver every word with no CRC error
 tb-top                    smoke case (see Top-level bench)                            acceptance, DR-03,   passes
                                                                                       DR-09, DR-13
 tb-top-throttle           full frames with long source throttles, no drop             DR-03                passes
@@ -674,6 +680,7 @@ make tb-engine ENGINE_DIR=rtl/engine_lean         12 passed, 1 failed   every re
 make tb-shared-solve                              41,176 passed,        one solve alone 113 cycles; 2,400 loaded solves
                                                   0 failed              mean 173.4 and at most 203 cycles
 make tb-link                                      20 passed, 0 failed
+make tb-link-stray                                19 passed, 20 failed  RTL of f72be52 (see Known misses), 4 s to run
 make tb-x4state                                   2 passed, 0 failed
 make tb-top, first group                          13 passed, 0 failed   119 events exact, 1 inside a disturbance, 326
                                                                         records matched, largest latency 342.9 µs
@@ -839,6 +846,19 @@ Known misses
   level does. The Control and Ethernet document says that every bit counts,
   and the Interface document says that counters 45 to 47 read zero, so a
   pulse on those bits is not tried.
+* The receiver bench's stray-symbol case fails (``make tb-link-stray``, 19
+  passed, 20 failed on the RTL of f72be52). While the deskew syncs, it holds
+  a lone /A/ at the head of its lane, that lane's queue fills and drops
+  symbols without notice, and the next /A/ on the other lanes puts the lanes
+  in step with that lane several symbols off. A slip leaves the queues as
+  they are, so the link then loses lock at every /A/ and regains it at the
+  next. In that run no part saw a good frame within 50 µs of its
+  disturbance. Six more runs with other seeds (``+verilator+seed+N``) and
+  clock phases (``+phase``) failed 3 to 20 checks each, and in two of them
+  some parts recovered after a few slips or passed. In the same bench the
+  lanes themselves deliver code errors and some lone K28.3 for up to a frame
+  period after training under full frames, until the first comma of the
+  next preamble realigns them.
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
@@ -891,7 +911,7 @@ about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
 ``tb-top-spycount`` (about 2 minutes each), the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
-builds). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
-engine bench on the lean engine). ``tb-coverage`` passes and takes about 10
-minutes, so it runs at a release. The throttle, resets and farmhold cases
+builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
+engine bench on the lean engine) and ``tb-link-stray``. ``tb-coverage``
+passes and takes about 10 minutes, so it runs at a release. The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

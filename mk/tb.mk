@@ -41,7 +41,7 @@ TB_CFLAGS := -O1 -DVL_USER_FINISH
 TB_CFLAGS_merger := -O0 -DVL_USER_FINISH
 
 .PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track257 tb-merger-skew tb-table \
-        tb-unit-faults tb-link tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-cells tb-gate-smoke \
+        tb-unit-faults tb-link tb-link-stray tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-cells tb-gate-smoke \
         tb-x4state tb-x4state-fault tb-coverage tb-coverage-selftest
 
 $(TB_DPI_LIB): $(wildcard model/*.cpp model/*.hpp model/dpi/*)
@@ -105,6 +105,11 @@ tb-unit-faults: $(TB_BUILD)/buffer/sim $(TB_BUILD)/merger/sim $(TB_BUILD)/table/
 
 tb-link: $(TB_BUILD)/link/sim
 	$(TB_RUN) 300 $(TB_BUILD)/link/run.log $<
+
+# Lone /A/ symbols, code errors and an early lane while the deskew syncs,
+# right after a relock and in steady operation
+tb-link-stray: $(TB_BUILD)/link/sim
+	$(TB_RUN) 300 $(TB_BUILD)/link/stray.log $< +stray
 
 # Top level: the CI case is the smoke case; the others run with tb-top-cases
 TB_TOP_BENCH := tb/common/tb_eth_host.sv tb/top/tb_top.sv
@@ -251,6 +256,9 @@ TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-merger-ske
                 tb-engine tb-top
 TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpulse tb-top-farmstall
 MISS_TARGETS += tb-top-long tb-engine-lean
+
+# The deskew goes in step with lanes off by symbols after a stray /A/
+MISS_TARGETS += tb-link-stray
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI
