@@ -363,9 +363,14 @@ in the cycle after it arrives, against what an ARP request for our address and a
 IPv4/UDP request to our port must hold there, and only the runs of bytes used later
 are kept (the source MAC, the IPv4 length, bytes 22 to 31 with the ARP sender or the
 IPv4 addresses, the UDP source port and the UDP length). The checks are combined in
-three registered steps after the last header byte. The transmitter looks each header
-byte up two cycles ahead, as a constant or one of 26 field bytes, and registers each
-spy FIFO's output before selecting the source.
+three registered steps after the last header byte, and the room left in the reply
+buffer after a command word's echo is formed while the word arrives.
+
+The transmitter looks each header byte up three cycles ahead, as a constant or one of
+26 field bytes. The choice is held one-hot, so the byte is an AND-OR of the field
+bytes. The end of each frame state's byte count is found a cycle ahead, each term of
+the IP header checksum is registered before it is added, and each spy FIFO's output is
+registered before the source is selected.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
@@ -654,41 +659,35 @@ committed at once.
 Runs
 ----
 
-The figures below come from ``make -f mk/ctrl.mk ctrl-lint`` and
-``make -f mk/ctrl.mk ctrl-ooc CTRL_SEED=n`` for n from 1 to 4 (``--placer static``,
-out of context, every clock checked a third above its own frequency). The LUT figure
-is nextpnr's TRELLIS_COMB count, which includes carry cells. The customer's unit
-estimates (control 2,500 LUTs and 6 EBRs, Ethernet 3,000 LUTs and 8 EBRs) are
-estimates only.
+The figures below come from ``make ctrl-ooc CTRL_BUILD=build/cN CTRL_SEED=N`` for N
+from 1 to 4 on the working files of the moment (``--placer static``, out of context,
+every clock checked a third above its own frequency). The LUT figure is nextpnr's
+TRELLIS_COMB count, which includes carry cells. The customer's unit estimates (control
+2,500 LUTs and 6 EBRs, Ethernet 3,000 LUTs and 8 EBRs) are estimates only.
 
-=========  =====  =====  ====  ==========  ==========  ==========  ==========
-Unit       LUTs   FFs    EBRs  Clock       Check, MHz  Seed 1      Seeds 2 to 4
-=========  =====  =====  ====  ==========  ==========  ==========  ==========
-eth_top    4,536  2,960  7     eth_tx_clk  167         176.3       168.0, 173.6, not run
-                               eth_rx_clk  167         174.3       179.3, 185.6, not run
-                               fit_clk     120         143.4       149.4, 147.0, not run
-                               ctrl_clk    67          382.9       406.5, 532.2, not run
-ctrl_top   3,619  2,046  1     ctrl_clk    67          129.5       not run
-                               fit_clk     120         182.9       not run
-                               mon_clk     200         not read    not run
-=========  =====  =====  ====  ==========  ==========  ==========  ==========
+=========  =====  =====  ====  ==========  ==========  ======  ======  ======  ======
+Unit       LUTs   FFs    EBRs  Clock       Check, MHz  Seed 1  Seed 2  Seed 3  Seed 4
+=========  =====  =====  ====  ==========  ==========  ======  ======  ======  ======
+eth_top    4,502  3,070  7     eth_tx_clk  167         179.99  175.01  186.67  175.59
+                               eth_rx_clk  167         191.57  183.32  197.86  175.69
+                               fit_clk     120         144.70  152.46  152.58  154.32
+                               ctrl_clk    67          478.47  449.64  373.13  444.05
+ctrl_top   3,619  2,046  1     ctrl_clk    67          129.53  124.73  119.85  126.84
+                               fit_clk     120         182.85  175.59  179.21  182.98
+                               mon_clk     200         702.25  702.25  662.69  705.72
+=========  =====  =====  ====  ==========  ==========  ======  ======  ======  ======
 
-The ctrl_top rows are from the files with the second counter bank (48
-counters) on seed 1 only. Before that bank the same files gave 3,025 LUTs and
-1,912 FFs, with ctrl_clk at 132.4 MHz on seed 1 (132.3, 137.3 and 129.9 on
-seeds 2 to 4), fit_clk at 195.7 MHz and the slowest mon_clk at 662.7 MHz. The eth_top rows
-are from the files after the second cuts of `Ethernet logic cuts`_, on seeds 1 to 3
-(the FIFO cuts at the end of that section were placed on seeds 1 and 2 only),
-and before those cuts eth_top gave 4,617 LUTs, 3,531 FFs and eth_tx_clk 179.2 MHz on
-seed 1 (176.0, 177.8 and 176.1 on seeds 2 to 4). eth_top also uses 18 LUT RAM
-write ports (the spy stream positions and the port counters) and ctrl_top 16 (the
-counter totals). Every clock passes on every seed that was run. The table that this one
-replaces gave eth_top 4,636 LUTs and 3,481 FFs on seed 1 (eth_tx_clk 171.6 MHz), and
-ctrl_top 3,066 LUTs (ctrl_clk 129.9 MHz) from an earlier version of its files. The
-bridge's staging register and its discard flag were the 50 new flops of eth_top, and
-the staging register went again in the second cuts.
-Both lint steps pass, and the lint target failed as it should when it was run once
-with a copy of ``ctrl_regs.sv`` that declared an unused signal.
+The mon_clk figure is the slowest of the eight monitored clocks. Every clock passes
+on every seed, and the cell counts are the same on all four. eth_top also uses 18 LUT
+RAM write ports (the spy stream positions and the port counters) and ctrl_top 16 (the
+counter totals). ``make ctrl-lint`` passes, and the lint target failed as it should
+when it was run once with a copy of ``ctrl_regs.sv`` that declared an unused signal.
+
+The worst eth_tx_clk path on seeds 1, 3 and 4 runs from the receive FIFO's block RAM
+(4.26 ns clock to out) straight into the protocol engine's input flops, with 1.1 to
+1.4 ns of routing. On seed 2 it is the transmitter's header byte lookup, from
+``header_index`` through six logic cells into ``header_next`` (5.71 ns, 3.95 ns of it
+routing).
 
 Ethernet timing closure
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1017,15 +1016,13 @@ Known weaknesses
   16.5 ns.
 * The RGMII receive budget is not met, and it rests on an assumed insertion of the
   primary clock (see `RGMII timing`_).
-* eth_tx_clk misses its check of 167 MHz out of context on two of four seeds
-  (``make ctrl-ooc`` with ``CTRL_SEED`` 1 to 4 on the tree of the receive FIFO's
-  registered output: 165.67, 171.20, 150.42 and 171.17 MHz). The limiting paths
-  are in the transmitter, the spy ready decode into its carry chain on seed 1 and
-  six LUT levels of the header field choice on seed 3. The receive FIFO's RAM
-  output (4.26 ns clock to out) now goes straight into flops, and the choice
-  between it and the skid register is made after them, because through a LUT it
-  limited seeds 2 and 3 (161.68 and 163.99 MHz). In the image on its own clock of
-  125 MHz the unit meets timing on every seed.
+* eth_tx_clk meets its check of 167 MHz out of context by 4.8 % at the worst of four
+  seeds (175.01 MHz on seed 2, see `Runs`_). The receive FIFO's block RAM has no
+  output register, so its 4.26 ns clock to out limits three seeds although no logic
+  lies between it and the first flops. The transmitter's header lookup and the protocol engine's byte-taking
+  state machine and header checks still have paths of six or seven logic cells in
+  the synthesized netlist, so the margin depends on where they are placed. The image
+  has not been placed and routed with these files.
 * A register request that claims a UDP length past the end of its frame stops at
   the frame's end, but the commands before that point have run.
 * After an Ethernet reset, the first request waits for the access that the reset

@@ -1101,8 +1101,8 @@ f9383b9), the same commands gave on seeds 1 and 2: ``rx_sclk`` 213.77 and
 and 217.68, the output link's ``fit_clk`` 268.24 and 277.32,
 ``eth_tx_clk`` 165.67 and 171.20 (150.42 and 171.17 on seeds 3 and 4),
 ``eth_rx_clk`` 189.25 and 176.15, and Ethernet's ``fit_clk`` 147.73 on
-both. ``eth_tx_clk`` misses on seeds 1 and 3 on two transmitter paths (the
-Control and Ethernet document, Known weaknesses).
+both. The Control and Ethernet document (section Runs) gives the Ethernet
+figures of the present files, which meet on every seed.
 
 With these files ``make lint``, ``make links-lint`` and ``make ctrl-lint``
 pass, ``make tb-link`` passes 20 checks, ``make tb-out-link`` 26, ``make

@@ -74,6 +74,7 @@ module eth_rx_proto #(
   logic         command_legal;
   logic         data_present;
   logic         reply_room;
+  logic [12:0]  reply_space;
   logic [15:0]  sum_term;
 
   // Header bytes are checked on arrival against what an ARP request for our address and an
@@ -177,7 +178,7 @@ module eth_rx_proto #(
   assign op_legal = command[31:26] == 6'd0;
   assign op_count = command[23:16];
   assign need_in  = op_write ? 12'({op_count, 2'b00}) : 12'd0;
-  assign need_out = 12'd4 + (op_write ? 12'd0 : 12'({op_count, 2'b00}));
+  assign need_out = op_write ? 12'd0 : 12'({op_count, 2'b00});
 
   // Reply buffer. The transmitter reads only while reply_valid is high and we write only
   // while it is low, so read-write collisions need no bypass logic.
@@ -287,6 +288,10 @@ module eth_rx_proto #(
     end else begin
       if (reply_we)
         reply_used <= reply_used + 1'b1;
+
+      // Room left after the command word's echo, negative when there is none. reply_used
+      // does not move while a command word arrives, so this is settled by P_LIMITS.
+      reply_space <= 13'(REPLY_MAX) - 13'd4 - 13'(reply_used);
 
       // header checksum a cycle behind the bytes
       if (sum_add) begin
@@ -400,7 +405,7 @@ module eth_rx_proto #(
         P_LIMITS: begin
           command_legal <= op_legal;
           data_present  <= 12'(payload_left) >= need_in;
-          reply_room    <= 12'(reply_used) + need_out <= 12'(REPLY_MAX);
+          reply_room    <= !reply_space[12] && need_out <= reply_space[11:0];
           state         <= P_CHECK;
         end
 

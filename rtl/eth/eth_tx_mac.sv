@@ -1,5 +1,5 @@
 // Transmit MAC: ARP replies, register replies and spy packets, one frame at a time.
-// A frame is picked in that order of priority. Each of its 42 header bytes is looked up two
+// A frame is picked in that order of priority. Each of its 42 header bytes is looked up three
 // cycles ahead as a constant or as one of 26 field bytes. The payload then streams from the
 // reply buffer, or from one spy FIFO whose word count was fixed at the start, so the lengths
 // in the headers are exact.
@@ -59,13 +59,16 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [15:0] src_port;
   logic [15:0] dst_port;
   logic [10:0] payload_length;       // UDP payload bytes
-  logic [10:0] payload_last;
+  logic [10:0] payload_before_last;
+  logic        payload_single;
   logic [15:0] ip_id;
   logic [2:0]  source;
   logic [8:0]  spy_words;
   logic [15:0] spy_first;
+  logic        spy_no_first;     // no item starts in the datagram
   logic [31:0] spy_seq;
   logic [10:0] pos;
+  logic        pos_end;          // pos is the last of its state
   logic [10:0] frame_bytes;
   logic        frame_long;       // at least the minimum frame, counting this cycle's byte
   logic [31:0] crc;
@@ -129,21 +132,29 @@ module eth_tx_mac import trkfit_pkg::*; #(
   logic [16:0] ip_fold;
   logic [15:0] ip_check;
 
+  // A term is registered in its preamble cycle and added in the next, so the adder starts
+  // at flops.
+  logic [15:0] sum_term;
+  logic        sum_first;
+  logic        sum_on;
+
   always_ff @(posedge clk) begin
-    logic [15:0] term;
     case (pos[2:0])
-      3'd0:    term = 16'(payload_length);
-      3'd1:    term = ip_id;
-      3'd2:    term = ip_addr[31:16];
-      3'd3:    term = ip_addr[15:0];
-      3'd4:    term = dst_ip[31:16];
-      3'd5:    term = dst_ip[15:0];
-      default: term = '0;
+      3'd0:    sum_term <= 16'(payload_length);
+      3'd1:    sum_term <= ip_id;
+      3'd2:    sum_term <= ip_addr[31:16];
+      3'd3:    sum_term <= ip_addr[15:0];
+      3'd4:    sum_term <= dst_ip[31:16];
+      3'd5:    sum_term <= dst_ip[15:0];
+      default: sum_term <= '0;
     endcase
+    sum_first <= pos[2:0] == 3'd0;
+    sum_on    <= state == T_PREAMBLE;
+
     total_length <= 16'd28 + 16'(payload_length);
     udp_length   <= 16'd8 + 16'(payload_length);
-    if (state == T_PREAMBLE)
-      ip_sum <= (pos[2:0] == 3'd0 ? 20'h0C52D : ip_sum) + 20'(term);
+    if (sum_on)
+      ip_sum <= (sum_first ? 20'h0C52D : ip_sum) + 20'(sum_term);
     ip_fold    <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
     ip_check   <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
   end
@@ -230,19 +241,32 @@ module eth_tx_mac import trkfit_pkg::*; #(
     return c;
   endfunction
 
-  // The choice and the byte are registered in turn, so header_index runs two bytes ahead of
-  // the header, from 0 in the second last preamble cycle.
-  logic [5:0] header_index;
-  logic [8:0] header_next;
-  logic [7:0] header_byte;
+  // The choice, its one-hot form and the byte are registered in turn, so header_index runs
+  // three bytes ahead of the header, from 0 in the third last preamble cycle. The one-hot
+  // choice makes the byte an AND-OR of the field bytes rather than a 26-way multiplexer.
+  logic [5:0]  header_index;
+  logic [8:0]  header_next;
+  logic [25:0] header_field;
+  logic [7:0]  header_constant;
+  logic [7:0]  header_byte;
 
   always_ff @(posedge clk) begin
-    if (state == T_HEADER || (state == T_PREAMBLE && pos[2:1] == 2'b11))
+    logic [7:0] b;
+
+    if (state == T_HEADER || (state == T_PREAMBLE && pos[2:0] >= 3'd5))
       header_index <= header_index + 1'b1;
     else
       header_index <= '0;
     header_next <= header_select(job == JOB_ARP, header_index);
-    header_byte <= header_next[8] ? field[header_next[4:0]] : header_next[7:0];
+
+    for (int i = 0; i < 26; i++)
+      header_field[i] <= header_next[8] && header_next[4:0] == 5'(i);
+    header_constant <= header_next[8] ? 8'd0 : header_next[7:0];
+
+    b = header_constant;
+    for (int i = 0; i < 26; i++)
+      b |= field[i] & {8{header_field[i]}};
+    header_byte <= b;
   end
 
 
@@ -280,7 +304,8 @@ module eth_tx_mac import trkfit_pkg::*; #(
   end
 
   // in_words is set from the thirteenth payload byte on, and word_start on the first byte of
-  // each word, both registered a cycle ahead
+  // each word, both registered a cycle ahead. Until in_words is set pos is below 12, so its
+  // low four bits are enough.
   logic in_words;
   logic word_start;
 
@@ -294,7 +319,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
     if (state == T_PAYLOAD)
       spy_index <= spy_index + 1'b1;
     else
-      spy_index <= 4'(state == T_HEADER && pos == 11'd41);
+      spy_index <= 4'(state == T_HEADER && pos_end);
     spy_head_byte <= pick_byte(spy_header, spy_index);
   end
 
@@ -316,7 +341,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
     out_byte = 8'h00;
     crc_on   = 1'b0;
     case (state)
-      T_PREAMBLE: out_byte = pos == 11'd7 ? 8'hD5 : 8'h55;
+      T_PREAMBLE: out_byte = pos_end ? 8'hD5 : 8'h55;
       T_HEADER: begin
         out_byte = header_byte;
         crc_on   = 1'b1;
@@ -333,9 +358,9 @@ module eth_tx_mac import trkfit_pkg::*; #(
   // The reply buffer answers two cycles after its address, so the address runs two bytes
   // ahead of the payload. It is registered to keep the buffer's address off the counters.
   always_ff @(posedge clk)
-    if (state == T_HEADER && pos == 11'd40)
+    if (state == T_HEADER && pos[5:0] == 6'd40)
       reply_addr <= 11'd1;
-    else if (state == T_HEADER && pos == 11'd41)
+    else if (state == T_HEADER && pos_end)
       reply_addr <= 11'd2;
     else if (state == T_PAYLOAD)
       reply_addr <= reply_addr + 1'b1;
@@ -381,13 +406,26 @@ module eth_tx_mac import trkfit_pkg::*; #(
     if (crc_on)
       frame_bytes <= frame_bytes + 1'b1;
     frame_long <= frame_bytes >= 11'(MIN_FRAME - 1) || (crc_on && frame_bytes == 11'(MIN_FRAME - 2));
-    in_words   <= state == T_PAYLOAD && (in_words || pos == 11'd11);
-    word_start <= state == T_PAYLOAD && job == JOB_SPY && pos != payload_last &&
-                  (in_words ? word_byte == 3'd4 : pos == 11'd11);
+    in_words   <= state == T_PAYLOAD && (in_words || pos[3:0] == 4'd11);
+    word_start <= state == T_PAYLOAD && job == JOB_SPY && !pos_end &&
+                  (in_words ? word_byte == 3'd4 : pos[3:0] == 4'd11);
+
+    // The end of each state's count is found a cycle ahead. Only the payload needs the
+    // whole of pos, because every other state ends below 64, and a payload of one byte
+    // ends in its first cycle.
+    case (state)
+      T_PREAMBLE: pos_end <= pos[2:0] == 3'd6;
+      T_HEADER:   pos_end <= pos[5:0] == 6'd40 || (pos_end && payload_single && job != JOB_ARP);
+      T_PAYLOAD:  pos_end <= pos == payload_before_last;
+      T_FCS:      pos_end <= pos[1:0] == 2'd2;
+      T_GAP:      pos_end <= pos[3:0] == 4'd10;
+      default:    pos_end <= 1'b0;
+    endcase
 
     if (rst) begin
-      state <= T_IDLE;
-      ip_id <= '0;
+      state   <= T_IDLE;
+      ip_id   <= '0;
+      pos_end <= 1'b0;
     end else begin
       pos <= pos + 1'b1;
       case (state)
@@ -427,17 +465,19 @@ module eth_tx_mac import trkfit_pkg::*; #(
         T_PREAMBLE: begin
           spy_seq      <= seq_now;
           spy_first    <= 16'(item_now);
-          payload_last <= payload_length - 1'b1;
-          if (pos == 11'd7) begin
+          spy_no_first <= spy_words <= 9'(item_now);
+          payload_before_last <= payload_length - 11'd2;
+          payload_single      <= payload_length == 11'd1;
+          if (pos_end) begin
             pos   <= '0;
             state <= T_HEADER;
-            if (job == JOB_SPY && spy_words <= 9'(spy_first))
+            if (job == JOB_SPY && spy_no_first)
               spy_first <= 16'hFFFF;
           end
         end
 
         T_HEADER:
-          if (pos == 11'd41) begin
+          if (pos_end) begin
             pos       <= '0;
             word_byte <= '0;
             if (job != JOB_ARP && payload_length != 0)
@@ -458,7 +498,7 @@ module eth_tx_mac import trkfit_pkg::*; #(
             spy_pop[source]  <= 1'b1;
             position[source] <= {item_now == 0 ? word_rest : item_now - 1'b1, seq_now + 1'b1};
           end
-          if (pos == payload_last) begin
+          if (pos_end) begin
             pos <= '0;
             if (frame_long)
               state <= T_FCS;
@@ -474,13 +514,13 @@ module eth_tx_mac import trkfit_pkg::*; #(
           end
 
         T_FCS:
-          if (pos == 11'd3) begin
+          if (pos_end) begin
             pos   <= '0;
             state <= T_GAP;
           end
 
         T_GAP:
-          if (pos == 11'd11) begin
+          if (pos_end) begin
             state       <= T_IDLE;
             frame_pulse <= 1'b1;
             if (job != JOB_ARP)
