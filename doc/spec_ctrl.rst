@@ -660,7 +660,7 @@ Runs
 ----
 
 The figures below come from ``make ctrl-ooc CTRL_BUILD=build/cN CTRL_SEED=N`` for N
-from 1 to 4 on the working files of the moment (``--placer static``, out of context,
+from 1 to 4 on commit 3b0b76e (``--placer static``, out of context,
 every clock checked a third above its own frequency). The LUT figure is nextpnr's
 TRELLIS_COMB count, which includes carry cells. The customer's unit estimates (control
 2,500 LUTs and 6 EBRs, Ethernet 3,000 LUTs and 8 EBRs) are estimates only.

@@ -393,34 +393,48 @@ Top-level bench
 case boots the tables from the flash model, waits for all four links to
 lock and then disturbs the traffic in its own way.
 
-==========  =====================================================================================
-Case        Traffic and disturbance
-==========  =====================================================================================
-smoke       120 events in frames of at most 32 words, sent as fast as the links allow. Bad CRCs
-            on links 1 and 3, two farm stalls of 15 and 18 µs, and a 2 µs clock stop on link 2,
-            which must drop within one frame period and relock by itself.
-throttle    120 clean events in full frames, with sources 0 and 2 and then 1 and 3 held as if
-            throttled for 60 µs each. No link may drop.
-resets      the smoke traffic, with each domain's reset request (rx_sclk of each link, tx_sclk,
-            Ethernet, fit_clk) held alone for 2 µs in mid-traffic, 20 µs apart
-farmhold    the smoke traffic with a farm throttle held for 500 µs, so records must come out
-            flagged late
-bigevent    one event of 250 clean candidates of twelve hits and 20 that end flagged, a group of
-            1,042 words, then a small event. The group must match the model and leave whole with
-            its trailer, and both events must close within 400 µs.
-storefull   one event of 280 clean candidates, then a small event. 256 tracks go in the group and
-            24 alone, the trailer carries EVF_STOREFULL only, and both events close within 400 µs.
-farmstall   110 events of sixteen clean candidates at the full link rate while the farm holds its
-            throttle for 480 µs
-farmpulse   the farmstall traffic while the farm holds for 20 µs at a time, 24 times, with 2 µs
-            between holds
-spycount    SPY_PRESCALE 1 (every candidate of each link, no records), then 40 events of sixteen
-            candidates at the full link rate
-long        2,000 events of the model's mixed mode (78,299 candidates), paced at 391 symbol
-            times an event, which is 6.0 M candidates/s. All four sources are held for 400 µs
-            twice, so that their backlog goes out at full link rate until the image throttles
-            it, and link 3's clock stops for 400 µs in between.
-==========  =====================================================================================
+============  =====================================================================================
+Case          Traffic and disturbance
+============  =====================================================================================
+smoke         120 events in frames of at most 32 words, sent as fast as the links allow. Bad CRCs
+              on links 1 and 3, two farm stalls of 15 and 18 µs, and a 2 µs clock stop on link 2,
+              which must drop within one frame period and relock by itself.
+throttle      120 clean events in full frames, with sources 0 and 2 and then 1 and 3 held as if
+              throttled for 60 µs each. No link may drop.
+resets        the smoke traffic, with each domain's reset request (rx_sclk of each link, tx_sclk,
+              Ethernet, fit_clk) held alone for 2 µs in mid-traffic, 20 µs apart
+farmhold      the smoke traffic with a farm throttle held for 500 µs, so records must come out
+              flagged late
+bigevent      one event of 250 clean candidates of twelve hits and 20 that end flagged, a group of
+              1,042 words, then a small event. The group must match the model and leave whole with
+              its trailer, and both events must close within 400 µs.
+storefull     one event of 280 clean candidates, then a small event. 256 tracks go in the group and
+              24 alone, the trailer carries EVF_STOREFULL only, and both events close within 400 µs.
+farmstall     110 events of sixteen clean candidates at the full link rate while the farm holds its
+              throttle for 480 µs
+farmpulse     the farmstall traffic while the farm holds for 20 µs at a time, 24 times, with 2 µs
+              between holds
+spycount      SPY_PRESCALE 1 (every candidate of each link, no records), then 40 events of sixteen
+              candidates at the full link rate
+long          2,000 events of the model's mixed mode (78,299 candidates), paced at 391 symbol
+              times an event, which is 6.0 M candidates/s. All four sources are held for 400 µs
+              twice, so that their backlog goes out at full link rate until the image throttles
+              it, and link 3's clock stops for 400 µs in between.
+shortevents   After an opening event without candidates, the farm holds its throttle for 480 µs.
+              Six events of 48 clean candidates (twelve a link) fill the output FIFO, and 600
+              events follow in which each link carries, with probability 0.15, one candidate of 6
+              to 12 hits and otherwise only its end-of-event word. Then 1,200 more such events
+              while the farm holds for 20 µs at a time, 24 times, with 2 µs between. The sources
+              go on starting frames for 4 µs after their throttle rises.
+clockstop     100 events, each of twelve clean candidates on link 3 and zero or one on each other
+              link, sent at once, so that link 3 sends full frames back to back. 20 µs after the
+              first, link 3's clock stops for 10 µs with its source paused.
+clockstop23   the clockstop traffic with a stop of 23 µs
+clockstopall  an event of three clean candidates a link every microsecond for 600 µs, more
+              than the engines take, and a 10 µs stop of link 3's clock with its source paused
+              300 µs into it. With the first engine the partitions have not reached their
+              throttle mark by then, and links 0 to 2 are throttled after the stop.
+============  =====================================================================================
 
 Every case requires every event outside a disturbance to match the model
 exactly, every event to get its trailer, a clean output link with frames at
@@ -440,6 +454,29 @@ dropped. The bench's Ethernet host (``tb/common/tb_eth_host.sv``) sends the
 register reads and writes and takes the spy stream apart by position. The long case also requires
 every record within 400 µs of its candidate's last word, no overflow of the
 buffer or of a receiver's FIFO, and no timeout record.
+
+The shortevents case is checked as the farm cases are, and it also requires
+FLAG_LATE on every record whose first word reaches the output pins more than
+400 µs after its candidate's last word left the source, every candidate
+committed to its partition within 5 µs of its last word (line 1 of the
+latency budget), and no link port held (``link_valid`` high and
+``link_ready`` low) for more than 4 fit_clk cycles in a row while the output
+FIFO is full and so stops the merger. The records do not carry their commit
+time, so the bench reads it inside the image from the dispatch bus and the
+timeout port, where the buffer passes the commit timestamp on, and it reads
+the link ports and ``rec_ready`` of ``trkfit_top`` there too. The clockstop
+cases lose link 3's frames during training without the model knowing it, so
+their events are not compared with the model. Besides a clean output link,
+they require link 3 to lose lock during the stop and to lock again within
+135 µs of its clock's return (Specification, section Link loss and relock).
+From then on the link must keep its lock and count no CRC error, and it must
+count good frames and deliver a record equal to the model's, but for
+FLAG_ALONE and FLAG_LATE, for every candidate whose last word left the source
+5 µs or more after the lock. No other link may lose lock. The lock losses,
+CRC errors and good frames are counted on the receivers' status pulses
+inside the image, and counters 0 to 19 are read at the end for the log.
+These cases use probes that the netlist does not have, so they fail at gate
+level.
 
 The model's sources start once the image drives all four throttle pins
 high. The throttle registers start high at configuration, so this is at
@@ -552,6 +589,14 @@ tb-top-farmpulse          24 farm holds of 20 µs, no frame dropped             
 tb-top-spycount           counter 30 counts every spy candidate dropped               DR-54                passes
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
+tb-top-shortevents        events of 1 to 17 words a link at the full link rate while  latency, interface   fails
+                          the farm stops the merger: no dropped frame, FLAG_LATE past
+                          400 µs, commits within 5 µs, no link port held
+tb-top-clockstop,         a clock stop of 10 or 23 µs on a link that sends full       link relock          fails
+tb-top-clockstop23        frames: relock within 135 µs, then no lock loss or CRC
+                          error, good frames again, no other link dropped
+tb-top-clockstopall       the same with every link sending more than the engines      link relock          fails
+                          take
 tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (f9383b9)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
@@ -593,6 +638,17 @@ fault does not show the fault alone in that run, because the smoke case failed b
 the run (see Known misses). The long case's overflow and timeout checks
 were seen to fail in its own run. The boot throttle check has not been seen
 to fail.
+
+``make tb-checkers`` also runs the shortevents case with ``+fault=probes``,
+which takes one candidate from those committed, counts one record without a
+send time and clears the cycles with the output FIFO full, and the
+clockstop case with ``+fault=nostop`` (link 3's clock keeps running),
+``+fault=otherlink`` (link 0's clock stops with link 3's) and
+``+fault=relock`` (the clock's return is taken 20 µs early). Each of these
+must fail the check that it aims at. On the RTL of f72be52 every one did,
+besides the checks that fail there anyway (see Known misses), but the runs
+were started by hand and not through ``make tb-checkers``, which only sees
+that a run fails.
 
 Disturbed events
 ~~~~~~~~~~~~~~~~
@@ -731,6 +787,26 @@ make tb-eth-reset-first                           2 passed, 0 failed    1 passed
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
 make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,027 lines on d86b191, table below,
                                                                         10 min with the builds
+make tb-top-shortevents                           27 passed, 4 failed   RTL of f72be52, 144 s: no frame dropped; 9 of 964
+                                                                        records past 400 µs without FLAG_LATE (400.11 to
+                                                                        401.04 µs, all timeout records sent alone), 499 of
+                                                                        1,388 candidates committed more than 5 µs after
+                                                                        their last word (longest 379.90 µs), link ports held
+                                                                        up to 31,312 cycles with the output FIFO full, 30
+                                                                        trailers mask links whose word left the source less
+                                                                        than 90 µs after the first
+make tb-top-clockstop                             17 passed, 3 failed   RTL of f72be52, 148 s: link 3 locks again 127.68 µs
+                                                                        after its clock returns, then loses lock 79 times
+                                                                        with 78 CRC errors and no good frame, and none of
+                                                                        its 716 candidates sent after the lock gets a
+                                                                        record; no other link drops
+make tb-top-clockstop23                           17 passed, 3 failed   the same figures as the 10 µs stop, 135 s
+make tb-top-clockstopall                          17 passed, 3 failed   RTL of f72be52, 164 s: relock after 127.73 µs, then
+                                                                        149 lock losses, 148 CRC errors, no good frame, none
+                                                                        of 488 candidates recorded; no other link drops
+fault runs of shortevents and clockstop           4 runs failed         as they must, each on the check it aims at;
+                                                                        started by hand with ``tb/scripts/run_test.sh
+                                                                        --expect-fail`` and the command lines of the target
 ================================================  ====================  ====================================================
 
 Line coverage from ``make tb-coverage`` on a clone of d86b191, which runs
@@ -819,6 +895,27 @@ Known misses
   and the bench's model source, which stopped its schedule while link 3's
   clock was stopped and then ran 400 µs late to the end of the run, so that
   every later event had link 3 past its skew allowance.
+* ``make tb-top-shortevents`` fails four checks on the RTL of f72be52 (27
+  passed, 4 failed). While the farm stops the merger, events of fewer than
+  17 words a link fill the end-of-event queues, and each link port is then
+  held for up to 31,312 fit_clk cycles (348 µs) at a time. The candidates
+  behind a held port wait in the receiver FIFO, so 499 of 1,388 candidates
+  are committed more than 5 µs after their last word (up to 379.90 µs), and
+  9 timeout records sent alone leave 400.11 to 401.04 µs after their
+  candidate's last word without FLAG_LATE. End-of-event words that waited in
+  a receiver FIFO reach the buffer late, and 30 trailers mask links whose
+  word left the source less than 90 µs after the event's first. No frame is
+  dropped. The Specification's table (section Candidate buffer and
+  throttle) lets the port stall for events below 17 words.
+* ``make tb-top-clockstop``, ``tb-top-clockstop23`` and
+  ``tb-top-clockstopall`` fail three checks each on the RTL of f72be52 (17
+  passed, 3 failed). After its clock has stopped for 10 or 23 µs with the
+  source paused, link 3 locks again 127.7 µs after the clock returns, inside
+  the 135 µs of the Specification (section Link loss and relock). It then
+  loses lock 79 times with 78 CRC errors (149 and 148 in clockstopall),
+  receives no good frame, and none of its 716 (488) candidates sent after
+  the lock gets a record. No other link loses lock. Link 3's throttle did
+  not rise before the stop in any of the three cases.
 * PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
   errors on the output link at 2,084.056 µs in every top-level case. The
   cause was the PLL model, not the RTL. Each output of the model added up
@@ -912,6 +1009,9 @@ about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
 builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
-engine bench on the lean engine) and ``tb-link-stray``. ``tb-coverage``
-passes and takes about 10 minutes, so it runs at a release. The throttle, resets and farmhold cases
+engine bench on the lean engine), ``tb-link-stray`` and the top-level
+cases ``tb-top-shortevents``, ``tb-top-clockstop``, ``tb-top-clockstop23``
+and ``tb-top-clockstopall`` (about 2.5 minutes each). ``tb-coverage``
+passes and takes about 10 minutes, so it runs at a release. The throttle,
+resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

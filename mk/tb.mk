@@ -130,12 +130,13 @@ $(addprefix tb-top-,$(TB_TOP_CASES)): tb-top-%: $(TB_TOP)/sim
 	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
 
 # Cases for the output link's long groups, the merger's stall behind the farm
-# throttle and the spy drop counter
-TB_TOP_FAULT_CASES := bigevent storefull farmstall farmpulse spycount
+# throttle, the spy drop counter, short events behind a stopped merger and a
+# relock after a clock stop under load
+TB_TOP_FAULT_CASES := bigevent storefull farmstall farmpulse spycount shortevents clockstop clockstop23 clockstopall
 .PHONY: $(addprefix tb-top-,$(TB_TOP_FAULT_CASES))
 
 $(addprefix tb-top-,$(TB_TOP_FAULT_CASES)): tb-top-%: $(TB_TOP)/sim
-	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
+	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$* +verbose=1
 
 tb-top-long: $(TB_TOP)/sim
 	$(TB_RUN) 36000 $(TB_TOP)/long.log $< +case=long +progress
@@ -148,6 +149,10 @@ tb-checkers: tb-unit-faults $(TB_BUILD)/selftest/sim $(TB_TOP)/sim $(TB_ENGINE)/
 	done
 	$(TB_RUN) --expect-fail 600 $(TB_ENGINE)/fault.log $(TB_ENGINE)/sim +fault=scoreboard
 	$(TB_RUN) --expect-fail 900 $(TB_TOP)/fault.log $(TB_TOP)/sim +case=smoke +fault=scoreboard
+	$(TB_RUN) --expect-fail 1800 $(TB_TOP)/fault-probes.log $(TB_TOP)/sim +case=shortevents +fault=probes +verbose=1
+	for fault in nostop otherlink relock; do \
+	  $(TB_RUN) --expect-fail 1800 $(TB_TOP)/fault-$$fault.log $(TB_TOP)/sim +case=clockstop +fault=$$fault +verbose=1 || exit 1; \
+	done
 
 # Gate level: the smoke case on the synthesized netlist. Yosys rewrites the
 # LUT, carry, mux, flip-flop and distributed-RAM cells as plain logic, so
@@ -256,6 +261,8 @@ TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-merger-ske
                 tb-engine tb-top
 TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpulse tb-top-farmstall
 MISS_TARGETS += tb-top-long tb-engine-lean
+# Short events that stall a link port behind the stopped merger, and a relock after a clock stop under load
+MISS_TARGETS += tb-top-shortevents tb-top-clockstop tb-top-clockstop23 tb-top-clockstopall
 
 # The deskew goes in step with lanes off by symbols after a stray /A/
 MISS_TARGETS += tb-link-stray

@@ -8,6 +8,7 @@
 #include <deque>
 #include <map>
 #include <memory>
+#include <random>
 #include <vector>
 
 #include "frames.hpp"
@@ -50,6 +51,7 @@ struct Bench {
   long long latency_max = 0;
   std::unique_ptr<Generator> directed;
   std::deque<Candidate> pool;
+  std::mt19937_64 draws;
 };
 
 std::unique_ptr<Bench> bench;
@@ -175,6 +177,54 @@ Comparison compare(const Bench& b, const EventState& e) {
   c.missing = int(expected.size());
   c.status = !e.trailer_seen ? 0 : (e.trailer == trailer ? 1 : 2);
   return c;
+}
+
+// Clean candidates of the generator's clean mode have a hit on every layer
+Candidate take_clean(Bench& b) {
+  while (b.pool.empty()) {
+    Event ev = b.directed->next();
+    for (const auto& link : ev.candidates)
+      for (const Candidate& c : link) b.pool.push_back(c);
+  }
+  Candidate c = b.pool.front();
+  b.pool.pop_front();
+  return c;
+}
+
+// Layers go in this order, so that six hits still leave four x layers and
+// one u and one v layer spread over the three stations
+void keep_hits(Candidate& c, unsigned count) {
+  static const unsigned kDropOrder[6] = {2, 9, 7, 5, 10, 3};
+  std::vector<Hit> kept;
+  for (const Hit& h : c.hits) {
+    bool dropped = false;
+    for (unsigned k = 0; k < 12 - std::min(count, 12u); ++k) dropped = dropped || h.layer == kDropOrder[k];
+    if (!dropped) kept.push_back(h);
+  }
+  c.hits = kept;
+}
+
+void queue_event(Bench& b, EventState s, const std::array<std::vector<Candidate>, kLinks>& links) {
+  const size_t i = b.events.size();
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    for (const Candidate& c : links[l]) {
+      unsigned number = l << 10 | c.index;
+      s.by_candidate[number] = s.candidates.size();
+      s.candidates.push_back(c);
+      s.results.push_back(fit_result(c, b.settings));
+      b.sources[l].push_group(c.words(), 0, uint64_t(i) << 12 | number);
+    }
+    s.announced += unsigned(links[l].size());
+    b.sources[l].push_group({eoe_word(s.number, unsigned(links[l].size()))}, 0, kEoeTag | uint64_t(i) << 12 | l);
+  }
+  b.events.push_back(std::move(s));
+}
+
+const EventState* find_event(const Bench& b, int number) {
+  const EventState* found = nullptr;
+  for (const EventState& e : b.events)
+    if (e.number == unsigned(number)) found = &e;
+  return found;
 }
 
 }  // namespace
@@ -304,6 +354,7 @@ int tb_gen_directed(int seed) {
   b.settings = pending_settings;
   for (unsigned l = 0; l < unsigned(kLinks); ++l) b.sources[l] = LinkSource(l, kFrameMaxWords);
   b.directed = std::make_unique<Generator>(uint64_t(unsigned(seed)), Mode::kClean);
+  b.draws.seed(uint64_t(unsigned(seed)));
   return 0;
 }
 
@@ -317,22 +368,10 @@ int tb_gen_event(int clean, int few) {
   EventState s;
   s.number = unsigned(i) & 0xFFFF;
 
-  // Clean candidates of the generator's clean mode have a hit on every layer
-  auto take = [&b]() {
-    while (b.pool.empty()) {
-      Event ev = b.directed->next();
-      for (const auto& link : ev.candidates)
-        for (const Candidate& c : link) b.pool.push_back(c);
-    }
-    Candidate c = b.pool.front();
-    b.pool.pop_front();
-    return c;
-  };
-
   // Links take the candidates in turn, and a few-hit candidate keeps layers 0 to 4 only
   std::array<std::vector<Candidate>, kLinks> links;
   for (int n = 0; n < clean + few; ++n) {
-    Candidate c = take();
+    Candidate c = take_clean(b);
     const int k = n < clean ? n : n - clean;
     if (n >= clean) {
       std::vector<Hit> kept;
@@ -348,19 +387,44 @@ int tb_gen_event(int clean, int few) {
     links[l].push_back(c);
   }
 
-  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
-    for (const Candidate& c : links[l]) {
-      unsigned number = l << 10 | c.index;
-      s.by_candidate[number] = s.candidates.size();
-      s.candidates.push_back(c);
-      s.results.push_back(fit_result(c, b.settings));
-      b.sources[l].push_group(c.words(), 0, uint64_t(i) << 12 | number);
-    }
-    s.announced += unsigned(links[l].size());
-    b.sources[l].push_group({eoe_word(s.number, unsigned(links[l].size()))}, 0, kEoeTag | uint64_t(i) << 12 | l);
-  }
-  b.events.push_back(std::move(s));
+  queue_event(b, std::move(s), links);
   return int(i);
+}
+
+int tb_gen_event_links(const int* counts, const int* hits) {
+  Bench& b = state();
+  bool bad = !b.directed;
+  for (int l = 0; l < kLinks; ++l) bad = bad || counts[l] < 0 || counts[l] > 200 || hits[l] < 6 || hits[l] > 12;
+  if (bad) {
+    std::fprintf(stderr, "tb_dpi: tb_gen_event_links needs tb_gen_directed first, 0 to 200 candidates and 6 to 12 hits\n");
+    std::abort();
+  }
+  const size_t i = b.events.size();
+  EventState s;
+  s.number = unsigned(i) & 0xFFFF;
+  std::array<std::vector<Candidate>, kLinks> links;
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    for (int n = 0; n < counts[l]; ++n) {
+      Candidate c = take_clean(b);
+      keep_hits(c, unsigned(hits[l]));
+      c.event = s.number;
+      c.link = l;
+      c.index = unsigned(links[l].size());
+      c.n_seeds = 3;
+      links[l].push_back(c);
+    }
+  }
+  queue_event(b, std::move(s), links);
+  return int(i);
+}
+
+int tb_gen_draw(int bound) {
+  Bench& b = state();
+  if (bound <= 0) {
+    std::fprintf(stderr, "tb_dpi: tb_gen_draw needs a bound above zero\n");
+    std::abort();
+  }
+  return int(b.draws() % uint64_t(bound));
 }
 
 int tb_link_idle(void) {
@@ -434,6 +498,40 @@ long long tb_eoe_sent_ns(int number, int link) {
     if (e.number == unsigned(number)) found = &e;
   if (!found || found->eoe_lost[size_t(link)]) return -1;
   return found->eoe_ns[size_t(link)];
+}
+
+long long tb_cand_sent_ns(int number, int candidate) {
+  const EventState* e = find_event(state(), number);
+  if (!e) return -1;
+  for (unsigned lost : e->lost)
+    if (lost == unsigned(candidate)) return -1;
+  auto sent = e->sent_ns.find(unsigned(candidate));
+  return sent == e->sent_ns.end() ? -1 : sent->second;
+}
+
+long long tb_record_sent_ns(unsigned long long first_word) {
+  Bench& b = state();
+  const EventState* e = event_for_low(b, unsigned(bits(first_word, 11, 0)));
+  if (!e) return -1;
+  auto sent = e->sent_ns.find(unsigned(bits(first_word, 23, 12)));
+  return sent == e->sent_ns.end() ? -1 : sent->second;
+}
+
+int tb_link_recorded(int number, int link, long long after_ns, int* sent) {
+  *sent = 0;
+  const EventState* e = find_event(state(), number);
+  if (!e || link < 0 || link >= kLinks) return -1;
+  std::map<unsigned, bool> due;
+  for (const auto& entry : e->sent_ns)
+    if (entry.first >> 10 == unsigned(link) && entry.second >= after_ns) due[entry.first] = false;
+  for (const auto& rec : e->received) {
+    auto it = due.find(unsigned(bits(rec[0], 23, 12)));
+    if (it != due.end() && same_masked(e->results[e->by_candidate.at(it->first)].record_words(), rec)) it->second = true;
+  }
+  int recorded = 0;
+  for (const auto& entry : due) recorded += entry.second ? 1 : 0;
+  *sent = int(due.size());
+  return recorded;
 }
 
 unsigned long long tb_table_entry(int region) { return field_entry(unsigned(region) & 0x7FF); }

@@ -39,6 +39,13 @@ int tb_gen_directed(int seed);
 // layers 0 to 4 only, dealt to the links in turn; returns the event's number
 int tb_gen_event(int clean, int few);
 
+// Queue one event now with counts[n] clean candidates on link n, each cut to hits[n] hits (6 to 12) by dropping
+// layers in a fixed order; returns the event's number
+int tb_gen_event_links(const int* counts, const int* hits);
+
+// A draw from 0 to bound - 1 of the directed bench's own generator, seeded by tb_gen_directed
+int tb_gen_draw(int bound);
+
 // 1 once every link's source has sent everything queued
 int tb_link_idle(void);
 
@@ -54,6 +61,17 @@ int tb_event_account(int number, int* counts);
 // Time at which a link's source sent the last symbol of an event's end-of-event word; -1 before that, for a word
 // sent in a corrupted frame, or for no such event
 long long tb_eoe_sent_ns(int number, int link);
+
+// Time at which a link's source sent the last symbol of a candidate ({link, index} as in a record); -1 before
+// that, for a candidate sent in a corrupted frame, or for no such event
+long long tb_cand_sent_ns(int number, int candidate);
+
+// The same for the candidate of a record's first word, its event taken as for the scoreboard at that moment
+long long tb_record_sent_ns(unsigned long long first_word);
+
+// Candidates of one link and event sent at or after after_ns (in *sent), and how many of them have a record equal
+// to the model's but for FLAG_ALONE and FLAG_LATE (returned); -1 for no such event
+int tb_link_recorded(int number, int link, long long after_ns, int* sent);
 
 // Field-table entry of a region, as the flash holds it
 unsigned long long tb_table_entry(int region);

@@ -197,6 +197,7 @@ module tb_link_sink import tb_pkg::*; #(
   int          n_words = 0;
   int          n_sym = 0;
   logic [31:0] payload [$];
+  realtime     payload_time [$];
   logic [31:0] crc = '0;
   logic [31:0] got_crc = '0;
   logic [15:0] frame_seq = '0;
@@ -252,6 +253,7 @@ module tb_link_sink import tb_pkg::*; #(
           end else begin
             n_sym = payload_symtimes(n_words);
             payload.delete();
+            payload_time.delete();
             fstate = (n_sym == 0) ? F_CRC : F_PAYLOAD;
           end
         end
@@ -262,6 +264,7 @@ module tb_link_sink import tb_pkg::*; #(
         end else begin
           crc = crc32_symtime(crc, d);
           payload.push_back(d);
+          payload_time.push_back($realtime);
           if (payload.size() == n_sym) fstate = F_CRC;
         end
       end
@@ -318,6 +321,12 @@ module tb_link_sink import tb_pkg::*; #(
     for (int i = 36 * n_words; i < 32 * n_sym; i++)
       if (payload[i / 32][i % 32] != 1'b0) format_errors++;
     -> frame_done;
+  endfunction
+
+  // Arrival of word i of the frame just ended, timed by the payload symbol
+  // time that holds its first bit
+  function automatic realtime word_start(input int i);
+    return payload_time[(36 * i) / 32];
   endfunction
 
   // Lock is lost when a stopped clock or a realignment is seen by the owner

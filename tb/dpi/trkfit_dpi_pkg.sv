@@ -21,6 +21,8 @@ package trkfit_dpi_pkg;
   // Directed events
   import "DPI-C" function int  tb_gen_directed(input int seed);
   import "DPI-C" function int  tb_gen_event(input int clean, input int few);
+  import "DPI-C" function int  tb_gen_event_links(input int counts[4], input int hits[4]);
+  import "DPI-C" function int  tb_gen_draw(input int bound);
   import "DPI-C" function int  tb_link_idle();
 
   // Input links
@@ -43,6 +45,11 @@ package trkfit_dpi_pkg;
                  ACC_UNMASKED = 20, ACC_FIELDS = 21;
   import "DPI-C" function int  tb_event_account(input int number, output int counts[ACC_FIELDS]);
   import "DPI-C" function longint tb_eoe_sent_ns(input int number, input int link);
+
+  import "DPI-C" function longint tb_cand_sent_ns(input int number, input int candidate);
+  import "DPI-C" function longint tb_record_sent_ns(input longint unsigned first_word);
+  import "DPI-C" function int  tb_link_recorded(input int number, input int link, input longint after_ns,
+                                                output int sent);
 
   // Field tables
   import "DPI-C" function longint unsigned tb_table_entry(input int region);

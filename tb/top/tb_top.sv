@@ -33,6 +33,17 @@ module tb_top;
   bit          model_started = 0;
   bit          head_idle [4];
   bit          clock_stop [4] = '{0, 0, 0, 0};
+  bit          stop_pauses_source = 0;
+
+  // A source may go on starting frames for up to one frame period after its
+  // throttle pin rises (Specification, section Link frames). With a reaction
+  // time set, the sources take exactly that long.
+  realtime     throttle_reaction = 0.0;
+  realtime     throttle_rise [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic int source_throttled(input int n);
+    return int'((link_throttle[n] === 1'b1 && $realtime - throttle_rise[n] >= throttle_reaction) || hold_throttle[n]);
+  endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_src
     tb_link_source #(.LINK(n)) source (
@@ -42,19 +53,21 @@ module tb_top;
     always @(posedge link_clk[n]) begin
       if (model_started)
         while (source.code_q.size() < 3)
-          source.code_q.push_back(40'(tb_link_next(n, int'(link_throttle[n] === 1'b1 || hold_throttle[n]),
-                                                   longint'($realtime))));
+          source.code_q.push_back(40'(tb_link_next(n, source_throttled(n), longint'($realtime))));
       head_idle[n] = source.code_q.size() > 0 &&
                      (source.code_q[0][9:0] == 10'b0101111100 || source.code_q[0][9:0] == 10'b1010000011);
     end
 
+    always @(posedge link_throttle[n]) throttle_rise[n] = $realtime;
+
     // A stopped forwarded clock leaves the board behind it running. Its
     // source keeps its schedule, one symbol time at the nominal rate, and
-    // what it sends meanwhile is lost.
+    // what it sends meanwhile is lost, unless the case pauses the source
+    // with its clock.
     initial forever begin
       #(50.0 / 3.0);
-      if (model_started && clock_stop[n])
-        void'(tb_link_next(n, int'(link_throttle[n] === 1'b1 || hold_throttle[n]), longint'($realtime)));
+      if (model_started && clock_stop[n] && !stop_pauses_source)
+        void'(tb_link_next(n, source_throttled(n), longint'($realtime)));
     end
 
     // Link clocks drift by a few hundred ppm, each its own way
@@ -149,7 +162,23 @@ module tb_top;
   int late_records = 0;
   int timeout_records = 0;
 
+  // Records by their age when their first word reached the pins, against
+  // their candidate's last word at the input pins. A send time is taken when
+  // the source queues its symbol, up to four symbol times before the pins,
+  // and a word is timed at the end of its payload symbol time, so a record's
+  // age and a commit's delay can read up to 0.1 us high. Both limits are
+  // raised by that much.
+  localparam realtime TIMING_SLACK = 100.0;
+  realtime record_start;
+  int      records_past = 0;
+  int      records_past_unflagged = 0;
+  int      records_untimed = 0;
+  realtime oldest_unflagged = 0.0;
+  realtime oldest_record = 0.0;
+
   always @(out_sink.frame_done) begin
+    int index;
+    index = 0;
     while (out_sink.word_q.size() > 0) begin
       // Assigned apart from its declaration, because an initializer in a
       // static block runs once at time zero and the queue would never drain
@@ -158,6 +187,8 @@ module tb_top;
       if (fault == "scoreboard" && words_out == 41) w ^= 36'h100;
       tb_out_word(64'(w), longint'($realtime));
       words_out++;
+      if (partial.size() == 0) record_start = out_sink.word_start(index);
+      index++;
       partial.push_back(w);
       if (partial[0][35:34] == 2'b00) begin
         partial.delete();
@@ -165,6 +196,7 @@ module tb_top;
         if (partial[0][35:34] == 2'b11) trailer_time[int'(partial[0][15:0])] = $realtime;
         if (partial[0][35:34] != 2'b11 && partial[0][28 + 5]) late_records++;
         if (partial[0][35:34] == 2'b10 && partial[0][28 + 3]) timeout_records++;
+        if (partial[0][35:34] != 2'b11) record_age(partial[0]);
         partial.delete();
       end
     end
@@ -172,11 +204,40 @@ module tb_top;
     out_sink.word_time.delete();
   end
 
+  function automatic void record_age(input logic [35:0] first);
+    longint  sent = tb_record_sent_ns(64'(first));
+    realtime age;
+    if (sent < 0) begin
+      records_untimed++;
+      return;
+    end
+    age = record_start - real'(sent);
+    if (age > oldest_record) oldest_record = age;
+    if (age <= 400000.0 + TIMING_SLACK) return;
+    records_past++;
+    if (first[28 + 5] == 1'b0) begin
+      records_past_unflagged++;
+      if (age > oldest_unflagged) oldest_unflagged = age;
+      if (records_past_unflagged <= 10)
+        $display("[%t] record %h of event %0d, candidate %03h, flags %02h: first word %0.2f us after the candidate's last word",
+                 $realtime, first[35:34], first[11:0], first[23:12], first[33:28], age / 1000.0);
+    end
+  endfunction
+
   // Link watch: drops and relocks by link, with their times
   int      drops [4] = '{0, 0, 0, 0};
   realtime drop_time [4];
   realtime lock_time [4];
   logic [3:0] locked_prev = '0;
+
+  // Counts at the first lock after a clock stop's end
+  bit      relock_pending [4] = '{0, 0, 0, 0};
+  realtime relock_time [4] = '{-1.0, -1.0, -1.0, -1.0};
+  int      lost_at_relock [4], crc_at_relock [4], good_at_relock [4];
+  int      lost_pulses [4] = '{0, 0, 0, 0};
+  int      crc_pulses [4] = '{0, 0, 0, 0};
+  int      good_frames [4] = '{0, 0, 0, 0};
+  int      throttled_cycles [4] = '{0, 0, 0, 0};
 
   always @(posedge dut.fit_clk) begin
     for (int n = 0; n < 4; n++) begin
@@ -184,10 +245,79 @@ module tb_top;
         drops[n]++;
         drop_time[n] = $realtime;
       end
-      if (!locked_prev[n] && link_locked[n]) lock_time[n] = $realtime;
+      if (!locked_prev[n] && link_locked[n]) begin
+        lock_time[n] = $realtime;
+        if (relock_pending[n]) begin
+          relock_pending[n] = 0;
+          relock_time[n] = $realtime;
+          lost_at_relock[n] = lost_pulses[n];
+          crc_at_relock[n] = crc_pulses[n];
+          good_at_relock[n] = good_frames[n];
+        end
+      end
     end
     locked_prev <= link_locked;
   end
+
+  // Probes inside the image. The records do not carry their commit time, so
+  // it is taken from the dispatch bus and the timeout port, where the buffer
+  // hands it on as a fit_clk timestamp, and turned back into simulated time
+  // by the time of the edge that saw that timestamp.
+  realtime stamp_time [1 << 20];
+  realtime commit_time [longint];
+  int      timeout_beat = 0;
+  logic [35:0] timeout_first;
+
+  // Link ports held while a word waits, longest run by link, and runs that
+  // met a full output FIFO, which stops the merger
+  bit      watch_ports = 0;
+  int      hold_run [4] = '{0, 0, 0, 0};
+  bit      hold_in_stop [4] = '{0, 0, 0, 0};
+  int      hold_longest [4] = '{0, 0, 0, 0};
+  int      hold_longest_stopped [4] = '{0, 0, 0, 0};
+  int      held_cycles [4] = '{0, 0, 0, 0};
+  int      stopped_cycles = 0;
+
+`ifndef TB_GATE
+  always @(posedge dut.fit_clk) begin
+    stamp_time[dut.now] = $realtime;
+
+    // Dispatch beat 0 carries the header, and the timeout message its record word and the stamp in beat 4
+    if (dut.disp_first === 1'b1 && dut.disp_valid !== '0)
+      commit_time[{dut.disp_data[51:36], dut.disp_data[53:52], dut.disp_data[63:54]}] =
+          stamp_time[dut.disp_tstamp];
+    if (dut.res_valid[trkfit_pkg::N_ENGINES] === 1'b1 && dut.res_ready[trkfit_pkg::N_ENGINES] === 1'b1) begin
+      if (timeout_beat == 0) timeout_first = dut.res_data[trkfit_pkg::N_ENGINES][71:36];
+      // The record word holds twelve bits of the event number, enough for the cases that read these times
+      if (timeout_beat == 4) commit_time[{4'h0, timeout_first[11:0], timeout_first[23:12]}] =
+          stamp_time[dut.res_data[trkfit_pkg::N_ENGINES][59:40]];
+      timeout_beat = dut.res_last[trkfit_pkg::N_ENGINES] === 1'b1 ? 0 : timeout_beat + 1;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      lost_pulses[n] += int'(dut.lost_pulse[n] === 1'b1);
+      crc_pulses[n] += int'(dut.crc_error_pulse[n] === 1'b1);
+      good_frames[n] += int'(dut.rx_frame_pulse[n] === 1'b1);
+      throttled_cycles[n] += int'(tables_valid === 1'b1 && link_throttle[n] === 1'b1);
+    end
+
+    if (watch_ports) begin
+      stopped_cycles += int'(dut.rec_ready !== 1'b1);
+      for (int n = 0; n < 4; n++) begin
+        if (dut.link_valid[n] === 1'b1 && dut.link_ready[n] !== 1'b1) begin
+          hold_run[n]++;
+          held_cycles[n]++;
+          if (dut.rec_ready !== 1'b1) hold_in_stop[n] = 1;
+          if (hold_run[n] > hold_longest[n]) hold_longest[n] = hold_run[n];
+          if (hold_in_stop[n] && hold_run[n] > hold_longest_stopped[n]) hold_longest_stopped[n] = hold_run[n];
+        end else begin
+          hold_run[n] = 0;
+          hold_in_stop[n] = 0;
+        end
+      end
+    end
+  end
+`endif
 
   int tx_excused_codes = 0, tx_excused_formats = 0, tx_excused_crcs = 0;
 
@@ -364,6 +494,33 @@ module tb_top;
     return number;
   endfunction
 
+  // Candidates chosen link by link: count and hit count on each
+  function automatic int send_links(input int counts [4], input int hits [4]);
+    int number = tb_gen_event_links(counts, hits);
+    n_events = number + 1;
+    return number;
+  endfunction
+
+  // Each link alone, with probability 0.15, one candidate of 6 to 12 hits
+  function automatic int send_short_event();
+    int counts [4], hits [4];
+    for (int n = 0; n < 4; n++) begin
+      counts[n] = tb_gen_draw(100) < 15 ? 1 : 0;
+      hits[n] = 6 + tb_gen_draw(7);
+    end
+    return send_links(counts, hits);
+  endfunction
+
+  // Twelve candidates of twelve hits on link 3, zero or one on the others
+  function automatic int send_link3_event();
+    int counts [4], hits [4];
+    for (int n = 0; n < 4; n++) begin
+      counts[n] = n == 3 ? 12 : tb_gen_draw(2);
+      hits[n] = 12;
+    end
+    return send_links(counts, hits);
+  endfunction
+
   task automatic wait_links_idle();
     while (!tb_link_idle()) #1000;
   endtask
@@ -393,8 +550,8 @@ module tb_top;
   endtask
 
   // A small event that opens the run, so that the cases start from a known event
-  task automatic opening_event();
-    int number = send_event(16, 0);
+  task automatic opening_event(input int clean = 16);
+    int number = send_event(clean, 0);
     wait_links_idle();
     wait_trailer(number, 450.0e3);
     check_exact(number, "opening event");
@@ -518,7 +675,133 @@ module tb_top;
       check(by_link[0] == 0 && by_link[1] == 0 && by_link[2] == 0 && by_link[3] == 0,
             $sformatf("counters 32 to 35 read no dropped frame (%0d %0d %0d %0d)", by_link[0], by_link[1],
                       by_link[2], by_link[3]));
+    end else begin
+      fail($sformatf("counters 27 and 32 to 35 not read (%0d and %0d words)", any_link.size(), by_link.size()));
     end
+  endtask
+
+  // FLAG_LATE on every record whose first word reached the output pins more
+  // than 400 us after its candidate's last word reached the input pins
+  task automatic check_late_records();
+    int untimed = records_untimed + int'(fault == "probes");
+    $display("records past 400 us: %0d, %0d of them without FLAG_LATE (oldest %0.2f us), %0d records without a send time, oldest record %0.1f us",
+             records_past, records_past_unflagged, oldest_unflagged / 1000.0, records_untimed, oldest_record / 1000.0);
+    check(untimed == 0, $sformatf("every record names a candidate that was sent (%0d do not)", untimed));
+    check(records_past_unflagged == 0,
+          $sformatf("FLAG_LATE on every record past 400 us (%0d of %0d without, oldest %0.2f us)",
+                    records_past_unflagged, records_past, oldest_unflagged / 1000.0));
+  endtask
+
+  // Every candidate committed to its partition within 5 us of its last word
+  // at the pins (line 1 of the latency budget)
+  task automatic check_commits();
+    int counts [ACC_FIELDS];
+    int candidates = 0, late = 0, untimed = 0, committed;
+    realtime longest = 0.0, delay;
+    for (int e = 0; e < n_events; e++) begin
+      void'(tb_event_account(e, counts));
+      candidates += counts[ACC_CANDIDATES];
+    end
+    foreach (commit_time[key]) begin
+      longint sent = tb_cand_sent_ns(int'(key >> 12), int'(key & 'hfff));
+      if (sent < 0) begin
+        untimed++;
+        continue;
+      end
+      delay = commit_time[key] - real'(sent);
+      if (delay > longest) longest = delay;
+      if (delay > 5000.0 + TIMING_SLACK) begin
+        late++;
+        if (late <= 10)
+          $display("event %0d, candidate %03h: committed %0.2f us after its last word", key >> 12, key & 'hfff,
+                   delay / 1000.0);
+      end
+    end
+    committed = commit_time.num() - int'(fault == "probes");
+    $display("commits: %0d of %0d candidates seen at dispatch or timeout, %0d without a send time, longest %0.2f us",
+             committed, candidates, untimed, longest / 1000.0);
+    check(committed == candidates && untimed == 0,
+          $sformatf("every candidate committed (%0d of %0d, %0d not sent)", committed, candidates, untimed));
+    check(late == 0, $sformatf("every candidate committed within 5 us of its last word (%0d later, longest %0.2f us)",
+                               late, longest / 1000.0));
+  endtask
+
+  // A link port waits at most a few cycles now and then while the merger is stopped
+  task automatic check_port_holds();
+    localparam int HOLD_LIMIT = 4;
+    int longest = 0;
+    int stopped = fault == "probes" ? 0 : stopped_cycles;
+    for (int n = 0; n < 4; n++) if (hold_longest_stopped[n] > longest) longest = hold_longest_stopped[n];
+    $display("link ports: held %0d %0d %0d %0d cycles in all, longest hold %0d %0d %0d %0d cycles, %0d %0d %0d %0d with the merger stopped; output FIFO full for %0d cycles",
+             held_cycles[0], held_cycles[1], held_cycles[2], held_cycles[3], hold_longest[0], hold_longest[1],
+             hold_longest[2], hold_longest[3], hold_longest_stopped[0], hold_longest_stopped[1],
+             hold_longest_stopped[2], hold_longest_stopped[3], stopped);
+    check(stopped > 0, $sformatf("the output FIFO filled and stopped the merger (%0d cycles)", stopped));
+    check(longest <= HOLD_LIMIT,
+          $sformatf("no link port held over %0d cycles while the merger was stopped (longest %0d %0d %0d %0d)",
+                    HOLD_LIMIT, hold_longest_stopped[0], hold_longest_stopped[1], hold_longest_stopped[2],
+                    hold_longest_stopped[3]));
+  endtask
+
+  // A clock stop with the source paused, and the wait for the relock
+  realtime clock_return = -1.0;
+  int      throttled_before_stop = 0;
+
+  task automatic stop_clock(input int n, input realtime length);
+    int drops_before = drops[n];
+    throttled_before_stop = throttled_cycles[n];
+    clock_stop[n] = fault != "nostop";
+    if (fault == "otherlink") clock_stop[0] = 1;
+    #(length);
+    clock_stop[n] = 0;
+    clock_stop[0] = 0;
+    clock_return = $realtime - (fault == "relock" ? 20000.0 : 0.0);
+    relock_pending[n] = 1;
+    check(drops[n] > drops_before, $sformatf("link %0d lost lock while its clock stopped for %0.0f us", n,
+                                             length / 1000.0));
+    while (relock_pending[n] && $realtime - clock_return < 300.0e3) #1000;
+  endtask
+
+  // After the relock: no loss of lock or CRC error, good frames, and the
+  // link's candidates sent after it reach the output. A candidate whose last
+  // word left 5 us after the lock went in a frame that started after it.
+  task automatic check_relock(input int n);
+    int lost, crcs, good, sent, others, recorded = 0, due = 0;
+    longint after;
+    logic [31:0] counters [$];
+    lost = lost_pulses[n] - lost_at_relock[n];
+    crcs = crc_pulses[n] - crc_at_relock[n];
+    good = good_frames[n] - good_at_relock[n];
+    after = longint'(relock_time[n]) + 5000;
+    if (relock_time[n] >= 0.0)
+      for (int e = 0; e < n_events; e++) begin
+        int got = tb_link_recorded(e, n, after, sent);
+        if (got < 0) continue;
+        recorded += got;
+        due += sent;
+      end
+    host.read_registers(16'h0100, 20, counters);
+    if (counters.size() == 20)
+      $display("counters 0 to 3 (lock losses) %0d %0d %0d %0d, 4 to 7 (CRC) %0d %0d %0d %0d, 16 to 19 (good frames) %0d %0d %0d %0d",
+               counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6], counters[7],
+               counters[16], counters[17], counters[18], counters[19]);
+    else
+      fail($sformatf("counters 0 to 19 not read (%0d words)", counters.size()));
+    $display("throttle pins high for %0.1f %0.1f %0.1f %0.1f us after the tables became valid, link %0d's for %0.1f us before its stop",
+             throttled_cycles[0] / 90.0, throttled_cycles[1] / 90.0, throttled_cycles[2] / 90.0,
+             throttled_cycles[3] / 90.0, n, throttled_before_stop / 90.0);
+    $display("link %0d: clock back at %0.2f us, locked again at %0.2f us; since then %0d lock losses, %0d CRC errors, %0d good frames, %0d of %0d candidates sent after it recorded",
+             n, clock_return / 1000.0, relock_time[n] / 1000.0, lost, crcs, good, recorded, due);
+    check(relock_time[n] >= 0.0 && relock_time[n] - clock_return <= 135000.0,
+          $sformatf("link %0d locked again within 135 us of its clock's return (%s)", n,
+                    relock_time[n] >= 0.0 ? $sformatf("%0.2f us", (relock_time[n] - clock_return) / 1000.0) : "never"));
+    check(relock_time[n] >= 0.0 && lost == 0, $sformatf("link %0d kept its lock after relocking (%0d losses)", n, lost));
+    check(relock_time[n] >= 0.0 && crcs == 0, $sformatf("link %0d counted no CRC error after relocking (%0d)", n, crcs));
+    check(good > 0 && due > 0 && recorded == due,
+          $sformatf("link %0d carries good frames after relocking (%0d frames, %0d of %0d candidates recorded)", n, good,
+                    recorded, due));
+    others = drops[0] + drops[1] + drops[2] + drops[3] - drops[n];
+    check(others == 0, $sformatf("no other link lost lock (%0d %0d %0d %0d)", drops[0], drops[1], drops[2], drops[3]));
   endtask
 
   // Spy candidates: with SPY_PRESCALE 1 every candidate that a link receives
@@ -574,6 +857,7 @@ module tb_top;
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("events=%d", n_events));
+    void'($value$plusargs("verbose=%d", verbose));
     if (test_case == "throttle") begin
       gen_mode = GEN_CLEAN;
       pace = 0;
@@ -590,7 +874,8 @@ module tb_top;
     write_table_copy(32'h800000, fault == "flash");
     write_table_copy(32'h810000, 1'b0);
 
-    directed = test_case inside {"bigevent", "storefull", "farmstall", "farmpulse", "spycount"};
+    directed = test_case inside {"bigevent", "storefull", "farmstall", "farmpulse", "spycount", "shortevents",
+                                 "clockstop", "clockstop23", "clockstopall"};
     tb_gen_pace(pace);
     if (directed) begin
       void'(tb_gen_directed(seed));
@@ -722,6 +1007,50 @@ module tb_top;
         wait_links_idle();
       end
 
+      // Events of at most 17 words a link at the full link rate while the
+      // farm stops the merger, first for 480 us and then 24 times for 20 us
+      "shortevents": begin
+`ifdef TB_GATE
+        fail("the commit and port probes are not nets of the netlist");
+`endif
+        throttle_reaction = 4000.0;
+        opening_event(0);
+        watch_ports = 1;
+        farm_throttle = 1;
+        repeat (6) void'(send_event(48, 0));
+        repeat (600) void'(send_short_event());
+        #480000 farm_throttle = 0;
+        repeat (1200) void'(send_short_event());
+        repeat (24) begin
+          #2000 farm_throttle = 1;
+          #20000 farm_throttle = 0;
+        end
+        wait_links_idle();
+      end
+
+      // Link 3's clock stops with its source paused, while it sends full
+      // frames, or while all four links are throttled
+      "clockstop", "clockstop23", "clockstopall": begin
+`ifdef TB_GATE
+        fail("the link probes are not nets of the netlist");
+`endif
+        stop_pauses_source = 1;
+        opening_event(0);
+        if (test_case == "clockstopall") begin
+          fork
+            for (int e = 0; e < 600; e++) begin
+              void'(send_event(12, 0));
+              #1000;
+            end
+            #300000 stop_clock(3, 10000.0);
+          join
+        end else begin
+          repeat (100) void'(send_link3_event());
+          #20000 stop_clock(3, test_case == "clockstop23" ? 23000.0 : 10000.0);
+        end
+        wait_links_idle();
+      end
+
       // Every candidate of every link sampled by the spy stream
       "spycount": begin
         opening_event();
@@ -741,6 +1070,15 @@ module tb_top;
       check_accounts();
       check_skew_masks();
       check_frame_drops();
+    end else if (test_case == "shortevents") begin
+      check_frame_drops();
+      check_late_records();
+      check_commits();
+      check_port_holds();
+      check_accounts();
+      check_skew_masks();
+    end else if (test_case inside {"clockstop", "clockstop23", "clockstopall"}) begin
+      check_relock(3);
     end else if (test_case == "spycount") begin
       check_events();
       check_spy();
