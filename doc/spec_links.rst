@@ -48,15 +48,30 @@ The four lanes are put in step on /A/. Each lane's decoded symbols enter a
 four-deep queue, a ring in LUT RAM with its own read and write pointers,
 and the head is read straight out of the RAM. The symbol time goes to the
 frame parser from the heads as well, in the cycle after the pop decision,
-when the popped entries are still at the read pointers. Until the lanes
-are in step, a lane whose head is not /A/ drops it, and when every head is
-/A/ the four leave together as one symbol time and the lanes are in step.
-From then on the queues move together, and an /A/ that appears on some
-lanes but not all, or a lane whose queue has no room, means a slip. The
-pop decision is registered and the queues shift in the next cycle, so a
-decision comes at most every other cycle. A lane delivers a symbol every
-2.5 cycles, so this keeps up. The queues take up to two symbol times of
-skew between lanes on top of the gearboxes' own phase.
+when the popped entries are still at the read pointers.
+
+Until the lanes are in step, each lane hunts for /A/ on its own. A lane
+drops a head that is not /A/. It keeps an /A/ at its head only while fewer
+than three symbols wait behind it, and then drops it too, because an /A/
+still missing on another lane would lie beyond the skew that the queues
+take. When every head is /A/ at once, the four leave together as one
+symbol time and the lanes are in step. While they hunt, each lane pops on
+its own without waiting for the others, so a full queue has room again
+before the lane's next symbol and nothing behind a held /A/ is lost. For
+example, a K28.3 that one lane decodes from a bit error is dropped after
+three more symbols of that lane, so it cannot pair with the /A/ of the next
+frame on the other lanes.
+
+From then on the queues move together. An /A/ on some lanes but not all,
+or a symbol that finds its lane's queue full, is a slip. A slip drops the
+lock and empties all four queues in the next cycle, so no lane keeps a
+stale head, and the lanes come back in step at the next /A/ that reaches
+all four within the skew the queues take.
+
+The pop decision is registered and the queues shift in the next cycle, so
+a lane pops at most every other cycle. A lane delivers a symbol every 2.5
+cycles, so this keeps up. The queues take lanes whose /A/
+arrive up to two symbol times apart.
 
 Frames
 ~~~~~~
@@ -112,6 +127,17 @@ time, because the link locks only when all four lanes are trained. The
 idles in front of every frame give each lane a comma at least once a frame
 period, so the sweep works at any load.
 
+The way back moves a delay by up to 127 taps, more than one bit time, so a
+lane whose best run lies further down than the eye at the top of the sweep
+passes a bit transition on the way and slips by one bit. Its symbol
+boundary is then wrong until the next comma, and it decodes the data in
+between into code errors and stray K symbols, K28.3 among them. Each lane
+therefore drops its alignment for the whole way back and delivers nothing
+until the first comma at its final tap. The deskew stays in reset until
+training is done and all four lanes are aligned again. Under load that
+comma comes with the idles in front of the next frame, at most one frame
+period after the way back.
+
 Two figures of the DELAYF are assumed, not taken from the device's
 documentation: a tap of 25 ps, and that ``DIRECTION`` low adds delay. With
 128 taps of 25 ps the sweep covers 3.2 ns, close to two bit times, so at
@@ -149,11 +175,12 @@ so an isolated error costs one frame and no lock.
 
 Training takes one sweep of 128 × 147 = 18,816 cycles of ``rx_sclk``
 (125.4 µs), plus four cycles for the last turn of the ring, the way back
-(at most 254 cycles) and the wait for the next /A/. In the bench the link
-locked 128 µs after its reset was released, relocked 130 µs after a burst
-of garbage, and 140 µs after the start of a 10 µs clock stop. The plan
-asks that a link that loses lock be dropped and flagged within one frame
-period and relock by itself, which it does. It sets no relock time.
+(at most 254 cycles) and the wait for the idles and /A/ of the next frame.
+In the bench the link locked 128 µs after its reset was released, relocked
+130 µs after a burst of garbage, and 140 µs after the start of a 10 µs
+clock stop. The plan asks that a link that loses lock be dropped and
+flagged within one frame period and relock by itself, which it does. It
+sets no relock time.
 Because the link rejoins only at the first event that opens after it has
 locked again, every event that opens during those 125 µs is closed without
 it and flagged. The project's unit bench of the receiver waits up to
@@ -1103,6 +1130,14 @@ and 217.68, the output link's ``fit_clk`` 268.24 and 277.32,
 ``eth_rx_clk`` 189.25 and 176.15, and Ethernet's ``fit_clk`` 147.73 on
 both. The Control and Ethernet document (section Runs) gives the Ethernet
 figures of the present files, which meet on every seed.
+
+With the deskew's hunting rule and the lanes' alignment dropped over the
+way back (sections Deskew and Training and lock, working files on
+f72be52), ``make links-ooc LINKS_SEED=n`` with a build folder for each
+seed gives ``rx_sclk`` 216.12 and 214.50 MHz and the receiver's
+``fit_clk`` 213.63 and 224.27 MHz on seeds 1 and 2, with 1,873 LUT4 and
+1,016 flip-flops placed (1,843 and 1,015 before). Seed 1 ends on the
+training's step into its tap counter and seed 2 on the FIFO's full flag.
 
 With these files ``make lint``, ``make links-lint`` and ``make ctrl-lint``
 pass, ``make tb-link`` passes 20 checks, ``make tb-out-link`` 26, ``make

@@ -571,7 +571,7 @@ tb-merger-skew            end-of-event words that arrived together but are taken
 tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  passes
                           CRCs, lock loss on a stopped clock and on a slipped lane
                           within one frame period, relock, reset of each side alone
-tb-link-stray             a lone /A/ on lanes 1 and 2 followed by code errors, and    DR-03, DR-17         fails
+tb-link-stray             a lone /A/ on lanes 1 and 2 followed by code errors, and    DR-03, DR-17         passes
                           lane 0's /A/ five symbol times early, each right after a
                           relock under full frames and in steady operation. Each
                           must give a good frame within one frame period plus the
@@ -590,12 +590,12 @@ tb-top-spycount           counter 30 counts every spy candidate dropped         
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
 tb-top-shortevents        events of 1 to 17 words a link at the full link rate while  latency, interface   fails
-                          the farm stops the merger: no dropped frame, FLAG_LATE past
-                          400 µs, commits within 5 µs, no link port held
-tb-top-clockstop,         a clock stop of 10 or 23 µs on a link that sends full       link relock          fails
+                          the farm stops the merger: no dropped frame, FLAG_LATE
+                          past 400 µs, commits within 5 µs, no link port held
+tb-top-clockstop,         a clock stop of 10 or 23 µs on a link that sends full       link relock          passes
 tb-top-clockstop23        frames: relock within 135 µs, then no lock loss or CRC
                           error, good frames again, no other link dropped
-tb-top-clockstopall       the same with every link sending more than the engines      link relock          fails
+tb-top-clockstopall       the same with every link sending more than the engines      link relock          passes
                           take
 tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (f9383b9)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
@@ -736,7 +736,9 @@ make tb-engine ENGINE_DIR=rtl/engine_lean         12 passed, 1 failed   every re
 make tb-shared-solve                              41,176 passed,        one solve alone 113 cycles; 2,400 loaded solves
                                                   0 failed              mean 173.4 and at most 203 cycles
 make tb-link                                      20 passed, 0 failed
-make tb-link-stray                                19 passed, 20 failed  RTL of f72be52 (see Known misses), 4 s to run
+make tb-link-stray                                39 passed, 0 failed   4 s to run; 19 passed, 20 failed before the fix
+                                                                        (deskew in step with lanes symbols apart, then a
+                                                                        lock loss at every /A/ and no good frame in 50 µs)
 make tb-x4state                                   2 passed, 0 failed
 make tb-top, first group                          13 passed, 0 failed   119 events exact, 1 inside a disturbance, 326
                                                                         records matched, largest latency 342.9 µs
@@ -795,15 +797,13 @@ make tb-top-shortevents                           27 passed, 4 failed   RTL of f
                                                                         up to 31,312 cycles with the output FIFO full, 30
                                                                         trailers mask links whose word left the source less
                                                                         than 90 µs after the first
-make tb-top-clockstop                             17 passed, 3 failed   RTL of f72be52, 148 s: link 3 locks again 127.68 µs
-                                                                        after its clock returns, then loses lock 79 times
-                                                                        with 78 CRC errors and no good frame, and none of
-                                                                        its 716 candidates sent after the lock gets a
-                                                                        record; no other link drops
-make tb-top-clockstop23                           17 passed, 3 failed   the same figures as the 10 µs stop, 135 s
-make tb-top-clockstopall                          17 passed, 3 failed   RTL of f72be52, 164 s: relock after 127.73 µs, then
-                                                                        149 lock losses, 148 CRC errors, no good frame, none
-                                                                        of 488 candidates recorded; no other link drops
+make tb-top-clockstop                             20 passed, 0 failed   link 3 locks again within 135 µs of its clock's
+                                                                        return and then carries good frames. Before the fix
+                                                                        17 passed, 3 failed: 79 lock losses, 78 CRC errors
+                                                                        and no good frame after the relock
+make tb-top-clockstop23                           20 passed, 0 failed   17 passed, 3 failed before the fix
+make tb-top-clockstopall                          20 passed, 0 failed   17 passed, 3 failed before the fix (149 lock
+                                                                        losses, no good frame)
 fault runs of shortevents and clockstop           4 runs failed         as they must, each on the check it aims at;
                                                                         started by hand with ``tb/scripts/run_test.sh
                                                                         --expect-fail`` and the command lines of the target
@@ -907,15 +907,6 @@ Known misses
   word left the source less than 90 µs after the event's first. No frame is
   dropped. The Specification's table (section Candidate buffer and
   throttle) lets the port stall for events below 17 words.
-* ``make tb-top-clockstop``, ``tb-top-clockstop23`` and
-  ``tb-top-clockstopall`` fail three checks each on the RTL of f72be52 (17
-  passed, 3 failed). After its clock has stopped for 10 or 23 µs with the
-  source paused, link 3 locks again 127.7 µs after the clock returns, inside
-  the 135 µs of the Specification (section Link loss and relock). It then
-  loses lock 79 times with 78 CRC errors (149 and 148 in clockstopall),
-  receives no good frame, and none of its 716 (488) candidates sent after
-  the lock gets a record. No other link loses lock. Link 3's throttle did
-  not rise before the stop in any of the three cases.
 * PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
   errors on the output link at 2,084.056 µs in every top-level case. The
   cause was the PLL model, not the RTL. Each output of the model added up
@@ -943,19 +934,6 @@ Known misses
   level does. The Control and Ethernet document says that every bit counts,
   and the Interface document says that counters 45 to 47 read zero, so a
   pulse on those bits is not tried.
-* The receiver bench's stray-symbol case fails (``make tb-link-stray``, 19
-  passed, 20 failed on the RTL of f72be52). While the deskew syncs, it holds
-  a lone /A/ at the head of its lane, that lane's queue fills and drops
-  symbols without notice, and the next /A/ on the other lanes puts the lanes
-  in step with that lane several symbols off. A slip leaves the queues as
-  they are, so the link then loses lock at every /A/ and regains it at the
-  next. In that run no part saw a good frame within 50 µs of its
-  disturbance. Six more runs with other seeds (``+verilator+seed+N``) and
-  clock phases (``+phase``) failed 3 to 20 checks each, and in two of them
-  some parts recovered after a few slips or passed. In the same bench the
-  lanes themselves deliver code errors and some lone K28.3 for up to a frame
-  period after training under full frames, until the first comma of the
-  next preamble realigns them.
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
@@ -1005,13 +983,13 @@ Known misses
 ``tb-engine-port``, ``tb-engine-port-lean``, ``tb-top`` (the smoke case,
 about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
 ``tb-top-storefull``, ``tb-top-farmstall``, ``tb-top-farmpulse`` and
-``tb-top-spycount`` (about 2 minutes each), the review benches ``tb-merger-restart`` and
+``tb-top-spycount`` (about 2 minutes each), ``tb-top-clockstop``,
+``tb-top-clockstop23`` and ``tb-top-clockstopall`` (about 2.5 minutes
+each), ``tb-link-stray``, the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
 builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
-engine bench on the lean engine), ``tb-link-stray`` and the top-level
-cases ``tb-top-shortevents``, ``tb-top-clockstop``, ``tb-top-clockstop23``
-and ``tb-top-clockstopall`` (about 2.5 minutes each). ``tb-coverage``
+engine bench on the lean engine) and ``tb-top-shortevents``. ``tb-coverage``
 passes and takes about 10 minutes, so it runs at a release. The throttle,
 resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

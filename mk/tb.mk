@@ -261,11 +261,10 @@ TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-merger-ske
                 tb-engine tb-top
 TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpulse tb-top-farmstall
 MISS_TARGETS += tb-top-long tb-engine-lean
-# Short events that stall a link port behind the stopped merger, and a relock after a clock stop under load
-MISS_TARGETS += tb-top-shortevents tb-top-clockstop tb-top-clockstop23 tb-top-clockstopall
-
-# The deskew goes in step with lanes off by symbols after a stray /A/
-MISS_TARGETS += tb-link-stray
+# Relock after a clock stop under load, and stray /A/ while the deskew syncs
+TEST_TARGETS += tb-top-clockstop tb-top-clockstop23 tb-top-clockstopall tb-link-stray
+# Short events that stall a link port behind the stopped merger
+MISS_TARGETS += tb-top-shortevents
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

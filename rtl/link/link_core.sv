@@ -60,13 +60,13 @@ module link_core import trkfit_pkg::*; #(
   logic [3:0] lane_k;
   logic [3:0] lane_err;
   logic [3:0] tap_bad;
-  logic       train_settle, train_watch, train_forget;
+  logic       train_settle, train_watch, train_forget, train_back;
   logic       train_loadn;
   logic       train_direction;
 
   link_train u_train (
     .clk(rx_sclk), .retrain(retrain), .tap_bad(tap_bad),
-    .settle(train_settle), .watch(train_watch), .forget(train_forget),
+    .settle(train_settle), .watch(train_watch), .forget(train_forget), .back(train_back),
     .delay_move(delay_move), .delay_loadn(train_loadn), .delay_direction(train_direction), .trained(trained)
   );
 
@@ -78,6 +78,7 @@ module link_core import trkfit_pkg::*; #(
       .clk(rx_sclk), .rst(rx_rst), .retrain(retrain),
       .bits(rx_bits[4*n +: 4]),
       .train_settle(train_settle), .train_watch(train_watch), .train_forget(train_forget),
+      .train_back(train_back),
       .tap_bad(tap_bad[n]),
       .aligned(aligned[n]), .misalign(misalign[n]),
       .sym_valid(lane_valid[n]), .sym_data(lane_data[n]), .sym_k(lane_k[n]), .sym_err(lane_err[n])

@@ -1,13 +1,12 @@
 // Lane deskew on the lane-alignment symbol
 //
 // Each lane's decoded symbols enter a four-deep queue in LUT RAM, and its
-// head is read straight out of the RAM. Until the lanes are in step, a lane
-// whose head is not /A/ drops it, and when every head is /A/ all four leave
-// together. From then on the queues move together one symbol time at a
-// time, and an /A/ that shows up on some lanes only means the lanes have
-// slipped. The pop decision is registered and carried out in the next
-// cycle, so decisions come at most every other cycle, which is still faster
-// than a lane delivers symbols.
+// head is read straight out of the RAM. Until the lanes are in step, each
+// lane drops its head unless it is /A/ with fewer than three symbols behind,
+// and when every head is /A/ all four leave together and the queues move
+// together from then on. A slip empties every queue, so the lanes come back
+// in step on the next /A/ that reaches all four. The pop decision is
+// registered and carried out in the next cycle.
 module link_deskew (
   input  logic        clk,
   input  logic        rst,            // also used to drop sync on lock loss
@@ -60,6 +59,7 @@ module link_deskew (
   logic [3:0]  pop_q;              // decided last cycle, carried out now
   logic        busy;
   logic [3:0]  no_room;
+  logic        flush;
 
   for (genvar n = 0; n < 4; n++) begin : g_ring
     (* ram_style = "distributed" *) logic [11:0] ring [DEPTH];   // {class, err, data}
@@ -80,20 +80,27 @@ module link_deskew (
 
   assign busy = (pop_q != 0);
 
+  // While the lanes hunt, a lane gives up its /A/ once three more symbols
+  // wait behind it, because an /A/ on the other lanes that is still missing
+  // then lies beyond what the queues can take. Each lane pops on its own,
+  // not held up by the others, so a full queue has room again by the lane's
+  // next symbol.
   always_comb begin
     pop = '0;
-    if (!busy) begin
-      if (in_step) begin
-        if (head_ok == 4'hF) pop = 4'hF;
-      end else if (head_align == 4'hF) begin
-        pop = 4'hF;
-      end else begin
-        for (int n = 0; n < 4; n++) pop[n] = head_ok[n] && !head_align[n];
-      end
+    if (in_step) begin
+      if (!busy && head_ok == 4'hF) pop = 4'hF;
+    end else if (!busy && head_align == 4'hF) begin
+      pop = 4'hF;
+    end else begin
+      for (int n = 0; n < 4; n++)
+        pop[n] = !pop_q[n] && head_ok[n] && (!head_align[n] || count[n] == 3'(DEPTH));
     end
   end
 
-  // Pointers
+  // Pointers. A slip empties every queue in the next cycle, as a reset
+  // does, and overrides the decision taken in that cycle.
+  assign flush = rst || slip;
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       logic [2:0] kept;
@@ -108,7 +115,7 @@ module link_deskew (
       count[n] <= kept + 3'(write);
     end
     pop_q <= pop;
-    if (rst) begin
+    if (flush) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       count <= '0;
@@ -156,11 +163,11 @@ module link_deskew (
       slip <= 1'b1;
     end
 
-    if (rst) begin
+    if (flush) begin
       in_step <= 1'b0;
-      slip <= 1'b0;
       st_valid <= 1'b0;
     end
+    if (rst) slip <= 1'b0;
   end
 
 endmodule

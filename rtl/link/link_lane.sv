@@ -18,6 +18,7 @@ module link_lane (
   input  logic       train_settle,
   input  logic       train_watch,
   input  logic       train_forget,   // next tap, or a new sweep
+  input  logic       train_back,
   output logic       tap_bad,
 
   output logic       aligned,
@@ -126,7 +127,13 @@ module link_lane (
     sym_data <= dec_data;
     sym_k <= dec_k;
     sym_err <= dec_err;
-    if (rst || retrain) aligned <= 1'b0;
+  end
+
+  // The way back moves the delay by up to 127 taps, close to two bit times,
+  // and can slip the lane by a bit. The alignment is therefore dropped
+  // there and found again at the first comma on the final tap.
+  always_ff @(posedge clk) begin
+    if (rst || retrain || train_back) aligned <= 1'b0;
     else if (code_realign) aligned <= 1'b1;
   end
 

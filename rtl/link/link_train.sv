@@ -20,6 +20,7 @@ module link_train #(
   output logic       settle,
   output logic       watch,
   output logic       forget,          // lanes clear their bad flags
+  output logic       back,            // way back, lanes drop their alignment
   output logic [3:0] delay_move,
   output logic       delay_loadn,
   output logic       delay_direction,
@@ -59,6 +60,7 @@ module link_train #(
   assign settle = (state == T_SETTLE);
   assign watch = (state == T_WATCH);
   assign forget = (state == T_LOAD) || step;
+  assign back = (state == T_BACK);
   assign trained = (state == T_DONE);
 
   always_comb

@@ -173,14 +173,6 @@ Most items have more detail in the document or review row they name.
     taking the commit as at most 5 µs later (Specification, Latency). They
     ran on the first engine only, and `make tb-top-long` has not been run
     with the lean engine.
-20. While the deskew syncs, a lone /A/ on one lane or a lane whose /A/
-    comes more than two symbol times early fills that lane's queue, and the
-    lanes can go in step with that lane several symbols off. A slip keeps
-    the queues, so the link can then lose lock at every /A/ with no good
-    frame for as long as it is watched (`make tb-link-stray`, a listed
-    miss, 19 passed and 20 failed on f72be52). Under full frames the lanes themselves deliver code
-    errors and lone K28.3 for up to a frame period after training, until
-    the first comma of the next preamble realigns them.
 
 ## Building and testing
 
@@ -214,7 +206,7 @@ CI on commit d86b191, run from a fresh clone with an empty HOME, passed all
 47 targets of `make list-tests` in 482 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
 build. `make list-misses` gives `pack-check`, `tb-top-long`,
-`tb-engine-lean` and `tb-link-stray`.
+`tb-engine-lean` and `tb-top-shortevents`.
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`
