@@ -513,11 +513,15 @@ end-of-event queue of DR-53.
        leads by 20 µs and is unlocked for 131 µs loses 19 events without any
        farm hold.
      - major
-     - None yet. An end-of-event word for an event that the window has never
-       held, less than 512 numbers behind the newest, would have to open it.
-       That changes the merger's and the model's window rules, and is listed
-       in the README's known issues.
-     - the review bench of the queue, kept out of the repository
+     - An end-of-event word or a result also opens an event 1 to 511
+       numbers behind the newest, not below the first event opened after
+       the reset, whose window entry has not held it since the reset. An
+       entry keeps its last event number after the close, with a bit for
+       having held one, and such an opening leaves the newest where it is.
+       When an event opens, every locked link whose last end-of-event word
+       taken is 1 to 32,767 numbers ahead of it is marked missing with
+       EVF_SKEW. The merger and the model apply these rules.
+     - tb-merger-relock, tb-top-relockahead
    * - DR-59
      - The specification's table said that events of 11 words a link at full
        rate, with the merger stopped, drop frames. The words behind a full

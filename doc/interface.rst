@@ -243,7 +243,8 @@ Bit    Name             Set when
 =====  ===============  ================================================================
 0      EVF_DEADLINE     the event deadline closed the event
 1      EVF_MISSING      an announced candidate had not returned at close
-2      EVF_SKEW         a link was marked missing by the skew allowance
+2      EVF_SKEW         a link was marked missing by the skew allowance, or because it had
+                        already sent a later event's end-of-event word
 3      EVF_UNLOCKED     an expected link was not locked at opening or lost lock
 4      EVF_STOREFULL    a record of the event was sent alone because the store was full
 5      EVF_EVICTED      the event was closed early to free its window entry
@@ -521,6 +522,12 @@ result while the track store is full  Sent alone with FLAG_ALONE, and its event 
 257th track of one event              Sent alone with FLAG_ALONE, and its event gets EVF_STOREFULL.
 an event 512 numbers after an open    The open event is closed first with EVF_EVICTED.
 one
+end-of-event words of an event that   The event opens if it is 1 to 511 numbers behind the newest event, not
+is not open, behind a newer event     below the first event opened after the fit_clk reset, and its window entry
+that a relocked link opened           has not held it since the reset (Candidate buffer, dispatcher and event
+                                      merger document, Event window). Otherwise the word is dropped. The relocked
+                                      link is marked missing with EVF_SKEW, because its last end-of-event word
+                                      was for a later event.
 two hosts sending requests            Served in arrival order. The spy stream follows the most recent host.
 register request during an Ethernet   The request is lost without a reply, and the host repeats it. Its
 reset                                 sequence number tells a repeat from a new request.

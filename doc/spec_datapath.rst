@@ -398,9 +398,9 @@ entry holds the fields below.
    * - Field
      - Bits
      - Use
-   * - open, event number
-     - 1 + 16
-     -
+   * - open, held, event number
+     - 1 + 1 + 16
+     - held is set when an event opens in the entry, and the number stays after the close
    * - excluded, announced, missing
      - 3 × 4
      - per link
@@ -423,20 +423,85 @@ entry holds the fields below.
      - 16 × 10
      - arrival-order lists, see Comparison walk
 
-An event opens at its first end-of-event word, or at a result whose number is
-1 to 2,047 ahead of the newest opened event. Its excluded links are the
-links not locked at that moment, and EVF_UNLOCKED is set if there are any.
-A link that relocks therefore rejoins at the next event that opens. A link's
-first end-of-event word for an event sets its announced bit and count, and
-later ones are ignored.
+The core keeps the number of the newest event, the highest number that has
+opened since the reset. Only an event that opens ahead of it becomes the
+newest, so an event opened behind it never moves it back. An end-of-event
+word or a result whose event is not open is handled as below. A result finds
+its event by the 12 bits that it carries, and takes the upper four from the
+number between 2,048 behind and 2,047 ahead of the newest that has those 12
+bits.
 
-An end-of-event word whose event is not open and is not 1 to 32,767 numbers
-ahead of the newest opened event is dropped and counted on ``drop_pulse``. A
-result whose event is not open and is not 1 to 2,047 ahead goes out alone
-with FLAG_ALONE.
+.. list-table::
+   :header-rows: 1
 
-A result takes the upper four bits of its event number from the newest
-opened event, and after a reset there is none. Until an end-of-event word
+   * - Event not open
+     - End-of-event word
+     - Result
+   * - 1 to 2,047 ahead of the newest
+     - opens it, and it becomes the newest
+     - opens it, and it becomes the newest
+   * - 2,048 to 32,767 ahead
+     - opens it, and it becomes the newest
+     - goes out alone with FLAG_ALONE
+   * - 1 to 511 behind, not below the floor, and its entry has not held it since the reset
+     - opens it
+     - opens it
+   * - any other
+     - dropped and counted on ``drop_pulse``
+     - goes out alone with FLAG_ALONE
+
+An entry that holds the event closed therefore keeps it closed. An entry
+cannot hold an event later than one 1 to 511 behind the newest, because
+that later event would be at least 512 numbers ahead of it and so ahead of
+the newest. An event 512 or more behind the newest cannot be told from one
+that has closed, and it does not open. Opening an event in an entry that
+holds another open event evicts that event (Closing rules). If an event
+opened behind the newest moved the newest back, a later word for an event
+that had closed in between would look ahead of the newest and open it a
+second time, with a second trailer.
+
+The floor is the number of the first event opened after the reset, which
+is always opened by an end-of-event word. After a reset the entries have
+held nothing, and a lagging link can still send words for events from
+before the reset. Such an event would open with the other links marked as
+having passed it, and one that had closed before the reset would get a
+second trailer. An event behind the newest therefore opens only if it is
+at or above the floor (0 to 32,767 numbers ahead of it). Once the newest is 512 or more numbers ahead of the floor,
+every event that is 1 to 511 behind the newest is above the floor anyway,
+and the core drops the floor. It would otherwise reject every event behind
+the newest once the 16-bit numbers had moved 32,768 past the floor.
+
+The excluded links of an event are the links not locked when it opens, and
+EVF_UNLOCKED is set if there are any. The core also keeps, for each link,
+the number of the last end-of-event word that it took from the link,
+applied or dropped, with a valid bit that the reset and a lock loss of the
+link clear. A locked link whose kept number is valid and 1 to 32,767 ahead
+of the event has passed it. A source sends its events in order, so such a
+link will never announce the event. It is marked missing when the event
+opens, as if by the skew allowance, and EVF_SKEW is set. Its later word
+for the event, if one comes, is dropped like any word of a missing link.
+The link whose word opens the event has just given the event's own
+number, so it is never marked this way. A link's first end-of-event word
+for an event sets its announced bit and count, and later ones are ignored.
+
+A link that relocks therefore rejoins at the first event that opens after
+the relock and that the link has not passed. Say links 0 to 2 are at event
+100 when link 3 relocks, and link 3's first word is for event 120, because
+of skew inside the allowance or because links 0 to 2 were throttled while
+link 3 was unlocked. That word opens 120, which becomes the newest. The
+words of links 0 to 2 then open events 100 to 119 behind it, each with
+link 3 missing, and each closes with its trailer, EVF_SKEW and link 3's
+bit in the links-missing field once links 0 to 2 have announced it and
+their candidates have returned. Event 120 expects all four links. A link
+that lost one frame to a CRC error is treated the same way when its next
+word opens the following event first.
+
+An event opened behind the newest opens after a newer one and can close
+after it. In the example, event 119 closes after 120 if one of its
+candidates returns after all of 120's have, so the groups leave out of
+event order. The Interface sets no order between groups.
+
+After a reset there is no newest event. Until an end-of-event word
 has opened an event, every result therefore goes out alone with FLAG_ALONE
 and is counted on ``alone_pulse``. Say fit_clk is reset while the sources
 are at event 0x9234 and a result of that event comes first. It goes alone,
@@ -467,6 +532,8 @@ has been applied.
      - the word is dropped and counted on ``drop_pulse``, the link is marked missing (EVF_SKEW) or stays so, and the operation is applied as a check
    * - a check or a result 30,600 cycles or more after the earlier of the earliest end-of-event arrival and the oldest commit timestamp of its results
      - close with EVF_DEADLINE
+   * - the event opens while the last end-of-event word taken from a locked link is 1 to 32,767 numbers ahead of it
+     - the link is marked missing (EVF_SKEW), and a word of the link for the event is dropped as above
    * - a link loses lock while the event is open
      - the link is excluded for good, and EVF_UNLOCKED is set if it had not announced or had candidates out
    * - an event opens in an entry that holds an open event
@@ -742,7 +809,7 @@ until the engine decides it.
      - 3
      - each is read and written by a different engine, and Yosys builds the rank pointers, whose port A reads the old pointer while it writes, from two EBRs
    * - event window
-     - 512 × 357
+     - 512 × 358
      - 10
      - the per-event state, read and written by the core
    * - timing copy for the scanner
@@ -765,6 +832,14 @@ took five EBRs, but the model's mixed mode makes events of up to 200 tracks,
 which would then lose their ghost check. The summaries replace the two
 full-width reads a cycle of the earlier walk, which would have needed 48
 EBRs for eight reads.
+
+The window is 360 bits wide in ten EBRs, so its held bit takes one of the
+spare bits. The scanner's timing copy needs nothing new, because it already
+holds an event's missing links, which include the links that had passed the
+event at its opening. The last end-of-event number of each link is kept in
+registers (4 × 17 flip-flops) and the floor in 17 more. The opening rules
+of Event window add four 16-bit compares to the core's classify stage and
+a 10-bit one against the floor to its load stage.
 
 Rates
 ~~~~~
@@ -874,12 +949,12 @@ The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 --out-of-context`` at 120 MHz). The buffer row is the ``cand_buffer``
 route target of the same rule on seeds 1 and 2 (``DATAPATH_SEED=1`` and
 ``2``), with the realignment of Reset and the end-of-event queues. The
-merger row is its route target alone on seeds 1 and 2 from one synthesis,
-for example ``make build/merge-s3/final/s2/event_merger.route.json
-DATAPATH_BUILD=build/merge-s3/final/s2 DATAPATH_SEED=2``, after the changes
-of Out-of-context closure and with the skew allowance judged on arrival
-times. The LUT and FF counts are Yosys's. LUT and EBR
-counts of the plan are estimates.
+merger row is ``make datapath-ooc DATAPATH_BUILD=build/dp1
+DATAPATH_SEED=1`` and the same with ``build/dp2`` and seed 2, on the working
+files of the moment with the window rules of Event window. On both seeds
+the critical path runs from the result arbiter's grant to the clock enables
+of its message register (7.69 and 7.75 ns, 6.2 ns of it routing). The LUT
+and FF counts are Yosys's. LUT and EBR counts of the plan are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -897,10 +972,10 @@ counts of the plan are estimates.
      - 134.03 MHz (seed 1), 135.91 MHz (seed 2)
      - 1,500 LUTs, 64 EBRs
    * - event_merger
-     - 7,662 + 575
-     - 7,083
+     - 8,104 + 621
+     - 7,160
      - 68
-     - 128.53 MHz (seed 1), 123.85 MHz (seed 2)
+     - 129.99 MHz (seed 1), 129.07 MHz (seed 2)
      - 3,000 LUTs, 20 EBRs
 
 The buffer row includes the word pulses and the exact reset count
@@ -1317,6 +1392,13 @@ The paths and their fixes were these:
   after its decision, so no logic drives the 512 enables. The store holds a
   fetched record's words and commit time at its outputs until the decision,
   which removes the engine's 164-bit copy of them.
+* The close engine's room flag (seed 1 with the window rules of Event
+  window, 111.07 MHz). The pop of a close job also clears the 512 mask
+  bits, so the placer puts it next to them, and ``job_space`` ran from the
+  queue count through the pop, the count's adder and a compare, out and
+  back (9.00 ns, 6.99 ns of it routing). Room is now worked out for both
+  outcomes of the pop, which only picks one of them at the end. Seed 1 then
+  gave 129.99 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -1397,10 +1479,11 @@ is still caught by ``make tb-merger`` (``python3 scripts/mutate.py run
 Known issues
 ~~~~~~~~~~~~
 
-* The merger meets 120 MHz out of context on seeds 1 to 4, on seed 1 with
-  only 2.8 % to spare (Out-of-context closure). Its slowest paths are now an EBR's
-  4.26 ns clock to output followed by a multiplexer, and the close engine's
-  256-bit ghost decision.
+* The merger meets 120 MHz out of context on seeds 1 and 2 (129.99 and
+  129.07 MHz, Results), with 7.6 % to spare. Seeds 3 and 4 were last run
+  before the window rules of Event window (Out-of-context closure). Its
+  slowest path on both seeds runs from the result arbiter's grant to the
+  message register, and 6.2 ns of its 7.75 ns are routing.
 * After a reset, the results that come before the first end-of-event word
   go alone. Their own event still counts them as announced, so it closes at
   its deadline with EVF_MISSING rather than at once.
@@ -1420,7 +1503,7 @@ Known issues
   for each new one in those events. Codes of 4 bits would pass about 0.1 and
   cost four EBRs more.
 * The merger uses 68 EBRs against the plan's 20, 16 more than the walk of
-  two records a cycle, and 7,672 LUT4 against the plan's 3,000 (see
+  two records a cycle, and 8,104 LUT4 against the plan's 3,000 (see
   Results). About 170 LUT4 of it are ABC's answer to the shallower logic of
   Out-of-context closure. The walk summaries take 16 EBRs and the share bits of 256
   track positions another 16. Replacing the share bits by a short list of

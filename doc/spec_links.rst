@@ -1132,8 +1132,7 @@ both. The Control and Ethernet document (section Runs) gives the Ethernet
 figures of the present files, which meet on every seed.
 
 With the deskew's hunting rule and the lanes' alignment dropped over the
-way back (sections Deskew and Training and lock, working files on
-f72be52), ``make links-ooc LINKS_SEED=n`` with a build folder for each
+way back (sections Deskew and Training and lock, commit 580f4a2), ``make links-ooc LINKS_SEED=n`` with a build folder for each
 seed gives ``rx_sclk`` 216.12 and 214.50 MHz and the receiver's
 ``fit_clk`` 213.63 and 224.27 MHz on seeds 1 and 2, with 1,873 LUT4 and
 1,016 flip-flops placed (1,843 and 1,015 before). Seed 1 ends on the

@@ -184,14 +184,18 @@ Times below are fit_clk cycles. The event deadline is 30,600 cycles
 An event opens at its first end-of-event word or its first result, but a
 result opens one only after an end-of-event word has opened an event since
 the reset (for the model, since it was built). Its expected links are the
-links locked at that moment, so a link that relocks rejoins at the next
-event that opens. The event waits for every expected link that has not been
-excluded or marked missing to announce the event, and for every candidate
-announced by those links to return. When that is true, the event closes at
-once. Any close with an announced candidate still out sets EVF_MISSING, and
-that candidate's result goes alone when it comes. The merger also keeps, per
-event, the oldest commit timestamp among its results (ages are taken modulo
-2^20) and the time of its first end-of-event word.
+links locked at that moment. A locked link has passed the event when the
+last end-of-event word taken from it since its last lock loss, applied or
+dropped, is for an event 1 to 32,767 numbers later, and it is then marked
+missing at the opening. A link that relocks therefore rejoins at the first
+event that opens after the relock and that it has not passed. The event
+waits for every expected link that has not been excluded or marked missing
+to announce the event, and for every candidate announced by those links to
+return. When that is true, the event closes at once. Any close with an
+announced candidate still out sets EVF_MISSING, and that candidate's result
+goes alone when it comes. The merger also keeps, per event, the oldest
+commit timestamp among its results (ages are taken modulo 2^20) and the time
+of its first end-of-event word.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +214,8 @@ event, the oldest commit timestamp among its results (ages are taken modulo
      - the link is excluded from every open event, which no longer waits for its end-of-event word or its candidates (EVF_UNLOCKED where that changes what the event waits for), and it stays excluded after it relocks
    * - a link is not locked at opening
      - it is not awaited (EVF_UNLOCKED)
+   * - a locked link has passed the event at opening
+     - it is marked missing (EVF_SKEW), so its word for the event is dropped
    * - an event opens in the window entry (its number modulo 512) of an open event
      - that event is closed first (EVF_EVICTED, and EVF_MISSING as above), however few events are open
    * - a result arrives while 1,024 records are held, or a track arrives for an event that holds 256 tracks
@@ -226,21 +232,27 @@ holds every event of the mixed mode. Which tracks of a larger event go alone
 depends on the order in which they arrive, so a testbench must give the
 model the merger's order for such events.
 
-A record carries only the low 12 bits of its event number. It joins the
-open event with those bits. If none is open and the number is 1 to 2,047
-ahead of the newest opened event, it opens that event, and otherwise the
-event is taken as closed. The upper four bits come from the newest opened
-event, so before the first end-of-event word there is nothing to take them
-from, and the result goes alone. Its event then opens at its end-of-event
-words under its full number and, since they announce the candidate that
-went alone, closes at its deadline with EVF_MISSING. An end-of-event word
-is taken as being for a closed event when its 16-bit number is not open and
-not 1 to 32,767 ahead of the newest opened event. A word from a link that
-the skew allowance has marked missing is dropped because the link's
-candidates come at least as late, and the event would wait for them again.
-The allowance is checked when the word comes, so a word after it has run
-out is dropped even if no check has yet marked the link. Events that close
-in the same cycle go out in the order in which they opened.
+The newest event is the highest number opened since the reset, and an event
+that opens behind it leaves it where it is. The floor is the first event
+opened since the reset. A record carries only the low 12 bits of its event
+number. It joins the open event with those bits. If none is open, the upper
+four bits come from the newest event, giving the number between 2,048 behind
+and 2,047 ahead of it. Before the first end-of-event word there is nothing
+to take them from, and the result goes alone. Its event then opens at its
+end-of-event words under its full number and, since they announce the
+candidate that went alone, closes at its deadline with EVF_MISSING. An event
+that is not open opens at an end-of-event word 1 to 32,767 numbers ahead of
+the newest, or at a result 1 to 2,047 ahead, and becomes the newest. It also
+opens at either when it is 1 to 511 behind the newest, not below the floor
+(0 to 32,767 numbers ahead of it), and its window entry (its number modulo
+512) has not held it since the reset, and the newest stays. The floor no
+longer applies once the newest is 512 or more ahead of it. Otherwise the
+event is taken as closed. A word from a link that the skew allowance has
+marked missing is dropped because the link's candidates come at least as
+late, and the event would wait for them again. The allowance is checked when
+the word comes, so a word after it has run out is dropped even if no check
+has yet marked the link. Events that close in the same cycle go out in the
+order in which they opened.
 
 At close the event's records go out as one group: the kept tracks, best
 first, then the flagged records by candidate number, then the two-word
@@ -480,6 +492,9 @@ part of the repository (Candidate buffer, dispatcher and event merger
 document, section Rates), where every event of the runs listed there
 matched. Deadline closes were not compared record for record, because the
 RTL sees a deadline up to a sweep of its scanner later than the model.
+Those runs predate the rules for events behind the newest, for the floor
+and for links that have passed an event, and the harness has not been run
+with them.
 The SystemVerilog package was compiled with Verilator and called from a
 small testbench. Icarus 13 rejects its import declarations because it has no
 DPI-C, so only the Verilator testbenches can use it.

@@ -426,19 +426,33 @@ are discarded, and the receiver retrains on the idles and /A/ in front of the
 next frames by itself. While a link is not locked its throttle is not
 asserted, so the source keeps sending empty or live frames and never builds
 a backlog. Each gap in the frame sequence numbers is counted, and the number
-of frames lost is readable in FRAMES_LOST. A link
-rejoins at the first event that opens after it has locked again, because the
-links expected by an event are those locked when it opens. Its candidates of
-earlier events arrive for events that have closed or do not wait for it, and
-they go out alone, flagged FLAG_ALONE. Relock takes one delay-training sweep
-of about 125 µs plus up to 6 µs to the next /A/ (Links document, section
-Training and lock), and every event that opens meanwhile closes without the link.
-Note that the event a source is sending when its link locks again is
-usually expected from the link, because its first end-of-event word arrives
-after the lock, while some of its candidates went in frames lost during
-training. That event then waits to its 340 µs deadline and closes flagged
-EVF_MISSING. Its records still leave inside the ceiling, but each relock
-under load holds one event this way.
+of frames lost is readable in FRAMES_LOST. Relock takes one delay-training
+sweep of about 125 µs plus up to 6 µs to the next /A/ (Links document,
+section Training and lock), and every event that opens meanwhile closes
+without the link.
+
+The links that an event expects are fixed when it opens. They are the links
+that are locked at that moment. A link has passed the event when the last
+end-of-event word that the merger took from the link since the link's last
+lock loss is for a later event. A source sends its events in order, so
+such a link will never announce the event, and the merger marks it missing
+at the opening with EVF_SKEW. A link therefore rejoins at the first event
+that opens after it has locked again and that it has not passed. Its candidates of earlier events arrive for
+events that have closed or do not wait for it, and they go out alone,
+flagged FLAG_ALONE. Note that the event a source is sending when its link
+locks again is usually expected from the link, because its first
+end-of-event word arrives after the lock, while some of its candidates went
+in frames lost during training. That event then waits to its 340 µs
+deadline and closes flagged EVF_MISSING. Its records still leave inside the
+ceiling, but each relock under load holds one event this way.
+
+A link can relock ahead of the others, because of skew inside the allowance
+or because the others were throttled while it was unlocked. Its first
+end-of-event word then opens a newer event before the others have announced
+the events in between. The merger still opens each of those events when
+the other links announce it, up to 511 events behind the newest, and it
+closes with its trailer with the relocked link missing (Candidate buffer,
+dispatcher and event merger document, section Event window).
 
 Field tables
 ~~~~~~~~~~~~
@@ -556,16 +570,26 @@ in any order. Time is abstract, so a deadline or the skew allowance may
 expire at any moment after its timer has started. The model checks that no
 rule closes an event with announced candidates outstanding except the
 deadline, that a link never announces an event twice or returns more results
-than it announced, that every announced event can close from every reachable
-state, and that no state is stuck. It leaves out the window and its
-eviction, several candidates per link and event, and real time values.
+than it announced, that a link marked missing at an event's opening as
+having passed it never announces it, that every announced event can close
+from every reachable state, and that no state is stuck. An event expects
+the links that are locked when it opens, and a link whose last end-of-event
+word taken since its last lock loss is for a later event is marked missing
+at once. The model leaves out the
+window and its eviction, the limits on how far ahead of or behind the
+newest event an event can open, several candidates per link and event, and
+real time values.
 
 Results
 ~~~~~~~
 
-Both models and their variants were run with ``make murphi`` (Rumur
-v2025.02.02, two threads). Each variant changes one constant of a model, and
-the make target requires the stated outcome.
+The event_close rows are of ``make model RUMUR_FLAGS="--deadlock-detection
+stuck --threads 2"`` (Rumur v2025.02.02) on the working files of the moment,
+with the expected links of Link loss and relock. The fifo_commit rows are
+of ``make murphi`` with two threads at commit 389139b. The same command on
+the working files gave the same fifo_commit sizes and the same errors. Each
+variant changes one constant of a model, and the make target requires the
+stated outcome.
 
 ==================================  ========  ==============================================  ========
 Model or variant                    Outcome   Error or size                                   Expected
@@ -574,10 +598,12 @@ fifo_commit                         pass      11,303 states, 234,827 rules      
 fifo_commit, JUMP_CROSSING          pass      68,250 states, 1,127,782 rules                  pass
 fifo_commit, ASYNC_RESET            fails     writer more than one FIFO ahead, 12 edges       failure
 fifo_commit, SLACK = 1              fails     writer more than one FIFO ahead, 5 edges        failure
-event_close                         pass      5,820,722 states, 29,719,956 rules, 37 s        pass
+event_close                         pass      13,046,349 states, 61,962,711 rules, 63 s       pass
 event_close, DEADLINE_FROM_EOE off  fails     deadlock                                        failure
 event_close, SKEW_ONLY_MARKS off    fails     closed by skew with candidates outstanding,     failure
                                               3 steps
+event_close, PAST_ONLY_AHEAD off    fails     word from a link taken as past the event,       failure
+                                              2 steps
 ==================================  ========  ==============================================  ========
 
 The failing variants are the cases that the rules above fix.
@@ -596,6 +622,9 @@ The failing variants are the cases that the rules above fix.
   outstanding (DR-15).
 * SLACK lets the writer take one word more than the reader has released. It
   checks that the model can see an overrun at all.
+* With PAST_ONLY_AHEAD off, a link whose last word was for the event itself
+  counts as past it, so the link whose word opens an event is marked missing
+  in it. It checks that the model sees a link marked wrongly.
 
 Writing the models settled two questions that the plan left open. The first
 is whether the published commit pointer must move one Gray step at a time. The model passes when it jumps straight to the commit pointer

@@ -3,7 +3,9 @@
 -- Two links each send, per event, at most one candidate and then an
 -- end-of-event word. Frames can be lost to CRC errors or to a lock loss, and
 -- engines return results in any order. Time is abstract: a deadline or a
--- skew allowance may expire whenever its timer has been started.
+-- skew allowance may expire whenever its timer has been started. An event
+-- expects the links that are locked when it opens, and a link that has
+-- already passed it is marked missing at once.
 
 const
   LINKS : 2;
@@ -12,6 +14,9 @@ const
   -- result, and the skew allowance closes the event.
   DEADLINE_FROM_EOE : true;
   SKEW_ONLY_MARKS : true;
+  -- Variant that must fail: a link whose last word was for the event itself
+  -- counts as past it.
+  PAST_ONLY_AHEAD : true;
 
 type
   link_t : 0..LINKS-1;
@@ -25,6 +30,8 @@ var
   cand : array [link_t] of array [event_t] of cand_t;
   pos : array [link_t] of pos_t;          -- next message: 2e candidate, 2e+1 end of event
   locked : array [link_t] of boolean;
+  seen : array [link_t] of boolean;      -- a word of the link taken since its last lock loss
+  newest : array [link_t] of event_t;    -- the event of the last such word, undefined without one
 
   -- merger
   state : array [event_t] of ev_t;
@@ -33,6 +40,7 @@ var
   returned : array [event_t] of array [link_t] of 0..1;
   missing : array [event_t] of array [link_t] of boolean;
   excluded : array [event_t] of array [link_t] of boolean;
+  past : array [event_t] of array [link_t] of boolean;    -- marked missing at open as past the event
   timer_eoe : array [event_t] of boolean;
   timer_result : array [event_t] of boolean;
   alone : 0..2*LINKS*EVENTS;
@@ -43,7 +51,12 @@ begin
   if state[e] = UNOPENED then
     state[e] := OPEN;
     for l : link_t do
+      past[e][l] := false;
+      if seen[l] then
+        past[e][l] := newest[l] > e | (!PAST_ONLY_AHEAD & newest[l] = e);
+      endif;
       excluded[e][l] := !locked[l];
+      missing[e][l] := locked[l] & past[e][l];
     endfor;
   endif;
 end;
@@ -74,14 +87,14 @@ begin
   cand[0][1] := c01 ? PENDING : ABSENT;
   cand[1][0] := c10 ? PENDING : ABSENT;
   cand[1][1] := c11 ? PENDING : ABSENT;
-  for l : link_t do pos[l] := 0; locked[l] := true; endfor;
+  for l : link_t do pos[l] := 0; locked[l] := true; seen[l] := false; undefine newest[l]; endfor;
   for e : event_t do
     state[e] := UNOPENED;
     timer_eoe[e] := false;
     timer_result[e] := false;
     for l : link_t do
       announced[e][l] := false; count[e][l] := 0; returned[e][l] := 0;
-      missing[e][l] := false; excluded[e][l] := false;
+      missing[e][l] := false; excluded[e][l] := false; past[e][l] := false;
     endfor;
   endfor;
   alone := 0;
@@ -103,10 +116,13 @@ begin
     endif;
   else
     if arrives & locked[l] then
+      seen[l] := true;
+      newest[l] := e;
       if state[e] = CLOSED then
         alone := alone;
       else
         open_event(e);
+        assert !past[e][l] "word from a link taken as past the event";
         assert !announced[e][l] "second end-of-event word from one link";
         announced[e][l] := true;
         missing[e][l] := false;
@@ -143,6 +159,8 @@ rule "lock lost"
 ==>
 begin
   locked[l] := false;
+  seen[l] := false;
+  undefine newest[l];
   for e : event_t do
     if state[e] = OPEN then excluded[e][l] := true; endif;
   endfor;

@@ -11,7 +11,8 @@ FORMAL_VARIANTS := \
   fifo_commit:ASYNC_RESET:true:writer.within.one.FIFO \
   fifo_commit:SLACK:1:writer.within.one.FIFO \
   event_close:DEADLINE_FROM_EOE:false:deadlock \
-  event_close:SKEW_ONLY_MARKS:false:closed.by.skew
+  event_close:SKEW_ONLY_MARKS:false:closed.by.skew \
+  event_close:PAST_ONLY_AHEAD:false:past.the.event
 
 .PHONY: murphi murphi-variants
 

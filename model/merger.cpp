@@ -38,8 +38,19 @@ bool Merger::is_new(unsigned number) const {
   return d != 0 && d < 0x8000;
 }
 
-// The window entry is the event number modulo the window, and an open event in it is closed first
-Merger::Event* Merger::open(unsigned number, uint64_t now) {
+// An event less than a window behind the newest opens if its entry has not held it since the reset
+// and it is not below the first event opened since the reset
+bool Merger::reopens(unsigned number) const {
+  if (!has_reference_) return false;
+  unsigned d = (newest_ - number) & 0xFFFF;
+  unsigned entry = number % settings_.window;
+  bool above_floor = floor_passed_ || ((number - floor_) & 0xFFFF) < 0x8000;
+  return d != 0 && d < settings_.window && above_floor && !(entry_used_[entry] && entry_number_[entry] == number);
+}
+
+// The window entry is the event number modulo the window, and an open event in it is closed first.
+// A locked link whose newest end-of-event word is ahead of the event has passed it and is marked missing.
+Merger::Event* Merger::open(unsigned number, uint64_t now, bool ahead) {
   for (auto it = open_.begin(); it != open_.end(); ++it) {
     if (it->number % settings_.window != number % settings_.window) continue;
     it->flags |= kEvEvicted;
@@ -50,9 +61,23 @@ Merger::Event* Merger::open(unsigned number, uint64_t now) {
   Event e;
   e.number = number;
   e.excluded = ~locked_ & ((1u << kLinks) - 1);
+  for (unsigned l = 0; l < unsigned(kLinks); ++l) {
+    unsigned lead = (link_number_[l] - number) & 0xFFFF;
+    if ((locked_ >> l & 1) && (link_valid_ >> l & 1) && lead != 0 && lead < 0x8000) e.missing |= 1u << l;
+  }
   if (e.excluded) e.flags |= kEvUnlocked;
+  if (e.missing) e.flags |= kEvSkew;
   open_.push_back(e);
-  newest_ = number;
+  entry_number_[number % settings_.window] = number;
+  entry_used_[number % settings_.window] = true;
+
+  // The floor is dropped once every event behind the newest that can open is above it, before the numbers wrap
+  if (ahead) {
+    if (!has_reference_) floor_ = number;
+    newest_ = number;
+    has_reference_ = true;
+    if (((newest_ - floor_) & 0xFFFF) >= settings_.window) floor_passed_ = true;
+  }
   return &open_.back();
 }
 
@@ -145,6 +170,7 @@ void Merger::set_locked(unsigned link, bool locked, uint64_t now) {
     locked_ |= bit;
   } else {
     locked_ &= ~bit;
+    link_valid_ &= ~bit;
     for (Event& e : open_) {
       if (e.excluded & bit) continue;
       e.excluded |= bit;
@@ -157,19 +183,18 @@ void Merger::set_locked(unsigned link, bool locked, uint64_t now) {
 
 void Merger::end_of_event(unsigned link, word_t word, uint64_t now) {
   unsigned number = unsigned(bits(word, 15, 0));
+  link_number_[link] = number;
+  link_valid_ |= 1u << link;
   Event* e = find(number);
 
   // A link already marked missing stays missing, so its word is dropped like one for a closed event
   if (e) mark_late(*e, now);
-  if (e ? (e->missing >> link & 1) != 0 : !is_new(number)) {
+  if (e ? (e->missing >> link & 1) != 0 : !is_new(number) && !reopens(number)) {
     ++late_eoe;
     check(now);
     return;
   }
-  if (!e) {
-    e = open(number, now);
-    has_reference_ = true;
-  }
+  if (!e) e = open(number, now, is_new(number));
   if (!(e->announced_mask >> link & 1)) {
     e->announced_mask |= 1u << link;
     e->announced[link] = unsigned(bits(word, 27, 18));
@@ -190,11 +215,13 @@ void Merger::result(const Result& r, uint64_t now) {
   if (!e) {
     // Until an end-of-event word has given the 16-bit reference, a result cannot tell which event it opens
     unsigned d = (low - newest_) & 0xFFF;
-    if (!has_reference_ || d == 0 || d >= 0x800) {
+    unsigned number = (newest_ + d - (d >= 0x800 ? 0x1000 : 0)) & 0xFFFF;
+    bool ahead = has_reference_ && d != 0 && d < 0x800;
+    if (!ahead && !reopens(number)) {
       send_alone(r, now);
       return;
     }
-    e = open((newest_ + d) & 0xFFFF, now);
+    e = open(number, now, ahead);
   }
 
   e->returned[r.link()]++;

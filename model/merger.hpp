@@ -66,7 +66,7 @@ class Merger {
     unsigned number = 0;
     unsigned excluded = 0;  // links not locked at open, or that lost lock since
     unsigned announced_mask = 0;
-    unsigned missing = 0;  // marked missing by the skew allowance
+    unsigned missing = 0;  // marked missing by the skew allowance, or past the event at open
     std::array<unsigned, kLinks> announced{};
     std::array<unsigned, kLinks> returned{};
     bool has_eoe = false;
@@ -79,8 +79,9 @@ class Merger {
   };
 
   Event* find(unsigned number);
-  Event* open(unsigned number, uint64_t now);
+  Event* open(unsigned number, uint64_t now, bool ahead);
   bool is_new(unsigned number) const;
+  bool reopens(unsigned number) const;
   void mark_late(Event& e, uint64_t now);
   bool complete(const Event& e) const;
   uint64_t deadline(const Event& e) const;
@@ -93,7 +94,15 @@ class Merger {
   unsigned locked_ = (1u << kLinks) - 1;
   bool has_reference_ = false;  // an end-of-event word has opened an event since the reset
   unsigned newest_ = 0;
+  unsigned floor_ = 0;  // the first event opened since the reset
+  bool floor_passed_ = false;
   unsigned held_ = 0;
+
+  // Window entries keep the last event they held, and links their newest end-of-event word
+  std::vector<unsigned> entry_number_ = std::vector<unsigned>(settings_.window, 0);
+  std::vector<bool> entry_used_ = std::vector<bool>(settings_.window, false);
+  std::array<unsigned, kLinks> link_number_{};
+  unsigned link_valid_ = 0;
 };
 
 }  // namespace trkfit

@@ -312,6 +312,225 @@ void skew_late_word() {
   if (m.out.size() == 4) CHECK(trailer_flags(m.out[3]) == 0 && trailer_missing(m.out[3]) == 0);
 }
 
+// Link 3 relocks 20 events ahead of the others. Its first word opens event
+// 120, links 0 to 2 then open 100 to 119 behind it with link 3 missing, and
+// 120 waits for all four.
+void relock_ahead() {
+  Merger m;
+  uint64_t t = 1000;
+  for (unsigned e = 96; e < 100; ++e)
+    for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(e, 0), t++);
+  CHECK(m.out.size() == 4);
+  m.set_locked(3, false, t);
+  m.set_locked(3, true, t + 100);
+  m.end_of_event(3, eoe_word(120, 1), t + 200);
+
+  for (unsigned e = 100; e < 120; ++e)
+    for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(e, l == 1 ? 1 : 0), t + 300 + e);
+  CHECK(m.late_eoe == 0 && m.out.size() == 4 && m.open_events() == 21);
+  for (unsigned e = 100; e < 120; ++e) m.result(track(e, 1, 0, kAll, 10 * e, 3), t + 500 + e);
+  CHECK(m.out.size() == 24 && m.alone == 0);
+  bool closed = m.out.size() == 24;
+  for (unsigned i = 4; closed && i < 24; ++i) {
+    const OutputGroup& g = m.out[i];
+    closed = !g.alone && g.event == 96 + i && trailer_flags(g) == kEvSkew && trailer_missing(g) == 0x8 &&
+             trailer_records(g) == 1;
+  }
+  CHECK(closed);
+
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(120, 0), t + 700);
+  CHECK(m.out.size() == 24 && m.open_events() == 1);
+  m.result(track(120, 3, 0, kAll, 5000, 3), t + 800);
+  CHECK(m.out.size() == 25);
+  if (m.out.size() == 25) {
+    CHECK(m.out[24].event == 120 && trailer_flags(m.out[24]) == 0 && trailer_missing(m.out[24]) == 0);
+    CHECK(trailer_records(m.out[24]) == 1);
+  }
+}
+
+// An event 1 to 511 behind the newest opens, by a word or a result, if its
+// entry has not held it. One 512 behind, or one held and closed, does not.
+void open_behind() {
+  Merger m;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(400, 0), 1 + l);
+  m.end_of_event(0, eoe_word(1000, 0), 10);
+  m.end_of_event(0, eoe_word(489, 0), 20);
+  CHECK(m.out.size() == 1 && m.open_events() == 2 && m.late_eoe == 0);
+
+  // 489 did not become the newest, so 488 is 512 behind
+  m.end_of_event(0, eoe_word(488, 0), 30);
+  CHECK(m.open_events() == 2 && m.late_eoe == 1);
+
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(990, 0), 40 + l);
+  CHECK(m.out.size() == 2 && m.open_events() == 2);
+  if (m.out.size() == 2) CHECK(m.out[1].event == 990 && trailer_flags(m.out[1]) == 0);
+  m.end_of_event(1, eoe_word(990, 0), 50);
+  CHECK(m.late_eoe == 2 && m.out.size() == 2);
+  m.result(track(990, 0, 0, kAll, 0, 3), 60);
+  CHECK(m.alone == 1 && m.out.size() == 3 && m.out[2].alone);
+
+  m.result(track(995, 2, 0, kAll, 100, 3), 70);
+  CHECK(m.alone == 1 && m.open_events() == 3);
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(995, l == 2 ? 1 : 0), 80);
+  CHECK(m.out.size() == 4 && m.late_eoe == 2);
+  if (m.out.size() == 4) {
+    CHECK(m.out[3].event == 995 && trailer_flags(m.out[3]) == 0 && trailer_records(m.out[3]) == 1);
+  }
+
+  m.result(track(488, 2, 1, kAll, 200, 3), 90);
+  CHECK(m.alone == 2 && m.open_events() == 2);
+}
+
+// Opening an event behind the newest evicts the open event in its entry
+void open_behind_evicts() {
+  Merger m;
+  m.end_of_event(0, eoe_word(700, 1), 10);
+  m.end_of_event(0, eoe_word(1300, 0), 20);
+  m.end_of_event(0, eoe_word(1212, 0), 30);
+  CHECK(m.evicted == 1 && m.open_events() == 2 && m.out.size() == 1);
+  if (m.out.size() == 1) CHECK(m.out[0].event == 700 && trailer_flags(m.out[0]) == (kEvEvicted | kEvMissing));
+}
+
+// An event opened behind the newest does not become the newest. Event 995
+// has closed when a lagging link opens 950, and a later word for 995 is
+// still 5 behind the newest, finds 995 held and is dropped. The other links
+// have passed 950, so it closes at once with them missing.
+void newest_stays() {
+  Merger m;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(900, 0), 1);
+  m.end_of_event(0, eoe_word(1000, 0), 10);
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(995, 0), 20);
+  CHECK(m.out.size() == 2 && m.open_events() == 1);
+  m.end_of_event(1, eoe_word(950, 0), 30);
+  CHECK(m.out.size() == 3 && m.open_events() == 1 && m.late_eoe == 0);
+  if (m.out.size() == 3) {
+    CHECK(m.out[2].event == 950 && trailer_flags(m.out[2]) == kEvSkew && trailer_missing(m.out[2]) == 0xD);
+  }
+
+  m.end_of_event(2, eoe_word(995, 0), 40);
+  m.result(track(995, 2, 0, kAll, 0, 3), 50);
+  CHECK(m.late_eoe == 1 && m.alone == 1 && m.open_events() == 1);
+  unsigned trailers = 0;
+  for (const OutputGroup& g : m.out) trailers += !g.alone && g.event == 995;
+  CHECK(trailers == 1);
+
+  // A result for 3047 is 2,047 ahead of 1000, and would be 2,097 ahead of 950
+  m.result(track(3047, 0, 0, kAll, 0, 3), 60);
+  CHECK(m.open_events() == 2 && m.alone == 1);
+}
+
+// After a reset, no event opens behind the first event that opened. Once the
+// newest is a window ahead of it, the floor no longer applies, also where the
+// 16-bit numbers have moved more than 32,767 past it.
+void floor_after_reset() {
+  Merger m;
+  m.end_of_event(0, eoe_word(500, 0), 10);
+  m.end_of_event(1, eoe_word(495, 0), 20);
+  m.result(track(495, 1, 0, kAll, 0, 3), 30);
+  CHECK(m.late_eoe == 1 && m.alone == 1 && m.open_events() == 1);
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(500, 0), 40);
+  CHECK(m.out.size() == 2 && m.open_events() == 0);
+
+  // Event 500 itself is at the floor but held, and 505 is above it
+  m.end_of_event(0, eoe_word(510, 0), 50);
+  m.end_of_event(1, eoe_word(500, 0), 55);
+  CHECK(m.late_eoe == 2 && m.open_events() == 1);
+  m.end_of_event(1, eoe_word(505, 0), 60);
+  CHECK(m.late_eoe == 2 && m.open_events() == 2);
+
+  m.end_of_event(0, eoe_word(1100, 0), 70);
+  m.end_of_event(0, eoe_word(33500, 0), 80);
+  m.end_of_event(1, eoe_word(33495, 0), 90);
+  CHECK(m.late_eoe == 2 && !m.out.empty() && m.out.back().event == 33495 && !m.out.back().alone);
+}
+
+// A link whose newest end-of-event word, applied or dropped, is ahead of an
+// event that opens is marked missing with EVF_SKEW. The link whose word
+// opens the event is not ahead of it, and a lock loss forgets the number.
+void link_ahead() {
+  Merger m;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(10, 0), 5);
+  m.end_of_event(3, eoe_word(20, 0), 10);
+  m.result(track(15, 0, 0, kAll, 0, 3), 20);
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(15, l == 0 ? 1 : 0), 30 + l);
+  CHECK(m.out.size() == 2);
+  if (m.out.size() == 2) {
+    CHECK(m.out[1].event == 15 && trailer_flags(m.out[1]) == kEvSkew && trailer_missing(m.out[1]) == 0x8);
+    CHECK(trailer_records(m.out[1]) == 1);
+  }
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(20, 0), 40);
+  CHECK(m.out.size() == 3 && m.open_events() == 0);
+
+  m.end_of_event(0, eoe_word(40, 0), 100);
+  m.end_of_event(0, eoe_word(35, 0), 110);
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(35, 0), 120);
+  CHECK(m.out.size() == 4);
+  if (m.out.size() == 4) CHECK(m.out[3].event == 35 && trailer_flags(m.out[3]) == 0);
+  for (unsigned l = 1; l < 4; ++l) m.end_of_event(l, eoe_word(40, 0), 130);
+  CHECK(m.out.size() == 5 && m.open_events() == 0);
+
+  // Links 1 and 2 are unlocked. Link 3 is marked missing for event 50 and its
+  // late word is dropped, and event 48 then waits only for link 0.
+  uint64_t t = 1000;
+  m.set_locked(1, false, t);
+  m.set_locked(2, false, t);
+  m.end_of_event(0, eoe_word(50, 0), t);
+  m.advance(t + kSkewAllowance);
+  CHECK(m.out.size() == 6);
+  m.end_of_event(3, eoe_word(50, 0), t + kSkewAllowance + 10);
+  CHECK(m.late_eoe == 1);
+  m.end_of_event(0, eoe_word(48, 0), t + kSkewAllowance + 20);
+  CHECK(m.out.size() == 7 && m.open_events() == 0);
+  if (m.out.size() == 7) {
+    CHECK(m.out[6].event == 48 && trailer_flags(m.out[6]) == (kEvUnlocked | kEvSkew));
+    CHECK(trailer_missing(m.out[6]) == 0xE);
+  }
+
+  // After a lock loss and relock, link 3 is waited for again
+  m.set_locked(1, true, t + kSkewAllowance + 30);
+  m.set_locked(2, true, t + kSkewAllowance + 30);
+  t += 2 * kSkewAllowance;
+  m.end_of_event(3, eoe_word(60, 0), t);
+  m.set_locked(3, false, t + 10);
+  m.set_locked(3, true, t + 20);
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(55, 0), t + 30);
+  CHECK(m.out.size() == 7 && m.open_events() == 2);
+  for (unsigned l = 0; l < 3; ++l) m.end_of_event(l, eoe_word(60, 0), t + 40);
+  CHECK(m.out.size() == 8 && m.open_events() == 1);
+  m.advance(t + 30 + kSkewAllowance);
+  CHECK(m.out.size() == 9);
+  if (m.out.size() == 9) {
+    CHECK(m.out[7].event == 60 && trailer_flags(m.out[7]) == 0);
+    CHECK(m.out[8].event == 55 && trailer_flags(m.out[8]) == kEvSkew && trailer_missing(m.out[8]) == 0x8);
+  }
+}
+
+// A locked link whose frame with its word for event 50 was lost sends 51
+// first. Links 0, 1 and 3 then open 50 with link 2 missing, its word for 50
+// is dropped, and its candidate of 50 goes alone.
+void passed_link_missing() {
+  Merger m;
+  for (unsigned l = 0; l < 4; ++l) m.end_of_event(l, eoe_word(49, 0), 10);
+  m.end_of_event(2, eoe_word(51, 0), 100);
+  m.end_of_event(0, eoe_word(50, 1), 110);
+  m.end_of_event(1, eoe_word(50, 0), 111);
+  m.end_of_event(3, eoe_word(50, 0), 112);
+  CHECK(m.out.size() == 1 && m.open_events() == 2);
+  m.end_of_event(2, eoe_word(50, 1), 120);
+  CHECK(m.late_eoe == 1);
+  m.result(track(50, 0, 0, kAll, 0, 3), 130);
+  CHECK(m.out.size() == 2);
+  if (m.out.size() == 2) {
+    CHECK(m.out[1].event == 50 && trailer_flags(m.out[1]) == kEvSkew && trailer_missing(m.out[1]) == 0x4);
+    CHECK(trailer_records(m.out[1]) == 1 && bits(m.out[1].words.back(), 35, 24) == 1);
+  }
+  m.result(track(50, 2, 0, kAll, 100, 3), 140);
+  CHECK(m.alone == 1 && m.out.size() == 3);
+  for (unsigned l : {0u, 1u, 3u}) m.end_of_event(l, eoe_word(51, 0), 150);
+  CHECK(m.out.size() == 4 && m.open_events() == 0);
+  if (m.out.size() == 4) CHECK(m.out[3].event == 51 && trailer_flags(m.out[3]) == 0);
+}
+
 }  // namespace
 
 int main() {
@@ -330,5 +549,12 @@ int main() {
   event_number_wrap();
   result_before_reference();
   skew_late_word();
+  relock_ahead();
+  open_behind();
+  open_behind_evicts();
+  newest_stays();
+  floor_after_reset();
+  link_ahead();
+  passed_link_missing();
   return check::summary();
 }

@@ -51,6 +51,7 @@ module event_merger import trkfit_pkg::*; (
   typedef struct packed {
     logic             open;
     logic [15:0]      number;
+    logic             held;
     logic [3:0]       excluded;
     logic [3:0]       announced;
     logic [3:0]       missing;
@@ -98,6 +99,13 @@ module event_merger import trkfit_pkg::*; (
       for (int link = 0; link < N_LINKS; link++)
         if (locked_q[link] && !link_locked[link]) unlock_count[link] <= unlock_count[link] + 4'd1;
   end
+
+  // Each link's last end-of-event word taken, applied or dropped. A source
+  // sends its events in order, so a link that has passed an event will never
+  // announce it, and a new event marks it missing. A take in the cycle of a
+  // lock loss came after the loss.
+  logic [3:0][15:0] link_number;
+  logic [3:0]       link_number_valid;
 
   // core states
   typedef enum logic [2:0] {INIT, SELECT, LOAD, CLASSIFY, APPLY, COMMIT} state_t;
@@ -215,8 +223,8 @@ module event_merger import trkfit_pkg::*; (
   logic [15:0] op_number;
   logic        op_track;
   logic [3:0]  eoe_link;
-  logic [15:0] newest;
-  logic        has_reference;
+  logic [15:0] newest, floor_number;
+  logic        has_reference, floor_passed;
   logic [10:0] held;
   logic [1:0]  eoe_last, eoe_pick;
   logic        eoe_found;
@@ -259,13 +267,25 @@ module event_merger import trkfit_pkg::*; (
       eoe_ready[link] = selecting && choice == C_EOE && choice_link == 2'(link);
   end
 
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < N_LINKS; link++) begin
+      if (eoe_valid[link] && eoe_ready[link]) begin
+        link_number[link]       <= hdr_event(eoe_word[link]);
+        link_number_valid[link] <= 1'b1;
+      end else if (locked_q[link] && !link_locked[link]) begin
+        link_number_valid[link] <= 1'b0;
+      end
+      if (rst) link_number_valid[link] <= 1'b0;
+    end
+  end
+
   // classification of the loaded entry
   event_t      entry;
   logic        entry_expired;
   path_t       path;
   logic [3:0]  lost_lock, unlocked_old, less_now, less_after, less_fresh;
   logic [3:0][3:0] unlock_seen;
-  logic [3:0]  locked_seen;
+  logic [3:0]  locked_seen, passed_fresh;
   logic        skew_due, eoe_late, eoe_older, deadline_old, result_due, commit_older;
   logic        store_join, store_fresh;
   logic [3:0]  excluded_join;
@@ -274,24 +294,47 @@ module event_merger import trkfit_pkg::*; (
   // Compares against `newest` are made in LOAD, because no operation but the
   // one in flight changes it.
   logic [11:0] event_distance;
-  logic [15:0] number_gap, result_number, join_number;
-  logic        is_new, is_ahead, join_wide, joins;
+  logic [15:0] number_gap, result_sum, open_number;
+  logic [9:0]  floor_distance;
+  logic        is_new, is_ahead, is_behind, opens_ahead, join_wide;
+  logic        low_match, high_match, joins, reopens;
   path_t       path_next;
   logic        path_join, path_fresh, path_alone;
 
   assign event_distance = op_words[0][11:0] - newest[11:0];
   assign number_gap     = op_number - newest;
-  assign joins = entry.open && entry.number[11:0] == join_number[11:0]
-              && (!join_wide || entry.number[15:12] == join_number[15:12]);
+  assign result_sum     = newest + {{4{event_distance[11]}}, event_distance};
+  assign floor_distance = (op == OP_EOE ? op_number[9:0] : op_words[0][9:0]) - floor_number[9:0];
+
+  // An event up to 511 numbers behind the newest opens if its entry has not
+  // held it since the reset and it is not below the floor, the first event
+  // opened after the reset. The entry keeps its last number after the close.
+  // While the floor applies the newest is less than 512 ahead of it, so ten
+  // bits of the event's distance from the floor tell its sign.
+  assign low_match  = entry.number[11:0] == open_number[11:0];
+  assign high_match = entry.number[15:12] == open_number[15:12];
+  assign joins      = entry.open && low_match && (!join_wide || high_match);
+  assign reopens    = is_behind && !(entry.held && low_match && high_match);
 
   always_comb begin
-    if (op == OP_CHECK && !entry.open)     path_next = P_NONE;
-    else if (op == OP_CHECK)               path_next = P_JOIN;
-    else if (joins)                        path_next = P_JOIN;
-    else if (op == OP_EOE && !is_new)      path_next = P_DROP;
-    else if (op == OP_RESULT && !is_ahead) path_next = P_ALONE;
-    else if (entry.open)                   path_next = P_EVICT;
-    else                                   path_next = P_OPEN;
+    if (op == OP_CHECK && !entry.open)                  path_next = P_NONE;
+    else if (op == OP_CHECK)                            path_next = P_JOIN;
+    else if (joins)                                     path_next = P_JOIN;
+    else if (op == OP_EOE && !is_new && !reopens)       path_next = P_DROP;
+    else if (op == OP_RESULT && !is_ahead && !reopens)  path_next = P_ALONE;
+    else if (entry.open)                                path_next = P_EVICT;
+    else                                                path_next = P_OPEN;
+  end
+
+  // Links whose last word is 1 to 32,767 numbers ahead of the event
+  logic [3:0] link_ahead;
+
+  always_comb begin
+    for (int link = 0; link < N_LINKS; link++) begin
+      logic [15:0] lead;
+      lead = link_number[link] - open_number;
+      link_ahead[link] = link_number_valid[link] && lead != 16'd0 && !lead[15];
+    end
   end
 
   // Icarus indexes packed arrays by a variable only outside a struct.
@@ -368,7 +411,7 @@ module event_merger import trkfit_pkg::*; (
                            || (entry_announced[link] ? !less_after[link]
                                                      : entry_missing[link] || late_mask[link]
                                                        || (eoe_link[link] && !less_after[link]));
-      link_done_fresh[link] = !locked_seen[link] || (eoe_link[link] && !less_fresh[link]);
+      link_done_fresh[link] = !locked_seen[link] || passed_fresh[link] || (eoe_link[link] && !less_fresh[link]);
     end
     complete_join  = link_done_join == '1;
     complete_fresh = link_done_fresh == '1;
@@ -390,9 +433,12 @@ module event_merger import trkfit_pkg::*; (
       base          = '0;
       base.open     = 1'b1;
       base.number   = op_number;
+      base.held     = 1'b1;
       base.excluded = ~locked_seen;
+      base.missing  = passed_fresh;
       base.unlocks  = unlock_seen;
       base.flags[EVF_UNLOCKED] = locked_seen != '1;
+      base.flags[EVF_SKEW]     = passed_fresh != '0;
       less = less_fresh;
     end
 
@@ -511,6 +557,7 @@ module event_merger import trkfit_pkg::*; (
       slot          <= '0;
       newest        <= '0;
       has_reference <= 1'b0;
+      floor_passed  <= 1'b0;
       held          <= '0;
       eoe_last      <= '0;
       lone_valid    <= 1'b0;
@@ -524,6 +571,11 @@ module event_merger import trkfit_pkg::*; (
       window_write  <= 1'b1;
       at_select     <= 1'b0;
     end else begin
+      // Once the newest is 512 ahead of the floor, every event behind it that
+      // can open is above the floor. The floor is then dropped, because the
+      // 16-bit numbers would later wrap below it.
+      if (has_reference && newest - floor_number >= 16'd512) floor_passed <= 1'b1;
+
       if (lone_valid && lone_ready) lone_valid <= 1'b0;
       if (parked_valid && (!lone_valid || lone_ready)) begin
         lone_valid   <= 1'b1;
@@ -584,8 +636,10 @@ module event_merger import trkfit_pkg::*; (
           entry_expired <= slot_expired;
           is_new        <= !has_reference || (number_gap != 16'd0 && number_gap < 16'h8000);
           is_ahead      <= has_reference && event_distance != 12'd0 && !event_distance[11];
-          result_number <= newest + 16'(event_distance);
-          join_number   <= op == OP_EOE ? op_number : {4'd0, op_words[0][11:0]};
+          is_behind     <= has_reference && (floor_passed || $signed(floor_distance) >= 0)
+                          && (op == OP_EOE ? number_gap[15:9] == '1 && number_gap[8:0] != '0
+                                           : event_distance[11:9] == '1 && event_distance[8:0] != '0);
+          open_number   <= op == OP_EOE ? op_number : result_sum;
           join_wide     <= op == OP_EOE;
           state         <= CLASSIFY;
         end
@@ -593,12 +647,14 @@ module event_merger import trkfit_pkg::*; (
         CLASSIFY: begin
           unlock_seen    <= unlock_count;
           locked_seen    <= link_locked;
+          passed_fresh   <= link_locked & link_ahead;
+          opens_ahead    <= op == OP_EOE ? is_new : is_ahead;
           excluded_join  <= entry_excluded | lost_lock;
           path           <= path_next;
           path_join      <= path_next == P_JOIN;
           path_fresh     <= path_next == P_OPEN || path_next == P_EVICT;
           path_alone     <= path_next == P_ALONE;
-          if (op == OP_RESULT && !joins) op_number <= result_number;
+          if (op == OP_RESULT && !joins) op_number <= open_number;
           for (int link = 0; link < N_LINKS; link++) begin
             unlocked_old[link] <= lost_lock[link] && (!entry_announced[link] || out_any[link]);
             less_now[link]     <= out_any[link];
@@ -658,9 +714,10 @@ module event_merger import trkfit_pkg::*; (
           written       <= 1'b0;
           window_write  <= path_join || path_fresh;
           eoe_dropped   <= path == P_DROP || eoe_ignored;
-          if (path_fresh) begin
+          if (path_fresh && opens_ahead) begin
             newest        <= op_number;
             has_reference <= 1'b1;
+            if (!has_reference) floor_number <= op_number;
           end
           state <= COMMIT;
         end

@@ -55,10 +55,18 @@ module merge_close import trkfit_pkg::*; #(
   logic [JOB_W-1:0] job_q;
 
   // The walk checks for room before it takes a closing task, so a job is never refused.
-  logic [$clog2(QUEUE):0] queue_next;
+  logic [$clog2(QUEUE):0] queue_next, queue_pushed;
+  logic                   space_held, space_popped;
 
-  assign queue_next = queue_count + ($clog2(QUEUE) + 1)'(job_valid) - ($clog2(QUEUE) + 1)'(job_pop);
-  assign job_q      = queue[queue_head];
+  assign queue_pushed = queue_count + ($clog2(QUEUE) + 1)'(job_valid);
+  assign queue_next   = queue_pushed - ($clog2(QUEUE) + 1)'(job_pop);
+
+  // Room is worked out for both outcomes of a pop, which is placed near the
+  // 512 mask clears that it drives, so it only picks one at the end.
+  assign space_held   = queue_pushed <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT);
+  assign space_popped = queue_pushed <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT + 1);
+
+  assign job_q = queue[queue_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,7 +81,7 @@ module merge_close import trkfit_pkg::*; #(
       end
       if (job_pop) queue_head <= queue_head + 1'b1;
       queue_count <= queue_next;
-      job_space   <= queue_next <= ($clog2(QUEUE) + 1)'(QUEUE - IN_FLIGHT);
+      job_space   <= job_pop ? space_popped : space_held;
     end
   end
 
