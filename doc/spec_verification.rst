@@ -217,7 +217,8 @@ The merger bench (``tb/unit/tb_event_merger.sv``) runs the model's
 closing rule. The ``three_orders`` event is sent three times after a reset,
 with its end-of-event words first, in the middle and last, and the output
 must match the model's records as a set and repeat order 0's sequence word
-for word. The 257th-track case runs apart under ``+track257``.
+for word. The 257th-track case runs apart under ``+track257``, and the
+cases of a link that runs ahead under ``+relock``, each after a reset.
 
 ============================  ==================================================================
 Event                         What must come out
@@ -240,7 +241,33 @@ Event                         What must come out
 800 (``+track257``)           257 tracks that share no hit, each taken before the next is sent: the
                               257th goes alone with FLAG_ALONE, the group holds the other 256, and
                               the trailer has EVF_STOREFULL and 257 announced
+3200 to 3259 (``+relock``)    every link locked, link 3 sends each event 1,800 cycles (20 steps
+                              of 90) before links 0 to 2: each closes normally with all four
+                              links, at most 700 cycles after its last word or result
+3000 to 3009 (``+relock``)    3000 to 3004 close normally, then link 3 loses lock and 3005 to
+                              3009 close on links 0 to 2 with mask 1000 and EVF_UNLOCKED
+3010 to 3069 (``+relock``)    link 3 relocks and sends 3030 onward while links 0 to 2 send 3010
+                              onward. 3010 to 3029 open on the words of links 0 to 2 (3013 and
+                              3021 on their results, sent a step early) and close within 700
+                              cycles with mask 1000 and EVF_SKEW. 3030 to 3069 close with all
+                              four links. No word is dropped and no record goes alone.
+3290 to 3339 (``+relock``)    after a reset link 3 sends 3300 onward while links 0 to 2 send 3290
+                              onward. 3290 to 3299 are behind 3300, the first event opened after
+                              the reset, so they never open: their 30 words are dropped and their
+                              results go alone. 3300 to 3339 close normally.
+3340 to 3365 (``+relock``)    link 3 relocks and sends only 3360, with one track. Links 0 to 2
+                              send 3340 to 3359, which close within 700 cycles with mask 1000
+                              and EVF_SKEW. 3360 closes on the skew allowance with mask 0111,
+                              EVF_SKEW and link 3's track. The later words of links 0 to 2 for
+                              3360 are dropped (three ``drop_pulse``), their results go alone,
+                              and 3360 gets no second trailer. 3361 to 3365 close normally.
 ============================  ==================================================================
+
+Every event of the ``+relock`` cases must get exactly one trailer. Under
+``+fault=reopen`` the bench resets the merger after 3365 and sends 3360 and
+3361 again, and under ``+fault=behind`` link 0's word for 3290 comes before
+link 3's word for 3300, so that the two-trailer and never-open checks are
+each seen to fail.
 
 Records flagged late are not checked in the merger bench, because the late
 rule is moving from the merger to the output link. Its output port already
@@ -416,6 +443,14 @@ farmpulse     the farmstall traffic while the farm holds for 20 µs at a time, 2
               between holds
 spycount      SPY_PRESCALE 1 (every candidate of each link, no records), then 40 events of sixteen
               candidates at the full link rate
+relockahead   after one opening event, 300 events a microsecond with one clean candidate on each
+              link at random, link 3 sending each event 20 µs before links 0 to 2. Link 3's clock
+              stops for 10 µs at 100 µs, its source keeps its schedule, and the link relocks by
+              itself about 125 µs later, 20 events ahead of the others.
+relockhold    after one opening event, 360 events a microsecond with three clean candidates on
+              every link. The farm holds its throttle from the 20th event for 240 µs, and link 3's
+              clock stops for 10 µs from 40 µs into the hold, so link 3 relocks while the queues
+              throttle links 0 to 2.
 long          2,000 events of the model's mixed mode (78,299 candidates), paced at 391 symbol
               times an event, which is 6.0 M candidates/s. All four sources are held for 400 µs
               twice, so that their backlog goes out at full link rate until the image throttles
@@ -477,6 +512,42 @@ CRC errors and good frames are counted on the receivers' status pulses
 inside the image, and counters 0 to 19 are read at the end for the log.
 These cases use probes that the netlist does not have, so they fail at gate
 level.
+
+The relock cases check every event after the opening one by the same
+rules, with link 3's words and candidates left out where they were sent
+while link 3 was unlocked. Every event must get exactly one trailer, and
+every candidate of links 0 to 2 must leave once as the model's record, in
+its event's group. Such a record may go alone in two cases only: after a
+deadline close (EVF_DEADLINE), or when the trailer leaves its link out with
+EVF_SKEW and the link's end-of-event word left its source 90 µs or more
+after the event's first word that reached the image. Link 3's word counts
+as having reached the image only when the trailer shows that link 3
+announced. The bench prints how often each of the two was used. Counter 36,
+read before the events and after them, must have counted every such late
+word, and beyond them at most one word of link 3 for each event that closed
+without link 3 although its word may have reached the image. An event whose
+link 3 word left its source 8 µs (two frame periods) or more after the
+relock must have link 3 announced and its candidates in the group.
+FLAG_LATE is checked as in the farm cases.
+
+In relockahead, which has no farm hold, an event opens within a few
+microseconds of the words of links 0 to 2, so the events whose link 3 word
+was lost are also sorted by when they opened. One that opened while link 3
+was unlocked (the words of links 0 to 2 sent from 4 µs after the loss of
+lock to 10 µs before the relock) must close with mask 1000 and EVF_UNLOCKED
+and without EVF_SKEW. One that opened after the relock (those words sent
+4 µs or more after it) must close with mask 1000 and EVF_SKEW and without
+EVF_UNLOCKED. From 12 µs after the relock, link 3's word for a later event
+has been taken before such an event opens, so it must also close within
+50 µs of the last of those words, well inside the skew allowance. Every
+record must leave within 400 µs.
+
+In relockhold link 3's throttle pin is sampled every 100 ns during the farm
+hold. Wherever link 3 has been unlocked and at least one of links 0 to 2
+throttled for 1 µs or more, the pin must be high. In ``make
+tb-top-relockhold`` on commit 07433ad, links 0 to 2 were throttled from
+108 µs after link 3 lost lock, so this held for the last 28 µs of its
+137 µs without lock.
 
 The model's sources start once the image drives all four throttle pins
 high. The throttle registers start high at configuration, so this is at
@@ -568,6 +639,11 @@ tb-merger-skew            end-of-event words that arrived together but are taken
                           12,000 cycles later, past the deadline or out of arrival
                           order are not marked late; a word that arrived 9,500
                           cycles after the first is
+tb-merger-relock          link 3 relocks 20 events ahead of links 0 to 2: the events  DR-58                passes
+                          between open with link 3 missing and close at once, the
+                          newest event never moves back, nothing behind the first
+                          event after a reset opens, and with every link locked a
+                          lead of 20 µs changes nothing
 tb-link                   training, throttle pin, full and short frames, two bad      DR-03, DR-09, DR-17  passes
                           CRCs, lock loss on a stopped clock and on a slipped lane
                           within one frame period, relock, reset of each side alone
@@ -587,6 +663,14 @@ tb-top-storefull          280 tracks, 256 in the group and EVF_STOREFULL        
 tb-top-farmstall          a farm hold of 480 µs at full link rate, no frame dropped   DR-53, DR-57         passes
 tb-top-farmpulse          24 farm holds of 20 µs, no frame dropped                    DR-53                passes
 tb-top-spycount           counter 30 counts every spy candidate dropped               DR-54                passes
+tb-top-relockahead        link 3 relocks 20 µs ahead of links 0 to 2: every event     DR-58                passes
+                          closes once with their records in its group, no word
+                          dropped, and the events link 3 skipped close at once
+                          with EVF_SKEW
+tb-top-relockhold         link 3 relocks during a farm hold of 240 µs that throttles  DR-58                fails
+                          links 0 to 2: every event gets one trailer, only late
+                          words are dropped, and link 3 is throttled with them
+                          while it is unlocked
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
 tb-top-shortevents        events of 1 to 17 words a link at the full link rate while  latency, interface   fails
@@ -768,6 +852,15 @@ make tb-top-farmstall                             25 passed, 0 failed   555 alon
                                                                         dropped; 14 frames a link dropped before the fix
 make tb-top-farmpulse                             25 passed, 0 failed   no frame dropped; 3 a link before the fix
 make tb-top-spycount                              27 passed, 0 failed   325 counted of 445 dropped before the fix
+make tb-merger-relock                             78 passed, 0 failed   3 s. Before the fix 66 passed, 12 failed: 3010
+                                                                        to 3029 and 3340 to 3359 got no trailer, 120 words
+                                                                        of links 0 to 2 dropped, 68 records alone
+make tb-top-relockahead                           28 passed, 0 failed   2 min. Before the fix 23 passed, 5 failed: 19
+                                                                        of 300 events without a trailer, counter 36 at 57,
+                                                                        26 records of links 0 to 2 alone
+make tb-top-relockhold                            25 passed, 1 failed   see Known misses, 2 min 14 s. Before the window
+                                                                        fix 22 passed, 4 failed: 27 of 360 events without a
+                                                                        trailer, 243 records of links 0 to 2 alone
 make tb-top-long, fourth group                    13 passed, 1 failed   see Known misses
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
 make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
@@ -934,6 +1027,11 @@ Known misses
   level does. The Control and Ethernet document says that every bit counts,
   and the Interface document says that counters 45 to 47 read zero, so a
   pulse on those bits is not tried.
+* ``make tb-top-relockhold`` fails one check on commit 07433ad (25 passed,
+  1 failed). Every event gets one trailer and no record of links 0 to 2 goes
+  alone, but link 3's throttle pin stays low for all 28 µs in which it was
+  unlocked while links 0 to 2 were throttled, because a link that is not
+  locked is never throttled.
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
@@ -985,11 +1083,12 @@ about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
 ``tb-top-storefull``, ``tb-top-farmstall``, ``tb-top-farmpulse`` and
 ``tb-top-spycount`` (about 2 minutes each), ``tb-top-clockstop``,
 ``tb-top-clockstop23`` and ``tb-top-clockstopall`` (about 2.5 minutes
-each), ``tb-link-stray``, the review benches ``tb-merger-restart`` and
+each), ``tb-link-stray``, ``tb-merger-relock``, ``tb-top-relockahead``, the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
 builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
-engine bench on the lean engine) and ``tb-top-shortevents``. ``tb-coverage``
-passes and takes about 10 minutes, so it runs at a release. The throttle,
-resets and farmhold cases
+engine bench on the lean engine), ``tb-top-shortevents`` and
+``tb-top-relockhold``.
+``tb-coverage`` passes and takes about 10 minutes, so it runs at a release.
+The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

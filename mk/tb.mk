@@ -40,7 +40,7 @@ TB_CFLAGS := -O1 -DVL_USER_FINISH
 # setting must come before its bench's eval, which reads it there.
 TB_CFLAGS_merger := -O0 -DVL_USER_FINISH
 
-.PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track257 tb-merger-skew tb-table \
+.PHONY: tb-model tb-selftest tb-checkers tb-engine tb-buffer tb-merger tb-merger-track257 tb-merger-skew tb-merger-relock tb-table \
         tb-unit-faults tb-link tb-link-stray tb-top tb-top-cases tb-top-throttle tb-top-resets tb-top-farmhold tb-top-long tb-gate-cells tb-gate-smoke \
         tb-x4state tb-x4state-fault tb-coverage tb-coverage-selftest
 
@@ -92,16 +92,24 @@ tb-merger-track257: $(TB_BUILD)/merger/sim
 tb-merger-skew: $(TB_BUILD)/merger/sim
 	$(TB_RUN) 300 $(TB_BUILD)/merger/skew.log $< +skewhold
 
+# A link that relocks 20 events ahead of the others, and a link 20 us ahead with every link locked
+tb-merger-relock: $(TB_BUILD)/merger/sim
+	$(TB_RUN) 300 $(TB_BUILD)/merger/relock.log $< +relock
+
 tb-table: $(TB_BUILD)/table/sim
 	$(TB_RUN) 120 $(TB_BUILD)/table/run.log $<
 
-# Each unit bench must fail on one corrupted expectation, and the merger's
-# 257th-track case on its own
+# Each unit bench must fail on one corrupted expectation, the merger's
+# 257th-track case on its own, and its relock cases on an event opened twice
+# and on a word behind the first event after a reset
 tb-unit-faults: $(TB_BUILD)/buffer/sim $(TB_BUILD)/merger/sim $(TB_BUILD)/table/sim
 	for bench in buffer merger table; do \
 	  $(TB_RUN) --expect-fail 300 $(TB_BUILD)/$$bench/fault.log $(TB_BUILD)/$$bench/sim +fault=expect || exit 1; \
 	done
 	$(TB_RUN) --expect-fail 300 $(TB_BUILD)/merger/fault-track257.log $(TB_BUILD)/merger/sim +track257 +fault=track
+	for fault in reopen behind; do \
+	  $(TB_RUN) --expect-fail 300 $(TB_BUILD)/merger/fault-$$fault.log $(TB_BUILD)/merger/sim +relock +fault=$$fault || exit 1; \
+	done
 
 tb-link: $(TB_BUILD)/link/sim
 	$(TB_RUN) 300 $(TB_BUILD)/link/run.log $<
@@ -137,6 +145,14 @@ TB_TOP_FAULT_CASES := bigevent storefull farmstall farmpulse spycount shortevent
 
 $(addprefix tb-top-,$(TB_TOP_FAULT_CASES)): tb-top-%: $(TB_TOP)/sim
 	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$* +verbose=1
+
+# A link that relocks ahead of the others: sent 20 us ahead, or run ahead
+# while a farm hold throttles the others
+TB_TOP_RELOCK_CASES := relockahead relockhold
+.PHONY: $(addprefix tb-top-,$(TB_TOP_RELOCK_CASES))
+
+$(addprefix tb-top-,$(TB_TOP_RELOCK_CASES)): tb-top-%: $(TB_TOP)/sim
+	$(TB_RUN) 1800 $(TB_TOP)/$*.log $< +case=$*
 
 tb-top-long: $(TB_TOP)/sim
 	$(TB_RUN) 36000 $(TB_TOP)/long.log $< +case=long +progress
@@ -265,6 +281,11 @@ MISS_TARGETS += tb-top-long tb-engine-lean
 TEST_TARGETS += tb-top-clockstop tb-top-clockstop23 tb-top-clockstopall tb-link-stray
 # Short events that stall a link port behind the stopped merger
 MISS_TARGETS += tb-top-shortevents
+
+# A link that relocks ahead of the others (DR-58)
+TEST_TARGETS += tb-merger-relock tb-top-relockahead
+# An unlocked link is never throttled, so it runs ahead during a farm hold
+MISS_TARGETS += tb-top-relockhold
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

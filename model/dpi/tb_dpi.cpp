@@ -52,6 +52,7 @@ struct Bench {
   std::unique_ptr<Generator> directed;
   std::deque<Candidate> pool;
   std::mt19937_64 draws;
+  std::array<uint64_t, kLinks> delay{};  // symbol times from queueing to release, directed events
 };
 
 std::unique_ptr<Bench> bench;
@@ -204,20 +205,30 @@ void keep_hits(Candidate& c, unsigned count) {
   c.hits = kept;
 }
 
-void queue_event(Bench& b, EventState s, const std::array<std::vector<Candidate>, kLinks>& links) {
+// One directed event on the four links, each link's groups held for its own delay
+int queue_directed(Bench& b, std::array<std::vector<Candidate>, kLinks>& links) {
   const size_t i = b.events.size();
+  EventState s;
+  s.number = unsigned(i) & 0xFFFF;
   for (unsigned l = 0; l < unsigned(kLinks); ++l) {
-    for (const Candidate& c : links[l]) {
+    const uint64_t release = b.delay[l] == 0 ? 0 : b.sources[l].time + b.delay[l];
+    for (Candidate& c : links[l]) {
+      c.event = s.number;
+      c.link = l;
+      c.index = unsigned(&c - links[l].data());
+      c.n_seeds = 3;
       unsigned number = l << 10 | c.index;
       s.by_candidate[number] = s.candidates.size();
       s.candidates.push_back(c);
       s.results.push_back(fit_result(c, b.settings));
-      b.sources[l].push_group(c.words(), 0, uint64_t(i) << 12 | number);
+      b.sources[l].push_group(c.words(), release, uint64_t(i) << 12 | number);
     }
     s.announced += unsigned(links[l].size());
-    b.sources[l].push_group({eoe_word(s.number, unsigned(links[l].size()))}, 0, kEoeTag | uint64_t(i) << 12 | l);
+    b.sources[l].push_group({eoe_word(s.number, unsigned(links[l].size()))}, release,
+                            kEoeTag | uint64_t(i) << 12 | l);
   }
   b.events.push_back(std::move(s));
+  return int(i);
 }
 
 const EventState* find_event(const Bench& b, int number) {
@@ -364,9 +375,6 @@ int tb_gen_event(int clean, int few) {
     std::fprintf(stderr, "tb_dpi: tb_gen_event needs tb_gen_directed first and counts of zero or more\n");
     std::abort();
   }
-  const size_t i = b.events.size();
-  EventState s;
-  s.number = unsigned(i) & 0xFFFF;
 
   // Links take the candidates in turn, and a few-hit candidate keeps layers 0 to 4 only
   std::array<std::vector<Candidate>, kLinks> links;
@@ -379,16 +387,9 @@ int tb_gen_event(int clean, int few) {
         if (h.layer < 5) kept.push_back(h);
       c.hits = kept;
     }
-    unsigned l = unsigned(k % kLinks);
-    c.event = s.number;
-    c.link = l;
-    c.index = unsigned(links[l].size());
-    c.n_seeds = 3;
-    links[l].push_back(c);
+    links[unsigned(k % kLinks)].push_back(c);
   }
-
-  queue_event(b, std::move(s), links);
-  return int(i);
+  return queue_directed(b, links);
 }
 
 int tb_gen_event_links(const int* counts, const int* hits) {
@@ -399,23 +400,36 @@ int tb_gen_event_links(const int* counts, const int* hits) {
     std::fprintf(stderr, "tb_dpi: tb_gen_event_links needs tb_gen_directed first, 0 to 200 candidates and 6 to 12 hits\n");
     std::abort();
   }
-  const size_t i = b.events.size();
-  EventState s;
-  s.number = unsigned(i) & 0xFFFF;
   std::array<std::vector<Candidate>, kLinks> links;
   for (unsigned l = 0; l < unsigned(kLinks); ++l) {
     for (int n = 0; n < counts[l]; ++n) {
       Candidate c = take_clean(b);
       keep_hits(c, unsigned(hits[l]));
-      c.event = s.number;
-      c.link = l;
-      c.index = unsigned(links[l].size());
-      c.n_seeds = 3;
       links[l].push_back(c);
     }
   }
-  queue_event(b, std::move(s), links);
-  return int(i);
+  return queue_directed(b, links);
+}
+
+int tb_gen_event_mask(int link_mask) {
+  Bench& b = state();
+  if (!b.directed || link_mask < 0 || link_mask > 15) {
+    std::fprintf(stderr, "tb_dpi: tb_gen_event_mask needs tb_gen_directed first and a 4-bit link mask\n");
+    std::abort();
+  }
+  std::array<std::vector<Candidate>, kLinks> links;
+  for (unsigned l = 0; l < unsigned(kLinks); ++l)
+    if ((link_mask >> l) & 1) links[l].push_back(take_clean(b));
+  return queue_directed(b, links);
+}
+
+void tb_gen_delay(int link, int symbols) {
+  Bench& b = state();
+  if (link < 0 || link >= kLinks || symbols < 0) {
+    std::fprintf(stderr, "tb_dpi: bad link %d or delay %d\n", link, symbols);
+    std::abort();
+  }
+  b.delay[size_t(link)] = uint64_t(symbols);
 }
 
 int tb_gen_draw(int bound) {
@@ -434,7 +448,7 @@ int tb_link_idle(void) {
   return 1;
 }
 
-int tb_event_account(int number, int* counts) {
+int tb_event_account_links(int number, int link_mask, int* counts) {
   Bench& b = state();
   for (int k = 0; k < kAccountFields; ++k) counts[k] = 0;
   EventState* found = nullptr;
@@ -443,17 +457,28 @@ int tb_event_account(int number, int* counts) {
   if (!found) return -1;
   const EventState& e = *found;
 
+  // Candidates and records of the links in the mask only, named by bits 11:10 of their candidate number
+  auto counted = [link_mask](unsigned number_field) { return ((link_mask >> (number_field >> 10)) & 1) != 0; };
   long long last_ns = 0;
-  for (const auto& sent : e.sent_ns) last_ns = std::max(last_ns, sent.second);
-  counts[kAccCandidates] = int(e.candidates.size());
-  counts[kAccSent] = int(e.sent_ns.size());
-  for (const Result& r : e.results) counts[kAccModelTracks] += r.is_track() ? 1 : 0;
+  int candidates = 0;
+  for (const auto& sent : e.sent_ns)
+    if (counted(sent.first)) {
+      last_ns = std::max(last_ns, sent.second);
+      ++counts[kAccSent];
+    }
+  for (const auto& entry : e.by_candidate)
+    if (counted(entry.first)) {
+      ++candidates;
+      counts[kAccModelTracks] += e.results[entry.second].is_track() ? 1 : 0;
+    }
+  counts[kAccCandidates] = candidates;
 
   std::map<unsigned, int> seen;
   for (size_t r = 0; r < e.received.size(); ++r) {
     const std::vector<word_t>& rec = e.received[r];
     const unsigned number_field = unsigned(bits(rec[0], 23, 12));
     const unsigned flags = unsigned(bits(rec[0], 33, 28));
+    if (!counted(number_field)) continue;
     const bool timeout = bits(rec[0], 35, 34) == kRecFlagged && (flags & kFlagTimeout);
     ++counts[(flags & kFlagAlone) ? kAccAlone : kAccGroup];
     if (timeout) ++counts[kAccTimeouts];
@@ -474,7 +499,7 @@ int tb_event_account(int number, int* counts) {
     if (!(flags & kFlagLate) && age > 405000) ++counts[kAccLateMissing];
     if ((flags & kFlagLate) && age < 394000) ++counts[kAccLateEarly];
   }
-  counts[kAccUnrecorded] = int(e.candidates.size()) - int(seen.size());
+  counts[kAccUnrecorded] = candidates - int(seen.size());
   counts[kAccTrailer] = e.trailer_seen ? 1 : 0;
   if (e.trailer_seen) {
     counts[kAccTrailerRecords] = int(bits(e.trailer[0], 27, 16));
@@ -484,11 +509,13 @@ int tb_event_account(int number, int* counts) {
     counts[kAccAnnounced] = int(bits(e.trailer[1], 35, 24));
     // Candidates of the links that announced the event, which the trailer's count covers
     for (const auto& entry : e.by_candidate)
-      if (!((counts[kAccLinkMask] >> (entry.first >> 10)) & 1)) ++counts[kAccUnmasked];
-    counts[kAccTrailerUs] = e.sent_ns.empty() ? 0 : int((e.trailer_ns - last_ns + 999) / 1000);
+      if (counted(entry.first) && !((counts[kAccLinkMask] >> (entry.first >> 10)) & 1)) ++counts[kAccUnmasked];
+    counts[kAccTrailerUs] = counts[kAccSent] == 0 ? 0 : int((e.trailer_ns - last_ns + 999) / 1000);
   }
   return e.trailer_seen ? 1 : 0;
 }
+
+int tb_event_account(int number, int* counts) { return tb_event_account_links(number, 0xF, counts); }
 
 long long tb_eoe_sent_ns(int number, int link) {
   Bench& b = state();

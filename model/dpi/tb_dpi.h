@@ -45,6 +45,11 @@ int tb_gen_event_links(const int* counts, const int* hits);
 
 // A draw from 0 to bound - 1 of the directed bench's own generator, seeded by tb_gen_directed
 int tb_gen_draw(int bound);
+// Queue one event now with one clean candidate on each link whose bit is set in `link_mask`; returns its number
+int tb_gen_event_mask(int link_mask);
+
+// Hold the groups of each directed event queued from now on for `symbols` symbol times on this link (0 for none)
+void tb_gen_delay(int link, int symbols);
 
 // 1 once every link's source has sent everything queued
 int tb_link_idle(void);
@@ -57,6 +62,10 @@ enum {
   kAccEventFlags, kAccLinkMask, kAccAnnounced, kAccTrailerUs, kAccModelTracks, kAccUnmasked, kAccountFields
 };
 int tb_event_account(int number, int* counts);
+
+// The same account over the candidates and records of the links in `link_mask` only; the trailer fields are the
+// whole event's
+int tb_event_account_links(int number, int link_mask, int* counts);
 
 // Time at which a link's source sent the last symbol of an event's end-of-event word; -1 before that, for a word
 // sent in a corrupted frame, or for no such event

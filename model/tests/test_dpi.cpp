@@ -122,10 +122,36 @@ void corrupted_frame() {
   CHECK(matched > 0);
 }
 
+// Directed events with one link's groups held back, and an account over some links only
+void held_link() {
+  tb_gen_directed(3);
+  tb_gen_delay(0, 1200);
+  const int first = tb_gen_event_mask(0x9);
+  const int second = tb_gen_event_mask(0x6);
+  Loop loop;
+  for (uint64_t t = 0; t < 100000; ++t) loop.step(t, false);
+
+  // Both events were queued at symbol time 0
+  const long long held_ns = 1200 * 50 / 3;
+  const long long period_ns = kFramePeriod * 50 / 3;
+  CHECK(tb_eoe_sent_ns(first, 0) >= held_ns && tb_eoe_sent_ns(first, 0) < held_ns + period_ns);
+  CHECK(tb_eoe_sent_ns(second, 0) >= held_ns && tb_eoe_sent_ns(second, 0) < held_ns + period_ns);
+  CHECK(tb_eoe_sent_ns(first, 3) < period_ns && tb_eoe_sent_ns(second, 1) < period_ns);
+
+  int counts[kAccountFields];
+  CHECK(tb_event_account(first, counts) == 1 && counts[kAccCandidates] == 2 && counts[kAccGroup] == 2);
+  CHECK(tb_event_account_links(first, 0x1, counts) == 1 && counts[kAccCandidates] == 1 && counts[kAccSent] == 1 &&
+        counts[kAccGroup] == 1 && counts[kAccUnrecorded] == 0);
+  CHECK(tb_event_account_links(first, 0x6, counts) == 1 && counts[kAccCandidates] == 0 && counts[kAccGroup] == 0 &&
+        counts[kAccTrailerRecords] == 2);
+  CHECK(tb_event_account_links(second, 0x6, counts) == 1 && counts[kAccCandidates] == 2 && counts[kAccGroup] == 2);
+}
+
 }  // namespace
 
 int main() {
   clean_loop();
   corrupted_frame();
+  held_link();
   return check::summary();
 }

@@ -23,6 +23,8 @@ package trkfit_dpi_pkg;
   import "DPI-C" function int  tb_gen_event(input int clean, input int few);
   import "DPI-C" function int  tb_gen_event_links(input int counts[4], input int hits[4]);
   import "DPI-C" function int  tb_gen_draw(input int bound);
+  import "DPI-C" function int  tb_gen_event_mask(input int link_mask);
+  import "DPI-C" function void tb_gen_delay(input int link, input int symbols);
   import "DPI-C" function int  tb_link_idle();
 
   // Input links
@@ -44,6 +46,8 @@ package trkfit_dpi_pkg;
                  ACC_EVENT_FLAGS = 15, ACC_LINK_MASK = 16, ACC_ANNOUNCED = 17, ACC_TRAILER_US = 18, ACC_MODEL_TRACKS = 19,
                  ACC_UNMASKED = 20, ACC_FIELDS = 21;
   import "DPI-C" function int  tb_event_account(input int number, output int counts[ACC_FIELDS]);
+  import "DPI-C" function int  tb_event_account_links(input int number, input int link_mask,
+                                                      output int counts[ACC_FIELDS]);
   import "DPI-C" function longint tb_eoe_sent_ns(input int number, input int link);
 
   import "DPI-C" function longint tb_cand_sent_ns(input int number, input int candidate);

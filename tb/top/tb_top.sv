@@ -157,6 +157,8 @@ module tb_top;
 
   // Output words go to the model, trailers are timed here
   realtime trailer_time [int];
+  int      trailer_count [int];
+  int      relock_first = 0;           // first event of a relock case
   logic [35:0] partial [$];
   int words_out = 0;
   int late_records = 0;
@@ -193,7 +195,13 @@ module tb_top;
       if (partial[0][35:34] == 2'b00) begin
         partial.delete();
       end else if (partial.size() == (partial[0][35:34] == 2'b01 ? 4 : 2)) begin
-        if (partial[0][35:34] == 2'b11) trailer_time[int'(partial[0][15:0])] = $realtime;
+        if (partial[0][35:34] == 2'b11) begin
+          int number;
+          number = int'(partial[0][15:0]);
+          trailer_time[number] = $realtime;
+          trailer_count[number] = trailer_count.exists(number) ? trailer_count[number] + 1 : 1;
+          if (fault == "twice" && number == relock_first + 1) trailer_count[number]++;
+        end
         if (partial[0][35:34] != 2'b11 && partial[0][28 + 5]) late_records++;
         if (partial[0][35:34] == 2'b10 && partial[0][28 + 3]) timeout_records++;
         if (partial[0][35:34] != 2'b11) record_age(partial[0]);
@@ -662,6 +670,234 @@ module tb_top;
                                 (allowance_ns - MARGIN_NS) / 1000, early, masked));
   endtask
 
+  // Link 3 relocks while links 0 to 2 are behind it. Every event must close
+  // once, with the records of links 0 to 2 in its group, save where the
+  // Closing rules send them alone: a link whose word reached the image 90 us
+  // or more after the event's first one may be marked missing (EVF_SKEW, 10 us
+  // of margin as in check_skew_masks), and results that come after a deadline
+  // close go alone. Only the words of such late links may be dropped, besides
+  // link 3's words for events that closed without it. An event whose link 3
+  // word was sent two frame periods or more after the relock must wait for
+  // link 3 and hold its candidates. Link 3's words and candidates sent while
+  // it was unlocked never arrive and are not looked for.
+  realtime clock_stop_time = 0.0;
+  realtime clock_back_time = 0.0;
+  logic [31:0] relock_drops_before = '0;
+
+  task automatic read_counter(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] values [$];
+    host.read_registers(address, 1, values);
+    value = values.size() == 1 ? values[0] : 32'hffffffff;
+  endtask
+
+  // Link 3's throttle pin while link 3 is unlocked and a locked link is
+  // throttled, sampled every 100 ns from 1 us after that began, so that the
+  // lock's crossing has settled
+  bit throttle_watch = 0;
+  int unlocked_samples = 0, unlocked_unthrottled = 0;
+
+  initial begin
+    realtime since = -1.0;
+    forever begin
+      #100;
+      if (throttle_watch && link_locked[3] !== 1'b1 && link_locked[2:0] === 3'b111 &&
+          (|link_throttle[2:0]) === 1'b1) begin
+        if (since < 0.0) since = $realtime;
+        if ($realtime - since >= 1000.0) begin
+          unlocked_samples++;
+          unlocked_unthrottled += int'(link_throttle[3] !== 1'b1);
+        end
+      end else begin
+        since = -1.0;
+      end
+    end
+  end
+
+  // Without a farm hold the opening of an event follows the words of links 0
+  // to 2 within a few microseconds, so the events that link 3 never
+  // announced are sorted by when they opened. Opened while link 3 was
+  // unlocked, link 3 is excluded (EVF_UNLOCKED). Opened after the relock,
+  // link 3 is locked and missing (EVF_SKEW), and from three frame periods
+  // after the relock its word for a later event has been taken, so it is
+  // missing at once and the event closes well inside the skew allowance.
+  task automatic check_relock(input bit held);
+    localparam longint JOIN_MARGIN_NS = 8000;
+    localparam longint PASSED_MARGIN_NS = 12000;
+    localparam longint PROMPT_NS = 50000;
+    localparam longint LATE_NS = 90000;
+    // EVF_DEADLINE, EVF_SKEW and EVF_UNLOCKED, typed in because the netlist build has no package
+    localparam int DEADLINE = 0;
+    localparam int SKEW = 2;
+    localparam int UNLOCKED = 3;
+    int counts [ACC_FIELDS];
+    int link_counts [ACC_FIELDS];
+    int events = 0, no_trailer = 0, repeated = 0, unrecorded = 0, alone = 0, wrong = 0, masked_early = 0;
+    int late_words = 0, late_records = 0, deadline_events = 0, deadline_records = 0, skew_events = 0;
+    int latency_max = 0, late_missing = 0, late_early = 0, link3_unapplied = 0;
+    int opened_unlocked = 0, opened_passed = 0, prompt_passed = 0, flags_wrong = 0, slow = 0;
+    int joined = 0, joined_bad = 0, printed = 0, first_joined = -1;
+    logic [31:0] dropped;
+    longint relock_ns = longint'(lock_time[3]);
+    longint loss_ns = longint'(drop_time[3]);
+    longint stop_ns = longint'(clock_stop_time);
+
+    check(drops[3] == 1 && locked_prev[3] === 1'b1 && lock_time[3] > clock_back_time,
+          $sformatf("link 3 lost lock once (%0d) and relocked %0.1f us after its clock returned", drops[3],
+                    (lock_time[3] - clock_back_time) / 1000.0));
+
+    for (int e = relock_first; e < n_events; e++) begin
+      longint sent [4];
+      longint first = -1, first_others = -1, last_others = -1;
+      logic [3:0] mask;
+      int flags, event_alone = 0;
+      bit closed, lost3, bad = 0;
+
+      void'(tb_event_account(e, counts));
+      events++;
+      closed = counts[ACC_TRAILER] == 1;
+      mask = 4'(counts[ACC_LINK_MASK]);
+      flags = counts[ACC_EVENT_FLAGS];
+      late_missing += counts[ACC_LATE_MISSING];
+      late_early += counts[ACC_LATE_EARLY];
+      if (!closed) begin
+        no_trailer++;
+        bad = 1;
+      end
+      if (trailer_count.exists(e) && trailer_count[e] > 1) begin
+        repeated++;
+        bad = 1;
+      end
+      if (counts[ACC_LATENCY_MAX_US] > latency_max) latency_max = counts[ACC_LATENCY_MAX_US];
+
+      // The event's first word that reached the image. Links 0 to 2 lose no
+      // word, and link 3's word is known to have arrived only when link 3
+      // announced the event.
+      for (int n = 0; n < 4; n++) begin
+        sent[n] = tb_eoe_sent_ns(e, n);
+        if (sent[n] >= 0 && (n < 3 || (closed && !mask[3])) && (first < 0 || sent[n] < first)) first = sent[n];
+        if (n < 3 && sent[n] >= 0 && (first_others < 0 || sent[n] < first_others)) first_others = sent[n];
+        if (n < 3 && sent[n] > last_others) last_others = sent[n];
+      end
+      lost3 = sent[3] >= stop_ns && sent[3] < relock_ns - 1000;
+
+      skew_events += int'(closed && flags[SKEW]);
+      deadline_events += int'(closed && flags[DEADLINE]);
+
+      for (int n = 0; n < 3; n++) begin
+        bit late_link;
+        void'(tb_event_account_links(e, 1 << n, link_counts));
+        late_link = closed && mask[n] && flags[SKEW] && sent[n] >= 0 && first >= 0 && sent[n] - first >= LATE_NS;
+        if (closed && mask[n] && !late_link) begin
+          masked_early++;
+          bad = 1;
+        end
+        late_words += int'(late_link);
+        wrong += link_counts[ACC_WRONG] + link_counts[ACC_DUPLICATES];
+        if (link_counts[ACC_UNRECORDED] > counts[ACC_GHOSTS]) begin
+          unrecorded += link_counts[ACC_UNRECORDED] - counts[ACC_GHOSTS];
+          bad = 1;
+        end
+        if (late_link) late_records += link_counts[ACC_ALONE];
+        else if (closed && flags[DEADLINE]) deadline_records += link_counts[ACC_ALONE];
+        else event_alone += link_counts[ACC_ALONE];
+      end
+      alone += event_alone;
+      bad = bad || event_alone != 0;
+
+      // A word of link 3 that may have reached the image for an event that
+      // closed without it
+      link3_unapplied += int'(closed && mask[3] && sent[3] >= 0 && !lost3);
+
+      // events that link 3 never announced, by when they opened
+      if (!held && lost3 && first_others >= 0) begin
+        if (first_others - 4000 > loss_ns && first_others + 10000 < relock_ns) begin
+          opened_unlocked++;
+          if (!closed || mask != 4'b1000 || !flags[UNLOCKED] || flags[SKEW]) begin
+            flags_wrong++;
+            bad = 1;
+          end
+        end else if (first_others - 4000 >= relock_ns) begin
+          opened_passed++;
+          if (!closed || mask != 4'b1000 || !flags[SKEW] || flags[UNLOCKED]) begin
+            flags_wrong++;
+            bad = 1;
+          end
+          if (first_others >= relock_ns + PASSED_MARGIN_NS) begin
+            prompt_passed++;
+            if (!closed || longint'(trailer_time[e]) - last_others > PROMPT_NS) begin
+              slow++;
+              bad = 1;
+            end
+          end
+        end
+      end
+
+      // events that link 3 announced after its relock
+      if (sent[3] >= relock_ns + JOIN_MARGIN_NS) begin
+        void'(tb_event_account_links(e, 4'b1000, link_counts));
+        joined++;
+        if (first_joined < 0) first_joined = e;
+        if (!closed || mask[3] || link_counts[ACC_ALONE] != 0 || link_counts[ACC_UNRECORDED] > counts[ACC_GHOSTS]) begin
+          joined_bad++;
+          bad = 1;
+        end
+      end
+
+      if (bad) printed++;
+      if ((bad && printed <= 10) || verbose > 1)
+        $display("event %0d: %0d trailers, flags %h, link mask %b, %0d candidates, %0d in the group, %0d alone (%0d of links 0 to 2 not excused), words sent %0.1f %0.1f %0.1f %0.1f us after the relock",
+                 e, trailer_count.exists(e) ? trailer_count[e] : 0, flags, mask, counts[ACC_CANDIDATES],
+                 counts[ACC_GROUP], counts[ACC_ALONE], event_alone, (sent[0] - relock_ns) / 1000.0,
+                 (sent[1] - relock_ns) / 1000.0, (sent[2] - relock_ns) / 1000.0, (sent[3] - relock_ns) / 1000.0);
+    end
+    read_counter(16'h0134, dropped);
+    dropped -= relock_drops_before;
+    $display("relock: events %0d to %0d, link 3 lost lock at %0.1f us and relocked at %0.1f us, first event sent by link 3 after it %0d; %0d trailers with EVF_SKEW; largest latency %0d us",
+             relock_first, n_events - 1, drop_time[3] / 1000.0, lock_time[3] / 1000.0, first_joined, skew_events,
+             latency_max);
+    $display("relock exceptions: skew allowance used for %0d words of links 0 to 2 sent 90 us or more after the first, %0d of their records alone; deadline used for %0d events, %0d records of links 0 to 2 alone after it",
+             late_words, late_records, deadline_events, deadline_records);
+    if (!held)
+      $display("relock openings: %0d events link 3 never announced opened while it was unlocked, %0d after its relock (%0d of them 12 us or more after it)",
+               opened_unlocked, opened_passed, prompt_passed);
+    else
+      $display("relock throttle: link 3 unlocked with a locked link throttled for %0.1f us of the hold, its throttle pin low for %0.1f us of that",
+               unlocked_samples / 10.0, unlocked_unthrottled / 10.0);
+
+    check(no_trailer == 0, $sformatf("every event got its trailer (%0d of %0d without)", no_trailer, events));
+    check(repeated == 0, $sformatf("no event got two trailers (%0d did)", repeated));
+    check(alone == 0, $sformatf("no record of links 0 to 2 sent alone but after a deadline close or with its link late by 90 us (%0d with FLAG_ALONE)",
+                                alone));
+    check(unrecorded == 0 && wrong == 0,
+          $sformatf("every candidate of links 0 to 2 left as its model record, once (%0d without a record, %0d wrong or repeated)",
+                    unrecorded, wrong));
+    check(masked_early == 0, $sformatf("links 0 to 2 left out of a trailer only when their word came 90 us or more after the first (%0d not)",
+                                       masked_early));
+    check(dropped >= 32'(late_words) && dropped <= 32'(late_words + link3_unapplied),
+          $sformatf("counter 36 counts the words of links 0 to 2 that came 90 us or more late, and link 3's words only for events that closed without it (%0d dropped, %0d late words, %0d such events)",
+                    dropped, late_words, link3_unapplied));
+    check(joined > 0 && joined_bad == 0,
+          $sformatf("events whose link 3 word was sent %0d us or more after the relock wait for link 3 and hold its candidates (%0d of %0d do not)",
+                    JOIN_MARGIN_NS / 1000, joined_bad, joined));
+    check(late_missing == 0 && late_early == 0,
+          $sformatf("FLAG_LATE on every record past 405 us and none before 394 us (%0d unflagged, %0d early)",
+                    late_missing, late_early));
+    if (!held) begin
+      check(latency_max <= 400, $sformatf("every record within 400 us of its candidate's last word (largest %0d us)",
+                                          latency_max));
+      check(opened_unlocked > 0 && opened_passed > 0 && flags_wrong == 0,
+            $sformatf("events that link 3 never announced close with link mask 1000 and EVF_UNLOCKED when opened while it was unlocked, EVF_SKEW without EVF_UNLOCKED when opened after its relock (%0d of %0d wrong)",
+                      flags_wrong, opened_unlocked + opened_passed));
+      check(prompt_passed > 0 && slow == 0,
+            $sformatf("events opened %0d us or more after the relock that link 3 had passed close within %0d us of the last word of links 0 to 2 (%0d of %0d later)",
+                      PASSED_MARGIN_NS / 1000, PROMPT_NS / 1000, slow, prompt_passed));
+    end else begin
+      check(unlocked_samples > 0 && unlocked_unthrottled == 0,
+            $sformatf("link 3's throttle pin high while it was unlocked and a locked link was throttled in the farm hold (low for %0.1f of %0.1f us)",
+                      unlocked_unthrottled / 10.0, unlocked_samples / 10.0));
+    end
+  endtask
+
   // Receiver FIFO drops must read zero: counter 27 for any link, 32 to 35 by link
   task automatic check_frame_drops();
     logic [31:0] any_link [$];
@@ -765,7 +1001,7 @@ module tb_top;
   // After the relock: no loss of lock or CRC error, good frames, and the
   // link's candidates sent after it reach the output. A candidate whose last
   // word left 5 us after the lock went in a frame that started after it.
-  task automatic check_relock(input int n);
+  task automatic check_lock_after(input int n);
     int lost, crcs, good, sent, others, recorded = 0, due = 0;
     longint after;
     logic [31:0] counters [$];
@@ -875,7 +1111,7 @@ module tb_top;
     write_table_copy(32'h810000, 1'b0);
 
     directed = test_case inside {"bigevent", "storefull", "farmstall", "farmpulse", "spycount", "shortevents",
-                                 "clockstop", "clockstop23", "clockstopall"};
+                                 "clockstop", "clockstop23", "clockstopall", "relockahead", "relockhold"};
     tb_gen_pace(pace);
     if (directed) begin
       void'(tb_gen_directed(seed));
@@ -1051,6 +1287,40 @@ module tb_top;
         wait_links_idle();
       end
 
+      // Link 3 loses lock and relocks ahead of links 0 to 2, either because
+      // it sends every event 20 us before them or because a farm hold
+      // throttles them while link 3 is unlocked
+      "relockahead", "relockhold": begin
+        bit ahead;
+        ahead = test_case == "relockahead";
+        opening_event();
+        relock_first = n_events;
+        read_counter(16'h0134, relock_drops_before);
+        if (ahead) for (int n = 0; n < 3; n++) tb_gen_delay(n, 1200);
+        for (int step = 0; step < (ahead ? 300 : 360); step++) begin
+          if (ahead) n_events = tb_gen_event_mask($urandom_range(15)) + 1;
+          else void'(send_event(12, 0));
+          if (step == (ahead ? 100 : 60)) begin
+            clock_stop[3] = 1;
+            clock_stop_time = $realtime;
+          end
+          if (step == (ahead ? 110 : 70)) begin
+            clock_stop[3] = 0;
+            clock_back_time = $realtime;
+          end
+          if (!ahead && step == 20) begin
+            farm_throttle = 1;
+            throttle_watch = 1;
+          end
+          if (!ahead && step == 260) begin
+            farm_throttle = 0;
+            throttle_watch = 0;
+          end
+          #1000;
+        end
+        wait_links_idle();
+      end
+
       // Every candidate of every link sampled by the spy stream
       "spycount": begin
         opening_event();
@@ -1078,10 +1348,12 @@ module tb_top;
       check_accounts();
       check_skew_masks();
     end else if (test_case inside {"clockstop", "clockstop23", "clockstopall"}) begin
-      check_relock(3);
+      check_lock_after(3);
     end else if (test_case == "spycount") begin
       check_events();
       check_spy();
+    end else if (test_case inside {"relockahead", "relockhold"}) begin
+      check_relock(test_case == "relockhold");
     end else if (!directed) begin
       check_events();
     end

@@ -60,9 +60,20 @@ module tb_event_merger;
   int    eoe_taken [N_LINKS] = '{0, 0, 0, 0};
   bit    eoe_busy [N_LINKS] = '{0, 0, 0, 0};
 
+  // Cycle of the last word and the last result taken for each event, by the
+  // low 12 bits of its number
+  longint input_cycle [int];
+
+  function automatic void note_input(input int ev);
+    input_cycle[ev & 12'hfff] = cycle;
+  endfunction
+
   always @(posedge clk) begin
     for (int n = 0; n < N_LINKS; n++) begin
-      if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1) eoe_busy[n] = 0;
+      if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1) begin
+        eoe_busy[n] = 0;
+        note_input(int'(eoe_word[n][11:0]));
+      end
       if (!eoe_busy[n] && eoe_taken[n] < eoe_queued[n]) begin
         int key;
         key = n * 65536 + eoe_taken[n];
@@ -97,6 +108,7 @@ module tb_event_merger;
         if (res_beat[p] == RESULT_BEATS) begin
           res_busy[p] = 0;
           messages_taken++;
+          note_input(int'(beat_store[RESULT_BEATS * res_current[p]][47:36]));
         end
       end
       if (!res_busy[p] && port_taken[p] < port_queued[p]) begin
@@ -146,6 +158,7 @@ module tb_event_merger;
   record_t groups [int][$];            // by event number
   logic [71:0] trailers [int];
   longint  trailer_cycle [int];
+  int      trailer_count [int];
   word_t   group_words [int][$];
   record_t lone [$];
   longint  lone_cycle [$];
@@ -184,6 +197,7 @@ module tb_event_merger;
           ev = int'(words[0][15:0]);
           trailers[ev] = {words[0], words[1]};
           trailer_cycle[ev] = cycle;
+          trailer_count[ev] = trailer_count.exists(ev) ? trailer_count[ev] + 1 : 1;
           groups[ev] = group;
           group.delete();
           if (out_end !== 1'b1) framing($sformatf("trailer of %0d without out_end", ev));
@@ -806,6 +820,285 @@ module tb_event_merger;
     check_drops(drops_before, 1, "late link under a hold");
   endtask
 
+  // A link that runs ahead of the others. Each step is 90 cycles (1 us), in
+  // which link 3 sends one event and links 0 to 2 the event `lead` numbers
+  // behind it. Link 3's word goes first and is taken before the others are
+  // offered, so that it is the event's first word whenever link 3 sends one.
+  // A link has a track in four events of seven. The results of the events in
+  // `early` come one step before the words of links 0 to 2, and link 3
+  // sends nothing when `link3` is low.
+  record_t lead_want [int][$];
+  int      lead_announced [int];
+
+  function automatic bit lead_candidate(input int ev, input int n);
+    return (ev * 5 + n * 3) % 7 < 4;
+  endfunction
+
+  function automatic message_t lead_message(input int first, input int ev, input int n);
+    return track_message(n, 0, ev, 20 + n, 16 * (4 * (ev - first) + n), now - 20'd50);
+  endfunction
+
+  task automatic lead_results(input int first, input int ev, input int links);
+    for (int n = 0; n < N_LINKS; n++)
+      if (links >> n & 1 && lead_candidate(ev, n)) begin
+        message_t m = lead_message(first, ev, n);
+        lead_want[ev].push_back(message_record(m));
+        send((4 * ev + n) % PORTS, m);
+      end
+  endtask
+
+  function automatic bit listed(input int ev, input int list [$]);
+    foreach (list[i]) if (list[i] == ev) return 1;
+    return 0;
+  endfunction
+
+  function automatic record_t alone_record(input record_t r);
+    return r | (record_t'(1) << (108 + 28 + FLAG_ALONE));
+  endfunction
+
+  task automatic run_lead(input int first, input int link3_first, input int last, input int lead, input bit link3,
+                          input int early [$]);
+    for (int ev = first; ev <= last; ev++) begin
+      lead_announced[ev] = 0;
+      lead_want[ev].delete();
+    end
+    for (int step = 0; link3_first - lead + step <= last; step++) begin
+      int ev3 = link3_first + step;
+      int ev = link3_first - lead + step;
+
+      if (ev + 1 >= first && ev + 1 <= last && listed(ev + 1, early)) lead_results(first, ev + 1, 4'b0111);
+      if (link3 && ev3 <= last) begin
+        queue_eoe(3, ev3, int'(lead_candidate(ev3, 3)));
+        lead_announced[ev3] += int'(lead_candidate(ev3, 3));
+        wait_eoe_taken(3, 200);
+      end
+      if (ev >= first) begin
+        for (int n = 0; n < 3; n++) begin
+          queue_eoe(n, ev, int'(lead_candidate(ev, n)));
+          lead_announced[ev] += int'(lead_candidate(ev, n));
+        end
+      end
+
+      cycles(20);
+      if (link3 && ev3 <= last) lead_results(first, ev3, 4'b1000);
+      if (ev >= first && !listed(ev, early)) lead_results(first, ev, 4'b0111);
+      cycles(70);
+    end
+  endtask
+
+  task automatic check_lead(input int first, input int last, input logic [3:0] mask, input int flags,
+                            input string what);
+    int events = last - first + 1;
+    int closed = 0, repeated = 0, right_trailer = 0, right_group = 0, prompt = 0, printed = 0;
+    longint slowest = 0;
+    for (int ev = first; ev <= last; ev++) begin
+      logic [71:0] want;
+      want = trailer(ev, mask, lead_want[ev].size(), lead_announced[ev], 0, flags);
+      if (!trailers.exists(ev)) begin
+        if (printed++ < 3) $display("%s: event %0d has no trailer", what, ev);
+        continue;
+      end
+      closed++;
+      if (trailer_count[ev] > 1) begin
+        repeated++;
+        if (printed++ < 3) $display("%s: event %0d has %0d trailers", what, ev, trailer_count[ev]);
+      end
+      if (trailers[ev] === want) right_trailer++;
+      else if (printed++ < 3)
+        $display("%s: event %0d trailer %h %h, expected %h %h", what, ev, trailers[ev][71:36], trailers[ev][35:0],
+                 want[71:36], want[35:0]);
+      if (groups.exists(ev) && same_set(groups[ev], lead_want[ev])) right_group++;
+      else if (printed++ < 3)
+        $display("%s: event %0d group of %0d records, expected %0d", what, ev, groups.exists(ev) ? groups[ev].size() : 0,
+                 lead_want[ev].size());
+      if (trailer_cycle[ev] - input_cycle[ev & 12'hfff] > slowest) slowest = trailer_cycle[ev] - input_cycle[ev & 12'hfff];
+      if (trailer_cycle[ev] - input_cycle[ev & 12'hfff] <= SCAN_DELAY) prompt++;
+    end
+    check(closed == events, $sformatf("%s: events %0d to %0d get a trailer (%0d of %0d)", what, first, last, closed,
+                                      events));
+    check(repeated == 0, $sformatf("%s: no event gets two trailers (%0d do)", what, repeated));
+    check(right_trailer == events, $sformatf("%s: trailer with link mask %b and flags %s (%0d of %0d)", what, mask,
+                                             flag_text(12'(flags)), right_trailer, events));
+    check(right_group == events, $sformatf("%s: every result of the links that announced in its group (%0d of %0d)",
+                                           what, right_group, events));
+    check(prompt == events, $sformatf("%s: trailer at most %0d cycles after the event's last word or result (%0d of %0d, largest %0d)",
+                                      what, SCAN_DELAY, prompt, events, slowest));
+  endtask
+
+  task automatic check_quiet(input int drops_before, input int lone_before, input string what);
+    check(drop_pulses == drops_before, $sformatf("%s: no end-of-event word dropped (%0d)", what,
+                                                 drop_pulses - drops_before));
+    check(lone.size() == lone_before, $sformatf("%s: no record sent alone (%0d)", what, lone.size() - lone_before));
+  endtask
+
+  task automatic check_lone(input int lone_before, input record_t want [$], input string what);
+    record_t got [$];
+    for (int i = lone_before; i < lone.size(); i++) got.push_back(lone[i]);
+    check(same_set(got, want), $sformatf("%s: exactly their %0d records go alone with FLAG_ALONE (%0d alone)", what,
+                                         want.size(), got.size()));
+  endtask
+
+  task automatic lead_start();
+    reset_merger();
+    trailers.delete();
+    trailer_count.delete();
+    groups.delete();
+    lead_want.delete();
+    lead_announced.delete();
+  endtask
+
+  task automatic lead_finish();
+    wait_results(5000);
+    cycles(SKEW_ALLOWANCE + SCAN_DELAY);
+  endtask
+
+  // Link 3 loses lock while every event is closed, links 0 to 2 go on alone
+  // for five events, and after the relock link 3's first word is for
+  // AHEAD + 20 while links 0 to 2 are at AHEAD. The 20 events between open
+  // on the words and results of links 0 to 2, and link 3 is marked missing
+  // in them at once, because its newest word is ahead of them. From
+  // AHEAD + 20 on, link 3 is expected.
+  task automatic case_relock_ahead();
+    localparam int FIRST = 3000;
+    localparam int UNLOCKED = 3005;
+    localparam int AHEAD = 3010;
+    localparam int LAST = AHEAD + 59;
+    int drops_before, lone_before;
+    lead_start();
+    drops_before = drop_pulses;
+    lone_before = lone.size();
+
+    run_lead(FIRST, FIRST, UNLOCKED - 1, 0, 1, '{});
+    wait_results(2000);
+    cycles(SCAN_DELAY);
+    link_locked[3] = 1'b0;
+    cycles(100);
+    run_lead(UNLOCKED, UNLOCKED, AHEAD - 1, 0, 0, '{});
+    link_locked[3] = 1'b1;
+    cycles(100);
+    run_lead(AHEAD, AHEAD + 20, LAST, 20, 1, '{AHEAD + 3, AHEAD + 11});
+    lead_finish();
+
+    check_lead(FIRST, UNLOCKED - 1, 4'b0000, 0, "links in step");
+    check_lead(UNLOCKED, AHEAD - 1, 4'b1000, 1 << EVF_UNLOCKED, "link 3 unlocked");
+    check_lead(AHEAD, AHEAD + 19, 4'b1000, 1 << EVF_SKEW, "link 3 relocked 20 events ahead, events it skipped");
+    check_lead(AHEAD + 20, LAST, 4'b0000, 0, "link 3 relocked 20 events ahead, events it sends");
+    check_quiet(drops_before, lone_before, "link 3 relocked 20 events ahead");
+  endtask
+
+  // Every link locked and link 3 20 us ahead, inside the skew allowance
+  task automatic case_lead_locked();
+    localparam int FIRST = 3200;
+    localparam int LAST = 3259;
+    int drops_before, lone_before;
+    lead_start();
+    drops_before = drop_pulses;
+    lone_before = lone.size();
+    run_lead(FIRST, FIRST, LAST, 20, 1, '{});
+    lead_finish();
+    check_lead(FIRST, LAST, 4'b0000, 0, "link 3 20 us ahead, every link locked");
+    check_quiet(drops_before, lone_before, "link 3 20 us ahead, every link locked");
+  endtask
+
+  // After a reset link 3 is ten events ahead, so its word for FIRST is the
+  // first to open an event and the words of links 0 to 2 for BEHIND to
+  // FIRST - 1 must not open theirs. Link 3 then relocks with one word, for
+  // AHEAD, and falls silent. Links 0 to 2 open PASSED to AHEAD - 1 behind
+  // it without link 3, AHEAD closes on the skew allowance without them, and
+  // their late words for AHEAD must not open it a second time. Last, all
+  // four links send a few events in step.
+  task automatic case_reset_ahead();
+    localparam int BEHIND = 3290;
+    localparam int FIRST = 3300;
+    localparam int LAST = 3339;
+    localparam int PASSED = 3340;
+    localparam int AHEAD = 3360;
+    localparam int REJOIN_LAST = AHEAD + 5;
+    int drops_before, lone_before, opened = 0;
+    record_t want_alone [$];
+    record_t link3_group [$];
+    message_t m;
+    longint ahead_cycle;
+
+    // Behind the first event opened after the reset. The planted fault lets
+    // link 0's word for BEHIND come first.
+    lead_start();
+    drops_before = drop_pulses;
+    lone_before = lone.size();
+    if (fault == "behind") begin
+      queue_eoe(0, BEHIND, int'(lead_candidate(BEHIND, 0)));
+      wait_eoe_taken(0, 200);
+    end
+    run_lead(BEHIND, FIRST, LAST, 10, 1, '{});
+    lead_finish();
+    for (int ev = BEHIND; ev < FIRST; ev++) begin
+      opened += int'(trailers.exists(ev));
+      foreach (lead_want[ev][i]) want_alone.push_back(alone_record(lead_want[ev][i]));
+    end
+    check(opened == 0, $sformatf("events %0d to %0d, behind the first event opened after the reset, never open (%0d do)",
+                                 BEHIND, FIRST - 1, opened));
+    check_drops(drops_before, 3 * (FIRST - BEHIND), "words of links 0 to 2 behind the first event after the reset");
+    check_lone(lone_before, want_alone, "results behind the first event after the reset");
+    check_lead(FIRST, LAST, 4'b0000, 0, "link 3 ten events ahead after the reset");
+
+    // One word of link 3 far ahead, then links 0 to 2 alone
+    drops_before = drop_pulses;
+    lone_before = lone.size();
+    link_locked[3] = 1'b0;
+    cycles(100);
+    link_locked[3] = 1'b1;
+    cycles(100);
+    queue_eoe(3, AHEAD, 1);
+    wait_eoe_taken(3, 200);
+    ahead_cycle = cycle;
+    m = lead_message(PASSED, AHEAD, 3);
+    link3_group = '{message_record(m)};
+    send(3, m);
+    run_lead(PASSED, PASSED, AHEAD - 1, 0, 0, '{});
+    wait_trailer(AHEAD, SKEW_ALLOWANCE + SCAN_DELAY);
+    check(trailers.exists(AHEAD) && trailer_cycle[AHEAD] - ahead_cycle >= SKEW_ALLOWANCE,
+          $sformatf("event %0d closes on the skew allowance, %0d cycles after link 3's word", AHEAD,
+                    trailers.exists(AHEAD) ? trailer_cycle[AHEAD] - ahead_cycle : -1));
+    check_trailer(AHEAD, trailer(AHEAD, 4'b0111, 1, 1, 0, 1 << EVF_SKEW), "links 0 to 2 late for link 3's event");
+    check_group(AHEAD, link3_group, "links 0 to 2 late for link 3's event");
+
+    // Their words for it after the close
+    want_alone.delete();
+    for (int n = 0; n < 3; n++) queue_eoe(n, AHEAD, int'(lead_candidate(AHEAD, n)));
+    cycles(20);
+    for (int n = 0; n < 3; n++)
+      if (lead_candidate(AHEAD, n)) begin
+        m = lead_message(PASSED, AHEAD, n);
+        want_alone.push_back(alone_record(message_record(m)));
+        send(4 + n, m);
+      end
+    lead_finish();
+    check_lead(PASSED, AHEAD - 1, 4'b1000, 1 << EVF_SKEW, "events behind link 3's word after its relock");
+    check_drops(drops_before, 3, "late words for a closed event ahead of the events opened behind it");
+    check_lone(lone_before, want_alone, "results of links 0 to 2 for the closed event");
+
+    // All four in step again
+    drops_before = drop_pulses;
+    lone_before = lone.size();
+    run_lead(AHEAD + 1, AHEAD + 1, REJOIN_LAST, 0, 1, '{});
+    lead_finish();
+
+    // A planted second opening of two events, after a reset
+    if (fault == "reopen") begin
+      reset_merger();
+      for (int ev = AHEAD; ev <= AHEAD + 1; ev++) begin
+        for (int n = 0; n < N_LINKS; n++) queue_eoe(n, ev, 0);
+        for (int n = 0; n < N_LINKS; n++) wait_eoe_taken(n, 200);
+      end
+      cycles(SCAN_DELAY);
+    end
+
+    check_lead(AHEAD + 1, REJOIN_LAST, 4'b0000, 0, "all four links after the late event");
+    check_quiet(drops_before, lone_before, "all four links after the late event");
+    check(trailer_count[AHEAD] == 1, $sformatf("event %0d gets no second trailer from the late words (%0d trailers)",
+                                               AHEAD, trailer_count[AHEAD]));
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
@@ -836,6 +1129,10 @@ module tb_event_merger;
       case_track257();
     end else if ($test$plusargs("skewhold")) begin
       case_skew_hold();
+    end else if ($test$plusargs("relock")) begin
+      case_lead_locked();
+      case_relock_ahead();
+      case_reset_ahead();
     end else begin
       case_closing();
       case_store();
