@@ -13,7 +13,9 @@ merger's screened eight-wide walk (DR-25), and DR-41 to DR-51 from a review
 of the plan for the lean engine's shared solve unit. DR-52 to DR-56 are
 faults found in the built design, each with the test that failed on the
 design before its fix, and DR-57 to DR-59 came from a review of the
-end-of-event queue of DR-53.
+end-of-event queue of DR-53. DR-60, DR-69 and DR-70 are faults of the
+built design found with tests that failed before their fixes, and DR-61 to
+DR-68 came from a review of the fixes of DR-58 and DR-60.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,9 @@ end-of-event queue of DR-53.
      - A link dropped for 1 ms replays a backlog after relock, and the other
        links' tracks wait for it until the track store and window overflow.
      - critical
-     - An unlocked link is not throttled. It rejoins at the first event that
-       opens after relock. The merger waits at most 100 µs of skew for a
+     - An unlocked link is throttled only while a locked link is (DR-65), so
+       its source builds no backlog of its own. It rejoins at the first event
+       that opens after relock. The merger waits at most 100 µs of skew for a
        link. Window and store are sized in the specification.
      - ``make tb-merger`` passes (lock loss, skew); ``make tb-top-long``
        stops link 3's clock for 400 µs, and link 3 rejoins at the first
@@ -530,3 +533,106 @@ end-of-event queue of DR-53.
      - minor
      - The table and its text were corrected.
      - arithmetic only
+   * - DR-60
+     - Events of fewer than 17 words a link at the full rate, with the merger
+       stopped by the farm, fill the 64-word end-of-event queue. The port then
+       stalls, the candidates behind it wait in the receiver's FIFO and are
+       committed up to 380 µs after their last word, and records past 400 µs
+       leave without FLAG_LATE (9 of 964 in the short-event case).
+     - major
+     - The queue holds 1,024 entries of 18 bits in one EBR a link, which covers
+       every word that a source can still send after its throttle, whatever
+       the size of its events (End-of-event queue).
+     - tb-top-shortevents
+   * - DR-61
+     - A first drawing of that queue with 512 entries counted only the 421
+       words that a source sends after its throttle. The receiver's FIFO
+       releases a frame at its /T/, so up to 199 more words can be unread
+       when the throttle rises, 620 in all, and 512 entries fall short for
+       events of one word.
+     - major
+     - 1,024 entries, with the event number implied by the one before and the
+       arrival time split into an epoch entry and seven low bits.
+     - arithmetic, tb-top-shortevents
+   * - DR-62
+     - The epoch entry was to be written in the cycle before the word is
+       taken. A word taken in the first cycle of a new epoch would then get a
+       time one epoch early, and the skew allowance would mark links inside
+       it missing.
+     - minor
+     - The entry is decided in the cycle in which the word is taken.
+     - tb-buffer
+   * - DR-63
+     - With the block RAM's read latency, a word that goes straight to the
+       head register while a read is in flight lands in the same cycle as the
+       word read, and one of them is lost or they swap.
+     - minor
+     - A word goes straight to the head only when no entry is stored and no
+       read is in flight.
+     - tb-buffer
+   * - DR-64
+     - The core takes every queued end-of-event word before a check, five
+       cycles each. Four queues of several hundred words after a burst of
+       short events beyond the assumed event rate hold a due deadline back by
+       up to about 140 µs (4 × 630 words × 5 cycles), against the merger's 6 µs line of the latency
+       budget.
+     - minor
+     - None. Under the assumed 1 M events/s a queue stays below its mark of
+       8 words (180 cycles for four), and the records held back leave
+       flagged late. Listed in the README's known issues.
+     - arithmetic only
+   * - DR-65
+     - An unlocked link is never throttled. During a merger stop it runs
+       ahead of the throttled links, and after its relock their end-of-event
+       words for the events it announced arrive more than 100 µs later, so the
+       skew allowance marks them missing and their candidates go alone (13
+       events in a model of a 200 µs hold, and 142 events dropped as more than
+       511 behind after a 400 µs clock stop in a 600 µs hold).
+     - major
+     - While a link is not locked its throttle follows the locked links', so
+       its source pauses with theirs.
+     - tb-top-relockhold
+   * - DR-66
+     - An event opened behind the newest would move the newest back, and a
+       later word for an event that had closed would then look ahead and
+       reopen it with a second trailer.
+     - minor
+     - Only an opening ahead of the newest moves it.
+     - model tests, tb-merger-relock
+   * - DR-67
+     - After a fit_clk reset no entry has held an event, so a lagging link's
+       words for events from before the reset would open them, with the other
+       links missing, and an event that closed before the reset could get a
+       second trailer.
+     - minor
+     - An event behind the newest opens only at or above the first event
+       opened after the reset.
+     - model tests, tb-merger-relock
+   * - DR-68
+     - Excluding a link that has passed an event sets EVF_UNLOCKED on a
+       locked link that lost one frame to a CRC error.
+     - minor
+     - Such a link is marked missing with EVF_SKEW, whose definition now
+       covers it.
+     - model tests, tb-merger-relock
+   * - DR-69
+     - While the deskew syncs, a lone /A/ on one lane stays at its head, that
+       lane's queue fills and drops symbols without notice, and the next /A/
+       on the other lanes puts the lanes in step symbols apart. A slip kept
+       the queues, so the link lost lock at every /A/ and never carried a
+       good frame again.
+     - major
+     - While hunting each lane keeps an /A/ only while fewer than three
+       symbols wait behind it and pops on its own, and a slip empties all
+       four queues (Links document, Deskew).
+     - tb-link-stray, tb-top-clockstop
+   * - DR-70
+     - The training's way back from the top of the sweep moves a delay by
+       more than a bit time, so a lane can slip a bit and decode the data into
+       code errors and lone K28.3 until the next comma, up to a frame period
+       later under load. That fed the stray /A/ of DR-69.
+     - major
+     - Each lane drops its alignment over the way back and delivers nothing
+       until the first comma at its final tap, and the deskew waits in reset
+       until all four lanes are aligned (Links document, Training and lock).
+     - tb-link-stray, tb-top-clockstop, tb-top-clockstopall

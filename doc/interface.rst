@@ -134,12 +134,17 @@ A throttle line is high while any of these holds:
   yet fallen below 288
 * the link is locked and its end-of-event queue, which holds the link's
   end-of-event words until the merger takes them, has passed 8 words and not
-  yet fallen below 4.
+  yet fallen below 4
+* the link is not locked and the line of some locked link is high for one
+  of the two reasons above.
 
-A link that is not locked is never throttled for its occupancy or its
-end-of-event queue. The queue holds 64 words. Which event sizes it covers
-while the merger takes none is given in the specification (section
-Candidate buffer and throttle).
+A link that is not locked is not throttled for its own partition or queue,
+but it pauses with the locked links, so that it does not run ahead of them
+while they are throttled. Its source then sends empty frames with /I/ and
+/A/, on which the receiver trains. The queue holds 1,024 entries of 18 bits
+(words, and number and epoch entries) and two words in registers. Which
+event sizes it covers while the merger takes none is given in the
+specification (section Candidate buffer and throttle).
 
 Output link
 -----------

@@ -44,7 +44,8 @@ bits, exactly eight 18-kbit EBRs, so a partition takes sixteen and the buffer
 sixty-four. Yosys maps a column as a 2 × 4 array of DP16KD in 2,048 × 9 mode,
 which needs only a 2:1 read multiplexer per bit, where 512 × 36 mode would
 need 8:1. Each partition also keeps the commit timestamp of every slot
-(512 × 20 bits), which takes a fifth EBR, so the buffer uses 68 EBRs in all.
+(512 × 20 bits) in a fifth EBR and its end-of-event queue in a sixth, so the
+buffer uses 72 EBRs in all.
 
 Writing and commit
 ~~~~~~~~~~~~~~~~~~
@@ -72,8 +73,9 @@ wait behind it, so ``link_ready`` comes from a register and no path runs
 from the FIFO's RAM output through the decode back to its read enable.
 ``link_ready`` is low only while the stage holds two words, and that happens
 only while the older of them is a header waiting for a full partition (512
-slots committed or committing) or an end-of-event word waiting for a full
-end-of-event queue (64 words). The receiver's FIFO then holds the words.
+slots committed or committing) or an end-of-event word waiting for room or
+for its number or epoch entries in the end-of-event queue (see End-of-event
+queue). The receiver's FIFO then holds the words.
 Each header that has to wait for a full partition gives one
 ``overflow_pulse``. For example, a header that meets a full partition stays
 in the stage, the word after it is taken into the second place on the next
@@ -141,11 +143,21 @@ layer field of 12 or more are left out. The builder holds one message, and
 Throttle and buffer wait
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``throttle_req`` of a link is asserted when its partition holds more than
-352 slots or its end-of-event queue holds more than 8 words. The slots
+``throttle_req`` of a locked link is asserted when its partition holds more
+than 352 slots or its end-of-event queue holds more than 8 words. The slots
 release their part when they fall below 288 and the queue when it falls
-below 4, and the line falls once neither holds it. It is never asserted for
-a link that is not locked.
+below 4, and the line falls once neither holds it.
+
+A link that is not locked follows the locked links instead. Its
+``throttle_req`` is high while that of any locked link is high, whatever its
+own partition and queue hold, and low while no locked link is throttled.
+Its source then pauses with the others and goes on sending empty frames with
+/I/ and /A/, on which the receiver trains. We do this because a link that
+ran on while the others were throttled for a merger stop would, after its
+relock, send end-of-event words far ahead of theirs, and the skew allowance
+would then mark the other links missing in the events that follow. The
+buffer forms this rule where the four throttles meet, and each receiver
+registers its line on fit_clk for the pin.
 
 After the throttle rises, a source finishes its frame (3.9 µs) and reacts
 within one frame period (4 µs, the input interface's assumed figure). At the
@@ -157,9 +169,14 @@ partitions as one queue in age order, at no less than the engines' 6 M/s. A
 candidate that arrives with all four partitions at their peak waits at most
 4 × 411 / 6 M/s = 274 µs, inside the 300 µs dispatch deadline.
 
-A port stalls only at a full partition or a full end-of-event queue, and
-both lie well above their throttle marks. Out of reset, a locked link whose
-``link_ready`` is low therefore always has ``throttle_req`` high.
+Out of reset, a locked link whose ``link_ready`` is low has
+``throttle_req`` high, with one exception. A number or epoch entry of the
+end-of-event queue holds its word back for one cycle each, at most two
+cycles for a word (see End-of-event queue), and ``link_ready`` can then be
+low with the throttle low for up to two cycles in a row, each one following
+a cycle in which such an entry was written. Otherwise a port stalls only at
+a full partition or a full end-of-event queue, and both lie well above
+their throttle marks.
 
 End-of-event queue
 ~~~~~~~~~~~~~~~~~~
@@ -169,43 +186,157 @@ and the core does not return to select while its task waits for the walk
 engine. The walk engine in turn waits for the close engine, and the close
 engine for the output link, so a farm that holds its throttle long enough to
 fill the output FIFO stops the core from taking end-of-event words. Each
-link therefore has a queue of 64 end-of-event words in front of the merger.
+link therefore has a queue of end-of-event words in front of the merger.
 Candidates behind a waiting word still reach the partition, the engines'
 results back up, the dispatcher stops, and the slots fill toward their
 throttle as for any other stall of the merger.
 
-The queue is a 64-entry distributed RAM (48 TRELLIS_DPR16X4 a link, no EBR)
-behind a head register that offers the oldest word on ``eoe_word`` and
-``eoe_time``. An entry keeps bits [27:0] of the word and its time. The word
-leaves with kind 01 and bits [33:28] zero, which is what the interface
-requires of a source. A word that finds the queue empty is offered in the
-cycle after the partition takes it, and a link's words leave in the order
-they were taken. A word keeps its ``eoe_time`` while it waits. The merger
-judges the skew allowance on these arrival times, so the wait is not taken
-for skew between links, but the event deadline runs from the earliest
-arrival to ``now``, so the wait counts against it (see Closing rules). A
-fit_clk reset empties the queue.
+The queue keeps its words in one EBR a link, a DP16KD used as a 1,024 × 18
+simple dual-port RAM, behind two registers. The head register offers the
+oldest word on ``eoe_word`` and ``eoe_time``, and the spare register holds
+the word after it. A word leaves with kind 01, bits [33:28] zero (which is
+what the interface requires of a source) and the partition's own link
+number in bits [17:16], which is what the receiver wrote there. A link's
+words leave in the order they were taken.
 
-Queued words take no slot, so the queue raises the throttle itself above 8
-words. After that the source can still deliver the 421 + 512 = 933 words of
-the previous section. Say an event brings *E* words on the link, its
-candidates and its end-of-event word. If the merger takes none, those 933
-words bring at most ⌈933 / *E*⌉ end-of-event words on top of the 9 already
-queued, and the queue holds them all when 9 + ⌈933 / *E*⌉ ≤ 64, which is
-*E* ≥ 17, one candidate of sixteen words and its end-of-event word. The
-specification (section Candidate buffer and throttle) gives the figures for
-other event sizes and what happens below 17 words.
+An 18-bit entry holds a word's candidate count and the low seven bits of its
+arrival time, but not its event number or the rest of the time. Those come
+from two more kinds of entry, which go into the RAM in front of a word only
+where they change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Kind bits
+     - Content
+   * - word
+     - bit 17 = 0
+     - [16:7] candidate count (word bits [27:18]), [6:0] bits [6:0] of ``now`` in the cycle the word was taken
+   * - number
+     - [17:16] = 11
+     - [15:0] event number of the next word
+   * - epoch
+     - [17:16] = 10
+     - [12:0] bits [19:7] of ``now`` in the cycle the next word is taken, [15:13] zero
+
+A word's event number is that of the word before it in the RAM plus one
+(modulo 2^16), unless a number entry stands between them. Its arrival time
+is the epoch of the last epoch entry before it, joined to its own seven low
+bits.
+
+In every cycle in which an end-of-event word waits at the partition's decode,
+the partition does the first of these that applies:
+
+#. If the RAM holds no entry, no read from it is in flight and the spare
+   register is free, it takes the word into the registers. The word is
+   offered in the cycle after.
+#. If the RAM holds 1,024 entries, the word waits.
+#. If no number entry has been written since reset, or the word's number is
+   not the number of the last word written to the RAM plus one, the
+   partition writes a number entry, and the word waits.
+#. If no epoch entry has been written since reset, or bits [19:7] of ``now``
+   differ from the last epoch written, the partition writes an epoch entry
+   that carries the epoch of the next cycle, and the word waits.
+#. Otherwise it writes the word into the RAM and takes it.
+
+The first rule also needs the reads to have finished, because a word read
+from the RAM reaches the registers three cycles after its read starts. A
+word let past it in that time could land in the same cycle, and one of the
+two would be lost, or land first and overtake it.
+
+A word can thus need two extra entries and waits one cycle for each. The
+epoch test is a register worked out a cycle ahead from ``now`` + 1, so it
+holds for the cycle in which the word is really taken, after its own
+entries or after a wait at a full RAM. For example, an epoch entry written
+when bits [6:0] of ``now`` are 127 carries the next epoch, and the word
+taken in the following cycle gets bits [6:0] of 0 and its exact time. Since
+a source sends its events in order, a number entry is needed only where the
+source skips a number (a frame lost to a CRC error, a relock) and, as a
+rule, for the first word that goes into the RAM after words have gone
+straight to the registers, because the writer follows only the words in the
+RAM. An epoch entry comes at most once
+in 128 cycles.
+
+The reader keeps the number and the epoch of the entries it has read and
+rebuilds ``eoe_word`` and the full 20-bit ``eoe_time`` of each word from
+them, so a word keeps its exact arrival time while it waits. Number and
+epoch entries are never offered. A read starts in every cycle in which the
+RAM holds an entry and the head and spare registers, the read stage (the
+EBR's output) and a word in the fetch stage (a fabric register behind it)
+come to fewer than two after any pop in that cycle. An entry in the read
+stage counts as a word until the fetch stage shows its kind, so every word
+read finds a free register. An entry leaves the RAM's count when its read
+starts.
+
+While the pops are at least five cycles apart, as the merger's core makes
+them, the next word is normally offered in the cycle after each pop. Where
+number and epoch entries stand between two words in the RAM, it can come
+one cycle later. In a copy of the buffer bench of the working files whose
+merger takes a word only in every fifth cycle (not kept in the
+repository), 23 of 1,068 pops that had a word queued behind them for at
+least 12 cycles were followed by one cycle without a word on ``eoe_valid``,
+and none by more than one. With a take in every second cycle the longest
+wait was three cycles.
+
+The merger judges the skew allowance on these arrival times, so the wait is
+not taken for skew between links, but the event deadline runs from the
+earliest arrival to ``now``, so the wait counts against it (see Closing
+rules). A fit_clk reset empties the queue and clears the writer's number
+and epoch, so the first word that goes into the RAM after it gets a number
+entry and an epoch entry. The reader's number and epoch are set by those
+entries before any word uses them.
+
+Queued words take no slot, so the queue raises the throttle itself. It
+counts words wherever they are, not RAM entries, raises the throttle above 8
+and releases it below 4. The receiver's FIFO makes a whole frame visible at
+its /T/, and the port reads one word a cycle, so when the ninth queued word
+is taken and the throttle rises, up to 199 words of that frame can still be
+unread in the FIFO. After them come the rest of the frame in progress and
+one more frame started within 4 µs, the 421 words of Throttle and buffer
+wait. That is at most 620 words, which reach the port within about 10.1 µs
+(7.9 µs of sending and 2.2 µs to read the last frame), and in the worst case
+every event on the link is an end-of-event word alone, so all 620 are
+end-of-event words. If the merger takes none, the RAM then holds at most:
+
+* 27 entries for the 9 words at the mark, if each needed two extra entries
+* the 620 words
+* 12 epoch entries (the 910 cycles of the burst touch at most nine epochs
+  of 128 cycles)
+* one number entry for each number that the source skips.
+
+That is 659 of 1,024 entries, and the remaining 365 would need as many
+skipped numbers in one burst. The throttle line rises three cycles after
+the ninth word is taken (the word count, the throttle register and the pin
+register), and the words taken in those cycles fit in the same margin. The queue therefore
+holds everything the source sends after the throttle, whatever the size of
+its events, and the port does not stall on it. It can fill only if a source
+ignores its throttle or skips several hundred numbers. The port then waits,
+throttled, with the words in the receiver's FIFO, and whole frames are
+dropped only once that FIFO overflows.
 
 For example, take four candidates of sixteen words an event on every link
-at full rate (*E* = 65) while a long farm hold stops the core. Each queue
-passes 8 words 9 events after the stop, the throttles rise, and at most 15
-more events follow, so a queue peaks at 24 words and a partition gains at
-most 24 × 4 = 96 slots. When the farm lets go, the core takes the queued
-words before any result, because it serves end-of-event words first.
+at full rate (*E* = 65 words an event) while a long farm hold stops the
+core. Each queue passes 8 words 9 events after the stop, the throttles rise,
+and at most 10 more events follow, so a queue peaks at 19 words and a
+partition gains at most 19 × 4 = 76 slots. A link whose events mostly carry
+no candidate and one event in seven a candidate of ten to sixteen words
+brings about *E* = 3, and its queue peaks at 9 + 207 = 216 words. When the
+farm lets go, the core takes the queued words before any result, because
+it serves end-of-event words first.
 
 The mark of 8 words is about 8 µs of end-of-event words at the assumed
 1 MHz of events. A running core takes them before any other request, one
 every five cycles while the walk engine does not hold it.
+
+Because the core takes every queued end-of-event word before it makes any
+check, a deadline that falls due while words are queued is seen late, by
+five cycles for each word in the four queues. With the queues at their mark
+(9 words each) that adds up to 4 × 9 × 5 = 180 cycles (2 µs). After a burst
+of short events beyond the assumed event rate, with all four queues holding
+several hundred words, it can add up to about 4 × 630 × 5 = 12,600 cycles
+(140 µs), and the records of the events whose deadline passed in that time
+then leave flagged late.
 
 Reset
 ~~~~~
@@ -947,14 +1078,16 @@ Results
 The figures below come from the rules of ``mk/datapath.mk`` (Yosys
 ``synth_ecp5``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context`` at 120 MHz). The buffer row is the ``cand_buffer``
-route target of the same rule on seeds 1 and 2 (``DATAPATH_SEED=1`` and
-``2``), with the realignment of Reset and the end-of-event queues. The
-merger row is ``make datapath-ooc DATAPATH_BUILD=build/dp1
-DATAPATH_SEED=1`` and the same with ``build/dp2`` and seed 2, on the working
-files of the moment with the window rules of Event window. On both seeds
-the critical path runs from the result arbiter's grant to the clock enables
-of its message register (7.69 and 7.75 ns, 6.2 ns of it routing). The LUT
-and FF counts are Yosys's. LUT and EBR counts of the plan are estimates.
+route target of the same rule on seeds 1 and 2 (``make datapath-ooc
+DATAPATH_BUILD=build/dp1 DATAPATH_SEED=1`` and the same with ``dp2`` and
+seed 2, with the end-of-event queues of 1,024 × 18 bits in EBR), with the
+realignment of Reset. The merger row is ``make datapath-ooc
+DATAPATH_BUILD=build/dp1 DATAPATH_SEED=1`` and the same with ``build/dp2``
+and seed 2, with the window rules of Event window. On both seeds the
+merger's critical path runs from the result arbiter's grant to the clock
+enables of its message register (7.69 and 7.75 ns, 6.2 ns of it routing).
+The LUT and FF counts are Yosys's. LUT and EBR counts of the plan are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -966,10 +1099,10 @@ and FF counts are Yosys's. LUT and EBR counts of the plan are estimates.
      - Fmax (120 MHz target)
      - Plan estimate
    * - cand_buffer
-     - 2,837 + 512, and 192 TRELLIS_DPR16X4
-     - 2,442
-     - 68
-     - 134.03 MHz (seed 1), 135.91 MHz (seed 2)
+     - 3,350 + 643
+     - 3,018
+     - 72
+     - 129.72 MHz (seed 1), 135.23 MHz (seed 2)
      - 1,500 LUTs, 64 EBRs
    * - event_merger
      - 8,104 + 621
@@ -977,6 +1110,15 @@ and FF counts are Yosys's. LUT and EBR counts of the plan are estimates.
      - 68
      - 129.99 MHz (seed 1), 129.07 MHz (seed 2)
      - 3,000 LUTs, 20 EBRs
+
+After packing, nextpnr counts 5,118 TRELLIS_COMB, 3,018 TRELLIS_FF, 72
+DP16KD and no TRELLIS_RAMW for the buffer on both seeds, where the queues
+of 64 words in distributed RAM gave 5,439 and 2,442 with 68 DP16KD and 192
+TRELLIS_RAMW (134.03 and 135.91 MHz on the same seeds). Yosys maps each
+queue to one DP16KD with 18-bit ports. The worst path of seed 1 runs from
+a partition's ``eoe_write_number`` through the number compare and the
+entry select into the queue RAM's data input (7.71 ns), and that of seed 2
+in the expiry scanner from ``scan_stamp`` to ``expired`` (7.39 ns).
 
 The buffer row includes the word pulses and the exact reset count
 described under Reset, and the dispatcher's choice of the oldest head with every compare
@@ -1492,6 +1634,11 @@ Known issues
   arrived 9,000 cycles or more before it. The model, which takes the words
   in arrival order, drops it. That needs a core stall of at least 9,000
   cycles and a link skew beyond the allowance together.
+* The core takes every queued end-of-event word, five cycles each, before
+  it checks any deadline. After a burst of short events beyond the assumed
+  event rate, with several hundred words in each of the four queues, a
+  deadline is seen up to about 4 × 630 × 5 cycles (140 µs) late, and those
+  records leave flagged late (End-of-event queue).
 * The end-of-event queue does not saturate the age of a waiting word. A
   word that waits 2^20 cycles (11.65 ms) or more behind a farm hold and then
   opens its event gives it an arrival whose age has wrapped, so the event

@@ -230,10 +230,11 @@ running link.
 Throttle
 ~~~~~~~~
 
-``throttle_pin`` is a ``fit_clk`` register. It is high while
-``tables_valid`` is low, and otherwise high only while ``throttle_req`` is
-set and the link is locked, so a link that has lost lock is never
-throttled.
+``throttle_pin`` is a ``fit_clk`` register. It is high while ``fit_rst``
+is asserted or ``tables_valid`` is low, and otherwise follows
+``throttle_req``. The candidate buffer decides what an unlocked link gets
+(Candidate buffer, dispatcher and event merger document, section Throttle
+and buffer wait), so the receiver does not gate the request with its lock.
 
 Divider placement
 ~~~~~~~~~~~~~~~~~

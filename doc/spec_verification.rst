@@ -69,15 +69,24 @@ nothing is due at power-up. The bench then commits ten candidates on the
 four links while no engine is free, two of them in the same cycle, and
 requires them to be dispatched in commit order with the lower link first on
 the tie. It fills link 1 above 352 slots while the link reads as unlocked,
-then link 0 to all 512 slots with one more header waiting, and drains link 0
-one dispatch at a time to check the throttle at every step. It holds the
-merger's end-of-event ports low while end-of-event words arrive, and checks
-that an unlocked link is never throttled for its queue, that the throttle
-is low at 8 queued words, high at 9 and held until fewer than 4, and that a
-full queue of 64 words stalls the port with the next word and a candidate
-staged behind it. It lets 24 candidates pass the deadline with
-every engine busy, then lets a second batch meet the deadline while engines
-free up and the merger stalls half the time. It then sends about 4,800
+and requires no throttle until it locks, then throttles of links 0 and 3 in
+step with link 1 while they read as unlocked. It then fills link 0 to all
+512 slots with one more header waiting, and drains link 0 one dispatch at a
+time to check the throttle at every step. It holds the merger's
+end-of-event ports low while end-of-event words arrive, and checks that an
+unlocked link is not throttled for its own queue, that the throttle is low
+at 8 queued words, high at 9 and held until fewer than 4, and that a full
+queue (1,024 RAM entries, filled one word at a time with numbers running
+through 65,535) stalls the port with the next word and a candidate staged
+behind it. Two directed cases follow on the queue. In the first, 32 words
+reach the RAM at sixteen phases of ``now`` around the end of an epoch, half
+of them after a skipped number, so that number and epoch entries fall on
+the last cycle of an epoch, and every arrival time must come back exact. In
+the second, a fourth word arrives at eleven offsets around the pop that
+starts the read of the RAM's last word, and must come out behind it. It
+lets 24 candidates pass
+the deadline with every engine busy, then lets a second batch meet the
+deadline while engines free up and the merger stalls half the time. It then sends about 4,800
 random candidates with end-of-event and stray words, random engine
 availability and three fit_clk resets in the middle of the traffic. Four
 phases of dropped words, resets and realignment follow, described below.
@@ -91,10 +100,19 @@ to must be the first free one after the last served.
 The bench keeps its own copy of each link port's two-word stage, the words
 taken from the link and not yet taken by the partition. Every cycle the
 partition takes the older word, unless it is a header while ``occupancy``
-and a commit in progress reach 512 or an end-of-event word while the link's
-end-of-event queue holds 64 words. ``link_ready`` must then be low exactly
-while two words are staged, and a locked link must then be throttled. The
-oldest queued word must show on ``eoe_valid``, a header counts
+and a commit in progress reach 512, or an end-of-event word that must wait
+for a full RAM or for a number or epoch entry by the rules of the Candidate
+buffer, dispatcher and event merger document (section End-of-event queue).
+For these the bench keeps its own copy of each queue's RAM entries (word,
+number or epoch), its read and fetch stages, the number due for the next
+word and the epoch of the last epoch entry. ``link_ready`` must then be low
+exactly while two words are staged, and a locked link must then be
+throttled, except for at most two cycles in a row, each following a cycle
+in which a number or epoch entry was written. In every cycle the throttle
+of each unlocked link must equal the OR of the locked links' throttles.
+Most random end-of-event words carry the number after the link's last one,
+and one in four a random number. ``eoe_valid`` must be
+high exactly while the copy has a word in the head register, a header counts
 as held for ``overflow_pulse`` while it waits in the older place, and an
 end-of-event word's expected ``eoe_time`` is the cycle the partition takes
 it. For example, the header that meets the full partition stays in the
@@ -544,10 +562,9 @@ record must leave within 400 µs.
 
 In relockhold link 3's throttle pin is sampled every 100 ns during the farm
 hold. Wherever link 3 has been unlocked and at least one of links 0 to 2
-throttled for 1 µs or more, the pin must be high. In ``make
-tb-top-relockhold`` on commit 07433ad, links 0 to 2 were throttled from
-108 µs after link 3 lost lock, so this held for the last 28 µs of its
-137 µs without lock.
+throttled for 1 µs or more, the pin must be high. Links 0 to 2 are
+throttled from about 108 µs after link 3 loses lock, so the pin is checked
+over the last 30 µs of its 139 µs without lock.
 
 The model's sources start once the image drives all four throttle pins
 high. The throttle registers start high at configuration, so this is at
@@ -667,13 +684,13 @@ tb-top-relockahead        link 3 relocks 20 µs ahead of links 0 to 2: every eve
                           closes once with their records in its group, no word
                           dropped, and the events link 3 skipped close at once
                           with EVF_SKEW
-tb-top-relockhold         link 3 relocks during a farm hold of 240 µs that throttles  DR-58                fails
+tb-top-relockhold         link 3 relocks during a farm hold of 240 µs that throttles  DR-58, DR-65         passes
                           links 0 to 2: every event gets one trailer, only late
                           words are dropped, and link 3 is throttled with them
                           while it is unlocked
 tb-top-long               6.0 M candidates/s of mixed events with bursts until        DR-04, DR-08, DR-11  fails
                           throttled and a link dropped, latency, overflow, timeouts
-tb-top-shortevents        events of 1 to 17 words a link at the full link rate while  latency, interface   fails
+tb-top-shortevents        events of 1 to 17 words a link at the full link rate while  DR-60, latency       passes
                           the farm stops the merger: no dropped frame, FLAG_LATE
                           past 400 µs, commits within 5 µs, no link port held
 tb-top-clockstop,         a clock stop of 10 or 23 µs on a link that sends full       link relock          passes
@@ -858,9 +875,13 @@ make tb-merger-relock                             78 passed, 0 failed   3 s. Bef
 make tb-top-relockahead                           28 passed, 0 failed   2 min. Before the fix 23 passed, 5 failed: 19
                                                                         of 300 events without a trailer, counter 36 at 57,
                                                                         26 records of links 0 to 2 alone
-make tb-top-relockhold                            25 passed, 1 failed   see Known misses, 2 min 14 s. Before the window
-                                                                        fix 22 passed, 4 failed: 27 of 360 events without a
-                                                                        trailer, 243 records of links 0 to 2 alone
+make tb-top-relockhold                            26 passed, 0 failed   2 min 14 s: link 3's pin high for all 30 µs checked;
+                                                                        the skew exception used for 1 word and 3 records,
+                                                                        the deadline exception for 5 events. Before the
+                                                                        window fix 22 passed, 4 failed (27 of 360 events
+                                                                        without a trailer, 243 records of links 0 to 2
+                                                                        alone), and before the throttle rule 25 passed, 1
+                                                                        failed (pin low for all 28 µs)
 make tb-top-long, fourth group                    13 passed, 1 failed   see Known misses
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
 make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
@@ -882,14 +903,14 @@ make tb-eth-reset-first                           2 passed, 0 failed    1 passed
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
 make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,027 lines on d86b191, table below,
                                                                         10 min with the builds
-make tb-top-shortevents                           27 passed, 4 failed   RTL of f72be52, 144 s: no frame dropped; 9 of 964
-                                                                        records past 400 µs without FLAG_LATE (400.11 to
-                                                                        401.04 µs, all timeout records sent alone), 499 of
-                                                                        1,388 candidates committed more than 5 µs after
-                                                                        their last word (longest 379.90 µs), link ports held
-                                                                        up to 31,312 cycles with the output FIFO full, 30
-                                                                        trailers mask links whose word left the source less
-                                                                        than 90 µs after the first
+make tb-top-shortevents                           31 passed, 0 failed   144 s: no frame dropped, every candidate committed
+                                                                        within 3.91 µs of its last word, ports held at most
+                                                                        1 cycle, 0 of 981 records past 400 µs. Before the
+                                                                        fix 27 passed, 4 failed: ports held up to 31,312
+                                                                        cycles, 499 of 1,388 candidates committed more
+                                                                        than 5 µs late (up to 379.90 µs), 9 records past
+                                                                        400 µs without FLAG_LATE, 30 trailers masking links
+                                                                        whose word was not late
 make tb-top-clockstop                             20 passed, 0 failed   link 3 locks again within 135 µs of its clock's
                                                                         return and then carries good frames. Before the fix
                                                                         17 passed, 3 failed: 79 lock losses, 78 CRC errors
@@ -988,18 +1009,6 @@ Known misses
   and the bench's model source, which stopped its schedule while link 3's
   clock was stopped and then ran 400 µs late to the end of the run, so that
   every later event had link 3 past its skew allowance.
-* ``make tb-top-shortevents`` fails four checks on the RTL of f72be52 (27
-  passed, 4 failed). While the farm stops the merger, events of fewer than
-  17 words a link fill the end-of-event queues, and each link port is then
-  held for up to 31,312 fit_clk cycles (348 µs) at a time. The candidates
-  behind a held port wait in the receiver FIFO, so 499 of 1,388 candidates
-  are committed more than 5 µs after their last word (up to 379.90 µs), and
-  9 timeout records sent alone leave 400.11 to 401.04 µs after their
-  candidate's last word without FLAG_LATE. End-of-event words that waited in
-  a receiver FIFO reach the buffer late, and 30 trailers mask links whose
-  word left the source less than 90 µs after the event's first. No frame is
-  dropped. The Specification's table (section Candidate buffer and
-  throttle) lets the port stall for events below 17 words.
 * PLL 2's tx_sclk phase (CLKOS_CPHASE 6, CLKOS_FPHASE 3) first gave 4 code
   errors on the output link at 2,084.056 µs in every top-level case. The
   cause was the PLL model, not the RTL. Each output of the model added up
@@ -1027,11 +1036,6 @@ Known misses
   level does. The Control and Ethernet document says that every bit counts,
   and the Interface document says that counters 45 to 47 read zero, so a
   pulse on those bits is not tried.
-* ``make tb-top-relockhold`` fails one check on commit 07433ad (25 passed,
-  1 failed). Every event gets one trailer and no record of links 0 to 2 goes
-  alone, but link 3's throttle pin stays low for all 28 µs in which it was
-  unlocked while links 0 to 2 were throttled, because a link that is not
-  locked is never throttled.
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
@@ -1083,12 +1087,13 @@ about 4 minutes with its build), the top-level cases ``tb-top-bigevent``,
 ``tb-top-storefull``, ``tb-top-farmstall``, ``tb-top-farmpulse`` and
 ``tb-top-spycount`` (about 2 minutes each), ``tb-top-clockstop``,
 ``tb-top-clockstop23`` and ``tb-top-clockstopall`` (about 2.5 minutes
-each), ``tb-link-stray``, ``tb-merger-relock``, ``tb-top-relockahead``, the review benches ``tb-merger-restart`` and
+each), ``tb-top-shortevents``, ``tb-top-relockahead`` and
+``tb-top-relockhold`` (about 2.5 minutes each), ``tb-link-stray``,
+``tb-merger-relock``, the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
-builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
-engine bench on the lean engine), ``tb-top-shortevents`` and
-``tb-top-relockhold``.
+builds). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
+engine bench on the lean engine).
 ``tb-coverage`` passes and takes about 10 minutes, so it runs at a release.
 The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

@@ -215,37 +215,43 @@ below about 281 slots during a throttle cycle. Four partitions at that level
 hold 4 × 281 / 6 M/s = 187 µs of work, so the engines never run dry while
 the sources are throttled.
 
-End-of-event words take no slot. Each link keeps them in a queue of 64 words
-in front of the merger, so that candidates behind them still reach the
-partition while the merger cannot take them, for example while the farm
-holds its throttle longer than the output FIFO covers. The queue raises the
-link's throttle above 8 words and releases it below 4 (Candidate buffer,
-dispatcher and event merger document, section End-of-event queue). If the
-merger takes none, the 933 words that can still arrive bring at most
-⌈933 / *E*⌉ end-of-event words, where *E* is the number of words an event
-brings on the link with its end-of-event word. The 55 places above the mark
-hold them for *E* of 17 or more.
+End-of-event words take no slot. Each link keeps them in a queue in front of
+the merger, so that candidates behind them still reach the partition while
+the merger cannot take them, for example while the farm holds its throttle
+longer than the output FIFO covers. The queue holds 1,024 entries of 18 bits
+in one EBR and two words in registers. An entry is a word, a number entry
+in front of a word whose event number is not the previous word's plus one,
+or an epoch entry with the upper bits of the arrival time, at most one in
+128 cycles. The queue raises the link's throttle above 8 words and releases
+it below 4 (Candidate buffer, dispatcher and event merger document, section
+End-of-event queue).
+
+When the ninth word is taken and the throttle rises, up to 199 words of the
+frame being read can still be in the receiver's FIFO, because a frame
+becomes visible only at its end. The source then sends at most 421 words
+more, so 620 words in all reach the port, and the port takes them as they
+come, one a cycle. If the merger takes none, these words bring at most
+⌈620 / *E*⌉ end-of-event words, where *E* is the number of words an event
+brings on the link with its end-of-event word.
 
 =========  ==================  ======  ======================================
 *E*        After the throttle  Peak    Result
 =========  ==================  ======  ======================================
-65         15                  24      held (four candidates of 16 words)
-25         38                  47      held (the assumed average)
-17         55                  64      held (one candidate of 16 words)
-11         85                  64      queue full, port stalls, nothing lost
-7          134                 64      queue full, frames can be dropped
-1          933                 64      queue full, frames can be dropped
+65         10                  19      held (four candidates of 16 words)
+25         25                  34      held (the assumed average)
+11         57                  66      held (one candidate of ten words)
+2          310                 319     held (a candidate of one word)
+1          620                 629     held (end-of-event words alone)
 =========  ==================  ======  ======================================
 
 The assumed average is six candidates an event over four links, 1.5
-candidates of sixteen words and the end-of-event word on each. A link with
-shorter events can fill the queue when it runs at full rate while the merger
-is stopped. Its port then stalls and the words behind the queue wait in the
-receiver's FIFO. Of the 933 words, 512 were in that FIFO already, so frames
-are dropped only if the port stalls before it has taken 421 words after the
-throttle. It takes at least 55 × *E* words before the queue fills, which is
-421 or more for *E* of 8 and above. Below that, whole frames can be dropped
-and counted.
+candidates of sixteen words and the end-of-event word on each. In the worst
+case, *E* = 1, the RAM holds at most 27 entries for the 9 words at the mark
+(each with a number and an epoch entry), the 620 words, 12 epoch entries
+over the 10.1 µs of the burst and one number entry for each number the
+source skips. That is 659 of 1,024 entries plus the skips, so the port does
+not stall on the queue while the merger is stopped, whatever the size of
+the events.
 
 Ghost stage
 ~~~~~~~~~~~
@@ -423,9 +429,11 @@ its lanes locked and sends idles without frames.
 
 On loss the link is dropped and flagged, the words of its unfinished frame
 are discarded, and the receiver retrains on the idles and /A/ in front of the
-next frames by itself. While a link is not locked its throttle is not
-asserted, so the source keeps sending empty or live frames and never builds
-a backlog. Each gap in the frame sequence numbers is counted, and the number
+next frames by itself. While a link is not locked, its throttle is high
+whenever the throttle of a locked link is high for that link's partition or
+end-of-event queue. The source then pauses with the others and keeps
+sending empty frames with /I/ and /A/, on which the receiver trains, so it
+does not run ahead of the throttled links during a merger stop. Each gap in the frame sequence numbers is counted, and the number
 of frames lost is readable in FRAMES_LOST. Relock takes one delay-training
 sweep of about 125 µs plus up to 6 µs to the next /A/ (Links document,
 section Training and lock), and every event that opens meanwhile closes
@@ -446,8 +454,8 @@ in frames lost during training. That event then waits to its 340 µs
 deadline and closes flagged EVF_MISSING. Its records still leave inside the
 ceiling, but each relock under load holds one event this way.
 
-A link can relock ahead of the others, because of skew inside the allowance
-or because the others were throttled while it was unlocked. Its first
+A link can still relock ahead of the others, because of skew inside the
+allowance. Its first
 end-of-event word then opens a newer event before the others have announced
 the events in between. The merger still opens each of those events when
 the other links announce it, up to 511 events behind the newest, and it

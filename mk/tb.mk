@@ -279,13 +279,12 @@ TEST_TARGETS += tb-top-bigevent tb-top-storefull tb-top-spycount tb-top-farmpuls
 MISS_TARGETS += tb-top-long tb-engine-lean
 # Relock after a clock stop under load, and stray /A/ while the deskew syncs
 TEST_TARGETS += tb-top-clockstop tb-top-clockstop23 tb-top-clockstopall tb-link-stray
-# Short events that stall a link port behind the stopped merger
-MISS_TARGETS += tb-top-shortevents
+# Short events while the merger is stopped
+TEST_TARGETS += tb-top-shortevents
 
 # A link that relocks ahead of the others (DR-58)
 TEST_TARGETS += tb-merger-relock tb-top-relockahead
-# An unlocked link is never throttled, so it runs ahead during a farm hold
-MISS_TARGETS += tb-top-relockhold
+TEST_TARGETS += tb-top-relockhold
 
 # Line coverage passes but takes about 17 minutes, so it runs at a release
 # (RELEASE_TARGETS in mk/flow.mk) and not in CI

@@ -2,12 +2,14 @@
 // Candidates are written word by word into the tail slot of a 512-slot
 // circular queue and become visible, stamped with `now`, when their last
 // word is written. End-of-event words skip the slots and wait for the merger
-// in a queue of their own, so that a merger that cannot take them does not
-// hold up the candidates behind them. An expiry scanner walks the committed
-// slots in order and marks each one expired once its age reaches the
-// dispatch deadline. After a reset the port drops the rest of a candidate
-// that the reset cut.
-module buf_partition import trkfit_pkg::*; (
+// in a queue of their own, held in one EBR, so that a merger that cannot
+// take them does not hold up the candidates behind them. An expiry scanner
+// walks the committed slots in order and marks each one expired once its age
+// reaches the dispatch deadline. After a reset the port drops the rest of a
+// candidate that the reset cut.
+module buf_partition import trkfit_pkg::*; #(
+  parameter int LINK = 0
+) (
   input  logic        clk,
   input  logic        rst,
   input  tstamp_t     now,
@@ -15,7 +17,6 @@ module buf_partition import trkfit_pkg::*; (
   input  word_t       port_word,
   input  logic        port_valid,
   output logic        port_ready,
-  input  logic        link_locked,
   output logic        throttle_req,
 
   output word_t       eoe_word,
@@ -51,7 +52,7 @@ module buf_partition import trkfit_pkg::*; (
   logic [4:0] position;
   logic [1:0] seeds;
   logic       commit_pending;
-  logic       eoe_full;
+  logic       eoe_room;
 
   // Link port stage. The link FIFO's RAM output is not registered, so the
   // word is taken into a register here, and the FIFO's read enable comes
@@ -117,7 +118,7 @@ module buf_partition import trkfit_pkg::*; (
     link_ready = 1'b0;
     if (!rst) begin
       if (in_cand)        link_ready = 1'b1;
-      else if (is_eoe)    link_ready = !eoe_full;
+      else if (is_eoe)    link_ready = eoe_room;
       else if (is_header) link_ready = slot_free;
       else                link_ready = 1'b1;
     end
@@ -282,66 +283,170 @@ module buf_partition import trkfit_pkg::*; (
   // long as the farm holds the output link. The slot count does not see
   // queued words, so the queue raises the throttle itself above 8 words and
   // keeps the rest for what the source sends after that.
-  localparam int EOE_WORDS        = 64;
+  localparam int EOE_ENTRIES      = 1024;
   localparam int EOE_THROTTLE_ON  = 8;
   localparam int EOE_THROTTLE_OFF = 4;
 
-  // Only bits [27:0] of a word are kept. Its kind is known and the
-  // interface requires [33:28] to be zero, and an entry then fits in twelve
-  // 4-bit RAM columns.
+  localparam logic [1:0] ENTRY_EPOCH  = 2'b10;
+  localparam logic [1:0] ENTRY_NUMBER = 2'b11;
+
+  // A queued word, with its full arrival time
   typedef struct packed {
-    logic [27:0] body;
+    logic [9:0]  count;
+    logic [15:0] number;
     tstamp_t     stamp;
-  } eoe_entry_t;
+  } eoe_item_t;
 
-  (* ram_style = "distributed" *) eoe_entry_t eoe_ram [EOE_WORDS];
-  eoe_entry_t eoe_head;
-  logic [5:0] eoe_write_addr, eoe_read_addr;
-  logic [6:0] eoe_queued, eoe_queued_next;
-  logic       eoe_head_valid, eoe_pop, eoe_load, eoe_ram_empty, eoe_bypass;
+  // Words wait in the head register, which the merger sees, in the spare
+  // register behind it, and in the RAM behind both. A word entry in the RAM
+  // keeps the candidate count and bits [6:0] of the arrival time. A number
+  // entry goes in ahead of a word whose number is not that of the last word
+  // in the RAM plus one, and an epoch entry with bits [19:7] ahead of a word
+  // whose epoch differs from the last one written.
+  logic [10:0] eoe_queued, eoe_used, eoe_used_next;
+  logic        eoe_stored, eoe_full, eoe_idle;
+  logic        eoe_waiting, eoe_direct, eoe_write;
+  logic        eoe_put_number, eoe_put_epoch, eoe_put_word;
+  logic        eoe_number_known, eoe_number_ok, eoe_epoch_known, eoe_stale;
+  logic [15:0] eoe_write_number, eoe_read_number;
+  logic [12:0] eoe_write_epoch, eoe_read_epoch, epoch_ahead;
+  logic [9:0]  eoe_write_addr, eoe_read_addr;
+  logic [17:0] eoe_write_data, eoe_ram_data, eoe_fetch;
+  logic        eoe_pop, eoe_read, eoe_read_valid, eoe_fetch_valid, eoe_fetch_word, eoe_incoming;
+  eoe_item_t   eoe_head, eoe_spare, eoe_arrival;
+  logic        eoe_head_valid, eoe_spare_valid;
 
-  // The head register holds the word offered to the merger and the RAM the
-  // words behind it. The RAM never fills, so equal addresses mean empty.
-  assign eoe_pop         = eoe_head_valid && eoe_ready;
-  assign eoe_load        = !eoe_head_valid || eoe_pop;
-  assign eoe_ram_empty   = eoe_write_addr == eoe_read_addr;
-  assign eoe_bypass      = eoe_load && eoe_ram_empty;
-  assign eoe_queued_next = eoe_queued + 7'(take_eoe) - 7'(eoe_pop);
+  // A word goes straight to the registers only while the RAM is empty and
+  // no read is in flight, because a word read earlier could otherwise land
+  // in the same cycle. Otherwise it goes into the RAM, after its number and
+  // epoch entries if it needs them, and waits for each of them.
+  assign eoe_full       = eoe_used[10];
+  assign eoe_waiting    = link_valid && !in_cand && is_eoe && !rst;
+  assign eoe_direct     = eoe_idle && !eoe_spare_valid;
+  assign eoe_number_ok  = eoe_number_known && link_word[15:0] == eoe_write_number;
+  assign eoe_room       = eoe_direct || (!eoe_full && eoe_number_ok && !eoe_stale);
+  assign eoe_write      = eoe_waiting && !eoe_direct && !eoe_full;
+  assign eoe_put_number = eoe_write && !eoe_number_ok;
+  assign eoe_put_epoch  = eoe_write && eoe_number_ok && eoe_stale;
+  assign eoe_put_word   = eoe_write && eoe_number_ok && !eoe_stale;
 
-  always_ff @(posedge clk)
-    if (take_eoe && !eoe_bypass) eoe_ram[eoe_write_addr] <= {link_word[27:0], now};
+  // The word is taken in the cycle after an epoch entry, so the entry
+  // carries the epoch of now + 1. eoe_stale is worked out a cycle ahead in
+  // the same way and tests the epoch again in the cycle of the take.
+  assign epoch_ahead = now[19:7] + 13'(&now[6:0]);
+
+  always_comb begin
+    if (!eoe_number_ok)  eoe_write_data = {ENTRY_NUMBER, link_word[15:0]};
+    else if (eoe_stale)  eoe_write_data = {ENTRY_EPOCH, 3'd0, epoch_ahead};
+    else                 eoe_write_data = {1'b0, link_word[27:18], now[6:0]};
+  end
+
+  buf_ram #(.WIDTH(18), .DEPTH(EOE_ENTRIES)) u_eoe_ram (
+    .clk, .write_enable(eoe_write), .write_addr(eoe_write_addr), .write_data(eoe_write_data),
+    .read_addr(eoe_read_addr), .read_data(eoe_ram_data)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      eoe_head_valid <= 1'b0;
-      eoe_write_addr <= '0;
-      eoe_read_addr  <= '0;
-      eoe_queued     <= '0;
-      eoe_full       <= 1'b0;
+      eoe_write_addr   <= '0;
+      eoe_number_known <= 1'b0;
+      eoe_epoch_known  <= 1'b0;
+      eoe_stale        <= 1'b1;
     end else begin
-      if (take_eoe && !eoe_bypass) eoe_write_addr <= eoe_write_addr + 6'd1;
+      if (eoe_write) eoe_write_addr <= eoe_write_addr + 10'd1;
 
-      if (eoe_load && !eoe_ram_empty) begin
-        eoe_head       <= eoe_ram[eoe_read_addr];
-        eoe_read_addr  <= eoe_read_addr + 6'd1;
-        eoe_head_valid <= 1'b1;
-      end else if (eoe_load) begin
-        if (take_eoe) eoe_head <= {link_word[27:0], now};
-        eoe_head_valid <= take_eoe;
+      if (eoe_put_number) begin
+        eoe_write_number <= link_word[15:0];
+        eoe_number_known <= 1'b1;
+      end else if (eoe_put_word) begin
+        eoe_write_number <= eoe_write_number + 16'd1;
       end
 
-      eoe_queued <= eoe_queued_next;
-      eoe_full   <= eoe_queued_next == 7'(EOE_WORDS);
+      if (eoe_put_epoch) begin
+        eoe_write_epoch <= epoch_ahead;
+        eoe_epoch_known <= 1'b1;
+        eoe_stale       <= 1'b0;
+      end else begin
+        eoe_stale <= !(eoe_epoch_known && eoe_write_epoch == epoch_ahead);
+      end
     end
   end
 
-  assign eoe_word  = {KIND_EOE, 6'd0, eoe_head.body};
+  // Read side. A read starts while the registers, the read stage and a word
+  // in the fetch stage come to fewer than two after this cycle's pop, so
+  // every word read has a register to go to. An entry in the read stage
+  // counts as a word until the fetch stage shows its kind.
+  assign eoe_pop        = eoe_head_valid && eoe_ready;
+  assign eoe_fetch_word = eoe_fetch_valid && !eoe_fetch[17];
+  assign eoe_read       = eoe_stored && 3'(eoe_head_valid) + 3'(eoe_spare_valid) + 3'(eoe_read_valid)
+                                        + 3'(eoe_fetch_word) < 3'd2 + 3'(eoe_pop);
+
+  assign eoe_incoming = eoe_fetch_word || (take_eoe && eoe_direct);
+  assign eoe_arrival  = eoe_fetch_word
+                      ? {eoe_fetch[16:7], eoe_read_number, eoe_read_epoch, eoe_fetch[6:0]}
+                      : {link_word[27:18], link_word[15:0], now};
+
+  assign eoe_used_next = eoe_used + 11'(eoe_write) - 11'(eoe_read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eoe_read_addr   <= '0;
+      eoe_read_valid  <= 1'b0;
+      eoe_fetch_valid <= 1'b0;
+      eoe_used        <= '0;
+      eoe_stored      <= 1'b0;
+      eoe_idle        <= 1'b1;
+      eoe_head_valid  <= 1'b0;
+      eoe_spare_valid <= 1'b0;
+      eoe_queued      <= '0;
+    end else begin
+      if (eoe_read) eoe_read_addr <= eoe_read_addr + 10'd1;
+      eoe_read_valid  <= eoe_read;
+      eoe_fetch_valid <= eoe_read_valid;
+
+      eoe_used   <= eoe_used_next;
+      eoe_stored <= eoe_used_next != 11'd0;
+      eoe_idle   <= eoe_used_next == 11'd0 && !eoe_read && !eoe_read_valid;
+
+      // head and spare, in arrival order
+      if (eoe_pop) begin
+        eoe_head        <= eoe_spare;
+        eoe_head_valid  <= eoe_spare_valid;
+        eoe_spare_valid <= 1'b0;
+      end
+      if (eoe_incoming) begin
+        if (eoe_pop ? !eoe_spare_valid : !eoe_head_valid) begin
+          eoe_head       <= eoe_arrival;
+          eoe_head_valid <= 1'b1;
+        end else begin
+          eoe_spare       <= eoe_arrival;
+          eoe_spare_valid <= 1'b1;
+        end
+      end
+
+      eoe_queued <= eoe_queued + 11'(take_eoe) - 11'(eoe_pop);
+    end
+  end
+
+  // The reader's number and epoch are always set by entries read after a
+  // reset before a word uses them, so they need no reset.
+  always_ff @(posedge clk) begin
+    eoe_fetch <= eoe_ram_data;
+    if (eoe_fetch_valid) begin
+      if (eoe_fetch[17:16] == ENTRY_NUMBER)     eoe_read_number <= eoe_fetch[15:0];
+      else if (eoe_fetch[17:16] == ENTRY_EPOCH) eoe_read_epoch  <= eoe_fetch[12:0];
+      else                                      eoe_read_number <= eoe_read_number + 16'd1;
+    end
+  end
+
+  assign eoe_word  = {KIND_EOE, 6'd0, eoe_head.count, 2'(LINK), eoe_head.number};
   assign eoe_time  = eoe_head.stamp;
   assign eoe_valid = eoe_head_valid && !rst;
 
   // Throttle on slots and on queued end-of-event words, each with
-  // hysteresis. The port stalls only at a full partition or a full queue,
-  // each far above its mark, so a stalled port is already throttled.
+  // hysteresis. The port stalls for more than two cycles only at a full
+  // partition or a full queue, each far above its mark, so such a stall is
+  // always throttled. The buffer decides what an unlocked link gets.
   logic throttle, eoe_throttle;
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,11 +455,11 @@ module buf_partition import trkfit_pkg::*; (
     end else begin
       if (count > 10'(THROTTLE_ON)) throttle <= 1'b1;
       else if (count < 10'(THROTTLE_OFF)) throttle <= 1'b0;
-      if (eoe_queued > 7'(EOE_THROTTLE_ON)) eoe_throttle <= 1'b1;
-      else if (eoe_queued < 7'(EOE_THROTTLE_OFF)) eoe_throttle <= 1'b0;
+      if (eoe_queued > 11'(EOE_THROTTLE_ON)) eoe_throttle <= 1'b1;
+      else if (eoe_queued < 11'(EOE_THROTTLE_OFF)) eoe_throttle <= 1'b0;
     end
   end
-  assign throttle_req = (throttle || eoe_throttle) && link_locked;
+  assign throttle_req = throttle || eoe_throttle;
 
   // one overflow per word held back
   logic held, held_q;

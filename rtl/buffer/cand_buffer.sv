@@ -51,12 +51,13 @@ module cand_buffer import trkfit_pkg::*; (
   logic        overflow     [N_LINKS];
   logic [11:0] read_addr;
   logic [1:0]  in_flight;
+  logic [N_LINKS-1:0] partition_throttle, locked_throttle;
 
   for (genvar link = 0; link < N_LINKS; link++) begin : g_part
-    buf_partition u_part (
+    buf_partition #(.LINK(link)) u_part (
       .clk, .rst, .now,
       .port_word(link_word[link]), .port_valid(link_valid[link]), .port_ready(link_ready[link]),
-      .link_locked(link_locked[link]), .throttle_req(throttle_req[link]),
+      .throttle_req(partition_throttle[link]),
       .eoe_word(eoe_word[link]), .eoe_time(eoe_time[link]),
       .eoe_valid(eoe_valid[link]), .eoe_ready(eoe_ready[link]),
       .head_ready(head_ready[link]), .head_expired(head_expired[link]),
@@ -67,6 +68,12 @@ module cand_buffer import trkfit_pkg::*; (
       .stray(stray_pulse[link]), .overrun(overrun_pulse[link])
     );
   end
+
+  // A link that is not locked is throttled while any locked link is, so
+  // that its source pauses with the others and does not run ahead of them
+  // while the merger is stopped.
+  assign locked_throttle = partition_throttle & link_locked;
+  assign throttle_req    = locked_throttle | (~link_locked & {N_LINKS{|locked_throttle}});
 
   logic [N_ENGINES-1:0] dispatch_valid;
   logic                 timeout_valid;

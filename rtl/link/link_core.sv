@@ -227,7 +227,7 @@ module link_core import trkfit_pkg::*; #(
 
   always_ff @(posedge fit_clk) begin
     if (fit_rst) throttle_hold <= 1'b1;
-    else         throttle_hold <= !tables_valid || (throttle_req && locked);
+    else         throttle_hold <= !tables_valid || throttle_req;
   end
 
   assign throttle_pin = throttle_hold;

@@ -6,8 +6,8 @@ module tb_cand_buffer;
 
   localparam longint WRAP = longint'(1) << TSTAMP_W;
 
-  // end-of-event queue of each partition, and its throttle marks
-  localparam int EOE_WORDS = 64;
+  // end-of-event queue of each partition: RAM entries, and the throttle marks
+  localparam int EOE_ENTRIES = 1024;
   localparam int EOE_THROTTLE_ON = 8;
   localparam int EOE_THROTTLE_OFF = 4;
 
@@ -124,8 +124,12 @@ module tb_cand_buffer;
     return id;
   endfunction
 
+  // the number after the last end-of-event word queued on each link
+  int eoe_sent [N_LINKS] = '{0, 0, 0, 0};
+
   function automatic void queue_eoe(input int link, input int event_number, input int count);
     word_t w = {KIND_EOE, 6'd0, 10'(count), 2'(link), 16'(event_number)};
+    eoe_sent[link] = (event_number + 1) % 65536;
     link_queue[link].push_back('{word: w, id: 32'(-1), first: 1'b1, last: 1'b1, kind: 2'd1, overrun: 1'b0,
                                  place: 5'd0});
   endfunction
@@ -141,7 +145,7 @@ module tb_cand_buffer;
     int hits = $urandom_range(19) == 0 ? $urandom_range(15) : $urandom_range(6, 12);
     int r = $urandom_range(99);
     void'(queue_candidate(link, seeds, hits));
-    if (r < 15) queue_eoe(link, $urandom_range(65535), $urandom_range(1023));
+    if (r < 15) queue_eoe(link, $urandom_range(3) == 0 ? $urandom_range(65535) : eoe_sent[link], $urandom_range(1023));
     else if (r < 17) queue_junk(link);
   endfunction
 
@@ -241,22 +245,87 @@ module tb_cand_buffer;
 
   // Port stage: the words taken from the link and not yet taken by the
   // partition. The partition takes the older one every cycle unless it is a
-  // header at a full partition or an end-of-event word at a full queue, and
-  // link_ready must be low exactly while two words are staged. A locked
-  // link whose port is stalled must be throttled.
+  // header at a full partition, or an end-of-event word that must go into
+  // the queue's RAM while the RAM is full or needs a number or epoch entry
+  // first. link_ready must be low exactly while two words are staged. A
+  // locked link whose port is stalled must be throttled, except for at most
+  // two cycles in a row, each after a cycle that wrote such an entry.
   item_t stage [N_LINKS][$];
   int    stage_eoe [N_LINKS] = '{0, 0, 0, 0};     // words in the end-of-event queue
   bit    stage_commit [N_LINKS] = '{0, 0, 0, 0};  // a last word was taken on the cycle before
 
+  // End-of-event queue: the RAM's entries in write order, the entries in
+  // its read and fetch stages (-1 for none), the epoch of the last epoch
+  // entry and the number due for the next word (-1 for none since reset).
+  // The words that are in none of these are in the head and spare
+  // registers.
+  localparam int ENTRY_WORD = 0, ENTRY_EPOCH = 1, ENTRY_NUMBER = 2;
+  int    eoe_ram [N_LINKS][$];
+  int    eoe_reads [N_LINKS][2] = '{'{-1, -1}, '{-1, -1}, '{-1, -1}, '{-1, -1}};
+  int    eoe_epoch [N_LINKS] = '{-1, -1, -1, -1};
+  int    eoe_number [N_LINKS] = '{-1, -1, -1, -1};
+  bit    eoe_extra [N_LINKS] = '{0, 0, 0, 0};       // an entry held the word back this cycle
+  int    eoe_free_stall [N_LINKS] = '{0, 0, 0, 0};  // stalled cycles in a row with the throttle low
+  int    eoe_extra_entries = 0;
+  int    eoe_free_stalls = 0;                       // stalled cycles allowed with the throttle low
+
+  function automatic int eoe_words_behind(input int n);
+    int c = 0;
+    foreach (eoe_ram[n][i]) if (eoe_ram[n][i] == ENTRY_WORD) c++;
+    for (int k = 0; k < 2; k++) if (eoe_reads[n][k] == ENTRY_WORD) c++;
+    return c;
+  endfunction
+
+  // Whether the partition takes the end-of-event word in the older place.
+  // It goes straight to the registers when the RAM is empty, no read is in
+  // flight and the spare register is free. Otherwise it goes into the RAM,
+  // after a number entry when its number is not the one due, and then after
+  // an epoch entry when bits [19:7] of now differ from the last one. The
+  // epoch entry carries the epoch of the next cycle, in which the word is
+  // taken.
+  function automatic bit eoe_takes(input int n, input int registered);
+    int number = int'(stage[n][0].word[15:0]);
+    int epoch = int'(now[19:7]);
+    tstamp_t next = now + 1'b1;
+    if (eoe_ram[n].size() == 0 && eoe_reads[n][0] < 0 && eoe_reads[n][1] < 0 && registered < 2) return 1;
+    if (eoe_ram[n].size() >= EOE_ENTRIES) return 0;
+    if (eoe_number[n] != number) begin
+      eoe_ram[n].push_back(ENTRY_NUMBER);
+      eoe_number[n] = number;
+      eoe_extra[n] = 1;
+      eoe_extra_entries++;
+      return 0;
+    end
+    if (eoe_epoch[n] != epoch) begin
+      eoe_ram[n].push_back(ENTRY_EPOCH);
+      eoe_epoch[n] = int'(next[19:7]);
+      eoe_extra[n] = 1;
+      eoe_extra_entries++;
+      return 0;
+    end
+    eoe_ram[n].push_back(ENTRY_WORD);
+    eoe_number[n] = (number + 1) % 65536;
+    return 1;
+  endfunction
+
   function automatic void stage_step(input int n, input bit dropping);
     bit committing = stage_commit[n];
+    bit extra = eoe_extra[n];
+    bit pop, read;
+    int registered;
     stage_commit[n] = 0;
+    eoe_extra[n] = 0;
     // a reset throws the stage out, and its dropped words still pulse in
     // the second and third cycles after the deciding edge
     if (rst) begin
       for (int i = 0; i < stage[n].size(); i++) expect_drop_pulse(n, stage[n][i], cycle + 1 + i);
       stage[n].delete();
       stage_eoe[n] = 0;
+      eoe_ram[n].delete();
+      eoe_reads[n] = '{-1, -1};
+      eoe_epoch[n] = -1;
+      eoe_number[n] = -1;
+      eoe_free_stall[n] = 0;
       return;
     end
 
@@ -267,12 +336,26 @@ module tb_cand_buffer;
     if (link_ready[n] === 1'b1 && stage[n].size() >= 2)
       error("link stage", $sformatf("link %0d ready with two words staged, older %h, %0d slots", n,
                                     stage[n][0].word, occupancy[n]));
-    if (eoe_valid[n] !== (stage_eoe[n] > 0))
-      error("link stage", $sformatf("link %0d eoe_valid %b with %0d end-of-event words taken", n, eoe_valid[n],
-                                    stage_eoe[n]));
-    if (link_ready[n] !== 1'b1 && link_locked[n] && throttle_req[n] !== 1'b1)
-      error("throttle while stalled", $sformatf("link %0d stalled with throttle_req %b, %0d slots, %0d queued", n,
-                                                throttle_req[n], occupancy[n], stage_eoe[n]));
+    registered = stage_eoe[n] - eoe_words_behind(n);
+    if (eoe_valid[n] !== (registered > 0))
+      error("link stage", $sformatf("link %0d eoe_valid %b with %0d end-of-event words taken, %0d in registers", n,
+                                    eoe_valid[n], stage_eoe[n], registered));
+    if (link_ready[n] !== 1'b1 && link_locked[n] && throttle_req[n] !== 1'b1) begin
+      eoe_free_stall[n]++;
+      eoe_free_stalls++;
+      if (!extra || eoe_free_stall[n] > 2)
+        error("throttle while stalled", $sformatf("link %0d stalled with throttle_req %b, %0d slots, %0d queued, %0d cycles",
+                                                  n, throttle_req[n], occupancy[n], stage_eoe[n], eoe_free_stall[n]));
+    end else begin
+      eoe_free_stall[n] = 0;
+    end
+
+    // a read from the queue's RAM while fewer than two words are in the
+    // registers, the read stage and the fetch stage after this cycle's pop,
+    // an entry in the read stage counting as a word
+    pop = eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1;
+    read = eoe_ram[n].size() > 0 &&
+           registered + int'(eoe_reads[n][0] >= 0) + int'(eoe_reads[n][1] == ENTRY_WORD) < 2 + int'(pop);
 
     // older word to the partition
     if (stage[n].size() > 0) begin
@@ -284,7 +367,7 @@ module tb_cand_buffer;
           held_id[n] = older.id;
           held_headers++;
         end
-      end else if (!(older.kind == 2'd1 && stage_eoe[n] >= EOE_WORDS)) begin
+      end else if (older.kind != 2'd1 || eoe_takes(n, registered)) begin
         if (older.kind == 2'd1) begin
           stage_eoe[n]++;
           eoe_expected_time[n].push_back(now);
@@ -294,7 +377,13 @@ module tb_cand_buffer;
         stage[n].delete(0);
       end
     end
-    if (eoe_valid[n] === 1'b1 && eoe_ready[n] === 1'b1 && stage_eoe[n] > 0) stage_eoe[n]--;
+    if (pop && stage_eoe[n] > 0) stage_eoe[n]--;
+    eoe_reads[n][1] = eoe_reads[n][0];
+    eoe_reads[n][0] = -1;
+    if (read) begin
+      eoe_reads[n][0] = eoe_ram[n][0];
+      eoe_ram[n].delete(0);
+    end
 
     // newest word from the port, unless it is dropped
     if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1 && !dropping) begin
@@ -338,6 +427,13 @@ module tb_cand_buffer;
 
   always @(posedge clk)
     if (overflow_pulse === 1'b1 && !rst) overflow_pulses++;
+
+  // An unlocked link is throttled exactly while a locked link is
+  always @(negedge clk)
+    if (!rst)
+      for (int n = 0; n < N_LINKS; n++)
+        if (link_locked[n] !== 1'b1 && throttle_req[n] !== |(throttle_req & link_locked))
+          error("unlocked throttle", $sformatf("link %0d: throttle_req %b, locked %b", n, throttle_req, link_locked));
 
   // Drop pulses against the words due, whatever rst does
   always @(posedge clk) begin
@@ -848,15 +944,25 @@ module tb_cand_buffer;
     engine_enable = '0;
     link_rate = '{1000, 1000, 0, 0};
 
-    // an unlocked link is never throttled
+    // an unlocked link is not throttled for its own partition
     link_locked = 4'b1101;
     repeat (THROTTLE_ON + 10) void'(queue_candidate(1, 0, 0));
     wait_links_idle(2000);
     cycles(20);
-    check(throttle_req[1] === 1'b0, $sformatf("no throttle for an unlocked link at %0d slots", partition_count[1]));
+    check(throttle_req === 4'b0000, $sformatf("no throttle for an unlocked link at %0d slots", partition_count[1]));
     link_locked = 4'b1111;
     cycles(10);
-    check(throttle_req[1] === 1'b1, "throttle high once the link is locked");
+    check(throttle_req === 4'b0010, "throttle high once the link is locked");
+
+    // unlocked links follow the locked ones
+    link_locked = 4'b0110;
+    cycles(2);
+    check(throttle_req === 4'b1011, $sformatf("unlocked links 0 and 3 throttled with link 1 (%b)", throttle_req));
+    link_locked = 4'b0100;
+    cycles(2);
+    check(throttle_req === 4'b0000, $sformatf("no throttle while no locked link is throttled (%b)", throttle_req));
+    link_locked = 4'b1111;
+    cycles(2);
     engine_enable = '1;
     fit_min = 20;
     fit_max = 40;
@@ -908,6 +1014,20 @@ module tb_cand_buffer;
     check(throttle_req === 4'b0000, "every throttle released when drained");
   endtask
 
+  // One word at a time, with numbers counting up from event_number, until
+  // the queue's RAM is full. A number or epoch entry can fill it with the
+  // last word still waiting in the port stage.
+  task automatic fill_eoe_queue(input int n, inout int event_number, input int count);
+    int words = 0;
+    while (eoe_ram[n].size() < EOE_ENTRIES && stage[n].size() == 0 && words < 2 * EOE_ENTRIES) begin
+      queue_eoe(n, event_number, count);
+      event_number = (event_number + 1) % 65536;
+      wait_links_idle(20);
+      cycles(4);
+      words++;
+    end
+  endtask
+
   // End-of-event words on link 2 while the merger takes none: the queue's
   // throttle marks, then words waiting behind a full queue
   task automatic take_one_eoe(input int n);
@@ -919,6 +1039,7 @@ module tb_cand_buffer;
   endtask
 
   task automatic phase_eoe_wait();
+    int number;
     engine_enable = '1;
     fit_min = 20;
     fit_max = 40;
@@ -926,20 +1047,22 @@ module tb_cand_buffer;
     link_rate = '{0, 1000, 1000, 0};
     cycles(4);
 
-    // no throttle for an unlocked link
+    // an unlocked link is not throttled for its own queue
     link_locked = 4'b1101;
     repeat (EOE_THROTTLE_ON + 4) queue_eoe(1, 1, 0);
     wait_links_idle(200);
     cycles(20);
-    check(throttle_req[1] === 1'b0 && stage_eoe[1] == EOE_THROTTLE_ON + 4,
+    check(throttle_req === 4'b0000 && stage_eoe[1] == EOE_THROTTLE_ON + 4,
           $sformatf("no throttle for an unlocked link with %0d end-of-event words queued", stage_eoe[1]));
     link_locked = 4'b1111;
     cycles(10);
     check(throttle_req[1] === 1'b1, "throttle high once the link is locked");
     eoe_stall = 0;
     wait_drained(2000);
+    for (int waited = 0; waited < 200 && stage_eoe[1] > 0; waited++) @(posedge clk);
     cycles(20);
-    check(throttle_req[1] === 1'b0 && stage_eoe[1] == 0, "throttle released when the queue drains");
+    check(throttle_req[1] === 1'b0 && stage_eoe[1] == 0,
+          $sformatf("throttle released when the queue drains (%0d queued)", stage_eoe[1]));
     eoe_stall = 100;
 
     // marks on link 2
@@ -966,19 +1089,88 @@ module tb_cand_buffer;
                                 bad));
     end
 
-    // a full queue stalls the port, and the candidate behind waits
-    repeat (EOE_WORDS + 1) queue_eoe(2, 3, 5);
+    // A full queue stalls the port, and the candidate behind waits. The
+    // numbers run through the wrap at 65,535.
+    number = 65000;
+    fill_eoe_queue(2, number, 5);
+    if (stage[2].size() == 0) queue_eoe(2, number, 5);
     void'(queue_candidate(2, 3, 8));
-    cycles(EOE_WORDS + 40);
-    check(link_ready[2] === 1'b0 && eoe_valid[2] === 1'b1 && stage_eoe[2] == EOE_WORDS && stage[2].size() == 2 &&
-          stage[2][0].kind == 2'd1 && throttle_req[2] === 1'b1,
-          $sformatf("end-of-event word waits behind a full queue (%0d queued)", stage_eoe[2]));
+    cycles(40);
+    check(link_ready[2] === 1'b0 && eoe_valid[2] === 1'b1 && eoe_ram[2].size() == EOE_ENTRIES &&
+          stage_eoe[2] == eoe_words_behind(2) + 2 && stage[2].size() == 2 && stage[2][0].kind == 2'd1 &&
+          throttle_req[2] === 1'b1,
+          $sformatf("end-of-event word waits behind a full queue (%0d words queued, %0d in the RAM)", stage_eoe[2],
+                    eoe_words_behind(2)));
     eoe_stall = 0;
     wait_links_idle(200);
     wait_drained(2000);
+    for (int waited = 0; waited < 4 * EOE_ENTRIES && eoe_expected[2].size() > 0; waited++) @(posedge clk);
     cycles(50);
     check(eoe_expected[2].size() == 0 && link_ready[2] === 1'b1 && throttle_req === 4'b0000,
           "waiting end-of-event words passed on in order");
+
+    // Words that reach the RAM path at sixteen phases of now around the end
+    // of an epoch, first with consecutive numbers and then each after a
+    // skipped number, so that a number or epoch entry falls on the last
+    // cycle of an epoch. Each word needs an epoch entry, and the first one
+    // and those after a skip a number entry.
+    begin
+      int time_errors = errors_of("end-of-event time");
+      int extra_start = eoe_extra_entries;
+      eoe_stall = 100;
+      queue_eoe(2, 500, 1);
+      queue_eoe(2, 501, 1);
+      wait_links_idle(200);
+      cycles(4);
+      number = 502;
+      for (int phase = 0; phase < 32; phase++) begin
+        if (phase == 16) cycles(128);
+        while (now[6:0] != 7'(118 + phase % 16)) @(posedge clk);
+        queue_eoe(2, number + phase / 16, 2);
+        number += 1 + phase / 16;
+        wait_links_idle(200);
+      end
+      cycles(20);
+      eoe_stall = 0;
+      for (int waited = 0; waited < 800 && eoe_expected[2].size() > 0; waited++) @(posedge clk);
+      cycles(20);
+      check(eoe_expected[2].size() == 0 && errors_of("end-of-event time") == time_errors &&
+            eoe_extra_entries - extra_start == 32 + 17,
+            $sformatf("arrival times across epoch ends (%0d number and epoch entries)",
+                      eoe_extra_entries - extra_start));
+    end
+
+    // A word that arrives while the last entry of the RAM is being read
+    // must queue behind it. Two words fill the head and spare registers and
+    // a third goes into the RAM, then one pop starts its read, and the
+    // fourth word comes at offsets from three cycles before the pop to
+    // seven after it.
+    begin
+      int port_errors = errors_of("end-of-event") + errors_of("link stage") + errors_of("link_ready low");
+      for (int offset = -3; offset <= 7; offset++) begin
+        eoe_stall = 100;
+        number = 700 + 10 * (offset + 3);
+        for (int k = 0; k < 3; k++) queue_eoe(2, number + k, 3);
+        wait_links_idle(200);
+        cycles(20);
+        if (offset < 0) begin
+          queue_eoe(2, number + 3, 3);
+          cycles(-offset);
+          eoe_once[2] = 1;
+        end else begin
+          eoe_once[2] = 1;
+          cycles(offset);
+          queue_eoe(2, number + 3, 3);
+        end
+        wait_links_idle(200);
+        cycles(20);
+        eoe_stall = 0;
+        for (int waited = 0; waited < 200 && eoe_expected[2].size() > 0; waited++) @(posedge clk);
+      end
+      check(eoe_expected[2].size() == 0 &&
+            errors_of("end-of-event") + errors_of("link stage") + errors_of("link_ready low") == port_errors,
+            "a word that arrives while the RAM's last entry is read queues behind it");
+    end
   endtask
 
   // Engines off past the deadline: every candidate times out at 300 us
@@ -1111,7 +1303,7 @@ module tb_cand_buffer;
   endtask
 
   task automatic phase_reset_edges();
-    int id, waited;
+    int id, waited, number;
     word_t header;
     logic [11:0] old_value, seen [5];
 
@@ -1166,11 +1358,15 @@ module tb_cand_buffer;
     empty_buffer();
     eoe_stall = 100;
     cycles(2);
-    repeat (EOE_WORDS + 1) queue_eoe(2, 10, 1);
+    number = 10;
+    fill_eoe_queue(2, number, 1);
+    if (stage[2].size() == 0) queue_eoe(2, number, 1);
+    number = 10;
+    fill_eoe_queue(1, number, 0);
     id = queue_candidate(2, 3, 8);
-    repeat (EOE_WORDS + 1) queue_eoe(1, 10, 0);
+    if (stage[1].size() == 0) queue_eoe(1, number, 0);
     queue_junk(1);
-    cycles(EOE_WORDS + 12);
+    cycles(12);
     check(stage[2].size() == 2 && stage[2][0].kind == 2'd1 && stage[2][1].id == id && stage[1].size() == 2 &&
           stage[1][1].kind == 2'd2 && eoe_valid[2] === 1'b1,
           "a header and a stray word behind waiting end-of-event words");
@@ -1553,8 +1749,9 @@ module tb_cand_buffer;
     cycles(100);
     check(count_state(ST_QUEUED) == 0 && count_state(ST_COMMITTED) == 0,
           $sformatf("every candidate left (%0d queued, %0d waiting)", count_state(ST_QUEUED), count_state(ST_COMMITTED)));
-    $display("%0d candidates: %0d dispatched, %0d timed out, %0d discarded by resets; %0d end-of-event words",
-             next_id, count_state(ST_DISPATCHED), count_state(ST_TIMED_OUT), count_state(ST_DISCARDED), eoe_seen);
+    $display("%0d candidates: %0d dispatched, %0d timed out, %0d discarded by resets; %0d end-of-event words, %0d number and epoch entries, %0d stalled cycles unthrottled",
+             next_id, count_state(ST_DISPATCHED), count_state(ST_TIMED_OUT), count_state(ST_DISCARDED), eoe_seen,
+             eoe_extra_entries, eoe_free_stalls);
     check(dispatched > 3000 && timeouts > 30, "enough traffic");
     check(post_reset_checks == 3 * N_LINKS, $sformatf("ports checked in the first cycle after %0d resets",
                                                        post_reset_checks / N_LINKS));

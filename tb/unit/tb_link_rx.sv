@@ -438,8 +438,12 @@ module tb_link_rx;
     while (locked === 1'b1 && $realtime - t0 < 8000.0) #50;
     check(locked === 1'b0 && $realtime - t0 <= 4000.0,
           $sformatf("lock lost within one frame period of a stopped clock (%0.2f us)", ($realtime - t0) / 1000.0));
-    check(throttle_pin === 1'b0, "no throttle on an unlocked link");
-    #2000 source.clock_stopped = 0;
+    check(throttle_pin === 1'b0, "no throttle on an unlocked link without a request");
+    throttle_req = 1'b1;
+    #500;
+    check(throttle_pin === 1'b1, "throttle pin follows the request on an unlocked link");
+    throttle_req = 1'b0;
+    #1500 source.clock_stopped = 0;
     t0 = $realtime;
     while (locked !== 1'b1 && $realtime - t0 < 200.0e3) #100;
     check(locked === 1'b1, $sformatf("relocked by itself (%0.1f us)", ($realtime - t0) / 1000.0));

@@ -205,8 +205,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 CI on commit d86b191, run from a fresh clone with an empty HOME, passed all
 47 targets of `make list-tests` in 482 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
-build. `make list-misses` gives `pack-check`, `tb-top-long`,
-`tb-engine-lean`, `tb-top-shortevents` and `tb-top-relockhold`.
+build. `make list-misses` gives `pack-check`, `tb-top-long` and
+`tb-engine-lean`.
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`
