@@ -52,7 +52,7 @@ module link_deskew (
   logic [3:0][1:0] wr_ptr = '0;
   logic [3:0][1:0] rd_ptr = '0;
   logic [3:0][2:0] count = '0;
-  logic [11:0] head [4];
+  logic [12:0] head [4];
   logic [3:0]  head_ok;
   logic [3:0]  head_align;
   logic [3:0]  pop;
@@ -62,11 +62,12 @@ module link_deskew (
   logic        flush;
 
   for (genvar n = 0; n < 4; n++) begin : g_ring
-    (* ram_style = "distributed" *) logic [11:0] ring [DEPTH];   // {class, err, data}
+    (* ram_style = "distributed" *) logic [12:0] ring [DEPTH];   // {align, class, err, data}
 
     always_ff @(posedge clk)
       if (lane_valid[n] && count[n] - 3'(pop_q[n]) != 3'(DEPTH))
-        ring[wr_ptr[n]] <= {classify(lane_k[n], lane_data[n]), lane_err[n], lane_data[n]};
+        ring[wr_ptr[n]] <= {lane_k[n] && lane_data[n] == K28_3, classify(lane_k[n], lane_data[n]), lane_err[n],
+                            lane_data[n]};
 
     assign head[n] = ring[rd_ptr[n]];
   end
@@ -74,7 +75,7 @@ module link_deskew (
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       head_ok[n] = count[n] != 0;
-      head_align[n] = head_ok[n] && head[n][11:9] == C_ALIGN;
+      head_align[n] = head_ok[n] && head[n][12];
     end
   end
 
