@@ -66,15 +66,15 @@ module link_frame import trkfit_pkg::*; #(
 
   parse_t      state;
 
-  // CRC. The frame's tail checks (CRC, no bad symbol, the last item whole)
-  // are registered a cycle late, which is safe because /T/ comes at least
-  // two cycles after the CRC symbol time and the last item count settles
-  // before the CRC symbol time.
+  // CRC. crc_ok is a cycle late, and /T/ comes at least two cycles after the
+  // CRC symbol time.
   logic [31:0] crc_sum;
   logic [31:0] crc_step;
-  logic        tail_ok;
+  logic        crc_ok;
 
   crc32_d32 u_crc (.sum(crc_sum), .crc_out(crc_step));
+
+  always_ff @(posedge clk) crc_ok <= (crc_sum == 32'hFFFFFFFF);
 
   // Unpacker. What is left over after each symbol time is a whole number
   // of nibbles, kept where it sits in the next word. The symbol time is
@@ -193,7 +193,7 @@ module link_frame import trkfit_pkg::*; #(
 
         default: begin
           state <= P_IDLE;
-          if (!sym_term || !tail_ok) begin
+          if (!sym_term || bad || !crc_ok || item_left != 0) begin
             frame_bad <= 1'b1;
             wr_rollback <= 1'b1;
           end else if (dropping) begin
@@ -248,8 +248,6 @@ module link_frame import trkfit_pkg::*; #(
   logic item_first;
 
   assign item_first = (item_left == 0);
-
-  always_ff @(posedge clk) tail_ok <= crc_sum == 32'hFFFFFFFF && !bad && item_first;
 
   always_comb begin
     wr_data = unpacked;
