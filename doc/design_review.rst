@@ -464,12 +464,12 @@ DR-68 came from a review of the fixes of DR-58 and DR-60.
        have room. Holds of 20 µs with 2 µs between drop 2 to 7 frames a
        link.
      - critical
-     - Each link has a 64-word end-of-event queue in front of the merger,
-       so candidates still reach the partition and the slot throttle holds
-       the source off. The queue throttles its link above 8 words. It holds
-       every word while an event brings at least 17 words on the link, and
-       frames can be dropped only below 8 (Specification, Candidate buffer
-       and throttle).
+     - Each link has an end-of-event queue in front of the merger (64 words
+       at first, 1,024 entries since DR-60), so candidates still reach the
+       partition and the slot throttle holds the source off. The queue
+       throttles its link above 8 words. The 64-word queue held every word
+       only while an event brought at least 17 words on the link, which
+       DR-60 mends.
      - ``make tb-top-farmstall tb-top-farmpulse tb-buffer``
    * - DR-54
      - With SPY_PRESCALE 1 and four links dropping spy candidates in the same

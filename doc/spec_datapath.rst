@@ -1659,11 +1659,10 @@ Known issues
   256-bit vectors of the walk and close engines. That has not been built.
 * The rate figures come from a harness that is not part of the repository
   (see Rates).
-* ``make tb-top-long`` fails with 1,496 of 2,000 events whose trailers differ
-  from the bench's expectation and two overflows (see Results). After link
-  3's clock stop its end-of-event words stay more than the skew allowance
-  behind, so the merger marks it missing in every later event. The cause of
-  the lag and of the overflows was not traced.
+* ``make tb-top-long`` fails one check on 2b185f0: 9 of 2,000 events
+  differ from the model in their trailer, with 9 records sent alone, in the
+  backlog after a burst and in a run of events of about 200 tracks. Why
+  those events differ was not traced.
 * In an event of more than 256 tracks the later tracks go alone, and which
   ones depends on arrival order.
 * A deadline close is seen up to a scanner sweep (about 520 cycles) late, so

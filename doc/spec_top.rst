@@ -332,70 +332,70 @@ Those flip-flops are declared in ``flow/synchronizers.txt`` with a
 of the output link and RGMII, DP16KD resets) is tied to a constant.
 
 The table lists every crossing that the routed design contains, with the
-longest routed delay of its paths. The delays come from seed 1 of
-``make -j4 pnr-standin-seeds`` on 7e68605, which found 866 paths between
-clocks and 73 into pins without a clock edge. That run has no real
+longest routed delay of its paths over the four seeds of ``make -j4
+pnr-standin-seeds`` on 90b421c. Each seed found 867 paths between clocks
+and 73 into pins without a clock edge. That run has no real
 engine, so paths inside the engines are absent, but every crossing of the
 image is outside them.
 
 ==============  ==============  ===========================================  ========  ==========
 From            To              Path, synchronizer or capture register       Unit      Routed max
 ==============  ==============  ===========================================  ========  ==========
-ctrl_clk        every domain    reset request level, two flops in the        top,      1.00 ns
+ctrl_clk        every domain    reset request level, two flops in the        top,      1.53 ns
                                 domain (``top_reset_sync``,                  link_rx
                                 ``u_rx_rst``), one or two LUTs with the
                                 PLL locks on the way
-rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.73 ns
-rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   1.06 ns
+rx_sclk[n]      fit_clk         word FIFO, Gray pointers (``u_wr_to_rd``)    link_rx   0.78 ns
+rx_sclk[n]      fit_clk         lock level (``u_locked``), clock monitor     link_rx   1.19 ns
                                 (``u_clock_mon``), two flops
-rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.76 ns
+rx_sclk[n]      fit_clk         frame and error events, pulse handshake      link_rx   0.86 ns
                                 (``u_good``, ``u_bad``, ``u_code``,
                                 ``u_drop``, ``u_lost``)
-rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.78 ns
+rx_sclk[n]      fit_clk         frames-lost count, toggle handshake          link_rx   0.98 ns
                                 (``u_lost`` word), captured in
                                 ``frames_lost_inc``
-fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   0.73 ns
+fit_clk         rx_sclk[n]      FIFO read pointer, Gray (``u_rd_to_wr``),    link_rx   0.96 ns
                                 clock fault level, event acknowledges
-fit_clk         no clock        CLKDIVF and IDDRX2F resets, straight from    link_rx   0.88 ns
+fit_clk         no clock        CLKDIVF and IDDRX2F resets, straight from    link_rx   1.15 ns
                                 the flop ``u_clock_mon.div_rst``
-fit_clk         no clock        ECLKSYNCB stop, straight from the flop       link_rx   1.46 ns
+fit_clk         no clock        ECLKSYNCB stop, straight from the flop       link_rx   1.53 ns
                                 ``u_clock_mon.stop``
-rx_sclk[n]      no clock        DELAYF controls, straight from the flops     link_rx   1.38 ns
+rx_sclk[n]      no clock        DELAYF controls, straight from the flops     link_rx   1.85 ns
                                 ``u_train.delay_move``, ``delay_loadn``
                                 and ``delay_direction``
-fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.73 ns
+fit_clk         tx_sclk         record FIFO, Gray pointers (``u_wr_to_rd``)  out_link  0.87 ns
                                 and the time base (``u_now``), frame
                                 acknowledge
-tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.55 ns
+tx_sclk         fit_clk         FIFO read pointer (``u_rd_to_wr``), late     out_link  0.73 ns
                                 count (``u_late``), frame request
 tx_sclk         tx_eclk         ODDRX2F hand-off, 1.04 ns ahead at PLL 2,    out_link  not timed
                                 budgeted by hand
-ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  3.72 ns
+ctrl_clk        fit_clk         command channel (``ctrl_fit_port``),         ctrl_top  3.33 ns
                                 request in ``u_request_sync``, captured in
                                 ``tbl_wr_*``, ``chi2_cut``,
                                 ``pivot_floor``, ``share_frac``,
                                 ``spy_prescale``, ``tables_valid``,
                                 ``clear_start``, ``clearing``, ``ack``
-fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.97 ns
+fit_clk         ctrl_clk        command acknowledge, two flops               ctrl_top  0.74 ns
 ctrl_clk        fit_clk         counter read (``ctrl_counters``), index      ctrl_top  3.03 ns
                                 captured in ``u_counters.ack`` and
                                 ``u_counters.snapshot``
-fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.01 ns
+fit_clk         ctrl_clk        counter value captured in ``count_value``,   ctrl_top  1.22 ns
                                 acknowledge in two flops
-fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.04 ns
+fit_clk         ctrl_clk        link lock and tables_valid levels, two       ctrl_top  1.69 ns
                                 flops (``u_status_sync``)
-every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  0.55 ns
-ctrl_clk        no clock        flash clock into USRMCLK, straight from      ctrl_top  4.58 ns
+every clock     ctrl_clk        clock monitors, toggle in two flops          ctrl_top  1.44 ns
+ctrl_clk        no clock        flash clock into USRMCLK, straight from      ctrl_top  4.56 ns
                                 the flop ``u_flash.sck``
-eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   0.79 ns
+eth_tx_clk      ctrl_clk        register bus (``eth_reg_bridge``), request   eth_top   1.10 ns
                                 in two flops, captured in ``u_regs.we``,
                                 ``u_regs.addr`` and ``buf_wdata``
-ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   0.81 ns
+ctrl_clk        eth_tx_clk      register bus reply, done in two flops,       eth_top   0.97 ns
                                 captured in ``bridge_rdata``
-eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.74 ns
+eth_rx_clk      eth_tx_clk      receive FIFO write pointer, Gray, and        eth_top   0.73 ns
                                 frame status toggles in two flops
-eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.73 ns
-fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.75 ns
+eth_tx_clk      eth_rx_clk      receive FIFO read pointer, Gray              eth_top   0.74 ns
+fit_clk         eth_tx_clk      spy FIFO write pointers, Gray                eth_top   0.73 ns
 eth_tx_clk      fit_clk         spy FIFO read pointers, Gray                 eth_top   0.73 ns
 ==============  ==============  ===========================================  ========  ==========
 
@@ -460,7 +460,7 @@ A handshake's word must settle before the receiver samples it. The sender
 holds it for at least one cycle of its own clock before the request rises,
 and the request then passes two flops of the receiving clock, so a routed
 delay below one receiving period leaves at least a period of margin. The
-longest such delay above is 3.72 ns, the command channel into fit_clk,
+longest such delay above is 3.33 ns, the command channel into fit_clk,
 against 11.1 ns of fit_clk.
 
 Floorplan
@@ -566,16 +566,15 @@ Known misses
 
 * The image does not fit. Packed with ``rtl/engine`` it needs 274,843 logic
   sites against 83,640 (each engine takes about eight times its share), and
-  with ``rtl/engine_lean`` of commit 37a449e 159,080 logic sites and 85,291
-  registers against 83,640 each (run record of what a smaller engine would
-  cost). ``make pack-check`` therefore fails and stays out of CI, and ``make
+  with ``rtl/engine_lean`` on 245216b 136,555 logic cells and 77,572
+  registers against 83,640 each, with 205 of 208 DP16KD (``make pack-check
+  ENGINE_DIR=rtl/engine_lean``). ``make pack-check`` therefore fails and stays out of CI, and ``make
   pnr`` cannot place the image.
 * No routed full image exists, so no figure of fit_clk with the engines, no
   hold result of the full image and no placement picture of it exist. The
   crossing delays above come from a run with stand-in engines.
-  The stand-in runs of 7e68605 meet every clock on the committed seed and
-  seeds 2 and 3, and seed 4 misses rx_sclk[1] at 148.28 MHz against 150
-  (run record of the stand-in image).
+  The stand-in runs of 90b421c meet every clock on all four seeds, hold
+  too (run record of the stand-in image).
 * Crossings are traced through at most two LUTs. A held word decoded
   through deeper logic before its capture register would not be seen. A
   pin without a clock that sits behind deeper logic is still caught,

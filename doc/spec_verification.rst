@@ -776,7 +776,9 @@ ran on the RTL that is committed now, after the output link's per-record
 commit, the end-of-event queues, the merger's skew allowance on arrival
 times, counter 30, the receivers' registered clock controls and the
 engines' port rule (f608c58 to f9383b9, and 7e68605 for the full-length
-run).
+run). The fifth group ran on 245216b to 2b185f0, after the end-of-event
+queues in EBR, the merger's window rules for events behind the newest, the
+receivers' deskew and realignment and the unlocked link's throttle.
 
 ================================================  ====================  ====================================================
 Run                                               Result                Notes
@@ -863,6 +865,17 @@ make tb-engine-port, both engines                 10 passed, 0 failed   7 passed
                                                                         42 candidates)
 make tb-out-link, fourth group                    74 passed, 0 failed   with the eight runs of a cut record
 make tb-top, fourth group                         13 passed, 0 failed   119 events exact, 1 inside a disturbance
+make tb-buffer, fifth group                       209 passed, 0 failed  1,024-entry queue with number and epoch entries, a
+                                                                        port stall of at most two cycles with the throttle
+                                                                        low, an unlocked link throttled with the locked ones
+make tb-link, fifth group                         21 passed, 0 failed   the throttle pin of an unlocked link follows its
+                                                                        request
+make tb-merger, fifth group                       45 passed, 0 failed   with tb-merger-skew 39 and tb-merger-track257 26
+make tb-top, fifth group                          13 passed, 0 failed   119 events exact, 1 inside a disturbance
+make tb-top-throttle, fifth group                 12 passed, 0 failed   2b185f0
+make tb-top-resets, fifth group                   25 passed, 0 failed   2b185f0
+make tb-top-farmhold, fifth group                 12 passed, 0 failed   2b185f0
+make tb-top-long, fifth group                     13 passed, 1 failed   2b185f0, 9 events differ, see Known misses
 make tb-top-bigevent                              20 passed, 0 failed   no group and no trailer before the fix
 make tb-top-storefull                             21 passed, 0 failed   24 alone, EVF_STOREFULL; no trailer before the fix
 make tb-top-farmstall                             25 passed, 0 failed   555 alone, 1,152 late, 485 timeouts, no frame
@@ -982,7 +995,10 @@ Known misses
 ------------
 
 * The full-length run fails one check (``make tb-top-long``, 13 passed, 1
-  failed). On 7e68605, 1,874 of 2,000 events match the model exactly, 101
+  failed). On 2b185f0, 1,891 of 2,000 events match the model exactly, 100
+  fall inside a disturbance and 9 differ in their trailer (171, 803, 1020
+  and 1025 to 1031), with 9 records sent alone. There is no overflow,
+  timeout or late record, and the largest latency is 363.7 µs. On 7e68605, 1,874 of 2,000 events match the model exactly, 101
   fall inside a disturbance and 25 differ, all in their trailer only. 24
   carry EVF_STOREFULL, because the 1,024-record track store was full and one
   to nine of their records went alone: events 145 to 170, in the backlog

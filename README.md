@@ -10,18 +10,19 @@ SystemVerilog, checked against a bit-exact C++17 model through DPI-C.
 
 The image is not finished. Every unit is built at full size and the model
 meets all its acceptance bars, but twelve fit engines do not fit the
-device: with the smaller of the two engines the image needs 164 % of the
+device: with the smaller of the two engines the image needs 163 % of the
 device's logic cells. The whole image has therefore never been placed and
 routed. The rest of the image is placed and routed with a stand-in engine
-and meets every clock on the committed seed and two of three others. The tables below say what is met and
-what is open.
+and meets every clock on all four seeds. The tables below say what is met
+and what is open.
 
 ## Status
 
-This status describes commit f9383b9. A figure taken on an earlier
-commit names it. The stand-in place and route and the full-length run are
-of 7e68605, whose RTL, constraints and flow are those of f9383b9. Each row names the run record or document that gives the
-figure with its command. "Unit alone" means nextpnr
+This status describes commit 2b185f0. A figure taken on an earlier
+commit names it. The stand-in place and route is of 90b421c, whose RTL,
+constraints and flow are those of 2b185f0, and the full-length run is of
+2b185f0. Each row names the run record or document that gives the figure
+with its command. "Unit alone" means nextpnr
 `--out-of-context`, or a wrapper with the unit's pins, at a third above the
 unit's clock. Figures of the model, the Murphi models and the first engine
 come from earlier commits whose records name them, and those parts have not
@@ -35,20 +36,20 @@ changed since.
 | the same bars for the field upgrade | met in the model but for the q/p record field | q/p field within 0.1 σ on 81 % | doc/upgrade.rst |
 | RTL matches the bit-exact model | met in the benches run | `make tb-engine` and `make tb-engine-port` (a beat with `disp_first` inside a candidate) bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
 | engine accepts a candidate every 150 cycles, never above 180 (DR-02) | limit met, design point not met | six accepts span 1,052 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets both (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
-| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,990 logic cells (164 %) and 76,843 flip-flops (92 %) on f9383b9 (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,757 cells and 4,768 flip-flops against about 4,230 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
-| every clock closes on the whole image, committed seed and one of three others, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine the committed seed and seeds 2 and 3 of 7e68605 meet every clock, seed 4 misses rx_sclk[1] (148.28 MHz against 150), and no seed has a hold violation (fit_clk 109.03, 107.84, 105.43 and 98.57 MHz against 90) | runs/top_standin_pnr.md |
-| each unit alone a third faster than its clock | not met for Ethernet | seeds 1 and 2: receiver 213.77, 213.36 MHz of 200; output link 218.29, 217.68 of 200; buffer 134.03, 135.91 of 120; merger 128.53, 123.85 of 120; lean engine 128.98, 133.96 of 120; control 129.5 of 67 (seed 1, unchanged); Ethernet's eth_tx_clk 165.67, 171.20, 150.42 and 171.17 of 167 on seeds 1 to 4 | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
+| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,555 logic cells (163 %), 77,572 flip-flops (93 %) and 205 of 208 DP16KD on 245216b (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,757 cells and 4,768 flip-flops against about 4,230 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
+| every clock closes on the whole image, committed seed and one of three others, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine all four seeds of 90b421c meet every clock and no seed has a hold violation (fit_clk 102.90, 110.74, 101.78 and 106.92 MHz against 90; lowest rx_sclk 161.79, 163.21, 171.79 and 160.95 against 150) | runs/top_standin_pnr.md |
+| each unit alone a third faster than its clock | met | seeds 1 and 2: receiver 205.93, 210.88 MHz of 200 (90b421c); buffer 129.72, 135.23 of 120 and merger 129.99, 129.07 of 120 (the files of 245216b); output link 218.29, 217.68 of 200 and lean engine 128.98, 133.96 of 120 (f9383b9, unchanged since); seeds 1 to 4: Ethernet's eth_tx_clk 179.99, 175.01, 186.67 and 175.59 of 167 and control 129.53, 124.73, 119.85 and 126.84 of 67 (3b0b76e) | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
-| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | on every seed of 7e68605, 866 paths between clocks, every one a synchronizer or a word held under a handshake, and 73 paths into hard-cell pins that act without a clock edge, each straight from a declared flip-flop | runs/top_standin_pnr.md, doc/spec_top.rst |
+| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | on every seed of 90b421c, 867 paths between clocks, every one a synchronizer or a word held under a handshake (longest 3.33 ns, the command channel into fit_clk), and 73 paths into hard-cell pins that act without a clock edge, each straight from a declared flip-flop | runs/top_standin_pnr.md, doc/spec_top.rst |
 | each external interface has a timing budget, assumed figures marked | not met for RGMII receive | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, MDIO and RGMII transmit close on their assumed figures (RGMII transmit by 0.4 ns setup and 0.3 ns hold, PHY TX clock delay off). RGMII receive misses its hold check by 0.1 ns with the PHY's RX clock delay off and by 2.1 ns with it on, on an assumed primary clock insertion of 2.5 ns ±0.3 ns | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on 7e68605: 1,874 of 2,000 mixed events exact, 25 differ in their trailer only (24 with EVF_STOREFULL), 101 inside a disturbance; largest latency 377.2 µs; no overflow, timeout or late record (on c8b5b59 8 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
-| link drop within one frame and relock by itself | met in the receiver bench | loss seen in 1.03 µs, relock in one 125 µs sweep | doc/spec_links.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on 2b185f0: 1,891 of 2,000 mixed events exact, 9 differ in their trailer (events 171, 803, 1020 and 1025 to 1031, with 9 records sent alone), 100 inside a disturbance; largest latency 363.7 µs; no overflow, timeout or late record (on 7e68605 25 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
+| link drop within one frame and relock by itself | met in the benches | loss seen in 1.03 µs, relock in one 125 µs sweep in the receiver bench; after a clock stop under full frames, and with stray /A/ and an early lane, the link relocks within 135 µs and carries good frames (`make tb-link-stray`, `make tb-top-clockstop`, `-clockstop23`, `-clockstopall`) | doc/spec_links.rst, doc/spec_verification.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
-| self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, and the spy drop count; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks with the RTL of f608c58) | doc/spec_verification.rst |
+| self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 245216b) | doc/spec_verification.rst |
 | 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 96.9 % of 5,027 lines on d86b191 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of f9383b9 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
-| protocol models | met | two Murphi models pass, four variants fail as they must | runs/protocol_models.md |
+| protocol models | met | two Murphi models pass, five variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
-| design review table | met | 59 rows, DR-01 to DR-59 (DR-58 has no fix yet) | doc/design_review.rst |
+| design review table | met | 70 rows, DR-01 to DR-70 (DR-64 has no fix and is listed) | doc/design_review.rst |
 | field upgrade in RTL, image closes again | not started | model only | doc/upgrade.rst |
 
 ## Known issues
@@ -80,32 +81,29 @@ Most items have more detail in the document or review row they name.
    the latency budget. The first engine meets both (822) but reaches 51 MHz
    against 120.
 4. The full-length run (`make tb-top-long`) fails one check of 14. On
-   7e68605, 25 of 2,000 events differ from the model, all in their trailer
-   only: 24 carry EVF_STOREFULL because the 1,024-record track store was
-   full and one to nine of their records went alone (events 145 to 170, in
-   the backlog after the first burst, and 1020 to 1031, a run of events of
-   about 200 tracks), and event 171 closed at its deadline with EVF_MISSING.
-   On c8b5b59 only the run at 1011 to 1031 differed (8 events). The same
-   tree with the candidate buffer of 5ff73aa, which has no end-of-event
-   queue, gives 10 differing events, all in 144 to 170 (largest latency
-   361.1 µs), so which events fill the store moves with the timing of the
-   backlog; why was not traced. There is no overflow, timeout or late
-   record, and the largest latency is 377.2 µs against 400 µs. The mixed mode has
-   runs of events above the assumed 170 tracks (DR-39).
-5. On the stand-in image of 7e68605 seed 4 misses rx_sclk[1] by 1.2 %
-   (148.28 MHz) on receiver 1's frame logic, which placement spread over
-   the device. The merger's core, walk and close engine share one copy of
-   the fit_clk reset. Ethernet's eth_tx_clk misses its out-of-context check
-   of 167 MHz on seeds 1 and 3 (165.67 and 150.42 MHz), on two paths of the
-   transmitter, although it meets 125 MHz in the image on every seed. The
-   crossing check names registers through the synthesized netlist, because
+   2b185f0, 9 of 2,000 events differ from the model in their trailer
+   (event 171 after the first burst, 803, 1020 and 1025 to 1031 in a run of
+   events of about 200 tracks), and 9 records went alone. On 7e68605 25
+   events differed (24 with EVF_STOREFULL, the 1,024-record track store
+   full, in 145 to 171 and 1020 to 1031) and on c8b5b59 8, so which events
+   fill the store moves with the timing of the backlog; why was not traced.
+   There is no overflow, timeout or late record, and the largest latency is
+   363.7 µs against 400 µs. The mixed mode has runs of events above the
+   assumed 170 tracks (DR-39).
+5. The stand-in image of 90b421c meets every clock on four seeds, but the
+   receivers' rx_sclk missed on one seed in each of the runs of 07433ad,
+   245216b and d39cf90 (145.75 to 149.84 MHz against 150,
+   runs/top_standin_pnr.md), each time on a receiver's decoder or frame
+   logic that placement spread over the device, so its margin in the image
+   depends on placement. The merger's core, walk and close engine share one
+   copy of the fit_clk reset. The crossing check names registers through the synthesized netlist, because
    nextpnr can report a register under a name that Yosys made up, and the
    delay it gives a crossing is wire delay only, without LUT delay or clock
    to out.
-6. The EBR margin is 7 of 208 with lean engines in the image (DR-35),
+6. The EBR margin is 3 of 208 with lean engines in the image (DR-35),
    against the 15 that the field upgrade adds. The merger takes 68 EBRs and
-   the candidate buffer 68, against the plan's 20 and 64, and the output
-   link 5 against 2.
+   the candidate buffer 72 with its end-of-event queues, against the plan's
+   20 and 64, and the output link 5 against 2.
 7. The ghost stage sustains 6 M/s only for SHARE_FRAC of 8 (the default)
    and above (DR-36). Events of 200 tracks back to back are not sustained
    at 6 M/s (the walk needs 14.3 cycles a result there, and deadline closes
@@ -134,12 +132,11 @@ Most items have more detail in the document or review row they name.
     must run with that delay off. The golden image and the dual-boot
     fallback have never been packed from a routed design or tried.
 12. Every unit is above the requirements' LUT estimate: the candidate
-    buffer 5,439 packed cells with its end-of-event queues (192
-    TRELLIS_DPR16X4) against 1,500, the merger about
-    9,350 packed cells against 3,000, a receiver 1,925 against 1,200,
-    Ethernet 4,562 against 3,000 (with register bus and spy), the control
-    block 3,619 against 2,500 and the output link 1,497 against 1,000, each
-    placed alone. The fit engines are item 1.
+    buffer 5,118 packed cells against 1,500, the merger 9,968 against
+    3,000, a receiver 1,962 against 1,200, Ethernet 4,502 against 3,000
+    (with register bus and spy), the control block 3,619 against 2,500 and
+    the output link 1,497 against 1,000, each placed alone. The fit engines
+    are item 1.
 13. The accuracy bar is met with a thin margin (99.92 % against 99.9 %), and
     so is the noise bar (95.7 % against 95 %).
 14. The testbenches build in Verilator only. Icarus compiles the RTL but
@@ -151,28 +148,42 @@ Most items have more detail in the document or review row they name.
     ENGINE_DIR=rtl/engine_lean`) passed on the netlist of f9383b9 (13
     checks, 119 of 120 events exact, largest latency 344.7 µs), but it takes
     38 minutes with its build, so it is not in CI, and only the smoke case
-    runs at gate level.
-17. A link that is unlocked is never throttled, so after a merger stop it
-    can run ahead and open a newer event. The merger then drops the older
-    events' end-of-event words of the other links as behind the newest
-    event, and those events get no trailer (DR-58: 29 events in the review
-    bench after a 50 µs farm hold with link 3 unlocked for 111 µs). The
-    rule is older than the end-of-event queues and has no fix yet.
-18. The end-of-event queues hold every word while an event brings at least
-    17 words on a link; shorter events at the full rate while the merger is
-    stopped stall the port, and below 8 words whole frames can be dropped.
-    A queued word's age does not saturate, so a word that waits 11.65 ms or
-    more gives a wrapped age. The skew allowance is judged on arrival times
-    only while one event's words arrive less than 5.8 ms apart, a word that
-    really arrived past the allowance is still applied when the core takes
-    a later-arriving word first during a stop, and a word that arrives after
-    the deadline of the event's oldest commit but within the allowance is
-    applied by the RTL and dropped by the model. None of these corners is
-    tested.
+    runs at gate level. The new top-level cases read probes inside the
+    image, which the netlist does not keep, so they cannot run there.
+17. A link that relocks ahead of the others rejoins by the window rules
+    of DR-58, but an event that the other links open between the relock and
+    the relocked link's first end-of-event word still expects that link and
+    closes only at the skew allowance, flagged EVF_SKEW (one event in
+    `make tb-top-relockhold`). EVF_SKEW now has two causes, the allowance and
+    a link that had already passed the event, and the trailer does not tell
+    them apart. A locked link whose last end-of-event word is more than
+    32,767 events old reads as ahead of a new event and is marked missing at
+    its opening. Events opened behind the newest close after newer ones, so
+    groups can leave out of event order, which the Interface allows. With
+    equal backlogs at the sources, a link whose events carry no candidates
+    runs ahead of links with long events, and beyond about 400 events of
+    backlog the skew allowance marks the slower links missing; no test
+    covers this.
+18. The end-of-event queues hold what a source can still send after its
+    throttle for any event size (DR-60, DR-61), but a port waits up to two
+    cycles with its throttle low when a word needs a number or epoch entry.
+    The queue can still fill if a source skips about 365 event numbers in
+    one burst or ignores its throttle. The core takes every queued word
+    before a check, so after a burst of short events beyond the assumed
+    event rate a due deadline can be seen up to about 140 µs late (DR-64);
+    those records leave flagged late. A queued word's age does not saturate,
+    so a word that waits 11.65 ms or more gives a wrapped age. The skew
+    allowance is judged on arrival times only while one event's words arrive
+    less than 5.8 ms apart, a word that really arrived past the allowance
+    is still applied when the core takes a later-arriving word first during
+    a stop, and a word that arrives after the deadline of the event's oldest
+    commit but within the allowance is applied by the RTL and dropped by the
+    model. None of these corners is tested.
 19. The farm cases check FLAG_LATE against the candidate's last word,
-    taking the commit as at most 5 µs later (Specification, Latency). They
-    ran on the first engine only, and `make tb-top-long` has not been run
-    with the lean engine.
+    taking the commit as at most 5 µs later (Specification, Latency), which
+    the short-event case now checks. The farm, short-event, clock-stop and
+    relock cases ran on the first engine only, and `make tb-top-long` has
+    not been run with the lean engine.
 
 ## Building and testing
 

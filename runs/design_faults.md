@@ -19,3 +19,36 @@ the rules; the commit of each fix tells its story.
 The top-level cases ran on the first engine. The "before" runs of the
 clock controls used the receiver alone; the image's netlist of the
 stand-in flow gave the same six pins in each of the four receivers (24).
+
+## Second round: short events, a link that relocks ahead, lanes out of step
+
+Each test was again written from the documents by someone other than the
+author of the fix and run on f72be52 before the fix (review rows DR-58 and
+DR-60 to DR-70 give the rules).
+
+| fault | test | before (f72be52) | after (commit of the fix) |
+|---|---|---|---|
+| events under 17 words a link filled the end-of-event queue behind a stopped merger, the port stalled and late records left unflagged | `make tb-top-shortevents` | 27 passed, 4 failed: ports held up to 31,312 cycles, 499 of 1,388 candidates committed more than 5 µs late, 9 records past 400 µs without FLAG_LATE | 31 passed, ports held at most 1 cycle (245216b) |
+| the merger dropped the other links' words for events behind one opened by a link that relocked ahead | `make tb-merger-relock` | 66 passed, 12 failed: 40 events without a trailer, 120 words dropped, 68 records alone | 78 passed (07433ad) |
+| the same at the top level, link 3 sending 20 µs ahead | `make tb-top-relockahead` | 23 passed, 5 failed: 19 of 300 events without a trailer | 28 passed (07433ad) |
+| the same during a farm hold, with an unlocked link never throttled | `make tb-top-relockhold` | 22 passed, 4 failed: 27 of 360 events without a trailer, 243 records alone | 25 passed, 1 failed on 07433ad (throttle pin); 26 passed (245216b) |
+| a stray /A/ put the lanes in step symbols apart, and lanes slipped a bit on the training's way back | `make tb-link-stray` | 19 passed, 20 failed: no good frame within 50 µs of any disturbance | 39 passed (580f4a2) |
+| the same after a forwarded clock stop under full frames | `make tb-top-clockstop`, `-clockstop23`, `-clockstopall` | 17 passed, 3 failed each: 79 (149) lock losses after the relock, no good frame | 20 passed each (580f4a2) |
+| eth_tx_clk below its 167 MHz check out of context | `make ctrl-ooc CTRL_SEED=1` to `4` | 165.67, 171.20, 150.42 and 171.17 MHz | 179.99, 175.01, 186.67 and 175.59 MHz (3b0b76e) |
+
+The top-level cases ran on the first engine. A first drawing of the
+end-of-event queue with 512 entries of 36 bits was built and passed its
+benches, but a review found that it missed the words of a frame already
+committed in the receiver FIFO (DR-61), so it was redrawn at 1,024 entries
+of 18 bits before it landed. The first drawing of the merger rule excluded
+a link that had passed an event with EVF_UNLOCKED; the review turned that
+into a missing link with EVF_SKEW (DR-68), and the merger's seed-1 run at
+that point missed 120 MHz at 111.07 MHz on the close engine's job count,
+which 07433ad computes for both outcomes of the pop.
+
+The receiver's second cause was found in a local bench that is not in the
+repository: link 3's lanes came back from the top of the sweep at tap 51,
+76 taps (1.9 ns) below, slipped a bit on the way, and decoded data as code
+errors and lone K28.3 for 380 ns until the idles of the next frame. Over
+240 runs of that bench (five phases, four skew sets, two stop lengths,
+throttle on and off, three seeds) 46 failed before and none after.

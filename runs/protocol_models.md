@@ -41,3 +41,25 @@ Window eviction, several candidates per link and event, and real time
 values are left out of the event model. The FIFO model has one word per
 edge on each side, which is what makes the jumping crossing safe; a side
 that moved several words an edge would need the one-step crossing.
+
+## Run with the passed-link rule
+
+The closing-rule model now marks a link missing at an event's opening when
+its last end-of-event word was for a later event, with an invariant that
+such a link never announces the event and a variant, PAST_ONLY_AHEAD off,
+that counts the opening link itself as past it. `make model
+RUMUR_FLAGS="--deadlock-detection stuck --threads 2"` on 2b185f0, 82 s in
+all:
+
+| model or variant | expected | result |
+|---|---|---|
+| fifo_commit | pass | 11,303 states, 234,827 rules, no error |
+| event_close | pass | 13,046,349 states, 61,962,711 rules in 66 s, no error |
+| fifo_commit, JUMP_CROSSING | pass | passed |
+| fifo_commit, ASYNC_RESET and SLACK | fail | caught |
+| event_close, DEADLINE_FROM_EOE and SKEW_ONLY_MARKS off | fail | caught |
+| event_close, PAST_ONLY_AHEAD off | fail | caught, a word from a link taken as past the event |
+
+The event model grew from 5,820,722 states because each link now carries
+its last announced event. It still leaves out the window, its eviction and
+the limits on how far behind the newest event an event can open.

@@ -266,12 +266,71 @@ into pins without a clock edge, each straight from a declared flip-flop.
 No ECO or netlist change was used. The rx_sclk path of seed 4 was not
 worked on.
 
+## Runs after the queue, window, deskew and Ethernet fixes
+
+The image changed in the candidate buffer (end-of-event queues of 1,024
+entries in one EBR a link, an unlocked link throttled with the locked
+ones), the merger (window rules for events behind the newest), the
+receivers (lanes realigned after the training's way back, a deskew that
+hunts per lane) and the Ethernet transmitter (shorter header, checksum and
+byte-count paths). Each run below is `make -j4 pnr-standin-seeds` on a
+fresh clone, 10 to 15 minutes for the four seeds.
+
+| commit | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 07433ad (window fix, old queue) | pass, rx_sclk[3] 158.43 | **rx_sclk[1] 145.75** | pass, rx_sclk[2] 163.75 | pass, fit_clk 100.64 |
+| 245216b (new queue) | **rx_sclk[0] 141.98** | pass, rx_sclk[3] 159.13 | pass, rx_sclk[0] 151.42 | pass, rx_sclk[2] 164.20 |
+| 90b421c (deskew /A/ flag) | pass, rx_sclk[3] 161.79 | pass, rx_sclk[0] 163.21 | pass, fit_clk 101.78 | pass, rx_sclk[0] 160.95 |
+| d39cf90 (registered frame tail) | pass, rx_sclk[0] 165.40 | pass, fit_clk 106.36 | pass, tx_sclk 155.47 | **rx_sclk[2] 146.67** |
+
+Each cell gives the tightest clock against its target (MHz). On 07433ad
+seed 2 missed on receiver 1's 8b/10b decoder, seven LUT levels from the
+code register through the running disparity into the error flag, with
+5.19 ns of its 6.86 ns in routing. On 245216b the committed seed missed on
+receiver 0's frame-end decision, which placement had stretched across the
+device, from `item_left` through `bad` into the reset of `gap_pending`:
+
+    Info:   clk-to-q  0.40  0.40 Source g_link[0].u_link.u_core.u_frame.item_left_TRELLIS_FF_Q_4.Q
+    Info:    routing  1.87  4.39 Net g_link[0].u_link.u_core.u_frame.bad_LUT4_B_Z[3] (35,65) -> (74,65)
+    Info:    routing  1.78  6.35 Net g_link[0].u_link.u_core.u_frame.bad_LUT4_B_Z_LUT4_D_Z[1] (74,65) -> (85,81)
+    Info:      setup  0.29  7.04 Source g_link[0].u_link.u_core.u_frame.gap_pending_TRELLIS_FF_Q.LSR
+    Info: 1.53 ns logic, 5.51 ns routing
+
+At the same time the receiver alone missed its 200 MHz check on seed 1
+(188.32 MHz) on the deskew's pop decision, from the ring's read pointer
+through the head's class compare. 90b421c keeps an /A/ flag in each ring
+entry (205.93 and 210.88 MHz alone), and its image met every clock on all
+four seeds. d39cf90 then registered the frame's tail checks a cycle ahead
+of /T/, which helped the receiver alone (215.89 and 222.57 MHz) but not
+the image: seed 4 missed rx_sclk[2] and rx_sclk[0], and the committed
+seed needed 406 s in the router against 137 s. 2b185f0 takes it back, so
+the image's RTL is that of 90b421c.
+
+The run of 90b421c in full:
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| fit_clk | 90 | 102.90 | 110.74 | 101.78 | 106.92 |
+| ctrl_clk | 50 | 126.81 | 111.19 | 125.87 | 116.17 |
+| eth_tx_clk | 125 | 144.55 | 174.34 | 180.21 | 158.18 |
+| eth_rxc | 125 | 199.12 | 183.55 | 197.71 | 194.06 |
+| tx_sclk | 150 | 213.17 | 193.80 | 172.47 | 178.16 |
+| rx_sclk[0..3], lowest | 150 | 161.79 | 163.21 | 171.79 | 160.95 |
+
+No seed has a hold violation. The image packs to 32,840 logic cells,
+21,620 flip-flops and 181 DP16KD (32,921, 20,891 and 177 on 7e68605): the
+queues' 192 TRELLIS_DPR16X4 went and four EBRs came. The crossing check
+passes on every seed with 867 paths between clocks, none into a clocked
+hard-cell pin, and 73 paths into pins without a clock edge, each straight
+from a declared flip-flop. The longest held-word crossing is the command
+channel into fit_clk at 3.33 ns. No ECO or netlist change was used.
+
 ## Placement
 
-`runs/top_standin_placement.png` is seed 1 of the run of 7e68605
+`runs/top_standin_placement.png` is seed 1 of the run of 90b421c
 (`scripts/placement_png.py`, 508 × 384 pixels). The receivers (green) sit
 along the left and right edges at their banks and reach into the middle,
 the Ethernet block (magenta) under the RGMII pins on the top edge with the
 output link (navy) beside it, the buffer (orange) and the control block
-(cyan) in the middle, the merger (apricot) in the lower right and the
+(cyan) in the middle, the merger (apricot) across the lower half and the
 stand-in engines (red) with their table ports (yellow) in the lower left.
