@@ -914,8 +914,8 @@ make tb-eth                                       97 passed, 0 failed   6 s, and
 make tb-eth-reset-access                          5 passed, 0 failed    2 passed, 3 failed before the fix
 make tb-eth-reset-first                           2 passed, 0 failed    1 passed, 1 failed before the fix
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
-make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,027 lines on d86b191, table below,
-                                                                        10 min with the builds
+make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,112 lines on 2b185f0, table below,
+                                                                        11 min with the builds
 make tb-top-shortevents                           31 passed, 0 failed   144 s: no frame dropped, every candidate committed
                                                                         within 3.91 µs of its last word, ports held at most
                                                                         1 cycle, 0 of 981 records past 400 µs. Before the
@@ -936,26 +936,28 @@ fault runs of shortevents and clockstop           4 runs failed         as they 
                                                                         --expect-fail`` and the command lines of the target
 ================================================  ====================  ====================================================
 
-Line coverage from ``make tb-coverage`` on a clone of d86b191, which runs
+Line coverage from ``make tb-coverage`` on a clone of 2b185f0, which runs
 every bench once: the unit benches, the smoke case of the top-level bench,
 and the main cases of the control and Ethernet benches. Every bench passed,
-and so did the summary. The last column is this plan's earlier run
-(97.5 % of 4,754 lines). The common cells lost coverage as their line count
-grew, and which of their lines are no longer hit was not traced.
+and so did the summary, in 11 minutes 25 s. The last column is the run of
+d86b191 (96.9 % of 5,027 lines), before the end-of-event queues in EBR, the
+window rules, the deskew and the Ethernet paths of the fifth group. The
+common cells lost coverage as their line count grew in an earlier change,
+and which of their lines are not hit was not traced.
 
 =========  =====  =====  =======  =======
 Unit       Lines  Hit    Covered  Earlier
 =========  =====  =====  =======  =======
-buffer     303    303    100.0 %  100.0 %
-common     169    146    86.4 %   95.0 %
-ctrl       666    652    97.9 %   99.5 %
+buffer     344    344    100.0 %  100.0 %
+common     169    146    86.4 %   86.4 %
+ctrl       666    652    97.9 %   97.9 %
 engine     1,694  1,635  96.5 %   96.5 %
-eth        790    779    98.6 %   98.7 %
-link       373    354    94.9 %   94.8 %
-merge      759    743    97.9 %   99.3 %
-outlink    259    245    94.6 %   94.4 %
+eth        810    799    98.6 %   98.6 %
+link       375    356    94.9 %   94.9 %
+merge      781    765    98.0 %   97.9 %
+outlink    259    245    94.6 %   94.6 %
 top        14     14     100.0 %  100.0 %
-all        5,027  4,871  96.9 %   97.5 %
+all        5,112  4,956  96.9 %   96.9 %
 =========  =====  =====  =======  =======
 
 In the earlier run the control and Ethernet benches had lifted the control

@@ -46,7 +46,7 @@ changed since.
 | link drop within one frame and relock by itself | met in the benches | loss seen in 1.03 µs, relock in one 125 µs sweep in the receiver bench; after a clock stop under full frames, and with stray /A/ and an early lane, the link relocks within 135 µs and carries good frames (`make tb-link-stray`, `make tb-top-clockstop`, `-clockstop23`, `-clockstopall`) | doc/spec_links.rst, doc/spec_verification.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 245216b) | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 96.9 % of 5,027 lines on d86b191 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of f9383b9 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 96.9 % of 5,112 lines on 2b185f0 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of f9383b9 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, five variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
 | design review table | met | 70 rows, DR-01 to DR-70 (DR-64 has no fix and is listed) | doc/design_review.rst |
@@ -61,9 +61,8 @@ Most items have more detail in the document or review row they name.
    with two solve lanes at 13,113, and the lean engine with one shared
    solve unit, which after two area passes and the port rule is 8,757
    packed cells and 4,768 flip-flops (7,797 estimated). The rest of the
-   image packs to 32,921 cells on 7e68605, which leaves about 4,230 an
-   engine at full fill. Two more
-   structures worked out on paper with Yosys probes came to about 8,300
+   image packs to 32,840 cells on 90b421c, which leaves about 4,230 an
+   engine at full fill. Two more structures worked out on paper with Yosys probes came to about 8,300
    and 6,900 estimated cells. Each multiplier brings 220 to 380 cells of
    operand selection, rounding and accumulation, and six contexts need
    about 1,500 cells of solve files and sums, so no structure near 3,600
@@ -184,6 +183,28 @@ Most items have more detail in the document or review row they name.
     the short-event case now checks. The farm, short-event, clock-stop and
     relock cases ran on the first engine only, and `make tb-top-long` has
     not been run with the lean engine.
+20. A deskew slip empties all four lane queues even when the lanes are one
+    symbol apart, so the link comes back in step only at the next frame's
+    /A/, up to 4 µs later. A lane that realigns on a misplaced comma while
+    hunting can deliver two symbols in consecutive cycles and lose one at a
+    full queue; the lanes are then one symbol apart until the next /A/,
+    where the slip recovers them. The tap size and direction of the DELAYF
+    are assumed figures, and the realignment over the training's way back
+    rests on them.
+21. Ethernet's eth_tx_clk meets its check alone by 4.8 % at worst (seed 2),
+    and three seeds end on the receive FIFO's block RAM, which has no output
+    register. A write of ETH_IP while a spy or ARP frame is being sent can
+    mix the old and new address in the source IP and its checksum.
+22. Some checks of the new cases are the bench's own bounds, not figures of
+    the documents: the relock cases sort events by opening time with
+    margins of 4, 10 and 12 µs, and the short-event case allows 0.1 µs of
+    timing error in its late-flag check. In `make tb-top-relockhold` the
+    farm hold throttles links 0 to 2 only 108 µs after link 3 loses lock,
+    so the unlocked link's throttle is checked over the last 30 µs of its
+    139 µs without lock. `make tb-checkers` sees only that a planted fault
+    made a run fail, so which check failed was read from the logs by hand.
+    The buffer bench models the queue's read schedule cycle by cycle, so a
+    change of the prefetch needs the bench changed too.
 
 ## Building and testing
 
@@ -213,8 +234,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit d86b191, run from a fresh clone with an empty HOME, passed all
-47 targets of `make list-tests` in 482 s with six jobs. The longest targets
+CI on commit f7126e8, run from a fresh clone with an empty HOME, passed all
+55 targets of `make list-tests` in 586 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
 build. `make list-misses` gives `pack-check`, `tb-top-long` and
 `tb-engine-lean`.
