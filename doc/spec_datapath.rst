@@ -272,8 +272,8 @@ starts.
 While the pops are at least five cycles apart, as the merger's core makes
 them, the next word is normally offered in the cycle after each pop. Where
 number and epoch entries stand between two words in the RAM, it can come
-one cycle later. In a copy of the buffer bench of the working files whose
-merger takes a word only in every fifth cycle (not kept in the
+one cycle later. In a copy of the buffer bench of 245216b whose merger
+takes a word only in every fifth cycle (not kept in the
 repository), 23 of 1,068 pops that had a word queued behind them for at
 least 12 cycles were followed by one cycle without a word on ``eoe_valid``,
 and none by more than one. With a take in every second cycle the longest

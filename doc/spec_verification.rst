@@ -747,9 +747,9 @@ clockstop case with ``+fault=nostop`` (link 3's clock keeps running),
 ``+fault=otherlink`` (link 0's clock stops with link 3's) and
 ``+fault=relock`` (the clock's return is taken 20 µs early). Each of these
 must fail the check that it aims at. On the RTL of f72be52 every one did,
-besides the checks that fail there anyway (see Known misses), but the runs
-were started by hand and not through ``make tb-checkers``, which only sees
-that a run fails.
+besides the checks that fail there anyway, but the runs were started with
+``tb/scripts/run_test.sh`` and not through ``make tb-checkers``, which only
+sees that a run fails.
 
 Disturbed events
 ~~~~~~~~~~~~~~~~
@@ -932,7 +932,7 @@ make tb-top-clockstop23                           20 passed, 0 failed   17 passe
 make tb-top-clockstopall                          20 passed, 0 failed   17 passed, 3 failed before the fix (149 lock
                                                                         losses, no good frame)
 fault runs of shortevents and clockstop           4 runs failed         as they must, each on the check it aims at;
-                                                                        started by hand with ``tb/scripts/run_test.sh
+                                                                        started with ``tb/scripts/run_test.sh
                                                                         --expect-fail`` and the command lines of the target
 ================================================  ====================  ====================================================
 

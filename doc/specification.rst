@@ -591,11 +591,10 @@ real time values.
 Results
 ~~~~~~~
 
-The event_close rows are of ``make model RUMUR_FLAGS="--deadlock-detection
-stuck --threads 2"`` (Rumur v2025.02.02) on the working files of the moment,
-with the expected links of Link loss and relock. The fifo_commit rows are
-of ``make murphi`` with two threads at commit 389139b. The same command on
-the working files gave the same fifo_commit sizes and the same errors. Each
+The rows are of ``make model RUMUR_FLAGS="--deadlock-detection stuck
+--threads 2"`` (Rumur v2025.02.02) on 2b185f0, with the expected links of
+Link loss and relock, and the fifo_commit rows match those of commit
+389139b. Each
 variant changes one constant of a model, and the make target requires the
 stated outcome.
 

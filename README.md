@@ -202,7 +202,7 @@ Most items have more detail in the document or review row they name.
     farm hold throttles links 0 to 2 only 108 µs after link 3 loses lock,
     so the unlocked link's throttle is checked over the last 30 µs of its
     139 µs without lock. `make tb-checkers` sees only that a planted fault
-    made a run fail, so which check failed was read from the logs by hand.
+    made a run fail, so which check failed is known only from the logs.
     The buffer bench models the queue's read schedule cycle by cycle, so a
     change of the prefetch needs the bench changed too.
 

@@ -22,8 +22,8 @@ stand-in flow gave the same six pins in each of the four receivers (24).
 
 ## Second round: short events, a link that relocks ahead, lanes out of step
 
-Each test was again written from the documents by someone other than the
-author of the fix and run on f72be52 before the fix (review rows DR-58 and
+Each test was again written from the documents, apart from its fix, and
+run on f72be52 before the fix (review rows DR-58 and
 DR-60 to DR-70 give the rules).
 
 | fault | test | before (f72be52) | after (commit of the fix) |
