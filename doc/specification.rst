@@ -605,7 +605,7 @@ fifo_commit                         pass      11,303 states, 234,827 rules      
 fifo_commit, JUMP_CROSSING          pass      68,250 states, 1,127,782 rules                  pass
 fifo_commit, ASYNC_RESET            fails     writer more than one FIFO ahead, 12 edges       failure
 fifo_commit, SLACK = 1              fails     writer more than one FIFO ahead, 5 edges        failure
-event_close                         pass      13,046,349 states, 61,962,711 rules, 63 s       pass
+event_close                         pass      13,046,349 states, 61,962,711 rules, 66 s       pass
 event_close, DEADLINE_FROM_EOE off  fails     deadlock                                        failure
 event_close, SKEW_ONLY_MARKS off    fails     closed by skew with candidates outstanding,     failure
                                               3 steps
