@@ -698,7 +698,7 @@ tb-top-clockstop23        frames: relock within 135 µs, then no lock loss or CR
                           error, good frames again, no other link dropped
 tb-top-clockstopall       the same with every link sending more than the engines      link relock          passes
                           take
-tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (f9383b9)
+tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (2b185f0)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
@@ -897,7 +897,7 @@ make tb-top-relockhold                            26 passed, 0 failed   2 min 14
                                                                         failed (pin low for all 28 µs)
 make tb-top-long, fourth group                    13 passed, 1 failed   see Known misses
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
-make tb-checkers                                  passes                every planted fault caught, 8 min 55 s
+make tb-checkers                                  passes                every planted fault caught, 15 min 12 s on 811ad76
 make tb-coverage-selftest                         3 passed, 0 failed    earlier run
 make tb-ctrl                                      204 passed, 0 failed  30 s, and 100 s to build. Bench copies that lose
                                                                         ``stat_pulse`` bit 44, count bit 45, drop bit 11
@@ -1064,8 +1064,8 @@ Known misses
   tx_sclk reset. The bench excuses broken codes and one long frame gap in
   the 22 µs after the reset request (7 code errors and 6.39 µs in the
   resets run).
-* ``make tb-gate-smoke`` passed once, on an earlier RTL than the rest of
-  this plan's figures. The run was of the netlist of commit ebdb671's RTL
+* ``make tb-gate-smoke`` first passed on an earlier RTL than the rest of
+  this plan's figures. That run was of the netlist of commit ebdb671's RTL
   with the lean engine (266,244 cells), rewritten as plain logic by the flow
   of 802e3d5 (``tb/top/gate_cells_map.v``, proved equal to the Yosys cell
   models by ``make tb-gate-cells``) and simulated with the DP16KD model of
@@ -1077,9 +1077,9 @@ Known misses
   has since passed again, with the same flow, on the netlists of 68692da
   and of 257e886 (the lean engine with its shared solve unit): 13 passed, 0
   failed, 119 of 120 events exact, largest latency 345.2 and 345.1 µs, and
-  on the netlist of f9383b9 with the lean engine (13 passed, 0 failed, 119
-  of 120 events exact, largest latency 344.7 µs, 38 minutes with its
-  build).
+  on the netlists of f9383b9 and of 2b185f0 with the lean engine (13
+  passed, 0 failed, 119 of 120 events exact, largest latency 344.7 µs both
+  times, 38 and 42 minutes with the build).
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 * The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,
