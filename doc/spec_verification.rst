@@ -876,6 +876,10 @@ make tb-top-throttle, fifth group                 12 passed, 0 failed   2b185f0
 make tb-top-resets, fifth group                   25 passed, 0 failed   2b185f0
 make tb-top-farmhold, fifth group                 12 passed, 0 failed   2b185f0
 make tb-top-long, fifth group                     13 passed, 1 failed   2b185f0, 9 events differ, see Known misses
+five cases, ``ENGINE_DIR=rtl/engine_lean``        passes                fde1aeb, 15 min for all five: tb-top-long 14
+                                                                        passed (1,900 exact, 100 inside a disturbance,
+                                                                        largest latency 352.7 µs), shortevents 31,
+                                                                        relockahead 28, relockhold 26, clockstopall 20
 make tb-top-bigevent                              20 passed, 0 failed   no group and no trailer before the fix
 make tb-top-storefull                             21 passed, 0 failed   24 alone, EVF_STOREFULL; no trailer before the fix
 make tb-top-farmstall                             25 passed, 0 failed   555 alone, 1,152 late, 485 timeouts, no frame
@@ -996,8 +1000,9 @@ largest latency                    not known                          342.9 µs
 Known misses
 ------------
 
-* The full-length run fails one check (``make tb-top-long``, 13 passed, 1
-  failed). On 2b185f0, 1,891 of 2,000 events match the model exactly, 100
+* The full-length run fails one check with the first engine (``make
+  tb-top-long``, 13 passed, 1 failed) and passes all 14 with the lean
+  engine on fde1aeb. On 2b185f0, 1,891 of 2,000 events match the model exactly, 100
   fall inside a disturbance and 9 differ in their trailer (171, 803, 1020
   and 1025 to 1031), with 9 records sent alone. There is no overflow,
   timeout or late record, and the largest latency is 363.7 µs. On 7e68605, 1,874 of 2,000 events match the model exactly, 101

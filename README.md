@@ -42,7 +42,7 @@ changed since.
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
 | every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | on every seed of 90b421c, 867 paths between clocks, every one a synchronizer or a word held under a handshake (longest 3.33 ns, the command channel into fit_clk), and 73 paths into hard-cell pins that act without a clock edge, each straight from a declared flip-flop | runs/top_standin_pnr.md, doc/spec_top.rst |
 | each external interface has a timing budget, assumed figures marked | not met for RGMII receive | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, MDIO and RGMII transmit close on their assumed figures (RGMII transmit by 0.4 ns setup and 0.3 ns hold, PHY TX clock delay off). RGMII receive misses its hold check by 0.1 ns with the PHY's RX clock delay off and by 2.1 ns with it on, on an assumed primary clock insertion of 2.5 ns ±0.3 ns | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | not met, one check of 14 | `make tb-top-long` on 2b185f0: 1,891 of 2,000 mixed events exact, 9 differ in their trailer (events 171, 803, 1020 and 1025 to 1031, with 9 records sent alone), 100 inside a disturbance; largest latency 363.7 µs; no overflow, timeout or late record (on 7e68605 25 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | met with the lean engine, not met with the first engine | `make tb-top-long ENGINE_DIR=rtl/engine_lean` on fde1aeb passes all 14 checks: 1,900 of 2,000 mixed events exact, 100 inside a disturbance, largest latency 352.7 µs, no overflow, timeout or late record. With the first engine on 2b185f0, 9 events differ in their trailer (events 171, 803, 1020 and 1025 to 1031, with 9 records sent alone), largest latency 363.7 µs, no overflow, timeout or late record (on 7e68605 25 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the benches | loss seen in 1.03 µs, relock in one 125 µs sweep in the receiver bench; after a clock stop under full frames, and with stray /A/ and an early lane, the link relocks within 135 µs and carries good frames (`make tb-link-stray`, `make tb-top-clockstop`, `-clockstop23`, `-clockstopall`) | doc/spec_links.rst, doc/spec_verification.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 245216b) | doc/spec_verification.rst |
@@ -79,7 +79,8 @@ Most items have more detail in the document or review row they name.
    to 1,167 cycles (13.0 µs, measured at e5178a9) against the 12 µs line of
    the latency budget. The first engine meets both (822) but reaches 51 MHz
    against 120.
-4. The full-length run (`make tb-top-long`) fails one check of 14. On
+4. The full-length run with the first engine (`make tb-top-long`) fails
+   one check of 14; with the lean engine it passes all 14 (fde1aeb). On
    2b185f0, 9 of 2,000 events differ from the model in their trailer
    (event 171 after the first burst, 803, 1020 and 1025 to 1031 in a run of
    events of about 200 tracks), and 9 records went alone. On 7e68605 25
@@ -180,9 +181,10 @@ Most items have more detail in the document or review row they name.
     model. None of these corners is tested.
 19. The farm cases check FLAG_LATE against the candidate's last word,
     taking the commit as at most 5 µs later (Specification, Latency), which
-    the short-event case now checks. The farm, short-event, clock-stop and
-    relock cases ran on the first engine only, and `make tb-top-long` has
-    not been run with the lean engine.
+    the short-event case now checks. The farm cases ran on the first engine
+    only. The short-event, relock and clockstopall cases and `make
+    tb-top-long` also pass with the lean engine (fde1aeb), but none of them
+    runs with it in CI.
 20. A deskew slip empties all four lane queues even when the lanes are one
     symbol apart, so the link comes back in step only at the next frame's
     /A/, up to 4 µs later. A lane that realigns on a misplaced comma while
