@@ -236,8 +236,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit f7126e8, run from a fresh clone with an empty HOME, passed all
-55 targets of `make list-tests` in 586 s with six jobs. The longest targets
+CI on commit 0cc22d9, run from a fresh clone with an empty HOME, passed all
+55 targets of `make list-tests` in 534 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
 build. `make list-misses` gives `pack-check`, `tb-top-long` and
 `tb-engine-lean`.
