@@ -1138,6 +1138,15 @@ seed gives ``rx_sclk`` 216.12 and 214.50 MHz and the receiver's
 ``fit_clk`` 213.63 and 224.27 MHz on seeds 1 and 2, with 1,873 LUT4 and
 1,016 flip-flops placed (1,843 and 1,015 before). Seed 1 ends on the
 training's step into its tap counter and seed 2 on the FIFO's full flag.
+With the unlocked link's throttle of 245216b in ``link_core`` the same
+command gave 188.32 MHz on seed 1, on the deskew's pop decision from the
+ring's read pointer through the head's class compare. Each ring entry now
+keeps an /A/ flag beside the class (16 TRELLIS_RAMW a receiver, 12
+before), and on 90b421c the receiver gives ``rx_sclk`` 205.93 and
+210.88 MHz and ``fit_clk`` 233.26 and 216.78 MHz on seeds 1 and 2, with
+1,962 logic cells and 1,016 flip-flops placed on seed 1. Seed 1 ends on the
+frame parser's symbol register and seed 2 still on the deskew's read
+pointer.
 
 With these files ``make lint``, ``make links-lint`` and ``make ctrl-lint``
 pass, ``make tb-link`` passes 20 checks, ``make tb-out-link`` 26, ``make
