@@ -296,7 +296,8 @@ the committed mixed cases and compares every result beat with
 ``fit_dpi_candidate``. It runs in two phases. The first sends every
 candidate twice with ``chi2_cut`` at its reset value of 144, while the
 table port stand-in waits one request in sixteen and ``res_ready`` is low
-one cycle in eight. The second sets ``chi2_cut`` to 0 while no context is
+one cycle in eight. The stand-in answers a read two cycles after accepting
+it, as the table port does. The second sets ``chi2_cut`` to 0 while no context is
 busy and sends the 24 twelve-hit candidates ten times over, with
 ``res_ready`` high and no table wait, so that every candidate takes three
 refits and must come back flagged FLAG_CHI2. Each candidate is offered in
@@ -309,6 +310,59 @@ figures are separate checks. The worst single gap between accepts is
 printed for information only, because single gaps are uneven by design.
 ``make tb-engine ENGINE_DIR=rtl/engine_lean`` builds the same bench on the
 second engine, in its own folder.
+
+The bench's reset case (``+case=reset``) is written from the Fit engine
+document (section Reset) and the Lean fit engine document (section Ports
+and reset). ``make tb-engine-reset`` runs it on the first engine and ``make
+tb-engine-reset-lean`` on the lean one. In every cycle with ``rst`` high,
+``free``, ``tbl_rd_en`` and ``res_valid`` must be low. After every reset the
+bench offers a candidate from the first cycle with ``rst`` low, and it must
+be taken by the second cycle and come back bit-exact. A candidate taken
+before a reset must either have left whole before it or never come out, and
+the sink throws away the beats of a message that the reset cuts. The
+bench's dispatcher keeps driving the bus in the first reset cycle, as a
+registered dispatcher would, and clears it from the second, so the
+candidate on the bus then is never sent again. The table stand-in answers
+during a reset too.
+
+The case has three phases, all with ``chi2_cut`` 144 and ``pivot_floor``
+2,048. The directed phase starts right after power-up with the output never
+stalled and no table wait. Candidate A (event 801, ten hits, region 1388)
+is taken in cycle 0, ``rst`` is high in cycle 61 only, where A's
+accumulation ends in the lean engine, and candidate B (event 53513, seven
+hits, region 1736) is offered from cycle 62 and must be taken in cycle 63.
+The model makes B a six-hit track without a refit (w0 0x406e01109, w1
+0xfc6b80272), and nothing of A may come out. The sweep then measures A
+alone and repeats the pair with the reset at every cycle from 0 to ten
+cycles past A's last result beat, for lengths of 1, 2 and 3 cycles. Each
+point starts after candidate C, whose six hits lie on the x layers only, so
+the model flags it FLAG_PIVOT. C leaves sums with a failing pivot in the
+engine's stores, as zeros do at power-up, so a fit that reads a store it
+has not written shows. Without C the lean engine's fault (see Known misses)
+passed every point of the sweep, because the stores held the valid sums of
+the point before.
+
+The random phase runs 120 resets of 1 to 3 cycles in traffic of the
+committed mixed candidates, with ``res_ready`` low one cycle in eight and a
+table wait on one request in sixteen. Each run offers one to eight
+candidates back to back and one to six more from the reset on, and waits
+until those are back. The reset comes at a random cycle, at a chosen beat
+of a chosen candidate's load, after a chosen number of beats of a message,
+or at a chosen stage of a table read. The phase must see at least 10
+resets while a candidate loads, 10 while a message is sent and 10 with a
+table read in flight, and one cut message at least. The seed is 1 unless
+``+seed=N`` is given, and the phase draws from its own generators, so its
+plan does not depend on the engine.
+
+Four fault modes each break one check of the case. ``+fault=early`` looks
+for ``free`` in the first cycle after a reset instead of the second,
+``+fault=keep`` keeps the candidates in flight across a reset of the random
+phase, ``+fault=splice`` keeps the beats of a cut message and
+``+fault=forget`` loses the candidate taken in the second cycle after a
+reset. We ran each on the lean engine, and each failed the checks it aims
+at besides those that fail there anyway. The modes stay out of ``make
+tb-checkers`` while the case fails on both engines, because a run that
+fails anyway shows nothing there.
 
 The table-port bench (``tb/unit/tb_table_port.sv``) fills the 2,048 entries,
 then reads on both ports at 80 % of cycles while broadcast writes come at
@@ -631,6 +685,11 @@ tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``    
 tb-engine-port,           beat k of a candidate, k from 1 to 7, also has                interface            passes
 tb-engine-port-lean       ``disp_first`` high, with free high and low; 42
                           candidates back whole and bit-exact, on each engine
+tb-engine-reset,          ports low in every reset cycle, a candidate taken by the    interface            fails
+tb-engine-reset-lean      second cycle after each reset and bit-exact, nothing of a
+                          candidate taken before it; a directed reset, a sweep of
+                          the reset's cycle and length over a candidate's whole
+                          time in the engine, and 120 random resets in traffic
 tb-shared-solve           the lean engine's solve unit against the model's solve,     DR-41 to DR-51       passes
                           from its port contract: drain timing, 8,350 solves of
                           generated and pivot-edge sums at five floors, six
@@ -863,6 +922,15 @@ make tb-merger, fourth group                      45 passed, 0 failed
 make tb-merger-skew                               39 passed, 0 failed   30 passed, 9 failed before the fix
 make tb-engine-port, both engines                 10 passed, 0 failed   7 passed, 3 failed before the fix (28 results for
                                                                         42 candidates)
+make tb-engine-reset                              16 passed, 4 failed   c8ae9a1, see Known misses. Sweep of 1,149 points
+                                                                        (A's last beat in cycle 372), 2 s to run and 21 s
+                                                                        with the build
+make tb-engine-reset-lean                         17 passed, 3 failed   c8ae9a1, see Known misses. Sweep of 750 points (A's
+                                                                        last beat in cycle 239). ``tb-engine``,
+                                                                        ``tb-engine-port`` and both lean runs pass as
+                                                                        before, and give the same figures but for the first
+                                                                        engine's worst single gap (781 cycles, 785 with
+                                                                        the stand-in answering a cycle later)
 make tb-out-link, fourth group                    74 passed, 0 failed   with the eight runs of a cut record
 make tb-top, fourth group                         13 passed, 0 failed   119 events exact, 1 inside a disturbance
 make tb-buffer, fifth group                       209 passed, 0 failed  1,024-entry queue with number and epoch entries, a
@@ -1062,6 +1130,23 @@ Known misses
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
+* The engine bench's reset case fails on both engines of c8ae9a1. The
+  first engine registers ``free``, ``tbl_rd_en`` and ``res_valid`` without
+  ``rst``, so they are still high in the first cycle of a reset. That
+  happened in 1,258 reset cycles, never in a later reset cycle. In 8 of
+  the 120 random runs the first engine also sent, after the reset, the
+  message of a candidate taken before it. Seven of those resets came from
+  the table trigger and one from the loading trigger, and every other
+  result of the sweep and the random runs was exact. The lean engine holds
+  its ports low in every reset and passes the random phase, but B comes
+  back as a flagged record with FLAG_PIVOT when a one-cycle reset falls in
+  cycle 61. In the directed phase it reads w0 0x847e01109 and w1
+  0xedf000000, and at point 61/1 of the sweep w1 is 0xd58000000. No other
+  point of the sweep fails. With a temporary change to the bench, whose
+  table stand-in then answered a cycle later than now, we also ran every
+  point of the sweep from power-up, each in a simulation of its
+  own and without C. Only 61/1 failed on the lean engine, and no point
+  failed in its results on the first engine.
 * The solve unit's bench takes its expected values from the model's own
   solve, so a misreading shared by the model and the unit would not show.
   It never changes ``pivot_floor`` while a solve is in flight.
@@ -1115,8 +1200,9 @@ each), ``tb-top-shortevents``, ``tb-top-relockahead`` and
 ``tb-merger-relock``, the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
-builds). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
-engine bench on the lean engine).
+builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
+engine bench on the lean engine), ``tb-engine-reset`` and
+``tb-engine-reset-lean``.
 ``tb-coverage`` passes and takes about 10 minutes, so it runs at a release.
 The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

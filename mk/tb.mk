@@ -271,6 +271,18 @@ tb-engine-port-lean:
 
 TEST_TARGETS += tb-engine-port tb-engine-port-lean
 
+# The engine bench's reset case: a directed reset, a sweep of its cycle and
+# length, and random resets in traffic, on each engine
+.PHONY: tb-engine-reset tb-engine-reset-lean
+tb-engine-reset: $(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim
+	$(TB_RUN) 600 $(TB_BUILD)/engine$(TB_ENGINE_TAG)/reset.log $< +case=reset
+
+tb-engine-reset-lean:
+	$(MAKE) tb-engine-reset ENGINE_DIR=rtl/engine_lean
+
+# Both engines break the reset rules of their documents today
+MISS_TARGETS += tb-engine-reset tb-engine-reset-lean
+
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.
 TEST_TARGETS += tb-selftest tb-buffer tb-merger tb-merger-track257 tb-merger-skew tb-table tb-unit-faults tb-link tb-x4state \

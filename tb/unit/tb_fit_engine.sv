@@ -1,4 +1,4 @@
-// Unit testbench of fit_engine: bit-exact results against the model, the accept rate and the dispatch port rule
+// Unit testbench of fit_engine: bit-exact results against the model, the accept rate, the dispatch port rule and resets
 `timescale 1ns/1fs
 module tb_fit_engine;
   import tb_pkg::*;
@@ -41,6 +41,18 @@ module tb_fit_engine;
   logic [15:0] chi2_cut = 16'(CHI2_CUT);
   bit          steady = 0;
 
+  // The reset case draws its stalls and waits from its own seeded generators
+  bit          reset_case = 0;
+  bit          reset_stalls = 0;
+  int unsigned wait_state = 1, stall_state = 2, plan_state = 3, noise_state = 4;
+
+  function automatic int unsigned xorshift(input int unsigned x);
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    return x;
+  endfunction
+
   fit_engine dut (
     .clk(clk), .rst(rst),
     .free(free), .disp_data(disp_data), .disp_tstamp(disp_tstamp), .disp_first(disp_first), .disp_valid(disp_valid),
@@ -53,15 +65,19 @@ module tb_fit_engine;
 
   // Table port stand-in: two cycles of latency, and a wait now and then as
   // a write from the control block would cause
-  logic [10:0] rd_addr_pipe [2];
-  logic [1:0]  rd_pipe = '0;
+  logic [10:0] rd_addr_q;
+  logic        rd_pipe = 1'b0;
   always @(posedge clk) begin
-    tbl_rd_wait <= !steady && ($urandom_range(15) == 0);
-    rd_pipe <= {rd_pipe[0], tbl_rd_en && !tbl_rd_wait};
-    rd_addr_pipe[0] <= tbl_rd_addr;
-    rd_addr_pipe[1] <= rd_addr_pipe[0];
-    tbl_rd_valid <= rd_pipe[1];
-    tbl_rd_data <= 36'(fit_dpi_table_entry(32'(rd_addr_pipe[1])));
+    if (reset_case) begin
+      wait_state = xorshift(wait_state);
+      tbl_rd_wait <= reset_stalls && wait_state[11:8] == 4'd0;
+    end else begin
+      tbl_rd_wait <= !steady && ($urandom_range(15) == 0);
+    end
+    rd_pipe <= tbl_rd_en && !tbl_rd_wait;
+    rd_addr_q <= tbl_rd_addr;
+    tbl_rd_valid <= rd_pipe;
+    tbl_rd_data <= 36'(fit_dpi_table_entry(32'(rd_addr_q)));
   end
 
   // Candidates from the committed cases, in dispatch order
@@ -152,8 +168,13 @@ module tb_fit_engine;
   int returned [int];
   beat_t got [$];
   always @(posedge clk) begin
-    res_ready <= steady || ($urandom_range(7) != 0);
-    if (res_valid && res_ready && !rst) begin
+    if (reset_case) begin
+      stall_state = xorshift(stall_state);
+      res_ready <= !reset_stalls || stall_state[10:8] != 3'd0;
+    end else begin
+      res_ready <= steady || ($urandom_range(7) != 0);
+    end
+    if (res_valid && res_ready && !rst && !reset_case) begin
       got.push_back(res_data);
       if (res_last) begin
         logic [35:0] w0;
@@ -274,12 +295,527 @@ module tb_fit_engine;
           $sformatf("port rule: flagged beats with free high (%0d) and low (%0d)", flagged_free, flagged_full));
   endtask
 
+  // Reset case
+  localparam longint unsigned CAND_A [16] = '{64'h2b0140321, 64'hfd8345d3c, 64'hfd4ac6616, 64'hfe6800000,
+                                              64'hb968c3c70, 64'h0c5dfa7cb, 64'h2785fbd37, 64'h38d4fbd58,
+                                              64'h4ec43ec6f, 64'h64fe3f9f1, 64'h78d77ff89, 64'h9641c351a,
+                                              64'ha7ed030dc, 64'h1694ba805, 64'h0, 64'h0};
+  localparam longint unsigned CAND_B [16] = '{64'h1f807d109, 64'hfc694b603, 64'h025584702, 64'h008140000,
+                                              64'h3dd2f8869, 64'h4de87df05, 64'h6076ff6e1, 64'h86b7c5bf9,
+                                              64'ha1bdc6f74, 64'ha7e686f20, 64'hb5dc881ab, 64'h0,
+                                              64'h0, 64'h0, 64'h0, 64'h0};
+  // Six hits on the x layers alone leave the y line open, so the model flags
+  // this one FLAG_PIVOT
+  localparam longint unsigned CAND_C [16] = '{64'h1b01c0123, 64'hfc694b603, 64'h025584702, 64'h008140000,
+                                              64'h001900000, 64'h301940000, 64'h401980000, 64'h7019c0000,
+                                              64'h801a00000, 64'hb01a40000, 64'h0, 64'h0,
+                                              64'h0, 64'h0, 64'h0, 64'h0};
+  localparam int DIRECTED_RESET = 61;    // A's accumulation ends in this cycle in the lean engine
+  localparam int SWEEP_MARGIN = 10;
+  localparam int RANDOM_RUNS = 120;
+  localparam int CLASS_MIN = 10;
+  localparam int RUN_LIMIT = 8000;
+
+  // Misses
+  localparam int MISS_PORT = 0, MISS_FREE = 1, MISS_EXACT = 2, MISS_STALE = 3, MISS_EXTRA = 4, MISS_LOST = 5,
+                 MISS_SHAPE = 6, MISS_BENCH = 7, MISS_KINDS = 8;
+  string miss_names [MISS_KINDS] = '{"port", "free", "exact", "stale", "extra", "lost", "shape", "bench"};
+  int    miss_count [MISS_KINDS] = '{default: 0};
+  int    miss_shown [MISS_KINDS] = '{default: 0};
+  string phase_name = "", run_label = "";
+  int    run_base = 0;
+  bit    run_port_miss = 0, run_result_miss = 0;
+
+  function automatic void reset_miss(input int kind, input string text);
+    miss_count[kind]++;
+    if (kind == MISS_PORT || kind == MISS_FREE) run_port_miss = 1;
+    else run_result_miss = 1;
+    if (miss_shown[kind] < 4) begin
+      miss_shown[kind]++;
+      $display("%s %s: %s", phase_name, run_label, text);
+    end
+  endfunction
+
+  // Candidates taken and not yet returned, and those dropped by a reset
+  typedef struct {
+    int number;
+    int taken;
+  } flight_t;
+
+  flight_t flight [$];
+  bit      dropped [int];
+  int      taken_at [int], results_of [int], result_at [int];
+  beat_t   first_beat_of [int];
+  bit      exact_of [int];
+  bit      disp_beat0 = 1'b0;
+
+  // Sink and port watch, on the values of the cycle that just ended. Its
+  // fault modes each break one check: early looks for free a cycle too
+  // soon, keep and splice hold what a reset drops, and forget loses the
+  // candidate taken in the second cycle after a reset.
+  int    watch_cycle = 0;
+  bit    rst_seen = 1'b0;
+  int    reset_count = 0, reset_first = -100, reset_last = -100;
+  int    first_access = -1, first_taken = 0, cut_messages = 0, dropped_count = 0;
+  beat_t message [$];
+
+  function automatic bit message_exact(input int number);
+    logic [72*RESULT_BEATS-1:0] want;
+    if (!expected.exists(number)) return 0;
+    want = expected[number];
+    for (int b = 0; b < RESULT_BEATS; b++) begin
+      beat_t mask;
+      mask = (b == 4) ? {12'hfff, 20'h0, 40'hff_ffff_ffff} : '1;
+      if (((message[b] ^ want[72*b +: 72]) & mask) != 0) return 0;
+    end
+    return message[4][59:40] == stamp_of(number);
+  endfunction
+
+  function automatic void judge_message(input int n, input bit last);
+    logic [35:0] w0;
+    int number, found = -1;
+    w0 = message[0][71:36];
+    number = int'(w0[23:0]);
+    results_of[number] = results_of.exists(number) ? results_of[number] + 1 : 1;
+    result_at[number] = n;
+    first_beat_of[number] = message[0];
+    foreach (flight[i]) if (found < 0 && flight[i].number == number) found = i;
+    if (!last || message.size() != RESULT_BEATS) begin
+      reset_miss(MISS_SHAPE, $sformatf("message of %06h ends after %0d beats in cycle %0d", number, message.size(),
+                                       n - run_base));
+    end else if (found >= 0) begin
+      exact_of[number] = message_exact(number);
+      if (!exact_of[number])
+        reset_miss(MISS_EXACT, $sformatf("%06h taken in cycle %0d: got %h, model %h", number,
+                                         flight[found].taken - run_base, message[0],
+                                         expected.exists(number) ? expected[number][71:0] : 72'h0));
+      flight.delete(found);
+    end else if (dropped.exists(number)) begin
+      reset_miss(MISS_STALE, $sformatf("message of %06h, taken before the reset of cycles %0d to %0d, ends in %0d",
+                                       number, reset_first - run_base, reset_last - run_base, n - run_base));
+    end else begin
+      reset_miss(MISS_EXTRA, $sformatf("message of %06h not expected, ends in cycle %0d", number, n - run_base));
+    end
+  endfunction
+
+  always @(posedge clk) if (reset_case) begin
+    int n;
+    n = watch_cycle++;
+
+    // Port rules in reset
+    if (rst && (free !== 1'b0 || tbl_rd_en !== 1'b0 || res_valid !== 1'b0))
+      reset_miss(MISS_PORT, $sformatf("cycle %0d, reset cycle %0d: free %b, tbl_rd_en %b, res_valid %b",
+                                      n - run_base, rst_seen ? n - reset_first + 1 : 1, free, tbl_rd_en, res_valid));
+
+    // Reset start drops the candidates in flight and a cut message
+    if (rst && !rst_seen) begin
+      reset_count++;
+      reset_first = n;
+      first_access = -1;
+      if (fault != "keep" || phase_name != "random") begin
+        foreach (flight[i]) dropped[flight[i].number] = 1'b1;
+        dropped_count += flight.size();
+        flight.delete();
+      end
+    end
+    if (rst && message.size() != 0 && fault != "splice") begin
+      cut_messages++;
+      message.delete();
+    end
+    if (!rst && rst_seen) reset_last = n - 1;
+
+    // Beat 0 taken
+    if (!rst && disp_valid && disp_first && disp_beat0 && free === 1'b1) begin
+      int number;
+      number = number_of(64'(disp_data[71:36]));
+      if (fault != "forget" || n != reset_last + 2) flight.push_back('{number: number, taken: n});
+      dropped.delete(number);
+      taken_at[number] = n;
+      if (first_access < 0 && n <= reset_last + 2) begin
+        first_access = n;
+        first_taken++;
+      end
+    end
+
+    // First access after a reset, power-up aside
+    if (!rst && n == reset_last + (fault == "early" ? 1 : 2) && reset_count > 1 && first_access < 0) begin
+      if (free !== 1'b1)
+        reset_miss(MISS_FREE, $sformatf("free low in the second cycle after the reset of cycles %0d to %0d",
+                                        reset_first - run_base, reset_last - run_base));
+      else
+        reset_miss(MISS_BENCH, "no candidate offered in the second cycle after the reset");
+    end
+
+    // Result beats
+    if (!rst && res_valid === 1'b1 && res_ready) begin
+      message.push_back(res_data);
+      if (res_last || message.size() == RESULT_BEATS) begin
+        judge_message(n, res_last);
+        message.delete();
+      end
+    end
+    rst_seen = rst;
+  end
+
+  // Dispatcher: one candidate on the bus at a time. A reset clears it from
+  // the second reset cycle on, as the dispatcher's own reset would, so the
+  // candidate on the bus in the first reset cycle is never sent again.
+  longint unsigned offer_list [$][16];
+  longint unsigned after_reset [$][16];
+  longint unsigned on_bus [16];
+  int    bus_beat = -1, bus_serial = 0;
+  bit    bus_taken = 1'b0;
+
+  function automatic int draw(input int range);
+    plan_state = xorshift(plan_state);
+    return int'(plan_state % 32'(range));
+  endfunction
+
+  // Reset plan: at a fixed cycle, or by a trigger of the random runs
+  localparam int TRIGGER_CYCLE = 0, TRIGGER_LOADING = 1, TRIGGER_SENDING = 2, TRIGGER_TABLE = 3;
+  int    reset_at = -1, reset_length = 1, reset_left = 0;
+  int    trigger = -1, trigger_wait = 0, trigger_serial = 0, trigger_stage = 0;
+  bit    reset_done = 1'b0;
+  int    run_start = 0, fired_loading = 0, fired_offering = 0, fired_sending = 0, fired_table = 0,
+         fired_late = 0;
+
+  function automatic bit reset_due();
+    if (reset_at >= 0) return cycle == reset_at;
+    if (trigger < 0) return 0;
+
+    // Fallback for a trigger that never comes
+    if (cycle >= run_start + 3000) begin
+      fired_late++;
+      return 1;
+    end
+    if (cycle < run_start + trigger_wait) return 0;
+    case (trigger)
+      TRIGGER_LOADING: return bus_serial == trigger_serial && bus_beat == trigger_stage;
+      TRIGGER_SENDING: return trigger_stage == 0 ? res_valid && message.size() == 0 : message.size() == trigger_stage;
+      TRIGGER_TABLE: begin
+        case (trigger_stage)
+          0:       return tbl_rd_en;
+          1:       return rd_pipe;
+          default: return tbl_rd_valid;
+        endcase
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+
+    // Next beat, or the next candidate
+    if (rst) bus_beat = -1;
+    else if (bus_beat >= 0 && bus_taken) bus_beat = (bus_beat == DISPATCH_BEATS - 1) ? -1 : bus_beat + 1;
+    if (bus_beat < 0 && reset_left == 0 && offer_list.size() != 0) begin
+      on_bus = offer_list[0];
+      offer_list.delete(0);
+      bus_beat = 0;
+      bus_serial++;
+    end
+
+    // Reset
+    if (reset_left == 0 && !reset_done && reset_due()) begin
+      reset_left = reset_length;
+      reset_done = 1'b1;
+      if (bus_beat >= 1) fired_loading++;
+      if (bus_beat == 0) fired_offering++;
+      if (message.size() != 0 || res_valid) fired_sending++;
+      if (tbl_rd_en || rd_pipe || tbl_rd_valid) fired_table++;
+      foreach (after_reset[i]) offer_list.push_back(after_reset[i]);
+      after_reset.delete();
+    end
+    rst <= reset_left > 0;
+    if (reset_left > 0) reset_left--;
+    #1;
+
+    // Bus
+    if (bus_beat >= 0) begin
+      disp_data <= {36'(on_bus[2 * bus_beat]), 36'(on_bus[2 * bus_beat + 1])};
+      disp_first <= bus_beat == 0;
+      disp_beat0 <= bus_beat == 0;
+      noise_state = xorshift(noise_state);
+      disp_tstamp <= (bus_beat == 0) ? stamp_of(number_of(on_bus[0])) : tstamp_t'(noise_state);
+      disp_valid <= 1'b1;
+    end else begin
+      disp_first <= 1'b0;
+      disp_beat0 <= 1'b0;
+      disp_valid <= 1'b0;
+    end
+    bus_taken = !rst && bus_beat >= 0 && (bus_beat != 0 || free === 1'b1);
+  endtask
+
+  // Quiet engine: no context busy, nothing sent and nothing on the bus
+  task automatic wait_quiet();
+    int calm = 0;
+    for (int waited = 0; calm < 16; waited++) begin
+      if (waited == RUN_LIMIT) begin
+        reset_miss(MISS_BENCH, "engine not quiet");
+        return;
+      end
+      step();
+      calm = (contexts_busy == 0 && !res_valid && message.size() == 0 && bus_beat < 0) ? calm + 1 : 0;
+    end
+  endtask
+
+  task automatic begin_run(input string label, input int base);
+    run_label = label;
+    run_base = base;
+    run_port_miss = 0;
+    run_result_miss = 0;
+    reset_done = 1'b0;
+    reset_at = -1;
+    trigger = -1;
+    taken_at.delete();
+    results_of.delete();
+    result_at.delete();
+    exact_of.delete();
+  endtask
+
+  // Until every candidate is offered and taken, and every one taken after the reset is back
+  task automatic finish_run(input bit with_reset);
+    for (int waited = 0; waited < RUN_LIMIT; waited++) begin
+      if ((reset_done || !with_reset) && offer_list.size() == 0 && after_reset.size() == 0 && bus_beat < 0 &&
+          flight.size() == 0)
+        break;
+      step();
+    end
+    foreach (flight[i])
+      reset_miss(MISS_LOST, $sformatf("%06h taken in cycle %0d not returned", flight[i].number,
+                                      flight[i].taken - run_base));
+    if (offer_list.size() != 0 || after_reset.size() != 0 || bus_beat >= 0)
+      reset_miss(MISS_LOST, $sformatf("%0d candidates not taken", offer_list.size() + after_reset.size() +
+                                      (bus_beat >= 0 ? 1 : 0)));
+    flight.delete();
+    offer_list.delete();
+    after_reset.delete();
+    bus_beat = -1;
+    wait_quiet();
+  endtask
+
+  // A at cycle 0 on a quiet engine, a reset of the given length at cycle
+  // delay, and B offered from the first cycle after it. No reset for a
+  // negative delay.
+  task automatic pair_run(input int delay, input int length, input bit poison = 0);
+    begin_run($sformatf("%0d/%0d", delay, length), cycle + 1);
+
+    // C first leaves sums with a failing pivot in the stores, as zeros do
+    // at power-up, so that a fit reading what it has not written shows
+    if (poison) begin
+      offer_list.push_back(CAND_C);
+      finish_run(0);
+      run_base = cycle + 1;
+    end
+
+    offer_list.push_back(CAND_A);
+    if (delay >= 0) begin
+      after_reset.push_back(CAND_B);
+      reset_at = run_base + delay;
+      reset_length = length;
+    end
+    finish_run(delay >= 0);
+  endtask
+
+  // Random traffic with one reset of 1 to 3 cycles, by one of four triggers
+  int next_cand = 0;
+
+  task automatic random_run(input int index);
+    int leading = 1 + draw(8), trailing = 1 + draw(6), kind = draw(4);
+    string names [4] = '{"cycle", "loading", "sending", "table"};
+    reset_length = 1 + draw(3);
+    begin_run($sformatf("run %0d (%s, %0d)", index, names[kind], reset_length), cycle + 1);
+    trigger = kind;
+    run_start = run_base;
+    bus_serial = 0;
+    for (int k = 0; k < leading; k++) offer_list.push_back(cands[next_cand++ % cands.size()]);
+    for (int k = 0; k < trailing; k++) after_reset.push_back(cands[next_cand++ % cands.size()]);
+    case (trigger)
+      TRIGGER_CYCLE: trigger_wait = draw(leading * 200 + 1);
+      TRIGGER_LOADING: begin
+        trigger_wait = 0;
+        trigger_serial = 1 + draw(leading);
+        trigger_stage = draw(DISPATCH_BEATS);
+      end
+      TRIGGER_SENDING: begin
+        trigger_wait = draw(200);
+        trigger_stage = draw(RESULT_BEATS);
+      end
+      default: begin
+        trigger_wait = draw(leading * DISPATCH_BEATS);
+        trigger_stage = draw(3);
+      end
+    endcase
+    finish_run(1);
+  endtask
+
+  // Tallies of one phase
+  int    phase_base [MISS_KINDS];
+  int    phase_runs = 0;
+  string port_list = "", result_list = "";
+  int    port_runs = 0, result_runs = 0;
+
+  function automatic void begin_phase(input string name);
+    phase_name = name;
+    phase_base = miss_count;
+    miss_shown = '{default: 0};
+    phase_runs = 0;
+    port_runs = 0;
+    result_runs = 0;
+    port_list = "";
+    result_list = "";
+  endfunction
+
+  function automatic void end_run();
+    phase_runs++;
+    if (run_port_miss) begin
+      if (port_runs < 8) port_list = {port_list, " ", run_label};
+      port_runs++;
+    end
+    if (run_result_miss) begin
+      if (result_runs < 8) result_list = {result_list, " ", run_label};
+      result_runs++;
+    end
+  endfunction
+
+  function automatic int phase_misses(input int kind);
+    return miss_count[kind] - phase_base[kind];
+  endfunction
+
+  function automatic void phase_summary();
+    string counts = "";
+    for (int k = 0; k < MISS_KINDS; k++) counts = {counts, $sformatf(" %s %0d", miss_names[k], phase_misses(k))};
+    $display("%s: %0d runs, misses:%s", phase_name, phase_runs, counts);
+    if (port_runs != 0) $display("%s: %0d runs break a port rule, first:%s", phase_name, port_runs, port_list);
+    if (result_runs != 0) $display("%s: %0d runs differ in their results, first:%s", phase_name, result_runs,
+                                   result_list);
+  endfunction
+
+  task automatic reset_case_run();
+    int seed = 1, number_a, number_b, plain_end, bound, resets, accesses;
+    longint unsigned rec [4], rec_c [4], entry_a;
+    int unsigned ids [12];
+    int unsigned layers;
+    logic [10:0] region_a, region_b;
+
+    void'($value$plusargs("seed=%d", seed));
+    $display("reset case: seed %0d", seed);
+
+    // The pair against the model
+    number_a = number_of(CAND_A[0]);
+    number_b = number_of(CAND_B[0]);
+    region_a = region_index(18'(CAND_A[1]), 18'(CAND_A[2]));
+    region_b = region_index(18'(CAND_B[1]), 18'(CAND_B[2]));
+    fit_dpi_candidate(CAND_B, fit_dpi_table_entry(32'(region_b)), CHI2_CUT, PIVOT_FLOOR, rec, ids, layers);
+    entry_a = fit_dpi_table_entry(32'(region_a));
+    fit_dpi_candidate(CAND_C, fit_dpi_table_entry(32'(region_b)), CHI2_CUT, PIVOT_FLOOR, rec_c, ids, layers);
+    check(region_a == 11'd1388 && entry_a >> 18 == 64'h3b48e && region_b == 11'd1736 && rec[0] == 64'h406e01109 &&
+          rec[1] == 64'hfc6b80272,
+          $sformatf("pair: A region %0d entry %09h, B region %0d, model B w0 %09h w1 %09h", region_a, entry_a, region_b,
+                    rec[0], rec[1]));
+    check(rec_c[0][35:34] == REC_FLAGGED && rec_c[0][28 + FLAG_PIVOT],
+          $sformatf("pair: model flags C FLAG_PIVOT, w0 %09h w1 %09h", rec_c[0], rec_c[1]));
+    expected.delete();
+    expect_result(CAND_A);
+    expect_result(CAND_B);
+    expect_result(CAND_C);
+    wait_quiet();
+
+    // Directed reset
+    begin_phase("directed");
+    pair_run(DIRECTED_RESET, 1);
+    end_run();
+    phase_summary();
+    check(taken_at.exists(number_a) && taken_at[number_a] == run_base && taken_at.exists(number_b) &&
+          taken_at[number_b] == run_base + DIRECTED_RESET + 2,
+          $sformatf("directed: rst in cycle %0d, A taken in cycle 0 and B in cycle %0d (%0d, %0d)", DIRECTED_RESET,
+                    DIRECTED_RESET + 2, taken_at.exists(number_a) ? taken_at[number_a] - run_base : -1,
+                    taken_at.exists(number_b) ? taken_at[number_b] - run_base : -1));
+    check(!results_of.exists(number_a), $sformatf("directed: no message of A after the reset (%0d)",
+                                                  results_of.exists(number_a) ? results_of[number_a] : 0));
+    check(results_of.exists(number_b) && results_of[number_b] == 1 && exact_of.exists(number_b) && exact_of[number_b],
+          $sformatf("directed: B back once and bit-exact, got w0 w1 %h, model %h",
+                    first_beat_of.exists(number_b) ? first_beat_of[number_b] : 72'h0, expected[number_b][71:0]));
+    check(!run_port_miss && !run_result_miss, "directed: port rules held and nothing else sent");
+
+    // A alone, for the sweep's bound
+    begin_phase("plain");
+    pair_run(-1, 0);
+    end_run();
+    plain_end = result_at.exists(number_a) ? result_at[number_a] - run_base : -1;
+    check(plain_end > 0 && exact_of.exists(number_a) && exact_of[number_a] && results_of[number_a] == 1 &&
+          taken_at[number_a] == run_base,
+          $sformatf("plain: A taken in cycle 0, back whole and bit-exact, last beat in cycle %0d", plain_end));
+    bound = (plain_end > 0 ? plain_end : 400) + SWEEP_MARGIN;
+
+    // Sweep of the pair
+    begin_phase("sweep");
+    $display("sweep: A's last beat in cycle %0d without a reset, resets at cycles 0 to %0d, each after C", plain_end,
+             bound);
+    resets = reset_count;
+    accesses = first_taken;
+    for (int length = 1; length <= 3; length++)
+      for (int delay = 0; delay <= bound; delay++) begin
+        pair_run(delay, length, 1);
+        end_run();
+      end
+    phase_summary();
+    check(result_runs == 0,
+          $sformatf("sweep: C and B bit-exact, A dropped or back whole once, nothing else, in %0d of %0d runs",
+                    phase_runs - result_runs, phase_runs));
+    check(phase_misses(MISS_PORT) == 0, $sformatf("sweep: free, tbl_rd_en and res_valid low in reset (%0d cycles not)",
+                                                  phase_misses(MISS_PORT)));
+    check(phase_misses(MISS_FREE) == 0 && first_taken - accesses == reset_count - resets,
+          $sformatf("sweep: B taken by the second cycle after each reset (%0d of %0d, free low %0d times)",
+                    first_taken - accesses, reset_count - resets, phase_misses(MISS_FREE)));
+
+    // Random resets in traffic
+    begin_phase("random");
+    plan_state = xorshift(32'(seed) * 32'h9e3779b9 | 32'h1);
+    wait_state = xorshift(plan_state ^ 32'h5bd1e995);
+    stall_state = xorshift(plan_state ^ 32'h27d4eb2f);
+    expected.delete();
+    foreach (cands[i]) expect_result(cands[i]);
+    reset_stalls = 1;
+    resets = reset_count;
+    accesses = first_taken;
+    dropped_count = 0;
+    cut_messages = 0;
+    fired_loading = 0;
+    fired_offering = 0;
+    fired_sending = 0;
+    fired_table = 0;
+    fired_late = 0;
+    for (int index = 0; index < RANDOM_RUNS; index++) begin
+      random_run(index);
+      end_run();
+    end
+    phase_summary();
+    $display("random: %0d resets while loading, %0d with beat 0 offered, %0d while sending, %0d with a table read",
+             fired_loading, fired_offering, fired_sending, fired_table);
+    $display("random: %0d candidates dropped, %0d messages cut, %0d resets by the fallback", dropped_count,
+             cut_messages, fired_late);
+    check(result_runs == 0, $sformatf("random: %0d of %0d runs with a mismatch", result_runs, phase_runs));
+    check(phase_misses(MISS_PORT) == 0, $sformatf("random: free, tbl_rd_en and res_valid low in reset (%0d cycles not)",
+                                                  phase_misses(MISS_PORT)));
+    check(phase_misses(MISS_FREE) == 0 && first_taken - accesses == reset_count - resets,
+          $sformatf("random: a candidate taken by the second cycle after each reset (%0d of %0d, free low %0d times)",
+                    first_taken - accesses, reset_count - resets, phase_misses(MISS_FREE)));
+    check(fired_loading >= CLASS_MIN && fired_sending >= CLASS_MIN && fired_table >= CLASS_MIN && cut_messages > 0,
+          $sformatf("random: at least %0d resets while loading, sending and reading the table, a message cut",
+                    CLASS_MIN));
+    check(phase_misses(MISS_BENCH) == 0, "random: every run ended quiet");
+  endtask
+
   initial begin
     longint unsigned twelve [$][16];
     int sent, six;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("case=%s", test_case));
+    reset_case = test_case == "reset";
     load_candidates();
     check(cands.size() > 0, $sformatf("%0d candidates from the cases", cands.size()));
     foreach (cands[i]) expect_result(cands[i]);
@@ -290,6 +826,8 @@ module tb_fit_engine;
 
     if (test_case == "port") begin
       port_case();
+    end else if (reset_case) begin
+      reset_case_run();
     end else begin
       // Every case candidate, back to back, then the whole set again, with
       // output stalls and table waits
@@ -333,8 +871,12 @@ module tb_fit_engine;
     finish_test();
   end
 
+  // The reset case runs about a million cycles
   initial begin
-    #5ms;
+    string name = "";
+    void'($value$plusargs("case=%s", name));
+    if (name == "reset") #40ms;
+    else #5ms;
     fail("time limit");
     finish_test();
   end

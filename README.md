@@ -239,8 +239,10 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 CI on commit 0cc22d9, run from a fresh clone with an empty HOME, passed all
 55 targets of `make list-tests` in 534 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
-build. `make list-misses` gives `pack-check`, `tb-top-long` and
-`tb-engine-lean`.
+build. `make list-misses` gives `pack-check`, `tb-top-long`,
+`tb-engine-lean`, and the engine bench's reset case on both engines
+(`tb-engine-reset`, `tb-engine-reset-lean`), which fails on the design as
+it stands (doc/spec_verification.rst, Known misses).
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`
