@@ -164,6 +164,9 @@ tb-checkers: tb-unit-faults $(TB_BUILD)/selftest/sim $(TB_TOP)/sim $(TB_ENGINE)/
 	  $(TB_RUN) --expect-fail 120 $(TB_BUILD)/selftest/fault-$$fault.log $(TB_BUILD)/selftest/sim +fault=$$fault || exit 1; \
 	done
 	$(TB_RUN) --expect-fail 600 $(TB_ENGINE)/fault.log $(TB_ENGINE)/sim +fault=scoreboard
+	for fault in early keep splice forget; do \
+	  $(TB_RUN) --expect-fail 600 $(TB_ENGINE)/fault-reset-$$fault.log $(TB_ENGINE)/sim +case=reset +fault=$$fault || exit 1; \
+	done
 	$(TB_RUN) --expect-fail 900 $(TB_TOP)/fault.log $(TB_TOP)/sim +case=smoke +fault=scoreboard
 	$(TB_RUN) --expect-fail 1800 $(TB_TOP)/fault-probes.log $(TB_TOP)/sim +case=shortevents +fault=probes +verbose=1
 	for fault in nostop otherlink relock; do \
@@ -280,8 +283,7 @@ tb-engine-reset: $(TB_BUILD)/engine$(TB_ENGINE_TAG)/sim
 tb-engine-reset-lean:
 	$(MAKE) tb-engine-reset ENGINE_DIR=rtl/engine_lean
 
-# Both engines break the reset rules of their documents today
-MISS_TARGETS += tb-engine-reset tb-engine-reset-lean
+TEST_TARGETS += tb-engine-reset tb-engine-reset-lean
 
 # Benches that fail today are left out of CI and listed as misses in the
 # verification plan; each goes in here once it passes.

@@ -61,11 +61,15 @@ module fit_engine import trkfit_pkg::*; (
   end
 
   // Intake
-  logic       loading;
+  logic       loading, free_q;
   logic [2:0] load_ctx;
   logic [2:0] load_beat;
   logic       beat_accept, first_accept;
   logic [2:0] write_ctx, write_beat;
+
+  // The registered outputs are also held low by rst itself, so that no port
+  // takes a transfer in the first cycle of a reset
+  assign free = free_q & ~rst;
 
   assign first_accept = disp_valid & disp_first & free & ~loading;
   assign beat_accept  = first_accept | (disp_valid & loading);
@@ -76,7 +80,7 @@ module fit_engine import trkfit_pkg::*; (
     if (rst) begin
       loading   <= 1'b0;
       load_beat <= 3'd0;
-      free      <= 1'b0;
+      free_q    <= 1'b0;
     end else begin
       if (first_accept) begin
         loading   <= 1'b1;
@@ -90,7 +94,7 @@ module fit_engine import trkfit_pkg::*; (
 
       // The dispatcher starts the next candidate eight cycles after beat 0
       // at the earliest, so one cycle of lag here is safe.
-      free <= first_accept ? (idle_count > 3'd1) : (idle_count != 3'd0);
+      free_q <= first_accept ? (idle_count > 3'd1) : (idle_count != 3'd0);
     end
   end
 
@@ -146,6 +150,8 @@ module fit_engine import trkfit_pkg::*; (
   logic [2:0]       table_ctx, request_ctx;
   logic             table_accept;
   logic [2:0]       table_flight [2];
+  logic [1:0]       flight_valid;
+  logic             table_req;
   logic [17:0]      k_value [N_CTX];
 
   always_comb begin
@@ -156,18 +162,19 @@ module fit_engine import trkfit_pkg::*; (
     end
   end
 
+  assign tbl_rd_en    = table_req & ~rst;
   assign table_accept = tbl_rd_en & ~tbl_rd_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tbl_rd_en    <= 1'b0;
+      table_req    <= 1'b0;
       table_issued <= '0;
     end else begin
       if (table_accept) begin
-        tbl_rd_en <= 1'b0;
+        table_req <= 1'b0;
         table_issued[request_ctx] <= 1'b1;
-      end else if (!tbl_rd_en && table_waiting != '0) begin
-        tbl_rd_en   <= 1'b1;
+      end else if (!table_req && table_waiting != '0) begin
+        table_req   <= 1'b1;
         tbl_rd_addr <= region[table_ctx];
         request_ctx <= table_ctx;
       end
@@ -176,10 +183,16 @@ module fit_engine import trkfit_pkg::*; (
     end
   end
 
+  // An answer is taken only for a request accepted since the last reset,
+  // because the port still answers a request that a reset has dropped
   always_ff @(posedge clk) begin
+    if (rst)
+      flight_valid <= '0;
+    else
+      flight_valid <= {flight_valid[0], table_accept};
     table_flight[0] <= request_ctx;
     table_flight[1] <= table_flight[0];
-    if (tbl_rd_valid)
+    if (tbl_rd_valid && flight_valid[1])
       k_value[table_flight[1]] <= tbl_rd_data[35:18];
   end
 
@@ -193,7 +206,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [47:0] res_slots_w;
 
   always_ff @(posedge clk) begin
-    core_start     <= tbl_rd_valid & ~rst;
+    core_start     <= tbl_rd_valid & flight_valid[1] & ~rst;
     core_start_ctx <= table_flight[1];
   end
 
@@ -231,6 +244,7 @@ module fit_engine import trkfit_pkg::*; (
   logic [N_CTX-1:0] result_pending;
   logic             release_valid;
   logic [2:0]       release_ctx;
+  logic             result_valid;
 
   always_comb
     for (int c = 0; c < N_CTX; c++)
@@ -246,8 +260,10 @@ module fit_engine import trkfit_pkg::*; (
     .row0      (res_row0_mem[res_rctx]),
     .row1      (res_row1_mem[res_rctx]),
     .row_slots (res_slots_mem[res_rctx]),
-    .res_data, .res_valid, .res_last, .res_ready
+    .res_data, .res_valid(result_valid), .res_last, .res_ready
   );
+
+  assign res_valid = result_valid & ~rst;
 
   // Context states
   always_ff @(posedge clk) begin

@@ -528,9 +528,11 @@ module fit_engine import trkfit_pkg::*; (
     .out_done, .out_a, .out_b, .out_c, .out_y0, .out_ty
   );
 
-  // Solve unit, started with the drain's first pair in the cycle after acc_done
+  // Solve unit, started with the drain's first pair in the cycle after acc_done.
+  // acc_done can still be high in the first cycle of a reset, so the start
+  // takes the reset term, or a one-cycle reset would solve a dropped candidate.
   always_ff @(posedge clk) begin
-    solve_start <= acc_done;
+    solve_start <= acc_done && !rst;
     solve_ctx   <= acc_ctx;
   end
 
@@ -758,8 +760,8 @@ module fit_engine import trkfit_pkg::*; (
   logic header_read_1, header_read_2;
 
   always_ff @(posedge clk) begin
-    header_read_1 <= item_valid && item_type == T_OUT;
-    header_read_2 <= header_read_1;
+    header_read_1 <= item_valid && item_type == T_OUT && !rst;
+    header_read_2 <= header_read_1 && !rst;
   end
 
   // Result builder. The context's words are formed as its record phase

@@ -369,7 +369,7 @@ module shared_solve import lean_tables_pkg::*; (
       pivot <= pivot_step && pivot_bad;
     pivot_ctx <= dot_ctx_w;
 
-    norm_valid1  <= pivot_step;
+    norm_valid1  <= pivot_step && !rst;
     norm_ctx1    <= dot_ctx_w;
     norm_column1 <= dot_w.column;
     lead1        <= '0;
