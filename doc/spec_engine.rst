@@ -289,9 +289,16 @@ Reset
 
 ``rst`` returns every context to idle and drops the candidates in flight
 without a result. While it is high, ``free``, ``tbl_rd_en`` and
-``res_valid`` are low and dispatch beats are ignored. The stores are not
-cleared, because every fit writes a context's stores before it reads them.
-``free`` is high from the second cycle with ``rst`` low.
+``res_valid`` are low and dispatch beats are ignored. The three flags are
+registers gated with ``rst``, so they are low from its first cycle on. The
+stores are not cleared, because every fit writes a context's stores before
+it reads them. ``free`` is high from the second cycle with ``rst`` low.
+
+A reset may last a single cycle, and the table port keeps answering a read
+that it accepted before the reset. The engine therefore tracks its accepted
+reads in two valid bits that ``rst`` clears, and starts a fit only on an
+answer that they expect. Without them, an answer arriving just after a
+reset would start a fit of the dropped candidate.
 
 Interval between candidates
 ---------------------------
@@ -319,13 +326,17 @@ stalls, dispatch gaps and table rewrites on 20 % of the cycles (60 % in one
 run of 2,000). In 704 of the candidates a hit was swapped. Every field
 matched. Resets at four points of a 600-candidate run each dropped the six
 candidates in flight and left the later ones matching. The harness is a private debugging bench outside
-the repository, so the engine testbench must confirm these figures.
+the repository, so the engine testbench must confirm these figures. Its
+reset case does so for resets (Verification plan, engine bench): on
+the RTL of d4442c1 every reset in a sweep of 1,149 points and in 120 random
+runs left the ports low, dropped the candidates in flight and left every
+later result exact.
 
 Resources and timing
 --------------------
 
 ``make engine-ooc`` synthesizes one engine and places and routes it out of
-context at 120 MHz on two seeds.
+context at 120 MHz on two seeds. The figures below are of d4442c1.
 
 .. list-table::
    :header-rows: 1
@@ -335,48 +346,48 @@ context at 120 MHz on two seeds.
      - Value
      - Source
    * - LUT4, carry cells (CCU2C)
-     - 13,526, 1,586
+     - 13,646, 1,586
      - Yosys statistics of ``make engine-synth``
    * - distributed RAM cells (TRELLIS_DPR16X4)
      - 482
      - same
    * - flip-flops
-     - 4,190
+     - 4,192
      - same
    * - EBR, MULT18X18D
      - 2, 8
      - same, every product on a MULT18X18D
    * - logic cells after packing (TRELLIS_COMB)
-     - 20,128
+     - 20,248
      - ``make engine-ooc``, seeds 1 and 2
    * - distributed-RAM write cells (TRELLIS_RAMW)
      - 482
      - same
    * - maximum frequency, seed 1
-     - 51.31 MHz
+     - 52.52 MHz
      - ``make engine-ooc`` at 120 MHz
    * - maximum frequency, seed 2
-     - 51.75 MHz
+     - 50.56 MHz
      - same
 
-On seed 1 the limiting path runs from the layer number of the last CHI in
-E6 through the χ² sum, its product with 25, the rounding and the limit to
-255 into the write data of the result rows. On seed 2 it runs from the swap
-distances through the minimum tree of E6 to the riding state. Routing takes
-most of both (14.0 of 19.5 ns and 12.4 of 19.4 ns). Before the studentized
-test was added, the same run reached 56.46 and 53.32 MHz, limited by the
-variable shift and saturation of E4.
+On seed 1 the limiting path runs from the swap distances through the
+minimum tree of E6 to the riding state. On seed 2 it runs from the layer
+number of the last CHI in E6 through the χ² sum, its product with 25, the
+rounding and the limit to 255 into the write data of the result rows.
+Routing takes most of both (11.7 of 19.0 ns and 14.4 of 19.8 ns). Before
+the studentized test was added, the same run reached 56.46 and 53.32 MHz,
+limited by the variable shift and saturation of E4.
 
 Known issues
 ------------
 
-* Timing is not met. The engine reaches 51 MHz alone against 120 MHz,
+* Timing is not met. The engine reaches 51 to 53 MHz alone against 120 MHz,
   and the image's fit_clk is 90 MHz. Every stage of the six-stage barrel holds
   two to four levels of wide arithmetic (for example the variable shift,
   saturation and sum of E4), and a deeper pipeline needs more contexts than
   six, because a context may only issue again when its last instruction
   has written its results.
-* Area is far above the estimate of 2,600 LUTs: 20,128 logic cells after
+* Area is far above the estimate of 2,600 LUTs: 20,248 logic cells after
   packing, of which about 1,930 hold distributed RAM. Before the
   studentized test was added, removal experiments put about 2,400 LUT4 in
   the operand multiplexers of E2, about 1,500 in the rounding shifters and

@@ -545,9 +545,11 @@ done pulse of a solve also stops its context, before the local clock can
 come round to the first op again.
 
 ``rst`` clears the run bits of every context, the hold of the dot pair and
-the valid bits of both pipelines, so nothing more is written or sent for
-the solves in flight. The files are not cleared, because a solve reads only
-what it has written.
+the valid bits of both pipelines and of the normaliser, so nothing more is
+written or sent for the solves in flight. A start is taken in any cycle
+with ``rst`` low, the first one after a reset included, so the engine holds
+``start`` low in the cycle after a reset (section Ports and reset). The
+files are not cleared, because a solve reads only what it has written.
 
 Area and timing of the unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,6 +721,15 @@ are low, so no port takes a transfer. ``free`` rises in the second cycle
 after ``rst`` falls. The stores are not cleared, because every fit writes
 what it reads.
 
+A reset may last a single cycle, so every register that passes a start,
+done or write pulse from one unit to another is cleared by ``rst`` or takes
+``!rst`` as a term. The start of the shared solve unit is the one to watch.
+It follows ``acc_done`` of the layer unit by a cycle, and ``acc_done`` can
+still be high in the first cycle of a reset. Without the term, a one-cycle
+reset there would start a solve of the dropped candidate, and its pivot
+pulse (from about 8 cycles on) or its δ values and done pulse (113 cycles or
+more) would land in a context that by then holds a new candidate.
+
 Area and timing
 ---------------
 
@@ -813,11 +824,14 @@ seed table into the norm file (7.84 ns).
 With the solve unit of the section Solve unit in place of that of step F,
 the same command gives 7,785 estimated cells, 8,745 TRELLIS_COMB, 4,768
 flip-flops, 309 TRELLIS_RAMW and 131.87 and 131.98 MHz, both seeds limited
-in the solve unit (7.58 ns). With the port rule of the Ports section the
-same command gives 7,797 estimated cells, 8,757 TRELLIS_COMB, 4,768
-flip-flops and 128.98 and 133.96 MHz. ``make engine-lean-units`` gives 3,761
-cells for ``lean_layer``, 2,726 for ``shared_solve``, 83 for
-``lean_leverage`` and 1,215 for the rest of the whole netlist.
+in the solve unit (7.58 ns). With the port rule of the Ports section and
+the reset terms of the section Ports and reset, the same command gives
+7,830 estimated cells, 8,790 TRELLIS_COMB, 4,768 flip-flops and 125.45 and
+131.04 MHz on d4442c1. Both seeds are then limited in the context states,
+seed 1 from the issue logic (7.97 ns) and seed 2 from the intake's free
+flag (7.63 ns). ``make engine-lean-units`` on d4442c1 gives 3,761 cells for
+``lean_layer``, 2,722 for ``shared_solve``, 83 for ``lean_leverage`` and
+1,264 for the rest of the whole netlist.
 
 The area was cut in the steps below, each taken only after the engine
 testbench found every result bit-exact. The table gives the estimate and
@@ -1037,7 +1051,13 @@ on a layer, layer fields of 12 to 15, permuted slots or hit counts of 13 to
 and 65,535. One run resets the engine every 7,001 cycles for three cycles.
 The candidates in flight are dropped without a result and every later one
 must match. The harness is a debugging bench, so the project's engine
-testbench must confirm these figures.
+testbench must confirm these figures. Three-cycle resets cannot show a
+pulse that crosses a one-cycle reset, and the testbench's reset case
+(Verification plan, engine bench) sweeps resets of one to three cycles over
+a candidate's whole time in the engine and adds 120 random resets in
+traffic. On d4442c1 it passes: the ports stay low in every reset cycle,
+nothing of a dropped candidate comes out, and every later result is
+exact.
 
 .. list-table::
    :header-rows: 1

@@ -333,8 +333,9 @@ of the output link and RGMII, DP16KD resets) is tied to a constant.
 
 The table lists every crossing that the routed design contains, with the
 longest routed delay of its paths over the four seeds of ``make -j4
-pnr-standin-seeds`` on 90b421c. Each seed found 867 paths between clocks
-and 73 into pins without a clock edge. That run has no real
+pnr-standin-seeds`` on 90b421c, which the run on the tree of d4442c1
+repeated figure for figure. Each seed found 867 paths between clocks and 73
+into pins without a clock edge. That run has no real
 engine, so paths inside the engines are absent, but every crossing of the
 image is outside them.
 

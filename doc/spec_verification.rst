@@ -338,9 +338,9 @@ cycles past A's last result beat, for lengths of 1, 2 and 3 cycles. Each
 point starts after candidate C, whose six hits lie on the x layers only, so
 the model flags it FLAG_PIVOT. C leaves sums with a failing pivot in the
 engine's stores, as zeros do at power-up, so a fit that reads a store it
-has not written shows. Without C the lean engine's fault (see Known misses)
-passed every point of the sweep, because the stores held the valid sums of
-the point before.
+has not written shows. Without C, a fit that reads a dropped candidate's
+sums can pass every point of the sweep, because the stores then hold the
+valid sums of the point before.
 
 The random phase runs 120 resets of 1 to 3 cycles in traffic of the
 committed mixed candidates, with ``res_ready`` low one cycle in eight and a
@@ -359,10 +359,8 @@ for ``free`` in the first cycle after a reset instead of the second,
 ``+fault=keep`` keeps the candidates in flight across a reset of the random
 phase, ``+fault=splice`` keeps the beats of a cut message and
 ``+fault=forget`` loses the candidate taken in the second cycle after a
-reset. We ran each on the lean engine, and each failed the checks it aims
-at besides those that fail there anyway. The modes stay out of ``make
-tb-checkers`` while the case fails on both engines, because a run that
-fails anyway shows nothing there.
+reset. ``make tb-checkers`` runs each mode on the engine of
+``ENGINE_DIR`` and expects the case to fail.
 
 The table-port bench (``tb/unit/tb_table_port.sv``) fills the 2,048 entries,
 then reads on both ports at 80 % of cycles while broadcast writes come at
@@ -685,7 +683,7 @@ tb-engine                 the same bench with ``ENGINE_DIR=rtl/engine_lean``    
 tb-engine-port,           beat k of a candidate, k from 1 to 7, also has                interface            passes
 tb-engine-port-lean       ``disp_first`` high, with free high and low; 42
                           candidates back whole and bit-exact, on each engine
-tb-engine-reset,          ports low in every reset cycle, a candidate taken by the    interface            fails
+tb-engine-reset,          ports low in every reset cycle, a candidate taken by the    interface            passes
 tb-engine-reset-lean      second cycle after each reset and bit-exact, nothing of a
                           candidate taken before it; a directed reset, a sweep of
                           the reset's cycle and length over a candidate's whole
@@ -837,7 +835,8 @@ times, counter 30, the receivers' registered clock controls and the
 engines' port rule (f608c58 to f9383b9, and 7e68605 for the full-length
 run). The fifth group ran on 245216b to 2b185f0, after the end-of-event
 queues in EBR, the merger's window rules for events behind the newest, the
-receivers' deskew and realignment and the unlocked link's throttle.
+receivers' deskew and realignment and the unlocked link's throttle. The
+sixth group ran on d4442c1, after the engines' reset terms.
 
 ================================================  ====================  ====================================================
 Run                                               Result                Notes
@@ -922,15 +921,25 @@ make tb-merger, fourth group                      45 passed, 0 failed
 make tb-merger-skew                               39 passed, 0 failed   30 passed, 9 failed before the fix
 make tb-engine-port, both engines                 10 passed, 0 failed   7 passed, 3 failed before the fix (28 results for
                                                                         42 candidates)
-make tb-engine-reset                              16 passed, 4 failed   c8ae9a1, see Known misses. Sweep of 1,149 points
-                                                                        (A's last beat in cycle 372), 2 s to run and 21 s
-                                                                        with the build
-make tb-engine-reset-lean                         17 passed, 3 failed   c8ae9a1, see Known misses. Sweep of 750 points (A's
-                                                                        last beat in cycle 239). ``tb-engine``,
-                                                                        ``tb-engine-port`` and both lean runs pass as
-                                                                        before, and give the same figures but for the first
-                                                                        engine's worst single gap (781 cycles, 785 with
-                                                                        the stand-in answering a cycle later)
+make tb-engine-reset                              20 passed, 0 failed   d4442c1. Sweep of 1,149 points (A's last beat in
+                                                                        cycle 372), 2 s to run and 21 s with the build.
+                                                                        16 passed, 4 failed before the fix (ports high in
+                                                                        the first cycle of 1,258 resets, a dropped
+                                                                        candidate's message after 8 of 120 random resets)
+make tb-engine-reset-lean                         20 passed, 0 failed   d4442c1. Sweep of 750 points (A's last beat in
+                                                                        cycle 239). 17 passed, 3 failed before the fix (B
+                                                                        flagged FLAG_PIVOT after a one-cycle reset in
+                                                                        cycle 61). ``tb-engine``, ``tb-engine-port`` and
+                                                                        both lean runs give the same figures as before but
+                                                                        for the first engine's worst single gap (781
+                                                                        cycles, 785 with the stand-in answering a cycle
+                                                                        later)
+fault modes of the reset case, both engines       8 runs failed         as they must, on d4442c1: ``early`` 17 passed, 3
+                                                                        failed, ``keep`` 19 and 1, ``splice`` 17 and 3,
+                                                                        ``forget`` 16 and 4 on each engine, each on the
+                                                                        checks it aims at (inside ``make tb-checkers`` for
+                                                                        the first engine, with ``run_test.sh
+                                                                        --expect-fail`` for the lean one)
 make tb-out-link, fourth group                    74 passed, 0 failed   with the eight runs of a cut record
 make tb-top, fourth group                         13 passed, 0 failed   119 events exact, 1 inside a disturbance
 make tb-buffer, fifth group                       209 passed, 0 failed  1,024-entry queue with number and epoch entries, a
@@ -944,6 +953,12 @@ make tb-top-throttle, fifth group                 12 passed, 0 failed   2b185f0
 make tb-top-resets, fifth group                   25 passed, 0 failed   2b185f0
 make tb-top-farmhold, fifth group                 12 passed, 0 failed   2b185f0
 make tb-top-long, fifth group                     13 passed, 1 failed   2b185f0, 9 events differ, see Known misses
+make tb-top-long, sixth group                     13 passed, 1 failed   d4442c1, the same 9 events as on 2b185f0, largest
+                                                                        latency 363.7 µs, 10 min
+tb-top-long, ``ENGINE_DIR=rtl/engine_lean``       14 passed, 0 failed   d4442c1, 1,900 exact, 100 inside a disturbance,
+                                                                        largest latency 352.7 µs, 16 min with the build
+make tb-top-resets, sixth group                   25 passed, 0 failed   d4442c1: 46 exact, 74 inside a disturbance; with
+                                                                        the lean engine 47 and 73
 five cases, ``ENGINE_DIR=rtl/engine_lean``        passes                fde1aeb, 15 min for all five: tb-top-long 14
                                                                         passed (1,900 exact, 100 inside a disturbance,
                                                                         largest latency 352.7 µs), shortevents 31,
@@ -969,7 +984,9 @@ make tb-top-relockhold                            26 passed, 0 failed   2 min 14
                                                                         failed (pin low for all 28 µs)
 make tb-top-long, fourth group                    13 passed, 1 failed   see Known misses
 make tb-coverage, earlier run                     6 passed, 1 failed    84.8 % of 4,838 lines, table below
-make tb-checkers                                  passes                every planted fault caught, 15 min 12 s on 811ad76
+make tb-checkers                                  passes                every planted fault caught, 16 min 19 s on d4442c1
+                                                                        with the reset case's four modes (15 min 12 s on
+                                                                        811ad76 before them)
 make tb-coverage-selftest                         3 passed, 0 failed    earlier run
 make tb-ctrl                                      204 passed, 0 failed  30 s, and 100 s to build. Bench copies that lose
                                                                         ``stat_pulse`` bit 44, count bit 45, drop bit 11
@@ -986,7 +1003,7 @@ make tb-eth                                       97 passed, 0 failed   6 s, and
 make tb-eth-reset-access                          5 passed, 0 failed    2 passed, 3 failed before the fix
 make tb-eth-reset-first                           2 passed, 0 failed    1 passed, 1 failed before the fix
 make tb-eth-fault                                 1 passed, 0 failed    the example reply reported wrong
-make tb-coverage                                  9 passed, 0 failed    96.9 % of 5,112 lines on 2b185f0, table below,
+make tb-coverage                                  9 passed, 0 failed    97.0 % of 5,115 lines on d4442c1, table below,
                                                                         11 min with the builds
 make tb-top-shortevents                           31 passed, 0 failed   144 s: no frame dropped, every candidate committed
                                                                         within 3.91 µs of its last word, ports held at most
@@ -1008,12 +1025,12 @@ fault runs of shortevents and clockstop           4 runs failed         as they 
                                                                         --expect-fail`` and the command lines of the target
 ================================================  ====================  ====================================================
 
-Line coverage from ``make tb-coverage`` on a clone of 2b185f0, which runs
+Line coverage from ``make tb-coverage`` on the tree of d4442c1, which runs
 every bench once: the unit benches, the smoke case of the top-level bench,
 and the main cases of the control and Ethernet benches. Every bench passed,
-and so did the summary, in 11 minutes 25 s. The last column is the run of
-d86b191 (96.9 % of 5,027 lines), before the end-of-event queues in EBR, the
-window rules, the deskew and the Ethernet paths of the fifth group. The
+and so did the summary, in 11 minutes 39 s. The engine bench runs its
+default case there, not the reset case. The last column is the run of
+2b185f0 (96.9 % of 5,112 lines), before the engines' reset terms. The
 common cells lost coverage as their line count grew in an earlier change,
 and which of their lines are not hit was not traced.
 
@@ -1023,13 +1040,13 @@ Unit       Lines  Hit    Covered  Earlier
 buffer     344    344    100.0 %  100.0 %
 common     169    146    86.4 %   86.4 %
 ctrl       666    652    97.9 %   97.9 %
-engine     1,694  1,635  96.5 %   96.5 %
+engine     1,697  1,638  96.5 %   96.5 %
 eth        810    799    98.6 %   98.6 %
 link       375    356    94.9 %   94.9 %
-merge      781    765    98.0 %   97.9 %
+merge      781    765    98.0 %   98.0 %
 outlink    259    245    94.6 %   94.6 %
 top        14     14     100.0 %  100.0 %
-all        5,112  4,956  96.9 %   96.9 %
+all        5,115  4,959  97.0 %   96.9 %
 =========  =====  =====  =======  =======
 
 In the earlier run the control and Ethernet benches had lifted the control
@@ -1070,9 +1087,9 @@ Known misses
 
 * The full-length run fails one check with the first engine (``make
   tb-top-long``, 13 passed, 1 failed) and passes all 14 with the lean
-  engine on fde1aeb. On 2b185f0, 1,891 of 2,000 events match the model exactly, 100
-  fall inside a disturbance and 9 differ in their trailer (171, 803, 1020
-  and 1025 to 1031), with 9 records sent alone. There is no overflow,
+  engine on d4442c1. On d4442c1, as on 2b185f0, 1,891 of 2,000 events match the model exactly, 100
+  fall inside a disturbance and 9 differ in their trailer (171, 803, 1020,
+  1025 to 1027 and 1029 to 1031), with 9 records sent alone. There is no overflow,
   timeout or late record, and the largest latency is 363.7 µs. On 7e68605, 1,874 of 2,000 events match the model exactly, 101
   fall inside a disturbance and 25 differ, all in their trailer only. 24
   carry EVF_STOREFULL, because the 1,024-record track store was full and one
@@ -1130,23 +1147,14 @@ Known misses
 * The second engine misses the design point of its accept rule (``make
   tb-engine ENGINE_DIR=rtl/engine_lean``): six accepts take up to 1,052
   cycles, inside the 1,080 limit but above 900.
-* The engine bench's reset case fails on both engines of c8ae9a1. The
-  first engine registers ``free``, ``tbl_rd_en`` and ``res_valid`` without
-  ``rst``, so they are still high in the first cycle of a reset. That
-  happened in 1,258 reset cycles, never in a later reset cycle. In 8 of
-  the 120 random runs the first engine also sent, after the reset, the
-  message of a candidate taken before it. Seven of those resets came from
-  the table trigger and one from the loading trigger, and every other
-  result of the sweep and the random runs was exact. The lean engine holds
-  its ports low in every reset and passes the random phase, but B comes
-  back as a flagged record with FLAG_PIVOT when a one-cycle reset falls in
-  cycle 61. In the directed phase it reads w0 0x847e01109 and w1
-  0xedf000000, and at point 61/1 of the sweep w1 is 0xd58000000. No other
-  point of the sweep fails. With a temporary change to the bench, whose
-  table stand-in then answered a cycle later than now, we also ran every
-  point of the sweep from power-up, each in a simulation of its
-  own and without C. Only 61/1 failed on the lean engine, and no point
-  failed in its results on the first engine.
+* The engine bench's reset case starts each random run from a quiet
+  engine and uses only the committed case candidates, so a fit that reads
+  a dropped candidate's sums shows there only if a reset meets the cycle in
+  which an accumulation ends. The sweep with candidate C covers that cycle
+  for the directed pair only. The case checks that ``free`` is high by the
+  second cycle after a reset but not that it is low in the first, and its
+  dispatcher never sends the leftover beats of a candidate cut by a reset
+  (with ``disp_first`` low) after the reset.
 * The solve unit's bench takes its expected values from the model's own
   solve, so a misreading shared by the model and the unit would not show.
   It never changes ``pivot_floor`` while a solve is in flight.
@@ -1200,9 +1208,10 @@ each), ``tb-top-shortevents``, ``tb-top-relockahead`` and
 ``tb-merger-relock``, the review benches ``tb-merger-restart`` and
 ``tb-out-link`` with their fault modes, and ``tb-ctrl``, ``tb-eth``, their
 fault modes and the four cases above (about 3 minutes together with their
-builds). ``MISS_TARGETS`` holds ``tb-top-long``, ``tb-engine-lean`` (the
-engine bench on the lean engine), ``tb-engine-reset`` and
-``tb-engine-reset-lean``.
+builds), and the engine bench's reset case on both engines
+(``tb-engine-reset``, ``tb-engine-reset-lean``, about 20 s each with the
+build). ``MISS_TARGETS`` holds ``tb-top-long`` and ``tb-engine-lean`` (the
+engine bench on the lean engine).
 ``tb-coverage`` passes and takes about 10 minutes, so it runs at a release.
 The throttle, resets and farmhold cases
 and ``tb-ctrl-poll`` pass but stay out of CI for time.

@@ -202,7 +202,7 @@ adds about 900 LUT4. The shipping figure comes from this command::
 
 We put the rest (the ty operand select, the A44 term, the segment row of
 RESID, the q/p rounding and two bits of riding state) at about 200 LUT4,
-which is an estimate and not a synthesis. About 1,100 LUT4 is 8 % of the engine's 13,526. Note that the
+which is an estimate and not a synthesis. About 1,100 LUT4 is 8 % of the engine's 13,646. Note that the
 engine as built is already five times the requirements' estimate of 2,600
 LUTs an engine, and the upgrade alone is 42 % of that estimate. Where the
 leverage tables sit in one 1,024 × 18 memory, as the Fit arithmetic

@@ -10,7 +10,7 @@ SystemVerilog, checked against a bit-exact C++17 model through DPI-C.
 
 The image is not finished. Every unit is built at full size and the model
 meets all its acceptance bars, but twelve fit engines do not fit the
-device: with the smaller of the two engines the image needs 163 % of the
+device: with the smaller of the two engines the image needs 164 % of the
 device's logic cells. The whole image has therefore never been placed and
 routed. The rest of the image is placed and routed with a stand-in engine
 and meets every clock on all four seeds. The tables below say what is met
@@ -18,15 +18,15 @@ and what is open.
 
 ## Status
 
-This status describes commit 2b185f0. A figure taken on an earlier
-commit names it. The stand-in place and route is of 90b421c, whose RTL,
-constraints and flow are those of 2b185f0, and the full-length run is of
-2b185f0. Each row names the run record or document that gives the figure
+This status describes commit d4442c1. A figure taken on an earlier
+commit names it. The stand-in place and route and the full-length runs
+were made on the tree of d4442c1, and the stand-in run repeats that of
+90b421c figure for figure, because the stand-in image contains neither
+engine. Each row names the run record or document that gives the figure
 with its command. "Unit alone" means nextpnr
 `--out-of-context`, or a wrapper with the unit's pins, at a third above the
-unit's clock. Figures of the model, the Murphi models and the first engine
-come from earlier commits whose records name them, and those parts have not
-changed since.
+unit's clock. Figures of the model and the Murphi models come from earlier
+commits whose records name them, and those parts have not changed since.
 
 | requirement | status | figure | source |
 |---|---|---|---|
@@ -34,19 +34,19 @@ changed since.
 | ≥ 95 % of noise hits removed, ≤ 2 % of good hits lost | met in the model | 95.71 % and 0.84 % on the tuning seed, 95.67 % and 0.82 % on a seed not tuned on | runs/model_acceptance.md |
 | ≥ 90 % of ghosts removed, ≤ 1 % of true tracks lost | met in the model | 99.79 % and 0.26 %, and 99.73 % and 0.24 % | runs/model_acceptance.md |
 | the same bars for the field upgrade | met in the model but for the q/p record field | q/p field within 0.1 σ on 81 % | doc/upgrade.rst |
-| RTL matches the bit-exact model | met in the benches run | `make tb-engine` and `make tb-engine-port` (a beat with `disp_first` inside a candidate) bit-exact on both engines; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
+| RTL matches the bit-exact model | met in the benches run | `make tb-engine`, `make tb-engine-port` (a beat with `disp_first` inside a candidate) and `make tb-engine-reset` (resets of one to three cycles at every point of a candidate's time in the engine, and 120 in traffic) bit-exact on both engines of d4442c1; 119 of 120 events exact in the top-level smoke case, the other inside a planned disturbance | doc/spec_engine_lean.rst, doc/spec_verification.rst |
 | engine accepts a candidate every 150 cycles, never above 180 (DR-02) | limit met, design point not met | six accepts span 1,052 cycles on the lean engine in `make tb-engine` (limit 1,080, design point 900); the first engine meets both (822) | doc/spec_engine_lean.rst, doc/spec_engine.rst |
-| twelve engines and the rest fit the device | not met | the image with lean engines packs 136,555 logic cells (163 %), 77,572 flip-flops (93 %) and 205 of 208 DP16KD on 245216b (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,757 cells and 4,768 flip-flops against about 4,230 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
-| every clock closes on the whole image, committed seed and one of three others, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine all four seeds of 90b421c meet every clock and no seed has a hold violation (fit_clk 102.90, 110.74, 101.78 and 106.92 MHz against 90; lowest rx_sclk 161.79, 163.21, 171.79 and 160.95 against 150) | runs/top_standin_pnr.md |
-| each unit alone a third faster than its clock | met | seeds 1 and 2: receiver 205.93, 210.88 MHz of 200 (90b421c); buffer 129.72, 135.23 of 120 and merger 129.99, 129.07 of 120 (the files of 245216b); output link 218.29, 217.68 of 200 and lean engine 128.98, 133.96 of 120 (f9383b9, unchanged since); seeds 1 to 4: Ethernet's eth_tx_clk 179.99, 175.01, 186.67 and 175.59 of 167 and control 129.53, 124.73, 119.85 and 126.84 of 67 (3b0b76e) | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
+| twelve engines and the rest fit the device | not met | the image with lean engines packs 137,162 logic cells (164 %), 77,572 flip-flops (93 %) and 205 of 208 DP16KD on d4442c1 (`make pack-check ENGINE_DIR=rtl/engine_lean`); one lean engine is 8,790 cells and 4,768 flip-flops against about 4,230 cells left for each | runs/engine_area_probes.md, doc/spec_engine_lean.rst |
+| every clock closes on the whole image, committed seed and one of three others, hold too | not met (met on the stand-in image) | the whole image cannot be placed; with the stand-in engine all four seeds of d4442c1 meet every clock, with the figures of 90b421c, and no seed has a hold violation (fit_clk 102.90, 110.74, 101.78 and 106.92 MHz against 90; lowest rx_sclk 161.79, 163.21, 171.79 and 160.95 against 150) | runs/top_standin_pnr.md |
+| each unit alone a third faster than its clock | met | seeds 1 and 2: receiver 205.93, 210.88 MHz of 200 (90b421c); buffer 129.72, 135.23 of 120 and merger 129.99, 129.07 of 120 (the files of 245216b); output link 218.29, 217.68 of 200 (f9383b9, unchanged since); lean engine 125.45, 131.04 of 120 (d4442c1); seeds 1 to 4: Ethernet's eth_tx_clk 179.99, 175.01, 186.67 and 175.59 of 167 and control 129.53, 124.73, 119.85 and 126.84 of 67 (3b0b76e) | doc/spec_links.rst, doc/spec_datapath.rst, doc/spec_ctrl.rst, doc/spec_engine_lean.rst |
 | every port has its pin and I/O standard | met | 51 I/O, checked against the device database by `make lpf-check` | doc/spec_top.rst |
-| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | on every seed of 90b421c, 867 paths between clocks, every one a synchronizer or a word held under a handshake (longest 3.33 ns, the command channel into fit_clk), and 73 paths into hard-cell pins that act without a clock edge, each straight from a declared flip-flop | runs/top_standin_pnr.md, doc/spec_top.rst |
+| every clock crossing listed, synchronized, with its routed delay | met on the stand-in image | on every seed of d4442c1 and of 90b421c, 867 paths between clocks, every one a synchronizer or a word held under a handshake (longest 3.33 ns, the command channel into fit_clk), and 73 paths into hard-cell pins that act without a clock edge, each straight from a declared flip-flop | runs/top_standin_pnr.md, doc/spec_top.rst |
 | each external interface has a timing budget, assumed figures marked | not met for RGMII receive | links, output link hand-off (PLL 2's CLKOS phase now as the budget asks), SPI, MDIO and RGMII transmit close on their assumed figures (RGMII transmit by 0.4 ns setup and 0.3 ns hold, PHY TX clock delay off). RGMII receive misses its hold check by 0.1 ns with the PHY's RX clock delay off and by 2.1 ns with it on, on an assumed primary clock insertion of 2.5 ns ±0.3 ns | doc/spec_links.rst, doc/spec_ctrl.rst |
-| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | met with the lean engine, not met with the first engine | `make tb-top-long ENGINE_DIR=rtl/engine_lean` on fde1aeb passes all 14 checks: 1,900 of 2,000 mixed events exact, 100 inside a disturbance, largest latency 352.7 µs, no overflow, timeout or late record. With the first engine on 2b185f0, 9 events differ in their trailer (events 171, 803, 1020 and 1025 to 1031, with 9 records sent alone), largest latency 363.7 µs, no overflow, timeout or late record (on 7e68605 25 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
+| 6 M candidates/s sustained, latency ceiling of 400 µs, full-length run | met with the lean engine, not met with the first engine | `make tb-top-long ENGINE_DIR=rtl/engine_lean` on d4442c1 passes all 14 checks: 1,900 of 2,000 mixed events exact, 100 inside a disturbance, largest latency 352.7 µs, no overflow, timeout or late record. With the first engine on d4442c1, as on 2b185f0, 9 events differ in their trailer (events 171, 803, 1020, 1025 to 1027 and 1029 to 1031, with 9 records sent alone), largest latency 363.7 µs, no overflow, timeout or late record (on 7e68605 25 differed). The merger takes 12.49 cycles a result on mixed events (7.2 M/s) in its harness | doc/spec_verification.rst, doc/spec_datapath.rst |
 | link drop within one frame and relock by itself | met in the benches | loss seen in 1.03 µs, relock in one 125 µs sweep in the receiver bench; after a clock stop under full frames, and with stray /A/ and an early lane, the link relocks within 135 µs and carries good frames (`make tb-link-stray`, `make tb-top-clockstop`, `-clockstop23`, `-clockstopall`) | doc/spec_links.rst, doc/spec_verification.rst |
-| reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic) | doc/spec_verification.rst |
-| self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12, 25 and 12 checks on 245216b) | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 96.9 % of 5,112 lines on 2b185f0 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of 2b185f0 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-engine-reset on both engines (a candidate offered in the first cycle after each reset), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic, 25 checks on d4442c1 with either engine) | doc/spec_verification.rst |
+| self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12 and 12 checks on 245216b, resets 25 on d4442c1) | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.0 % of 5,115 lines on d4442c1 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of 2b185f0 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, five variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
 | design review table | met | 70 rows, DR-01 to DR-70 (DR-64 has no fix and is listed) | doc/design_review.rst |
@@ -57,10 +57,11 @@ changed since.
 Most items have more detail in the document or review row they name.
 
 1. Twelve engines do not fit the device (DR-22, DR-40). Three engines have
-   missed the area: the first engine at 20,128 logic cells, the lean engine
+   missed the area: the first engine at 20,248 logic cells, the lean engine
    with two solve lanes at 13,113, and the lean engine with one shared
-   solve unit, which after two area passes and the port rule is 8,757
-   packed cells and 4,768 flip-flops (7,797 estimated). The rest of the
+   solve unit, which after two area passes, the port rule and the reset
+   terms is 8,790 packed cells and 4,768 flip-flops (7,830 estimated,
+   d4442c1). The rest of the
    image packs to 32,840 cells on 90b421c, which leaves about 4,230 an
    engine at full fill. Two more structures worked out on paper with Yosys probes came to about 8,300
    and 6,900 estimated cells. Each multiplier brings 220 to 380 cells of
@@ -77,13 +78,14 @@ Most items have more detail in the document or review row they name.
    1,080 cycles for six accepts (1,052) but not the design point of 900,
    which its layer phases alone put out of reach. It holds a candidate up
    to 1,167 cycles (13.0 µs, measured at e5178a9) against the 12 µs line of
-   the latency budget. The first engine meets both (822) but reaches 51 MHz
-   against 120.
+   the latency budget. The first engine meets both (822) but reaches 51 to
+   53 MHz against 120.
 4. The full-length run with the first engine (`make tb-top-long`) fails
-   one check of 14; with the lean engine it passes all 14 (fde1aeb). On
-   2b185f0, 9 of 2,000 events differ from the model in their trailer
-   (event 171 after the first burst, 803, 1020 and 1025 to 1031 in a run of
-   events of about 200 tracks), and 9 records went alone. On 7e68605 25
+   one check of 14; with the lean engine it passes all 14 (d4442c1). On
+   d4442c1, as on 2b185f0, 9 of 2,000 events differ from the model in
+   their trailer (event 171 after the first burst, 803, 1020, 1025 to 1027
+   and 1029 to 1031 in a run of events of about 200 tracks), and 9 records
+   went alone. On 7e68605 25
    events differed (24 with EVF_STOREFULL, the 1,024-record track store
    full, in 145 to 171 and 1020 to 1031) and on c8b5b59 8, so which events
    fill the store moves with the timing of the backlog; why was not traced.
@@ -207,6 +209,20 @@ Most items have more detail in the document or review row they name.
     made a run fail, so which check failed is known only from the logs.
     The buffer bench models the queue's read schedule cycle by cycle, so a
     change of the prefetch needs the bench changed too.
+23. The engines' reset case (`make tb-engine-reset`, `-reset-lean`) starts
+    each random run from a quiet engine with the committed case
+    candidates, so a fit that reads a dropped candidate's sums shows there
+    only when a reset meets the end of an accumulation; the directed sweep
+    covers that cycle for one pair of candidates. It does not check that
+    `free` is low in the first cycle after a reset, and it never sends the
+    leftover beats of a candidate that a reset cut. The lean engine's
+    `res_last` follows its beat counter outside a message and is unknown
+    after power-up until the first message, and its `contexts_busy` shows
+    the count from before a reset for two cycles; neither is a transfer,
+    and the merger reads `res_last` only with `res_valid`. The first engine
+    takes a table answer only exactly two cycles after the read was
+    accepted, as the port contract and the table port have it, so a port
+    that answered later would leave the context waiting.
 
 ## Building and testing
 
@@ -239,10 +255,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 CI on commit 0cc22d9, run from a fresh clone with an empty HOME, passed all
 55 targets of `make list-tests` in 534 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
-build. `make list-misses` gives `pack-check`, `tb-top-long`,
-`tb-engine-lean`, and the engine bench's reset case on both engines
-(`tb-engine-reset`, `tb-engine-reset-lean`), which fails on the design as
-it stands (doc/spec_verification.rst, Known misses).
+build. `make list-misses` gives `pack-check`, `tb-top-long` and
+`tb-engine-lean`.
 
 Every stage writes under `build/`, which is not committed. A stage is redone
 when the content of its inputs changes, not their dates. `ENGINE_DIR`

@@ -52,3 +52,71 @@ repository: link 3's lanes came back from the top of the sweep at tap 51,
 errors and lone K28.3 for 380 ns until the idles of the next frame. Over
 240 runs of that bench (five phases, four skew sets, two stop lengths,
 throttle on and off, three seeds) 46 failed before and none after.
+
+## Third round: a reset of one cycle in an engine
+
+Both engines take `rst` as a synchronous reset with no least length, and
+their documents say it drops the candidates in flight without a result.
+The reset case of the engine testbench (`make tb-engine-reset`,
+`-reset-lean`) was written from those documents apart from the fix and
+run on 8892cfc, whose RTL is that of c8ae9a1.
+
+The lean engine started its shared solve unit from `acc_done` through a
+register without the reset term. `acc_done` is still high in the first
+cycle of a reset, so a one-cycle reset in the cycle in which an
+accumulation ends started a solve of the dropped candidate's sums in the
+first cycle after it. Its pivot pulse (from about 8 cycles on) or its δ values
+and done pulse (113 cycles or more) then landed in a context that held a
+new candidate, which came out flagged FLAG_PIVOT or with the old
+parameters. Two- and three-cycle
+resets cannot show this, which is why the debugging harness, which reset
+for three cycles, never did. The first engine had two faults of the same
+kind: a table answer arriving just after a reset for a read accepted
+before it started a fit of the dropped candidate, and `free`, `tbl_rd_en`
+and `res_valid` were registers still high in the first reset cycle.
+d4442c1 gives the solve start, the normaliser's write and the record
+header reads the reset term, tracks the first engine's accepted reads in
+two reset-cleared valid bits, and gates its three port flags with `rst`.
+
+| engine | before (8892cfc) | after (d4442c1) |
+|---|---|---|
+| lean | 17 passed, 3 failed: the directed candidate B back as w0 0x847e01109, w1 0xedf000000 (FLAG_PIVOT) instead of the model's 0x406e01109, 0xfc6b80272; point 61/1 of 750 in the sweep | 20 passed, 0 failed |
+| first | 16 passed, 4 failed: a port flag high in the first cycle of 1,258 resets; a dropped candidate's message after 8 of 120 random resets, 7 of them with a table read in flight | 20 passed, 0 failed |
+
+A separate reading of both engines' RTL listed every register that can
+carry a pulse across a short reset. Apart from the three faults above it
+found only writes into a dropped context's stores that every later fit
+overwrites before it reads them, and two lean outputs that are not
+transfers: `res_last` follows the beat counter outside a message (and is
+unknown after power-up until the first one), and `contexts_busy` shows the
+count from before a reset for two cycles. Those two are listed and not
+changed. In the image the engines, their table ports and the dispatcher
+take copies of one fit_clk reset synchronizer, and the control block's
+reset pulse lasts 1,024 ctrl_clk cycles, so none of the three faults could
+occur there as the image is wired today.
+
+The bench's table stand-in answered three cycles after accepting a read,
+one more than the port contract and the table port. It now answers in two,
+and the first engine's valid bits rely on that. `tb-engine`,
+`tb-engine-port` and their lean runs gave the same results with both
+stand-ins, but for the first engine's worst single gap between accepts
+(781 cycles, 785 before).
+
+Out of context on d4442c1 (`make engine-lean-ooc`, `make engine-ooc`,
+seeds 1 and 2):
+
+| engine | before | after (d4442c1) |
+|---|---|---|
+| lean, estimate / TRELLIS_COMB / FF | 7,797 / 8,757 / 4,768 | 7,830 / 8,790 / 4,768 |
+| lean, MHz against 120 | 128.98, 133.96 | 125.45, 131.04 |
+| first, TRELLIS_COMB / FF | 20,128 / 4,190 | 20,248 / 4,192 |
+| first, MHz against 120 | 51.31, 51.75 | 52.52, 50.56 |
+
+Each reset term is a single gate, but ABC maps the flat engine a little
+differently after any change: each term alone moved the lean engine's LUT4
+count by 25 to 82, and gating `res_last` and `contexts_busy`, which was
+tried and left out, by 215. The lean image packs to 137,162 logic cells
+(`make pack-check ENGINE_DIR=rtl/engine_lean`, 136,555 on 245216b),
+77,572 flip-flops and 205 of 208 DP16KD. The stand-in image contains
+neither engine, and its place and route on the tree of d4442c1 gave the
+figures of 90b421c on every seed (runs/top_standin_pnr.md).

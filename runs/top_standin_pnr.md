@@ -325,6 +325,27 @@ hard-cell pin, and 73 paths into pins without a clock edge, each straight
 from a declared flip-flop. The longest held-word crossing is the command
 channel into fit_clk at 3.33 ns. No ECO or netlist change was used.
 
+## Run after the engines' reset terms
+
+d4442c1 changes only the two engines, and the stand-in image contains
+neither of them: its file list takes `flow/standin/fit_engine.sv` and, of
+the engine folders, `rtl/engine/table_port.sv` alone. `make -j4
+pnr-standin-seeds` on the tree of d4442c1 (11 minutes) gave the run of
+90b421c again, figure for figure on every seed:
+
+    seed  check   tightest clock
+       1  pass    rx_sclk[3] 161.79 / 150.01 MHz (committed)
+       2  pass    rx_sclk[0] 163.21 / 150.01 MHz
+       3  pass    fit_clk 101.78 / 90.00 MHz
+       4  pass    rx_sclk[0] 160.95 / 150.01 MHz
+
+fit_clk reached 102.90, 110.74, 101.78 and 106.92 MHz, no seed reports a
+hold violation, and the crossing check passes on every seed with 867 paths
+between clocks and 73 into pins without a clock edge. The longest
+held-word crossing is again the command channel into fit_clk at 3.33 ns.
+The image packs to 32,840 logic cells, 21,620
+flip-flops and 181 DP16KD.
+
 ## Placement
 
 `runs/top_standin_placement.png` is seed 1 of the run of 90b421c
