@@ -755,7 +755,7 @@ tb-top-clockstop23        frames: relock within 135 µs, then no lock loss or CR
                           error, good frames again, no other link dropped
 tb-top-clockstopall       the same with every link sending more than the engines      link relock          passes
                           take
-tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (2b185f0)
+tb-gate-smoke             the smoke case on the synthesized netlist                   sign-off             passes (d4442c1)
 tb-x4state                no unknown pin or unit control after reset, in Icarus       sign-off             passes
 tb-coverage               line coverage of the RTL over the benches, target 90 %      sign-off             passes
 tb-coverage-selftest      the coverage summary on made-up data                        summary script       passes
@@ -959,6 +959,9 @@ tb-top-long, ``ENGINE_DIR=rtl/engine_lean``       14 passed, 0 failed   d4442c1,
                                                                         largest latency 352.7 µs, 16 min with the build
 make tb-top-resets, sixth group                   25 passed, 0 failed   d4442c1: 46 exact, 74 inside a disturbance; with
                                                                         the lean engine 47 and 73
+tb-gate-smoke, ``ENGINE_DIR=rtl/engine_lean``     13 passed, 0 failed   d4442c1 netlist: 119 exact, 1 inside a
+                                                                        disturbance, 326 records matched, largest latency
+                                                                        344.7 µs, 45 min with the build
 five cases, ``ENGINE_DIR=rtl/engine_lean``        passes                fde1aeb, 15 min for all five: tb-top-long 14
                                                                         passed (1,900 exact, 100 inside a disturbance,
                                                                         largest latency 352.7 µs), shortevents 31,
@@ -1175,9 +1178,9 @@ Known misses
   has since passed again, with the same flow, on the netlists of 68692da
   and of 257e886 (the lean engine with its shared solve unit): 13 passed, 0
   failed, 119 of 120 events exact, largest latency 345.2 and 345.1 µs, and
-  on the netlists of f9383b9 and of 2b185f0 with the lean engine (13
-  passed, 0 failed, 119 of 120 events exact, largest latency 344.7 µs both
-  times, 38 and 42 minutes with the build).
+  on the netlists of f9383b9, 2b185f0 and d4442c1 with the lean engine (13
+  passed, 0 failed, 119 of 120 events exact, largest latency 344.7 µs each
+  time, 38, 42 and 45 minutes with the build).
 * The unit benches are compiled by Verilator only. Icarus refuses ``tb_pkg``
   (an ``inout`` function argument) and the DPI imports of the other benches.
 * The four cases ``tb-ctrl-load-time``, ``tb-ctrl-page-buffer``,

@@ -46,7 +46,7 @@ commits whose records name them, and those parts have not changed since.
 | link drop within one frame and relock by itself | met in the benches | loss seen in 1.03 µs, relock in one 125 µs sweep in the receiver bench; after a clock stop under full frames, and with stray /A/ and an early lane, the link relocks within 135 µs and carries good frames (`make tb-link-stray`, `make tb-top-clockstop`, `-clockstop23`, `-clockstopall`) | doc/spec_links.rst, doc/spec_verification.rst |
 | reset of each domain alone, access in the first cycle after | met in the benches | tb-buffer, tb-link, tb-merger, tb-out-link (a fit_clk reset that cuts a record), tb-engine-reset on both engines (a candidate offered in the first cycle after each reset), tb-ctrl, tb-eth and `make tb-top-resets` (every domain alone in mid-traffic, 25 checks on d4442c1 with either engine) | doc/spec_verification.rst |
 | self-checking top-level testbench against the model, in CI | met for the CI cases | `make tb-top` smoke passes (13 checks, 119 of 120 events exact); in CI also a 1,042-word group, 280 tracks of one event, a 480 µs farm hold and 24 holds of 20 µs at the full link rate with no frame dropped, the spy drop count, short events behind a stopped merger, three clock stops under load and two relocks ahead of the other links; throttle, resets and farm-hold cases pass outside CI (12 and 12 checks on 245216b, resets 25 on d4442c1) | doc/spec_verification.rst |
-| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.0 % of 5,115 lines on d4442c1 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of 2b185f0 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
+| 90 % line coverage, smoke test on the netlist, four-state run | met | line coverage 97.0 % of 5,115 lines on d4442c1 (`make tb-coverage`, first engine); `make tb-gate-smoke` passed on the lean image's netlist of d4442c1 (13 checks, 119 of 120 events exact; Known issues, item 16); `make tb-x4state` passes | doc/spec_verification.rst |
 | protocol models | met | two Murphi models pass, five variants fail as they must | runs/protocol_models.md |
 | planted faults caught | met | 4 of 4, one in the constraints | tests/faults.tsv |
 | design review table | met | 70 rows, DR-01 to DR-70 (DR-64 has no fix and is listed) | doc/design_review.rst |
@@ -147,9 +147,9 @@ Most items have more detail in the document or review row they name.
     7.4 ms of the control document, 19 µs to spare. After an Ethernet reset
     the first new request can wait up to 10.5 ms behind a held table write.
 16. The smoke case on the synthesized netlist (`make tb-gate-smoke
-    ENGINE_DIR=rtl/engine_lean`) passed on the netlist of 2b185f0 (13
+    ENGINE_DIR=rtl/engine_lean`) passed on the netlist of d4442c1 (13
     checks, 119 of 120 events exact, largest latency 344.7 µs), but it takes
-    42 minutes with its build, so it is not in CI, and only the smoke case
+    45 minutes with its build, so it is not in CI, and only the smoke case
     runs at gate level. The new top-level cases read probes inside the
     image, which the netlist does not keep, so they cannot run there.
 17. A link that relocks ahead of the others rejoins by the window rules
@@ -252,8 +252,8 @@ tools is missing. The Murphi models need Debian's `rumur`, which the
 | `make bitstream golden-bitstream` | the shipping image and the golden image for the flash | no |
 | `make release` | every full-size result, rebuilt from a fresh clone | no |
 
-CI on commit 0cc22d9, run from a fresh clone with an empty HOME, passed all
-55 targets of `make list-tests` in 534 s with six jobs. The longest targets
+CI on commit 5e7df67, run from a fresh clone with an empty HOME, passed all
+57 targets of `make list-tests` in 622 s with six jobs. The longest targets
 are the planted faults (about 4 minutes) and the top-level cases with their
 build. `make list-misses` gives `pack-check`, `tb-top-long` and
 `tb-engine-lean`.

@@ -344,7 +344,7 @@ hold violation, and the crossing check passes on every seed with 867 paths
 between clocks and 73 into pins without a clock edge. The longest
 held-word crossing is again the command channel into fit_clk at 3.33 ns.
 The image packs to 32,840 logic cells, 21,620
-flip-flops and 181 DP16KD.
+flip-flops and 181 DP16KD. No ECO or netlist change was used.
 
 ## Placement
 
